@@ -1,0 +1,108 @@
+// ----------------------------------------------------------------------------
+// ahb_slave.sv    AHB-Lite slave front end in the hclk domain
+// ----------------------------------------------------------------------------
+
+module ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+
+  // AHB-Lite
+  input  logic        ahb_sel,
+  input  logic [11:0] ahb_addr,
+  input  logic [1:0]  ahb_trans,
+  input  logic        ahb_write,
+  input  logic [2:0]  ahb_size,
+  input  logic        ahb_ready,
+  output logic        ahb_readyout,
+  output logic        ahb_resp,
+  output logic [31:0] ahb_rdata,
+
+  // Bridge
+  output logic        cmd_valid,
+  output logic        cmd_write,
+  output logic [9:0]  cmd_addr,
+  input  logic        rsp_valid,
+  input  logic        rsp_error,
+  input  logic [31:0] rsp_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DATA,
+    WAIT,
+    ERROR
+  } state_t;
+
+  state_t      state;
+  logic        transfer_start;
+  logic        address_legal;
+  logic        register_space;
+  logic        descriptor_space;
+
+  // Address phase decode
+  assign transfer_start   = ahb_sel & ahb_trans[1] & ahb_ready & ahb_readyout;
+  assign register_space   = (ahb_addr[11:6] == 6'd0) & (ahb_addr[5:2] <= 4'd11);
+  assign descriptor_space = (ahb_addr[11:10] == 2'b01);
+  assign address_legal    = (ahb_size == 3'b010) & (ahb_addr[1:0] == 2'b00) & (register_space | descriptor_space);
+
+  assign cmd_valid = (state == DATA);
+
+  // Transfer state
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      state        <= IDLE;
+      ahb_readyout <= 1'b1;
+      ahb_resp     <= 1'b0;
+      cmd_write    <= 1'b0;
+      cmd_addr     <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (transfer_start) begin
+            cmd_write    <= ahb_write;
+            cmd_addr     <= ahb_addr[11:2];
+            ahb_readyout <= 1'b0;
+            if (address_legal) begin
+              state    <= DATA;
+              ahb_resp <= 1'b0;
+            end else begin
+              state    <= ERROR;
+              ahb_resp <= 1'b1;
+            end
+          end else begin
+            ahb_readyout <= 1'b1;
+            ahb_resp     <= 1'b0;
+          end
+        end
+        DATA: begin
+          state <= WAIT;
+        end
+        WAIT: begin
+          if (rsp_valid) begin
+            if (rsp_error) begin
+              state    <= ERROR;
+              ahb_resp <= 1'b1;
+            end else begin
+              state        <= IDLE;
+              ahb_readyout <= 1'b1;
+            end
+          end
+        end
+        default: begin
+          state        <= IDLE;
+          ahb_readyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Read data
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_rdata <= '0;
+    end else if ((state == WAIT) & rsp_valid & ~rsp_error & ~cmd_write) begin
+      ahb_rdata <= rsp_rdata;
+    end
+  end
+
+endmodule
