@@ -1,0 +1,815 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    Specification of the haiphong_aoi block
+.. ----------------------------------------------------------------------------
+
+==========================
+Haiphong-AOI Specification
+==========================
+
+The ``haiphong_aoi`` block classifies the height and tombstone state of
+two-terminal components on a reflowed board. It receives a height map one
+64x64-pixel tile at a time, grows a region from each CAD seed of a
+component's body and two pads, fits a plane z = a + bx + cy to each region in
+three reweighted least-squares passes, and writes one 32-bit verdict per
+component. It is one flat hard block on IHP SG13G2 with ten SRAM macros and
+about 31,000 cells. The core runs on ``clk`` at 115 MHz, and the AHB-Lite
+port runs on ``hclk`` at 60 MHz, asynchronous to it.
+
+Ports, registers, the pixel, descriptor and verdict formats, and the outcome
+of every pair of requests that can meet are given in *Haiphong-AOI Ports and
+Registers*, called the interface specification below.
+
+
+1. Function
+===========
+
+1.1 Normal operation
+--------------------
+
+Software writes the descriptors of up to 16 components into one of the two
+pages of the descriptor table and commits the page with its component count.
+The height stream delivers tiles of 1024 beats. The input writer fills one of
+the two tile buffers while the other is processed, so the buffers are the
+only pipeline at tile level.
+
+A tile starts when the enable bit (CTRL[0]) is set, the visited bitmap has been
+initialized, a tile buffer is full and the expected page is pending. The
+expected page is 0 after ``rst_n`` and alternates from tile to tile. The tile
+takes the page and its component count, and then runs three phases in order:
+
+1. Grow. Every region of the page is grown from its seed by the lanes, and
+   each accepted pixel is added to the region's moment sums.
+2. Refine. Each region's plane is solved from the grown sums (pass 1), and
+   then twice more from sums weighted by the residuals of the previous
+   plane (passes 2 and 3).
+3. Verdict. The pad test compares each component's body plane with its pad
+   planes and writes one verdict word, in component order, with
+   ``m_axis_tlast`` on the last.
+
+The tile buffer is released when the refine scans are done, and the page is
+released when the tile's last verdict has been accepted.
+
+1.2 Units
+---------
+
+Each unit is one SystemVerilog module in its own file, and the lane count is
+the top-level parameter ``LANES`` (planned 4, range 3 to 5). The units are
+listed in data-flow order.
+
+=========================  ==================================================
+Module                     Job
+=========================  ==================================================
+``ahb_slave``              AHB-Lite protocol, decode, wait states, ERROR
+``ahb_bridge``             one request at a time between the clocks
+``csr_block``              control, thresholds, commit, status, counters
+``descriptor_table``       two pages of 16 descriptors, one shared port
+``tile_writer``            writes beats into the filling tile's banks
+``tile_sequencer``         starts a tile and runs its three phases
+``region_dispatch``        issues each region's seed, window and band
+``grow_lane`` (x LANES)    eight-entry frontier in flops, the grow loop
+``claim_arbiter``          cross-lane check, claim broadcast, bitmap writes
+``visited_bitmap``         two banks by row parity, two halves
+``seed_queue``             shared FIFO of spilled pixels
+``moment_unit`` (x LANES)  nine weighted sums of the current region
+``record_store``           64 region slots with a written flag each
+``refine_scanner``         window scans and sums of passes 2 and 3
+``plane_solver``           the solve of section 3.5, results in order
+``pad_test``               lift, tilt and end-to-end tests, verdict word
+``verdict_out``            AXI4-Stream master with a four-entry FIFO
+wrappers                   ``sram_*``, ``clock_gate``, ``sync_2ff``,
+                           ``reset_sync``, the only modules naming kit cells
+=========================  ==================================================
+
+1.3 Regions
+-----------
+
+Each component has three regions: the body and pads A and B. A region has a
+seed (sx, sy), a rectangular window W and a height band [lo, hi] from the
+descriptor. A pixel (x, y) belongs to the region when it lies in W, when
+lo <= height <= hi, and when it is 4-connected to the seed through pixels
+that belong to the region. Confidence does not affect membership. If the
+seed lies outside W or outside the band, the region is empty.
+
+The windows of one page must not overlap. A region therefore grows only
+inside its own window, its pixel set does not depend on lane timing, and the
+reference model predicts every record exactly. Overlapping windows give
+unspecified results, but the block never hangs.
+
+A region is identified by its slot, {component[3:0], kind[1:0]}, with kind 0
+for the body, 1 for pad A, 2 for pad B and 3 unused. Regions are grown in the
+bitmap half ``half`` of the tile, which is 0 for the first tile after
+``rst_n`` and alternates per tile. A pixel is claimed by setting its visited
+bit, and a claimed pixel is never counted twice.
+
+1.4 Grow lane and cross-lane check
+----------------------------------
+
+A lane pops a pixel from its frontier, tests its four neighbors, claims the
+accepted ones and pushes them. From a pixel's pop to the push of its accepted
+neighbors the loop takes at most 7 cycles without contention, and a lane can
+have up to four pops in flight. The loop's stages are the following.
+
+=====  =================================================================
+Cycle  Step
+=====  =================================================================
+1      pop and bitmap cache lookup
+2      bitmap read of the rows that miss the cache
+3      capture and free-neighbor mask
+4, 5   tile reads of the words with free neighbors, the two other-row
+       words of one bank in successive cycles
+6      band compares against the current visited bits
+7      cross-lane check, claim write, moment input and push
+=====  =================================================================
+
+Every granted claim is broadcast to all lanes in the cycle in which it is
+granted. Each lane applies it to its cached bitmap words, to its reads in
+flight and to the candidates held between stages 6 and 7, so no candidate
+reaches stage 7 holding a pixel granted in an earlier cycle. The cross-lane
+check compares the stage-7 candidates of all lanes with each other and with
+the grants of the previous cycle, in that one cycle, and the lowest lane
+index wins a tie.
+
+A bitmap bank takes at most as many claim writes in a cycle as it has free
+ports, merged by word with the bit mask. A candidate beyond that is not
+granted and retries, so every granted claim is written in the cycle of its
+grant. A read of a word that is written in the same cycle takes the written
+data by a bypass, and the two ports of a bank never address one word in a
+cycle in which either writes.
+
+A lane whose frontier is full spills accepted pixels to the seed queue. A
+lane whose frontier is empty refills from the queue head, whatever region the
+entry belongs to, and flushes its moment unit first when the region changes.
+A spill into a full queue drops the pixel, sets ERRORS[2] and marks the
+region's record incomplete, and the component's verdict carries that mark.
+The grow phase ends when every lane is idle, the queue is empty and every
+flush has been written.
+
+1.5 Records and refine passes
+-----------------------------
+
+A moment unit flushes its sums to the region's record slot. The first flush
+to a slot in a tile writes the sums, and every later flush reads, adds and
+writes. A written flag per slot, cleared at tile start, tells the two apart,
+and a slot never written in a tile reads as zero.
+
+Pass 1 solves each region from its grown sums. Passes 2 and 3 rescan the
+region's window: a pixel takes part when its visited bit in the current half
+is set and it lies in the window. Its weight follows from its residual
+against the previous plane (section 3.4), and the nine sums are formed again
+with that weight. The pixel count N is not recomputed.
+
+The plane of a region is the result of pass 3. Its flags record an empty
+region (EMPTY), a singular system in the pass that produced the plane
+(SINGULAR), and a pass 2 or 3 without inliers that kept the previous plane
+(NO_INLIER).
+
+
+2. Tile schedule and cycle budget
+=================================
+
+The block must complete one worst-case tile every 3,600 ``clk`` cycles at
+four lanes in a sustained run with the verdict stream always ready. A
+worst-case tile has 16 components, 48 regions and 2,048 region pixels, which
+is half the tile. The testbench measures the figure ``tile_cycles`` as the
+largest interval between the last verdicts of consecutive tiles. The next
+tile streams in during the three phases and needs at most 1,024 cycles, so
+the input never sets the pace.
+
+The budget at ``LANES`` = 4 is divided as follows.
+
+=========  =====================================================  ======
+Phase      Bound                                                  Cycles
+=========  =====================================================  ======
+Grow       lane issue and memory ports (section 2.1)              1,450
+Refine     window scans and solves, overlapped (section 2.2)      1,150
+Verdict    16 pad tests, overlapped with the last solves            100
+Margin                                                              900
+Total                                                             3,600
+=========  =====================================================  ======
+
+2.1 Grow phase
+--------------
+
+A lane issues one pop every 2 cycles, so four lanes pop 2 pixels a cycle and
+the 2,048 pops take 1,024 cycles. The remaining 426 cycles of the grow budget
+cover region dispatch and descriptor reads, the loop fill at each of the 48
+region starts, the flushes, and the tail in which fewer regions remain than
+lanes. The 2,048 pops make about 3,300 neighbor tests.
+
+Each pop needs the visited bits of three rows (its own row in its own bank,
+the rows above and below in the other bank), the heights of its free
+neighbors, and on average one claim write. The ports and the demand a pop can
+place on them are compared below.
+
+============================  =====  ======================  ==================
+Resource                      Ports  Demand a pop, no reuse  Allowed at 2 pops
+============================  =====  ======================  ==================
+Visited bitmap, two 2P banks  4      3 reads and 1 write     2
+Active tile, two 1P banks     2      about 1.3 reads         1
+============================  =====  ======================  ==================
+
+Without reuse the phase is bound by the bitmap at one pop a cycle, about
+2,200 cycles, which leaves no margin. Each lane therefore keeps its last
+bitmap words and tile words in small caches, and the claim broadcast keeps
+the cached bitmap words current. Up to four lanes the phase must be bound by
+the lanes and scale as 1/LANES. At five lanes the ports bound it unless the
+caches cut the demand below 2 bitmap and 1 tile access a pop.
+
+The planned grow and tile cycles for each lane count follow from this bound.
+The port model of the reference model replaces them (section 7.1).
+
+=====  ================  ================
+LANES  Grow cycles       Tile cycles
+=====  ================  ================
+3      1,930             3,180
+4      1,450             2,700
+5      1,250 to 1,450    2,500 to 2,700
+=====  ================  ================
+
+2.2 Refine and verdict phases
+-----------------------------
+
+The refine phase makes 144 solves (48 regions, 3 passes) and two window
+scans per region. The windows of one tile are disjoint, so one pass scans at
+most 4,096 pixels, which takes 512 cycles at 8 pixels a cycle and 1,024 for
+passes 2 and 3. At one solve every 7 cycles on average the solves take 1,008
+cycles. The solver works on one region while the scanner reads the next, so
+the phase takes the longer of the two plus the fill and drain of the solver
+pipeline, 1,150 cycles in all. A pass-1 solve can start as soon as the
+region's last flush has landed, which shortens the phase further.
+
+Record traffic is 8 reads and 8 writes per region per pass, 768 accesses a
+pass, which take 384 cycles on the two ports and fit beside the scans. The
+16 pad tests overlap the last solves.
+
+
+3. Arithmetic
+=============
+
+Every quantity is an integer or a fixed-point value with the formats of
+section 3.1. All sums are exact, and rounding and saturation happen only in
+the solver and the pad test, following the rules of section 3.2.
+
+3.1 Formats
+-----------
+
+The formats of the inputs, the descriptor fields and the results are listed
+below. Heights are in height steps, the least step of the height map.
+
+==================================  ===============================  ====================
+Quantity                            Format                           Range
+==================================  ===============================  ====================
+height z                            12-bit unsigned                  0 to 4,095
+confidence, weight w                4-bit unsigned                   0 to 15
+seed offsets dx = x - sx, dy        7-bit signed                     -63 to 63
+a, height at the seed               16-bit unsigned, 4 fraction      0 to 4,095.9375
+b, c, slopes in steps per pixel     24-bit signed, 12 fraction       -2,048 to 2,047.9998
+RESID_T1, RESID_T2                  12-bit unsigned                  0 to 4,095
+nominal height, lift and e2e limit  12-bit unsigned                  0 to 4,095
+tilt limit, steps per pixel         8-bit unsigned, 8 fraction       0 to 0.996
+residual R                          31-bit signed, 12 fraction       below 2^30
+lift, verdict field                 16-bit signed, 4 fraction        -2,048 to 2,047.9375
+end-to-end difference E             31-bit signed, 12 fraction       below 2^30
+==================================  ===============================  ====================
+
+3.2 Rounding and saturation
+---------------------------
+
+Round(x) rounds the magnitude of x to nearest by adding half an LSB and
+truncating, and then restores the sign, so ties go away from zero. This is
+the rounding quantizer of *Number Representation, Quantization Effects, and
+Filter Structures*, section "Rounding and Truncation", applied to the
+magnitude. Its error lies within half a step, as *Digital Filter Structures
+and Quantization Effects*, section 6.3, gives for rounding. Truncation would
+bias every plane by half a step, and applying the rule to the magnitude keeps
+a slope and its mirror image equal in size.
+
+Sat16u clamps to [0, 65535] and Sat24s to [-2^23, 2^23 - 1]. The verdict's
+lift field clamps to [-2^15, 2^15 - 1]. A result never wraps, because a
+wrapped slope or height would change sign and turn a pass into a failure.
+This is the clipping quantizer of *Digital Filter Structures and Quantization
+Effects*, section 6.7, and the choice of *Number Representation, Quantization
+Effects, and Filter Structures*, section "Saturation vs Wrap-Around", and of
+*IIR Filter Structures*, section "Finite-Precision Effects".
+
+The accumulators are never rounded or saturated. They are sized for the
+worst-case region (section 3.3), so no sum can overflow for any input. This
+is the worst-case bound of *Number Representation, Quantization Effects, and
+Filter Structures*, section "Scaling to Prevent Overflow", and criterion 1 of
+*Digital Filter Structures and Quantization Effects*, section 6.7. A product
+of two M-bit operands needs 2M bits, and reducing it adds an error each time
+(*Digital Filters Design for Signal and Image Processing*, section 7.4.3.4).
+Products therefore keep their full width, and each result is rounded once,
+when it is stored, as *IIR Filter Structures*, section "Direct Form I", does
+with a double-length accumulator.
+
+3.3 Moment sums
+---------------
+
+For each pixel of a region the moment unit takes w = confidence (pass 1) and
+z = height, with dx and dy relative to the region's seed. The worst-case
+region is the whole tile, 4,096 pixels of weight 15 and height 4,095, with
+every offset taken at 63 in magnitude. Every sum is sized for it as
+follows.
+
+========  ====================  =============================================  ===========
+Sum       Definition            Worst-case magnitude                           Width
+========  ====================  =============================================  ===========
+S         sum w                 4,096 x 15 = 61,440 < 2^16                     16 unsigned
+Sx, Sy    sum w*dx, w*dy        61,440 x 63 = 3,870,720 < 2^22                 23 signed
+Sz        sum w*z               61,440 x 4,095 = 251,596,800 < 2^28            28 unsigned
+Sxx, Syy  sum w*dx*dx, w*dy*dy  61,440 x 3,969 = 243,855,360 < 2^28            28 unsigned
+Sxy       sum w*dx*dy           243,855,360 < 2^28                             29 signed
+Sxz, Syz  sum w*dx*z, w*dy*z    61,440 x 63 x 4,095 = 15,850,598,400 < 2^34    35 signed
+N         pixel count           4,096 < 2^13                                   13 unsigned
+========  ====================  =============================================  ===========
+
+The nine weighted sums take 245 bits. They are packed LSB first as S [15:0],
+Sx [38:16], Sy [61:39], Sz [89:62], Sxx [117:90], Syy [145:118], Sxy
+[174:146], Sxz [209:175] and Syz [244:210]. In passes 2 and 3 the weight
+never exceeds the confidence, so the same widths hold.
+
+3.4 Residual weights
+--------------------
+
+In passes 2 and 3 every pixel of the region is weighted by its residual
+against the previous plane (a, b, c). The residual is exact, with 12 fraction
+bits::
+
+    R  = (z << 12) - ((a << 8) + b*dx + c*dy)
+
+    w' = conf        if |R| <= (RESID_T1 << 12)
+         conf >> 1   else if |R| <= (RESID_T2 << 12)
+         0           otherwise
+
+The terms z << 12 and a << 8 lie in [0, 2^24) and enter R with opposite
+signs, and b*dx and c*dy are at most 63 x 2^23 in magnitude. So
+\|R\| < 2^24 + 63 x 2^24 = 2^30, and R fits 31 bits signed. The nine sums are
+then formed with w' in place of w.
+
+3.5 Plane solve
+---------------
+
+The solver takes the nine sums of a region and returns a, b, c and its
+flags. The results must equal the following definition bit for bit, and the
+solver's micro-architecture is otherwise free.
+
+1. If S = 0, pass 1 returns a = b = c = 0 with EMPTY, and passes 2 and 3
+   keep the previous plane and set NO_INLIER. The solve stops here.
+2. The centred moments are formed exactly::
+
+       Cxx = S*Sxx - Sx*Sx      Cyy = S*Syy - Sy*Sy      Cxy = S*Sxy - Sx*Sy
+       Cxz = S*Sxz - Sx*Sz      Cyz = S*Syz - Sy*Sz
+
+3. k1 is the smallest k >= 0 with max(\|Cxx\|, \|Cyy\|, \|Cxy\|) < 2^(22+k), and
+   mxx = Round(Cxx / 2^k1), likewise myy and mxy. k2 is the smallest k >= 0
+   with max(\|Cxz\|, \|Cyz\|) < 2^(22+k), and mxz and myz are formed alike.
+4. The products are exact::
+
+       P  = mxx*myy             D  = P - mxy*mxy
+       Nb = mxz*myy - myz*mxy   Nc = myz*mxx - mxz*mxy
+
+5. The system is singular if D <= (P >> 10), which includes D <= 0. A
+   singular solve returns a = Sat16u(Round(16*Sz / S)), b = c = 0 and
+   SINGULAR.
+6. Otherwise e = max(0, bitlen(D) - 24) and Dm = Round(D / 2^e). If
+   Dm = 2^24, then Dm = 2^23 and e = e + 1. With t = 12 + k2 - k1 - e::
+
+       b = Sat24s(Round(Nb * 2^t / Dm))
+       c = Sat24s(Round(Nc * 2^t / Dm))
+
+   t can be negative, and the division is one of exact rationals.
+7. The height at the seed is::
+
+       a = Sat16u(Round((Sz * 2^16 - (b*Sx + c*Sy) * 2^4) / (S * 2^12)))
+
+   Sat16u of a negative value is 0.
+
+A region's final flags are EMPTY from pass 1, SINGULAR if the pass that
+produced the final plane was singular, and NO_INLIER if pass 2 or 3 kept the
+previous plane. A pass that keeps the plane keeps the earlier flags and adds
+NO_INLIER. An empty region stays empty, because passes 2 and 3 find no
+visited pixels in it.
+
+The widths inside the solve follow from section 3.3. Each centred moment
+is half a sum over all ordered pixel pairs, for example
+Cxz = 1/2 sum w_i*w_j*(dx_i - dx_j)*(z_i - z_j). Two pixels of one tile lie
+at most 63 apart, and the weight products add up to S^2 < 2^32, so
+0 <= Cxx, Cyy < 2^43, \|Cxy\| < 2^43 and \|Cxz\|, \|Cyz\| <= S^2 x 63 x 4,095 / 2
+< 2^49. The products S*Sxz and Sx*Sz are each below 2^50 before the
+subtraction. The scale k1 is therefore at most 21 and k2 at most 27, every
+mantissa is at most 2^22 in magnitude and fits 24 bits signed, P and \|D\| are
+at most 2^44, \|Nb\| and \|Nc\| at most 2^45, e is at most 21, and t lies
+between -30 and 39.
+
+The singular test treats a region as a line when the squared correlation of
+its x and y offsets exceeds about 1 - 2^-10, which covers single pixels,
+rows, columns and diagonals.
+
+3.6 Pad test
+------------
+
+The pad test of component c takes the body plane (ab, bb, cb), the pad planes
+with their flags and counts, and the pad seeds (xA, yA) and (xB, yB). A pad
+is usable when its N > 0 and its EMPTY flag is clear.
+
+::
+
+    ref       = (aA + aB + 1) >> 1      both pads usable
+                aA or aB                one pad usable
+                0                       no pad usable
+    lift      = ab - ref - (nominal << 4)
+    lift_fail = lift > (lift_limit << 4)
+    tilt_fail = |bb| > (tilt_limit << 4)  or  |cb| > (tilt_limit << 4)
+    E         = bb*(xA - xB) + cb*(yA - yB)
+    tomb_fail = |E| > (e2e_limit << 12)
+    missing   = (body N == 0)
+
+When the body is missing, the three fail bits and the lift field are 0. The
+lift has 4 fraction bits and lies within [-131,055, 65,535], so it is formed
+in 18 bits signed, and the verdict field is Sat16s(lift). The tilt limit has
+8 fraction bits and is shifted by 4 to meet the 12 fraction bits of the
+slopes. E has 12 fraction bits, and \|E\| <= 2 x 63 x 2^23 < 2^30. The verdict
+word is specified in the interface specification, section 3.
+
+
+4. Memories
+===========
+
+All ten macros are the kit's, each behind a wrapper that ties ``*_DLY`` to 1
+and the BIST inputs inactive and holds the macro enables inactive while
+``test_mode`` is 1. The wrapper's instance carries the name below, and the
+macro inside it is ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 18 26
+
+   * - Instance
+     - Macro
+     - Use
+     - Word and address
+   * - ``u_tile0_even``, ``u_tile0_odd``, ``u_tile1_even``, ``u_tile1_odd``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - two tiles, bank y[0]
+     - 4 pixels of one beat, {y[5:1], x[5:2]}
+   * - ``u_visit_even``, ``u_visit_odd``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - visited bitmap, bank y[0]
+     - bit i is pixel x = 16*x[5:4] + i, {half, y[5:1], x[5:4]}
+   * - ``u_seed_queue``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - seed queue
+     - one spilled pixel with its slot
+   * - ``u_record_lo``, ``u_record_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - region records
+     - {slot[5:0], word[2:0]}
+   * - ``u_descriptors``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - descriptor table
+     - {page, comp[3:0], word[2:0]}
+
+4.1 Access timing
+-----------------
+
+Every wrapper registers the macro output, so reads have a latency of 2. A
+request presented at the wrapper inputs in cycle n, driven from flops, is
+sampled by the macro at the edge that ends cycle n, the capture register
+takes the macro output at the edge that ends cycle n+1, and the data is valid
+in cycle n+2. A write presented in cycle n is done at the edge that ends
+cycle n, and a read of that word presented in cycle n+1 or later returns the
+new data. The capture register holds its value until the next read.
+
+The macros' clock-to-output at the slow corner is 6.4 to 6.7 ns for the
+512-word macros and 5.1 ns for the 256-word macros, against a period of
+8.695 ns. The capture register is therefore placed at the macro pins with no
+logic in between, while the address may pass one level of muxing, because it
+has about 5 ns of slack.
+
+On a two-port macro the two ports never address one word in one cycle when
+either writes. The requester avoids it, and the bitmap wrapper asserts it.
+
+4.2 Records
+-----------
+
+A record slot holds 8 words in each record macro. Word k of ``u_record_lo``
+holds bits [32k+31:32k] of the packed moment vector of section 3.3, padded
+with zeros to 256 bits. ``u_record_hi`` holds the count, the flags and the
+plane as follows.
+
+====  =========  ==============================================
+Word  Bits       Field
+====  =========  ==============================================
+0     12:0       N, pixel count
+0     16         incomplete (a pixel was dropped by the queue)
+1     15:0       a
+1     16         EMPTY
+1     17         SINGULAR
+1     18         NO_INLIER
+2     31:0       b, sign-extended
+3     31:0       c, sign-extended
+4-7              unused
+====  =========  ==============================================
+
+4.3 Bitmap initialization
+-------------------------
+
+After every release of ``rst_n`` both halves of the bitmap are cleared (256
+words a bank) before the first grow, and STATUS[5] shows completion. The
+clear overlaps the first tile's 1,024-beat input, so it costs no throughput.
+During the refine phase the idle half is cleared for the next tile on the
+port that the refine reads leave free.
+
+
+5. Floorplan and clocking
+=========================
+
+5.1 Outline
+-----------
+
+Starting utilization counts standard cells, with scan, and macros over the
+core, as the flow's floorplan command counts it. The macro areas follow from
+the kit's abstracts.
+
+====================================  =======  ================  ==========
+Macro                                 Count    Size (um)         Area (mm2)
+====================================  =======  ================  ==========
+RM_IHPSG13_1P_512x64_c2_bm_bist       4        784.48 x 191.34   0.600
+RM_IHPSG13_2P_256x16_c2_bm_bist       2        419.95 x 136.97   0.115
+RM_IHPSG13_2P_512x32_c2_bm_bist       3        685.49 x 219.77   0.452
+RM_IHPSG13_1P_256x32_c2_bm_bist       1        416.64 x 118.78   0.049
+Total                                 10                         1.217
+====================================  =======  ================  ==========
+
+With about 0.59 mm2 of standard cells (31,000 cells at about 19 um2) and
+1.217 mm2 of macros, 53% gives a core of (0.59 + 1.217) / 0.53 = 3.41 mm2.
+At an aspect ratio of 1.3:1 the core is about 2.10 x 1.62 mm, and the die
+adds the ring margin. The trial synthesis replaces the cell area, and the
+outline is fixed at RTL freeze.
+
+5.2 Macro placement
+-------------------
+
+Every macro has its pins on its bottom edge, on Metal2. No macro is rotated,
+and each faces the logic it serves. Data enters at the north and leaves at
+the east, and the macros are placed along that flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Place
+     - Macros
+     - Orientation
+     - Reason
+   * - North row
+     - ``u_tile0_even``, ``u_tile1_even``, with the height-stream pins in
+       the gap between them
+     - R0, pins down
+     - the input enters at the north, and the even banks face the lanes
+   * - South row
+     - ``u_tile0_odd``, ``u_tile1_odd``
+     - MX, pins up
+     - the odd banks face the lanes from the other side
+   * - West column
+     - ``u_seed_queue``, ``u_visit_even``, ``u_visit_odd``
+     - R0 or MX, pins toward a channel that opens east
+     - the grow memories sit beside the lanes
+   * - East column
+     - ``u_record_lo``, ``u_record_hi``, ``u_descriptors``
+     - R0 or MX, pins toward a channel that opens west
+     - records between the moment units and the solver, descriptors near
+       the AHB pins at the southeast
+   * - Centre
+     - no macro
+     -
+     - lanes and cross-lane check in the west half, solver, refine scanner
+       and pad test in the east half
+
+The two rows take 2 x 191 um of the 1,620 um core height, which leaves about
+1,240 um for the columns. The west column stacks 220 + 2 x 137 = 494 um of
+macros and the east column 2 x 220 + 119 = 559 um, and each column is
+685 um wide, which leaves a centre about 600 um wide between them.
+
+5.3 Channels and routing
+------------------------
+
+The macros block Metal1 to Metal4, so signals run on Metal1 to Metal5 and
+only Metal5 crosses a macro. The lane-to-bank buses cross the north and
+south channels on Metal2 to Metal4. A tile macro has about 205 used pins
+along its 784 um edge, which leave it vertically at the 0.48 um pitch of
+Metal2 and Metal4. Channels are at least 40 um wide, which gives about 95
+horizontal Metal3 tracks at 0.42 um, and a channel is widened where more
+signals run along it than that. Soft blockages keep logic out of the channel
+mouths.
+
+5.4 Power grid
+--------------
+
+The grid uses Metal1 rails, Metal5 straps over and between the macros
+(crossing the macros' Metal4 supply pins), and TopMetal1 and TopMetal2, with
+the block's supply pins on TopMetal2. Static IR drop is at most 3% on each
+rail. The level is flat, so the whole 3% belongs to it and is not shared
+with another level.
+
+5.5 Clocks
+----------
+
+The clock ``clk`` enters at the southwest corner. A placed trunk takes it to
+the block's centre, which halves the longest route from the tree's root from
+about 3.7 mm (corner to corner) to about 1.9 mm, and the register tree
+drives the flops and the SRAM clock pins from there. ``hclk`` enters on the
+south edge beside the AHB pins and serves only the AHB front end and its
+half of the bridge.
+
+Insertion delay from the clock port is at most 3.0 ns and skew at most
+0.6 ns, both at the port registers, the flops and the macro clock pins. The
+project's own script measures both, because the sign-off figures leave out
+the macro clock pins. Clock gates (``sg13g2_slgcp_1`` behind
+``clock_gate``) turn off idle lanes, moment units and the solver, and their
+test enable is ``scan_en``.
+
+The clock constraints are given below.
+
+=========  =======================  =====================  ==================
+Clock      Period                   Setup uncertainty      Hold uncertainty
+=========  =======================  =====================  ==================
+``clk``    8.695 ns (115 MHz)       0.261 ns (3%)          0.05 ns
+``hclk``   16.666 ns (60 MHz)       0.5 ns (3%)            0.05 ns
+shift      40 ns (25 MHz), both     1.2 ns (3%)            0.05 ns
+=========  =======================  =====================  ==================
+
+5.6 Hold at the macro inputs
+----------------------------
+
+The macros need up to 0.85 ns of hold on the address and 0.98 ns on the data
+at the slow corner, against about 0.4 ns of flop clock-to-output. The macro
+clock pins are therefore placed 0.5 ns early, within the skew budget, and
+hold buffers cover the rest. The early clock also adds 0.5 ns to the capture
+of the macro output, and it costs the address and data setup 0.5 ns out of
+about 5 ns of slack.
+
+==============================  =======  =======
+Hold at the slow corner (ns)    Address  Data
+==============================  =======  =======
+Macro hold                      0.85     0.98
+Hold uncertainty                0.05     0.05
+Flop clock-to-output            0.40     0.40
+Deficit at equal clock arrival  0.50     0.63
+Macro clock early by            0.50     0.50
+Left to hold buffers            0.00     0.13
+==============================  =======  =======
+
+About 670 macro inputs are driven from flops. Each needs at most one
+``sg13g2_buf_2`` for the remaining 0.13 ns, so the estimate is at most 670
+hold buffers, about 2% of the cells, and fewer where a mux already delays
+the path. The first placement reports the count at both corners.
+
+The late kit release bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``, and replacing one delay cell
+on each macro input by a chain of buffers would change about 12.7% of the
+instances, over the 8% that the ECO may change. The four cells are therefore
+never used, from the first synthesis on.
+
+5.7 Timing across levels and scan
+---------------------------------
+
+The level is flat: ``haiphong_aoi`` is one partition, so flat timing across
+a hierarchy does not apply, and the sign-off timing already sees every path.
+
+Scan replaces every flop and stitches chains by location, 15 chains in
+``clk`` and one in ``hclk``, none across domains, so no lockup latch is
+needed. No chain exceeds 700 flops.
+
+
+6. Resets and modes
+===================
+
+6.1 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and
+``scan_en`` are 1 and both clock ports carry the tester's 25 MHz clock. The
+SRAM wrappers hold every macro enable inactive while ``test_mode`` is 1, so
+shifting never writes a macro, and ``reset_sync`` passes its reset input
+straight through.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Each is asserted asynchronously and released through the two-stage
+``reset_sync`` of its domain, and either may come alone. A domain's in-reset
+level is the output of its reset synchronizer, and it crosses to the other
+domain through ``sync_2ff``. While either domain is in reset, both halves of
+the bridge hold their toggles and holding registers at reset, so a lone reset
+can neither replay nor invent a transfer. The effect of each reset at the
+ports is given in the interface specification, section 6.
+
+Assertion clears a domain's registers at once, so the domain's own
+pipelines need no clock edges, and the minimum length is set by the bridge.
+For a lone reset of domain A, with the other domain B, two conditions must
+hold:
+
+* B must capture A's in-reset level at all. The level lasts at least the
+  input pulse L plus one period of A, and it must span two edges of B.
+* B must have cleared its half of the bridge before A's half first samples
+  B's toggle after release. B clears its half at most three of its periods
+  after the assertion (one edge may be lost to a metastable first stage). A
+  leaves reset at the second A edge after the input rises, at least one
+  period of A later, and its toggle synchronizer samples one period after
+  that. Otherwise A's half could see a stale toggle and invent a transfer.
+
+The two conditions give the following lengths.
+
+==========================================  =============  ===============
+Condition                                   ``rst_n``      ``hresetn``
+==========================================  =============  ===============
+Level seen, L >= 2 T_B - T_A                24.6 ns        0.7 ns
+Toggle cleared in time, L >= 3 T_B - 2 T_A  32.6 ns        none
+Specified minimum                           66.7 ns        66.7 ns
+==========================================  =============  ===============
+
+The specification sets four ``hclk`` periods, 66.7 ns, for either reset, with
+both clocks running. That is about twice the longest requirement, and the
+rest covers the reset tree's insertion delay and the synchronizers' setup.
+Resets asserted together need no more, because both halves are then cleared
+directly.
+
+After every release of ``rst_n`` both bitmap halves are cleared
+(section 4.3), the expected page is 0, no page is pending, both tile buffers
+are empty and the registers hold their reset values. The SRAM contents are
+not cleared, and the descriptor pages must be committed again.
+
+
+7. Figures
+==========
+
+The figures below come from runs that have not been made yet. Each is filled
+in from its run, and the run's record names the database.
+
+7.1 Port model
+--------------
+
+The reference model's port model gives the grow cycles, cache hit rates and
+port occupancy at each lane count from a transaction model of the ports. It
+decides the lane count together with the trial synthesis.
+
+=====  ================  ================  ================  ================
+LANES  Grow cycles       Bitmap hit rate   Port occupancy    Tile cycles
+=====  ================  ================  ================  ================
+3      not yet measured  not yet measured  not yet measured  not yet measured
+4      not yet measured  not yet measured  not yet measured  not yet measured
+5      not yet measured  not yet measured  not yet measured  not yet measured
+=====  ================  ================  ================  ================
+
+7.2 Cells by unit at first synthesis
+------------------------------------
+
+The planned cells at ``LANES`` = 4 are about 32,000 before clock tree,
+repair and hold buffers. The trial synthesis gives each unit's count against
+that plan. If the block is still far from 31,000 cells with ``LANES`` within
+3 to 5, the planned size is corrected, and no function is cut or padded.
+
+======================================  =======  ================
+Units                                   Planned  First synthesis
+======================================  =======  ================
+Grow lanes with their caches (4)        9,200    not yet measured
+Moment units (4)                        6,400    not yet measured
+Cross-lane check                        2,500    not yet measured
+Refine scanner                          2,500    not yet measured
+Plane solver                            6,000    not yet measured
+Seed queue, dispatch, sequencer         1,200    not yet measured
+AHB, bridge, registers, descriptors     2,000    not yet measured
+Input writer, pad test, verdict output  1,500    not yet measured
+Macro capture registers and wrappers    700      not yet measured
+Total                                   32,000   not yet measured
+======================================  =======  ================
+
+7.3 Chosen lane count
+---------------------
+
+The chosen ``LANES`` is not yet measured. It is set from the port model and
+the trial synthesis. If it differs from four, this section derives that
+count's tile bound from the measured grow share, and the throughput target
+is revised with the outline at RTL freeze.
+
+7.4 Placed timing
+-----------------
+
+The placed timing is not yet measured. The first placement reports setup and
+hold slack at the slow and fast corners, the setup slack at the slow corner
+with the wire capacitance raised by 12%, the hold-buffer count of
+section 5.6, and where the slowest paths lie. They are expected at the macro
+outputs, the cross-lane check and the solver's multipliers.
+
+==========================================  ================
+Figure                                      Value
+==========================================  ================
+Setup slack, slow corner                    not yet measured
+Setup slack, slow corner, capacitance +12%  not yet measured
+Hold slack, fast corner                     not yet measured
+Hold buffers                                not yet measured
+Utilization                                 not yet measured
+==========================================  ================
