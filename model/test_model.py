@@ -2,6 +2,8 @@
 # test_model.py    Hand-computed checks of the reference model
 # ----------------------------------------------------------------------------
 
+import random
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -92,6 +94,44 @@ def test_slope_saturates():
 # ----------------------------------------------------------------------------
 # Zero weight and singular rules
 # ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("seed", range(6))
+def test_solve_tracks_exact_least_squares(seed):
+    # block mantissas keep b and c within 2 LSB of the exact fit, a within 2 LSB
+    generator = random.Random(seed)
+    size = generator.choice((5, 17, 40, 64))
+    x0 = generator.randint(0, 64 - size)
+    y0 = generator.randint(0, 64 - size)
+    slope_x = generator.uniform(-30, 30)
+    slope_y = generator.uniform(-30, 30)
+    centre = 2048
+    tile = Tile.blank(0, 0)
+    for y in range(y0, y0 + size):
+        for x in range(x0, x0 + size):
+            height = centre + slope_x * (x - x0 - size / 2) + slope_y * (y - y0 - size / 2)
+            tile.heights[y][x] = min(4095, max(0, round(height + generator.gauss(0, 40))))
+            tile.confidences[y][x] = generator.randint(1, 15)
+    seed_point = (generator.randint(x0, x0 + size - 1), generator.randint(y0, y0 + size - 1))
+    pixels, plane = pass_one(tile, seed_point, (x0, y0, x0 + size - 1, y0 + size - 1), band=(0, 4095))
+    assert len(pixels) == size * size
+
+    weights = [tile.confidences[y][x] for x, y in pixels]
+    sums = moment_sums(tile, pixels, seed_point, weights)
+    S, Sx, Sy, Sz = sums["S"], sums["Sx"], sums["Sy"], sums["Sz"]
+    Cxx = S * sums["Sxx"] - Sx * Sx
+    Cyy = S * sums["Syy"] - Sy * Sy
+    Cxy = S * sums["Sxy"] - Sx * Sy
+    Cxz = S * sums["Sxz"] - Sx * Sz
+    Cyz = S * sums["Syz"] - Sy * Sz
+    determinant = Cxx * Cyy - Cxy * Cxy
+    exact_b = Fraction(Cxz * Cyy - Cyz * Cxy, determinant) * 4096
+    exact_c = Fraction(Cyz * Cxx - Cxz * Cxy, determinant) * 4096
+    exact_a = (Fraction(Sz) - exact_b / 4096 * Sx - exact_c / 4096 * Sy) / S * 16
+    assert plane.flags == 0
+    assert abs(plane.b - exact_b) <= 2
+    assert abs(plane.c - exact_c) <= 2
+    assert abs(plane.a - exact_a) <= 2
+
 
 def test_zero_weight_rules():
     tile = region_tile(lambda x, y: 100, 10, 10, 12, 12, confidence=0)
