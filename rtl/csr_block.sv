@@ -250,9 +250,11 @@ module csr_block (
   end
 
   // One bridge request at a time
-  one_request: assert property (
-    @(posedge clk) disable iff (!rst_n) bus_valid |-> !(op_valid | desc_wait)
-  );
+  always @(posedge clk) begin
+    if (rst_n & bus_valid) begin
+      assert (!(op_valid | desc_wait));
+    end
+  end
 
   // Errors, write one to clear; a new event wins over the clear
   always_ff @(posedge clk or negedge rst_n) begin

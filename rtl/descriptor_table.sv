@@ -125,8 +125,10 @@ module descriptor_table (
   assign host_rdata    = memory_rdata;
 
   // Host never waits more than the limit
-  host_wait_bounded: assert property (
-    @(posedge clk) disable iff (!rst_n) host_wait <= 4'(HOST_WAIT_LIMIT)
-  );
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (host_wait <= 4'(HOST_WAIT_LIMIT));
+    end
+  end
 
 endmodule

@@ -199,8 +199,10 @@ module tile_writer (
   assign odd_rdata  = active_buffer ? tile1_odd_rdata : tile0_odd_rdata;
 
   // Writes only reach a buffer that is not being read
-  write_not_active: assert property (
-    @(posedge clk) disable iff (!rst_n) write_valid |-> !(buffer_full[write_buffer] & (write_buffer == active_buffer) & (even_en | odd_en))
-  );
+  always @(posedge clk) begin
+    if (rst_n & write_valid) begin
+      assert (!((write_buffer == active_buffer) & (even_en | odd_en)));
+    end
+  end
 
 endmodule
