@@ -96,7 +96,9 @@ tile whether or not ``s_axis_tlast`` is set on it. Two cases are errors:
 * ``s_axis_tlast`` on a beat other than beat 1023 sets ERRORS[1] and is
   otherwise ignored.
 
-After ``rst_n`` the first accepted beat is beat 0 of a tile.
+A beat 0 without ``s_axis_tuser`` and a beat 1023 without ``s_axis_tlast``
+are not errors. After ``rst_n`` the first accepted beat is beat 0 of a
+tile.
 
 2.3 Flow control
 ----------------

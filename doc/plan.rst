@@ -215,7 +215,9 @@ the cached bitmap words current. Up to four lanes the phase must be bound by
 the lanes and scale as 1/LANES. At five lanes the ports bound it unless the
 caches cut the demand below 2 bitmap and 1 tile access a pop.
 
-The planned grow and tile cycles for each lane count follow from this bound.
+The planned grow and tile cycles for each lane count follow from this bound,
+with the grow budget scaled as 1/LANES and limited by the ports at five
+lanes.
 The port model of the reference model replaces them (section 7.1).
 
 =====  ================  ================
@@ -223,7 +225,7 @@ LANES  Grow cycles       Tile cycles
 =====  ================  ================
 3      1,930             3,180
 4      1,450             2,700
-5      1,250 to 1,450    2,500 to 2,700
+5      1,160 to 1,450    2,410 to 2,700
 =====  ================  ================
 
 2.2 Refine and verdict phases
@@ -644,7 +646,10 @@ shift      40 ns (25 MHz), both     1.2 ns (3%)            0.05 ns
 ----------------------------
 
 The macros need up to 0.85 ns of hold on the address and 0.98 ns on the data
-at the slow corner, against about 0.4 ns of flop clock-to-output. The macro
+at the slow corner, with about 0.1 ns of clock and data slew, against about
+0.4 ns of flop clock-to-output. The hold rises by about 0.03 ns for each
+further 0.1 ns of clock slew, so the macro clock pins are held to the same
+slew as the flops. The macro
 clock pins are therefore placed 0.5 ns early, within the skew budget, and
 hold buffers cover the rest. The early clock also adds 0.5 ns to the capture
 of the macro output, and it costs the address and data setup 0.5 ns out of
