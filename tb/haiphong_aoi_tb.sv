@@ -1,0 +1,1371 @@
+// ----------------------------------------------------------------------------
+// haiphong_aoi_tb.sv    Self-checking top-level testbench of haiphong_aoi
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module haiphong_aoi_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int MAX_TILES  = 32;
+  localparam int BEATS      = 1024;
+  localparam int RESULTS    = 4096;
+
+  localparam logic [11:0] A_ID          = 12'h000;
+  localparam logic [11:0] A_CTRL        = 12'h004;
+  localparam logic [11:0] A_COMMIT      = 12'h008;
+  localparam logic [11:0] A_STATUS      = 12'h00C;
+  localparam logic [11:0] A_RESID_T1    = 12'h010;
+  localparam logic [11:0] A_RESID_T2    = 12'h014;
+  localparam logic [11:0] A_ERRORS      = 12'h018;
+  localparam logic [11:0] A_TILES       = 12'h01C;
+  localparam logic [11:0] A_TILE_CYCLES = 12'h020;
+  localparam logic [11:0] A_GROW_CYCLES = 12'h024;
+  localparam logic [11:0] A_PIXELS      = 12'h028;
+  localparam logic [11:0] A_SPILLS      = 12'h02C;
+  localparam logic [11:0] A_DESC        = 12'h400;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4841_4F49;
+
+  localparam int ST_PENDING = 0;
+  localparam int ST_OKAY    = 1;
+  localparam int ST_ERROR   = 2;
+  localparam int ST_ABORT   = 3;
+
+  localparam logic [1:0] T_IDLE   = 2'b00;
+  localparam logic [1:0] T_BUSY   = 2'b01;
+  localparam logic [1:0] T_NONSEQ = 2'b10;
+  localparam logic [1:0] T_SEQ    = 2'b11;
+
+  localparam int SINK_READY  = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_STOP   = 2;
+  localparam int SINK_LAST   = 3;
+
+  // ==========================================================================
+  // Run options and failure count
+  // ==========================================================================
+
+  string   test_name = "workload";
+  string   case_name = "workload";
+  string   case_root = "tests/cases";
+  int      seed      = 1;
+  real     clk_period  = 8.695;
+  real     hclk_period = 16.666;
+  int      failures  = 0;
+  longint  cycle     = 0;
+  longint  hcycle    = 0;
+  bit      quiet_done = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= 40)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // xorshift32 so that a run repeats exactly whatever the simulator seeds
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic hresetn = 1'b0;
+
+  realtime clk_high;
+  realtime clk_low;
+  realtime hclk_offset;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
+    clk_low  = clk_period - clk_high;
+    forever begin
+      #(clk_high) clk = 1'b1;
+      #(clk_low)  clk = 1'b0;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    hclk_offset = 1.0 + (seed % 13) * 0.731;
+    #(hclk_offset);
+    forever begin
+      #(hclk_period / 2.0) hclk = 1'b1;
+      #(hclk_period / 2.0) hclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)  cycle  <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [63:0] s_axis_tdata  = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tlast  = 1'b0;
+  logic        s_axis_tuser  = 1'b0;
+  wire         s_axis_tready;
+  wire  [31:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  wire         m_axis_tlast;
+
+  logic        ahb_sel   = 1'b0;
+  logic [11:0] ahb_addr  = '0;
+  logic [1:0]  ahb_trans = T_IDLE;
+  logic        ahb_write = 1'b0;
+  logic [2:0]  ahb_size  = 3'b010;
+  logic [31:0] ahb_wdata = '0;
+  wire         ahb_ready;
+  wire         ahb_readyout;
+  wire         ahb_resp;
+  wire  [31:0] ahb_rdata;
+  wire  [15:0] scan_out;
+
+  haiphong_aoi dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_trans     (ahb_trans),
+    .ahb_write     (ahb_write),
+    .ahb_size      (ahb_size),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_ready     (ahb_ready),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_resp      (ahb_resp),
+    .ahb_rdata     (ahb_rdata),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [31:0] case_config [0:MAX_TILES+2];
+  logic [63:0] case_tiles  [0:MAX_TILES*BEATS-1];
+  logic [31:0] case_desc   [0:MAX_TILES*128-1];
+  logic [31:0] case_expect [0:MAX_TILES*16-1];
+  logic [31:0] case_pixels [0:MAX_TILES-1];
+  int          case_count  = 0;
+  logic [11:0] case_t1     = 12'd8;
+  logic [11:0] case_t2     = 12'd32;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    string files [5];
+    folder   = {case_root, "/", name, "/"};
+    files[0] = "config.hex";
+    files[1] = "tiles.hex";
+    files[2] = "desc.hex";
+    files[3] = "expect.hex";
+    files[4] = "pixels.hex";
+    foreach (files[i])
+      if (!file_exists({folder, files[i]})) begin
+        fail({"missing case file ", folder, files[i]});
+        finish_run();
+      end
+    for (int i = 0; i <= MAX_TILES + 2; i++)
+      case_config[i] = '0;
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "tiles.hex"}, case_tiles);
+    $readmemh({folder, "desc.hex"}, case_desc);
+    $readmemh({folder, "expect.hex"}, case_expect);
+    $readmemh({folder, "pixels.hex"}, case_pixels);
+    case_count = int'(case_config[0]);
+    case_t1    = case_config[1][11:0];
+    case_t2    = case_config[2][11:0];
+    if (case_count < 1 || case_count > MAX_TILES) begin
+      fail($sformatf("case %s has %0d tiles", name, case_count));
+      finish_run();
+    end
+    for (int t = 0; t < case_count; t++)
+      if (tile_components(t) < 1 || tile_components(t) > 16) begin
+        fail($sformatf("case %s tile %0d has %0d components", name, t, tile_components(t)));
+        finish_run();
+      end
+    case_name = name;
+    $display("case %s: %0d tiles, RESID_T1 %0d, RESID_T2 %0d", name, case_count, case_t1, case_t2);
+  endtask
+
+  function automatic int tile_components(input int tile);
+    return int'(case_config[3 + tile]);
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master and fabric
+  // ==========================================================================
+  // Commands go through a queue; each gets an id whose status and read data
+  // land in the result arrays. A phantom command addresses another slave
+  // (ahb_sel low) whose wait states pull the fabric's HREADY low.
+
+  typedef struct packed {
+    logic [15:0] id;
+    logic        write;
+    logic        phantom;
+    logic [1:0]  trans;
+    logic [2:0]  size;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [3:0]  waits;
+    logic        chain;
+  } ahb_cmd_t;
+
+  ahb_cmd_t    ahb_queue [$];
+  int          ahb_status   [0:RESULTS-1];
+  logic [31:0] ahb_result   [0:RESULTS-1];
+  longint      ahb_accepted [0:RESULTS-1];
+  longint      ahb_finished [0:RESULTS-1];
+  logic [11:0] issued_addr  [0:RESULTS-1];
+  int          ahb_next_id  = 0;
+  int          ahb_pending  = 0;
+
+  bit          aph_valid    = 1'b0;
+  ahb_cmd_t    aph          = '0;
+  bit          dph_valid    = 1'b0;
+  ahb_cmd_t    dph          = '0;
+  int          dph_cycles   = 0;
+  int          phantom_wait = 0;
+  bit          err_first    = 1'b0;
+
+  // transfer timing against rst_n
+  bit          dph_must_error    = 1'b0;
+  longint      core_reset_hcycle = -1;
+  longint      dph_hcycle        = 0;
+  int          core_reset_edges  = 0;
+
+  initial
+    for (int i = 0; i < RESULTS; i++) begin
+      ahb_status[i]   = ST_OKAY;
+      ahb_result[i]   = '0;
+      ahb_accepted[i] = 0;
+      ahb_finished[i] = 0;
+      issued_addr[i]  = '0;
+    end
+
+  assign ahb_ready = !dph_valid ? 1'b1 : (dph.phantom ? (phantom_wait == 0) : ahb_readyout);
+
+  always @(negedge rst_n)
+    core_reset_hcycle = hcycle;
+
+  always @(posedge hclk) begin
+    if (!rst_n)
+      core_reset_edges <= core_reset_edges + 1;
+    else
+      core_reset_edges <= 0;
+  end
+
+  task automatic drive_address(input ahb_cmd_t command);
+    ahb_sel   <= !command.phantom;
+    ahb_addr  <= command.addr;
+    ahb_trans <= command.trans;
+    ahb_write <= command.write;
+    ahb_size  <= command.size;
+  endtask
+
+  task automatic drive_idle();
+    ahb_sel   <= 1'b0;
+    ahb_trans <= T_IDLE;
+    ahb_write <= 1'b0;
+  endtask
+
+  always @(posedge hclk or negedge hresetn) begin
+    bit       next_aph_valid;
+    bit       next_dph_valid;
+    ahb_cmd_t next_dph;
+    int       slot;
+    if (!hresetn) begin
+      if (dph_valid) begin
+        ahb_status[dph.id % RESULTS] = ST_ABORT;
+        ahb_pending--;
+      end
+      if (aph_valid) begin
+        ahb_status[aph.id % RESULTS] = ST_ABORT;
+        ahb_pending--;
+      end
+      aph_valid    <= 1'b0;
+      dph_valid    <= 1'b0;
+      err_first    <= 1'b0;
+      phantom_wait <= 0;
+      drive_idle();
+    end else begin
+      next_aph_valid = aph_valid;
+      next_dph_valid = dph_valid;
+      next_dph       = dph;
+
+      // data phase
+      if (dph_valid) begin
+        slot = dph.id % RESULTS;
+        if (ahb_ready) begin
+          ahb_result[slot]   = ahb_rdata;
+          ahb_finished[slot] = hcycle;
+          if (!dph.phantom && ahb_resp) begin
+            ahb_status[slot] = ST_ERROR;
+            if (!err_first)
+              fail($sformatf("ERROR response to 0x%03h without its first cycle", dph.addr));
+          end else begin
+            ahb_status[slot] = ST_OKAY;
+            if (!dph.phantom && dph_must_error)
+              fail($sformatf("OKAY to 0x%03h whose address phase came while rst_n was low", dph.addr));
+            if (!dph.phantom && dph_hcycle <= core_reset_hcycle && !rst_n && core_reset_edges > 4)
+              fail($sformatf("OKAY to 0x%03h still waiting %0d hclk edges into rst_n", dph.addr, core_reset_edges));
+          end
+          ahb_pending--;
+          next_dph_valid = 1'b0;
+          err_first     <= 1'b0;
+        end else begin
+          if (!dph.phantom)
+            err_first <= ahb_resp;
+          dph_cycles <= dph_cycles + 1;
+          if (dph_cycles == 400)
+            fail($sformatf("AHB data phase at 0x%03h not finished after 400 hclk cycles", dph.addr));
+        end
+      end
+      if (dph.phantom && phantom_wait > 0)
+        phantom_wait <= phantom_wait - 1;
+
+      // address phase
+      if (aph_valid && ahb_ready) begin
+        slot = aph.id % RESULTS;
+        ahb_accepted[slot] = hcycle;
+        next_aph_valid = 1'b0;
+        if (aph.trans[1]) begin
+          next_dph       = aph;
+          next_dph_valid = 1'b1;
+          ahb_wdata     <= aph.wdata;
+          phantom_wait  <= aph.phantom ? int'(aph.waits) : 0;
+          dph_cycles    <= 0;
+          dph_must_error <= !rst_n;
+          dph_hcycle     <= hcycle;
+        end else begin
+          ahb_status[slot] = ST_OKAY;
+          ahb_pending--;
+        end
+      end
+
+      // next address
+      if (!next_aph_valid && ahb_queue.size() > 0 && (!next_dph_valid || ahb_queue[0].chain)) begin
+        aph <= ahb_queue[0];
+        next_aph_valid = 1'b1;
+        drive_address(ahb_queue.pop_front());
+      end else if (!next_aph_valid) begin
+        drive_idle();
+      end
+      aph_valid <= next_aph_valid;
+      dph_valid <= next_dph_valid;
+      dph       <= next_dph;
+    end
+  end
+
+  function automatic int ahb_issue(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                   input logic [2:0] size = 3'b010, input logic [1:0] trans = T_NONSEQ,
+                                   input bit chain = 1'b0, input bit phantom = 1'b0, input int waits = 0);
+    ahb_cmd_t command;
+    int       id;
+    id              = ahb_next_id;
+    ahb_next_id     = (ahb_next_id + 1) % 65536;
+    command.id      = 16'(id);
+    command.write   = write;
+    command.phantom = phantom;
+    command.trans   = trans;
+    command.size    = size;
+    command.addr    = addr;
+    command.wdata   = wdata;
+    command.waits   = 4'(waits);
+    command.chain   = chain;
+    ahb_status[id % RESULTS]  = ST_PENDING;
+    issued_addr[id % RESULTS] = addr;
+    ahb_pending++;
+    ahb_queue.push_back(command);
+    return id;
+  endfunction
+
+  // Puts a command on the bus at once, between clock edges, so that the next
+  // hclk edge samples it; used for the first access after a reset release.
+  function automatic int ahb_present_now(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    int id;
+    if (aph_valid || dph_valid || ahb_queue.size() != 0)
+      fail("bus not idle for an immediate access");
+    id        = ahb_issue(write, addr, wdata);
+    aph       = ahb_queue.pop_front();
+    aph_valid = 1'b1;
+    ahb_sel   = 1'b1;
+    ahb_addr  = addr;
+    ahb_trans = T_NONSEQ;
+    ahb_write = write;
+    ahb_size  = 3'b010;
+    return id;
+  endfunction
+
+  task automatic ahb_wait(input int id);
+    int guard;
+    guard = 0;
+    while (ahb_status[id % RESULTS] == ST_PENDING) begin
+      @(posedge hclk);
+      guard++;
+      if (guard == 2000) begin
+        fail("AHB command not finished after 2000 hclk cycles");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ahb_wait_all();
+    int guard;
+    guard = 0;
+    while (ahb_pending > 0) begin
+      @(posedge hclk);
+      guard++;
+      if (guard == 20000) begin
+        fail("AHB queue not drained after 20000 hclk cycles");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output int status, output logic [31:0] rdata, input logic [2:0] size = 3'b010);
+    int id;
+    id = ahb_issue(write, addr, wdata, size);
+    ahb_wait(id);
+    status = ahb_status[id % RESULTS];
+    rdata  = ahb_result[id % RESULTS];
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
+    int          status;
+    logic [31:0] unused;
+    ahb_access(1'b1, addr, value, status, unused);
+    if (status != ST_OKAY)
+      fail($sformatf("write 0x%08h to 0x%03h got %s", value, addr, status_name(status)));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
+    int status;
+    ahb_access(1'b0, addr, '0, status, value);
+    if (status != ST_OKAY)
+      fail($sformatf("read of 0x%03h got %s", addr, status_name(status)));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, what, value, expected, mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size = 3'b010, input string what = "");
+    int          status;
+    logic [31:0] unused;
+    ahb_access(write, addr, wdata, status, unused, size);
+    if (status != ST_ERROR)
+      fail($sformatf("%s %s 0x%03h size %0d got %s, expected ERROR", what, write ? "write" : "read",
+                     addr, size, status_name(status)));
+  endtask
+
+  function automatic string status_name(input int status);
+    case (status)
+      ST_PENDING: return "no response";
+      ST_OKAY:    return "OKAY";
+      ST_ERROR:   return "ERROR";
+      default:    return "abort";
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Descriptor shadow
+  // ==========================================================================
+  // Words known to be in the table; a write is skipped when the word already
+  // holds the value, so a page reload costs only the words that change.
+
+  logic [31:0] shadow       [0:255];
+  bit          shadow_known [0:255];
+
+  initial
+    for (int i = 0; i < 256; i++) begin
+      shadow[i]       = '0;
+      shadow_known[i] = 1'b0;
+    end
+
+  function automatic logic [11:0] desc_addr(input int page, input int comp, input int word);
+    return A_DESC + 12'(((page * 16 + comp) * 8 + word) * 4);
+  endfunction
+
+  task automatic load_page(input int page, input int tile);
+    int ids [$];
+    int index;
+    int count;
+    count = tile_components(tile);
+    for (int c = 0; c < count; c++)
+      for (int w = 0; w < 8; w++) begin
+        index = page * 128 + c * 8 + w;
+        if (!shadow_known[index] || shadow[index] !== case_desc[tile * 128 + c * 8 + w]) begin
+          ids.push_back(ahb_issue(1'b1, desc_addr(page, c, w), case_desc[tile * 128 + c * 8 + w], 3'b010,
+                                  T_NONSEQ, 1'b1));
+          shadow[index]       = case_desc[tile * 128 + c * 8 + w];
+          shadow_known[index] = 1'b0;
+        end
+      end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      index = (ahb_queue_addr(ids[i]) - A_DESC) / 4;
+      if (ahb_status[ids[i] % RESULTS] == ST_OKAY)
+        shadow_known[index] = 1'b1;
+      else
+        fail($sformatf("descriptor write to page %0d word %0d got %s", page, index % 128,
+                       status_name(ahb_status[ids[i] % RESULTS])));
+    end
+  endtask
+
+  function automatic logic [11:0] ahb_queue_addr(input int id);
+    return issued_addr[id % RESULTS];
+  endfunction
+
+  // ==========================================================================
+  // Height stream source
+  // ==========================================================================
+
+  typedef struct packed {
+    int tile;
+    int serial;
+    int stray_tlast;
+    int stop_beat;
+    bit drop_tlast;
+  } source_item_t;
+
+  source_item_t source_queue [$];
+  source_item_t source_item  = '0;
+  bit           source_busy  = 1'b0;
+  int           source_beat  = 0;
+  int           source_gap   = 0;
+  bit           source_flush = 1'b0;
+  longint       source_beats = 0;
+  longint       source_last_accept = 0;
+  longint       last_beat_cycle [0:255];
+
+  initial
+    for (int i = 0; i < 256; i++)
+      last_beat_cycle[i] = 0;
+
+  always @(posedge clk) begin
+    bit accepted;
+    bit present;
+    accepted = s_axis_tvalid && s_axis_tready;
+    if (source_flush) begin
+      source_flush  <= 1'b0;
+      source_busy    = 1'b0;
+      s_axis_tvalid <= 1'b0;
+      s_axis_tuser  <= 1'b0;
+      s_axis_tlast  <= 1'b0;
+    end else begin
+      if (accepted) begin
+        source_beats       <= source_beats + 1;
+        source_last_accept <= cycle;
+        if (source_beat == BEATS - 1)
+          last_beat_cycle[source_item.serial % 256] = cycle;
+        if (source_beat == BEATS - 1 || source_beat + 1 == source_item.stop_beat)
+          source_busy = 1'b0;
+        else
+          source_beat = source_beat + 1;
+      end
+      if (!s_axis_tvalid || accepted) begin
+        if (!source_busy && source_queue.size() > 0) begin
+          source_item = source_queue.pop_front();
+          source_beat = 0;
+          source_busy = 1'b1;
+        end
+        present = source_busy && !(source_gap > 0 && rand_range(1, 100) <= source_gap);
+        s_axis_tvalid <= present;
+        s_axis_tdata  <= present ? case_tiles[source_item.tile * BEATS + source_beat] : 64'h0;
+        s_axis_tuser  <= present && source_beat == 0;
+        s_axis_tlast  <= present && ((source_beat == BEATS - 1 && !source_item.drop_tlast) ||
+                                     source_beat == source_item.stray_tlast);
+      end
+    end
+  end
+
+  task automatic send_tile(input int tile, input int serial, input int stray_tlast = -1,
+                           input int stop_beat = -1, input bit drop_tlast = 1'b0);
+    source_item_t item;
+    item.tile        = tile;
+    item.serial    = serial;
+    item.stray_tlast = stray_tlast;
+    item.stop_beat   = stop_beat;
+    item.drop_tlast  = drop_tlast;
+    source_queue.push_back(item);
+  endtask
+
+  // ==========================================================================
+  // Verdict sink and checker
+  // ==========================================================================
+
+  typedef struct packed {
+    int tile;
+    int comp;
+    int count;
+    int serial;
+  } verdict_item_t;
+
+  verdict_item_t expect_queue [$];
+  int            sink_mode    = SINK_READY;
+  int            sink_percent = 100;
+  int            sink_stall   = 0;
+  int            sink_hold_sequence = -1;
+  bit            sink_holding = 1'b0;
+  int            tiles_done   = 0;
+  longint        verdicts     = 0;
+  longint        done_cycle [0:255];
+
+  initial
+    for (int i = 0; i < 256; i++)
+      done_cycle[i] = 0;
+
+  always @(posedge clk) begin
+    verdict_item_t item;
+    logic [31:0]   expected;
+    bit            ready;
+    if (m_axis_tvalid && m_axis_tready && rst_n) begin
+      verdicts <= verdicts + 1;
+      if (expect_queue.size() == 0) begin
+        fail($sformatf("verdict 0x%08h with none expected", m_axis_tdata));
+      end else begin
+        item     = expect_queue.pop_front();
+        expected = case_expect[item.tile * 16 + item.comp];
+        if (m_axis_tdata !== expected)
+          fail($sformatf("tile %0d (%s %0d) component %0d verdict 0x%08h, expected 0x%08h", item.serial,
+                         case_name, item.tile, item.comp, m_axis_tdata, expected));
+        if (m_axis_tlast !== (item.comp == item.count - 1))
+          fail($sformatf("tile %0d component %0d m_axis_tlast %0b, expected %0b", item.serial, item.comp,
+                         m_axis_tlast, item.comp == item.count - 1));
+        if (item.comp == item.count - 1) begin
+          done_cycle[item.serial % 256] = cycle;
+          tiles_done <= tiles_done + 1;
+        end
+      end
+    end
+
+    // ready for the next edge
+    case (sink_mode)
+      SINK_READY:  ready = 1'b1;
+      SINK_STOP:   ready = 1'b0;
+      SINK_LAST: begin
+        ready = 1'b1;
+        if (expect_queue.size() > 0 && expect_queue[0].serial == sink_hold_sequence &&
+            expect_queue[0].comp == expect_queue[0].count - 1)
+          ready = 1'b0;
+      end
+      default: begin
+        if (sink_stall > 0) begin
+          ready = 1'b0;
+          sink_stall <= sink_stall - 1;
+        end else if (rand_range(1, 400) == 1) begin
+          ready = 1'b0;
+          sink_stall <= rand_range(20, 120);
+        end else begin
+          ready = rand_range(1, 100) <= sink_percent;
+        end
+      end
+    endcase
+    m_axis_tready <= ready;
+    sink_holding  <= (sink_mode == SINK_LAST) && m_axis_tvalid && !m_axis_tready && expect_queue.size() > 0 &&
+                     expect_queue[0].serial == sink_hold_sequence &&
+                     expect_queue[0].comp == expect_queue[0].count - 1;
+  end
+
+  task automatic expect_tile(input int tile, input int serial);
+    verdict_item_t item;
+    for (int c = 0; c < tile_components(tile); c++) begin
+      item.tile     = tile;
+      item.comp     = c;
+      item.count    = tile_components(tile);
+      item.serial = serial;
+      expect_queue.push_back(item);
+    end
+  endtask
+
+  task automatic wait_tiles_done(input int count, input int limit_cycles = 30000);
+    longint start;
+    start = cycle;
+    while (tiles_done < count) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("tile %0d not finished after %0d clk cycles (%0d verdicts outstanding)", count - 1,
+                       limit_cycles, expect_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Protocol assertions
+  // ==========================================================================
+
+  bit clk_reset_seen  = 1'b0;
+  bit hclk_reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      clk_reset_seen <= 1'b1;
+
+  always @(posedge hclk)
+    if (!hresetn)
+      hclk_reset_seen <= 1'b1;
+
+  // verdict stream: held until accepted, stable while stalled
+  property verdict_held;
+    @(posedge clk) disable iff (!rst_n || !clk_reset_seen)
+      (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast));
+  endproperty
+  assert property (verdict_held)
+    else fail("m_axis_tvalid dropped or data changed while stalled");
+
+  // height stream as driven here
+  property height_held;
+    @(posedge clk) disable iff (!rst_n || source_flush)
+      (s_axis_tvalid && !s_axis_tready) |=> (s_axis_tvalid && $stable(s_axis_tdata) && $stable(s_axis_tuser) && $stable(s_axis_tlast));
+  endproperty
+  assert property (height_held)
+    else fail("height stream source changed a stalled beat");
+
+  // stream outputs in core reset
+  always @(posedge clk)
+    if (!rst_n && clk_reset_seen && (m_axis_tvalid || s_axis_tready))
+      fail($sformatf("in rst_n: m_axis_tvalid %0b s_axis_tready %0b", m_axis_tvalid, s_axis_tready));
+
+  always @(negedge rst_n) begin
+    #0.2;
+    if (clk_reset_seen && (m_axis_tvalid || s_axis_tready))
+      fail("rst_n assertion did not clear m_axis_tvalid and s_axis_tready at once");
+  end
+
+  // AHB: idle slave, reset level and the two-cycle ERROR response
+  property ahb_idle_okay;
+    @(posedge hclk) disable iff (!hclk_reset_seen)
+      (!dph_valid || dph.phantom || !hresetn) |-> (ahb_readyout && !ahb_resp);
+  endproperty
+  assert property (ahb_idle_okay)
+    else fail($sformatf("AHB idle or in reset but readyout %0b resp %0b", ahb_readyout, ahb_resp));
+
+  property ahb_error_second;
+    @(posedge hclk) disable iff (!hresetn || !hclk_reset_seen)
+      (dph_valid && !dph.phantom && !ahb_readyout && ahb_resp) |=> (ahb_readyout && ahb_resp);
+  endproperty
+  assert property (ahb_error_second)
+    else fail("AHB ERROR response without its second cycle");
+
+  property ahb_master_held;
+    @(posedge hclk) disable iff (!hresetn)
+      (aph_valid && !ahb_ready) |=> ($stable(ahb_addr) && $stable(ahb_trans) && $stable(ahb_write) && $stable(ahb_sel));
+  endproperty
+  assert property (ahb_master_held)
+    else fail("AHB master changed a waiting address phase");
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+
+  task automatic pulse_reset(input bit core, input bit host, input realtime length = 0);
+    realtime width;
+    width = (length > 0) ? length : 4.0 * hclk_period;
+    if (core) begin
+      rst_n = 1'b0;
+      on_core_reset();
+    end
+    if (host)
+      hresetn = 1'b0;
+    #(width);
+    if (core)
+      rst_n = 1'b1;
+    if (host)
+      hresetn = 1'b1;
+  endtask
+
+  // tile bookkeeping kept by the core's reset
+  int sequence_base = 0;
+  int sequence_next = 0;
+  int tiles_since_reset = 0;
+
+  function automatic void on_core_reset();
+    expect_queue.delete();
+    source_queue.delete();
+    source_flush = 1'b1;
+    sink_holding = 1'b0;
+  endfunction
+
+  task automatic wait_init_done();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(A_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS bitmap init done never set");
+        finish_run();
+      end
+    end while (!status[5]);
+  endtask
+
+  task automatic configure(input bit enable = 1'b1);
+    reg_write(A_RESID_T1, {20'h0, case_t1});
+    reg_write(A_RESID_T2, {20'h0, case_t2});
+    reg_write(A_CTRL, {31'h0, enable});
+  endtask
+
+  // ==========================================================================
+  // Tile engine
+  // ==========================================================================
+  // Tile k after an rst_n uses page k mod 2. Pages for the next two tiles are
+  // committed ahead, and each page is reloaded as soon as its tile's last
+  // verdict has been accepted.
+
+  int     run_tiles_list [$];
+  longint commit_cycle [0:255];
+
+  function automatic int page_of(input int serial);
+    return (serial - sequence_base) % 2;
+  endfunction
+
+  task automatic commit_page(input int page, input int count);
+    reg_write(A_COMMIT, (count << 8) | page);
+  endtask
+
+  task automatic stage_tile(input int tile, input int serial);
+    load_page(page_of(serial), tile);
+    commit_page(page_of(serial), tile_components(tile));
+    commit_cycle[serial % 256] = cycle;
+  endtask
+
+  task automatic check_tile_registers(input int tile, input int serial);
+    logic [31:0] pixels;
+    logic [31:0] tiles;
+    logic [31:0] tile_cycles;
+    logic [31:0] grow_cycles;
+    longint      bound;
+    reg_read(A_PIXELS, pixels);
+    reg_read(A_TILES, tiles);
+    reg_read(A_TILE_CYCLES, tile_cycles);
+    reg_read(A_GROW_CYCLES, grow_cycles);
+    if (pixels !== case_pixels[tile])
+      fail($sformatf("tile %0d (%s %0d) PIXELS %0d, expected %0d", serial, case_name, tile, pixels, case_pixels[tile]));
+    if (tiles !== 32'(serial - sequence_base + 1))
+      fail($sformatf("TILES %0d after tile %0d, expected %0d", tiles, serial, serial - sequence_base + 1));
+    bound = done_cycle[serial % 256] - last_beat_cycle[serial % 256];
+    if (tile_cycles == 0 || longint'(tile_cycles) > bound + 2 || tile_cycles < tile_components(tile))
+      fail($sformatf("tile %0d TILE_CYCLES %0d outside 1..%0d", serial, tile_cycles, bound + 2));
+    if (grow_cycles > tile_cycles)
+      fail($sformatf("tile %0d GROW_CYCLES %0d above TILE_CYCLES %0d", serial, grow_cycles, tile_cycles));
+  endtask
+
+  task automatic run_tiles(input int tiles [$], input bit check_registers = 1'b1);
+    int first;
+    int total;
+    int done_base;
+    done_base = tiles_done;
+    first = sequence_next;
+    total = tiles.size();
+    for (int i = 0; i < total && i < 2; i++)
+      stage_tile(tiles[i], first + i);
+    for (int i = 0; i < total; i++) begin
+      send_tile(tiles[i], first + i);
+      expect_tile(tiles[i], first + i);
+    end
+    sequence_next = first + total;
+    for (int i = 0; i < total; i++) begin
+      wait_tiles_done(done_base + i + 1);
+      if (check_registers)
+        check_tile_registers(tiles[i], first + i);
+      if (i + 2 < total)
+        stage_tile(tiles[i + 2], first + i + 2);
+    end
+  endtask
+
+  function automatic void all_tiles(ref int tiles [$]);
+    tiles.delete();
+    for (int t = 0; t < case_count; t++)
+      tiles.push_back(t);
+  endfunction
+
+  task automatic check_case_errors();
+    logic [31:0] errors;
+    logic        overflow;
+    overflow = 1'b0;
+    for (int t = 0; t < case_count; t++)
+      for (int c = 0; c < tile_components(t); c++)
+        overflow |= case_expect[t * 16 + c][14];
+    reg_read(A_ERRORS, errors);
+    if (errors[3:0] !== {1'b0, overflow, 2'b00})
+      fail($sformatf("ERRORS 0x%01h after case %s, expected 0x%01h", errors[3:0], case_name, {1'b0, overflow, 2'b00}));
+    if (errors[3:0] != 0)
+      reg_write(A_ERRORS, 32'hF);
+  endtask
+
+  task automatic check_idle_status();
+    logic [31:0] status;
+    reg_read(A_STATUS, status);
+    if (status[7:0] !== 8'h20)
+      fail($sformatf("idle STATUS 0x%02h, expected 0x20", status[7:0]));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ---- workload ----
+  task automatic test_workload();
+    int     tiles [$];
+    longint worst;
+    longint interval;
+    load_case("workload");
+    configure();
+    all_tiles(tiles);
+    if (tiles.size() < 10)
+      fail($sformatf("workload case has %0d tiles, at least 10 needed", tiles.size()));
+    run_tiles(tiles);
+    worst = 0;
+    for (int s = sequence_base + 2; s < sequence_next; s++) begin
+      interval = done_cycle[s % 256] - done_cycle[(s - 1) % 256];
+      if (commit_cycle[s % 256] > done_cycle[(s - 1) % 256] || last_beat_cycle[s % 256] > done_cycle[(s - 1) % 256])
+        fail($sformatf("tile %0d was not staged before tile %0d finished, so its interval is not sustained", s, s - 1));
+      $display("tile %0d interval %0d clk cycles", s, interval);
+      if (interval > worst)
+        worst = interval;
+    end
+    check_case_errors();
+    check_idle_status();
+    $display("FIGURE tile_cycles %0d", worst);
+  endtask
+
+  // ---- a case as given ----
+  task automatic test_case(input string name, input int gap = 0);
+    int          tiles [$];
+    logic [31:0] spills;
+    load_case(name);
+    configure();
+    source_gap = gap;
+    all_tiles(tiles);
+    run_tiles(tiles);
+    if (name == "spill") begin
+      reg_read(A_SPILLS, spills);
+      if (spills == 0)
+        fail("spill case finished with SPILLS 0");
+    end
+    check_case_errors();
+    check_idle_status();
+  endtask
+
+  // ---- verdict back-pressure ----
+  task automatic test_backpressure();
+    int          tiles [$];
+    int          hold;
+    int          page;
+    int          index;
+    logic [31:0] status;
+    logic [31:0] value;
+    load_case("basic");
+    configure();
+    sink_mode    = SINK_RANDOM;
+    sink_percent = 45;
+    source_gap   = 20;
+    all_tiles(tiles);
+    run_tiles(tiles);
+    sink_percent = 75;
+    run_tiles(tiles);
+
+    // page stays busy while its last verdict waits
+    hold               = sequence_next;
+    page               = page_of(hold);
+    sink_hold_sequence = hold;
+    sink_mode          = SINK_LAST;
+    stage_tile(0, hold);
+    send_tile(0, hold);
+    expect_tile(0, hold);
+    sequence_next++;
+    wait_holding(20000);
+    repeat (40) @(posedge clk);
+    reg_read(A_STATUS, status);
+    if (status[2 + page] !== 1'b1 || status[4] !== 1'b1)
+      fail($sformatf("STATUS 0x%02h while the last verdict waits, page %0d should be active and the tile busy",
+                     status[7:0], page));
+    index = page * 128 + 3;
+    expect_error(1'b1, desc_addr(page, 0, 3), ~shadow[index], 3'b010, "busy page");
+    expect_error(1'b1, A_COMMIT, (32'd1 << 8) | page, 3'b010, "busy page commit");
+    reg_expect(desc_addr(page, 0, 3), shadow[index], 32'hFFFF_FFFF, "busy page word");
+    reg_expect(A_ERRORS, 32'h8, 32'hF, "after rejected write");
+    reg_write(A_ERRORS, 32'h8);
+    if (tiles_done != hold - sequence_base)
+      fail("tile finished while its last verdict was held");
+    sink_mode = SINK_READY;
+    wait_tiles_done(hold - sequence_base + 1);
+    check_tile_registers(0, hold);
+    repeat (4) @(posedge hclk);
+    reg_write(desc_addr(page, 0, 3), shadow[index]);
+    sink_mode = SINK_RANDOM;
+    check_case_errors();
+    check_idle_status();
+  endtask
+
+  task automatic wait_holding(input int limit_cycles);
+    longint start;
+    start = cycle;
+    while (!sink_holding) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail("last verdict of the held tile never presented");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ---- register map and descriptor pages ----
+  task automatic test_pages();
+    logic [31:0] value;
+    logic [31:0] status;
+    int          ids [$];
+    int          serial;
+    longint      beats_before;
+    logic [11:0] read_only [7] = '{A_ID, A_STATUS, A_TILES, A_TILE_CYCLES, A_GROW_CYCLES, A_PIXELS, A_SPILLS};
+    logic [11:0] unmapped  [8] = '{12'h030, 12'h034, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hC00, 12'hFFC};
+    logic [11:0] unaligned [6] = '{12'h005, 12'h006, 12'h007, 12'h011, 12'h402, 12'h7FF};
+    logic [2:0]  bad_sizes [4] = '{3'b000, 3'b001, 3'b011, 3'b100};
+    load_case("basic");
+
+    // reset values
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL");
+    reg_expect(A_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT");
+    reg_expect(A_STATUS, 32'h20, 32'hFF, "STATUS");
+    reg_expect(A_RESID_T1, 32'd8, 32'hFFF, "RESID_T1");
+    reg_expect(A_RESID_T2, 32'd32, 32'hFFF, "RESID_T2");
+    reg_expect(A_ERRORS, 32'h0, 32'hF, "ERRORS");
+    reg_expect(A_TILES, 32'h0, 32'hFFFF_FFFF, "TILES");
+    reg_expect(A_TILE_CYCLES, 32'h0, 32'hFFFF_FFFF, "TILE_CYCLES");
+    reg_expect(A_GROW_CYCLES, 32'h0, 32'hFFFF_FFFF, "GROW_CYCLES");
+    reg_expect(A_PIXELS, 32'h0, 32'hFFFF_FFFF, "PIXELS");
+    reg_expect(A_SPILLS, 32'h0, 32'hFFFF_FFFF, "SPILLS");
+
+    // read-write fields
+    reg_write(A_CTRL, 32'h1);
+    reg_expect(A_CTRL, 32'h1, 32'h1, "CTRL");
+    reg_write(A_CTRL, 32'h0);
+    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL");
+    reg_write(A_RESID_T1, 32'hABC);
+    reg_write(A_RESID_T2, 32'h543);
+    reg_expect(A_RESID_T1, 32'hABC, 32'hFFF, "RESID_T1");
+    reg_expect(A_RESID_T2, 32'h543, 32'hFFF, "RESID_T2");
+    reg_write(A_RESID_T1, 32'h5A5);
+    reg_expect(A_RESID_T1, 32'h5A5, 32'hFFF, "RESID_T1");
+
+    // read-only registers keep their values
+    foreach (read_only[i])
+      ids.push_back(ahb_issue(1'b1, read_only[i], 32'hFFFF_FFFF));
+    ahb_wait_all();
+    ids.delete();
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    reg_expect(A_STATUS, 32'h20, 32'hFF, "STATUS after write");
+    reg_expect(A_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after write");
+    reg_expect(A_PIXELS, 32'h0, 32'hFFFF_FFFF, "PIXELS after write");
+    reg_expect(A_SPILLS, 32'h0, 32'hFFFF_FFFF, "SPILLS after write");
+    reg_expect(A_TILE_CYCLES, 32'h0, 32'hFFFF_FFFF, "TILE_CYCLES after write");
+    reg_expect(A_GROW_CYCLES, 32'h0, 32'hFFFF_FFFF, "GROW_CYCLES after write");
+
+    // unmapped, unaligned and bad sizes
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], '0, 3'b010, "unmapped");
+      expect_error(1'b1, unmapped[i], 32'h1, 3'b010, "unmapped");
+    end
+    foreach (bad_sizes[i]) begin
+      expect_error(1'b1, A_CTRL, 32'h1, bad_sizes[i], "bad size");
+      expect_error(1'b0, A_ID, 32'h0, bad_sizes[i], "bad size");
+      expect_error(1'b1, A_DESC, 32'h1, bad_sizes[i], "bad size");
+    end
+    foreach (unaligned[i]) begin
+      expect_error(1'b1, unaligned[i], 32'h1, 3'b010, "unaligned");
+      expect_error(1'b0, unaligned[i], 32'h0, 3'b010, "unaligned");
+    end
+    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL after rejected writes");
+    reg_expect(A_RESID_T1, 32'h5A5, 32'hFFF, "RESID_T1 after rejected writes");
+    reg_expect(A_ERRORS, 32'h0, 32'hF, "ERRORS after rejected decode");
+
+    // IDLE, BUSY and other slaves are not transfers
+    ids.push_back(ahb_issue(1'b1, A_CTRL, 32'h1, 3'b010, T_IDLE));
+    ids.push_back(ahb_issue(1'b1, A_CTRL, 32'h1, 3'b010, T_BUSY));
+    ids.push_back(ahb_issue(1'b1, A_CTRL, 32'h1, 3'b010, T_NONSEQ, 1'b0, 1'b1, 3));
+    ids.push_back(ahb_issue(1'b1, A_RESID_T1, 32'h0F0, 3'b010, T_NONSEQ, 1'b1, 1'b1, 5));
+    ids.push_back(ahb_issue(1'b0, A_RESID_T1, 32'h0, 3'b010, T_SEQ, 1'b1));
+    ids.push_back(ahb_issue(1'b1, A_RESID_T2, 32'h0F0, 3'b010, T_NONSEQ, 1'b1, 1'b1, 2));
+    ids.push_back(ahb_issue(1'b1, A_RESID_T2, 32'h321, 3'b010, T_SEQ, 1'b1));
+    ids.push_back(ahb_issue(1'b0, A_RESID_T2, 32'h0, 3'b010, T_SEQ, 1'b1));
+    ahb_wait_all();
+    if (ahb_result[ids[4] % RESULTS][11:0] !== 12'h5A5 || ahb_status[ids[4] % RESULTS] != ST_OKAY)
+      fail("read behind a waiting phantom transfer returned the wrong RESID_T1");
+    if (ahb_result[ids[7] % RESULTS][11:0] !== 12'h321 || ahb_status[ids[7] % RESULTS] != ST_OKAY)
+      fail("pipelined read after write returned the wrong RESID_T2");
+    ids.delete();
+    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL after IDLE, BUSY and phantom writes");
+
+    // every descriptor word holds its own value
+    for (int i = 0; i < 256; i++)
+      ids.push_back(ahb_issue(1'b1, A_DESC + 12'(4 * i), {8'(i), 8'(~i), 8'(i * 7), 8'(i ^ 8'h5A)}, 3'b010,
+                              (i % 4 == 0) ? T_NONSEQ : T_SEQ, 1'b1));
+    for (int i = 0; i < 256; i++)
+      ids.push_back(ahb_issue(1'b0, A_DESC + 12'(4 * i), '0, 3'b010, T_NONSEQ, 1'b1));
+    ahb_wait_all();
+    for (int i = 0; i < 256; i++) begin
+      if (ahb_status[ids[i] % RESULTS] != ST_OKAY || ahb_status[ids[256 + i] % RESULTS] != ST_OKAY)
+        fail($sformatf("descriptor word %0d access not OKAY", i));
+      if (ahb_result[ids[256 + i] % RESULTS] !== {8'(i), 8'(~i), 8'(i * 7), 8'(i ^ 8'h5A)})
+        fail($sformatf("descriptor word %0d reads 0x%08h", i, ahb_result[ids[256 + i] % RESULTS]));
+      shadow[i]       = {8'(i), 8'(~i), 8'(i * 7), 8'(i ^ 8'h5A)};
+      shadow_known[i] = 1'b1;
+    end
+    ids.delete();
+
+    // bad commits
+    expect_error(1'b1, A_COMMIT, 32'h0000_0000, 3'b010, "commit count 0");
+    reg_expect(A_ERRORS, 32'h8, 32'hF, "after commit count 0");
+    reg_write(A_ERRORS, 32'h7);
+    reg_expect(A_ERRORS, 32'h8, 32'hF, "after writing zeros to bit 3");
+    reg_write(A_ERRORS, 32'h8);
+    reg_expect(A_ERRORS, 32'h0, 32'hF, "after clearing bit 3");
+    expect_error(1'b1, A_COMMIT, 32'h0000_1101, 3'b010, "commit count 17");
+    expect_error(1'b1, A_COMMIT, 32'h0000_1F00, 3'b010, "commit count 31");
+    reg_expect(A_STATUS, 32'h20, 32'hFF, "STATUS after bad commits");
+    reg_write(A_ERRORS, 32'h8);
+
+    // a committed page is busy; reads of it are allowed
+    configure(1'b0);
+    serial = sequence_next;
+    load_page(0, 0);
+    commit_page(0, tile_components(0));
+    reg_expect(A_STATUS, 32'h21, 32'hFF, "STATUS after commit of page 0");
+    expect_error(1'b1, A_COMMIT, (tile_components(0) << 8) | 0, 3'b010, "second commit of page 0");
+    expect_error(1'b1, desc_addr(0, 1, 2), ~shadow[10], 3'b010, "pending page");
+    reg_expect(desc_addr(0, 1, 2), shadow[10], 32'hFFFF_FFFF, "pending page word");
+    reg_expect(A_ERRORS, 32'h8, 32'hF, "after rejected page write");
+    reg_write(A_ERRORS, 32'h8);
+
+    // tile 0 waits for CTRL.enable
+    send_tile(0, serial);
+    expect_tile(0, serial);
+    sequence_next++;
+    repeat (2500) @(posedge clk);
+    reg_read(A_STATUS, status);
+    if (status[4] || status[2] || !status[0] || status[7:6] == 2'b00)
+      fail($sformatf("STATUS 0x%02h with a full buffer, page 0 pending and CTRL.enable low", status[7:0]));
+    if (tiles_done != 0 || verdicts != 0)
+      fail("tile ran with CTRL.enable low");
+    reg_write(A_CTRL, 32'h1);
+    poll_status(4, 1'b1, 3000, "tile 0 busy");
+    reg_read(A_STATUS, status);
+    if (!status[2] || status[0])
+      fail($sformatf("STATUS 0x%02h while tile 0 runs, page 0 should be active", status[7:0]));
+    expect_error(1'b1, desc_addr(0, 0, 5), 32'h0, 3'b010, "active page");
+    reg_expect(desc_addr(0, 0, 5), shadow[5], 32'hFFFF_FFFF, "active page word");
+    reg_write(A_ERRORS, 32'h8);
+    load_page(1, 1);
+    commit_page(1, tile_components(1));
+    expect_error(1'b1, desc_addr(1, 0, 0), 32'h0, 3'b010, "pending page 1");
+    wait_tiles_done(1);
+    check_tile_registers(0, serial);
+
+    // tile 1 runs on page 1 while page 0 is reloaded
+    send_tile(1, serial + 1);
+    expect_tile(1, serial + 1);
+    sequence_next++;
+    poll_status(3, 1'b1, 3000, "page 1 active");
+    load_page(0, 2);
+    expect_error(1'b1, desc_addr(1, 1, 1), 32'h0, 3'b010, "active page 1");
+    reg_write(A_ERRORS, 32'h8);
+    wait_tiles_done(2);
+    check_tile_registers(1, serial + 1);
+
+    // tiles 2 and 0 wait for the commit of page 0 and stall the stream
+    send_tile(2, serial + 2);
+    send_tile(0, serial + 3);
+    send_tile(1, serial + 4);
+    expect_tile(2, serial + 2);
+    expect_tile(0, serial + 3);
+    expect_tile(1, serial + 4);
+    sequence_next += 3;
+    beats_before = source_beats;
+    repeat (3000) @(posedge clk);
+    reg_read(A_STATUS, status);
+    if (status[7:0] !== 8'hE0)
+      fail($sformatf("STATUS 0x%02h with two full buffers and no page pending, expected 0xE0", status[7:0]));
+    if (source_beats - beats_before != 2 * BEATS)
+      fail($sformatf("%0d beats accepted while no page was committed, expected %0d", source_beats - beats_before, 2 * BEATS));
+    if (tiles_done != 2)
+      fail("a tile ran without a committed page");
+
+    // page 1 committed first: tile 2 still waits for page 0
+    load_page(1, 0);
+    commit_page(1, tile_components(0));
+    repeat (1500) @(posedge clk);
+    if (tiles_done != 2 || expect_queue.size() != tile_components(2) + tile_components(0) + tile_components(1))
+      fail("a tile started on page 1 while page 0 was expected");
+    reg_expect(A_STATUS, 32'hE2, 32'hFF, "STATUS with page 1 pending and page 0 expected");
+    commit_page(0, tile_components(2));
+    wait_tiles_done(3);
+    check_tile_registers(2, serial + 2);
+    wait_tiles_done(4);
+    check_tile_registers(0, serial + 3);
+    load_page(0, 1);
+    commit_page(0, tile_components(1));
+    wait_tiles_done(5);
+    check_tile_registers(1, serial + 4);
+
+    // framing: a stray tlast, a missing tlast and a restart by tuser
+    reg_expect(A_ERRORS, 32'h0, 32'hF, "before framing errors");
+    serial = sequence_next;
+    stage_tile(2, serial);
+    send_tile(2, serial, 517);
+    expect_tile(2, serial);
+    sequence_next++;
+    wait_tiles_done(6);
+    check_tile_registers(2, serial);
+    reg_expect(A_ERRORS, 32'h2, 32'hF, "after a stray tlast");
+    reg_write(A_ERRORS, 32'h2);
+    reg_expect(A_ERRORS, 32'h0, 32'hF, "after clearing bit 1");
+    stage_tile(0, serial + 1);
+    send_tile(1, serial + 1, -1, 300);
+    send_tile(0, serial + 1);
+    expect_tile(0, serial + 1);
+    sequence_next++;
+    wait_tiles_done(7);
+    check_tile_registers(0, serial + 1);
+    reg_expect(A_ERRORS, 32'h1, 32'hF, "after tuser mid-tile");
+    reg_write(A_ERRORS, 32'h1);
+    stage_tile(1, serial + 2);
+    send_tile(1, serial + 2, -1, -1, 1'b1);
+    expect_tile(1, serial + 2);
+    sequence_next++;
+    wait_tiles_done(8);
+    check_tile_registers(1, serial + 2);
+    reg_write(A_ERRORS, 32'hF);
+    reg_expect(A_ERRORS, 32'h0, 32'hF, "after clearing all");
+    check_idle_status();
+  endtask
+
+  task automatic poll_status(input int bit_index, input bit level, input int limit_cycles, input string what);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    do begin
+      reg_read(A_STATUS, status);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("STATUS bit %0d never %0b (%s)", bit_index, level, what));
+        return;
+      end
+    end while (status[bit_index] !== level);
+  endtask
+
+  // ==========================================================================
+  // Finish
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (expect_queue.size() != 0 && failures == 0)
+      fail($sformatf("%0d verdicts never arrived", expect_queue.size()));
+    if (failures == 0) begin
+      $display("test %s: %0d tiles, %0d verdicts, %0d clk cycles", test_name, tiles_done, verdicts, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d failures", test_name, failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    realtime limit;
+    limit = 4.0e6;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    rng_state = 32'h9E37_79B9 ^ seed;
+    if (rng_state == 0)
+      rng_state = 1;
+    $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period, hclk_period);
+
+    // power-on reset at the minimum length, released apart
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    #(4.0 * hclk_period);
+    hresetn = 1'b1;
+    #(3.1);
+    rst_n = 1'b1;
+    wait_init_done();
+
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "pages":        test_pages();
+      "contention",
+      "stale",
+      "empty",
+      "spill",
+      "edges",
+      "basic":        test_case(test_name, 10);
+      default:        fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
