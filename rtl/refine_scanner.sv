@@ -1,0 +1,1389 @@
+// ----------------------------------------------------------------------------
+// refine_scanner.sv    Plane passes: sums, window scans and solves
+// ----------------------------------------------------------------------------
+
+module refine_scanner (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  input  logic [4:0]   comp_count,
+  input  logic [11:0]  resid_t1,
+  input  logic [11:0]  resid_t2,
+  output logic [5:0]   planes_done,
+  output logic         scans_done,
+
+  output logic         lo_read,
+  output logic [8:0]   lo_addr,
+  input  logic [31:0]  lo_data,
+
+  output logic         hi_req,
+  output logic [8:0]   hi_addr,
+  input  logic         hi_gnt,
+  input  logic [31:0]  hi_data,
+
+  output logic         hi_write,
+  output logic [8:0]   hi_write_addr,
+  output logic [31:0]  hi_write_data,
+
+  output logic         desc_req,
+  output logic [6:0]   desc_addr,
+  input  logic         desc_gnt,
+  input  logic         desc_rvalid,
+  input  logic [31:0]  desc_rdata,
+
+  output logic         tile_even_en,
+  output logic [8:0]   tile_even_addr,
+  input  logic [63:0]  tile_even_rdata,
+  output logic         tile_odd_en,
+  output logic [8:0]   tile_odd_addr,
+  input  logic [63:0]  tile_odd_rdata,
+
+  output logic         rf_bm_en,
+  output logic [4:0]   rf_bm_row2,
+  output logic [1:0]   rf_bm_col,
+  input  logic [15:0]  rf_bm_even,
+  input  logic [15:0]  rf_bm_odd,
+
+  output logic         solve_valid,
+  input  logic         solve_ready,
+  output logic [5:0]   solve_slot,
+  output logic [1:0]   solve_pass,
+  output logic [244:0] solve_sums,
+  output logic [15:0]  solve_prev_a,
+  output logic [23:0]  solve_prev_b,
+  output logic [23:0]  solve_prev_c,
+  output logic [2:0]   solve_prev_flags,
+
+  input  logic         result_valid,
+  output logic         result_ready,
+  input  logic [5:0]   result_slot,
+  input  logic [15:0]  result_a,
+  input  logic [23:0]  result_b,
+  input  logic [23:0]  result_c,
+  input  logic [2:0]   result_flags
+);
+
+  // Cycles between the last words of two regions. It covers the copy into
+  // the hold register and the eight translation steps, so a region's sums
+  // never reach the hold register while the previous region is still in it.
+  localparam logic [3:0] REGION_SPACING = 4'd11;
+  localparam logic [4:0] MAX_IN_FLIGHT  = 5'd16;
+
+  // ==========================================================================
+  // Tile-level counters
+  // ==========================================================================
+
+  logic [5:0]   region_total;
+  logic [5:0]   done_pass1;
+  logic [5:0]   done_pass2;
+  logic [5:0]   done_pass3;
+
+  assign planes_done = done_pass3;
+
+  // ==========================================================================
+  // Solver bookkeeping
+  // ==========================================================================
+
+  logic [1:0]   pass_tag [16];
+  logic [3:0]   tag_write;
+  logic [3:0]   tag_read;
+  logic [4:0]   in_flight;
+  logic         solve_accept;
+  logic         result_accept;
+  logic         room;
+  logic         pick_scan;
+  logic         pick_first;
+
+  // Pass-1 feed
+  logic         first_active;
+  logic         first_reading;
+  logic         first_full;
+  logic [3:0]   first_comp;
+  logic [1:0]   first_kind;
+  logic [5:0]   first_index;
+  logic [2:0]   first_word;
+  logic [1:0]   first_pending;
+  logic [2:0]   first_pending_word [2];
+  logic [255:0] first_sums;
+
+  // Scan results waiting for the solver
+  logic         staging_valid;
+  logic [244:0] staging_sums;
+  logic [5:0]   staging_slot;
+  logic         staging_pass3;
+  logic [15:0]  staging_a;
+  logic [23:0]  staging_b;
+  logic [23:0]  staging_c;
+  logic [2:0]   staging_flags;
+
+  // Result writer
+  logic         writer_busy;
+  logic [1:0]   writer_step;
+  logic [5:0]   writer_slot;
+  logic [1:0]   writer_pass;
+  logic [15:0]  writer_a;
+  logic [23:0]  writer_b;
+  logic [23:0]  writer_c;
+  logic [2:0]   writer_flags;
+
+  assign room          = in_flight < MAX_IN_FLIGHT;
+  assign pick_scan     = staging_valid & room;
+  assign pick_first    = ~staging_valid & first_full & room;
+  assign solve_valid   = pick_scan | pick_first;
+  assign solve_accept  = solve_valid & solve_ready;
+  assign result_ready  = ~writer_busy;
+  assign result_accept = result_valid & ~writer_busy;
+
+  always_comb begin
+    if (staging_valid) begin
+      solve_slot       = staging_slot;
+      solve_pass       = staging_pass3 ? 2'd3 : 2'd2;
+      solve_sums       = staging_sums;
+      solve_prev_a     = staging_a;
+      solve_prev_b     = staging_b;
+      solve_prev_c     = staging_c;
+      solve_prev_flags = staging_flags;
+    end else begin
+      solve_slot       = {first_comp, first_kind};
+      solve_pass       = 2'd1;
+      solve_sums       = first_sums[244:0];
+      solve_prev_a     = '0;
+      solve_prev_b     = '0;
+      solve_prev_c     = '0;
+      solve_prev_flags = '0;
+    end
+  end
+
+  // Pass of every solve in flight; results leave in order of entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read  <= '0;
+      in_flight <= '0;
+    end else begin
+      if (solve_accept) begin
+        tag_write <= tag_write + 4'd1;
+      end
+      if (result_accept) begin
+        tag_read <= tag_read + 4'd1;
+      end
+      in_flight <= in_flight + {4'd0, solve_accept} - {4'd0, result_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solve_accept) begin
+      pass_tag[tag_write] <= solve_pass;
+    end
+  end
+
+  // ==========================================================================
+  // Pass-1 feed from the grown sums
+  // ==========================================================================
+
+  assign lo_read = first_reading;
+  assign lo_addr = {first_comp, first_kind, first_word};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_total          <= '0;
+      first_active          <= 1'b0;
+      first_reading         <= 1'b0;
+      first_full            <= 1'b0;
+      first_comp            <= '0;
+      first_kind            <= '0;
+      first_index           <= '0;
+      first_word            <= '0;
+      first_pending         <= '0;
+      first_pending_word[0] <= '0;
+      first_pending_word[1] <= '0;
+    end else begin
+      first_pending         <= {first_pending[0], first_reading};
+      first_pending_word[0] <= first_word;
+      first_pending_word[1] <= first_pending_word[0];
+      if (start) begin
+        region_total  <= ({1'b0, comp_count} << 1) + {1'b0, comp_count};
+        first_active  <= comp_count != 5'd0;
+        first_reading <= comp_count != 5'd0;
+        first_full    <= 1'b0;
+        first_comp    <= '0;
+        first_kind    <= '0;
+        first_index   <= '0;
+        first_word    <= '0;
+      end else begin
+        if (first_reading) begin
+          first_word <= first_word + 3'd1;
+          if (first_word == 3'd7) begin
+            first_reading <= 1'b0;
+          end
+        end
+        if (first_pending[1] & (first_pending_word[1] == 3'd7)) begin
+          first_full <= 1'b1;
+        end
+        if (pick_first & solve_ready) begin
+          first_full <= 1'b0;
+          if (first_kind == 2'd2) begin
+            first_kind <= 2'd0;
+            first_comp <= first_comp + 4'd1;
+          end else begin
+            first_kind <= first_kind + 2'd1;
+          end
+          first_index <= first_index + 6'd1;
+          if (first_index + 6'd1 == region_total) begin
+            first_active <= 1'b0;
+          end else begin
+            first_reading <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_pending[1]) begin
+      first_sums[32 * first_pending_word[1] +: 32] <= lo_data;
+    end
+  end
+
+  // ==========================================================================
+  // Result writer: plane into record words 1 to 3
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_busy  <= 1'b0;
+      writer_step  <= '0;
+      writer_slot  <= '0;
+      writer_pass  <= '0;
+      writer_a     <= '0;
+      writer_b     <= '0;
+      writer_c     <= '0;
+      writer_flags <= '0;
+      done_pass1   <= '0;
+      done_pass2   <= '0;
+      done_pass3   <= '0;
+    end else begin
+      if (start) begin
+        done_pass1 <= '0;
+        done_pass2 <= '0;
+        done_pass3 <= '0;
+      end
+      if (result_accept) begin
+        writer_busy  <= 1'b1;
+        writer_step  <= '0;
+        writer_slot  <= result_slot;
+        writer_pass  <= pass_tag[tag_read];
+        writer_a     <= result_a;
+        writer_b     <= result_b;
+        writer_c     <= result_c;
+        writer_flags <= result_flags;
+      end else if (writer_busy) begin
+        writer_step <= writer_step + 2'd1;
+        if (writer_step == 2'd2) begin
+          writer_busy <= 1'b0;
+          case (writer_pass)
+            2'd1:    done_pass1 <= done_pass1 + 6'd1;
+            2'd2:    done_pass2 <= done_pass2 + 6'd1;
+            default: done_pass3 <= done_pass3 + 6'd1;
+          endcase
+        end
+      end
+    end
+  end
+
+  assign hi_write      = writer_busy;
+  assign hi_write_addr = {writer_slot, 1'b0, writer_step + 2'd1};
+
+  always_comb begin
+    case (writer_step)
+      2'd0:    hi_write_data = {13'd0, writer_flags, writer_a};
+      2'd1:    hi_write_data = {{8{writer_b[23]}}, writer_b};
+      default: hi_write_data = {{8{writer_c[23]}}, writer_c};
+    endcase
+  end
+
+  // ==========================================================================
+  // Region set-up for passes 2 and 3
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    SETUP_IDLE,
+    SETUP_WAIT,
+    SETUP_FETCH,
+    SETUP_MULTIPLY
+  } setup_state_t;
+
+  setup_state_t setup_state;
+  logic         setup_pass3;
+  logic [3:0]   setup_comp;
+  logic [1:0]   setup_kind;
+  logic [5:0]   setup_index;
+  logic [1:0]   setup_entry;
+  logic [1:0]   setup_desc_issued;
+  logic [1:0]   setup_desc_received;
+  logic [1:0]   setup_hi_issued;
+  logic [1:0]   setup_hi_received;
+  logic [1:0]   setup_hi_pending;
+  logic [1:0]   setup_hi_word [2];
+  logic [2:0]   setup_step;
+  logic         setup_plane_ready;
+  logic [5:0]   seed_x;
+  logic [5:0]   seed_y;
+  logic [5:0]   window_x0;
+  logic [5:0]   window_y0;
+  logic [5:0]   window_x1;
+  logic [5:0]   window_y1;
+  logic [15:0]  plane_a;
+  logic [23:0]  plane_b;
+  logic [23:0]  plane_c;
+  logic [2:0]   plane_flags;
+  logic [6:0]   start_dx;
+  logic [6:0]   start_dy;
+  logic [25:0]  triple_b;
+  logic [25:0]  triple_c;
+  logic [33:0]  base_sum;
+  logic [33:0]  step_b;
+  logic [33:0]  step_c;
+  logic [1:0]   digit_x;
+  logic [1:0]   digit_y;
+  logic [33:0]  wide_b;
+  logic [33:0]  wide_c;
+  logic [33:0]  wide_triple_b;
+  logic [33:0]  wide_triple_c;
+
+  // Region contexts, three deep: one being set up, one being scanned and
+  // one whose last words are still in the pipeline.
+  logic         entry_ready [3];
+  logic         entry_busy  [3];
+  logic [5:0]   entry_x0    [3];
+  logic [5:0]   entry_y0    [3];
+  logic [5:0]   entry_x1    [3];
+  logic [5:0]   entry_y1    [3];
+  logic [5:0]   entry_slot  [3];
+  logic         entry_pass3 [3];
+  logic         entry_final [3];
+  logic         entry_empty [3];
+  logic [15:0]  entry_a     [3];
+  logic [23:0]  entry_b     [3];
+  logic [23:0]  entry_c     [3];
+  logic [25:0]  entry_b3    [3];
+  logic [2:0]   entry_flags [3];
+  logic [33:0]  entry_base_even [3];
+  logic [33:0]  entry_base_odd  [3];
+  logic [6:0]   entry_end_dx    [3];
+  logic [6:0]   entry_end_dy    [3];
+
+  logic         tail_release;
+  logic [1:0]   tail_entry;
+  logic         issue_take;
+  logic [1:0]   issue_entry;
+
+  assign setup_plane_ready = setup_pass3 ? (done_pass2 > setup_index) : (done_pass1 > setup_index);
+
+  assign desc_req  = (setup_state == SETUP_FETCH) & (setup_desc_issued != 2'd2);
+  assign desc_addr = (setup_desc_issued == 2'd0) ? {setup_comp, (setup_kind == 2'd0) ? 3'd0 : 3'd4}
+                                                 : {setup_comp, 1'b0, setup_kind + 2'd1};
+  assign hi_req    = (setup_state == SETUP_FETCH) & (setup_hi_issued != 2'd3);
+  assign hi_addr   = {setup_comp, setup_kind, 1'b0, setup_hi_issued + 2'd1};
+
+  assign wide_b        = {{10{plane_b[23]}}, plane_b};
+  assign wide_c        = {{10{plane_c[23]}}, plane_c};
+  assign wide_triple_b = {{8{triple_b[25]}}, triple_b};
+  assign wide_triple_c = {{8{triple_c[25]}}, triple_c};
+
+  // Radix-4 digits of the start offsets; the top digit is the sign bit alone
+  always_comb begin
+    case (setup_step)
+      3'd1:    digit_x = start_dx[1:0];
+      3'd2:    digit_x = start_dx[3:2];
+      3'd3:    digit_x = start_dx[5:4];
+      default: digit_x = {1'b0, start_dx[6]};
+    endcase
+    case (setup_step)
+      3'd1:    digit_y = start_dy[1:0];
+      3'd2:    digit_y = start_dy[3:2];
+      3'd3:    digit_y = start_dy[5:4];
+      default: digit_y = {1'b0, start_dy[6]};
+    endcase
+    case (digit_x)
+      2'd0:    step_b = '0;
+      2'd1:    step_b = wide_b;
+      2'd2:    step_b = wide_b << 1;
+      default: step_b = wide_triple_b;
+    endcase
+    case (digit_y)
+      2'd0:    step_c = '0;
+      2'd1:    step_c = wide_c;
+      2'd2:    step_c = wide_c << 1;
+      default: step_c = wide_triple_c;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_state         <= SETUP_IDLE;
+      setup_pass3         <= 1'b0;
+      setup_comp          <= '0;
+      setup_kind          <= '0;
+      setup_index         <= '0;
+      setup_entry         <= '0;
+      setup_desc_issued   <= '0;
+      setup_desc_received <= '0;
+      setup_hi_issued     <= '0;
+      setup_hi_received   <= '0;
+      setup_hi_pending    <= '0;
+      setup_hi_word[0]    <= '0;
+      setup_hi_word[1]    <= '0;
+      setup_step          <= '0;
+      for (int i = 0; i < 3; i++) begin
+        entry_ready[i] <= 1'b0;
+        entry_busy[i]  <= 1'b0;
+      end
+    end else begin
+      setup_hi_pending <= {setup_hi_pending[0], hi_req & hi_gnt};
+      setup_hi_word[0] <= setup_hi_issued;
+      setup_hi_word[1] <= setup_hi_word[0];
+
+      if (issue_take) begin
+        entry_ready[issue_entry] <= 1'b0;
+      end
+      if (tail_release) begin
+        entry_busy[tail_entry] <= 1'b0;
+      end
+
+      if (start) begin
+        setup_state <= (comp_count != 5'd0) ? SETUP_WAIT : SETUP_IDLE;
+        setup_pass3 <= 1'b0;
+        setup_comp  <= '0;
+        setup_kind  <= '0;
+        setup_index <= '0;
+        setup_entry <= '0;
+        for (int i = 0; i < 3; i++) begin
+          entry_ready[i] <= 1'b0;
+          entry_busy[i]  <= 1'b0;
+        end
+      end else begin
+        case (setup_state)
+          SETUP_WAIT: begin
+            if (setup_plane_ready & ~entry_busy[setup_entry]) begin
+              setup_state         <= SETUP_FETCH;
+              setup_desc_issued   <= '0;
+              setup_desc_received <= '0;
+              setup_hi_issued     <= '0;
+              setup_hi_received   <= '0;
+            end
+          end
+          SETUP_FETCH: begin
+            if (desc_req & desc_gnt) begin
+              setup_desc_issued <= setup_desc_issued + 2'd1;
+            end
+            if (desc_rvalid) begin
+              setup_desc_received <= setup_desc_received + 2'd1;
+            end
+            if (hi_req & hi_gnt) begin
+              setup_hi_issued <= setup_hi_issued + 2'd1;
+            end
+            if (setup_hi_pending[1]) begin
+              setup_hi_received <= setup_hi_received + 2'd1;
+            end
+            if ((setup_desc_received == 2'd2) & (setup_hi_received == 2'd3)) begin
+              setup_state <= SETUP_MULTIPLY;
+              setup_step  <= '0;
+            end
+          end
+          SETUP_MULTIPLY: begin
+            setup_step <= setup_step + 3'd1;
+            if (setup_step == 3'd5) begin
+              entry_ready[setup_entry] <= 1'b1;
+              entry_busy[setup_entry]  <= 1'b1;
+              setup_entry <= (setup_entry == 2'd2) ? 2'd0 : setup_entry + 2'd1;
+              if (setup_index + 6'd1 == region_total) begin
+                setup_index <= '0;
+                setup_comp  <= '0;
+                setup_kind  <= '0;
+                setup_pass3 <= 1'b1;
+                setup_state <= setup_pass3 ? SETUP_IDLE : SETUP_WAIT;
+              end else begin
+                setup_index <= setup_index + 6'd1;
+                setup_state <= SETUP_WAIT;
+                if (setup_kind == 2'd2) begin
+                  setup_kind <= 2'd0;
+                  setup_comp <= setup_comp + 4'd1;
+                end else begin
+                  setup_kind <= setup_kind + 2'd1;
+                end
+              end
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Fetched fields
+  always_ff @(posedge clk) begin
+    if ((setup_state == SETUP_FETCH) & desc_rvalid) begin
+      if (setup_desc_received == 2'd0) begin
+        case (setup_kind)
+          2'd0: begin
+            seed_x <= desc_rdata[13:8];
+            seed_y <= desc_rdata[19:14];
+          end
+          2'd1: begin
+            seed_x <= desc_rdata[5:0];
+            seed_y <= desc_rdata[11:6];
+          end
+          default: begin
+            seed_x <= desc_rdata[17:12];
+            seed_y <= desc_rdata[23:18];
+          end
+        endcase
+      end else begin
+        window_x0 <= desc_rdata[5:0];
+        window_y0 <= desc_rdata[11:6];
+        window_x1 <= desc_rdata[17:12];
+        window_y1 <= desc_rdata[23:18];
+      end
+    end
+    if ((setup_state == SETUP_FETCH) & setup_hi_pending[1]) begin
+      case (setup_hi_word[1])
+        2'd0: begin
+          plane_a     <= hi_data[15:0];
+          plane_flags <= hi_data[18:16];
+        end
+        2'd1: begin
+          plane_b <= hi_data[23:0];
+        end
+        default: begin
+          plane_c <= hi_data[23:0];
+        end
+      endcase
+    end
+  end
+
+  // Start offsets and the predicted height at the first scanned word,
+  // (a << 8) + b*dx + c*dy, in four radix-4 steps
+  always_ff @(posedge clk) begin
+    if (setup_state == SETUP_MULTIPLY) begin
+      case (setup_step)
+        3'd0: begin
+          start_dx <= {1'b0, window_x0[5:2], 2'b00} - {1'b0, seed_x};
+          start_dy <= {1'b0, window_y0[5:1], 1'b0} - {1'b0, seed_y};
+          triple_b <= {{2{plane_b[23]}}, plane_b} + {plane_b[23], plane_b, 1'b0};
+          triple_c <= {{2{plane_c[23]}}, plane_c} + {plane_c[23], plane_c, 1'b0};
+          base_sum <= {10'd0, plane_a, 8'd0};
+        end
+        3'd1: begin
+          base_sum <= base_sum + step_b + step_c;
+        end
+        3'd2: begin
+          base_sum <= base_sum + (step_b << 2) + (step_c << 2);
+        end
+        3'd3: begin
+          base_sum <= base_sum + (step_b << 4) + (step_c << 4);
+        end
+        3'd4: begin
+          base_sum <= base_sum - (step_b << 6) - (step_c << 6);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((setup_state == SETUP_MULTIPLY) & (setup_step == 3'd5)) begin
+      entry_x0[setup_entry]        <= window_x0;
+      entry_y0[setup_entry]        <= window_y0;
+      entry_x1[setup_entry]        <= window_x1;
+      entry_y1[setup_entry]        <= window_y1;
+      entry_slot[setup_entry]      <= {setup_comp, setup_kind};
+      entry_pass3[setup_entry]     <= setup_pass3;
+      entry_final[setup_entry]     <= setup_pass3 & (setup_index + 6'd1 == region_total);
+      entry_empty[setup_entry]     <= plane_flags[0];
+      entry_a[setup_entry]         <= plane_a;
+      entry_b[setup_entry]         <= plane_b;
+      entry_c[setup_entry]         <= plane_c;
+      entry_b3[setup_entry]        <= triple_b;
+      entry_flags[setup_entry]     <= plane_flags;
+      entry_base_even[setup_entry] <= base_sum;
+      entry_base_odd[setup_entry]  <= base_sum + wide_c;
+      entry_end_dx[setup_entry]    <= {1'b0, window_x1[5:2], 2'b11} - {1'b0, seed_x};
+      entry_end_dy[setup_entry]    <= {1'b0, window_y1[5:1], 1'b1} - {1'b0, seed_y};
+    end
+  end
+
+  // ==========================================================================
+  // Word issue: one word of each bank a cycle, row pairs of the window
+  // ==========================================================================
+
+  logic         issue_active;
+  logic [1:0]   issue_next;
+  logic [4:0]   issue_row2;
+  logic [3:0]   issue_col;
+  logic         issue_first_region;
+  logic         issue_first_row;
+  logic         issue_last;
+  logic         issue_go;
+  logic         issue_allowed;
+  logic [3:0]   since_last;
+  logic [1:0]   outstanding;
+  logic [3:0]   issue_xmask;
+  logic [1:0]   issue_ymask;
+  logic [7:0]   pixel_x [4];
+  logic [6:0]   row_even;
+  logic [6:0]   row_odd;
+  logic         scan_accept;
+
+  assign issue_take  = ~issue_active & entry_ready[issue_next];
+  assign issue_entry = issue_next;
+  assign issue_last  = entry_empty[issue_entry]
+                     | ((issue_col == entry_x1[issue_entry][5:2]) & (issue_row2 == entry_y1[issue_entry][5:1]));
+  assign issue_allowed = ~issue_last | ((since_last >= REGION_SPACING) & (outstanding < 2'd2));
+  assign issue_go      = issue_active & issue_allowed;
+  assign scan_accept   = pick_scan & solve_ready;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pixel_x[k]     = {2'd0, issue_col, 2'd0} + 8'(k);
+      issue_xmask[k] = ~entry_empty[issue_entry]
+                       & (pixel_x[k] >= {2'd0, entry_x0[issue_entry]})
+                       & (pixel_x[k] <= {2'd0, entry_x1[issue_entry]});
+    end
+    row_even       = {1'b0, issue_row2, 1'b0};
+    row_odd        = {1'b0, issue_row2, 1'b1};
+    issue_ymask[0] = (row_even >= {1'b0, entry_y0[issue_entry]}) & (row_even <= {1'b0, entry_y1[issue_entry]});
+    issue_ymask[1] = (row_odd >= {1'b0, entry_y0[issue_entry]}) & (row_odd <= {1'b0, entry_y1[issue_entry]});
+  end
+
+  // Pipeline tags, index 0 is the cycle the words are presented
+  logic         tag_valid        [3];
+  logic         tag_first_region [3];
+  logic         tag_first_row    [3];
+  logic         tag_last         [3];
+  logic         tag_final        [3];
+  logic         tag_fresh        [3];
+  logic [1:0]   tag_select       [3];
+  logic [3:0]   tag_xmask        [3];
+  logic [1:0]   tag_ymask        [3];
+  logic [1:0]   tag_entry        [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_active       <= 1'b0;
+      issue_next         <= '0;
+      issue_row2         <= '0;
+      issue_col          <= '0;
+      issue_first_region <= 1'b0;
+      issue_first_row    <= 1'b0;
+      since_last         <= '1;
+      outstanding        <= '0;
+      tile_even_en       <= 1'b0;
+      tile_even_addr     <= '0;
+      tile_odd_en        <= 1'b0;
+      tile_odd_addr      <= '0;
+      rf_bm_en           <= 1'b0;
+      rf_bm_row2         <= '0;
+      rf_bm_col          <= '0;
+      for (int i = 0; i < 3; i++) begin
+        tag_valid[i] <= 1'b0;
+        tag_final[i] <= 1'b0;
+      end
+    end else begin
+      if (since_last != 4'hF) begin
+        since_last <= since_last + 4'd1;
+      end
+      outstanding <= outstanding + {1'b0, issue_go & issue_last} - {1'b0, scan_accept};
+
+      if (start) begin
+        issue_active <= 1'b0;
+        issue_next   <= '0;
+      end else if (issue_take) begin
+        issue_active       <= 1'b1;
+        issue_row2         <= entry_y0[issue_next][5:1];
+        issue_col          <= entry_x0[issue_next][5:2];
+        issue_first_region <= 1'b1;
+        issue_first_row    <= 1'b1;
+      end else if (issue_go) begin
+        issue_first_region <= 1'b0;
+        if (issue_last) begin
+          issue_active <= 1'b0;
+          issue_next   <= (issue_next == 2'd2) ? 2'd0 : issue_next + 2'd1;
+          since_last   <= '0;
+        end else if (issue_col == entry_x1[issue_entry][5:2]) begin
+          issue_col       <= entry_x0[issue_entry][5:2];
+          issue_row2      <= issue_row2 + 5'd1;
+          issue_first_row <= 1'b1;
+        end else begin
+          issue_col       <= issue_col + 4'd1;
+          issue_first_row <= 1'b0;
+        end
+      end
+
+      // Word requests
+      tile_even_en <= issue_go;
+      tile_odd_en  <= issue_go;
+      rf_bm_en     <= issue_go & (issue_first_row | (issue_col[1:0] == 2'd0));
+      if (issue_go) begin
+        tile_even_addr <= {issue_row2, issue_col};
+        tile_odd_addr  <= {issue_row2, issue_col};
+        rf_bm_row2     <= issue_row2;
+        rf_bm_col      <= issue_col[3:2];
+      end
+
+      tag_valid[0] <= issue_go;
+      tag_final[0] <= issue_go & issue_last & entry_final[issue_entry];
+      for (int i = 1; i < 3; i++) begin
+        tag_valid[i] <= tag_valid[i - 1];
+        tag_final[i] <= tag_final[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_first_region[0] <= issue_first_region;
+    tag_first_row[0]    <= issue_first_row;
+    tag_last[0]         <= issue_last;
+    tag_fresh[0]        <= issue_first_row | (issue_col[1:0] == 2'd0);
+    tag_select[0]       <= issue_col[1:0];
+    tag_xmask[0]        <= issue_xmask;
+    tag_ymask[0]        <= issue_ymask;
+    tag_entry[0]        <= issue_entry;
+    for (int i = 1; i < 3; i++) begin
+      tag_first_region[i] <= tag_first_region[i - 1];
+      tag_first_row[i]    <= tag_first_row[i - 1];
+      tag_last[i]         <= tag_last[i - 1];
+      tag_fresh[i]        <= tag_fresh[i - 1];
+      tag_select[i]       <= tag_select[i - 1];
+      tag_xmask[i]        <= tag_xmask[i - 1];
+      tag_ymask[i]        <= tag_ymask[i - 1];
+      tag_entry[i]        <= tag_entry[i - 1];
+    end
+  end
+
+  // Tile data and bitmap are no longer read after the last pass-3 word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scans_done <= 1'b0;
+    end else begin
+      scans_done <= (tag_valid[2] & tag_final[2]) | (start & (comp_count == 5'd0));
+    end
+  end
+
+  // ==========================================================================
+  // Predicted height per lane
+  // ==========================================================================
+
+  logic [33:0]  row_base_even;
+  logic [33:0]  row_base_odd;
+  logic [33:0]  run_even;
+  logic [33:0]  run_odd;
+  logic [33:0]  run_b4;
+  logic [33:0]  run_c2;
+
+  assign run_b4 = {{8{entry_b[tag_entry[1]][23]}}, entry_b[tag_entry[1]], 2'b00};
+  assign run_c2 = {{9{entry_c[tag_entry[1]][23]}}, entry_c[tag_entry[1]], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[1]) begin
+      if (tag_first_region[1]) begin
+        row_base_even <= entry_base_even[tag_entry[1]];
+        row_base_odd  <= entry_base_odd[tag_entry[1]];
+        run_even      <= entry_base_even[tag_entry[1]];
+        run_odd       <= entry_base_odd[tag_entry[1]];
+      end else if (tag_first_row[1]) begin
+        row_base_even <= row_base_even + run_c2;
+        row_base_odd  <= row_base_odd + run_c2;
+        run_even      <= row_base_even + run_c2;
+        run_odd       <= row_base_odd + run_c2;
+      end else begin
+        run_even <= run_even + run_b4;
+        run_odd  <= run_odd + run_b4;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Residual against the previous plane, integer part clamped
+  // ==========================================================================
+
+  logic [15:0]  bitmap_even;
+  logic [15:0]  bitmap_odd;
+  logic [15:0]  bitmap_even_held;
+  logic [15:0]  bitmap_odd_held;
+  logic [33:0]  lane_offset [4];
+  logic [33:0]  lane_plane  [8];
+  logic [13:0]  lane_floor  [8];
+  logic         lane_fraction [8];
+  logic         lane_far    [8];
+  logic [11:0]  lane_height [8];
+  logic [3:0]   lane_conf   [8];
+  logic         lane_visited [8];
+
+  logic [13:0]  resid_floor    [8];
+  logic         resid_fraction [8];
+  logic         resid_far      [8];
+  logic [11:0]  resid_height   [8];
+  logic [3:0]   resid_conf     [8];
+  logic         resid_valid;
+  logic         resid_first_region;
+  logic         resid_first_row;
+  logic         resid_last;
+  logic [1:0]   resid_entry;
+
+  assign bitmap_even = tag_fresh[2] ? rf_bm_even : bitmap_even_held;
+  assign bitmap_odd  = tag_fresh[2] ? rf_bm_odd : bitmap_odd_held;
+
+  always_comb begin
+    lane_offset[0] = '0;
+    lane_offset[1] = {{10{entry_b[tag_entry[2]][23]}}, entry_b[tag_entry[2]]};
+    lane_offset[2] = {{9{entry_b[tag_entry[2]][23]}}, entry_b[tag_entry[2]], 1'b0};
+    lane_offset[3] = {{8{entry_b3[tag_entry[2]][25]}}, entry_b3[tag_entry[2]]};
+    for (int k = 0; k < 4; k++) begin
+      lane_plane[k]       = run_even + lane_offset[k];
+      lane_plane[k + 4]   = run_odd + lane_offset[k];
+      lane_height[k]      = tile_even_rdata[16 * k +: 12];
+      lane_height[k + 4]  = tile_odd_rdata[16 * k +: 12];
+      lane_conf[k]        = tile_even_rdata[16 * k + 12 +: 4];
+      lane_conf[k + 4]    = tile_odd_rdata[16 * k + 12 +: 4];
+      lane_visited[k]     = bitmap_even[{tag_select[2], 2'(k)}] & tag_xmask[2][k] & tag_ymask[2][0];
+      lane_visited[k + 4] = bitmap_odd[{tag_select[2], 2'(k)}] & tag_xmask[2][k] & tag_ymask[2][1];
+    end
+    for (int l = 0; l < 8; l++) begin
+      lane_floor[l]    = lane_plane[l][25:12];
+      lane_fraction[l] = |lane_plane[l][11:0];
+      lane_far[l]      = (lane_plane[l][33:25] != 9'h000) & (lane_plane[l][33:25] != 9'h1FF);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[2] & tag_fresh[2]) begin
+      bitmap_even_held <= rf_bm_even;
+      bitmap_odd_held  <= rf_bm_odd;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_valid <= 1'b0;
+    end else begin
+      resid_valid <= tag_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resid_first_region <= tag_first_region[2];
+    resid_first_row    <= tag_first_row[2];
+    resid_last         <= tag_last[2];
+    resid_entry        <= tag_entry[2];
+    for (int l = 0; l < 8; l++) begin
+      resid_floor[l]    <= lane_floor[l];
+      resid_fraction[l] <= lane_fraction[l];
+      resid_far[l]      <= lane_far[l];
+      resid_height[l]   <= lane_height[l];
+      resid_conf[l]     <= lane_visited[l] ? lane_conf[l] : 4'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Weights: |R| <= T << 12 holds exactly when z - floor(P) <= T and
+  // ceil(P) - z <= T, with P the predicted height at 12 fraction bits
+  // ==========================================================================
+
+  logic [15:0]  upper_inner [8];
+  logic [15:0]  lower_inner [8];
+  logic [15:0]  upper_outer [8];
+  logic [15:0]  lower_outer [8];
+  logic [15:0]  wide_floor  [8];
+  logic [15:0]  wide_height [8];
+
+  logic [3:0]   weight_w      [8];
+  logic [11:0]  weight_height [8];
+  logic         weight_valid;
+  logic         weight_first_region;
+  logic         weight_first_row;
+  logic         weight_last;
+  logic [1:0]   weight_entry;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      wide_floor[l]  = {{2{resid_floor[l][13]}}, resid_floor[l]};
+      wide_height[l] = {4'd0, resid_height[l]};
+      upper_inner[l] = {4'd0, resid_t1} - wide_height[l] + wide_floor[l];
+      lower_inner[l] = {4'd0, resid_t1} + wide_height[l] - wide_floor[l] - {15'd0, resid_fraction[l]};
+      upper_outer[l] = {4'd0, resid_t2} - wide_height[l] + wide_floor[l];
+      lower_outer[l] = {4'd0, resid_t2} + wide_height[l] - wide_floor[l] - {15'd0, resid_fraction[l]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_valid <= 1'b0;
+    end else begin
+      weight_valid <= resid_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_first_region <= resid_first_region;
+    weight_first_row    <= resid_first_row;
+    weight_last         <= resid_last;
+    weight_entry        <= resid_entry;
+    for (int l = 0; l < 8; l++) begin
+      weight_height[l] <= resid_height[l];
+      if (resid_far[l]) begin
+        weight_w[l] <= 4'd0;
+      end else if (~upper_inner[l][15] & ~lower_inner[l][15]) begin
+        weight_w[l] <= resid_conf[l];
+      end else if (~upper_outer[l][15] & ~lower_outer[l][15]) begin
+        weight_w[l] <= {1'b0, resid_conf[l][3:1]};
+      end else begin
+        weight_w[l] <= 4'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Per-word sums. Lane k of a row lies 3-k pixels left of the word's last
+  // column, the even row one row above the odd row.
+  // ==========================================================================
+
+  logic [15:0]  product_wz [8];
+  logic [6:0]   word_s;
+  logic [7:0]   word_k;
+  logic [8:0]   word_kk;
+  logic [5:0]   word_i;
+  logic [6:0]   word_ki;
+  logic         product_valid;
+  logic         product_first_region;
+  logic         product_first_row;
+  logic         product_last;
+  logic [1:0]   product_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= weight_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first_region <= weight_first_region;
+    product_first_row    <= weight_first_row;
+    product_last         <= weight_last;
+    product_entry        <= weight_entry;
+    for (int l = 0; l < 8; l++) begin
+      product_wz[l] <= {12'd0, weight_w[l]} * {4'd0, weight_height[l]};
+    end
+    word_s  <= 7'(weight_w[0]) + 7'(weight_w[1]) + 7'(weight_w[2]) + 7'(weight_w[3])
+             + 7'(weight_w[4]) + 7'(weight_w[5]) + 7'(weight_w[6]) + 7'(weight_w[7]);
+    word_k  <= 8'(3 * (weight_w[0] + weight_w[4])) + 8'(2 * (weight_w[1] + weight_w[5]))
+             + 8'(weight_w[2]) + 8'(weight_w[6]);
+    word_kk <= 9'(9 * (weight_w[0] + weight_w[4])) + 9'(4 * (weight_w[1] + weight_w[5]))
+             + 9'(weight_w[2]) + 9'(weight_w[6]);
+    word_i  <= 6'(weight_w[0]) + 6'(weight_w[1]) + 6'(weight_w[2]) + 6'(weight_w[3]);
+    word_ki <= 7'(3 * weight_w[0]) + 7'(2 * weight_w[1]) + 7'(weight_w[2]);
+  end
+
+  logic [17:0]  row_z_even;
+  logic [18:0]  row_kz_even;
+  logic [17:0]  row_z_odd;
+  logic [18:0]  row_kz_odd;
+  logic [6:0]   row_s;
+  logic [7:0]   row_k;
+  logic [8:0]   row_kk;
+  logic [5:0]   row_i;
+  logic [6:0]   row_ki;
+  logic         row_valid;
+  logic         row_first_region;
+  logic         row_first_row;
+  logic         row_last;
+  logic [1:0]   row_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_first_region <= product_first_region;
+    row_first_row    <= product_first_row;
+    row_last         <= product_last;
+    row_entry        <= product_entry;
+    row_s            <= word_s;
+    row_k            <= word_k;
+    row_kk           <= word_kk;
+    row_i            <= word_i;
+    row_ki           <= word_ki;
+    row_z_even  <= 18'(product_wz[0]) + 18'(product_wz[1]) + 18'(product_wz[2]) + 18'(product_wz[3]);
+    row_kz_even <= 19'(product_wz[0]) + 19'({product_wz[0], 1'b0}) + 19'({product_wz[1], 1'b0}) + 19'(product_wz[2]);
+    row_z_odd   <= 18'(product_wz[4]) + 18'(product_wz[5]) + 18'(product_wz[6]) + 18'(product_wz[7]);
+    row_kz_odd  <= 19'(product_wz[4]) + 19'({product_wz[4], 1'b0}) + 19'({product_wz[5], 1'b0}) + 19'(product_wz[6]);
+  end
+
+  logic [18:0]  pair_z;
+  logic [19:0]  pair_kz;
+  logic [17:0]  pair_iz;
+  logic [6:0]   pair_s;
+  logic [7:0]   pair_k;
+  logic [8:0]   pair_kk;
+  logic [5:0]   pair_i;
+  logic [6:0]   pair_ki;
+  logic         pair_valid;
+  logic         pair_first_region;
+  logic         pair_first_row;
+  logic         pair_last;
+  logic [1:0]   pair_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= row_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_first_region <= row_first_region;
+    pair_first_row    <= row_first_row;
+    pair_last         <= row_last;
+    pair_entry        <= row_entry;
+    pair_s            <= row_s;
+    pair_k            <= row_k;
+    pair_kk           <= row_kk;
+    pair_i            <= row_i;
+    pair_ki           <= row_ki;
+    pair_z            <= 19'(row_z_even) + 19'(row_z_odd);
+    pair_kz           <= 20'(row_kz_even) + 20'(row_kz_odd);
+    pair_iz           <= row_z_even;
+  end
+
+  // ==========================================================================
+  // Running sums along a row. Moments are taken about the window's last
+  // scanned pixel with the axes reversed, so every later word adds the
+  // running total once more and no coordinate product is needed.
+  // ==========================================================================
+
+  logic [10:0]  cum_s;
+  logic [14:0]  cum_ss;
+  logic [11:0]  cum_k;
+  logic [9:0]   cum_i;
+  logic [22:0]  cum_z;
+  logic [10:0]  cum_s_old;
+  logic [14:0]  cum_ss_old;
+  logic [11:0]  cum_k_old;
+  logic [9:0]   cum_i_old;
+  logic [22:0]  cum_z_old;
+
+  logic [22:0]  step_u;
+  logic [27:0]  step_uu;
+  logic [28:0]  step_uv;
+  logic [34:0]  step_uz;
+  logic [6:0]   step_s;
+  logic [5:0]   step_i;
+  logic [18:0]  step_z;
+  logic [17:0]  step_iz;
+  logic         step_valid;
+  logic         step_first_region;
+  logic         step_first_row;
+  logic         step_last;
+  logic [1:0]   step_entry;
+
+  assign cum_s_old  = pair_first_row ? '0 : cum_s;
+  assign cum_ss_old = pair_first_row ? '0 : cum_ss;
+  assign cum_k_old  = pair_first_row ? '0 : cum_k;
+  assign cum_i_old  = pair_first_row ? '0 : cum_i;
+  assign cum_z_old  = pair_first_row ? '0 : cum_z;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      cum_s  <= cum_s_old + 11'(pair_s);
+      cum_ss <= cum_ss_old + 15'(cum_s_old) + 15'(pair_s);
+      cum_k  <= cum_k_old + 12'(pair_k);
+      cum_i  <= cum_i_old + 10'(pair_i);
+      cum_z  <= cum_z_old + 23'(pair_z);
+    end
+    step_first_region <= pair_first_region;
+    step_first_row    <= pair_first_row;
+    step_last         <= pair_last;
+    step_entry        <= pair_entry;
+    step_s            <= pair_s;
+    step_i            <= pair_i;
+    step_z            <= pair_z;
+    step_iz           <= pair_iz;
+    step_u            <= {10'd0, cum_s_old, 2'b00} + 23'(pair_k);
+    step_uu           <= {8'd0, cum_ss_old, 5'd0} - {13'd0, cum_s_old, 4'd0}
+                       + {13'd0, cum_k_old, 3'd0} + 28'(pair_kk);
+    step_uv           <= {17'd0, cum_i_old, 2'b00} + 29'(pair_ki);
+    step_uz           <= {10'd0, cum_z_old, 2'b00} + 35'(pair_kz);
+  end
+
+  // ==========================================================================
+  // Region accumulators; row-pair terms enter at the first word of a row
+  // ==========================================================================
+
+  logic [15:0]  acc_s;
+  logic [22:0]  acc_u;
+  logic [22:0]  acc_v;
+  logic [27:0]  acc_z;
+  logic [27:0]  acc_uu;
+  logic [27:0]  acc_vv;
+  logic [28:0]  acc_uv;
+  logic [34:0]  acc_uz;
+  logic [34:0]  acc_vz;
+  logic [27:0]  acc_band;
+  logic [15:0]  prior_s;
+  logic [22:0]  prior_u;
+  logic [22:0]  prior_v;
+  logic [27:0]  prior_z;
+  logic [27:0]  prior_uu;
+  logic [27:0]  prior_vv;
+  logic [28:0]  prior_uv;
+  logic [34:0]  prior_uz;
+  logic [34:0]  prior_vz;
+  logic [27:0]  prior_band;
+  logic         row_start;
+  logic         region_complete;
+  logic [1:0]   complete_entry;
+
+  assign prior_s    = step_first_region ? '0 : acc_s;
+  assign prior_u    = step_first_region ? '0 : acc_u;
+  assign prior_v    = step_first_region ? '0 : acc_v;
+  assign prior_z    = step_first_region ? '0 : acc_z;
+  assign prior_uu   = step_first_region ? '0 : acc_uu;
+  assign prior_vv   = step_first_region ? '0 : acc_vv;
+  assign prior_uv   = step_first_region ? '0 : acc_uv;
+  assign prior_uz   = step_first_region ? '0 : acc_uz;
+  assign prior_vz   = step_first_region ? '0 : acc_vz;
+  assign prior_band = step_first_region ? '0 : acc_band;
+  assign row_start  = step_first_row & ~step_first_region;
+
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      acc_s    <= prior_s + 16'(step_s);
+      acc_u    <= prior_u + step_u;
+      acc_v    <= prior_v + 23'(step_i) + (row_start ? {6'd0, prior_s, 1'b0} : 23'd0);
+      acc_z    <= prior_z + 28'(step_z);
+      acc_uu   <= prior_uu + step_uu;
+      acc_vv   <= prior_vv + 28'(step_i) + (row_start ? prior_band : 28'd0);
+      acc_band <= prior_band + {18'd0, 8'(step_s) + 8'(step_i), 2'b00}
+                + (row_start ? {9'd0, prior_s, 3'b000} : 28'd0);
+      acc_uv   <= prior_uv + step_uv + (row_start ? {5'd0, prior_u, 1'b0} : 29'd0);
+      acc_uz   <= prior_uz + step_uz;
+      acc_vz   <= prior_vz + 35'(step_iz) + (row_start ? {6'd0, prior_z, 1'b0} : 35'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_complete <= 1'b0;
+      complete_entry  <= '0;
+    end else begin
+      region_complete <= step_valid & step_last;
+      complete_entry  <= step_entry;
+    end
+  end
+
+  assign tail_release = region_complete;
+  assign tail_entry   = complete_entry;
+
+  // ==========================================================================
+  // Move to the seed origin: dx = end_dx - u, dy = end_dy - v.
+  // Eight products by end_dx or end_dy on one two-stage multiplier, all
+  // modulo each field's width, which is exact because every result fits.
+  // ==========================================================================
+
+  logic         hold_valid;
+  logic         hold_ready;
+  logic [3:0]   hold_step;
+  logic [15:0]  hold_s;
+  logic [22:0]  hold_x;
+  logic [22:0]  hold_y;
+  logic [27:0]  hold_z;
+  logic [27:0]  hold_xx;
+  logic [27:0]  hold_yy;
+  logic [28:0]  hold_xy;
+  logic [34:0]  hold_xz;
+  logic [34:0]  hold_yz;
+  logic [27:0]  hold_tx;
+  logic [27:0]  hold_ty;
+  logic [6:0]   hold_dx;
+  logic [6:0]   hold_dy;
+  logic [5:0]   hold_slot;
+  logic         hold_pass3;
+  logic [15:0]  hold_a;
+  logic [23:0]  hold_b;
+  logic [23:0]  hold_c;
+  logic [2:0]   hold_flags;
+
+  logic [34:0]  mul_operand;
+  logic [6:0]   mul_factor;
+  logic [2:0]   mul_dest;
+  logic         mul_valid;
+  logic [34:0]  part_low;
+  logic [34:0]  part_high;
+  logic [2:0]   part_dest;
+  logic         part_valid;
+  logic [34:0]  product;
+  logic [34:0]  operand_select;
+
+  always_comb begin
+    case (hold_step[2:0])
+      3'd0:    operand_select = {12'd0, hold_x};
+      3'd1:    operand_select = {19'd0, hold_s};
+      3'd2:    operand_select = {19'd0, hold_s};
+      3'd3:    operand_select = {7'd0, hold_z};
+      3'd4:    operand_select = {7'd0, hold_z};
+      3'd5:    operand_select = {7'd0, hold_tx};
+      3'd6:    operand_select = {7'd0, hold_ty};
+      default: operand_select = {{12{hold_y[22]}}, hold_y};
+    endcase
+  end
+
+  assign product = part_low + {part_high[31:0], 3'b000};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_valid  <= 1'b0;
+      part_valid <= 1'b0;
+    end else begin
+      mul_valid  <= hold_valid & ~hold_ready & (hold_step <= 4'd7);
+      part_valid <= mul_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mul_operand <= operand_select;
+    mul_factor  <= (hold_step[2:0] == 3'd0) | (hold_step[2:0] == 3'd2) | (hold_step[2:0] == 3'd4)
+                   | (hold_step[2:0] == 3'd6) ? hold_dy : hold_dx;
+    mul_dest    <= hold_step[2:0];
+    part_low    <= mul_operand * {32'd0, mul_factor[2:0]};
+    part_high   <= mul_operand * {32'd0, mul_factor[5:3]} - (mul_factor[6] ? {mul_operand[31:0], 3'b000} : 35'd0);
+    part_dest   <= mul_dest;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_ready <= 1'b0;
+      hold_step  <= '0;
+    end else begin
+      if (region_complete) begin
+        hold_valid <= 1'b1;
+        hold_ready <= 1'b0;
+        hold_step  <= '0;
+      end else if (hold_valid & ~hold_ready) begin
+        hold_step <= hold_step + 4'd1;
+        if (hold_step == 4'd9) begin
+          hold_ready <= 1'b1;
+        end
+      end else if (hold_valid & hold_ready & ~staging_valid) begin
+        hold_valid <= 1'b0;
+        hold_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (region_complete) begin
+      hold_s     <= acc_s;
+      hold_x     <= acc_u;
+      hold_y     <= acc_v;
+      hold_z     <= acc_z;
+      hold_xx    <= acc_uu;
+      hold_yy    <= acc_vv;
+      hold_xy    <= acc_uv;
+      hold_xz    <= acc_uz;
+      hold_yz    <= acc_vz;
+      hold_dx    <= entry_end_dx[complete_entry];
+      hold_dy    <= entry_end_dy[complete_entry];
+      hold_slot  <= entry_slot[complete_entry];
+      hold_pass3 <= entry_pass3[complete_entry];
+      hold_a     <= entry_a[complete_entry];
+      hold_b     <= entry_b[complete_entry];
+      hold_c     <= entry_c[complete_entry];
+      hold_flags <= entry_flags[complete_entry];
+    end else if (part_valid) begin
+      case (part_dest)
+        3'd0: begin
+          hold_xy <= hold_xy - product[28:0];
+        end
+        3'd1: begin
+          hold_x  <= product[22:0] - hold_x;
+          hold_tx <= product[27:0] - {4'd0, hold_x, 1'b0};
+        end
+        3'd2: begin
+          hold_y  <= product[22:0] - hold_y;
+          hold_ty <= product[27:0] - {4'd0, hold_y, 1'b0};
+        end
+        3'd3: begin
+          hold_xz <= product - hold_xz;
+        end
+        3'd4: begin
+          hold_yz <= product - hold_yz;
+        end
+        3'd5: begin
+          hold_xx <= hold_xx + product[27:0];
+        end
+        3'd6: begin
+          hold_yy <= hold_yy + product[27:0];
+        end
+        default: begin
+          hold_xy <= hold_xy + product[28:0];
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Staging register for the solver
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging_valid <= 1'b0;
+    end else if (start) begin
+      staging_valid <= 1'b0;
+    end else if (hold_valid & hold_ready & ~staging_valid) begin
+      staging_valid <= 1'b1;
+    end else if (scan_accept) begin
+      staging_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_valid & hold_ready & ~staging_valid) begin
+      staging_sums  <= {hold_yz, hold_xz, hold_xy, hold_yy, hold_xx, hold_z, hold_y, hold_x, hold_s};
+      staging_slot  <= hold_slot;
+      staging_pass3 <= hold_pass3;
+      staging_a     <= hold_a;
+      staging_b     <= hold_b;
+      staging_c     <= hold_c;
+      staging_flags <= hold_flags;
+    end
+  end
+
+  // A region's sums reach the hold register only after the previous region
+  // has left it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(region_complete && hold_valid));
+    end
+  end
+
+endmodule
