@@ -1,0 +1,846 @@
+// ----------------------------------------------------------------------------
+// plane_solver.sv    Pipelined least-squares plane solve
+// ----------------------------------------------------------------------------
+
+module plane_solver (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [5:0]   in_slot,
+  input  logic [1:0]   in_pass,
+  input  logic [244:0] in_sums,
+  input  logic [15:0]  in_prev_a,
+  input  logic [23:0]  in_prev_b,
+  input  logic [23:0]  in_prev_c,
+  input  logic [2:0]   in_prev_flags,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [5:0]   out_slot,
+  output logic [15:0]  out_a,
+  output logic [23:0]  out_b,
+  output logic [23:0]  out_c,
+  output logic [2:0]   out_flags
+);
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [5:0] bit_length(input logic [51:0] value);
+    bit_length = '0;
+    for (int i = 0; i < 52; i++) begin
+      if (value[i]) begin
+        bit_length = 6'(i + 1);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] block_shift(input logic [51:0] value);
+    logic [5:0] length;
+    length = bit_length(value);
+    block_shift = (length > 6'd22) ? 5'(length - 6'd22) : 5'd0;
+  endfunction
+
+  // radix-4 restoring step of the slope divider: {remainder, dividend and quotient}
+  function automatic logic [49:0] slope_step(input logic [23:0] remainder,
+                                             input logic [25:0] bits,
+                                             input logic [23:0] divisor,
+                                             input logic [25:0] divisor3);
+    logic [25:0] partial;
+    logic [26:0] minus1;
+    logic [26:0] minus2;
+    logic [26:0] minus3;
+    logic [23:0] next;
+    logic [1:0]  digit;
+    partial = {remainder, bits[25:24]};
+    minus1  = {1'b0, partial} - {3'b0, divisor};
+    minus2  = {1'b0, partial} - {2'b0, divisor, 1'b0};
+    minus3  = {1'b0, partial} - {1'b0, divisor3};
+    if (!minus3[26]) begin
+      next  = minus3[23:0];
+      digit = 2'd3;
+    end else if (!minus2[26]) begin
+      next  = minus2[23:0];
+      digit = 2'd2;
+    end else if (!minus1[26]) begin
+      next  = minus1[23:0];
+      digit = 2'd1;
+    end else begin
+      next  = partial[23:0];
+      digit = 2'd0;
+    end
+    slope_step = {next, bits[23:0], digit};
+  endfunction
+
+  // radix-4 restoring step of the height divider
+  function automatic logic [33:0] height_step(input logic [15:0] remainder,
+                                              input logic [17:0] bits,
+                                              input logic [15:0] divisor,
+                                              input logic [17:0] divisor3);
+    logic [17:0] partial;
+    logic [18:0] minus1;
+    logic [18:0] minus2;
+    logic [18:0] minus3;
+    logic [15:0] next;
+    logic [1:0]  digit;
+    partial = {remainder, bits[17:16]};
+    minus1  = {1'b0, partial} - {3'b0, divisor};
+    minus2  = {1'b0, partial} - {2'b0, divisor, 1'b0};
+    minus3  = {1'b0, partial} - {1'b0, divisor3};
+    if (!minus3[18]) begin
+      next  = minus3[15:0];
+      digit = 2'd3;
+    end else if (!minus2[18]) begin
+      next  = minus2[15:0];
+      digit = 2'd2;
+    end else if (!minus1[18]) begin
+      next  = minus1[15:0];
+      digit = 2'd1;
+    end else begin
+      next  = partial[15:0];
+      digit = 2'd0;
+    end
+    height_step = {next, bits[15:0], digit};
+  endfunction
+
+  // rounded quotient magnitude before saturation
+  function automatic logic [24:0] slope_round(input logic [25:0] quotient, input logic [4:0] shift);
+    logic [25:0] scaled;
+    logic [26:0] rounded;
+    scaled      = quotient >> shift;
+    rounded     = {1'b0, scaled} + 27'd1;
+    slope_round = rounded[25:1];
+  endfunction
+
+  // saturated magnitude: 2^23 for a negative slope, 2^23 - 1 for a positive one
+  function automatic logic [23:0] slope_limit(input logic [24:0] magnitude,
+                                              input logic negative,
+                                              input logic overflow,
+                                              input logic zero);
+    logic [24:0] limit;
+    limit = negative ? 25'h0800000 : 25'h07fffff;
+    if (zero) begin
+      slope_limit = '0;
+    end else if (overflow || magnitude > limit) begin
+      slope_limit = limit[23:0];
+    end else begin
+      slope_limit = magnitude[23:0];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Beat control
+  // ==========================================================================
+
+  // Every stage owns one solve for a beat of eight cycles, and all stages hand
+  // over together at the end of phase 7. A stall freezes the whole pipeline
+  // through the clock gate, so no stage register needs a hold enable.
+  localparam logic [1:0] INPUT_EMPTY   = 2'd0;
+  localparam logic [1:0] INPUT_PENDING = 2'd1;
+  localparam logic [1:0] INPUT_ACTIVE  = 2'd2;
+
+  logic [1:0] input_state;
+  logic [1:0] input_state_next;
+  logic [2:0] phase;
+  logic       s1_valid;
+  logic       s2_valid;
+  logic       s3_valid;
+  logic       s4_valid;
+  logic       s5_valid;
+  logic       s6_valid;
+  logic       result_valid;
+  logic       result_taken;
+  logic       busy;
+  logic       stall;
+  logic       run;
+  logic       handover;
+  logic       run_clk;
+  logic       beat_clk;
+
+  assign busy = (input_state != INPUT_EMPTY) | s1_valid | s2_valid | s3_valid | s4_valid
+              | s5_valid | s6_valid | (result_valid & ~result_taken);
+  assign stall    = (phase == 3'd7) & result_valid & ~result_taken & ~out_ready;
+  assign run      = busy & ~stall;
+  assign handover = run & (phase == 3'd7);
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run),
+    .test_enable (scan_en),
+    .gclk        (run_clk)
+  );
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (handover),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid     <= 1'b0;
+      s2_valid     <= 1'b0;
+      s3_valid     <= 1'b0;
+      s4_valid     <= 1'b0;
+      s5_valid     <= 1'b0;
+      s6_valid     <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      s1_valid     <= (input_state == INPUT_PENDING);
+      s2_valid     <= s1_valid;
+      s3_valid     <= s2_valid;
+      s4_valid     <= s3_valid;
+      s5_valid     <= s4_valid;
+      s6_valid     <= s5_valid;
+      result_valid <= s6_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // Stage 1 reads its operands here until phase 4, so the register is offered
+  // again from phase 5 and the next solve is committed at the following handover.
+  logic [244:0] input_sums;
+  logic [5:0]   input_slot;
+  logic         input_first;
+  logic [15:0]  input_prev_a;
+  logic [23:0]  input_prev_b;
+  logic [23:0]  input_prev_c;
+  logic [2:0]   input_prev_flags;
+
+  always_comb begin
+    input_state_next = input_state;
+    case (input_state)
+      INPUT_EMPTY: begin
+        if (in_valid && in_ready) begin
+          input_state_next = INPUT_PENDING;
+        end
+      end
+      INPUT_PENDING: begin
+        if (handover) begin
+          input_state_next = INPUT_ACTIVE;
+        end
+      end
+      default: begin
+        if (run && phase == 3'd4) begin
+          input_state_next = INPUT_EMPTY;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_state <= INPUT_EMPTY;
+      in_ready    <= 1'b0;
+    end else begin
+      input_state <= input_state_next;
+      in_ready    <= (input_state_next == INPUT_EMPTY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      input_sums       <= in_sums;
+      input_slot       <= in_slot;
+      input_first      <= (in_pass == 2'd1);
+      input_prev_a     <= in_prev_a;
+      input_prev_b     <= in_prev_b;
+      input_prev_c     <= in_prev_c;
+      input_prev_flags <= in_prev_flags;
+    end
+  end
+
+  // sum fields
+  logic [15:0] sum_s;
+  logic [22:0] sum_x;
+  logic [22:0] sum_y;
+  logic [27:0] sum_z;
+  logic [27:0] sum_xx;
+  logic [27:0] sum_yy;
+  logic [28:0] sum_xy;
+  logic [34:0] sum_xz;
+  logic [34:0] sum_yz;
+
+  assign sum_s  = input_sums[15:0];
+  assign sum_x  = input_sums[38:16];
+  assign sum_y  = input_sums[61:39];
+  assign sum_z  = input_sums[89:62];
+  assign sum_xx = input_sums[117:90];
+  assign sum_yy = input_sums[145:118];
+  assign sum_xy = input_sums[174:146];
+  assign sum_xz = input_sums[209:175];
+  assign sum_yz = input_sums[244:210];
+
+  // ==========================================================================
+  // Solve context
+  // ==========================================================================
+
+  // Context = {slot, empty sums, pass 1, kept flags, field}. The field holds
+  // {Sz, Sy, Sx, S}, or the previous plane and flags when S is zero.
+  localparam int CONTEXT = 101;
+
+  logic               input_zero;
+  logic [2:0]         input_kept;
+  logic [89:0]        input_field;
+  logic [CONTEXT-1:0] s1_context;
+  logic [CONTEXT-1:0] s2_context;
+  logic [CONTEXT-1:0] s3_context;
+  logic [CONTEXT-1:0] s4_context;
+  logic [CONTEXT-1:0] s5_context;
+  logic [CONTEXT-1:0] s6_context;
+
+  assign input_zero  = (sum_s == 16'd0);
+  assign input_kept  = input_first ? 3'b000 : (input_prev_flags & 3'b101);
+  assign input_field = input_zero
+                     ? {23'd0, input_prev_flags, input_prev_a, input_prev_b, input_prev_c}
+                     : input_sums[89:0];
+
+  always_ff @(posedge beat_clk) begin
+    s1_context <= {input_slot, input_zero, input_first, input_kept, input_field};
+    s2_context <= s1_context;
+    s3_context <= s2_context;
+    s4_context <= s3_context;
+    s5_context <= s4_context;
+    s6_context <= s5_context;
+  end
+
+  // ==========================================================================
+  // Stage 1: centred moments
+  // ==========================================================================
+
+  // multiplier operands by phase: xx, yy, xy, xz, yz
+  logic signed [16:0] weight_operand;
+  logic signed [34:0] moment_operand;
+  logic signed [22:0] offset_operand;
+  logic signed [28:0] factor_operand;
+  logic signed [51:0] weight_product;
+  logic signed [51:0] offset_product;
+
+  assign weight_operand = {1'b0, sum_s};
+
+  always_comb begin
+    case (phase)
+      3'd0: begin
+        moment_operand = {7'd0, sum_xx};
+        offset_operand = sum_x;
+        factor_operand = {{6{sum_x[22]}}, sum_x};
+      end
+      3'd1: begin
+        moment_operand = {7'd0, sum_yy};
+        offset_operand = sum_y;
+        factor_operand = {{6{sum_y[22]}}, sum_y};
+      end
+      3'd2: begin
+        moment_operand = {{6{sum_xy[28]}}, sum_xy};
+        offset_operand = sum_x;
+        factor_operand = {{6{sum_y[22]}}, sum_y};
+      end
+      3'd3: begin
+        moment_operand = sum_xz;
+        offset_operand = sum_x;
+        factor_operand = {1'b0, sum_z};
+      end
+      default: begin
+        moment_operand = sum_yz;
+        offset_operand = sum_y;
+        factor_operand = {1'b0, sum_z};
+      end
+    endcase
+  end
+
+  plane_solver_multiplier #(.WIDTH_A(17), .WIDTH_B(35)) u_weight_multiplier (
+    .clk     (run_clk),
+    .a       (weight_operand),
+    .b       (moment_operand),
+    .product (weight_product)
+  );
+
+  plane_solver_multiplier #(.WIDTH_A(23), .WIDTH_B(29)) u_offset_multiplier (
+    .clk     (run_clk),
+    .a       (offset_operand),
+    .b       (factor_operand),
+    .product (offset_product)
+  );
+
+  // sign and magnitude of each moment, shifted in from phase 2 to phase 6
+  logic signed [52:0] moment_difference;
+  logic signed [52:0] moment_negated;
+  logic [51:0]        moment_chain [5];
+
+  assign moment_difference = 53'(weight_product) - 53'(offset_product);
+  assign moment_negated    = 53'(offset_product) - 53'(weight_product);
+
+  always_ff @(posedge run_clk) begin
+    if (phase >= 3'd2 && phase <= 3'd6) begin
+      moment_chain[0] <= moment_difference[52]
+                       ? {1'b1, moment_negated[50:0]}
+                       : {1'b0, moment_difference[50:0]};
+      for (int i = 1; i < 5; i++) begin
+        moment_chain[i] <= moment_chain[i-1];
+      end
+    end
+  end
+
+  // block shifts, from {yz, xz, xy, yy, xx} in the chain at phase 7
+  logic [4:0] s2_shift_xy;
+  logic [4:0] s2_shift_z;
+
+  always_ff @(posedge beat_clk) begin
+    s2_shift_xy <= block_shift({1'b0, moment_chain[2][50:0] | moment_chain[3][50:0] | moment_chain[4][50:0]});
+    s2_shift_z  <= block_shift({1'b0, moment_chain[0][50:0] | moment_chain[1][50:0]});
+  end
+
+  // ==========================================================================
+  // Stage 2: mantissas, determinant and slope numerators
+  // ==========================================================================
+
+  // Stage 2 reads the chain of stage 1 while the next solve shifts into it:
+  // xx at phase 0, yy at 1, then xy, xz and yz all at position 2.
+  logic [51:0]        mantissa_source;
+  logic [4:0]         mantissa_shift;
+  logic [51:0]        mantissa_wide;
+  logic signed [23:0] mantissa_value;
+  logic signed [23:0] mantissa [5];
+
+  always_comb begin
+    case (phase)
+      3'd0:    mantissa_source = moment_chain[4];
+      3'd1:    mantissa_source = moment_chain[3];
+      default: mantissa_source = moment_chain[2];
+    endcase
+  end
+
+  assign mantissa_shift = (phase <= 3'd2) ? s2_shift_xy : s2_shift_z;
+  assign mantissa_wide  = {mantissa_source[50:0], 1'b0} >> mantissa_shift;
+  assign mantissa_value = ({1'b0, mantissa_wide[23:1]} ^ {24{mantissa_source[51]}})
+                        + 24'(mantissa_wide[0] ^ mantissa_source[51]);
+
+  always_ff @(posedge run_clk) begin
+    for (int i = 0; i < 5; i++) begin
+      if (phase == 3'(i)) begin
+        mantissa[i] <= mantissa_value;
+      end
+    end
+  end
+
+  // shared multiplier: stage 5 at phases 0 and 1, stage 2 at phases 2 to 7
+  logic signed [24:0] shared_a;
+  logic signed [23:0] shared_b;
+  logic signed [48:0] shared_product;
+  logic [23:0]        s5_slope_b;
+  logic [23:0]        s5_slope_c_reg;
+  logic signed [23:0] s5_x_signed;
+  logic signed [23:0] s5_y_signed;
+
+  always_comb begin
+    case (phase)
+      3'd0: begin
+        shared_a = {1'b0, s5_slope_b};
+        shared_b = s5_x_signed;
+      end
+      3'd1: begin
+        shared_a = {1'b0, s5_slope_c_reg};
+        shared_b = s5_y_signed;
+      end
+      3'd2: begin
+        shared_a = 25'(mantissa[0]);
+        shared_b = mantissa[1];
+      end
+      3'd3: begin
+        shared_a = 25'(mantissa[2]);
+        shared_b = mantissa[2];
+      end
+      3'd4: begin
+        shared_a = 25'(mantissa[3]);
+        shared_b = mantissa[1];
+      end
+      3'd5: begin
+        shared_a = 25'(mantissa[4]);
+        shared_b = mantissa[2];
+      end
+      3'd6: begin
+        shared_a = 25'(mantissa[4]);
+        shared_b = mantissa[0];
+      end
+      default: begin
+        shared_a = 25'(mantissa[3]);
+        shared_b = mantissa[2];
+      end
+    endcase
+  end
+
+  plane_solver_multiplier #(.WIDTH_A(25), .WIDTH_B(24)) u_shared_multiplier (
+    .clk     (run_clk),
+    .a       (shared_a),
+    .b       (shared_b),
+    .product (shared_product)
+  );
+
+  // P at phase 4, Q at 5, xz*yy at 6, yz*xy at 7; yz*xx and xz*xy reach stage 3
+  logic signed [45:0] s2_p;
+  logic signed [46:0] s2_d;
+  logic [44:0]        s2_q;
+  logic signed [45:0] s2_numerator_b;
+  logic               s2_singular;
+  logic [5:0]         s2_d_length;
+  logic [44:0]        s2_d_normal;
+  logic signed [58:0] singular_test;
+
+  assign singular_test = 59'($signed({1'b0, s2_q})) + 59'(s2_d) - (59'(s2_d) <<< 10);
+
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd4) begin
+      s2_p <= shared_product[45:0];
+    end
+    if (phase == 3'd5) begin
+      s2_d <= 47'(s2_p) - 47'($signed(shared_product[45:0]));
+      s2_q <= shared_product[44:0];
+    end
+    if (phase == 3'd6) begin
+      s2_numerator_b <= shared_product[45:0];
+      s2_singular    <= ~singular_test[58];
+      s2_d_length    <= bit_length({7'd0, s2_d[44:0]});
+      s2_d_normal    <= s2_d[44:0] << (6'd45 - bit_length({7'd0, s2_d[44:0]}));
+    end
+  end
+
+  // divisor rounded to 24 bits, numerator of b as sign and magnitude
+  logic [24:0]        divisor_rounded;
+  logic signed [46:0] numerator_b;
+  logic signed [46:0] numerator_b_negated;
+  logic [23:0]        s3_divisor;
+  logic               s3_divisor_carry;
+  logic [5:0]         s3_d_length;
+  logic               s3_singular;
+  logic [45:0]        s3_magnitude_b;
+  logic               s3_negative_b;
+  logic [4:0]         s3_shift_xy;
+  logic [4:0]         s3_shift_z;
+
+  assign divisor_rounded     = {1'b0, s2_d_normal[44:21]} + 25'(s2_d_normal[20]);
+  assign numerator_b         = 47'(s2_numerator_b) - 47'($signed(shared_product[45:0]));
+  assign numerator_b_negated = 47'($signed(shared_product[45:0])) - 47'(s2_numerator_b);
+
+  always_ff @(posedge beat_clk) begin
+    s3_divisor       <= divisor_rounded[24] ? 24'h800000 : divisor_rounded[23:0];
+    s3_divisor_carry <= divisor_rounded[24];
+    s3_d_length      <= s2_d_length;
+    s3_singular      <= s2_singular;
+    s3_magnitude_b   <= numerator_b[46] ? numerator_b_negated[45:0] : numerator_b[45:0];
+    s3_negative_b    <= numerator_b[46];
+    s3_shift_xy      <= s2_shift_xy;
+    s3_shift_z       <= s2_shift_z;
+  end
+
+  // ==========================================================================
+  // Stage 3: normalized numerators, first slope divider
+  // ==========================================================================
+
+  logic signed [45:0] s3_product_c1;
+  logic [45:0]        s3_normal_b;
+  logic [5:0]         s3_length_b;
+  logic [25:0]        s3_divisor3;
+  logic [45:0]        s3_magnitude_c;
+  logic               s3_negative_c;
+  logic [45:0]        s3_normal_c;
+  logic [5:0]         s3_length_c;
+  logic signed [46:0] numerator_c;
+  logic signed [46:0] numerator_c_negated;
+  logic [5:0]         length_b;
+  logic [5:0]         length_c;
+
+  assign numerator_c         = 47'(s3_product_c1) - 47'($signed(shared_product[45:0]));
+  assign numerator_c_negated = 47'($signed(shared_product[45:0])) - 47'(s3_product_c1);
+  assign length_b            = bit_length({6'd0, s3_magnitude_b});
+  assign length_c            = bit_length({6'd0, s3_magnitude_c});
+
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd0) begin
+      s3_product_c1 <= shared_product[45:0];
+      s3_length_b   <= length_b;
+      s3_normal_b   <= s3_magnitude_b << (6'd46 - length_b);
+      s3_divisor3   <= {2'b0, s3_divisor} + {1'b0, s3_divisor, 1'b0};
+    end
+    if (phase == 3'd1) begin
+      s3_magnitude_c <= numerator_c[46] ? numerator_c_negated[45:0] : numerator_c[45:0];
+      s3_negative_c  <= numerator_c[46];
+    end
+    if (phase == 3'd2) begin
+      s3_length_c <= length_c;
+      s3_normal_c <= s3_magnitude_c << (6'd46 - length_c);
+    end
+  end
+
+  // divider b runs from phase 1, divider c from phase 3; phase 7 feeds stage 4
+  logic [23:0] s3_remainder_b;
+  logic [25:0] s3_bits_b;
+  logic [23:0] s3_remainder_c;
+  logic [25:0] s3_bits_c;
+  logic [49:0] s3_step_b;
+  logic [49:0] s3_step_c;
+
+  assign s3_step_b = (phase == 3'd1)
+                   ? slope_step({1'b0, s3_normal_b[45:23]}, {s3_normal_b[22:0], 3'b000}, s3_divisor, s3_divisor3)
+                   : slope_step(s3_remainder_b, s3_bits_b, s3_divisor, s3_divisor3);
+  assign s3_step_c = (phase == 3'd3)
+                   ? slope_step({1'b0, s3_normal_c[45:23]}, {s3_normal_c[22:0], 3'b000}, s3_divisor, s3_divisor3)
+                   : slope_step(s3_remainder_c, s3_bits_c, s3_divisor, s3_divisor3);
+
+  always_ff @(posedge run_clk) begin
+    if (phase >= 3'd1 && phase <= 3'd6) begin
+      {s3_remainder_b, s3_bits_b} <= s3_step_b;
+    end
+    if (phase >= 3'd3 && phase <= 3'd6) begin
+      {s3_remainder_c, s3_bits_c} <= s3_step_c;
+    end
+  end
+
+  // quotient exponents: g = n - l + k2 - k1 - 9 - carry, slope = F >> (3 - g)
+  logic signed [7:0] exponent_b;
+  logic signed [7:0] exponent_c;
+  logic [4:0]        s4_shift_b;
+  logic              s4_overflow_b;
+  logic              s4_zero_b;
+  logic              s4_negative_b;
+  logic [4:0]        s4_shift_c;
+  logic              s4_overflow_c;
+  logic              s4_zero_c;
+  logic              s4_negative_c;
+  logic              s4_singular;
+  logic [23:0]       s4_divisor;
+  logic [25:0]       s4_divisor3;
+
+  assign exponent_b = 8'(s3_length_b) - 8'(s3_d_length) + 8'(s3_shift_z) - 8'(s3_shift_xy)
+                    - 8'd9 - 8'(s3_divisor_carry);
+  assign exponent_c = 8'(s3_length_c) - 8'(s3_d_length) + 8'(s3_shift_z) - 8'(s3_shift_xy)
+                    - 8'd9 - 8'(s3_divisor_carry);
+
+  always_ff @(posedge beat_clk) begin
+    s4_shift_b    <= 5'(8'sd3 - exponent_b);
+    s4_overflow_b <= (exponent_b >= 8'sd4);
+    s4_zero_b     <= s3_singular | (s3_length_b == 6'd0) | (exponent_b <= -8'sd23);
+    s4_negative_b <= s3_negative_b;
+    s4_shift_c    <= 5'(8'sd3 - exponent_c);
+    s4_overflow_c <= (exponent_c >= 8'sd4);
+    s4_zero_c     <= s3_singular | (s3_length_c == 6'd0) | (exponent_c <= -8'sd23);
+    s4_negative_c <= s3_negative_c;
+    s4_singular   <= s3_singular;
+    s4_divisor    <= s3_divisor;
+    s4_divisor3   <= s3_divisor3;
+  end
+
+  // ==========================================================================
+  // Stage 4: second slope divider, slope b
+  // ==========================================================================
+
+  // The stage-4 divider registers take the stage-3 result at phase 7, so the
+  // last step of c leaves for stage 5 in the same cycle.
+  logic [23:0] s4_remainder_b;
+  logic [25:0] s4_bits_b;
+  logic [23:0] s4_remainder_c;
+  logic [25:0] s4_bits_c;
+  logic [49:0] s4_step_b;
+  logic [49:0] s4_step_c;
+  logic [24:0] s4_rounded_b;
+
+  assign s4_step_b = slope_step(s4_remainder_b, s4_bits_b, s4_divisor, s4_divisor3);
+  assign s4_step_c = slope_step(s4_remainder_c, s4_bits_c, s4_divisor, s4_divisor3);
+
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd7) begin
+      {s4_remainder_b, s4_bits_b} <= s3_step_b;
+      {s4_remainder_c, s4_bits_c} <= s3_step_c;
+    end else begin
+      if (phase <= 3'd5) begin
+        {s4_remainder_b, s4_bits_b} <= s4_step_b;
+      end
+      {s4_remainder_c, s4_bits_c} <= s4_step_c;
+    end
+    if (phase == 3'd6) begin
+      s4_rounded_b <= slope_round(s4_bits_b, s4_shift_b);
+    end
+  end
+
+  logic [25:0]        s5_quotient_c;
+  logic [4:0]         s5_shift_c;
+  logic               s5_overflow_c;
+  logic               s5_zero_c;
+  logic               s5_negative_b;
+  logic               s5_negative_c;
+  logic               s5_singular;
+  logic signed [22:0] s4_x;
+  logic signed [22:0] s4_y;
+
+  assign s4_x = s4_context[38:16];
+  assign s4_y = s4_context[61:39];
+
+  always_ff @(posedge beat_clk) begin
+    s5_slope_b    <= slope_limit(s4_rounded_b, s4_negative_b, s4_overflow_b, s4_zero_b);
+    s5_quotient_c <= s4_step_c[25:0];
+    s5_shift_c    <= s4_shift_c;
+    s5_overflow_c <= s4_overflow_c;
+    s5_zero_c     <= s4_zero_c;
+    s5_negative_b <= s4_negative_b;
+    s5_negative_c <= s4_negative_c;
+    s5_singular   <= s4_singular;
+    s5_x_signed   <= s4_negative_b ? -(24'(s4_x)) : 24'(s4_x);
+    s5_y_signed   <= s4_negative_c ? -(24'(s4_y)) : 24'(s4_y);
+  end
+
+  // ==========================================================================
+  // Stage 5: slope c, height numerator, first height divider
+  // ==========================================================================
+
+  logic signed [46:0] s5_product_bx;
+  logic signed [47:0] s5_numerator;
+  logic [17:0]        s5_weight3;
+  logic               s5_positive;
+  logic               s5_overflow;
+  logic [15:0]        s5_weight;
+  logic [27:0]        s5_z;
+
+  assign s5_weight = s5_context[15:0];
+  assign s5_z      = s5_context[89:62];
+
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd0) begin
+      s5_slope_c_reg <= slope_limit(slope_round(s5_quotient_c, s5_shift_c), s5_negative_c,
+                                    s5_overflow_c, s5_zero_c);
+      s5_weight3     <= {2'b0, s5_weight} + {1'b0, s5_weight, 1'b0};
+    end
+    if (phase == 3'd2) begin
+      s5_product_bx <= shared_product[46:0];
+    end
+    if (phase == 3'd3) begin
+      s5_numerator <= ($signed({8'd0, s5_z, 12'd0}) - 48'(s5_product_bx)) - 48'($signed(shared_product[46:0]));
+    end
+  end
+
+  // a = 0 for a numerator <= 0; the quotient overflows when Na >> 25 >= S
+  logic [33:0] s5_height_state;
+  logic [33:0] s5_step_a;
+  logic [15:0] s5_remainder_a;
+  logic [17:0] s5_bits_a;
+
+  assign s5_step_a = (phase == 3'd4)
+                   ? height_step(s5_numerator[40:25], s5_numerator[24:7], s5_weight, s5_weight3)
+                   : height_step(s5_remainder_a, s5_bits_a, s5_weight, s5_weight3);
+
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd4) begin
+      s5_positive <= ~s5_numerator[47] & (s5_numerator != 48'd0);
+      s5_overflow <= (s5_numerator[46:25] >= {6'd0, s5_weight});
+    end
+    if (phase >= 3'd4 && phase <= 3'd6) begin
+      {s5_remainder_a, s5_bits_a} <= s5_step_a;
+    end
+  end
+
+  logic [23:0] s6_slope_b;
+  logic [23:0] s6_slope_c;
+  logic [17:0] s6_weight3;
+  logic        s6_positive;
+  logic        s6_overflow;
+  logic        s6_singular;
+
+  always_ff @(posedge beat_clk) begin
+    s6_slope_b  <= s5_negative_b ? -s5_slope_b : s5_slope_b;
+    s6_slope_c  <= s5_negative_c ? -s5_slope_c_reg : s5_slope_c_reg;
+    s6_weight3  <= s5_weight3;
+    s6_positive <= s5_positive;
+    s6_overflow <= s5_overflow;
+    s6_singular <= s5_singular;
+  end
+
+  // ==========================================================================
+  // Stage 6: second height divider, result
+  // ==========================================================================
+
+  logic [15:0] s6_remainder_a;
+  logic [17:0] s6_bits_a;
+  logic [33:0] s6_step_a;
+  logic [15:0] s6_weight;
+  logic [15:0] s6_height;
+  logic [17:0] height_rounded;
+
+  assign s6_weight      = s6_context[15:0];
+  assign s6_step_a      = height_step(s6_remainder_a, s6_bits_a, s6_weight, s6_weight3);
+  assign height_rounded = (s6_bits_a + 18'd1) >> 1;
+
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd7) begin
+      {s6_remainder_a, s6_bits_a} <= s5_step_a;
+    end else if (phase <= 3'd4) begin
+      {s6_remainder_a, s6_bits_a} <= s6_step_a;
+    end
+    if (phase == 3'd5) begin
+      if (!s6_positive) begin
+        s6_height <= '0;
+      end else if (s6_overflow || height_rounded[17:16] != 2'd0) begin
+        s6_height <= 16'hffff;
+      end else begin
+        s6_height <= height_rounded[15:0];
+      end
+    end
+  end
+
+  // result, or the empty and kept planes of a zero weight sum
+  logic [5:0]  s6_slot;
+  logic        s6_zero;
+  logic        s6_first;
+  logic [2:0]  s6_kept;
+  logic [89:0] s6_field;
+
+  assign {s6_slot, s6_zero, s6_first, s6_kept, s6_field} = s6_context;
+
+  always_ff @(posedge beat_clk) begin
+    out_slot <= s6_slot;
+    if (s6_zero && s6_first) begin
+      out_a     <= '0;
+      out_b     <= '0;
+      out_c     <= '0;
+      out_flags <= 3'b001;
+    end else if (s6_zero) begin
+      out_a     <= s6_field[63:48];
+      out_b     <= s6_field[47:24];
+      out_c     <= s6_field[23:0];
+      out_flags <= s6_field[66:64] | 3'b100;
+    end else begin
+      out_a     <= s6_height;
+      out_b     <= s6_slope_b;
+      out_c     <= s6_slope_c;
+      out_flags <= s6_kept | {1'b0, s6_singular, 1'b0};
+    end
+  end
+
+  // ==========================================================================
+  // Output handshake
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_taken <= 1'b0;
+    end else if (handover) begin
+      result_taken <= 1'b0;
+    end else if (out_valid && out_ready) begin
+      result_taken <= 1'b1;
+    end
+  end
+
+  assign out_valid = result_valid & ~result_taken;
+
+endmodule
