@@ -1,0 +1,236 @@
+// ----------------------------------------------------------------------------
+// claim_arbiter.sv    Single-cycle cross-lane claim check
+// ----------------------------------------------------------------------------
+
+module claim_arbiter #(
+  parameter int LANES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic [LANES-1:0]            present,
+  input  logic [LANES-1:0][3:0]       candidate_valid,
+  input  logic [LANES-1:0][3:0][11:0] candidate_pixel,
+  input  logic [1:0]                  read_busy,
+
+  output logic [LANES-1:0][3:0]       grant,
+  output logic [LANES-1:0][3:0]       remove,
+
+  output logic [1:0]                  write_a_valid,
+  output logic [1:0][6:0]             write_a_addr,
+  output logic [1:0][15:0]            write_a_mask,
+  output logic [1:0]                  write_b_valid,
+  output logic [1:0][6:0]             write_b_addr,
+  output logic [1:0][15:0]            write_b_mask
+);
+
+  localparam int INDEX_WIDTH = (LANES > 4) ? 3 : 2;
+
+  logic [INDEX_WIDTH-1:0]       rotation;
+
+  logic [LANES-1:0][3:0]        candidate_bank;
+  logic [LANES-1:0][3:0][6:0]   candidate_word;
+  logic [LANES-1:0][3:0][15:0]  candidate_bit;
+  logic [LANES-1:0][3:0]        previous_hit;
+  logic [LANES-1:0][3:0]        lower_hit;
+  logic [LANES-1:0][3:0]        survive;
+
+  logic [LANES-1:0][1:0]        lane_has;
+  logic [LANES-1:0][1:0][6:0]   lane_word;
+
+  logic [1:0]                   word_a_valid;
+  logic [1:0][6:0]              word_a;
+  logic [1:0]                   word_b_found;
+  logic [1:0][6:0]              word_b;
+  logic [1:0]                   word_b_valid;
+
+  logic [1:0][15:0]             mask_a;
+  logic [1:0][15:0]             mask_b;
+
+  // ---------------------------------------------------------------------------
+  // Candidate words
+  // ---------------------------------------------------------------------------
+
+  // Pixel {y, x}: bank y[0], word {y[5:1], x[5:4]}, bit x[3:0]
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        candidate_bank[lane][slot] = candidate_pixel[lane][slot][6];
+        candidate_word[lane][slot] = {candidate_pixel[lane][slot][11:7], candidate_pixel[lane][slot][5:4]};
+        candidate_bit[lane][slot]  = 16'd1 << candidate_pixel[lane][slot][3:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pixel check against the previous grants and the lower lanes
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        previous_hit[lane][slot] = 1'b0;
+        for (int bank = 0; bank < 2; bank++) begin
+          if (candidate_bank[lane][slot] == bank[0]) begin
+            if (write_a_valid[bank] && write_a_addr[bank] == candidate_word[lane][slot]
+                && (write_a_mask[bank] & candidate_bit[lane][slot]) != 16'd0) begin
+              previous_hit[lane][slot] = 1'b1;
+            end
+            if (write_b_valid[bank] && write_b_addr[bank] == candidate_word[lane][slot]
+                && (write_b_mask[bank] & candidate_bit[lane][slot]) != 16'd0) begin
+              previous_hit[lane][slot] = 1'b1;
+            end
+          end
+        end
+
+        lower_hit[lane][slot] = 1'b0;
+        for (int other = 0; other < lane; other++) begin
+          for (int other_slot = 0; other_slot < 4; other_slot++) begin
+            if (candidate_valid[other][other_slot]
+                && candidate_pixel[other][other_slot] == candidate_pixel[lane][slot]) begin
+              lower_hit[lane][slot] = 1'b1;
+            end
+          end
+        end
+
+        survive[lane][slot] = candidate_valid[lane][slot] & ~previous_hit[lane][slot] & ~lower_hit[lane][slot];
+        remove[lane][slot]  = candidate_valid[lane][slot] & ~survive[lane][slot];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write port allocation
+  // ---------------------------------------------------------------------------
+
+  // Each presenting lane offers its first word of each bank. Port a takes the
+  // word of the first lane in rotating order, port b that of the last one when
+  // no read needs port b. Every surviving candidate in a chosen word is merged.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        lane_has[lane][bank]  = 1'b0;
+        lane_word[lane][bank] = 7'd0;
+        for (int slot = 3; slot >= 0; slot--) begin
+          if (present[lane] && candidate_valid[lane][slot] && candidate_bank[lane][slot] == bank[0]) begin
+            lane_has[lane][bank]  = 1'b1;
+            lane_word[lane][bank] = candidate_word[lane][slot];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    int lane;
+    for (int bank = 0; bank < 2; bank++) begin
+      word_a_valid[bank] = 1'b0;
+      word_a[bank]       = 7'd0;
+      word_b_found[bank] = 1'b0;
+      word_b[bank]       = 7'd0;
+      for (int step = LANES - 1; step >= 0; step--) begin
+        lane = int'(rotation) + step;
+        if (lane >= LANES) begin
+          lane = lane - LANES;
+        end
+        if (lane_has[lane][bank]) begin
+          word_a_valid[bank] = 1'b1;
+          word_a[bank]       = lane_word[lane][bank];
+        end
+      end
+      for (int step = 0; step < LANES; step++) begin
+        lane = int'(rotation) + step;
+        if (lane >= LANES) begin
+          lane = lane - LANES;
+        end
+        if (lane_has[lane][bank]) begin
+          word_b_found[bank] = 1'b1;
+          word_b[bank]       = lane_word[lane][bank];
+        end
+      end
+      word_b_valid[bank] = word_b_found[bank] & ~read_busy[bank] & (word_b[bank] != word_a[bank]);
+    end
+  end
+
+  always_comb begin
+    mask_a = '0;
+    mask_b = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        grant[lane][slot] = 1'b0;
+        for (int bank = 0; bank < 2; bank++) begin
+          if (present[lane] && survive[lane][slot] && candidate_bank[lane][slot] == bank[0]) begin
+            if (word_a_valid[bank] && candidate_word[lane][slot] == word_a[bank]) begin
+              grant[lane][slot] = 1'b1;
+              mask_a[bank]      = mask_a[bank] | candidate_bit[lane][slot];
+            end
+            if (word_b_valid[bank] && candidate_word[lane][slot] == word_b[bank]) begin
+              grant[lane][slot] = 1'b1;
+              mask_b[bank]      = mask_b[bank] | candidate_bit[lane][slot];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Claim writes
+  // ---------------------------------------------------------------------------
+
+  // The registered writes are presented to the banks in the next cycle and are
+  // also the grant broadcast that every lane applies in that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation      <= '0;
+      write_a_valid <= 2'b00;
+      write_a_addr  <= '0;
+      write_a_mask  <= '0;
+      write_b_valid <= 2'b00;
+      write_b_addr  <= '0;
+      write_b_mask  <= '0;
+    end else begin
+      if (int'(rotation) == LANES - 1) begin
+        rotation <= '0;
+      end else begin
+        rotation <= rotation + 1'b1;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        write_a_valid[bank] <= mask_a[bank] != 16'd0;
+        write_a_addr[bank]  <= word_a[bank];
+        write_a_mask[bank]  <= mask_a[bank];
+        write_b_valid[bank] <= mask_b[bank] != 16'd0;
+        write_b_addr[bank]  <= word_b[bank];
+        write_b_mask[bank]  <= mask_b[bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Every grant is decided in its own cycle: no pixel is granted twice within
+  // one cycle, and none that the previous cycle granted.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (grant[lane][slot]) begin
+            assert (!previous_hit[lane][slot])
+              else $error("claim_arbiter: lane %0d regrants pixel %0h", lane, candidate_pixel[lane][slot]);
+            for (int other = 0; other < LANES; other++) begin
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                if ((other != lane || other_slot != slot) && grant[other][other_slot]) begin
+                  assert (candidate_pixel[other][other_slot] != candidate_pixel[lane][slot])
+                    else $error("claim_arbiter: pixel %0h granted twice", candidate_pixel[lane][slot]);
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
