@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# config.mk    OpenROAD-flow-scripts settings for haiphong_aoi
+# ----------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+PDK_ROOT     ?= /opt/pdk
+SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = haiphong_aoi
+export DESIGN_NICKNAME = haiphong_aoi
+
+LANES ?= 4
+
+# ---- Sources ----------------------------------------------------------------
+
+RTL_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))" 2>/dev/null || python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")
+
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = LANES $(LANES)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC            = $(SDC_FILE)
+
+# ---- Macros -----------------------------------------------------------------
+
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+         RM_IHPSG13_2P_256x16_c2_bm_bist \
+         RM_IHPSG13_2P_512x32_c2_bm_bist \
+         RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+
+# ---- Corners ----------------------------------------------------------------
+
+# Synthesis maps against the slow corner, the one that sets the period.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ---- Synthesis --------------------------------------------------------------
+
+# The late kit release bans these four cells, so they are never used.
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+                        sg13g2_dlygate4sd3_1 sg13g2_buf_1
+
+export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
+export PORT_BUFFER_CELL       = sg13g2_buf_2 A X
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export CLOCK_GATE_CELL        = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS   = 8
+
+# ---- Floorplan --------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+export TARGET_UTILIZATION  = 0.53
+export TARGET_ASPECT       = 1.3
+export CORE_MARGIN         = 17.5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_HALO          = 10
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ---- Placement --------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H            = Metal3
+export IO_PLACER_V            = Metal2
+export PLACE_DENSITY          = 0.60
+export HOLD_SLACK_MARGIN      = 0.05
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
+
+# ---- Routing layers ---------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ---- Restarts ---------------------------------------------------------------
+
+# ORFS knows the inputs of its own steps only. These lines make a change to a
+# hook or to the constraints restart the stage that reads it.
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STAGE_RESULTS)/1_2_yosys.v: $(FLOW_SCRIPTS)/synth.tcl $(SDC_FILE)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(SDC_FILE)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl

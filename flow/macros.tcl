@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# macros.tcl    SRAM placement along the data flow
+# ----------------------------------------------------------------------------
+
+# Every macro has its pins on its bottom edge. The even tile banks sit in a
+# north row with pins down, the odd banks in a south row mirrored with pins
+# up, and the other six macros in a west and an east column with pins down.
+# Each channel is as tall as the pins that escape into it need on Metal3
+# and Metal5, and never below 40 um.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set min_channel   40.0
+set escape_pitch  0.48
+set halo          $::env(MACRO_HALO)
+set mouth_length  60.0
+
+proc find_macro {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    utl::error FLW 910 "no macro matches $pattern"
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Pins whose net reaches logic other than a tie cell must leave through the channel.
+proc escaping_pins {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            if {![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+proc channel_need {pins} {
+    global min_channel escape_pitch
+    return [expr {max($min_channel, $pins * $escape_pitch)}]
+}
+
+proc place {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# ---- Rows of tile banks -----------------------------------------------------
+
+set tile0_even [find_macro *u_tile0_even*]
+set tile1_even [find_macro *u_tile1_even*]
+set tile0_odd  [find_macro *u_tile0_odd*]
+set tile1_odd  [find_macro *u_tile1_odd*]
+lassign [macro_size $tile0_even] tile_width tile_height
+
+place $tile0_even $core_x0                         [expr {$core_y1 - $tile_height}] R0
+place $tile1_even [expr {$core_x1 - $tile_width}] [expr {$core_y1 - $tile_height}] R0
+place $tile0_odd  $core_x0                         $core_y0                          MX
+place $tile1_odd  [expr {$core_x1 - $tile_width}] $core_y0                          MX
+
+# ---- Columns ----------------------------------------------------------------
+
+# A column is stacked from the top. The channel above each macro takes the
+# pins of the macro over it, and the last channel also the south bank's.
+# Height left over is shared in proportion to need.
+proc place_column {macros north_bank south_bank side} {
+    global core_x0 core_x1 core_y0 core_y1 tile_height channels
+
+    set needs {}
+    set pins [escaping_pins $north_bank]
+    foreach inst $macros {
+        lappend needs [channel_need $pins]
+        set pins [escaping_pins $inst]
+    }
+    lappend needs [channel_need [expr {$pins + [escaping_pins $south_bank]}]]
+
+    set band  [expr {$core_y1 - $core_y0 - 2 * $tile_height}]
+    set total [tcl::mathop::+ {*}$needs]
+    set used  $total
+    foreach inst $macros { set used [expr {$used + [lindex [macro_size $inst] 1]}] }
+    set slack [expr {$band - $used}]
+    if {$slack < 0} {
+        utl::error FLW 911 "$side column needs [format %.1f $used] um of a [format %.1f $band] um band"
+    }
+
+    set top [expr {$core_y1 - $tile_height}]
+    foreach inst $macros need [lrange $needs 0 end-1] {
+        lassign [macro_size $inst] width height
+        set gap [expr {$need * (1.0 + $slack / $total)}]
+        set y   [expr {$top - $gap - $height}]
+        set x   [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
+        place $inst $x $y R0
+        lappend channels [list $side $width [expr {$y + $height}] $top]
+        set top $y
+    }
+    lappend channels [list $side $width [expr {$core_y0 + $tile_height}] $top]
+}
+
+set channels {}
+place_column [list [find_macro *u_seed_queue*] [find_macro *u_visit_even*] [find_macro *u_visit_odd*]] \
+    $tile0_even $tile0_odd west
+place_column [list [find_macro *u_record_lo*] [find_macro *u_record_hi*] [find_macro *u_descriptors*]] \
+    $tile1_even $tile1_odd east
+
+# ---- Channel mouths ---------------------------------------------------------
+
+# The placer would fill the open end of each channel, where the buses turn
+# toward the centre, and routing would then overflow there. A soft blockage
+# keeps global placement out of it; legalization and repair may still use it.
+foreach channel $channels {
+    lassign $channel side width bottom top
+    if {$side eq "west"} {
+        set x1 [expr {$core_x0 + $width}]
+        set x0 [expr {$x1 - $mouth_length}]
+    } else {
+        set x0 [expr {$core_x1 - $width}]
+        set x1 [expr {$x0 + $mouth_length}]
+    }
+    set mouth [odb::dbBlockage_create $block \
+        [expr {int($x0 * $dbu)}] [expr {int(($bottom + $halo) * $dbu)}] \
+        [expr {int($x1 * $dbu)}] [expr {int(($top - $halo) * $dbu)}]]
+    $mouth setSoft
+    utl::info FLW 912 [format "%s channel %.1f to %.1f um, %.1f um tall" $side $bottom $top [expr {$top - $bottom}]]
+}

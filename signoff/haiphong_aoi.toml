@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# haiphong_aoi.toml    Sign-off configuration of the haiphong_aoi block
+# ----------------------------------------------------------------------------
+
+include = "signoff/haiphong_aoi.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/haiphong_aoi/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/haiphong_aoi/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/haiphong_aoi/base/6_final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace every flop and are stitched into 16 chains in the floorplan step"
+
+# ---- Crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.request_toggle", "u_ahb_bridge.acknowledge_toggle"]
+reason = "bridge request and acknowledge toggles, each into a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.core_active", "u_ahb_bridge.host_active"]
+reason = "in-reset level of each domain, into a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.request_write", "u_ahb_bridge.request_addr", "u_ahb_bridge.request_wdata",
+          "u_ahb_bridge.response_error", "u_ahb_bridge.response_rdata"]
+reason = "request and response fields held stable while their toggle passes a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test mode takes each reset port past reset_sync to its domain, and the tester holds it inactive while shifting"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "held low in functional mode and high in shift mode"
