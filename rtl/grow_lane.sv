@@ -59,9 +59,12 @@ module grow_lane (
   output logic                 moment_empty
 );
 
-  localparam int ENTRIES      = 4;
-  localparam int GROUPS       = 8;
-  localparam int SPILL_LEVEL  = 6;
+  localparam int TILE_ENTRIES   = 8;
+  localparam int TILE_BITS      = 3;
+  localparam int BITMAP_ENTRIES = 8;
+  localparam int BITMAP_BITS    = 3;
+  localparam int GROUPS         = 8;
+  localparam int SPILL_LEVEL    = 8;
 
   logic                        gated_clock;
   logic                        clock_enable;
@@ -97,31 +100,44 @@ module grow_lane (
   logic [2:0]                  push_index;
 
   // Tile cache
-  logic [ENTRIES-1:0]          tile_valid;
-  logic [ENTRIES-1:0]          tile_wait;
-  logic [ENTRIES-1:0]          tile_granted;
-  logic [ENTRIES-1:0][1:0]     tile_timer;
-  logic [ENTRIES-1:0]          tile_bank;
-  logic [ENTRIES-1:0][8:0]     tile_addr;
-  logic [ENTRIES-1:0][63:0]    tile_data;
-  logic [ENTRIES-1:0]          tile_arriving;
-  logic [ENTRIES-1:0]          tile_landing;
+  logic [TILE_ENTRIES-1:0]          tile_valid;
+  logic [TILE_ENTRIES-1:0]          tile_wait;
+  logic [TILE_ENTRIES-1:0]          tile_granted;
+  logic [TILE_ENTRIES-1:0][1:0]     tile_timer;
+  logic [TILE_ENTRIES-1:0]          tile_bank;
+  logic [TILE_ENTRIES-1:0][8:0]     tile_addr;
+  logic [TILE_ENTRIES-1:0][63:0]    tile_data;
+  logic [TILE_ENTRIES-1:0]          tile_arriving;
+  logic [TILE_ENTRIES-1:0]          tile_landing;
 
   // Bitmap cache
-  logic [ENTRIES-1:0]          bitmap_valid;
-  logic [ENTRIES-1:0]          bitmap_wait;
-  logic [ENTRIES-1:0]          bitmap_granted;
-  logic [ENTRIES-1:0][1:0]     bitmap_timer;
-  logic [ENTRIES-1:0]          bitmap_bank;
-  logic [ENTRIES-1:0][6:0]     bitmap_addr;
-  logic [ENTRIES-1:0][15:0]    bitmap_data;
-  logic [ENTRIES-1:0]          bitmap_arriving;
-  logic [ENTRIES-1:0]          bitmap_landing;
-  logic [ENTRIES-1:0][15:0]    bitmap_written;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_valid;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_wait;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_granted;
+  logic [BITMAP_ENTRIES-1:0][1:0]     bitmap_timer;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_bank;
+  logic [BITMAP_ENTRIES-1:0][6:0]     bitmap_addr;
+  logic [BITMAP_ENTRIES-1:0][15:0]    bitmap_data;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_arriving;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_landing;
+  logic [BITMAP_ENTRIES-1:0][15:0]    bitmap_written;
 
   // Requests
-  logic [1:0][1:0]             tile_request_entry;
-  logic [1:0][1:0]             bitmap_request_entry;
+  logic [1:0][TILE_BITS-1:0]   tile_request_entry;
+  logic [1:0][BITMAP_BITS-1:0] bitmap_request_entry;
+
+  // Stage p: look-ahead of the frontier head
+  logic                        p_valid;
+  logic [11:0]                 p_pixel;
+  logic                        p_advance;
+  logic [3:0][11:0]            p_test_pixel;
+  logic [3:0]                  p_test_valid;
+  logic [3:0]                  p_tile_known;
+  logic [3:0]                  p_bitmap_known;
+  logic [3:0]                  p_visited_known;
+  logic [3:0]                  p_tile_need;
+  logic [TILE_ENTRIES-1:0]     tile_ahead_use;
+  logic [BITMAP_ENTRIES-1:0]   bitmap_ahead_use;
 
   // Stage a: lookup
   logic                        a_valid;
@@ -131,28 +147,30 @@ module grow_lane (
   logic                        a_contended;
   logic [3:0][11:0]            a_test_pixel;
   logic [3:0]                  a_test_valid;
-  logic [3:0][ENTRIES-1:0]     a_tile_match;
-  logic [3:0][ENTRIES-1:0]     a_bitmap_match;
+  logic [3:0][TILE_ENTRIES-1:0] a_tile_match;
+  logic [3:0][BITMAP_ENTRIES-1:0] a_bitmap_match;
   logic [3:0]                  a_tile_present;
   logic [3:0]                  a_bitmap_present;
   logic [3:0]                  a_tile_known;
   logic [3:0]                  a_bitmap_known;
   logic [3:0]                  a_visited_known;
   logic [3:0]                  a_tile_need;
-  logic [3:0][1:0]             a_tile_index;
-  logic [3:0][1:0]             a_bitmap_index;
+  logic [3:0][TILE_BITS-1:0]   a_tile_index;
+  logic [3:0][BITMAP_BITS-1:0] a_bitmap_index;
   logic                        a_ready;
   logic                        a_advance;
-  logic [ENTRIES-1:0]          tile_in_use;
-  logic [ENTRIES-1:0]          bitmap_in_use;
+  logic [TILE_ENTRIES-1:0]          tile_in_use;
+  logic [BITMAP_ENTRIES-1:0]          bitmap_in_use;
   logic [1:0]                  tile_miss_found;
   logic [1:0][8:0]             tile_miss_addr;
   logic [1:0]                  bitmap_miss_found;
   logic [1:0][6:0]             bitmap_miss_addr;
   logic [1:0]                  tile_request_load;
   logic [1:0]                  bitmap_request_load;
-  logic [1:0][1:0]             tile_victim;
-  logic [1:0][1:0]             bitmap_victim;
+  logic [1:0][TILE_BITS-1:0]   tile_victim;
+  logic [TILE_BITS-1:0]        tile_pointer;
+  logic [BITMAP_BITS-1:0]      bitmap_pointer;
+  logic [1:0][BITMAP_BITS-1:0] bitmap_victim;
   logic [1:0]                  tile_victim_found;
   logic [1:0]                  bitmap_victim_found;
   logic                        a_waits;
@@ -164,8 +182,8 @@ module grow_lane (
   logic [3:0]                  b_age;
   logic                        b_contended;
   logic [3:0]                  b_test_valid;
-  logic [3:0][1:0]             b_tile_index;
-  logic [3:0][1:0]             b_bitmap_index;
+  logic [3:0][TILE_BITS-1:0]   b_tile_index;
+  logic [3:0][BITMAP_BITS-1:0] b_bitmap_index;
   logic [3:0][11:0]            b_test_pixel;
   logic [3:0][15:0]            b_test_data;
   logic [3:0]                  b_visited;
@@ -292,7 +310,7 @@ module grow_lane (
   // ---------------------------------------------------------------------------
 
   assign top_index = group_head + group_count[2:0] - 3'd1;
-  assign top_mask  = group_mask[top_index];
+  assign top_mask  = group_mask[group_head];
 
   always_comb begin
     top_pick = 5'd0;
@@ -303,7 +321,7 @@ module grow_lane (
     end
     bottom_pick = 5'd0;
     for (int bit_index = 4; bit_index >= 0; bit_index--) begin
-      if (group_mask[group_head][bit_index]) begin
+      if (group_mask[top_index][bit_index]) begin
         bottom_pick = 5'd1 << bit_index;
       end
     end
@@ -327,16 +345,17 @@ module grow_lane (
     return pixel;
   endfunction
 
-  assign top_pixel   = group_pixel(group_base[top_index], top_pick);
-  assign spill_pixel = group_pixel(group_base[group_head], bottom_pick);
+  assign top_pixel   = group_pixel(group_base[group_head], top_pick);
+  assign spill_pixel = group_pixel(group_base[top_index], bottom_pick);
 
-  assign pop           = (group_count != 4'd0) & (~a_valid | a_advance);
+  assign p_advance     = p_valid & (~a_valid | a_advance);
+  assign pop           = (group_count != 4'd0) & (~p_valid | p_advance);
   assign pop_empties   = pop & ((top_mask & ~top_pick) == 5'd0);
   assign spill_request = group_count >= 4'(SPILL_LEVEL);
-  assign spill_empties = spill_grant & ((group_mask[group_head] & ~bottom_pick) == 5'd0);
+  assign spill_empties = spill_grant & ((group_mask[top_index] & ~bottom_pick) == 5'd0);
   assign push          = present & (grant != 4'd0);
   assign push_mask     = d0_self ? {grant[0], 4'd0} : {1'b0, grant};
-  assign push_index    = pop_empties ? top_index : group_head + group_count[2:0];
+  assign push_index    = spill_empties ? top_index : group_head + group_count[2:0];
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,16 +365,16 @@ module grow_lane (
       group_count <= 4'd0;
     end else begin
       if (pop) begin
-        group_mask[top_index] <= top_mask & ~top_pick;
+        group_mask[group_head] <= top_mask & ~top_pick;
       end
       if (spill_grant) begin
-        group_mask[group_head] <= group_mask[group_head] & ~bottom_pick;
+        group_mask[top_index] <= group_mask[top_index] & ~bottom_pick;
       end
       if (push) begin
         group_base[push_index] <= d0_pixel;
         group_mask[push_index] <= push_mask;
       end
-      if (spill_empties) begin
+      if (pop_empties) begin
         group_head <= group_head + 3'd1;
       end
       group_count <= group_count + {3'd0, push} - {3'd0, pop_empties} - {3'd0, spill_empties};
@@ -387,10 +406,12 @@ module grow_lane (
   end
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      tile_arriving[entry]   = tile_wait[entry] & tile_granted[entry] & (tile_timer[entry] == 2'd0);
+    for (int entry = 0; entry < TILE_ENTRIES; entry++) begin
+      tile_arriving[entry] = tile_wait[entry] & tile_granted[entry] & (tile_timer[entry] == 2'd0);
+      tile_landing[entry]  = tile_wait[entry] & tile_granted[entry] & (tile_timer[entry] <= 2'd1);
+    end
+    for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
       bitmap_arriving[entry] = bitmap_wait[entry] & bitmap_granted[entry] & (bitmap_timer[entry] == 2'd0);
-      tile_landing[entry]    = tile_wait[entry] & tile_granted[entry] & (tile_timer[entry] <= 2'd1);
       bitmap_landing[entry]  = bitmap_wait[entry] & bitmap_granted[entry] & (bitmap_timer[entry] <= 2'd1);
     end
     tile_in_use   = '0;
@@ -401,25 +422,27 @@ module grow_lane (
       a_tile_known[test]     = 1'b0;
       a_bitmap_known[test]   = 1'b0;
       a_visited_known[test]  = 1'b0;
-      a_tile_index[test]     = 2'd0;
-      a_bitmap_index[test]   = 2'd0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        a_tile_match[test][entry]   = (tile_valid[entry] | tile_wait[entry])
-                                    & (tile_bank[entry] == a_test_pixel[test][6])
-                                    & (tile_addr[entry] == tile_word(a_test_pixel[test]));
-        a_bitmap_match[test][entry] = (bitmap_valid[entry] | bitmap_wait[entry])
-                                    & (bitmap_bank[entry] == a_test_pixel[test][6])
-                                    & (bitmap_addr[entry] == bitmap_word(a_test_pixel[test]));
+      a_tile_index[test]     = '0;
+      a_bitmap_index[test]   = '0;
+      for (int entry = 0; entry < TILE_ENTRIES; entry++) begin
+        a_tile_match[test][entry] = (tile_valid[entry] | tile_wait[entry])
+                                  & (tile_bank[entry] == a_test_pixel[test][6])
+                                  & (tile_addr[entry] == tile_word(a_test_pixel[test]));
         if (a_tile_match[test][entry]) begin
           a_tile_known[test] = 1'b1;
-          a_tile_index[test] = 2'(entry);
+          a_tile_index[test] = TILE_BITS'(entry);
           if (tile_valid[entry] || tile_landing[entry]) begin
             a_tile_present[test] = 1'b1;
           end
         end
+      end
+      for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
+        a_bitmap_match[test][entry] = (bitmap_valid[entry] | bitmap_wait[entry])
+                                    & (bitmap_bank[entry] == a_test_pixel[test][6])
+                                    & (bitmap_addr[entry] == bitmap_word(a_test_pixel[test]));
         if (a_bitmap_match[test][entry]) begin
           a_bitmap_known[test] = 1'b1;
-          a_bitmap_index[test] = 2'(entry);
+          a_bitmap_index[test] = BITMAP_BITS'(entry);
           if (bitmap_valid[entry] || bitmap_landing[entry]) begin
             a_bitmap_present[test] = 1'b1;
           end
@@ -452,13 +475,66 @@ module grow_lane (
 
   assign a_advance = a_ready & (~b_valid | b_leaves);
 
-  // First missing word of each bank, one new request a bank and kind a cycle
+  // The frontier head is looked up one stage ahead, so its misses are
+  // requested while stage a waits.
+  always_comb begin
+    p_test_pixel[0] = {p_pixel[11:6], p_pixel[5:0] - 6'd1};
+    p_test_pixel[1] = {p_pixel[11:6], p_pixel[5:0] + 6'd1};
+    p_test_pixel[2] = {p_pixel[11:6] - 6'd1, p_pixel[5:0]};
+    p_test_pixel[3] = {p_pixel[11:6] + 6'd1, p_pixel[5:0]};
+    p_test_valid[0] = p_valid & (p_pixel[5:0] > window_x0);
+    p_test_valid[1] = p_valid & (p_pixel[5:0] < window_x1);
+    p_test_valid[2] = p_valid & (p_pixel[11:6] > window_y0);
+    p_test_valid[3] = p_valid & (p_pixel[11:6] < window_y1);
+    tile_ahead_use   = '0;
+    bitmap_ahead_use = '0;
+    for (int test = 0; test < 4; test++) begin
+      logic [TILE_ENTRIES-1:0]   tile_match;
+      logic [BITMAP_ENTRIES-1:0] bitmap_match;
+      p_visited_known[test] = 1'b0;
+      for (int entry = 0; entry < TILE_ENTRIES; entry++) begin
+        tile_match[entry] = (tile_valid[entry] | tile_wait[entry])
+                          & (tile_bank[entry] == p_test_pixel[test][6])
+                          & (tile_addr[entry] == tile_word(p_test_pixel[test]));
+      end
+      for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
+        bitmap_match[entry] = (bitmap_valid[entry] | bitmap_wait[entry])
+                            & (bitmap_bank[entry] == p_test_pixel[test][6])
+                            & (bitmap_addr[entry] == bitmap_word(p_test_pixel[test]));
+        if (bitmap_match[entry] && bitmap_valid[entry] && bitmap_data[entry][p_test_pixel[test][3:0]]) begin
+          p_visited_known[test] = 1'b1;
+        end
+      end
+      p_tile_known[test]   = tile_match != '0;
+      p_bitmap_known[test] = bitmap_match != '0;
+      p_tile_need[test]    = p_test_valid[test] & ~p_visited_known[test];
+      if (p_test_valid[test]) begin
+        bitmap_ahead_use = bitmap_ahead_use | bitmap_match;
+      end
+      if (p_tile_need[test]) begin
+        tile_ahead_use = tile_ahead_use | tile_match;
+      end
+    end
+  end
+
+  // First missing word of each bank, one new request a bank and kind a cycle.
+  // Stage a comes before the look-ahead.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       tile_miss_found[bank]   = 1'b0;
       tile_miss_addr[bank]    = 9'd0;
       bitmap_miss_found[bank] = 1'b0;
       bitmap_miss_addr[bank]  = 7'd0;
+      for (int test = 3; test >= 0; test--) begin
+        if (p_tile_need[test] && !p_tile_known[test] && p_test_pixel[test][6] == bank[0]) begin
+          tile_miss_found[bank] = 1'b1;
+          tile_miss_addr[bank]  = tile_word(p_test_pixel[test]);
+        end
+        if (p_test_valid[test] && !p_bitmap_known[test] && p_test_pixel[test][6] == bank[0]) begin
+          bitmap_miss_found[bank] = 1'b1;
+          bitmap_miss_addr[bank]  = bitmap_word(p_test_pixel[test]);
+        end
+      end
       for (int test = 3; test >= 0; test--) begin
         if (a_tile_need[test] && !a_tile_known[test] && a_test_pixel[test][6] == bank[0]) begin
           tile_miss_found[bank] = 1'b1;
@@ -472,26 +548,34 @@ module grow_lane (
     end
   end
 
-  // Victims: neither waiting for data nor used by the pixel in stage a. The
-  // odd bank takes the next free entry when the even bank loads a request.
+  // Victims: entries not waiting for data, taken in turn from a pointer. An
+  // entry that stage a uses is never taken, one that the look-ahead uses only
+  // when no other is free. The odd bank takes the next entry when the even
+  // bank loads a request.
   always_comb begin
-    logic [ENTRIES-1:0] tile_free;
-    logic [ENTRIES-1:0] bitmap_free;
-    tile_free   = ~tile_wait & ~tile_in_use;
-    bitmap_free = ~bitmap_wait & ~bitmap_in_use;
+    logic [TILE_ENTRIES-1:0]   tile_free;
+    logic [BITMAP_ENTRIES-1:0] bitmap_free;
+    logic [TILE_ENTRIES-1:0]   tile_spare;
+    logic [BITMAP_ENTRIES-1:0] bitmap_spare;
+    tile_free    = ~tile_wait & ~tile_in_use;
+    bitmap_free  = ~bitmap_wait & ~bitmap_in_use;
     for (int bank = 0; bank < 2; bank++) begin
+      tile_spare                = tile_free & ~tile_ahead_use;
+      bitmap_spare              = bitmap_free & ~bitmap_ahead_use;
       tile_victim_found[bank]   = 1'b0;
-      tile_victim[bank]         = 2'd0;
+      tile_victim[bank]         = '0;
       bitmap_victim_found[bank] = 1'b0;
-      bitmap_victim[bank]       = 2'd0;
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (tile_free[entry]) begin
+      bitmap_victim[bank]       = '0;
+      for (int step = TILE_ENTRIES - 1; step >= 0; step--) begin
+        if (tile_free[tile_pointer + TILE_BITS'(step)] && (tile_spare == '0 || tile_spare[tile_pointer + TILE_BITS'(step)])) begin
           tile_victim_found[bank] = 1'b1;
-          tile_victim[bank]       = 2'(entry);
+          tile_victim[bank]       = tile_pointer + TILE_BITS'(step);
         end
-        if (bitmap_free[entry]) begin
+      end
+      for (int step = BITMAP_ENTRIES - 1; step >= 0; step--) begin
+        if (bitmap_free[bitmap_pointer + BITMAP_BITS'(step)] && (bitmap_spare == '0 || bitmap_spare[bitmap_pointer + BITMAP_BITS'(step)])) begin
           bitmap_victim_found[bank] = 1'b1;
-          bitmap_victim[bank]       = 2'(entry);
+          bitmap_victim[bank]       = bitmap_pointer + BITMAP_BITS'(step);
         end
       end
       tile_request_load[bank]   = (~tile_request_valid[bank] | tile_request_grant[bank])
@@ -539,9 +623,9 @@ module grow_lane (
       a_self      <= start_self;
       a_age       <= 4'd1;
       a_contended <= 1'b0;
-    end else if (pop) begin
+    end else if (p_advance) begin
       a_valid     <= 1'b1;
-      a_pixel     <= top_pixel;
+      a_pixel     <= p_pixel;
       a_self      <= 1'b0;
       a_age       <= 4'd1;
       a_contended <= 1'b0;
@@ -555,12 +639,26 @@ module grow_lane (
     end
   end
 
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_pixel <= 12'd0;
+    end else if (pop) begin
+      p_valid <= 1'b1;
+      p_pixel <= top_pixel;
+    end else if (p_advance) begin
+      p_valid <= 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Fill requests and caches
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
+      tile_pointer         <= '0;
+      bitmap_pointer       <= '0;
       tile_request_valid   <= 2'b00;
       tile_request_addr    <= '0;
       tile_request_entry   <= '0;
@@ -570,6 +668,7 @@ module grow_lane (
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (tile_request_load[bank]) begin
+          tile_pointer             <= tile_victim[bank] + 1'b1;
           tile_request_valid[bank] <= 1'b1;
           tile_request_addr[bank]  <= tile_miss_addr[bank];
           tile_request_entry[bank] <= tile_victim[bank];
@@ -577,6 +676,7 @@ module grow_lane (
           tile_request_valid[bank] <= 1'b0;
         end
         if (bitmap_request_load[bank]) begin
+          bitmap_pointer             <= bitmap_victim[bank] + 1'b1;
           bitmap_request_valid[bank] <= 1'b1;
           bitmap_request_addr[bank]  <= bitmap_miss_addr[bank];
           bitmap_request_entry[bank] <= bitmap_victim[bank];
@@ -603,7 +703,7 @@ module grow_lane (
       tile_wait    <= '0;
       tile_granted <= '0;
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < TILE_ENTRIES; entry++) begin
         if (tile_arriving[entry]) begin
           tile_valid[entry]   <= 1'b1;
           tile_wait[entry]    <= 1'b0;
@@ -629,7 +729,7 @@ module grow_lane (
   end
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
       bitmap_written[entry] = written_mask(bitmap_bank[entry], bitmap_addr[entry],
                                            write_a_valid, write_a_addr, write_a_mask,
                                            write_b_valid, write_b_addr, write_b_mask);
@@ -650,7 +750,7 @@ module grow_lane (
       bitmap_wait    <= '0;
       bitmap_granted <= '0;
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
         if (bitmap_arriving[entry]) begin
           bitmap_valid[entry]   <= 1'b1;
           bitmap_wait[entry]    <= 1'b0;
@@ -892,7 +992,7 @@ module grow_lane (
     .empty       (moment_empty)
   );
 
-  assign idle = ~a_valid & ~b_valid & ~d0_valid & ~d1_valid & (group_count == 4'd0)
+  assign idle = ~p_valid & ~a_valid & ~b_valid & ~d0_valid & ~d1_valid & (group_count == 4'd0)
               & (stage_valid == 4'd0) & (tile_request_valid == 2'b00) & (bitmap_request_valid == 2'b00)
               & (tile_wait == '0) & (bitmap_wait == '0);
 
