@@ -19,6 +19,7 @@ module record_store (
   input  logic         lo_read,
   input  logic [8:0]   lo_addr,
   output logic [31:0]  lo_data,
+  output logic [31:0]  lo_data_upper,
 
   input  logic         hi_read,
   input  logic [8:0]   hi_addr,
@@ -164,12 +165,13 @@ module record_store (
   // Port use: flush reads and writes while busy, refine otherwise
   // ==========================================================================
 
-  assign lo_a_en   = write_lo;
-  assign lo_a_we   = 1'b1;
-  assign lo_a_addr = {slot, write_word};
+  // Port A also reads the upper four words of a record while no flush runs
+  assign lo_a_en   = write_lo | (~busy & lo_read);
+  assign lo_a_we   = write_lo;
+  assign lo_a_addr = write_lo ? {slot, write_word} : {lo_addr[8:3], 1'b1, lo_addr[1:0]};
 
   assign lo_b_en   = busy ? (~first & (step <= 4'd7)) : lo_read;
-  assign lo_b_addr = busy ? {slot, step[2:0]} : lo_addr;
+  assign lo_b_addr = busy ? {slot, step[2:0]} : {lo_addr[8:3], 1'b0, lo_addr[1:0]};
 
   assign hi_a_en    = write_hi | hi_write;
   assign hi_a_we    = 1'b1;
@@ -193,7 +195,8 @@ module record_store (
     end
   end
 
-  assign lo_data = lo_b_rdata & {32{lo_keep[1]}};
+  assign lo_data       = lo_b_rdata & {32{lo_keep[1]}};
+  assign lo_data_upper = lo_a_rdata & {32{lo_keep[1]}};
   assign hi_data = hi_b_rdata & {32{hi_keep[1]}};
 
   // ==========================================================================

@@ -55,6 +55,7 @@ module refine_engine (
   logic         lo_read;
   logic [8:0]   lo_addr;
   logic [31:0]  lo_data;
+  logic [31:0]  lo_data_upper;
   logic         hi_read;
   logic [8:0]   hi_addr;
   logic [31:0]  hi_data;
@@ -162,6 +163,7 @@ module refine_engine (
     .lo_read       (lo_read),
     .lo_addr       (lo_addr),
     .lo_data       (lo_data),
+    .lo_data_upper (lo_data_upper),
     .hi_read       (hi_read),
     .hi_addr       (hi_addr),
     .hi_data       (hi_data),
@@ -182,6 +184,7 @@ module refine_engine (
     .lo_read          (lo_read),
     .lo_addr          (lo_addr),
     .lo_data          (lo_data),
+    .lo_data_upper    (lo_data_upper),
     .hi_req           (scan_hi_req),
     .hi_addr          (scan_hi_addr),
     .hi_gnt           (scan_hi_gnt),

@@ -16,6 +16,7 @@ module refine_scanner (
   output logic         lo_read,
   output logic [8:0]   lo_addr,
   input  logic [31:0]  lo_data,
+  input  logic [31:0]  lo_data_upper,
 
   output logic         hi_req,
   output logic [8:0]   hi_addr,
@@ -67,8 +68,9 @@ module refine_scanner (
   // Cycles between the last words of two regions. It covers the copy into
   // the hold register and the eight translation steps, so a region's sums
   // never reach the hold register while the previous region is still in it.
-  localparam logic [3:0] REGION_SPACING = 4'd11;
+  localparam logic [3:0] REGION_SPACING = 4'd8;
   localparam logic [4:0] MAX_IN_FLIGHT  = 5'd16;
+  localparam logic [5:0] PASS_LEAD      = 6'd6;
 
   // ==========================================================================
   // Tile-level counters
@@ -102,9 +104,9 @@ module refine_scanner (
   logic [3:0]   first_comp;
   logic [1:0]   first_kind;
   logic [5:0]   first_index;
-  logic [2:0]   first_word;
+  logic [1:0]   first_word;
   logic [1:0]   first_pending;
-  logic [2:0]   first_pending_word [2];
+  logic [1:0]   first_pending_word [2];
   logic [255:0] first_sums;
 
   // Scan results waiting for the solver
@@ -183,7 +185,7 @@ module refine_scanner (
   // ==========================================================================
 
   assign lo_read = first_reading;
-  assign lo_addr = {first_comp, first_kind, first_word};
+  assign lo_addr = {first_comp, first_kind, 1'b0, first_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,12 +215,12 @@ module refine_scanner (
         first_word    <= '0;
       end else begin
         if (first_reading) begin
-          first_word <= first_word + 3'd1;
-          if (first_word == 3'd7) begin
+          first_word <= first_word + 2'd1;
+          if (first_word == 2'd3) begin
             first_reading <= 1'b0;
           end
         end
-        if (first_pending[1] & (first_pending_word[1] == 3'd7)) begin
+        if (first_pending[1] & (first_pending_word[1] == 2'd3)) begin
           first_full <= 1'b1;
         end
         if (pick_first & solve_ready) begin
@@ -242,7 +244,8 @@ module refine_scanner (
 
   always_ff @(posedge clk) begin
     if (first_pending[1]) begin
-      first_sums[32 * first_pending_word[1] +: 32] <= lo_data;
+      first_sums[32 * first_pending_word[1] +: 32]       <= lo_data;
+      first_sums[32 * first_pending_word[1] + 128 +: 32] <= lo_data_upper;
     end
   end
 
@@ -304,30 +307,34 @@ module refine_scanner (
   end
 
   // ==========================================================================
-  // Region set-up for passes 2 and 3
+  // Region set-up for passes 2 and 3: fetch, then the start of the plane
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    SETUP_IDLE,
-    SETUP_WAIT,
-    SETUP_FETCH,
-    SETUP_MULTIPLY
-  } setup_state_t;
-
-  setup_state_t setup_state;
-  logic         setup_pass3;
-  logic [3:0]   setup_comp;
-  logic [1:0]   setup_kind;
-  logic [5:0]   setup_index;
-  logic [1:0]   setup_entry;
-  logic [1:0]   setup_desc_issued;
-  logic [1:0]   setup_desc_received;
-  logic [1:0]   setup_hi_issued;
-  logic [1:0]   setup_hi_received;
-  logic [1:0]   setup_hi_pending;
-  logic [1:0]   setup_hi_word [2];
-  logic [2:0]   setup_step;
-  logic         setup_plane_ready;
+  logic         fetch_busy;
+  logic         fetch_full;
+  logic         fetch_more;
+  logic         fetch_pass3;
+  logic [3:0]   fetch_comp;
+  logic [1:0]   fetch_kind;
+  logic [5:0]   fetch_index;
+  logic [3:0]   second_comp;
+  logic [1:0]   second_kind;
+  logic [5:0]   second_index;
+  logic [3:0]   third_comp;
+  logic [1:0]   third_kind;
+  logic [5:0]   third_index;
+  logic [3:0]   advance_comp;
+  logic [1:0]   advance_kind;
+  logic [5:0]   advance_index;
+  logic [5:0]   next_second;
+  logic [5:0]   next_third;
+  logic [1:0]   fetch_desc_issued;
+  logic [1:0]   fetch_desc_received;
+  logic [1:0]   fetch_hi_issued;
+  logic [1:0]   fetch_hi_received;
+  logic [1:0]   fetch_hi_pending;
+  logic [1:0]   fetch_hi_word [2];
+  logic         fetch_plane_ready;
   logic [5:0]   seed_x;
   logic [5:0]   seed_y;
   logic [5:0]   window_x0;
@@ -338,6 +345,24 @@ module refine_scanner (
   logic [23:0]  plane_b;
   logic [23:0]  plane_c;
   logic [2:0]   plane_flags;
+
+  logic         setup_busy;
+  logic         setup_move;
+  logic [2:0]   setup_step;
+  logic [1:0]   setup_entry;
+  logic [5:0]   setup_slot;
+  logic         setup_pass3;
+  logic         setup_final;
+  logic [5:0]   setup_seed_x;
+  logic [5:0]   setup_seed_y;
+  logic [5:0]   setup_x0;
+  logic [5:0]   setup_y0;
+  logic [5:0]   setup_x1;
+  logic [5:0]   setup_y1;
+  logic [15:0]  setup_a;
+  logic [23:0]  setup_b;
+  logic [23:0]  setup_c;
+  logic [2:0]   setup_flags;
   logic [6:0]   start_dx;
   logic [6:0]   start_dy;
   logic [25:0]  triple_b;
@@ -378,21 +403,157 @@ module refine_scanner (
   logic [1:0]   tail_entry;
   logic         issue_take;
   logic [1:0]   issue_entry;
+  logic [1:0]   take_entry;
 
-  assign setup_plane_ready = setup_pass3 ? (done_pass2 > setup_index) : (done_pass1 > setup_index);
+  // Fetch: seed and window words, previous plane. Pass-3 regions follow
+  // their pass-2 scans at a distance of PASS_LEAD regions, so the solver
+  // sees both passes interleaved to the end of the tile.
+  assign fetch_comp  = fetch_pass3 ? third_comp : second_comp;
+  assign fetch_kind  = fetch_pass3 ? third_kind : second_kind;
+  assign fetch_index = fetch_pass3 ? third_index : second_index;
 
-  assign desc_req  = (setup_state == SETUP_FETCH) & (setup_desc_issued != 2'd2);
-  assign desc_addr = (setup_desc_issued == 2'd0) ? {setup_comp, (setup_kind == 2'd0) ? 3'd0 : 3'd4}
-                                                 : {setup_comp, 1'b0, setup_kind + 2'd1};
-  assign hi_req    = (setup_state == SETUP_FETCH) & (setup_hi_issued != 2'd3);
-  assign hi_addr   = {setup_comp, setup_kind, 1'b0, setup_hi_issued + 2'd1};
+  assign advance_index = fetch_index + 6'd1;
+  assign advance_kind  = (fetch_kind == 2'd2) ? 2'd0 : fetch_kind + 2'd1;
+  assign advance_comp  = (fetch_kind == 2'd2) ? fetch_comp + 4'd1 : fetch_comp;
+  assign next_second   = fetch_pass3 ? second_index : advance_index;
+  assign next_third    = fetch_pass3 ? advance_index : third_index;
 
-  assign wide_b        = {{10{plane_b[23]}}, plane_b};
-  assign wide_c        = {{10{plane_c[23]}}, plane_c};
+  assign fetch_plane_ready = fetch_pass3 ? (done_pass2 > fetch_index) : (done_pass1 > fetch_index);
+
+  assign desc_req  = fetch_busy & (fetch_desc_issued != 2'd2);
+  assign desc_addr = (fetch_desc_issued == 2'd0) ? {fetch_comp, (fetch_kind == 2'd0) ? 3'd0 : 3'd4}
+                                                 : {fetch_comp, 1'b0, fetch_kind + 2'd1};
+  assign hi_req    = fetch_busy & (fetch_hi_issued != 2'd3);
+  assign hi_addr   = {fetch_comp, fetch_kind, 1'b0, fetch_hi_issued + 2'd1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_busy          <= 1'b0;
+      fetch_full          <= 1'b0;
+      fetch_more          <= 1'b0;
+      fetch_pass3         <= 1'b0;
+      second_comp         <= '0;
+      second_kind         <= '0;
+      second_index        <= '0;
+      third_comp          <= '0;
+      third_kind          <= '0;
+      third_index         <= '0;
+      fetch_desc_issued   <= '0;
+      fetch_desc_received <= '0;
+      fetch_hi_issued     <= '0;
+      fetch_hi_received   <= '0;
+      fetch_hi_pending    <= '0;
+      fetch_hi_word[0]    <= '0;
+      fetch_hi_word[1]    <= '0;
+    end else begin
+      fetch_hi_pending <= {fetch_hi_pending[0], hi_req & hi_gnt};
+      fetch_hi_word[0] <= fetch_hi_issued;
+      fetch_hi_word[1] <= fetch_hi_word[0];
+      if (start) begin
+        fetch_busy  <= 1'b0;
+        fetch_full  <= 1'b0;
+        fetch_more  <= comp_count != 5'd0;
+        fetch_pass3  <= 1'b0;
+        second_comp  <= '0;
+        second_kind  <= '0;
+        second_index <= '0;
+        third_comp   <= '0;
+        third_kind   <= '0;
+        third_index  <= '0;
+      end else begin
+        if (fetch_more & ~fetch_busy & ~fetch_full & fetch_plane_ready) begin
+          fetch_busy          <= 1'b1;
+          fetch_desc_issued   <= '0;
+          fetch_desc_received <= '0;
+          fetch_hi_issued     <= '0;
+          fetch_hi_received   <= '0;
+        end
+        if (fetch_busy) begin
+          if (desc_req & desc_gnt) begin
+            fetch_desc_issued <= fetch_desc_issued + 2'd1;
+          end
+          if (desc_rvalid) begin
+            fetch_desc_received <= fetch_desc_received + 2'd1;
+          end
+          if (hi_req & hi_gnt) begin
+            fetch_hi_issued <= fetch_hi_issued + 2'd1;
+          end
+          if (fetch_hi_pending[1]) begin
+            fetch_hi_received <= fetch_hi_received + 2'd1;
+          end
+          if ((fetch_desc_received == 2'd2) & (fetch_hi_received == 2'd3)) begin
+            fetch_busy <= 1'b0;
+            fetch_full <= 1'b1;
+          end
+        end
+        if (setup_move) begin
+          fetch_full <= 1'b0;
+          if (fetch_pass3) begin
+            third_comp  <= advance_comp;
+            third_kind  <= advance_kind;
+            third_index <= advance_index;
+          end else begin
+            second_comp  <= advance_comp;
+            second_kind  <= advance_kind;
+            second_index <= advance_index;
+          end
+          fetch_more  <= next_third != region_total;
+          fetch_pass3 <= (next_second == region_total) | (next_second - next_third >= PASS_LEAD);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_busy & desc_rvalid) begin
+      if (fetch_desc_received == 2'd0) begin
+        case (fetch_kind)
+          2'd0: begin
+            seed_x <= desc_rdata[13:8];
+            seed_y <= desc_rdata[19:14];
+          end
+          2'd1: begin
+            seed_x <= desc_rdata[5:0];
+            seed_y <= desc_rdata[11:6];
+          end
+          default: begin
+            seed_x <= desc_rdata[17:12];
+            seed_y <= desc_rdata[23:18];
+          end
+        endcase
+      end else begin
+        window_x0 <= desc_rdata[5:0];
+        window_y0 <= desc_rdata[11:6];
+        window_x1 <= desc_rdata[17:12];
+        window_y1 <= desc_rdata[23:18];
+      end
+    end
+    if (fetch_busy & fetch_hi_pending[1]) begin
+      case (fetch_hi_word[1])
+        2'd0: begin
+          plane_a     <= hi_data[15:0];
+          plane_flags <= hi_data[18:16];
+        end
+        2'd1: begin
+          plane_b <= hi_data[23:0];
+        end
+        default: begin
+          plane_c <= hi_data[23:0];
+        end
+      endcase
+    end
+  end
+
+  // Start of the plane: (a << 8) + b*dx + c*dy at the first scanned word,
+  // in four radix-4 steps
+  assign setup_move = fetch_full & ~setup_busy & ~entry_busy[setup_entry];
+
+  assign wide_b        = {{10{setup_b[23]}}, setup_b};
+  assign wide_c        = {{10{setup_c[23]}}, setup_c};
   assign wide_triple_b = {{8{triple_b[25]}}, triple_b};
   assign wide_triple_c = {{8{triple_c[25]}}, triple_c};
 
-  // Radix-4 digits of the start offsets; the top digit is the sign bit alone
+  // The top digit is the sign bit alone
   always_comb begin
     case (setup_step)
       3'd1:    digit_x = start_dx[1:0];
@@ -422,159 +583,65 @@ module refine_scanner (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_state         <= SETUP_IDLE;
-      setup_pass3         <= 1'b0;
-      setup_comp          <= '0;
-      setup_kind          <= '0;
-      setup_index         <= '0;
-      setup_entry         <= '0;
-      setup_desc_issued   <= '0;
-      setup_desc_received <= '0;
-      setup_hi_issued     <= '0;
-      setup_hi_received   <= '0;
-      setup_hi_pending    <= '0;
-      setup_hi_word[0]    <= '0;
-      setup_hi_word[1]    <= '0;
-      setup_step          <= '0;
+      setup_busy  <= 1'b0;
+      setup_step  <= '0;
+      setup_entry <= '0;
       for (int i = 0; i < 3; i++) begin
         entry_ready[i] <= 1'b0;
         entry_busy[i]  <= 1'b0;
       end
     end else begin
-      setup_hi_pending <= {setup_hi_pending[0], hi_req & hi_gnt};
-      setup_hi_word[0] <= setup_hi_issued;
-      setup_hi_word[1] <= setup_hi_word[0];
-
       if (issue_take) begin
-        entry_ready[issue_entry] <= 1'b0;
+        entry_ready[take_entry] <= 1'b0;
       end
       if (tail_release) begin
         entry_busy[tail_entry] <= 1'b0;
       end
-
       if (start) begin
-        setup_state <= (comp_count != 5'd0) ? SETUP_WAIT : SETUP_IDLE;
-        setup_pass3 <= 1'b0;
-        setup_comp  <= '0;
-        setup_kind  <= '0;
-        setup_index <= '0;
+        setup_busy  <= 1'b0;
         setup_entry <= '0;
         for (int i = 0; i < 3; i++) begin
           entry_ready[i] <= 1'b0;
           entry_busy[i]  <= 1'b0;
         end
-      end else begin
-        case (setup_state)
-          SETUP_WAIT: begin
-            if (setup_plane_ready & ~entry_busy[setup_entry]) begin
-              setup_state         <= SETUP_FETCH;
-              setup_desc_issued   <= '0;
-              setup_desc_received <= '0;
-              setup_hi_issued     <= '0;
-              setup_hi_received   <= '0;
-            end
-          end
-          SETUP_FETCH: begin
-            if (desc_req & desc_gnt) begin
-              setup_desc_issued <= setup_desc_issued + 2'd1;
-            end
-            if (desc_rvalid) begin
-              setup_desc_received <= setup_desc_received + 2'd1;
-            end
-            if (hi_req & hi_gnt) begin
-              setup_hi_issued <= setup_hi_issued + 2'd1;
-            end
-            if (setup_hi_pending[1]) begin
-              setup_hi_received <= setup_hi_received + 2'd1;
-            end
-            if ((setup_desc_received == 2'd2) & (setup_hi_received == 2'd3)) begin
-              setup_state <= SETUP_MULTIPLY;
-              setup_step  <= '0;
-            end
-          end
-          SETUP_MULTIPLY: begin
-            setup_step <= setup_step + 3'd1;
-            if (setup_step == 3'd5) begin
-              entry_ready[setup_entry] <= 1'b1;
-              entry_busy[setup_entry]  <= 1'b1;
-              setup_entry <= (setup_entry == 2'd2) ? 2'd0 : setup_entry + 2'd1;
-              if (setup_index + 6'd1 == region_total) begin
-                setup_index <= '0;
-                setup_comp  <= '0;
-                setup_kind  <= '0;
-                setup_pass3 <= 1'b1;
-                setup_state <= setup_pass3 ? SETUP_IDLE : SETUP_WAIT;
-              end else begin
-                setup_index <= setup_index + 6'd1;
-                setup_state <= SETUP_WAIT;
-                if (setup_kind == 2'd2) begin
-                  setup_kind <= 2'd0;
-                  setup_comp <= setup_comp + 4'd1;
-                end else begin
-                  setup_kind <= setup_kind + 2'd1;
-                end
-              end
-            end
-          end
-          default: begin
-          end
-        endcase
+      end else if (setup_move) begin
+        setup_busy <= 1'b1;
+        setup_step <= '0;
+      end else if (setup_busy) begin
+        setup_step <= setup_step + 3'd1;
+        if (setup_step == 3'd5) begin
+          setup_busy               <= 1'b0;
+          entry_ready[setup_entry] <= 1'b1;
+          entry_busy[setup_entry]  <= 1'b1;
+          setup_entry              <= (setup_entry == 2'd2) ? 2'd0 : setup_entry + 2'd1;
+        end
       end
     end
   end
 
-  // Fetched fields
   always_ff @(posedge clk) begin
-    if ((setup_state == SETUP_FETCH) & desc_rvalid) begin
-      if (setup_desc_received == 2'd0) begin
-        case (setup_kind)
-          2'd0: begin
-            seed_x <= desc_rdata[13:8];
-            seed_y <= desc_rdata[19:14];
-          end
-          2'd1: begin
-            seed_x <= desc_rdata[5:0];
-            seed_y <= desc_rdata[11:6];
-          end
-          default: begin
-            seed_x <= desc_rdata[17:12];
-            seed_y <= desc_rdata[23:18];
-          end
-        endcase
-      end else begin
-        window_x0 <= desc_rdata[5:0];
-        window_y0 <= desc_rdata[11:6];
-        window_x1 <= desc_rdata[17:12];
-        window_y1 <= desc_rdata[23:18];
-      end
-    end
-    if ((setup_state == SETUP_FETCH) & setup_hi_pending[1]) begin
-      case (setup_hi_word[1])
-        2'd0: begin
-          plane_a     <= hi_data[15:0];
-          plane_flags <= hi_data[18:16];
-        end
-        2'd1: begin
-          plane_b <= hi_data[23:0];
-        end
-        default: begin
-          plane_c <= hi_data[23:0];
-        end
-      endcase
-    end
-  end
-
-  // Start offsets and the predicted height at the first scanned word,
-  // (a << 8) + b*dx + c*dy, in four radix-4 steps
-  always_ff @(posedge clk) begin
-    if (setup_state == SETUP_MULTIPLY) begin
+    if (setup_move) begin
+      setup_slot   <= {fetch_comp, fetch_kind};
+      setup_pass3  <= fetch_pass3;
+      setup_final  <= fetch_pass3 & (fetch_index + 6'd1 == region_total);
+      setup_seed_x <= seed_x;
+      setup_seed_y <= seed_y;
+      setup_x0     <= window_x0;
+      setup_y0     <= window_y0;
+      setup_x1     <= window_x1;
+      setup_y1     <= window_y1;
+      setup_a      <= plane_a;
+      setup_b      <= plane_b;
+      setup_c      <= plane_c;
+      setup_flags  <= plane_flags;
+    end else if (setup_busy) begin
       case (setup_step)
         3'd0: begin
-          start_dx <= {1'b0, window_x0[5:2], 2'b00} - {1'b0, seed_x};
-          start_dy <= {1'b0, window_y0[5:1], 1'b0} - {1'b0, seed_y};
-          triple_b <= {{2{plane_b[23]}}, plane_b} + {plane_b[23], plane_b, 1'b0};
-          triple_c <= {{2{plane_c[23]}}, plane_c} + {plane_c[23], plane_c, 1'b0};
-          base_sum <= {10'd0, plane_a, 8'd0};
+          start_dx <= {1'b0, setup_x0[5:2], 2'b00} - {1'b0, setup_seed_x};
+          start_dy <= {1'b0, setup_y0[5:1], 1'b0} - {1'b0, setup_seed_y};
+          triple_b <= {{2{setup_b[23]}}, setup_b} + {setup_b[23], setup_b, 1'b0};
+          triple_c <= {{2{setup_c[23]}}, setup_c} + {setup_c[23], setup_c, 1'b0};
+          base_sum <= {10'd0, setup_a, 8'd0};
         end
         3'd1: begin
           base_sum <= base_sum + step_b + step_c;
@@ -595,24 +662,24 @@ module refine_scanner (
   end
 
   always_ff @(posedge clk) begin
-    if ((setup_state == SETUP_MULTIPLY) & (setup_step == 3'd5)) begin
-      entry_x0[setup_entry]        <= window_x0;
-      entry_y0[setup_entry]        <= window_y0;
-      entry_x1[setup_entry]        <= window_x1;
-      entry_y1[setup_entry]        <= window_y1;
-      entry_slot[setup_entry]      <= {setup_comp, setup_kind};
+    if (setup_busy & (setup_step == 3'd5)) begin
+      entry_x0[setup_entry]        <= setup_x0;
+      entry_y0[setup_entry]        <= setup_y0;
+      entry_x1[setup_entry]        <= setup_x1;
+      entry_y1[setup_entry]        <= setup_y1;
+      entry_slot[setup_entry]      <= setup_slot;
       entry_pass3[setup_entry]     <= setup_pass3;
-      entry_final[setup_entry]     <= setup_pass3 & (setup_index + 6'd1 == region_total);
-      entry_empty[setup_entry]     <= plane_flags[0];
-      entry_a[setup_entry]         <= plane_a;
-      entry_b[setup_entry]         <= plane_b;
-      entry_c[setup_entry]         <= plane_c;
+      entry_final[setup_entry]     <= setup_final;
+      entry_empty[setup_entry]     <= setup_flags[0];
+      entry_a[setup_entry]         <= setup_a;
+      entry_b[setup_entry]         <= setup_b;
+      entry_c[setup_entry]         <= setup_c;
       entry_b3[setup_entry]        <= triple_b;
-      entry_flags[setup_entry]     <= plane_flags;
+      entry_flags[setup_entry]     <= setup_flags;
       entry_base_even[setup_entry] <= base_sum;
       entry_base_odd[setup_entry]  <= base_sum + wide_c;
-      entry_end_dx[setup_entry]    <= {1'b0, window_x1[5:2], 2'b11} - {1'b0, seed_x};
-      entry_end_dy[setup_entry]    <= {1'b0, window_y1[5:1], 1'b1} - {1'b0, seed_y};
+      entry_end_dx[setup_entry]    <= {1'b0, setup_x1[5:2], 2'b11} - {1'b0, setup_seed_x};
+      entry_end_dy[setup_entry]    <= {1'b0, setup_y1[5:1], 1'b1} - {1'b0, setup_seed_y};
     end
   end
 
@@ -638,11 +705,12 @@ module refine_scanner (
   logic [6:0]   row_odd;
   logic         scan_accept;
 
-  assign issue_take  = ~issue_active & entry_ready[issue_next];
+  assign take_entry  = issue_active ? ((issue_next == 2'd2) ? 2'd0 : issue_next + 2'd1) : issue_next;
+  assign issue_take  = entry_ready[take_entry] & (~issue_active | (issue_go & issue_last));
   assign issue_entry = issue_next;
   assign issue_last  = entry_empty[issue_entry]
                      | ((issue_col == entry_x1[issue_entry][5:2]) & (issue_row2 == entry_y1[issue_entry][5:1]));
-  assign issue_allowed = ~issue_last | ((since_last >= REGION_SPACING) & (outstanding < 2'd2));
+  assign issue_allowed = ~issue_last | ((since_last >= REGION_SPACING) & (outstanding != 2'd3));
   assign issue_go      = issue_active & issue_allowed;
   assign scan_accept   = pick_scan & solve_ready;
 
@@ -703,10 +771,14 @@ module refine_scanner (
         issue_next   <= '0;
       end else if (issue_take) begin
         issue_active       <= 1'b1;
-        issue_row2         <= entry_y0[issue_next][5:1];
-        issue_col          <= entry_x0[issue_next][5:2];
+        issue_next         <= take_entry;
+        issue_row2         <= entry_y0[take_entry][5:1];
+        issue_col          <= entry_x0[take_entry][5:2];
         issue_first_region <= 1'b1;
         issue_first_row    <= 1'b1;
+        if (issue_go) begin
+          since_last <= '0;
+        end
       end else if (issue_go) begin
         issue_first_region <= 1'b0;
         if (issue_last) begin
@@ -1204,13 +1276,19 @@ module refine_scanner (
 
   // ==========================================================================
   // Move to the seed origin: dx = end_dx - u, dy = end_dy - v.
-  // Eight products by end_dx or end_dy on one two-stage multiplier, all
-  // modulo each field's width, which is exact because every result fits.
+  // Four products by end_dx and four by end_dy on two two-stage
+  // multipliers, all modulo each field's width, which is exact because
+  // every result fits.
   // ==========================================================================
+
+  localparam logic [1:0] DEST_FIRST  = 2'd0;
+  localparam logic [1:0] DEST_Z      = 2'd1;
+  localparam logic [1:0] DEST_SQUARE = 2'd2;
+  localparam logic [1:0] DEST_CROSS  = 2'd3;
 
   logic         hold_valid;
   logic         hold_ready;
-  logic [3:0]   hold_step;
+  logic [2:0]   hold_step;
   logic [15:0]  hold_s;
   logic [22:0]  hold_x;
   logic [22:0]  hold_y;
@@ -1230,52 +1308,116 @@ module refine_scanner (
   logic [23:0]  hold_b;
   logic [23:0]  hold_c;
   logic [2:0]   hold_flags;
+  logic         translating;
 
-  logic [34:0]  mul_operand;
-  logic [6:0]   mul_factor;
-  logic [2:0]   mul_dest;
-  logic         mul_valid;
-  logic [34:0]  part_low;
-  logic [34:0]  part_high;
-  logic [2:0]   part_dest;
-  logic         part_valid;
-  logic [34:0]  product;
-  logic [34:0]  operand_select;
+  logic         x_issue;
+  logic [34:0]  x_operand;
+  logic [1:0]   x_dest;
+  logic         x_mul_valid;
+  logic [34:0]  x_mul_operand;
+  logic [1:0]   x_mul_dest;
+  logic         x_part_valid;
+  logic [34:0]  x_part_low;
+  logic [34:0]  x_part_high;
+  logic [1:0]   x_part_dest;
+  logic [34:0]  x_product;
 
+  logic         y_issue;
+  logic [34:0]  y_operand;
+  logic [1:0]   y_dest;
+  logic         y_mul_valid;
+  logic [34:0]  y_mul_operand;
+  logic [1:0]   y_mul_dest;
+  logic         y_part_valid;
+  logic [34:0]  y_part_low;
+  logic [34:0]  y_part_high;
+  logic [1:0]   y_part_dest;
+  logic [34:0]  y_product;
+
+  assign translating = hold_valid & ~hold_ready;
+
+  // Step order keeps every operand read ahead of its overwrite and every
+  // result written before it is read
   always_comb begin
-    case (hold_step[2:0])
-      3'd0:    operand_select = {12'd0, hold_x};
-      3'd1:    operand_select = {19'd0, hold_s};
-      3'd2:    operand_select = {19'd0, hold_s};
-      3'd3:    operand_select = {7'd0, hold_z};
-      3'd4:    operand_select = {7'd0, hold_z};
-      3'd5:    operand_select = {7'd0, hold_tx};
-      3'd6:    operand_select = {7'd0, hold_ty};
-      default: operand_select = {{12{hold_y[22]}}, hold_y};
+    x_issue   = translating;
+    x_operand = {19'd0, hold_s};
+    x_dest    = DEST_FIRST;
+    case (hold_step)
+      3'd0: begin
+        x_operand = {19'd0, hold_s};
+        x_dest    = DEST_FIRST;
+      end
+      3'd1: begin
+        x_operand = {7'd0, hold_z};
+        x_dest    = DEST_Z;
+      end
+      3'd3: begin
+        x_operand = {7'd0, hold_tx};
+        x_dest    = DEST_SQUARE;
+      end
+      3'd4: begin
+        x_operand = {{12{hold_y[22]}}, hold_y};
+        x_dest    = DEST_CROSS;
+      end
+      default: begin
+        x_issue = 1'b0;
+      end
+    endcase
+    y_issue   = translating;
+    y_operand = {12'd0, hold_x};
+    y_dest    = DEST_CROSS;
+    case (hold_step)
+      3'd0: begin
+        y_operand = {12'd0, hold_x};
+        y_dest    = DEST_CROSS;
+      end
+      3'd1: begin
+        y_operand = {19'd0, hold_s};
+        y_dest    = DEST_FIRST;
+      end
+      3'd2: begin
+        y_operand = {7'd0, hold_z};
+        y_dest    = DEST_Z;
+      end
+      3'd4: begin
+        y_operand = {7'd0, hold_ty};
+        y_dest    = DEST_SQUARE;
+      end
+      default: begin
+        y_issue = 1'b0;
+      end
     endcase
   end
 
-  assign product = part_low + {part_high[31:0], 3'b000};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mul_valid  <= 1'b0;
-      part_valid <= 1'b0;
+      x_mul_valid  <= 1'b0;
+      x_part_valid <= 1'b0;
+      y_mul_valid  <= 1'b0;
+      y_part_valid <= 1'b0;
     end else begin
-      mul_valid  <= hold_valid & ~hold_ready & (hold_step <= 4'd7);
-      part_valid <= mul_valid;
+      x_mul_valid  <= x_issue;
+      x_part_valid <= x_mul_valid;
+      y_mul_valid  <= y_issue;
+      y_part_valid <= y_mul_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    mul_operand <= operand_select;
-    mul_factor  <= (hold_step[2:0] == 3'd0) | (hold_step[2:0] == 3'd2) | (hold_step[2:0] == 3'd4)
-                   | (hold_step[2:0] == 3'd6) ? hold_dy : hold_dx;
-    mul_dest    <= hold_step[2:0];
-    part_low    <= mul_operand * {32'd0, mul_factor[2:0]};
-    part_high   <= mul_operand * {32'd0, mul_factor[5:3]} - (mul_factor[6] ? {mul_operand[31:0], 3'b000} : 35'd0);
-    part_dest   <= mul_dest;
+    x_mul_operand <= x_operand;
+    x_mul_dest    <= x_dest;
+    x_part_low    <= x_mul_operand * {32'd0, hold_dx[2:0]};
+    x_part_high   <= x_mul_operand * {32'd0, hold_dx[5:3]} - (hold_dx[6] ? {x_mul_operand[31:0], 3'b000} : 35'd0);
+    x_part_dest   <= x_mul_dest;
+    y_mul_operand <= y_operand;
+    y_mul_dest    <= y_dest;
+    y_part_low    <= y_mul_operand * {32'd0, hold_dy[2:0]};
+    y_part_high   <= y_mul_operand * {32'd0, hold_dy[5:3]} - (hold_dy[6] ? {y_mul_operand[31:0], 3'b000} : 35'd0);
+    y_part_dest   <= y_mul_dest;
   end
+
+  assign x_product = x_part_low + {x_part_high[31:0], 3'b000};
+  assign y_product = y_part_low + {y_part_high[31:0], 3'b000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1287,12 +1429,12 @@ module refine_scanner (
         hold_valid <= 1'b1;
         hold_ready <= 1'b0;
         hold_step  <= '0;
-      end else if (hold_valid & ~hold_ready) begin
-        hold_step <= hold_step + 4'd1;
-        if (hold_step == 4'd9) begin
+      end else if (translating) begin
+        hold_step <= hold_step + 3'd1;
+        if (hold_step == 3'd6) begin
           hold_ready <= 1'b1;
         end
-      end else if (hold_valid & hold_ready & ~staging_valid) begin
+      end else if (hold_move) begin
         hold_valid <= 1'b0;
         hold_ready <= 1'b0;
       end
@@ -1318,63 +1460,83 @@ module refine_scanner (
       hold_b     <= entry_b[complete_entry];
       hold_c     <= entry_c[complete_entry];
       hold_flags <= entry_flags[complete_entry];
-    end else if (part_valid) begin
-      case (part_dest)
-        3'd0: begin
-          hold_xy <= hold_xy - product[28:0];
-        end
-        3'd1: begin
-          hold_x  <= product[22:0] - hold_x;
-          hold_tx <= product[27:0] - {4'd0, hold_x, 1'b0};
-        end
-        3'd2: begin
-          hold_y  <= product[22:0] - hold_y;
-          hold_ty <= product[27:0] - {4'd0, hold_y, 1'b0};
-        end
-        3'd3: begin
-          hold_xz <= product - hold_xz;
-        end
-        3'd4: begin
-          hold_yz <= product - hold_yz;
-        end
-        3'd5: begin
-          hold_xx <= hold_xx + product[27:0];
-        end
-        3'd6: begin
-          hold_yy <= hold_yy + product[27:0];
-        end
-        default: begin
-          hold_xy <= hold_xy + product[28:0];
-        end
-      endcase
+    end else begin
+      if (x_part_valid) begin
+        case (x_part_dest)
+          DEST_FIRST: begin
+            hold_x  <= x_product[22:0] - hold_x;
+            hold_tx <= x_product[27:0] - {4'd0, hold_x, 1'b0};
+          end
+          DEST_Z: begin
+            hold_xz <= x_product - hold_xz;
+          end
+          DEST_SQUARE: begin
+            hold_xx <= hold_xx + x_product[27:0];
+          end
+          default: begin
+            hold_xy <= hold_xy + x_product[28:0];
+          end
+        endcase
+      end
+      if (y_part_valid) begin
+        case (y_part_dest)
+          DEST_FIRST: begin
+            hold_y  <= y_product[22:0] - hold_y;
+            hold_ty <= y_product[27:0] - {4'd0, hold_y, 1'b0};
+          end
+          DEST_Z: begin
+            hold_yz <= y_product - hold_yz;
+          end
+          DEST_SQUARE: begin
+            hold_yy <= hold_yy + y_product[27:0];
+          end
+          default: begin
+            hold_xy <= hold_xy - y_product[28:0];
+          end
+        endcase
+      end
     end
   end
 
   // ==========================================================================
-  // Staging register for the solver
+  // Two-entry queue of scan results for the solver
   // ==========================================================================
+
+  logic         hold_move;
+  logic         queued_valid;
+  logic [318:0] hold_entry;
+  logic [318:0] queued_entry;
+
+  assign hold_move  = hold_valid & hold_ready & ~queued_valid;
+  assign hold_entry = {hold_flags, hold_c, hold_b, hold_a, hold_pass3, hold_slot,
+                       hold_yz, hold_xz, hold_xy, hold_yy, hold_xx, hold_z, hold_y, hold_x, hold_s};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging_valid <= 1'b0;
+      queued_valid  <= 1'b0;
     end else if (start) begin
       staging_valid <= 1'b0;
-    end else if (hold_valid & hold_ready & ~staging_valid) begin
-      staging_valid <= 1'b1;
-    end else if (scan_accept) begin
-      staging_valid <= 1'b0;
+      queued_valid  <= 1'b0;
+    end else begin
+      if (scan_accept) begin
+        staging_valid <= queued_valid | hold_move;
+        queued_valid  <= 1'b0;
+      end else if (hold_move) begin
+        staging_valid <= 1'b1;
+        queued_valid  <= staging_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hold_valid & hold_ready & ~staging_valid) begin
-      staging_sums  <= {hold_yz, hold_xz, hold_xy, hold_yy, hold_xx, hold_z, hold_y, hold_x, hold_s};
-      staging_slot  <= hold_slot;
-      staging_pass3 <= hold_pass3;
-      staging_a     <= hold_a;
-      staging_b     <= hold_b;
-      staging_c     <= hold_c;
-      staging_flags <= hold_flags;
+    if (scan_accept & queued_valid) begin
+      {staging_flags, staging_c, staging_b, staging_a, staging_pass3, staging_slot, staging_sums} <= queued_entry;
+    end else if (hold_move & (scan_accept | ~staging_valid)) begin
+      {staging_flags, staging_c, staging_b, staging_a, staging_pass3, staging_slot, staging_sums} <= hold_entry;
+    end
+    if (hold_move & staging_valid & ~scan_accept) begin
+      queued_entry <= hold_entry;
     end
   end
 
