@@ -70,7 +70,7 @@ module refine_scanner (
   // never reach the hold register while the previous region is still in it.
   localparam logic [3:0] REGION_SPACING = 4'd8;
   localparam logic [4:0] MAX_IN_FLIGHT  = 5'd16;
-  localparam logic [5:0] PASS_LEAD      = 6'd6;
+  localparam logic [5:0] PASS_LEAD      = 6'd8;
 
   // ==========================================================================
   // Tile-level counters
