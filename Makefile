@@ -19,7 +19,7 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/base
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/haiphong_aoi/base
 
 .PHONY: synth synth-count floorplan place ci-flow cts route finish check-floorplan \
-        check-floorplan-test ci
+        check-floorplan-test ci picture
 
 # ---- Flow -------------------------------------------------------------------
 
@@ -67,3 +67,18 @@ ci:
 synth-count: synth
 	$(ORFS) run-yosys RUN_YOSYS_ARGS="-c $(abspath flow/count_cells.tcl)"
 	cat $(REPORTS)/synth_units.txt
+
+# ---- Layout picture ---------------------------------------------------------
+
+SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
+KIT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+picture: $(RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $(RESULTS)/3_place.def > $(FLOW_WORK)/write_def.tcl
+	openroad -no_init -no_splash -exit $(FLOW_WORK)/write_def.tcl
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(RESULTS)/3_place.def \
+	    $(FLOW_WORK)/haiphong_aoi_place.png $(KIT_LEFS) $(SRAM_LEFS)

@@ -20,6 +20,8 @@ import odb
 CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk")
 UTILIZATION_TOLERANCE = 0.01
 EDGE_TOLERANCE = 1.0
+CHAINS = 16
+MAX_CHAIN = 700
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Macro plan: pattern, row or column, orientation
@@ -198,6 +200,40 @@ def port_behind_buffers(net):
     return None
 
 
+def next_in_chain(net, scan_out):
+    """The next scan flop, or True at the chain's output, through buffers."""
+    pending = [net]
+    for _ in range(64):
+        if not pending:
+            return None
+        net = pending.pop()
+        if any(bterm.getName() == scan_out for bterm in net.getBTerms()):
+            return True
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD" and master.startswith("sg13g2_sdf"):
+                return iterm.getInst()
+            if pin == "A" and master.startswith("sg13g2_buf_"):
+                pending.append(iterm.getInst().findITerm("X").getNet())
+    return None
+
+
+def chain_length(block, chain):
+    """Flops from scan_in[chain] to scan_out[chain]."""
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    flops = 0
+    while net is not None and flops < 100000:
+        found = next_in_chain(net, f"scan_out[{chain}]")
+        if found is True:
+            return flops
+        if found is None:
+            return None
+        flops += 1
+        net = found.findITerm("Q").getNet()
+    return None
+
+
 def check_scan(block, misses):
     plain = []
     scan = 0
@@ -218,6 +254,15 @@ def check_scan(block, misses):
         misses.append(f"{len(open_pins)} scan flops with open scan pins, first {open_pins[0]}")
     if scan == 0:
         misses.append("no scan flops")
+    lengths = [chain_length(block, chain) for chain in range(CHAINS)]
+    print(f"scan chain lengths: {lengths}")
+    for chain, length in enumerate(lengths):
+        if length is None:
+            misses.append(f"scan chain {chain}: broken between scan_in and scan_out")
+        elif length > MAX_CHAIN:
+            misses.append(f"scan chain {chain}: {length} flops, over {MAX_CHAIN}")
+    if None not in lengths and sum(lengths) != scan:
+        misses.append(f"scan chains hold {sum(lengths)} of {scan} scan flops")
 
 
 def check_layers(block, settings, misses):
