@@ -22,6 +22,7 @@
     "rtl/region_dispatch.sv",
     "rtl/grow_engine.sv",
     "rtl/record_store.sv",
+    "rtl/plane_solver_multiplier.sv",
     "rtl/plane_solver.sv",
     "rtl/refine_scanner.sv",
     "rtl/pad_test.sv",
@@ -31,18 +32,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "hclk", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "haiphong_aoi_tb",
-    "files": ["tb/haiphong_aoi_tb.sv"],
+    "files": [
+      "tb/haiphong_aoi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/haiphong_model.py",
@@ -53,7 +78,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
