@@ -30,7 +30,7 @@ module record_store (
   input  logic [31:0]  hi_write_data
 );
 
-  localparam int unsigned LAST_STEP = 10;
+  localparam logic [3:0] LAST_STEP = 4'd10;
 
   // Top bit of every packed field, by record word. The word add keeps
   // carries from crossing these positions.

@@ -1024,6 +1024,7 @@ module refine_scanner (
   // ==========================================================================
 
   logic [15:0]  product_wz [8];
+  logic [4:0]   column_w   [4];
   logic [6:0]   word_s;
   logic [7:0]   word_k;
   logic [8:0]   word_kk;
@@ -1043,6 +1044,13 @@ module refine_scanner (
     end
   end
 
+  // Both rows of one lane share a column offset
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      column_w[k] = {1'b0, weight_w[k]} + {1'b0, weight_w[k + 4]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     product_first_region <= weight_first_region;
     product_first_row    <= weight_first_row;
@@ -1053,12 +1061,10 @@ module refine_scanner (
     end
     word_s  <= 7'(weight_w[0]) + 7'(weight_w[1]) + 7'(weight_w[2]) + 7'(weight_w[3])
              + 7'(weight_w[4]) + 7'(weight_w[5]) + 7'(weight_w[6]) + 7'(weight_w[7]);
-    word_k  <= 8'(3 * (weight_w[0] + weight_w[4])) + 8'(2 * (weight_w[1] + weight_w[5]))
-             + 8'(weight_w[2]) + 8'(weight_w[6]);
-    word_kk <= 9'(9 * (weight_w[0] + weight_w[4])) + 9'(4 * (weight_w[1] + weight_w[5]))
-             + 9'(weight_w[2]) + 9'(weight_w[6]);
+    word_k  <= {3'd0, column_w[0]} + {2'd0, column_w[0], 1'b0} + {2'd0, column_w[1], 1'b0} + {3'd0, column_w[2]};
+    word_kk <= {4'd0, column_w[0]} + {1'b0, column_w[0], 3'b000} + {2'd0, column_w[1], 2'b00} + {4'd0, column_w[2]};
     word_i  <= 6'(weight_w[0]) + 6'(weight_w[1]) + 6'(weight_w[2]) + 6'(weight_w[3]);
-    word_ki <= 7'(3 * weight_w[0]) + 7'(2 * weight_w[1]) + 7'(weight_w[2]);
+    word_ki <= {3'd0, weight_w[0]} + {2'd0, weight_w[0], 1'b0} + {2'd0, weight_w[1], 1'b0} + {3'd0, weight_w[2]};
   end
 
   logic [17:0]  row_z_even;
@@ -1309,6 +1315,10 @@ module refine_scanner (
   logic [23:0]  hold_c;
   logic [2:0]   hold_flags;
   logic         translating;
+  logic         hold_move;
+  logic         queued_valid;
+  logic [318:0] hold_entry;
+  logic [318:0] queued_entry;
 
   logic         x_issue;
   logic [34:0]  x_operand;
@@ -1501,11 +1511,6 @@ module refine_scanner (
   // ==========================================================================
   // Two-entry queue of scan results for the solver
   // ==========================================================================
-
-  logic         hold_move;
-  logic         queued_valid;
-  logic [318:0] hold_entry;
-  logic [318:0] queued_entry;
 
   assign hold_move  = hold_valid & hold_ready & ~queued_valid;
   assign hold_entry = {hold_flags, hold_c, hold_b, hold_a, hold_pass3, hold_slot,
