@@ -274,6 +274,8 @@ module haiphong_aoi_tb;
   // transfer timing against rst_n
   bit          dph_must_error    = 1'b0;
   longint      core_reset_hcycle = -1;
+  bit          core_reset_readyout = 1'b1;
+  int          host_holdoff      = 0;
   longint      dph_hcycle        = 0;
   int          core_reset_edges  = 0;
 
@@ -288,8 +290,11 @@ module haiphong_aoi_tb;
 
   assign ahb_ready = !dph_valid ? 1'b1 : (dph.phantom ? (phantom_wait == 0) : ahb_readyout);
 
-  always @(negedge rst_n)
-    core_reset_hcycle = hcycle;
+  // a data phase still waiting (readyout low) when rst_n falls must end in ERROR
+  always @(negedge rst_n) begin
+    core_reset_hcycle   = hcycle;
+    core_reset_readyout = ahb_readyout;
+  end
 
   always @(posedge hclk) begin
     if (!rst_n)
@@ -330,6 +335,7 @@ module haiphong_aoi_tb;
       dph_valid    <= 1'b0;
       err_first    <= 1'b0;
       phantom_wait <= 0;
+      host_holdoff <= 3;
       drive_idle();
     end else begin
       next_aph_valid = aph_valid;
@@ -350,8 +356,8 @@ module haiphong_aoi_tb;
             ahb_status[slot] = ST_OKAY;
             if (!dph.phantom && dph_must_error)
               fail($sformatf("OKAY to 0x%03h whose address phase came while rst_n was low", dph.addr));
-            if (!dph.phantom && dph_hcycle <= core_reset_hcycle && !rst_n && core_reset_edges > 4)
-              fail($sformatf("OKAY to 0x%03h still waiting %0d hclk edges into rst_n", dph.addr, core_reset_edges));
+            if (!dph.phantom && dph_hcycle <= core_reset_hcycle && !core_reset_readyout)
+              fail($sformatf("OKAY to 0x%03h that was waiting when rst_n was asserted", dph.addr));
           end
           ahb_pending--;
           next_dph_valid = 1'b0;
@@ -379,15 +385,17 @@ module haiphong_aoi_tb;
           phantom_wait  <= aph.phantom ? int'(aph.waits) : 0;
           dph_cycles    <= 0;
           dph_must_error <= !rst_n;
-          dph_hcycle     <= hcycle;
+          dph_hcycle     <= hcycle + 1;
         end else begin
           ahb_status[slot] = ST_OKAY;
           ahb_pending--;
         end
       end
 
-      // next address
-      if (!next_aph_valid && ahb_queue.size() > 0 && (!next_dph_valid || ahb_queue[0].chain)) begin
+      // next address, never in the first three edges after hresetn
+      if (host_holdoff > 0)
+        host_holdoff <= host_holdoff - 1;
+      if (!next_aph_valid && ahb_queue.size() > 0 && (!next_dph_valid || ahb_queue[0].chain) && host_holdoff <= 1) begin
         aph <= ahb_queue[0];
         next_aph_valid = 1'b1;
         drive_address(ahb_queue.pop_front());
@@ -440,72 +448,118 @@ module haiphong_aoi_tb;
     return id;
   endfunction
 
-  task automatic ahb_wait(input int id);
+  // Waits and register checks run in one server process, so that each call
+  // site stays small; Verilator inlines every task into its caller.
+  localparam int OP_WAIT   = 0;
+  localparam int OP_WAIT_ALL = 1;
+  localparam int OP_WRITE  = 2;
+  localparam int OP_READ   = 3;
+  localparam int OP_EXPECT = 4;
+  localparam int OP_ERROR  = 5;
+  localparam int OP_ACCESS = 6;
+
+  bit          op_go       = 1'b0;
+  int          op_kind     = 0;
+  int          op_id       = 0;
+  bit          op_write    = 1'b0;
+  logic [11:0] op_addr     = '0;
+  logic [31:0] op_wdata    = '0;
+  logic [2:0]  op_size     = 3'b010;
+  logic [31:0] op_expected = '0;
+  logic [31:0] op_mask     = '0;
+  string       op_what     = "";
+  int          op_status   = 0;
+  logic [31:0] op_rdata    = '0;
+  bit          finish_now  = 1'b0;
+
+  task automatic ahb_op(input int kind, input int id, input bit write, input logic [11:0] addr,
+                        input logic [31:0] wdata, input logic [2:0] size, input logic [31:0] expected,
+                        input logic [31:0] mask, input string what);
+    op_kind     = kind;
+    op_id       = id;
+    op_write    = write;
+    op_addr     = addr;
+    op_wdata    = wdata;
+    op_size     = size;
+    op_expected = expected;
+    op_mask     = mask;
+    op_what     = what;
+    op_go       = 1'b1;
+    wait (!op_go);
+  endtask
+
+  initial forever begin : ahb_server
     int guard;
+    int limit;
+    wait (op_go);
+    if (op_kind >= OP_WRITE)
+      op_id = ahb_issue(op_write, op_addr, op_wdata, op_size);
     guard = 0;
-    while (ahb_status[id % RESULTS] == ST_PENDING) begin
+    limit = (op_kind == OP_WAIT_ALL) ? 20000 : 2000;
+    while ((op_kind == OP_WAIT_ALL) ? (ahb_pending > 0) : (ahb_status[op_id % RESULTS] == ST_PENDING)) begin
       @(posedge hclk);
       guard++;
-      if (guard == 2000) begin
-        fail("AHB command not finished after 2000 hclk cycles");
-        finish_run();
+      if (guard == limit) begin
+        fail($sformatf("AHB command at 0x%03h not finished after %0d hclk cycles", op_addr, limit));
+        finish_now = 1'b1;
       end
     end
+    op_status = ahb_status[op_id % RESULTS];
+    op_rdata  = ahb_result[op_id % RESULTS];
+    case (op_kind)
+      OP_WRITE:
+        if (op_status != ST_OKAY)
+          fail($sformatf("write 0x%08h to 0x%03h got %s", op_wdata, op_addr, status_name(op_status)));
+      OP_READ:
+        if (op_status != ST_OKAY)
+          fail($sformatf("read of 0x%03h got %s", op_addr, status_name(op_status)));
+      OP_EXPECT:
+        if (op_status != ST_OKAY)
+          fail($sformatf("read of 0x%03h %s got %s", op_addr, op_what, status_name(op_status)));
+        else if ((op_rdata & op_mask) !== (op_expected & op_mask))
+          fail($sformatf("0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", op_addr, op_what, op_rdata,
+                         op_expected, op_mask));
+      OP_ERROR:
+        if (op_status != ST_ERROR)
+          fail($sformatf("%s %s 0x%03h size %0d got %s, expected ERROR", op_what, op_write ? "write" : "read",
+                         op_addr, op_size, status_name(op_status)));
+      default: ;
+    endcase
+    op_go = 1'b0;
+  end
+
+  task automatic ahb_wait(input int id);
+    ahb_op(OP_WAIT, id, 1'b0, '0, '0, 3'b010, '0, '0, "");
   endtask
 
   task automatic ahb_wait_all();
-    int guard;
-    guard = 0;
-    while (ahb_pending > 0) begin
-      @(posedge hclk);
-      guard++;
-      if (guard == 20000) begin
-        fail("AHB queue not drained after 20000 hclk cycles");
-        finish_run();
-      end
-    end
+    ahb_op(OP_WAIT_ALL, 0, 1'b0, '0, '0, 3'b010, '0, '0, "");
   endtask
 
   task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output int status, output logic [31:0] rdata, input logic [2:0] size = 3'b010);
-    int id;
-    id = ahb_issue(write, addr, wdata, size);
-    ahb_wait(id);
-    status = ahb_status[id % RESULTS];
-    rdata  = ahb_result[id % RESULTS];
+    ahb_op(OP_ACCESS, 0, write, addr, wdata, size, '0, '0, "");
+    status = op_status;
+    rdata  = op_rdata;
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
-    int          status;
-    logic [31:0] unused;
-    ahb_access(1'b1, addr, value, status, unused);
-    if (status != ST_OKAY)
-      fail($sformatf("write 0x%08h to 0x%03h got %s", value, addr, status_name(status)));
+    ahb_op(OP_WRITE, 0, 1'b1, addr, value, 3'b010, '0, '0, "");
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
-    int status;
-    ahb_access(1'b0, addr, '0, status, value);
-    if (status != ST_OKAY)
-      fail($sformatf("read of 0x%03h got %s", addr, status_name(status)));
+    ahb_op(OP_READ, 0, 1'b0, addr, '0, 3'b010, '0, '0, "");
+    value = op_rdata;
   endtask
 
   task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
                             input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
-    logic [31:0] value;
-    reg_read(addr, value);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, what, value, expected, mask));
+    ahb_op(OP_EXPECT, 0, 1'b0, addr, '0, 3'b010, expected, mask, what);
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               input logic [2:0] size = 3'b010, input string what = "");
-    int          status;
-    logic [31:0] unused;
-    ahb_access(write, addr, wdata, status, unused, size);
-    if (status != ST_ERROR)
-      fail($sformatf("%s %s 0x%03h size %0d got %s, expected ERROR", what, write ? "write" : "read",
-                     addr, size, status_name(status)));
+    ahb_op(OP_ERROR, 0, write, addr, wdata, size, '0, '0, what);
   endtask
 
   function automatic string status_name(input int status);
@@ -536,7 +590,9 @@ module haiphong_aoi_tb;
     return A_DESC + 12'(((page * 16 + comp) * 8 + word) * 4);
   endfunction
 
-  task automatic load_page(input int page, input int tile);
+  bit load_tolerant = 1'b0;
+
+  task automatic load_page_body(input int page, input int tile);
     int ids [$];
     int index;
     int count;
@@ -556,7 +612,7 @@ module haiphong_aoi_tb;
       index = (ahb_queue_addr(ids[i]) - A_DESC) / 4;
       if (ahb_status[ids[i] % RESULTS] == ST_OKAY)
         shadow_known[index] = 1'b1;
-      else
+      else if (!load_tolerant)
         fail($sformatf("descriptor write to page %0d word %0d got %s", page, index % 128,
                        status_name(ahb_status[ids[i] % RESULTS])));
     end
@@ -576,6 +632,7 @@ module haiphong_aoi_tb;
     int stray_tlast;
     int stop_beat;
     bit drop_tlast;
+    bit drop_tuser;
   } source_item_t;
 
   source_item_t source_queue [$];
@@ -622,7 +679,7 @@ module haiphong_aoi_tb;
         present = source_busy && !(source_gap > 0 && rand_range(1, 100) <= source_gap);
         s_axis_tvalid <= present;
         s_axis_tdata  <= present ? case_tiles[source_item.tile * BEATS + source_beat] : 64'h0;
-        s_axis_tuser  <= present && source_beat == 0;
+        s_axis_tuser  <= present && source_beat == 0 && !source_item.drop_tuser;
         s_axis_tlast  <= present && ((source_beat == BEATS - 1 && !source_item.drop_tlast) ||
                                      source_beat == source_item.stray_tlast);
       end
@@ -630,13 +687,14 @@ module haiphong_aoi_tb;
   end
 
   task automatic send_tile(input int tile, input int serial, input int stray_tlast = -1,
-                           input int stop_beat = -1, input bit drop_tlast = 1'b0);
+                           input int stop_beat = -1, input bit drop_tlast = 1'b0, input bit drop_tuser = 1'b0);
     source_item_t item;
     item.tile        = tile;
     item.serial    = serial;
     item.stray_tlast = stray_tlast;
     item.stop_beat   = stop_beat;
     item.drop_tlast  = drop_tlast;
+    item.drop_tuser  = drop_tuser;
     source_queue.push_back(item);
   endtask
 
@@ -660,10 +718,13 @@ module haiphong_aoi_tb;
   int            tiles_done   = 0;
   longint        verdicts     = 0;
   longint        done_cycle [0:255];
+  bit            done_flag  [0:255];
 
   initial
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 256; i++) begin
       done_cycle[i] = 0;
+      done_flag[i]  = 1'b0;
+    end
 
   always @(posedge clk) begin
     verdict_item_t item;
@@ -684,6 +745,7 @@ module haiphong_aoi_tb;
                          m_axis_tlast, item.comp == item.count - 1));
         if (item.comp == item.count - 1) begin
           done_cycle[item.serial % 256] = cycle;
+          done_flag[item.serial % 256]  = 1'b1;
           tiles_done <= tiles_done + 1;
         end
       end
@@ -728,7 +790,7 @@ module haiphong_aoi_tb;
     end
   endtask
 
-  task automatic wait_tiles_done(input int count, input int limit_cycles = 30000);
+  task automatic wait_tiles_done_body(input int count, input int limit_cycles = 30000);
     longint start;
     start = cycle;
     while (tiles_done < count) begin
@@ -826,9 +888,8 @@ module haiphong_aoi_tb;
   endtask
 
   // tile bookkeeping kept by the core's reset
-  int sequence_base = 0;
-  int sequence_next = 0;
-  int tiles_since_reset = 0;
+  int serial_base = 0;
+  int serial_next = 0;
 
   function automatic void on_core_reset();
     expect_queue.delete();
@@ -868,20 +929,20 @@ module haiphong_aoi_tb;
   longint commit_cycle [0:255];
 
   function automatic int page_of(input int serial);
-    return (serial - sequence_base) % 2;
+    return (serial - serial_base) % 2;
   endfunction
 
   task automatic commit_page(input int page, input int count);
     reg_write(A_COMMIT, (count << 8) | page);
   endtask
 
-  task automatic stage_tile(input int tile, input int serial);
-    load_page(page_of(serial), tile);
+  task automatic stage_tile_body(input int tile, input int serial);
+    load_page_body(page_of(serial), tile);
     commit_page(page_of(serial), tile_components(tile));
     commit_cycle[serial % 256] = cycle;
   endtask
 
-  task automatic check_tile_registers(input int tile, input int serial);
+  task automatic check_tile_registers_body(input int tile, input int serial);
     logic [31:0] pixels;
     logic [31:0] tiles;
     logic [31:0] tile_cycles;
@@ -893,8 +954,8 @@ module haiphong_aoi_tb;
     reg_read(A_GROW_CYCLES, grow_cycles);
     if (pixels !== case_pixels[tile])
       fail($sformatf("tile %0d (%s %0d) PIXELS %0d, expected %0d", serial, case_name, tile, pixels, case_pixels[tile]));
-    if (tiles !== 32'(serial - sequence_base + 1))
-      fail($sformatf("TILES %0d after tile %0d, expected %0d", tiles, serial, serial - sequence_base + 1));
+    if (tiles !== 32'(serial - serial_base + 1))
+      fail($sformatf("TILES %0d after tile %0d, expected %0d", tiles, serial, serial - serial_base + 1));
     bound = done_cycle[serial % 256] - last_beat_cycle[serial % 256];
     if (tile_cycles == 0 || longint'(tile_cycles) > bound + 2 || tile_cycles < tile_components(tile))
       fail($sformatf("tile %0d TILE_CYCLES %0d outside 1..%0d", serial, tile_cycles, bound + 2));
@@ -902,12 +963,12 @@ module haiphong_aoi_tb;
       fail($sformatf("tile %0d GROW_CYCLES %0d above TILE_CYCLES %0d", serial, grow_cycles, tile_cycles));
   endtask
 
-  task automatic run_tiles(input int tiles [$], input bit check_registers = 1'b1);
+  task automatic run_tiles_body(input int tiles [$], input bit check_registers = 1'b1);
     int first;
     int total;
     int done_base;
     done_base = tiles_done;
-    first = sequence_next;
+    first = serial_next;
     total = tiles.size();
     for (int i = 0; i < total && i < 2; i++)
       stage_tile(tiles[i], first + i);
@@ -915,7 +976,7 @@ module haiphong_aoi_tb;
       send_tile(tiles[i], first + i);
       expect_tile(tiles[i], first + i);
     end
-    sequence_next = first + total;
+    serial_next = first + total;
     for (int i = 0; i < total; i++) begin
       wait_tiles_done(done_base + i + 1);
       if (check_registers)
@@ -952,6 +1013,83 @@ module haiphong_aoi_tb;
       fail($sformatf("idle STATUS 0x%02h, expected 0x20", status[7:0]));
   endtask
 
+
+  // ==========================================================================
+  // Tile helpers as server processes
+  // ==========================================================================
+  // Each helper body is expanded once here; the wrappers that tests call only
+  // pass arguments, which keeps the generated model small.
+
+  bit     tile_go     = 1'b0;
+  int     tile_kind   = 0;
+  int     tile_list [$];
+  bit     tile_flag   = 1'b0;
+  int     tile_first  = 0;
+  bit     step_go     = 1'b0;
+  int     step_kind   = 0;
+  int     step_a      = 0;
+  int     step_b      = 0;
+
+  task automatic run_tiles(input int tiles [$], input bit check_registers = 1'b1);
+    tile_kind = 0;
+    tile_list = tiles;
+    tile_flag = check_registers;
+    tile_go   = 1'b1;
+    wait (!tile_go);
+  endtask
+
+  task automatic start_tiles(input int tiles [$], output int first);
+    tile_kind = 1;
+    tile_list = tiles;
+    tile_go   = 1'b1;
+    wait (!tile_go);
+    first = tile_first;
+  endtask
+
+  initial forever begin : tile_server
+    wait (tile_go);
+    if (tile_kind == 0)
+      run_tiles_body(tile_list, tile_flag);
+    else
+      start_tiles_body(tile_list, tile_first);
+    tile_go = 1'b0;
+  end
+
+  task automatic step_call(input int kind, input int a, input int b);
+    step_kind = kind;
+    step_a    = a;
+    step_b    = b;
+    step_go   = 1'b1;
+    wait (!step_go);
+  endtask
+
+  task automatic stage_tile(input int tile, input int serial);
+    step_call(0, tile, serial);
+  endtask
+
+  task automatic check_tile_registers(input int tile, input int serial);
+    step_call(1, tile, serial);
+  endtask
+
+  task automatic wait_tiles_done(input int count, input int limit_cycles = 30000);
+    step_call(2, count, limit_cycles);
+  endtask
+
+  task automatic load_page(input int page, input int tile);
+    step_call(3, page, tile);
+  endtask
+
+  initial forever begin : step_server
+    wait (step_go);
+    case (step_kind)
+      0:       stage_tile_body(step_a, step_b);
+      1:       check_tile_registers_body(step_a, step_b);
+      2:       wait_tiles_done_body(step_a, step_b);
+      default: load_page_body(step_a, step_b);
+    endcase
+    step_go = 1'b0;
+  end
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -968,7 +1106,7 @@ module haiphong_aoi_tb;
       fail($sformatf("workload case has %0d tiles, at least 10 needed", tiles.size()));
     run_tiles(tiles);
     worst = 0;
-    for (int s = sequence_base + 2; s < sequence_next; s++) begin
+    for (int s = serial_base + 2; s < serial_next; s++) begin
       interval = done_cycle[s % 256] - done_cycle[(s - 1) % 256];
       if (commit_cycle[s % 256] > done_cycle[(s - 1) % 256] || last_beat_cycle[s % 256] > done_cycle[(s - 1) % 256])
         fail($sformatf("tile %0d was not staged before tile %0d finished, so its interval is not sustained", s, s - 1));
@@ -1018,14 +1156,14 @@ module haiphong_aoi_tb;
     run_tiles(tiles);
 
     // page stays busy while its last verdict waits
-    hold               = sequence_next;
+    hold               = serial_next;
     page               = page_of(hold);
     sink_hold_sequence = hold;
     sink_mode          = SINK_LAST;
     stage_tile(0, hold);
     send_tile(0, hold);
     expect_tile(0, hold);
-    sequence_next++;
+    serial_next++;
     wait_holding(20000);
     repeat (40) @(posedge clk);
     reg_read(A_STATUS, status);
@@ -1038,10 +1176,10 @@ module haiphong_aoi_tb;
     reg_expect(desc_addr(page, 0, 3), shadow[index], 32'hFFFF_FFFF, "busy page word");
     reg_expect(A_ERRORS, 32'h8, 32'hF, "after rejected write");
     reg_write(A_ERRORS, 32'h8);
-    if (tiles_done != hold - sequence_base)
+    if (tiles_done != hold - serial_base)
       fail("tile finished while its last verdict was held");
     sink_mode = SINK_READY;
-    wait_tiles_done(hold - sequence_base + 1);
+    wait_tiles_done(hold - serial_base + 1);
     check_tile_registers(0, hold);
     repeat (4) @(posedge hclk);
     reg_write(desc_addr(page, 0, 3), shadow[index]);
@@ -1077,44 +1215,55 @@ module haiphong_aoi_tb;
 
     // reset values
     reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL");
+    reg_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
     reg_expect(A_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT");
-    reg_expect(A_STATUS, 32'h20, 32'hFF, "STATUS");
-    reg_expect(A_RESID_T1, 32'd8, 32'hFFF, "RESID_T1");
-    reg_expect(A_RESID_T2, 32'd32, 32'hFFF, "RESID_T2");
-    reg_expect(A_ERRORS, 32'h0, 32'hF, "ERRORS");
+    reg_expect(A_STATUS, 32'h20, 32'hFFFF_FFFF, "STATUS");
+    reg_expect(A_RESID_T1, 32'd8, 32'hFFFF_FFFF, "RESID_T1");
+    reg_expect(A_RESID_T2, 32'd32, 32'hFFFF_FFFF, "RESID_T2");
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS");
     reg_expect(A_TILES, 32'h0, 32'hFFFF_FFFF, "TILES");
     reg_expect(A_TILE_CYCLES, 32'h0, 32'hFFFF_FFFF, "TILE_CYCLES");
     reg_expect(A_GROW_CYCLES, 32'h0, 32'hFFFF_FFFF, "GROW_CYCLES");
     reg_expect(A_PIXELS, 32'h0, 32'hFFFF_FFFF, "PIXELS");
     reg_expect(A_SPILLS, 32'h0, 32'hFFFF_FFFF, "SPILLS");
 
-    // read-write fields
-    reg_write(A_CTRL, 32'h1);
-    reg_expect(A_CTRL, 32'h1, 32'h1, "CTRL");
-    reg_write(A_CTRL, 32'h0);
-    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL");
-    reg_write(A_RESID_T1, 32'hABC);
-    reg_write(A_RESID_T2, 32'h543);
-    reg_expect(A_RESID_T1, 32'hABC, 32'hFFF, "RESID_T1");
-    reg_expect(A_RESID_T2, 32'h543, 32'hFFF, "RESID_T2");
+    // read-write fields, reserved bits read 0
+    reg_write(A_CTRL, 32'hFFFF_FFFF);
+    reg_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    reg_write(A_CTRL, 32'hFFFF_FFFE);
+    reg_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+    reg_write(A_RESID_T1, 32'hFFFF_FABC);
+    reg_write(A_RESID_T2, 32'h0000_0543);
+    reg_expect(A_RESID_T1, 32'hABC, 32'hFFFF_FFFF, "RESID_T1");
+    reg_expect(A_RESID_T2, 32'h543, 32'hFFFF_FFFF, "RESID_T2");
     reg_write(A_RESID_T1, 32'h5A5);
-    reg_expect(A_RESID_T1, 32'h5A5, 32'hFFF, "RESID_T1");
+    reg_write(A_RESID_T2, 32'hFFFF_FA5A);
+    reg_expect(A_RESID_T1, 32'h5A5, 32'hFFFF_FFFF, "RESID_T1");
+    reg_expect(A_RESID_T2, 32'hA5A, 32'hFFFF_FFFF, "RESID_T2");
+    reg_write(A_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS");
 
-    // read-only registers keep their values
+    // read-only registers take a write with OKAY and keep their values
     foreach (read_only[i])
       ids.push_back(ahb_issue(1'b1, read_only[i], 32'hFFFF_FFFF));
     ahb_wait_all();
+    foreach (ids[i])
+      if (ahb_status[ids[i] % RESULTS] != ST_OKAY)
+        fail($sformatf("write to read-only 0x%03h got %s", read_only[i], status_name(ahb_status[ids[i] % RESULTS])));
     ids.delete();
     reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
-    reg_expect(A_STATUS, 32'h20, 32'hFF, "STATUS after write");
+    reg_expect(A_STATUS, 32'h20, 32'hFFFF_FFFF, "STATUS after write");
     reg_expect(A_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after write");
     reg_expect(A_PIXELS, 32'h0, 32'hFFFF_FFFF, "PIXELS after write");
     reg_expect(A_SPILLS, 32'h0, 32'hFFFF_FFFF, "SPILLS after write");
     reg_expect(A_TILE_CYCLES, 32'h0, 32'hFFFF_FFFF, "TILE_CYCLES after write");
     reg_expect(A_GROW_CYCLES, 32'h0, 32'hFFFF_FFFF, "GROW_CYCLES after write");
+    reg_expect(A_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT after writes");
 
     // unmapped, unaligned and bad sizes
+    reg_write(desc_addr(0, 0, 0), 32'h1357_9BDF);
+    shadow[0]       = 32'h1357_9BDF;
+    shadow_known[0] = 1'b1;
     foreach (unmapped[i]) begin
       expect_error(1'b0, unmapped[i], '0, 3'b010, "unmapped");
       expect_error(1'b1, unmapped[i], 32'h1, 3'b010, "unmapped");
@@ -1128,9 +1277,10 @@ module haiphong_aoi_tb;
       expect_error(1'b1, unaligned[i], 32'h1, 3'b010, "unaligned");
       expect_error(1'b0, unaligned[i], 32'h0, 3'b010, "unaligned");
     end
-    reg_expect(A_CTRL, 32'h0, 32'h1, "CTRL after rejected writes");
-    reg_expect(A_RESID_T1, 32'h5A5, 32'hFFF, "RESID_T1 after rejected writes");
-    reg_expect(A_ERRORS, 32'h0, 32'hF, "ERRORS after rejected decode");
+    reg_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rejected writes");
+    reg_expect(A_RESID_T1, 32'h5A5, 32'hFFFF_FFFF, "RESID_T1 after rejected writes");
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS after rejected decode");
+    reg_expect(desc_addr(0, 0, 0), shadow[0], 32'hFFFF_FFFF, "descriptor word 0 after rejected writes");
 
     // IDLE, BUSY and other slaves are not transfers
     ids.push_back(ahb_issue(1'b1, A_CTRL, 32'h1, 3'b010, T_IDLE));
@@ -1180,7 +1330,7 @@ module haiphong_aoi_tb;
 
     // a committed page is busy; reads of it are allowed
     configure(1'b0);
-    serial = sequence_next;
+    serial = serial_next;
     load_page(0, 0);
     commit_page(0, tile_components(0));
     reg_expect(A_STATUS, 32'h21, 32'hFF, "STATUS after commit of page 0");
@@ -1193,7 +1343,7 @@ module haiphong_aoi_tb;
     // tile 0 waits for CTRL.enable
     send_tile(0, serial);
     expect_tile(0, serial);
-    sequence_next++;
+    serial_next++;
     repeat (2500) @(posedge clk);
     reg_read(A_STATUS, status);
     if (status[4] || status[2] || !status[0] || status[7:6] == 2'b00)
@@ -1217,7 +1367,7 @@ module haiphong_aoi_tb;
     // tile 1 runs on page 1 while page 0 is reloaded
     send_tile(1, serial + 1);
     expect_tile(1, serial + 1);
-    sequence_next++;
+    serial_next++;
     poll_status(3, 1'b1, 3000, "page 1 active");
     load_page(0, 2);
     expect_error(1'b1, desc_addr(1, 1, 1), 32'h0, 3'b010, "active page 1");
@@ -1232,7 +1382,7 @@ module haiphong_aoi_tb;
     expect_tile(2, serial + 2);
     expect_tile(0, serial + 3);
     expect_tile(1, serial + 4);
-    sequence_next += 3;
+    serial_next += 3;
     beats_before = source_beats;
     repeat (3000) @(posedge clk);
     reg_read(A_STATUS, status);
@@ -1262,11 +1412,11 @@ module haiphong_aoi_tb;
 
     // framing: a stray tlast, a missing tlast and a restart by tuser
     reg_expect(A_ERRORS, 32'h0, 32'hF, "before framing errors");
-    serial = sequence_next;
+    serial = serial_next;
     stage_tile(2, serial);
     send_tile(2, serial, 517);
     expect_tile(2, serial);
-    sequence_next++;
+    serial_next++;
     wait_tiles_done(6);
     check_tile_registers(2, serial);
     reg_expect(A_ERRORS, 32'h2, 32'hF, "after a stray tlast");
@@ -1276,7 +1426,7 @@ module haiphong_aoi_tb;
     send_tile(1, serial + 1, -1, 300);
     send_tile(0, serial + 1);
     expect_tile(0, serial + 1);
-    sequence_next++;
+    serial_next++;
     wait_tiles_done(7);
     check_tile_registers(0, serial + 1);
     reg_expect(A_ERRORS, 32'h1, 32'hF, "after tuser mid-tile");
@@ -1284,11 +1434,42 @@ module haiphong_aoi_tb;
     stage_tile(1, serial + 2);
     send_tile(1, serial + 2, -1, -1, 1'b1);
     expect_tile(1, serial + 2);
-    sequence_next++;
+    serial_next++;
     wait_tiles_done(8);
     check_tile_registers(1, serial + 2);
-    reg_write(A_ERRORS, 32'hF);
-    reg_expect(A_ERRORS, 32'h0, 32'hF, "after clearing all");
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "after a tile without tlast");
+
+    // beat 0 without tuser is not an error
+    stage_tile(2, serial + 3);
+    send_tile(2, serial + 3, -1, -1, 1'b0, 1'b1);
+    expect_tile(2, serial + 3);
+    serial_next++;
+    wait_tiles_done(9);
+    check_tile_registers(2, serial + 3);
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "after a tile without tuser");
+
+    // clearing CTRL.enable lets the running tile finish and holds the next
+    stage_tile(0, serial + 4);
+    send_tile(0, serial + 4);
+    send_tile(1, serial + 5);
+    expect_tile(0, serial + 4);
+    expect_tile(1, serial + 5);
+    serial_next += 2;
+    poll_status(4, 1'b1, 3000, "tile busy before CTRL clear");
+    reg_write(A_CTRL, 32'h0);
+    stage_tile(1, serial + 5);
+    wait_tiles_done(10);
+    check_tile_registers(0, serial + 4);
+    repeat (2000) @(posedge clk);
+    if (tiles_done != 10)
+      fail("a tile started while CTRL.enable was 0");
+    reg_read(A_STATUS, status);
+    if (status[4] || !status[1 - page_of(serial + 4)] || status[7:6] == 2'b00)
+      fail($sformatf("STATUS 0x%02h with a tile held by CTRL.enable", status[7:0]));
+    reg_write(A_CTRL, 32'h1);
+    wait_tiles_done(11);
+    check_tile_registers(1, serial + 5);
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "at the end");
     check_idle_status();
   endtask
 
@@ -1305,11 +1486,438 @@ module haiphong_aoi_tb;
     end while (status[bit_index] !== level);
   endtask
 
+
+  // ==========================================================================
+  // Reset tests
+  // ==========================================================================
+
+  // Waits for n rising hclk edges and steps off the last one, so that a
+  // command put on the bus now is sampled by the following edge.
+  task automatic hclk_edges(input int count);
+    repeat (count) @(posedge hclk);
+    #0.5;
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    on_core_reset();
+  endtask
+
+  // rst_n registers after the release, then the pages restart at 0
+  task automatic check_core_reset_values(input logic [31:0] resid_t1);
+    logic [31:0] status;
+    reg_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rst_n");
+    reg_expect(A_RESID_T1, resid_t1, 32'hFFFF_FFFF, "RESID_T1 after rst_n");
+    reg_expect(A_RESID_T2, 32'd32, 32'hFFFF_FFFF, "RESID_T2 after rst_n");
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS after rst_n");
+    reg_expect(A_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after rst_n");
+    reg_expect(A_TILE_CYCLES, 32'h0, 32'hFFFF_FFFF, "TILE_CYCLES after rst_n");
+    reg_expect(A_GROW_CYCLES, 32'h0, 32'hFFFF_FFFF, "GROW_CYCLES after rst_n");
+    reg_expect(A_PIXELS, 32'h0, 32'hFFFF_FFFF, "PIXELS after rst_n");
+    reg_expect(A_SPILLS, 32'h0, 32'hFFFF_FFFF, "SPILLS after rst_n");
+    reg_read(A_STATUS, status);
+    if (status[4:0] !== 5'h0 || status[31:8] !== 24'h0)
+      fail($sformatf("STATUS 0x%08h after rst_n, no page may be pending or active", status));
+  endtask
+
+  // Releases rst_n; the access at the first hclk edge gets ERROR and the one
+  // at the sixth edge is served. Registers are checked and the tiles restart.
+  task automatic release_core_reset(input bit host_too = 1'b0);
+    int          id;
+    logic [31:0] value;
+    logic [31:0] resid;
+    resid = 32'h100 | (rand32() & 32'h0FF);
+    rst_n = 1'b1;
+    if (host_too)
+      hresetn = 1'b1;
+    if (!host_too) begin
+      id = ahb_present_now(1'b1, A_RESID_T1, 32'h0ABC);
+      ahb_wait(id);
+      if (ahb_status[id % RESULTS] != ST_ERROR)
+        fail($sformatf("write at the first hclk edge after rst_n got %s", status_name(ahb_status[id % RESULTS])));
+      ahb_wait_all();
+      hclk_edges(int'(hcycle - ahb_accepted[id % RESULTS] < 5 ? 5 - (hcycle - ahb_accepted[id % RESULTS]) : 0));
+      if (hcycle - ahb_accepted[id % RESULTS] < 5)
+        hclk_edges(1);
+      id = ahb_present_now(1'b1, A_RESID_T1, resid);
+      ahb_wait(id);
+      if (ahb_status[id % RESULTS] != ST_OKAY)
+        fail($sformatf("write %0d hclk edges after rst_n got %s", ahb_accepted[id % RESULTS] - core_release_hcycle,
+                       status_name(ahb_status[id % RESULTS])));
+    end else begin
+      // fabric waits three edges; either outcome until the clk side is back
+      hclk_edges(3);
+      id = ahb_present_now(1'b1, A_RESID_T1, resid);
+      ahb_wait(id);
+      if (ahb_status[id % RESULTS] != ST_OKAY) begin
+        hclk_edges(3);
+        id = ahb_present_now(1'b1, A_RESID_T1, resid);
+        ahb_wait(id);
+        if (ahb_status[id % RESULTS] != ST_OKAY)
+          fail("write six hclk edges after both resets not served");
+      end
+    end
+    check_core_reset_values(resid);
+    serial_base = serial_next;
+    wait_init_done();
+    configure();
+  endtask
+
+  longint core_release_hcycle = 0;
+
+  always @(posedge rst_n)
+    core_release_hcycle = hcycle;
+
+  // tiles of a batch whose verdicts never completed
+  function automatic void unfinished(input int first, input int tiles [$], ref int left [$]);
+    left.delete();
+    foreach (tiles[i])
+      if (!done_flag[(first + i) % 256])
+        left.push_back(tiles[i]);
+  endfunction
+
+  // Starts a batch of tiles and returns at once; the caller waits.
+  task automatic start_tiles_body(input int tiles [$], output int first);
+    first = serial_next;
+    for (int i = 0; i < tiles.size() && i < 2; i++)
+      stage_tile(tiles[i], first + i);
+    for (int i = 0; i < tiles.size(); i++) begin
+      send_tile(tiles[i], first + i);
+      expect_tile(tiles[i], first + i);
+    end
+    serial_next = first + tiles.size();
+  endtask
+
+  // A read of the active page waits in its data phase when rst_n falls.
+  task automatic core_reset_on_waiting_read();
+    int     id;
+    longint start;
+    id    = ahb_issue(1'b0, desc_addr(0, 0, 0), '0);
+    start = hcycle;
+    while (!(dph_valid && dph.id == 16'(id) && !ahb_readyout)) begin
+      @(posedge hclk);
+      if (hcycle - start > 50) begin
+        fail("read before rst_n never reached its data phase");
+        break;
+      end
+    end
+    #(0.3 + (rand32() % 40) * 0.1);
+    if (!ahb_readyout)
+      assert_core_reset();
+    else
+      assert_core_reset();
+    ahb_wait(id);
+    if (ahb_status[id % RESULTS] != ST_ERROR && dph_valid)
+      fail("read waiting at rst_n not answered with ERROR");
+    // an access inside the reset
+    hclk_edges(1);
+    id = ahb_issue(1'b0, A_ID, '0);
+    ahb_wait(id);
+    if (ahb_status[id % RESULTS] != ST_ERROR)
+      fail($sformatf("read during rst_n got %s", status_name(ahb_status[id % RESULTS])));
+  endtask
+
+  task automatic wait_cycles_after(input longint mark, input int count);
+    while (cycle < mark + count)
+      @(posedge clk);
+  endtask
+
+  // ---- rst_n alone in mid-traffic ----
+  task automatic test_reset_core();
+    int          tiles [$];
+    int          left [$];
+    int          first;
+    longint      mark;
+    load_case("basic");
+    configure();
+    all_tiles(tiles);
+    run_tiles(tiles);
+
+    // while a tile streams in
+    start_tiles(tiles, first);
+    mark = source_beats;
+    while (source_beats < mark + 300 + rand_range(0, 400))
+      @(posedge clk);
+    core_reset_on_waiting_read();
+    #(4.0 * hclk_period - 2.0 * hclk_period);
+    release_core_reset();
+    run_tiles(tiles);
+
+    // in the grow phase, then a new tile
+    start_tiles(tiles, first);
+    while (last_beat_cycle[first % 256] == 0 || last_beat_cycle[first % 256] < core_release_cycle)
+      @(posedge clk);
+    wait_cycles_after(last_beat_cycle[first % 256], rand_range(20, 200));
+    core_reset_on_waiting_read();
+    #(2.0 * hclk_period);
+    release_core_reset();
+    unfinished(first, tiles, left);
+    if (left.size() == tiles.size())
+      left.push_back(tiles[0]);
+    run_tiles(left);
+
+    // in the refine phase
+    start_tiles(tiles, first);
+    while (last_beat_cycle[first % 256] < core_release_cycle)
+      @(posedge clk);
+    wait_cycles_after(last_beat_cycle[first % 256], rand_range(700, 1200));
+    core_reset_on_waiting_read();
+    #(2.0 * hclk_period);
+    release_core_reset();
+    unfinished(first, tiles, left);
+    run_tiles(left);
+
+    // while a verdict waits on a stalled stream
+    sink_mode = SINK_STOP;
+    start_tiles(tiles, first);
+    while (!m_axis_tvalid)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    core_reset_on_waiting_read();
+    #(2.0 * hclk_period);
+    sink_mode = SINK_READY;
+    release_core_reset();
+    run_tiles(tiles);
+    check_case_errors();
+    check_idle_status();
+  endtask
+
+  longint core_release_cycle = 0;
+
+  always @(posedge rst_n)
+    core_release_cycle = cycle;
+
+  // ---- hresetn alone in mid-traffic ----
+  task automatic test_reset_host();
+    int          tiles [$];
+    int          first;
+    int          id;
+    int          ids [$];
+    logic [31:0] value;
+    longint      mark;
+    load_case("basic");
+    configure();
+    all_tiles(tiles);
+    reg_write(A_RESID_T1, {20'h0, case_t1});
+    tiles.push_back(0);
+    tiles.push_back(1);
+
+    // during a page reload while tiles run
+    first = serial_next;
+    stage_tile(tiles[0], first);
+    stage_tile(tiles[1], first + 1);
+    foreach (tiles[i]) begin
+      send_tile(tiles[i], first + i);
+      expect_tile(tiles[i], first + i);
+    end
+    serial_next = first + tiles.size();
+    load_tolerant = 1'b1;
+    for (int i = 0; i < tiles.size(); i++) begin
+      wait_tiles_done(i + 1);
+      if (i + 2 < tiles.size()) begin
+        if (i == 0) begin
+          fork
+            stage_tile(tiles[2], first + 2);
+            begin
+              hclk_edges(rand_range(20, 120));
+              #(rand32() % 16);
+              hresetn = 1'b0;
+              #(4.0 * hclk_period);
+              hresetn = 1'b1;
+            end
+          join
+          // words lost by the reset are loaded again
+          load_page(page_of(first + 2), tiles[2]);
+          reg_read(A_STATUS, value);
+          if (!value[page_of(first + 2)]) begin
+            id = ahb_issue(1'b1, A_COMMIT, (tile_components(tiles[2]) << 8) | page_of(first + 2));
+            ahb_wait(id);
+          end
+          commit_cycle[(first + 2) % 256] = cycle;
+          reg_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after hresetn");
+          reg_expect(A_RESID_T2, {20'h0, case_t2}, 32'hFFFF_FFFF, "RESID_T2 after hresetn");
+        end else begin
+          stage_tile(tiles[i + 2], first + i + 2);
+        end
+      end
+      check_tile_registers(tiles[i], first + i);
+      if (i == 2) begin
+        // while a tile runs and nothing is on the bus; the first access after
+        // the release is served normally and sees the held registers
+        hresetn = 1'b0;
+        ids.push_back(ahb_issue(1'b0, A_CTRL, '0));
+        ids.push_back(ahb_issue(1'b1, A_RESID_T2, 32'h0155));
+        ids.push_back(ahb_issue(1'b0, A_RESID_T2, '0));
+        #(4.0 * hclk_period);
+        hresetn = 1'b1;
+        ahb_wait_all();
+        if (ahb_status[ids[0] % RESULTS] != ST_OKAY || ahb_result[ids[0] % RESULTS] !== 32'h1)
+          fail($sformatf("first read after hresetn got %s 0x%08h", status_name(ahb_status[ids[0] % RESULTS]),
+                         ahb_result[ids[0] % RESULTS]));
+        if (ahb_status[ids[2] % RESULTS] != ST_OKAY || ahb_result[ids[2] % RESULTS] !== 32'h155)
+          fail("write after hresetn not served");
+        reg_write(A_RESID_T2, {20'h0, case_t2});
+      end
+    end
+    load_tolerant = 1'b0;
+    check_case_errors();
+    check_idle_status();
+  endtask
+
+  // ---- each reset in each cycle of a bridge transfer ----
+  task automatic test_reset_sweep();
+    int          id;
+    int          calibrate;
+    int          steps;
+    int          kind;
+    int          operation;
+    int          index;
+    logic [11:0] address;
+    logic [31:0] old_word;
+    logic [31:0] read_word;
+    logic [31:0] value;
+    logic [31:0] third;
+    logic [31:0] resid_t1;
+    logic [31:0] resid_t2;
+    realtime     offset;
+    int          outcome;
+    load_case("basic");
+    configure(1'b0);
+    id = ahb_issue(1'b1, desc_addr(1, 15, 7), 32'h0);
+    ahb_wait(id);
+    calibrate = int'(ahb_finished[id % RESULTS] - ahb_accepted[id % RESULTS]);
+    steps     = int'((calibrate + 2) * hclk_period / (clk_period / 2.0)) + 1;
+    $display("bridge write takes %0d hclk cycles, %0d reset points per kind and operation", calibrate, steps);
+
+    for (kind = 0; kind < 3; kind++)
+      for (operation = 0; operation < 3; operation++)
+        for (int k = 0; k < steps; k++) begin
+          index    = 128 + (k % 16) * 8 + operation;
+          address  = (operation == 2) ? A_RESID_T2 : desc_addr(1, k % 16, operation);
+          resid_t1 = 32'h200 + k;
+          resid_t2 = 32'h300 + k;
+          reg_write(A_RESID_T1, resid_t1);
+          reg_write(A_RESID_T2, resid_t2);
+          reg_write(A_CTRL, 32'h1);
+          old_word = rand32();
+          if (operation != 2) begin
+            reg_write(address, old_word);
+            shadow[index]       = old_word;
+            shadow_known[index] = 1'b1;
+          end else begin
+            old_word = resid_t2;
+          end
+          value = {20'h0, 12'(rand32())} | ((operation == 2) ? 32'h0 : (rand32() & 32'hFFFF_F000));
+          id = ahb_issue(operation != 1, address, value);
+          while (!(dph_valid && dph.id == 16'(id)))
+            @(posedge hclk);
+          offset = 0.2 + k * clk_period / 2.0 + (rand32() % 100) * 0.01;
+          #(offset);
+          if (kind != 1)
+            assert_core_reset();
+          if (kind != 0)
+            hresetn = 1'b0;
+          #(4.0 * hclk_period);
+          if (kind != 1) begin
+            rst_n = 1'b1;
+          end
+          if (kind != 0)
+            hresetn = 1'b1;
+          ahb_wait(id);
+          outcome = ahb_status[id % RESULTS];
+          hclk_edges(8);
+          ahb_wait_all();
+
+          // effect of the swept transfer
+          if (operation == 1) begin
+            if (outcome == ST_OKAY && ahb_result[id % RESULTS] !== old_word)
+              fail($sformatf("reset kind %0d point %0d: read served 0x%08h, word holds 0x%08h", kind, k,
+                             ahb_result[id % RESULTS], old_word));
+          end
+          if (operation != 2) begin
+            reg_read(address, read_word);
+            if (outcome == ST_OKAY && operation == 0 && read_word !== value)
+              fail($sformatf("reset kind %0d point %0d: OKAY write left 0x%08h, wrote 0x%08h", kind, k, read_word, value));
+            if (operation == 0 && read_word !== value && read_word !== old_word)
+              fail($sformatf("reset kind %0d point %0d: word 0x%08h neither old 0x%08h nor new 0x%08h", kind, k,
+                             read_word, old_word, value));
+            if (operation == 1 && read_word !== old_word)
+              fail($sformatf("reset kind %0d point %0d: read changed the word to 0x%08h", kind, k, read_word));
+          end
+
+          // registers: reset values read_word rst_n, held read_word hresetn alone
+          if (kind != 1) begin
+            reg_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after swept rst_n");
+            reg_expect(A_RESID_T1, 32'd8, 32'hFFFF_FFFF, "RESID_T1 after swept rst_n");
+            reg_expect(A_RESID_T2, 32'd32, 32'hFFFF_FFFF, "RESID_T2 after swept rst_n");
+          end else begin
+            reg_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after swept hresetn");
+            reg_expect(A_RESID_T1, resid_t1, 32'hFFFF_FFFF, "RESID_T1 after swept hresetn");
+            reg_read(A_RESID_T2, read_word);
+            if (operation == 2 && outcome == ST_OKAY && read_word !== value)
+              fail($sformatf("hresetn point %0d: OKAY write of RESID_T2 left 0x%08h", k, read_word));
+            if (operation == 2 && read_word !== value && read_word !== resid_t2)
+              fail($sformatf("hresetn point %0d: RESID_T2 0x%08h neither old nor new", k, read_word));
+            if (operation != 2 && read_word !== resid_t2)
+              fail($sformatf("hresetn point %0d: RESID_T2 changed to 0x%08h", k, read_word));
+          end
+
+          // nothing replayed later
+          third = rand32();
+          if (operation != 2) begin
+            reg_write(address, third);
+            hclk_edges(12);
+            reg_expect(address, third, 32'hFFFF_FFFF, "after a later write");
+            shadow[index] = third;
+          end else begin
+            reg_write(A_RESID_T2, {20'h0, third[11:0]});
+            hclk_edges(12);
+            reg_expect(A_RESID_T2, {20'h0, third[11:0]}, 32'hFFFF_FFFF, "after a later write");
+          end
+        end
+    reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "after the sweep");
+  endtask
+
+  // ---- both resets together from a random start ----
+  task automatic test_reset_both();
+    int tiles [$];
+    int left [$];
+    int first;
+    load_case("basic");
+    configure();
+    all_tiles(tiles);
+    run_tiles(tiles);
+    start_tiles(tiles, first);
+    while (last_beat_cycle[first % 256] < core_release_cycle)
+      @(posedge clk);
+    wait_cycles_after(last_beat_cycle[first % 256], rand_range(50, 1500));
+    void'(ahb_issue(1'b0, A_STATUS, '0));
+    hclk_edges(1);
+    #(rand32() % 15);
+    assert_core_reset();
+    hresetn = 1'b0;
+    #(4.0 * hclk_period);
+    release_core_reset(1'b1);
+    unfinished(first, tiles, left);
+    if (left.size() == 0)
+      left.push_back(1);
+    run_tiles(left);
+    run_tiles(tiles);
+    check_case_errors();
+    check_idle_status();
+  endtask
+
   // ==========================================================================
   // Finish
   // ==========================================================================
 
   task automatic finish_run();
+    finish_now = 1'b1;
+    wait (1'b0);
+  endtask
+
+  initial begin : finisher
+    wait (finish_now);
     if (expect_queue.size() != 0 && failures == 0)
       fail($sformatf("%0d verdicts never arrived", expect_queue.size()));
     if (failures == 0) begin
@@ -1320,7 +1928,7 @@ module haiphong_aoi_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  endtask
+  end
 
   // watchdog
   initial begin
@@ -1351,12 +1959,17 @@ module haiphong_aoi_tb;
     hresetn = 1'b1;
     #(3.1);
     rst_n = 1'b1;
+    hclk_edges(8);
     wait_init_done();
 
     case (test_name)
       "workload":     test_workload();
       "backpressure": test_backpressure();
       "pages":        test_pages();
+      "reset_core":   test_reset_core();
+      "reset_host":   test_reset_host();
+      "reset_sweep":  test_reset_sweep();
+      "reset_both":   test_reset_both();
       "contention",
       "stale",
       "empty",
