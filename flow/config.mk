@@ -21,7 +21,6 @@ export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
 export SYNTH_HDL_FRONTEND  = slang
 export VERILOG_TOP_PARAMS  = LANES $(LANES)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
-export FLOW_SDC            = $(SDC_FILE)
 
 # ---- Macros -----------------------------------------------------------------
 
@@ -86,10 +85,11 @@ export MAX_ROUTING_LAYER = Metal5
 # ---- Restarts ---------------------------------------------------------------
 
 # ORFS knows the inputs of its own steps only. These lines make a change to a
-# hook or to the constraints restart the stage that reads it.
+# hook restart the stage that reads it. The constraints are copied once, in
+# synthesis, so a change to them restarts there.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/1_2_yosys.v: $(FLOW_SCRIPTS)/synth.tcl $(SDC_FILE)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(SDC_FILE)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl

@@ -9,10 +9,6 @@
 set_dft_config -max_length 700 -clock_mixing no_mix
 scan_replace
 
-# Exceptions on flop pins lose their pins when the masters are swapped, so
-# the constraints are read again.
-read_sdc $::env(FLOW_SDC)
-
 set block [ord::get_db_block]
 
 # ---- Clock domain of each scan flop -----------------------------------------
