@@ -109,19 +109,19 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # bounds name the crossing nets, which survive scan replacement.
 set toward_core [get_nets {u_ahb_bridge.request_toggle u_ahb_bridge.host_active}]
 set toward_host [get_nets {u_ahb_bridge.acknowledge_toggle u_ahb_bridge.core_active}]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -through $toward_core -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -through $toward_host -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -through $toward_core -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -through $toward_host -to [get_clocks hclk]
 # The two clocks are asynchronous, so a first stage has no hold relation.
-set_false_path -hold -from [get_clocks hclk] -through $toward_core -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -through $toward_host -to [get_clocks hclk]
+set_false_path -hold -through $toward_core -to [get_clocks clk]
+set_false_path -hold -through $toward_host -to [get_clocks hclk]
 
 # Request fields are held from the request toggle until its acknowledge, and
 # response fields from the acknowledge until the next request. Each is taken
 # only after its toggle has passed a sync_2ff, so it gets the same bound.
 set request_fields  [get_nets {u_ahb_bridge.request_write u_ahb_bridge.request_addr[*] u_ahb_bridge.request_wdata[*]}]
 set response_fields [get_nets {u_ahb_bridge.response_error u_ahb_bridge.response_rdata[*]}]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -through $request_fields  -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -through $response_fields -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -through $request_fields  -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -through $response_fields -to [get_clocks hclk]
 # Held fields are stable whenever they are sampled, so they have no hold relation.
-set_false_path -hold -from [get_clocks hclk] -through $request_fields  -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -through $response_fields -to [get_clocks hclk]
+set_false_path -hold -through $request_fields  -to [get_clocks clk]
+set_false_path -hold -through $response_fields -to [get_clocks hclk]
