@@ -86,8 +86,8 @@ module haiphong_aoi_tb;
 
   logic clk     = 1'b0;
   logic hclk    = 1'b0;
-  logic rst_n   = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n   = 1'b1;
+  logic hresetn = 1'b1;
 
   realtime clk_high;
   realtime clk_low;
@@ -357,7 +357,8 @@ module haiphong_aoi_tb;
             if (!dph.phantom && dph_must_error)
               fail($sformatf("OKAY to 0x%03h whose address phase came while rst_n was low", dph.addr));
             if (!dph.phantom && dph_hcycle <= core_reset_hcycle && !core_reset_readyout)
-              fail($sformatf("OKAY to 0x%03h that was waiting when rst_n was asserted", dph.addr));
+              fail($sformatf("OKAY to 0x%03h that was waiting when rst_n was asserted (data phase from hclk edge %0d, rst_n after edge %0d, OKAY at edge %0d)",
+                             dph.addr, dph_hcycle, core_reset_hcycle, hcycle + 1));
           end
           ahb_pending--;
           next_dph_valid = 1'b0;
@@ -791,13 +792,16 @@ module haiphong_aoi_tb;
   endtask
 
   task automatic wait_tiles_done_body(input int count, input int limit_cycles = 30000);
-    longint start;
+    longint      start;
+    logic [31:0] status;
     start = cycle;
     while (tiles_done < count) begin
       @(posedge clk);
       if (cycle - start > limit_cycles) begin
         fail($sformatf("tile %0d not finished after %0d clk cycles (%0d verdicts outstanding)", count - 1,
                        limit_cycles, expect_queue.size()));
+        reg_read(A_STATUS, status);
+        $display("STATUS 0x%02h, %0d beats accepted, m_axis_tvalid %0b", status[7:0], source_beats, m_axis_tvalid);
         finish_run();
       end
     end
@@ -933,12 +937,26 @@ module haiphong_aoi_tb;
   endfunction
 
   task automatic commit_page(input int page, input int count);
-    reg_write(A_COMMIT, (count << 8) | page);
+    int          status;
+    logic [31:0] unused;
+    ahb_access(1'b1, A_COMMIT, (count << 8) | page, status, unused);
+    if (status != ST_OKAY && !(load_tolerant && status == ST_ABORT))
+      fail($sformatf("commit of page %0d got %s", page, status_name(status)));
   endtask
 
   task automatic stage_tile_body(input int tile, input int serial);
-    load_page_body(page_of(serial), tile);
-    commit_page(page_of(serial), tile_components(tile));
+    int  page;
+    bit  known;
+    page = page_of(serial);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      load_page_body(page, tile);
+      known = 1'b1;
+      for (int i = 0; i < tile_components(tile) * 8; i++)
+        known &= shadow_known[page * 128 + i];
+      if (known)
+        break;
+    end
+    commit_page(page, tile_components(tile));
     commit_cycle[serial % 256] = cycle;
   endtask
 
@@ -1122,6 +1140,7 @@ module haiphong_aoi_tb;
   // ---- a case as given ----
   task automatic test_case(input string name, input int gap = 0);
     int          tiles [$];
+    int          first;
     logic [31:0] spills;
     load_case(name);
     configure();
@@ -1134,6 +1153,20 @@ module haiphong_aoi_tb;
         fail("spill case finished with SPILLS 0");
     end
     check_case_errors();
+
+    // stale bitmap and records: rst_n in the grow phase, then new tiles
+    if (name == "stale") begin
+      start_tiles(tiles, first);
+      while (last_beat_cycle[first % 256] < core_release_cycle)
+        @(posedge clk);
+      wait_cycles_after(last_beat_cycle[first % 256], rand_range(20, 300));
+      core_reset_on_waiting_read();
+      #(2.0 * hclk_period);
+      release_core_reset();
+      tiles.reverse();
+      run_tiles(tiles);
+      check_case_errors();
+    end
     check_idle_status();
   endtask
 
@@ -1924,7 +1957,7 @@ module haiphong_aoi_tb;
       $display("test %s: %0d tiles, %0d verdicts, %0d clk cycles", test_name, tiles_done, verdicts, cycle);
       $display("BENCH PASS");
     end else begin
-      $display("test %s: %0d failures", test_name, failures);
+      $display("test %s: %0d failures, %0d clk cycles", test_name, failures, cycle);
       $display("BENCH FAIL");
     end
     $finish;
@@ -1933,7 +1966,7 @@ module haiphong_aoi_tb;
   // watchdog
   initial begin
     realtime limit;
-    limit = 4.0e6;
+    limit = 2.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit));
@@ -1952,7 +1985,9 @@ module haiphong_aoi_tb;
       rng_state = 1;
     $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period, hclk_period);
 
-    // power-on reset at the minimum length, released apart
+    // power-on reset at the minimum length, released apart; the falling
+    // edge comes before any clock edge so that every reset flop starts known
+    #0.1;
     rst_n   = 1'b0;
     hresetn = 1'b0;
     #(4.0 * hclk_period);
