@@ -132,7 +132,20 @@ module grow_engine #(
   logic                         queue_pop_valid;
   logic [18:0]                  queue_pop_data;
   logic [2:0]                   pop_flight;
-  logic [2:0][LANE_BITS-1:0]    pop_flight_lane;
+  logic                         head_valid;
+  logic [11:0]                  head_pixel;
+  logic [5:0]                   head_slot;
+  logic [3:0][11:0]             head_pixels;
+  logic [3:0][5:0]              head_slots;
+  logic [1:0]                   head_read;
+  logic [1:0]                   head_write;
+  logic [2:0]                   head_count;
+  logic [2:0]                   head_reserved;
+  logic                         head_take;
+  logic                         inject_found;
+  logic [LANE_BITS-1:0]         inject_lane;
+  logic [LANES-1:0]             lane_inject_ready;
+  logic [LANES-1:0]             lane_inject;
   logic [LANES-1:0]             refill_pending;
   logic [LANES-1:0]             refill_have;
   logic [LANES-1:0]             refill_context;
@@ -171,7 +184,7 @@ module grow_engine #(
   // Phase
   // ---------------------------------------------------------------------------
 
-  assign all_quiet = dispatch_finished & ~queue_busy & (pop_flight == 3'd0)
+  assign all_quiet = dispatch_finished & ~queue_busy & (pop_flight == 3'd0) & ~head_valid
                    & (&lane_idle) & (refill_pending == '0);
   assign drain     = grow_active & all_quiet;
 
@@ -233,10 +246,20 @@ module grow_engine #(
   // Work for idle lanes
   // ---------------------------------------------------------------------------
 
-  // An idle lane first takes the seed-queue head, then a new region. A queue
+  // The seed-queue head goes to a busy lane of its region with room in its
+  // frontier, else to an idle lane, which then takes no new region. A queue
   // pixel of another region waits for its descriptor words to be fetched.
   always_comb begin
-    lane_free = lane_idle & ~refill_pending & {LANES{grow_active}};
+    lane_free   = lane_idle & ~refill_pending & {LANES{grow_active}};
+    inject_found = 1'b0;
+    inject_lane  = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (!lane_idle[lane] && lane_inject_ready[lane] && lane_slot[lane] == head_slot) begin
+        inject_found = 1'b1;
+        inject_lane  = LANE_BITS'(lane);
+      end
+    end
+    inject_found = inject_found & head_valid;
     pop_found = 1'b0;
     pop_lane  = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -245,7 +268,7 @@ module grow_engine #(
         pop_lane  = LANE_BITS'(lane);
       end
     end
-    pop_found = pop_found & queue_not_empty;
+    pop_found = pop_found & head_valid & ~inject_found;
     offer_found = 1'b0;
     offer_lane  = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -265,8 +288,21 @@ module grow_engine #(
     end
   end
 
-  assign queue_pop            = pop_found;
+  // Queue reads run ahead into a four-entry head buffer, so a spill can be
+  // taken back every cycle.
+  assign head_reserved        = head_count + {2'd0, pop_flight[0]} + {2'd0, pop_flight[1]} + {2'd0, pop_flight[2]};
+  assign queue_pop            = queue_not_empty & (head_reserved < 3'd4) & grow_active;
+  assign head_valid           = head_count != 3'd0;
+  assign head_pixel           = head_pixels[head_read];
+  assign head_slot            = head_slots[head_read];
+  assign head_take            = inject_found | pop_found;
   assign offer_take           = offer_found;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_inject[lane] = inject_found & (inject_lane == LANE_BITS'(lane));
+    end
+  end
   assign context_request      = wait_found & ~context_owner_valid;
   assign context_request_slot = refill_slot[wait_lane];
   assign context_take         = context_valid & context_owner_valid;
@@ -304,7 +340,11 @@ module grow_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_flight          <= 3'd0;
-      pop_flight_lane     <= '0;
+      head_pixels         <= '0;
+      head_slots          <= '0;
+      head_read           <= 2'd0;
+      head_write          <= 2'd0;
+      head_count          <= 3'd0;
       refill_pending      <= '0;
       refill_have         <= '0;
       refill_context      <= '0;
@@ -313,17 +353,21 @@ module grow_engine #(
       context_owner_valid <= 1'b0;
       context_owner       <= '0;
     end else begin
-      pop_flight         <= {pop_flight[1:0], queue_pop};
-      pop_flight_lane[0] <= pop_lane;
-      pop_flight_lane[1] <= pop_flight_lane[0];
-      pop_flight_lane[2] <= pop_flight_lane[1];
-      if (queue_pop) begin
-        refill_pending[pop_lane] <= 1'b1;
-      end
+      pop_flight <= {pop_flight[1:0], queue_pop};
       if (queue_pop_valid) begin
-        refill_have[pop_flight_lane[2]]  <= 1'b1;
-        refill_pixel[pop_flight_lane[2]] <= queue_pop_data[11:0];
-        refill_slot[pop_flight_lane[2]]  <= queue_pop_data[17:12];
+        head_pixels[head_write] <= queue_pop_data[11:0];
+        head_slots[head_write]  <= queue_pop_data[17:12];
+        head_write              <= head_write + 2'd1;
+      end
+      if (head_take) begin
+        head_read <= head_read + 2'd1;
+      end
+      head_count <= head_count + {2'd0, queue_pop_valid} - {2'd0, head_take};
+      if (pop_found) begin
+        refill_pending[pop_lane] <= 1'b1;
+        refill_have[pop_lane]    <= 1'b1;
+        refill_pixel[pop_lane]   <= head_pixel;
+        refill_slot[pop_lane]    <= head_slot;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (refill_have[lane]) begin
@@ -391,6 +435,9 @@ module grow_engine #(
       .candidate_pixel      (lane_candidate_pixel[lane]),
       .grant                (lane_grant[lane]),
       .remove               (lane_remove[lane]),
+      .inject_valid         (lane_inject[lane]),
+      .inject_pixel         (head_pixel),
+      .inject_ready         (lane_inject_ready[lane]),
       .spill_request        (lane_spill_request[lane]),
       .spill_pixel          (lane_spill_pixel[lane]),
       .spill_grant          (lane_spill_grant[lane]),

@@ -44,6 +44,10 @@ module grow_lane (
   input  logic [3:0]           grant,
   input  logic [3:0]           remove,
 
+  input  logic                 inject_valid,
+  input  logic [11:0]          inject_pixel,
+  output logic                 inject_ready,
+
   output logic                 spill_request,
   output logic [11:0]          spill_pixel,
   input  logic                 spill_grant,
@@ -65,6 +69,7 @@ module grow_lane (
   localparam int BITMAP_BITS    = 3;
   localparam int GROUPS         = 8;
   localparam int SPILL_LEVEL    = 8;
+  localparam int INJECT_LEVEL   = 6;
 
   logic                        gated_clock;
   logic                        clock_enable;
@@ -353,8 +358,11 @@ module grow_lane (
   assign pop_empties   = pop & ((top_mask & ~top_pick) == 5'd0);
   assign spill_request = group_count >= 4'(SPILL_LEVEL);
   assign spill_empties = spill_grant & ((group_mask[top_index] & ~bottom_pick) == 5'd0);
-  assign push          = present & (grant != 4'd0);
-  assign push_mask     = d0_self ? {grant[0], 4'd0} : {1'b0, grant};
+  // A queue pixel of the lane's own region is taken into the frontier in a
+  // cycle without a claim, so spills drain while the region still grows.
+  assign inject_ready  = context_loaded & ~present & (group_count < 4'(INJECT_LEVEL));
+  assign push          = (present & (grant != 4'd0)) | (inject_valid & inject_ready);
+  assign push_mask     = present ? (d0_self ? {grant[0], 4'd0} : {1'b0, grant}) : 5'b10000;
   assign push_index    = spill_empties ? top_index : group_head + group_count[2:0];
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
@@ -371,7 +379,7 @@ module grow_lane (
         group_mask[top_index] <= group_mask[top_index] & ~bottom_pick;
       end
       if (push) begin
-        group_base[push_index] <= d0_pixel;
+        group_base[push_index] <= present ? d0_pixel : inject_pixel;
         group_mask[push_index] <= push_mask;
       end
       if (pop_empties) begin
@@ -457,6 +465,10 @@ module grow_lane (
       end
       if (a_tile_need[test]) begin
         tile_in_use = tile_in_use | a_tile_match[test];
+      end
+      if (b_valid && b_test_valid[test]) begin
+        tile_in_use[b_tile_index[test]]     = 1'b1;
+        bitmap_in_use[b_bitmap_index[test]] = 1'b1;
       end
     end
   end
@@ -549,7 +561,7 @@ module grow_lane (
   end
 
   // Victims: entries not waiting for data, taken in turn from a pointer. An
-  // entry that stage a uses is never taken, one that the look-ahead uses only
+  // entry that stage a or a stalled stage b uses is never taken, one that the look-ahead uses only
   // when no other is free. The odd bank takes the next entry when the even
   // bank loads a request.
   always_comb begin
