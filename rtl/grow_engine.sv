@@ -130,7 +130,9 @@ module grow_engine #(
   logic                         queue_busy;
   logic                         queue_pop;
   logic                         queue_pop_valid;
+  // verilator lint_off UNUSEDSIGNAL
   logic [18:0]                  queue_pop_data;
+  // verilator lint_on UNUSEDSIGNAL
   logic [2:0]                   pop_flight;
   logic                         head_valid;
   logic [11:0]                  head_pixel;

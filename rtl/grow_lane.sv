@@ -212,7 +212,6 @@ module grow_lane (
   logic [11:0]                 d1_pixel;
   logic                        d1_self;
   logic [3:0]                  d1_age;
-  logic                        d1_contended;
   logic [3:0]                  d1_candidate;
   logic [3:0][11:0]            d1_test_pixel;
   logic [3:0][15:0]            d1_test_data;
@@ -267,6 +266,7 @@ module grow_lane (
     return mask;
   endfunction
 
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [6:0] bitmap_word(input logic [11:0] pixel);
     return {pixel[11:7], pixel[5:4]};
   endfunction
@@ -274,6 +274,7 @@ module grow_lane (
   function automatic logic [8:0] tile_word(input logic [11:0] pixel);
     return {pixel[11:7], pixel[5:2]};
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // ---------------------------------------------------------------------------
   // Region context
@@ -332,6 +333,7 @@ module grow_lane (
     end
   end
 
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [11:0] group_pixel(input logic [11:0] base, input logic [4:0] pick);
     logic [11:0] pixel;
     pixel = base;
@@ -349,6 +351,7 @@ module grow_lane (
     end
     return pixel;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   assign top_pixel   = group_pixel(group_base[group_head], top_pick);
   assign spill_pixel = group_pixel(group_base[top_index], bottom_pick);
@@ -903,7 +906,6 @@ module grow_lane (
       d1_pixel      <= 12'd0;
       d1_self       <= 1'b0;
       d1_age        <= 4'd0;
-      d1_contended  <= 1'b0;
       d1_candidate  <= 4'd0;
       d1_test_pixel <= '0;
       d1_test_data  <= '0;
@@ -944,7 +946,6 @@ module grow_lane (
           d1_pixel      <= b_pixel;
           d1_self       <= b_self;
           d1_age        <= b_age + 4'd1;
-          d1_contended  <= 1'b1;
           d1_candidate  <= b_candidate;
           d1_test_pixel <= b_test_pixel;
           d1_test_data  <= b_test_data;

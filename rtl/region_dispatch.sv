@@ -12,7 +12,9 @@ module region_dispatch (
   output logic [6:0]  dt_addr,
   input  logic        dt_gnt,
   input  logic        dt_rvalid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] dt_rdata,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic        offer_valid,
   output logic [5:0]  offer_slot,

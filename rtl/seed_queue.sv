@@ -31,8 +31,10 @@ module seed_queue (
   logic [8:0]  read_address;
   logic        read_sampled;
   logic        read_captured;
+  // verilator lint_off UNUSEDSIGNAL
   logic [31:0] port_a_rdata;
   logic [31:0] port_b_rdata;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign full         = count[9];
   assign push_dropped = push_valid & full;

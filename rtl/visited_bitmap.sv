@@ -47,7 +47,9 @@ module visited_bitmap (
   logic [1:0][7:0]  port_b_addr;
   logic [1:0][15:0] port_b_wdata;
   logic [1:0][15:0] port_b_bmask;
+  // verilator lint_off UNUSEDSIGNAL
   logic [1:0][15:0] port_a_rdata;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0][15:0] port_b_rdata;
 
   logic [1:0]       read_flight;
