@@ -66,7 +66,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=pages",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_sweep",
+      "+test=reset_both",
+      "+test=contention",
+      "+test=stale",
+      "+test=empty",
+      "+test=spill",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

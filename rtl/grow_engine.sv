@@ -8,6 +8,7 @@ module grow_engine #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   input  logic         start,
   input  logic [4:0]   comp_count,
@@ -579,7 +580,7 @@ module grow_engine #(
   visited_bitmap u_visited_bitmap (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (scan_en),
+    .test_mode     (test_mode),
     .half          (grow_half),
     .init_done     (init_done),
     .clear_start   (clear_start),
@@ -622,12 +623,10 @@ module grow_engine #(
   assign queue_push      = spill_found;
   assign queue_push_data = {1'b0, lane_slot[spill_lane], lane_spill_pixel[spill_lane]};
 
-  // The macro wrappers hold their enables off while scan_en is high, which
-  // covers shift mode because test_mode and scan_en are both 1 there.
   seed_queue u_seed_queue_control (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (scan_en),
+    .test_mode    (test_mode),
     .restart      (start),
     .push_valid   (queue_push),
     .push_data    (queue_push_data),

@@ -361,6 +361,7 @@ module haiphong_aoi #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .start           (grow_start),
     .comp_count      (comp_count),
     .half            (half),
