@@ -357,8 +357,13 @@ the following:
   edge or later is served normally. In between, either outcome is correct,
   depending on the clock phases.
 * A transfer waiting in its data phase when ``rst_n`` is asserted gets
-  ERROR. A descriptor write in it may or may not have been done, and a
-  register write is undone by the reset.
+  ERROR, unless the ``clk`` half had already done it and its acknowledge
+  was on its way back. Such a transfer ends OKAY at most four ``hclk`` edges
+  after ``rst_n`` is asserted (two synchronizer stages, the edge detect and
+  the response register), with read data taken before the reset. A
+  descriptor write in it stays done, and a register write is undone by the
+  reset. A transfer that ends more than four edges after the assertion
+  always gets ERROR.
 * The ``hclk`` domain leaves reset at the second or third ``hclk`` edge after
   ``hresetn`` rises. A transfer whose address phase ends before that is not
   seen, so the fabric must not start one in the first three edges after
