@@ -67,18 +67,19 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +seed=11",
       "+test=pages",
-      "+test=reset_core",
-      "+test=reset_host",
+      "+test=reset_core +seed=12",
+      "+test=reset_host +seed=13",
       "+test=reset_sweep",
-      "+test=reset_both",
+      "+test=reset_both +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
       "+test=contention",
       "+test=stale",
       "+test=empty",
       "+test=spill",
       "+test=edges"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/haiphong_model.py",
