@@ -494,34 +494,34 @@ module plane_solver (
   logic signed [45:0] s2_p;
   logic signed [46:0] s2_d;
   logic [44:0]        s2_q;
+  logic [24:0]        s2_d_low;
   logic signed [45:0] s2_numerator_b;
-  logic               s2_singular;
-  logic [5:0]         s2_d_length;
-  logic [44:0]        s2_d_normal;
   logic signed [58:0] singular_test;
+  logic [5:0]         d_length;
 
-  assign singular_test = 59'($signed({1'b0, s2_q})) + 59'(s2_d) - (59'(s2_d) <<< 10);
-
+  // D = P - Q is formed in two halves, low at phase 5 and high at phase 6,
+  // because a 46-bit subtraction does not fit one cycle.
   always_ff @(posedge run_clk) begin
     if (phase == 3'd4) begin
       s2_p <= shared_product[45:0];
     end
     if (phase == 3'd5) begin
-      s2_d <= 47'(s2_p) - 47'($signed(shared_product[45:0]));
-      s2_q <= shared_product[44:0];
+      s2_d_low <= {1'b0, s2_p[23:0]} - {1'b0, shared_product[23:0]};
+      s2_q     <= shared_product[44:0];
     end
     if (phase == 3'd6) begin
+      s2_d           <= {23'($signed(s2_p[45:24])) - 23'(s2_q[44:24]) - 23'(s2_d_low[24]), s2_d_low[23:0]};
       s2_numerator_b <= shared_product[45:0];
-      s2_singular    <= ~singular_test[58];
-      s2_d_length    <= bit_length({7'd0, s2_d[44:0]});
-      s2_d_normal    <= s2_d[44:0] << (6'd45 - bit_length({7'd0, s2_d[44:0]}));
     end
   end
 
-  // divisor rounded to 24 bits, numerator of b as sign and magnitude
-  logic [24:0]        divisor_rounded;
+  // singular test, length and normalized D from phase 7 into stage 3
+  assign singular_test = 59'($signed({1'b0, s2_q})) + 59'(s2_d) - (59'(s2_d) <<< 10);
+  assign d_length      = bit_length({7'd0, s2_d[44:0]});
+
   logic signed [46:0] numerator_b;
   logic signed [46:0] numerator_b_negated;
+  logic [44:20]       s3_d_normal;
   logic [23:0]        s3_divisor;
   logic               s3_divisor_carry;
   logic [5:0]         s3_d_length;
@@ -531,15 +531,13 @@ module plane_solver (
   logic [4:0]         s3_shift_xy;
   logic [4:0]         s3_shift_z;
 
-  assign divisor_rounded     = {1'b0, s2_d_normal[44:21]} + 25'(s2_d_normal[20]);
   assign numerator_b         = 47'(s2_numerator_b) - 47'($signed(shared_product[45:0]));
   assign numerator_b_negated = 47'($signed(shared_product[45:0])) - 47'(s2_numerator_b);
 
   always_ff @(posedge beat_clk) begin
-    s3_divisor       <= divisor_rounded[24] ? 24'h800000 : divisor_rounded[23:0];
-    s3_divisor_carry <= divisor_rounded[24];
-    s3_d_length      <= s2_d_length;
-    s3_singular      <= s2_singular;
+    s3_d_normal      <= 25'((s2_d[44:0] << (6'd45 - d_length)) >> 20);
+    s3_d_length      <= d_length;
+    s3_singular      <= ~singular_test[58];
     s3_magnitude_b   <= numerator_b[46] ? numerator_b_negated[45:0] : numerator_b[45:0];
     s3_negative_b    <= numerator_b[46];
     s3_shift_xy      <= s2_shift_xy;
@@ -563,6 +561,13 @@ module plane_solver (
   logic [5:0]         length_b;
   logic [5:0]         length_c;
 
+  // divisor rounded to 24 bits and its triple, both from the normalized D
+  logic        divisor_carry;
+  logic [25:0] divisor_triple;
+
+  assign divisor_carry  = (&s3_d_normal[44:21]) & s3_d_normal[20];
+  assign divisor_triple = {2'b0, s3_d_normal[44:21]} + {1'b0, s3_d_normal[44:21], 1'b0}
+                        + (s3_d_normal[20] ? 26'd3 : 26'd0);
   assign numerator_c         = 47'(s3_product_c1) - 47'($signed(shared_product[45:0]));
   assign numerator_c_negated = 47'($signed(shared_product[45:0])) - 47'(s3_product_c1);
   assign length_b            = bit_length({6'd0, s3_magnitude_b});
@@ -573,7 +578,9 @@ module plane_solver (
       s3_product_c1 <= shared_product[45:0];
       s3_length_b   <= length_b;
       s3_normal_b   <= s3_magnitude_b << (6'd46 - length_b);
-      s3_divisor3   <= {2'b0, s3_divisor} + {1'b0, s3_divisor, 1'b0};
+      s3_divisor       <= divisor_carry ? 24'h800000 : s3_d_normal[44:21] + 24'(s3_d_normal[20]);
+      s3_divisor_carry <= divisor_carry;
+      s3_divisor3      <= divisor_carry ? 26'h1800000 : divisor_triple;
     end
     if (phase == 3'd1) begin
       s3_magnitude_c <= numerator_c[46] ? numerator_c_negated[45:0] : numerator_c[45:0];
@@ -707,6 +714,16 @@ module plane_solver (
 
   logic signed [46:0] s5_product_bx;
   logic signed [47:0] s5_numerator;
+  logic [47:0]        height_minuend;
+  logic [47:0]        height_subtrahend_bx;
+  logic [47:0]        height_subtrahend_cy;
+  logic [47:0]        height_save_sum;
+  logic [47:0]        height_save_carry;
+  logic [24:0]        height_low;
+  logic [23:0]        s5_numerator_low;
+  logic               s5_numerator_carry;
+  logic [23:0]        s5_save_sum_high;
+  logic [23:0]        s5_save_carry_high;
   logic [17:0]        s5_weight3;
   logic               s5_positive;
   logic               s5_overflow;
@@ -726,26 +743,43 @@ module plane_solver (
       s5_product_bx <= shared_product[46:0];
     end
     if (phase == 3'd3) begin
-      s5_numerator <= ($signed({8'd0, s5_z, 12'd0}) - 48'(s5_product_bx)) - 48'($signed(shared_product[46:0]));
+      s5_numerator_low   <= height_low[23:0];
+      s5_numerator_carry <= height_low[24];
+      s5_save_sum_high   <= height_save_sum[47:24];
+      s5_save_carry_high <= height_save_carry[47:24];
+    end
+    if (phase == 3'd4) begin
+      s5_numerator <= {s5_save_sum_high + s5_save_carry_high + 24'(s5_numerator_carry), s5_numerator_low};
     end
   end
 
+  // Na = (Sz << 12) - bx - cy as Sz + ~bx + ~cy + 2 in carry-save form; the
+  // low half is added at phase 3 and the high half with its carry at phase 4,
+  // because a 48-bit three-input subtraction does not fit one cycle.
+  assign height_minuend       = {8'd0, s5_z, 12'd0};
+  assign height_subtrahend_bx = ~(48'(s5_product_bx));
+  assign height_subtrahend_cy = ~(48'($signed(shared_product[46:0])));
+  assign height_save_sum      = height_minuend ^ height_subtrahend_bx ^ height_subtrahend_cy;
+  assign height_save_carry    = {(height_minuend[46:0] & height_subtrahend_bx[46:0])
+                                 | (height_minuend[46:0] & height_subtrahend_cy[46:0])
+                                 | (height_subtrahend_bx[46:0] & height_subtrahend_cy[46:0]), 1'b0};
+  assign height_low           = {1'b0, height_save_sum[23:0]} + {1'b0, height_save_carry[23:0]} + 25'd2;
+
   // a = 0 for a numerator <= 0; the quotient overflows when Na >> 25 >= S
-  logic [33:0] s5_height_state;
   logic [33:0] s5_step_a;
   logic [15:0] s5_remainder_a;
   logic [17:0] s5_bits_a;
 
-  assign s5_step_a = (phase == 3'd4)
+  assign s5_step_a = (phase == 3'd5)
                    ? height_step(s5_numerator[40:25], s5_numerator[24:7], s5_weight, s5_weight3)
                    : height_step(s5_remainder_a, s5_bits_a, s5_weight, s5_weight3);
 
   always_ff @(posedge run_clk) begin
-    if (phase == 3'd4) begin
+    if (phase == 3'd5) begin
       s5_positive <= ~s5_numerator[47] & (s5_numerator != 48'd0);
       s5_overflow <= (s5_numerator[46:25] >= {6'd0, s5_weight});
     end
-    if (phase >= 3'd4 && phase <= 3'd6) begin
+    if (phase >= 3'd5 && phase <= 3'd6) begin
       {s5_remainder_a, s5_bits_a} <= s5_step_a;
     end
   end
@@ -784,10 +818,10 @@ module plane_solver (
   always_ff @(posedge run_clk) begin
     if (phase == 3'd7) begin
       {s6_remainder_a, s6_bits_a} <= s5_step_a;
-    end else if (phase <= 3'd4) begin
+    end else if (phase <= 3'd5) begin
       {s6_remainder_a, s6_bits_a} <= s6_step_a;
     end
-    if (phase == 3'd5) begin
+    if (phase == 3'd6) begin
       if (!s6_positive) begin
         s6_height <= '0;
       end else if (s6_overflow || height_rounded[17:16] != 2'd0) begin
