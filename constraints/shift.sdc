@@ -48,7 +48,7 @@ set outside    [expr {0.25 * $shift_period}]
 set host_in  [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready scan_in[15]}]
 set host_out [get_ports {ahb_readyout ahb_resp ahb_rdata[*] scan_out[15]}]
 set core_in  {}
-foreach port [get_ports {s_axis_* m_axis_tready scan_in[*]}] {
+foreach port [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready scan_in[*]}] {
     if {[get_full_name $port] ne "scan_in\[15\]"} { lappend core_in $port }
 }
 set core_out {}

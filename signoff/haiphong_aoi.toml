@@ -20,6 +20,33 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# ---- Ports ------------------------------------------------------------------
+# Budgets of the ports that the specification leaves to the implementation:
+# a quarter of the clock period outside the block for the scan ports in
+# functional mode and for every port in shift mode.
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
 # ---- Macros -----------------------------------------------------------------
 
 [[macro]]
