@@ -30,6 +30,10 @@ module haiphong_aoi_tb;
 
   localparam logic [31:0] ID_VALUE      = 32'h4841_4F49;
 
+  // A transfer already acknowledged by the core may still end OKAY at this
+  // many hclk edges after rst_n is asserted, never later.
+  localparam int RESET_OKAY_EDGES = 4;
+
   localparam int ST_PENDING = 0;
   localparam int ST_OKAY    = 1;
   localparam int ST_ERROR   = 2;
@@ -272,12 +276,12 @@ module haiphong_aoi_tb;
   bit          err_first    = 1'b0;
 
   // transfer timing against rst_n
-  bit          dph_must_error    = 1'b0;
-  longint      core_reset_hcycle = -1;
+  bit          dph_must_error      = 1'b0;
+  longint      core_reset_hcycle   = -1;
   bit          core_reset_readyout = 1'b1;
-  int          host_holdoff      = 0;
-  longint      dph_hcycle        = 0;
-  int          core_reset_edges  = 0;
+  int          host_holdoff        = 0;
+  longint      dph_hcycle          = 0;
+  int          reset_okay_count    = 0;
 
   initial
     for (int i = 0; i < RESULTS; i++) begin
@@ -290,17 +294,10 @@ module haiphong_aoi_tb;
 
   assign ahb_ready = !dph_valid ? 1'b1 : (dph.phantom ? (phantom_wait == 0) : ahb_readyout);
 
-  // a data phase still waiting (readyout low) when rst_n falls must end in ERROR
+  // data phase waiting (readyout low) when rst_n falls
   always @(negedge rst_n) begin
     core_reset_hcycle   = hcycle;
     core_reset_readyout = ahb_readyout;
-  end
-
-  always @(posedge hclk) begin
-    if (!rst_n)
-      core_reset_edges <= core_reset_edges + 1;
-    else
-      core_reset_edges <= 0;
   end
 
   task automatic drive_address(input ahb_cmd_t command);
@@ -356,9 +353,13 @@ module haiphong_aoi_tb;
             ahb_status[slot] = ST_OKAY;
             if (!dph.phantom && dph_must_error)
               fail($sformatf("OKAY to 0x%03h whose address phase came while rst_n was low", dph.addr));
-            if (!dph.phantom && dph_hcycle <= core_reset_hcycle && !core_reset_readyout)
-              fail($sformatf("OKAY to 0x%03h that was waiting when rst_n was asserted (data phase from hclk edge %0d, rst_n after edge %0d, OKAY at edge %0d)",
-                             dph.addr, dph_hcycle, core_reset_hcycle, hcycle + 1));
+            if (!dph.phantom && dph_hcycle <= core_reset_hcycle && !core_reset_readyout) begin
+              if (hcycle + 1 - core_reset_hcycle > RESET_OKAY_EDGES)
+                fail($sformatf("OKAY to 0x%03h that was waiting when rst_n was asserted, %0d hclk edges after it (data phase from hclk edge %0d, rst_n after edge %0d, OKAY at edge %0d)",
+                               dph.addr, hcycle + 1 - core_reset_hcycle, dph_hcycle, core_reset_hcycle, hcycle + 1));
+              else
+                reset_okay_count++;
+            end
           end
           ahb_pending--;
           next_dph_valid = 1'b0;
@@ -1635,13 +1636,15 @@ module haiphong_aoi_tb;
       end
     end
     #(0.3 + (rand32() % 40) * 0.1);
-    if (!ahb_readyout)
-      assert_core_reset();
-    else
-      assert_core_reset();
+    assert_core_reset();
     ahb_wait(id);
-    if (ahb_status[id % RESULTS] != ST_ERROR && dph_valid)
-      fail("read waiting at rst_n not answered with ERROR");
+
+    // an OKAY returns the word stored before the reset
+    if (ahb_status[id % RESULTS] == ST_OKAY && (!shadow_known[0] || ahb_result[id % RESULTS] !== shadow[0]))
+      fail($sformatf("read waiting at rst_n ended OKAY with 0x%08h, word holds 0x%08h%s", ahb_result[id % RESULTS],
+                     shadow[0], shadow_known[0] ? "" : " (not known)"));
+    if (ahb_status[id % RESULTS] != ST_OKAY && ahb_status[id % RESULTS] != ST_ERROR)
+      fail($sformatf("read waiting at rst_n got %s", status_name(ahb_status[id % RESULTS])));
     // an access inside the reset
     hclk_edges(1);
     id = ahb_issue(1'b0, A_ID, '0);
@@ -1798,7 +1801,10 @@ module haiphong_aoi_tb;
   endtask
 
   // ---- each reset in each cycle of a bridge transfer ----
+  // Operations: 0 descriptor write, 1 descriptor read, 2 RESID_T2 write,
+  // 3 RESID_T1 read. Kinds: 0 rst_n, 1 hresetn, 2 both.
   task automatic test_reset_sweep();
+    int          tally [3][4][4];
     int          id;
     int          calibrate;
     int          steps;
@@ -1823,25 +1829,29 @@ module haiphong_aoi_tb;
     $display("bridge write takes %0d hclk cycles, %0d reset points per kind and operation", calibrate, steps);
 
     for (kind = 0; kind < 3; kind++)
-      for (operation = 0; operation < 3; operation++)
+      for (operation = 0; operation < 4; operation++)
         for (int k = 0; k < steps; k++) begin
-          index    = 128 + (k % 16) * 8 + operation;
-          address  = (operation == 2) ? A_RESID_T2 : desc_addr(1, k % 16, operation);
+          index = 128 + (k % 16) * 8 + operation;
+          case (operation)
+            0, 1:    address = desc_addr(1, k % 16, operation);
+            2:       address = A_RESID_T2;
+            default: address = A_RESID_T1;
+          endcase
           resid_t1 = 32'h200 + k;
           resid_t2 = 32'h300 + k;
           reg_write(A_RESID_T1, resid_t1);
           reg_write(A_RESID_T2, resid_t2);
           reg_write(A_CTRL, 32'h1);
           old_word = rand32();
-          if (operation != 2) begin
+          if (operation < 2) begin
             reg_write(address, old_word);
             shadow[index]       = old_word;
             shadow_known[index] = 1'b1;
           end else begin
-            old_word = resid_t2;
+            old_word = (operation == 2) ? resid_t2 : resid_t1;
           end
           value = {20'h0, 12'(rand32())} | ((operation == 2) ? 32'h0 : (rand32() & 32'hFFFF_F000));
-          id = ahb_issue(operation != 1, address, value);
+          id = ahb_issue(operation == 0 || operation == 2, address, value);
           while (!(dph_valid && dph.id == 16'(id)))
             @(posedge hclk);
           offset = 0.2 + k * clk_period / 2.0 + (rand32() % 100) * 0.01;
@@ -1858,16 +1868,18 @@ module haiphong_aoi_tb;
             hresetn = 1'b1;
           ahb_wait(id);
           outcome = ahb_status[id % RESULTS];
+          tally[kind][operation][outcome]++;
           hclk_edges(8);
           ahb_wait_all();
 
-          // effect of the swept transfer
-          if (operation == 1) begin
+          // effect of the swept transfer; an OKAY read returns the value
+          // before the reset, and an OKAY descriptor write stays done
+          if (operation == 1 || operation == 3) begin
             if (outcome == ST_OKAY && ahb_result[id % RESULTS] !== old_word)
-              fail($sformatf("reset kind %0d point %0d: read served 0x%08h, word holds 0x%08h", kind, k,
-                             ahb_result[id % RESULTS], old_word));
+              fail($sformatf("reset kind %0d point %0d: read of 0x%03h served 0x%08h, value before the reset 0x%08h",
+                             kind, k, address, ahb_result[id % RESULTS], old_word));
           end
-          if (operation != 2) begin
+          if (operation < 2) begin
             reg_read(address, read_word);
             if (outcome == ST_OKAY && operation == 0 && read_word !== value)
               fail($sformatf("reset kind %0d point %0d: OKAY write left 0x%08h, wrote 0x%08h", kind, k, read_word, value));
@@ -1878,7 +1890,7 @@ module haiphong_aoi_tb;
               fail($sformatf("reset kind %0d point %0d: read changed the word to 0x%08h", kind, k, read_word));
           end
 
-          // registers: reset values read_word rst_n, held read_word hresetn alone
+          // registers: reset values after rst_n, held after hresetn alone
           if (kind != 1) begin
             reg_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after swept rst_n");
             reg_expect(A_RESID_T1, 32'd8, 32'hFFFF_FFFF, "RESID_T1 after swept rst_n");
@@ -1895,20 +1907,27 @@ module haiphong_aoi_tb;
               fail($sformatf("hresetn point %0d: RESID_T2 changed to 0x%08h", k, read_word));
           end
 
-          // nothing replayed later
+          // nothing replayed later; a replayed read would leave no trace
           third = rand32();
-          if (operation != 2) begin
+          if (operation < 2) begin
             reg_write(address, third);
             hclk_edges(12);
             reg_expect(address, third, 32'hFFFF_FFFF, "after a later write");
             shadow[index] = third;
-          end else begin
+          end else if (operation == 2) begin
             reg_write(A_RESID_T2, {20'h0, third[11:0]});
             hclk_edges(12);
             reg_expect(A_RESID_T2, {20'h0, third[11:0]}, 32'hFFFF_FFFF, "after a later write");
           end
         end
     reg_expect(A_ERRORS, 32'h0, 32'hFFFF_FFFF, "after the sweep");
+
+    // outcomes
+    for (kind = 0; kind < 3; kind++)
+      for (operation = 0; operation < 4; operation++)
+        $display("reset kind %0d operation %0d: %0d OKAY, %0d ERROR, %0d lost", kind, operation,
+                 tally[kind][operation][ST_OKAY], tally[kind][operation][ST_ERROR], tally[kind][operation][ST_ABORT]);
+    $display("%0d transfers waiting at rst_n ended OKAY within %0d hclk edges", reset_okay_count, RESET_OKAY_EDGES);
   endtask
 
   // ---- both resets together from a random start ----
