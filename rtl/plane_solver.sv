@@ -362,17 +362,17 @@ module plane_solver (
     endcase
   end
 
-  plane_solver_multiplier #(.WIDTH_A(17), .WIDTH_B(35)) u_weight_multiplier (
+  plane_solver_multiplier #(.WIDTH_A(35), .WIDTH_B(17)) u_weight_multiplier (
     .clk     (run_clk),
-    .a       (weight_operand),
-    .b       (moment_operand),
+    .a       (moment_operand),
+    .b       (weight_operand),
     .product (weight_product)
   );
 
-  plane_solver_multiplier #(.WIDTH_A(23), .WIDTH_B(29)) u_offset_multiplier (
+  plane_solver_multiplier #(.WIDTH_A(29), .WIDTH_B(23)) u_offset_multiplier (
     .clk     (run_clk),
-    .a       (offset_operand),
-    .b       (factor_operand),
+    .a       (factor_operand),
+    .b       (offset_operand),
     .product (offset_product)
   );
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// plane_solver_multiplier.sv    Two-stage signed multiplier for the solver
+// plane_solver_multiplier.sv    Two-stage signed Booth multiplier for the solver
 // ----------------------------------------------------------------------------
 
 module plane_solver_multiplier #(
@@ -12,49 +12,96 @@ module plane_solver_multiplier #(
   output logic signed [WIDTH_A+WIDTH_B-1:0]  product
 );
 
-  localparam int LOW_A  = WIDTH_A / 2;
-  localparam int LOW_B  = WIDTH_B / 2;
-  localparam int HIGH_A = WIDTH_A - LOW_A;
-  localparam int HIGH_B = WIDTH_B - LOW_B;
   localparam int WIDTH  = WIDTH_A + WIDTH_B;
+  localparam int DIGITS = (WIDTH_B + 1) / 2;
+  localparam int ROWS   = DIGITS + 1;
+  localparam int LEVELS = 8;
 
-  // operand halves, low halves unsigned
-  logic signed [HIGH_A-1:0] a_high;
-  logic signed [LOW_A:0]    a_low;
-  logic signed [HIGH_B-1:0] b_high;
-  logic signed [LOW_B:0]    b_low;
+  function automatic integer rows_at(input integer level);
+    integer count;
+    integer l;
+    count = ROWS;
+    for (l = 0; l < level; l = l + 1) begin
+      count = (count / 3) * 2 + count % 3;
+    end
+    rows_at = count;
+  endfunction
 
-  assign a_high = a[WIDTH_A-1:LOW_A];
-  assign a_low  = {1'b0, a[LOW_A-1:0]};
-  assign b_high = b[WIDTH_B-1:LOW_B];
-  assign b_low  = {1'b0, b[LOW_B-1:0]};
+  // Stage 1: radix-4 Booth rows on b, reduced by 3:2 compressors to
+  // sum and carry. Rows are kept at full width, the unused bits are constant.
+  logic [WIDTH_B:0]   b_padded;
+  logic [WIDTH-1:0]   a_wide;
+  logic [WIDTH-1:0]   tree [(LEVELS+1)*ROWS];
 
-  // stage 1: four partial products
-  logic signed [HIGH_A+HIGH_B-1:0] high_high;
-  logic signed [HIGH_A+LOW_B:0]    high_low;
-  logic signed [LOW_A+HIGH_B:0]    low_high;
-  logic        [LOW_A+LOW_B-1:0]   low_low;
+  assign b_padded = {b, 1'b0};
+  assign a_wide   = WIDTH'(a);
 
-  always_ff @(posedge clk) begin
-    high_high <= a_high * b_high;
-    high_low  <= a_high * b_low;
-    low_high  <= a_low * b_high;
-    low_low   <= a[LOW_A-1:0] * b[LOW_B-1:0];
+  logic [2:0]       digit;
+  logic [WIDTH-1:0] magnitude;
+  logic [WIDTH-1:0] negatives;
+
+  always_comb begin
+    negatives = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      digit = (2 * j + 2 <= WIDTH_B) ? b_padded[2*j +: 3] : {b_padded[WIDTH_B], b_padded[2*j +: 2]};
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = a_wide;
+        3'b011, 3'b100:                 magnitude = a_wide << 1;
+        default:                        magnitude = '0;
+      endcase
+      if (digit[2] && digit != 3'b111) begin
+        tree[(0)*ROWS+j] = ~magnitude << (2 * j);
+        negatives[2*j] = 1'b1;
+      end else begin
+        tree[(0)*ROWS+j] = magnitude << (2 * j);
+      end
+    end
+    tree[(0)*ROWS+DIGITS] = negatives;
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int g = 0; g < rows_at(l) / 3; g++) begin
+        tree[(l+1)*ROWS+2*g]   = tree[(l)*ROWS+3*g] ^ tree[(l)*ROWS+3*g+1] ^ tree[(l)*ROWS+3*g+2];
+        tree[(l+1)*ROWS+2*g+1] = ((tree[(l)*ROWS+3*g] & tree[(l)*ROWS+3*g+1]) | (tree[(l)*ROWS+3*g] & tree[(l)*ROWS+3*g+2])
+                          | (tree[(l)*ROWS+3*g+1] & tree[(l)*ROWS+3*g+2])) << 1;
+      end
+      for (int k = 0; k < rows_at(l) % 3; k++) begin
+        tree[(l+1)*ROWS+2*(rows_at(l)/3)+k] = tree[(l)*ROWS+3*(rows_at(l)/3)+k];
+      end
+      for (int k = rows_at(l+1); k < ROWS; k++) begin
+        tree[(l+1)*ROWS+k] = '0;
+      end
+    end
   end
 
-  // stage 2: aligned sum
-  logic signed [WIDTH-1:0] term_high_high;
-  logic signed [WIDTH-1:0] term_high_low;
-  logic signed [WIDTH-1:0] term_low_high;
-  logic signed [WIDTH-1:0] term_low_low;
-
-  assign term_high_high = WIDTH'(high_high) <<< (LOW_A + LOW_B);
-  assign term_high_low  = WIDTH'(high_low) <<< LOW_A;
-  assign term_low_high  = WIDTH'(low_high) <<< LOW_B;
-  assign term_low_low   = WIDTH'(low_low);
+  logic [WIDTH-1:0] save_sum;
+  logic [WIDTH-1:0] save_carry;
 
   always_ff @(posedge clk) begin
-    product <= term_high_high + term_high_low + term_low_high + term_low_low;
+    save_sum   <= tree[(LEVELS)*ROWS+0];
+    save_carry <= tree[(LEVELS)*ROWS+1];
   end
 
+  // Stage 2: final add, carry-select in three blocks because a ripple adder
+  // over the whole product does not fit one cycle
+  localparam int LOW_END = WIDTH / 3;
+  localparam int MID_END = 2 * WIDTH / 3;
+
+  logic [LOW_END:0]               low;
+  logic [MID_END-LOW_END:0]       middle_zero;
+  logic [MID_END-LOW_END:0]       middle_one;
+  logic [WIDTH-MID_END-1:0]       high_zero;
+  logic [WIDTH-MID_END-1:0]       high_one;
+  logic                           middle_carry;
+
+  assign low          = {1'b0, save_sum[LOW_END-1:0]} + {1'b0, save_carry[LOW_END-1:0]};
+  assign middle_zero  = {1'b0, save_sum[MID_END-1:LOW_END]} + {1'b0, save_carry[MID_END-1:LOW_END]};
+  assign middle_one   = {1'b0, save_sum[MID_END-1:LOW_END]} + {1'b0, save_carry[MID_END-1:LOW_END]} + 1'b1;
+  assign high_zero    = save_sum[WIDTH-1:MID_END] + save_carry[WIDTH-1:MID_END];
+  assign high_one     = save_sum[WIDTH-1:MID_END] + save_carry[WIDTH-1:MID_END] + 1'b1;
+  assign middle_carry = low[LOW_END] ? middle_one[MID_END-LOW_END] : middle_zero[MID_END-LOW_END];
+
+  always_ff @(posedge clk) begin
+    product <= {middle_carry ? high_one : high_zero,
+                low[LOW_END] ? middle_one[MID_END-LOW_END-1:0] : middle_zero[MID_END-LOW_END-1:0],
+                low[LOW_END-1:0]};
+  end
 endmodule
