@@ -58,10 +58,10 @@ set_input_delay  {*}$host_clock -min 0.0 $host_in
 set_output_delay {*}$host_clock -max 8.3 $host_out
 set_output_delay {*}$host_clock -min 0.0 $host_out
 
-# Scan chains: 0 to 14 on clk, 15 on hclk
+# Scan chains: 0 to 30 on clk, 31 on hclk
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -69,10 +69,10 @@ set_input_delay  {*}$core_clock -max [expr {0.25 * $clk_period}]  $core_scan_in
 set_input_delay  {*}$core_clock -min 0.0                          $core_scan_in
 set_output_delay {*}$core_clock -max [expr {0.25 * $clk_period}]  $core_scan_out
 set_output_delay {*}$core_clock -min 0.0                          $core_scan_out
-set_input_delay  {*}$host_clock -max [expr {0.25 * $hclk_period}] [get_ports {scan_in[15]}]
-set_input_delay  {*}$host_clock -min 0.0                          [get_ports {scan_in[15]}]
-set_output_delay {*}$host_clock -max [expr {0.25 * $hclk_period}] [get_ports {scan_out[15]}]
-set_output_delay {*}$host_clock -min 0.0                          [get_ports {scan_out[15]}]
+set_input_delay  {*}$host_clock -max [expr {0.25 * $hclk_period}] [get_ports {scan_in[31]}]
+set_input_delay  {*}$host_clock -min 0.0                          [get_ports {scan_in[31]}]
+set_output_delay {*}$host_clock -max [expr {0.25 * $hclk_period}] [get_ports {scan_out[31]}]
+set_output_delay {*}$host_clock -min 0.0                          [get_ports {scan_out[31]}]
 
 # ---- Test pins --------------------------------------------------------------
 

@@ -45,15 +45,15 @@ set core_clock [at_mean_arrival clk]
 set host_clock [at_mean_arrival hclk]
 set outside    [expr {0.25 * $shift_period}]
 
-set host_in  [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready scan_in[15]}]
-set host_out [get_ports {ahb_readyout ahb_resp ahb_rdata[*] scan_out[15]}]
+set host_in  [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready scan_in[31]}]
+set host_out [get_ports {ahb_readyout ahb_resp ahb_rdata[*] scan_out[31]}]
 set core_in  {}
 foreach port [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready scan_in[*]}] {
-    if {[get_full_name $port] ne "scan_in\[15\]"} { lappend core_in $port }
+    if {[get_full_name $port] ne "scan_in\[31\]"} { lappend core_in $port }
 }
 set core_out {}
 foreach port [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[*]}] {
-    if {[get_full_name $port] ne "scan_out\[15\]"} { lappend core_out $port }
+    if {[get_full_name $port] ne "scan_out\[31\]"} { lappend core_out $port }
 }
 
 set_input_delay  {*}$core_clock -max $outside $core_in

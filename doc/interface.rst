@@ -49,8 +49,8 @@ Port                Dir  Width  Clock   Description
 ``ahb_rdata``       out  32     hclk    HRDATA
 ``test_mode``       in   1              1 in shift mode
 ``scan_en``         in   1              scan enable, test enable of the clock gates
-``scan_in``         in   16             chain inputs, 15 in ``clk``, 1 in ``hclk``
-``scan_out``        out  16             chain outputs
+``scan_in``         in   32             chain inputs, 31 in ``clk``, 1 in ``hclk``
+``scan_out``        out  32             chain outputs
 ==================  ===  =====  ======  ============================================
 
 Each interface is placed on one edge and has a budget for the logic outside
@@ -475,6 +475,6 @@ the bit set.
 In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock ports carry
 the tester's 25 MHz clock. The SRAM enables are held inactive, so shifting
 never writes a macro, and the reset synchronizers pass their inputs straight
-through. The 16 chains are stitched by location, none across the two domains.
+through. The 32 chains are stitched by location, none across the two domains.
 In functional mode ``test_mode`` and ``scan_en`` must be 0, and ``scan_out``
 has no meaning.

@@ -683,7 +683,7 @@ never used, from the first synthesis on.
 The level is flat: ``haiphong_aoi`` is one partition, so flat timing across
 a hierarchy does not apply, and the sign-off timing already sees every path.
 
-Scan replaces every flop and stitches chains by location, 15 chains in
+Scan replaces every flop and stitches chains by location, 31 chains in
 ``clk`` and one in ``hclk``, none across domains, so no lockup latch is
 needed. No chain exceeds 700 flops.
 

@@ -42,11 +42,11 @@ foreach inst [$block getInsts] {
 
 # ---- Chains -----------------------------------------------------------------
 
-# Chains 0 to 14 take the clk flops and chain 15 the hclk flops.
+# Chains 0 to 30 take the clk flops and chain 31 the hclk flops.
 set chains {}
 set clk_flops  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $domain_flops clk]]
 set hclk_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $domain_flops hclk]]
-set clk_chains 15
+set clk_chains 31
 set per_chain  [expr {int(ceil(double([llength $clk_flops]) / $clk_chains))}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     lappend chains [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]

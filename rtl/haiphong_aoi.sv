@@ -38,8 +38,8 @@ module haiphong_aoi #(
   // Test
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  input  logic [31:0] scan_in,
+  output logic [31:0] scan_out
 );
 
   // --------------------------------------------------------------------------

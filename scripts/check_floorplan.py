@@ -20,7 +20,7 @@ import odb
 CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk")
 UTILIZATION_TOLERANCE = 0.01
 EDGE_TOLERANCE = 1.0
-CHAINS = 16
+CHAINS = 32
 MAX_CHAIN = 700
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 

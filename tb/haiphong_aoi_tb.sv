@@ -144,7 +144,7 @@ module haiphong_aoi_tb;
   wire         ahb_readyout;
   wire         ahb_resp;
   wire  [31:0] ahb_rdata;
-  wire  [15:0] scan_out;
+  wire  [31:0] scan_out;
 
   haiphong_aoi dut (
     .clk           (clk),
@@ -172,7 +172,7 @@ module haiphong_aoi_tb;
     .ahb_rdata     (ahb_rdata),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (16'h0000),
+    .scan_in       (32'h0000_0000),
     .scan_out      (scan_out)
   );
 
