@@ -135,7 +135,7 @@ module refine_scanner (
   assign solve_valid   = pick_scan | pick_first;
   assign solve_accept  = solve_valid & solve_ready;
   assign result_ready  = ~writer_busy;
-  assign result_accept = result_valid & ~writer_busy;
+  assign result_accept = result_valid & ~writer_busy & (in_flight != 5'd0);
 
   always_comb begin
     if (staging_valid) begin
@@ -157,7 +157,11 @@ module refine_scanner (
     end
   end
 
-  // Pass of every solve in flight; results leave in order of entry
+  // Pass of every solve in flight; results leave in order of entry.
+  // A result with no solve in flight is taken and dropped. The solver's stage
+  // valids are clocked only by its gated beat clock, so when the synchronized
+  // reset starts low without a falling edge, a simulation keeps their start
+  // values until the first beat after reset and the solver emits them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_write <= '0;
