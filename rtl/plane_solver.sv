@@ -179,11 +179,16 @@ module plane_solver (
     .gclk        (beat_clk)
   );
 
+  // one-hot copy of phase for the wide stage-2 selects
+  logic [7:0] phase_hot;
+
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
+      phase     <= '0;
+      phase_hot <= 8'd1;
     end else begin
-      phase <= phase + 3'd1;
+      phase     <= phase + 3'd1;
+      phase_hot <= 8'd1 << (phase + 3'd1);
     end
   end
 
@@ -431,7 +436,7 @@ module plane_solver (
 
   always_ff @(posedge run_clk) begin
     for (int i = 0; i < 5; i++) begin
-      if (phase == 3'(i)) begin
+      if (phase_hot[i]) begin
         mantissa[i] <= mantissa_value;
       end
     end
