@@ -1,0 +1,18 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst    Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+====================
+Implementation runs
+====================
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner (setup) and the fast corner (hold), from the flow's own
+timer with estimated wires. Area is the design area (cells and macros) that
+the flow reports. A dash marks a figure the run did not produce.
+
+=====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
+Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
+=====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
+R01    05e8187   4      placement   -1.656    -247.9     136 ends, ~339 bufs  --        --     3,703,917
+=====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
