@@ -165,16 +165,24 @@ module plane_solver (
   assign run      = busy & ~stall;
   assign handover = run & (phase == 3'd7);
 
+  // Both gates pass the clock while rst_n is low, so the asynchronously reset
+  // flops behind them see an edge in reset even when rst_n never falls.
+  logic run_enable;
+  logic beat_enable;
+
+  assign run_enable  = run | ~rst_n;
+  assign beat_enable = handover | ~rst_n;
+
   clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (run),
+    .enable      (run_enable),
     .test_enable (scan_en),
     .gclk        (run_clk)
   );
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (handover),
+    .enable      (beat_enable),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );
