@@ -63,8 +63,8 @@ module grow_lane (
   output logic                 moment_empty
 );
 
-  localparam int TILE_ENTRIES   = 8;
-  localparam int TILE_BITS      = 3;
+  localparam int TILE_ENTRIES   = 4;
+  localparam int TILE_BITS      = 2;
   localparam int BITMAP_ENTRIES = 8;
   localparam int BITMAP_BITS    = 3;
   localparam int GROUPS         = 8;
