@@ -247,27 +247,9 @@ module refine_scanner (
   end
 
   always_ff @(posedge clk) begin
-    // Word selects are written out, because the synthesis front end kept
-    // only word 0 of the two variable part-selects into one register.
     if (first_pending[1]) begin
-      case (first_pending_word[1])
-        2'd0: begin
-          first_sums[31:0]    <= lo_data;
-          first_sums[159:128] <= lo_data_upper;
-        end
-        2'd1: begin
-          first_sums[63:32]   <= lo_data;
-          first_sums[191:160] <= lo_data_upper;
-        end
-        2'd2: begin
-          first_sums[95:64]   <= lo_data;
-          first_sums[223:192] <= lo_data_upper;
-        end
-        default: begin
-          first_sums[127:96]  <= lo_data;
-          first_sums[255:224] <= lo_data_upper;
-        end
-      endcase
+      first_sums[32 * first_pending_word[1] +: 32]       <= lo_data;
+      first_sums[32 * first_pending_word[1] + 128 +: 32] <= lo_data_upper;
     end
   end
 
@@ -732,7 +714,7 @@ module refine_scanner (
   assign issue_entry = issue_next;
   assign issue_last  = entry_empty[issue_entry]
                      | ((issue_col == entry_x1[issue_entry][5:2]) & (issue_row2 == entry_y1[issue_entry][5:1]));
-  assign issue_allowed = ~issue_last | ((since_last >= REGION_SPACING) & (outstanding != 2'd3));
+  assign issue_allowed = ~issue_last | ((since_last >= REGION_SPACING) & (outstanding != 2'd2));
   assign issue_go      = issue_active & issue_allowed;
   assign scan_accept   = pick_scan & solve_ready;
 
@@ -878,16 +860,34 @@ module refine_scanner (
   logic [33:0]  run_b4;
   logic [33:0]  run_c2;
 
-  assign run_b4 = {{8{entry_b[tag_entry[1]][23]}}, entry_b[tag_entry[1]], 2'b00};
-  assign run_c2 = {{9{entry_c[tag_entry[1]][23]}}, entry_c[tag_entry[1]], 1'b0};
+  logic [23:0]  lane_b;
+  logic [23:0]  lane_c;
+  logic [33:0]  lane_base_even;
+  logic [33:0]  lane_base_odd;
+  logic [23:0]  offset_b;
+  logic [25:0]  offset_b3;
+
+  // Plane of the words one and two stages ahead, copied from their context
+  // to keep the context select off the adder paths
+  always_ff @(posedge clk) begin
+    lane_b         <= entry_b[tag_entry[0]];
+    lane_c         <= entry_c[tag_entry[0]];
+    lane_base_even <= entry_base_even[tag_entry[0]];
+    lane_base_odd  <= entry_base_odd[tag_entry[0]];
+    offset_b       <= entry_b[tag_entry[1]];
+    offset_b3      <= entry_b3[tag_entry[1]];
+  end
+
+  assign run_b4 = {{8{lane_b[23]}}, lane_b, 2'b00};
+  assign run_c2 = {{9{lane_c[23]}}, lane_c, 1'b0};
 
   always_ff @(posedge clk) begin
     if (tag_valid[1]) begin
       if (tag_first_region[1]) begin
-        row_base_even <= entry_base_even[tag_entry[1]];
-        row_base_odd  <= entry_base_odd[tag_entry[1]];
-        run_even      <= entry_base_even[tag_entry[1]];
-        run_odd       <= entry_base_odd[tag_entry[1]];
+        row_base_even <= lane_base_even;
+        row_base_odd  <= lane_base_odd;
+        run_even      <= lane_base_even;
+        run_odd       <= lane_base_odd;
       end else if (tag_first_row[1]) begin
         row_base_even <= row_base_even + run_c2;
         row_base_odd  <= row_base_odd + run_c2;
@@ -933,9 +933,9 @@ module refine_scanner (
 
   always_comb begin
     lane_offset[0] = '0;
-    lane_offset[1] = {{10{entry_b[tag_entry[2]][23]}}, entry_b[tag_entry[2]]};
-    lane_offset[2] = {{9{entry_b[tag_entry[2]][23]}}, entry_b[tag_entry[2]], 1'b0};
-    lane_offset[3] = {{8{entry_b3[tag_entry[2]][25]}}, entry_b3[tag_entry[2]]};
+    lane_offset[1] = {{10{offset_b[23]}}, offset_b};
+    lane_offset[2] = {{9{offset_b[23]}}, offset_b, 1'b0};
+    lane_offset[3] = {{8{offset_b3[25]}}, offset_b3};
     for (int k = 0; k < 4; k++) begin
       lane_plane[k]       = run_even + lane_offset[k];
       lane_plane[k + 4]   = run_odd + lane_offset[k];
@@ -983,16 +983,18 @@ module refine_scanner (
   end
 
   // ==========================================================================
-  // Weights: |R| <= T << 12 holds exactly when z - floor(P) <= T and
-  // ceil(P) - z <= T, with P the predicted height at 12 fraction bits
+  // Weights. With P the predicted height at 12 fraction bits and
+  // d = z - floor(P), |R| is at most T << 12 exactly when d <= T for d > 0,
+  // and when -d + (fraction of P != 0) <= T otherwise. Both sides share one
+  // magnitude and one compare a threshold.
   // ==========================================================================
 
-  logic [15:0]  upper_inner [8];
-  logic [15:0]  lower_inner [8];
-  logic [15:0]  upper_outer [8];
-  logic [15:0]  lower_outer [8];
-  logic [15:0]  wide_floor  [8];
-  logic [15:0]  wide_height [8];
+  logic [14:0]  rise        [8];
+  logic [14:0]  fall        [8];
+  logic [13:0]  magnitude   [8];
+  logic         strict      [8];
+  logic         inner       [8];
+  logic         outer       [8];
 
   logic [3:0]   weight_w      [8];
   logic [11:0]  weight_height [8];
@@ -1004,12 +1006,12 @@ module refine_scanner (
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      wide_floor[l]  = {{2{resid_floor[l][13]}}, resid_floor[l]};
-      wide_height[l] = {4'd0, resid_height[l]};
-      upper_inner[l] = {4'd0, resid_t1} - wide_height[l] + wide_floor[l];
-      lower_inner[l] = {4'd0, resid_t1} + wide_height[l] - wide_floor[l] - {15'd0, resid_fraction[l]};
-      upper_outer[l] = {4'd0, resid_t2} - wide_height[l] + wide_floor[l];
-      lower_outer[l] = {4'd0, resid_t2} + wide_height[l] - wide_floor[l] - {15'd0, resid_fraction[l]};
+      rise[l]      = {3'd0, resid_height[l]} - {resid_floor[l][13], resid_floor[l]};
+      fall[l]      = {resid_floor[l][13], resid_floor[l]} - {3'd0, resid_height[l]};
+      magnitude[l] = fall[l][14] ? rise[l][13:0] : fall[l][13:0];
+      strict[l]    = ~fall[l][14] & resid_fraction[l];
+      inner[l]     = (magnitude[l][13:12] == 2'd0) & ({magnitude[l][11:0], strict[l]} <= {resid_t1, 1'b0});
+      outer[l]     = (magnitude[l][13:12] == 2'd0) & ({magnitude[l][11:0], strict[l]} <= {resid_t2, 1'b0});
     end
   end
 
@@ -1030,9 +1032,9 @@ module refine_scanner (
       weight_height[l] <= resid_height[l];
       if (resid_far[l]) begin
         weight_w[l] <= 4'd0;
-      end else if (~upper_inner[l][15] & ~lower_inner[l][15]) begin
+      end else if (inner[l]) begin
         weight_w[l] <= resid_conf[l];
-      end else if (~upper_outer[l][15] & ~lower_outer[l][15]) begin
+      end else if (outer[l]) begin
         weight_w[l] <= {1'b0, resid_conf[l][3:1]};
       end else begin
         weight_w[l] <= 4'd0;
@@ -1338,9 +1340,7 @@ module refine_scanner (
   logic [2:0]   hold_flags;
   logic         translating;
   logic         hold_move;
-  logic         queued_valid;
   logic [318:0] hold_entry;
-  logic [318:0] queued_entry;
 
   logic         x_issue;
   logic [34:0]  x_operand;
@@ -1531,39 +1531,28 @@ module refine_scanner (
   end
 
   // ==========================================================================
-  // Two-entry queue of scan results for the solver
+  // Scan result waiting for the solver
   // ==========================================================================
 
-  assign hold_move  = hold_valid & hold_ready & ~queued_valid;
+  assign hold_move  = hold_valid & hold_ready & (~staging_valid | scan_accept);
   assign hold_entry = {hold_flags, hold_c, hold_b, hold_a, hold_pass3, hold_slot,
                        hold_yz, hold_xz, hold_xy, hold_yy, hold_xx, hold_z, hold_y, hold_x, hold_s};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging_valid <= 1'b0;
-      queued_valid  <= 1'b0;
     end else if (start) begin
       staging_valid <= 1'b0;
-      queued_valid  <= 1'b0;
-    end else begin
-      if (scan_accept) begin
-        staging_valid <= queued_valid | hold_move;
-        queued_valid  <= 1'b0;
-      end else if (hold_move) begin
-        staging_valid <= 1'b1;
-        queued_valid  <= staging_valid;
-      end
+    end else if (hold_move) begin
+      staging_valid <= 1'b1;
+    end else if (scan_accept) begin
+      staging_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scan_accept & queued_valid) begin
-      {staging_flags, staging_c, staging_b, staging_a, staging_pass3, staging_slot, staging_sums} <= queued_entry;
-    end else if (hold_move & (scan_accept | ~staging_valid)) begin
+    if (hold_move) begin
       {staging_flags, staging_c, staging_b, staging_a, staging_pass3, staging_slot, staging_sums} <= hold_entry;
-    end
-    if (hold_move & staging_valid & ~scan_accept) begin
-      queued_entry <= hold_entry;
     end
   end
 
