@@ -563,46 +563,53 @@ module grow_lane (
     end
   end
 
-  // Victims: entries not waiting for data, taken in turn from a pointer. An
-  // entry that stage a or a stalled stage b uses is never taken, one that the look-ahead uses only
-  // when no other is free. The odd bank takes the next entry when the even
-  // bank loads a request.
+  // Victims: entries not waiting for data. An entry that stage a or a
+  // stalled stage b uses is never taken, one that the look-ahead uses only
+  // when no other is free. The even bank searches from the pointer and the
+  // odd bank from the opposite half, so the two searches run side by side;
+  // when both find the same entry the odd bank waits a cycle.
   always_comb begin
     logic [TILE_ENTRIES-1:0]   tile_free;
     logic [BITMAP_ENTRIES-1:0] bitmap_free;
     logic [TILE_ENTRIES-1:0]   tile_spare;
     logic [BITMAP_ENTRIES-1:0] bitmap_spare;
+    logic [TILE_BITS-1:0]      tile_start;
+    logic [BITMAP_BITS-1:0]    bitmap_start;
     tile_free    = ~tile_wait & ~tile_in_use;
     bitmap_free  = ~bitmap_wait & ~bitmap_in_use;
+    tile_spare   = tile_free & ~tile_ahead_use;
+    bitmap_spare = bitmap_free & ~bitmap_ahead_use;
     for (int bank = 0; bank < 2; bank++) begin
-      tile_spare                = tile_free & ~tile_ahead_use;
-      bitmap_spare              = bitmap_free & ~bitmap_ahead_use;
+      tile_start                = tile_pointer + (bank[0] ? TILE_BITS'(TILE_ENTRIES / 2) : '0);
+      bitmap_start              = bitmap_pointer + (bank[0] ? BITMAP_BITS'(BITMAP_ENTRIES / 2) : '0);
       tile_victim_found[bank]   = 1'b0;
       tile_victim[bank]         = '0;
       bitmap_victim_found[bank] = 1'b0;
       bitmap_victim[bank]       = '0;
       for (int step = TILE_ENTRIES - 1; step >= 0; step--) begin
-        if (tile_free[tile_pointer + TILE_BITS'(step)] && (tile_spare == '0 || tile_spare[tile_pointer + TILE_BITS'(step)])) begin
+        if (tile_free[tile_start + TILE_BITS'(step)] && (tile_spare == '0 || tile_spare[tile_start + TILE_BITS'(step)])) begin
           tile_victim_found[bank] = 1'b1;
-          tile_victim[bank]       = tile_pointer + TILE_BITS'(step);
+          tile_victim[bank]       = tile_start + TILE_BITS'(step);
         end
       end
       for (int step = BITMAP_ENTRIES - 1; step >= 0; step--) begin
-        if (bitmap_free[bitmap_pointer + BITMAP_BITS'(step)] && (bitmap_spare == '0 || bitmap_spare[bitmap_pointer + BITMAP_BITS'(step)])) begin
+        if (bitmap_free[bitmap_start + BITMAP_BITS'(step)] && (bitmap_spare == '0 || bitmap_spare[bitmap_start + BITMAP_BITS'(step)])) begin
           bitmap_victim_found[bank] = 1'b1;
-          bitmap_victim[bank]       = bitmap_pointer + BITMAP_BITS'(step);
+          bitmap_victim[bank]       = bitmap_start + BITMAP_BITS'(step);
         end
       end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
       tile_request_load[bank]   = (~tile_request_valid[bank] | tile_request_grant[bank])
                                 & tile_miss_found[bank] & tile_victim_found[bank];
       bitmap_request_load[bank] = (~bitmap_request_valid[bank] | bitmap_request_grant[bank])
                                 & bitmap_miss_found[bank] & bitmap_victim_found[bank];
-      if (tile_request_load[bank]) begin
-        tile_free[tile_victim[bank]] = 1'b0;
-      end
-      if (bitmap_request_load[bank]) begin
-        bitmap_free[bitmap_victim[bank]] = 1'b0;
-      end
+    end
+    if (tile_request_load[0] && tile_victim[1] == tile_victim[0]) begin
+      tile_request_load[1] = 1'b0;
+    end
+    if (bitmap_request_load[0] && bitmap_victim[1] == bitmap_victim[0]) begin
+      bitmap_request_load[1] = 1'b0;
     end
   end
 
@@ -616,10 +623,10 @@ module grow_lane (
       if (bitmap_request_valid[bank] && !bitmap_request_grant[bank]) begin
         a_waits = 1'b1;
       end
-      if (tile_miss_found[bank] && !tile_victim_found[bank]) begin
+      if (tile_miss_found[bank] && !tile_request_load[bank]) begin
         a_waits = 1'b1;
       end
-      if (bitmap_miss_found[bank] && !bitmap_victim_found[bank]) begin
+      if (bitmap_miss_found[bank] && !bitmap_request_load[bank]) begin
         a_waits = 1'b1;
       end
     end
@@ -681,9 +688,18 @@ module grow_lane (
       bitmap_request_addr  <= '0;
       bitmap_request_entry <= '0;
     end else begin
+      if (tile_request_load[0]) begin
+        tile_pointer <= tile_victim[0] + 1'b1;
+      end else if (tile_request_load[1]) begin
+        tile_pointer <= tile_victim[1] + 1'b1;
+      end
+      if (bitmap_request_load[0]) begin
+        bitmap_pointer <= bitmap_victim[0] + 1'b1;
+      end else if (bitmap_request_load[1]) begin
+        bitmap_pointer <= bitmap_victim[1] + 1'b1;
+      end
       for (int bank = 0; bank < 2; bank++) begin
         if (tile_request_load[bank]) begin
-          tile_pointer             <= tile_victim[bank] + 1'b1;
           tile_request_valid[bank] <= 1'b1;
           tile_request_addr[bank]  <= tile_miss_addr[bank];
           tile_request_entry[bank] <= tile_victim[bank];
@@ -691,7 +707,6 @@ module grow_lane (
           tile_request_valid[bank] <= 1'b0;
         end
         if (bitmap_request_load[bank]) begin
-          bitmap_pointer             <= bitmap_victim[bank] + 1'b1;
           bitmap_request_valid[bank] <= 1'b1;
           bitmap_request_addr[bank]  <= bitmap_miss_addr[bank];
           bitmap_request_entry[bank] <= bitmap_victim[bank];
