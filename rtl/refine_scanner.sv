@@ -247,9 +247,27 @@ module refine_scanner (
   end
 
   always_ff @(posedge clk) begin
+    // Word selects are written out, because the synthesis front end kept
+    // only word 0 of the two variable part-selects into one register.
     if (first_pending[1]) begin
-      first_sums[32 * first_pending_word[1] +: 32]       <= lo_data;
-      first_sums[32 * first_pending_word[1] + 128 +: 32] <= lo_data_upper;
+      case (first_pending_word[1])
+        2'd0: begin
+          first_sums[31:0]    <= lo_data;
+          first_sums[159:128] <= lo_data_upper;
+        end
+        2'd1: begin
+          first_sums[63:32]   <= lo_data;
+          first_sums[191:160] <= lo_data_upper;
+        end
+        2'd2: begin
+          first_sums[95:64]   <= lo_data;
+          first_sums[223:192] <= lo_data_upper;
+        end
+        default: begin
+          first_sums[127:96]  <= lo_data;
+          first_sums[255:224] <= lo_data_upper;
+        end
+      endcase
     end
   end
 
