@@ -85,11 +85,19 @@ module pad_test (
   logic signed [18:0] lift;
   logic signed [6:0]  span_x;
   logic signed [6:0]  span_y;
-  logic signed [30:0] product_b;
-  logic signed [30:0] product_c;
-  logic signed [31:0] end_to_end;
-  logic signed [31:0] e2e_bound;
-  logic signed [31:0] e2e_negative;
+  logic [3:0]   step;
+  logic [2:0]   bit_index;
+  logic         step_c;
+  logic         step_negative;
+  logic         step_bit;
+  logic [31:0]  step_operand;
+  logic [31:0]  shifted_sum;
+  logic [31:0]  shifted_carry;
+  logic [31:0]  partial_sum;
+  logic [31:0]  partial_carry;
+  logic [16:0]  end_to_end_low;
+  logic [31:0]  end_to_end;
+  logic [31:0]  e2e_magnitude;
   logic [23:0]  slope_b_magnitude;
   logic [23:0]  slope_c_magnitude;
   logic         missing;
@@ -130,6 +138,7 @@ module pad_test (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
+      step          <= '0;
       comp          <= '0;
       count         <= '0;
       desc_issued   <= '0;
@@ -178,12 +187,19 @@ module pad_test (
         end
         COMPUTE: begin
           state <= PRODUCT;
+          step  <= '0;
         end
         PRODUCT: begin
-          state <= TOTAL;
+          step <= step + 4'd1;
+          if (step == 4'd13) begin
+            state <= TOTAL;
+          end
         end
         TOTAL: begin
-          state <= JUDGE;
+          step <= step + 4'd1;
+          if (step == 4'd15) begin
+            state <= JUDGE;
+          end
         end
         JUDGE: begin
           state   <= SEND;
@@ -296,35 +312,65 @@ module pad_test (
       end else begin
         reference <= '0;
       end
-      span_x            <= $signed({1'b0, pad_a_x}) - $signed({1'b0, pad_b_x});
-      span_y            <= $signed({1'b0, pad_a_y}) - $signed({1'b0, pad_b_y});
-      slope_b_magnitude <= body_b[23] ? 24'd0 - body_b : body_b;
-      slope_c_magnitude <= body_c[23] ? 24'd0 - body_c : body_c;
-      missing           <= body_count == 13'd0;
-      body_flagged      <= body_flags != 3'd0;
-      pad_flagged       <= ~pad_a_usable | ~pad_b_usable
-                           | (|(pad_a_flags & FLAG_PAD_CHECK)) | (|(pad_b_flags & FLAG_PAD_CHECK));
+      span_x       <= $signed({1'b0, pad_a_x}) - $signed({1'b0, pad_b_x});
+      span_y       <= $signed({1'b0, pad_a_y}) - $signed({1'b0, pad_b_y});
+      missing      <= body_count == 13'd0;
+      body_flagged <= body_flags != 3'd0;
+      pad_flagged  <= ~pad_a_usable | ~pad_b_usable
+                      | (|(pad_a_flags & FLAG_PAD_CHECK)) | (|(pad_b_flags & FLAG_PAD_CHECK));
     end
   end
 
-  // Lift and end-to-end products
+  // Lift and tilt. A negative slope x exceeds the limit L exactly when
+  // ~x >= L, so one-complement magnitudes with the sign appended as an
+  // extra low bit are compared and no negation is needed.
+  assign slope_b_magnitude = body_b ^ {24{body_b[23]}};
+  assign slope_c_magnitude = body_c ^ {24{body_c[23]}};
+
   always_ff @(posedge clk) begin
     if (state == PRODUCT) begin
       lift      <= $signed({3'd0, body_a}) - $signed({2'd0, reference}) - $signed({3'd0, nominal, 4'd0});
-      product_b <= $signed(body_b) * span_x;
-      product_c <= $signed(body_c) * span_y;
-      tilt_fail <= (slope_b_magnitude > {12'd0, tilt_limit, 4'd0})
-                   | (slope_c_magnitude > {12'd0, tilt_limit, 4'd0});
+      tilt_fail <= (slope_b_magnitude[23:12] != 12'd0)
+                   | ({slope_b_magnitude[11:4], |{slope_b_magnitude[3:0], body_b[23]}} > {tilt_limit, 1'b0})
+                   | (slope_c_magnitude[23:12] != 12'd0)
+                   | ({slope_c_magnitude[11:4], |{slope_c_magnitude[3:0], body_c[23]}} > {tilt_limit, 1'b0});
     end
   end
 
-  // End-to-end sum, lift limit and saturation
+  // End-to-end difference bb*span_x + cb*span_y, most significant span bit
+  // first, one span bit of one slope a cycle into a carry-save sum. The top
+  // span bit has negative weight.
+  assign bit_index     = 3'd6 - step[3:1];
+  assign step_c        = step[0];
+  assign step_negative = step[3:1] == 3'd0;
+  assign step_bit      = step_c ? span_y[bit_index] : span_x[bit_index];
+  assign step_operand  = ~step_bit ? 32'd0
+                       : step_c ? {{8{body_c[23]}}, body_c} ^ {32{step_negative}}
+                       : {{8{body_b[23]}}, body_b} ^ {32{step_negative}};
+  assign shifted_sum   = step_c ? partial_sum : {partial_sum[30:0], 1'b0};
+  assign shifted_carry = step_c ? partial_carry : {partial_carry[30:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (state == COMPUTE) begin
+      partial_sum   <= '0;
+      partial_carry <= '0;
+    end else if (state == PRODUCT) begin
+      partial_sum   <= shifted_sum ^ shifted_carry ^ step_operand;
+      partial_carry <= {(shifted_sum[30:0] & shifted_carry[30:0])
+                        | (shifted_sum[30:0] & step_operand[30:0])
+                        | (shifted_carry[30:0] & step_operand[30:0]), step_bit & step_negative};
+    end
+  end
+
+  // Carry-propagate add in two halves, then lift limit and saturation
   always_ff @(posedge clk) begin
     if (state == TOTAL) begin
-      end_to_end <= {product_b[30], product_b} + {product_c[30], product_c};
-      e2e_bound    <= $signed({8'd0, e2e_limit, 12'd0});
-      e2e_negative <= -$signed({8'd0, e2e_limit, 12'd0});
-      lift_fail  <= lift > $signed({3'd0, lift_limit, 4'd0});
+      if (step == 4'd14) begin
+        end_to_end_low <= {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
+      end else begin
+        end_to_end <= {partial_sum[31:16] + partial_carry[31:16] + {15'd0, end_to_end_low[16]}, end_to_end_low[15:0]};
+      end
+      lift_fail <= lift > $signed({3'd0, lift_limit, 4'd0});
       if (lift > 19'sd32767) begin
         lift_field <= 16'h7FFF;
       end else if (lift < -19'sd32768) begin
@@ -335,7 +381,10 @@ module pad_test (
     end
   end
 
-  assign tomb_fail = (end_to_end > e2e_bound) | (end_to_end < e2e_negative);
+  // |E| > e2e_limit << 12, with the same magnitude as the tilt test
+  assign e2e_magnitude = end_to_end ^ {32{end_to_end[31]}};
+  assign tomb_fail     = (e2e_magnitude[31:24] != 8'd0)
+                       | ({e2e_magnitude[23:12], |{e2e_magnitude[11:0], end_to_end[31]}} > {e2e_limit, 1'b0});
 
   // Verdict word
   always_ff @(posedge clk) begin
