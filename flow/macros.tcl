@@ -59,8 +59,23 @@ proc channel_need {pins} {
     return [expr {max($min_channel, $pins * $escape_pitch)}]
 }
 
+# place_macro snaps the pins onto the routing tracks, which can push an east
+# or north macro past the core edge by part of a pitch. Such a macro is
+# moved back by whole track pitches, which keeps its pins on the tracks.
 proc place {inst x y orientation} {
+    global core_x1 core_y1 escape_pitch
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set pitch [expr {round($escape_pitch * $dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box    [$inst getBBox]
+    set over_x [expr {max(0, [$box xMax] - round($core_x1 * $dbu))}]
+    set over_y [expr {max(0, [$box yMax] - round($core_y1 * $dbu))}]
+    if {$over_x > 0 || $over_y > 0} {
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$origin_x - $pitch * int(ceil(double($over_x) / $pitch))}] \
+                          [expr {$origin_y - $pitch * int(ceil(double($over_y) / $pitch))}]
+    }
     $inst setPlacementStatus FIRM
 }
 
