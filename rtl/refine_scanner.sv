@@ -371,7 +371,7 @@ module refine_scanner (
   logic         setup_busy;
   logic         setup_move;
   logic [2:0]   setup_step;
-  logic [1:0]   setup_entry;
+  logic         setup_entry;
   logic [5:0]   setup_slot;
   logic         setup_pass3;
   logic         setup_final;
@@ -399,33 +399,33 @@ module refine_scanner (
   logic [33:0]  wide_triple_b;
   logic [33:0]  wide_triple_c;
 
-  // Region contexts, three deep: one being set up, one being scanned and
-  // one whose last words are still in the pipeline.
-  logic         entry_ready [3];
-  logic         entry_busy  [3];
-  logic [5:0]   entry_x0    [3];
-  logic [5:0]   entry_y0    [3];
-  logic [5:0]   entry_x1    [3];
-  logic [5:0]   entry_y1    [3];
-  logic [5:0]   entry_slot  [3];
-  logic         entry_pass3 [3];
-  logic         entry_final [3];
-  logic         entry_empty [3];
-  logic [15:0]  entry_a     [3];
-  logic [23:0]  entry_b     [3];
-  logic [23:0]  entry_c     [3];
-  logic [25:0]  entry_b3    [3];
-  logic [2:0]   entry_flags [3];
-  logic [33:0]  entry_base_even [3];
-  logic [33:0]  entry_base_odd  [3];
-  logic [6:0]   entry_end_dx    [3];
-  logic [6:0]   entry_end_dy    [3];
+  // Region contexts, two deep: one being scanned or finishing in the
+  // pipeline, one being set up
+  logic         entry_ready [2];
+  logic         entry_busy  [2];
+  logic [5:0]   entry_x0    [2];
+  logic [5:0]   entry_y0    [2];
+  logic [5:0]   entry_x1    [2];
+  logic [5:0]   entry_y1    [2];
+  logic [5:0]   entry_slot  [2];
+  logic         entry_pass3 [2];
+  logic         entry_final [2];
+  logic         entry_empty [2];
+  logic [15:0]  entry_a     [2];
+  logic [23:0]  entry_b     [2];
+  logic [23:0]  entry_c     [2];
+  logic [25:0]  entry_b3    [2];
+  logic [2:0]   entry_flags [2];
+  logic [33:0]  entry_base_even [2];
+  logic [33:0]  entry_base_odd  [2];
+  logic [6:0]   entry_end_dx    [2];
+  logic [6:0]   entry_end_dy    [2];
 
   logic         tail_release;
-  logic [1:0]   tail_entry;
+  logic         tail_entry;
   logic         issue_take;
-  logic [1:0]   issue_entry;
-  logic [1:0]   take_entry;
+  logic         issue_entry;
+  logic         take_entry;
 
   // Fetch: seed and window words, previous plane. Pass-3 regions follow
   // their pass-2 scans at a distance of PASS_LEAD regions, so the solver
@@ -568,7 +568,7 @@ module refine_scanner (
 
   // Start of the plane: (a << 8) + b*dx + c*dy at the first scanned word,
   // in four radix-4 steps
-  assign setup_move = fetch_full & ~setup_busy & ~entry_busy[setup_entry];
+  assign setup_move = fetch_full & ~setup_busy;
 
   assign wide_b        = {{10{setup_b[23]}}, setup_b};
   assign wide_c        = {{10{setup_c[23]}}, setup_c};
@@ -608,7 +608,7 @@ module refine_scanner (
       setup_busy  <= 1'b0;
       setup_step  <= '0;
       setup_entry <= '0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 2; i++) begin
         entry_ready[i] <= 1'b0;
         entry_busy[i]  <= 1'b0;
       end
@@ -622,7 +622,7 @@ module refine_scanner (
       if (start) begin
         setup_busy  <= 1'b0;
         setup_entry <= '0;
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 2; i++) begin
           entry_ready[i] <= 1'b0;
           entry_busy[i]  <= 1'b0;
         end
@@ -630,12 +630,15 @@ module refine_scanner (
         setup_busy <= 1'b1;
         setup_step <= '0;
       end else if (setup_busy) begin
-        setup_step <= setup_step + 3'd1;
-        if (setup_step == 3'd5) begin
+        // The set-up runs ahead and waits at its last step until the
+        // region in its context has left the pipeline
+        if (setup_step != 3'd5) begin
+          setup_step <= setup_step + 3'd1;
+        end else if (~entry_busy[setup_entry]) begin
           setup_busy               <= 1'b0;
           entry_ready[setup_entry] <= 1'b1;
           entry_busy[setup_entry]  <= 1'b1;
-          setup_entry              <= (setup_entry == 2'd2) ? 2'd0 : setup_entry + 2'd1;
+          setup_entry              <= ~setup_entry;
         end
       end
     end
@@ -684,7 +687,7 @@ module refine_scanner (
   end
 
   always_ff @(posedge clk) begin
-    if (setup_busy & (setup_step == 3'd5)) begin
+    if (setup_busy & (setup_step == 3'd5) & ~entry_busy[setup_entry]) begin
       entry_x0[setup_entry]        <= setup_x0;
       entry_y0[setup_entry]        <= setup_y0;
       entry_x1[setup_entry]        <= setup_x1;
@@ -710,7 +713,7 @@ module refine_scanner (
   // ==========================================================================
 
   logic         issue_active;
-  logic [1:0]   issue_next;
+  logic         issue_next;
   logic [4:0]   issue_row2;
   logic [3:0]   issue_col;
   logic         issue_first_region;
@@ -727,7 +730,7 @@ module refine_scanner (
   logic [6:0]   row_odd;
   logic         scan_accept;
 
-  assign take_entry  = issue_active ? ((issue_next == 2'd2) ? 2'd0 : issue_next + 2'd1) : issue_next;
+  assign take_entry  = issue_active ? ~issue_next : issue_next;
   assign issue_take  = entry_ready[take_entry] & (~issue_active | (issue_go & issue_last));
   assign issue_entry = issue_next;
   assign issue_last  = entry_empty[issue_entry]
@@ -759,7 +762,7 @@ module refine_scanner (
   logic [1:0]   tag_select       [3];
   logic [3:0]   tag_xmask        [3];
   logic [1:0]   tag_ymask        [3];
-  logic [1:0]   tag_entry        [3];
+  logic         tag_entry        [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -805,7 +808,7 @@ module refine_scanner (
         issue_first_region <= 1'b0;
         if (issue_last) begin
           issue_active <= 1'b0;
-          issue_next   <= (issue_next == 2'd2) ? 2'd0 : issue_next + 2'd1;
+          issue_next   <= ~issue_next;
           since_last   <= '0;
         end else if (issue_col == entry_x1[issue_entry][5:2]) begin
           issue_col       <= entry_x0[issue_entry][5:2];
@@ -944,7 +947,7 @@ module refine_scanner (
   logic         resid_first_region;
   logic         resid_first_row;
   logic         resid_last;
-  logic [1:0]   resid_entry;
+  logic         resid_entry;
 
   assign bitmap_even = tag_fresh[2] ? rf_bm_even : bitmap_even_held;
   assign bitmap_odd  = tag_fresh[2] ? rf_bm_odd : bitmap_odd_held;
@@ -1020,7 +1023,7 @@ module refine_scanner (
   logic         weight_first_region;
   logic         weight_first_row;
   logic         weight_last;
-  logic [1:0]   weight_entry;
+  logic         weight_entry;
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
@@ -1076,7 +1079,7 @@ module refine_scanner (
   logic         product_first_region;
   logic         product_first_row;
   logic         product_last;
-  logic [1:0]   product_entry;
+  logic         product_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1122,7 +1125,7 @@ module refine_scanner (
   logic         row_first_region;
   logic         row_first_row;
   logic         row_last;
-  logic [1:0]   row_entry;
+  logic         row_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1160,7 +1163,7 @@ module refine_scanner (
   logic         pair_first_region;
   logic         pair_first_row;
   logic         pair_last;
-  logic [1:0]   pair_entry;
+  logic         pair_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1214,7 +1217,7 @@ module refine_scanner (
   logic         step_first_region;
   logic         step_first_row;
   logic         step_last;
-  logic [1:0]   step_entry;
+  logic         step_entry;
 
   assign cum_s_old  = pair_first_row ? '0 : cum_s;
   assign cum_ss_old = pair_first_row ? '0 : cum_ss;
@@ -1279,7 +1282,7 @@ module refine_scanner (
   logic [27:0]  prior_band;
   logic         row_start;
   logic         region_complete;
-  logic [1:0]   complete_entry;
+  logic         complete_entry;
 
   assign prior_s    = step_first_region ? '0 : acc_s;
   assign prior_u    = step_first_region ? '0 : acc_u;
