@@ -130,6 +130,25 @@ module plane_solver (
     end
   endfunction
 
+  // rounded and saturated slope magnitude; the saturation test reads the
+  // value before the rounding add, so that the add and the test run in parallel
+  function automatic logic [23:0] slope_final(input logic [25:0] scaled,
+                                              input logic        negative,
+                                              input logic        overflow,
+                                              input logic        zero);
+    logic [25:0] rounded;
+    logic        above;
+    rounded = scaled + 26'd1;
+    above   = (negative ? (scaled > 26'h1000000) : (scaled > 26'h0fffffe)) & ~(&scaled);
+    if (zero) begin
+      slope_final = '0;
+    end else if (overflow || above) begin
+      slope_final = negative ? 24'h800000 : 24'h7fffff;
+    end else begin
+      slope_final = rounded[24:1];
+    end
+  endfunction
+
   // ==========================================================================
   // Beat control
   // ==========================================================================
@@ -140,6 +159,7 @@ module plane_solver (
   localparam logic [1:0] INPUT_EMPTY   = 2'd0;
   localparam logic [1:0] INPUT_PENDING = 2'd1;
   localparam logic [1:0] INPUT_ACTIVE  = 2'd2;
+  localparam logic [1:0] INPUT_READY   = 2'd3;
 
   logic [1:0] input_state;
   logic [1:0] input_state_next;
@@ -210,7 +230,7 @@ module plane_solver (
       s6_valid     <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      s1_valid     <= (input_state == INPUT_PENDING);
+      s1_valid     <= (input_state == INPUT_READY);
       s2_valid     <= s1_valid;
       s3_valid     <= s2_valid;
       s4_valid     <= s3_valid;
@@ -224,8 +244,10 @@ module plane_solver (
   // Input register
   // ==========================================================================
 
-  // Stage 1 reads its operands here until phase 4, so the register is offered
-  // again from phase 5 and the next solve is committed at the following handover.
+  // Stage 1 reads its operands here from phase 6 of the beat before it to
+  // phase 2, so the register is offered again from phase 4. A solve loaded
+  // at the end of phase 6 reaches the operand registers straight from the
+  // port, and one loaded later waits for the next handover.
   logic [244:0] input_sums;
   logic [5:0]   input_slot;
   logic         input_first;
@@ -238,17 +260,24 @@ module plane_solver (
     input_state_next = input_state;
     case (input_state)
       INPUT_EMPTY: begin
-        if (in_valid && in_ready) begin
+        if (in_valid && in_ready && run && phase == 3'd6) begin
+          input_state_next = INPUT_READY;
+        end else if (in_valid && in_ready) begin
           input_state_next = INPUT_PENDING;
         end
       end
       INPUT_PENDING: begin
+        if (run && phase == 3'd6) begin
+          input_state_next = INPUT_READY;
+        end
+      end
+      INPUT_READY: begin
         if (handover) begin
           input_state_next = INPUT_ACTIVE;
         end
       end
       default: begin
-        if (run && phase == 3'd4) begin
+        if (run && phase == 3'd3) begin
           input_state_next = INPUT_EMPTY;
         end
       end
@@ -335,54 +364,84 @@ module plane_solver (
   // Stage 1: centred moments
   // ==========================================================================
 
-  // multiplier operands by phase: xx, yy, xy, xz, yz
+  // Multiplier operands are registered two phases ahead, xx at phase 6 to yz
+  // at phase 2, so a solve is committed at the handover only if its input
+  // was held in phase 6 or loaded at its end.
   logic signed [16:0] weight_operand;
   logic signed [34:0] moment_operand;
   logic signed [22:0] offset_operand;
   logic signed [28:0] factor_operand;
+  logic signed [34:0] moment_next;
+  logic signed [22:0] offset_next;
+  logic signed [28:0] factor_next;
   logic signed [51:0] weight_product;
   logic signed [51:0] offset_product;
 
-  assign weight_operand = {1'b0, sum_s};
+  logic [244:0]       operand_sums;
+  logic [22:0]        operand_x;
+  logic [22:0]        operand_y;
+  logic [27:0]        operand_z;
+  logic [27:0]        operand_xx;
+  logic [27:0]        operand_yy;
+  logic [28:0]        operand_xy;
+  logic [34:0]        operand_xz;
+  logic [34:0]        operand_yz;
+
+  assign operand_sums = (input_state == INPUT_EMPTY) ? in_sums : input_sums;
+  assign operand_x    = operand_sums[38:16];
+  assign operand_y    = operand_sums[61:39];
+  assign operand_z    = operand_sums[89:62];
+  assign operand_xx   = operand_sums[117:90];
+  assign operand_yy   = operand_sums[145:118];
+  assign operand_xy   = operand_sums[174:146];
+  assign operand_xz   = operand_sums[209:175];
+  assign operand_yz   = operand_sums[244:210];
 
   always_comb begin
     case (phase)
+      3'd6: begin
+        moment_next = {7'd0, operand_xx};
+        offset_next = operand_x;
+        factor_next = {{6{operand_x[22]}}, operand_x};
+      end
+      3'd7: begin
+        moment_next = {7'd0, operand_yy};
+        offset_next = operand_y;
+        factor_next = {{6{operand_y[22]}}, operand_y};
+      end
       3'd0: begin
-        moment_operand = {7'd0, sum_xx};
-        offset_operand = sum_x;
-        factor_operand = {{6{sum_x[22]}}, sum_x};
+        moment_next = {{6{operand_xy[28]}}, operand_xy};
+        offset_next = operand_x;
+        factor_next = {{6{operand_y[22]}}, operand_y};
       end
       3'd1: begin
-        moment_operand = {7'd0, sum_yy};
-        offset_operand = sum_y;
-        factor_operand = {{6{sum_y[22]}}, sum_y};
-      end
-      3'd2: begin
-        moment_operand = {{6{sum_xy[28]}}, sum_xy};
-        offset_operand = sum_x;
-        factor_operand = {{6{sum_y[22]}}, sum_y};
-      end
-      3'd3: begin
-        moment_operand = sum_xz;
-        offset_operand = sum_x;
-        factor_operand = {1'b0, sum_z};
+        moment_next = operand_xz;
+        offset_next = operand_x;
+        factor_next = {1'b0, operand_z};
       end
       default: begin
-        moment_operand = sum_yz;
-        offset_operand = sum_y;
-        factor_operand = {1'b0, sum_z};
+        moment_next = operand_yz;
+        offset_next = operand_y;
+        factor_next = {1'b0, operand_z};
       end
     endcase
   end
 
-  plane_solver_multiplier #(.WIDTH_A(35), .WIDTH_B(17)) u_weight_multiplier (
+  always_ff @(posedge run_clk) begin
+    weight_operand <= {1'b0, operand_sums[15:0]};
+    moment_operand <= moment_next;
+    offset_operand <= offset_next;
+    factor_operand <= factor_next;
+  end
+
+  plane_solver_multiplier #(.WIDTH_A(35), .WIDTH_B(17), .STAGES(3)) u_weight_multiplier (
     .clk     (run_clk),
     .a       (moment_operand),
     .b       (weight_operand),
     .product (weight_product)
   );
 
-  plane_solver_multiplier #(.WIDTH_A(29), .WIDTH_B(23)) u_offset_multiplier (
+  plane_solver_multiplier #(.WIDTH_A(29), .WIDTH_B(23), .STAGES(3)) u_offset_multiplier (
     .clk     (run_clk),
     .a       (factor_operand),
     .b       (offset_operand),
@@ -408,12 +467,19 @@ module plane_solver (
     end
   end
 
-  // block shifts, from {yz, xz, xy, yy, xx} in the chain at phase 7
+  // block shifts: xx, yy and xy are in the chain from phase 5, all five at phase 7
+  logic [4:0] shift_xy;
   logic [4:0] s2_shift_xy;
   logic [4:0] s2_shift_z;
 
+  always_ff @(posedge run_clk) begin
+    if (phase == 3'd5) begin
+      shift_xy <= block_shift({1'b0, moment_chain[0][50:0] | moment_chain[1][50:0] | moment_chain[2][50:0]});
+    end
+  end
+
   always_ff @(posedge beat_clk) begin
-    s2_shift_xy <= block_shift({1'b0, moment_chain[2][50:0] | moment_chain[3][50:0] | moment_chain[4][50:0]});
+    s2_shift_xy <= shift_xy;
     s2_shift_z  <= block_shift({1'b0, moment_chain[0][50:0] | moment_chain[1][50:0]});
   end
 
@@ -421,82 +487,113 @@ module plane_solver (
   // Stage 2: mantissas, determinant and slope numerators
   // ==========================================================================
 
-  // Stage 2 reads the chain of stage 1 while the next solve shifts into it:
-  // xx at phase 0, yy at 1, then xy, xz and yz all at position 2.
+  // Each mantissa is shifted in one phase and rounded in the next, starting
+  // in stage 1: xx is shifted at phase 6, yy at 7, xy at 0, xz at 1 and yz
+  // at 2, and the rounded values are written from phase 7 to phase 3.
   logic [51:0]        mantissa_source;
   logic [4:0]         mantissa_shift;
   logic [51:0]        mantissa_wide;
+  logic [23:0]        mantissa_magnitude;
+  logic               mantissa_negative;
   logic signed [23:0] mantissa_value;
   logic signed [23:0] mantissa [5];
 
   always_comb begin
-    case (phase)
-      3'd0:    mantissa_source = moment_chain[4];
-      3'd1:    mantissa_source = moment_chain[3];
-      default: mantissa_source = moment_chain[2];
-    endcase
+    if (phase_hot[6] || phase_hot[7]) begin
+      mantissa_source = moment_chain[3];
+    end else if (phase_hot[0]) begin
+      mantissa_source = moment_chain[2];
+    end else if (phase_hot[1]) begin
+      mantissa_source = moment_chain[1];
+    end else begin
+      mantissa_source = moment_chain[0];
+    end
   end
 
-  assign mantissa_shift = (phase <= 3'd2) ? s2_shift_xy : s2_shift_z;
+  assign mantissa_shift = (phase_hot[1] || phase_hot[2]) ? s2_shift_z : shift_xy;
   assign mantissa_wide  = {mantissa_source[50:0], 1'b0} >> mantissa_shift;
-  assign mantissa_value = ({1'b0, mantissa_wide[23:1]} ^ {24{mantissa_source[51]}})
-                        + 24'(mantissa_wide[0] ^ mantissa_source[51]);
 
   always_ff @(posedge run_clk) begin
-    for (int i = 0; i < 5; i++) begin
-      if (phase_hot[i]) begin
+    mantissa_magnitude <= mantissa_wide[23:0];
+    mantissa_negative  <= mantissa_source[51];
+  end
+
+  assign mantissa_value = ({1'b0, mantissa_magnitude[23:1]} ^ {24{mantissa_negative}})
+                        + 24'(mantissa_magnitude[0] ^ mantissa_negative);
+
+  always_ff @(posedge run_clk) begin
+    if (phase_hot[7]) begin
+      mantissa[0] <= mantissa_value;
+    end
+    for (int i = 1; i < 5; i++) begin
+      if (phase_hot[i-1]) begin
         mantissa[i] <= mantissa_value;
       end
     end
   end
 
-  // shared multiplier: stage 5 at phases 0 and 1, stage 2 at phases 2 to 7
+  // Shared multiplier: stage 5 at phases 0 and 1, stage 2 at phases 2 to 7.
+  // Operands are registered one phase ahead, the b slope and the signed
+  // offset at phase 7 straight from stage 4, the c slope at phase 0 as it
+  // is rounded.
   logic signed [24:0] shared_a;
   logic signed [23:0] shared_b;
+  logic signed [24:0] shared_a_next;
+  logic signed [23:0] shared_b_next;
   logic signed [48:0] shared_product;
   logic [23:0]        s5_slope_b;
   logic [23:0]        s5_slope_c_reg;
-  logic signed [23:0] s5_x_signed;
+  logic [23:0]        slope_c;
   logic signed [23:0] s5_y_signed;
+  logic signed [22:0] s4_x;
+  logic [24:0]        s4_rounded_b;
+  logic               s4_overflow_b;
+  logic               s4_zero_b;
+  logic               s4_negative_b;
 
   always_comb begin
     case (phase)
+      3'd7: begin
+        shared_a_next = {1'b0, slope_limit(s4_rounded_b, s4_negative_b, s4_overflow_b, s4_zero_b)};
+        shared_b_next = s4_negative_b ? -(24'(s4_x)) : 24'(s4_x);
+      end
       3'd0: begin
-        shared_a = {1'b0, s5_slope_b};
-        shared_b = s5_x_signed;
+        shared_a_next = {1'b0, slope_c};
+        shared_b_next = s5_y_signed;
       end
       3'd1: begin
-        shared_a = {1'b0, s5_slope_c_reg};
-        shared_b = s5_y_signed;
+        shared_a_next = 25'(mantissa[0]);
+        shared_b_next = mantissa[1];
       end
       3'd2: begin
-        shared_a = 25'(mantissa[0]);
-        shared_b = mantissa[1];
+        shared_a_next = 25'(mantissa[2]);
+        shared_b_next = mantissa[2];
       end
       3'd3: begin
-        shared_a = 25'(mantissa[2]);
-        shared_b = mantissa[2];
+        shared_a_next = 25'(mantissa[3]);
+        shared_b_next = mantissa[1];
       end
       3'd4: begin
-        shared_a = 25'(mantissa[3]);
-        shared_b = mantissa[1];
+        shared_a_next = 25'(mantissa[4]);
+        shared_b_next = mantissa[2];
       end
       3'd5: begin
-        shared_a = 25'(mantissa[4]);
-        shared_b = mantissa[2];
-      end
-      3'd6: begin
-        shared_a = 25'(mantissa[4]);
-        shared_b = mantissa[0];
+        shared_a_next = 25'(mantissa[4]);
+        shared_b_next = mantissa[0];
       end
       default: begin
-        shared_a = 25'(mantissa[3]);
-        shared_b = mantissa[2];
+        shared_a_next = 25'(mantissa[3]);
+        shared_b_next = mantissa[2];
       end
     endcase
   end
 
-  plane_solver_multiplier #(.WIDTH_A(25), .WIDTH_B(24)) u_shared_multiplier (
+  always_ff @(posedge run_clk) begin
+    shared_a <= shared_a_next;
+    shared_b <= shared_b_next;
+  end
+
+  plane_solver_multiplier #(.WIDTH_A(25), .WIDTH_B(24), .LOW(21)) u_shared_multiplier (
     .clk     (run_clk),
     .a       (shared_a),
     .b       (shared_b),
@@ -633,9 +730,6 @@ module plane_solver (
   logic signed [7:0] exponent_b;
   logic signed [7:0] exponent_c;
   logic [4:0]        s4_shift_b;
-  logic              s4_overflow_b;
-  logic              s4_zero_b;
-  logic              s4_negative_b;
   logic [4:0]        s4_shift_c;
   logic              s4_overflow_c;
   logic              s4_zero_c;
@@ -675,7 +769,6 @@ module plane_solver (
   logic [25:0] s4_bits_c;
   logic [49:0] s4_step_b;
   logic [49:0] s4_step_c;
-  logic [24:0] s4_rounded_b;
 
   assign s4_step_b = slope_step(s4_remainder_b, s4_bits_b, s4_divisor, s4_divisor3);
   assign s4_step_c = slope_step(s4_remainder_c, s4_bits_c, s4_divisor, s4_divisor3);
@@ -696,13 +789,11 @@ module plane_solver (
   end
 
   logic [25:0]        s5_quotient_c;
-  logic [4:0]         s5_shift_c;
   logic               s5_overflow_c;
   logic               s5_zero_c;
   logic               s5_negative_b;
   logic               s5_negative_c;
   logic               s5_singular;
-  logic signed [22:0] s4_x;
   logic signed [22:0] s4_y;
 
   assign s4_x = s4_context[38:16];
@@ -710,14 +801,12 @@ module plane_solver (
 
   always_ff @(posedge beat_clk) begin
     s5_slope_b    <= slope_limit(s4_rounded_b, s4_negative_b, s4_overflow_b, s4_zero_b);
-    s5_quotient_c <= s4_step_c[25:0];
-    s5_shift_c    <= s4_shift_c;
+    s5_quotient_c <= ({s4_bits_c[23:0], 2'b00} >> s4_shift_c) | (26'(s4_step_c[1:0]) >> s4_shift_c);
     s5_overflow_c <= s4_overflow_c;
     s5_zero_c     <= s4_zero_c;
     s5_negative_b <= s4_negative_b;
     s5_negative_c <= s4_negative_c;
     s5_singular   <= s4_singular;
-    s5_x_signed   <= s4_negative_b ? -(24'(s4_x)) : 24'(s4_x);
     s5_y_signed   <= s4_negative_c ? -(24'(s4_y)) : 24'(s4_y);
   end
 
@@ -746,10 +835,11 @@ module plane_solver (
   assign s5_weight = s5_context[15:0];
   assign s5_z      = s5_context[89:62];
 
+  assign slope_c = slope_final(s5_quotient_c, s5_negative_c, s5_overflow_c, s5_zero_c);
+
   always_ff @(posedge run_clk) begin
     if (phase == 3'd0) begin
-      s5_slope_c_reg <= slope_limit(slope_round(s5_quotient_c, s5_shift_c), s5_negative_c,
-                                    s5_overflow_c, s5_zero_c);
+      s5_slope_c_reg <= slope_c;
       s5_weight3     <= {2'b0, s5_weight} + {1'b0, s5_weight, 1'b0};
     end
     if (phase == 3'd2) begin

@@ -1,10 +1,12 @@
 // ----------------------------------------------------------------------------
-// plane_solver_multiplier.sv    Two-stage signed Booth multiplier for the solver
+// plane_solver_multiplier.sv    Pipelined signed Booth multiplier for the solver
 // ----------------------------------------------------------------------------
 
 module plane_solver_multiplier #(
   parameter int WIDTH_A = 24,
-  parameter int WIDTH_B = 24
+  parameter int WIDTH_B = 24,
+  parameter int STAGES  = 2,
+  parameter int LOW     = (WIDTH_A + WIDTH_B) / 3
 ) (
   input  logic                               clk,
   input  logic signed [WIDTH_A-1:0]          a,
@@ -72,36 +74,54 @@ module plane_solver_multiplier #(
     end
   end
 
-  logic [WIDTH-1:0] save_sum;
-  logic [WIDTH-1:0] save_carry;
+  // The low part of the final add is done here, where the low columns of
+  // the tree settle early, and the rest with its carry in the later stages.
+  logic [LOW:0]         low_sum;
+  logic [LOW-1:0]       save_low;
+  logic                 save_low_carry;
+  logic [WIDTH-LOW-1:0] save_sum;
+  logic [WIDTH-LOW-1:0] save_carry;
+
+  assign low_sum = {1'b0, tree[(LEVELS)*ROWS+0][LOW-1:0]} + {1'b0, tree[(LEVELS)*ROWS+1][LOW-1:0]};
 
   always_ff @(posedge clk) begin
-    save_sum   <= tree[(LEVELS)*ROWS+0];
-    save_carry <= tree[(LEVELS)*ROWS+1];
+    save_low       <= low_sum[LOW-1:0];
+    save_low_carry <= low_sum[LOW];
+    save_sum       <= tree[(LEVELS)*ROWS+0][WIDTH-1:LOW];
+    save_carry     <= tree[(LEVELS)*ROWS+1][WIDTH-1:LOW];
   end
 
-  // Stage 2: final add, carry-select in three blocks because a ripple adder
-  // over the whole product does not fit one cycle
-  localparam int LOW_END = WIDTH / 3;
-  localparam int MID_END = 2 * WIDTH / 3;
+  if (STAGES == 2) begin : g_two_stages
 
-  logic [LOW_END:0]               low;
-  logic [MID_END-LOW_END:0]       middle_zero;
-  logic [MID_END-LOW_END:0]       middle_one;
-  logic [WIDTH-MID_END-1:0]       high_zero;
-  logic [WIDTH-MID_END-1:0]       high_one;
-  logic                           middle_carry;
+    // Stage 2: high part of the final add
+    always_ff @(posedge clk) begin
+      product <= {save_sum + save_carry + (WIDTH-LOW)'(save_low_carry), save_low};
+    end
 
-  assign low          = {1'b0, save_sum[LOW_END-1:0]} + {1'b0, save_carry[LOW_END-1:0]};
-  assign middle_zero  = {1'b0, save_sum[MID_END-1:LOW_END]} + {1'b0, save_carry[MID_END-1:LOW_END]};
-  assign middle_one   = {1'b0, save_sum[MID_END-1:LOW_END]} + {1'b0, save_carry[MID_END-1:LOW_END]} + 1'b1;
-  assign high_zero    = save_sum[WIDTH-1:MID_END] + save_carry[WIDTH-1:MID_END];
-  assign high_one     = save_sum[WIDTH-1:MID_END] + save_carry[WIDTH-1:MID_END] + 1'b1;
-  assign middle_carry = low[LOW_END] ? middle_one[MID_END-LOW_END] : middle_zero[MID_END-LOW_END];
+  end else begin : g_three_stages
 
-  always_ff @(posedge clk) begin
-    product <= {middle_carry ? high_one : high_zero,
-                low[LOW_END] ? middle_one[MID_END-LOW_END-1:0] : middle_zero[MID_END-LOW_END-1:0],
-                low[LOW_END-1:0]};
+    // Stage 2: middle part, stage 3: high part
+    localparam int MIDDLE = (WIDTH - LOW) / 2;
+
+    logic [MIDDLE:0]             middle_sum;
+    logic [LOW+MIDDLE-1:0]       save_middle;
+    logic                        save_middle_carry;
+    logic [WIDTH-LOW-MIDDLE-1:0] save_high_sum;
+    logic [WIDTH-LOW-MIDDLE-1:0] save_high_carry;
+
+    assign middle_sum = {1'b0, save_sum[MIDDLE-1:0]} + {1'b0, save_carry[MIDDLE-1:0]}
+                      + (MIDDLE+1)'(save_low_carry);
+
+    always_ff @(posedge clk) begin
+      save_middle       <= {middle_sum[MIDDLE-1:0], save_low};
+      save_middle_carry <= middle_sum[MIDDLE];
+      save_high_sum     <= save_sum[WIDTH-LOW-1:MIDDLE];
+      save_high_carry   <= save_carry[WIDTH-LOW-1:MIDDLE];
+    end
+
+    always_ff @(posedge clk) begin
+      product <= {save_high_sum + save_high_carry + (WIDTH-LOW-MIDDLE)'(save_middle_carry), save_middle};
+    end
+
   end
 endmodule
