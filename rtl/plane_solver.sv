@@ -43,6 +43,18 @@ module plane_solver (
     block_shift = (length > 6'd22) ? 5'(length - 6'd22) : 5'd0;
   endfunction
 
+  // left >= right from two half-width compares, so the quotient digit of a
+  // divider step does not wait for a full-width borrow chain
+  function automatic logic split_at_least(input logic [25:0] left, input logic [25:0] right);
+    logic high_greater;
+    logic high_equal;
+    logic low_at_least;
+    high_greater   = left[25:13] > right[25:13];
+    high_equal     = left[25:13] == right[25:13];
+    low_at_least   = left[12:0] >= right[12:0];
+    split_at_least = high_greater | (high_equal & low_at_least);
+  endfunction
+
   // radix-4 restoring step of the slope divider: {remainder, dividend and quotient}
   function automatic logic [49:0] slope_step(input logic [23:0] remainder,
                                              input logic [25:0] bits,
@@ -58,13 +70,13 @@ module plane_solver (
     minus1  = {1'b0, partial} - {3'b0, divisor};
     minus2  = {1'b0, partial} - {2'b0, divisor, 1'b0};
     minus3  = {1'b0, partial} - {1'b0, divisor3};
-    if (!minus3[26]) begin
+    if (split_at_least(partial, divisor3)) begin
       next  = minus3[23:0];
       digit = 2'd3;
-    end else if (!minus2[26]) begin
+    end else if (split_at_least(partial, {1'b0, divisor, 1'b0})) begin
       next  = minus2[23:0];
       digit = 2'd2;
-    end else if (!minus1[26]) begin
+    end else if (split_at_least(partial, {2'b0, divisor})) begin
       next  = minus1[23:0];
       digit = 2'd1;
     end else begin
@@ -103,31 +115,6 @@ module plane_solver (
       digit = 2'd0;
     end
     height_step = {next, bits[15:0], digit};
-  endfunction
-
-  // rounded quotient magnitude before saturation
-  function automatic logic [24:0] slope_round(input logic [25:0] quotient, input logic [4:0] shift);
-    logic [25:0] scaled;
-    logic [26:0] rounded;
-    scaled      = quotient >> shift;
-    rounded     = {1'b0, scaled} + 27'd1;
-    slope_round = rounded[25:1];
-  endfunction
-
-  // saturated magnitude: 2^23 for a negative slope, 2^23 - 1 for a positive one
-  function automatic logic [23:0] slope_limit(input logic [24:0] magnitude,
-                                              input logic negative,
-                                              input logic overflow,
-                                              input logic zero);
-    logic [24:0] limit;
-    limit = negative ? 25'h0800000 : 25'h07fffff;
-    if (zero) begin
-      slope_limit = '0;
-    end else if (overflow || magnitude > limit) begin
-      slope_limit = limit[23:0];
-    end else begin
-      slope_limit = magnitude[23:0];
-    end
   endfunction
 
   // rounded and saturated slope magnitude; the saturation test reads the
@@ -546,7 +533,7 @@ module plane_solver (
   logic [23:0]        slope_c;
   logic signed [23:0] s5_y_signed;
   logic signed [22:0] s4_x;
-  logic [24:0]        s4_rounded_b;
+  logic [25:0]        s4_scaled_b;
   logic               s4_overflow_b;
   logic               s4_zero_b;
   logic               s4_negative_b;
@@ -554,7 +541,7 @@ module plane_solver (
   always_comb begin
     case (phase)
       3'd7: begin
-        shared_a_next = {1'b0, slope_limit(s4_rounded_b, s4_negative_b, s4_overflow_b, s4_zero_b)};
+        shared_a_next = {1'b0, slope_final(s4_scaled_b, s4_negative_b, s4_overflow_b, s4_zero_b)};
         shared_b_next = s4_negative_b ? -(24'(s4_x)) : 24'(s4_x);
       end
       3'd0: begin
@@ -636,6 +623,8 @@ module plane_solver (
   logic               s3_divisor_carry;
   logic [5:0]         s3_d_length;
   logic               s3_singular;
+  logic [45:0]        s3_difference_b;
+  logic [45:0]        s3_negated_b;
   logic [45:0]        s3_magnitude_b;
   logic               s3_negative_b;
   logic [4:0]         s3_shift_xy;
@@ -648,7 +637,8 @@ module plane_solver (
     s3_d_normal      <= 25'((s2_d[44:0] << (6'd45 - d_length)) >> 20);
     s3_d_length      <= d_length;
     s3_singular      <= ~singular_test[58];
-    s3_magnitude_b   <= numerator_b[46] ? numerator_b_negated[45:0] : numerator_b[45:0];
+    s3_difference_b  <= numerator_b[45:0];
+    s3_negated_b     <= numerator_b_negated[45:0];
     s3_negative_b    <= numerator_b[46];
     s3_shift_xy      <= s2_shift_xy;
     s3_shift_z       <= s2_shift_z;
@@ -680,6 +670,8 @@ module plane_solver (
                         + (s3_d_normal[20] ? 26'd3 : 26'd0);
   assign numerator_c         = 47'(s3_product_c1) - 47'($signed(shared_product[45:0]));
   assign numerator_c_negated = 47'($signed(shared_product[45:0])) - 47'(s3_product_c1);
+  // the sign of Nb selects its magnitude after the handover register
+  assign s3_magnitude_b      = s3_negative_b ? s3_negated_b : s3_difference_b;
   assign length_b            = bit_length({6'd0, s3_magnitude_b});
   assign length_c            = bit_length({6'd0, s3_magnitude_c});
 
@@ -784,7 +776,7 @@ module plane_solver (
       {s4_remainder_c, s4_bits_c} <= s4_step_c;
     end
     if (phase == 3'd6) begin
-      s4_rounded_b <= slope_round(s4_bits_b, s4_shift_b);
+      s4_scaled_b <= s4_bits_b >> s4_shift_b;
     end
   end
 
@@ -800,7 +792,7 @@ module plane_solver (
   assign s4_y = s4_context[61:39];
 
   always_ff @(posedge beat_clk) begin
-    s5_slope_b    <= slope_limit(s4_rounded_b, s4_negative_b, s4_overflow_b, s4_zero_b);
+    s5_slope_b    <= slope_final(s4_scaled_b, s4_negative_b, s4_overflow_b, s4_zero_b);
     s5_quotient_c <= ({s4_bits_c[23:0], 2'b00} >> s4_shift_c) | (26'(s4_step_c[1:0]) >> s4_shift_c);
     s5_overflow_c <= s4_overflow_c;
     s5_zero_c     <= s4_zero_c;
