@@ -110,6 +110,7 @@ module grow_lane (
   logic [TILE_ENTRIES-1:0]          tile_granted;
   logic [TILE_ENTRIES-1:0][1:0]     tile_timer;
   logic [TILE_ENTRIES-1:0]          tile_bank;
+  logic [1:0][TILE_ENTRIES-1:0]     tile_half;
   logic [TILE_ENTRIES-1:0][8:0]     tile_addr;
   logic [TILE_ENTRIES-1:0][63:0]    tile_data;
   logic [TILE_ENTRIES-1:0]          tile_arriving;
@@ -121,6 +122,7 @@ module grow_lane (
   logic [BITMAP_ENTRIES-1:0]          bitmap_granted;
   logic [BITMAP_ENTRIES-1:0][1:0]     bitmap_timer;
   logic [BITMAP_ENTRIES-1:0]          bitmap_bank;
+  logic [1:0][BITMAP_ENTRIES-1:0]     bitmap_half;
   logic [BITMAP_ENTRIES-1:0][6:0]     bitmap_addr;
   logic [BITMAP_ENTRIES-1:0][15:0]    bitmap_data;
   logic [BITMAP_ENTRIES-1:0]          bitmap_arriving;
@@ -173,8 +175,8 @@ module grow_lane (
   logic [1:0]                  tile_request_load;
   logic [1:0]                  bitmap_request_load;
   logic [1:0][TILE_BITS-1:0]   tile_victim;
-  logic [TILE_BITS-1:0]        tile_pointer;
-  logic [BITMAP_BITS-1:0]      bitmap_pointer;
+  logic [1:0][TILE_BITS-2:0]   tile_pointer;
+  logic [1:0][BITMAP_BITS-2:0] bitmap_pointer;
   logic [1:0][BITMAP_BITS-1:0] bitmap_victim;
   logic [1:0]                  tile_victim_found;
   logic [1:0]                  bitmap_victim_found;
@@ -246,6 +248,21 @@ module grow_lane (
     .test_enable (scan_en),
     .gclk        (gated_clock)
   );
+
+  // The lower half of each cache holds even-bank words and the upper half
+  // odd-bank words, so an entry's bank is fixed and needs no fill mux.
+  always_comb begin
+    for (int entry = 0; entry < TILE_ENTRIES; entry++) begin
+      tile_bank[entry] = entry >= TILE_ENTRIES / 2;
+    end
+    for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
+      bitmap_bank[entry] = entry >= BITMAP_ENTRIES / 2;
+    end
+    tile_half[0]   = ~tile_bank;
+    tile_half[1]   = tile_bank;
+    bitmap_half[0] = ~bitmap_bank;
+    bitmap_half[1] = bitmap_bank;
+  end
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -563,53 +580,44 @@ module grow_lane (
     end
   end
 
-  // Victims: entries not waiting for data. An entry that stage a or a
+  // Victims: entries of the request's own bank that are not waiting for
+  // data, taken in turn from that bank's pointer. An entry that stage a or a
   // stalled stage b uses is never taken, one that the look-ahead uses only
-  // when no other is free. The even bank searches from the pointer and the
-  // odd bank from the opposite half, so the two searches run side by side;
-  // when both find the same entry the odd bank waits a cycle.
+  // when no other is free.
   always_comb begin
     logic [TILE_ENTRIES-1:0]   tile_free;
     logic [BITMAP_ENTRIES-1:0] bitmap_free;
     logic [TILE_ENTRIES-1:0]   tile_spare;
     logic [BITMAP_ENTRIES-1:0] bitmap_spare;
-    logic [TILE_BITS-1:0]      tile_start;
-    logic [BITMAP_BITS-1:0]    bitmap_start;
+    logic [TILE_BITS-1:0]      tile_entry;
+    logic [BITMAP_BITS-1:0]    bitmap_entry;
     tile_free    = ~tile_wait & ~tile_in_use;
     bitmap_free  = ~bitmap_wait & ~bitmap_in_use;
     tile_spare   = tile_free & ~tile_ahead_use;
     bitmap_spare = bitmap_free & ~bitmap_ahead_use;
     for (int bank = 0; bank < 2; bank++) begin
-      tile_start                = tile_pointer + (bank[0] ? TILE_BITS'(TILE_ENTRIES / 2) : '0);
-      bitmap_start              = bitmap_pointer + (bank[0] ? BITMAP_BITS'(BITMAP_ENTRIES / 2) : '0);
       tile_victim_found[bank]   = 1'b0;
       tile_victim[bank]         = '0;
       bitmap_victim_found[bank] = 1'b0;
       bitmap_victim[bank]       = '0;
-      for (int step = TILE_ENTRIES - 1; step >= 0; step--) begin
-        if (tile_free[tile_start + TILE_BITS'(step)] && (tile_spare == '0 || tile_spare[tile_start + TILE_BITS'(step)])) begin
+      for (int step = TILE_ENTRIES / 2 - 1; step >= 0; step--) begin
+        tile_entry = {bank[0], tile_pointer[bank] + (TILE_BITS - 1)'(step)};
+        if (tile_free[tile_entry] && ((tile_spare & tile_half[bank]) == '0 || tile_spare[tile_entry])) begin
           tile_victim_found[bank] = 1'b1;
-          tile_victim[bank]       = tile_start + TILE_BITS'(step);
+          tile_victim[bank]       = tile_entry;
         end
       end
-      for (int step = BITMAP_ENTRIES - 1; step >= 0; step--) begin
-        if (bitmap_free[bitmap_start + BITMAP_BITS'(step)] && (bitmap_spare == '0 || bitmap_spare[bitmap_start + BITMAP_BITS'(step)])) begin
+      for (int step = BITMAP_ENTRIES / 2 - 1; step >= 0; step--) begin
+        bitmap_entry = {bank[0], bitmap_pointer[bank] + (BITMAP_BITS - 1)'(step)};
+        if (bitmap_free[bitmap_entry] && ((bitmap_spare & bitmap_half[bank]) == '0 || bitmap_spare[bitmap_entry])) begin
           bitmap_victim_found[bank] = 1'b1;
-          bitmap_victim[bank]       = bitmap_start + BITMAP_BITS'(step);
+          bitmap_victim[bank]       = bitmap_entry;
         end
       end
-    end
-    for (int bank = 0; bank < 2; bank++) begin
       tile_request_load[bank]   = (~tile_request_valid[bank] | tile_request_grant[bank])
                                 & tile_miss_found[bank] & tile_victim_found[bank];
       bitmap_request_load[bank] = (~bitmap_request_valid[bank] | bitmap_request_grant[bank])
                                 & bitmap_miss_found[bank] & bitmap_victim_found[bank];
-    end
-    if (tile_request_load[0] && tile_victim[1] == tile_victim[0]) begin
-      tile_request_load[1] = 1'b0;
-    end
-    if (bitmap_request_load[0] && bitmap_victim[1] == bitmap_victim[0]) begin
-      bitmap_request_load[1] = 1'b0;
     end
   end
 
@@ -688,18 +696,9 @@ module grow_lane (
       bitmap_request_addr  <= '0;
       bitmap_request_entry <= '0;
     end else begin
-      if (tile_request_load[0]) begin
-        tile_pointer <= tile_victim[0] + 1'b1;
-      end else if (tile_request_load[1]) begin
-        tile_pointer <= tile_victim[1] + 1'b1;
-      end
-      if (bitmap_request_load[0]) begin
-        bitmap_pointer <= bitmap_victim[0] + 1'b1;
-      end else if (bitmap_request_load[1]) begin
-        bitmap_pointer <= bitmap_victim[1] + 1'b1;
-      end
       for (int bank = 0; bank < 2; bank++) begin
         if (tile_request_load[bank]) begin
+          tile_pointer[bank]       <= tile_victim[bank][TILE_BITS-2:0] + 1'b1;
           tile_request_valid[bank] <= 1'b1;
           tile_request_addr[bank]  <= tile_miss_addr[bank];
           tile_request_entry[bank] <= tile_victim[bank];
@@ -707,6 +706,7 @@ module grow_lane (
           tile_request_valid[bank] <= 1'b0;
         end
         if (bitmap_request_load[bank]) begin
+          bitmap_pointer[bank]       <= bitmap_victim[bank][BITMAP_BITS-2:0] + 1'b1;
           bitmap_request_valid[bank] <= 1'b1;
           bitmap_request_addr[bank]  <= bitmap_miss_addr[bank];
           bitmap_request_entry[bank] <= bitmap_victim[bank];
@@ -725,7 +725,6 @@ module grow_lane (
       tile_wait    <= '0;
       tile_granted <= '0;
       tile_timer   <= '0;
-      tile_bank    <= '0;
       tile_addr    <= '0;
       tile_data    <= '0;
     end else if (restart) begin
@@ -751,7 +750,6 @@ module grow_lane (
         if (tile_request_load[bank]) begin
           tile_valid[tile_victim[bank]] <= 1'b0;
           tile_wait[tile_victim[bank]]  <= 1'b1;
-          tile_bank[tile_victim[bank]]  <= bank[0];
           tile_addr[tile_victim[bank]]  <= tile_miss_addr[bank];
         end
       end
@@ -772,7 +770,6 @@ module grow_lane (
       bitmap_wait    <= '0;
       bitmap_granted <= '0;
       bitmap_timer   <= '0;
-      bitmap_bank    <= '0;
       bitmap_addr    <= '0;
       bitmap_data    <= '0;
     end else if (restart) begin
@@ -801,7 +798,6 @@ module grow_lane (
         if (bitmap_request_load[bank]) begin
           bitmap_valid[bitmap_victim[bank]] <= 1'b0;
           bitmap_wait[bitmap_victim[bank]]  <= 1'b1;
-          bitmap_bank[bitmap_victim[bank]]  <= bank[0];
           bitmap_addr[bitmap_victim[bank]]  <= bitmap_miss_addr[bank];
         end
       end
