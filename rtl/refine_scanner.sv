@@ -68,7 +68,7 @@ module refine_scanner (
   // Cycles between the last words of two regions. It covers the copy into
   // the hold register and the eight translation steps, so a region's sums
   // never reach the hold register while the previous region is still in it.
-  localparam logic [3:0] REGION_SPACING = 4'd8;
+  localparam logic [3:0] REGION_SPACING = 4'd11;
   localparam logic [4:0] MAX_IN_FLIGHT  = 5'd16;
   localparam logic [5:0] PASS_LEAD      = 6'd8;
 
@@ -1327,19 +1327,23 @@ module refine_scanner (
 
   // ==========================================================================
   // Move to the seed origin: dx = end_dx - u, dy = end_dy - v.
-  // Four products by end_dx and four by end_dy on two two-stage
-  // multipliers, all modulo each field's width, which is exact because
+  // Four products by end_dx and four by end_dy on one two-stage
+  // multiplier, all modulo each field's width, which is exact because
   // every result fits.
   // ==========================================================================
 
-  localparam logic [1:0] DEST_FIRST  = 2'd0;
-  localparam logic [1:0] DEST_Z      = 2'd1;
-  localparam logic [1:0] DEST_SQUARE = 2'd2;
-  localparam logic [1:0] DEST_CROSS  = 2'd3;
+  localparam logic [2:0] DEST_CROSS_MINUS = 3'd0;
+  localparam logic [2:0] DEST_FIRST_X     = 3'd1;
+  localparam logic [2:0] DEST_FIRST_Y     = 3'd2;
+  localparam logic [2:0] DEST_Z_X         = 3'd3;
+  localparam logic [2:0] DEST_Z_Y         = 3'd4;
+  localparam logic [2:0] DEST_SQUARE_X    = 3'd5;
+  localparam logic [2:0] DEST_CROSS_PLUS  = 3'd6;
+  localparam logic [2:0] DEST_SQUARE_Y    = 3'd7;
 
   logic         hold_valid;
   logic         hold_ready;
-  logic [2:0]   hold_step;
+  logic [3:0]   hold_step;
   logic [15:0]  hold_s;
   logic [22:0]  hold_x;
   logic [22:0]  hold_y;
@@ -1363,114 +1367,63 @@ module refine_scanner (
   logic         hold_move;
   logic [318:0] hold_entry;
 
-  logic         x_issue;
-  logic [34:0]  x_operand;
-  logic [1:0]   x_dest;
-  logic         x_mul_valid;
-  logic [34:0]  x_mul_operand;
-  logic [1:0]   x_mul_dest;
-  logic         x_part_valid;
-  logic [34:0]  x_part_low;
-  logic [34:0]  x_part_high;
-  logic [1:0]   x_part_dest;
-  logic [34:0]  x_product;
-
-  logic         y_issue;
-  logic [34:0]  y_operand;
-  logic [1:0]   y_dest;
-  logic         y_mul_valid;
-  logic [34:0]  y_mul_operand;
-  logic [1:0]   y_mul_dest;
-  logic         y_part_valid;
-  logic [34:0]  y_part_low;
-  logic [34:0]  y_part_high;
-  logic [1:0]   y_part_dest;
-  logic [34:0]  y_product;
+  logic         mul_issue;
+  logic [34:0]  mul_operand;
+  logic [2:0]   mul_dest;
+  logic         mul_valid;
+  logic [34:0]  mul_held;
+  logic [6:0]   mul_factor;
+  logic [2:0]   mul_held_dest;
+  logic         part_valid;
+  logic [34:0]  part_low;
+  logic [34:0]  part_high;
+  logic [2:0]   part_dest;
+  logic [34:0]  product;
 
   assign translating = hold_valid & ~hold_ready;
 
   // Step order keeps every operand read ahead of its overwrite and every
-  // result written before it is read
+  // result written three steps before it is read
+  assign mul_issue = translating & (hold_step[3] == 1'b0);
+  assign mul_dest  = hold_step[2:0];
+
   always_comb begin
-    x_issue   = translating;
-    x_operand = {19'd0, hold_s};
-    x_dest    = DEST_FIRST;
-    case (hold_step)
-      3'd0: begin
-        x_operand = {19'd0, hold_s};
-        x_dest    = DEST_FIRST;
-      end
-      3'd1: begin
-        x_operand = {7'd0, hold_z};
-        x_dest    = DEST_Z;
-      end
-      3'd3: begin
-        x_operand = {7'd0, hold_tx};
-        x_dest    = DEST_SQUARE;
-      end
-      3'd4: begin
-        x_operand = {{12{hold_y[22]}}, hold_y};
-        x_dest    = DEST_CROSS;
-      end
-      default: begin
-        x_issue = 1'b0;
-      end
-    endcase
-    y_issue   = translating;
-    y_operand = {12'd0, hold_x};
-    y_dest    = DEST_CROSS;
-    case (hold_step)
-      3'd0: begin
-        y_operand = {12'd0, hold_x};
-        y_dest    = DEST_CROSS;
-      end
-      3'd1: begin
-        y_operand = {19'd0, hold_s};
-        y_dest    = DEST_FIRST;
-      end
-      3'd2: begin
-        y_operand = {7'd0, hold_z};
-        y_dest    = DEST_Z;
-      end
-      3'd4: begin
-        y_operand = {7'd0, hold_ty};
-        y_dest    = DEST_SQUARE;
-      end
-      default: begin
-        y_issue = 1'b0;
-      end
+    case (hold_step[2:0])
+      3'd0:    mul_operand = {12'd0, hold_x};
+      3'd1:    mul_operand = {19'd0, hold_s};
+      3'd2:    mul_operand = {19'd0, hold_s};
+      3'd3:    mul_operand = {7'd0, hold_z};
+      3'd4:    mul_operand = {7'd0, hold_z};
+      3'd5:    mul_operand = {7'd0, hold_tx};
+      3'd6:    mul_operand = {{12{hold_y[22]}}, hold_y};
+      default: mul_operand = {7'd0, hold_ty};
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_mul_valid  <= 1'b0;
-      x_part_valid <= 1'b0;
-      y_mul_valid  <= 1'b0;
-      y_part_valid <= 1'b0;
+      mul_valid  <= 1'b0;
+      part_valid <= 1'b0;
     end else begin
-      x_mul_valid  <= x_issue;
-      x_part_valid <= x_mul_valid;
-      y_mul_valid  <= y_issue;
-      y_part_valid <= y_mul_valid;
+      mul_valid  <= mul_issue;
+      part_valid <= mul_valid;
     end
   end
 
+  // Factor dy for steps 0, 2, 4 and 7, dx otherwise
   always_ff @(posedge clk) begin
-    x_mul_operand <= x_operand;
-    x_mul_dest    <= x_dest;
-    x_part_low    <= x_mul_operand * {32'd0, hold_dx[2:0]};
-    x_part_high   <= x_mul_operand * {32'd0, hold_dx[5:3]} - (hold_dx[6] ? {x_mul_operand[31:0], 3'b000} : 35'd0);
-    x_part_dest   <= x_mul_dest;
-    y_mul_operand <= y_operand;
-    y_mul_dest    <= y_dest;
-    y_part_low    <= y_mul_operand * {32'd0, hold_dy[2:0]};
-    y_part_high   <= y_mul_operand * {32'd0, hold_dy[5:3]} - (hold_dy[6] ? {y_mul_operand[31:0], 3'b000} : 35'd0);
-    y_part_dest   <= y_mul_dest;
+    mul_held      <= mul_operand;
+    mul_held_dest <= mul_dest;
+    case (hold_step[2:0])
+      3'd0, 3'd2, 3'd4, 3'd7: mul_factor <= hold_dy;
+      default:                mul_factor <= hold_dx;
+    endcase
+    part_low  <= mul_held * {32'd0, mul_factor[2:0]};
+    part_high <= mul_held * {32'd0, mul_factor[5:3]} - (mul_factor[6] ? {mul_held[31:0], 3'b000} : 35'd0);
+    part_dest <= mul_held_dest;
   end
 
-  assign x_product = x_part_low + {x_part_high[31:0], 3'b000};
-  assign y_product = y_part_low + {y_part_high[31:0], 3'b000};
+  assign product = part_low + {part_high[31:0], 3'b000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1483,8 +1436,8 @@ module refine_scanner (
         hold_ready <= 1'b0;
         hold_step  <= '0;
       end else if (translating) begin
-        hold_step <= hold_step + 3'd1;
-        if (hold_step == 3'd6) begin
+        hold_step <= hold_step + 4'd1;
+        if (hold_step == 4'd9) begin
           hold_ready <= 1'b1;
         end
       end else if (hold_move) begin
@@ -1513,41 +1466,35 @@ module refine_scanner (
       hold_b     <= entry_b[complete_entry];
       hold_c     <= entry_c[complete_entry];
       hold_flags <= entry_flags[complete_entry];
-    end else begin
-      if (x_part_valid) begin
-        case (x_part_dest)
-          DEST_FIRST: begin
-            hold_x  <= x_product[22:0] - hold_x;
-            hold_tx <= x_product[27:0] - {4'd0, hold_x, 1'b0};
-          end
-          DEST_Z: begin
-            hold_xz <= x_product - hold_xz;
-          end
-          DEST_SQUARE: begin
-            hold_xx <= hold_xx + x_product[27:0];
-          end
-          default: begin
-            hold_xy <= hold_xy + x_product[28:0];
-          end
-        endcase
-      end
-      if (y_part_valid) begin
-        case (y_part_dest)
-          DEST_FIRST: begin
-            hold_y  <= y_product[22:0] - hold_y;
-            hold_ty <= y_product[27:0] - {4'd0, hold_y, 1'b0};
-          end
-          DEST_Z: begin
-            hold_yz <= y_product - hold_yz;
-          end
-          DEST_SQUARE: begin
-            hold_yy <= hold_yy + y_product[27:0];
-          end
-          default: begin
-            hold_xy <= hold_xy - y_product[28:0];
-          end
-        endcase
-      end
+    end else if (part_valid) begin
+      case (part_dest)
+        DEST_CROSS_MINUS: begin
+          hold_xy <= hold_xy - product[28:0];
+        end
+        DEST_FIRST_X: begin
+          hold_x  <= product[22:0] - hold_x;
+          hold_tx <= product[27:0] - {4'd0, hold_x, 1'b0};
+        end
+        DEST_FIRST_Y: begin
+          hold_y  <= product[22:0] - hold_y;
+          hold_ty <= product[27:0] - {4'd0, hold_y, 1'b0};
+        end
+        DEST_Z_X: begin
+          hold_xz <= product - hold_xz;
+        end
+        DEST_Z_Y: begin
+          hold_yz <= product - hold_yz;
+        end
+        DEST_SQUARE_X: begin
+          hold_xx <= hold_xx + product[27:0];
+        end
+        DEST_CROSS_PLUS: begin
+          hold_xy <= hold_xy + product[28:0];
+        end
+        default: begin
+          hold_yy <= hold_yy + product[27:0];
+        end
+      endcase
     end
   end
 
