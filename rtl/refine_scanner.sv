@@ -1102,7 +1102,10 @@ module refine_scanner (
     product_last         <= weight_last;
     product_entry        <= weight_entry;
     for (int l = 0; l < 8; l++) begin
-      product_wz[l] <= {12'd0, weight_w[l]} * {4'd0, weight_height[l]};
+      product_wz[l] <= (weight_w[l][0] ? {4'd0, weight_height[l]} : 16'd0)
+                     + (weight_w[l][1] ? {3'd0, weight_height[l], 1'b0} : 16'd0)
+                     + (weight_w[l][2] ? {2'd0, weight_height[l], 2'b00} : 16'd0)
+                     + (weight_w[l][3] ? {1'b0, weight_height[l], 3'b000} : 16'd0);
     end
     word_s  <= 7'(weight_w[0]) + 7'(weight_w[1]) + 7'(weight_w[2]) + 7'(weight_w[3])
              + 7'(weight_w[4]) + 7'(weight_w[5]) + 7'(weight_w[6]) + 7'(weight_w[7]);
@@ -1418,8 +1421,13 @@ module refine_scanner (
       3'd0, 3'd2, 3'd4, 3'd7: mul_factor <= hold_dy;
       default:                mul_factor <= hold_dx;
     endcase
-    part_low  <= mul_held * {32'd0, mul_factor[2:0]};
-    part_high <= mul_held * {32'd0, mul_factor[5:3]} - (mul_factor[6] ? {mul_held[31:0], 3'b000} : 35'd0);
+    part_low  <= (mul_factor[0] ? mul_held : 35'd0)
+               + (mul_factor[1] ? {mul_held[33:0], 1'b0} : 35'd0)
+               + (mul_factor[2] ? {mul_held[32:0], 2'b00} : 35'd0);
+    part_high <= (mul_factor[3] ? mul_held : 35'd0)
+               + (mul_factor[4] ? {mul_held[33:0], 1'b0} : 35'd0)
+               + (mul_factor[5] ? {mul_held[32:0], 2'b00} : 35'd0)
+               - (mul_factor[6] ? {mul_held[31:0], 3'b000} : 35'd0);
     part_dest <= mul_held_dest;
   end
 
