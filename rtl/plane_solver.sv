@@ -652,6 +652,8 @@ module plane_solver (
   logic [45:0]        s3_normal_b;
   logic [5:0]         s3_length_b;
   logic [25:0]        s3_divisor3;
+  logic [45:0]        s3_difference_c;
+  logic [45:0]        s3_negated_c;
   logic [45:0]        s3_magnitude_c;
   logic               s3_negative_c;
   logic [45:0]        s3_normal_c;
@@ -670,9 +672,10 @@ module plane_solver (
                         + (s3_d_normal[20] ? 26'd3 : 26'd0);
   assign numerator_c         = 47'(s3_product_c1) - 47'($signed(shared_product[45:0]));
   assign numerator_c_negated = 47'($signed(shared_product[45:0])) - 47'(s3_product_c1);
-  // the sign of Nb selects its magnitude after the handover register
+  // the signs of Nb and Nc select their magnitudes after the registers
   assign s3_magnitude_b      = s3_negative_b ? s3_negated_b : s3_difference_b;
   assign length_b            = bit_length({6'd0, s3_magnitude_b});
+  assign s3_magnitude_c      = s3_negative_c ? s3_negated_c : s3_difference_c;
   assign length_c            = bit_length({6'd0, s3_magnitude_c});
 
   always_ff @(posedge run_clk) begin
@@ -685,8 +688,9 @@ module plane_solver (
       s3_divisor3      <= divisor_carry ? 26'h1800000 : divisor_triple;
     end
     if (phase == 3'd1) begin
-      s3_magnitude_c <= numerator_c[46] ? numerator_c_negated[45:0] : numerator_c[45:0];
-      s3_negative_c  <= numerator_c[46];
+      s3_difference_c <= numerator_c[45:0];
+      s3_negated_c    <= numerator_c_negated[45:0];
+      s3_negative_c   <= numerator_c[46];
     end
     if (phase == 3'd2) begin
       s3_length_c <= length_c;
