@@ -883,20 +883,16 @@ module refine_scanner (
 
   logic [23:0]  lane_b;
   logic [23:0]  lane_c;
-  logic [33:0]  lane_base_even;
-  logic [33:0]  lane_base_odd;
   logic [23:0]  offset_b;
   logic [25:0]  offset_b3;
 
   // Plane of the words one and two stages ahead, copied from their context
   // to keep the context select off the adder paths
   always_ff @(posedge clk) begin
-    lane_b         <= entry_b[tag_entry[0]];
-    lane_c         <= entry_c[tag_entry[0]];
-    lane_base_even <= entry_base_even[tag_entry[0]];
-    lane_base_odd  <= entry_base_odd[tag_entry[0]];
-    offset_b       <= entry_b[tag_entry[1]];
-    offset_b3      <= entry_b3[tag_entry[1]];
+    lane_b    <= entry_b[tag_entry[0]];
+    lane_c    <= entry_c[tag_entry[0]];
+    offset_b  <= entry_b[tag_entry[1]];
+    offset_b3 <= entry_b3[tag_entry[1]];
   end
 
   assign run_b4 = {{8{lane_b[23]}}, lane_b, 2'b00};
@@ -905,10 +901,10 @@ module refine_scanner (
   always_ff @(posedge clk) begin
     if (tag_valid[1]) begin
       if (tag_first_region[1]) begin
-        row_base_even <= lane_base_even;
-        row_base_odd  <= lane_base_odd;
-        run_even      <= lane_base_even;
-        run_odd       <= lane_base_odd;
+        row_base_even <= entry_base_even[tag_entry[1]];
+        row_base_odd  <= entry_base_odd[tag_entry[1]];
+        run_even      <= entry_base_even[tag_entry[1]];
+        run_odd       <= entry_base_odd[tag_entry[1]];
       end else if (tag_first_row[1]) begin
         row_base_even <= row_base_even + run_c2;
         row_base_odd  <= row_base_odd + run_c2;
