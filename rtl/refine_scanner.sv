@@ -120,22 +120,17 @@ module refine_scanner (
   logic [2:0]   staging_flags;
 
   // Result writer
-  logic         writer_busy;
+  logic         writing;
   logic [1:0]   writer_step;
-  logic [5:0]   writer_slot;
-  logic [1:0]   writer_pass;
-  logic [15:0]  writer_a;
-  logic [23:0]  writer_b;
-  logic [23:0]  writer_c;
-  logic [2:0]   writer_flags;
 
   assign room          = in_flight < MAX_IN_FLIGHT;
   assign pick_scan     = staging_valid & room;
   assign pick_first    = ~staging_valid & first_full & room;
   assign solve_valid   = pick_scan | pick_first;
   assign solve_accept  = solve_valid & solve_ready;
-  assign result_ready  = ~writer_busy;
-  assign result_accept = result_valid & ~writer_busy & (in_flight != 5'd0);
+  assign writing       = result_valid & (in_flight != 5'd0);
+  assign result_ready  = (in_flight == 5'd0) | (writer_step == 2'd2);
+  assign result_accept = writing & (writer_step == 2'd2);
 
   always_comb begin
     if (staging_valid) begin
@@ -275,56 +270,43 @@ module refine_scanner (
   // Result writer: plane into record words 1 to 3
   // ==========================================================================
 
+  // The solver holds its result until it is taken, so the words are written
+  // straight from it. A result with no solve in flight is taken at once and
+  // dropped.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_busy  <= 1'b0;
-      writer_step  <= '0;
-      writer_slot  <= '0;
-      writer_pass  <= '0;
-      writer_a     <= '0;
-      writer_b     <= '0;
-      writer_c     <= '0;
-      writer_flags <= '0;
-      done_pass1   <= '0;
-      done_pass2   <= '0;
-      done_pass3   <= '0;
+      writer_step <= '0;
+      done_pass1  <= '0;
+      done_pass2  <= '0;
+      done_pass3  <= '0;
     end else begin
       if (start) begin
         done_pass1 <= '0;
         done_pass2 <= '0;
         done_pass3 <= '0;
       end
+      if (writing) begin
+        writer_step <= (writer_step == 2'd2) ? 2'd0 : writer_step + 2'd1;
+      end
       if (result_accept) begin
-        writer_busy  <= 1'b1;
-        writer_step  <= '0;
-        writer_slot  <= result_slot;
-        writer_pass  <= pass_tag[tag_read];
-        writer_a     <= result_a;
-        writer_b     <= result_b;
-        writer_c     <= result_c;
-        writer_flags <= result_flags;
-      end else if (writer_busy) begin
-        writer_step <= writer_step + 2'd1;
-        if (writer_step == 2'd2) begin
-          writer_busy <= 1'b0;
-          case (writer_pass)
-            2'd1:    done_pass1 <= done_pass1 + 6'd1;
-            2'd2:    done_pass2 <= done_pass2 + 6'd1;
-            default: done_pass3 <= done_pass3 + 6'd1;
-          endcase
-        end
+        case (pass_tag[tag_read])
+          2'd1:    done_pass1 <= done_pass1 + 6'd1;
+          2'd2:    done_pass2 <= done_pass2 + 6'd1;
+          default: done_pass3 <= done_pass3 + 6'd1;
+        endcase
       end
     end
   end
 
-  assign hi_write      = writer_busy;
-  assign hi_write_addr = {writer_slot, 1'b0, writer_step + 2'd1};
+  assign hi_write      = writing;
+  assign hi_write_addr = {result_slot, 1'b0, writer_step + 2'd1};
 
   always_comb begin
     case (writer_step)
-      2'd0:    hi_write_data = {13'd0, writer_flags, writer_a};
-      2'd1:    hi_write_data = {{8{writer_b[23]}}, writer_b};
-      default: hi_write_data = {{8{writer_c[23]}}, writer_c};
+      2'd0:    hi_write_data = {13'd0, result_flags, result_a};
+      2'd1:    hi_write_data = {{8{result_b[23]}}, result_b};
+      default: hi_write_data = {{8{result_c[23]}}, result_c};
     endcase
   end
 
