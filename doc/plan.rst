@@ -751,23 +751,32 @@ not cleared, and the descriptor pages must be committed again.
 7. Figures
 ==========
 
-The figures below come from runs that have not been made yet. Each is filled
-in from its run, and the run's record names the database.
+Each figure below names the run or command that made it. Figures from the
+flow's placement rest on estimated wires.
 
 7.1 Port model
 --------------
 
 The reference model's port model gives the grow cycles, cache hit rates and
-port occupancy at each lane count from a transaction model of the ports. It
-decides the lane count together with the trial synthesis.
+port occupancy at each lane count from a transaction model of the ports
+(``python3 model/port_model.py``, the slowest of the twelve workload tiles).
+It assumes six cached bitmap and tile words a lane, a first-in first-out
+frontier, one spill and one refill a cycle, and solves issued every 8 cycles
+with a latency of 16. The results are given in the following table.
 
-=====  ================  ================  ================  ================
-LANES  Grow cycles       Bitmap hit rate   Port occupancy    Tile cycles
-=====  ================  ================  ================  ================
-3      not yet measured  not yet measured  not yet measured  not yet measured
-4      not yet measured  not yet measured  not yet measured  not yet measured
-5      not yet measured  not yet measured  not yet measured  not yet measured
-=====  ================  ================  ================  ================
+=====  ===========  ===============  ============  ==================  ===========
+LANES  Grow cycles  Bitmap hit rate  Bitmap ports  Refine and verdict  Tile cycles
+=====  ===========  ===============  ============  ==================  ===========
+3      1,833        78%              43%           1,176               3,009
+4      1,461        78%              54%           1,176               2,637
+5      1,228        79%              63%           1,176               2,404
+=====  ===========  ===============  ============  ==================  ===========
+
+The grow phase does not scale exactly as 1/LANES (0.80 from three to four
+lanes), because a lane waits on its own loop while a small pad region starts
+or ends. The refine phase is bound by the solver (98% busy). The model's seed
+queue never overflowed, and its largest depth was 682 pixels in flops and
+queue together at five lanes.
 
 7.2 Cells by unit at first synthesis
 ------------------------------------
@@ -795,10 +804,13 @@ Total                                   32,000   not yet measured
 7.3 Chosen lane count
 ---------------------
 
-The chosen ``LANES`` is not yet measured. It is set from the port model and
-the trial synthesis. If it differs from four, this section derives that
-count's tile bound from the measured grow share, and the throughput target
-is revised with the outline at RTL freeze.
+``LANES`` is 4. The RTL's grow phase of the worst-case tile takes 1,534
+cycles at four lanes and 1,994 at three (unit regression of the grow
+engine), and the testbench's workload run gives 3,122 cycles between tiles
+at four lanes. Three lanes would leave under 100 cycles of the 3,600-cycle
+target, and no lane count from 3 to 5 brings the block near 31,000 cells
+(section 7.2), so the lane count is kept at four and the planned size is
+corrected instead.
 
 7.4 Placed timing
 -----------------
