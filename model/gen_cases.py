@@ -298,9 +298,26 @@ def edge_tiles(rng):
     add(0x76, Window(0, 20, 63, 23), Window(0, 18, 7, 19), Window(56, 24, 63, 25),
         (63, 21), (0, 18), (63, 25))
 
-    second = paint_tile(rng, [Part((48, 0), 0x77, vertical=True),
-                              Part((0, 50), 0x78, margin=1, body_width=12)])
-    return [(tile, descriptors), second]
+    second, second_descriptors = paint_tile(rng, [Part((48, 0), 0x77, vertical=True),
+                                                  Part((0, 50), 0x78, margin=1, body_width=12)])
+
+    # Three-pixel corner body whose weights 1, 1 and 2 give a determinant of
+    # exactly 8, so the solver normalizes a four-bit D. The slope is in x only,
+    # so a wrong slope also moves the height at the seed. The fourth pixel of
+    # the window lies below the band.
+    corner = {(30, 30): (1480, 1), (31, 30): (1481, 1), (30, 31): (1480, 2), (31, 31): (BOARD_HEIGHT, 15)}
+    for (x, y), (height, confidence) in corner.items():
+        second.heights[y][x] = height
+        second.confidences[y][x] = confidence
+    for window in (Window(26, 30, 28, 31), Window(33, 30, 35, 31)):
+        for y in range(window.y0, window.y1 + 1):
+            for x in range(window.x0, window.x1 + 1):
+                second.heights[y][x] = PAD_HEIGHT + rng.randint(-NOISE, NOISE)
+                second.confidences[y][x] = 15
+    second_descriptors.append(Descriptor(0x79, (30, 30), NOMINAL, Window(30, 30, 31, 31),
+                                         Window(26, 30, 28, 31), Window(33, 30, 35, 31), (27, 30), (34, 30),
+                                         BODY_BAND, PAD_BAND, LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT))
+    return [(tile, descriptors), (second, second_descriptors)]
 
 
 CASES = {
