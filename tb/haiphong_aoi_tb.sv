@@ -850,6 +850,21 @@ module haiphong_aoi_tb;
       fail("rst_n assertion did not clear m_axis_tvalid and s_axis_tready at once");
   end
 
+  // The clk domain leaves reset through two flops, so the registered stream
+  // outputs stay 0 at the first two clk edges after rst_n rises.
+  int clk_edges_released = 2;
+
+  always @(posedge rst_n)
+    clk_edges_released = 0;
+
+  always @(posedge clk)
+    if (rst_n && clk_edges_released < 2) begin
+      if (clk_reset_seen && (m_axis_tvalid || s_axis_tready))
+        fail($sformatf("clk edge %0d after rst_n rose: m_axis_tvalid %0b s_axis_tready %0b", clk_edges_released + 1,
+                       m_axis_tvalid, s_axis_tready));
+      clk_edges_released++;
+    end
+
   // AHB: idle slave, reset level and the two-cycle ERROR response
   property ahb_idle_okay;
     @(posedge hclk) disable iff (!hclk_reset_seen)
@@ -957,8 +972,74 @@ module haiphong_aoi_tb;
       if (known)
         break;
     end
+    if (decoy_enable)
+      load_decoys(page, tile);
     commit_page(page, tile_components(tile));
     commit_cycle[serial % 256] = cycle;
+  endtask
+
+  // ---- decoy components past the committed count ----
+  // The two components after the count get a one-pixel body with a full
+  // band on a pixel that no window of the tile covers. Components past the
+  // count are never read, so a decoy that grows shows up in PIXELS.
+  bit decoy_enable = 1'b0;
+
+  function automatic bit pixel_free(input int tile, input int x, input int y);
+    logic [31:0] word;
+    for (int c = 0; c < tile_components(tile); c++)
+      for (int w = 1; w <= 3; w++) begin
+        word = case_desc[tile * 128 + c * 8 + w];
+        if (x >= int'(word[5:0]) && x <= int'(word[17:12]) && y >= int'(word[11:6]) && y <= int'(word[23:18]))
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  task automatic load_decoys(input int page, input int tile);
+    logic [31:0] words [8];
+    logic [5:0]  x;
+    logic [5:0]  y;
+    int          found;
+    int          index;
+    int          ids [$];
+    int          slots [$];
+    found = 0;
+    for (int p = 0; p < 4096 && found < 2 && tile_components(tile) + found < 16; p++) begin
+      x = 6'((p * 37) % 64);
+      y = 6'(p / 64);
+      if (!pixel_free(tile, int'(x), int'(y)))
+        continue;
+      words[0] = {12'd0, y, x, 8'(8'hD0 + found)};
+      words[1] = {8'd0, y, x, y, x};
+      words[2] = words[1];
+      words[3] = words[1];
+      words[4] = {8'd0, y, x, y, x};
+      words[5] = {4'd0, 12'hFFF, 4'd0, 12'h000};
+      words[6] = {4'd0, 12'h000, 4'd0, 12'hFFF};
+      words[7] = 32'h0;
+      for (int w = 0; w < 8; w++) begin
+        index = page * 128 + (tile_components(tile) + found) * 8 + w;
+        if (!shadow_known[index] || shadow[index] !== words[w]) begin
+          ids.push_back(ahb_issue(1'b1, desc_addr(page, tile_components(tile) + found, w), words[w], 3'b010,
+                                  T_NONSEQ, 1'b1));
+          slots.push_back(index);
+          shadow[index]       = words[w];
+          shadow_known[index] = 1'b0;
+        end
+      end
+      found++;
+    end
+    if (found < 2 && tile_components(tile) + found < 16)
+      fail($sformatf("no free pixel for a decoy past component %0d of %s tile %0d", tile_components(tile) + found - 1,
+                     case_name, tile));
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (ahb_status[ids[i] % RESULTS] == ST_OKAY)
+        shadow_known[slots[i]] = 1'b1;
+      else if (!load_tolerant)
+        fail($sformatf("decoy write to page %0d word %0d got %s", page, slots[i] % 128,
+                       status_name(ahb_status[ids[i] % RESULTS])));
+    end
   endtask
 
   task automatic check_tile_registers_body(input int tile, input int serial);
@@ -1145,7 +1226,8 @@ module haiphong_aoi_tb;
     logic [31:0] spills;
     load_case(name);
     configure();
-    source_gap = gap;
+    source_gap   = gap;
+    decoy_enable = 1'b1;
     all_tiles(tiles);
     run_tiles(tiles);
     if (name == "spill") begin
