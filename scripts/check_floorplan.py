@@ -4,20 +4,28 @@
 # ----------------------------------------------------------------------------
 """Run under OpenROAD's Python:
 
-    openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
-    openroad -python scripts/check_floorplan.py --self-test FLOORPLAN.odb PLACED.odb
+    openroad -python scripts/check_floorplan.py [--global] FLOORPLAN.odb PLACED.odb
+    openroad -python scripts/check_floorplan.py --self-test [--global] FLOORPLAN.odb PLACED.odb
+
+--global marks a database from global placement, whose cells are not yet
+legal, so only the rows are held clear of the macro halos.
 
 The self-test damages copies of the placed database one way at a time and
-fails unless the check catches each damage."""
+fails unless the check catches each damage. A miss whose key stands in
+signoff/pending is printed as KNOWN and does not fail."""
 
 import os
 import re
+import subprocess
 import sys
 import tempfile
 
 import odb
 
-CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CONFIG = os.path.join(ROOT, "flow", "config.mk")
+PENDING = os.path.join(ROOT, "signoff", "pending")
+GRID_CHECK = os.path.join(ROOT, "scripts", "check_grid.tcl")
 UTILIZATION_TOLERANCE = 0.01
 EDGE_TOLERANCE = 1.0
 CHAINS = 32
@@ -58,6 +66,24 @@ def flow_settings():
     return settings
 
 
+# Own rows have a key without a colon; signoff's rows are left to signoff.
+def pending_keys(path=PENDING):
+    keys = {}
+    if not os.path.exists(path):
+        return keys
+    with open(path) as rows:
+        for number, line in enumerate(rows, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.match(r"(\S+)\s+(\S.*)$", line)
+            if not match:
+                raise ValueError(f"{path}:{number}: row without a reason: {line}")
+            if ":" not in match.group(1):
+                keys[match.group(1)] = match.group(2)
+    return keys
+
+
 def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
@@ -82,7 +108,8 @@ def check_utilization(block, settings, misses):
     target = float(settings["TARGET_UTILIZATION"])
     print(f"utilization at floorplan: {100 * utilization:.1f}% (target {100 * target:.0f}%)")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {100 * utilization:.1f}% is not within 1 point of {100 * target:.0f}%")
+        misses.append(("floorplan_utilization",
+                       f"utilization {100 * utilization:.1f}% is not within 1 point of {100 * target:.0f}%"))
 
 
 def find_macro(block, name):
@@ -91,18 +118,20 @@ def find_macro(block, name):
     return found[0] if len(found) == 1 else None
 
 
-def check_macros(block, misses):
+def check_macros(block, settings, misses):
     core = block.getCoreArea()
+    grid = block.getTech().getManufacturingGrid()
+    halo = float(settings["MACRO_HALO"]) * block.getDbUnitsPerMicron()
     macros = []
     for name, place, orientation in MACRO_PLAN:
         inst = find_macro(block, name)
         if inst is None:
-            misses.append(f"macro {name}: not found exactly once")
+            misses.append(("floorplan_macros", f"macro {name}: not found exactly once"))
             continue
         macros.append(inst)
         box = inst.getBBox()
         if inst.getOrient() != orientation:
-            misses.append(f"macro {name}: orientation {inst.getOrient()}, plan {orientation}")
+            misses.append(("floorplan_macros", f"macro {name}: orientation {inst.getOrient()}, plan {orientation}"))
         edge_ok = {
             "north": abs(box.yMax() - core.yMax()),
             "south": abs(box.yMin() - core.yMin()),
@@ -110,19 +139,78 @@ def check_macros(block, misses):
             "east": abs(box.xMax() - core.xMax()),
         }[place] <= EDGE_TOLERANCE * block.getDbUnitsPerMicron()
         if not edge_ok:
-            misses.append(f"macro {name}: not on the {place} core edge")
+            misses.append(("floorplan_macros", f"macro {name}: not on the {place} core edge"))
         if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
-            misses.append(f"macro {name}: not fixed ({inst.getPlacementStatus()})")
+            misses.append(("floorplan_macros", f"macro {name}: not fixed ({inst.getPlacementStatus()})"))
+        if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+                and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+            misses.append(("floorplan_macros", f"macro {name}: outside the core"))
+        x, y = inst.getLocation()
+        if x % grid or y % grid:
+            misses.append(("floorplan_macros", f"macro {name}: origin ({x}, {y}) off the {grid} dbu manufacturing grid"))
+    # Macros are fixed, so check_placement passes them over; overlap and
+    # spacing are judged here, with the halo between neighbours.
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             a, b = first.getBBox(), second.getBBox()
             if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
-                misses.append(f"macros {first.getName()} and {second.getName()} overlap")
+                misses.append(("floorplan_macros", f"macros {first.getName()} and {second.getName()} overlap"))
+            elif (a.xMin() < b.xMax() + halo and b.xMin() < a.xMax() + halo
+                  and a.yMin() < b.yMax() + halo and b.yMin() < a.yMax() + halo):
+                misses.append(("floorplan_macros", f"macros {first.getName()} and {second.getName()} closer than the halo"))
     return macros
 
 
-def check_halos(block, macros, settings, misses):
+def check_supplies(block, macros, misses):
+    """Every macro supply pin is on a supply net of its kind."""
+    pins = 0
+    for inst in macros:
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                misses.append(("floorplan_supply",
+                               f"macro {inst.getName()}: supply pin {iterm.getMTerm().getName()} not on a {kind} net"))
+    print(f"macro supply pins: {pins}")
+    if pins == 0:
+        misses.append(("floorplan_supply", "no macro supply pins found"))
+
+
+def check_grid(path, misses):
+    """check_power_grid on VDD and VSS, in a separate OpenROAD session."""
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", GRID_CHECK],
+                            env=dict(os.environ, CHECK_DB=path), capture_output=True, text=True)
+    verdicts = re.findall(r"^grid (\S+): (\S+)", result.stdout, re.M)
+    for net, verdict in verdicts:
+        print(f"power grid {net}: {verdict}")
+    if result.returncode != 0 or sorted(verdicts) != [("VDD", "connected"), ("VSS", "connected")]:
+        problems = [line for line in result.stdout.splitlines() if "PSM-" in line or "Error" in line]
+        misses.append(("floorplan_supply", f"check_power_grid failed (exit {result.returncode}): "
+                       + ("; ".join(problems[:3]) or result.stderr.strip()[-300:] or "no verdict")))
+
+
+def check_halos(block, macros, settings, legal, misses):
     halo = float(settings["MACRO_HALO"]) * block.getDbUnitsPerMicron()
+
+    def in_halo(box, macro):
+        keep_out = macro.getBBox()
+        return (box.xMax() > keep_out.xMin() - halo and box.xMin() < keep_out.xMax() + halo
+                and box.yMax() > keep_out.yMin() - halo and box.yMin() < keep_out.yMax() + halo)
+
+    rows = [row.getName() for row in block.getRows()
+            if any(in_halo(row.getBBox(), macro) for macro in macros)]
+    print(f"rows inside a macro halo: {len(rows)}")
+    if rows:
+        misses.append(("floorplan_halos", f"{len(rows)} rows inside a macro halo, first {rows[0]}"))
+
+    # Global placement overlaps the halos freely, so cells are judged only
+    # once they are legalized.
+    if not legal:
+        print("cells inside a macro halo: not judged before detailed placement")
+        return
     inside = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -130,14 +218,12 @@ def check_halos(block, macros, settings, misses):
             continue
         box = inst.getBBox()
         for macro in macros:
-            keep_out = macro.getBBox()
-            if (box.xMax() > keep_out.xMin() - halo and box.xMin() < keep_out.xMax() + halo
-                    and box.yMax() > keep_out.yMin() - halo and box.yMin() < keep_out.yMax() + halo):
+            if in_halo(box, macro):
                 inside.append(f"{inst.getName()} at {macro.getName()}")
                 break
     print(f"cells inside a macro halo: {len(inside)}")
     if inside:
-        misses.append(f"{len(inside)} cells inside a macro halo, first {inside[0]}")
+        misses.append(("floorplan_halos", f"{len(inside)} cells inside a macro halo, first {inside[0]}"))
 
 
 def pin_edge(block, bterm):
@@ -159,30 +245,30 @@ def check_pins(block, settings, misses):
             continue
         edge = pin_edge(block, bterm)
         if edge is None:
-            misses.append(f"pin {name}: not placed")
+            misses.append(("floorplan_pins", f"pin {name}: not placed"))
             continue
         for pattern, edges in PIN_PLAN:
             if re.match(pattern, name):
                 if edge not in edges:
-                    misses.append(f"pin {name}: on the {edge} edge, plan {' or '.join(sorted(edges))}")
+                    misses.append(("floorplan_pins", f"pin {name}: on the {edge} edge, plan {' or '.join(sorted(edges))}"))
                 break
         else:
-            misses.append(f"pin {name}: no interface in the plan")
+            misses.append(("floorplan_pins", f"pin {name}: no interface in the plan"))
         if name.startswith("s_axis_") and None not in north_gap:
             _, x, _ = bterm.getFirstPinLocation()
             if not north_gap[0].getBBox().xMax() <= x <= north_gap[1].getBBox().xMin():
-                misses.append(f"pin {name}: not in the gap between the even tile banks")
+                misses.append(("floorplan_pins", f"pin {name}: not in the gap between the even tile banks"))
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 if box.getTechLayer().getName() not in SIGNAL_LAYERS:
-                    misses.append(f"pin {name}: on {box.getTechLayer().getName()}")
+                    misses.append(("floorplan_pins", f"pin {name}: on {box.getTechLayer().getName()}"))
         checked += 1
     clock = block.findBTerm("clk")
     if clock is not None:
         _, x, y = clock.getFirstPinLocation()
         core = block.getCoreArea()
         if x > core.xMin() + core.dx() // 4 or y > core.yMin() + core.dy() // 4:
-            misses.append("pin clk: not in the southwest quarter")
+            misses.append(("floorplan_pins", "pin clk: not in the southwest quarter"))
     print(f"pins checked: {checked}")
 
 
@@ -221,7 +307,10 @@ def next_in_chain(net, scan_out):
 
 def chain_length(block, chain):
     """Flops from scan_in[chain] to scan_out[chain]."""
-    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    if scan_in is None or block.findBTerm(f"scan_out[{chain}]") is None:
+        return None
+    net = scan_in.getNet()
     flops = 0
     while net is not None and flops < 100000:
         found = next_in_chain(net, f"scan_out[{chain}]")
@@ -249,20 +338,20 @@ def check_scan(block, misses):
                 open_pins.append(inst.getName())
     print(f"scan flops: {scan}, plain flops: {len(plain)}, scan pins not stitched: {len(open_pins)}")
     if plain:
-        misses.append(f"{len(plain)} flops not replaced by scan flops, first {plain[0]}")
+        misses.append(("floorplan_scan", f"{len(plain)} flops not replaced by scan flops, first {plain[0]}"))
     if open_pins:
-        misses.append(f"{len(open_pins)} scan flops with open scan pins, first {open_pins[0]}")
+        misses.append(("floorplan_scan", f"{len(open_pins)} scan flops with open scan pins, first {open_pins[0]}"))
     if scan == 0:
-        misses.append("no scan flops")
+        misses.append(("floorplan_scan", "no scan flops"))
     lengths = [chain_length(block, chain) for chain in range(CHAINS)]
     print(f"scan chain lengths: {lengths}")
     for chain, length in enumerate(lengths):
         if length is None:
-            misses.append(f"scan chain {chain}: broken between scan_in and scan_out")
+            misses.append(("floorplan_scan", f"scan chain {chain}: broken between scan_in and scan_out"))
         elif length > MAX_CHAIN:
-            misses.append(f"scan chain {chain}: {length} flops, over {MAX_CHAIN}")
+            misses.append(("floorplan_scan", f"scan chain {chain}: {length} flops, over {MAX_CHAIN}"))
     if None not in lengths and sum(lengths) != scan:
-        misses.append(f"scan chains hold {sum(lengths)} of {scan} scan flops")
+        misses.append(("floorplan_scan", f"scan chains hold {sum(lengths)} of {scan} scan flops"))
 
 
 def check_layers(block, settings, misses):
@@ -271,28 +360,47 @@ def check_layers(block, settings, misses):
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         layer = tech.findLayer(settings.get(key, ""))
         if layer is None or layer.getRoutingLevel() not in allowed:
-            misses.append(f"{key} = {settings.get(key)} is outside Metal1 to Metal5")
+            misses.append(("floorplan_layers", f"{key} = {settings.get(key)} is outside Metal1 to Metal5"))
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
         for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
             if shape.getTechLayer() is not None and shape.getTechLayer().getName() not in SIGNAL_LAYERS:
-                misses.append(f"net {net.getName()}: wire on {shape.getTechLayer().getName()}")
+                misses.append(("floorplan_layers", f"net {net.getName()}: wire on {shape.getTechLayer().getName()}"))
                 break
 
 
-def check(floorplan_path, placed_path):
+def check(floorplan_path, placed_path, legal=True, grid=True):
     settings = flow_settings()
     misses = []
     floorplan = load(floorplan_path).getChip().getBlock()
     check_utilization(floorplan, settings, misses)
     block = load(placed_path).getChip().getBlock()
-    macros = check_macros(block, misses)
-    check_halos(block, macros, settings, misses)
+    macros = check_macros(block, settings, misses)
+    check_supplies(block, macros, misses)
+    if grid:
+        check_grid(placed_path, misses)
+    check_halos(block, macros, settings, legal, misses)
     check_pins(block, settings, misses)
     check_scan(block, misses)
     check_layers(block, settings, misses)
     return misses
+
+
+def verdict(misses, pending):
+    """Print each miss; return the keys that fail."""
+    failing = []
+    for key, text in misses:
+        if key in pending:
+            print(f"KNOWN {key}: {text} (pending: {pending[key]})")
+        else:
+            print(f"MISS {key}: {text}")
+            failing.append(key)
+    missed = {key for key, _ in misses}
+    for key in sorted(set(pending) - missed):
+        print(f"STALE {key}: nothing misses under this pending row, so it must be removed")
+        failing.append(key)
+    return failing
 
 
 # ---- Self-test --------------------------------------------------------------
@@ -310,12 +418,76 @@ def damage_pin(block):
     return "pin s_axis_tvalid"
 
 
+def move_macro(inst, x, y):
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+
+
 def damage_orientation(block):
     inst = find_macro(block, "u_tile0_odd")
     inst.setPlacementStatus("PLACED")
     inst.setOrient("R0")
     inst.setPlacementStatus("FIRM")
     return "macro u_tile0_odd: orientation"
+
+
+def damage_overlap(block):
+    below = find_macro(block, "u_visit_even").getBBox()
+    inst = find_macro(block, "u_visit_odd")
+    move_macro(inst, inst.getLocation()[0], below.yMax() - 1000)
+    return "overlap"
+
+
+def damage_off_grid(block):
+    inst = find_macro(block, "u_record_hi")
+    x, y = inst.getLocation()
+    move_macro(inst, x + 1, y)
+    return "macro u_record_hi: origin"
+
+
+def damage_outside(block):
+    inst = find_macro(block, "u_tile0_even")
+    x, y = inst.getLocation()
+    move_macro(inst, x - 20000, y)
+    return "macro u_tile0_even: outside the core"
+
+
+def damage_supply_pin(block):
+    inst = find_macro(block, "u_descriptors")
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() == "POWER":
+            iterm.disconnect()
+            return "supply pin"
+    raise RuntimeError("no macro supply pin to damage")
+
+
+def damage_grid(block):
+    """Drop the vias that join one macro's supply bars to the grid above."""
+    macro = find_macro(block, "u_seed_queue").getBBox()
+    removed = 0
+    for net in (block.findNet("VDD"), block.findNet("VSS")):
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    continue
+                via = box.getTechVia() or box.getBlockVia()
+                inside = (macro.xMin() <= box.xMin() and box.xMax() <= macro.xMax()
+                          and macro.yMin() <= box.yMin() and box.yMax() <= macro.yMax())
+                if inside and via.getBottomLayer().getName() == "Metal4":
+                    odb.dbSBox.destroy(box)
+                    removed += 1
+    if removed == 0:
+        raise RuntimeError("no macro grid via to damage")
+    return "check_power_grid failed"
+
+
+def damage_row(block):
+    macro = find_macro(block, "u_visit_even").getBBox()
+    row = next(iter(block.getRows()))
+    odb.dbRow_create(block, "damaged_row", row.getSite(), macro.xMax() + 1000, macro.yMin(),
+                     "R0", "HORIZONTAL", 10, row.getSite().getWidth())
+    return "rows inside a macro halo"
 
 
 def damage_halo(block):
@@ -328,7 +500,6 @@ def damage_halo(block):
 
 
 def damage_scan(block):
-    db = block.getDataBase()
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         if name.startswith("sg13g2_sdfrbpq_"):
@@ -337,35 +508,64 @@ def damage_scan(block):
     raise RuntimeError("no scan flop to damage")
 
 
-def self_test(floorplan_path, placed_path):
+def self_test(floorplan_path, placed_path, legal):
+    damages = [damage_pin, damage_orientation, damage_overlap, damage_off_grid, damage_outside,
+               damage_supply_pin, damage_grid, damage_row, damage_scan]
+    if legal:
+        damages.append(damage_halo)
+    else:
+        print("self-test damage_halo: not run, cells are judged only after detailed placement")
     failed = []
-    for damage in (damage_pin, damage_orientation, damage_halo, damage_scan):
+    for damage in damages:
         db = load(placed_path)
         expected = damage(db.getChip().getBlock())
         with tempfile.TemporaryDirectory() as folder:
             bad = os.path.join(folder, "bad.odb")
             odb.write_db(db, bad)
-            misses = check(floorplan_path, bad)
-        caught = [miss for miss in misses if expected in miss]
+            misses = check(floorplan_path, bad, legal, grid=damage is damage_grid)
+        caught = [text for _, text in misses if expected in text]
         print(f"self-test {damage.__name__}: {'caught' if caught else 'MISSED'} ({expected})")
         if not caught:
             failed.append(damage.__name__)
+
+    # A pending row turns its miss into a known one, and only its own.
+    db = load(placed_path)
+    damage_pin(db.getChip().getBlock())
+    damage_scan(db.getChip().getBlock())
+    with tempfile.TemporaryDirectory() as folder:
+        bad = os.path.join(folder, "bad.odb")
+        odb.write_db(db, bad)
+        misses = check(floorplan_path, bad, legal, grid=False)
+    failing = verdict(misses, {"floorplan_pins": "self-test row"})
+    known = "floorplan_pins" not in failing and "floorplan_scan" in failing
+    print(f"self-test pending: {'kept apart' if known else 'MISSED'} (known pins, unlisted scan)")
+    if not known:
+        failed.append("pending")
     return failed
 
 
 def main(arguments):
-    if arguments[:1] == ["--self-test"]:
-        failed = self_test(*arguments[1:3])
+    test = "--self-test" in arguments
+    legal = "--global" not in arguments
+    paths = [argument for argument in arguments if not argument.startswith("--")]
+    if len(paths) != 2:
+        print(__doc__)
+        return 1
+    if test:
+        failed = self_test(*paths, legal)
         if failed:
             print(f"FAIL: the check missed {', '.join(failed)}")
             return 1
         print("PASS: every damaged database failed the check")
         return 0
-    misses = check(*arguments[:2])
-    for miss in misses:
-        print(f"MISS {miss}")
-    print("FAIL" if misses else "PASS")
-    return 1 if misses else 0
+    pending = pending_keys()
+    misses = check(*paths, legal)
+    failing = verdict(misses, pending)
+    if failing:
+        print(f"FAIL: {', '.join(sorted(set(failing)))}")
+        return 1
+    print("PASS" + (" with known misses" if misses else ""))
+    return 0
 
 
 if __name__ == "__main__":
