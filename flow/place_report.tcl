@@ -13,7 +13,7 @@ set kit_rc  [read $rc_file]
 close $rc_file
 
 set report_file $::env(REPORTS_DIR)/3_place_late_release.rpt
-set report [open $report_file w]
+close [open $report_file w]
 
 foreach {label factor} {kit 1.00 late_release 1.12} {
     foreach line [split $kit_rc "\n"] {
@@ -21,38 +21,41 @@ foreach {label factor} {kit 1.00 late_release 1.12} {
         eval [regsub -- {-capacitance [0-9.eE+-]+} $line "-capacitance [expr {$value * $factor}]"]
     }
     estimate_parasitics -placement
+    set report [open $report_file a]
     foreach corner $::env(CORNERS) {
         set scene [sta::find_scene $corner]
         puts $report [format "%-13s %-5s setup WNS %8.3f ns  TNS %10.3f ns" $label $corner \
             [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
             [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
     }
+    puts $report "\n$label, slow corner: ten worst endpoints of each group"
+    close $report
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+        -format summary >> $report_file
 }
-close $report
 
 # ---- Worst paths, late release ----------------------------------------------
 
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report_file
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout cap slew} \
     >> $report_file
 
 # ---- Hold buffers -----------------------------------------------------------
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
 # Before the tree most hold misses are at the macro inputs. One
 # sg13g2_buf_2 adds about 45 ps at the fast corner, which sets the count.
 set buffer_delay 0.045
-set hold_endpoints 0
-set hold_buffers   0
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    incr hold_endpoints
-    incr hold_buffers [expr {int(ceil(-[$path slack] * 1e9 / $buffer_delay))}]
-}
 set report [open $report_file a]
-puts $report "\nfast hold: $hold_endpoints endpoints below zero, about $hold_buffers buffers of 45 ps"
+foreach corner $::env(CORNERS) {
+    set hold_endpoints 0
+    set hold_buffers   0
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        incr hold_endpoints
+        incr hold_buffers [expr {int(ceil(-[$path slack] * 1e9 / $buffer_delay))}]
+    }
+    puts $report "$corner hold: $hold_endpoints endpoints below zero, about $hold_buffers buffers of 45 ps"
+}
 close $report
-
-# ---- Kit values back --------------------------------------------------------
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
