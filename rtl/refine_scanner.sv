@@ -111,6 +111,8 @@ module refine_scanner (
 
   // Scan results waiting for the solver
   logic         staging_valid;
+  logic         staging_next;
+  logic [4:0]   staging_select;
   logic [244:0] staging_sums;
   logic [5:0]   staging_slot;
   logic         staging_pass3;
@@ -132,25 +134,16 @@ module refine_scanner (
   assign result_ready  = (in_flight == 5'd0) | (writer_step == 2'd2);
   assign result_accept = writing & (writer_step == 2'd2);
 
-  always_comb begin
-    if (staging_valid) begin
-      solve_slot       = staging_slot;
-      solve_pass       = staging_pass3 ? 2'd3 : 2'd2;
-      solve_sums       = staging_sums;
-      solve_prev_a     = staging_a;
-      solve_prev_b     = staging_b;
-      solve_prev_c     = staging_c;
-      solve_prev_flags = staging_flags;
-    end else begin
-      solve_slot       = {first_comp, first_kind};
-      solve_pass       = 2'd1;
-      solve_sums       = first_sums[244:0];
-      solve_prev_a     = '0;
-      solve_prev_b     = '0;
-      solve_prev_c     = '0;
-      solve_prev_flags = '0;
-    end
-  end
+  // The staging copies each select one group of solver inputs
+  assign solve_slot       = staging_select[0] ? staging_slot : {first_comp, first_kind};
+  assign solve_pass       = staging_select[0] ? (staging_pass3 ? 2'd3 : 2'd2) : 2'd1;
+  assign solve_prev_a     = staging_select[0] ? staging_a : '0;
+  assign solve_prev_b     = staging_select[1] ? staging_b : '0;
+  assign solve_prev_c     = staging_select[1] ? staging_c : '0;
+  assign solve_prev_flags = staging_select[1] ? staging_flags : '0;
+  assign solve_sums[89:0]    = staging_select[2] ? staging_sums[89:0]    : first_sums[89:0];
+  assign solve_sums[174:90]  = staging_select[3] ? staging_sums[174:90]  : first_sums[174:90];
+  assign solve_sums[244:175] = staging_select[4] ? staging_sums[244:175] : first_sums[244:175];
 
   // Pass of every solve in flight; results leave in order of entry.
   // A result with no solve in flight is taken and dropped. The solver's stage
@@ -1195,8 +1188,9 @@ module refine_scanner (
   logic [18:0]  step_z;
   logic [17:0]  step_iz;
   logic         step_valid;
-  logic         step_first_region;
-  logic         step_first_row;
+  logic [9:0]   step_enable;
+  logic [9:0]   step_clear;
+  logic [8:0]   step_row;
   logic         step_last;
   logic         step_entry;
 
@@ -1222,8 +1216,6 @@ module refine_scanner (
       cum_i  <= cum_i_old + 10'(pair_i);
       cum_z  <= cum_z_old + 23'(pair_z);
     end
-    step_first_region <= pair_first_region;
-    step_first_row    <= pair_first_row;
     step_last         <= pair_last;
     step_entry        <= pair_entry;
     step_s            <= pair_s;
@@ -1237,59 +1229,121 @@ module refine_scanner (
     step_uz           <= {10'd0, cum_z_old, 2'b00} + 35'(pair_kz);
   end
 
+  // Region start and row start, one copy per accumulator group. Each copy
+  // is kept apart so that no flop fans out to every adder bit.
+  for (genvar i = 0; i < 10; i++) begin : g_step_clear
+    (* keep *) always_ff @(posedge clk) step_clear[i] <= pair_first_region;
+  end
+
+  for (genvar i = 0; i < 10; i++) begin : g_step_enable
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_enable[i] <= 1'b0;
+      end else begin
+        step_enable[i] <= pair_valid;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_step_row
+    (* keep *) always_ff @(posedge clk) step_row[i] <= pair_first_row & ~pair_first_region;
+  end
+
   // ==========================================================================
   // Region accumulators; row-pair terms enter at the first word of a row
   // ==========================================================================
 
   logic [15:0]  acc_s;
   logic [22:0]  acc_u;
-  logic [22:0]  acc_v;
   logic [27:0]  acc_z;
-  logic [27:0]  acc_uu;
-  logic [27:0]  acc_vv;
-  logic [28:0]  acc_uv;
-  logic [34:0]  acc_uz;
-  logic [34:0]  acc_vz;
   logic [27:0]  acc_band;
   logic [15:0]  prior_s;
   logic [22:0]  prior_u;
-  logic [22:0]  prior_v;
   logic [27:0]  prior_z;
-  logic [27:0]  prior_uu;
-  logic [27:0]  prior_vv;
-  logic [28:0]  prior_uv;
-  logic [34:0]  prior_uz;
-  logic [34:0]  prior_vz;
   logic [27:0]  prior_band;
-  logic         row_start;
   logic         region_complete;
   logic         complete_entry;
 
-  assign prior_s    = step_first_region ? '0 : acc_s;
-  assign prior_u    = step_first_region ? '0 : acc_u;
-  assign prior_v    = step_first_region ? '0 : acc_v;
-  assign prior_z    = step_first_region ? '0 : acc_z;
-  assign prior_uu   = step_first_region ? '0 : acc_uu;
-  assign prior_vv   = step_first_region ? '0 : acc_vv;
-  assign prior_uv   = step_first_region ? '0 : acc_uv;
-  assign prior_uz   = step_first_region ? '0 : acc_uz;
-  assign prior_vz   = step_first_region ? '0 : acc_vz;
-  assign prior_band = step_first_region ? '0 : acc_band;
-  assign row_start  = step_first_row & ~step_first_region;
+  // Split accumulators: {high, low} plus a carry held for one cycle.
+  // The low half's carry enters the high half on the next step, and the
+  // hold copy adds the last carry, so the sum is exact when it is read.
+  logic [11:0]  acc_v_low;
+  logic [10:0]  acc_v_high;
+  logic [1:0]   acc_v_carry;
+  logic [13:0]  acc_uu_low;
+  logic [13:0]  acc_uu_high;
+  logic         acc_uu_carry;
+  logic [13:0]  acc_vv_low;
+  logic [13:0]  acc_vv_high;
+  logic [1:0]   acc_vv_carry;
+  logic [14:0]  acc_uv_low;
+  logic [13:0]  acc_uv_high;
+  logic [1:0]   acc_uv_carry;
+  logic [17:0]  acc_uz_low;
+  logic [16:0]  acc_uz_high;
+  logic         acc_uz_carry;
+  logic [17:0]  acc_vz_low;
+  logic [16:0]  acc_vz_high;
+  logic [1:0]   acc_vz_carry;
+
+  assign prior_s    = step_clear[0] ? '0 : acc_s;
+  assign prior_u    = step_clear[1] ? '0 : acc_u;
+  assign prior_z    = step_clear[2] ? '0 : acc_z;
+  assign prior_band = step_clear[3] ? '0 : acc_band;
 
   always_ff @(posedge clk) begin
-    if (step_valid) begin
+    if (step_enable[0]) begin
       acc_s    <= prior_s + 16'(step_s);
+    end
+    if (step_enable[1]) begin
       acc_u    <= prior_u + step_u;
-      acc_v    <= prior_v + 23'(step_i) + (row_start ? {6'd0, prior_s, 1'b0} : 23'd0);
+    end
+    if (step_enable[2]) begin
       acc_z    <= prior_z + 28'(step_z);
-      acc_uu   <= prior_uu + step_uu;
-      acc_vv   <= prior_vv + 28'(step_i) + (row_start ? prior_band : 28'd0);
+    end
+    if (step_enable[3]) begin
       acc_band <= prior_band + {18'd0, 8'(step_s) + 8'(step_i), 2'b00}
-                + (row_start ? {9'd0, prior_s, 3'b000} : 28'd0);
-      acc_uv   <= prior_uv + step_uv + (row_start ? {5'd0, prior_u, 1'b0} : 29'd0);
-      acc_uz   <= prior_uz + step_uz;
-      acc_vz   <= prior_vz + 35'(step_iz) + (row_start ? {6'd0, prior_z, 1'b0} : 35'd0);
+                + (step_row[4] ? {9'd0, prior_s, 3'b000} : 28'd0);
+    end
+
+    if (step_enable[4]) begin
+      {acc_v_carry, acc_v_low}   <= (step_clear[4] ? 14'd0 : 14'(acc_v_low))
+                                  + 14'(step_i) + (step_row[5] ? 14'({prior_s[10:0], 1'b0}) : 14'd0);
+      acc_v_high                 <= (step_clear[4] ? 11'd0 : acc_v_high + 11'(acc_v_carry))
+                                  + (step_row[0] ? {6'd0, prior_s[15:11]} : 11'd0);
+    end
+
+    if (step_enable[5]) begin
+      {acc_uu_carry, acc_uu_low} <= (step_clear[5] ? 15'd0 : 15'(acc_uu_low)) + 15'(step_uu[13:0]);
+      acc_uu_high                <= (step_clear[5] ? 14'd0 : acc_uu_high + 14'(acc_uu_carry))
+                                  + step_uu[27:14];
+    end
+
+    if (step_enable[6]) begin
+      {acc_vv_carry, acc_vv_low} <= (step_clear[6] ? 16'd0 : 16'(acc_vv_low))
+                                  + 16'(step_i) + (step_row[6] ? 16'(prior_band[13:0]) : 16'd0);
+      acc_vv_high                <= (step_clear[6] ? 14'd0 : acc_vv_high + 14'(acc_vv_carry))
+                                  + (step_row[1] ? prior_band[27:14] : 14'd0);
+    end
+
+    if (step_enable[7]) begin
+      {acc_uv_carry, acc_uv_low} <= (step_clear[7] ? 17'd0 : 17'(acc_uv_low))
+                                  + 17'(step_uv[14:0]) + (step_row[7] ? 17'({prior_u[13:0], 1'b0}) : 17'd0);
+      acc_uv_high                <= (step_clear[7] ? 14'd0 : acc_uv_high + 14'(acc_uv_carry))
+                                  + step_uv[28:15] + (step_row[2] ? {5'd0, prior_u[22:14]} : 14'd0);
+    end
+
+    if (step_enable[8]) begin
+      {acc_uz_carry, acc_uz_low} <= (step_clear[8] ? 19'd0 : 19'(acc_uz_low)) + 19'(step_uz[17:0]);
+      acc_uz_high                <= (step_clear[8] ? 17'd0 : acc_uz_high + 17'(acc_uz_carry))
+                                  + step_uz[34:18];
+    end
+
+    if (step_enable[9]) begin
+      {acc_vz_carry, acc_vz_low} <= (step_clear[9] ? 20'd0 : 20'(acc_vz_low))
+                                  + 20'(step_iz) + (step_row[8] ? 20'({prior_z[16:0], 1'b0}) : 20'd0);
+      acc_vz_high                <= (step_clear[9] ? 17'd0 : acc_vz_high + 17'(acc_vz_carry))
+                                  + (step_row[3] ? {6'd0, prior_z[27:17]} : 17'd0);
     end
   end
 
@@ -1437,13 +1491,13 @@ module refine_scanner (
     if (region_complete) begin
       hold_s     <= acc_s;
       hold_x     <= acc_u;
-      hold_y     <= acc_v;
+      hold_y     <= {acc_v_high + 11'(acc_v_carry), acc_v_low};
       hold_z     <= acc_z;
-      hold_xx    <= acc_uu;
-      hold_yy    <= acc_vv;
-      hold_xy    <= acc_uv;
-      hold_xz    <= acc_uz;
-      hold_yz    <= acc_vz;
+      hold_xx    <= {acc_uu_high + 14'(acc_uu_carry), acc_uu_low};
+      hold_yy    <= {acc_vv_high + 14'(acc_vv_carry), acc_vv_low};
+      hold_xy    <= {acc_uv_high + 14'(acc_uv_carry), acc_uv_low};
+      hold_xz    <= {acc_uz_high + 17'(acc_uz_carry), acc_uz_low};
+      hold_yz    <= {acc_vz_high + 17'(acc_vz_carry), acc_vz_low};
       hold_dx    <= entry_end_dx[complete_entry];
       hold_dy    <= entry_end_dy[complete_entry];
       hold_slot  <= entry_slot[complete_entry];
@@ -1492,15 +1546,35 @@ module refine_scanner (
   assign hold_entry = {hold_flags, hold_c, hold_b, hold_a, hold_pass3, hold_slot,
                        hold_yz, hold_xz, hold_xy, hold_yy, hold_xx, hold_z, hold_y, hold_x, hold_s};
 
+  always_comb begin
+    if (start) begin
+      staging_next = 1'b0;
+    end else if (hold_move) begin
+      staging_next = 1'b1;
+    end else if (scan_accept) begin
+      staging_next = 1'b0;
+    end else begin
+      staging_next = staging_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging_valid <= 1'b0;
-    end else if (start) begin
-      staging_valid <= 1'b0;
-    end else if (hold_move) begin
-      staging_valid <= 1'b1;
-    end else if (scan_accept) begin
-      staging_valid <= 1'b0;
+    end else begin
+      staging_valid <= staging_next;
+    end
+  end
+
+  // Copies of the staging flag for the solver input selects, kept apart so
+  // that the control flag drives only the handshake
+  for (genvar i = 0; i < 5; i++) begin : g_staging_select
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        staging_select[i] <= 1'b0;
+      end else begin
+        staging_select[i] <= staging_next;
+      end
     end
   end
 
