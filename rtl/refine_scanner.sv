@@ -365,6 +365,11 @@ module refine_scanner (
   logic [25:0]  triple_b;
   logic [25:0]  triple_c;
   logic [33:0]  base_sum;
+  logic [16:0]  base_low;
+  logic [16:0]  base_high;
+  logic [1:0]   base_carry;
+  logic [33:0]  base_term_b;
+  logic [33:0]  base_term_c;
   logic [33:0]  step_b;
   logic [33:0]  step_c;
   logic [1:0]   digit_x;
@@ -578,6 +583,20 @@ module refine_scanner (
     endcase
   end
 
+  // The plane start is kept as two halves and a carry. The last step
+  // subtracts, as the sum of the inverted terms plus two, and the carry
+  // is resolved in step 5.
+  always_comb begin
+    case (setup_step)
+      3'd1:    begin base_term_b = step_b;       base_term_c = step_c;       end
+      3'd2:    begin base_term_b = step_b << 2;  base_term_c = step_c << 2;  end
+      3'd3:    begin base_term_b = step_b << 4;  base_term_c = step_c << 4;  end
+      default: begin base_term_b = ~(step_b << 6); base_term_c = ~(step_c << 6); end
+    endcase
+  end
+
+  assign base_sum = {base_high, base_low};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_busy  <= 1'b0;
@@ -607,7 +626,7 @@ module refine_scanner (
       end else if (setup_busy) begin
         // The set-up runs ahead and waits at its last step until the
         // region in its context has left the pipeline
-        if (setup_step != 3'd5) begin
+        if (setup_step != 3'd6) begin
           setup_step <= setup_step + 3'd1;
         end else if (~entry_busy[setup_entry]) begin
           setup_busy               <= 1'b0;
@@ -641,19 +660,18 @@ module refine_scanner (
           start_dy <= {1'b0, setup_y0[5:1], 1'b0} - {1'b0, setup_seed_y};
           triple_b <= {{2{setup_b[23]}}, setup_b} + {setup_b[23], setup_b, 1'b0};
           triple_c <= {{2{setup_c[23]}}, setup_c} + {setup_c[23], setup_c, 1'b0};
-          base_sum <= {10'd0, setup_a, 8'd0};
+          base_low   <= {setup_a[8:0], 8'd0};
+          base_high  <= {10'd0, setup_a[15:9]};
+          base_carry <= '0;
         end
-        3'd1: begin
-          base_sum <= base_sum + step_b + step_c;
+        3'd1, 3'd2, 3'd3, 3'd4: begin
+          {base_carry, base_low} <= 19'(base_low) + 19'(base_term_b[16:0]) + 19'(base_term_c[16:0])
+                                  + ((setup_step == 3'd4) ? 19'd2 : 19'd0);
+          base_high              <= base_high + 17'(base_carry) + base_term_b[33:17] + base_term_c[33:17];
         end
-        3'd2: begin
-          base_sum <= base_sum + (step_b << 2) + (step_c << 2);
-        end
-        3'd3: begin
-          base_sum <= base_sum + (step_b << 4) + (step_c << 4);
-        end
-        3'd4: begin
-          base_sum <= base_sum - (step_b << 6) - (step_c << 6);
+        3'd5: begin
+          base_high  <= base_high + 17'(base_carry);
+          base_carry <= '0;
         end
         default: begin
         end
@@ -662,7 +680,7 @@ module refine_scanner (
   end
 
   always_ff @(posedge clk) begin
-    if (setup_busy & (setup_step == 3'd5) & ~entry_busy[setup_entry]) begin
+    if (setup_busy & (setup_step == 3'd6) & ~entry_busy[setup_entry]) begin
       entry_x0[setup_entry]        <= setup_x0;
       entry_y0[setup_entry]        <= setup_y0;
       entry_x1[setup_entry]        <= setup_x1;
