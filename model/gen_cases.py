@@ -317,6 +317,25 @@ def edge_tiles(rng):
     second_descriptors.append(Descriptor(0x79, (30, 30), NOMINAL, Window(30, 30, 31, 31),
                                          Window(26, 30, 28, 31), Window(33, 30, 35, 31), (27, 30), (34, 30),
                                          BODY_BAND, PAD_BAND, LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT))
+
+    # Steep body whose last pixel lies about 4,104 steps below the pass-1
+    # plane, so its pass-2 weight is 0 only when the threshold compare sees
+    # the residual bits above 4,095. The rest of the window lies below the band.
+    slope = 218
+    for y in range(2, 13):
+        for x in range(16, 46):
+            height = 100 + slope * (x - 16)
+            second.heights[y][x] = height if x < 35 else 0
+            second.confidences[y][x] = 15
+    second.heights[7][35] = 53
+    for window in (Window(18, 14, 20, 15), Window(40, 14, 42, 15)):
+        for y in range(window.y0, window.y1 + 1):
+            for x in range(window.x0, window.x1 + 1):
+                second.heights[y][x] = PAD_HEIGHT + rng.randint(-NOISE, NOISE)
+                second.confidences[y][x] = 15
+    second_descriptors.append(Descriptor(0x7A, (16, 7), NOMINAL, Window(16, 2, 45, 12),
+                                         Window(18, 14, 20, 15), Window(40, 14, 42, 15), (19, 14), (41, 14),
+                                         (50, 4095), PAD_BAND, LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT))
     return [(tile, descriptors), (second, second_descriptors)]
 
 
