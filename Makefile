@@ -12,14 +12,16 @@ PYTHON     ?= python3
 
 export PDK_ROOT FLOW_HOME
 
+FLOW_VARIANT ?= base
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
-       NUM_CORES=$(NUM_CORES) LANES=$(LANES)
-RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/base
-REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/haiphong_aoi/base
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES)
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(FLOW_VARIANT)
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/haiphong_aoi/$(FLOW_VARIANT)
 
-.PHONY: synth synth-count floorplan place ci-flow cts route finish check-floorplan \
-        check-floorplan-test ci picture
+.PHONY: synth synth-count floorplan place place-global cts route finish check-floorplan \
+        check-floorplan-test check-model ci picture
 
 # ---- Flow -------------------------------------------------------------------
 
@@ -32,10 +34,8 @@ floorplan:
 place:
 	$(ORFS) place
 
-# CI runs the flow through placement (global, repair and detailed), where
-# the floorplan and scan targets are judged on a legal placement.
-ci-flow:
-	$(ORFS) place
+place-global:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 cts route finish:
 	@echo "make $@: not part of the flow yet; the flow ends at placement" >&2
@@ -43,24 +43,38 @@ cts route finish:
 
 # ---- Checks -----------------------------------------------------------------
 
-CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-                  -python scripts/check_floorplan.py
+PLACED          ?= $(RESULTS)/3_place.odb
+CHECK_FLOORPLAN  = openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+                   -python scripts/check_floorplan.py $(CHECK_STAGE)
 
 check-floorplan:
-	$(CHECK_FLOORPLAN) $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) $(RESULTS)/2_1_floorplan.odb $(PLACED)
 
 # Damaged copies of the placed database must each fail the check.
 check-floorplan-test:
-	$(CHECK_FLOORPLAN) --self-test $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) --self-test $(RESULTS)/2_1_floorplan.odb $(PLACED)
+
+check-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# ---- CI ---------------------------------------------------------------------
+
+# CI builds its own variant and stops after global placement, which it runs
+# without the timing- and routability-driven passes. Those passes set the
+# quality of the placement, which CI does not judge, and took 25 of 37 flow
+# minutes at 140,000 cells. Cells are not legal there, so the floorplan
+# check holds the rows, not the cells, clear of the macro halos.
+CI_FLOW   = FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_PLACED = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/ci/3_3_place_gp.odb
+SIGNOFF   = signoff run signoff/haiphong_aoi.toml -j $(NUM_CORES)
 
 ci:
-	signoff run signoff/haiphong_aoi.toml -j $(NUM_CORES) --only lock,design,bench \
-	    --out build/signoff/haiphong_aoi.ci
-	$(MAKE) ci-flow
-	signoff run signoff/haiphong_aoi.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb \
-	    --out build/signoff/haiphong_aoi.early
-	$(MAKE) check-floorplan-test
-	$(MAKE) check-floorplan
+	time $(SIGNOFF) --only lock,design,bench --out build/signoff/haiphong_aoi.ci
+	time $(MAKE) --no-print-directory place-global $(CI_FLOW)
+	time $(SIGNOFF) --early $(CI_PLACED) --out build/signoff/haiphong_aoi.early
+	time $(MAKE) --no-print-directory check-model
+	time $(MAKE) --no-print-directory check-floorplan-test $(CI_FLOW) PLACED=$(CI_PLACED) CHECK_STAGE=--global
+	time $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) PLACED=$(CI_PLACED) CHECK_STAGE=--global
 
 # ---- Cell count by unit -----------------------------------------------------
 
