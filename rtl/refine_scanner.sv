@@ -1426,6 +1426,8 @@ module refine_scanner (
   logic         mul_valid;
   logic [34:0]  mul_held;
   logic [6:0]   mul_factor;
+  logic [6:3]   mul_factor_high;
+  logic [6:0]   factor_next;
   logic [2:0]   mul_held_dest;
   logic         part_valid;
   logic [34:0]  part_low;
@@ -1464,20 +1466,27 @@ module refine_scanner (
   end
 
   // Factor dy for steps 0, 2, 4 and 7, dx otherwise
+  assign factor_next = (hold_step[2:0] == 3'd0 || hold_step[2:0] == 3'd2 || hold_step[2:0] == 3'd4
+                        || hold_step[2:0] == 3'd7) ? hold_dy : hold_dx;
+
+  // Copy of the upper factor bits for the low half of the upper partial
+  // product, kept apart to halve the load on each factor flop
+  for (genvar i = 3; i < 7; i++) begin : g_factor_high
+    (* keep *) always_ff @(posedge clk) mul_factor[i] <= factor_next[i];
+    (* keep *) always_ff @(posedge clk) mul_factor_high[i] <= factor_next[i];
+  end
+
   always_ff @(posedge clk) begin
-    mul_held      <= mul_operand;
-    mul_held_dest <= mul_dest;
-    case (hold_step[2:0])
-      3'd0, 3'd2, 3'd4, 3'd7: mul_factor <= hold_dy;
-      default:                mul_factor <= hold_dx;
-    endcase
+    mul_held        <= mul_operand;
+    mul_held_dest   <= mul_dest;
+    mul_factor[2:0] <= factor_next[2:0];
     part_low  <= (mul_factor[0] ? mul_held : 35'd0)
                + (mul_factor[1] ? {mul_held[33:0], 1'b0} : 35'd0)
                + (mul_factor[2] ? {mul_held[32:0], 2'b00} : 35'd0);
-    part_high <= (mul_factor[3] ? mul_held : 35'd0)
-               + (mul_factor[4] ? {mul_held[33:0], 1'b0} : 35'd0)
-               + (mul_factor[5] ? {mul_held[32:0], 2'b00} : 35'd0)
-               - (mul_factor[6] ? {mul_held[31:0], 3'b000} : 35'd0);
+    part_high <= (mul_held & {{18{mul_factor[3]}}, {17{mul_factor_high[3]}}})
+               + ({mul_held[33:0], 1'b0} & {{18{mul_factor[4]}}, {17{mul_factor_high[4]}}})
+               + ({mul_held[32:0], 2'b00} & {{18{mul_factor[5]}}, {17{mul_factor_high[5]}}})
+               - ({mul_held[31:0], 3'b000} & {{18{mul_factor[6]}}, {17{mul_factor_high[6]}}});
     part_dest <= mul_held_dest;
   end
 
