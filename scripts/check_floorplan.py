@@ -327,14 +327,20 @@ def check_scan(block, misses):
     plain = []
     scan = 0
     open_pins = []
+    # Before repair the scan enable is one net of every scan flop, so its
+    # port is traced once per net.
+    enable_ports = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if re.match(r"sg13g2_df", master):
             plain.append(inst.getName())
         elif re.match(r"sg13g2_sdf", master):
             scan += 1
-            if port_behind_buffers(inst.findITerm("SCE").getNet()) != "scan_en" \
-                    or inst.findITerm("SCD").getNet() is None:
+            enable = inst.findITerm("SCE").getNet()
+            key = enable.getId() if enable is not None else None
+            if key not in enable_ports:
+                enable_ports[key] = port_behind_buffers(enable)
+            if enable_ports[key] != "scan_en" or inst.findITerm("SCD").getNet() is None:
                 open_pins.append(inst.getName())
     print(f"scan flops: {scan}, plain flops: {len(plain)}, scan pins not stitched: {len(open_pins)}")
     if plain:
