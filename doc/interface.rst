@@ -373,6 +373,9 @@ the following:
 * When ``hresetn`` is asserted during a transfer, the transfer is lost. If
   the ``clk`` side had already done it, its effect stays, and it is never
   done again after the release.
+* The ``clk`` domain leaves reset at the second or third ``clk`` edge after
+  ``rst_n`` rises, so ``s_axis_tready`` and ``m_axis_tvalid`` are still 0 at
+  the first two edges.
 * On the height stream, the first beat accepted after ``rst_n`` is beat 0
   of a tile. ``s_axis_tready`` rises after the release without waiting for
   the bitmap clear.
