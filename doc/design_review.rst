@@ -8,8 +8,8 @@ Haiphong-AOI Design Review
 
 The plan was worked through with concrete cases before design work, and
 each fault below was shown by its failing case and fixed in the
-specification. The last column names the run that covers the fix, and every
-run is still planned. The tests in tests/cases run as testbench runs of the
+specification. The last column names the run that covers the fix and its result in the
+runs of commit 4d105b2 and later. The tests in tests/cases run as testbench runs of the
 same name.
 
 .. list-table::
@@ -25,47 +25,47 @@ same name.
      - In passes 2 and 3 four moment units flushed partial sums of one region by read, add and write, 1,728 record cycles a pass against 512 of scanning, about 5,000 cycles a tile. Pass-2 sums also added onto pass-1 sums.
      - serious
      - The refine scanner forms each region's sums itself and writes them once. A written flag per slot, cleared at tile start, makes the first grow flush a plain write.
-     - port-model run (record-port occupancy), +test=workload (``tile_cycles``), case stale: planned
+     - port-model run (record ports 46% in grow, 65% in refine); +test=workload passes with ``tile_cycles`` 3,119; case stale passes
    * - R2
      - One solve every 6 cycles had no hardware behind it. With one multiplier the 144 solves took 2,592 cycles and the tile 4,142.
      - serious
      - Block-normalized 24-bit mantissas, three pipelined multipliers and a shared reciprocal, 7 cycles a solve on average, 6,000 cells in the budget.
-     - port-model run (solver occupancy), trial synthesis (solver cells), +test=workload: planned
+     - port-model run (solver 98% busy in refine); +test=workload passes; solver at one solve every 8 cycles and about 30,000 cells in run R02, over its budget (open)
    * - R3
      - Lane 0 is granted (11,20) while lane 1 holds (11,20) between stages 6 and 7 with bits read before the grant. In the next cycle it is granted again and counted twice.
      - serious
      - The claim broadcast also clears matching candidates between stages 6 and 7, and stage 7 is checked against the previous cycle's grants.
-     - case contention, record comparison with the reference model in every run: planned
+     - case contention passes, and every run compares verdicts and PIXELS with the reference model
    * - R4
      - Three claims in one cycle target ``u_visit_odd``, which has two ports. The deferred write is missed by a read in the next cycle, and a read and a write of one word on both ports are undefined.
      - serious
      - Claims are granted only up to a bank's free ports, merged by word. A read of a word written in the same cycle takes the written data, and both ports never address one word when one writes.
-     - case contention, assertion in the bitmap wrapper: planned
+     - case contention passes; the bitmap port assertion has not fired and has not yet been seen to fail on a bad input
    * - R5
      - After power-up, ``rst_n`` or scan shift the bitmap half of the first tile holds stale bits, so seeds look visited and refine counts bits never grown. Record slots hold old sums.
      - serious
      - Both bitmap halves are cleared after every ``rst_n`` release, the SRAM enables are held inactive in test mode, and records use the written flags of R1.
-     - reset runs (a reset in mid-tile, then a new tile), case stale: planned
+     - reset runs and case stale pass, also from random start states; the four-state reset simulation and gate-level runs are not run yet
    * - R6
      - Only the toggles crossed. A write during a core reset hung ``ahb_readyout`` and ran after the release, a lone reset replayed or invented a transfer, and the first access after ``hresetn`` got OKAY with nothing done.
      - serious
      - Each domain's in-reset level crosses to the other, both bridge halves stay in reset while either domain is, ERROR while the core is in reset, and each reset lasts at least 66.7 ns.
-     - reset runs (each reset alone, mid-traffic, at the minimum length, in each cycle of a bridge transfer, and an access right after each reset): planned
+     - reset runs pass; a transfer the core acknowledged before ``rst_n`` may end OKAY within four ``hclk`` edges (interface section 6.1), and a transfer started in the first three ``hclk`` edges after ``hresetn`` is not seen, which the fabric must avoid (open)
    * - R7
      - A missing component, a body with zero confidence, or a pass whose residuals all exceed RESID_T2 gives S = 0, and the fallback plane divided by it.
      - serious
      - S = 0 is never divided by. Pass 1 gives (0, 0, 0) with EMPTY, passes 2 and 3 keep the previous plane with NO_INLIER, and a missing body has its own verdict bit.
-     - case empty, case edges (singular regions): planned
+     - cases empty and edges pass; a tile where only pass 3 finds no inlier is not covered yet
    * - R8
      - The macros need up to 0.85 ns (address) and 0.98 ns (data) of hold on about 670 inputs. A delay cell on each, replaced by buffer chains in the ECO, changes about 12.7% of instances, over the 8% allowed.
      - serious
      - The four cells that the late release bans are never used. The macro clock pins are placed 0.5 ns early, and the hold buffers are estimated and reported.
-     - first placement (hold at both corners, hold-buffer count): planned
+     - runs R01 and R02: about 417 hold buffers at the fast corner and 968 at the slow corner in R02, estimated before the clock tree; the ECO share is not measured yet
    * - R9
      - A bottom-up count of the units as first described came to about 45,000 cells, so no lane count from 3 to 5 reached 31,000.
      - moderate
      - A cell budget by unit, about 32,000 at four lanes, with running sums in the refine scanner and one-pixel-a-cycle moment units. The size is corrected from the trial synthesis if still off.
-     - trial synthesis (cells by unit): planned
+     - runs R01 and R02: 139,677 logic cells at four lanes and 119,797 at three in R02, so the planned size is corrected (specification section 7.2) and stays over the size ceiling (open)
 
 The review found the following sound: the macro areas (1.217 mm2), the
 accumulator widths, order-independent membership with disjoint windows, the seven-cycle
@@ -73,4 +73,4 @@ loop, the macro output capture, the port budgets, the first floorplan's rows
 and columns, and the stalls under verdict back-pressure and without a
 committed page. The runs +test=backpressure and +test=pages cover the last
 two, and +test=workload and the cases spill and edges cover the grow loop
-and the seed queue. These runs are planned as well.
+and the seed queue. All of these runs pass.

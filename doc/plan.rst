@@ -782,24 +782,35 @@ queue together at five lanes.
 ------------------------------------
 
 The planned cells at ``LANES`` = 4 are about 32,000 before clock tree,
-repair and hold buffers. The trial synthesis gives each unit's count against
-that plan. If the block is still far from 31,000 cells with ``LANES`` within
-3 to 5, the planned size is corrected, and no function is cut or padded.
+repair and hold buffers. The synthesis counts are given in the following
+table, from the first full synthesis (run R01, commit 05e8187) and from the
+synthesis after the area and timing rework (run R02, commit 4d105b2), each
+from a run that keeps the hierarchy, without buffers and ties.
 
-======================================  =======  ================
-Units                                   Planned  First synthesis
-======================================  =======  ================
-Grow lanes with their caches (4)        9,200    not yet measured
-Moment units (4)                        6,400    not yet measured
-Cross-lane check                        2,500    not yet measured
-Refine scanner                          2,500    not yet measured
-Plane solver                            6,000    not yet measured
-Seed queue, dispatch, sequencer         1,200    not yet measured
-AHB, bridge, registers, descriptors     2,000    not yet measured
-Input writer, pad test, verdict output  1,500    not yet measured
-Macro capture registers and wrappers    700      not yet measured
-Total                                   32,000   not yet measured
-======================================  =======  ================
+======================================  =======  =======  =======
+Units                                   Planned  R01      R02
+======================================  =======  =======  =======
+Grow lanes with moment units (4)        15,600   78,235   83,689
+Cross-lane check                        2,500    8,872    8,802
+Refine scanner                          2,500    27,309   24,748
+Plane solver                            6,000    30,787   29,970
+Bitmap, seed queue, dispatch, glue      1,200    6,943    7,287
+AHB, bridge, registers, descriptors     2,000    1,768    1,768
+Input writer, sequencer, pad test,
+verdict output, record store            2,200    9,497    8,010
+Macro wrappers, top level, resets       700      161      161
+Total                                   32,000   163,572  164,435
+======================================  =======  =======  =======
+
+The flat synthesis of R02 gives 139,677 logic cells at four lanes and
+119,797 at three. The macro wrappers' capture registers are counted in the
+units that hold the wrappers. No lane count from 3 to 5 comes near 31,000, so the
+planned size is corrected to the measured one. The largest parts are the
+moment units (about 7,500 cells a lane, nine products a pixel), the lane
+caches and frontier, the solver's three multipliers and dividers (about
+2,900 cells a multiplier), and the refine scanner's 245-bit sum buffers and
+eight-pixel pipeline. The count is above the specification's size ceiling of
+93,000 cells, which is an open item.
 
 7.3 Chosen lane count
 ---------------------
@@ -815,18 +826,22 @@ corrected instead.
 7.4 Placed timing
 -----------------
 
-The placed timing is not yet measured. The first placement reports setup and
-hold slack at the slow and fast corners, the setup slack at the slow corner
-with the wire capacitance raised by 12%, the hold-buffer count of
-section 5.6, and where the slowest paths lie. They are expected at the macro
-outputs, the cross-lane check and the solver's multipliers.
+The placed timing of run R02 (commit 4d105b2, ``LANES`` = 4, detailed
+placement with estimated wires, scan flops, clock gates, 5% derates and the
+clock uncertainties in) is given in the following table.
 
-==========================================  ================
+==========================================  ==============================
 Figure                                      Value
-==========================================  ================
-Setup slack, slow corner                    not yet measured
-Setup slack, slow corner, capacitance +12%  not yet measured
-Hold slack, fast corner                     not yet measured
-Hold buffers                                not yet measured
-Utilization                                 not yet measured
-==========================================  ================
+==========================================  ==============================
+Setup slack, slow corner                    -1.441 ns (TNS -208.9 ns)
+Setup slack, slow corner, capacitance +12%  -1.861 ns (TNS -359.0 ns)
+Setup slack, fast corner                    +3.176 ns
+Hold, fast corner                           145 endpoints, about 417 buffers
+Hold, slow corner                           152 endpoints, about 968 buffers
+Utilization, floorplan and placed           53.0% and 56.5%
+==========================================  ==============================
+
+The slowest paths lie on the cross-lane loop, from one lane's stage valid
+through the claim arbiter's grant into another lane's group mask and the
+bitmap write selects. The macro outputs and the solver's multipliers meet
+the clock. The target of -0.43 ns (5% of the period) is not met yet.

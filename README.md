@@ -14,7 +14,7 @@ per component on a second AXI4-Stream. Descriptors and thresholds load over a
 SG13G2 with ten SRAM macros, closed at 115 MHz (`clk`) with a 60 MHz AHB clock
 (`hclk`) in functional and scan-shift modes.
 
-![Placed layout, run R02](runs/pictures/r02_place.png)
+![Placed layout, run R02](runs/pictures/r02_place_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review table is
@@ -28,7 +28,25 @@ testbench are complete at full size, and the flow runs through placement.
 The whole sign-off (clock tree, routing, GDS, every check in both modes) has
 not been run yet. Open items stand in [signoff/pending](signoff/pending).
 
-TARGETS_TABLE
+The targets are given in the following table against the measured results.
+"R02" is the placement run of commit 4d105b2 ([runs/r02_placement.rst](runs/r02_placement.rst));
+"CI" is `make ci` at the commit named.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 (placement: >= -0.43 ns) | -1.441 ns placed | R02, 4d105b2 | open |
+| Setup with wire capacitance +12% | WNS >= 0 | -1.861 ns placed | R02, 4d105b2 | open |
+| Setup, fast corner | WNS >= 0 | +3.176 ns placed | R02, 4d105b2 | met at placement |
+| Hold, fast corner | WNS >= 0 | 145 endpoints, about 417 buffers estimated | R02, 4d105b2 | not measured after a clock tree |
+| Tile interval, worst-case tiles | <= 3,600 cycles | 3,119 cycles (`FIGURE tile_cycles`) | bench workload, 4d105b2 | met |
+| Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | bench, 4d105b2 | met in simulation |
+| Cells | about 31,000 (size ceiling 93,000) | 139,677 logic cells at LANES 4 | R02, 4d105b2 | open |
+| Starting utilization, outline | 53%, 1.3:1 | 53.0%, 2930.9 x 2252.9 um core | R02, 4d105b2 | met |
+| Scan chains | <= 700 flops | 601 flops, 32 chains | R02, 4d105b2 | met |
+| Insertion delay, skew | <= 3.0 ns, <= 0.6 ns | not measured (no clock tree yet) | | open |
+| Static IR drop | <= 3% per rail | not measured | | open |
+| Bench, mutants | 85% of 30, 70% of 20 control | 27 of 30, 13 of 20 control | mutant run of 51ee347 | control open |
+| Port budgets, both modes | limits file | `signoff --early` sdc, constrained, exceptions pass | CI | met before routing |
 
 ## Test command
 
