@@ -45,8 +45,8 @@ The targets are given in the following table against the measured results.
 | Scan chains | <= 700 flops | 601 flops, 32 chains | R02, 4d105b2 | met |
 | Insertion delay, skew | <= 3.0 ns, <= 0.6 ns | not measured (no clock tree yet) | | open |
 | Static IR drop | <= 3% per rail | not measured | | open |
-| Bench, mutants | 85% of 30, 70% of 20 control | 27 of 30, 13 of 20 control | mutant run of 51ee347 | control open |
-| Port budgets, both modes | limits file | `signoff --early` sdc, constrained, exceptions pass | CI | met before routing |
+| Bench, mutants | 85% of 30, 70% of 20 control | 27 of 30, 13 of 20 control | CI, a788e8b | control open |
+| Port budgets, both modes | limits file | `signoff --early` sdc, constrained, exceptions pass | CI, a788e8b | met before routing |
 
 ## Test command
 
@@ -84,3 +84,21 @@ it.
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, design review |
 | runs/ | run table and run records |
+
+## Open items
+
+The main open items, with their figures in [runs/](runs/runs.rst) and
+[signoff/pending](signoff/pending), are the following:
+
+- Setup at the slow corner misses by 1.441 ns after placement (R02). Every
+  worst path lies on the cross-lane loop between the lanes and the claim
+  arbiter.
+- The block synthesizes to 139,677 logic cells at four lanes, over the
+  planned 31,000 and the specification's size ceiling of 93,000.
+- 13 of 20 control mutants are caught, against a bar of 14.
+- A transfer that the AHB fabric starts in the first three `hclk` edges
+  after `hresetn` rises is not seen. The interface specification makes it a
+  rule for the fabric.
+- The clock tree, routing, GDS and the whole sign-off in both modes have not
+  been run, nor the scan flush, four-state reset simulation, coverage and
+  gate-level checks.
