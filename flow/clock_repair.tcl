@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # Every net of the ungated tree, from the trunk's last stage down through
 # the buffers. Gated branches are left out, since their gate may be off.
 set last_stage 0
-while {[$block findInst "clock_trunk_[expr {$last_stage + 1}]"] ne "NULL"} {
+while {[$block findInst "clock_trunk_buf_[expr {$last_stage + 1}]"] ne "NULL"} {
     incr last_stage
 }
 set tree_nets [list [$block findNet "clock_trunk_$last_stage"]]

@@ -6,7 +6,9 @@
 # it to the core's centre, where the tree builder starts from the last one.
 # Each trunk net has one load, so the tree builder leaves it alone. The
 # trunk cell must stay out of CTS_BUF_LIST, because the builder skips a net
-# that already holds one of its own buffers.
+# that already holds one of its own buffers. The buffers are named
+# clock_trunk_buf_N and their output nets clock_trunk_N, since a written
+# netlist may not give an instance and a net one name.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -61,7 +63,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$site_width * ($x / $site_width)}]
     set y [expr {[$core yMin] + $row_height * (($y - [$core yMin]) / $row_height)}]
 
-    set buffer [odb::dbInst_create $block $master "clock_trunk_$stage"]
+    set buffer [odb::dbInst_create $block $master "clock_trunk_buf_$stage"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net

@@ -119,6 +119,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # with its own reroute, which bounds the stage at this size. Markers that are
 # left stand in the route report and in sign-off.
 export DETAILED_ROUTE_END_ITERATION = 20
+# Antenna repair at global route is left out: in R03 the reroute after its
+# 371 diodes ran on one thread for over 55 minutes. The round after detailed
+# routing repairs them instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ---- Finish -----------------------------------------------------------------
