@@ -5,6 +5,10 @@
 include = "signoff/haiphong_aoi.limits.toml"
 design  = "design.json"
 
+# At about 165,000 placed cells the layout and gate-level checks outlast the
+# tools' default time-outs, which this multiplies.
+patience = 4
+
 # The final database by default; -D database=3_place judges the logic checks
 # on an earlier stage while the layout is not finished.
 [vars]
