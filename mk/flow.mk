@@ -23,9 +23,12 @@ finish gds:
 # any of them did.
 SIGNOFF_OUT ?= build/signoff/haiphong_aoi
 
+# The whole run writes its figures to runs/signoff.csv (--record), which is
+# committed after a run that moved them and which the record check of later
+# runs holds them to.
 signoff: finish
 	status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
