@@ -128,6 +128,23 @@ module refine_scanner (
   logic         writing;
   logic [1:0]   writer_step;
 
+  // Bitmap probe
+  localparam logic [2:0] PROBE_IDLE  = 3'd0;
+  localparam logic [2:0] PROBE_ASK   = 3'd1;
+  localparam logic [2:0] PROBE_WAIT  = 3'd2;
+  localparam logic [2:0] PROBE_READ  = 3'd3;
+  localparam logic [2:0] PROBE_DRAIN = 3'd4;
+  localparam logic [2:0] PROBE_WRITE = 3'd5;
+
+  logic [2:0]   probe_state;
+  logic [5:0]   probe_index;
+  logic [3:0]   probe_comp;
+  logic [1:0]   probe_kind;
+  logic         probe_desc_req;
+  logic [1:0]   probe_desc_owner;
+  logic         probe_write;
+  logic [20:0]  probe_result;
+
   assign room          = in_flight < MAX_IN_FLIGHT;
   assign pick_scan     = staging_valid & room;
   assign pick_first    = ~staging_valid & first_full & room;
@@ -295,15 +312,21 @@ module refine_scanner (
     end
   end
 
-  assign hi_write      = writing;
-  assign hi_write_addr = {result_slot, 1'b0, writer_step + 2'd1};
+  // The probe writes record word 4 in cycles the plane leaves free
+  assign probe_write   = (probe_state == PROBE_WRITE) & ~writing;
+  assign hi_write      = writing | probe_write;
+  assign hi_write_addr = writing ? {result_slot, 1'b0, writer_step + 2'd1} : {probe_comp, probe_kind, 3'd4};
 
   always_comb begin
-    case (writer_step)
-      2'd0:    hi_write_data = {13'd0, result_flags, result_a};
-      2'd1:    hi_write_data = {{8{result_b[23]}}, result_b};
-      default: hi_write_data = {{8{result_c[23]}}, result_c};
-    endcase
+    if (~writing) begin
+      hi_write_data = {11'd0, probe_result};
+    end else begin
+      case (writer_step)
+        2'd0:    hi_write_data = {13'd0, result_flags, result_a};
+        2'd1:    hi_write_data = {{8{result_b[23]}}, result_b};
+        default: hi_write_data = {{8{result_c[23]}}, result_c};
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -330,10 +353,6 @@ module refine_scanner (
   logic [5:0]   next_third;
   logic [1:0]   fetch_desc_issued;
   logic [1:0]   fetch_desc_received;
-  logic [1:0]   fetch_hi_issued;
-  logic [1:0]   fetch_hi_received;
-  logic [1:0]   fetch_hi_pending;
-  logic [1:0]   fetch_hi_word [2];
   logic         fetch_plane_ready;
   logic [5:0]   seed_x;
   logic [5:0]   seed_y;
@@ -345,6 +364,21 @@ module refine_scanner (
   logic [23:0]  plane_b;
   logic [23:0]  plane_c;
   logic [2:0]   plane_flags;
+
+  logic         issue_bitmap;
+  logic         lead_read;
+  logic         fetch_desc_req;
+  logic         fetch_desc_valid;
+  logic [2:0]   fetch_hi_issued;
+  logic [2:0]   fetch_hi_received;
+  logic [1:0]   fetch_hi_pending;
+  logic [2:0]   fetch_hi_word [2];
+  logic [3:0]   tight_col_lo;
+  logic [3:0]   tight_col_hi;
+  logic [5:0]   tight_top;
+  logic [5:0]   tight_bottom;
+  logic         tight_none;
+  logic         tight_odd;
 
   logic         setup_busy;
   logic         setup_move;
@@ -364,6 +398,13 @@ module refine_scanner (
   logic [23:0]  setup_b;
   logic [23:0]  setup_c;
   logic [2:0]   setup_flags;
+  logic [3:0]   setup_col_lo;
+  logic [3:0]   setup_col_hi;
+  logic [4:0]   setup_row_lo;
+  logic [4:0]   setup_row_hi;
+  logic         setup_odd;
+  logic         setup_none;
+  logic [5:0]   setup_end_row;
   logic [6:0]   start_dx;
   logic [6:0]   start_dy;
   logic [25:0]  triple_b;
@@ -400,6 +441,11 @@ module refine_scanner (
   logic [23:0]  entry_b     [3];
   logic [23:0]  entry_c     [3];
   logic [2:0]   entry_flags [3];
+  logic [3:0]   entry_col_lo [3];
+  logic [3:0]   entry_col_hi [3];
+  logic [4:0]   entry_row_lo [3];
+  logic [4:0]   entry_row_hi [3];
+  logic         entry_odd    [3];
   logic [33:0]  entry_base_even [3];
   logic [6:0]   entry_end_dx    [3];
   logic [6:0]   entry_end_dy    [3];
@@ -424,13 +470,17 @@ module refine_scanner (
   assign next_second   = fetch_pass3 ? second_index : advance_index;
   assign next_third    = fetch_pass3 ? advance_index : third_index;
 
-  assign fetch_plane_ready = fetch_pass3 ? (done_pass2 > fetch_index) : (done_pass1 > fetch_index);
+  assign fetch_plane_ready = fetch_pass3 ? (done_pass2 > fetch_index)
+                                         : (done_pass1 > fetch_index) & (probe_index > fetch_index);
 
-  assign desc_req  = fetch_busy & (fetch_desc_issued != 2'd2);
-  assign desc_addr = (fetch_desc_issued == 2'd0) ? {fetch_comp, (fetch_kind == 2'd0) ? 3'd0 : 3'd4}
-                                                 : {fetch_comp, 1'b0, fetch_kind + 2'd1};
-  assign hi_req    = fetch_busy & (fetch_hi_issued != 2'd3);
-  assign hi_addr   = {fetch_comp, fetch_kind, 1'b0, fetch_hi_issued + 2'd1};
+  assign fetch_desc_req   = fetch_busy & (fetch_desc_issued != 2'd2);
+  assign fetch_desc_valid = desc_rvalid & ~probe_desc_owner[1];
+  assign desc_req         = fetch_desc_req | probe_desc_req;
+  assign desc_addr        = ~fetch_desc_req             ? {probe_comp, 1'b0, probe_kind + 2'd1}
+                          : (fetch_desc_issued == 2'd0) ? {fetch_comp, (fetch_kind == 2'd0) ? 3'd0 : 3'd4}
+                          :                               {fetch_comp, 1'b0, fetch_kind + 2'd1};
+  assign hi_req           = fetch_busy & (fetch_hi_issued != 3'd4);
+  assign hi_addr          = {fetch_comp, fetch_kind, fetch_hi_issued + 3'd1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,19 +525,19 @@ module refine_scanner (
           fetch_hi_received   <= '0;
         end
         if (fetch_busy) begin
-          if (desc_req & desc_gnt) begin
+          if (fetch_desc_req & desc_gnt) begin
             fetch_desc_issued <= fetch_desc_issued + 2'd1;
           end
-          if (desc_rvalid) begin
+          if (fetch_desc_valid) begin
             fetch_desc_received <= fetch_desc_received + 2'd1;
           end
           if (hi_req & hi_gnt) begin
-            fetch_hi_issued <= fetch_hi_issued + 2'd1;
+            fetch_hi_issued <= fetch_hi_issued + 3'd1;
           end
           if (fetch_hi_pending[1]) begin
-            fetch_hi_received <= fetch_hi_received + 2'd1;
+            fetch_hi_received <= fetch_hi_received + 3'd1;
           end
-          if ((fetch_desc_received == 2'd2) & (fetch_hi_received == 2'd3)) begin
+          if ((fetch_desc_received == 2'd2) & (fetch_hi_received == 3'd4)) begin
             fetch_busy <= 1'b0;
             fetch_full <= 1'b1;
           end
@@ -511,7 +561,7 @@ module refine_scanner (
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_busy & desc_rvalid) begin
+    if (fetch_busy & fetch_desc_valid) begin
       if (fetch_desc_received == 2'd0) begin
         case (fetch_kind)
           2'd0: begin
@@ -536,19 +586,213 @@ module refine_scanner (
     end
     if (fetch_busy & fetch_hi_pending[1]) begin
       case (fetch_hi_word[1])
-        2'd0: begin
+        3'd0: begin
           plane_a     <= hi_data[15:0];
           plane_flags <= hi_data[18:16];
         end
-        2'd1: begin
+        3'd1: begin
           plane_b <= hi_data[23:0];
         end
-        default: begin
+        3'd2: begin
           plane_c <= hi_data[23:0];
+        end
+        default: begin
+          {tight_none, tight_top, tight_bottom, tight_col_lo, tight_col_hi} <= hi_data[20:0];
         end
       endcase
     end
   end
+
+  // ==========================================================================
+  // Bitmap probe: rows and words of a window that hold visited pixels
+  // ==========================================================================
+
+  // The probe walks the regions ahead of the pass-2 fetch and leaves the
+  // rectangle to scan in record word 4, where both scans of the region read
+  // it. Its bitmap reads take the cycles that the word issue leaves free. A
+  // window one word wide is not read, because its probe would cost as many
+  // reads as its scan.
+  logic         probe_grant;
+  logic         probe_step_last;
+  logic         probe_single;
+  logic         probe_hit;
+  logic [5:0]   probe_x0;
+  logic [5:0]   probe_y0;
+  logic [5:0]   probe_x1;
+  logic [5:0]   probe_y1;
+  logic [4:0]   probe_row2;
+  logic [1:0]   probe_group;
+  logic [5:0]   probe_top;
+  logic [5:0]   probe_bottom;
+  logic [15:0]  probe_occupied;
+  logic         probe_tag_valid [3];
+  logic         probe_tag_last  [3];
+  logic [4:0]   probe_tag_row2  [3];
+  logic [1:0]   probe_tag_group [3];
+  logic [15:0]  probe_columns;
+  logic         probe_even_in;
+  logic         probe_odd_in;
+  logic [15:0]  probe_even;
+  logic [15:0]  probe_odd;
+  logic [3:0]   probe_words;
+  logic         probe_even_hit;
+  logic         probe_odd_hit;
+  logic [3:0]   word_low;
+  logic [3:0]   word_high;
+
+  assign probe_desc_req  = (probe_state == PROBE_ASK) & ~fetch_desc_req;
+  assign probe_grant     = (probe_state == PROBE_READ) & ~issue_bitmap & ~lead_read;
+  assign probe_step_last = (probe_group == probe_x1[5:4]) & (probe_row2 == probe_y1[5:1]);
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      probe_columns[i] = ({probe_tag_group[2], 4'(i)} >= probe_x0) & ({probe_tag_group[2], 4'(i)} <= probe_x1);
+    end
+    probe_even_in  = ({probe_tag_row2[2], 1'b0} >= probe_y0) & ({probe_tag_row2[2], 1'b0} <= probe_y1);
+    probe_odd_in   = ({probe_tag_row2[2], 1'b1} >= probe_y0) & ({probe_tag_row2[2], 1'b1} <= probe_y1);
+    probe_even     = rf_bm_even & probe_columns & {16{probe_even_in}};
+    probe_odd      = rf_bm_odd & probe_columns & {16{probe_odd_in}};
+    probe_even_hit = |probe_even;
+    probe_odd_hit  = |probe_odd;
+    for (int j = 0; j < 4; j++) begin
+      probe_words[j] = |(probe_even[4 * j +: 4] | probe_odd[4 * j +: 4]);
+    end
+
+    word_low  = '0;
+    word_high = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (probe_occupied[i]) begin
+        word_low = 4'(i);
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (probe_occupied[i]) begin
+        word_high = 4'(i);
+      end
+    end
+
+    if (probe_single) begin
+      probe_result = {1'b0, probe_y0, probe_y1, probe_x0[5:2], probe_x0[5:2]};
+    end else begin
+      probe_result = {~probe_hit, probe_top, probe_bottom, word_low, word_high};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_state      <= PROBE_IDLE;
+      probe_index      <= '0;
+      probe_comp       <= '0;
+      probe_kind       <= '0;
+      probe_desc_owner <= '0;
+      for (int i = 0; i < 3; i++) begin
+        probe_tag_valid[i] <= 1'b0;
+        probe_tag_last[i]  <= 1'b0;
+      end
+    end else begin
+      probe_desc_owner   <= {probe_desc_owner[0], probe_desc_req & desc_gnt};
+      probe_tag_valid[0] <= probe_grant;
+      probe_tag_last[0]  <= probe_grant & probe_step_last;
+      for (int i = 1; i < 3; i++) begin
+        probe_tag_valid[i] <= probe_tag_valid[i - 1];
+        probe_tag_last[i]  <= probe_tag_last[i - 1];
+      end
+
+      if (start) begin
+        probe_state <= (comp_count != 5'd0) ? PROBE_ASK : PROBE_IDLE;
+        probe_index <= '0;
+        probe_comp  <= '0;
+        probe_kind  <= '0;
+      end else begin
+        case (probe_state)
+          PROBE_ASK: begin
+            if (probe_desc_req & desc_gnt) begin
+              probe_state <= PROBE_WAIT;
+            end
+          end
+          PROBE_WAIT: begin
+            if (desc_rvalid & probe_desc_owner[1]) begin
+              probe_state <= (desc_rdata[5:2] == desc_rdata[17:14]) ? PROBE_WRITE : PROBE_READ;
+            end
+          end
+          PROBE_READ: begin
+            if (probe_grant & probe_step_last) begin
+              probe_state <= PROBE_DRAIN;
+            end
+          end
+          PROBE_DRAIN: begin
+            if (probe_tag_valid[2] & probe_tag_last[2]) begin
+              probe_state <= PROBE_WRITE;
+            end
+          end
+          PROBE_WRITE: begin
+            if (probe_write) begin
+              probe_index <= probe_index + 6'd1;
+              probe_kind  <= (probe_kind == 2'd2) ? 2'd0 : probe_kind + 2'd1;
+              probe_comp  <= (probe_kind == 2'd2) ? probe_comp + 4'd1 : probe_comp;
+              probe_state <= (probe_index + 6'd1 == region_total) ? PROBE_IDLE : PROBE_ASK;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_tag_row2[0]  <= probe_row2;
+    probe_tag_group[0] <= probe_group;
+    for (int i = 1; i < 3; i++) begin
+      probe_tag_row2[i]  <= probe_tag_row2[i - 1];
+      probe_tag_group[i] <= probe_tag_group[i - 1];
+    end
+
+    if ((probe_state == PROBE_WAIT) & desc_rvalid & probe_desc_owner[1]) begin
+      probe_x0       <= desc_rdata[5:0];
+      probe_y0       <= desc_rdata[11:6];
+      probe_x1       <= desc_rdata[17:12];
+      probe_y1       <= desc_rdata[23:18];
+      probe_row2     <= desc_rdata[11:7];
+      probe_group    <= desc_rdata[5:4];
+      probe_single   <= desc_rdata[5:2] == desc_rdata[17:14];
+      probe_hit      <= 1'b0;
+      probe_occupied <= '0;
+    end else if (probe_grant) begin
+      if (probe_group == probe_x1[5:4]) begin
+        probe_group <= probe_x0[5:4];
+        probe_row2  <= probe_row2 + 5'd1;
+      end else begin
+        probe_group <= probe_group + 2'd1;
+      end
+    end
+
+    // Rows arrive in order, so the first hit gives the top row and the last
+    // the bottom row
+    if (probe_tag_valid[2]) begin
+      if (probe_even_hit | probe_odd_hit) begin
+        probe_hit <= 1'b1;
+        if (~probe_hit | (probe_even_hit & (probe_top == {probe_tag_row2[2], 1'b1}))) begin
+          probe_top <= {probe_tag_row2[2], ~probe_even_hit};
+        end
+        if (probe_odd_hit | ~(probe_hit & (probe_bottom == {probe_tag_row2[2], 1'b1}))) begin
+          probe_bottom <= {probe_tag_row2[2], probe_odd_hit};
+        end
+      end
+      for (int g = 0; g < 4; g++) begin
+        for (int j = 0; j < 4; j++) begin
+          if ((probe_tag_group[2] == 2'(g)) & probe_words[j]) begin
+            probe_occupied[4 * g + j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Row pairs start on an odd row when that saves a pair and the rectangle
+  // lies in one bitmap word, so that the odd row of each bitmap read can be
+  // carried to the next pair
+  assign tight_odd = tight_top[0] & ~tight_bottom[0] & (tight_col_lo[3:2] == tight_col_hi[3:2]);
 
   // Start of the plane: (a << 8) + b*dx + c*dy at the first scanned word,
   // in four radix-4 steps. The next region moves in as the context is
@@ -660,8 +904,15 @@ module refine_scanner (
       setup_b      <= plane_b;
       setup_c      <= plane_c;
       setup_flags  <= plane_flags;
-      start_dx     <= {1'b0, window_x0[5:2], 2'b00} - {1'b0, seed_x};
-      start_dy     <= {1'b0, window_y0[5:1], 1'b0} - {1'b0, seed_y};
+      setup_col_lo  <= tight_col_lo;
+      setup_col_hi  <= tight_col_hi;
+      setup_row_lo  <= tight_top[5:1];
+      setup_row_hi  <= tight_bottom[5:1] - 5'(tight_odd);
+      setup_odd     <= tight_odd;
+      setup_none    <= tight_none;
+      setup_end_row <= {tight_bottom[5:1], ~tight_odd};
+      start_dx     <= {1'b0, tight_col_lo, 2'b00} - {1'b0, seed_x};
+      start_dy     <= {1'b0, tight_top[5:1], tight_odd} - {1'b0, seed_y};
       triple_b     <= {{2{plane_b[23]}}, plane_b} + {plane_b[23], plane_b, 1'b0};
       triple_c     <= {{2{plane_c[23]}}, plane_c} + {plane_c[23], plane_c, 1'b0};
       base_low     <= {plane_a[8:0], 8'd0};
@@ -683,19 +934,24 @@ module refine_scanner (
       entry_slot[setup_entry]      <= setup_slot;
       entry_pass3[setup_entry]     <= setup_pass3;
       entry_final[setup_entry]     <= setup_final;
-      entry_empty[setup_entry]     <= setup_flags[0];
+      entry_empty[setup_entry]     <= setup_flags[0] | setup_none;
+      entry_col_lo[setup_entry]    <= setup_col_lo;
+      entry_col_hi[setup_entry]    <= setup_col_hi;
+      entry_row_lo[setup_entry]    <= setup_row_lo;
+      entry_row_hi[setup_entry]    <= setup_row_hi;
+      entry_odd[setup_entry]       <= setup_odd;
       entry_a[setup_entry]         <= setup_a;
       entry_b[setup_entry]         <= setup_b;
       entry_c[setup_entry]         <= setup_c;
       entry_flags[setup_entry]     <= setup_flags;
       entry_base_even[setup_entry] <= base_sum;
-      entry_end_dx[setup_entry]    <= {1'b0, setup_x1[5:2], 2'b11} - {1'b0, setup_seed_x};
-      entry_end_dy[setup_entry]    <= {1'b0, setup_y1[5:1], 1'b1} - {1'b0, setup_seed_y};
+      entry_end_dx[setup_entry]    <= {1'b0, setup_col_hi, 2'b11} - {1'b0, setup_seed_x};
+      entry_end_dy[setup_entry]    <= {1'b0, setup_end_row} - {1'b0, setup_seed_y};
     end
   end
 
   // ==========================================================================
-  // Word issue: one word of each bank a cycle, row pairs of the window
+  // Word issue: one word of each bank a cycle, row pairs of the rectangle
   // ==========================================================================
 
   logic         issue_active;
@@ -714,19 +970,29 @@ module refine_scanner (
   logic [3:0]   issue_xmask;
   logic [1:0]   issue_ymask;
   logic [7:0]   pixel_x [4];
-  logic [6:0]   row_even;
-  logic [6:0]   row_odd;
+  logic [6:0]   row_upper;
+  logic [6:0]   row_lower;
   logic         scan_accept;
+  logic         lead_now;
+  logic         lead_pending;
+  logic         lead_tag [3];
 
   assign issue_following = (issue_next == 2'd2) ? 2'd0 : issue_next + 2'd1;
   assign take_entry      = issue_active ? issue_following : issue_next;
   assign issue_take      = entry_ready[take_entry] & (~issue_active | (issue_go & issue_last));
   assign issue_entry     = issue_next;
   assign issue_last      = entry_empty[issue_entry]
-                         | ((issue_col == entry_x1[issue_entry][5:2]) & (issue_row2 == entry_y1[issue_entry][5:1]));
-  assign issue_allowed   = ~issue_last | ((since_before >= REGION_SPACING) & (outstanding != 2'd3));
+                         | ((issue_col == entry_col_hi[issue_entry]) & (issue_row2 == entry_row_hi[issue_entry]));
+  assign issue_allowed   = ~lead_pending & (~issue_last | ((since_before >= REGION_SPACING) & (outstanding != 2'd3)));
   assign issue_go        = issue_active & issue_allowed;
   assign scan_accept     = pick_scan & solve_ready;
+  assign issue_bitmap    = issue_go & (issue_first_row | (issue_col[1:0] == 2'd0));
+
+  // A rectangle from an odd row first reads the odd row above its first
+  // pair. The read goes in the take cycle when the bitmap port is free
+  // there, and otherwise holds the first word back one cycle.
+  assign lead_now  = issue_take & entry_odd[take_entry] & ~issue_bitmap;
+  assign lead_read = lead_now | lead_pending;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -735,10 +1001,10 @@ module refine_scanner (
                        & (pixel_x[k] >= {2'd0, entry_x0[issue_entry]})
                        & (pixel_x[k] <= {2'd0, entry_x1[issue_entry]});
     end
-    row_even       = {1'b0, issue_row2, 1'b0};
-    row_odd        = {1'b0, issue_row2, 1'b1};
-    issue_ymask[0] = (row_even >= {1'b0, entry_y0[issue_entry]}) & (row_even <= {1'b0, entry_y1[issue_entry]});
-    issue_ymask[1] = (row_odd >= {1'b0, entry_y0[issue_entry]}) & (row_odd <= {1'b0, entry_y1[issue_entry]});
+    row_upper      = {1'b0, issue_row2, entry_odd[issue_entry]};
+    row_lower      = row_upper + 7'd1;
+    issue_ymask[0] = (row_upper >= {1'b0, entry_y0[issue_entry]}) & (row_upper <= {1'b0, entry_y1[issue_entry]});
+    issue_ymask[1] = (row_lower >= {1'b0, entry_y0[issue_entry]}) & (row_lower <= {1'b0, entry_y1[issue_entry]});
   end
 
   // Pipeline tags, index 0 is the cycle the words are presented
@@ -752,6 +1018,7 @@ module refine_scanner (
   logic [3:0]   tag_xmask        [3];
   logic [1:0]   tag_ymask        [3];
   logic [1:0]   tag_entry        [3];
+  logic         tag_odd          [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -771,9 +1038,11 @@ module refine_scanner (
       rf_bm_en           <= 1'b0;
       rf_bm_row2         <= '0;
       rf_bm_col          <= '0;
+      lead_pending       <= 1'b0;
       for (int i = 0; i < 3; i++) begin
         tag_valid[i] <= 1'b0;
         tag_final[i] <= 1'b0;
+        lead_tag[i]  <= 1'b0;
       end
     end else begin
       if (since_last != 4'hF) begin
@@ -790,8 +1059,8 @@ module refine_scanner (
       end else if (issue_take) begin
         issue_active       <= 1'b1;
         issue_next         <= take_entry;
-        issue_row2         <= entry_y0[take_entry][5:1];
-        issue_col          <= entry_x0[take_entry][5:2];
+        issue_row2         <= entry_row_lo[take_entry];
+        issue_col          <= entry_col_lo[take_entry];
         issue_first_region <= 1'b1;
         issue_first_row    <= 1'b1;
         if (issue_go) begin
@@ -805,8 +1074,8 @@ module refine_scanner (
           issue_next   <= issue_following;
           since_last   <= '0;
           since_before <= (since_last == 4'hF) ? 4'hF : since_last + 4'd1;
-        end else if (issue_col == entry_x1[issue_entry][5:2]) begin
-          issue_col       <= entry_x0[issue_entry][5:2];
+        end else if (issue_col == entry_col_hi[issue_entry]) begin
+          issue_col       <= entry_col_lo[issue_entry];
           issue_row2      <= issue_row2 + 5'd1;
           issue_first_row <= 1'b1;
         end else begin
@@ -815,22 +1084,37 @@ module refine_scanner (
         end
       end
 
-      // Word requests
+      // Word requests. A pair from an odd row takes its lower row from the
+      // even bank one address on.
       tile_even_en <= issue_go;
       tile_odd_en  <= issue_go;
-      rf_bm_en     <= issue_go & (issue_first_row | (issue_col[1:0] == 2'd0));
+      rf_bm_en     <= issue_bitmap | lead_read | probe_grant;
+      lead_pending <= issue_take & entry_odd[take_entry] & issue_bitmap;
       if (issue_go) begin
-        tile_even_addr <= {issue_row2, issue_col};
+        tile_even_addr <= {issue_row2 + 5'(entry_odd[issue_entry]), issue_col};
         tile_odd_addr  <= {issue_row2, issue_col};
-        rf_bm_row2     <= issue_row2;
-        rf_bm_col      <= issue_col[3:2];
+      end
+      if (issue_bitmap) begin
+        rf_bm_row2 <= issue_row2 + 5'(entry_odd[issue_entry]);
+        rf_bm_col  <= issue_col[3:2];
+      end else if (lead_pending) begin
+        rf_bm_row2 <= issue_row2;
+        rf_bm_col  <= issue_col[3:2];
+      end else if (lead_now) begin
+        rf_bm_row2 <= entry_row_lo[take_entry];
+        rf_bm_col  <= entry_col_lo[take_entry][3:2];
+      end else if (probe_grant) begin
+        rf_bm_row2 <= probe_row2;
+        rf_bm_col  <= probe_group;
       end
 
       tag_valid[0] <= issue_go;
       tag_final[0] <= issue_go & issue_last & entry_final[issue_entry];
+      lead_tag[0]  <= lead_read;
       for (int i = 1; i < 3; i++) begin
         tag_valid[i] <= tag_valid[i - 1];
         tag_final[i] <= tag_final[i - 1];
+        lead_tag[i]  <= lead_tag[i - 1];
       end
     end
   end
@@ -844,6 +1128,7 @@ module refine_scanner (
     tag_xmask[0]        <= issue_xmask;
     tag_ymask[0]        <= issue_ymask;
     tag_entry[0]        <= issue_entry;
+    tag_odd[0]          <= entry_odd[issue_entry];
     for (int i = 1; i < 3; i++) begin
       tag_first_region[i] <= tag_first_region[i - 1];
       tag_first_row[i]    <= tag_first_row[i - 1];
@@ -853,6 +1138,7 @@ module refine_scanner (
       tag_xmask[i]        <= tag_xmask[i - 1];
       tag_ymask[i]        <= tag_ymask[i - 1];
       tag_entry[i]        <= tag_entry[i - 1];
+      tag_odd[i]          <= tag_odd[i - 1];
     end
   end
 
@@ -918,10 +1204,15 @@ module refine_scanner (
   // Residual against the previous plane, integer part clamped
   // ==========================================================================
 
-  logic [15:0]  bitmap_even;
-  logic [15:0]  bitmap_odd;
-  logic [15:0]  bitmap_even_held;
-  logic [15:0]  bitmap_odd_held;
+  logic [15:0]  bitmap_upper;
+  logic [15:0]  bitmap_lower;
+  logic [15:0]  bitmap_fresh_upper;
+  logic [15:0]  bitmap_fresh_lower;
+  logic [15:0]  bitmap_upper_held;
+  logic [15:0]  bitmap_lower_held;
+  logic [15:0]  bitmap_carry;
+  logic [63:0]  tile_upper;
+  logic [63:0]  tile_lower;
   logic [33:0]  lane_offset [4];
   logic [33:0]  lane_plane  [8];
   logic [13:0]  lane_floor  [8];
@@ -942,8 +1233,15 @@ module refine_scanner (
   logic         resid_last;
   logic [1:0]   resid_entry;
 
-  assign bitmap_even = tag_fresh[2] ? rf_bm_even : bitmap_even_held;
-  assign bitmap_odd  = tag_fresh[2] ? rf_bm_odd : bitmap_odd_held;
+  // A pair from an odd row reads its upper row from the odd bank, and its
+  // upper bitmap row comes from the read before, the lead read for the first
+  // pair
+  assign tile_upper         = tag_odd[2] ? tile_odd_rdata : tile_even_rdata;
+  assign tile_lower         = tag_odd[2] ? tile_even_rdata : tile_odd_rdata;
+  assign bitmap_fresh_upper = tag_odd[2] ? bitmap_carry : rf_bm_even;
+  assign bitmap_fresh_lower = tag_odd[2] ? rf_bm_even : rf_bm_odd;
+  assign bitmap_upper       = tag_fresh[2] ? bitmap_fresh_upper : bitmap_upper_held;
+  assign bitmap_lower       = tag_fresh[2] ? bitmap_fresh_lower : bitmap_lower_held;
 
   always_comb begin
     lane_offset[0] = '0;
@@ -953,12 +1251,12 @@ module refine_scanner (
     for (int k = 0; k < 4; k++) begin
       lane_plane[k]       = run_even + lane_offset[k];
       lane_plane[k + 4]   = run_odd + lane_offset[k];
-      lane_height[k]      = tile_even_rdata[16 * k +: 12];
-      lane_height[k + 4]  = tile_odd_rdata[16 * k +: 12];
-      lane_conf[k]        = tile_even_rdata[16 * k + 12 +: 4];
-      lane_conf[k + 4]    = tile_odd_rdata[16 * k + 12 +: 4];
-      lane_visited[k]     = bitmap_even[{tag_select[2], 2'(k)}] & tag_xmask[2][k] & tag_ymask[2][0];
-      lane_visited[k + 4] = bitmap_odd[{tag_select[2], 2'(k)}] & tag_xmask[2][k] & tag_ymask[2][1];
+      lane_height[k]      = tile_upper[16 * k +: 12];
+      lane_height[k + 4]  = tile_lower[16 * k +: 12];
+      lane_conf[k]        = tile_upper[16 * k + 12 +: 4];
+      lane_conf[k + 4]    = tile_lower[16 * k + 12 +: 4];
+      lane_visited[k]     = bitmap_upper[{tag_select[2], 2'(k)}] & tag_xmask[2][k] & tag_ymask[2][0];
+      lane_visited[k + 4] = bitmap_lower[{tag_select[2], 2'(k)}] & tag_xmask[2][k] & tag_ymask[2][1];
     end
     for (int l = 0; l < 8; l++) begin
       lane_floor[l]    = lane_plane[l][25:12];
@@ -969,8 +1267,11 @@ module refine_scanner (
 
   always_ff @(posedge clk) begin
     if (tag_valid[2] & tag_fresh[2]) begin
-      bitmap_even_held <= rf_bm_even;
-      bitmap_odd_held  <= rf_bm_odd;
+      bitmap_upper_held <= bitmap_fresh_upper;
+      bitmap_lower_held <= bitmap_fresh_lower;
+    end
+    if ((tag_valid[2] & tag_fresh[2]) | lead_tag[2]) begin
+      bitmap_carry <= rf_bm_odd;
     end
   end
 
@@ -1058,7 +1359,7 @@ module refine_scanner (
 
   // ==========================================================================
   // Per-word sums. Lane k of a row lies 3-k pixels left of the word's last
-  // column, the even row one row above the odd row.
+  // column, the upper row one row above the lower row.
   // ==========================================================================
 
   logic [15:0]  product_wz [8];
