@@ -247,34 +247,52 @@ LANES  Grow cycles       Tile cycles
 -----------------------------
 
 The refine phase starts when the last grow flush has been written. It makes
-144 solves (48 regions, 3 passes) and two window scans per region. The
-solver takes one solve every 8 cycles, so the solves alone need 1,152
-cycles. The scanner works on later regions while the solver works on earlier
-ones, and the phase takes the longer of the solves and the scans, plus a
-start of about 80 cycles, a drain of about 115 cycles and the cycles in which
-the last word of a short region waits for the hold register.
+144 solves (48 regions, 3 passes) and two scans per region. The solver takes
+one solve every 8 cycles, so the solves alone need 1,152 cycles. The scanner
+works on later regions while the solver works on earlier ones, and the phase
+takes the longer of the solves and the scans, plus a start of about 80
+cycles and a drain of about 110 cycles.
 
-The scanner reads one word of four pixels from each row bank in a cycle and
-walks a window in row pairs of whole words. A window that spans W words of a
-row and P row pairs therefore takes W x P cycles a pass, however few of its
-pixels lie in it. A window one pixel wide yields at most two pixels a cycle,
-and a window one row high at most four. The windows of the budget case of
-the testbench (``+test=budget``) take the following cycles a pass.
+The scanner reads one word of four pixels from each row bank in a cycle, so
+it covers two rows at a time. A region is not scanned over its whole window.
+Ahead of the region's pass-2 scan, a bitmap probe reads the visited bits of
+the window and finds the smallest rectangle of whole words and rows that
+holds every visited pixel of it. The probe writes the rectangle to record
+word 4, and both scans of the region read it from there. A rectangle that
+spans W words of a row and P row pairs takes W x P cycles a pass.
 
-================================  =====  =========  ======
-Window                            Words  Row pairs  Cycles
-================================  =====  =========  ======
-body, 10 x 14, from an odd row    4      8          32
-body, 14 x 10, from an odd row    4      6          24
-pad, 2 x 7, from an even row      1      4          4
-pad, 7 x 2, from an odd row       2      2          4
-================================  =====  =========  ======
+Row pairs start on the first row of the rectangle when that row is odd, the
+last row is even and the rectangle lies in one 16-pixel bitmap word, because
+that saves a pair. Such a pair takes its upper row from the odd bank and its
+lower row from the even bank one address on. Each bitmap read then gives
+the lower row of one pair and the upper row of the next, and a lead read
+before the first word gives the first upper row. The lead read costs one
+cycle when the region before it read the bitmap in its last cycle.
 
-Five or six of the 16 components of a budget tile have the 10 x 14 body
-window, so passes 2 and 3 scan for 1,104 to 1,120 cycles. A tile of 10 x 14
-body windows and 1 x 14 pad windows, all from odd rows, would scan for 48
-cycles a component and pass, 1,536 cycles a tile, and its refine phase would
-exceed this budget by about 220 cycles.
+The probe starts with the refine phase and uses the bitmap port in the
+cycles that the word issue leaves free. A pass-2 fetch waits until the
+probe has written its region. A window one word wide is not read, because
+its probe would take as many reads as its scan, and its rectangle is the
+window. A window without visited pixels is scanned as one empty word.
+
+The windows of the budget and line-pad cases of the testbench give the
+following rectangles and cycles a pass, rows counted within the
+16 x 16-pixel cell of each component.
+
+=================================  ============  =====  =========  ======
+Window                             Region        Words  Row pairs  Cycles
+=================================  ============  =====  =========  ======
+body, 10 x 14, rows 1 to 14        rows 3 to 12  4      5, odd     20
+body, 14 x 10, rows 3 to 12        rows 3 to 12  4      5, odd     20
+body, 10 x 10, rows 3 to 12        whole         4      5, odd     20
+pad, 2 x 7, rows 4 to 10           whole         1      4          4
+pad, 7 x 2, rows 1 and 2           whole         2      1, odd     2
+line pad, 1 x 14, rows 1 to 14     whole         1      7, odd     7
+line pad, 14 x 1, row 2 or 13      whole         4      1          4
+=================================  ============  =====  =========  ======
+
+The scanner issues words for 808 to 816 cycles in a budget tile and for 896
+to 1,088 cycles in a line-pad tile, counted in simulation of the bench runs.
 
 A region's sums leave the accumulators for a wait register and then for the
 hold register, in which they are moved to the seed origin in 11 cycles. The
@@ -282,9 +300,11 @@ last word of a region is therefore issued no sooner than 12 cycles after the
 last word of the region two before it, and at most three scanned regions
 wait for the solver. A short region that follows a long one costs only its
 own words, but in a run of short regions each waits for the hold register.
-In the budget case the pad windows wait about 120 cycles a tile, counted on
-the bench run. Three region contexts let the next region but one be set up
-while a short region is scanned, and a set-up takes 5 cycles.
+Three region contexts let the next region but one be set up while a short
+region is scanned, and a set-up takes 5 cycles. A context is freed when its
+region enters the hold register, so passes 2 and 3 of a 48-region tile take
+at least 96 x 11 = 1,056 cycles. The line-pad tiles come within about
+130 cycles of this bound.
 
 Pass-3 scans follow the pass-2 scans eight regions behind, so the solver
 receives both passes interleaved to the end of the tile. The first scan
@@ -292,24 +312,27 @@ starts once the first pass-1 plane has been written. The drain covers the
 scan pipeline, the move to the seed origin, the last solve and the last pad
 test. The 16 pad tests overlap the last solves.
 
-The refine and verdict phase (TILE_CYCLES less GROW_CYCLES) and the tile
-interval measured by the testbench at commit 6d6fb28 are listed below.
+The refine and verdict phase (TILE_CYCLES less GROW_CYCLES), the grow phase
+and the tile interval are listed below for the tiles of ``+test=workload``,
+which streams the budget tiles after its own, and of ``+test=linepad``, at
+commit 16dfd48.
 
-====================  ===================  ===================  ==============
-Run                   Bound                Refine and verdict   Tile interval
-====================  ===================  ===================  ==============
-``+test=workload``    solves               1,315 at most        2,991
-``+test=budget``      scans                1,483 to 1,510       3,369
-``+test=linepad``     scans and grow       1,731 (tile 6)       3,842
-====================  ===================  ===================  ==============
+=================  ===============  ==================  ==============  ==============
+Tiles              Bound            Refine and verdict  Grow            Tile interval
+=================  ===============  ==================  ==============  ==============
+workload           solves           1,299 to 1,302      1,613 to 1,658  2,952
+budget             solves and hold  1,347               1,814 to 1,876  3,225
+line-pad           hold register    1,347 to 1,379      1,813 to 2,109  3,490
+=================  ===============  ==================  ==============  ==============
 
-The line-pad tiles (10x14 body windows and 1x14 pad windows on odd rows)
-miss the bound at commit 8740876. Their windows are read as whole words,
-two rows at a time, and their grow phase takes 2,109 cycles. This case is
-open.
+The largest interval is that of line-pad tile 6, whose grow phase takes
+2,109 cycles, because a lane follows a pad one pixel wide at one pixel a
+loop. Its refine and verdict phase takes 1,379 cycles and leaves 110 cycles
+of the 3,600.
 
 Record traffic is 8 reads and 8 writes per region per pass, 768 accesses a
-pass, which take 384 cycles on the two ports and fit beside the scans.
+pass, which take 384 cycles on the two ports and fit beside the scans. The
+probe adds one write of word 4 per region, and each scan one read of it.
 
 
 3. Arithmetic
