@@ -5,9 +5,7 @@
 # Runs of the testbench that fail on the current RTL. Each stays listed here
 # until its fix lands, and then moves to the bench plusargs of design.json.
 # A run is its plusargs without the plus signs, joined by commas.
-#   test=linepad  tiles of 10x10 bodies between 1x14 line pads, tile interval
-#                 above 3,600
-BENCH_MISSES ?= test=linepad
+BENCH_MISSES ?=
 
 BENCH_WORK   = $(abspath build/bench)
 BENCH_RTL    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
