@@ -1249,7 +1249,7 @@ module haiphong_aoi_tb;
   // ---- workload ----
   // Tiles are sustained from the third on, and the interval between the
   // last verdicts of consecutive tiles is held to the tile budget. The
-  // workload run streams the budget case after its own tiles. Every budget
+  // workload run streams the budget and linepad cases after its own tiles. Every budget
   // tile holds 16 components of a 10x10 body and two 2x7 pads, and every
   // linepad tile 16 of a 10x10 body between two 1x14 line pads.
   localparam int TILE_BUDGET = 3600;
@@ -1279,8 +1279,10 @@ module haiphong_aoi_tb;
     load_case(name);
     if (case_count < 5)
       fail($sformatf("case %s has %0d tiles, at least 5 needed", case_name, case_count));
-    if (name == "workload")
+    if (name == "workload") begin
       load_case("budget", 1'b1);
+      load_case("linepad", 1'b1);
+    end
     configure();
     all_tiles(tiles);
     first = serial_next;
