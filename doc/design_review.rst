@@ -114,8 +114,8 @@ run that shows it.
    * - S5
      - Sixteen components of a 10x10 body and two 14-pixel pads were taken to force about 30 region changes and record flushes a component, 3,840 cycles of flushes alone.
      - serious
-     - Partly fixed. The flush count is 66 to 68 a tile, as in the workload, so the cause given is wrong, but such tiles took 3,636 to 3,697 cycles. The refine scanner now overlaps a region's last words with the next region's set-up (three region contexts, set-up in 5 cycles), which brings them to 3,299 to 3,361. Tiles with 1x14 line pads and 10x14 body windows still take 3,842 cycles, because the scan reads whole words two rows at a time and the grow loop is slow on one-pixel-wide pads (open).
-     - run test=workload passes with the budget tiles streamed after the workload's (intervals 3,299 to 3,361); make bench-misses (run test=linepad) fails at 3,842 cycles and is listed in the pending items
+     - Fixed. The flush count is 66 to 68 a tile, as in the workload, so the cause given is wrong, but such tiles took 3,636 to 3,697 cycles. The refine scanner overlaps a region's last words with the next region's set-up (three region contexts, set-up in 5 cycles), scans each region only over the rows and words that hold its visited pixels (a bitmap probe ahead of pass 2), and starts row pairs on an odd row where that saves a pair. Budget tiles now take at most 3,225 cycles and tiles with 1x14 line pads and 10x14 body windows at most 3,490.
+     - run test=workload passes with the budget and line-pad tiles streamed after the workload's (``FIGURE tile_cycles`` 3,490 at a49a3bd); the margin on line-pad tiles is 110 cycles, set by their grow phase of up to 2,109 cycles
    * - S6
      - A read of a bitmap word in the cycle a claim writes it takes the written data by bypass, which holds only the written bit, so other visited pixels of the word look free.
      - serious
