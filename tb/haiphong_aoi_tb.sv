@@ -1988,8 +1988,12 @@ module haiphong_aoi_tb;
                          ahb_result[ids[0] % RESULTS]));
         if (ahb_status[ids[2] % RESULTS] != ST_OKAY || ahb_result[ids[2] % RESULTS] !== 32'h155)
           fail("write after hresetn not served");
-        // an access at the first hclk edge after hresetn, at 16 release phases
+        // an access at the first hclk edge after hresetn, released 0.5 ns to
+        // 16.1 ns after an edge in 16 steps. The release and the address are
+        // kept off the edge itself, because a zero-delay input that changes
+        // with an edge is taken by a flop but missed by a clock gate's latch.
         for (int n = 0; n < 16; n++) begin
+          hclk_edges(3);
           hresetn = 1'b0;
           #(4.0 * hclk_period + n * 1.04);
           hresetn = 1'b1;
@@ -2001,7 +2005,6 @@ module haiphong_aoi_tb;
             fail($sformatf("read %0d at the first hclk edge after hresetn returned 0x%08h", n, ahb_result[id % RESULTS]));
           $display("first-edge access %0d after hresetn: accepted at hclk %0d, finished %0d, %s", n,
                    ahb_accepted[id % RESULTS], ahb_finished[id % RESULTS], status_name(ahb_status[id % RESULTS]));
-          hclk_edges(3);
         end
         reg_write(A_RESID_T2, {20'h0, case_t2});
       end
