@@ -59,6 +59,10 @@ module haiphong_aoi_tb;
   int      seed      = 1;
   real     clk_period  = 8.695;
   real     hclk_period = 16.666;
+
+  // Each reset is held for the specified minimum of 66.7 ns, slightly over
+  // four periods of the bench's hclk.
+  localparam realtime RESET_WIDTH = 66.7;
   int      failures  = 0;
   int      max_messages = 40;
   longint  cycle     = 0;
@@ -475,8 +479,14 @@ module haiphong_aoi_tb;
 
   // Puts a command on the bus at once, between clock edges, so that the next
   // hclk edge samples it; used for the first access after a reset release.
+  // Immediate accesses must change the bus between hclk edges, as a host does
+  realtime hclk_rise = 0.0;
+  always @(posedge hclk) hclk_rise = $realtime;
+
   function automatic int ahb_present_now(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
     int id;
+    if ($realtime == hclk_rise || $realtime >= hclk_rise + hclk_period - 0.001)
+      fail("immediate access on an hclk edge");
     if (aph_valid || dph_valid || ahb_queue.size() != 0)
       fail("bus not idle for an immediate access");
     id        = ahb_issue(write, addr, wdata);
@@ -941,7 +951,7 @@ module haiphong_aoi_tb;
 
   task automatic pulse_reset(input bit core, input bit host, input realtime length = 0);
     realtime width;
-    width = (length > 0) ? length : 4.0 * hclk_period;
+    width = (length > 0) ? length : RESET_WIDTH;
     if (core) begin
       rst_n = 1'b0;
       on_core_reset();
@@ -1849,6 +1859,7 @@ module haiphong_aoi_tb;
     ahb_wait(id);
     if (ahb_status[id % RESULTS] != ST_ERROR)
       fail($sformatf("read during rst_n got %s", status_name(ahb_status[id % RESULTS])));
+    #0.5;
   endtask
 
   task automatic wait_cycles_after(input longint mark, input int count);
@@ -1873,7 +1884,7 @@ module haiphong_aoi_tb;
     while (source_beats < mark + 300 + rand_range(0, 400))
       @(posedge clk);
     core_reset_on_waiting_read();
-    #(4.0 * hclk_period - 2.0 * hclk_period);
+    #(RESET_WIDTH - 2.0 * hclk_period);
     release_core_reset();
     run_tiles(tiles);
 
@@ -1956,7 +1967,7 @@ module haiphong_aoi_tb;
               hclk_edges(rand_range(20, 120));
               #(rand32() % 16);
               hresetn = 1'b0;
-              #(4.0 * hclk_period);
+              #(RESET_WIDTH);
               hresetn = 1'b1;
             end
           join
@@ -1982,7 +1993,7 @@ module haiphong_aoi_tb;
         ids.push_back(ahb_issue(1'b0, A_CTRL, '0));
         ids.push_back(ahb_issue(1'b1, A_RESID_T2, 32'h0155));
         ids.push_back(ahb_issue(1'b0, A_RESID_T2, '0));
-        #(4.0 * hclk_period);
+        #(RESET_WIDTH);
         hresetn = 1'b1;
         ahb_wait_all();
         if (ahb_status[ids[0] % RESULTS] != ST_OKAY || ahb_result[ids[0] % RESULTS] !== 32'h1)
@@ -1997,7 +2008,7 @@ module haiphong_aoi_tb;
         for (int n = 0; n < 16; n++) begin
           hclk_edges(3);
           hresetn = 1'b0;
-          #(4.0 * hclk_period + n * 1.04);
+          #(RESET_WIDTH + n * 1.04);
           hresetn = 1'b1;
           id = ahb_present_now(n % 2, A_RESID_T2, 32'h0200 + n);
           ahb_wait(id);
@@ -2085,7 +2096,7 @@ module haiphong_aoi_tb;
             assert_core_reset();
           if (kind != 0)
             hresetn = 1'b0;
-          #(4.0 * hclk_period);
+          #(RESET_WIDTH);
           ahb_wait(id);
           #(0.5 + (rand32() % 100) * 0.1);
           if (kind != 1) begin
@@ -2159,7 +2170,7 @@ module haiphong_aoi_tb;
       reg_write(A_COMMIT, 32'h0000_0101);
       hclk_edges(6);
       hresetn = 1'b0;
-      #(4.0 * hclk_period);
+      #(RESET_WIDTH);
       hresetn = 1'b1;
       hclk_edges(12);
       reg_expect(A_STATUS, 32'h22, 32'h0F, "after hresetn with the bus idle");
@@ -2169,7 +2180,7 @@ module haiphong_aoi_tb;
       reg_write(A_COMMIT, 32'h0000_0100);
       hclk_edges(6);
       assert_core_reset();
-      #(4.0 * hclk_period);
+      #(RESET_WIDTH);
       rst_n = 1'b1;
       hclk_edges(12);
       reg_expect(A_STATUS, 32'h0, 32'h0F, "after rst_n with the bus idle");
@@ -2246,7 +2257,7 @@ module haiphong_aoi_tb;
     #(rand32() % 15);
     assert_core_reset();
     hresetn = 1'b0;
-    #(4.0 * hclk_period);
+    #(RESET_WIDTH);
     release_core_reset(1'b1);
     unfinished(first, tiles, left);
     if (left.size() == 0)
@@ -2263,7 +2274,7 @@ module haiphong_aoi_tb;
       #(rand32() % 16);
       assert_core_reset();
       hresetn = 1'b0;
-      #(4.0 * hclk_period);
+      #(RESET_WIDTH);
       hresetn = 1'b1;
       id = ahb_present_now(1'b1, A_RESID_T1, 32'h300 + n);
       #(n * 1.3);
@@ -2340,7 +2351,7 @@ module haiphong_aoi_tb;
     #0.1;
     rst_n   = 1'b0;
     hresetn = 1'b0;
-    #(4.0 * hclk_period);
+    #(RESET_WIDTH);
     hresetn = 1'b1;
     #(3.1);
     rst_n = 1'b1;
