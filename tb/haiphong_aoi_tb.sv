@@ -771,11 +771,15 @@ module haiphong_aoi_tb;
   longint        verdicts     = 0;
   longint        done_cycle [0:255];
   bit            done_flag  [0:255];
+  int            tile_cycles_seen [0:255];
+  int            grow_cycles_seen [0:255];
 
   initial
     for (int i = 0; i < 256; i++) begin
       done_cycle[i] = 0;
       done_flag[i]  = 1'b0;
+      tile_cycles_seen[i] = 0;
+      grow_cycles_seen[i] = 0;
       tile_drop[i]  = 1'b0;
     end
 
@@ -1120,6 +1124,8 @@ module haiphong_aoi_tb;
       fail($sformatf("tile %0d TILE_CYCLES %0d outside 1..%0d", serial, tile_cycles, bound + 2));
     $display("tile %0d (%s): TILE_CYCLES %0d, GROW_CYCLES %0d, PIXELS %0d", serial, tile_label(tile), tile_cycles,
              grow_cycles, pixels);
+    tile_cycles_seen[serial % 256] = int'(tile_cycles);
+    grow_cycles_seen[serial % 256] = int'(grow_cycles);
     if (grow_cycles > tile_cycles)
       fail($sformatf("tile %0d GROW_CYCLES %0d above TILE_CYCLES %0d", serial, grow_cycles, tile_cycles));
   endtask
@@ -1281,6 +1287,51 @@ module haiphong_aoi_tb;
     end
   endtask
 
+  // Phase ceilings by case
+  // The largest grow phase, refine and verdict phase and tile interval of the
+  // workload, budget and line-pad tiles in the specification's section 2.2
+  // table. A tile above them has lost cycles that the schedule had, even when
+  // it still fits the budget, so the bench fails until the design or the
+  // table is put right.
+  function automatic bit phase_ceiling(input string name, output int grow, output int refine, output int interval);
+    case (name)
+      "workload": begin grow = 1658; refine = 1302; interval = 2952; end
+      "budget":   begin grow = 1876; refine = 1347; interval = 3225; end
+      "linepad":  begin grow = 2109; refine = 1379; interval = 3490; end
+      default:    return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic check_phase_ceilings(input int tiles [$], input int first);
+    int     tile;
+    int     serial;
+    int     grow_limit;
+    int     refine_limit;
+    int     interval_limit;
+    int     refine;
+    longint interval;
+    for (int i = 0; i < tiles.size(); i++) begin
+      tile   = tiles[i];
+      serial = first + i;
+      if (!phase_ceiling(tile_case[tile], grow_limit, refine_limit, interval_limit))
+        continue;
+      refine = tile_cycles_seen[serial % 256] - grow_cycles_seen[serial % 256];
+      if (grow_cycles_seen[serial % 256] > grow_limit)
+        fail($sformatf("tile %0d (%s) grow phase %0d cycles, above %0d", serial, tile_label(tile),
+                       grow_cycles_seen[serial % 256], grow_limit));
+      if (refine > refine_limit)
+        fail($sformatf("tile %0d (%s) refine and verdict phase %0d cycles, above %0d", serial, tile_label(tile),
+                       refine, refine_limit));
+      if (i >= 2) begin
+        interval = done_cycle[serial % 256] - done_cycle[(serial - 1) % 256];
+        if (interval > interval_limit)
+          fail($sformatf("tile %0d (%s) interval %0d cycles, above %0d", serial, tile_label(tile), interval,
+                         interval_limit));
+      end
+    end
+  endtask
+
   task automatic test_workload(input string name);
     int     tiles [$];
     int     first;
@@ -1298,6 +1349,7 @@ module haiphong_aoi_tb;
     first = serial_next;
     run_tiles(tiles);
     measure_intervals(tiles, first, worst);
+    check_phase_ceilings(tiles, first);
     check_case_errors();
     check_idle_status();
     $display("FIGURE tile_cycles %0d", worst);
