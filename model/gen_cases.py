@@ -371,7 +371,32 @@ def edge_tiles(rng):
     third_descriptors.append(Descriptor(0x7E, (9, 33), NOMINAL, Window(6, 30, 13, 37), Window(1, 30, 4, 37),
                                         Window(15, 30, 18, 37), (2, 33), (16, 33), BODY_BAND, PAD_BAND,
                                         LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT))
-    return [(tile, descriptors), (second, second_descriptors), (third, third_descriptors)]
+
+    # Bodies whose visited pixels end in word c of the row while their window
+    # runs one to two words further, so the scanned rectangle is narrower than
+    # the window at every right-hand word position. Pads lie in the fourth row.
+    fourth = board_tile(rng)
+    fourth_descriptors = []
+    for component in range(16):
+        top = 4 * component
+        x_last = 4 * component + 1
+        x_first = max(0, x_last - 7)
+        body = Window(x_first, top, min(63, x_last + 5), top + 2)
+        for y in range(top, top + 3):
+            for x in range(x_first, x_last + 1):
+                fourth.heights[y][x] = BODY_HEIGHT + 3 * (x - x_first) + rng.randint(-NOISE, NOISE)
+                fourth.confidences[y][x] = 15
+        pad_a = Window(0, top + 3, 5, top + 3)
+        pad_b = Window(8, top + 3, 13, top + 3)
+        for window in (pad_a, pad_b):
+            for x in range(window.x0, window.x0 + 4):
+                fourth.heights[top + 3][x] = PAD_HEIGHT + rng.randint(-NOISE, NOISE)
+                fourth.confidences[top + 3][x] = 15
+        fourth_descriptors.append(Descriptor(0x80 + component, (x_last, top + 1), NOMINAL, body, pad_a, pad_b,
+                                             (0, top + 3), (8, top + 3), BODY_BAND, PAD_BAND,
+                                             LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT))
+    return [(tile, descriptors), (second, second_descriptors), (third, third_descriptors),
+            (fourth, fourth_descriptors)]
 
 
 # ----------------------------------------------------------------------------
@@ -598,6 +623,26 @@ def build_case(name):
     return config, beats, pages, expect, pixels, results
 
 
+# Record word 4 of every region: the rectangle of whole words and rows that
+# holds its visited pixels, or its window when the window is one word wide.
+# Bit 31 marks a slot to check, and bit 30 a region without pixels, whose
+# rectangle only has to carry the empty flag (bit 20).
+def scan_rectangles(result):
+    words = [0] * 64
+    for slot, region_result in result.regions.items():
+        window = region_result.region.window
+        if window.x0 >> 2 == window.x1 >> 2:
+            word = (window.y0 << 14) | (window.y1 << 8) | ((window.x0 >> 2) << 4) | (window.x0 >> 2)
+        elif not region_result.pixels:
+            word = (1 << 30) | (1 << 20)
+        else:
+            xs = [x for x, _ in region_result.pixels]
+            ys = [y for _, y in region_result.pixels]
+            word = (min(ys) << 14) | (max(ys) << 8) | ((min(xs) >> 2) << 4) | (max(xs) >> 2)
+        words[slot] = (1 << 31) | word
+    return words
+
+
 def write_case(name, root):
     config, beats, pages, expect, pixels, results = build_case(name)
     folder = root / name
@@ -607,6 +652,7 @@ def write_case(name, root):
     write_hex(folder / "desc.hex", pages, 8)
     write_hex(folder / "expect.hex", expect, 8)
     write_hex(folder / "pixels.hex", pixels, 8)
+    write_hex(folder / "rect.hex", [word for result in results for word in scan_rectangles(result)], 8)
     return results
 
 
