@@ -74,6 +74,7 @@ ci:
 	time $(SIGNOFF) --early $(CI_PLACED) --out build/signoff/haiphong_aoi.early
 	time $(MAKE) --no-print-directory check-model
 	time $(MAKE) --no-print-directory bridge-race
+	time $(MAKE) --no-print-directory bench-internal
 	time $(MAKE) --no-print-directory check-floorplan-test $(CI_FLOW) PLACED=$(CI_PLACED) CHECK_STAGE=--global
 	time $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) PLACED=$(CI_PLACED) CHECK_STAGE=--global
 

@@ -314,8 +314,7 @@ test. The 16 pad tests overlap the last solves.
 
 The refine and verdict phase (TILE_CYCLES less GROW_CYCLES), the grow phase
 and the tile interval are listed below for the tiles of ``+test=workload``,
-which streams the budget tiles after its own, and of ``+test=linepad``, at
-commit 16dfd48.
+which streams the budget and line-pad tiles after its own, at commit 16dfd48.
 
 =================  ===============  ==================  ==============  ==============
 Tiles              Bound            Refine and verdict  Grow            Tile interval
@@ -324,6 +323,9 @@ workload           solves           1,299 to 1,302      1,613 to 1,658  2,952
 budget             solves and hold  1,347               1,814 to 1,876  3,225
 line-pad           hold register    1,347 to 1,379      1,813 to 2,109  3,490
 =================  ===============  ==================  ==============  ==============
+
+The testbench holds every sustained tile of the workload run to the largest
+figure of its row.
 
 The largest interval is that of line-pad tile 6, whose grow phase takes
 2,109 cycles, because a lane follows a pad one pixel wide at one pixel a

@@ -8,7 +8,7 @@ from pathlib import Path
 
 import pytest
 
-from gen_cases import CASES, build_case
+from gen_cases import CASES, build_case, scan_rectangles
 
 from haiphong_model import (
     FLAG_EMPTY, FLAG_NO_INLIER, FLAG_SINGULAR, Descriptor, Plane, Region, Tile, Window,
@@ -234,16 +234,19 @@ def test_committed_case_matches_model(name):
     pages = read_hex(folder / "desc.hex")
     expect = read_hex(folder / "expect.hex")
     pixels = read_hex(folder / "pixels.hex")
+    rects = read_hex(folder / "rect.hex")
     tile_count = config[0]
     assert len(config) == 3 + tile_count
     assert (len(beats), len(pages), len(expect), len(pixels)) == (
         1024 * tile_count, 128 * tile_count, 16 * tile_count, tile_count)
+    assert len(rects) == 64 * tile_count
     for t in range(tile_count):
         count = config[3 + t]
         tile = Tile.from_beats(beats[1024 * t:1024 * (t + 1)])
         result = run_tile(tile, pages[128 * t:128 * (t + 1)], count, config[1], config[2])
         assert expect[16 * t:16 * (t + 1)] == result.verdicts + [0] * (16 - count)
         assert pixels[t] == result.pixels
+        assert rects[64 * t:64 * (t + 1)] == scan_rectangles(result)
 
 
 def test_generator_is_deterministic():
