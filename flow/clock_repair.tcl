@@ -16,6 +16,22 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# ---- Clocked sinks ----------------------------------------------------------
+
+# Every flop and clock gate must still have its clock pin connected after
+# the build, apart from the SRAM clock pins, which are hung below.
+set open_pins 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(s?df|slgcp)} [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        utl::warn FLW 934 "[$inst getName]/CLK lost its clock in the tree build"
+        incr open_pins
+    }
+}
+if {$open_pins > 0} {
+    utl::error FLW 935 "$open_pins clock pins are not connected after the tree build"
+}
+
 # ---- Register tree nets -----------------------------------------------------
 
 # Every net of the ungated tree, from the trunk's last stage down through
@@ -37,23 +53,90 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
 }
 
-set candidates {}
+proc tree_candidates {tree_nets} {
+    set candidates {}
+    foreach net $tree_nets {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } else {
+                set driver $iterm
+            }
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+        set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
+        lappend candidates [list $net $loads $arrival $driver_x $driver_y]
+    }
+    return $candidates
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set candidates [tree_candidates $tree_nets]
+set fanout_limit 8
+
+# ---- Far buffers ------------------------------------------------------------
+
+# Where the sinks leave holes around the SRAMs, the builder joins some
+# buffers to a branch point more than a millimetre away, and those wires
+# set the tree's latest arrival. Each buffer further than buffer_reach from
+# its driver moves to a tree net that is at most half as far and whose
+# driver switches at most arrival_window earlier than its own, and never
+# later, which also keeps the buffer out of its own subtree.
+set buffer_reach   600.0
+set arrival_window 0.1
+set moved_buffers 0
 foreach net $tree_nets {
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        } else {
-            set driver $iterm
+    set driver_arrival ""
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] eq $net} {
+            lassign $candidate - - driver_arrival driver_x driver_y
         }
     }
-    set driver_box [[$driver getInst] getBBox]
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
-    lappend candidates [list $net $loads $arrival $driver_x $driver_y]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lassign [center [$inst getBBox]] x y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance <= $buffer_reach} continue
+
+        set best ""
+        set best_cost 1e9
+        for {set index 0} {$index < [llength $candidates]} {incr index} {
+            lassign [lindex $candidates $index] other loads arrival other_x other_y
+            if {$other eq $net || $loads >= $fanout_limit} continue
+            if {$arrival > $driver_arrival || $arrival < $driver_arrival - $arrival_window} continue
+            set other_distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+            if {$other_distance > $distance / 2} continue
+            set cost [expr {abs($driver_arrival - $arrival) + 0.002 * $other_distance}]
+            if {$cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} continue
+
+        lassign [lindex $candidates $best] other loads arrival other_x other_y
+        $iterm disconnect
+        $iterm connect $other
+        lset candidates $best 1 [expr {$loads + 1}]
+        incr moved_buffers
+        utl::info FLW 936 [format "%s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] \
+            [$net getName] $distance [$other getName] \
+            [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]]
+    }
 }
+utl::info FLW 937 "$moved_buffers far clock buffers moved"
+
+estimate_parasitics -placement
+set candidates [tree_candidates $tree_nets]
 
 # ---- SRAM clock pins --------------------------------------------------------
 
@@ -63,8 +146,7 @@ foreach net $tree_nets {
 # clock gives the macro inputs part of the hold they need (up to 0.98 ns at
 # the slow corner); hold repair adds the rest.
 set macro_lead    0.25
-set distance_cost 0.0005
-set fanout_limit  8
+set distance_cost 0.001
 
 set flop_sum   0.0
 set flop_count 0

@@ -10,6 +10,8 @@
 # clock_trunk_buf_N and their output nets clock_trunk_N, since a written
 # netlist may not give an instance and a net one name.
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

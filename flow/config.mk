@@ -80,8 +80,9 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
 
 # ---- Clock tree -------------------------------------------------------------
 
-# The trunk hook builds a placed buffer chain from the southwest port to the
-# core's centre and holds the SRAM clock pins back. The tree builder then
+# The trunk hook splits every clock gate into clones by region of its sinks
+# (clock_gates.tcl), builds a placed buffer chain from the southwest port to
+# the core's centre and holds the SRAM clock pins back. The tree builder then
 # works from the trunk's end. Its arguments are all given here, because
 # CTS_ARGS replaces the flow's own, and the kit's fanout limit of 8 binds
 # the leaves. The trunk's sg13g2_buf_16 stays out of the buffer list.

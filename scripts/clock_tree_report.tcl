@@ -151,6 +151,23 @@ for {set index 0} {$index < [llength $backward]} {incr index} {
     }
 }
 
+# ---- Unclocked registers ----------------------------------------------------
+
+# A clock pin that lost its net in the tree build drops out of every clock's
+# list, so each register and macro clock pin must belong to one of the
+# clocks.
+set clocked [dict create]
+foreach clock $clocks {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        fail "no clock reaches [get_full_name $pin]"
+    }
+}
+
 # ---- Each clock -------------------------------------------------------------
 
 set failed 0
