@@ -1,0 +1,193 @@
+.. ----------------------------------------------------------------------------
+.. r07_clock.rst    Clock gates cloned by region before the tree
+.. ----------------------------------------------------------------------------
+
+================================================
+R07 Clock gates cloned by region before the tree
+================================================
+
+:Commit: a54ca5a (flow), on the placed database of e38c3e8
+:LANES: 4
+:Stage reached: clock tree with timing repair
+:Command: ``make -C $FLOW_HOME ... NUM_CORES=3 do-4_1_cts do-4_cts`` on a copy
+          of the placed database, then ``make clock-report CLOCK_SPEF_DIR=``
+          on both tree databases
+
+1. Result
+=========
+
+Every clock gate is now split before the tree is built, so that each gated
+net covers at most 300 um of half-perimeter. On the placed block of
+e38c3e8 this took the latest clock arrival at the slow corner from 6.93 to
+4.41 ns and the skew from 1.85 to 0.92 ns. Neither limit is met at the slow
+or typical corner, and the fast corner misses the skew limit by 2 ps. The
+baseline is the tree that the flow of e38c3e8 built on the same placed
+database. All clock figures come from ``make clock-report`` with placement
+estimates (``build/clock_tree/*/CORNER.log``).
+
+==================  =====================  =====================  =======
+Clock clk           e38c3e8 flow           Gate clones (R07)      Limit
+==================  =====================  =====================  =======
+Slow, flops         5.079-6.925            3.494-4.412
+Slow, SRAM pins     5.362-5.823            3.494-3.701
+Slow, port regs     5.209-6.925            3.597-4.412
+Slow, insertion     6.925                  4.412                  3.000
+Slow, skew          1.846                  0.918                  0.600
+Typical, insertion  4.850                  3.167                  3.000
+Typical, skew       1.411                  0.710                  0.600
+Fast, insertion     3.694                  2.456                  3.000
+Fast, skew          1.211                  0.602                  0.600
+==================  =====================  =====================  =======
+
+The timing and size after the tree, from the flow's stage report
+(``reports/.../4_cts_stage.rpt``), are given in the following table.
+
+=========================================  =====================  =====================
+Figure                                     e38c3e8 flow           Gate clones (R07)
+=========================================  =====================  =====================
+Setup WNS / TNS, slow corner (ns)          -0.979 / -73.3         -0.922 / -262.2
+Hold WNS, slow / fast corner (ns)          -0.926 / -0.724        +0.057 / +0.047
+Hold endpoints below zero                  186 slow, 368 fast     0
+Hold buffers                               666 (RSZ-0064)         2,628
+Clock gates                                280                    1,311
+Clock buffers, delay buffers, trunk        4,238 + 828 + 4        5,911 + 1,550 + 4
+Dummy clock loads                          1,389                  1,189
+Clock cell area, gates aside (um2)         132,957                184,368
+Cells, fill excluded                       177,138                176,949
+Cell area (um2)                            2,645,667              2,697,167
+Utilization                                59.3%                  60.1%
+Stage time                                 14.4 min, 8 threads    17.4 min, 3 threads
+=========================================  =====================  =====================
+
+The cell area grows by 51,500 um2 (1.9%), mostly in the 1,031 gate clones
+(31,800 um2) and the larger tree. Setup WNS is 57 ps better than the
+baseline's and TNS is worse, because the worst paths now all end at clone
+enables:
+
+.. code-block:: text
+
+   u_grow_engine.g_lane[1].u_grow_lane.d0_valid/Q -> clock_gate_region_167/GATE                -0.92
+   u_grow_engine.g_lane[0].u_grow_lane.bitmap_request_valid[1]/Q -> clock_gate_region_788/GATE  -0.91
+   u_tile_sequencer.active_buffer/Q -> clock_gate_region_158/GATE                                -0.90
+
+Hold repair ended at +0.057 ns (slow) and +0.047 ns (fast) with 2,628
+buffers. That is
+twice the 1,251 of R03, and the baseline run stopped at 666 buffers with
+186 endpoints still failing.
+
+2. Cause
+========
+
+The worst clock path of the baseline tree, traced on R05's placement at
+the slow corner, shows where the time goes:
+
+.. code-block:: text
+
+   clock_trunk_buf_0 .. clock_trunk_buf_3   sg13g2_buf_16      0.20 .. 1.18 ns
+   delaybuf_794_clk .. delaybuf_825_clk     32 x sg13g2_buf_8  1.29 .. 4.37 ns
+   clkbuf_regs_0_clk .. clkbuf_6_52_0       7 levels           4.48 .. 5.74 ns
+   clkbuf_leaf_1_clock_trunk_3_regs         sg13g2_buf_8       6.38 ns
+
+The tree builder puts every clock gate on a tree of its own (its macro
+tree, ``CTS-0011 Clock net "clock_trunk_3" for macros has 121 sinks``
+on e38c3e8) and builds a separate
+tree below each gate's output. Synthesis gives one gate to each enable, so
+a gate such as ``u_plane_solver.u_run_gate`` clocks 796 sinks over
+952 x 1557 um, and 153 inferred gates sit behind the seven gates of the
+RTL. A flop behind two gates then passes two trees as wide as the die.
+The builder balances the free registers to those branches with 32 delay
+buffers (3.1 ns) ahead of the register tree. The last leaf in the trace
+hangs 1,173 um from its branch point on the far side of the west SRAM
+column, which adds another 0.64 ns.
+
+3. Fix
+======
+
+``flow/clock_gates.tcl`` runs in the trunk hook before the trunk is built.
+It bisects the sinks of each gate at the median of the longer side until
+each region is at most 300 um in half-perimeter, and adds a clone of the
+gate for each region after the first. The clones share the gate's GATE,
+CLK and SCE nets and are placed at their sinks' centroid. Gates behind
+another gate are split first, so that the outer gate's regions hold their
+clones. On e38c3e8 this made 432 clones of 154 inner gates and 599 clones
+of 126 outer gates.
+
+Two problems came up on the way and are handled in the hook:
+
+- Without legalization the tree builder disconnected the clock pins of two
+  clones, and so the clock of 28 flops, with no message. The hook now
+  legalizes the clones before the build, and ``flow/clock_repair.tcl``
+  stops with FLW-0935 on any flop or gate whose clock pin is open. On that
+  database it stopped as it should:
+  ``[ERROR FLW-0935] 2 clock pins are not connected after the tree build``.
+- Without a new ``repair_design`` the clone enables were left unbuffered
+  across each old gate's region, and setup on R05's placement fell to
+  -4.97 ns (``u_tile_sequencer.tile_start -> clock_gate_region_805/GATE``).
+  ``repair_design`` after the split found 42 slew and 144 fanout
+  violations and inserted 421 buffers.
+
+After the tree, clock buffers that hang more than 600 um from their driver
+are moved to a tree net at most half as far whose driver switches at most
+0.1 ns earlier (five buffers on e38c3e8). The SRAM clock pins now weigh
+distance at 1 ps/um instead of 0.5, and were hung 59 to 407 um away
+(R03: up to 1,193 um).
+
+``make clock-report`` now also fails when a register or macro clock pin is
+reached by neither clock. It did so on the scratch database with the two
+disconnected clones:
+``clock_tree_report: FAIL no clock reaches u_descriptor_table.u_descriptors.u_macro/A_CLK``.
+
+4. Variants
+===========
+
+Each variant below was built in a scratch session on R05's placed database
+(0bd65e5) with the trunk and the tree builder's settings of the flow, and
+measured at the slow corner with placement estimates, before timing
+repair. The figures are the flops' clock arrivals in ns.
+
+===========================================  ======  ======  ======  =============
+Variant                                      Min     Median  Max     Clock buffers
+===========================================  ======  ======  ======  =============
+Flow before this change                      5.00    5.54    6.38    4,881
+Inner gates removed, flops on the outer one  4.12    4.47    5.20    3,995
+Trunk stage every 400 um instead of 800      5.08    5.62    6.47    4,884
+Gate tree clustered like registers           4.96    5.58    6.38    4,839
+Clones, 300 um regions                       3.63    3.97    4.60    7,274
+Clones, 8 sinks in 120 um                    3.59    3.92    4.50    13,981
+Clones, 300 um, clock wires as Metal4        3.23    3.55    4.14    7,268
+Flow before, clock wires as Metal4           4.69    5.18    6.02    4,893
+Clones, 300 um, legalized                    3.48    3.99    4.47    7,215
+===========================================  ======  ======  ======  =============
+
+Removing the inner gates stands for mux enables on their 7,341 flops,
+which would cost about 133,000 um2 of sg13g2_mux2_1, and gains less than
+the clones, so synthesis was left as it was. The clone rows without legalization
+count 16,923 to 16,926 flops instead of 16,951, because some lost their
+clock (section 3). Clusters of eight sinks
+doubled the clock buffers, because the builder puts two levels of buffers
+under every gated net, however small. The Metal4 rows use the kit's
+Metal4 resistance and capacitance for clock wires (``set_wire_rc -clock
+-layer Metal4``) in place of the platform's clock estimate of 2.5 ohm/um.
+They only hold if the router keeps clock nets on Metal4 and Metal5, which
+the flow does not yet ask for.
+
+5. Open items
+=============
+
+The insertion delay limit of 3.0 ns is still missed by 1.41 ns at the slow
+corner, and the skew limit of 0.6 ns by 0.32 ns. The trunk alone takes
+1.18 ns from the port to the core's centre, and the builder's binary
+H-tree adds seven buffer levels of about 0.2 ns each for the register
+tree. With gates on a tree of their own, every gated flop passes a gate
+and two more buffer levels below it, and the free registers are delayed
+to match. The next steps are clock routing on Metal4 and Metal5 with
+clock estimates to match (0.4 to 0.5 ns in the variants), and a tree whose upper
+levels drive up to eight loads instead of two.
+
+6. Not checked
+==============
+
+All figures rest on placement estimates of the wires. Routing, extraction
+and the sign-off timing and clock checks were not run on this tree. The
+clones are logically the gate they copy, but the equivalence check was not
+run on the new netlist. Setup repair was held to 300 moves as before.
