@@ -138,15 +138,156 @@ utl::info FLW 937 "$moved_buffers far clock buffers moved"
 estimate_parasitics -placement
 set candidates [tree_candidates $tree_nets]
 
+# ---- Early and late branches ------------------------------------------------
+
+# The builder balances gated and free branches only coarsely. Each leaf
+# buffer and each clock gate on the tree whose registers arrive on average
+# more than branch_band from the median of all registers moves to another
+# tree net nearby whose arrival makes up the difference. Only buffers that
+# drive no other buffer move, so no branch can land in its own subtree.
+set branch_band 0.12
+
+proc register_arrivals {net} {
+    set arrivals {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_s?df} $master]} {
+                lappend arrivals [dict get $::register_arrival [string map {\\ {}} [$inst getName]]]
+                continue
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set output [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
+    return $arrivals
+}
+
+set all_arrivals {}
+set ::register_arrival [dict create]
+foreach clock {clk hclk} {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        dict set ::register_arrival [get_full_name [get_cells -of_objects $pin]] $arrival
+        if {$clock eq "clk"} {
+            lappend all_arrivals $arrival
+        }
+    }
+}
+set all_arrivals [lsort -real $all_arrivals]
+set median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
+
+set index_of [dict create]
+for {set index 0} {$index < [llength $candidates]} {incr index} {
+    dict set index_of [[lindex $candidates $index 0] getName] $index
+}
+
+# Arrivals are all read before the first move, since every read after a
+# change retimes the design.
+set branches {}
+foreach net $tree_nets {
+    lassign [lindex $candidates [dict get $index_of [$net getName]]] - - driver_arrival driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            set drives_buffer 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                    set drives_buffer 1
+                }
+            }
+            if {$drives_buffer} continue
+        } else {
+            continue
+        }
+        if {$output eq "NULL"} continue
+        set arrivals [register_arrivals $output]
+        if {[llength $arrivals] == 0} continue
+        set shift [expr {$median - [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+        if {abs($shift) <= $branch_band} continue
+        lassign [center [$inst getBBox]] x y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        lappend branches [list $iterm $net $output $shift [expr {$driver_arrival + $shift}] $x $y $distance]
+    }
+}
+
+# Tree nets in bins of branch_reach, so that each branch looks only at the
+# nets around it
+set branch_reach 300.0
+set bin_size [expr {round($branch_reach * $dbu)}]
+set bins [dict create]
+for {set index 0} {$index < [llength $candidates]} {incr index} {
+    lassign [lindex $candidates $index] - - - other_x other_y
+    dict lappend bins "[expr {$other_x / $bin_size}],[expr {$other_y / $bin_size}]" $index
+}
+
+set moved_branches 0
+foreach branch $branches {
+    lassign $branch iterm net output shift wanted x y distance
+    set nearby {}
+    foreach step_x {-1 0 1} {
+        foreach step_y {-1 0 1} {
+            set key "[expr {$x / $bin_size + $step_x}],[expr {$y / $bin_size + $step_y}]"
+            if {[dict exists $bins $key]} {
+                lappend nearby {*}[dict get $bins $key]
+            }
+        }
+    }
+    set best ""
+    set best_cost [expr {abs($shift) - 0.05}]
+    foreach index $nearby {
+        lassign [lindex $candidates $index] other loads arrival other_x other_y
+        if {$other eq $net || $other eq $output || $loads >= $fanout_limit} continue
+        set other_distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+        if {$other_distance > $branch_reach} continue
+        set cost [expr {abs($arrival - $wanted) + 0.001 * $other_distance}]
+        if {$cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} continue
+
+    lassign [lindex $candidates $best] other loads
+    $iterm disconnect
+    $iterm connect $other
+    lset candidates $best 1 [expr {$loads + 1}]
+    set source_index [dict get $index_of [$net getName]]
+    lset candidates $source_index 1 [expr {[lindex $candidates $source_index 1] - 1}]
+    incr moved_branches
+}
+utl::info FLW 938 [format "%d early or late branches moved, register median %.3f ns" $moved_branches $median]
+
+estimate_parasitics -placement
+set candidates [tree_candidates $tree_nets]
+
 # ---- SRAM clock pins --------------------------------------------------------
 
-# Each macro's clock pins join the tree net whose arrival lies closest to
-# macro_lead ahead of the flops' mean, with distance to the pins counted as
-# delay, on a net that stays within the kit's fanout limit of 8. The early
+# Each macro's clock pins join the tree net whose arrival, plus wire_delay
+# for each um to the pins, lies closest to macro_lead ahead of the flops'
+# mean, on a net that stays within the kit's fanout limit of 8. A small
+# distance_cost breaks ties towards the nearer net. The early
 # clock gives the macro inputs part of the hold they need (up to 0.98 ns at
 # the slow corner); hold repair adds the rest.
 set macro_lead    0.25
-set distance_cost 0.001
+set wire_delay    0.0003
+set distance_cost 0.0002
 
 set flop_sum   0.0
 set flop_count 0
@@ -176,7 +317,7 @@ foreach inst [$block getInsts] {
         lassign [lindex $candidates $index] net loads arrival driver_x driver_y
         if {$loads + [llength $pins] > $fanout_limit} continue
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + $distance_cost * $distance}]
+        set cost [expr {abs($arrival + $wire_delay * $distance - $target) + $distance_cost * $distance}]
         if {$cost < $best_cost} {
             set best $index
             set best_cost $cost
