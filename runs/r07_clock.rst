@@ -64,9 +64,9 @@ Stage time                                 14.4 min, 8 thr.    17.4 min, 3 thr. 
 
 The cell area grows by 46,900 um2 (1.8%), mostly in the 1,031 gate clones
 (31,800 um2) and the larger tree. Setup WNS is 17 ps better than R03's
--1.047 ns and 51 ps worse than the baseline's, and TNS is worse, because
-the worst paths now all end at gate enables, whose clock comes earlier
-than the flops':
+-1.047 ns and 51 ps worse than the baseline's, and TNS is worse. The
+worst paths now all end at gate enables, whose clock comes earlier than
+the flops':
 
 .. code-block:: text
 
@@ -92,12 +92,11 @@ the slow corner, shows where the time goes:
    clkbuf_leaf_1_clock_trunk_3_regs         sg13g2_buf_8       6.38 ns
 
 The tree builder puts every clock gate on a tree of its own (its macro
-tree, ``CTS-0011 Clock net "clock_trunk_3" for macros has 121 sinks``
-on e38c3e8) and builds a separate
-tree below each gate's output. Synthesis gives one gate to each enable, so
+tree, ``CTS-0011 Clock net "clock_trunk_3" for macros has 121 sinks`` on
+e38c3e8) and builds a separate tree below each gate's output. Synthesis gives one gate to each enable, so
 a gate such as ``u_plane_solver.u_run_gate`` clocks 796 sinks over
-952 x 1557 um, and 153 inferred gates sit behind the seven gates of the
-RTL. A flop behind two gates then passes two trees as wide as the die.
+952 x 1557 um, and on R05 153 inferred gates sat behind nine of the ten
+gates of the RTL. A flop behind two gates then passes two trees as wide as the die.
 The builder balances the free registers to those branches with 32 delay
 buffers (3.1 ns) ahead of the register tree. The last leaf in the trace
 hangs 1,173 um from its branch point on the far side of the west SRAM
@@ -176,10 +175,10 @@ Clones, 300 um, legalized                    3.48    3.99    4.47    7,215
 
 Removing the inner gates stands for mux enables on their 7,341 flops,
 which would cost about 133,000 um2 of sg13g2_mux2_1, and gains less than
-the clones, so synthesis was left as it was. The clone rows without legalization
-count 16,923 to 16,926 flops instead of 16,951, because some lost their
-clock (section 3). Clusters of eight sinks
-doubled the clock buffers, because the builder puts two levels of buffers
+the clones, so synthesis was left as it was. The clone rows without
+legalization count 16,923 to 16,926 flops instead of 16,951, because some
+lost their clock (section 3). Clusters of eight sinks doubled the clock
+buffers, because the builder puts two levels of buffers
 under every gated net, however small. The Metal4 rows use the kit's
 Metal4 resistance and capacitance for clock wires (``set_wire_rc -clock
 -layer Metal4``) in place of the platform's clock estimate of 2.5 ohm/um.
@@ -191,8 +190,8 @@ the flow does not yet ask for.
 
 At the slow corner the insertion delay limit of 3.0 ns is still missed by
 1.27 ns and the skew limit of 0.6 ns by 0.19 ns. The trunk alone takes
-1.18 ns from the port to the core's centre (trunk figures from the R05
-trace in section 2), and the builder's binary H-tree adds seven buffer
+1.18 ns from the port to the core's centre (the R05 trace in
+section 2), and the builder's binary H-tree adds seven buffer
 levels of about 0.2 ns each for the register tree. With gates on a tree
 of their own, every gated flop passes a gate and two more buffer levels
 below it, and the free registers are delayed to match (1,550 delay
