@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_repair.tcl    SRAM clocks, constraints and repair after the tree
+# clock_repair.tcl    Tree corrections, SRAM clocks and timing repair
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_report.tcl]
@@ -84,7 +84,7 @@ set fanout_limit 8
 # ---- Far buffers ------------------------------------------------------------
 
 # Where the sinks leave holes around the SRAMs, the builder joins some
-# buffers to a branch point more than a millimetre away, and those wires
+# buffers to a branch point up to a millimetre away, and those wires
 # set the tree's latest arrival. Each buffer further than buffer_reach from
 # its driver moves to a tree net that is at most half as far and whose
 # driver switches at most arrival_window earlier than its own, and never
