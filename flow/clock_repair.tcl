@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_repair.tcl    SRAM clocks, constraints and repair after the tree
+# clock_repair.tcl    Tree corrections, SRAM clocks and timing repair
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_report.tcl]
@@ -15,6 +15,22 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+
+# ---- Clocked sinks ----------------------------------------------------------
+
+# Every flop and clock gate must still have its clock pin connected after
+# the build, apart from the SRAM clock pins, which are hung below.
+set open_pins 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(s?df|slgcp)} [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        utl::warn FLW 934 "[$inst getName]/CLK lost its clock in the tree build"
+        incr open_pins
+    }
+}
+if {$open_pins > 0} {
+    utl::error FLW 935 "$open_pins clock pins are not connected after the tree build"
+}
 
 # ---- Register tree nets -----------------------------------------------------
 
@@ -37,34 +53,241 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
 }
 
-set candidates {}
+proc tree_candidates {tree_nets} {
+    set candidates {}
+    foreach net $tree_nets {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } else {
+                set driver $iterm
+            }
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+        set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
+        lappend candidates [list $net $loads $arrival $driver_x $driver_y]
+    }
+    return $candidates
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set candidates [tree_candidates $tree_nets]
+set fanout_limit 8
+
+# ---- Far buffers ------------------------------------------------------------
+
+# Where the sinks leave holes around the SRAMs, the builder joins some
+# buffers to a branch point up to a millimetre away, and those wires
+# set the tree's latest arrival. Each buffer further than buffer_reach from
+# its driver moves to a tree net that is at most half as far and whose
+# driver switches at most arrival_window earlier than its own, and never
+# later, which also keeps the buffer out of its own subtree.
+set buffer_reach   600.0
+set arrival_window 0.1
+set moved_buffers 0
 foreach net $tree_nets {
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        } else {
-            set driver $iterm
+    set driver_arrival ""
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] eq $net} {
+            lassign $candidate - - driver_arrival driver_x driver_y
         }
     }
-    set driver_box [[$driver getInst] getBBox]
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
-    lappend candidates [list $net $loads $arrival $driver_x $driver_y]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lassign [center [$inst getBBox]] x y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance <= $buffer_reach} continue
+
+        set best ""
+        set best_cost 1e9
+        for {set index 0} {$index < [llength $candidates]} {incr index} {
+            lassign [lindex $candidates $index] other loads arrival other_x other_y
+            if {$other eq $net || $loads >= $fanout_limit} continue
+            if {$arrival > $driver_arrival || $arrival < $driver_arrival - $arrival_window} continue
+            set other_distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+            if {$other_distance > $distance / 2} continue
+            set cost [expr {abs($driver_arrival - $arrival) + 0.002 * $other_distance}]
+            if {$cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} continue
+
+        lassign [lindex $candidates $best] other loads arrival other_x other_y
+        $iterm disconnect
+        $iterm connect $other
+        lset candidates $best 1 [expr {$loads + 1}]
+        incr moved_buffers
+        utl::info FLW 936 [format "%s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] \
+            [$net getName] $distance [$other getName] \
+            [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]]
+    }
 }
+utl::info FLW 937 "$moved_buffers far clock buffers moved"
+
+estimate_parasitics -placement
+set candidates [tree_candidates $tree_nets]
+
+# ---- Early and late branches ------------------------------------------------
+
+# The builder balances gated and free branches only coarsely. Each leaf
+# buffer and each clock gate on the tree whose registers arrive on average
+# more than branch_band from the median of all registers moves to another
+# tree net nearby whose arrival makes up the difference. Only buffers that
+# drive no other buffer move, so no branch can land in its own subtree.
+set branch_band 0.12
+
+proc register_arrivals {net} {
+    set arrivals {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_s?df} $master]} {
+                lappend arrivals [dict get $::register_arrival [string map {\\ {}} [$inst getName]]]
+                continue
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set output [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
+    return $arrivals
+}
+
+set all_arrivals {}
+set ::register_arrival [dict create]
+foreach clock {clk hclk} {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        dict set ::register_arrival [get_full_name [get_cells -of_objects $pin]] $arrival
+        if {$clock eq "clk"} {
+            lappend all_arrivals $arrival
+        }
+    }
+}
+set all_arrivals [lsort -real $all_arrivals]
+set median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
+
+set index_of [dict create]
+for {set index 0} {$index < [llength $candidates]} {incr index} {
+    dict set index_of [[lindex $candidates $index 0] getName] $index
+}
+
+# Arrivals are all read before the first move, since every read after a
+# change retimes the design.
+set branches {}
+foreach net $tree_nets {
+    lassign [lindex $candidates [dict get $index_of [$net getName]]] - - driver_arrival driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            set drives_buffer 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                    set drives_buffer 1
+                }
+            }
+            if {$drives_buffer} continue
+        } else {
+            continue
+        }
+        if {$output eq "NULL"} continue
+        set arrivals [register_arrivals $output]
+        if {[llength $arrivals] == 0} continue
+        set shift [expr {$median - [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+        if {abs($shift) <= $branch_band} continue
+        lassign [center [$inst getBBox]] x y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        lappend branches [list $iterm $net $output $shift [expr {$driver_arrival + $shift}] $x $y $distance]
+    }
+}
+
+# Tree nets in bins of branch_reach, so that each branch looks only at the
+# nets around it
+set branch_reach 300.0
+set bin_size [expr {round($branch_reach * $dbu)}]
+set bins [dict create]
+for {set index 0} {$index < [llength $candidates]} {incr index} {
+    lassign [lindex $candidates $index] - - - other_x other_y
+    dict lappend bins "[expr {$other_x / $bin_size}],[expr {$other_y / $bin_size}]" $index
+}
+
+set moved_branches 0
+foreach branch $branches {
+    lassign $branch iterm net output shift wanted x y distance
+    set nearby {}
+    foreach step_x {-1 0 1} {
+        foreach step_y {-1 0 1} {
+            set key "[expr {$x / $bin_size + $step_x}],[expr {$y / $bin_size + $step_y}]"
+            if {[dict exists $bins $key]} {
+                lappend nearby {*}[dict get $bins $key]
+            }
+        }
+    }
+    set best ""
+    set best_cost [expr {abs($shift) - 0.05}]
+    foreach index $nearby {
+        lassign [lindex $candidates $index] other loads arrival other_x other_y
+        if {$other eq $net || $other eq $output || $loads >= $fanout_limit} continue
+        set other_distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+        if {$other_distance > $branch_reach} continue
+        set cost [expr {abs($arrival - $wanted) + 0.001 * $other_distance}]
+        if {$cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} continue
+
+    lassign [lindex $candidates $best] other loads
+    $iterm disconnect
+    $iterm connect $other
+    lset candidates $best 1 [expr {$loads + 1}]
+    set source_index [dict get $index_of [$net getName]]
+    lset candidates $source_index 1 [expr {[lindex $candidates $source_index 1] - 1}]
+    incr moved_branches
+}
+utl::info FLW 938 [format "%d early or late branches moved, register median %.3f ns" $moved_branches $median]
+
+estimate_parasitics -placement
+set candidates [tree_candidates $tree_nets]
 
 # ---- SRAM clock pins --------------------------------------------------------
 
-# Each macro's clock pins join the tree net whose arrival lies closest to
-# macro_lead ahead of the flops' mean, with distance to the pins counted as
-# delay, on a net that stays within the kit's fanout limit of 8. The early
+# Each macro's clock pins join the tree net whose arrival, plus wire_delay
+# for each um to the pins, lies closest to macro_lead ahead of the flops'
+# mean, on a net that stays within the kit's fanout limit of 8. A small
+# distance_cost breaks ties towards the nearer net. The early
 # clock gives the macro inputs part of the hold they need (up to 0.98 ns at
 # the slow corner); hold repair adds the rest.
 set macro_lead    0.25
-set distance_cost 0.0005
-set fanout_limit  8
+set wire_delay    0.0003
+set distance_cost 0.0002
 
 set flop_sum   0.0
 set flop_count 0
@@ -94,7 +317,7 @@ foreach inst [$block getInsts] {
         lassign [lindex $candidates $index] net loads arrival driver_x driver_y
         if {$loads + [llength $pins] > $fanout_limit} continue
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + $distance_cost * $distance}]
+        set cost [expr {abs($arrival + $wire_delay * $distance - $target) + $distance_cost * $distance}]
         if {$cost < $best_cost} {
             set best $index
             set best_cost $cost
