@@ -116,15 +116,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Detailed routing stops after 20 rounds, and antenna repair gets one round
-# with its own reroute, which bounds the stage at this size. Markers that are
-# left stand in the route report and in sign-off.
-export DETAILED_ROUTE_END_ITERATION = 20
-# Antenna repair at global route is left out: in R03 the reroute after its
-# 371 diodes ran on one thread for over 55 minutes. The round after detailed
-# routing repairs them instead.
+# Detailed routing stops after five rounds. At 177,000 cells the first round
+# took 55 minutes and left 82,749 markers, and the second had removed an
+# eighth of them halfway through, so twenty rounds do not fit a run. Antenna
+# repair reroutes the whole block again, so it is left out while markers
+# remain. Both are judged by the route report and by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # ---- Finish -----------------------------------------------------------------
 
