@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth_names.tcl    Keep register names and encodings as in the RTL
+# synth_names.tcl    Map register arrays with the RTL's bit names
 # ----------------------------------------------------------------------------
 
 # Register arrays are mapped to flip-flops before the memory passes run.
@@ -8,7 +8,3 @@
 yosys proc
 memory_collect
 memory_map
-
-# State machines keep the encoding they are written in, so that every state
-# register of the netlist has a partner of the same name in the RTL.
-setattr -set fsm_encoding {"none"} w:*
