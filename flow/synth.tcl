@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
+source [file dirname $::env(SYNTH_SCRIPT)]/synth_names.tcl
 
 # ---- Generic synthesis ------------------------------------------------------
 
