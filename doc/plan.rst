@@ -603,7 +603,12 @@ Word  Bits       Field
 1     18         NO_INLIER
 2     31:0       b, sign-extended
 3     31:0       c, sign-extended
-4-7              unused
+4     3:0        last 4-pixel word of the scanned rectangle
+4     7:4        first 4-pixel word of the scanned rectangle
+4     13:8       last row of the scanned rectangle
+4     19:14      first row of the scanned rectangle
+4     20         no visited pixel in the window
+5-7              unused
 ====  =========  ==============================================
 
 4.3 Bitmap initialization
