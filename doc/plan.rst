@@ -642,12 +642,14 @@ the east, and the macros are placed along that flow.
      - MX, pins up
      - the odd banks face the lanes from the other side
    * - West column
-     - ``u_seed_queue``, ``u_visit_even``, ``u_visit_odd``
-     - R0 or MX, pins toward a channel that opens east
+     - ``u_seed_queue``, ``u_visit_even``, ``u_visit_odd``, packed under
+       the north row
+     - R0, pins down
      - the grow memories sit beside the lanes
    * - East column
-     - ``u_record_lo``, ``u_record_hi``, ``u_descriptors``
-     - R0 or MX, pins toward a channel that opens west
+     - ``u_record_lo``, ``u_record_hi``, ``u_descriptors``, spread over
+       the column
+     - R0, pins down
      - records between the moment units and the solver, descriptors near
        the AHB pins at the southeast
    * - Centre
@@ -656,22 +658,48 @@ the east, and the macros are placed along that flow.
      - lanes and cross-lane check in the west half, solver, refine scanner
        and pad test in the east half
 
-The two rows take 2 x 191 um of the 1,620 um core height, which leaves about
-1,240 um for the columns. The west column stacks 220 + 2 x 137 = 494 um of
-macros and the east column 2 x 220 + 119 = 559 um, and each column is
-685 um wide, which leaves a centre about 600 um wide between them.
+The outline of the current netlist is 2,910 x 2,238 um of core. The two
+rows take 2 x 191 um of its height, which leaves 1,855 um for the columns.
+The west column stacks 220 + 2 x 137 = 494 um of macros and the east column
+2 x 220 + 119 = 559 um. Each column is 685 um wide at its widest, which
+leaves a centre about 1,540 um wide between them.
 
 5.3 Channels and routing
 ------------------------
 
-The macros block Metal1 to Metal4, so signals run on Metal1 to Metal5 and
-only Metal5 crosses a macro. The lane-to-bank buses cross the north and
-south channels on Metal2 to Metal4. A tile macro has about 205 used pins
-along its 784 um edge, which leave it vertically at the 0.48 um pitch of
-Metal2 and Metal4. Channels are at least 40 um wide, which gives about 95
-horizontal Metal3 tracks at 0.42 um, and a channel is widened where more
-signals run along it than that. Soft blockages keep logic out of the channel
-mouths.
+The macros block Metal1 to Metal4, so only Metal5 crosses a macro, and it
+runs east to west. A net between logic above and below a column macro must
+therefore go round the macro's open end. The lane-to-bank buses cross the
+north and south channels on Metal2 to Metal4. A tile macro has about 205
+used pins along its 784 um edge, which leave it vertically at the 0.48 um
+pitch of Metal2 and Metal4. A channel below a macro is given 0.48 um of
+height for each pin that escapes into it, and at least 40 um, which gives
+about 95 horizontal Metal3 tracks at 0.42 um.
+
+The west column is packed. Its macros are stacked down from the north row,
+each channel as tall as its pins need and at least 80 um, and the height
+left over forms one bay above the south row, open to the centre along its
+whole height. The two channels between column macros are closed to
+placement by hard blockages, except for the two rows under the pins, which
+hold the tie cells and pin buffers of the macro above. Logic placed
+further into them was clocked and buffered from the far side of a macro and
+overflowed the global route over it, and 40 um packed channels overflowed
+where their buses leave the column (run R08). The west channels of the
+current outline are given in the following table.
+
+===================================  =============  ===========  ==========
+West channel                         Escaping pins  Height (um)  Placement
+===================================  =============  ===========  ==========
+``u_tile0_even`` to seed queue       141            80.0         soft mouth
+Seed queue to ``u_visit_even``       60             80.0         two rows
+``u_visit_even`` to ``u_visit_odd``  87             80.0         two rows
+``u_visit_odd`` to south row         87 + 141       1,121.4      open bay
+===================================  =============  ===========  ==========
+
+The east column shares its spare height among its channels in proportion
+to need. Soft blockages keep global placement out of the last 60 um of each
+east channel and of the west column's top channel, where the buses turn
+toward the centre.
 
 5.4 Power grid
 --------------

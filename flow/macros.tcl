@@ -16,10 +16,12 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-set min_channel   40.0
-set escape_pitch  0.48
-set halo          $::env(MACRO_HALO)
-set mouth_length  60.0
+set min_channel    40.0
+set packed_channel 80.0
+set escape_pitch   0.48
+set halo           $::env(MACRO_HALO)
+set mouth_length   60.0
+set row_height     [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 proc find_macro {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -96,14 +98,22 @@ place $tile1_odd  [expr {$core_x1 - $tile_width}] $core_y0                      
 
 # A column is stacked from the top. The channel above each macro takes the
 # pins of the macro over it, and the last channel also the south bank's.
-# Height left over is shared in proportion to need.
-proc place_column {macros north_bank south_bank side} {
-    global core_x0 core_x1 core_y0 core_y1 tile_height channels
+# A shared column spreads the height left over in proportion to need. A
+# packed column gives each channel only its need, so the height left over
+# opens into one bay above the south bank. Packed channels are at least
+# 80 um tall, because 40 um ones overflowed where their buses leave the
+# column.
+proc place_column {macros north_bank south_bank side packing} {
+    global core_x0 core_x1 core_y0 core_y1 tile_height channels packed_channel
 
     set needs {}
     set pins [escaping_pins $north_bank]
     foreach inst $macros {
-        lappend needs [channel_need $pins]
+        set need [channel_need $pins]
+        if {$packing eq "packed"} {
+            set need [expr {max($need, $packed_channel)}]
+        }
+        lappend needs $need
         set pins [escaping_pins $inst]
     }
     lappend needs [channel_need [expr {$pins + [escaping_pins $south_bank]}]]
@@ -116,43 +126,67 @@ proc place_column {macros north_bank south_bank side} {
     if {$slack < 0} {
         utl::error FLW 911 "$side column needs [format %.1f $used] um of a [format %.1f $band] um band"
     }
+    set stretch [expr {$packing eq "shared" ? 1.0 + $slack / $total : 1.0}]
 
-    set top [expr {$core_y1 - $tile_height}]
+    set top   [expr {$core_y1 - $tile_height}]
+    set above $north_bank
     foreach inst $macros need [lrange $needs 0 end-1] {
         lassign [macro_size $inst] width height
-        set gap [expr {$need * (1.0 + $slack / $total)}]
-        set y   [expr {$top - $gap - $height}]
-        set x   [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
+        set y [expr {$top - $need * $stretch - $height}]
+        set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
         place $inst $x $y R0
-        lappend channels [list $side $width [expr {$y + $height}] $top]
-        set top $y
+        set kind [expr {$packing eq "packed" && $above ne $north_bank ? "closed" : "mouth"}]
+        lappend channels [list $side $width [expr {$y + $height}] $top $kind]
+        set top   $y
+        set above $inst
     }
-    lappend channels [list $side $width [expr {$core_y0 + $tile_height}] $top]
+    lappend channels [list $side $width [expr {$core_y0 + $tile_height}] $top \
+                          [expr {$packing eq "packed" ? "bay" : "mouth"}]]
 }
 
 set channels {}
 place_column [list [find_macro *u_seed_queue*] [find_macro *u_visit_even*] [find_macro *u_visit_odd*]] \
-    $tile0_even $tile0_odd west
+    $tile0_even $tile0_odd west packed
 place_column [list [find_macro *u_record_lo*] [find_macro *u_record_hi*] [find_macro *u_descriptors*]] \
-    $tile1_even $tile1_odd east
+    $tile1_even $tile1_odd east shared
 
 # ---- Channel mouths ---------------------------------------------------------
 
 # The placer would fill the open end of each channel, where the buses turn
 # toward the centre, and routing would then overflow there. A soft blockage
 # keeps global placement out of it; legalization and repair may still use it.
+#
+# A channel between two column macros is closed by a hard blockage instead,
+# over its whole length. Logic placed there was clocked and buffered from the
+# far side of a macro, and nets across a macro have no tracks but the Metal5
+# ones, so the west column overflowed. Two rows under the pins stay open for
+# the tie cells and pin buffers of the macro above, which otherwise land
+# across that macro. The bay at the foot of a packed column is open along
+# its whole height and gets no blockage.
 foreach channel $channels {
-    lassign $channel side width bottom top
+    lassign $channel side width bottom top kind
+    if {$kind eq "bay"} {
+        utl::info FLW 912 [format "%s bay %.1f to %.1f um, %.1f um tall" $side $bottom $top [expr {$top - $bottom}]]
+        continue
+    }
+    set y0 [expr {$bottom + $halo}]
+    set y1 [expr {$top - $halo}]
+    if {$kind eq "closed"} {
+        set y1 [expr {$core_y0 + $row_height * (floor(($y1 - $core_y0) / $row_height) - 2)}]
+    }
     if {$side eq "west"} {
         set x1 [expr {$core_x0 + $width}]
-        set x0 [expr {$x1 - $mouth_length}]
+        set x0 [expr {$kind eq "closed" ? $core_x0 : $x1 - $mouth_length}]
     } else {
         set x0 [expr {$core_x1 - $width}]
-        set x1 [expr {$x0 + $mouth_length}]
+        set x1 [expr {$kind eq "closed" ? $core_x1 : $x0 + $mouth_length}]
     }
-    set mouth [odb::dbBlockage_create $block \
-        [expr {int($x0 * $dbu)}] [expr {int(($bottom + $halo) * $dbu)}] \
-        [expr {int($x1 * $dbu)}] [expr {int(($top - $halo) * $dbu)}]]
-    $mouth setSoft
-    utl::info FLW 912 [format "%s channel %.1f to %.1f um, %.1f um tall" $side $bottom $top [expr {$top - $bottom}]]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] \
+        [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]]
+    if {$kind eq "mouth"} {
+        $blockage setSoft
+    }
+    utl::info FLW 912 [format "%s channel %.1f to %.1f um, %.1f um tall, %s" $side $bottom $top \
+        [expr {$top - $bottom}] $kind]
 }

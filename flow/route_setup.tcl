@@ -34,16 +34,15 @@ foreach {layer x_offset x_pitch y_offset y_pitch} $track_pitches {
 # ---- Layer capacity ---------------------------------------------------------
 
 # Pin escapes crowd Metal2, and a crowded Metal2 slows detailed routing most,
-# so the global router is held below capacity there. At 0.65 on Metal2 and
-# 0.5 on Metal3 the region around the west SRAM column kept about 3,900
-# gcells of overflow after 15 rounds, most of it routed over the macros.
-# These are set here and not in the floorplan, because the placer would
-# read them too.
+# so the global router is held well below capacity there. In R08 these
+# values left 1,146 gcells of overflow over the west SRAM column while logic
+# sat on both sides of its macros, and none with the column packed. They are
+# set here and not in the floorplan, because the placer would read them too.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # ---- Congestion -------------------------------------------------------------
 
