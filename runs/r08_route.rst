@@ -23,7 +23,8 @@ figures are given in the following table. Overflow at the end is the
 router's total, and after 5 rounds it is the number of gcells in the
 router's first congestion report, which shows how hard it had to work.
 Rounds are the router's extra rounds against overflow. Slack at global
-route was read at the lower adjustments.
+route was read at the lower adjustments, and the packed column read
+-2.48 ns at the committed ones.
 
 ===========================================  ================  ================  ================
 Figure                                       Shared column     Packed, 40 um     Packed, 80 um
@@ -48,9 +49,14 @@ Floorplan check                              not run           pass             
 The baseline's flow step, with pin access, agreed with the session of
 section 4: no overflow at the end, 1,398 gcells after 5 rounds, 13 rounds
 and 13.55 m of wire, with a setup WNS of -3.377 ns from the flow's own
-report (``5_1_grt_stage.rpt``). Its hold misses after the tree (186
-endpoints at the slow corner) were not looked into here. The packed
-column's flow step was started at the old adjustments (section 5).
+report (``5_1_grt_stage.rpt``). Hold repair after the tree found 2,936
+endpoints on the baseline, inserted 666 buffers and stopped with RSZ-0064,
+which left 186 endpoints failing at the slow corner. On the two packed
+trials it found 2,412 and 2,537 endpoints and inserted 6,983 and 6,480
+buffers, with none left. The tree's database of the 80 um trial holds
+178,198 cells against the baseline's 177,138. The cause of the difference
+in hold repair was not looked into here. The packed column's flow step was
+started at the old adjustments (section 5).
 
 The layer table of the packed column at the committed adjustments
 (0.65/0.5/0.15/0.15) is this.
