@@ -137,16 +137,16 @@ flow's pin access step (14 minutes on 8 threads), which changed the
 baseline's figures by under 5%, as the table shows. The slack at global
 route comes from the same session after ``estimate_parasitics
 -global_routing``, and so differs from the flow's report. The session
-reproduced R03 at 595 gcells (632 with pin access). Placement and the tree
+reproduced R03 at an overflow of 595 (632 with pin access). Placement and the tree
 took 40 and 14 minutes on 3 threads.
 
 5. Not checked
 ==============
 
 No detailed route was run, so the adjustments' effect on detailed routing
-time is not measured. The flow's own
-global route step on 68c75bd was started at the old adjustments and had not
-ended when this record was written. The east column still holds islands
+time is not measured. The flow's own global route step on 68c75bd was
+started at the old adjustments and had not ended when this record was
+written. The east column still holds islands
 between its macros, and at 5 rounds it carried most of the remaining
 overflow (467 of 469 gcells over ``u_record_hi`` at the lower adjustments,
 744 of 952 at the committed ones), which the router cleared. Packing the
