@@ -55,8 +55,14 @@ which left 186 endpoints failing at the slow corner. On the two packed
 trials it found 2,412 and 2,537 endpoints and inserted 6,983 and 6,480
 buffers, with none left. The tree's database of the 80 um trial holds
 178,198 cells against the baseline's 177,138. The cause of the difference
-in hold repair was not looked into here. The packed column's flow step was
-started at the old adjustments (section 5).
+in hold repair was not looked into here.
+
+The flow's own step on 68c75bd, which had read the old adjustments of
+0.35/0.25/0.1/0.1 before they were changed, also ended with no overflow,
+after 7 rounds (471 gcells after 5), with 12.95 m of wire. Its report gives
+a setup WNS of -2.552 ns (baseline -3.377 ns) and a hold WNS of -0.230 ns
+at the slow corner on 89 endpoints (baseline -0.652 ns on 288). Pin access
+took 49 minutes on 2 threads and the route 4 minutes.
 
 The layer table of the packed column at the committed adjustments
 (0.65/0.5/0.15/0.15) is this.
@@ -144,9 +150,8 @@ took 40 and 14 minutes on 3 threads.
 ==============
 
 No detailed route was run, so the adjustments' effect on detailed routing
-time is not measured. The flow's own global route step on 68c75bd was
-started at the old adjustments and had not ended when this record was
-written. The east column still holds islands
+time is not measured. The committed adjustments were judged in the session
+of section 4 only, not in the flow's own step. The east column still holds islands
 between its macros, and at 5 rounds it carried most of the remaining
 overflow (467 of 469 gcells over ``u_record_hi`` at the lower adjustments,
 744 of 952 at the committed ones), which the router cleared. Packing the
