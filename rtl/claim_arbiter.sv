@@ -35,8 +35,13 @@ module claim_arbiter #(
   logic [LANES-1:0][3:0]        lower_hit;
   logic [LANES-1:0][3:0]        survive;
 
+  logic [LANES-1:0][1:0]        pair_has;
+  logic [LANES-1:0][1:0][6:0]   pair_word;
+  logic [LANES-1:0][1:0]        pair_first;
   logic [LANES-1:0][1:0]        lane_has;
   logic [LANES-1:0][1:0][6:0]   lane_word;
+  logic [1:0][LANES-1:0]        select_a;
+  logic [1:0][LANES-1:0]        select_b;
 
   logic [1:0]                   word_a_valid;
   logic [1:0][6:0]              word_a;
@@ -44,6 +49,11 @@ module claim_arbiter #(
   logic [1:0][6:0]              word_b;
   logic [1:0]                   word_b_valid;
 
+  logic [LANES-1:0][3:0]        match_a;
+  logic [LANES-1:0][3:0]        match_b;
+  logic [LANES-1:0][3:0]        take;
+  logic [1:0]                   claim_a;
+  logic [1:0]                   claim_b;
   logic [1:0][15:0]             mask_a;
   logic [1:0][15:0]             mask_b;
 
@@ -108,15 +118,59 @@ module claim_arbiter #(
   // room reach only its own grants. Port a takes the word of the first lane in
   // rotating order, port b that of the last one when no read needs port b.
   // Every surviving candidate of a presenting lane in a chosen word is merged.
+  //
+  // Slots 0 and 1 (left, right) always lie in one bank and slots 2 and 3 (up,
+  // down) in one bank, so a lane's offered word is a choice between two slot
+  // pairs. The port choice is a one-hot lane select, and each candidate is
+  // compared with every lane's offered word while the select settles, to keep
+  // the grant short on the cross-lane loop.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      pair_has[lane][0]  = candidate_valid[lane][0] | candidate_valid[lane][1];
+      pair_has[lane][1]  = candidate_valid[lane][2] | candidate_valid[lane][3];
+      pair_word[lane][0] = candidate_valid[lane][0] ? candidate_word[lane][0] : candidate_word[lane][1];
+      pair_word[lane][1] = candidate_valid[lane][2] ? candidate_word[lane][2] : candidate_word[lane][3];
       for (int bank = 0; bank < 2; bank++) begin
-        lane_has[lane][bank]  = 1'b0;
-        lane_word[lane][bank] = 7'd0;
-        for (int slot = 3; slot >= 0; slot--) begin
-          if (candidate_valid[lane][slot] && candidate_bank[lane][slot] == bank[0]) begin
-            lane_has[lane][bank]  = 1'b1;
-            lane_word[lane][bank] = candidate_word[lane][slot];
+        pair_first[lane][bank] = pair_has[lane][0] & (candidate_bank[lane][0] == bank[0]);
+        lane_has[lane][bank]   = pair_first[lane][bank]
+                               | (pair_has[lane][1] & (candidate_bank[lane][2] == bank[0]));
+        lane_word[lane][bank]  = pair_first[lane][bank] ? pair_word[lane][0] : pair_word[lane][1];
+      end
+    end
+  end
+
+  // Lane select: port a takes the first offering lane from the rotation on,
+  // port b the first one backwards from the lane before it.
+  always_comb begin
+    int lane;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int chosen = 0; chosen < LANES; chosen++) begin
+        select_a[bank][chosen] = 1'b0;
+        select_b[bank][chosen] = 1'b0;
+        for (int first = 0; first < LANES; first++) begin
+          logic ahead_a;
+          logic ahead_b;
+          ahead_a = 1'b0;
+          ahead_b = 1'b0;
+          for (int step = 0; step < LANES; step++) begin
+            lane = first + step;
+            if (lane >= LANES) begin
+              lane = lane - LANES;
+            end
+            if (step < ((chosen - first + LANES) % LANES)) begin
+              ahead_a = ahead_a | lane_has[lane][bank];
+            end
+            lane = first - 1 - step;
+            if (lane < 0) begin
+              lane = lane + LANES;
+            end
+            if (step < ((first - 1 - chosen + LANES) % LANES)) begin
+              ahead_b = ahead_b | lane_has[lane][bank];
+            end
+          end
+          if (int'(rotation) == first) begin
+            select_a[bank][chosen] = lane_has[chosen][bank] & ~ahead_a;
+            select_b[bank][chosen] = lane_has[chosen][bank] & ~ahead_b;
           end
         end
       end
@@ -124,55 +178,64 @@ module claim_arbiter #(
   end
 
   always_comb begin
-    int lane;
     for (int bank = 0; bank < 2; bank++) begin
       word_a_valid[bank] = 1'b0;
       word_a[bank]       = 7'd0;
       word_b_found[bank] = 1'b0;
       word_b[bank]       = 7'd0;
-      for (int step = LANES - 1; step >= 0; step--) begin
-        lane = int'(rotation) + step;
-        if (lane >= LANES) begin
-          lane = lane - LANES;
-        end
-        if (lane_has[lane][bank]) begin
-          word_a_valid[bank] = 1'b1;
-          word_a[bank]       = lane_word[lane][bank];
-        end
-      end
-      for (int step = 0; step < LANES; step++) begin
-        lane = int'(rotation) + step;
-        if (lane >= LANES) begin
-          lane = lane - LANES;
-        end
-        if (lane_has[lane][bank]) begin
-          word_b_found[bank] = 1'b1;
-          word_b[bank]       = lane_word[lane][bank];
-        end
+      for (int lane = 0; lane < LANES; lane++) begin
+        word_a_valid[bank] = word_a_valid[bank] | select_a[bank][lane];
+        word_a[bank]       = word_a[bank] | ({7{select_a[bank][lane]}} & lane_word[lane][bank]);
+        word_b_found[bank] = word_b_found[bank] | select_b[bank][lane];
+        word_b[bank]       = word_b[bank] | ({7{select_b[bank][lane]}} & lane_word[lane][bank]);
       end
       word_b_valid[bank] = word_b_found[bank] & ~read_busy[bank] & (word_b[bank] != word_a[bank]);
     end
   end
 
+  // A candidate in port b's word that equals port a's word is granted on
+  // port a, so the grant needs only the read check of port b. The word
+  // compare gates the merged mask alone.
   always_comb begin
-    mask_a = '0;
-    mask_b = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        grant[lane][slot] = 1'b0;
-        for (int bank = 0; bank < 2; bank++) begin
-          if (present[lane] && survive[lane][slot] && candidate_bank[lane][slot] == bank[0]) begin
-            if (word_a_valid[bank] && candidate_word[lane][slot] == word_a[bank]) begin
-              grant[lane][slot] = 1'b1;
-              mask_a[bank]      = mask_a[bank] | candidate_bit[lane][slot];
+        match_a[lane][slot] = 1'b0;
+        match_b[lane][slot] = 1'b0;
+        for (int other = 0; other < LANES; other++) begin
+          logic same_word;
+          same_word = candidate_word[lane][slot] == lane_word[other][candidate_bank[lane][slot]];
+          match_a[lane][slot] = match_a[lane][slot] | (select_a[candidate_bank[lane][slot]][other] & same_word);
+          match_b[lane][slot] = match_b[lane][slot] | (select_b[candidate_bank[lane][slot]][other] & same_word);
+        end
+        match_b[lane][slot] = match_b[lane][slot] & ~read_busy[candidate_bank[lane][slot]];
+        take[lane][slot]    = present[lane] & survive[lane][slot];
+        grant[lane][slot]   = take[lane][slot] & (match_a[lane][slot] | match_b[lane][slot]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      claim_a[bank] = 1'b0;
+      claim_b[bank] = 1'b0;
+      mask_a[bank]  = 16'd0;
+      mask_b[bank]  = 16'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (take[lane][slot] && candidate_bank[lane][slot] == bank[0]) begin
+            if (match_a[lane][slot]) begin
+              claim_a[bank] = 1'b1;
+              mask_a[bank]  = mask_a[bank] | candidate_bit[lane][slot];
             end
-            if (word_b_valid[bank] && candidate_word[lane][slot] == word_b[bank]) begin
-              grant[lane][slot] = 1'b1;
-              mask_b[bank]      = mask_b[bank] | candidate_bit[lane][slot];
+            if (match_b[lane][slot]) begin
+              claim_b[bank] = 1'b1;
+              mask_b[bank]  = mask_b[bank] | candidate_bit[lane][slot];
             end
           end
         end
       end
+      claim_b[bank] = claim_b[bank] & word_b_valid[bank];
+      mask_b[bank]  = word_b_valid[bank] ? mask_b[bank] : 16'd0;
     end
   end
 
@@ -198,10 +261,10 @@ module claim_arbiter #(
         rotation <= rotation + 1'b1;
       end
       for (int bank = 0; bank < 2; bank++) begin
-        write_a_valid[bank] <= mask_a[bank] != 16'd0;
+        write_a_valid[bank] <= claim_a[bank];
         write_a_addr[bank]  <= word_a[bank];
         write_a_mask[bank]  <= mask_a[bank];
-        write_b_valid[bank] <= mask_b[bank] != 16'd0;
+        write_b_valid[bank] <= claim_b[bank];
         write_b_addr[bank]  <= word_b[bank];
         write_b_mask[bank]  <= mask_b[bank];
       end
@@ -211,6 +274,16 @@ module claim_arbiter #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+
+  // The offered word relies on the bank of each slot pair
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (candidate_bank[lane][0] == candidate_bank[lane][1] && candidate_bank[lane][2] == candidate_bank[lane][3])
+          else $error("claim_arbiter: lane %0d slot pair spans both banks", lane);
+      end
+    end
+  end
 
   // Every grant is decided in its own cycle: no pixel is granted twice within
   // one cycle, and none that the previous cycle granted.

@@ -102,6 +102,8 @@ module grow_lane (
   logic                        pop_empties;
   logic                        spill_empties;
   logic                        push;
+  logic                        group_write;
+  logic [3:0]                  count_kept;
   logic [4:0]                  push_mask;
   logic [2:0]                  push_index;
 
@@ -231,6 +233,7 @@ module grow_lane (
   logic [3:0][15:0]            stage_data;
   logic [5:0]                  stage_slot;
   logic [2:0]                  stage_total;
+  logic [2:0]                  grant_total;
   logic [3:0][6:0]             stage_dx;
   logic [3:0][6:0]             stage_dy;
   logic [2:0]                  moment_used;
@@ -385,6 +388,12 @@ module grow_lane (
   assign push          = (present & (grant != 4'd0)) | (inject_valid & inject_ready);
   assign push_mask     = present ? (d0_self ? {grant[0], 4'd0} : {1'b0, grant}) : 5'b10000;
   assign push_index    = spill_empties ? top_index : group_head + group_count[2:0];
+  assign count_kept    = group_count - {3'd0, pop_empties} - {3'd0, spill_empties};
+
+  // The entry at the push index is free or emptied by a spill in this cycle,
+  // so it is written whenever the lane presents, with an empty mask if no
+  // grant comes. The grant then reaches only the mask bits and the count.
+  assign group_write   = present | (inject_valid & inject_ready);
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,14 +408,14 @@ module grow_lane (
       if (spill_grant) begin
         group_mask[top_index] <= group_mask[top_index] & ~bottom_pick;
       end
-      if (push) begin
+      if (group_write) begin
         group_base[push_index] <= present ? d0_pixel : inject_pixel;
         group_mask[push_index] <= push_mask;
       end
       if (pop_empties) begin
         group_head <= group_head + 3'd1;
       end
-      group_count <= group_count + {3'd0, push} - {3'd0, pop_empties} - {3'd0, spill_empties};
+      group_count <= push ? count_kept + 4'd1 : count_kept;
     end
   end
 
@@ -885,9 +894,9 @@ module grow_lane (
     for (int test = 0; test < 4; test++) begin
       d0_total = d0_total + {2'd0, d0_candidate[test]};
     end
-    stage_total = 3'd0;
+    grant_total = 3'd0;
     for (int test = 0; test < 4; test++) begin
-      stage_total = stage_total + {2'd0, stage_valid[test]};
+      grant_total = grant_total + {2'd0, present & grant[test]};
     end
     for (int test = 0; test < 4; test++) begin
       d1_word_written[test] = written_mask(d1_test_pixel[test][6], bitmap_word(d1_test_pixel[test]),
@@ -897,6 +906,8 @@ module grow_lane (
     end
   end
 
+  // The staged pixels are counted a cycle ahead (stage_total), so the room
+  // check that sets present does not add a population count to the loop.
   assign moment_room     = ({1'b0, moment_used} + {1'b0, stage_total} + {1'b0, d0_total}) <= 4'd4;
   assign present         = d0_valid & (group_count != 4'(GROUPS)) & moment_room;
   assign candidate_valid = d0_valid ? d0_candidate : 4'd0;
@@ -978,11 +989,13 @@ module grow_lane (
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 4'd0;
+      stage_total <= 3'd0;
       stage_pixel <= '0;
       stage_data  <= '0;
       stage_slot  <= 6'd0;
     end else begin
       stage_valid <= present ? grant : 4'd0;
+      stage_total <= grant_total;
       stage_pixel <= d0_test_pixel;
       stage_data  <= d0_test_data;
       stage_slot  <= region_slot;
@@ -1032,6 +1045,12 @@ module grow_lane (
       if (push && !d0_contended) begin
         assert (d0_age <= 4'd7)
           else $error("grow_lane: pop to push took %0d cycles", d0_age);
+      end
+      assert (32'(stage_total) == $countones(stage_valid))
+        else $error("grow_lane: staged count %0d disagrees with the staged pixels", stage_total);
+      if (group_write) begin
+        assert (spill_empties || group_mask[push_index] == 5'd0)
+          else $error("grow_lane: frontier write over live entry %0d", push_index);
       end
       if (start_valid) begin
         assert (idle)
