@@ -37,6 +37,7 @@ module claim_arbiter #(
 
   logic [LANES-1:0][1:0]        pair_has;
   logic [LANES-1:0][1:0][6:0]   pair_word;
+  logic [LANES-1:0][1:0]        pair_bank;
   logic [LANES-1:0][1:0]        pair_first;
   logic [LANES-1:0][1:0]        lane_has;
   logic [LANES-1:0][1:0][6:0]   lane_word;
@@ -130,10 +131,11 @@ module claim_arbiter #(
       pair_has[lane][1]  = candidate_valid[lane][2] | candidate_valid[lane][3];
       pair_word[lane][0] = candidate_valid[lane][0] ? candidate_word[lane][0] : candidate_word[lane][1];
       pair_word[lane][1] = candidate_valid[lane][2] ? candidate_word[lane][2] : candidate_word[lane][3];
+      pair_bank[lane][0] = candidate_bank[lane][0];
+      pair_bank[lane][1] = candidate_bank[lane][2];
       for (int bank = 0; bank < 2; bank++) begin
-        pair_first[lane][bank] = pair_has[lane][0] & (candidate_bank[lane][0] == bank[0]);
-        lane_has[lane][bank]   = pair_first[lane][bank]
-                               | (pair_has[lane][1] & (candidate_bank[lane][2] == bank[0]));
+        pair_first[lane][bank] = pair_has[lane][0] & (pair_bank[lane][0] == bank[0]);
+        lane_has[lane][bank]   = pair_first[lane][bank] | (pair_has[lane][1] & (pair_bank[lane][1] == bank[0]));
         lane_word[lane][bank]  = pair_first[lane][bank] ? pair_word[lane][0] : pair_word[lane][1];
       end
     end
@@ -203,11 +205,11 @@ module claim_arbiter #(
         match_b[lane][slot] = 1'b0;
         for (int other = 0; other < LANES; other++) begin
           logic same_word;
-          same_word = candidate_word[lane][slot] == lane_word[other][candidate_bank[lane][slot]];
-          match_a[lane][slot] = match_a[lane][slot] | (select_a[candidate_bank[lane][slot]][other] & same_word);
-          match_b[lane][slot] = match_b[lane][slot] | (select_b[candidate_bank[lane][slot]][other] & same_word);
+          same_word = candidate_word[lane][slot] == lane_word[other][pair_bank[lane][slot / 2]];
+          match_a[lane][slot] = match_a[lane][slot] | (select_a[pair_bank[lane][slot / 2]][other] & same_word);
+          match_b[lane][slot] = match_b[lane][slot] | (select_b[pair_bank[lane][slot / 2]][other] & same_word);
         end
-        match_b[lane][slot] = match_b[lane][slot] & ~read_busy[candidate_bank[lane][slot]];
+        match_b[lane][slot] = match_b[lane][slot] & ~read_busy[pair_bank[lane][slot / 2]];
         take[lane][slot]    = present[lane] & survive[lane][slot];
         grant[lane][slot]   = take[lane][slot] & (match_a[lane][slot] | match_b[lane][slot]);
       end
@@ -222,7 +224,7 @@ module claim_arbiter #(
       mask_b[bank]  = 16'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int slot = 0; slot < 4; slot++) begin
-          if (take[lane][slot] && candidate_bank[lane][slot] == bank[0]) begin
+          if (take[lane][slot] && pair_bank[lane][slot / 2] == bank[0]) begin
             if (match_a[lane][slot]) begin
               claim_a[bank] = 1'b1;
               mask_a[bank]  = mask_a[bank] | candidate_bit[lane][slot];

@@ -388,7 +388,7 @@ module grow_lane (
   assign push          = (present & (grant != 4'd0)) | (inject_valid & inject_ready);
   assign push_mask     = present ? (d0_self ? {grant[0], 4'd0} : {1'b0, grant}) : 5'b10000;
   assign push_index    = spill_empties ? top_index : group_head + group_count[2:0];
-  assign count_kept    = group_count - {3'd0, pop_empties} - {3'd0, spill_empties};
+  assign count_kept    = group_count - {3'd0, spill_empties};
 
   // The entry at the push index is free or emptied by a spill in this cycle,
   // so it is written whenever the lane presents, with an empty mask if no
@@ -415,7 +415,14 @@ module grow_lane (
       if (pop_empties) begin
         group_head <= group_head + 3'd1;
       end
-      group_count <= push ? count_kept + 4'd1 : count_kept;
+      // Pop and push select among counts formed ahead, as both arrive late
+      if (push && !pop_empties) begin
+        group_count <= count_kept + 4'd1;
+      end else if (!push && pop_empties) begin
+        group_count <= count_kept - 4'd1;
+      end else begin
+        group_count <= count_kept;
+      end
     end
   end
 
@@ -889,6 +896,10 @@ module grow_lane (
   // Stage d: claims
   // ---------------------------------------------------------------------------
 
+  // An empty entry takes stage b's word whether or not it has candidates, and
+  // only the valid bit waits for the candidate test. The wide loads are then
+  // enabled without the band compare, which ends late after a tile fill.
+
   always_comb begin
     d0_total = 3'd0;
     for (int test = 0; test < 4; test++) begin
@@ -943,8 +954,8 @@ module grow_lane (
           d0_candidate  <= d1_candidate & ~d1_written;
           d0_test_pixel <= d1_test_pixel;
           d0_test_data  <= d1_test_data;
-        end else if (b_enter) begin
-          d0_valid      <= 1'b1;
+        end else begin
+          d0_valid      <= b_enter;
           d0_pixel      <= b_pixel;
           d0_self       <= b_self;
           d0_age        <= b_age + 4'd1;
@@ -952,9 +963,6 @@ module grow_lane (
           d0_candidate  <= b_candidate;
           d0_test_pixel <= b_test_pixel;
           d0_test_data  <= b_test_data;
-        end else begin
-          d0_valid     <= 1'b0;
-          d0_candidate <= 4'd0;
         end
         d1_valid     <= 1'b0;
         d1_candidate <= 4'd0;
@@ -964,8 +972,8 @@ module grow_lane (
           d0_age <= d0_age + 4'd1;
         end
         d0_contended <= 1'b1;
-        if (b_enter) begin
-          d1_valid      <= 1'b1;
+        if (b_leaves) begin
+          d1_valid      <= b_enter;
           d1_pixel      <= b_pixel;
           d1_self       <= b_self;
           d1_age        <= b_age + 4'd1;
@@ -1048,6 +1056,8 @@ module grow_lane (
       end
       assert (32'(stage_total) == $countones(stage_valid))
         else $error("grow_lane: staged count %0d disagrees with the staged pixels", stage_total);
+      assert ((d0_valid || d0_candidate == 4'd0) && (d1_valid || d1_candidate == 4'd0))
+        else $error("grow_lane: empty claim entry holds candidates");
       if (group_write) begin
         assert (spill_empties || group_mask[push_index] == 5'd0)
           else $error("grow_lane: frontier write over live entry %0d", push_index);
