@@ -22,6 +22,7 @@ R03    ac13089   4      clock tree  -1.047    -191.7     0 ends, 1,251 bufs   --
 R03    ac13089   4      global rt.  --        --         --                   632       --     --
 R04    6084eab   4      placement   -2.363    -539.4     130 ends, ~400 bufs  --        --     --
 R05    0bd65e5   4      placement   -1.492    -183.0     133 ends, ~477 bufs  --        --     3,656,018
+R06    5009d1c   4      placement   -0.702    -28.0      150 ends, ~479 bufs  --        --     3,667,507
 R07    5c66796   4      clock tree  -1.030    -365.6     0 ends, 2,176 bufs   --        --     --
 R08    68c75bd   4      clock tree  -0.709    -56.5      0 ends, 6,480 bufs   --        --     --
 R08    68c75bd   4      global rt.  -2.552    -589.8     --                   0         --     --
