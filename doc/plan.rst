@@ -1009,22 +1009,39 @@ corrected instead.
 7.4 Placed timing
 -----------------
 
-The placed timing of run R02 (commit 4d105b2, ``LANES`` = 4, detailed
+The placed timing of run R06 (commit 5009d1c, ``LANES`` = 4, detailed
 placement with estimated wires, scan flops, clock gates, 5% derates and the
-clock uncertainties in) is given in the following table.
+clock uncertainties in) is given in the following table, with R02 (commit
+4d105b2) for comparison.
 
-==========================================  ==============================
-Figure                                      Value
-==========================================  ==============================
-Setup slack, slow corner                    -1.441 ns (TNS -208.9 ns)
-Setup slack, slow corner, capacitance +12%  -1.861 ns (TNS -359.0 ns)
-Setup slack, fast corner                    +3.176 ns
-Hold, fast corner                           145 endpoints, about 417 buffers
-Hold, slow corner                           152 endpoints, about 968 buffers
-Utilization, floorplan and placed           53.0% and 56.5%
-==========================================  ==============================
+==========================================  ==================  ==================
+Figure                                      R02                 R06
+==========================================  ==================  ==================
+Setup slack, slow corner                    -1.441 ns           -0.702 ns
+Setup TNS, slow corner                      -208.9 ns           -28.0 ns
+Setup slack, slow corner, capacitance +12%  -1.861 ns           -1.251 ns
+Setup slack, fast corner                    +3.176 ns           +2.901 ns
+Hold, fast corner                           145 ends, ~417 buf  150 ends, ~479 buf
+Hold, slow corner                           152 ends, ~968 buf  179 ends, ~1,084 buf
+Utilization, floorplan and placed           53.0% and 56.5%     53.0% and 56%
+==========================================  ==================  ==================
 
-The slowest paths lie on the cross-lane loop, from one lane's stage valid
-through the claim arbiter's grant into another lane's group mask and the
-bitmap write selects. The macro outputs and the solver's multipliers meet
-the clock. The target of -0.43 ns (5% of the period) is not met yet.
+The cross-lane loop meets the clock in R06: a lane's offered word is chosen
+between its two slot pairs, each claim port picks its lane one-hot, every
+candidate is compared with every lane's word at once, and the frontier entry
+is written whenever a lane presents, so the grant reaches only the mask bits
+and the count. The loop keeps its seven cycles and its single-cycle check.
+The slowest paths now run from a lane's stage-a pixel through the cache tag
+compare into the pop (-0.70 ns), and from the tile sequencer's buffer select
+across the block into the tile read multiplexer (-0.32 ns). The target of
+-0.43 ns (5% of the period) is not met yet.
+
+7.5 RTL freeze
+--------------
+
+The RTL is frozen at commit e0dff8f. The testbench, the reference model,
+the constraints and the flow may still change, and a later change to rtl/
+must name in its commit message the report, review finding or failing test
+that calls for it. Changes are expected for the items that stand open at
+the freeze: setup at the slow corner (section 7.4), the size ceiling
+(section 7.2) and the gate enables that close after the clock tree (run R07).
