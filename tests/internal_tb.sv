@@ -106,6 +106,34 @@ module internal_tb;
   end
 
   // ==========================================================================
+  // Moment unit flush
+  // ==========================================================================
+
+  // A flush waits either with stage 3 empty (drain) or with a pixel of the
+  // next region held in stage 3. The sums take stage 3 only when neither
+  // holds, so they would not change if their update ignored the pending
+  // flush. Both kinds are counted, and a tile end with either count still at
+  // zero fails.
+  longint flush_drain_edges  = 0;
+  longint flush_region_edges = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_moment_flush
+    always @(posedge tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.gated_clock) begin
+      if (tb.rst_n && tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.flush_pending) begin
+        if (!tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.stage3_valid)
+          flush_drain_edges++;
+        else if (tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.region_change)
+          flush_region_edges++;
+        else
+          tb.fail($sformatf("moment unit %0d: stage 3 slot %0d with sums valid %0b slot %0d while a flush waits",
+                            lane, tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.stage3_slot,
+                            tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.sums_valid,
+                            tb.dut.u_grow_engine.g_lane[lane].u_grow_lane.u_moment_unit.sums_slot));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Scanned rectangles
   // ==========================================================================
 
@@ -179,6 +207,9 @@ module internal_tb;
     if (tb.rst_n && tb.dut.u_tile_sequencer.page_release) begin
       if (lane_edges == 0 || tile_reads == 0)
         tb.fail($sformatf("tile finished with %0d lane clock edges and %0d tile bank reads", lane_edges, tile_reads));
+      if (flush_drain_edges == 0 || flush_region_edges == 0)
+        tb.fail($sformatf("tile finished with %0d drain and %0d region-change flush edges since the run began",
+                          flush_drain_edges, flush_region_edges));
       if (rectangle_check && rectangles_seen != 3 * tb.tile_components(tile_now))
         tb.fail($sformatf("tile %0d finished with %0d rectangles written for %0d regions", tile_now, rectangles_seen,
                           3 * tb.tile_components(tile_now)));
