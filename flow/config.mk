@@ -116,13 +116,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Detailed routing stops after its first round. At 177,000 cells with
-# Metal2 at 48% of its global-route capacity, that round took 55 minutes and
-# left 82,749 markers, and the second had removed an eighth of them halfway
-# through, so further rounds do not fit a run until the packed floorplan and
-# its adjustments (R08) ease Metal2. Antenna repair reroutes the whole block
-# again, so it is left out while markers remain. Both are judged by the
-# route report and by sign-off.
+# Detailed routing stops after rounds 0 and 1 (the router counts from 0 up
+# to this number). At 177,000 cells with Metal2 at 48% of its global-route
+# capacity, the first round took 55 minutes and left 82,749 markers, and the
+# second removes about an eighth of them, so further rounds do not fit a run
+# until the packed floorplan and its adjustments (R08) ease Metal2. Antenna
+# repair reroutes the whole block again, so it is left out while markers
+# remain. Both are judged by the route report and by sign-off.
 export DETAILED_ROUTE_END_ITERATION = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
