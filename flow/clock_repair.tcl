@@ -342,9 +342,11 @@ foreach inst [$block getInsts] {
 # The worst setup misses lie on the clock gates' enables and the cross-lane
 # loop, which sizing and buffering cannot mend, and an open-ended setup
 # repair spent 15 minutes there for 40 ps. Setup repair therefore gets a
-# bounded number of moves, and hold repair runs to the end.
+# bounded number of moves, and hold repair runs to the end. Its last-gasp
+# pass aborted OpenROAD in the journal commit on the tree of e0dff8f
+# (commitEco, signal 6), so it is skipped.
 estimate_parasitics -placement
-repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -setup -max_iterations 300 -skip_last_gasp
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
