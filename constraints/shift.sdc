@@ -72,3 +72,20 @@ set_output_delay {*}$host_clock -min 0.0      $host_out
 # and has no hold relation.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# ---- Crossings between clk and hclk -----------------------------------------
+
+# The bridge toggles, the in-reset levels and the held request and response
+# fields are the only signals that cross (func.sdc gives their functional
+# bounds). In shift, scan enable is held high, so every register that takes
+# one of them as data takes its scan input instead, and the crossing is not
+# sampled. The two trees differ in insertion delay by more than the hold
+# window, so the functional crossing would otherwise read as a hold miss that
+# no shift cycle can make. The paths keep their setup check.
+set crossing_nets [get_nets {u_ahb_bridge.request_toggle u_ahb_bridge.host_active
+                             u_ahb_bridge.acknowledge_toggle u_ahb_bridge.core_active
+                             u_ahb_bridge.request_write u_ahb_bridge.request_addr[*]
+                             u_ahb_bridge.request_wdata[*]
+                             u_ahb_bridge.response_error u_ahb_bridge.response_rdata[*]}]
+set_false_path -hold -from [get_clocks hclk] -through $crossing_nets -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -through $crossing_nets -to [get_clocks hclk]
