@@ -82,10 +82,10 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # sampled. The two trees differ in insertion delay by more than the hold
 # window, so the functional crossing would otherwise read as a hold miss that
 # no shift cycle can make. The paths keep their setup check.
-set crossing_nets [get_nets {u_ahb_bridge.request_toggle u_ahb_bridge.host_active
-                             u_ahb_bridge.acknowledge_toggle u_ahb_bridge.core_active
-                             u_ahb_bridge.request_write u_ahb_bridge.request_addr[*]
-                             u_ahb_bridge.request_wdata[*]
-                             u_ahb_bridge.response_error u_ahb_bridge.response_rdata[*]}]
-set_false_path -hold -from [get_clocks hclk] -through $crossing_nets -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -through $crossing_nets -to [get_clocks hclk]
+set toward_core [get_nets {u_ahb_bridge.request_toggle u_ahb_bridge.host_active
+                           u_ahb_bridge.request_write u_ahb_bridge.request_addr[*]
+                           u_ahb_bridge.request_wdata[*]}]
+set toward_host [get_nets {u_ahb_bridge.acknowledge_toggle u_ahb_bridge.core_active
+                           u_ahb_bridge.response_error u_ahb_bridge.response_rdata[*]}]
+set_false_path -hold -through $toward_core -to [get_clocks clk]
+set_false_path -hold -through $toward_host -to [get_clocks hclk]
