@@ -116,16 +116,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Detailed routing stops after rounds 0 and 1 (the router counts from 0 up
-# to this number). At 177,000 cells with Metal2 at 48% of its global-route
-# capacity, the first round took 55 minutes and left 82,749 markers, and the
-# second removes about an eighth of them, so further rounds do not fit a run
-# until the packed floorplan and its adjustments (R08) ease Metal2. Antenna
-# repair reroutes the whole block again, so it is left out while markers
-# remain. Both are judged by the route report and by sign-off.
-export DETAILED_ROUTE_END_ITERATION = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT =
+# Detailed routing and antenna repair are set in route.mk, which restarts
+# the route stage alone when it changes.
+include $(FLOW_SCRIPTS)/route.mk
 
 # ---- Finish -----------------------------------------------------------------
 
@@ -154,3 +147,4 @@ $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_repair.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/route_report.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_SCRIPTS)/route.mk
