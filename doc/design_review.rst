@@ -45,7 +45,7 @@ same name.
      - After power-up, ``rst_n`` or scan shift the bitmap half of the first tile holds stale bits, so seeds look visited and refine counts bits never grown. Record slots hold old sums.
      - serious
      - Both bitmap halves are cleared after every ``rst_n`` release, the SRAM enables are held inactive in test mode, and records use the written flags of R1.
-     - reset runs and case stale pass, also from random start states; make reset-sim passes on the synthesized netlist of ac13089; gate-level runs are not run yet
+     - reset runs and case stale pass, also from random start states; make reset-sim passes on the final netlists of R10 and R11, and the bench passes 24 of 24 runs on the synthesized and final netlists there (gatesim)
    * - R6
      - Only the toggles crossed. A write during a core reset hung ``ahb_readyout`` and ran after the release, a lone reset replayed or invented a transfer, and the first access after ``hresetn`` got OKAY with nothing done.
      - serious
@@ -60,12 +60,12 @@ same name.
      - The macros need up to 0.85 ns (address) and 0.98 ns (data) of hold on about 670 inputs. A delay cell on each, replaced by buffer chains in the ECO, changes about 12.7% of instances, over the 8% allowed.
      - serious
      - The four cells that the late release bans are never used. The macro clock pins are placed 0.5 ns early, and the hold buffers are estimated and reported.
-     - run R03 after the clock tree: hold met at both corners with 1,251 buffers from the repair log, none banned; the ECO readiness check counts 3,873 cells named as hold buffers, 2.13% of the instances; not yet measured on a routed database
+     - run R03 after the clock tree: hold met at both corners with 1,251 buffers from the repair log, none banned; the ECO readiness check counts 3,873 cells named as hold buffers, 2.13% of the instances. On the routed database of R11 hold misses by up to 0.113 ns at 23 to 35 endpoints, SRAM data inputs among them (open), and the ECO readiness figures were not produced there
    * - R9
      - A bottom-up count of the units as first described came to about 45,000 cells, so no lane count from 3 to 5 reached 31,000.
      - moderate
      - A cell budget by unit, about 32,000 at four lanes, with running sums in the refine scanner and one-pixel-a-cycle moment units. The size is corrected from the trial synthesis if still off.
-     - runs R01, R02 and R05: 139,677 logic cells at four lanes in R02 and 132,569 in R05, so the planned size is corrected (specification section 7.2) and stays over the size ceiling (open)
+     - runs R01, R02 and R05: 139,677 logic cells at four lanes in R02 and 132,569 in R05, so the planned size is corrected (specification section 7.2) and stays over the size ceiling (open); sign-off counts 134,790 cells in R11
 
 The review found the following sound: the macro areas (1.217 mm2), the
 accumulator widths, order-independent membership with disjoint windows, the seven-cycle

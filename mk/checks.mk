@@ -39,11 +39,12 @@ utilization-test:
 ECO_DB  ?= 6_final.odb
 ECO_SDC ?= $(basename $(ECO_DB)).sdc
 
+# The names are exported, since $(ORFS) starts with the restamp command.
 eco-readiness:
-	ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) \
+	export ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC); \
 	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/eco_readiness.tcl) RUN_LOG_NAME_STEM=eco_readiness
 
 # An added banned instance must fail.
 eco-readiness-test:
-	ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) ECO_SELF_TEST=1 \
+	export ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) ECO_SELF_TEST=1; \
 	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/eco_readiness.tcl) RUN_LOG_NAME_STEM=eco_readiness_test

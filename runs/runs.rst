@@ -26,4 +26,13 @@ R06    5009d1c   4      placement   -0.702    -28.0      150 ends, ~479 bufs  --
 R07    5c66796   4      clock tree  -1.030    -365.6     0 ends, 2,176 bufs   --        --     --
 R08    68c75bd   4      clock tree  -0.709    -56.5      0 ends, 6,480 bufs   --        --     --
 R08    68c75bd   4      global rt.  -2.552    -589.8     --                   0         --     --
+R09    e38c3e8   4      placement   -1.033    -97.6      167 ends, ~1k bufs   --        --     --
+R09    e38c3e8   4      clock tree  -0.979    -73.3      186 ends, 666 bufs   --        --     --
+R09    e38c3e8   4      global rt.  -3.377    -519.6     288 ends             0         --     --
+R09    b1248c9   4      sign-off    -6.789    --         747 ends             --        38414  --
+R10    4ea9be6   4      placement   -0.657    -10.2      125 ends, ~279 bufs  --        --     --
+R10    4ea9be6   4      clock tree  -1.037    -291.2     0 ends, 1,816 bufs   --        --     --
+R10    4ea9be6   4      global rt.  -1.569    -523.6     40 ends              0         --     --
+R10    4ea9be6   4      sign-off    -3.103    --         38 ends              --        10624  --
+R11    0670702   4      sign-off    -2.908    --         35 ends              --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============

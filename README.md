@@ -14,7 +14,7 @@ per component on a second AXI4-Stream. Descriptors and thresholds load over a
 SG13G2 with ten SRAM macros, closed at 115 MHz (`clk`) with a 60 MHz AHB clock
 (`hclk`) in functional and scan-shift modes.
 
-![Placed layout, run R05](runs/pictures/r05_place_small.png)
+![Routed layout, run R10](runs/pictures/r10_route_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review table is
@@ -23,39 +23,62 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**, and its RTL is **not frozen**. The RTL,
-the reference model and the testbench are complete at full size. The flow
-runs through placement, clock tree and global routing (run R03 on an earlier
-commit); detailed routing, the GDS and the whole sign-off run have not been
-reached. The RTL is not frozen because the runs still call for RTL changes:
-the cross-lane loop misses setup by 1.49 ns, the line-pad tiles miss the
-tile interval, the nested clock gates set an insertion delay of 6.5 ns, and
-the block is over its size ceiling. Open items stand in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. Its RTL is frozen at commit e0dff8f
+(specification section 7.5). The whole flow runs from a clean checkout to GDS
+(`make signoff`). The last whole pass, R11 at commit 0670702, routed with no
+marker from the router, and its sign-off run gave the results in the table
+below up to the power check, when the kernel's out-of-memory killer stopped
+it. The routing, drc, lvs, rtl, ir, goals, faults and record checks have
+therefore not judged a final database of the frozen RTL.
+
+Every miss of the whole run stands in [signoff/pending](signoff/pending)
+with its figure. R10 and R11 ([runs/r10_full.rst](runs/r10_full.rst)) are the whole
+passes of the frozen RTL, with the clock gates cloned by region (R07), the
+packed west SRAM column (R08) and the claim loop of R06. R11 differs from R10 in detailed routing and
+antenna repair only. R09
+([runs/r09_full.rst](runs/r09_full.rst)) was the first whole pass, on the
+RTL before those changes. "function" is `signoff run --only
+lock,design,bench,mutants,coverage` at the commit named.
 
 The targets are given in the following table against the measured results.
-R03 ([runs/r03_route.rst](runs/r03_route.rst)) took the placement of ac13089
-through the clock tree and global routing; R05
-([runs/r05_placement.rst](runs/r05_placement.rst)) is the placement of
-0bd65e5. "function" is `signoff run --only lock,design,bench,mutants,coverage`
-at the commit named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 (placement: >= -0.43 ns) | -1.492 ns placed; -1.047 ns after the tree on ac13089 | R05, 0bd65e5; R03 | open |
-| Setup with wire capacitance +12% | WNS >= 0 | -2.085 ns placed | R05, 0bd65e5 | open |
-| Setup, fast corner | WNS >= 0 | +3.280 ns placed | R05, 0bd65e5 | met at placement |
-| Hold, both corners | WNS >= 0 | +0.055 ns slow, +0.002 ns fast after the tree; the repair log gives 1,251 hold buffers, the ECO readiness check counts 3,873 cells named as hold buffers (2.13%); no banned cell | R03, ac13089 | met before routing |
-| Tile interval, worst-case tiles | <= 3,600 cycles | 3,361 cycles (`FIGURE tile_cycles`, workload and budget tiles); 3,842 on line-pad tiles | bench, 8740876 | open (line pads) |
-| Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | bench, 8740876 | met in simulation |
-| Cells | about 31,000 (size ceiling 93,000) | 132,569 logic cells at LANES 4 | R05, 0bd65e5 | open |
-| Starting utilization, outline | 53%, 1.3:1 | 53.0%, 2930.9 x 2252.9 um core | R05, 0bd65e5 | met |
-| Scan chains | <= 700 flops, by location | 31 chains of 541 to 542 flops (clk), 1 of 151 (hclk) | R05, 0bd65e5 | met |
-| Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | 6.508 ns, 1.548 ns at slow (placement estimate) | R03, ac13089 | open |
-| Static IR drop | <= 3% per rail | not measured | | open |
-| Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.67% branches | function, 0bd65e5 | met |
-| Crossings, structure | listed schemes; no unlisted latch, loop, constant or unread pin | crossings pass; structure passes but for the verdict's constant bit 15 and `ahb_trans[0]`, now listed | R05 database, 0bd65e5 | met before routing |
-| Port budgets, both modes | limits file | `signoff --early` sdc, constrained, exceptions pass | R03 tree database, ac13089 | met before routing |
+| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 (placement: >= -0.43 ns) | -0.657 ns placed, -1.037 ns after the tree, -1.569 ns at global route; sign-off -2.908 ns (func, into a clock gate's enable) | R10, R11, 0670702 | open |
+| Setup, typical and fast corners | WNS >= 0 | met at sign-off | R11, 0670702 | met |
+| Setup with wire capacitance +12% | WNS >= 0 | -1.173 ns placed | R10, 4ea9be6 | open |
+| Hold, every corner and mode | WNS >= 0 | met after the tree with 1,816 buffers; sign-off -0.113 ns slow, -0.081 ns fast (23 to 35 SRAM data and scan inputs) | R11, 0670702 | open |
+| Tile interval, worst-case tiles | <= 3,600 cycles | 3,490 cycles (`FIGURE tile_cycles`, workload, budget and line-pad tiles) | function, 7e3a54b; bench in R11 | met |
+| Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | function, 7e3a54b | met in simulation |
+| Cells | about 31,000 (size ceiling 93,000) | 134,790 cells, buffers and ties aside | R11, 0670702 | open |
+| Utilization, outline | 53% at the floorplan, 1.3:1 | 53.0% at the floorplan, 59.6% final; 2926.6 x 2252.9 um core | R11, 0670702 | met |
+| Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R11, 0670702 | met |
+| Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.041 / 0.898 ns, typical 2.547 / 0.541 ns, fast 1.691 / 0.331 ns (extracted) | R11, 0670702 | open at slow |
+| Routing, antenna | no marker, no antenna net | router 0 markers; 21 antenna nets (ratio up to 264 against 200) after 669 diodes | R11, 0670702 | open |
+| Slew, load, fanout | Liberty and SDC limits | 43 slow slews, 60 loads, 6 tree fanouts over | R11, 0670702 | open |
+| DRC, LVS, static IR drop | clean, <= 3% per rail | not judged on a final database of the frozen RTL (run stopped); IR passed in R09 | R09, e38c3e8 | open |
+| Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.54% branches | function, 7e3a54b; R11 | met |
+| Gate-level bench | every run on both netlists | 24 of 24 | R11, 0670702 | met |
+| Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R11, 0670702 | met |
+| Port budgets, clocks, exceptions, both modes | limits file | sdc, constrained, exceptions and clocks pass | R11, 0670702 | met |
+| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation and bridge reset-race test pass on the final netlist and RTL | R11, 0670702 | met |
+
+## Surviving mutants
+
+The function run of 7e3a54b kept the following mutants alive. The internal
+bench (`make bench-internal`, tests/internal_tb.sv) checks the units' own
+state and kills three of them, but the sign-off bench sees only the ports,
+so they stay survivors there. The other three are equivalent, and the
+internal bench checks the premise of each argument.
+
+| Mutant | Place | Outcome |
+|---|---|---|
+| 10 | descriptor_table line 60 | equivalent by argument, premise checked in the internal bench |
+| 29 | refine_scanner line 670 (`word_high`) | killed by the internal bench only |
+| 90 | grow_engine line 297 | equivalent by argument, premise checked in the internal bench |
+| 92 | moment_unit line 233 | equivalent by argument, premise checked in the internal bench |
+| 106 | grow_engine line 562 (`tile_odd_en`) | killed by the internal bench only |
+| 109 | grow_lane line 247 (clock enable) | killed by the internal bench only |
 
 ## Test command
 
@@ -64,17 +87,18 @@ make ci
 ```
 
 `make ci` runs `signoff run signoff/haiphong_aoi.toml --only
-lock,design,bench,mutants,coverage`, the reference model's own tests, the
-bridge reset-race test, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check
-(`scripts/check_floorplan.py`, with its self-test on damaged databases).
-`.ci/run` installs what these need and calls it.
+lock,design,bench,mutants,coverage`, the flow through global placement,
+`signoff run --early` on the placed database, the reference model's own
+tests, the bridge reset-race test, the internal bench, and the floorplan
+and scan check (`scripts/check_floorplan.py`, with its self-test on damaged
+databases). `.ci/run` installs what these need and calls it.
 
-`make signoff` rebuilds the block to GDS and runs the whole sign-off and the
-own checks (scan flush, four-state reset simulation, utilization, ECO
-readiness, clock tree report, bridge reset-race test). It takes hours and is
-not part of CI. `make bench-misses` runs the testbench runs that fail on the
-current RTL.
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the
+whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
+modes, every corner) and the own checks: clock tree report, scan flush,
+four-state reset simulation, utilization, ECO readiness and the bridge
+reset-race test. It takes about four hours on 12 threads and is not part
+of CI.
 
 ## Required tools
 
@@ -91,39 +115,41 @@ current RTL.
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `haiphong_aoi` |
 | tb/ | self-checking top-level testbench |
+| tests/ | generated test inputs and expected verdicts, internal bench |
 | model/ | bit-exact reference model, port model, case generator |
-| tests/cases/ | generated test inputs and expected verdicts |
 | constraints/ | `func.sdc` and `shift.sdc` |
-| flow/ | synthesis, floorplan, scan, grid and placement scripts |
-| scripts/ | own checks (floorplan and scan targets) |
-| signoff/ | sign-off configuration, locked limits, open items |
+| flow/ | synthesis, floorplan, scan, grid, placement, clock and route scripts |
+| mk/ | make fragments for the later stages and the own checks |
+| scripts/ | own checks |
+| signoff/ | sign-off configuration, locked limits, open items, recorded figures |
 | doc/ | specification, interface, design review |
 | runs/ | run table and run records |
 
 ## Open items
 
-The main open items, with their figures in [runs/](runs/runs.rst) and
+The open items, with their figures in [runs/](runs/runs.rst) and
 [signoff/pending](signoff/pending), are the following:
 
-- Setup at the slow corner misses by 1.492 ns after placement (R05). The
-  worst paths start at a lane's stage-d candidate and run through the claim
-  arbiter's grant into the same lane's frontier and into the bitmap write
-  enables. Closing them needs the grant off the frontier write (R05,
-  section 3).
-- The clock tree's insertion delay is 6.5 ns and its skew 1.55 ns at the
-  slow corner (R03). The depth under two levels of inferred clock gates sets
-  both; the fix lies in synthesis (gates cloned by region, or one level of
-  gating).
-- Global routing ends with 632 gcells of overflow, most of it over the west
-  SRAM column (R03); detailed routing, antenna check, fill, GDS, DRC, LVS,
-  power and IR drop have not been run.
-- The block synthesizes to 132,569 logic cells at four lanes, over the
-  planned 31,000 and the specification's size ceiling of 93,000.
-- Tiles with 1x14 line pads and 10x14 body windows take 3,842 cycles
-  (`make bench-misses`, run test=linepad).
-- The own checks run so far: the scan flush (`make scan-flush`) on placed
-  databases, the four-state reset simulation (`make reset-sim`) on the
-  synthesized netlist, the bridge reset-race test (`make bridge-race`),
-  utilization and ECO readiness (the late-release setup slack misses, -5.5
-  ns on the tree's database with estimated wires). None has run on a final
-  database.
+- Setup at the slow corner misses by 2.9 ns at sign-off (R11). The worst
+  ends are the enables of cloned clock gates, whose clock arrives about
+  0.9 ns ahead of the launching registers, and long nets with weak drivers
+  (a `sg13g2_nand4_1` driving 119 fF). The flow repairs setup after the
+  tree on a tenth of the failing endpoints and not after routing. A setup
+  repair after routing, as a scripted stage on the routed database, is the
+  next step.
+- Placed timing misses its target of -0.43 ns at -0.657 ns (R10). Every one
+  of the ten worst paths starts at the tile sequencer's buffer select. A
+  register of that select beside each tile read multiplexer took the select
+  out of the worst paths, but the placement of that change was worse
+  (-0.826 ns, lane paths with weak drivers), so it was not kept.
+- Small hold misses remain at sign-off at SRAM data inputs and scan inputs
+  (R11), and the slew, load and fanout limits fail on the bitmap read
+  registers and on six tree buffers.
+- The slow corner's clock insertion delay (4.04 ns) and skew (0.90 ns) are
+  over their limits. The trunk from the southwest port takes 0.8 ns.
+- 21 nets keep antenna violations after one round of repair.
+- The block is at 134,790 cells against the size ceiling of 93,000.
+- The sign-off run of R11 was stopped by the out-of-memory killer after its
+  power check, so DRC, LVS, routing, rtl and IR drop stand unjudged on the
+  frozen RTL's layout. The ECO readiness figures were not produced in R10
+  or R11, because the target lost its database names (fixed after R11).
