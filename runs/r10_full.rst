@@ -122,7 +122,8 @@ Utilization                53.0% at the floorplan, 59.6% final
 Clock tree report          slow 4.041 / 0.898 ns (fail), typical 2.547 / 0.541 ns, fast
                            1.691 / 0.331 ns, ``hclk`` under 1 ns at every corner
 Scan flush                 pass, 32 chains, 17,490 flops
-ECO readiness              did not run: ``ECO_DB`` reached the restamp command only
+ECO readiness              fail: 374 banned instances, late-release setup -2.188 ns, 1,816
+                           hold buffers (1.02%); run by hand after the export fix
 =========================  ================================================================
 
 R10 gave the same own results, with a slow clock of 4.033 / 0.925 ns.
@@ -133,4 +134,5 @@ R10 gave the same own results, with a slow clock of 4.033 / 0.925 ns.
 - routing, drc, lvs, rtl, ir, levels, goals, faults and record, in both
   runs, because the sign-off process was killed for memory after the power
   check (12.5 GB resident, with the flow or a second run beside it).
-- The ECO readiness figures on either final database.
+- The ECO readiness figures on R10, where the target lost its database
+  names behind the restamp command.

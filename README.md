@@ -46,7 +46,7 @@ The targets are given in the following table against the measured results.
 |---|---|---|---|---|
 | Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 (placement: >= -0.43 ns) | -0.657 ns placed, -1.037 ns after the tree, -1.569 ns at global route; sign-off -2.908 ns (func, into a clock gate's enable) | R10, R11, 0670702 | open |
 | Setup, typical and fast corners | WNS >= 0 | met at sign-off | R11, 0670702 | met |
-| Setup with wire capacitance +12% | WNS >= 0 | -1.173 ns placed | R10, 4ea9be6 | open |
+| Setup with wire capacitance +12% | WNS >= 0 | -1.173 ns placed, -2.188 ns final | R10, R11, 0670702 | open |
 | Hold, every corner and mode | WNS >= 0 | met after the tree with 1,816 buffers; sign-off -0.113 ns slow, -0.081 ns fast (23 to 35 SRAM data and scan inputs) | R11, 0670702 | open |
 | Tile interval, worst-case tiles | <= 3,600 cycles | 3,490 cycles (`FIGURE tile_cycles`, workload, budget and line-pad tiles) | function, 7e3a54b; bench in R11 | met |
 | Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | function, 7e3a54b | met in simulation |
@@ -61,6 +61,7 @@ The targets are given in the following table against the measured results.
 | Gate-level bench | every run on both netlists | 24 of 24 | R11, 0670702 | met |
 | Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R11, 0670702 | met |
 | Port budgets, clocks, exceptions, both modes | limits file | sdc, constrained, exceptions and clocks pass | R11, 0670702 | met |
+| Banned cells, hold buffers | none; ECO change share 8% | 374 banned instances; 1,816 hold buffers (1.02%) | R11, 0670702 | open |
 | Reset, bridge | no unknown control output; no false transfer | four-state reset simulation and bridge reset-race test pass on the final netlist and RTL | R11, 0670702 | met |
 
 ## Surviving mutants
@@ -151,5 +152,9 @@ The open items, with their figures in [runs/](runs/runs.rst) and
 - The block is at 134,790 cells against the size ceiling of 93,000.
 - The sign-off run of R11 was stopped by the out-of-memory killer after its
   power check, so DRC, LVS, routing, rtl and IR drop stand unjudged on the
-  frozen RTL's layout. The ECO readiness figures were not produced in R10
-  or R11, because the target lost its database names (fixed after R11).
+  frozen RTL's layout.
+- The ECO readiness check (`make eco-readiness`, run on R11's final
+  database once its database names were exported) finds 374 instances of
+  the cells that the late release bans, where R03 had none, and a setup
+  WNS of -2.188 ns with the late release's wire load. The stage that brings
+  in the banned cells has not been traced.
