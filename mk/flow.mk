@@ -26,9 +26,14 @@ SIGNOFF_OUT ?= build/signoff/haiphong_aoi
 # The whole run writes its figures to runs/signoff.csv (--record), which is
 # committed after a run that moved them and which the record check of later
 # runs holds them to.
+# The whole run keeps its own job count. At -j 12 and -j 8 the kernel's
+# out-of-memory killer stopped it after the timing checks (R10, R11), with
+# 12.5 GB resident in the sign-off process on a 47 GB machine.
+SIGNOFF_JOBS ?= 3
+
 signoff: finish
 	status=0; \
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/haiphong_aoi.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
