@@ -29,7 +29,8 @@ The design is **not signed off**. Its RTL is frozen at commit e0dff8f
 marker from the router, and its sign-off run gave the results in the table
 below up to the power check, when the kernel's out-of-memory killer stopped
 it. The routing, drc, lvs, rtl, ir, goals, faults and record checks have
-therefore not judged a final database of the frozen RTL.
+therefore not judged a final database of the frozen RTL, except LVS, which
+passed 13 of 13 items on R11's GDS in a separate run of the remaining checks.
 
 Every miss of the whole run stands in [signoff/pending](signoff/pending)
 with its figure. R10 and R11 ([runs/r10_full.rst](runs/r10_full.rst)) are the whole
@@ -56,7 +57,8 @@ The targets are given in the following table against the measured results.
 | Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.041 / 0.898 ns, typical 2.547 / 0.541 ns, fast 1.691 / 0.331 ns (extracted) | R11, 0670702 | open at slow |
 | Routing, antenna | no marker, no antenna net | router 0 markers; 21 antenna nets (ratio up to 264 against 200) after 669 diodes | R11, 0670702 | open |
 | Slew, load, fanout | Liberty and SDC limits | 43 slow slews, 60 loads, 6 tree fanouts over | R11, 0670702 | open |
-| DRC, LVS, static IR drop | clean, <= 3% per rail | not judged on a final database of the frozen RTL (run stopped); IR passed in R09 | R09, e38c3e8 | open |
+| LVS | every pin and port on its net | 13 of 13 items (`signoff run --only` on R11's GDS, -j 3) | R11, 0670702 | met |
+| DRC, static IR drop | clean, <= 3% per rail | not judged on a final database of the frozen RTL (run stopped); IR passed in R09 | R09, e38c3e8 | open |
 | Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.54% branches | function, 7e3a54b; R11 | met |
 | Gate-level bench | every run on both netlists | 24 of 24 | R11, 0670702 | met |
 | Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R11, 0670702 | met |
@@ -151,7 +153,8 @@ The open items, with their figures in [runs/](runs/runs.rst) and
 - 21 nets keep antenna violations after one round of repair.
 - The block is at 134,790 cells against the size ceiling of 93,000.
 - The sign-off run of R11 was stopped by the out-of-memory killer after its
-  power check, so DRC, LVS, routing, rtl and IR drop stand unjudged on the
+  power check. LVS has since passed on its GDS in a run of the remaining
+  checks at three jobs, while DRC, routing, rtl and IR drop stand unjudged on the
   frozen RTL's layout.
 - The ECO readiness check (`make eco-readiness`, run on R11's final
   database once its database names were exported) finds 374 instances of
