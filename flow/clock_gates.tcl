@@ -10,6 +10,12 @@
 # die. Gates behind another gate are split first, so that the outer gate's
 # regions are formed with their clones in place.
 
+# The hook runs before the stage sets the cells that the late kit release
+# bans as don't-use, so it sets them itself: without this, repair_design
+# below buffered the enable nets with 374 sg13g2_buf_1 (R11, fanout73072
+# and others, first seen on 4_1_cts.odb).
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
