@@ -124,7 +124,7 @@ include $(FLOW_SCRIPTS)/route.mk
 
 # Plain fill only, since the kit's decap cells break M1.b beside routed wires.
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 # Sign-off judges the static drop with the real feed points, so the flow's
 # own drop analysis is left out. The flow's metrics take minutes a stage at
