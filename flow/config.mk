@@ -74,6 +74,7 @@ export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
 export PLACE_DENSITY          = 0.60
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_opt.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
@@ -145,6 +146,7 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_opt.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_repair.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/route_report.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(FLOW_SCRIPTS)/route.mk
