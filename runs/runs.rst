@@ -35,4 +35,5 @@ R10    4ea9be6   4      clock tree  -1.037    -291.2     0 ends, 1,816 bufs   --
 R10    4ea9be6   4      global rt.  -1.569    -523.6     40 ends              0         --     --
 R10    4ea9be6   4      sign-off    -3.103    --         38 ends              --        10624  --
 R11    0670702   4      sign-off    -2.908    --         35 ends              --        0      --
+R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
