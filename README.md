@@ -45,9 +45,10 @@ The targets are given in the following table against the measured results.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 (placement: >= -0.43 ns) | -0.657 ns placed, -1.037 ns after the tree, -1.569 ns at global route; sign-off -2.908 ns (func, into a clock gate's enable) | R10, R11, 0670702 | open |
+| Setup at 115 MHz, placement, slow corner, OCV 5% | WNS >= -0.43 ns | -0.084 ns with setup repair at placement (-0.657 ns without, R10) | R13, 6982245 | met |
+| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 | -1.037 ns after the tree, -1.569 ns at global route; sign-off -2.908 ns (func, into a clock gate's enable) | R10, R11, 0670702 | open |
 | Setup, typical and fast corners | WNS >= 0 | met at sign-off | R11, 0670702 | met |
-| Setup with wire capacitance +12% | WNS >= 0 | -1.173 ns placed, -2.188 ns final | R10, R11, 0670702 | open |
+| Setup with wire capacitance +12% | WNS >= 0 | -0.566 ns placed (R13, 6982245); -2.188 ns final (R11, 0670702) | R13, R11 | open |
 | Hold, every corner and mode | WNS >= 0 | met after the tree with 1,816 buffers; sign-off -0.113 ns slow, -0.081 ns fast (23 to 35 SRAM data and scan inputs) | R11, 0670702 | open |
 | Tile interval, worst-case tiles | <= 3,600 cycles | 3,490 cycles (`FIGURE tile_cycles`, workload, budget and line-pad tiles) | function, 7e3a54b; bench in R11 | met |
 | Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | function, 7e3a54b | met in simulation |
@@ -140,11 +141,11 @@ The open items, with their figures in [runs/](runs/runs.rst) and
   tree on a tenth of the failing endpoints and not after routing. A setup
   repair after routing, as a scripted stage on the routed database, is the
   next step.
-- Placed timing misses its target of -0.43 ns at -0.657 ns (R10). Every one
-  of the ten worst paths starts at the tile sequencer's buffer select. A
-  register of that select beside each tile read multiplexer took the select
-  out of the worst paths, but the placement of that change was worse
-  (-0.826 ns, lane paths with weak drivers), so it was not kept.
+- Placed timing meets its target of -0.43 ns at -0.084 ns since the flow
+  repairs setup at placement (R13, [runs/r13_place_opt.rst](runs/r13_place_opt.rst));
+  no whole pass has yet run with that repair. Without it the placement gave
+  -0.657 ns (R10). A register of the tile sequencer's buffer select beside
+  each tile read multiplexer, tried before, gave -0.826 ns and was not kept.
 - Small hold misses remain at sign-off at SRAM data inputs and scan inputs
   (R11), and the slew, load and fanout limits fail on the bitmap read
   registers and on six tree buffers.
