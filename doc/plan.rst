@@ -1034,7 +1034,28 @@ and the count. The loop keeps its seven cycles and its single-cycle check.
 The slowest paths now run from a lane's stage-a pixel through the cache tag
 compare into the pop (-0.70 ns), and from the tile sequencer's buffer select
 across the block into the tile read multiplexer (-0.32 ns). The target of
--0.43 ns (5% of the period) is not met yet.
+-0.43 ns (5% of the period) was not met by the RTL changes alone: the whole
+pass R10 (commit 4ea9be6) on the frozen RTL placed at -0.657 ns.
+
+Run R13 (commit 6982245) adds setup repair to the placement stage, after
+its ``repair_design`` and before legalization (``flow/place_opt.tcl``), on
+the same global placement. The repair upsized 72 cells, inserted 60
+buffers and swapped the pins of 24 cells for 82 failing endpoints, and the
+placed timing then meets the target, as given in the following table.
+
+==========================================  ==================  ==================
+Figure                                      R10                 R13
+==========================================  ==================  ==================
+Setup slack, slow corner                    -0.657 ns           -0.084 ns
+Setup TNS, slow corner                      -10.2 ns            -0.135 ns
+Setup slack, slow corner, capacitance +12%  -1.173 ns           -0.566 ns
+Setup slack, fast corner                    +3.218 ns           +3.221 ns
+Hold, fast corner                           125 ends, ~279 buf  127 ends, ~285 buf
+Hold, slow corner                           146 ends, ~828 buf  145 ends, ~834 buf
+==========================================  ==================  ==================
+
+The worst placed paths of R13 still start at the tile sequencer's buffer
+select (-0.08 ns into a lane's ``d1_valid``).
 
 7.5 RTL freeze
 --------------
