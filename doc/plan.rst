@@ -812,6 +812,41 @@ Scan replaces every flop and stitches chains by location, 31 chains in
 ``clk`` and one in ``hclk``, none across domains, so no lockup latch is
 needed. No chain exceeds 700 flops.
 
+5.8 Timing repair
+-----------------
+
+Setup and hold are repaired at four points of the flow, as given in the
+following table. Every setup repair works in the functional mode, with
+``scan_en`` and ``test_mode`` held low as sign-off holds them there; hold
+repair leaves them free, so that the shift paths into the scan flops are
+repaired too.
+
+=====================  =====================================  ==========================================
+Point                  Script                                 Repair and parasitics
+=====================  =====================================  ==========================================
+Placement              ``flow/place_opt.tcl``                 setup, every failing endpoint; wires
+                                                              estimated from placement
+Clock tree             ``flow/clock_repair.tcl``              setup on the worst tenth of the failing
+                                                              endpoints, then hold with a margin of
+                                                              0.05 ns; wires estimated from placement
+Global route           none                                   left out (``SKIP_INCREMENTAL_REPAIR``)
+Routed database (ECO)  ``flow/eco.tcl``, ``make eco``         clock nets over fanout 8, slew, load and
+                                                              fanout, setup, then hold with a margin of
+                                                              0.05 ns; sign-off's extracted parasitics
+=====================  =====================================  ==========================================
+
+The ECO stage reads the base flow's final database and the parasitics that
+sign-off's own extraction gives for it (``signoff run --only parasitics``).
+It locks every cell that the repair leaves alone, legalizes the new and
+resized cells, removes the wires of every net whose pins or cells changed,
+and routes those nets again by incremental global route and detailed
+route, with one round of antenna repair. Filler cells and supply
+connections are then put back, and the flow's final report and stream-out
+make the ``eco`` variant's ``6_final.*``. Nets that the repair creates have
+no wire until they are routed, so the repair's own slack is optimistic, and
+the stage is judged by sign-off on its result. ``make signoff`` judges the
+``eco`` variant; ``FINAL_VARIANT=base`` leaves the stage out.
+
 
 6. Resets and modes
 ===================

@@ -11,7 +11,7 @@ CHECKS_WORK = $(abspath build/checks)
 # ---- Four-state reset simulation --------------------------------------------
 
 # The final netlist once the flow has written it, else the synthesized one.
-RESET_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/1_2_yosys.v)
+RESET_NETLIST ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.v) $(RESULTS)/1_2_yosys.v)
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --work $(CHECKS_WORK)/reset_sim $(RESET_NETLIST)
@@ -23,7 +23,7 @@ reset-sim-test:
 # ---- Utilization ------------------------------------------------------------
 
 UTILIZATION_FLOORPLAN ?= $(RESULTS)/2_1_floorplan.odb
-UTILIZATION_FINAL     ?= $(RESULTS)/6_final.odb
+UTILIZATION_FINAL     ?= $(FINAL_RESULTS)/6_final.odb
 UTILIZATION            = openroad -no_init -no_splash -exit -threads $(NUM_CORES) -python scripts/utilization.py
 
 utilization:
@@ -35,14 +35,15 @@ utilization-test:
 
 # ---- ECO readiness ----------------------------------------------------------
 
-# Database and SDC by name in $(RESULTS), loaded as the flow loads them.
+# Database and SDC by name in the final variant's results, loaded as the
+# flow loads them.
 ECO_DB  ?= 6_final.odb
 ECO_SDC ?= $(basename $(ECO_DB)).sdc
 
 # The names are exported, since $(ORFS) starts with the restamp command.
 eco-readiness:
 	export ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC); \
-	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/eco_readiness.tcl) RUN_LOG_NAME_STEM=eco_readiness
+	    $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(abspath scripts/eco_readiness.tcl) RUN_LOG_NAME_STEM=eco_readiness
 
 # An added banned instance must fail.
 eco-readiness-test:

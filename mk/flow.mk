@@ -31,9 +31,9 @@ SIGNOFF_OUT ?= build/signoff/haiphong_aoi
 # 12.5 GB resident in the sign-off process on a 47 GB machine.
 SIGNOFF_JOBS ?= 3
 
-signoff: finish
+signoff: $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
 	status=0; \
-	signoff run signoff/haiphong_aoi.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/haiphong_aoi.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
@@ -45,7 +45,7 @@ signoff: finish
 # placement, which serves a database before routing.
 OWN_CHECKS += clock-report
 
-CLOCK_DATABASE ?= $(RESULTS)/6_final.odb
+CLOCK_DATABASE ?= $(FINAL_RESULTS)/6_final.odb
 CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_LOGS      = build/clock_tree

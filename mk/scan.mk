@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The final database once the flow has written one, else the placed one
-SCAN_DB      ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+SCAN_DB      ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
 SCAN_WORK     = $(FLOW_WORK)/scan_flush
 SCAN_NETLIST  = $(SCAN_WORK)/$(basename $(notdir $(SCAN_DB))).v

@@ -10,14 +10,17 @@ design  = "design.json"
 patience = 4
 
 # The final database by default; -D database=3_place judges the logic checks
-# on an earlier stage while the layout is not finished.
+# on an earlier stage while the layout is not finished. -D variant=eco judges
+# the layout after the ECO stage (mk/eco.mk), which keeps its databases in a
+# flow variant of its own beside the base flow's.
 [vars]
 database = "6_final"
+variant  = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/haiphong_aoi/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/haiphong_aoi/base/$database.odb"
-gds   = "build/flow/results/ihp-sg13g2/haiphong_aoi/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/haiphong_aoi/$variant/$database.odb"
+gds   = "build/flow/results/ihp-sg13g2/haiphong_aoi/$variant/6_final.gds"
 
 # ---- Modes ------------------------------------------------------------------
 

@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Timing and electrical ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Run by "make eco" (mk/eco.mk) through the flow's "run" target, which sets
+# the platform, corners and the base variant's results folder. It reads the
+# final database with the parasitics that sign-off extracted from it
+# (ECO_SPEF_DIR), repairs on them, and routes the changed nets again:
+#
+#   1. clock nets over the kit's fanout limit of 8 get one more buffer level
+#   2. repair_design for slew, load and fanout
+#   3. repair_timing for setup, in the functional mode (test pins held low)
+#   4. repair_timing for hold, with the test pins free, so shift paths too
+#   5. legalization of the new and resized cells only
+#   6. incremental global route and detailed route of the changed nets,
+#      one round of antenna repair, filler cells and supply connections
+#
+# It writes 6_1_fill.odb and its SDC into ECO_RESULTS, a flow variant of its
+# own, from which the flow's final report and stream-out make 6_final.*.
+# Nets that keep their pins keep their sign-off parasitics during repair;
+# nets that the repair creates or changes have no wire until they are routed
+# (the tool says EST-0027), so the repair's own slack is optimistic and the
+# stage's figures are the sign-off run on its result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+foreach name {ECO_SPEF_DIR ECO_RESULTS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL: $name is not set"
+        exit 1
+    }
+}
+set spef_slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+set spef_fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+foreach file [list $spef_slow $spef_fast] {
+    if {![file isfile $file]} {
+        puts "FAIL: missing parasitics $file"
+        exit 1
+    }
+}
+
+file mkdir $::env(ECO_RESULTS)
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+set_dont_use $::env(DONT_USE_CELLS)
+
+set test_pins [get_ports {scan_en test_mode}]
+
+proc eco_figures {label} {
+    set_case_analysis 0 $::test_pins
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    unset_case_analysis $::test_pins
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "ECO %-14s setup WNS %7.3f ns  TNS %9.1f ns (func)  hold WNS %7.3f ns (both modes)" \
+              $label $wns $tns $hold]
+}
+
+eco_figures start
+
+# ---- Fillers and global routes ----------------------------------------------
+
+remove_fillers
+
+# Snapshot before the repair: each cell's master and origin, and each
+# signal net's pins. A net whose pins differ afterwards (a buffer inserted
+# or removed, a gate cloned, pins swapped) or that reaches a moved or
+# resized cell is routed again.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+source [file join [file dirname [info script]] route_setup.tcl]
+global_route -start_incremental
+
+# ---- 1. Clock nets over the fanout limit ------------------------------------
+
+# The tree builder left some gated roots driving up to 16 sinks against the
+# kit's limit of 8 (R11). Each such net gets one buffer of the driver's own
+# master for every group of at most 8 sinks, grouped in x order, so that all
+# its sinks keep the same number of levels.
+set fanout_limit 8
+set clock_splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set master [[$driver getInst] getMaster]
+    set sorted {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend sorted [list [$box xMin] [$box yMin] $iterm]
+    }
+    set sorted [lsort -integer -index 0 $sorted]
+    set groups [expr {int(ceil(double([llength $sorted]) / $fanout_limit))}]
+    set size   [expr {int(ceil(double([llength $sorted]) / $groups))}]
+    for {set g 0} {$g < $groups} {incr g} {
+        set chunk [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+        if {[llength $chunk] == 0} continue
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach item $chunk {
+            lassign $item x y iterm
+            incr sx $x
+            incr sy $y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set cx [expr {double($sx) / [llength $chunk] / $dbu}]
+        set cy [expr {double($sy) / [llength $chunk] / $dbu}]
+        set name "eco_clock_split_${clock_splits}"
+        insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+            -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+        incr clock_splits
+    }
+}
+puts "ECO clock nets: $clock_splits buffers added under nets over fanout $fanout_limit"
+
+# ---- 2. to 4. Repair ----------------------------------------------------------
+
+repair_design
+eco_figures repair_design
+
+set_case_analysis 0 $test_pins
+repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp
+unset_case_analysis $test_pins
+eco_figures repair_setup
+
+repair_timing -hold -hold_margin 0.05
+eco_figures repair_hold
+
+# ---- 5. Legalization of the changed cells -------------------------------------
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move; their own nets are the only ones routed again.
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]
+        && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        lappend kept $inst
+    } else {
+        lappend changed $inst
+    }
+}
+set status {}
+foreach inst $kept {
+    lappend status [$inst getPlacementStatus]
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $kept state $status {
+    $inst setPlacementStatus $state
+}
+check_placement
+
+# A locked cell does not move, but check anyway: any cell whose origin
+# changed counts as changed too.
+foreach inst $kept {
+    if {[$inst getOrigin] ne [lindex $before([$inst getName]) 1]} {
+        lappend changed $inst
+    }
+}
+set removed 0
+foreach name [array names before] {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts [format "ECO cells: %d new, resized or moved, %d removed, of %d before" \
+          [llength $changed] $removed [array size before]]
+
+write_db $::env(ECO_RESULTS)/eco_placed.odb
+
+# ---- 6. Routing of the changed nets ------------------------------------------
+
+array set dirty {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        set dirty($name) $net
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set dirty([$net getName]) $net
+    }
+}
+foreach name [array names dirty] {
+    set wire [$dirty($name) getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO nets: [array size dirty] nets routed again"
+global_route -end_incremental
+
+# The routing layers are those that route_setup.tcl set.
+set droute_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+                     -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt]
+detailed_route {*}$droute_args
+if {[repair_antennas]} {
+    detailed_route {*}$droute_args
+}
+check_antennas -report_file $::env(ECO_RESULTS)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+    puts "FAIL: the ECO left unrouted nets"
+    exit 1
+}
+
+# The constraints are the base flow's, unchanged.
+write_db  $::env(ECO_RESULTS)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_final.sdc
+puts "ECO written to $::env(ECO_RESULTS)/6_1_fill.odb"
