@@ -817,9 +817,12 @@ needed. No chain exceeds 700 flops.
 
 Setup and hold are repaired at four points of the flow, as given in the
 following table. Every setup repair works in the functional mode, with
-``scan_en`` and ``test_mode`` held low as sign-off holds them there; hold
-repair leaves them free, so that the shift paths into the scan flops are
-repaired too.
+``scan_en`` and ``test_mode`` held low as sign-off holds them there. Hold
+repair after the tree leaves them free, so that the shift paths into the
+scan flops are repaired too; the ECO's hold repair holds them as each
+sign-off mode does, first low and then high, so that it does not buffer
+paths from the test pins, which neither mode times (R14 still repaired
+with them free).
 
 =====================  =====================================  ==========================================
 Point                  Script                                 Repair and parasitics

@@ -10,7 +10,7 @@
 #   1. clock nets over the kit's fanout limit of 8 get one more buffer level
 #   2. repair_design for slew, load and fanout
 #   3. repair_timing for setup, in the functional mode (test pins held low)
-#   4. repair_timing for hold, with the test pins free, so shift paths too
+#   4. repair_timing for hold, in the functional mode and then in shift
 #   5. legalization of the new and resized cells only
 #   6. incremental global route and detailed route of the changed nets,
 #      one round of antenna repair, filler cells and supply connections
@@ -49,14 +49,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set test_pins [get_ports {scan_en test_mode}]
 
+# The test pins are held as in each sign-off mode: low in the functional
+# mode, high in shift, where the scan flops take SCD. Paths from the test
+# pins themselves are constant in both modes and are timed in neither.
+proc eco_mode {mode} {
+    set_case_analysis [expr {$mode eq "shift"}] $::test_pins
+}
+
 proc eco_figures {label} {
-    set_case_analysis 0 $::test_pins
-    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    unset_case_analysis $::test_pins
+    eco_mode func
+    set wns  [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "ECO %-14s setup WNS %7.3f ns  TNS %9.1f ns (func)  hold WNS %7.3f ns (both modes)" \
-              $label $wns $tns $hold]
+    eco_mode shift
+    set hold_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    unset_case_analysis $::test_pins
+    puts [format "ECO %-14s setup WNS %7.3f ns  TNS %9.1f ns  hold WNS %7.3f ns (func)  hold WNS %7.3f ns (shift)" \
+              $label $wns $tns $hold $hold_shift]
 }
 
 eco_figures start
@@ -149,12 +158,18 @@ puts "ECO clock nets: $clock_splits buffers added under nets over fanout $fanout
 repair_design
 eco_figures repair_design
 
-set_case_analysis 0 $test_pins
+eco_mode func
 repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp
 unset_case_analysis $test_pins
 eco_figures repair_setup
 
-repair_timing -hold -hold_margin 0.05
+# Hold in each mode in turn. R14 repaired hold with the test pins free,
+# which also buffered paths from the test pins that neither mode times.
+foreach mode {func shift} {
+    eco_mode $mode
+    repair_timing -hold -hold_margin 0.05
+}
+unset_case_analysis $test_pins
 eco_figures repair_hold
 
 # ---- 5. Legalization of the changed cells -------------------------------------
