@@ -35,5 +35,10 @@ R10    4ea9be6   4      clock tree  -1.037    -291.2     0 ends, 1,816 bufs   --
 R10    4ea9be6   4      global rt.  -1.569    -523.6     40 ends              0         --     --
 R10    4ea9be6   4      sign-off    -3.103    --         38 ends              --        10624  --
 R11    0670702   4      sign-off    -2.908    --         35 ends              --        0      --
+R12    42b46ae   4      placement   -0.657    -10.2      125 ends, ~279 bufs  --        --     --
+R12    42b46ae   4      clock tree  -0.434    -48.8      0 ends, 1,798 bufs   --        --     --
+R12    42b46ae   4      global rt.  -1.483    -338.6     33 ends              0         --     --
+R12    42b46ae   4      sign-off    -2.244    -601.8     21 ends              --        0      --
 R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --        --     --
+R14    c8baba5   4      ECO, s-off  -1.506    -112.0     16 ends              --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============

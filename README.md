@@ -14,7 +14,7 @@ per component on a second AXI4-Stream. Descriptors and thresholds load over a
 SG13G2 with ten SRAM macros, closed at 115 MHz (`clk`) with a 60 MHz AHB clock
 (`hclk`) in functional and scan-shift modes.
 
-![Routed layout, run R10](runs/pictures/r10_route_small.png)
+![Routed layout, run R12](runs/pictures/r12_route_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review table is
@@ -24,48 +24,51 @@ recorded in [runs/](runs/runs.rst).
 ## Status
 
 The design is **not signed off**. Its RTL is frozen at commit e0dff8f
-(specification section 7.5). The whole flow runs from a clean checkout to GDS
-(`make signoff`). The last whole pass, R11 at commit 0670702, routed with no
-marker from the router, and its sign-off run gave the results in the table
-below up to the power check, when the kernel's out-of-memory killer stopped
-it. The routing, drc, lvs, rtl, ir, goals, faults and record checks have
-therefore not judged a final database of the frozen RTL, except LVS, which
-passed 13 of 13 items on R11's GDS in a separate run of the remaining checks.
+(specification section 7.5). `make signoff` rebuilds the block from a
+clean checkout to GDS and runs the whole sign-off and the own checks.
 
-Every miss of the whole run stands in [signoff/pending](signoff/pending)
-with its figure. R10 and R11 ([runs/r10_full.rst](runs/r10_full.rst)) are the whole
-passes of the frozen RTL, with the clock gates cloned by region (R07), the
-packed west SRAM column (R08) and the claim loop of R06. R11 differs from R10 in detailed routing and
-antenna repair only. R09
-([runs/r09_full.rst](runs/r09_full.rst)) was the first whole pass, on the
-RTL before those changes. "function" is `signoff run --only
-lock,design,bench,mutants,coverage` at the commit named.
+R12 ([runs/r12_full.rst](runs/r12_full.rst)) is that run from a clean
+checkout of 42b46ae: it reached GDS, and its sign-off (restarted by hand at
+`-j 5` so that it could end within the session) judged every check but
+drc, levels, goals, faults and record, which were still running when these
+results were written. Its DRC decks that had ended found nothing. R14 is
+the ECO stage of c8baba5 (`make eco`, specification section 5.8) on the
+final database of R11, judged by sign-off's layout and timing checks: it
+took the setup miss from -2.908 to -1.506 ns. R13
+([runs/r13_place_opt.rst](runs/r13_place_opt.rst)) adds setup repair at
+placement and meets the placed target. No whole pass has yet run with both
+the placement repair and the ECO stage, which `make signoff` now runs.
+
+Every miss stands in [signoff/pending](signoff/pending) with its figure.
+"function" is `signoff run --only lock,design,bench,mutants,coverage` at
+the commit named.
 
 The targets are given in the following table against the measured results.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at 115 MHz, placement, slow corner, OCV 5% | WNS >= -0.43 ns | -0.084 ns with setup repair at placement (-0.657 ns without, R10) | R13, 6982245 | met |
-| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 | -1.037 ns after the tree, -1.569 ns at global route; sign-off -2.908 ns (func, into a clock gate's enable) | R10, R11, 0670702 | open |
-| Setup, typical and fast corners | WNS >= 0 | met at sign-off | R11, 0670702 | met |
-| Setup with wire capacitance +12% | WNS >= 0 | -0.566 ns placed (R13, 6982245); -2.188 ns final (R11, 0670702) | R13, R11 | open |
-| Hold, every corner and mode | WNS >= 0 | met after the tree with 1,816 buffers; sign-off -0.113 ns slow, -0.081 ns fast (23 to 35 SRAM data and scan inputs) | R11, 0670702 | open |
-| Tile interval, worst-case tiles | <= 3,600 cycles | 3,490 cycles (`FIGURE tile_cycles`, workload, budget and line-pad tiles) | function, 7e3a54b; bench in R11 | met |
+| Setup at 115 MHz, placement, slow corner, OCV 5% | WNS >= -0.43 ns | -0.084 ns with setup repair at placement (-0.657 ns without, R12) | R13, 6982245 | met |
+| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 | sign-off -2.244 ns, 969 endpoints (R12); -1.506 ns, 368 endpoints after the ECO stage (R14); into cloned clock gates' enables | R12, 42b46ae; R14, c8baba5 | open |
+| Setup, typical and fast corners | WNS >= 0 | met at sign-off | R12, 42b46ae | met |
+| Setup with wire capacitance +12% | WNS >= 0 | -0.566 ns placed (R13); -1.719 ns final (R12) | R13, R12 | open |
+| Hold, every corner and mode | WNS >= 0 | sign-off -0.153 ns slow, -0.087 ns fast at SRAM data inputs, -0.035 ns in shift (R12); -0.173 ns slow after the ECO (R14) | R12, R14 | open |
+| Tile interval, worst-case tiles | <= 3,600 cycles | 3,490 cycles (`FIGURE tile_cycles`, workload, budget and line-pad tiles) | function, 7e3a54b; bench in R12 | met |
 | Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | function, 7e3a54b | met in simulation |
-| Cells | about 31,000 (size ceiling 93,000) | 134,790 cells, buffers and ties aside | R11, 0670702 | open |
-| Utilization, outline | 53% at the floorplan, 1.3:1 | 53.0% at the floorplan, 59.6% final; 2926.6 x 2252.9 um core | R11, 0670702 | met |
-| Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R11, 0670702 | met |
-| Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.041 / 0.898 ns, typical 2.547 / 0.541 ns, fast 1.691 / 0.331 ns (extracted) | R11, 0670702 | open at slow |
-| Routing, antenna | no marker, no antenna net | router 0 markers; 21 antenna nets (ratio up to 264 against 200) after 669 diodes | R11, 0670702 | open |
-| Slew, load, fanout | Liberty and SDC limits | 43 slow slews, 60 loads, 6 tree fanouts over | R11, 0670702 | open |
-| LVS | every pin and port on its net | 13 of 13 items (`signoff run --only` on R11's GDS, -j 3) | R11, 0670702 | met |
-| DRC, static IR drop | clean, <= 3% per rail | not judged on a final database of the frozen RTL (run stopped); IR passed in R09 | R09, e38c3e8 | open |
-| Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.54% branches | function, 7e3a54b; R11 | met |
-| Gate-level bench | every run on both netlists | 24 of 24 | R11, 0670702 | met |
-| Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R11, 0670702 | met |
-| Port budgets, clocks, exceptions, both modes | limits file | sdc, constrained, exceptions and clocks pass | R11, 0670702 | met |
-| Banned cells, hold buffers | none; ECO change share 8% | 374 banned instances; 1,816 hold buffers (1.02%) | R11, 0670702 | open |
-| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation and bridge reset-race test pass on the final netlist and RTL | R11, 0670702 | met |
+| Cells | about 31,000 (size ceiling 93,000) | 134,790 cells, buffers and ties aside | R12, 42b46ae | open |
+| Utilization, outline | 53% at the floorplan, 1.3:1 | 53.0% at the floorplan, 59.7% final; 2926.6 x 2252.9 um core | R12, 42b46ae | met |
+| Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R12, 42b46ae | met |
+| Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.051 / 0.900 ns, typical 2.553 / 0.543 ns, fast 1.699 / 0.338 ns (extracted) | R12, 42b46ae | open at slow |
+| Routing, antenna | no marker, no antenna net | routing passes; 20 antenna nets after 620 diodes (R12), 7 after the ECO's round (R14) | R12, R14 | open |
+| Slew, load, fanout, port buffers | Liberty and SDC limits | R12: 45 slow slews, 54 loads, 6 tree fanouts, 36 unbuffered scan_in ports; R14: fanout met, 32 slews, 51 loads | R12, R14 | open |
+| LVS, static IR drop | every pin and port on its net; <= 3% per rail | 13 of 13 items; 0.12% VDD, 0.09% VSS | R12, 42b46ae | met |
+| DRC | clean | decks that ended found nothing; four decks unfinished | R12, 42b46ae | open |
+| Final netlist against RTL | rtl check | 4 of 6: 8,736 registers' next states and 102 macro inputs differ, while equiv and gatesim pass; not traced | R12, 42b46ae | open |
+| Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.54% branches | function, 7e3a54b; R12 | met |
+| Gate-level bench | every run on both netlists | 24 of 24 | R12, 42b46ae | met |
+| Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R12, 42b46ae | met |
+| Port budgets, clocks, exceptions, power, both modes | limits file | sdc, constrained, exceptions, clocks and power pass | R12, 42b46ae | met |
+| Banned cells, hold buffers | none; ECO change share 8% | 0 banned instances (374 in R11); 1,798 hold buffers (1.01%) | R12, 42b46ae | met |
+| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI | R12, 42b46ae | met |
 
 ## Surviving mutants
 
@@ -101,7 +104,12 @@ databases). `.ci/run` installs what these need and calls it.
 whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
 modes, every corner) and the own checks: clock tree report, scan flush,
 four-state reset simulation, utilization, ECO readiness and the bridge
-reset-race test. It takes about four hours on 12 threads and is not part
+reset-race test. Between the flow's end and the sign-off it runs the ECO
+stage (`make eco`: sign-off's extraction of the base layout, repair on it
+and a route of the changed nets), and the sign-off and own checks judge
+its `eco` variant; `FINAL_VARIANT=base` leaves the stage out. R12 took
+about 2 h 45 min to GDS on 10 threads, and its sign-off had run for 2 h without ending its DRC at
+`-j 5`; the ECO stage took 2 h 28 min on 4 threads in R14. It is not part
 of CI.
 
 ## Required tools
@@ -134,31 +142,28 @@ of CI.
 The open items, with their figures in [runs/](runs/runs.rst) and
 [signoff/pending](signoff/pending), are the following:
 
-- Setup at the slow corner misses by 2.9 ns at sign-off (R11). The worst
-  ends are the enables of cloned clock gates, whose clock arrives about
-  0.9 ns ahead of the launching registers, and long nets with weak drivers
-  (a `sg13g2_nand4_1` driving 119 fF). The flow repairs setup after the
-  tree on a tenth of the failing endpoints and not after routing. A setup
-  repair after routing, as a scripted stage on the routed database, is the
-  next step.
-- Placed timing meets its target of -0.43 ns at -0.084 ns since the flow
-  repairs setup at placement (R13, [runs/r13_place_opt.rst](runs/r13_place_opt.rst));
-  no whole pass has yet run with that repair. Without it the placement gave
-  -0.657 ns (R10). A register of the tile sequencer's buffer select beside
-  each tile read multiplexer, tried before, gave -0.826 ns and was not kept.
-- Small hold misses remain at sign-off at SRAM data inputs and scan inputs
-  (R11), and the slew, load and fanout limits fail on the bitmap read
-  registers and on six tree buffers.
-- The slow corner's clock insertion delay (4.04 ns) and skew (0.90 ns) are
+- Setup at the slow corner misses by 2.244 ns at sign-off in R12 and by
+  1.506 ns after the ECO stage (R14). The worst ends are the enables of
+  cloned clock gates, whose clock arrives before the launching registers'
+  by the depth of the gated branch. A whole pass with setup repair at
+  placement (R13) and the ECO stage has not run yet; the ECO's hold repair
+  per mode (24aa70b) has not run either.
+- Hold misses of up to 0.17 ns remain at the tile banks' data inputs, and
+  the ECO stage moved them by up to 0.22 ns in its route without a hold
+  check after it. Small shift-mode misses remain at scan inputs.
+- Slew and load limits fail on the bitmap read registers and, after the
+  ECO, on the plane solver's moment registers; 36 `scan_in` ports drive
+  their first scan flop with no input buffer.
+- The slow corner's clock insertion delay (4.05 ns) and skew (0.90 ns) are
   over their limits. The trunk from the southwest port takes 0.8 ns.
-- 21 nets keep antenna violations after one round of repair.
+- 20 nets keep antenna violations after one round of repair (R12), 7 after
+  the ECO's second round (R14).
+- The rtl check finds register and macro-input differences from the RTL
+  on R12's final netlist, while equivalence with the synthesized netlist
+  and the gate-level bench pass. The cause is not traced.
+- DRC, goals, faults and the record check had not ended on R12 when these
+  results were written; runs/signoff.csv is not written yet.
 - The block is at 134,790 cells against the size ceiling of 93,000.
-- The sign-off run of R11 was stopped by the out-of-memory killer after its
-  power check. LVS has since passed on its GDS in a run of the remaining
-  checks at three jobs, while DRC, routing, rtl and IR drop stand unjudged on the
-  frozen RTL's layout.
-- The ECO readiness check (`make eco-readiness`, run on R11's final
-  database once its database names were exported) finds 374 instances of
-  the cells that the late release bans, where R03 had none, and a setup
-  WNS of -2.188 ns with the late release's wire load. The stage that brings
-  in the banned cells has not been traced.
+- The ECO readiness check finds a setup WNS of -1.719 ns with the late
+  release's wire load (R12). The banned cells are gone since the clock-gate
+  hook sets them as don't-use (43d652f).
