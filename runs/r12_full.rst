@@ -164,9 +164,9 @@ bench on the final netlist, 24 runs) pass. The cause, in synthesis or in
 the check's matching of registers, has not been traced.
 
 DRC had not ended when the session's results were written: of its decks,
-``extra1``, ``extra2``, ``extra5`` and ``wells`` had ended with no
-violation, and ``extra0``, ``extra4``, ``front`` and ``tiled`` were still
-running after 85 minutes.
+``extra1``, ``extra2``, ``extra5``, ``wells``, ``front`` and ``back`` had
+ended with no violation, and ``extra0``, ``extra3`` and ``extra4`` were
+still running at 21:35, 1 h 40 min after they started.
 
 4. Own checks on R12
 ====================

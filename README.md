@@ -61,7 +61,7 @@ The targets are given in the following table against the measured results.
 | Routing, antenna | no marker, no antenna net | routing passes; 20 antenna nets after 620 diodes (R12), 7 after the ECO's round (R14) | R12, R14 | open |
 | Slew, load, fanout, port buffers | Liberty and SDC limits | R12: 45 slow slews, 54 loads, 6 tree fanouts, 36 unbuffered scan_in ports; R14: fanout met, 32 slews, 51 loads | R12, R14 | open |
 | LVS, static IR drop | every pin and port on its net; <= 3% per rail | 13 of 13 items; 0.12% VDD, 0.09% VSS | R12, 42b46ae | met |
-| DRC | clean | decks that ended found nothing; four decks unfinished | R12, 42b46ae | open |
+| DRC | clean | six decks ended with no violation; three decks unfinished | R12, 42b46ae | open |
 | Final netlist against RTL | rtl check | 4 of 6: 8,736 registers' next states and 102 macro inputs differ, while equiv and gatesim pass; not traced | R12, 42b46ae | open |
 | Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.54% branches | function, 7e3a54b; R12 | met |
 | Gate-level bench | every run on both netlists | 24 of 24 | R12, 42b46ae | met |
