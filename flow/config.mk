@@ -57,11 +57,16 @@ export CLOCK_GATE_MIN_FLOPS   = 8
 
 # ---- Floorplan --------------------------------------------------------------
 
-export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+# The outline is fixed at RTL freeze (specification, section 5.1): 53%
+# utilization of the frozen netlist at 1.3:1, with the core snapped to
+# whole sites (0.48 um) and rows (3.78 um) and a margin of 37 sites and five
+# rows. Die 6,784,077 um2.
+export DIE_AREA            = 0 0 2961.6 2290.68
+export CORE_AREA           = 17.76 18.9 2943.84 2271.78
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+# The utilization that the floorplan check (scripts/check_floorplan.py)
+# holds the placed netlist to, within one point.
 export TARGET_UTILIZATION  = 0.53
-export TARGET_ASPECT       = 1.3
-export CORE_MARGIN         = 17.5
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_HALO          = 10
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
@@ -141,7 +146,7 @@ export SKIP_REPORT_METRICS = 1
 # synthesis, so a change to them restarts there.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_RESULTS)/1_2_yosys.v: $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/synth_names.tcl $(SDC_FILE)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_replace.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/scan_replace.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000 cells
+cells = 136000                     # planned cells, corrected to the trial synthesis at four lanes
 
 # ---- Corners ----------------------------------------------------------------
 
@@ -77,6 +77,16 @@ input_ns  = [0.0, 8.3]
 output_ns = [0.0, 8.3]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
+
+# ---- Outline ----------------------------------------------------------------
+# Fixed at RTL freeze: 53% starting utilization of the frozen netlist at
+# 1.3:1 gives 6,785,180 um2 of die. The bounds allow the rounding of the core
+# to sites and rows and small netlist changes.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 6710000
+max    = 6860000
 
 # ---- Throughput -------------------------------------------------------------
 
