@@ -24,9 +24,10 @@ ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/haiphong_aoi/$(FLOW_VARIANT)
 
-# The variant that make signoff and the own checks judge: eco, the routed
-# database after the ECO stage (mk/eco.mk), or base, the flow's own end.
-FINAL_VARIANT ?= eco
+# The variant that make signoff and the own checks judge: postroute, the
+# routed database after the post-route repair (mk/post_route.mk), or base,
+# the flow's own end.
+FINAL_VARIANT ?= postroute
 FINAL_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(FINAL_VARIANT)
 
 .PHONY: synth synth-count floorplan place place-global cts route finish check-floorplan \

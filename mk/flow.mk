@@ -32,7 +32,7 @@ SIGNOFF_OUT ?= build/signoff/haiphong_aoi
 # extra DRC decks, -j 6 ended in 82 minutes beside an 8-thread ECO (R12).
 SIGNOFF_JOBS ?= 6
 
-signoff: $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
+signoff: $(if $(filter postroute,$(FINAL_VARIANT)),post-route,finish)
 	status=0; \
 	signoff run signoff/haiphong_aoi.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \

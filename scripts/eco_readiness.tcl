@@ -159,7 +159,7 @@ global_route -allow_congestion {*}$route_args
 
 # Functional mode, as sign-off times setup there. With the test pins free,
 # paths from test_mode into the clock gates' SCE pins, which neither mode
-# times, read -2.70 ns on R15's ECO database.
+# times, read -2.70 ns on R15's post-route database.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set scene [sta::find_scene slow]

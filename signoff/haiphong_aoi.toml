@@ -10,9 +10,10 @@ design  = "design.json"
 patience = 4
 
 # The final database by default; -D database=3_place judges the logic checks
-# on an earlier stage while the layout is not finished. -D variant=eco judges
-# the layout after the ECO stage (mk/eco.mk), which keeps its databases in a
-# flow variant of its own beside the base flow's.
+# on an earlier stage while the layout is not finished. -D variant=postroute
+# judges the layout after the post-route repair (mk/post_route.mk), the
+# frozen final database, which keeps its databases in a flow variant of its
+# own beside the base flow's.
 [vars]
 database = "6_final"
 variant  = "base"

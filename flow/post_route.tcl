@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Timing and electrical ECO on the routed database
+# post_route.tcl    Post-route repair of timing and electrical limits
 # ----------------------------------------------------------------------------
 
-# Run by "make eco" (mk/eco.mk) through the flow's "run" target, which sets
+# Run by "make post-route" (mk/post_route.mk) through the flow's "run" target, which sets
 # the platform, corners and the base variant's results folder. It reads the
 # final database with the parasitics that sign-off extracted from it
-# (ECO_SPEF_DIR), repairs on them, and routes the changed nets again:
+# (POST_ROUTE_SPEF_DIR), repairs on them, and routes the changed nets again:
 #
 #   1. clock nets over the kit's fanout limit of 8 get one more buffer level
 #   2. repair_design for slew, load and fanout
@@ -15,7 +15,7 @@
 #   6. incremental global route and detailed route of the changed nets,
 #      one round of antenna repair, filler cells and supply connections
 #
-# It writes 6_1_fill.odb and its SDC into ECO_RESULTS, a flow variant of its
+# It writes 6_1_fill.odb and its SDC into POST_ROUTE_RESULTS, a flow variant of its
 # own, from which the flow's final report and stream-out make 6_final.*.
 # Nets that the repair leaves alone keep their sign-off parasitics. Nets that
 # it creates or changes get the placement estimate, which reads low against
@@ -24,14 +24,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_SPEF_DIR ECO_RESULTS} {
+foreach name {POST_ROUTE_SPEF_DIR POST_ROUTE_RESULTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: $name is not set"
         exit 1
     }
 }
-set spef_slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-set spef_fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+set spef_slow $::env(POST_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef
+set spef_fast $::env(POST_ROUTE_SPEF_DIR)/fast_1p32V_m40C.spef
 foreach file [list $spef_slow $spef_fast] {
     if {![file isfile $file]} {
         puts "FAIL: missing parasitics $file"
@@ -39,7 +39,7 @@ foreach file [list $spef_slow $spef_fast] {
     }
 }
 
-file mkdir $::env(ECO_RESULTS)
+file mkdir $::env(POST_ROUTE_RESULTS)
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -61,23 +61,23 @@ set test_pins [get_ports {scan_en test_mode}]
 # The test pins are held as in each sign-off mode: low in the functional
 # mode, high in shift, where the scan flops take SCD. Paths from the test
 # pins themselves are constant in both modes and are timed in neither.
-proc eco_mode {mode} {
+proc pr_mode {mode} {
     set_case_analysis [expr {$mode eq "shift"}] $::test_pins
 }
 
-proc eco_figures {label} {
-    eco_mode func
+proc pr_figures {label} {
+    pr_mode func
     set wns  [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    eco_mode shift
+    pr_mode shift
     set hold_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
     unset_case_analysis $::test_pins
-    puts [format "ECO %-14s setup WNS %7.3f ns  TNS %9.1f ns  hold WNS %7.3f ns (func)  hold WNS %7.3f ns (shift)" \
+    puts [format "POST-ROUTE %-14s setup WNS %7.3f ns  TNS %9.1f ns  hold WNS %7.3f ns (func)  hold WNS %7.3f ns (shift)" \
               $label $wns $tns $hold $hold_shift]
 }
 
-eco_figures start
+pr_figures start
 
 # ---- Snapshot and global routes -----------------------------------------------
 
@@ -152,13 +152,13 @@ foreach net [$block getNets] {
         }
         set cx [expr {double($sx) / [llength $chunk] / $dbu}]
         set cy [expr {double($sy) / [llength $chunk] / $dbu}]
-        set name "eco_clock_split_${clock_splits}"
+        set name "postroute_clock_split_${clock_splits}"
         insert_buffer -buffer_cell [$master getName] -load_pins $pins \
             -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
         incr clock_splits
     }
 }
-puts "ECO clock nets: $clock_splits buffers added under nets over fanout $fanout_limit"
+puts "POST-ROUTE clock nets: $clock_splits buffers added under nets over fanout $fanout_limit"
 
 # ---- Scan inputs -------------------------------------------------------------
 
@@ -179,12 +179,12 @@ foreach port [get_ports scan_in*] {
     set box [$bterm getBBox]
     set x [expr {double([$box xCenter]) / $dbu}]
     set y [expr {double([$box yCenter]) / $dbu}]
-    set bufname "eco_input_[regsub -all {[^A-Za-z0-9]} $name _]"
+    set bufname "postroute_input_[regsub -all {[^A-Za-z0-9]} $name _]"
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list $x $y] \
         -buffer_name $bufname -net_name ${bufname}_net
     incr port_buffers
 }
-puts "ECO scan inputs: $port_buffers port buffers added"
+puts "POST-ROUTE scan inputs: $port_buffers port buffers added"
 
 # A scan_out port that shares its net with any load gets a buffer of its
 # own, so that the functional paths keep their delay. Sign-off flagged 10
@@ -201,7 +201,7 @@ foreach port [get_ports scan_out*] {
         if {![$iterm isOutputSignal]} { incr loads }
     }
     if {$loads == 0} continue
-    set bufname "eco_output_[regsub -all {[^A-Za-z0-9]} $name _]"
+    set bufname "postroute_output_[regsub -all {[^A-Za-z0-9]} $name _]"
     set inst   [odb::dbInst_create $block $buffer_master $bufname]
     set outnet [odb::dbNet_create $block ${bufname}_net]
     [$inst findITerm A] connect $net
@@ -212,19 +212,19 @@ foreach port [get_ports scan_out*] {
     $inst setPlacementStatus PLACED
     incr out_buffers
 }
-puts "ECO scan outputs: $out_buffers port buffers added"
+puts "POST-ROUTE scan outputs: $out_buffers port buffers added"
 
 # ---- 2. to 4. Repair ----------------------------------------------------------
 
 repair_design
-eco_figures repair_design
+pr_figures repair_design
 
 # No buffer removal: merging two routed nets stops the incremental global
 # router on a pin away from its segments' ends (GRT-0703, R15).
-eco_mode func
+pr_mode func
 repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis $test_pins
-eco_figures repair_setup
+pr_figures repair_setup
 
 # Hold in each mode in turn. R14 repaired hold with the test pins free,
 # which also buffered paths from the test pins that neither mode times.
@@ -232,16 +232,16 @@ eco_figures repair_setup
 # Their clock nets are long, and the estimate of a new buffer level ahead of
 # them reads low (R14: -0.173 ns at sign-off for +0.050 ns here).
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *_CLK"]
-puts "ECO hold guard on [llength $macro_clocks] SRAM clock pins"
+puts "POST-ROUTE hold guard on [llength $macro_clocks] SRAM clock pins"
 set_clock_uncertainty -hold 0.15 $macro_clocks
 foreach mode {func shift} {
-    eco_mode $mode
+    pr_mode $mode
     repair_timing -hold -hold_margin 0.05
 }
 unset_case_analysis $test_pins
-eco_figures repair_hold_guard
+pr_figures repair_hold_guard
 unset_clock_uncertainty -hold $macro_clocks
-eco_figures repair_hold
+pr_figures repair_hold
 
 # ---- 5. Legalization of the changed cells -------------------------------------
 
@@ -282,10 +282,10 @@ set removed 0
 foreach name [array names before] {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts [format "ECO cells: %d new, resized or moved, %d removed, of %d before" \
+puts [format "POST-ROUTE cells: %d new, resized or moved, %d removed, of %d before" \
           [llength $changed] $removed [array size before]]
 
-write_db $::env(ECO_RESULTS)/eco_placed.odb
+write_db $::env(POST_ROUTE_RESULTS)/post_route_placed.odb
 
 # ---- 6. Routing of the changed nets ------------------------------------------
 
@@ -310,29 +310,29 @@ foreach name [array names dirty] {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO nets: [array size dirty] nets routed again"
+puts "POST-ROUTE nets: [array size dirty] nets routed again"
 global_route -end_incremental
 
 # The routing layers are those that route_setup.tcl set.
 set droute_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-                     -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt]
+                     -output_drc $::env(POST_ROUTE_RESULTS)/post_route_drc.rpt]
 detailed_route {*}$droute_args
 if {[repair_antennas]} {
     detailed_route {*}$droute_args
 }
-check_antennas -report_file $::env(ECO_RESULTS)/eco_antennas.log
+check_antennas -report_file $::env(POST_ROUTE_RESULTS)/post_route_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
 if {![design_is_routed]} {
-    puts "FAIL: the ECO left unrouted nets"
+    puts "FAIL: the post-route repair left unrouted nets"
     exit 1
 }
 
 # The constraints are the base flow's, unchanged.
-write_db  $::env(ECO_RESULTS)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_final.sdc
-puts "ECO written to $::env(ECO_RESULTS)/6_1_fill.odb"
+write_db  $::env(POST_ROUTE_RESULTS)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(POST_ROUTE_RESULTS)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(POST_ROUTE_RESULTS)/6_final.sdc
+puts "POST-ROUTE written to $::env(POST_ROUTE_RESULTS)/6_1_fill.odb"
