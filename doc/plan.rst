@@ -647,6 +647,29 @@ At an aspect ratio of 1.3:1 the core is about 2.10 x 1.62 mm, and the die
 adds the ring margin. The trial synthesis replaces the cell area, and the
 outline is fixed at RTL freeze.
 
+The frozen outline was derived once from the synthesized netlist of the
+frozen RTL (``synth -nofsm``). Every flop is counted at the area of its scan
+twin, since scan replaces it in the floorplan step, ABC's buffers are left
+out because that step removes them, and every load of a tie cell is given a
+tie of its own, as the step's tie repair does. The result is given in the
+following table.
+
+================================  ==============================
+Quantity                          Frozen value
+================================  ==============================
+Standard cells with scan          2,274,180 um2 (17,482 flops)
+Macros                            1,216,890 um2
+Core at 53% and 1.3:1             2,926.08 x 2,252.88 um
+Margin                            17.76 um (37 sites), 18.90 um (5 rows)
+Core box                          (17.76, 18.90) to (2,943.84, 2,271.78)
+Die                               2,961.60 x 2,290.68 um, 6,784,077 um2
+================================  ==============================
+
+The core width is rounded to whole 0.48 um sites and the height to whole
+3.78 um rows. The flow takes these numbers as they stand, and the
+specification's goal on the die area (6.71 to 6.86 mm2) holds them.
+The floorplan check still measures the starting utilization against 53%.
+
 5.2 Macro placement
 -------------------
 
@@ -688,11 +711,11 @@ the east, and the macros are placed along that flow.
      - lanes and cross-lane check in the west half, solver, refine scanner
        and pad test in the east half
 
-The outline of the current netlist is 2,910 x 2,238 um of core. The two
-rows take 2 x 191 um of its height, which leaves 1,855 um for the columns.
+The frozen outline has 2,926 x 2,253 um of core. The two
+rows take 2 x 191 um of its height, which leaves 1,870 um for the columns.
 The west column stacks 220 + 2 x 137 = 494 um of macros and the east column
 2 x 220 + 119 = 559 um. Each column is 685 um wide at its widest, which
-leaves a centre about 1,540 um wide between them.
+leaves a centre about 1,556 um wide between them.
 
 5.3 Channels and routing
 ------------------------
