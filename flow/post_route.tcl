@@ -2,25 +2,13 @@
 # post_route.tcl    Post-route repair of timing and electrical limits
 # ----------------------------------------------------------------------------
 
-# Run by "make post-route" (mk/post_route.mk) through the flow's "run" target, which sets
-# the platform, corners and the base variant's results folder. It reads the
-# final database with the parasitics that sign-off extracted from it
-# (POST_ROUTE_SPEF_DIR), repairs on them, and routes the changed nets again:
-#
-#   1. clock nets over the kit's fanout limit of 8 get one more buffer level
-#   2. repair_design for slew, load and fanout
-#   3. repair_timing for setup, in the functional mode (test pins held low)
-#   4. repair_timing for hold, in the functional mode and then in shift
-#   5. legalization of the new and resized cells only
-#   6. incremental global route and detailed route of the changed nets,
-#      one round of antenna repair, filler cells and supply connections
-#
-# It writes 6_1_fill.odb and its SDC into POST_ROUTE_RESULTS, a flow variant of its
-# own, from which the flow's final report and stream-out make 6_final.*.
-# Nets that the repair leaves alone keep their sign-off parasitics. Nets that
-# it creates or changes get the placement estimate, which reads low against
-# extraction, so the repair's own slack is optimistic and the stage's figures
-# are the sign-off run on its result.
+# Run by "make post-route" (mk/post_route.mk) through the flow's "run"
+# target. It starts from the base variant's final database with the
+# parasitics that sign-off extracted from it (POST_ROUTE_SPEF_DIR), and
+# writes 6_1_fill.odb and its SDC into POST_ROUTE_RESULTS, from which the
+# flow's final report and stream-out make the postroute variant's 6_final.*.
+# Nets that a repair creates or changes carry the placement estimate until
+# the result is extracted again after its route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -51,6 +39,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # or changes instead of leaving them without wire, as R14 did. There a new
 # clock buffer ahead of SRAM clock pins read 0.2 ns faster than routed.
 remove_fillers
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
@@ -81,10 +70,10 @@ pr_figures start
 
 # ---- Snapshot and global routes -----------------------------------------------
 
-# Snapshot before the repair: each cell's master and origin, and each
-# signal net's pins. A net whose pins differ afterwards (a buffer inserted
-# or removed, a gate cloned, pins swapped) or that reaches a moved or
-# resized cell is routed again.
+# Snapshot before each repair round: each cell's master and origin, and
+# each signal net's pins. A net whose pins differ afterwards (a buffer
+# inserted or removed, a gate cloned, pins swapped) or that reaches a moved
+# or resized cell is routed again.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -95,16 +84,21 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-array set before {}
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getOrigin]]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins_before([$net getName]) [net_pins $net]
+
+proc snapshot {} {
+    global before pins_before block
+    array unset before
+    array unset pins_before
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getOrigin]]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins_before([$net getName]) [net_pins $net]
+    }
 }
 
+snapshot
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -start_incremental
 
@@ -247,80 +241,172 @@ pr_figures repair_hold
 
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move; their own nets are the only ones routed again.
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)]
-        && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
-        lappend kept $inst
-    } else {
-        lappend changed $inst
+proc legalize_changed {label} {
+    global before block
+    set changed {}
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)]
+            && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+            lappend kept $inst
+        } else {
+            lappend changed $inst
+        }
     }
-}
-set status {}
-foreach inst $kept {
-    lappend status [$inst getPlacementStatus]
-    if {[$inst isPlaced] && ![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
+    set status {}
+    foreach inst $kept {
+        lappend status [$inst getPlacementStatus]
+        if {[$inst isPlaced] && ![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-}
-detailed_placement
-foreach inst $kept state $status {
-    $inst setPlacementStatus $state
-}
-check_placement
+    detailed_placement
+    foreach inst $kept state $status {
+        $inst setPlacementStatus $state
+    }
+    check_placement
 
-# A locked cell does not move, but check anyway: any cell whose origin
-# changed counts as changed too.
-foreach inst $kept {
-    if {[$inst getOrigin] ne [lindex $before([$inst getName]) 1]} {
-        lappend changed $inst
+    # A locked cell does not move, but any cell whose origin changed counts
+    # as changed too.
+    foreach inst $kept {
+        if {[$inst getOrigin] ne [lindex $before([$inst getName]) 1]} {
+            lappend changed $inst
+        }
     }
+    set removed 0
+    foreach name [array names before] {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    puts [format "POST-ROUTE %s cells: %d new, resized or moved, %d removed, of %d before" \
+              $label [llength $changed] $removed [array size before]]
+    return $changed
 }
-set removed 0
-foreach name [array names before] {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-puts [format "POST-ROUTE cells: %d new, resized or moved, %d removed, of %d before" \
-          [llength $changed] $removed [array size before]]
-
-write_db $::env(POST_ROUTE_RESULTS)/post_route_placed.odb
 
 # ---- 6. Routing of the changed nets ------------------------------------------
 
-array set dirty {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-        set dirty($name) $net
+proc route_changed {changed} {
+    global pins_before block
+    array set dirty {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+            set dirty($name) $net
+        }
     }
-}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set dirty([$net getName]) $net
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set dirty([$net getName]) $net
+        }
     }
-}
-foreach name [array names dirty] {
-    set wire [$dirty($name) getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach name [array names dirty] {
+        set wire [$dirty($name) getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-puts "POST-ROUTE nets: [array size dirty] nets routed again"
-global_route -end_incremental
+    puts "POST-ROUTE nets: [array size dirty] nets routed again"
+    global_route -end_incremental
 
-# The routing layers are those that route_setup.tcl set.
+    detailed_route {*}$::droute_args
+}
+
+# The routing layers are those that route_setup.tcl set. Each detailed
+# route of a few thousand nets takes 25 to 40 minutes at this size, most
+# of it in pin access of the whole block (R15), so antennas are repaired
+# once, after the last round.
 set droute_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
                      -output_drc $::env(POST_ROUTE_RESULTS)/post_route_drc.rpt]
-detailed_route {*}$droute_args
-if {[repair_antennas]} {
-    detailed_route {*}$droute_args
+
+set changed [legalize_changed repair]
+write_db $::env(POST_ROUTE_RESULTS)/post_route_placed.odb
+route_changed $changed
+
+# ---- 7. Hold on the routed result ----------------------------------------------
+
+# The round's own route moved hold at SRAM data inputs by up to 0.22 ns on
+# R15, where the repair had judged new nets on the placement estimate. The
+# result is therefore extracted here as sign-off extracts it (OpenRCX with
+# the kit's rules and sign-off's via resistances, one extraction for every
+# corner, its capacitance scaled for each corner as sign-off scales it),
+# and hold is repaired once more where it fails. SRAM clock pins keep
+# 0.05 ns of extra hold uncertainty in that round, since each new buffer
+# again comes with an estimated wire until the next extraction.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set routed_spef $::env(POST_ROUTE_RESULTS)/post_route_routed.spef
+
+proc extract_routed {label} {
+    global cut_ohms rcx_rules routed_spef
+    set tech [ord::get_db_tech]
+    set saved {}
+    dict for {layer ohms} $cut_ohms {
+        set cut [$tech findLayer $layer]
+        lappend saved $cut [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $routed_spef
+    foreach {cut ohms} $saved {
+        $cut setResistance $ohms
+    }
+    estimate_parasitics -placement
+    dict for {corner factor} $::corner_cap_factor {
+        set corner_spef [file rootname $routed_spef]_$corner.spef
+        exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $factor PF/" $routed_spef > $corner_spef
+        read_spef -corner $corner $corner_spef
+    }
+    pr_figures $label
 }
+
+define_process_corner -ext_model_index 0 X
+extract_routed routed
+
+proc worst_hold {} {
+    set worst 1e9
+    foreach mode {func shift} {
+        pr_mode $mode
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+    }
+    unset_case_analysis $::test_pins
+    return $worst
+}
+
+if {[worst_hold] < 0.02} {
+    snapshot
+    global_route -start_incremental
+    set_clock_uncertainty -hold 0.05 $macro_clocks
+    foreach mode {func shift} {
+        pr_mode $mode
+        repair_timing -hold -hold_margin 0.05
+    }
+    unset_case_analysis $test_pins
+    unset_clock_uncertainty -hold $macro_clocks
+    pr_figures repair_hold_routed
+    set changed [legalize_changed hold]
+    route_changed $changed
+    extract_routed rerouted
+} else {
+    puts "POST-ROUTE hold met on the routed result, no second round"
+}
+
+# ---- 8. Antennas --------------------------------------------------------------
+
+# Repair and routing repeat until no net is over the ratio, at most three
+# times (R15: 3 nets left after one round).
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$droute_args
+    incr antenna_rounds
+}
+puts "POST-ROUTE antenna rounds: $antenna_rounds"
 check_antennas -report_file $::env(POST_ROUTE_RESULTS)/post_route_antennas.log
+
+# ---- 9. Fill and supplies -------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 check_placement
