@@ -117,6 +117,15 @@ size. R12 took about 2 h 45 min to GDS on 10 threads, the ECO stage 1 h
 36 min on 8 threads (R15), and the whole sign-off about 65 to 82 minutes
 at `-j 6`. It is not part of CI.
 
+`make handoff` writes the views for chip integration to `build/handoff/`:
+the GDS, the netlist with and without supply pins, the abstract LEF, each
+mode's SDC, a Liberty model and the SPEF at the slow, typical and fast
+corners, and the scan chain list. `HANDOFF_VARIANT` names the database
+(`eco` by default) and `HANDOFF_SPEF_DIR` sign-off's extraction of it. The
+target ends with a check that every view is there and not empty, which
+`make handoff-check-test` shows failing on a damaged copy.
+[doc/integration.rst](doc/integration.rst) describes the views.
+
 ## Required tools
 
 - `signoff` (the project's sign-off command, installed on the machine; only
