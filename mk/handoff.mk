@@ -25,12 +25,12 @@ HANDOFF_VIEWS = haiphong_aoi.gds haiphong_aoi.v haiphong_aoi.pg.v haiphong_aoi.l
 
 # ---- Corner views -----------------------------------------------------------
 
-SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
-             RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+HANDOFF_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+                RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
-               $(foreach sram,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
+               $(foreach sram,$(HANDOFF_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(subst m40C,m55C,$(1)).lib)
 
 # openroad session: script, log
 handoff_session = openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(1) > $(2) 2>&1 \
