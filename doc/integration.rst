@@ -71,6 +71,13 @@ since no path runs from an input to an output. ``scan_en`` and
 ``ahb_trans[0]`` is not read and ``m_axis_tdata[15]`` is a constant 0, so
 neither has an arc either.
 
+The arcs count from the block's clock pins and include the block's own
+clock tree. The top times the models with propagated clocks. With an ideal
+clock the timer takes the block's clock tree path out of every
+clock-to-output arc, as it does for any clock sink: in the slow model of the
+R15 trial, ``clk`` to ``m_axis_tdata[26]`` read 3.742 ns propagated and
+0.039 ns ideal.
+
 1.1 Trial on R15
 ----------------
 
@@ -403,7 +410,11 @@ The following were not run for the hand-off.
   sections 1.2, 3.2 and 6.2 marked **refresh at release** exists yet.
 - No chip-level flow has read the abstract, the models or the SDC, and
   whether a router reaches the TopMetal2 supply bars inside the blocked
-  outline was not tried.
+  outline was not tried. The trial's views were read back once by hand:
+  the abstract and the three models into OpenROAD, the slow model into
+  OpenSTA under a top of one instance (the two readings of section 1), and
+  both SDC files into OpenSTA against ``haiphong_aoi.v``, without a
+  warning.
 - The models were not compared with flat timing of the block's ports, and
   no model was written for the shift mode. Shift timing at the top needs
   the netlist, SPEF and ``haiphong_aoi.shift.sdc``.
