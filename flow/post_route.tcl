@@ -329,29 +329,39 @@ route_changed $changed
 
 # The round's own route moved hold at SRAM data inputs by up to 0.22 ns on
 # R15, where the repair had judged new nets on the placement estimate. The
-# result is therefore extracted here as sign-off extracts it (OpenRCX with
-# the kit's rules and sign-off's via resistances, one extraction for every
+# result is therefore extracted as sign-off extracts it (OpenRCX with the
+# kit's rules and sign-off's via resistances, one extraction for every
 # corner, its capacitance scaled for each corner as sign-off scales it),
-# and hold is repaired once more where it fails. SRAM clock pins keep
-# 0.05 ns of extra hold uncertainty in that round, since each new buffer
-# again comes with an estimated wire until the next extraction.
-set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# and hold is repaired once more where it is under 0.02 ns. SRAM clock pins
+# keep 0.05 ns of extra hold uncertainty in that round, since each new
+# buffer again comes with an estimated wire until the next extraction.
+#
+# The extraction runs in a session of its own on a copy of the database,
+# because it rewrites the wires that it reads (a later detailed route then
+# stops on non-orthogonal segments, DRT-1010).
+set rcx_rules   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set routed_odb  $::env(POST_ROUTE_RESULTS)/post_route_routed.odb
 set routed_spef $::env(POST_ROUTE_RESULTS)/post_route_routed.spef
+set rcx_script  $::env(POST_ROUTE_RESULTS)/post_route_extract.tcl
+
+set script [open $rcx_script w]
+puts $script "read_db $routed_odb"
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+}
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $rcx_rules"
+puts $script "write_spef $routed_spef"
+close $script
 
 proc extract_routed {label} {
-    global cut_ohms rcx_rules routed_spef
-    set tech [ord::get_db_tech]
-    set saved {}
-    dict for {layer ohms} $cut_ohms {
-        set cut [$tech findLayer $layer]
-        lappend saved $cut [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $routed_spef
-    foreach {cut ohms} $saved {
-        $cut setResistance $ohms
+    global routed_odb routed_spef rcx_script
+    write_db $routed_odb
+    file delete -force $routed_spef
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $rcx_script >@ stdout 2>@ stderr
+    if {![file isfile $routed_spef]} {
+        puts "FAIL: extraction of $routed_odb wrote no SPEF"
+        exit 1
     }
     estimate_parasitics -placement
     dict for {corner factor} $::corner_cap_factor {
@@ -362,7 +372,6 @@ proc extract_routed {label} {
     pr_figures $label
 }
 
-define_process_corner -ext_model_index 0 X
 extract_routed routed
 
 proc worst_hold {} {
