@@ -384,9 +384,25 @@ proc worst_hold {} {
     return $worst
 }
 
-if {[worst_hold] < 0.02} {
+proc worst_setup {} {
+    pr_mode func
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    unset_case_analysis $::test_pins
+    return $worst
+}
+
+# Setup is repaired again in the same round where the extraction shows it
+# failing, since the first repair judged its new nets on the estimate.
+set routed_setup [worst_setup]
+if {[worst_hold] < 0.02 || $routed_setup < 0.0} {
     snapshot
     global_route -start_incremental
+    if {$routed_setup < 0.0} {
+        pr_mode func
+        repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+        unset_case_analysis $test_pins
+        pr_figures repair_setup_routed
+    }
     set_clock_uncertainty -hold 0.05 $macro_clocks
     foreach mode {func shift} {
         pr_mode $mode
@@ -395,11 +411,11 @@ if {[worst_hold] < 0.02} {
     unset_case_analysis $test_pins
     unset_clock_uncertainty -hold $macro_clocks
     pr_figures repair_hold_routed
-    set changed [legalize_changed hold]
+    set changed [legalize_changed second]
     route_changed $changed
     extract_routed rerouted
 } else {
-    puts "POST-ROUTE hold met on the routed result, no second round"
+    puts "POST-ROUTE setup and hold met on the routed result, no second round"
 }
 
 # ---- 8. Antennas --------------------------------------------------------------
