@@ -883,7 +883,24 @@ all, a new clock buffer ahead of SRAM clock pins read 0.2 ns faster than
 routed, and hold at the SRAM data inputs missed by 0.173 ns. The hold
 repair therefore gives the SRAM clock pins 0.1 ns more hold uncertainty.
 Setup repair removes no buffer, since the incremental global router stops
-when two routed nets are merged (GRT-0703 in R15). ``make signoff`` judges
+when two routed nets are merged (GRT-0703 in R15).
+
+Slew and load limits are mended on the extracted nets before
+``repair_design`` runs. ``repair_design`` finds those misses on the
+extracted parasitics, but it places its buffers along its own Steiner
+estimate and resizes a driver only for the slew at that driver. Nets that
+detour around the macros are extracted at up to three times their
+estimate (R15: 129 fF estimated and 382 fF extracted at the bitmap read
+register ``b_rdata[14]``), so the repair left 56 pins over their load limit
+and 33 over their slew limit. The stage therefore gives every signal
+driver over a limit at any corner the drive of its own family that brings
+load and slew under 0.9 of their limits (``sg13g2_sdfrbpq_1`` to
+``sg13g2_sdfrbpq_2``, for example). A driver without a stronger drive (an
+SRAM output or a single-size gate) then gets an ``sg13g2_buf_4`` at its
+pin, and a load pin still over its slew limit gets one beside it. The stage
+loads the typical corner with the slow and fast ones, since sign-off holds
+every corner to its own limits, and the SRAM inputs' limit at the typical
+corner (0.476 ns) is the one that R15 missed at five ``B_ADDR`` pins. ``make signoff`` judges
 the ``eco`` variant; ``FINAL_VARIANT=base`` leaves the stage out.
 
 On R12's final database the stage (R15) took sign-off's setup slack from

@@ -18,9 +18,16 @@ foreach name {POST_ROUTE_SPEF_DIR POST_ROUTE_RESULTS} {
         exit 1
     }
 }
-set spef_slow $::env(POST_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef
-set spef_fast $::env(POST_ROUTE_SPEF_DIR)/fast_1p32V_m40C.spef
-foreach file [list $spef_slow $spef_fast] {
+
+# The typical corner is loaded beside the flow's two. Its slew limit at the
+# SRAM inputs is 0.476 ns against 0.595 ns at the slow corner, and R15, which
+# repaired slow and fast alone, left five B_ADDR pins at 0.665 ns there.
+set ::env(CORNERS) {slow fast typ}
+set spef_files [dict create \
+    slow $::env(POST_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef \
+    fast $::env(POST_ROUTE_SPEF_DIR)/fast_1p32V_m40C.spef \
+    typ  $::env(POST_ROUTE_SPEF_DIR)/typ_1p20V_25C.spef]
+foreach file [dict values $spef_files] {
     if {![file isfile $file]} {
         puts "FAIL: missing parasitics $file"
         exit 1
@@ -40,9 +47,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # clock buffer ahead of SRAM clock pins read 0.2 ns faster than routed.
 remove_fillers
 source [file join [file dirname [info script]] corner_rc.tcl]
-estimate_parasitics -placement
-read_spef -corner slow $spef_slow
-read_spef -corner fast $spef_fast
+proc load_parasitics {} {
+    estimate_parasitics -placement
+    dict for {corner file} $::spef_files {
+        read_spef -corner $corner $file
+    }
+}
+load_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
 set test_pins [get_ports {scan_en test_mode}]
@@ -102,7 +113,84 @@ snapshot
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -start_incremental
 
-# ---- 1. Clock nets over the fanout limit ------------------------------------
+# ---- 1. Drivers over their limits --------------------------------------------
+
+# repair_design finds the slew and load misses on the extracted nets, but it
+# places its buffers along its own Steiner estimate and resizes a driver only
+# for the slew at the driver. Nets that detour around the macros are
+# extracted at up to three times that estimate (R15: 129 fF estimated and
+# 382 fF extracted at b_rdata[14] on sg13g2_sdfrbpq_1, whose 2.0 ns slew
+# passed), so the repair left them as they were. Every pin over a limit at
+# any corner is therefore mended here on the extracted figures: a signal
+# driver takes the drive of its own family that brings load and slew under
+# 0.9 of their limits, and what stays over gets a buffer further below.
+proc limit_violators {} {
+    set found {}
+    foreach kind {max_capacitance max_slew} {
+        sta::redirect_string_begin
+        report_check_types -$kind -violators -no_line_splits
+        foreach line [split [sta::redirect_string_end] \n] {
+            if {[regexp {^(\S+/\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name limit value]} {
+                set ratio [expr {$value / $limit}]
+                if {![dict exists $found $name] || [dict get $found $name] < $ratio} {
+                    dict set found $name $ratio
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc db_pin {pin} {
+    regexp {([^/]+)$} [get_full_name $pin] -> port
+    return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm $port]
+}
+
+proc signal_pin {pin direction} {
+    set net [[db_pin $pin] getNet]
+    expr {[get_property $pin direction] eq $direction && $net ne "NULL" && [$net getSigType] ne "CLOCK"}
+}
+
+# Load limit and output slew both scale with drive in this kit
+# (sg13g2_sdfrbpq_1 300 fF, sg13g2_sdfrbpq_2 600 fF).
+proc stronger_drive {master ratio} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} { return "" }
+    set sizes {}
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set cell [get_name $lib_cell]
+        if {[regexp {_([0-9]+)$} $cell -> size] && "${family}_$size" eq $cell
+            && $size > $drive && $cell ni $::env(DONT_USE_CELLS)} {
+            lappend sizes $size
+        }
+    }
+    set sizes [lsort -integer -unique $sizes]
+    if {[llength $sizes] == 0} { return "" }
+    foreach size $sizes {
+        if {$size >= $drive * $ratio / 0.9} { return ${family}_$size }
+    }
+    return ${family}_[lindex $sizes end]
+}
+
+set limit_start [limit_violators]
+set limit_resized 0
+dict for {name ratio} $limit_start {
+    set pin [get_pins $name]
+    if {![signal_pin $pin output]} continue
+    set inst [get_cells -of_objects $pin]
+    set stronger [stronger_drive [get_property $inst ref_name] $ratio]
+    if {$stronger eq ""} continue
+    replace_cell $inst $stronger
+    incr limit_resized
+}
+
+# The resized drivers leave the estimator with nets out of date (EST-0104 at
+# the next buffer), so the parasitics are loaded again.
+if {$limit_resized > 0} {
+    load_parasitics
+}
+puts "POST-ROUTE limits: [dict size $limit_start] pins over a limit on the extracted nets, $limit_resized drivers resized"
+
+# ---- Clock nets over the fanout limit ----------------------------------------
 
 # The tree builder left some gated roots driving up to 16 sinks against the
 # kit's limit of 8 (R11). Each such net gets one buffer of the driver's own
@@ -207,6 +295,33 @@ foreach port [get_ports scan_out*] {
     incr out_buffers
 }
 puts "POST-ROUTE scan outputs: $out_buffers port buffers added"
+
+# ---- Buffers at the remaining limits ------------------------------------------
+
+# A driver without a stronger drive (a macro output, a single-size gate)
+# gets a buffer at its pin for all its loads, and a load pin still over its
+# slew limit (the SRAM inputs at the end of a long wire) a buffer beside it.
+proc limit_buffer {pin loads} {
+    lassign [[db_pin $pin] getAvgXY] found x y
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set name "postroute_limit_[incr ::limit_buffers]"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
+set limit_buffers 0
+dict for {name ratio} [limit_violators] {
+    set pin [get_pins $name]
+    if {![signal_pin $pin output]} continue
+    limit_buffer $pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+}
+dict for {name ratio} [limit_violators] {
+    set pin [get_pins $name]
+    if {![signal_pin $pin input]} continue
+    limit_buffer $pin $pin
+}
+puts "POST-ROUTE limits: $limit_buffers buffers, [dict size [limit_violators]] pins left over a limit"
 
 # ---- 2. to 4. Repair ----------------------------------------------------------
 
@@ -369,6 +484,7 @@ proc extract_routed {label} {
         exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $factor PF/" $routed_spef > $corner_spef
         read_spef -corner $corner $corner_spef
     }
+    read_spef -corner typ $routed_spef
     pr_figures $label
 }
 

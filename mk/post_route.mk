@@ -35,6 +35,7 @@ $(POST_ROUTE_SPEF): $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	signoff run signoff/haiphong_aoi.toml --only parasitics -D variant=base -j 1 --out $(POST_ROUTE_PARASITICS)
 	test -s $(POST_ROUTE_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	test -s $(POST_ROUTE_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	test -s $(POST_ROUTE_PARASITICS)/parasitics/typ_1p20V_25C.spef
 
 $(POST_ROUTE_RESULTS)/6_1_fill.odb: $(POST_ROUTE_SPEF) flow/post_route.tcl flow/route_setup.tcl
 	export POST_ROUTE_SPEF_DIR=$(abspath $(POST_ROUTE_PARASITICS)/parasitics) POST_ROUTE_RESULTS=$(POST_ROUTE_RESULTS); \
