@@ -148,7 +148,8 @@ proc db_pin {pin} {
 
 proc signal_pin {pin direction} {
     set net [[db_pin $pin] getNet]
-    expr {[get_property $pin direction] eq $direction && $net ne "NULL" && [$net getSigType] ne "CLOCK"}
+    expr {[get_property $pin direction] eq $direction && $net ne "NULL"
+          && [$net getSigType] ne "CLOCK" && ![sta::is_clock $pin]}
 }
 
 # Load limit and output slew both scale with drive in this kit

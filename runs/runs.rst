@@ -43,4 +43,5 @@ R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --
 R14    c8baba5   4      ECO, s-off  -1.506    -112.0     16 ends              --        0      --
 R15    4b85dba   4      ECO         -0.936    -3.5       0 ends, 233 bufs     --        0      --
 R15    4b85dba   4      ECO, s-off  -1.210    -85.3      1 end                --        0      --
+R21    99447a1   4      post-route  -0.813    -3.2       0 ends, 73 bufs      --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
