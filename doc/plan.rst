@@ -889,7 +889,7 @@ Slew and load limits are mended on the extracted nets before
 ``repair_design`` runs. ``repair_design`` finds those misses on the
 extracted parasitics, but it places its buffers along its own Steiner
 estimate and resizes a driver only for the slew at that driver. Nets that
-detour around the macros are extracted at up to three times their
+detour around the macros are extracted at up to six times their
 estimate (R15: 129 fF estimated and 382 fF extracted at the bitmap read
 register ``b_rdata[14]``), so the repair left 56 pins over their load limit
 and 33 over their slew limit. The stage therefore gives every signal

@@ -118,7 +118,7 @@ global_route -start_incremental
 # repair_design finds the slew and load misses on the extracted nets, but it
 # places its buffers along its own Steiner estimate and resizes a driver only
 # for the slew at the driver. Nets that detour around the macros are
-# extracted at up to three times that estimate (R15: 129 fF estimated and
+# extracted at up to six times that estimate (R15: 129 fF estimated and
 # 382 fF extracted at b_rdata[14] on sg13g2_sdfrbpq_1, whose 2.0 ns slew
 # passed), so the repair left them as they were. Every pin over a limit at
 # any corner is therefore mended here on the extracted figures: a signal
@@ -314,8 +314,9 @@ proc limit_buffer {pin loads} {
 set limit_buffers 0
 dict for {name ratio} [limit_violators] {
     set pin [get_pins $name]
-    if {![signal_pin $pin output]} continue
-    limit_buffer $pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {![signal_pin $pin output] || [llength $loads] == 0} continue
+    limit_buffer $pin $loads
 }
 dict for {name ratio} [limit_violators] {
     set pin [get_pins $name]
