@@ -6,7 +6,7 @@
 R21 Slew, load and capture placement probes on R15
 =====================================================
 
-:Commit: 99447a1 (``flow/post_route.tcl``), dae0fe7
+:Commit: 99447a1 and c79fc68 (``flow/post_route.tcl``), dae0fe7
          (``flow/capture_place.tcl``)
 :LANES: 4
 :Stage reached: post-route repair through hold repair, without
@@ -176,8 +176,12 @@ cells::
    [INFO FLW-0921] 426 capture registers fixed at their SRAM pins, 16.4 um
    from the pin on average, 28.0 um at most
 
-The post-route stage's buffers at SRAM outputs over 64 fF (section 2) are
-the fallback for any register that still lies away from its pin.
+Detailed placement of the new netlist's input with these registers fixed
+placed every other cell (no failure, at most 60.5 um of displacement from
+the unlegalized start) and ``check_placement`` found nothing, so the fixed
+sites are legal. The post-route stage's buffers at SRAM outputs over 64 fF
+(section 2) are the fallback for any register that still lies away from
+its pin.
 
 5. Not checked
 ==============
@@ -185,15 +189,18 @@ the fallback for any register that still lies away from its pin.
 - Neither change has run through a whole pass. Legalization, the routing
   of the changed nets and sign-off have not run on the post-route change,
   so its buffered nets are judged on estimates only.
-- Global placement, legalization and the later stages have not run with
-  the capture registers fixed. Fixing the bitmap read registers at the
+- Global placement and the later stages have not run with the capture
+  registers fixed (a global placement started for this was stopped to
+  free the machine for the post-route check). Fixing the bitmap read registers at the
   west column lengthens their output nets toward the lanes, which the
   placement stage and the post-route stage must then drive.
 - The probes ran on R15, whose database the stage had already repaired
   once, and not on a base database.
 - The guard that keeps clock pins (``sta::is_clock``) out of the resizing
-  and buffering was added after these probes. It was checked only on R15
-  without parasitics, where it passes ``b_rdata[14]/Q`` and rejects a clock
-  gate's output.
+  and buffering, and the one that skips a driver without load pins, were
+  added after the repair probe. The committed stage (c79fc68) was run again
+  on R15 up to ``repair_design`` and gave the same 89 pins, 13 resized
+  drivers, 70 buffers and no pin left; its setup and hold repair were not
+  run again.
 - The typical corner costs the stage a third SPEF (about 4 GB resident
   with three corners in the probes).
