@@ -883,7 +883,8 @@ all, a new clock buffer ahead of SRAM clock pins read 0.2 ns faster than
 routed, and hold at the SRAM data inputs missed by 0.173 ns. The hold
 repair therefore gives the SRAM clock pins 0.1 ns more hold uncertainty.
 Setup repair removes no buffer, since the incremental global router stops
-when two routed nets are merged (GRT-0703 in R15).
+when two routed nets are merged (GRT-0703 in R15). ``make signoff`` judges
+the ``eco`` variant; ``FINAL_VARIANT=base`` leaves the stage out.
 
 Slew and load limits are mended on the extracted nets before
 ``repair_design`` runs. ``repair_design`` finds those misses on the
@@ -900,8 +901,7 @@ SRAM output or a single-size gate) then gets an ``sg13g2_buf_4`` at its
 pin, and a load pin still over its slew limit gets one beside it. The stage
 loads the typical corner with the slow and fast ones, since sign-off holds
 every corner to its own limits, and the SRAM inputs' limit at the typical
-corner (0.476 ns) is the one that R15 missed at five ``B_ADDR`` pins. ``make signoff`` judges
-the ``eco`` variant; ``FINAL_VARIANT=base`` leaves the stage out.
+corner (0.476 ns) is the one that R15 missed at five bitmap SRAM inputs.
 
 On R12's final database the stage (R15) took sign-off's setup slack from
 -2.244 to -1.210 ns and its endpoints from 969 to 304, and hold from

@@ -21,7 +21,8 @@ foreach name {POST_ROUTE_SPEF_DIR POST_ROUTE_RESULTS} {
 
 # The typical corner is loaded beside the flow's two. Its slew limit at the
 # SRAM inputs is 0.476 ns against 0.595 ns at the slow corner, and R15, which
-# repaired slow and fast alone, left five B_ADDR pins at 0.665 ns there.
+# repaired slow and fast alone, left five bitmap SRAM inputs over it there
+# (B_ADDR[7] at 0.665 ns).
 set ::env(CORNERS) {slow fast typ}
 set spef_files [dict create \
     slow $::env(POST_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef \

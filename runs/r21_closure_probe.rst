@@ -68,8 +68,9 @@ violations and left all 56 pins, with ``b_rdata[14]`` still at 390 fF::
    PROBE plain max_slew violators 28
    PROBE plain max_capacitance violators 56
 
-The five typical-corner misses at the bitmap ``B_ADDR`` pins come from the
-same nets. The SRAM input limit at the typical corner is 0.476 ns against
+The five typical-corner misses at the bitmap SRAM inputs (``B_ADDR[7]``
+of both banks at 0.665 and 0.620 ns, ``B_BM[1]``, ``A_ADDR[1]`` and
+``B_ADDR[0]``) come from the same nets. The SRAM input limit at the typical corner is 0.476 ns against
 0.595 ns at the slow corner, and the stage did not load the typical corner
 at all.
 
