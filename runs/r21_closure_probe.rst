@@ -190,9 +190,12 @@ its pin.
 - Neither change has run through a whole pass. Legalization, the routing
   of the changed nets and sign-off have not run on the post-route change,
   so its buffered nets are judged on estimates only.
-- Global placement and the later stages have not run with the capture
-  registers fixed (a global placement started for this was stopped to
-  free the machine for the post-route check). Fixing the bitmap read registers at the
+- The flow's own global placement step has not run with the capture
+  registers fixed. A stand-alone global placement of the new netlist's
+  input with the flow's density and phase settings, routability-driven but
+  not timing-driven, converged (overflow 0.0998 in 404 s), and detailed
+  placement after it had no failure; none of the 426 fixed registers
+  moved. Resizing, the clock tree and the later stages have not run. Fixing the bitmap read registers at the
   west column lengthens their output nets toward the lanes, which the
   placement stage and the post-route stage must then drive.
 - The probes ran on R15, whose database the stage had already repaired
