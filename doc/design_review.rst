@@ -121,3 +121,8 @@ run that shows it.
      - serious
      - None needed. The port scheduler holds back a read whose word is written in the same cycle, and the read takes the claims of the next cycle as it leaves the macro.
      - run test=stale (strips case, two regions in every bitmap word) passes; with the hold-back removed every run fails on the pixel counts
+   * - S7
+     - A lone reset clears its domain's in-reset level and toggle together, and the level's synchronizer resolves two edges after the toggle's. A write waiting at ``rst_n`` then ends OKAY without being done, and after ``hresetn`` the ``clk`` half does the last write again. The bridge race runs leave this skew out, and with it 18 of 243 runs give a false outcome.
+     - serious
+     - None in the RTL. The specification states the assumption that rules the case out (section 6.2, interface section 6): the level and the toggle reach their synchronizers less than one receiving period apart, so two-flop synchronizers resolve them at most one edge apart, which the toggle's third flop absorbs. Both are cleared by one reset net, 0.26 ns apart for ``rst_n`` against 16.666 ns and 0.29 ns for ``hresetn`` against 8.695 ns in R15's layout.
+     - make bridge-race: 147 of 147 runs clean with stage counts one apart; make bridge-race-limit, a listed miss: 18 of 243 runs race with stage counts two apart, exactly the runs with a level two edges behind its toggle (9 false OKAY, 9 writes done twice), and it fails on a bridge with a reset race within one edge

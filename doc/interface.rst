@@ -346,6 +346,16 @@ section 6.2, derives this length. The effect of each reset is given below.
      - toggles of both halves held at reset, request fields kept, no
        transfer replayed or invented
 
+Each reset input must fall with one clean edge. The bridge's outcomes above
+and in section 6.1 then rest on one assumption about the block's own reset
+network: a reset clears its domain's in-reset level and handshake toggle
+together, and the two reach the other domain's synchronizers less than one
+period of that domain's clock apart. In the layout they are 0.26 ns apart
+for ``rst_n`` and 0.29 ns for ``hresetn``, against 16.666 ns and 8.695 ns
+(specification, section 6.2). A reset input that glitches, or a reset
+network that parts the two by a period, can let a waiting write end OKAY
+without being done, or make the ``clk`` half do the last write again.
+
 6.1 Accesses near a reset
 -------------------------
 

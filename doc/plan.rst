@@ -901,9 +901,49 @@ therefore passes a third flop after its synchronizer, and the receiving half
 tests the in-reset level before the toggle. The toggle then arrives no
 earlier than the level, and on a tie the reset branch wins. A core reset
 cannot complete a waiting transfer with OKAY on a cleared acknowledge, and a
-host reset cannot turn a cleared request into a new one. After its own
-release the ``hclk`` half sends a request only from its third edge on. Its
-synchronizer of the ``clk`` domain's level has no reset, so the samples also
+host reset cannot turn a cleared request into a new one.
+
+The third flop absorbs a difference of one edge and no more. The bridge
+therefore assumes that the in-reset level and the toggle that one reset
+clears reach their synchronizers less than one period of the receiving
+clock apart, less the flops' metastability window. Both flops are cleared by
+the same asynchronous assertion of the domain's reset, so the two changes
+differ only by the reset tree's skew between the flops and their
+clear-to-output delays. Let edge k of the receiving clock be the first that
+can sample the earlier change. Under the assumption the later change comes
+before the window of edge k + 1, so it is sampled cleanly there at the
+latest. A two-flop synchronizer passes a change at the edge after the one
+that samples it, or one edge later when its first flop goes metastable and
+settles to the old value, so each of the two outputs changes at edge k + 1
+or k + 2. A level two edges behind its toggle would need the changes almost
+a whole receiving period apart, or a first flop that stays metastable for
+longer than a period, which every synchronizer of the block already
+excludes. The separation in the layout is given in the following table,
+from the reset port through the reset synchronizer's clear and the reset
+tree to the first flop of each synchronizer (R15's final database with the
+flow's extracted parasitics, slow corner, clear arcs timed).
+
+===========  =============  ==============  ==========  ================
+Reset        Level arrives  Toggle arrives  Difference  Receiving period
+===========  =============  ==============  ==========  ================
+``rst_n``    3.02 ns        3.27 ns         0.26 ns     16.666 ns (hclk)
+``hresetn``  1.70 ns        1.41 ns         0.29 ns     8.695 ns (clk)
+===========  =============  ==============  ==========  ================
+
+The margin is about 8.4 ns at the tighter crossing, so no metastability
+window of a kit flop comes near it. The system side need only assert each
+reset with one clean edge for the minimum length below. A reset input that
+glitches can clear one of the two flops and not the other, and lies outside
+this argument. The bridge race runs show where the limit lies. With the
+four synchronizers' stage counts at most one apart (``make bridge-race``),
+all 147 runs are clean. With up to two apart (``make bridge-race-limit``),
+18 of 243 runs race, exactly those in which a level comes two edges behind
+its toggle: in 9 of them a write waiting at a core reset ends OKAY without
+being done, and in the other 9 the ``clk`` half does the last write again
+after a host reset.
+
+After its own release the ``hclk`` half sends a request only from its third
+edge on. Its synchronizer of the ``clk`` domain's level has no reset, so the samples also
 cover the ``hclk`` domain's own reset. A transfer that reaches the bridge
 earlier can have had its address phase at any edge from the first after
 ``hresetn`` rises to the domain's first edge out of reset, four edges at

@@ -16,10 +16,39 @@ BRIDGE_MAX_SKEW ?= 1
 BRIDGE_RACE      = tests/bridge/run_race.sh -j $(BRIDGE_JOBS) -k $(BRIDGE_MAX_SKEW)
 BRIDGE_UNFIXED   = ac13089
 
-.PHONY: bridge-race bridge-race-test
+.PHONY: bridge-race bridge-race-limit bridge-race-test
 
 bridge-race:
 	$(BRIDGE_RACE) rtl/ahb_bridge.sv $(BRIDGE_WORK)/current
+
+# ---- Two-edge skew ------------------------------------------------------------
+
+# The bridge's known limit, run as a listed miss. With every pair up to two
+# edges apart, the runs must race in exactly those where a level comes two
+# edges behind its toggle: the core's level to hclk in scenario 0 and the
+# host's level to clk in scenario 1, 9 runs each. Any other race, a clean run
+# among those 18 or a missing summary fails.
+BRIDGE_LIMIT_RTL ?= rtl/ahb_bridge.sv
+
+bridge-race-limit:
+	@mkdir -p $(BRIDGE_WORK)
+	@tests/bridge/run_race.sh -j $(BRIDGE_JOBS) -k 2 $(BRIDGE_LIMIT_RTL) $(BRIDGE_WORK)/limit \
+	    > $(BRIDGE_WORK)/limit.log 2>&1; \
+	result=$$?; \
+	grep -E '^(scenario |[0-9] |BRIDGE RACE)' $(BRIDGE_WORK)/limit.log; \
+	if [ $$result -ne 1 ]; then \
+	    echo "bridge-race-limit FAIL: run_race.sh exit $$result, 1 expected ($(BRIDGE_WORK)/limit.log)"; \
+	    exit 1; \
+	fi; \
+	awk 'FNR == NR { raced[$$3 " " $$5 $$6 $$7 $$8] = 1; next } \
+	     { key = $$1 " " $$2 $$3 $$4 $$5; \
+	       expected = ($$1 == 0 && $$2 - $$3 == 2) || ($$1 == 1 && $$4 - $$5 == 2); \
+	       if (expected) count++; \
+	       if (expected && !(key in raced)) { print "clean, expected to race: scenario " key; wrong++ } \
+	       if (!expected && (key in raced)) { print "raced, outside the limit: scenario " key; wrong++ } } \
+	     END { if (wrong || count != 18) { print "bridge-race-limit FAIL: " wrong + 0 " runs off the limit"; exit 1 } \
+	           print "bridge-race-limit PASS: the 18 races are the runs with a level two edges behind its toggle" }' \
+	    $(BRIDGE_WORK)/limit/raced.txt $(BRIDGE_WORK)/limit/runs.txt
 
 # ---- Self-test --------------------------------------------------------------
 
@@ -70,4 +99,4 @@ bridge-race-test:
 	$(call bridge_expect_race,bridge_request_two_flops,1)
 	@echo "bridge-race-test PASS: the runs catch every bridge with a reset race"
 
-OWN_CHECKS += bridge-race
+OWN_CHECKS += bridge-race bridge-race-limit

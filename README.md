@@ -72,7 +72,7 @@ The targets are given in the following table against the measured results.
 | Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R15, R12 | met |
 | Port budgets, clocks, exceptions, power, both modes | limits file | sdc, constrained, exceptions, clocks and power (91.97 mW) pass | R15 | met |
 | Banned cells, hold buffers | none; ECO change share 8% | 0 banned instances; 2,597 hold buffers (1.45%); the ECO changed 0.87% of the cells | R15 | met |
-| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI | R15 | met |
+| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI (147 of 147 runs); a level two edges behind its toggle, which 0.29 ns of reset skew in the layout rules out, gives 18 false outcomes in 243 runs (`make bridge-race-limit`, listed) | R15 | met |
 
 ## Surviving mutants
 
@@ -107,8 +107,8 @@ databases). `.ci/run` installs what these need and calls it.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
 modes, every corner) and the own checks: clock tree report, scan flush,
-four-state reset simulation, utilization, ECO readiness and the bridge
-reset-race test. Between the flow's end and the sign-off it runs the ECO
+four-state reset simulation, utilization, ECO readiness, and the bridge
+reset-race test with its two-edge limit run. Between the flow's end and the sign-off it runs the ECO
 stage (`make eco`: sign-off's extraction of the base layout, repair on it
 and a route of the changed nets), and the sign-off and own checks judge
 its `eco` variant; `FINAL_VARIANT=base` leaves the stage out. The kit's
