@@ -79,8 +79,8 @@ Second review
 =============
 
 A second reading of the plan gave the cases below. Each was worked through
-the RTL and run as a directed case; the last column gives the outcome and the
-run that shows it.
+the RTL or the layout and run as a directed case or a check. The last column
+gives the outcome and the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,8 @@ run that shows it.
      - serious
      - None in the RTL. The specification states the assumption that rules the case out (section 6.2, interface section 6): the level and the toggle reach their synchronizers less than one receiving period apart, so two-flop synchronizers resolve them at most one edge apart, which the toggle's third flop absorbs. Both are cleared by one reset net, 0.26 ns apart for ``rst_n`` against 16.666 ns and 0.29 ns for ``hresetn`` against 8.695 ns in R15's layout.
      - make bridge-race: 147 of 147 runs clean with stage counts one apart; make bridge-race-limit, a listed miss: 18 of 243 runs race with stage counts two apart, exactly the runs with a level two edges behind its toggle (9 false OKAY, 9 writes done twice), and it fails on a bridge with a reset race within one edge
+   * - S8
+     - The flow replaces the Metal2 tracks with the cells' 0.48 um by 0.42 um grid after the macros are placed, so SRAM pins (0.26 um squares) lie off the tracks. The router reported 259 of them in R03, and a pin without access would leave its net open.
+     - moderate
+     - None needed. The router reaches every macro pin by planar Metal2 access (specification, section 5.3), so the tracks stay on the cells' grid.
+     - R12's detailed route: #macroNoAp = 0 in both pin-access passes, no access error, DRT-0418 for the 89 pins that no track crosses (all of ``u_visit_even``); make macro-access on R12 and R15: 1,664 + 1,265 + 83 connected pins, every one reached by a wire, 83 of them among the 89 off every track; it fails with one such wire removed

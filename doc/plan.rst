@@ -731,6 +731,35 @@ to need. Soft blockages keep global placement out of the last 60 um of each
 east channel and of the west column's top channel, where the buses turn
 toward the centre.
 
+Before global route the flow replaces the platform's tracks on Metal1 to
+Metal5 by tracks on the cells' grid, 0.48 um apart in x and 0.42 um in y
+(``flow/route_setup.tcl``). The SRAM pins are 0.26 um squares on Metal2, and
+the macros are placed for the floorplan and not for this grid, so many pins
+are crossed by no vertical track and some by no track at all. The router
+reaches them by planar access on Metal2. In both pin-access passes of R12's
+detailed route it found an access point for every macro pin
+(``#macroNoAp = 0``, 5,135 planar and no via access points), and it gave no
+access error. Its only warning about them, DRT-0418 ("has no pins on
+routing grid"), names the 89 pins that no Metal2 track crosses in either
+direction, all on ``u_visit_even``, whose pin row falls between two
+horizontal tracks. R03, with an earlier macro placement, named 259.
+``make macro-access`` reads the routed database back and finds a wire at
+every connected SRAM pin, with the same counts on R12 and R15, as given in
+the following table.
+
+=================================  =====  =========  ==================
+SRAM signal pins crossed by        Pins   Connected  Reached by a wire
+=================================  =====  =========  ==================
+A vertical Metal2 track            1,732  1,664      1,664
+A horizontal Metal2 track only     1,309  1,265      1,265
+No Metal2 track                    89     83         83
+=================================  =====  =========  ==================
+
+The 118 pins that are not connected are unused read outputs (``A_DOUT`` of
+the bitmap macros, the seed queue and ``u_record_hi``, and some ``B_DOUT``
+bits), whose nets hold the pin alone and need no wire. The tracks therefore
+stay on the cells' grid, and the macros are not moved onto it.
+
 5.4 Power grid
 --------------
 

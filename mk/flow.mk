@@ -2,7 +2,8 @@
 # flow.mk    Clock tree, routing, layout and sign-off targets
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish gds signoff clock-report clock-report-test picture-route
+.PHONY: cts route finish gds signoff clock-report clock-report-test macro-access macro-access-test \
+        picture-route
 
 # ---- Stages -----------------------------------------------------------------
 
@@ -68,6 +69,22 @@ clock-report-test:
 	! CLOCK_DATABASE=$(RESULTS)/3_place.odb CLOCK_CORNER=slow_1p08V_125C CLOCK_SDC=constraints/func.sdc \
 	    $(CLOCK_REPORT) > $(CLOCK_LOGS)/test.log 2>&1
 	grep 'FAIL clk has no clock tree' $(CLOCK_LOGS)/test.log
+
+# ---- SRAM pin access ----------------------------------------------------------
+
+# The Metal2 tracks that route_setup.tcl lays down miss some SRAM pins, so the
+# routed database is read back for a wire at every connected SRAM pin.
+OWN_CHECKS += macro-access
+
+MACRO_DATABASE ?= $(FINAL_RESULTS)/6_final.odb
+MACRO_ACCESS    = openroad -no_init -no_splash -exit -python scripts/macro_access.py
+
+macro-access:
+	$(MACRO_ACCESS) $(MACRO_DATABASE)
+
+# A removed wire at a pin off the tracks must fail.
+macro-access-test:
+	$(MACRO_ACCESS) --self-test $(MACRO_DATABASE)
 
 # ---- Layout picture ---------------------------------------------------------
 

@@ -62,7 +62,7 @@ The targets are given in the following table against the measured results.
 | Utilization, outline | 53% at the floorplan, 1.3:1 | 53.0% at the floorplan, 59.9% final; 2926.6 x 2252.9 um core | R15 | met |
 | Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R15, R12 | met |
 | Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.019 / 0.908 ns, typical 2.536 / 0.556 ns, fast 1.722 / 0.383 ns (extracted) | R15 | open at slow |
-| Routing, antenna | no marker, no antenna net | routing passes; 3 antenna nets after the ECO's round (R15), 20 without it (R12) | R15, R12 | open |
+| Routing, antenna | no marker, no antenna net | routing passes; every connected SRAM pin reached by a wire, the 83 off every Metal2 track among them (`make macro-access`); 3 antenna nets after the ECO's round (R15), 20 without it (R12) | R15, R12 | open |
 | Slew, load, fanout, port buffers | Liberty and SDC limits | fanout met; 33 slow slews, 56 loads, 5 typical slews and 13 fast loads at SRAM pins, 24 unbuffered scan_out ports | R15 | open |
 | LVS, static IR drop | every pin and port on its net; <= 3% per rail | 13 of 13 items; 0.120% VDD, 0.088% VSS | R15, R12 | met |
 | DRC | clean | main decks clean; the kit's extra rules left out, as at a release | R15, R12 | met |
@@ -107,8 +107,9 @@ databases). `.ci/run` installs what these need and calls it.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
 modes, every corner) and the own checks: clock tree report, scan flush,
-four-state reset simulation, utilization, ECO readiness, and the bridge
-reset-race test with its two-edge limit run. Between the flow's end and the sign-off it runs the ECO
+four-state reset simulation, utilization, ECO readiness, access to the SRAM
+pins on the routed database, and the bridge reset-race test with its
+two-edge limit run. Between the flow's end and the sign-off it runs the ECO
 stage (`make eco`: sign-off's extraction of the base layout, repair on it
 and a route of the changed nets), and the sign-off and own checks judge
 its `eco` variant; `FINAL_VARIANT=base` leaves the stage out. The kit's
