@@ -60,7 +60,7 @@ same name.
      - The macros need up to 0.85 ns (address) and 0.98 ns (data) of hold on about 670 inputs. A delay cell on each, replaced by buffer chains in the ECO, changes about 12.7% of instances, over the 8% allowed.
      - serious
      - The four cells that the late release bans are never used. The macro clock pins are placed 0.5 ns early, and the hold buffers are estimated and reported.
-     - run R03 after the clock tree: hold met at both corners with 1,251 buffers from the repair log, none banned; the ECO readiness check counts 3,873 cells named as hold buffers, 2.13% of the instances. On the routed database of R12 (whole run) 1,798 hold buffers (1.01%), none banned, and sign-off hold misses by up to 0.153 ns at SRAM data inputs; after the ECO stage on it (R15) 2,597 hold buffers (1.45%) and up to 0.013 ns at one SRAM data input (open)
+     - run R03 after the clock tree: hold met at both corners, none banned. Its repair log gave 1,251 buffers and a count by instance name 3,873, because the log's count restarts at zero whenever the repair backs out a buffer. Buffers are now counted by Liberty function: on the routed database of R12 (whole run) 30,267 (7,550 on clock nets, 22,717 on signal nets, 12.76% of the instances), none banned, and sign-off hold misses by up to 0.153 ns at SRAM data inputs. After the post-route repair on it (R15) 31,346 (7,564 and 23,782, 13.26%), 799 of them added by hold repair against 233 in its log, and hold misses by 0.013 ns at one SRAM data input (open)
    * - R9
      - A bottom-up count of the units as first described came to about 45,000 cells, so no lane count from 3 to 5 reached 31,000.
      - moderate

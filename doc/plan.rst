@@ -823,7 +823,12 @@ Left to hold buffers            0.00     0.13
 About 670 macro inputs are driven from flops. Each needs at most one
 ``sg13g2_buf_2`` for the remaining 0.13 ns, so the estimate is at most 670
 hold buffers, about 2% of the cells, and fewer where a mux already delays
-the path. The first placement reports the count at both corners.
+the path. The placement report estimates the count at both corners from
+the hold slack, at about 45 ps a buffer. From placement on, every stage
+report also counts the buffers and delay cells by their Liberty function
+(one input, one output, whose function is that input), on clock nets and
+on signal nets apart. A hold buffer cannot be told from another buffer
+that way, and the hold repair's own log undercounts (section 5.8).
 
 The late kit release bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``, and replacing one delay cell
@@ -895,6 +900,13 @@ the ``eco`` variant; ``FINAL_VARIANT=base`` leaves the stage out.
 On R12's final database the stage (R15) took sign-off's setup slack from
 -2.244 to -1.210 ns and its endpoints from 969 to 304, and hold from
 -0.153 to -0.013 ns, with 1,554 cells changed (0.87%).
+
+The hold repair's message RSZ-0032 gives the resizer's count at the end of
+the repair, which restarts at zero whenever the repair backs out a buffer
+that costs setup or slew. In R15 it gave 233 buffers while 799 were added,
+and in R03 1,251 against 3,873 instances that carried the hold repair's
+names. The stage therefore counts the buffers by function before and after
+its repair.
 
 
 6. Resets and modes

@@ -44,8 +44,8 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout c
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Before the tree most hold misses are at the macro inputs. One
-# sg13g2_buf_2 adds about 45 ps at the fast corner, which sets the count.
+# An estimate, not a count: before the tree most hold misses are at the
+# macro inputs, and one sg13g2_buf_2 adds about 45 ps at the fast corner.
 set buffer_delay 0.045
 set report [open $report_file a]
 foreach corner $::env(CORNERS) {
@@ -56,6 +56,11 @@ foreach corner $::env(CORNERS) {
         incr hold_endpoints
         incr hold_buffers [expr {int(ceil(-[$path slack] * 1e9 / $buffer_delay))}]
     }
-    puts $report "$corner hold: $hold_endpoints endpoints below zero, about $hold_buffers buffers of 45 ps"
+    puts $report "$corner hold: $hold_endpoints endpoints below zero, estimated $hold_buffers sg13g2_buf_2 of 45 ps to repair them"
 }
+
+# ---- Buffers placed ---------------------------------------------------------
+
+source [file join [file dirname [info script]] stage_report.tcl]
+puts $report "3_place  [buffer_line [buffer_counts [ord::get_db_block]]]"
 close $report

@@ -105,6 +105,12 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
+# Buffers are counted by function before and after. The hold repair's own
+# RSZ-0032 count restarts at zero whenever it backs out a buffer (R15: 233
+# in its log, 799 in the database).
+source [file join [file dirname [info script]] stage_report.tcl]
+set buffers_before [buffer_counts $block]
+
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -start_incremental
 
@@ -242,6 +248,13 @@ unset_case_analysis $test_pins
 pr_figures repair_hold_guard
 unset_clock_uncertainty -hold $macro_clocks
 pr_figures repair_hold
+
+set buffers_after [buffer_counts $block]
+puts "POST-ROUTE before: [buffer_line $buffers_before]"
+puts "POST-ROUTE after:  [buffer_line $buffers_after]"
+puts [format "POST-ROUTE buffers added: %d on clock nets, %d on signal nets" \
+          [expr {[dict get $buffers_after clock] - [dict get $buffers_before clock]}] \
+          [expr {[dict get $buffers_after signal] - [dict get $buffers_before signal]}]]
 
 # ---- 5. Legalization of the changed cells -------------------------------------
 

@@ -6,6 +6,69 @@
 # cost minutes a stage at this size. This report gives the figures that the
 # run table needs, from the parasitics that the stage has loaded.
 
+# ---- Buffers by function ----------------------------------------------------
+
+# A buffer or a delay cell is a Liberty cell with one input and one output
+# whose function is that input. Instance names are not used, since they
+# tell which step made a cell and not what the cell is.
+proc is_buffer_cell {master} {
+    set cell [sta::find_liberty_cell $master]
+    if {$cell eq "" || $cell eq "NULL"} {
+        return 0
+    }
+    set inputs  {}
+    set outputs {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+        set port [$iterator next]
+        if {[$port is_pwr_gnd]} continue
+        switch [sta::liberty_port_direction $port] {
+            input    { lappend inputs [$port name] }
+            output   { lappend outputs [string map {( "" ) "" " " ""} [$port function]] }
+            internal { }
+            default  { lappend outputs {} }
+        }
+    }
+    $iterator finish
+    return [expr {[llength $inputs] == 1 && [llength $outputs] == 1 && [lindex $outputs 0] eq [lindex $inputs 0]}]
+}
+
+# Buffers that drive a clock net are counted apart from the rest.
+proc buffer_counts {block} {
+    global buffer_cell
+    set counts [dict create clock 0 signal 0 masters {}]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![info exists buffer_cell($master)]} {
+            set buffer_cell($master) [is_buffer_cell $master]
+        }
+        if {!$buffer_cell($master)} continue
+        set kind signal
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set kind clock
+            }
+        }
+        dict incr counts $kind
+        set masters [dict get $counts masters]
+        dict incr masters $master
+        dict set counts masters $masters
+    }
+    return $counts
+}
+
+proc buffer_line {counts} {
+    set clock  [dict get $counts clock]
+    set signal [dict get $counts signal]
+    set line [format "buffers and delay cells by function %d (%d on clock nets, %d on signal nets)" \
+        [expr {$clock + $signal}] $clock $signal]
+    foreach master [lsort [dict keys [dict get $counts masters]]] {
+        append line [format ", %s %d" $master [dict get $counts masters $master]]
+    }
+    return $line
+}
+
 proc report_stage {stage} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
@@ -52,6 +115,10 @@ proc report_stage {stage} {
         [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     puts $report $line
     utl::info FLW 941 $line
+
+    set line [format "%-8s %s" $stage [buffer_line [buffer_counts $block]]]
+    puts $report $line
+    utl::info FLW 942 $line
 
     puts $report "\nWorst setup paths, slow corner"
     close $report

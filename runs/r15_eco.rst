@@ -98,9 +98,17 @@ repair_design           -2.244 / -616.6 ns    77 buffers in 145 nets, 3 cells re
                                               hold -0.260 ns (split clock nets estimated)
 Setup repair            -0.936 / -3.5 ns      496 cells upsized, 157 buffers, 113 pin
                                               swaps; 9 endpoints left (RSZ-0062)
-Hold repair             -0.936 / -3.5 ns      400 endpoints, 233 buffers; +0.050 ns in
-                                              both modes, with and without the guard
+Hold repair             -0.936 / -3.5 ns      400 endpoints, 799 buffers (233 in its log);
+                                              +0.050 ns in both modes, with and
+                                              without the guard
 ======================  ====================  ============================================
+
+The hold repair's log (RSZ-0032) gives 233 buffers, but its count
+restarts at zero whenever it backs out a buffer that costs setup or slew.
+Counted by Liberty function, the buffers on signal nets rose from 22,717
+on R12 to 23,782, which is 1,065: 32 port buffers, 77 from
+``repair_design``, 157 from setup repair and 799 from hold repair. The 14
+clock-net buffers account for the rise from 7,550 to 7,564.
 
 The repair changed 1,554 cells of 178,068 (0.87%) and 3,502 nets, whose
 wires were removed and routed again. Detailed routing went to no marker

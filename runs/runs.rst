@@ -41,6 +41,6 @@ R12    42b46ae   4      global rt.  -1.483    -338.6     33 ends              0 
 R12    42b46ae   4      sign-off    -2.244    -601.8     21 ends              --        0      --
 R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --        --     --
 R14    c8baba5   4      ECO, s-off  -1.506    -112.0     16 ends              --        0      --
-R15    4b85dba   4      ECO         -0.936    -3.5       0 ends, 233 bufs     --        0      --
+R15    4b85dba   4      ECO         -0.936    -3.5       0 ends, 799 bufs     --        0      --
 R15    4b85dba   4      ECO, s-off  -1.210    -85.3      1 end                --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============

@@ -71,7 +71,7 @@ The targets are given in the following table against the measured results.
 | Gate-level bench | every run on both netlists | 24 of 24 | R15, R12 | met |
 | Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R15, R12 | met |
 | Port budgets, clocks, exceptions, power, both modes | limits file | sdc, constrained, exceptions, clocks and power (91.97 mW) pass | R15 | met |
-| Banned cells, hold buffers | none; ECO change share 8% | 0 banned instances; 2,597 hold buffers (1.45%); the ECO changed 0.87% of the cells | R15 | met |
+| Banned cells, buffers | none; ECO change share 8% | 0 banned instances; 31,346 buffers by Liberty function, 23,782 on signal nets (13.26%), 799 of them added by the post-route hold repair; the post-route repair changed 0.87% of the cells | R15 | met |
 | Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI (147 of 147 runs); a level two edges behind its toggle, which 0.29 ns of reset skew in the layout rules out, gives 18 false outcomes in 243 runs (`make bridge-race-limit`, listed) | R15 | met |
 
 ## Surviving mutants
