@@ -72,17 +72,52 @@ check-model:
 # check holds the rows, not the cells, clear of the macro halos.
 CI_FLOW   = FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 CI_PLACED = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/ci/3_3_place_gp.odb
-SIGNOFF   = signoff run signoff/haiphong_aoi.toml -j $(NUM_CORES)
+SIGNOFF   = signoff run signoff/haiphong_aoi.toml
+
+# CI has a 15-core machine to itself, and its steps run side by side. The
+# flow is the longest branch (about 10 minutes, half of it synthesis on one
+# thread), and the checks of its database follow it. The RTL checks, whose
+# mutants take most of their time, get most of the cores beside it. Each
+# step keeps its own output together in the log, and every step runs even
+# when another fails.
+CI_SIGNOFF_CORES ?= 10
+CI_FLOW_CORES    ?= 4
+CI_STEPS = ci-function ci-flow ci-early ci-floorplan-test ci-floorplan \
+           ci-model ci-bridge ci-bridge-limit ci-internal
+
+.PHONY: $(CI_STEPS)
 
 ci:
-	time $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/haiphong_aoi.ci
-	time $(MAKE) --no-print-directory place-global $(CI_FLOW)
-	time $(SIGNOFF) --early $(CI_PLACED) --out build/signoff/haiphong_aoi.early
+	time $(MAKE) --no-print-directory -j $(words $(CI_STEPS)) --keep-going --output-sync=recurse $(CI_STEPS)
+
+ci-function:
+	time $(SIGNOFF) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/haiphong_aoi.ci
+
+# The flow's own make runs its stages one at a time.
+ci-flow:
+	time $(MAKE) --no-print-directory -j 1 place-global $(CI_FLOW) NUM_CORES=$(CI_FLOW_CORES)
+
+ci-early: ci-flow
+	time $(SIGNOFF) -j $(CI_FLOW_CORES) --early $(CI_PLACED) --out build/signoff/haiphong_aoi.early
+
+ci-floorplan-test: ci-flow
+	time $(MAKE) --no-print-directory check-floorplan-test $(CI_FLOW) NUM_CORES=$(CI_FLOW_CORES) \
+	    PLACED=$(CI_PLACED) CHECK_STAGE=--global
+
+ci-floorplan: ci-flow
+	time $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) NUM_CORES=2 PLACED=$(CI_PLACED) CHECK_STAGE=--global
+
+ci-model:
 	time $(MAKE) --no-print-directory check-model
+
+ci-bridge:
 	time $(MAKE) --no-print-directory bridge-race
-	time $(MAKE) --no-print-directory bench-internal
-	time $(MAKE) --no-print-directory check-floorplan-test $(CI_FLOW) PLACED=$(CI_PLACED) CHECK_STAGE=--global
-	time $(MAKE) --no-print-directory check-floorplan $(CI_FLOW) PLACED=$(CI_PLACED) CHECK_STAGE=--global
+
+ci-bridge-limit:
+	time $(MAKE) --no-print-directory bridge-race-limit
+
+ci-internal:
+	time $(MAKE) --no-print-directory bench-internal NUM_CORES=2
 
 # ---- Cell count by unit -----------------------------------------------------
 

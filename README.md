@@ -100,9 +100,18 @@ make ci
 `make ci` runs `signoff run signoff/haiphong_aoi.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement,
 `signoff run --early` on the placed database, the reference model's own
-tests, the bridge reset-race test, the internal bench, and the floorplan
-and scan check (`scripts/check_floorplan.py`, with its self-test on damaged
-databases). `.ci/run` installs what these need and calls it.
+tests, the bridge reset-race test and its two-edge limit run, the internal
+bench, and the floorplan and scan check (`scripts/check_floorplan.py`, with
+its self-test on damaged databases). `.ci/run` installs what these need and
+calls it.
+
+CI has a 15-core machine to itself, and the steps run side by side: the
+flow with the checks of its database after it, the sign-off run on 10
+cores beside it, and the own tests. The flow is the longest branch. From
+the step times of the last CI log (10.0 minutes of flow, then 2.1 minutes
+for the early sign-off and the floorplan self-test), CI should take about
+13 minutes, against 25 minutes when the steps ran one after another. The
+whole CI has not yet been timed this way.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
