@@ -60,7 +60,7 @@ same name.
      - The macros need up to 0.85 ns (address) and 0.98 ns (data) of hold on about 670 inputs. A delay cell on each, replaced by buffer chains in the ECO, changes about 12.7% of instances, over the 8% allowed.
      - serious
      - The four cells that the late release bans are never used. The macro clock pins are placed 0.5 ns early, and the hold buffers are estimated and reported.
-     - run R03 after the clock tree: hold met at both corners with 1,251 buffers from the repair log, none banned; the ECO readiness check counts 3,873 cells named as hold buffers, 2.13% of the instances. On the routed database of R12 (whole run) 1,798 hold buffers (1.01%), none banned, and sign-off hold misses by up to 0.153 ns at SRAM data inputs; after the ECO stage on it (R15) 2,597 hold buffers (1.45%) and up to 0.013 ns at one SRAM data input (open)
+     - run R03 after the clock tree: hold met at both corners, none banned. Its repair log gave 1,251 buffers and a count by instance name 3,873, because the log's count restarts at zero whenever the repair backs out a buffer. Buffers are now counted by Liberty function: on the routed database of R12 (whole run) 30,267 (7,550 on clock nets, 22,717 on signal nets, 12.76% of the instances), none banned, and sign-off hold misses by up to 0.153 ns at SRAM data inputs. After the post-route repair on it (R15) 31,346 (7,564 and 23,782, 13.26%), 799 of them added by hold repair against 233 in its log, and hold misses by 0.013 ns at one SRAM data input (open)
    * - R9
      - A bottom-up count of the units as first described came to about 45,000 cells, so no lane count from 3 to 5 reached 31,000.
      - moderate
@@ -79,8 +79,8 @@ Second review
 =============
 
 A second reading of the plan gave the cases below. Each was worked through
-the RTL and run as a directed case; the last column gives the outcome and the
-run that shows it.
+the RTL or the layout and run as a directed case or a check. The last column
+gives the outcome and the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,13 @@ run that shows it.
      - serious
      - None needed. The port scheduler holds back a read whose word is written in the same cycle, and the read takes the claims of the next cycle as it leaves the macro.
      - run test=stale (strips case, two regions in every bitmap word) passes; with the hold-back removed every run fails on the pixel counts
+   * - S7
+     - A lone reset clears its domain's in-reset level and toggle together, and the level's synchronizer resolves two edges after the toggle's. A write waiting at ``rst_n`` then ends OKAY without being done, and after ``hresetn`` the ``clk`` half does the last write again. The bridge race runs leave this skew out, and with it 18 of 243 runs give a false outcome.
+     - serious
+     - None in the RTL. The specification states the assumption that rules the case out (section 6.2, interface section 6): the level and the toggle reach their synchronizers less than one receiving period apart, so two-flop synchronizers resolve them at most one edge apart, which the toggle's third flop absorbs. Both are cleared by one reset net, 0.26 ns apart for ``rst_n`` against 16.666 ns and 0.29 ns for ``hresetn`` against 8.695 ns in R15's layout.
+     - make bridge-race: 147 of 147 runs clean with stage counts one apart; make bridge-race-limit, a listed miss: 18 of 243 runs race with stage counts two apart, exactly the runs with a level two edges behind its toggle (9 false OKAY, 9 writes done twice), and it fails on a bridge with a reset race within one edge
+   * - S8
+     - The flow replaces the Metal2 tracks with the cells' 0.48 um by 0.42 um grid after the macros are placed, so SRAM pins (0.26 um squares) lie off the tracks. The router reported 259 of them in R03, and a pin without access would leave its net open.
+     - moderate
+     - None needed. The router reaches every macro pin by planar Metal2 access (specification, section 5.3), so the tracks stay on the cells' grid.
+     - R12's detailed route: #macroNoAp = 0 in both pin-access passes, no access error, DRT-0418 for the 89 pins that no track crosses (all of ``u_visit_even``); make macro-access on R12 and R15: 1,664 + 1,265 + 83 connected pins, every one reached by a wire, 83 of them among the 89 off every track; it fails with one such wire removed

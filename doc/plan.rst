@@ -754,6 +754,35 @@ to need. Soft blockages keep global placement out of the last 60 um of each
 east channel and of the west column's top channel, where the buses turn
 toward the centre.
 
+Before global route the flow replaces the platform's tracks on Metal1 to
+Metal5 by tracks on the cells' grid, 0.48 um apart in x and 0.42 um in y
+(``flow/route_setup.tcl``). The SRAM pins are 0.26 um squares on Metal2, and
+the macros are placed for the floorplan and not for this grid, so many pins
+are crossed by no vertical track and some by no track at all. The router
+reaches them by planar access on Metal2. In both pin-access passes of R12's
+detailed route it found an access point for every macro pin
+(``#macroNoAp = 0``, 5,135 planar and no via access points), and it gave no
+access error. Its only warning about them, DRT-0418 ("has no pins on
+routing grid"), names the 89 pins that no Metal2 track crosses in either
+direction, all on ``u_visit_even``, whose pin row falls between two
+horizontal tracks. R03, with an earlier macro placement, named 259.
+``make macro-access`` reads the routed database back and finds a wire at
+every connected SRAM pin, with the same counts on R12 and R15, as given in
+the following table.
+
+=================================  =====  =========  ==================
+SRAM signal pins crossed by        Pins   Connected  Reached by a wire
+=================================  =====  =========  ==================
+A vertical Metal2 track            1,732  1,664      1,664
+A horizontal Metal2 track only     1,309  1,265      1,265
+No Metal2 track                    89     83         83
+=================================  =====  =========  ==================
+
+The 118 pins that are not connected are unused read outputs (``A_DOUT`` of
+the bitmap macros, the seed queue and ``u_record_hi``, and some ``B_DOUT``
+bits), whose nets hold the pin alone and need no wire. The tracks therefore
+stay on the cells' grid, and the macros are not moved onto it.
+
 5.4 Power grid
 --------------
 
@@ -817,7 +846,12 @@ Left to hold buffers            0.00     0.13
 About 670 macro inputs are driven from flops. Each needs at most one
 ``sg13g2_buf_2`` for the remaining 0.13 ns, so the estimate is at most 670
 hold buffers, about 2% of the cells, and fewer where a mux already delays
-the path. The first placement reports the count at both corners.
+the path. The placement report estimates the count at both corners from
+the hold slack, at about 45 ps a buffer. From placement on, every stage
+report also counts the buffers and delay cells by their Liberty function
+(one input, one output, whose function is that input), on clock nets and
+on signal nets apart. A hold buffer cannot be told from another buffer
+that way, and the hold repair's own log undercounts (section 5.8).
 
 The late kit release bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``, and replacing one delay cell
@@ -907,6 +941,13 @@ On R12's final database the stage (R15) took sign-off's setup slack from
 -2.244 to -1.210 ns and its endpoints from 969 to 304, and hold from
 -0.153 to -0.013 ns, with 1,554 cells changed (0.87%).
 
+The hold repair's message RSZ-0032 gives the resizer's count at the end of
+the repair, which restarts at zero whenever the repair backs out a buffer
+that costs setup or slew. In R15 it gave 233 buffers while 799 were added,
+and in R03 1,251 against 3,873 instances that carried the hold repair's
+names. The stage therefore counts the buffers by function before and after
+its repair.
+
 
 6. Resets and modes
 ===================
@@ -941,9 +982,49 @@ therefore passes a third flop after its synchronizer, and the receiving half
 tests the in-reset level before the toggle. The toggle then arrives no
 earlier than the level, and on a tie the reset branch wins. A core reset
 cannot complete a waiting transfer with OKAY on a cleared acknowledge, and a
-host reset cannot turn a cleared request into a new one. After its own
-release the ``hclk`` half sends a request only from its third edge on. Its
-synchronizer of the ``clk`` domain's level has no reset, so the samples also
+host reset cannot turn a cleared request into a new one.
+
+The third flop absorbs a difference of one edge and no more. The bridge
+therefore assumes that the in-reset level and the toggle that one reset
+clears reach their synchronizers less than one period of the receiving
+clock apart, less the flops' metastability window. Both flops are cleared by
+the same asynchronous assertion of the domain's reset, so the two changes
+differ only by the reset tree's skew between the flops and their
+clear-to-output delays. Let edge k of the receiving clock be the first that
+can sample the earlier change. Under the assumption the later change comes
+before the window of edge k + 1, so it is sampled cleanly there at the
+latest. A two-flop synchronizer passes a change at the edge after the one
+that samples it, or one edge later when its first flop goes metastable and
+settles to the old value, so each of the two outputs changes at edge k + 1
+or k + 2. A level two edges behind its toggle would need the changes almost
+a whole receiving period apart, or a first flop that stays metastable for
+longer than a period, which every synchronizer of the block already
+excludes. The separation in the layout is given in the following table,
+from the reset port through the reset synchronizer's clear and the reset
+tree to the first flop of each synchronizer (R15's final database with the
+flow's extracted parasitics, slow corner, clear arcs timed).
+
+===========  =============  ==============  ==========  ================
+Reset        Level arrives  Toggle arrives  Difference  Receiving period
+===========  =============  ==============  ==========  ================
+``rst_n``    3.02 ns        3.27 ns         0.26 ns     16.666 ns (hclk)
+``hresetn``  1.70 ns        1.41 ns         0.29 ns     8.695 ns (clk)
+===========  =============  ==============  ==========  ================
+
+The margin is about 8.4 ns at the tighter crossing, so no metastability
+window of a kit flop comes near it. The system side need only assert each
+reset with one clean edge for the minimum length below. A reset input that
+glitches can clear one of the two flops and not the other, and lies outside
+this argument. The bridge race runs show where the limit lies. With the
+four synchronizers' stage counts at most one apart (``make bridge-race``),
+all 147 runs are clean. With up to two apart (``make bridge-race-limit``),
+18 of 243 runs race, exactly those in which a level comes two edges behind
+its toggle: in 9 of them a write waiting at a core reset ends OKAY without
+being done, and in the other 9 the ``clk`` half does the last write again
+after a host reset.
+
+After its own release the ``hclk`` half sends a request only from its third
+edge on. Its synchronizer of the ``clk`` domain's level has no reset, so the samples also
 cover the ``hclk`` domain's own reset. A transfer that reaches the bridge
 earlier can have had its address phase at any edge from the first after
 ``hresetn`` rises to the domain's first edge out of reset, four edges at

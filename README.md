@@ -62,7 +62,7 @@ The targets are given in the following table against the measured results.
 | Utilization, outline | 53% at the floorplan, 1.3:1 | 53.0% at the floorplan, 59.9% final; 2926.6 x 2252.9 um core | R15 | met |
 | Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R15, R12 | met |
 | Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.019 / 0.908 ns, typical 2.536 / 0.556 ns, fast 1.722 / 0.383 ns (extracted) | R15 | open at slow |
-| Routing, antenna | no marker, no antenna net | routing passes; 3 antenna nets after the ECO's round (R15), 20 without it (R12) | R15, R12 | open |
+| Routing, antenna | no marker, no antenna net | routing passes; every connected SRAM pin reached by a wire, the 83 off every Metal2 track among them (`make macro-access`); 3 antenna nets after the ECO's round (R15), 20 without it (R12) | R15, R12 | open |
 | Slew, load, fanout, port buffers | Liberty and SDC limits | fanout met; 33 slow slews, 56 loads, 5 typical slews and 13 fast loads at SRAM pins, 24 unbuffered scan_out ports | R15 | open |
 | LVS, static IR drop | every pin and port on its net; <= 3% per rail | 13 of 13 items; 0.120% VDD, 0.088% VSS | R15, R12 | met |
 | DRC | clean | main decks clean; the kit's extra rules left out, as at a release | R15, R12 | met |
@@ -71,8 +71,8 @@ The targets are given in the following table against the measured results.
 | Gate-level bench | every run on both netlists | 24 of 24 | R15, R12 | met |
 | Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R15, R12 | met |
 | Port budgets, clocks, exceptions, power, both modes | limits file | sdc, constrained, exceptions, clocks and power (91.97 mW) pass | R15 | met |
-| Banned cells, hold buffers | none; ECO change share 8% | 0 banned instances; 2,597 hold buffers (1.45%); the ECO changed 0.87% of the cells | R15 | met |
-| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI | R15 | met |
+| Banned cells, buffers | none; ECO change share 8% | 0 banned instances; 31,346 buffers by Liberty function, 23,782 on signal nets (13.26%), 799 of them added by the post-route hold repair; the post-route repair changed 0.87% of the cells | R15 | met |
+| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI (147 of 147 runs); a level two edges behind its toggle, which 0.29 ns of reset skew in the layout rules out, gives 18 false outcomes in 243 runs (`make bridge-race-limit`, listed) | R15 | met |
 
 ## Surviving mutants
 
@@ -100,15 +100,25 @@ make ci
 `make ci` runs `signoff run signoff/haiphong_aoi.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement,
 `signoff run --early` on the placed database, the reference model's own
-tests, the bridge reset-race test, the internal bench, and the floorplan
-and scan check (`scripts/check_floorplan.py`, with its self-test on damaged
-databases). `.ci/run` installs what these need and calls it.
+tests, the bridge reset-race test and its two-edge limit run, the internal
+bench, and the floorplan and scan check (`scripts/check_floorplan.py`, with
+its self-test on damaged databases). `.ci/run` installs what these need and
+calls it.
+
+CI has a 15-core machine to itself, and the steps run side by side: the
+flow with the checks of its database after it, the sign-off run on 10
+cores beside it, and the own tests. The flow is the longest branch. From
+the step times of the last CI log (10.0 minutes of flow, then 2.1 minutes
+for the early sign-off and the floorplan self-test), CI should take about
+13 minutes, against 25 minutes when the steps ran one after another. The
+whole CI has not yet been timed this way.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
 modes, every corner) and the own checks: clock tree report, scan flush,
-four-state reset simulation, utilization, ECO readiness and the bridge
-reset-race test. Between the flow's end and the sign-off it runs the ECO
+four-state reset simulation, utilization, ECO readiness, access to the SRAM
+pins on the routed database, and the bridge reset-race test with its
+two-edge limit run. Between the flow's end and the sign-off it runs the ECO
 stage (`make eco`: sign-off's extraction of the base layout, repair on it
 and a route of the changed nets), and the sign-off and own checks judge
 its `eco` variant; `FINAL_VARIANT=base` leaves the stage out. The kit's
