@@ -32,6 +32,114 @@ if {$open_pins > 0} {
     utl::error FLW 935 "$open_pins clock pins are not connected after the tree build"
 }
 
+# ---- Late delay buffers -----------------------------------------------------
+
+# The tree builder delays every branch to the latest register of the tree
+# and may overshoot by a buffer at each level, so its delay buffers also sit
+# on the latest paths (five of them, 0.63 ns, on one tree of the earlier
+# placement). Delay buffers come out, latest branch first, while the
+# latest register below them arrives more than late_band after the median
+# and the earliest stays within early_band before it. Each one taken out
+# counts as delay_step earlier, and none leaves its driver above the kit's
+# fanout limit of 8.
+set late_band    0.15
+set early_band   0.20
+set delay_step   0.10
+set fanout_limit 8
+
+proc registers_below {net} {
+    set registers {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_s?df} $master]} {
+                lappend registers [string map {\\ {}} [$inst getName]]
+                continue
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set output [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
+    return $registers
+}
+
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+set arrival_of [dict create]
+set late_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    dict set arrival_of [get_full_name [get_cells -of_objects $pin]] $arrival
+    lappend late_arrivals $arrival
+}
+set late_arrivals [lsort -real $late_arrivals]
+set late_median   [lindex $late_arrivals [expr {[llength $late_arrivals] / 2}]]
+
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set registers {}
+    foreach register [registers_below [[$inst findITerm X] getNet]] {
+        if {[dict exists $arrival_of $register]} {
+            lappend registers $register
+        }
+    }
+    if {[llength $registers] == 0} continue
+    set latest 0.0
+    foreach register $registers {
+        set latest [expr {max($latest, [dict get $arrival_of $register])}]
+    }
+    lappend delay_buffers [list $inst $registers $latest]
+}
+
+set removed_buffers 0
+foreach entry [lsort -real -decreasing -index 2 $delay_buffers] {
+    lassign $entry inst registers
+    set arrivals {}
+    foreach register $registers {
+        lappend arrivals [dict get $arrival_of $register]
+    }
+    if {[tcl::mathfunc::max {*}$arrivals] - $late_median <= $late_band} continue
+    if {$late_median - ([tcl::mathfunc::min {*}$arrivals] - $delay_step) > $early_band} continue
+
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[input_loads $input] - 1 + [input_loads $output] > $fanout_limit} continue
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach register $registers {
+        dict set arrival_of $register [expr {[dict get $arrival_of $register] - $delay_step}]
+    }
+    incr removed_buffers
+}
+utl::info FLW 939 [format "%d late delay buffers removed, register median %.3f ns" $removed_buffers $late_median]
+
+estimate_parasitics -placement
+
 # ---- Register tree nets -----------------------------------------------------
 
 # Every net of the ungated tree, from the trunk's last stage down through
@@ -79,7 +187,6 @@ proc center {box} {
 }
 
 set candidates [tree_candidates $tree_nets]
-set fanout_limit 8
 
 # ---- Far buffers ------------------------------------------------------------
 
@@ -237,9 +344,18 @@ for {set index 0} {$index < [llength $candidates]} {incr index} {
     dict lappend bins "[expr {$other_x / $bin_size}],[expr {$other_y / $bin_size}]" $index
 }
 
+# A buffer that has gained a branch no longer moves, and the output of a
+# buffer that has moved takes no branch. Two leaf buffers could otherwise
+# each land on the other's output and close a loop (24 loops on one tree
+# of the earlier placement, clkbuf_leaf_16_clock_trunk_3 and
+# delaybuf_2517_clk among them).
+set fixed_drivers [dict create]
+set closed_nets   [dict create]
+
 set moved_branches 0
 foreach branch $branches {
     lassign $branch iterm net output shift wanted x y distance
+    if {[dict exists $fixed_drivers [[$iterm getInst] getName]]} continue
     set nearby {}
     foreach step_x {-1 0 1} {
         foreach step_y {-1 0 1} {
@@ -254,6 +370,7 @@ foreach branch $branches {
     foreach index $nearby {
         lassign [lindex $candidates $index] other loads arrival other_x other_y
         if {$other eq $net || $other eq $output || $loads >= $fanout_limit} continue
+        if {[dict exists $closed_nets [$other getName]]} continue
         set other_distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
         if {$other_distance > $branch_reach} continue
         set cost [expr {abs($arrival - $wanted) + 0.001 * $other_distance}]
@@ -267,6 +384,8 @@ foreach branch $branches {
     lassign [lindex $candidates $best] other loads
     $iterm disconnect
     $iterm connect $other
+    dict set fixed_drivers [[[$other getFirstOutput] getInst] getName] 1
+    dict set closed_nets [$output getName] 1
     lset candidates $best 1 [expr {$loads + 1}]
     set source_index [dict get $index_of [$net getName]]
     lset candidates $source_index 1 [expr {[lindex $candidates $source_index 1] - 1}]
@@ -279,15 +398,22 @@ set candidates [tree_candidates $tree_nets]
 
 # ---- SRAM clock pins --------------------------------------------------------
 
-# Each macro's clock pins join the tree net whose arrival, plus wire_delay
-# for each um to the pins, lies closest to macro_lead ahead of the flops'
-# mean, on a net that stays within the kit's fanout limit of 8. A small
-# distance_cost breaks ties towards the nearer net. The early
-# clock gives the macro inputs part of the hold they need (up to 0.98 ns at
-# the slow corner); hold repair adds the rest.
-set macro_lead    0.25
-set wire_delay    0.0003
-set distance_cost 0.0002
+# Each macro's clock pins get a buffer of their own beside them, and the
+# buffer joins the tree net whose arrival, plus wire_delay for each um to
+# the pins and the buffer's own buffer_delay, lies closest to macro_lead
+# ahead of the flops' mean, on a net that stays within the kit's fanout
+# limit of 8. A small distance_cost breaks ties towards the nearer net. The
+# early clock gives the macro inputs part of the hold they need (up to
+# 0.98 ns at the slow corner), and hold repair adds the rest. Hung on the
+# tree net itself, the pins ended a leaf wire of up to 620 um (R12:
+# u_tile0_even on delaynet_701_clk with 220 fF and a slew of 0.32 ns at
+# sign-off, where its data inputs missed hold by 0.153 ns).
+set macro_lead     0.25
+set wire_delay     0.0003
+set distance_cost  0.0002
+set buffer_delay   0.12
+set sram_clearance 12.0
+set sram_master    [[ord::get_db] findMaster sg13g2_buf_4]
 
 set flop_sum   0.0
 set flop_count 0
@@ -296,8 +422,9 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] 
     incr flop_count
 }
 set flop_mean [expr {$flop_sum / $flop_count}]
-set target    [expr {$flop_mean - $macro_lead}]
+set target    [expr {$flop_mean - $macro_lead - $buffer_delay}]
 
+set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pins {}
@@ -307,15 +434,21 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $pins] == 0} continue
-    set pin_box [[lindex $pins 0] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        lassign [center [$iterm getBBox]] x y
+        incr pin_x $x
+        incr pin_y $y
+    }
+    set pin_x [expr {$pin_x / [llength $pins]}]
+    set pin_y [expr {$pin_y / [llength $pins]}]
 
     set best ""
     set best_cost 1e9
     for {set index 0} {$index < [llength $candidates]} {incr index} {
         lassign [lindex $candidates $index] net loads arrival driver_x driver_y
-        if {$loads + [llength $pins] > $fanout_limit} continue
+        if {$loads + 1 > $fanout_limit} continue
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
         set cost [expr {abs($arrival + $wire_delay * $distance - $target) + $distance_cost * $distance}]
         if {$cost < $best_cost} {
@@ -324,16 +457,34 @@ foreach inst [$block getInsts] {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 931 "no clock tree net has room for the clock pins of [$inst getName]"
+        utl::error FLW 931 "no clock tree net has room for the clock buffer of [$inst getName]"
     }
 
-    lassign [lindex $candidates $best] net loads arrival driver_x driver_y
-    foreach iterm $pins {
-        $iterm connect $net
+    # The buffer goes just outside the macro's halo on its pin edge.
+    set macro_box [$inst getBBox]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        set buffer_y [expr {[$macro_box yMin] - round($sram_clearance * $dbu)}]
+    } else {
+        set buffer_y [expr {[$macro_box yMax] + round($sram_clearance * $dbu)}]
     }
-    lset candidates $best 1 [expr {$loads + [llength $pins]}]
-    utl::info FLW 932 [format "%s on %s, driver arrival %.3f ns, flop mean %.3f ns, %.0f um away" \
-        [$inst getName] [$net getName] $arrival $flop_mean \
+
+    set name   "clock_sram_buf_$sram_buffers"
+    set buffer [odb::dbInst_create $block $sram_master $name]
+    $buffer setLocation $pin_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clock_sram_$sram_buffers"]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $pins {
+        $iterm connect $output
+    }
+    incr sram_buffers
+
+    lassign [lindex $candidates $best] net loads arrival driver_x driver_y
+    [$buffer findITerm A] connect $net
+    lset candidates $best 1 [expr {$loads + 1}]
+    utl::info FLW 932 [format "%s on %s through %s, driver arrival %.3f ns, flop mean %.3f ns, %.0f um away" \
+        [$inst getName] [$net getName] $name $arrival $flop_mean \
         [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]]
 }
 
@@ -344,9 +495,16 @@ foreach inst [$block getInsts] {
 # repair spent 15 minutes there for 40 ps. Setup repair therefore gets a
 # bounded number of moves, and hold repair runs to the end. Its last-gasp
 # pass aborted OpenROAD in the journal commit on the tree of e0dff8f
-# (commitEco, signal 6), so it is skipped.
+# (commitEco, signal 6), so it is skipped. Setup is repaired in the
+# functional mode, with the test pins held low as sign-off holds them
+# there, because with scan_en free its paths into the gates' SCE pins took
+# the first moves (-4.70 ns at clock_gate_region_369/SCE). Hold repair
+# keeps them free, so that the shift paths are repaired too.
 estimate_parasitics -placement
+set test_pins [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
 repair_timing_helper -setup -max_iterations 300 -skip_last_gasp
+unset_case_analysis $test_pins
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,11 @@
 
 source [file join [file dirname [info script]] clock_gates.tcl]
 
+# Clock nets are routed on Metal4 and Metal5 (route_setup.tcl), so the tree
+# is built and repaired with those layers' resistance and capacitance in
+# place of the platform's clock estimate of 2.5 ohm/um.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -81,5 +86,23 @@ foreach iterm $loads {
     $iterm connect $input_net
 }
 
-utl::info FLW 930 [format "clock trunk: %d x %s over %.0f um, %d loads moved, %d SRAM clock pins held back" \
-    $stages $trunk_cell $length [llength $loads] [llength $sram_pins]]
+# ---- Gated nets -------------------------------------------------------------
+
+# Every gate clone drives its few sinks directly, so the tree builder leaves
+# the gates' output nets alone. It otherwise put two buffer levels under
+# each of them, however few its sinks. The nets are handed over as database
+# objects, because set_cts_config -skip_nets escapes the brackets of names
+# such as u_grow_engine.g_lane\[0\].u_grow_lane.gated_clock once more and
+# then finds no net.
+set gated_nets 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        cts::set_skip_clock_nets $net
+        incr gated_nets
+    }
+}
+
+utl::info FLW 930 [format "clock trunk: %d x %s over %.0f um, %d loads moved, %d SRAM clock pins held back, %d gated nets left to their gates" \
+    $stages $trunk_cell $length [llength $loads] [llength $sram_pins] $gated_nets]

@@ -86,18 +86,23 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
 
 # ---- Clock tree -------------------------------------------------------------
 
-# The trunk hook splits every clock gate into clones by region of its sinks
-# (clock_gates.tcl), builds a placed buffer chain from the southwest port to
-# the core's centre and holds the SRAM clock pins back. The tree builder then
-# works from the trunk's end. Its arguments are all given here, because
-# CTS_ARGS replaces the flow's own, and the kit's fanout limit of 8 binds
-# the leaves. The trunk's sg13g2_buf_16 stays out of the buffer list.
+# The trunk hook moves every clock gate that sits behind another to the
+# clock ahead of it, splits each gate into clones of at most eight sinks
+# that drive their sinks directly (clock_gates.tcl), builds a placed buffer
+# chain from the southwest port to the core's centre and holds the SRAM
+# clock pins back. The tree builder then works from the trunk's end and
+# leaves the gates' output nets alone. It puts the gates on a tree of their
+# own, clustered as the registers are, and delays the register tree to
+# match. Its arguments are all given here, because CTS_ARGS replaces the
+# flow's own, and the kit's fanout limit of 8 binds the leaves. The trunk's
+# sg13g2_buf_16 stays out of the buffer list.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_repair.tcl
 export CONSTRAINTS_SDC        = $(PROJECT_ROOT)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
                                 -distance_between_buffers 400 -apply_ndr none \
                                 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 

@@ -38,7 +38,10 @@ foreach {layer x_offset x_pitch y_offset y_pitch} $track_pitches {
 # values left 1,146 gcells of overflow over the west SRAM column while logic
 # sat on both sides of its macros, and none with the column packed. They are
 # set here and not in the floorplan, because the placer would read them too.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets keep to Metal4 and Metal5, whose resistance is about a quarter
+# of the platform's clock estimate, and the tree is built with those two
+# layers' values (clock_trunk.tcl).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
