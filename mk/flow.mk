@@ -42,8 +42,8 @@ signoff: $(if $(filter postroute,$(FINAL_VARIANT)),post-route,finish)
 
 # Insertion delay and skew at the port registers, the flops and the macro
 # clock pins, one corner a session. After sign-off the report reads its
-# extracted parasitics. With CLOCK_SPEF_DIR empty it estimates them from
-# placement, which serves a database before routing.
+# extracted parasitics. With CLOCK_SPEF_DIR empty it estimates them from the
+# global routes, or from placement, which serves a database before routing.
 OWN_CHECKS += clock-report
 
 CLOCK_DATABASE ?= $(FINAL_RESULTS)/6_final.odb

@@ -7,7 +7,8 @@
 #   CLOCK_DATABASE  placed or routed database
 #   CLOCK_CORNER    slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
 #   CLOCK_SDC       functional constraints
-#   CLOCK_SPEF      parasitics of that corner (optional before routing)
+#   CLOCK_SPEF      parasitics of that corner (optional before routing, when
+#                   the global routes or else the placement give estimates)
 # Exits 1 on a miss and on anything it cannot read.
 
 set insertion_limit 3.0
@@ -81,8 +82,14 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
         fail "reading $::env(CLOCK_SPEF): $message"
     }
     set parasitics $::env(CLOCK_SPEF)
-} else {
+} elseif {[grt::have_routes]} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "global route estimate"
+} else {
+    # Clock nets are routed on Metal4 and Metal5 only (flow/route_setup.tcl).
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_wire_rc -clock -layers {Metal4 Metal5}
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
