@@ -18,13 +18,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Sinks and load of one clone. The gate is a drive-1 cell, and at 28 fF its
-# output slews about 0.12 ns at the typical corner, inside the 0.15 ns that
-# sign-off allows at a clock pin, with room for the routed wire. The kit's
-# fanout limit of 8 binds the count.
+# Sinks and load of one clone. The gate is a drive-1 cell whose output
+# slews 0.02 ns plus 3.9 ns/pF at the typical corner, so 28 fF gives
+# 0.13 ns, inside the 0.15 ns that sign-off allows at a clock pin. The wire
+# counts 0.30 fF for each um of the sinks' half-perimeter, as the global
+# routes on Metal4 and Metal5 gave in R17, where 0.145 fF/um left 357
+# gates above 0.15 ns. The kit's fanout limit of 8 binds the count.
 set ::clock_gate_sinks     8
 set ::clock_gate_load      0.028
-set ::clock_gate_wire_load 0.000145
+set ::clock_gate_wire_load 0.00030
 set ::clock_gate_clones    0
 set ::clock_gate_pin_load  [dict create]
 
