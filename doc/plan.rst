@@ -743,19 +743,27 @@ with another level.
 5.5 Clocks
 ----------
 
-The clock ``clk`` enters at the southwest corner. A placed trunk takes it to
-the block's centre, which halves the longest route from the tree's root from
-about 3.7 mm (corner to corner) to about 1.9 mm, and the register tree
-drives the flops and the SRAM clock pins from there. ``hclk`` enters on the
-south edge beside the AHB pins and serves only the AHB front end and its
-half of the bridge.
+The clock ``clk`` enters on the west edge, 222 um above the southwest
+corner. A placed trunk takes it to the core's centre, and the tree builder
+drives the clock gates, the ungated registers and the SRAM clock pins from
+there. ``hclk`` enters on the south edge beside the AHB pins and serves only
+the AHB front end and its half of the bridge.
 
 Insertion delay from the clock port is at most 3.0 ns and skew at most
 0.6 ns, both at the port registers, the flops and the macro clock pins. The
 project's own script measures both, because the sign-off figures leave out
-the macro clock pins. Clock gates (``sg13g2_slgcp_1`` behind
-``clock_gate``) turn off the lanes and moment units outside the grow phase and the idle solver, and their
-test enable is ``scan_en``.
+the macro clock pins.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) turn off the lanes
+and moment units outside the grow phase and the idle solver, and their test
+enable is ``scan_en``. Synthesis adds a gate for every register enable that
+holds at least eight registers, and puts 154 of them behind nine of the ten
+gates of the RTL. Before the tree is built, each of these moves to the clock
+ahead of its outer gate, and its enable becomes the AND of both enables. The
+gated clock is the same, since the inner gate's latch holds its enable only
+while the outer gate's clock is low, so every register passes exactly one
+gate. Each gate is then split into clones placed at their sinks' centroid,
+which drive their registers without a buffer between.
 
 The clock constraints are given below.
 
@@ -766,6 +774,67 @@ Clock      Period                   Setup uncertainty      Hold uncertainty
 ``hclk``   16.666 ns (60 MHz)       0.5 ns (3%)            0.05 ns
 shift      40 ns (25 MHz), both     1.2 ns (3%)            0.05 ns
 =========  =======================  =====================  ==================
+
+The clock tree is built to the rules in the following table.
+
+=====================  ==========================================================
+Item                   Rule
+=====================  ==========================================================
+Trunk                  four ``sg13g2_buf_16``, 800 um apart, from the port to
+                       the core's centre (2,381 um)
+Clock routing          Metal4 and Metal5 only, default width and spacing, no
+                       non-default rule
+Gating levels          one
+Gate clone             at most 8 sinks and 28 fF, counting 0.30 fF for each um
+                       of the sinks' half-perimeter
+Tree below the trunk   clusters of at most 8 sinks within 60 um, gates and
+                       registers alike, buffers at most 400 um apart,
+                       ``sg13g2_buf_2`` to ``sg13g2_buf_8``
+SRAM clock pins        an ``sg13g2_buf_4`` of their own beside each macro,
+                       aimed 0.25 ns ahead of the flops' mean clock
+=====================  ==========================================================
+
+The kit's fanout limit of 8 sets the cluster and clone sizes. A clone's load
+is bounded by the clock-pin slew of 0.15 ns that sign-off allows at the
+typical corner: the gate's output slews 0.02 ns plus 3.9 ns/pF there, so
+28 fF gives 0.13 ns.
+
+The insertion budget follows from the distance that the clock must travel
+and from the delay of a repeated wire. The farthest register lies 4,180 um
+from the port (Manhattan), 1,780 um beyond the centre. On Metal4 and Metal5
+the wire has about 0.66 ohm/um and 0.12 fF/um, and an ``sg13g2_buf_16``
+(15.9 fF of input, about 0.31 kohm of drive at the slow corner) driving
+800 um of it into the next one takes 0.18 ns, or 0.23 ns/mm, with a slew of
+0.06 ns. A spacing of 2 mm would give the least delay with a sharp input
+(0.18 ns/mm), but its slew of about 0.3 ns slows the next buffer by 0.1 ns,
+which brings it back to 0.23 ns/mm, so the trunk keeps 800 um. The distance
+alone therefore costs about 1.0 ns.
+
+Below the centre the tree must reach about 7,800 sinks (5,863 gates and
+1,965 ungated registers) with at most eight loads a driver, so the tree
+builder's H-tree takes eight ``sg13g2_buf_8`` stages of about 0.2 ns from
+the centre to its leaves, over about 2,200 um of branches. A buffer line of that length would
+take 0.5 ns, so the branching costs about 1.2 ns. The budget at the slow
+corner is given in the following table, with the figures of the tree of R18
+at global route.
+
+=======================  ===========  ================  ===========  ===========
+Segment                  Length (um)  Stages            Budget (ns)  R18 (ns)
+=======================  ===========  ================  ===========  ===========
+Trunk from the port      2,381        4 x buf_16        0.80         0.76
+Branch to the leaf       about 2,200  8 x buf_8         1.70         1.69
+Clock gate               within 60    1 x slgcp_1       0.30         0.28
+Leaf wire to registers   within 60    none              0.05         0.00
+Routing and extraction                                  0.15
+Total                                                   3.00         2.72
+=======================  ===========  ================  ===========  ===========
+
+The ungated registers are brought to the gated ones by three delay buffers
+at the root of their tree, about 0.3 ns, or one gate's delay. Skew then
+comes from the branches' spread (0.22 ns between the first and the 99th
+percentile of registers in R18) and from the SRAM clock pins, which are
+clocked early for hold. The 3.0 ns limit is met on this outline with 0.3 ns
+to spare at global route.
 
 5.6 Hold at the macro inputs
 ----------------------------

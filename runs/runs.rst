@@ -8,7 +8,9 @@ Implementation runs
 
 Each run that decided something has a record beside this table. Slacks are
 at the slow corner (setup) and the fast corner (hold), from the flow's own
-timer with estimated wires. Area is the design area (cells and macros) that
+timer with estimated wires. From R17 on, setup is read in the functional
+mode, with ``scan_en`` and ``test_mode`` held low as sign-off holds them.
+Area is the design area (cells and macros) that
 the flow reports. Overflow is the global placer's routing estimate up to
 R02 and the global router's from R03 on. A dash marks a figure the run did not produce.
 
@@ -43,4 +45,8 @@ R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --
 R14    c8baba5   4      ECO, s-off  -1.506    -112.0     16 ends              --        0      --
 R15    4b85dba   4      ECO         -0.936    -3.5       0 ends, 233 bufs     --        0      --
 R15    4b85dba   4      ECO, s-off  -1.210    -85.3      1 end                --        0      --
+R17    33a2639   4      clock tree  -0.475    -35.1      0 ends, 764 bufs     --        --     --
+R17    33a2639   4      global rt.  -1.494    -300.8     46 ends              0         --     --
+R18    fd14333   4      clock tree  -0.605    -30.4      0 ends, 766 bufs     --        --     --
+R18    fd14333   4      global rt.  -1.518    -282.9     40 ends              0         --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
