@@ -581,6 +581,17 @@ The macros' clock-to-output at the slow corner is 6.4 to 6.7 ns for the
 logic in between, while the address may pass one level of muxing, because it
 has about 5 ns of slack.
 
+The flow places every capture register before global placement
+(``flow/capture_place.tcl``): each flop that an SRAM output drives goes to
+the free site nearest its pin in the rows in front of the pin edge, with
+room for its family's strongest drive, and is set FIRM, so that neither
+global nor detailed placement moves it. Left to the placer, these
+registers lay 43 to 192 um from their pins on average and up to 355 um
+(R15, and the placement of the ``synth -nofsm`` netlist), and 13 ``A_DOUT``
+pins of R15 carried more than the macro's 64 fF at the fast corner. On the
+input of global placement of both netlists the step fixes 426 registers,
+16.4 um from their pins on average and 28.0 um at most.
+
 On a two-port macro the two ports never address one word in one cycle when
 either writes. The requester avoids it, and the bitmap wrapper asserts it.
 

@@ -79,6 +79,7 @@ export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
 export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/capture_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_opt.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -154,7 +155,7 @@ $(STAGE_RESULTS)/1_2_yosys.v: $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/synth_na
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/scan_replace.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/capture_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_opt.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_repair.tcl
