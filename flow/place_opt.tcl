@@ -8,7 +8,9 @@
 # gates driving long nets on the worst paths (R10, R11). The repair works
 # on every failing endpoint with the placement's wire estimates, in the
 # functional mode, with the test pins held low as sign-off holds them there.
+# Each corner's wire capacitance carries sign-off's factor (corner_rc.tcl).
 
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
