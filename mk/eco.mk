@@ -2,11 +2,21 @@
 # eco.mk    Late kit release ECO on the frozen final database
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-rules eco-rules-check eco-rules-test
+.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics
 
+ECO_LIMIT_PCT     = 8
 ECO_RULES_DIR     = build/late_release
 ECO_RULES         = $(ECO_RULES_DIR)/IHP_rcx_patterns.rules
 ECO_LATE_RELEASE  = $(PYTHON) eco/late_release.py
+
+FROZEN_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/postroute
+ECO_RESULTS       = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/eco
+ECO_PARASITICS    = build/signoff/eco_frozen_parasitics
+ECO_SPEF          = $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+
+ECO_ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+           NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 
 # ---- Late release -----------------------------------------------------------
 
@@ -24,3 +34,26 @@ eco-rules-check: $(ECO_RULES)
 # each fail the check.
 eco-rules-test:
 	$(ECO_LATE_RELEASE) self-test build/late_release_test
+
+# ---- ECO --------------------------------------------------------------------
+
+# The frozen final database is made by make post-route. Sign-off extracts it
+# under the release's rules first, and the ECO repairs on those parasitics.
+eco-parasitics: $(ECO_SPEF)
+
+$(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
+	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=postroute -j 1 --out $(ECO_PARASITICS)
+	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF) eco/eco.tcl flow/route_setup.tcl
+	export ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS)/parasitics) ECO_RESULTS=$(ECO_RESULTS) \
+	       ECO_BANNED=$(abspath $(ECO_RULES_DIR)/banned_cells.txt) ECO_CHANGE_LIMIT=$(ECO_LIMIT_PCT) \
+	       LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
+	    $(ECO_ORFS) FLOW_VARIANT=postroute run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	export LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
+	    $(ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds

@@ -1,0 +1,265 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Late kit release ECO on the frozen final database
+# ----------------------------------------------------------------------------
+
+# Run through the flow's "run" target in the postroute variant, so that
+# RESULTS_DIR holds the frozen final database. LAYER_PARASITICS_FILE points
+# load.tcl at the release's layer RC, and ECO_SPEF_DIR holds sign-off's
+# extraction of the frozen database under the release's rules.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+foreach name {ECO_SPEF_DIR ECO_RESULTS ECO_BANNED ECO_CHANGE_LIMIT LAYER_PARASITICS_FILE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL: $name is not set"
+        exit 1
+    }
+}
+set spef_slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+set spef_fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+foreach file [list $spef_slow $spef_fast $::env(ECO_BANNED) $::env(LAYER_PARASITICS_FILE)] {
+    if {![file isfile $file]} {
+        puts "FAIL: missing $file"
+        exit 1
+    }
+}
+
+# ---- Load -------------------------------------------------------------------
+
+file mkdir $::env(ECO_RESULTS)
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Fillers go before the estimate, which otherwise keeps stale nets
+# (EST-0104 at the first inserted buffer). Unchanged nets then take the
+# release's extracted parasitics over the estimate, and new or changed nets
+# keep the estimate from the release's layer RC.
+remove_fillers
+estimate_parasitics -placement
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+
+set banned_file [open $::env(ECO_BANNED)]
+set banned [split [string trim [read $banned_file]] "\n"]
+close $banned_file
+if {[llength $banned] == 0} {
+    puts "FAIL: $::env(ECO_BANNED) lists no cell"
+    exit 1
+}
+foreach name $banned {
+    if {[$db findMaster $name] eq "NULL"} {
+        puts "FAIL: banned cell $name is not in the libraries"
+        exit 1
+    }
+}
+set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
+puts "ECO banned cells: [join $banned {, }]"
+
+set test_pins [get_ports {scan_en test_mode}]
+
+# Sign-off holds the test pins low in the functional mode and high in
+# shift. Paths from the test pins themselves are timed in neither.
+proc eco_mode {mode} {
+    set_case_analysis [expr {$mode eq "shift"}] $::test_pins
+}
+
+proc eco_figures {label} {
+    set line [format "ECO %-12s" $label]
+    foreach mode {func shift} {
+        eco_mode $mode
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+        set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        append line [format "  %s setup %7.3f ns TNS %8.1f ns hold %7.3f ns" $mode $setup $tns $hold]
+    }
+    unset_case_analysis $::test_pins
+    puts $line
+}
+
+eco_figures start
+
+# ---- Snapshot ---------------------------------------------------------------
+
+# Each cell's master and place, and each signal net's pins. A net whose
+# pins differ afterwards, or that reaches a changed cell, is routed again.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Standard cells as the change share counts them: fill, decap, taps and
+# macros aside.
+proc standard_cell {master} {
+    return [expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+                  && ![string match ENDCAP* [$master getType]]}]
+}
+
+array set before {}
+set frozen_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set before([$inst getName]) [list [$master getName] [$inst getOrigin] [$inst getOrient]]
+    if {[standard_cell $master]} { incr frozen_cells }
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+source [file join [file dirname [file normalize [info script]]] .. flow route_setup.tcl]
+global_route -start_incremental
+
+# ---- Banned instances -------------------------------------------------------
+
+# Every banned instance becomes the smallest buffer that the release keeps.
+# Hold repair below restores what a removed delay cell held.
+set replacement [$db findMaster sg13g2_buf_2]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $banned} {
+        if {![$inst swapMaster $replacement]} {
+            puts "FAIL: [$inst getName] cannot take [$replacement getName]"
+            exit 1
+        }
+        incr swapped
+    }
+}
+puts "ECO banned instances: $swapped replaced by [$replacement getName]"
+
+# ---- Repair -----------------------------------------------------------------
+
+repair_design
+eco_figures repair_design
+
+# No buffer removal: merging two routed nets stops the incremental global
+# router on a pin away from its segments' ends (GRT-0703).
+foreach mode {func shift} {
+    eco_mode $mode
+    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+}
+unset_case_analysis $test_pins
+eco_figures repair_setup
+
+# SRAM clock pins get 0.1 ns more hold uncertainty during the repair alone,
+# since the estimate of a new net ahead of them reads low against routing.
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+                      -filter "direction == input && name =~ *_CLK"]
+set_clock_uncertainty -hold 0.15 $macro_clocks
+foreach mode {func shift} {
+    eco_mode $mode
+    repair_timing -hold -hold_margin 0.05
+}
+unset_case_analysis $test_pins
+unset_clock_uncertainty -hold $macro_clocks
+eco_figures repair_hold
+
+# ---- Legalization of the changed cells ----------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        lappend kept $inst
+    } else {
+        lappend changed $inst
+    }
+}
+set status {}
+foreach inst $kept {
+    lappend status [$inst getPlacementStatus]
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $kept state $status {
+    $inst setPlacementStatus $state
+}
+check_placement
+
+foreach inst $kept {
+    lassign $before([$inst getName]) master origin orient
+    if {[$inst getOrigin] ne $origin || [$inst getOrient] ne $orient} {
+        lappend changed $inst
+    }
+}
+
+# ---- Change share -----------------------------------------------------------
+
+# Checked before routing, so that a repair over the limit stops here.
+set counted 0
+foreach inst $changed {
+    if {[standard_cell [$inst getMaster]]} { incr counted }
+}
+set removed 0
+foreach name [array names before] {
+    if {[$block findInst $name] eq "NULL" && [standard_cell [$db findMaster [lindex $before($name) 0]]]} {
+        incr removed
+    }
+}
+set share [expr {100.0 * ($counted + $removed) / $frozen_cells}]
+puts [format "ECO cells: %d added, resized or moved, %d removed, of %d standard cells (%.2f%%)" \
+          $counted $removed $frozen_cells $share]
+if {$share > $::env(ECO_CHANGE_LIMIT)} {
+    puts [format "FAIL: the ECO changes %.2f%% of the standard cells, above %s%%" $share $::env(ECO_CHANGE_LIMIT)]
+    exit 1
+}
+write_db $::env(ECO_RESULTS)/eco_placed.odb
+
+# ---- Routing of the changed nets ------------------------------------------------
+
+array set dirty {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        set dirty($name) $net
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set dirty([$net getName]) $net
+    }
+}
+foreach name [array names dirty] {
+    set wire [$dirty($name) getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO nets: [array size dirty] nets routed again"
+global_route -end_incremental
+
+set droute_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+                     -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt]
+detailed_route {*}$droute_args
+if {[repair_antennas]} {
+    detailed_route {*}$droute_args
+}
+check_antennas -report_file $::env(ECO_RESULTS)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+    puts "FAIL: the ECO left unrouted nets"
+    exit 1
+}
+
+# The constraints are the frozen database's.
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+puts "ECO written to $::env(ECO_RESULTS)/6_1_fill.odb"
