@@ -2,7 +2,7 @@
 # eco.mk    Late kit release ECO on the frozen final database
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics
+.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics eco-check eco-check-test signoff-eco
 
 ECO_LIMIT_PCT     = 8
 ECO_RULES_DIR     = build/late_release
@@ -13,6 +13,7 @@ FROZEN_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/postroute
 ECO_RESULTS       = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/eco
 ECO_PARASITICS    = build/signoff/eco_frozen_parasitics
 ECO_SPEF          = $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+ECO_SIGNOFF_OUT  ?= build/signoff/haiphong_aoi_eco
 
 ECO_ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
@@ -57,3 +58,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	    $(ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# ---- Own checks -------------------------------------------------------------
+
+ECO_CHECK = ECO_CHANGE_LIMIT=$(ECO_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 -python eco/eco_check.py
+
+eco-check:
+	$(ECO_CHECK) $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+
+# One added sg13g2_buf_1, one point more than the limit of the standard
+# cells moved and a moved macro must each fail.
+eco-check-test:
+	$(ECO_CHECK) --self-test $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+
+# ---- Sign-off ---------------------------------------------------------------
+
+# The ECO's part of make signoff, after the frozen database's own sign-off.
+# Every step runs, and the target fails at the end if any of them did.
+signoff-eco: eco
+	status=0; \
+	signoff run signoff/haiphong_aoi_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k eco-rules-check eco-check || status=1; \
+	exit $$status
