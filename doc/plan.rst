@@ -819,7 +819,7 @@ Setup and hold are repaired at four points of the flow, as given in the
 following table. Every setup repair works in the functional mode, with
 ``scan_en`` and ``test_mode`` held low as sign-off holds them there. Hold
 repair after the tree leaves them free, so that the shift paths into the
-scan flops are repaired too; the ECO's hold repair holds them as each
+scan flops are repaired too; the post-route repair holds them as each
 sign-off mode does, first low and then high, so that it does not buffer
 paths from the test pins, which neither mode times (R14 still repaired
 with them free).
@@ -833,8 +833,8 @@ Clock tree             ``flow/clock_repair.tcl``              setup on the worst
                                                               endpoints, then hold with a margin of
                                                               0.05 ns; wires estimated from placement
 Global route           none                                   left out (``SKIP_INCREMENTAL_REPAIR``)
-Routed database (ECO)  ``flow/eco.tcl``, ``make eco``         clock nets over fanout 8, scan port
-                                                              buffers, slew, load and fanout,
+Routed database        ``flow/post_route.tcl``,               clock nets over fanout 8, scan port
+                       ``make post-route``                    buffers, slew, load and fanout,
                                                               setup without buffer removal, then hold
                                                               with a margin of 0.05 ns and 0.1 ns more
                                                               at SRAM clock pins; sign-off's extracted
@@ -842,17 +842,18 @@ Routed database (ECO)  ``flow/eco.tcl``, ``make eco``         clock nets over fa
                                                               nets that the repair changes
 =====================  =====================================  ==========================================
 
-The ECO stage reads the base flow's final database and the parasitics that
-sign-off's own extraction gives for it (``signoff run --only parasitics``).
+The post-route repair reads the base flow's final database and the
+parasitics that sign-off's own extraction gives for it (``signoff run
+--only parasitics``).
 It locks every cell that the repair leaves alone, legalizes the new and
 resized cells, removes the wires of every net whose pins or cells changed,
 and routes those nets again by incremental global route and detailed
 route, with one round of antenna repair. Filler cells and supply
 connections are then put back, and the flow's final report and stream-out
-make the ``eco`` variant's ``6_final.*``. The placement estimate of every
-net is loaded first and the SPEF over it, so that unchanged nets keep their
-extracted parasitics and the nets that the repair creates or changes get an
-estimate. The estimate reads low against extraction (on R12's final
+make the ``postroute`` variant's ``6_final.*``, the frozen final database.
+The placement estimate of every net is loaded first and the SPEF over it,
+so that unchanged nets keep their extracted parasitics and the nets that
+the repair creates or changes get an estimate. The estimate reads low against extraction (on R12's final
 database, -0.440 ns setup against sign-off's -2.244 ns with every net
 estimated), so the repair's own slack is optimistic, and the stage is
 judged by sign-off on its result. In R14, where new nets had no wire at
@@ -861,9 +862,10 @@ routed, and hold at the SRAM data inputs missed by 0.173 ns. The hold
 repair therefore gives the SRAM clock pins 0.1 ns more hold uncertainty.
 Setup repair removes no buffer, since the incremental global router stops
 when two routed nets are merged (GRT-0703 in R15). ``make signoff`` judges
-the ``eco`` variant; ``FINAL_VARIANT=base`` leaves the stage out.
+the ``postroute`` variant; ``FINAL_VARIANT=base`` leaves the stage out. The
+stage was called the ECO stage up to run R15, and its variant ``eco``.
 
-On R12's final database the stage (R15) took sign-off's setup slack from
+On R12's final database the repair (R15) took sign-off's setup slack from
 -2.244 to -1.210 ns and its endpoints from 969 to 304, and hold from
 -0.153 to -0.013 ns, with 1,554 cells changed (0.87%).
 
@@ -1121,3 +1123,146 @@ must name in its commit message the report, review finding or failing test
 that calls for it. Changes are expected for the items that stand open at
 the freeze: setup at the slow corner (section 7.4), the size ceiling
 (section 7.2) and the gate enables that close after the clock tree (run R07).
+
+
+8. Late kit release
+===================
+
+After closure the block is updated to a late release of the kit by an
+engineering change order on the frozen final database. In this
+specification "ECO" names only this change. The RTL is unchanged, so the
+ECO needs no patch in ``eco/``.
+
+8.1 Release
+-----------
+
+The release bans delay cells and drive-1 buffers, and raises wire
+capacitance with resistance unchanged. ``eco/late_release.py`` derives both
+from the installed kit (``make eco-rules``) and writes the results into
+``build/late_release/``. Nothing derived from the kit is committed.
+
+A cell is banned when its only output is a non-inverting copy of its only
+input (Liberty function equal to the input, no three-state, no state) and
+its drive is 1. The drive is the output's ``max_capacitance`` over the
+smallest among such cells, and it must equal the drive in the cell's name.
+The slow, typical and fast Liberty files must give the same list, and the
+generator fails if it finds no cell. The kit gives the following cells.
+
+========================  ==========  ============
+Cell                      Kind        Output limit
+========================  ==========  ============
+``sg13g2_buf_1``          buffer      0.3 pF
+``sg13g2_dlygate4sd1_1``  delay cell  0.3 pF
+``sg13g2_dlygate4sd2_1``  delay cell  0.3 pF
+``sg13g2_dlygate4sd3_1``  delay cell  0.3 pF
+========================  ==========  ============
+
+The capacitance factors are given in the following table. In the
+extraction rules each capacitance table takes the factor of the layer whose
+wires it describes, and the resistance tables are unchanged. The flow's
+averaged signal and clock wires run on Metal2 to Metal5 and take 1.12.
+
+=======================  ======  ==============================================
+Layer                    Factor  Kit values for the flow's wire estimates
+=======================  ======  ==============================================
+Metal1 to Metal5         1.12    the platform's ``setRC.tcl``
+TopMetal1, TopMetal2     1.06    technology LEF (sheet resistance over width,
+                                 area and edge capacitance)
+=======================  ======  ==============================================
+
+The derived files and their readers are given in the following table.
+
+==========================  ===============================  =====================================
+File                        Derived from                     Read by
+==========================  ===============================  =====================================
+``banned_cells.txt``        standard-cell Liberty            ``eco/eco.tcl``, ``make eco-check``
+``layer_rc.tcl``            ``setRC.tcl``, technology LEF    the ECO session's wire estimates
+                                                             (``LAYER_PARASITICS_FILE``)
+``IHP_rcx_patterns.rules``  the kit's OpenRCX rules          sign-off's extraction at every corner
+                                                             of ``signoff/haiphong_aoi_eco.toml``
+==========================  ===============================  =====================================
+
+The rules keep the kit's file name, because sign-off forms its slow and
+fast RC from that file by name (nominal rules times 1.12 and 0.88), so the
+release's factors apply beneath the corner's. ``make eco-rules-check``
+compares every derived value with the kit's and fails on a layer scaled by
+any other factor, on a resistance or distance that differs and on a banned
+list that differs from the Liberty's. ``make eco-rules-test`` shows it
+failing on Metal3 at 1.10, on TopMetal2 at 1.12, on unscaled files and on a
+banned list without ``sg13g2_buf_1``.
+
+8.2 ECO
+-------
+
+The ECO (``eco/eco.tcl``, ``make eco``) starts from the frozen final
+database, the post-route repair's ``6_final.odb`` in flow variant
+``postroute``, and never from a rebuilt one. It writes flow variant
+``eco``, whose final report and stream-out make ``6_final.*``. Its steps
+are the following.
+
+1. Sign-off extracts the frozen database with the release's rules
+   (``signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D
+   variant=postroute``).
+2. The ECO session loads those parasitics over placement estimates from the
+   release's layer RC. Unchanged nets keep their extracted parasitics, and
+   new or changed nets get an estimate.
+3. Every banned instance becomes an ``sg13g2_buf_2``, and the banned cells
+   are not used from then on.
+4. Slew, load and fanout are repaired, then setup and hold in the
+   functional mode and in shift, with the test pins held as each sign-off
+   mode holds them. Hold is repaired with a margin of 0.05 ns and 0.1 ns
+   more at the SRAM clock pins, as in the post-route repair (section 5.8).
+5. Every unchanged cell is locked during legalization, so that only new and
+   resized cells move.
+6. The change share of section 8.3 is counted, and above its limit the ECO
+   stops before routing.
+7. Only nets whose pins changed, or that reach a changed cell, lose their
+   wires and are routed again, by incremental global and detailed route
+   with one round of antenna repair. Fill and supply connections are then
+   put back.
+
+The outline, the pins, the ports and the macros stay. The session times
+shift with the functional constraints and the test pins held high, which
+is stricter than the shift mode's own 25 MHz clock.
+
+8.3 Change count
+----------------
+
+A standard-cell instance is any instance of a cell of LEF class CORE, tie
+and antenna cells included. Fill and decap cells (CORE SPACER), taps, end
+caps and macros are left out. An instance has changed when it is added,
+removed, resized (another master) or moved (another origin or orientation),
+matched by instance name, and an instance that is both resized and moved
+counts once. The change share is the number of changed instances over the
+frozen database's standard-cell instances, and it must be at most 8%.
+
+Sign-off's goal ``eco_changed_pct`` forms the share from its own figures,
+(cells_added + cells_removed + cells_resized + cells_moved) over
+(placed_cells - cells_added + cells_removed). A cell that is both resized
+and moved counts twice there, so the goal reads at least as high as the
+ECO's own count.
+
+8.4 Targets
+-----------
+
+The ECO database meets every target of the frozen design with the
+release's parasitics, and the targets of the following table.
+
+==================================  ===========================  ======================================
+Target                              Limit                        Checked by
+==================================  ===========================  ======================================
+Banned instances                    none                         ``make eco-check``, by master against
+                                                                 the kit's Liberty
+Changed standard-cell instances     8% of the frozen count       ``make eco-check``; sign-off goal
+                                                                 ``eco_changed_pct``
+Macros                              same master, place and       ``make eco-check``
+                                    orientation
+Outline, pins, pin order, ports,    unchanged                    sign-off ``frozen``
+logic
+Setup, hold, slew, load, fanout     the specification's limits,  sign-off ``slack`` and ``electrical``
+                                    both modes, every corner     with the release's extraction rules
+==================================  ===========================  ======================================
+
+``make eco-check-test`` shows the check failing on one added
+``sg13g2_buf_1``, on 9% of the standard cells moved by one site and on a
+moved macro.
