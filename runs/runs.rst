@@ -43,4 +43,5 @@ R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --
 R14    c8baba5   4      ECO, s-off  -1.506    -112.0     16 ends              --        0      --
 R15    4b85dba   4      ECO         -0.936    -3.5       0 ends, 233 bufs     --        0      --
 R15    4b85dba   4      ECO, s-off  -1.210    -85.3      1 end                --        0      --
+R20    aeb5d80   4      rel. ECO    -1.233    -5.8       0 ends, 93 bufs      --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
