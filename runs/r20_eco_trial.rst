@@ -106,14 +106,17 @@ passed.
 
 The trial's figures against the frozen database are given in the
 following table. The frozen figures are sign-off's (kit rules, R15) and the
-session's start (release rules). The ECO's are the session's after repair,
-and its router and antenna figures are the flow's own checks.
+session's start (release rules, every net extracted). The ECO's are the
+session's after repair and one sign-off timing session, and its router and
+antenna figures are the flow's own checks.
 
 ======================================  ==================  ==================
 Figure                                  Frozen (R15)        ECO (R20)
 ======================================  ==================  ==================
 Setup, func, slow, kit rules            -1.210 ns           --
 Setup, func, release rules              -1.979 ns           -1.233 ns
+Setup, func, slow, release, extracted   --                  -1.734 ns
+Hold, func, slow, release, extracted    --                  +0.040 ns
 Setup TNS, func, release rules          -375.2 ns           -5.8 ns
 Hold, func, release rules               -0.008 ns           +0.050 ns
 Hold, shift, release rules              +0.007 ns           +0.050 ns
@@ -122,9 +125,23 @@ Changed standard cells                  --                  1,336 (0.745%)
 Router markers, antenna nets            0, 3                0, 0
 ======================================  ==================  ==================
 
-The setup target is not met. The worst of the 17 endpoints that the repair
-left is lane 3's ``d1_valid``, and the miss already stands in the frozen
-database at -1.210 ns with the kit's rules.
+Sign-off's extraction of the ECO database with the release's rules
+(``signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D
+variant=eco -j 1``, stopped after its first timing session) then timed
+the functional mode at the slow corner::
+
+   u_claim_arbiter.write_a_addr[10] -> g_lane[3].u_grow_lane.d0_valid   -1.7337   slack (VIOLATED)
+   u_claim_arbiter.write_a_addr[10] -> g_lane[3].u_grow_lane.d1_valid   -1.7325   slack (VIOLATED)
+   u_tile_sequencer.active_buffer   -> g_lane[3].u_grow_lane.d0_candidate[3]   -1.2392
+   hold                                                                  0.0395   slack (MET)
+
+So the session's -1.233 ns read 0.5 ns low on the changed nets, as the
+post-route repair's estimate did (section 5.8 of the specification), and
+the setup target is missed by 1.734 ns. Hold is met there. The same
+session lists 39 slew, 55 capacitance and 5 fanout lines over their limits
+(``moment_chain[0][18]`` at 390 fF against 300 fF, ``fanout73061`` at 17
+against 8). The miss stands in the frozen database already (-1.210 ns with
+the kit's rules).
 
 4. Faults met
 =============
@@ -141,11 +158,10 @@ from the typical file's text with ``*C_UNIT 1.12 PF``, as sign-off forms it.
 5. Not checked
 ==============
 
-- No sign-off run of the ECO database: its timing, electrical items,
-  ``frozen`` (outline, pins, pin order, ports, logic), the goal
-  ``eco_changed_pct``, routing, antenna, DRC and LVS are not judged. The
-  setup and hold figures after the repair are the session's own, with
-  estimated wires on the changed nets.
+- No sign-off run of the ECO database: beyond the one timing session above
+  (functional mode, slow corner), its timing, electrical items, ``frozen``
+  (outline, pins, pin order, ports, logic), the goal ``eco_changed_pct``,
+  routing, antenna, DRC and LVS are not judged.
 - The typical corner: the session loads the slow and fast corners only, so
   the typical corner's tighter slew limit at the SRAM pins (R15: ``B_ADDR``
   pins at 0.665 ns against 0.476 ns) is not repaired, and the typical
