@@ -49,5 +49,6 @@ R17    33a2639   4      clock tree  -0.475    -35.1      0 ends, 764 bufs     --
 R17    33a2639   4      global rt.  -1.494    -300.8     46 ends              0         --     --
 R18    fd14333   4      clock tree  -0.605    -30.4      0 ends, 766 bufs     --        --     --
 R18    fd14333   4      global rt.  -1.518    -282.9     40 ends              0         --     --
+R20    aeb5d80   4      rel. ECO    -1.233    -5.8       0 ends, 93 bufs      --        0      --
 R21    99447a1   4      post-route  -0.813    -3.2       0 ends, 73 bufs      --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
