@@ -21,7 +21,8 @@ finish gds:
 
 # Other fragments add their checks to OWN_CHECKS. Every own check runs even
 # when sign-off or another check fails, and the target fails at the end if
-# any of them did.
+# any of them did. The late kit release's ECO (mk/eco.mk) then starts from
+# the frozen final database and gets its own sign-off and checks.
 SIGNOFF_OUT ?= build/signoff/haiphong_aoi
 
 # The whole run writes its figures to runs/signoff.csv (--record), which is
@@ -37,6 +38,7 @@ signoff: $(if $(filter postroute,$(FINAL_VARIANT)),post-route,finish)
 	status=0; \
 	signoff run signoff/haiphong_aoi.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # ---- Clock tree report ------------------------------------------------------
