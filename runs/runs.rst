@@ -45,10 +45,16 @@ R13    6982245   4      placement   -0.084    -0.135     127 ends, ~285 bufs  --
 R14    c8baba5   4      ECO, s-off  -1.506    -112.0     16 ends              --        0      --
 R15    4b85dba   4      ECO         -0.936    -3.5       0 ends, 799 bufs     --        0      --
 R15    4b85dba   4      ECO, s-off  -1.210    -85.3      1 end                --        0      --
+R16    2e7680f   4      placement   -0.069    -16.7      --                   --        --     --
+R16    2e7680f   4      clock tree  -0.782    -64.2      0 ends               --        --     --
+R16    2e7680f   4      global rt.  -1.918    -395.8     13 ends              0         --     --
+R16    2e7680f   4      sign-off    -2.535    -638.5     11 ends              --        0      --
+R16    601e507   4      post-route  -0.689    -4.9       --                   --        --     --
 R17    33a2639   4      clock tree  -0.475    -35.1      0 ends, 764 bufs     --        --     --
 R17    33a2639   4      global rt.  -1.494    -300.8     46 ends              0         --     --
 R18    fd14333   4      clock tree  -0.605    -30.4      0 ends, 766 bufs     --        --     --
 R18    fd14333   4      global rt.  -1.518    -282.9     40 ends              0         --     --
 R20    aeb5d80   4      rel. ECO    -1.233    -5.8       0 ends, 93 bufs      --        0      --
 R21    99447a1   4      post-route  -0.813    -3.2       0 ends, 73 bufs      --        --     --
+R22    2316793   4      post-route  -1.210    -85.4      0 ends, 19 cells     --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============

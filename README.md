@@ -14,7 +14,7 @@ per component on a second AXI4-Stream. Descriptors and thresholds load over a
 SG13G2 with ten SRAM macros, closed at 115 MHz (`clk`) with a 60 MHz AHB clock
 (`hclk`) in functional and scan-shift modes.
 
-![Routed layout after the ECO stage, run R15](runs/pictures/r15_eco_small.png)
+![Routed layout of run R16, base flow on the frozen netlist](runs/pictures/r16_base_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review table is
@@ -24,24 +24,26 @@ recorded in [runs/](runs/runs.rst).
 ## Status
 
 The design is **not signed off**. Its RTL is frozen at commit e0dff8f
-(specification section 7.5). `make signoff` rebuilds the block from a
-clean checkout to GDS, runs the ECO stage, and runs the whole sign-off and
-the own checks.
+(specification section 7.5) and its outline at the numbers of
+specification section 5.1. `make signoff` rebuilds the block from a clean
+checkout to GDS, runs the post-route repair, the whole sign-off and the own
+checks on that frozen final database, and then the late kit release's ECO
+with its own sign-off.
 
-R12 ([runs/r12_full.rst](runs/r12_full.rst)) is that run from a clean
-checkout of 42b46ae, before the ECO stage existed. It reached GDS, and its
-whole sign-off, run again on its database with the kit's extra DRC rules
-left out as at a release, ended with size, rtl, antenna, slack and
-electrical open and every other check passing or not applicable. R15
-([runs/r15_eco.rst](runs/r15_eco.rst)) is the ECO stage of 4b85dba on R12's
-final database, judged by a whole sign-off run (`-D variant=eco
---record`, which wrote [runs/signoff.csv](runs/signoff.csv)) and the own
-checks. It took the setup miss from -2.244 to -1.210 ns and hold from
--0.153 to -0.013 ns. R13 ([runs/r13_place_opt.rst](runs/r13_place_opt.rst))
-adds setup repair at placement and meets the placed target. No whole pass
-has yet run with the placement repair, the ECO stage's `scan_out` buffers
-(d916d7b, 11604c1) and the synthesis change that clears the rtl check on the
-synthesized netlist (a6dabf8).
+R16 ([runs/r16_pass.rst](runs/r16_pass.rst)) is the first layout of the
+netlist of `synth -nofsm`, with setup repair at placement, built by the
+base flow of 2e7680f and judged by a whole sign-off run on its base
+database. Its post-route repair had not finished its route when these
+results were written, so no post-route database of the current netlist
+exists. The best post-route figures are still those of R15
+([runs/r15_eco.rst](runs/r15_eco.rst)), the post-route repair of 4b85dba
+(then called the ECO stage) on R12's layout, whose whole sign-off wrote
+[runs/signoff.csv](runs/signoff.csv). The reworked clock tree
+([runs/r17_clock.rst](runs/r17_clock.rst)) meets the insertion and skew
+limits at global route (R18: 2.717 / 0.463 ns at the slow corner) and is
+merged, but it has not been routed. The late release's ECO was tried on
+R15 ([runs/r20_eco_trial.rst](runs/r20_eco_trial.rst)) and has had no
+whole sign-off.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure.
 "function" is `signoff run --only lock,design,bench,mutants,coverage` at
@@ -52,27 +54,27 @@ The targets are given in the following table against the measured results.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at 115 MHz, placement, slow corner, OCV 5% | WNS >= -0.43 ns | -0.084 ns with setup repair at placement (-0.657 ns without, R12) | R13, 6982245 | met |
-| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 | sign-off -1.210 ns, 304 endpoints, from a bitmap read register with 390 fF of load (R15, ECO stage on R12); -2.244 ns, 969 endpoints without it (R12) | R15, 4b85dba on R12 | open |
+| Setup at 115 MHz, slow corner, OCV 5% | WNS >= 0 | post-route sign-off -1.210 ns, 304 endpoints (R15, on R12's layout); base flow of the current netlist -2.535 ns, 1,050 endpoints, from a weak gate driving 273 fF in the plane solver (R16) | R15; R16, 2e7680f | open |
 | Setup, typical and fast corners | WNS >= 0 | met at sign-off | R15, R12 | met |
-| Setup with wire capacitance +12% | WNS >= 0 | -0.566 ns placed (R13); -1.502 ns final, functional mode (R15; R12 -1.719 ns) | R13, R15 | open |
-| Hold, every corner and mode | WNS >= 0 | sign-off -0.013 ns slow, -0.010 ns fast at one SRAM data input, -0.001 ns in shift (R15); -0.153 ns without the ECO (R12) | R15, R12 | open |
+| Setup with wire capacitance +12% | WNS >= 0 | -1.502 ns after the post-route repair (R15); -2.316 ns on R16's base database, functional mode | R15; R16 | open |
+| Hold, every corner and mode | WNS >= 0 | post-route sign-off -0.013 ns slow at one SRAM data input, -0.001 ns in shift (R15); base flow -0.107 ns slow, -0.051 ns fast (R16); the post-route stage's second round read +0.048 ns on R15 after its route (R22) | R15; R16; R22 | open |
 | Tile interval, worst-case tiles | <= 3,600 cycles | 3,490 cycles (`FIGURE tile_cycles`, workload, budget and line-pad tiles) | function, 7e3a54b; bench in R12 | met |
 | Grow loop, cross-lane check | <= 7 cycles, 1 cycle | RTL assertions hold in every bench run | function, 7e3a54b | met in simulation |
-| Cells | about 31,000 (size ceiling 93,000) | 134,790 cells, buffers and ties aside | R15, R12 | open |
-| Utilization, outline | 53% at the floorplan, 1.3:1 | 53.0% at the floorplan, 59.9% final; 2926.6 x 2252.9 um core | R15 | met |
-| Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R15, R12 | met |
-| Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 4.019 / 0.908 ns, typical 2.536 / 0.556 ns, fast 1.722 / 0.383 ns (extracted) | R15 | open at slow |
-| Routing, antenna | no marker, no antenna net | routing passes; every connected SRAM pin reached by a wire, the 83 off every Metal2 track among them (`make macro-access`); 3 antenna nets after the ECO's round (R15), 20 without it (R12) | R15, R12 | open |
-| Slew, load, fanout, port buffers | Liberty and SDC limits | fanout met; 33 slow slews, 56 loads, 5 typical slews and 13 fast loads at SRAM pins, 24 unbuffered scan_out ports | R15 | open |
-| LVS, static IR drop | every pin and port on its net; <= 3% per rail | 13 of 13 items; 0.120% VDD, 0.088% VSS | R15, R12 | met |
-| DRC | clean | main decks clean; the kit's extra rules left out, as at a release | R15, R12 | met |
-| Final netlist against RTL | rtl check | 4 of 6 on the layouts (8,733 registers, 89 macro inputs), from one-hot recoding of two state machines; every item passes on the netlist of `synth -nofsm` (a6dabf8), not yet laid out | R15; a6dabf8 | open |
+| Cells | 136,000 planned (size ceiling 204,000) | 135,116 cells, buffers and ties aside (178,530 standard cells before fill) | R16 | met |
+| Utilization, outline | 53% at the floorplan, 1.3:1; die 6.71 to 6.86 mm2 | 53.0% at the floorplan, 59.8% final; core 2,926.08 x 2,252.88 um, die 6,784,077 um2 | R16 | met |
+| Scan chains | <= 700 flops, by location, flushed | 21 clk chains of 559 and 10 of 560 flops, 1 hclk chain of 151; every chain flushed on the final netlist | R16 | met |
+| Insertion delay, skew (clk) | <= 3.0 ns, <= 0.6 ns | slow 3.905 / 0.850 ns, typical 2.451 / 0.510 ns, fast 1.654 / 0.342 ns (extracted, R16); the reworked tree 2.717 / 0.463 ns at the slow corner at global route, not routed (R18) | R16; R18 | open at slow |
+| Routing, antenna | no marker, no antenna net | routing passes; every connected SRAM pin reached by a wire, the 83 off every Metal2 track among them (`make macro-access`); 18 antenna nets after the base flow's round (R16), 3 after the post-route round (R15) | R16; R15 | open |
+| Slew, load, fanout, port buffers | Liberty and SDC limits | R16 base: 2 of 19 items (32 slow slews, 39 loads, 24 SRAM output loads at the typical corner, 10 clock buffers at a fanout of 16); R15 after the post-route repair: 6 of 19 | R16; R15 | open |
+| LVS, static IR drop | every pin and port on its net; <= 3% per rail | 13 of 13 items; 0.116% VDD, 0.083% VSS | R16 | met |
+| DRC | clean | main decks clean; the kit's extra rules left out, as at a release | R16 | met |
+| Final netlist against RTL | rtl check | every item passes on the layout of the `synth -nofsm` netlist (8 of 56,148 compare points on 20,000 random cycles); R15 and R12 failed 4 of 6 from one-hot recoding | R16 | met |
 | Bench, mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | 28 of 30, 16 of 20 control; 99.94% lines, 99.54% branches | function, 7e3a54b; R12 | met |
-| Gate-level bench | every run on both netlists | 24 of 24 | R15, R12 | met |
-| Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R15, R12 | met |
-| Port budgets, clocks, exceptions, power, both modes | limits file | sdc, constrained, exceptions, clocks and power (91.97 mW) pass | R15 | met |
-| Banned cells, buffers | none; ECO change share 8% | 0 banned instances; 31,346 buffers by Liberty function, 23,782 on signal nets (13.26%), 799 of them added by the post-route hold repair; the post-route repair changed 0.87% of the cells | R15 | met |
-| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI (147 of 147 runs); a level two edges behind its toggle, which 0.29 ns of reset skew in the layout rules out, gives 18 false outcomes in 243 runs (`make bridge-race-limit`, listed) | R15 | met |
+| Gate-level bench | every run on both netlists | 24 of 24 | R16 | met |
+| Crossings, structure, equivalence | listed schemes; nothing unlisted; proof | pass | R16 | met |
+| Port budgets, clocks, exceptions, power, both modes | limits file | sdc, constrained, exceptions and power (91.82 mW) pass; clocks fails on 2 register clock pins at 200 ps against 150 ps at the typical corner | R16 | open |
+| Banned cells, buffers | none; ECO change share 8% | 0 banned instances (R16); 31,062 buffers and delay cells by Liberty function (R16); the late release's ECO changed 0.745% of the standard cells in its trial on R15 (R20) | R16; R20 | met |
+| Reset, bridge | no unknown control output; no false transfer | four-state reset simulation passes on the final netlist; bridge reset-race test passes in CI (147 of 147 runs); a level two edges behind its toggle, which 0.29 ns of reset skew in the layout rules out, gives 18 false outcomes in 243 runs (`make bridge-race-limit`, listed) | R16; R15 | met |
 
 ## Surviving mutants
 
@@ -113,19 +115,22 @@ for the early sign-off and the floorplan self-test), CI should take about
 13 minutes, against 25 minutes when the steps ran one after another. The
 whole CI has not yet been timed this way.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off (`signoff run signoff/haiphong_aoi.toml --record`, both
-modes, every corner) and the own checks: clock tree report, scan flush,
-four-state reset simulation, utilization, ECO readiness, access to the SRAM
-pins on the routed database, and the bridge reset-race test with its
-two-edge limit run. Between the flow's end and the sign-off it runs the ECO
-stage (`make eco`: sign-off's extraction of the base layout, repair on it
-and a route of the changed nets), and the sign-off and own checks judge
-its `eco` variant; `FINAL_VARIANT=base` leaves the stage out. The kit's
-extra DRC rules are left out, as a release run leaves them out at this
-size. R12 took about 2 h 45 min to GDS on 10 threads, the ECO stage 1 h
-36 min on 8 threads (R15), and the whole sign-off about 65 to 82 minutes
-at `-j 6`. It is not part of CI.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+post-route repair (`make post-route`: sign-off's extraction of the base
+layout, repair on it, a route of the changed nets, extraction of the result
+and a second repair where it fails), and judges its `postroute` variant,
+the frozen final database, by the whole sign-off (`signoff run
+signoff/haiphong_aoi.toml --record`, both modes, every corner) and the own
+checks: clock tree report, scan flush, four-state reset simulation,
+utilization, ECO readiness, access to the SRAM pins on the routed database,
+and the bridge reset-race test with its two-edge limit run. It then runs
+the late release's ECO on that database and its sign-off (`make
+signoff-eco`, signoff/haiphong_aoi_eco.toml with the release's extraction
+rules, the banned-cell and change-share check and the rules check).
+`FINAL_VARIANT=base` judges the base flow's end instead. The kit's extra
+DRC rules are left out, as a release run leaves them out at this size. R16
+took about 3 h 15 min from global placement to GDS on 10 threads on a
+shared machine, and its whole sign-off about 70 minutes at `-j 6`. It is not part of CI.
 
 `make handoff` writes the views for chip integration to `build/handoff/`:
 the GDS, the netlist with and without supply pins, the abstract LEF, each
@@ -166,27 +171,32 @@ target ends with a check that every view is there and not empty, which
 The open items, with their figures in [runs/](runs/runs.rst) and
 [signoff/pending](signoff/pending), are the following:
 
-- Setup at the slow corner misses by 1.210 ns after the ECO stage (R15).
-  The worst paths start at the bitmap read registers, weak flops with up
-  to 390 fF of wire, which the ECO's `repair_design` left alone. The
-  cloned clock gates' enables follow at -1.1 ns.
-- Hold misses by 0.013 ns at one SRAM data input and by 0.001 ns at one
-  scan input in shift mode (R15).
-- Load and slew limits fail on the bitmap read registers and the plane
-  solver's moment registers, and at SRAM address and data pins at the
-  typical and fast corners. 24 `scan_out` ports share their net with
-  functional loads; d916d7b and 11604c1 buffer them in the ECO, not yet
-  run.
-- The slow corner's clock insertion delay (4.02 ns) and skew (0.91 ns)
-  are over their limits. A reworked tree (gate clones that drive their
-  sinks directly, fewer balancing delay buffers) read 3.23 / 0.62 ns at
-  global route on R13's placement; it has not been routed or merged.
-- 3 nets keep antenna violations after the ECO's round (R15).
-- The rtl check fails on the layouts because synthesis recoded two state
-  machines to one-hot; `synth -nofsm` (a6dabf8) clears it on the
-  synthesized netlist, and no layout has been built with it yet.
-- The block is at 134,790 cells against the size ceiling of 93,000.
-- The ECO readiness check finds a setup WNS of -1.502 ns with the late
-  release's wire load (R15).
-- No whole pass has run with setup repair at placement (R13), the
-  current ECO stage and `synth -nofsm` together.
+- Setup at the slow corner misses by 2.535 ns on R16's base database and
+  by 1.210 ns after the post-route repair on R12's layout (R15). The worst
+  paths are weak drivers on long nets (the plane solver's
+  `u_weight_multiplier.product`, the bitmap read registers) and the cloned
+  clock gates' enables. The post-route stage now resizes or buffers every
+  driver over a limit on the extracted nets; on R16 it reached -0.689 ns
+  of its own before its first route and -1.446 ns (TNS -159.8 ns) on the
+  extraction of its routed result, equal in method to sign-off's. Its
+  second round had not ended when these results were written.
+- Hold misses by 0.107 ns at SRAM data inputs on R16's base database and
+  by 0.013 ns after the post-route repair (R15). The post-route stage now
+  extracts its routed result and repairs hold once more; on R15 that round
+  left +0.048 ns in both modes (R22), and on R16 the first round's route
+  read +0.021 ns in both modes, neither judged by sign-off.
+- Slew, load and fanout limits: 17 of 19 items fail on R16's base
+  database and 13 of 19 after R15's post-route repair.
+- Two register clock pins slew 200 ps at the typical corner against 150 ps
+  on R16 (sign-off's clocks check).
+- The slow corner's clock insertion delay (3.905 ns) and skew (0.850 ns)
+  on R16 are over their limits. The reworked tree meets them at global
+  route (R18) and has not been routed.
+- 18 antenna nets after the base flow's round (R16), 3 after the
+  post-route round (R15); the post-route stage now repeats its rounds up to
+  three times.
+- The late release's wire load leaves setup at -2.316 ns on R16's base
+  database (-1.502 ns after R15's post-route repair). The late release's
+  ECO was tried on R15 (R20) without a whole sign-off.
+- No post-route database of the current netlist exists, so neither the
+  frozen final database nor the ECO database has been signed off.
