@@ -144,11 +144,16 @@ proc place_column {macros north_bank south_bank side packing} {
                           [expr {$packing eq "packed" ? "bay" : "mouth"}]]
 }
 
+# Both columns are packed. The east column had shared its spare height, and
+# the plane solver then filled the channels on both sides of u_record_hi:
+# R16's worst path crossed that macro four times, each net round its open
+# end (267 to 324 fF extracted at sign-off, against about 50 fF that a
+# straight wire over the gap would carry).
 set channels {}
 place_column [list [find_macro *u_seed_queue*] [find_macro *u_visit_even*] [find_macro *u_visit_odd*]] \
     $tile0_even $tile0_odd west packed
 place_column [list [find_macro *u_record_lo*] [find_macro *u_record_hi*] [find_macro *u_descriptors*]] \
-    $tile1_even $tile1_odd east shared
+    $tile1_even $tile1_odd east packed
 
 # ---- Channel mouths ---------------------------------------------------------
 

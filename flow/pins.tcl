@@ -35,9 +35,10 @@ set_io_pin_constraint -region [region top $north_gap_x0 $north_gap_x1] \
 
 # ---- Verdict stream ---------------------------------------------------------
 
-# East, in the channel under the records, beside the solver and pad test.
-set verdict_y0 [expr {[lindex [macro_box *u_descriptors*] 3] + $halo}]
-set verdict_y1 [expr {[lindex [macro_box *u_record_hi*] 1] - $halo}]
+# East, in the bay under the east column, beside the solver and pad test.
+# The channels between the column's macros are closed to placement.
+set verdict_y0 [expr {[lindex [macro_box *u_tile1_odd*] 3] + $halo}]
+set verdict_y1 [expr {[lindex [macro_box *u_descriptors*] 1] - $halo}]
 set_io_pin_constraint -region [region right $verdict_y0 $verdict_y1] \
     -pin_names [get_ports {m_axis_*}]
 
