@@ -524,17 +524,42 @@ proc worst_setup {} {
     return $worst
 }
 
-# Setup is repaired again in the same round where the extraction shows it
-# failing, since the first repair judged its new nets on the estimate.
-set routed_setup [worst_setup]
-if {[worst_hold] < 0.02 || $routed_setup < 0.0} {
+# Setup and hold are repaired again on each extraction that shows them
+# failing, since each repair judges its new nets on the estimate (R16: -0.689
+# ns estimated, -1.446 ns extracted after the first route). A round repairs,
+# routes the changed nets and extracts again. The rounds stop when both are
+# met, after POST_ROUTE_ROUNDS rounds (3 unless set), or when a round gained
+# less than 0.02 ns of setup while hold was met, since the next one would
+# cost another route for less.
+set max_rounds [expr {[info exists ::env(POST_ROUTE_ROUNDS)] ? $::env(POST_ROUTE_ROUNDS) : 3}]
+set round 0
+set previous_setup ""
+while {1} {
+    set routed_setup [worst_setup]
+    set routed_hold  [worst_hold]
+    if {$routed_hold >= 0.02 && $routed_setup >= 0.0} {
+        puts "POST-ROUTE setup and hold met on the routed result after $round extracted rounds"
+        break
+    }
+    if {$round >= $max_rounds} {
+        puts [format "POST-ROUTE stopped after %d extracted rounds: setup %.3f ns, hold %.3f ns" \
+                  $round $routed_setup $routed_hold]
+        break
+    }
+    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_setup - $previous_setup < 0.02} {
+        puts [format "POST-ROUTE stopped, not converging: setup %.3f ns after %.3f ns a round earlier" \
+                  $routed_setup $previous_setup]
+        break
+    }
+    set previous_setup $routed_setup
+    incr round
     snapshot
     global_route -start_incremental
     if {$routed_setup < 0.0} {
         pr_mode func
         repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
         unset_case_analysis $test_pins
-        pr_figures repair_setup_routed
+        pr_figures repair_setup_routed_$round
     }
     set_clock_uncertainty -hold 0.05 $macro_clocks
     foreach mode {func shift} {
@@ -543,12 +568,10 @@ if {[worst_hold] < 0.02 || $routed_setup < 0.0} {
     }
     unset_case_analysis $test_pins
     unset_clock_uncertainty -hold $macro_clocks
-    pr_figures repair_hold_routed
-    set changed [legalize_changed second]
+    pr_figures repair_hold_routed_$round
+    set changed [legalize_changed round_$round]
     route_changed $changed
-    extract_routed rerouted
-} else {
-    puts "POST-ROUTE setup and hold met on the routed result, no second round"
+    extract_routed rerouted_$round
 }
 
 # ---- 8. Antennas --------------------------------------------------------------
