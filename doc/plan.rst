@@ -711,11 +711,11 @@ the east, and the macros are placed along that flow.
      - R0, pins down
      - the grow memories sit beside the lanes
    * - East column
-     - ``u_record_lo``, ``u_record_hi``, ``u_descriptors``, spread over
-       the column
+     - ``u_record_lo``, ``u_record_hi``, ``u_descriptors``, packed under
+       the north row
      - R0, pins down
-     - records between the moment units and the solver, descriptors near
-       the AHB pins at the southeast
+     - records between the moment units and the solver, descriptors above
+       the bay that holds the solver and pad test
    * - Centre
      - no macro
      -
@@ -740,7 +740,7 @@ pitch of Metal2 and Metal4. A channel below a macro is given 0.48 um of
 height for each pin that escapes into it, and at least 40 um, which gives
 about 95 horizontal Metal3 tracks at 0.42 um.
 
-The west column is packed. Its macros are stacked down from the north row,
+Both columns are packed. Their macros are stacked down from the north row,
 each channel as tall as its pins need and at least 80 um, and the height
 left over forms one bay above the south row, open to the centre along its
 whole height. The two channels between column macros are closed to
@@ -760,10 +760,16 @@ Seed queue to ``u_visit_even``       60             80.0         two rows
 ``u_visit_odd`` to south row         87 + 141       1,121.4      open bay
 ===================================  =============  ===========  ==========
 
-The east column shares its spare height among its channels in proportion
-to need. Soft blockages keep global placement out of the last 60 um of each
-east channel and of the west column's top channel, where the buses turn
-toward the centre.
+The east column is packed in the same way, with channels of 80 um and a
+bay of 1,071.9 um above the south row (``flow/macros.tcl``, FLW-0912). Up to
+R22 it shared its spare height among its channels in proportion to need,
+and the plane solver filled the channels on both sides of ``u_record_hi``.
+R16's worst setup path crossed that macro four times, each net round its
+open end: 267 to 324 fF a net at sign-off, for cells about 270 um apart
+in y. The verdict-stream pins moved with it from the channel under the
+records to the east edge of the bay. Soft blockages keep global placement
+out of the last 60 um of the top channel of each column, where the buses
+turn toward the centre.
 
 Before global route the flow replaces the platform's tracks on Metal1 to
 Metal5 by tracks on the cells' grid, 0.48 um apart in x and 0.42 um in y

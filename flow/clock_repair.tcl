@@ -14,6 +14,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # this step, so the path comes in as CONSTRAINTS_SDC.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+
+# Each corner's wire capacitance carries sign-off's factor (corner_rc.tcl),
+# as at placement. That file gives clock nets the platform's clock estimate
+# again, so they get Metal4 and Metal5 back here, with each corner's own
+# layer values.
+source [file join [file dirname [info script]] corner_rc.tcl]
+foreach corner [dict keys $corner_cap_factor] {
+    set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
+}
 estimate_parasitics -placement
 
 # ---- Clocked sinks ----------------------------------------------------------

@@ -47,6 +47,12 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# ---- Wire load ----------------------------------------------------------------
+
+# The estimate from the global routes reads each layer's values, which carry
+# sign-off's factor of each corner here as at placement and after the tree.
+source [file join [file dirname [info script]] corner_rc.tcl]
+
 # ---- Congestion -------------------------------------------------------------
 
 # The flow's global route step closes its incremental session around power
