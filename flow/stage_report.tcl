@@ -120,8 +120,41 @@ proc report_stage {stage} {
     puts $report $line
     utl::info FLW 942 $line
 
-    puts $report "\nWorst setup paths, slow corner"
+    # ---- Each sign-off mode ---------------------------------------------------
+
+    # The lines above time the flow's constraints, which leave scan_en and
+    # test_mode free, so paths from them into the clock gates lead the setup
+    # figures there (R17). Sign-off holds both low in the functional mode and
+    # high in shift, and so do the lines below.
+    set test_pins [get_ports {scan_en test_mode}]
+    foreach {mode value} {func 0 shift 1} {
+        set_case_analysis $value $test_pins
+        foreach corner $::env(CORNERS) {
+            set scene [sta::find_scene $corner]
+            set line [format "%-8s %-5s %-5s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %9.3f ns" \
+                $stage $mode $corner \
+                [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+                [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+            puts $report $line
+            utl::info FLW 943 $line
+        }
+        unset_case_analysis $test_pins
+    }
+
+    puts $report "\nWorst setup paths, slow corner, flow constraints"
     close $report
     report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
         -format summary >> $::env(REPORTS_DIR)/${stage}_stage.rpt
+
+    set_case_analysis 0 $test_pins
+    set report [open $::env(REPORTS_DIR)/${stage}_stage.rpt a]
+    puts $report "\nWorst setup paths, slow corner, functional mode"
+    close $report
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -format summary >> $::env(REPORTS_DIR)/${stage}_stage.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 1 -sort_by_slack \
+        -fields {cap slew fanout} -digits 3 >> $::env(REPORTS_DIR)/${stage}_stage.rpt
+    unset_case_analysis $test_pins
 }
