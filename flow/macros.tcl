@@ -136,12 +136,12 @@ proc place_column {macros north_bank south_bank side packing} {
         set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
         place $inst $x $y R0
         set kind [expr {$packing eq "packed" && $above ne $north_bank ? "closed" : "mouth"}]
-        lappend channels [list $side $width [expr {$y + $height}] $top $kind]
+        lappend channels [list $side $width [expr {$y + $height}] $top $kind $above]
         set top   $y
         set above $inst
     }
     lappend channels [list $side $width [expr {$core_y0 + $tile_height}] $top \
-                          [expr {$packing eq "packed" ? "bay" : "mouth"}]]
+                          [expr {$packing eq "packed" ? "bay" : "mouth"}] $above]
 }
 
 # Both columns are packed. The east column had shared its spare height, and
@@ -164,12 +164,46 @@ place_column [list [find_macro *u_record_lo*] [find_macro *u_record_hi*] [find_m
 # A channel between two column macros is closed by a hard blockage instead,
 # over its whole length. Logic placed there was clocked and buffered from the
 # far side of a macro, and nets across a macro have no tracks but the Metal5
-# ones, so the west column overflowed. Two rows under the pins stay open for
-# the tie cells and pin buffers of the macro above, which otherwise land
-# across that macro. The bay at the foot of a packed column is open along
-# its whole height and gets no blockage.
+# ones, so the west column overflowed. Rows under the pins stay open for
+# the interface cells of the macro above, which otherwise land across that
+# macro. The bay at the foot of a packed column is open along its whole
+# height and gets no blockage.
+#
+# The rows left open under the pins of the macro above a closed channel
+# hold its interface cells: the tie cells of its unused pins and the
+# capture registers that its outputs drive (capture_place.tcl). They are
+# given half the rows' length, and at least two rows. Two rows held
+# u_record_lo's 63 capture registers (1,058 um) but not its 255 tie cells
+# (490 um), and the placer put 173 of those above the macro, so that their
+# nets crossed it (R23: 4,510 gcells of global-route overflow, most of them
+# over the east column's macros).
+proc interface_length {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            set master [$other_inst getMaster]
+            if {[string match sg13g2_tie* [$master getName]]
+                || ([$iterm isOutputSignal] && [$master findMTerm CLK] ne "NULL")} {
+                set length [expr {$length + [$master getWidth] / double($dbu)}]
+            }
+        }
+    }
+    return $length
+}
+
+proc open_rows {inst width} {
+    global row_height halo
+    set usable [expr {$width - 2 * $halo}]
+    return [expr {max(2, int(ceil([interface_length $inst] / (0.5 * $usable))))}]
+}
+
 foreach channel $channels {
-    lassign $channel side width bottom top kind
+    lassign $channel side width bottom top kind above
     if {$kind eq "bay"} {
         utl::info FLW 912 [format "%s bay %.1f to %.1f um, %.1f um tall" $side $bottom $top [expr {$top - $bottom}]]
         continue
@@ -177,7 +211,10 @@ foreach channel $channels {
     set y0 [expr {$bottom + $halo}]
     set y1 [expr {$top - $halo}]
     if {$kind eq "closed"} {
-        set y1 [expr {$core_y0 + $row_height * (floor(($y1 - $core_y0) / $row_height) - 2)}]
+        set rows [open_rows $above $width]
+        set y1 [expr {$core_y0 + $row_height * (floor(($y1 - $core_y0) / $row_height) - $rows)}]
+        utl::info FLW 913 [format "%s: %d rows open under its pins for %.0f um of interface cells" \
+            [$above getName] $rows [interface_length $above]]
     }
     if {$side eq "west"} {
         set x1 [expr {$core_x0 + $width}]
