@@ -744,19 +744,22 @@ Both columns are packed. Their macros are stacked down from the north row,
 each channel as tall as its pins need and at least 80 um, and the height
 left over forms one bay above the south row, open to the centre along its
 whole height. The two channels between column macros are closed to
-placement by hard blockages, except for the two rows under the pins, which
-hold the tie cells and pin buffers of the macro above. Logic placed
-further into them was clocked and buffered from the far side of a macro and
-overflowed the global route over it, and 40 um packed channels overflowed
-where their buses leave the column (run R08). The west channels of the
+placement by hard blockages, except for the rows under the pins, which
+hold the tie cells and capture registers of the macro above: as many rows
+as those cells fill at half their length, and at least two (FLW-0913).
+Logic placed further into them was clocked and buffered from the far side
+of a macro and overflowed the global route over it, and 40 um packed
+channels overflowed where their buses leave the column (run R08). Two open
+rows left 173 of ``u_record_lo``'s 255 tie cells above that macro, with
+4,510 gcells of global-route overflow (R23). The west channels of the
 current outline are given in the following table.
 
 ===================================  =============  ===========  ==========
 West channel                         Escaping pins  Height (um)  Placement
 ===================================  =============  ===========  ==========
 ``u_tile0_even`` to seed queue       141            80.0         soft mouth
-Seed queue to ``u_visit_even``       60             80.0         two rows
-``u_visit_even`` to ``u_visit_odd``  87             80.0         two rows
+Seed queue to ``u_visit_even``       60             80.0         five rows
+``u_visit_even`` to ``u_visit_odd``  87             80.0         three rows
 ``u_visit_odd`` to south row         87 + 141       1,121.4      open bay
 ===================================  =============  ===========  ==========
 

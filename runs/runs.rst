@@ -57,4 +57,7 @@ R18    fd14333   4      global rt.  -1.518    -282.9     40 ends              0 
 R20    aeb5d80   4      rel. ECO    -1.233    -5.8       0 ends, 93 bufs      --        0      --
 R21    99447a1   4      post-route  -0.813    -3.2       0 ends, 73 bufs      --        --     --
 R22    2316793   4      post-route  -1.210    -85.4      0 ends, 19 cells     --        --     --
+R23    d9e9763   4      placement   -0.126    -0.4       --                   --        --     --
+R23    52518bd   4      clock tree  -0.474    -88.6      0 ends               --        --     --
+R23    52518bd   4      global rt.  -1.427    -484.6     -0.306 ns            4,510     --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
