@@ -156,5 +156,12 @@ proc report_stage {stage} {
         -sort_by_slack -format summary >> $::env(REPORTS_DIR)/${stage}_stage.rpt
     report_checks -path_delay max -scenes slow -group_path_count 1 -sort_by_slack \
         -fields {cap slew fanout} -digits 3 >> $::env(REPORTS_DIR)/${stage}_stage.rpt
+    foreach corner $::env(CORNERS) {
+        set report [open $::env(REPORTS_DIR)/${stage}_stage.rpt a]
+        puts $report "\nWorst hold paths, $corner corner, functional mode"
+        close $report
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+            -sort_by_slack -format summary >> $::env(REPORTS_DIR)/${stage}_stage.rpt
+    }
     unset_case_analysis $test_pins
 }
