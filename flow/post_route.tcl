@@ -36,7 +36,56 @@ foreach file [dict values $spef_files] {
 }
 
 file mkdir $::env(POST_ROUTE_RESULTS)
-load_design 6_final.odb 6_final.sdc
+
+# ---- Checkpoint ----------------------------------------------------------------
+
+# Each extracted round leaves its routed database, its SPEF files and a
+# state file. A run that finds them, made from the same base database,
+# parasitics and script, goes on from the last finished round instead of
+# starting again, since a round takes about an hour at this size and a
+# stopped session would otherwise lose every round before it.
+set routed_odb  $::env(POST_ROUTE_RESULTS)/post_route_routed.odb
+set routed_spef $::env(POST_ROUTE_RESULTS)/post_route_routed.spef
+set state_file  $::env(POST_ROUTE_RESULTS)/post_route_state.tcl
+proc file_digest {path} {
+    return [lindex [exec md5sum $path] 0]
+}
+set checkpoint_key [list [file_digest $::env(RESULTS_DIR)/6_final.odb] \
+                        [file_digest [dict get $spef_files slow]] \
+                        [file_digest [info script]] \
+                        [file_digest [file join [file dirname [info script]] route_setup.tcl]]]
+set resume 0
+if {[file isfile $state_file]} {
+    source $state_file
+    set resume_files [list $routed_odb $routed_spef \
+                          [file rootname $routed_spef]_slow.spef [file rootname $routed_spef]_fast.spef]
+    set present 1
+    foreach file $resume_files {
+        if {![file isfile $file]} { set present 0 }
+    }
+    if {$state_key eq $checkpoint_key && $present} {
+        set resume 1
+        puts "POST-ROUTE resuming after extracted round $state_round ($state_file)"
+    } else {
+        puts "POST-ROUTE checkpoint not used: its inputs differ or its files are missing"
+    }
+}
+proc write_state {round previous_setup} {
+    set file [open $::state_file w]
+    puts $file [list set state_key $::checkpoint_key]
+    puts $file [list set state_round $round]
+    puts $file [list set state_previous_setup $previous_setup]
+    close $file
+}
+if {!$resume} {
+    file delete -force $state_file
+}
+
+if {$resume} {
+    load_design [file join .. [file tail $::env(POST_ROUTE_RESULTS)] post_route_routed.odb] 6_final.sdc
+} else {
+    load_design 6_final.odb 6_final.sdc
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 # Fillers go first, since removing them after the estimate leaves the
@@ -54,7 +103,9 @@ proc load_parasitics {} {
         read_spef -corner $corner $file
     }
 }
-load_parasitics
+if {!$resume} {
+    load_parasitics
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set test_pins [get_ports {scan_en test_mode}]
@@ -78,7 +129,9 @@ proc pr_figures {label} {
               $label $wns $tns $hold $hold_shift]
 }
 
-pr_figures start
+if {!$resume} {
+    pr_figures start
+}
 
 # ---- Snapshot and global routes -----------------------------------------------
 
@@ -119,6 +172,12 @@ source [file join [file dirname [info script]] stage_report.tcl]
 set buffers_before [buffer_counts $block]
 
 source [file join [file dirname [info script]] route_setup.tcl]
+
+# SRAM clock pins, which the hold repairs guard.
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *_CLK"]
+
+# The first round (sections 1 to 6) runs unless a checkpoint is resumed.
+if {!$resume} {
 global_route -start_incremental
 
 # ---- 1. Drivers over their limits --------------------------------------------
@@ -350,7 +409,6 @@ pr_figures repair_setup
 # SRAM clock pins get 0.1 ns more hold uncertainty during the repair alone.
 # Their clock nets are long, and the estimate of a new buffer level ahead of
 # them reads low (R14: -0.173 ns at sign-off for +0.050 ns here).
-set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *_CLK"]
 puts "POST-ROUTE hold guard on [llength $macro_clocks] SRAM clock pins"
 set_clock_uncertainty -hold 0.15 $macro_clocks
 foreach mode {func shift} {
@@ -368,6 +426,7 @@ puts "POST-ROUTE after:  [buffer_line $buffers_after]"
 puts [format "POST-ROUTE buffers added: %d on clock nets, %d on signal nets" \
           [expr {[dict get $buffers_after clock] - [dict get $buffers_before clock]}] \
           [expr {[dict get $buffers_after signal] - [dict get $buffers_before signal]}]]
+}
 
 # ---- 5. Legalization of the changed cells -------------------------------------
 
@@ -453,9 +512,11 @@ proc route_changed {changed} {
 set droute_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
                      -output_drc $::env(POST_ROUTE_RESULTS)/post_route_drc.rpt]
 
-set changed [legalize_changed repair]
-write_db $::env(POST_ROUTE_RESULTS)/post_route_placed.odb
-route_changed $changed
+if {!$resume} {
+    set changed [legalize_changed repair]
+    write_db $::env(POST_ROUTE_RESULTS)/post_route_placed.odb
+    route_changed $changed
+}
 
 # ---- 7. Hold on the routed result ----------------------------------------------
 
@@ -472,8 +533,6 @@ route_changed $changed
 # because it rewrites the wires that it reads (a later detailed route then
 # stops on non-orthogonal segments, DRT-1010).
 set rcx_rules   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set routed_odb  $::env(POST_ROUTE_RESULTS)/post_route_routed.odb
-set routed_spef $::env(POST_ROUTE_RESULTS)/post_route_routed.spef
 set rcx_script  $::env(POST_ROUTE_RESULTS)/post_route_extract.tcl
 
 set script [open $rcx_script w]
@@ -488,6 +547,8 @@ close $script
 
 proc extract_routed {label} {
     global routed_odb routed_spef rcx_script
+    # The checkpoint is void until this extraction has ended.
+    file delete -force $::state_file
     write_db $routed_odb
     file delete -force $routed_spef
     exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $rcx_script >@ stdout 2>@ stderr
@@ -495,17 +556,29 @@ proc extract_routed {label} {
         puts "FAIL: extraction of $routed_odb wrote no SPEF"
         exit 1
     }
-    estimate_parasitics -placement
     dict for {corner factor} $::corner_cap_factor {
         set corner_spef [file rootname $routed_spef]_$corner.spef
         exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $factor PF/" $routed_spef > $corner_spef
-        read_spef -corner $corner $corner_spef
+    }
+    read_routed $label
+}
+
+proc read_routed {label} {
+    global routed_spef
+    estimate_parasitics -placement
+    dict for {corner factor} $::corner_cap_factor {
+        read_spef -corner $corner [file rootname $routed_spef]_$corner.spef
     }
     read_spef -corner typ $routed_spef
     pr_figures $label
 }
 
-extract_routed routed
+if {$resume} {
+    read_routed resumed
+} else {
+    extract_routed routed
+    write_state 0 ""
+}
 
 proc worst_hold {} {
     set worst 1e9
@@ -534,6 +607,10 @@ proc worst_setup {} {
 set max_rounds [expr {[info exists ::env(POST_ROUTE_ROUNDS)] ? $::env(POST_ROUTE_ROUNDS) : 3}]
 set round 0
 set previous_setup ""
+if {$resume} {
+    set round $state_round
+    set previous_setup $state_previous_setup
+}
 while {1} {
     set routed_setup [worst_setup]
     set routed_hold  [worst_hold]
@@ -572,6 +649,7 @@ while {1} {
     set changed [legalize_changed round_$round]
     route_changed $changed
     extract_routed rerouted_$round
+    write_state $round $previous_setup
 }
 
 # ---- 8. Antennas --------------------------------------------------------------
