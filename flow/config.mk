@@ -51,6 +51,13 @@ export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
 export PORT_BUFFER_CELL       = sg13g2_buf_2 A X
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export ABC_AREA               = 1
+# The delay target of the Liberty mapping (flow/synth.tcl). At 4,500 ps and
+# below ABC maps every path at its own minimum depth (3,500 gave the same
+# netlist), for 0.05% less cell area than the area script; at 6,500 the
+# accumulators stayed ripple chains. Synthesis-only timing at the slow
+# corner, worst moment unit sum -1.488 -> +0.165 ns, plane solver remainder
+# -3.688 -> -2.148 ns (R26).
+export ABC_MAP_DELAY_PS       = 4500
 export REMOVE_ABC_BUFFERS     = 1
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS   = 8

@@ -15,6 +15,7 @@ synth -top $::env(DESIGN_NAME) -run fine:
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
+source [file dirname $::env(SYNTH_SCRIPT)]/abc_map.tcl
 abc {*}$abc_args
 opt_clean -purge
 flatten

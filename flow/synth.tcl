@@ -41,6 +41,7 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+source [file dirname $::env(SYNTH_SCRIPT)]/abc_map.tcl
 abc {*}$abc_args
 splitnets
 opt_clean -purge
