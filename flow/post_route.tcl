@@ -452,11 +452,26 @@ proc legalize_changed {label} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # A changed cell that was FIRM (a capture register held at its SRAM
+    # pins, flow/capture_place.tcl) may move while it is legalized and is
+    # FIRM again afterwards. Resized in place and left FIRM, it overlapped
+    # its neighbour and stopped the stage (R25, DPL-0033).
+    set firm {}
+    foreach inst $changed {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend firm $inst
+        }
+    }
+    puts "POST-ROUTE $label: [llength $firm] changed FIRM cells legalized with the new ones"
     detailed_placement
     foreach inst $kept state $status {
         $inst setPlacementStatus $state
     }
-    check_placement
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
+    }
+    check_placement -verbose
 
     # A locked cell does not move, but any cell whose origin changed counts
     # as changed too.
