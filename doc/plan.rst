@@ -1039,6 +1039,27 @@ and in R03 1,251 against 3,873 instances that carried the hold repair's
 names. The stage therefore counts the buffers by function before and after
 its repair.
 
+5.9 Logic mapping
+-----------------
+
+The logic depth of a path is set at synthesis; the repairs of section 5.8
+resize and buffer, and cannot shorten a chain of gates. The Liberty
+mapping therefore maps for delay against a target and recovers area only
+off the critical paths (``flow/abc_map.tcl``): ``map -D`` with the target,
+then buffering and sizing against it. The target is 4,500 ps in ABC's own
+delay model. Below about that value ABC maps every path at its own minimum
+depth (3,500 ps gives the same netlist), and the cell area is that of an
+area-only mapping within 0.1%.
+
+The platform's area script, which the flow used up to R25, takes no
+target: Yosys passes the clock period only into its own scripts. Its area
+recovery mapped the 28-bit accumulators of the moment units as ripple
+chains of 44 drive-1 cells, the worst paths at global route in R23 and
+R25 (-1.294 ns). With the target (R26) those paths left the worst ones,
+and the worst paths at global route are the plane solver's increment after
+the moment difference (-1.339 ns) and its divider steps (section 3.5), and
+the refine scanner's residual; their depth is in the RTL.
+
 
 6. Resets and modes
 ===================

@@ -13,6 +13,9 @@ mode, with ``scan_en`` and ``test_mode`` held low as sign-off holds them.
 Area is the design area (cells and macros) that
 the flow reports. Overflow is the global placer's routing estimate up to
 R02 and the global router's from R03 on. A dash marks a figure the run did not produce.
+From R23 on, a hold figure names its corner. R27's commit (``31fafcd*``) is
+31fafcd with ``-noabc`` on the fine synthesis passes, a trial that is not on
+main (runs/r25_pass.rst).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -59,5 +62,15 @@ R21    99447a1   4      post-route  -0.813    -3.2       0 ends, 73 bufs      --
 R22    2316793   4      post-route  -1.210    -85.4      0 ends, 19 cells     --        --     --
 R23    d9e9763   4      placement   -0.126    -0.4       --                   --        --     --
 R23    52518bd   4      clock tree  -0.474    -88.6      0 ends               --        --     --
-R23    52518bd   4      global rt.  -1.427    -484.6     -0.306 ns            4,510     --     --
+R23    52518bd   4      global rt.  -1.427    -484.6     -0.306 slow          4,510     --     --
+R25    31fafcd   4      placement   -0.001    --         --                   --        --     --
+R25    31fafcd   4      clock tree  -0.331    -47.9      +0.052 slow          --        --     --
+R25    31fafcd   4      global rt.  -1.294    -429.1     -0.195 slow          0         --     --
+R25    31fafcd   4      final rpt.  -0.624    -54.4      -0.263 slow          --        0      --
+R26    4c95242   4      placement   -0.116    --         --                   --        --     --
+R26    4c95242   4      clock tree  -0.435    -63.1      +0.058 slow          --        --     --
+R26    4c95242   4      global rt.  -1.339    -390.5     -0.149 slow          0         --     --
+R27    31fafcd*  4      placement   -0.125    --         --                   --        --     --
+R27    31fafcd*  4      clock tree  -0.332    -46.1      +0.071 slow          --        --     --
+R27    31fafcd*  4      global rt.  -1.140    -472.2     -0.178 slow          0         --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
