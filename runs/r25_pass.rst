@@ -264,7 +264,44 @@ delay target halves the final TNS, keeps the worst slack within 0.07 ns
 and takes 489 cells fewer, so it is taken into the flow (merged on main),
 and R27's ``-noabc`` is not.
 
-6. Post-route repair
-====================
+6. Post-route repair of R25
+===========================
 
-(this section is written from the runs that follow)
+``make post-route NUM_CORES=7`` read sign-off's extraction of R25's base
+database. Its first attempt (31fafcd) stopped after the repair, at the
+legalization of the changed cells::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+   [WARNING DPL-0011] Padding check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had resized two capture registers, which
+``flow/capture_place.tcl`` sets FIRM at their SRAM pins. The stage locked
+only the cells it left alone, but the detailed placer moves no FIRM cell
+either, so a resized register kept its origin and overlapped its
+neighbour. 1541197 lets a changed FIRM cell move while it is legalized
+and sets it FIRM again; the second attempt legalized both with the new
+cells (``POST-ROUTE repair: 2 changed FIRM cells legalized with the new
+ones``). Its figures, the stage's own, are these::
+
+   POST-ROUTE start          setup WNS  -1.182 ns  TNS  -336.3 ns  hold WNS  -0.244 ns (func)  -0.163 ns (shift)
+   POST-ROUTE limits: 35 pins over a limit on the extracted nets, 3 drivers resized
+   POST-ROUTE scan inputs: 32 port buffers added
+   POST-ROUTE scan outputs: 27 port buffers added
+   POST-ROUTE limits: 23 buffers, 0 pins left over a limit
+   POST-ROUTE repair_setup   setup WNS  -0.037 ns  TNS    -0.1 ns  (estimate for changed nets)
+   POST-ROUTE repair_hold    hold WNS   0.050 ns (func)   0.050 ns (shift)
+   POST-ROUTE buffers added: 2 on clock nets, 1176 on signal nets
+   POST-ROUTE repair cells: 1571 new, resized or moved, 0 removed, of 178603 before
+   POST-ROUTE nets: 3501 nets routed again
+   POST-ROUTE routed         setup WNS  -0.335 ns  TNS   -19.5 ns  hold WNS   0.005 ns (func)   0.043 ns (shift)
+
+The start line's setup and functional hold equal sign-off's on the same
+parasitics (-1.182 ns, -0.244 ns); its shift hold reads -0.163 ns against
+sign-off's -0.118 ns. The route of the 3,501 changed nets ended with no
+marker. On the extraction of the
+routed result, by the same rules and corner factors as sign-off's, setup
+rose from -1.182 to -0.335 ns and TNS from -336.3 to -19.5 ns, and hold
+from -0.244 to +0.005 ns. Since hold is under the stage's 0.02 ns and
+setup is not met, the stage began its second extracted round.
+

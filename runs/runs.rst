@@ -67,6 +67,8 @@ R25    31fafcd   4      placement   -0.001    --         --                   --
 R25    31fafcd   4      clock tree  -0.331    -47.9      +0.052 slow          --        --     --
 R25    31fafcd   4      global rt.  -1.294    -429.1     -0.195 slow          0         --     --
 R25    31fafcd   4      final rpt.  -0.624    -54.4      -0.263 slow          --        0      --
+R25    31fafcd   4      s-off base  -1.182    -336.3     -0.244 slow          --        0      --
+R25    1541197   4      post-route  -0.335    -19.5      +0.005 func          --        0      --
 R26    4c95242   4      placement   -0.116    --         --                   --        --     --
 R26    4c95242   4      clock tree  -0.435    -63.1      +0.058 slow          --        --     --
 R26    4c95242   4      global rt.  -1.339    -390.5     -0.149 slow          0         --     --
