@@ -50,8 +50,13 @@ set state_file  $::env(POST_ROUTE_RESULTS)/post_route_state.tcl
 proc file_digest {path} {
     return [lindex [exec md5sum $path] 0]
 }
+# A SPEF file carries the time of its extraction (*DATE), so its digest
+# leaves that line out: the same layout extracted again keeps its key.
+proc spef_digest {path} {
+    return [lindex [exec sh -c {grep -v '^\*DATE' "$1" | md5sum} sh $path] 0]
+}
 set checkpoint_key [list [file_digest $::env(RESULTS_DIR)/6_final.odb] \
-                        [file_digest [dict get $spef_files slow]] \
+                        [spef_digest [dict get $spef_files slow]] \
                         [file_digest [info script]] \
                         [file_digest [file join [file dirname [info script]] route_setup.tcl]]]
 set resume 0
