@@ -303,5 +303,53 @@ marker. On the extraction of the
 routed result, by the same rules and corner factors as sign-off's, setup
 rose from -1.182 to -0.335 ns and TNS from -336.3 to -19.5 ns, and hold
 from -0.244 to +0.005 ns. Since hold is under the stage's 0.02 ns and
-setup is not met, the stage began its second extracted round.
+setup is not met, the stage began its second extracted round, and its
+setup repair stopped in the resizer::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver place54888/X
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place54112/X'
+         and net 'net54111' at grid (889200, 1378800): found route to 1 pins, expected 2
+   Error: post_route.tcl, 668 RSZ-0074
+
+No ``postroute`` database was written, so R25 has no frozen final
+database. The round runs in the session that routed the first round's
+nets, whose incremental global router holds routes for those nets only,
+and the resizer's rebuffering then asks it for trees of other nets. The
+first round, which starts from the loaded database, never met the error.
+The stage's checkpoint should let the next round start in a session of
+its own, from the routed database, but ``make post-route`` extracted the
+base database again first (the flow's finish step merges the GDS again,
+and the SPEF rule follows its date), and the new SPEF differed from the
+checkpoint's in its ``*DATE`` line alone, so the checkpoint was void;
+the run was stopped. The checkpoint's digest now leaves that line out
+(the commit after 1541197); the rounds' session and the repeated
+extraction are open.
+
+7. Post-route repair of R26
+===========================
+
+The same stage ran on R26's base database in its own checkout (8b81909,
+4c95242 merged with 1541197), beside R25's. Sign-off's extraction read -1.105 ns (TNS -292.1
+ns) and hold -0.253 ns at its start. The first round changed 1,296 cells
+and routed 2,807 nets again, again with two FIRM capture registers
+legalized with the new cells, and its extraction read setup -1.030 ns
+(TNS -48.1 ns) and hold +0.020 ns (func), +0.027 ns (shift). Its second
+round stopped on the same RSZ-0074 (``place55511/X``, ``net55510``). The
+first round's estimate had read -0.204 ns, against -0.037 ns in R25, so
+the repair left more of R26's paths than of R25's; the paths behind the
+extracted figure were not read before the stop.
+
+8. State after these runs
+=========================
+
+* R25's floorplan routes with no overflow and no marker, and its base
+  database passes 25 sign-off checks, rtl, lvs, drc and ir among them.
+* The delay-targeted mapping (R26) is in the flow; its final report is
+  better than R25's, but its first post-route round left more (-1.030
+  against -0.335 ns on each stage's own extraction).
+* The post-route stage's repeated rounds stop on RSZ-0074 in both runs;
+  until they run, each layout has one extracted round, and no frozen
+  final database exists.
+* The clock tree misses insertion delay and skew at the slow corner on
+  extraction (3.156 / 0.747 ns with the 5% derate).
 

@@ -72,6 +72,8 @@ R25    1541197   4      post-route  -0.335    -19.5      +0.005 func          --
 R26    4c95242   4      placement   -0.116    --         --                   --        --     --
 R26    4c95242   4      clock tree  -0.435    -63.1      +0.058 slow          --        --     --
 R26    4c95242   4      global rt.  -1.339    -390.5     -0.149 slow          0         --     --
+R26    4c95242   4      final rpt.  -0.552    -28.1      -0.267 slow          --        0      --
+R26    8b81909   4      post-route  -1.030    -48.1      +0.020 func          --        0      --
 R27    31fafcd*  4      placement   -0.125    --         --                   --        --     --
 R27    31fafcd*  4      clock tree  -0.332    -46.1      +0.071 slow          --        --     --
 R27    31fafcd*  4      global rt.  -1.140    -472.2     -0.178 slow          0         --     --
