@@ -58,7 +58,8 @@ proc spef_digest {path} {
 set checkpoint_key [list [file_digest $::env(RESULTS_DIR)/6_final.odb] \
                         [spef_digest [dict get $spef_files slow]] \
                         [file_digest [info script]] \
-                        [file_digest [file join [file dirname [info script]] route_setup.tcl]]]
+                        [file_digest [file join [file dirname [info script]] route_setup.tcl]] \
+                        [file_digest [file join [file dirname [info script]] buffer_chains.tcl]]]
 set resume 0
 if {[file isfile $state_file]} {
     source $state_file
@@ -81,6 +82,24 @@ proc write_state {round previous_setup} {
     puts $file [list set state_round $round]
     puts $file [list set state_previous_setup $previous_setup]
     close $file
+}
+
+# Each session ends after one extracted round, and mk/post_route.mk starts
+# the next one, which resumes from the checkpoint. A second round in the
+# session that had routed the first stopped both R25 and R26 in the
+# resizer (RSZ-0074, "Failed to build tree from global routes ... found
+# route to 1 pins, expected 2"), at the first buffer on a net that the
+# previous round's incremental global route had left with a partial tree.
+# The first round starts from a fresh session on the base database and
+# never met it.
+set continue_file $::env(POST_ROUTE_RESULTS)/post_route_continue
+file delete -force $continue_file
+proc end_session {round} {
+    set file [open $::continue_file w]
+    puts $file $round
+    close $file
+    puts "POST-ROUTE session ends after extracted round $round; the next one resumes from the checkpoint"
+    exit 0
 }
 if {!$resume} {
     file delete -force $state_file
@@ -180,6 +199,26 @@ source [file join [file dirname [info script]] route_setup.tcl]
 
 # SRAM clock pins, which the hold repairs guard.
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *_CLK"]
+
+# ---- Setup repair --------------------------------------------------------------
+
+# No buffer removal by the repair: merging two routed nets stops the
+# incremental global router on a pin away from its segments' ends
+# (GRT-0703, R15). No buffering either: on R26 the repair strung 38 of its
+# rebuffer* cells in series on a side path of the plane solver, estimated
+# at -0.204 ns and extracted at -1.030 ns after the route. Runs of them
+# that an earlier stage left are removed first (flow/buffer_chains.tcl),
+# and the repair sizes, swaps pins, clones and splits loads. Slew and load
+# are still buffered, by repair_design and the limit repairs of the first
+# round.
+source [file join [file dirname [info script]] buffer_chains.tcl]
+proc setup_repair {label} {
+    remove_chain_buffers $label
+    pr_mode func
+    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
+    unset_case_analysis $::test_pins
+    pr_figures $label
+}
 
 # The first round (sections 1 to 6) runs unless a checkpoint is resumed.
 if {!$resume} {
@@ -402,12 +441,7 @@ puts "POST-ROUTE limits: $limit_buffers buffers, [dict size [limit_violators]] p
 repair_design
 pr_figures repair_design
 
-# No buffer removal: merging two routed nets stops the incremental global
-# router on a pin away from its segments' ends (GRT-0703, R15).
-pr_mode func
-repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-unset_case_analysis $test_pins
-pr_figures repair_setup
+setup_repair repair_setup
 
 # Hold in each mode in turn. R14 repaired hold with the test pins free,
 # which also buffered paths from the test pins that neither mode times.
@@ -598,6 +632,7 @@ if {$resume} {
 } else {
     extract_routed routed
     write_state 0 ""
+    end_session 0
 }
 
 proc worst_hold {} {
@@ -653,10 +688,7 @@ while {1} {
     snapshot
     global_route -start_incremental
     if {$routed_setup < 0.0} {
-        pr_mode func
-        repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-        unset_case_analysis $test_pins
-        pr_figures repair_setup_routed_$round
+        setup_repair repair_setup_routed_$round
     }
     set_clock_uncertainty -hold 0.05 $macro_clocks
     foreach mode {func shift} {
@@ -670,6 +702,7 @@ while {1} {
     route_changed $changed
     extract_routed rerouted_$round
     write_state $round $previous_setup
+    end_session $round
 }
 
 # ---- 8. Antennas --------------------------------------------------------------
