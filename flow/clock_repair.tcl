@@ -509,10 +509,18 @@ foreach inst [$block getInsts] {
 # there, because with scan_en free its paths into the gates' SCE pins took
 # the first moves (-4.70 ns at clock_gate_region_369/SCE). Hold repair
 # keeps them free, so that the shift paths are repaired too.
+# Runs of rebuffer* cells in series are removed after the setup repair and
+# the paths they leave are sized without buffering (flow/buffer_chains.tcl).
+source [file join [file dirname [info script]] buffer_chains.tcl]
 estimate_parasitics -placement
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 repair_timing_helper -setup -max_iterations 300 -skip_last_gasp
+if {[remove_chain_buffers clock_tree]} {
+    estimate_parasitics -placement
+    repair_timing_helper -setup -max_iterations 300 -skip_last_gasp -skip_buffering
+    remove_chain_buffers clock_tree_sized
+}
 unset_case_analysis $test_pins
 repair_timing_helper -hold
 detailed_placement

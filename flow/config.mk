@@ -164,7 +164,7 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/macros.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_SCRIPTS)/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/capture_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_opt.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_repair.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_opt.tcl $(FLOW_SCRIPTS)/buffer_chains.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_repair.tcl $(FLOW_SCRIPTS)/buffer_chains.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/route_report.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(FLOW_SCRIPTS)/route.mk
