@@ -206,14 +206,17 @@ set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG1
 # incremental global router on a pin away from its segments' ends
 # (GRT-0703, R15). No buffering either: on R26 the repair strung 38 of its
 # rebuffer* cells in series on a side path of the plane solver, estimated
-# at -0.204 ns and extracted at -1.030 ns after the route. Runs of them
-# that an earlier stage left are removed first (flow/buffer_chains.tcl),
-# and the repair sizes, swaps pins, clones and splits loads. Slew and load
-# are still buffered, by repair_design and the limit repairs of the first
-# round.
+# at -0.204 ns and extracted at -1.030 ns after the route. The repair sizes,
+# swaps pins, clones and splits loads. Slew and load are still buffered, by
+# repair_design and the limit repairs of the first round. Runs of rebuffer
+# cells that the placement or the tree's repair left are counted here but
+# stay: removing them on the routed database stopped the incremental global
+# router with GRT-0703 as well (R28). Those stages remove their own
+# (flow/buffer_chains.tcl).
 source [file join [file dirname [info script]] buffer_chains.tcl]
 proc setup_repair {label} {
-    remove_chain_buffers $label
+    set runs [buffer_chain_runs $::block rebuffer 4]
+    puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
     pr_mode func
     repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
     unset_case_analysis $::test_pins
