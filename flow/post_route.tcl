@@ -404,6 +404,13 @@ foreach port [get_ports scan_out*] {
     [$inst findITerm A] connect $net
     $bterm connect $outnet
     [$inst findITerm X] connect $outnet
+    # The port's old net keeps its name, which may be the port's own
+    # (scan_out[12]); the Verilog netlist then names the buffer's input and
+    # the port alike and shorts them. R28's sign-off read two loops and two
+    # fighting drivers there, and 1,243 registers' next states differed.
+    if {[$net getName] eq $name} {
+        $net rename ${bufname}_in_net
+    }
     set box [$bterm getBBox]
     $inst setLocation [$box xCenter] [$box yCenter]
     $inst setPlacementStatus PLACED
