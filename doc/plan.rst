@@ -973,20 +973,42 @@ with them free).
 =====================  =====================================  ==========================================
 Point                  Script                                 Repair and parasitics
 =====================  =====================================  ==========================================
-Placement              ``flow/place_opt.tcl``                 setup, every failing endpoint; wires
-                                                              estimated from placement
+Placement              ``flow/place_opt.tcl``                 setup, every failing endpoint, then runs
+                                                              of buffers in series removed and setup
+                                                              again without buffering; wires estimated
+                                                              from placement
 Clock tree             ``flow/clock_repair.tcl``              setup on the worst tenth of the failing
-                                                              endpoints, then hold with a margin of
-                                                              0.05 ns; wires estimated from placement
+                                                              endpoints, runs removed as at placement,
+                                                              then hold with a margin of 0.05 ns;
+                                                              wires estimated from placement
 Global route           none                                   left out (``SKIP_INCREMENTAL_REPAIR``)
 Routed database        ``flow/post_route.tcl``,               clock nets over fanout 8, scan port
                        ``make post-route``                    buffers, slew, load and fanout,
-                                                              setup without buffer removal, then hold
-                                                              with a margin of 0.05 ns and 0.1 ns more
-                                                              at SRAM clock pins; sign-off's extracted
-                                                              parasitics, placement estimates for the
-                                                              nets that the repair changes
+                                                              setup without buffer removal and without
+                                                              buffering, then hold with a margin of
+                                                              0.05 ns and 0.1 ns more at SRAM clock
+                                                              pins; sign-off's extracted parasitics,
+                                                              placement estimates for the nets that
+                                                              the repair changes
 =====================  =====================================  ==========================================
+
+The resizer's setup repair strings runs of its ``rebuffer*`` cells in
+series, each driving only the next and all within a few microns. R26's
+placement repair left seven such runs, the longest of 35 cells, on side
+paths of the plane solver, where each run adds about 4 ns once the paths
+are routed. On R26's final database five runs of 19 to 35 cells lay on paths
+of -0.334 to -0.007 ns at sign-off's extraction, and the post-route repair
+strung another 38 on the path that then read -1.030 ns
+(``u_plane_solver.s4_remainder_c[2]``). ``flow/buffer_chains.tcl`` finds
+each run of at least four single-fanout ``rebuffer*`` cells and removes
+every member within 50 um of the one kept before it, so that a repeater
+far from the previous one stays. The placement and tree repairs then
+repair setup once more without buffering. On R26's placement this took
+the estimate from -0.116 to -0.068 ns, and to -0.030 ns after the second
+repair. On the routed database the post-route repair does not buffer at
+all, and it leaves any run in place, since removing a buffer there merges
+two routed nets and stops the incremental global router (GRT-0703 in R15
+and R28).
 
 The post-route repair reads the base flow's final database and the
 parasitics that sign-off's own extraction gives for it (``signoff run
@@ -994,7 +1016,14 @@ parasitics that sign-off's own extraction gives for it (``signoff run
 It locks every cell that the repair leaves alone, legalizes the new and
 resized cells, removes the wires of every net whose pins or cells changed,
 and routes those nets again by incremental global route and detailed
-route, with one round of antenna repair. Filler cells and supply
+route. Each round is extracted as sign-off extracts it, and a round that
+leaves setup or hold failing is followed by another, up to three. Each
+round runs in an OpenROAD session of its own, resumed from a checkpoint
+(the routed database, its SPEF files and a state file keyed by the content
+of the base database, its parasitics and the scripts): a second round in
+the session of the first stopped R25 and R26 in the resizer (RSZ-0074, a
+tree from global routes that reached one pin of two). The last session
+repairs antennas, at most three times. Filler cells and supply
 connections are then put back, and the flow's final report and stream-out
 make the ``postroute`` variant's ``6_final.*``, the frozen final database.
 The placement estimate of every net is loaded first and the SPEF over it,
@@ -1057,8 +1086,16 @@ recovery mapped the 28-bit accumulators of the moment units as ripple
 chains of 44 drive-1 cells, the worst paths at global route in R23 and
 R25 (-1.294 ns). With the target (R26) those paths left the worst ones,
 and the worst paths at global route are the plane solver's increment after
-the moment difference (-1.339 ns) and its divider steps (section 3.5), and
-the refine scanner's residual; their depth is in the RTL.
+the moment difference (-1.339 ns; R29 -1.603 ns, a 51-bit carry chain of
+drive-1 cells after the adder) and its divider steps (section 3.5), and
+the refine scanner's residual (-1.1 ns in R29). Global route has no
+timing repair (section 5.8), so these paths reach the post-route repair
+with synthesis's drive-1 cells, and its first round sized them: on R29's
+extraction after that round the worst path was a clock gate's enable
+(-0.687 ns). A trial that computed w - o by an adder
+of its own beside w - o - 1 (R30, on a branch) removed the increment from
+the worst paths, but its synthesis mapped the divider step about 40 cells
+deep and read -1.705 ns at global route, so it was not taken.
 
 
 6. Resets and modes
