@@ -126,6 +126,17 @@ proc load_parasitics {} {
     dict for {corner file} $::spef_files {
         read_spef -corner $corner $file
     }
+    set ::parasitics_routed 0
+}
+# The parasitics in use: the base database's, or from the first extracted
+# round on the round's own (load_routed, further below).
+set parasitics_routed 0
+proc reload_parasitics {} {
+    if {$::parasitics_routed} {
+        load_routed
+    } else {
+        load_parasitics
+    }
 }
 if {!$resume} {
     load_parasitics
@@ -200,34 +211,7 @@ source [file join [file dirname [info script]] route_setup.tcl]
 # SRAM clock pins, which the hold repairs guard.
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *_CLK"]
 
-# ---- Setup repair --------------------------------------------------------------
-
-# No buffer removal by the repair: merging two routed nets stops the
-# incremental global router on a pin away from its segments' ends
-# (GRT-0703, R15). No buffering either: on R26 the repair strung 38 of its
-# rebuffer* cells in series on a side path of the plane solver, estimated
-# at -0.204 ns and extracted at -1.030 ns after the route. The repair sizes,
-# swaps pins, clones and splits loads. Slew and load are still buffered, by
-# repair_design and the limit repairs of the first round. Runs of rebuffer
-# cells that the placement or the tree's repair left are counted here but
-# stay: removing them on the routed database stopped the incremental global
-# router with GRT-0703 as well (R28). Those stages remove their own
-# (flow/buffer_chains.tcl).
-source [file join [file dirname [info script]] buffer_chains.tcl]
-proc setup_repair {label} {
-    set runs [buffer_chain_runs $::block rebuffer 4]
-    puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
-    pr_mode func
-    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
-    unset_case_analysis $::test_pins
-    pr_figures $label
-}
-
-# The first round (sections 1 to 6) runs unless a checkpoint is resumed.
-if {!$resume} {
-global_route -start_incremental
-
-# ---- 1. Drivers over their limits --------------------------------------------
+# ---- Slew and load limits -------------------------------------------------------
 
 # repair_design finds the slew and load misses on the extracted nets, but it
 # places its buffers along its own Steiner estimate and resizes a driver only
@@ -235,9 +219,15 @@ global_route -start_incremental
 # extracted at up to six times that estimate (R15: 129 fF estimated and
 # 382 fF extracted at b_rdata[14] on sg13g2_sdfrbpq_1, whose 2.0 ns slew
 # passed), so the repair left them as they were. Every pin over a limit at
-# any corner is therefore mended here on the extracted figures: a signal
-# driver takes the drive of its own family that brings load and slew under
-# 0.9 of their limits, and what stays over gets a buffer further below.
+# any corner is therefore mended on the extracted figures: a signal driver
+# takes the drive of its own family that brings load and slew under 0.9 of
+# their limits, and what stays over gets a buffer. The first round does it
+# on the base database and every later round on the extraction of the
+# previous one, since a round's changed nets can break a limit again (R28:
+# sign-off read 10 slow slews up to 2.69 ns behind _352225_ and two loads up
+# to 340 fF after three rounds, where the first round had left no pin over
+# a limit on its own estimate).
+
 proc limit_violators {} {
     set found {}
     foreach kind {max_capacitance max_slew} {
@@ -286,24 +276,87 @@ proc stronger_drive {master ratio} {
     return ${family}_[lindex $sizes end]
 }
 
-set limit_start [limit_violators]
-set limit_resized 0
-dict for {name ratio} $limit_start {
-    set pin [get_pins $name]
-    if {![signal_pin $pin output]} continue
-    set inst [get_cells -of_objects $pin]
-    set stronger [stronger_drive [get_property $inst ref_name] $ratio]
-    if {$stronger eq ""} continue
-    replace_cell $inst $stronger
-    incr limit_resized
+proc limit_buffer {pin loads} {
+    lassign [[db_pin $pin] getAvgXY] found x y
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set name "postroute_limit_[incr ::limit_buffers]"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
 }
 
-# The resized drivers leave the estimator with nets out of date (EST-0104 at
-# the next buffer), so the parasitics are loaded again.
-if {$limit_resized > 0} {
-    load_parasitics
+# Drivers over a limit take a stronger drive of their family; the
+# parasitics are then loaded again, since the resized drivers leave the
+# estimator with nets out of date (EST-0104 at the next buffer).
+proc resize_limit_drivers {label} {
+    set start [limit_violators]
+    set resized 0
+    dict for {name ratio} $start {
+        set pin [get_pins $name]
+        if {![signal_pin $pin output]} continue
+        set inst [get_cells -of_objects $pin]
+        set stronger [stronger_drive [get_property $inst ref_name] $ratio]
+        if {$stronger eq ""} continue
+        replace_cell $inst $stronger
+        incr resized
+    }
+    if {$resized > 0} {
+        reload_parasitics
+    }
+    puts "POST-ROUTE $label limits: [dict size $start] pins over a limit on the extracted nets, $resized drivers resized"
 }
-puts "POST-ROUTE limits: [dict size $limit_start] pins over a limit on the extracted nets, $limit_resized drivers resized"
+
+# What stays over gets a buffer: at the driver for all its loads, or beside
+# a load pin.
+set limit_buffers 0
+proc buffer_limit_pins {label} {
+    set before $::limit_buffers
+    dict for {name ratio} [limit_violators] {
+        set pin [get_pins $name]
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {![signal_pin $pin output] || [llength $loads] == 0} continue
+        limit_buffer $pin $loads
+    }
+    dict for {name ratio} [limit_violators] {
+        set pin [get_pins $name]
+        if {![signal_pin $pin input]} continue
+        limit_buffer $pin $pin
+    }
+    puts "POST-ROUTE $label limits: [expr {$::limit_buffers - $before}] buffers, [dict size [limit_violators]] pins left over a limit"
+}
+
+# ---- Setup repair --------------------------------------------------------------
+
+# No buffer removal by the repair: merging two routed nets stops the
+# incremental global router on a pin away from its segments' ends
+# (GRT-0703, R15). No buffering either: on R26 the repair strung 38 of its
+# rebuffer* cells in series on a side path of the plane solver, estimated
+# at -0.204 ns and extracted at -1.030 ns after the route. The repair sizes,
+# swaps pins, clones and splits loads. Slew and load are still buffered, by
+# repair_design and the limit repairs of the first round. Runs of rebuffer
+# cells that the placement or the tree's repair left are counted here but
+# stay: removing them on the routed database stopped the incremental global
+# router with GRT-0703 as well (R28). Those stages remove their own
+# (flow/buffer_chains.tcl).
+source [file join [file dirname [info script]] buffer_chains.tcl]
+proc setup_repair {label} {
+    set runs [buffer_chain_runs $::block rebuffer 4]
+    puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
+    pr_mode func
+    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
+    unset_case_analysis $::test_pins
+    pr_figures $label
+}
+
+# The first round (sections 1 to 6) runs unless a checkpoint is resumed.
+if {!$resume} {
+global_route -start_incremental
+
+# ---- 1. Drivers over their limits --------------------------------------------
+
+# Stronger drives first (section "Slew and load limits" above); buffers for
+# what stays over follow the port buffers below.
+resize_limit_drivers repair
 
 # ---- Clock nets over the fanout limit ----------------------------------------
 
@@ -423,28 +476,7 @@ puts "POST-ROUTE scan outputs: $out_buffers port buffers added"
 # A driver without a stronger drive (a macro output, a single-size gate)
 # gets a buffer at its pin for all its loads, and a load pin still over its
 # slew limit (the SRAM inputs at the end of a long wire) a buffer beside it.
-proc limit_buffer {pin loads} {
-    lassign [[db_pin $pin] getAvgXY] found x y
-    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-    set name "postroute_limit_[incr ::limit_buffers]"
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $name -net_name ${name}_net
-}
-
-set limit_buffers 0
-dict for {name ratio} [limit_violators] {
-    set pin [get_pins $name]
-    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    if {![signal_pin $pin output] || [llength $loads] == 0} continue
-    limit_buffer $pin $loads
-}
-dict for {name ratio} [limit_violators] {
-    set pin [get_pins $name]
-    if {![signal_pin $pin input]} continue
-    limit_buffer $pin $pin
-}
-puts "POST-ROUTE limits: $limit_buffers buffers, [dict size [limit_violators]] pins left over a limit"
+buffer_limit_pins repair
 
 # ---- 2. to 4. Repair ----------------------------------------------------------
 
@@ -627,13 +659,17 @@ proc extract_routed {label} {
     read_routed $label
 }
 
-proc read_routed {label} {
+proc load_routed {} {
     global routed_spef
     estimate_parasitics -placement
     dict for {corner factor} $::corner_cap_factor {
         read_spef -corner $corner [file rootname $routed_spef]_$corner.spef
     }
     read_spef -corner typ $routed_spef
+    set ::parasitics_routed 1
+}
+proc read_routed {label} {
+    load_routed
     pr_figures $label
 }
 
@@ -677,10 +713,12 @@ if {$resume} {
     set previous_setup $state_previous_setup
 }
 while {1} {
-    set routed_setup [worst_setup]
-    set routed_hold  [worst_hold]
-    if {$routed_hold >= 0.02 && $routed_setup >= 0.0} {
-        puts "POST-ROUTE setup and hold met on the routed result after $round extracted rounds"
+    set routed_setup  [worst_setup]
+    set routed_hold   [worst_hold]
+    set routed_limits [dict size [limit_violators]]
+    puts "POST-ROUTE extracted round $round: $routed_limits pins over a slew or load limit"
+    if {$routed_hold >= 0.02 && $routed_setup >= 0.0 && $routed_limits == 0} {
+        puts "POST-ROUTE setup, hold and limits met on the routed result after $round extracted rounds"
         break
     }
     if {$round >= $max_rounds} {
@@ -688,7 +726,8 @@ while {1} {
                   $round $routed_setup $routed_hold]
         break
     }
-    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_setup - $previous_setup < 0.02} {
+    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_limits == 0
+        && $routed_setup - $previous_setup < 0.02} {
         puts [format "POST-ROUTE stopped, not converging: setup %.3f ns after %.3f ns a round earlier" \
                   $routed_setup $previous_setup]
         break
@@ -697,6 +736,8 @@ while {1} {
     incr round
     snapshot
     global_route -start_incremental
+    resize_limit_drivers round_$round
+    buffer_limit_pins round_$round
     if {$routed_setup < 0.0} {
         setup_repair repair_setup_routed_$round
     }
@@ -726,6 +767,8 @@ while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
 }
 puts "POST-ROUTE antenna rounds: $antenna_rounds"
+# The diodes and the rerouted nets carry estimates here, not an extraction.
+puts "POST-ROUTE after antennas: [dict size [limit_violators]] pins over a slew or load limit on the last extraction and estimates"
 check_antennas -report_file $::env(POST_ROUTE_RESULTS)/post_route_antennas.log
 
 # ---- 9. Fill and supplies -------------------------------------------------------
