@@ -1017,7 +1017,12 @@ It locks every cell that the repair leaves alone, legalizes the new and
 resized cells, removes the wires of every net whose pins or cells changed,
 and routes those nets again by incremental global route and detailed
 route. Each round is extracted as sign-off extracts it, and a round that
-leaves setup or hold failing is followed by another, up to three. Each
+leaves setup or hold failing, or a pin over a slew or load limit, is
+followed by another, up to three. Every round repairs the slew and load
+limits on the previous round's extraction first: R28's sign-off, after
+three rounds that repaired them in the first round alone, read 10 slews
+up to 2.69 ns and two loads over 300 fF on nets that later rounds had
+changed. Each
 round runs in an OpenROAD session of its own, resumed from a checkpoint
 (the routed database, its SPEF files and a state file keyed by the content
 of the base database, its parasitics and the scripts): a second round in
