@@ -15,7 +15,9 @@ the flow reports. Overflow is the global placer's routing estimate up to
 R02 and the global router's from R03 on. A dash marks a figure the run did not produce.
 From R23 on, a hold figure names its corner. R27's commit (``31fafcd*``) is
 31fafcd with ``-noabc`` on the fine synthesis passes, a trial that is not on
-main (runs/r25_pass.rst).
+main (runs/r25_pass.rst). R28's (``f648834*``) is R26's base database with
+the post-route stage of c7f88e0; R30's 91e5f91 is a trial of the plane
+solver's RTL on a branch that is not on main (runs/r28_chains.rst).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -77,4 +79,15 @@ R26    8b81909   4      post-route  -1.030    -48.1      +0.020 func          --
 R27    31fafcd*  4      placement   -0.125    --         --                   --        --     --
 R27    31fafcd*  4      clock tree  -0.332    -46.1      +0.071 slow          --        --     --
 R27    31fafcd*  4      global rt.  -1.140    -472.2     -0.178 slow          0         --     --
+R28    f648834*  4      post-route  -0.893    -6.1       +0.047 func          --        0      --
+R28    f648834*  4      sign-off    -0.893    -6.3       +0.030               --        0      --
+R29    c7f88e0   4      placement   -0.030    -0.031     --                   --        --     --
+R29    c7f88e0   4      clock tree  -0.276    -29.7      +0.052 slow          --        --     --
+R29    c7f88e0   4      global rt.  -1.603    -347.3     -0.190 slow          0         --     --
+R29    c7f88e0   4      final rpt.  -0.454    -34.4      -0.285 slow          --        0      --
+R29    09ea8d7   4      post-route  -0.123    -4.8       +0.046 func          --        0      --
+R29    09ea8d7   4      sign-off    -0.123    -4.6       +0.045               --        0      --
+R30    91e5f91   4      placement   -0.872    -13.6      --                   --        --     --
+R30    91e5f91   4      clock tree  -0.873    -59.7      +0.057 slow          --        --     --
+R30    91e5f91   4      global rt.  -1.705    -499.6     -0.253 slow          0         --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
