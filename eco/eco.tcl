@@ -15,9 +15,14 @@ foreach name {ECO_SPEF_DIR ECO_RESULTS ECO_BANNED ECO_CHANGE_LIMIT LAYER_PARASIT
         exit 1
     }
 }
+# The typical corner is loaded beside the flow's two, as in the post-route
+# stage: its slew limit at the SRAM inputs (0.476 ns) is tighter than the
+# slow corner's (0.595 ns), and sign-off judges every corner.
+set ::env(CORNERS) {slow fast typ}
 set spef_slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 set spef_fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-foreach file [list $spef_slow $spef_fast $::env(ECO_BANNED) $::env(LAYER_PARASITICS_FILE)] {
+set spef_typ  $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
+foreach file [list $spef_slow $spef_fast $spef_typ $::env(ECO_BANNED) $::env(LAYER_PARASITICS_FILE)] {
     if {![file isfile $file]} {
         puts "FAIL: missing $file"
         exit 1
@@ -36,9 +41,11 @@ set db    [ord::get_db]
 # release's extracted parasitics over the estimate, and new or changed nets
 # keep the estimate from the release's layer RC.
 remove_fillers
+
 estimate_parasitics -placement
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
+read_spef -corner typ  $spef_typ
 
 set banned_file [open $::env(ECO_BANNED)]
 set banned [split [string trim [read $banned_file]] "\n"]
@@ -115,6 +122,30 @@ foreach net [$block getNets] {
 }
 
 source [file join [file dirname [file normalize [info script]]] .. flow route_setup.tcl]
+
+# Wire RC of the nets that the ECO makes or changes. route_setup.tcl gives
+# each corner the kit's layer RC with sign-off's corner factor (1.12 slow,
+# 0.88 fast, the C_UNIT of its SPEF), which would replace the release's RC
+# that the flow loaded: R29's first ECO trials estimated their new nets so.
+# The release's layer RC with the same corner factors is set here instead.
+set corner_cap_factor {slow 1.12 fast 0.88}
+set rc_file  [open $::env(LAYER_PARASITICS_FILE)]
+set rc_lines [split [read $rc_file] "\n"]
+close $rc_file
+set scaled_lines 0
+foreach line $rc_lines {
+    if {![regexp {^set_(layer|wire)_rc .*-capacitance\s+(\S+)} $line -> kind capacitance]} continue
+    dict for {corner factor} $corner_cap_factor {
+        eval "[regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]"] -corner $corner"
+    }
+    incr scaled_lines
+}
+if {$scaled_lines < 6} {
+    puts "FAIL: eco.tcl scaled $scaled_lines lines of $::env(LAYER_PARASITICS_FILE)"
+    exit 1
+}
+puts "ECO corner RC: $scaled_lines layer and wire lines of the release scaled by $corner_cap_factor"
+
 global_route -start_incremental
 
 # ---- Banned instances -------------------------------------------------------
@@ -181,11 +212,26 @@ foreach inst $kept {
         $inst setPlacementStatus LOCKED
     }
 }
+# A resized capture register is FIRM (held at its SRAM pins by
+# flow/capture_place.tcl). Left FIRM, it keeps its origin while it grows and
+# overlaps its neighbour: R29's first ECO stopped there on 4 cells
+# (DPL-0033). It is legalized with the new cells and is FIRM again after.
+set firm {}
+foreach inst $changed {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend firm $inst
+    }
+}
+puts "ECO [llength $firm] changed FIRM cells legalized with the new ones"
 detailed_placement
 foreach inst $kept state $status {
     $inst setPlacementStatus $state
 }
-check_placement
+foreach inst $firm {
+    $inst setPlacementStatus FIRM
+}
+check_placement -verbose
 
 foreach inst $kept {
     lassign $before([$inst getName]) master origin orient

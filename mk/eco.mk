@@ -46,6 +46,7 @@ $(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
 	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=postroute -j 1 --out $(ECO_PARASITICS)
 	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	test -s $(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF) eco/eco.tcl flow/route_setup.tcl
 	export ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS)/parasitics) ECO_RESULTS=$(ECO_RESULTS) \
