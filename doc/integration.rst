@@ -6,22 +6,28 @@
 Haiphong-AOI Integration Notes
 ===============================
 
-``haiphong_aoi`` is one flat hard block on IHP SG13G2, about 2.96 x 2.29 mm,
-with ten SRAM macros inside it. It is placed in the chip as a macro, and
-the pin edges below are those of orientation R0. The top times it by its
-Liberty models or, flat, by its netlist and SPEF. The core clock ``clk``
-runs at 115 MHz and the AHB clock ``hclk`` at 60 MHz, asynchronous to it,
-and both carry the tester's 25 MHz clock in scan shift. The ports and their
-behavior are given in *Haiphong-AOI Ports and Registers*, called the
+``haiphong_aoi`` is one flat hard block on IHP SG13G2, 2,961.6 x
+2,290.68 um, with ten SRAM macros inside it. It is placed in the chip as a
+macro, and the pin edges below are those of orientation R0. The top times it
+by its Liberty models or, flat, by its netlist and SPEF. The core clock
+``clk`` runs at 115 MHz and the AHB clock ``hclk`` at 60 MHz, asynchronous
+to it, and both carry the tester's 25 MHz clock in scan shift. The ports and
+their behavior are given in *Haiphong-AOI Ports and Registers*, called the
 interface specification below, and the floorplan, grid and clocking are
 derived in *Haiphong-AOI Specification*.
 
-The block is not signed off. The figures below come from run R15, the
-post-route repair on the database of run R12, whose sign-off ended OPEN
-with setup at the slow corner missing by 1.210 ns and the slow corner's
-clock insertion delay at 4.02 ns against 3.0 ns (R15's run record). The
-release is the late kit release's ECO database (flow variant ``eco``), and
-figures that only its run can give are marked **refresh at release**.
+The block is not signed off. The figures below come from run R29, the
+current layout, and the views from its frozen final database (flow variant
+``postroute``). R29's whole sign-off ended SIGNOFF FAIL with 25 checks
+passed (run record *R28 to R30*, section 4). Two open items concern the
+top. Sign-off's setup at the slow corner misses by 0.123 ns in the
+functional mode, and the block's own clock report gives the slow corner an
+insertion delay of 3.360 ns and a skew of 0.830 ns against 3.0 and 0.6 ns
+(section 3.2). Sign-off's other open items, four slews at SRAM address
+pins and one register clock pin slew, lie inside the block. The release is
+the late kit release's ECO database (flow variant ``eco``), which is not
+signed off, and figures that only its run can give are marked **refresh at
+release**.
 
 
 1. Hand-off views
@@ -30,10 +36,10 @@ figures that only its run can give are marked **refresh at release**.
 ``make handoff`` writes the views of one routed database to
 ``build/handoff/``. ``HANDOFF_VARIANT`` names the flow variant (``eco`` by
 default) and ``HANDOFF_SPEF_DIR`` the folder of sign-off's extraction of that
-same layout. The folder is emptied first, every timing view is written in an
-openroad session of its own with one corner loaded, and a check then fails
-unless each file is present, not empty and of its kind. The views are listed
-below.
+same layout (by default the ECO configuration's). The folder is emptied
+first, every timing view is written in an openroad session of its own with
+one corner loaded, and a check then fails unless each file is present, not
+empty and of its kind. The views are listed below.
 
 ==================================  ===================================================
 File                                Contents
@@ -64,112 +70,134 @@ The models are written from the functional SDC without its
 ``set_driving_cell`` line, because ``write_timing_model`` would otherwise
 count the clock port's driver into every arc. They carry no OCV derate, so
 the top applies its own, as it does to its cells. A model holds setup and
-hold arcs of each input against its clock, clock-to-output arcs and the
-clock tree paths of ``clk`` and ``hclk``. It holds no combinational arc,
-since no path runs from an input to an output. ``scan_en`` and
-``test_mode`` are held at 0 in the functional mode and have no arc,
-``ahb_trans[0]`` is not read and ``m_axis_tdata[15]`` is a constant 0, so
-neither has an arc either.
+hold arcs of each data input against its clock, a setup arc alone for each
+reset input, clock-to-output arcs and the clock tree paths of ``clk`` and
+``hclk``. It holds no combinational arc, since no path runs from an input to
+an output. ``scan_en`` and ``test_mode`` are held at 0 in the functional
+mode and have no arc, ``ahb_trans[0]`` is not read and
+``m_axis_tdata[15]`` is a constant 0, so neither has an arc either. The
+models list ``VDD`` and ``VSS`` as input pins of no capacitance and without
+arcs, not as supply pins.
 
 The arcs count from the block's clock pins and include the block's own
-clock tree. The top times the models with propagated clocks. With an ideal
-clock the timer takes the block's clock tree path out of every
-clock-to-output arc, as it does for any clock sink: in the slow model of the
-R15 trial, ``clk`` to ``m_axis_tdata[26]`` read 3.742 ns propagated and
-0.039 ns ideal.
+clock tree. In R29's models, ``clk`` to ``m_axis_tdata[26]`` is 3.110 ns at
+the slow corner, 1.983 ns at the typical and 1.334 ns at the fast corner
+(rising output, 1 fF). The top therefore times the models with propagated
+clocks. With an ideal clock the timer takes the block's clock tree path out
+of every clock-to-output arc, as it does for any clock sink. This was seen
+on the slow model of the R15 trial (3.742 ns propagated, 0.039 ns ideal on
+the same arc) and was not repeated on R29's models.
 
-1.1 Trial on R15
+1.1 Views of R29
 ----------------
 
-``make handoff HANDOFF_VARIANT=postroute HANDOFF_SPEF_DIR=...`` was run on a
-copy of R15's routed database with R15's sign-off parasitics, with the
-scripts of commit 59acb14, on two threads beside other jobs. It wrote the
-files below in 11 min 10 s, about 2 min per timing session, with at most
-1.9 GB resident, and the check passed.
+``make handoff HANDOFF_VARIANT=postroute
+HANDOFF_SPEF_DIR=build/signoff/haiphong_aoi/parasitics NUM_CORES=1`` wrote
+the views from R29's frozen final database and the extraction of R29's
+whole sign-off. It ran at commit 95916f6 with uncommitted changes to the ECO
+scripts, which no view reads, took 7 min 50 s on one thread, and
+``make handoff-check`` passed on all 14 views. Each of the five timing
+sessions found 1,233 drivers without parasitics and none of them with a
+load, so no loaded net of the layout lacks parasitics in any SPEF. The
+files are given below.
 
 ==================================  ==========================
 File                                Bytes
 ==================================  ==========================
-``haiphong_aoi.gds``                206,874,594
-``haiphong_aoi.v``                  24,592,926
-``haiphong_aoi.pg.v``               45,692,934
-``haiphong_aoi.lef``                44,608
-``haiphong_aoi.func.sdc``           127,649
-``haiphong_aoi.shift.sdc``          123,149
-``haiphong_aoi_CORNER.lib``         192,409 to 192,413
-``haiphong_aoi_CORNER.spef``        191,503,838 to 191,503,841
-``haiphong_aoi.scan_chains.txt``    1,174,473
-``haiphong_aoi.source.txt``         218
+``haiphong_aoi.gds``                209,314,168
+``haiphong_aoi.v``                  24,436,479
+``haiphong_aoi.pg.v``               45,303,161
+``haiphong_aoi.lef``                44,605
+``haiphong_aoi.func.sdc``           132,269
+``haiphong_aoi.shift.sdc``          127,769
+``haiphong_aoi_CORNER.lib``         192,410 to 192,414
+``haiphong_aoi_CORNER.spef``        194,702,083 to 194,702,086
+``haiphong_aoi.scan_chains.txt``    1,173,819
+``haiphong_aoi.source.txt``         217
 ==================================  ==========================
 
-``make handoff-check-test`` links the views into a scratch folder with one
-model left out and the abstract emptied, and the check failed on exactly
-those two. A model session given a SPEF cut after its first nets stopped
-with 177,699 loaded drivers unannotated.
+``make handoff-check-test`` was not run on these views. On the views of
+the R15 trial it failed the check on exactly the model left out and the
+emptied abstract.
 
 1.2 State at the late release
 -----------------------------
 
-No view has yet been written from the ECO database, so every view is
-**refresh at release**. The release's ECO keeps the outline, pins and
-macros in place and changes at most 8% of the cells, and its sign-off
-extracts with wire capacitance raised by 12% on Metal1 to Metal5 and 6% on
-TopMetal1 and TopMetal2. The following table gives what
-the release changes in each view.
+The ECO database's views will replace those of R29. The hand-off target
+takes ``HANDOFF_VARIANT=eco`` and the ECO configuration's extraction by
+default, so ``make handoff`` without settings writes them once the ECO and
+its sign-off (``make signoff-eco``) have run. The ECO starts from R29's
+frozen final database (specification, section 8.2), and the ECO database
+is not yet signed off. Its figures are not given here.
+
+The release's ECO keeps the outline, pins and macros in place and changes
+at most 8% of the standard cells, and its sign-off extracts with wire
+capacitance raised by 12% on Metal1 to Metal5 and 6% on TopMetal1 and
+TopMetal2. The release's wire load alone leaves setup at -1.333 ns at the
+slow corner on R29's database with estimated wires (``make
+eco-readiness``), and the ECO must repair that. The following table gives
+what the release changes in each view.
 
 ================  ==============================================  ===================
 View              At the late release                             Written so far
 ================  ==============================================  ===================
-GDS, netlists     changed cells and rerouted nets                 trial on R15
-Abstract          same outline and pins, so equal to that of the  trial on R15
-                  database the ECO started from
-SDC               same constraints, with reference pins that      trial on R15
+GDS, netlists     changed cells and rerouted nets                 R29
+Abstract          same outline and pins, so equal to R29's        R29
+SDC               same constraints, with reference pins that      R29
                   follow the clock arrivals
-Liberty models    slower arcs from the raised capacitance         trial on R15
-SPEF              the late release's extraction                   trial on R15
-Scan chains       unchanged unless the ECO restitches             trial on R15
+Liberty models    arcs of the repaired paths and of the raised    R29
+                  capacitance
+SPEF              the late release's extraction                   R29, kit's rules
+Scan chains       same chains, since the ECO does not restitch    R29
 ================  ==============================================  ===================
 
 
 2. Outline and pins
 ===================
 
-The outline of R15's database is 2,962.08 x 2,290.68 um with its origin at
-the lower left, and the core is 17.76 um inside the west and east edges and
-18.9 um inside the south and north edges. The outline fixed at RTL freeze
-(``flow/config.mk``) is 0.48 um narrower, 2,961.6 x 2,290.68 um, so a
-database built by the current flow puts its east pins 0.48 um further west.
-The release's abstract is the reference for every coordinate below.
+R29's abstract gives an outline of 2,961.6 x 2,290.68 um, the outline fixed
+at RTL freeze, with its origin at the lower left. The core is 17.76 um inside
+the west and east edges and 18.9 um inside the south and north edges. The
+ECO database must keep outline and pins, and its sign-off's ``frozen``
+check compares them with R29's, so the coordinates below stand at the
+release unless that check fails.
 
 Every signal pin lies on the outline, and the top reaches it from outside
 on the pin's layer. Pins on the north and south edges are 0.2 x 0.72 um on
 Metal2, and those on the west and east edges 0.72 x 0.2 um on Metal3, except
-``clk``. The pins of R15's database are given below, with positions along
-the edge (x on the north and south edges, y on the west and east edges).
+``clk``. The 259 signal pins of R29's abstract are given below, with the
+positions of their centres along the edge (x on the north and south edges,
+y on the west and east edges) and the smallest pitch between neighbours.
 
-=====  ============================================  ======  ====================  ===========
+=====  ============================================  ======  ====================  =======
 Edge   Ports                                         Layer   Position (um)         Pitch
-=====  ============================================  ======  ====================  ===========
-North  ``s_axis_tdata[63:0]``                        Metal2  812.70 to 1,211.70    0.84 or more
-North  ``s_axis_tuser``, ``s_axis_tlast``,           Metal2  1,243.62 to 1,295.70
+=====  ============================================  ======  ====================  =======
+North  ``s_axis_tdata[63:0]``                        Metal2  812.70 to 1,119.30    0.84
+North  ``s_axis_tuser``, ``s_axis_tlast``,           Metal2  1,517.46 to 1,588.86
        ``s_axis_tvalid``, ``s_axis_tready``
-East   ``m_axis_tdata[31:0]``, ``m_axis_tlast``,     Metal3  845.28 to 896.16      0.96
-       ``m_axis_tready``, ``m_axis_tvalid``
-South  ``ahb_*`` but ``ahb_trans[0]``, ``hclk``,     Metal2  2,076.06 to 2,149.14  0.84
+East   ``m_axis_tdata[31:0]`` but bit 15,            Metal3  976.80 to 1,113.12    0.96
+       ``m_axis_tlast``, ``m_axis_tready``,
+       ``m_axis_tvalid``
+East   ``m_axis_tdata[15]``                          Metal3  717.60
+South  ``ahb_*`` but ``ahb_trans[0]``, ``hclk``,     Metal2  1,592.22 to 2,148.30  0.84
        ``hresetn``
 South  ``ahb_trans[0]``                              Metal2  1,481.34
 West   ``clk``, 0.6 x 0.6 um                         Metal3  222.24
-West   ``scan_out[31:0]``                            Metal3  538.08 to 567.84      0.96
-West   ``test_mode``, ``scan_in[31:0]``,             Metal3  1,303.20 to 1,335.84  0.96
-       ``scan_en``, ``rst_n``
-=====  ============================================  ======  ====================  ===========
+West   ``rst_n``                                     Metal3  305.76
+West   ``scan_out[31:0]``                            Metal3  702.24 to 732.00      0.96
+West   ``test_mode``, ``scan_in[31:0]``,             Metal3  1,304.16 to 1,335.84  0.96
+       ``scan_en``
+=====  ============================================  ======  ====================  =======
 
 The bits of a bus are not in index order along the edge, and the abstract
 gives each pin's place. The height-stream pins lie in the gap between the
-two north SRAMs. ``ahb_trans[0]`` is not read by the block (the slave needs
-only ``ahb_trans[1]``), and the pin placer left it away from the bus.
-``clk`` is the only pin placed by hand, at the southwest corner where the
-block's clock trunk starts.
+two north SRAMs. On the south edge ``hresetn`` is at 1,607.34 um and
+``hclk`` at 1,650.18 um, among the AHB pins, which lie between 1,592.22 and
+1,776.18 um except 30 bits of ``ahb_wdata`` spread from 1,989.54 to
+2,148.30 um. ``ahb_trans[0]`` is not read by the block (the slave needs
+only ``ahb_trans[1]``) and ``m_axis_tdata[15]`` is a constant 0, and the
+pin placer left both away from their buses. ``clk`` is the only pin placed
+by hand, at the southwest corner where the block's clock trunk starts.
 
 The abstract carries no antenna values, so a net that crosses the block's
 edge can break the antenna rule in the merged GDS while the top's own
@@ -184,7 +212,7 @@ the block's input pins and beside each gate that a block output drives.
 --------------------
 
 The clocks of each mode are given below. The setup uncertainty is 3% of
-each period, and every port budget of section 3.3 is taken against the
+each period, and every port budget of section 3.4 is taken against the
 clock named.
 
 =========  ======================  ===================  ====================================
@@ -204,52 +232,77 @@ relation between their phases.
 -------------------
 
 The block's own check (``make clock-report``) measured the following
-arrivals on R15 from the clock port to every register clock pin, with
-sign-off's parasitics, the SDC's port driver (``sg13g2_buf_2``) and its 5%
-late derate. The 15 SRAM clock pins are listed apart from the flops.
+arrivals on R29's frozen final database, from the clock port to every
+register clock pin, with sign-off's extraction, the SDC's port driver
+(``sg13g2_buf_2``) and its 5% late derate. The 15 SRAM clock pins are
+listed apart from the flops.
 
 =========  ===============  ======================  ======================  ======================
 Clock      Corner           Flops min / mean / max  SRAM clock pins         Port registers mean
 =========  ===============  ======================  ======================  ======================
-``clk``    slow             3.111 / 3.561 / 4.019   3.176 / 3.265 / 3.422   3.511
-``clk``    typical          1.980 / 2.254 / 2.536   2.008 / 2.063 / 2.161   2.224
-``clk``    fast             1.339 / 1.518 / 1.722   1.356 / 1.391 / 1.461   1.497
-``hclk``   slow             0.846 / 0.917 / 0.955   none                    0.911
-``hclk``   typical          0.532 / 0.575 / 0.600   none                    0.572
-``hclk``   fast             0.351 / 0.378 / 0.393   none                    0.376
+``clk``    slow             2.530 / 2.830 / 3.360   2.554 / 2.705 / 2.841   2.854
+``clk``    typical          1.630 / 1.817 / 2.174   1.637 / 1.732 / 1.825   1.834
+``clk``    fast             1.102 / 1.230 / 1.495   1.102 / 1.171 / 1.237   1.244
+``hclk``   slow             0.923 / 0.996 / 1.054   none                    1.006
+``hclk``   typical          0.573 / 0.621 / 0.658   none                    0.628
+``hclk``   fast             0.371 / 0.405 / 0.428   none                    0.409
 ``clk``    each, ``eco``    **refresh at release**  **refresh at release**  **refresh at release**
 ``hclk``   each, ``eco``    **refresh at release**  **refresh at release**  **refresh at release**
 =========  ===============  ======================  ======================  ======================
 
-All times are in ns. The slow corner's 4.019 ns and its skew of 0.908 ns
-are over the block's limits of 3.0 and 0.6 ns (an open item). For balancing,
-the top treats the block's clock pin as a sink whose latency is the flop
-mean, so that its own registers meet the block's at the mean. The port
-budgets of section 3.3 count from the port registers' mean, which lies
-within 0.05 ns of the flop mean at every corner.
+All times are in ns. The slow corner's insertion delay of 3.360 ns and skew
+of 0.830 ns are over the block's limits of 3.0 and 0.6 ns (an open item).
+The typical corner (2.174 and 0.544 ns) and the fast corner (1.495 and
+0.393 ns) are within them, and so is ``hclk`` at every corner. For
+balancing, the top treats the block's clock pin as a sink whose latency is
+the flop mean, so that its own registers meet the block's at the mean. The
+port budgets of section 3.4 count from the port registers' mean, which lies
+within 0.03 ns of the flop mean at every corner.
 
-The models of the R15 trial give the block's clock tree paths without the
-port driver and without derate, in the following table. Their clock pin
-capacitance includes the wire inside the block.
+R29's models give the block's clock tree paths without the port driver and
+without derate, in the following table, for a rising clock (the falling
+edge lies within 0.04 ns). Their clock pin capacitance includes the wire
+inside the block.
 
 =========  ===============  ================  ================  ==============
 Clock      Corner           Min path (ns)     Max path (ns)     Pin cap (fF)
 =========  ===============  ================  ================  ==============
-``clk``    slow             2.804             3.703             19.8
-``clk``    typical          1.801             2.368             20.5
-``clk``    fast             1.218             1.611             21.4
-``hclk``   slow             0.612             0.724             41.4
-``hclk``   typical          0.392             0.459             39.8
-``hclk``   fast             0.265             0.309             38.4
+``clk``    slow             2.299             3.087             20.1
+``clk``    typical          1.481             1.997             20.8
+``clk``    fast             1.002             1.376             21.7
+``hclk``   slow             0.595             0.716             75.3
+``hclk``   typical          0.382             0.459             70.1
+``hclk``   fast             0.260             0.311             65.1
 =========  ===============  ================  ================  ==============
 
-3.3 Port budgets
+3.3 Port arcs
+-------------
+
+The port arcs of R29's models are given below for each interface, as the
+range over its outputs of the later of rise and fall at the tables' first
+load (1 fF), and as the largest setup and hold constraint over its inputs,
+all in ns. They count from the block's clock pin and include its clock
+tree, which is why the ``clk`` inputs need up to 2.028 ns of hold at the
+slow corner. The scan ports have arcs of their own, which are not listed.
+
+======================  ================  ================  ================  ================
+Interface               Arc               Slow              Typical           Fast
+======================  ================  ================  ================  ================
+``m_axis_*`` outputs    clock to output   3.052 to 3.377    1.952 to 2.136    1.315 to 1.422
+``s_axis_tready``       clock to output   3.096             1.975             1.337
+``s_axis_*`` inputs     setup / hold      0.408 / 2.028     0.182 / 1.306     0.043 / 0.896
+``m_axis_tready``       setup / hold      -0.193 / 1.689    -0.206 / 1.102    -0.200 / 0.770
+``ahb_*`` outputs       clock to output   1.192 to 1.958    0.750 to 1.173    0.509 to 0.734
+``ahb_*`` inputs        setup / hold      1.080 / 0.421     0.641 / 0.258     0.378 / 0.174
+======================  ================  ================  ================  ================
+
+3.4 Port budgets
 ----------------
 
 Each interface leaves the following share of its clock's period to the
 logic outside the block, in both directions. The SDC counts it from the
-mean clock arrival at the block's registers (``-reference_pin``), and it
-assumes an ``sg13g2_buf_2`` driver and a 20 fF load at every port.
+mean clock arrival at the block's port registers (``-reference_pin``), and
+it assumes an ``sg13g2_buf_2`` driver and a 20 fF load at every port.
 
 =================================  =======  ==========  =================
 Interface                          Edge     Clock       Outside the block
@@ -262,10 +315,13 @@ Scan chain 31, functional          west     ``hclk``    4.167 ns (25%)
 Every port, shift mode             any      tester      10 ns (25%)
 =================================  =======  ==========  =================
 
-The trial's written SDC takes the mean from
-``u_refine_engine.u_refine_scanner.entry_x0[2][5]$_DFFE_PP_/CLK`` for
-``clk`` and ``u_ahb_bridge.request_addr[4]$_DFFE_PP_/CLK`` for ``hclk``.
-A top that times the block flat reads that SDC and the block's SPEF.
+R29's written SDC takes the mean from
+``u_grow_engine.g_lane[0].u_grow_lane.u_moment_unit.sum_y[17]$_DFFE_PN0P_/CLK``
+for ``clk`` and ``u_ahb_bridge.rsp_rdata[21]$_DFFE_PN0P_/CLK`` for
+``hclk``, in both modes. R29's sign-off found every port register within
+0.316 ns of that mean for ``clk`` and within 0.061 ns for ``hclk`` at the
+slow corner, against a limit of 0.5 ns. A top that times the block flat
+reads that SDC and the block's SPEF.
 
 
 4. Resets
@@ -287,10 +343,11 @@ Port         Domain    Minimum assertion           Condition
 
 The specification, section 6.2, derives the length from the bridge's
 handshake, and the interface specification, section 6, gives what each
-reset does at the ports. ``s_axis_tready`` and ``m_axis_tvalid`` stay 0 for
-the first two ``clk`` edges after ``rst_n`` rises. In shift mode
-``test_mode`` takes each reset port past its synchronizer straight to its
-domain's flops, and the tester holds both inactive while shifting.
+reset does at the ports. Each reset input must fall with one clean edge.
+``s_axis_tready`` and ``m_axis_tvalid`` stay 0 for the first two ``clk``
+edges after ``rst_n`` rises. In shift mode ``test_mode`` takes each reset
+port past its synchronizer straight to its domain's flops, and the tester
+holds both inactive while shifting.
 
 
 5. Test modes and scan chains
@@ -310,21 +367,24 @@ In shift mode the SRAM wrappers hold every macro enable inactive, so
 shifting never writes a macro. ``scan_en`` is also the test enable of every
 clock gate. Every flop is a scan flop, and the 32 chains are stitched by
 location, none across the two domains, so the block holds no lockup latch.
-The chains of R15 (stitched in R12's flow) are given below, and
-``haiphong_aoi.scan_chains.txt`` lists each chain's flops from ``scan_in``
-to ``scan_out``.
+The chains of R29 are given below, and ``haiphong_aoi.scan_chains.txt``
+lists each chain's flops from ``scan_in`` to ``scan_out``. They were
+stitched at the global placement that R29 took over from R26, and the scan
+flush (``make scan-flush``) passed on R29's final netlist with this list,
+32 chains and 17,482 flops.
 
 =============  ==========  ==================================================
 Chains         Clock       Flops
 =============  ==========  ==================================================
-0 to 30        ``clk``     559 each, 560 in chains 2, 5, 8, 11, 12, 20, 22,
-                           24, 25 and 28 (17,339 in all)
-31             ``hclk``    151
+0 to 30        ``clk``     559 each, 560 in chains 18, 19, 24 and 26
+                           (17,333 in all)
+31             ``hclk``    149
 =============  ==========  ==================================================
 
 A top that joins chain 31 to a ``clk`` chain needs a lockup latch between
 them, because in shift both ports carry one clock and the two trees differ
-by about 2.6 ns at the slow corner (flop means of section 3.2).
+by about 1.8 ns at the slow corner (flop means of 2.830 and 0.996 ns,
+section 3.2).
 
 
 6. Power
@@ -335,8 +395,9 @@ by about 2.6 ns at the slow corner (flop means of section 3.2).
 
 The block has one supply, ``VDD`` at 1.2 V with ``VSS``, and no power
 domain. Its supply pins are the horizontal TopMetal2 bars of its grid,
-which run across the whole width from x = 1.26 to 2,960.82 um. Each net has
-32 bars, given below, and the bars of the two nets alternate every 37.8 um.
+which run across the whole width from x = 1.26 to 2,960.34 um in R29's
+abstract. Each net has 32 bars, given below, and the bars of the two nets
+alternate every 37.8 um.
 
 =======  ==========================================  ===============================
 Net      Straps, 2.2 um wide at 75.6 um pitch        Ring bars, 5 um wide
@@ -345,12 +406,13 @@ Net      Straps, 2.2 um wide at 75.6 um pitch        Ring bars, 5 um wide
                                                      2,283.28 um
 ``VSS``  30, lower edges at y = 31.4 to 2,223.8 um   lower edges at y = 9.4 and
                                                      2,276.28 um, x = 8.26 to
-                                                     2,953.82 um
+                                                     2,953.34 um
 =======  ==========================================  ===============================
 
 TopMetal2 is the kit's top metal, so the chip's grid joins these bars at the
 block's west and east edges and cannot cross the block. The block's grid is
-given below.
+given below. R29's sign-off grid check found every supply pin on its net and
+both nets fed.
 
 ==============  ===================================================================
 Layer           Use
@@ -365,34 +427,37 @@ TopMetal2       horizontal straps and ring bars, the block's supply pins
 6.2 Static IR drop
 ------------------
 
-The chip's limit is 3% of each rail, and the drops of the chip's grid and the
-block's add, so the limit is shared between them. R15's sign-off measured the
-block's own drop with the workload's power (91.97 mW at the typical corner)
-and every bar held at the supply over its whole length: 0.120% on ``VDD``
-(1.44 mV) and 0.088% on ``VSS`` (1.05 mV).
+Sign-off holds the block to 3% of each rail as a level of its own
+(specification, section 5.4). In the chip the drops of the chip's grid and
+the block's add, so the chip's 3% is shared between them. R29's sign-off
+measured the block's own drop with the workload's power (100.4 mW at the
+typical corner) and every TopMetal2 bar held at the supply over its whole
+length: 0.090% on ``VDD`` (1.08 mV) and 0.092% on ``VSS`` (1.10 mV), each
+worst at a leaf buffer of the clock tree.
 
 That figure leaves out the drop along the bars themselves, which depends on
 where the chip feeds them. A 2.2 um bar across the block has 19.5 ohm
-(2,960 um at 0.0145 ohm per square, the sheet resistance that sign-off
-takes) and carries about 2.6 mA (76.6 mA over the 30 straps). Fed at both
-ends, its middle drops about 6.2 mV (0.52%), and fed at one end about
-25 mV (2.1%). These two figures are estimates by hand, not runs. The block
-therefore takes 0.7% of each rail, with every bar fed at both the west and
-the east edge, and leaves 2.3% to the chip's grid and package.
+(2,959 um at 0.0145 ohm per square, the sheet resistance that sign-off
+takes) and carries about 2.8 mA (83.7 mA, R29's 100.4 mW at 1.2 V, over the
+30 straps). Fed at both ends, its middle drops about 6.8 mV (0.57%), and fed
+at one end about 27 mV (2.3%). These two figures are estimates by hand from
+R29's power, not runs. The block therefore takes 0.7% of each rail, with
+every bar fed at both the west and the east edge, and leaves 2.3% to the
+chip's grid and package.
 
 =================  ======================  ================  =============  ============
 Rail               Own drop                Along the bars    Block share    Chip share
 =================  ======================  ================  =============  ============
-``VDD``            0.120% (R15)            0.52% (estimate)  0.7%           2.3%
-``VSS``            0.088% (R15)            0.52% (estimate)  0.7%           2.3%
-Either, ``eco``    **refresh at release**  0.52% (estimate)  0.7%           2.3%
+``VDD``            0.090% (R29)            0.57% (estimate)  0.7%           2.3%
+``VSS``            0.092% (R29)            0.57% (estimate)  0.7%           2.3%
+Either, ``eco``    **refresh at release**  0.57% (estimate)  0.7%           2.3%
 =================  ======================  ================  =============  ============
 
 
 7. Keep-outs
 ============
 
-The abstract blocks Metal1 to TopMetal2 over the whole outline, so the top
+R29's abstract blocks Metal1 to TopMetal2 over the whole outline, so the top
 places no cell and routes no wire over the block, TopMetal2 included. The
 top joins the signal pins from outside the outline on their own layers and
 the supply bars at the west and east edges (section 6.1). The block asks
@@ -406,21 +471,25 @@ outline.
 
 The following were not run for the hand-off.
 
-- No view has been written from the ECO database, and no figure of
-  sections 1.2, 3.2 and 6.2 marked **refresh at release** exists yet.
-- No chip-level flow has read the abstract, the models or the SDC, and
-  whether a router reaches the TopMetal2 supply bars inside the blocked
-  outline was not tried. The trial's views were read back once by hand:
-  the abstract and the three models into OpenROAD, the slow model into
-  OpenSTA under a top of one instance (the two readings of section 1), and
-  both SDC files into OpenSTA against ``haiphong_aoi.v``, without a
-  warning.
+- No view has been written from the ECO database, which is not signed off,
+  and no figure of sections 1.2, 3.2 and 6.2 marked **refresh at release**
+  exists yet.
+- R29's views were checked only by ``make handoff-check``, for presence,
+  size and kind, and ``make handoff-check-test`` was not run on them. No
+  chip-level flow has read the abstract, the models or the SDC, and whether
+  a router reaches the TopMetal2 supply bars inside the blocked outline was
+  not tried. The views of the R15 trial were read back once by hand (the
+  abstract and the three models into OpenROAD, the slow model into OpenSTA
+  under a top of one instance, and both SDC files into OpenSTA against the
+  netlist, without a warning). That was not repeated on R29's views.
 - The models were not compared with flat timing of the block's ports, and
   no model was written for the shift mode. Shift timing at the top needs
-  the netlist, SPEF and ``haiphong_aoi.shift.sdc``.
-- The GDS was not checked against ``haiphong_aoi.pg.v``. Sign-off's LVS and
-  main DRC decks passed on R15 with the kit's extra DRC rules left out, and
-  no DRC was run across the block's edge.
+  the netlist, SPEF and ``haiphong_aoi.shift.sdc``. Whether the top's tools
+  accept ``VDD`` and ``VSS`` as signal pins of the models was not tried.
+- The GDS was not checked against ``haiphong_aoi.pg.v``. R29's sign-off
+  passed LVS (13 of 13 items) and the main DRC decks, with the kit's extra
+  DRC rules left out and density not checked, and no DRC was run across the
+  block's edge.
 - The drop along the supply bars is an estimate (section 6.2). No IR run
   fed the block at its edges only, and the drop at the slow corner's
   leakage was not run.

@@ -2,10 +2,12 @@
 # eco.tcl    Late kit release ECO on the frozen final database
 # ----------------------------------------------------------------------------
 
-# Run through the flow's "run" target in the postroute variant, so that
-# RESULTS_DIR holds the frozen final database. LAYER_PARASITICS_FILE points
-# load.tcl at the release's layer RC, and ECO_SPEF_DIR holds sign-off's
-# extraction of the frozen database under the release's rules.
+# One round of the ECO (mk/eco.mk), run through the flow's "run" target in
+# the variant of its input, so that RESULTS_DIR holds the frozen final
+# database (round 1, variant postroute) or the result of the round before
+# (variant eco_N-1). LAYER_PARASITICS_FILE points load.tcl at the release's
+# layer RC, ECO_SPEF_DIR holds sign-off's extraction of the input under the
+# release's rules, and ECO_RESULTS receives the round's 6_1_fill.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -86,6 +88,38 @@ proc eco_figures {label} {
 
 eco_figures start
 
+# A later round (mk/eco.mk) starts from the result of the round before and
+# its extraction. Where that extraction meets setup, hold, slew, load and
+# fanout in both modes and no banned instance is left, the round changes
+# nothing: it leaves eco_met, and make takes its input's files.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+file delete -force $::env(ECO_RESULTS)/eco_met
+if {$eco_round > 1} {
+    set met 1
+    foreach mode {func shift} {
+        eco_mode $mode
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0
+            || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
+            set met 0
+        }
+    }
+    unset_case_analysis $test_pins
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+    set banned_left 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $banned} { incr banned_left }
+    }
+    puts "ECO round $eco_round: $limits slew, load and fanout violations, $banned_left banned instances on the extraction"
+    if {$met && $limits == 0 && $banned_left == 0} {
+        set marker [open $::env(ECO_RESULTS)/eco_met w]
+        puts $marker "round $eco_round: met on the extraction of the round before"
+        close $marker
+        puts "ECO round $eco_round: setup, hold and limits met, nothing changed"
+        exit 0
+    }
+}
+
 # ---- Snapshot ---------------------------------------------------------------
 
 # Each cell's master and place, and each signal net's pins. A net whose
@@ -165,10 +199,53 @@ foreach inst [$block getInsts] {
 }
 puts "ECO banned instances: $swapped replaced by [$replacement getName]"
 
+# ---- Slew and load limits ---------------------------------------------------
+
+# repair_design leaves pins over a limit on the extracted nets: R29's first
+# ECO ended with 17 slow-corner slews (the bitmap SRAMs' B_ADDR[7], 0.695 ns
+# against 0.595 ns) and one load of 320 fF at sign-off. The post-route
+# stage's limit repair takes them first, as in that stage: a stronger drive
+# of the driver's family, then a buffer at the driver or beside the load
+# pin. Its procedures are read from flow/post_route.tcl, so that both
+# stages repair alike, with their messages and buffer names given the ECO's
+# prefix. Resizing reloads the parasitics, which would put the extraction
+# back on nets that a repair had already changed, so it comes before any.
+set post_route_file [open [file join [file dirname [file normalize [info script]]] .. flow post_route.tcl]]
+set post_route_text [read $post_route_file]
+close $post_route_file
+foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins} {
+    set start [string first "\nproc $name " $post_route_text]
+    if {$start < 0} {
+        puts "FAIL: flow/post_route.tcl has no procedure $name"
+        exit 1
+    }
+    set end [expr {$start + 1}]
+    while {![info complete [string range $post_route_text $start $end]] || [string range $post_route_text [expr {$end - 1}] $end] ne "\n\}"} {
+        incr end
+        if {$end >= [string length $post_route_text]} {
+            puts "FAIL: procedure $name of flow/post_route.tcl has no end"
+            exit 1
+        }
+    }
+    eval [string map [list postroute_limit_ eco${eco_round}_limit_ "POST-ROUTE " "ECO "] \
+              [string range $post_route_text $start $end]]
+}
+set limit_buffers 0
+proc reload_parasitics {} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::spef_slow
+    read_spef -corner fast $::spef_fast
+    read_spef -corner typ  $::spef_typ
+}
+resize_limit_drivers limits
+buffer_limit_pins limits
+eco_figures limits
+
 # ---- Repair -----------------------------------------------------------------
 
 repair_design
 eco_figures repair_design
+
 
 # No buffer removal: merging two routed nets stops the incremental global
 # router on a pin away from its segments' ends (GRT-0703).
@@ -223,7 +300,28 @@ foreach inst $changed {
         lappend firm $inst
     }
 }
-puts "ECO [llength $firm] changed FIRM cells legalized with the new ones"
+# Cells beside a changed FIRM cell may move as well, so that it finds room
+# at its place: with every neighbour locked, R29's first ECO moved
+# u_visit_even's resized b_rdata[0] 200 um from its SRAM, and its clock pin
+# slewed 260 ps at the typical corner. A moved neighbour counts as changed.
+set firm_radius [expr {10 * [$block getDbUnitsPerMicron]}]
+set freed 0
+foreach inst $firm {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $firm_radius}]
+    set y0 [expr {[$box yMin] - $firm_radius}]
+    set x1 [expr {[$box xMax] + $firm_radius}]
+    set y1 [expr {[$box yMax] + $firm_radius}]
+    foreach other $kept {
+        if {[$other getPlacementStatus] ne "LOCKED"} continue
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        if {![standard_cell [$other getMaster]]} continue
+        $other setPlacementStatus PLACED
+        incr freed
+    }
+}
+puts "ECO [llength $firm] changed FIRM cells legalized with the new ones, $freed cells beside them free to move"
 detailed_placement
 foreach inst $kept state $status {
     $inst setPlacementStatus $state
@@ -232,6 +330,20 @@ foreach inst $firm {
     $inst setPlacementStatus FIRM
 }
 check_placement -verbose
+
+# No changed cell may end far from its place.
+set far 0
+foreach inst $changed {
+    if {![info exists before([$inst getName])]} continue
+    lassign [lindex $before([$inst getName]) 1] x y
+    lassign [$inst getOrigin] nx ny
+    set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 20.0} {
+        puts [format "ECO moved %s by %.1f um" [$inst getName] $distance]
+        incr far
+    }
+}
+puts "ECO $far changed cells moved more than 20 um"
 
 foreach inst $kept {
     lassign $before([$inst getName]) master origin orient

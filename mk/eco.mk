@@ -48,15 +48,50 @@ $(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
 	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	test -s $(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF) eco/eco.tcl flow/route_setup.tcl
-	export ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS)/parasitics) ECO_RESULTS=$(ECO_RESULTS) \
+# The ECO runs in rounds, each on sign-off's extraction of the round before
+# under the release's rules: round 1 on the frozen database's, round N on
+# that of round N-1's result (variant eco_N-1). Each round repairs, routes
+# the nets it changed and writes the variant eco_N through the flow's final
+# report and stream-out. A round that finds setup, hold, slew, load and
+# fanout met on its extraction changes nothing and takes its input's files.
+# The last round's files are the ECO database (variant eco). A repair judges
+# the nets it makes on the estimate, which the next extraction corrects
+# (R29's first ECO: -0.137 ns estimated, see its run record).
+ECO_ROUNDS ?= 2
+eco_results = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(1)
+eco_input   = $(if $(filter 1,$(1)),postroute,eco_$(shell expr $(1) - 1))
+ECO_FINAL_FILES = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.def 6_final.gds
+
+# round: number
+define eco_round
+$(call eco_results,eco_$(1))/6_final.gds: $(if $(filter 1,$(1)),$(ECO_SPEF),$(call eco_results,$(call eco_input,$(1)))/6_final.gds) \
+        eco/eco.tcl flow/route_setup.tcl $(ECO_RULES)
+	rm -rf $(call eco_results,eco_$(1))
+	$(if $(filter 1,$(1)),,signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=$(call eco_input,$(1)) -j 1 \
+	    --out build/signoff/$(call eco_input,$(1))_parasitics
+	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	    test -s build/signoff/$(call eco_input,$(1))_parasitics/parasitics/$$$$corner.spef || exit 1; done)
+	export ECO_SPEF_DIR=$(abspath $(if $(filter 1,$(1)),$(ECO_PARASITICS),build/signoff/$(call eco_input,$(1))_parasitics)/parasitics) \
+	       ECO_RESULTS=$(call eco_results,eco_$(1)) ECO_ROUND=$(1) \
 	       ECO_BANNED=$(abspath $(ECO_RULES_DIR)/banned_cells.txt) ECO_CHANGE_LIMIT=$(ECO_LIMIT_PCT) \
 	       LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
-	    $(ECO_ORFS) FLOW_VARIANT=postroute run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=eco
+	    $(ECO_ORFS) FLOW_VARIANT=$(call eco_input,$(1)) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=eco_$(1)
+	if [ -f $(call eco_results,eco_$(1))/eco_met ]; then \
+	    for file in $(ECO_FINAL_FILES); do \
+	        cp $(call eco_results,$(call eco_input,$(1)))/$$$$file $(call eco_results,eco_$(1))/ || exit 1; done; \
+	else \
+	    export LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
+	    $(ECO_ORFS) FLOW_VARIANT=eco_$(1) do-6_report do-gds; \
+	fi
+endef
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round))))
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	export LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
-	    $(ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+# The ECO database: the last round's files, the GDS copied last.
+$(ECO_RESULTS)/6_final.gds: $(call eco_results,eco_$(ECO_ROUNDS))/6_final.gds
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	for file in $(ECO_FINAL_FILES); do \
+	    cp $(call eco_results,eco_$(ECO_ROUNDS))/$$file $(ECO_RESULTS)/ || exit 1; done
 
 eco: $(ECO_RESULTS)/6_final.gds
 
