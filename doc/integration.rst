@@ -116,9 +116,9 @@ File                                Bytes
 ``haiphong_aoi.source.txt``         217
 ==================================  ==========================
 
-``make handoff-check-test`` was not run on these views. On the views of
-the R15 trial it failed the check on exactly the model left out and the
-emptied abstract.
+``make handoff-check-test`` on these views failed its damaged copy on
+exactly the two views that it had damaged (the abstract and the slow-corner
+model), as it did on the views of the R15 trial.
 
 1.2 State at the late release
 -----------------------------
@@ -475,7 +475,7 @@ The following were not run for the hand-off.
   and no figure of sections 1.2, 3.2 and 6.2 marked **refresh at release**
   exists yet.
 - R29's views were checked only by ``make handoff-check``, for presence,
-  size and kind, and ``make handoff-check-test`` was not run on them. No
+  size and kind, and that check's self-test failed its damaged copy. No
   chip-level flow has read the abstract, the models or the SDC, and whether
   a router reaches the TopMetal2 supply bars inside the blocked outline was
   not tried. The views of the R15 trial were read back once by hand (the

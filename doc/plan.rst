@@ -1469,30 +1469,46 @@ banned list without ``sg13g2_buf_1``.
 
 The ECO (``eco/eco.tcl``, ``make eco``) starts from the frozen final
 database, the post-route repair's ``6_final.odb`` in flow variant
-``postroute``, and never from a rebuilt one. It writes flow variant
-``eco``, whose final report and stream-out make ``6_final.*``. Its steps
-are the following.
+``postroute``, and never from a rebuilt one. It runs in rounds
+(``ECO_ROUNDS``, 2 unless set). Round N writes flow variant ``eco_N``,
+whose final report and stream-out make ``6_final.*``, and the last round's
+files are copied to flow variant ``eco``, the ECO database. The steps of a
+round are the following.
 
-1. Sign-off extracts the frozen database with the release's rules
+1. Sign-off extracts the round's input with the release's rules
    (``signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D
-   variant=postroute``).
-2. The ECO session loads those parasitics over placement estimates from the
-   release's layer RC. Unchanged nets keep their extracted parasitics, and
-   new or changed nets get an estimate.
-3. Every banned instance becomes an ``sg13g2_buf_2``, and the banned cells
+   variant=...``): the frozen database in round 1, the result of the round
+   before in round N.
+2. The ECO session loads those parasitics for the slow, typical and fast
+   corners over placement estimates. Unchanged nets keep their extracted
+   parasitics, and new or changed nets get an estimate from the release's
+   layer RC with sign-off's corner factors (capacitance x 1.12 at the slow
+   corner and x 0.88 at the fast one).
+3. From round 2 on, a round whose extraction meets setup, hold, slew, load
+   and fanout in both modes, with no banned instance, changes nothing and
+   takes its input's files.
+4. Every banned instance becomes an ``sg13g2_buf_2``, and the banned cells
    are not used from then on.
-4. Slew, load and fanout are repaired, then setup and hold in the
+5. Pins over a slew or load limit on the extraction get a stronger drive
+   or a buffer, by the post-route repair's own procedures (section 5.8).
+   Slew, load and fanout are then repaired, then setup and hold in the
    functional mode and in shift, with the test pins held as each sign-off
    mode holds them. Hold is repaired with a margin of 0.05 ns and 0.1 ns
    more at the SRAM clock pins, as in the post-route repair (section 5.8).
-5. Every unchanged cell is locked during legalization, so that only new and
-   resized cells move.
-6. The change share of section 8.3 is counted, and above its limit the ECO
-   stops before routing.
-7. Only nets whose pins changed, or that reach a changed cell, lose their
+6. Every unchanged cell is locked during legalization, so that only new and
+   resized cells move. A resized capture register, held FIRM at its SRAM
+   (section 4.1), is legalized with the new cells and held FIRM again.
+7. The change share of section 8.3 is counted against the round's input,
+   and above its limit the ECO stops before routing. ``make eco-check``
+   counts it against the frozen database after the last round.
+8. Only nets whose pins changed, or that reach a changed cell, lose their
    wires and are routed again, by incremental global and detailed route
    with one round of antenna repair. Fill and supply connections are then
    put back.
+
+A repair judges the nets that it makes or changes on the estimate, and the
+next round's extraction corrects it: R29's first ECO round read -0.137 ns
+of setup on its estimate and -0.781 ns at sign-off (run R32).
 
 The outline, the pins, the ports and the macros stay. The session times
 shift with the functional constraints and the test pins held high, which

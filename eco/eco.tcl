@@ -88,37 +88,8 @@ proc eco_figures {label} {
 
 eco_figures start
 
-# A later round (mk/eco.mk) starts from the result of the round before and
-# its extraction. Where that extraction meets setup, hold, slew, load and
-# fanout in both modes and no banned instance is left, the round changes
-# nothing: it leaves eco_met, and make takes its input's files.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 file delete -force $::env(ECO_RESULTS)/eco_met
-if {$eco_round > 1} {
-    set met 1
-    foreach mode {func shift} {
-        eco_mode $mode
-        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0
-            || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
-            set met 0
-        }
-    }
-    unset_case_analysis $test_pins
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                      + [sta::max_fanout_violation_count]}]
-    set banned_left 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $banned} { incr banned_left }
-    }
-    puts "ECO round $eco_round: $limits slew, load and fanout violations, $banned_left banned instances on the extraction"
-    if {$met && $limits == 0 && $banned_left == 0} {
-        set marker [open $::env(ECO_RESULTS)/eco_met w]
-        puts $marker "round $eco_round: met on the extraction of the round before"
-        close $marker
-        puts "ECO round $eco_round: setup, hold and limits met, nothing changed"
-        exit 0
-    }
-}
 
 # ---- Snapshot ---------------------------------------------------------------
 
@@ -237,6 +208,38 @@ proc reload_parasitics {} {
     read_spef -corner fast $::spef_fast
     read_spef -corner typ  $::spef_typ
 }
+
+# A later round (mk/eco.mk) starts from the result of the round before and
+# its extraction. Where that extraction meets setup, hold, slew and load in
+# both modes and no banned instance is left, the round changes nothing: it
+# leaves eco_met, and make takes its input's files. Fanout is left to
+# repair_design, since sta::max_fanout_violation_count stopped R32's second
+# round with a segmentation fault (sta::CheckFanouts::check).
+if {$eco_round > 1} {
+    set met 1
+    foreach mode {func shift} {
+        eco_mode $mode
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0
+            || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
+            set met 0
+        }
+    }
+    unset_case_analysis $test_pins
+    set limits [dict size [limit_violators]]
+    set banned_left 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $banned} { incr banned_left }
+    }
+    puts "ECO round $eco_round: $limits pins over a slew or load limit, $banned_left banned instances on the extraction"
+    if {$met && $limits == 0 && $banned_left == 0} {
+        set marker [open $::env(ECO_RESULTS)/eco_met w]
+        puts $marker "round $eco_round: met on the extraction of the round before"
+        close $marker
+        puts "ECO round $eco_round: setup, hold and limits met, nothing changed"
+        exit 0
+    }
+}
+
 resize_limit_drivers limits
 buffer_limit_pins limits
 eco_figures limits
@@ -420,4 +423,5 @@ if {![design_is_routed]} {
 # The constraints are the frozen database's.
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_final.sdc
 puts "ECO written to $::env(ECO_RESULTS)/6_1_fill.odb"

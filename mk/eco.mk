@@ -54,6 +54,7 @@ $(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
 # the nets it changed and writes the variant eco_N through the flow's final
 # report and stream-out. A round that finds setup, hold, slew, load and
 # fanout met on its extraction changes nothing and takes its input's files.
+# An extraction newer than its input database is kept.
 # The last round's files are the ECO database (variant eco). A repair judges
 # the nets it makes on the estimate, which the next extraction corrects
 # (R29's first ECO: -0.137 ns estimated, see its run record).
@@ -67,7 +68,9 @@ define eco_round
 $(call eco_results,eco_$(1))/6_final.gds: $(if $(filter 1,$(1)),$(ECO_SPEF),$(call eco_results,$(call eco_input,$(1)))/6_final.gds) \
         eco/eco.tcl flow/route_setup.tcl $(ECO_RULES)
 	rm -rf $(call eco_results,eco_$(1))
-	$(if $(filter 1,$(1)),,signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=$(call eco_input,$(1)) -j 1 \
+	$(if $(filter 1,$(1)),,test build/signoff/$(call eco_input,$(1))_parasitics/parasitics/slow_1p08V_125C.spef \
+	    -nt $(call eco_results,$(call eco_input,$(1)))/6_final.odb || \
+	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=$(call eco_input,$(1)) -j 1 \
 	    --out build/signoff/$(call eco_input,$(1))_parasitics
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	    test -s build/signoff/$(call eco_input,$(1))_parasitics/parasitics/$$$$corner.spef || exit 1; done)

@@ -18,6 +18,10 @@ From R23 on, a hold figure names its corner. R27's commit (``31fafcd*``) is
 main (runs/r25_pass.rst). R28's (``f648834*``) is R26's base database with
 the post-route stage of c7f88e0; R30's 91e5f91 is a trial of the plane
 solver's RTL on a branch that is not on main (runs/r28_chains.rst).
+R31 is ``make signoff`` from an empty build folder (runs/r31_clean.rst).
+R32's rows are the late release's ECO on R29's frozen database: sign-off's
+setup of the single-round ECO, and the flow's final report after the
+second round of the two-round ECO (runs/r32_eco.rst).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -90,4 +94,10 @@ R29    09ea8d7   4      sign-off    -0.123    -4.6       +0.045               --
 R30    91e5f91   4      placement   -0.872    -13.6      --                   --        --     --
 R30    91e5f91   4      clock tree  -0.873    -59.7      +0.057 slow          --        --     --
 R30    91e5f91   4      global rt.  -1.705    -499.6     -0.253 slow          0         --     --
+R31    a03bd68   4      clock tree  -0.276    -29.7      +0.052 slow          --        --     --
+R31    a03bd68   4      global rt.  -1.603    -347.3     -0.190 slow          0         --     --
+R31    a03bd68   4      final rpt.  -0.454    -34.4      -0.285 slow          --        0      --
+R31    a03bd68   4      post-route  -0.126    -6.2       +0.045 func          --        0      --
+R32    95916f6   4      rel. ECO    -0.781    -51.5      --                   --        0      --
+R32    0d67a8c   4      rel. ECO    -1.075    -10.6      +0.042 fast          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
