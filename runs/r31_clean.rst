@@ -13,9 +13,8 @@ R31 make signoff from an empty build folder
 :Threads: 8 (``NUM_CORES=8``), beside the 7-thread ECO runs of R32
 :Command: ``make signoff NUM_CORES=8`` in a fresh clone whose ``build``
           links to an empty folder
-:Stage reached: the postroute variant's final database, the own checks, and
-                a whole sign-off that was still running when this record
-                was written
+:Stage reached: the postroute variant's final database, its whole sign-off
+                with ``--record`` and the own checks
 
 1. Purpose
 ==========
@@ -80,8 +79,8 @@ The antenna session found 50 nets over the ratio, then 3, then 1.
 =========
 
 The whole sign-off (``signoff run signoff/haiphong_aoi.toml --record``,
--j 6) started at 04:02. When this record was written, 19 checks had
-passed and none had failed::
+-j 6) took 56 minutes beside other runs and ended SIGNOFF OPEN with 25
+checks passed. Among them::
 
    PASS  antenna      1 of 1 items passed, 200 s
    PASS  equiv        6 of 6 items passed, 351 s
@@ -90,13 +89,17 @@ passed and none had failed::
    PASS  ir           2 of 2 items passed, 2485 s
    PASS  drc          3 of 3 items passed, 2529 s
 
-Slack, electrical, clocks, rtl, the gate-level bench and the record had
-not reported. Sign-off's timing reports were already written: the worst
-setup path at the slow corner in the functional mode is -0.1256 ns, from
-``u_grow_engine.g_lane[1].u_grow_lane.a_pixel[0]`` to ``group_mask[31]``,
-the path that limited R29, and the load report gives one pin over its
-limit in each mode (``u_tile1_odd.rdata[15]``, 301.3 fF against 300 fF).
-Setup in shift is met.
+The gate-level bench passed 24 of 24 runs, and rtl, equivalence and
+mutants passed. The three open checks match the pending rows::
+
+   OPEN  slack    fail setup/func/slow_1p08V_125C: -0.12563 ns (at least 0), u_grow_engine.g_lane[1].u_grow_lane.a_pixel[0]$_DFFE_PN0P_/Q
+                  to u_grow_engine.g_lane[1].u_grow_lane.group_mask[31]$_DFF_PN0_/D; 135 of 41351 endpoints miss, by 5.678 ns in all
+   OPEN  electrical  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_tile_writer.u_tile1_odd.rdata[15]$_DFFE_PP_/Q 301.3 fF (at most 300)
+   OPEN  clocks   fail slew/func/typ_1p20V_25C: 153.6 ps (at most 150), u_tile_writer.u_tile0_odd.read_pending$_DFF_P_/CLK; 1 of 17482 pins over
+
+Setup in shift and every hold item are met. The slow slews that R29 left
+at the bitmap SRAMs' ``B_ADDR[7]`` are gone, since the limits were
+repaired in every round.
 
 The own checks ran beside the sign-off on the same database, since the
 ``make signoff`` target runs them only after it:
@@ -122,5 +125,4 @@ The clock figures equal R29's within 5 ps, as its tree is R29's.
 
 - The ECO part of ``make signoff`` did not run on R31's database, and the
   bridge reset-race runs were left out of the parallel own checks.
-- The sign-off's remaining checks had not ended when this record was
-  written.
+- ``runs/signoff.csv`` holds the figures that ``--record`` wrote.
