@@ -246,18 +246,36 @@ eco_figures limits
 
 # ---- Repair -----------------------------------------------------------------
 
-repair_design
-eco_figures repair_design
-
-
+# No repair_design. The release changes wire capacitance alone, so no
+# fanout changes, and sign-off passes fanout on the frozen database (R31:
+# worst 7 of 8). Slew and load are mended above on the extracted figures.
+# On R29's frozen database repair_design found 10 fanout, 9 slew and 3 load
+# misses by its own count, inserted 13 buffers and resized 2 cells, and
+# setup on the estimate went from -0.639 to -1.875 ns (probe of this
+# session); in R32's rounds it cost 0.35 and 0.37 ns before any setup
+# repair.
+#
 # No buffer removal: merging two routed nets stops the incremental global
-# router on a pin away from its segments' ends (GRT-0703).
+# router on a pin away from its segments' ends (GRT-0703). No buffering
+# either, as in the post-route stage: R32's first round inserted 584
+# buffers and left 17 runs of four or more rebuffer* cells in series
+# (325 cells), read -0.134 ns on the estimate and -0.811 ns once extracted.
+# The repair sizes, swaps pins, clones and splits loads.
+source [file join [file dirname [file normalize [info script]]] .. flow buffer_chains.tcl]
+proc eco_chains {label} {
+    set runs [buffer_chain_runs $::block rebuffer 4]
+    set cells 0
+    foreach run $runs { incr cells [llength $run] }
+    puts "ECO chains $label: [llength $runs] runs of 4 or more rebuffer cells in series, $cells cells"
+}
+eco_chains start
 foreach mode {func shift} {
     eco_mode $mode
-    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
 }
 unset_case_analysis $test_pins
 eco_figures repair_setup
+eco_chains repair_setup
 
 # SRAM clock pins get 0.1 ns more hold uncertainty during the repair alone,
 # since the estimate of a new net ahead of them reads low against routing.

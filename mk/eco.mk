@@ -66,7 +66,7 @@ ECO_FINAL_FILES = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.def 6_f
 # round: number
 define eco_round
 $(call eco_results,eco_$(1))/6_final.gds: $(if $(filter 1,$(1)),$(ECO_SPEF),$(call eco_results,$(call eco_input,$(1)))/6_final.gds) \
-        eco/eco.tcl flow/route_setup.tcl $(ECO_RULES)
+        eco/eco.tcl flow/route_setup.tcl flow/post_route.tcl flow/buffer_chains.tcl $(ECO_RULES)
 	rm -rf $(call eco_results,eco_$(1))
 	$(if $(filter 1,$(1)),,test build/signoff/$(call eco_input,$(1))_parasitics/parasitics/slow_1p08V_125C.spef \
 	    -nt $(call eco_results,$(call eco_input,$(1)))/6_final.odb || \
