@@ -1470,7 +1470,7 @@ banned list without ``sg13g2_buf_1``.
 The ECO (``eco/eco.tcl``, ``make eco``) starts from the frozen final
 database, the post-route repair's ``6_final.odb`` in flow variant
 ``postroute``, and never from a rebuilt one. It runs in rounds
-(``ECO_ROUNDS``, 2 unless set). Round N writes flow variant ``eco_N``,
+(``ECO_ROUNDS``, 3 unless set). Round N writes flow variant ``eco_N``,
 whose final report and stream-out make ``6_final.*``, and the last round's
 files are copied to flow variant ``eco``, the ECO database. The steps of a
 round are the following.
@@ -1484,16 +1484,22 @@ round are the following.
    parasitics, and new or changed nets get an estimate from the release's
    layer RC with sign-off's corner factors (capacitance x 1.12 at the slow
    corner and x 0.88 at the fast one).
-3. From round 2 on, a round whose extraction meets setup, hold, slew, load
-   and fanout in both modes, with no banned instance, changes nothing and
-   takes its input's files.
+3. From round 2 on, a round whose extraction meets setup, hold, slew and
+   load in both modes, with no banned instance, changes nothing and takes
+   its input's files.
 4. Every banned instance becomes an ``sg13g2_buf_2``, and the banned cells
    are not used from then on.
 5. Pins over a slew or load limit on the extraction get a stronger drive
    or a buffer, by the post-route repair's own procedures (section 5.8).
-   Slew, load and fanout are then repaired, then setup and hold in the
-   functional mode and in shift, with the test pins held as each sign-off
-   mode holds them. Hold is repaired with a margin of 0.05 ns and 0.1 ns
+   Setup is then repaired by sizing, pin swaps, clones and load splits,
+   without buffering, and hold by buffers, in the functional mode and in
+   shift, with the test pins held as each sign-off mode holds them. There
+   is no general slew, load and fanout repair (``repair_design``): the
+   release changes no fanout, sign-off passes fanout on the frozen
+   database, and on R29's frozen database that repair's 13 fanout and slew
+   buffers took setup on the estimate from -0.639 to -1.875 ns. Runs of
+   four or more ``rebuffer*`` cells in series are counted before and after
+   the setup repair (section 5.8). Hold is repaired with a margin of 0.05 ns and 0.1 ns
    more at the SRAM clock pins, as in the post-route repair (section 5.8).
 6. Every unchanged cell is locked during legalization, so that only new and
    resized cells move. A resized capture register, held FIRM at its SRAM

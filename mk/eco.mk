@@ -58,7 +58,7 @@ $(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
 # The last round's files are the ECO database (variant eco). A repair judges
 # the nets it makes on the estimate, which the next extraction corrects
 # (R29's first ECO: -0.137 ns estimated, see its run record).
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 eco_results = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(1)
 eco_input   = $(if $(filter 1,$(1)),postroute,eco_$(shell expr $(1) - 1))
 ECO_FINAL_FILES = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.def 6_final.gds
