@@ -43,7 +43,7 @@ eco-rules-test:
 eco-parasitics: $(ECO_SPEF)
 
 $(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
-	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=postroute -j 1 --out $(ECO_PARASITICS)
+	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=postroute -j 3 --out $(ECO_PARASITICS)
 	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	test -s $(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef
@@ -70,7 +70,7 @@ $(call eco_results,eco_$(1))/6_final.gds: $(if $(filter 1,$(1)),$(ECO_SPEF),$(ca
 	rm -rf $(call eco_results,eco_$(1))
 	$(if $(filter 1,$(1)),,test build/signoff/$(call eco_input,$(1))_parasitics/parasitics/slow_1p08V_125C.spef \
 	    -nt $(call eco_results,$(call eco_input,$(1)))/6_final.odb || \
-	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=$(call eco_input,$(1)) -j 1 \
+	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=$(call eco_input,$(1)) -j 3 \
 	    --out build/signoff/$(call eco_input,$(1))_parasitics
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	    test -s build/signoff/$(call eco_input,$(1))_parasitics/parasitics/$$$$corner.spef || exit 1; done)
