@@ -2,7 +2,7 @@
 # eco.mk    Late kit release ECO on the frozen final database
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics eco-check eco-check-test signoff-eco
+.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics eco-check eco-check-test signoff-eco eco-own-checks
 
 ECO_LIMIT_PCT     = 8
 ECO_RULES_DIR     = build/late_release
@@ -113,9 +113,24 @@ eco-check-test:
 # ---- Sign-off ---------------------------------------------------------------
 
 # The ECO's part of make signoff, after the frozen database's own sign-off.
-# Every step runs, and the target fails at the end if any of them did.
+# The own checks run on the ECO database (flow variant eco) in folders of
+# their own; the clock report reads the ECO sign-off's extraction under the
+# release's rules. ECO readiness is left out, since it estimates the
+# release's wires on a database that the ECO sign-off times on its
+# extraction, and so are the bridge's reset-race runs, which simulate the
+# RTL that the ECO leaves as it is. Every step runs, and the target fails
+# at the end if any of them did.
+ECO_OWN_CHECKS = $(filter-out eco-readiness bridge-race bridge-race-limit,$(OWN_CHECKS))
+ECO_OWN_VARS   = FINAL_VARIANT=eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CLOCK_LOGS=build/clock_tree_eco \
+                 CHECKS_WORK=$(abspath build/checks_eco) SCAN_WORK=$(FLOW_WORK)/scan_flush_eco
+
 signoff-eco: eco
 	status=0; \
 	signoff run signoff/haiphong_aoi_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco-rules-check eco-check || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_OWN_VARS) || status=1; \
 	exit $$status
+
+# The own checks alone on the ECO database, after its sign-off.
+eco-own-checks:
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_OWN_VARS)
