@@ -2,7 +2,7 @@
 # eco.mk    Late kit release ECO on the frozen final database
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics eco-check eco-check-test signoff-eco eco-own-checks
+.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics eco-check eco-check-test signoff-eco eco-own-checks eco-figures
 
 ECO_LIMIT_PCT     = 8
 ECO_RULES_DIR     = build/late_release
@@ -102,8 +102,10 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 ECO_CHECK = ECO_CHANGE_LIMIT=$(ECO_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 -python eco/eco_check.py
 
+# Its output stays in build/eco_check.log for the figures page.
 eco-check:
-	$(ECO_CHECK) $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	set -o pipefail; \
+	$(ECO_CHECK) $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb 2>&1 | tee build/eco_check.log
 
 # One added sg13g2_buf_1, one point more than the limit of the standard
 # cells moved and a moved macro must each fail.
@@ -134,3 +136,15 @@ signoff-eco: eco
 # The own checks alone on the ECO database, after its sign-off.
 eco-own-checks:
 	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_OWN_VARS)
+
+# ---- Figures page ---------------------------------------------------------------
+
+# doc/eco_figures.rst from both sign-offs, both clock reports and the change
+# count. FROZEN_RUN and ECO_RUN name the runs that made them, since the page
+# cites a run beside every figure.
+eco-figures:
+	test -n "$(FROZEN_RUN)" && test -n "$(ECO_RUN)" || { echo "eco-figures: set FROZEN_RUN and ECO_RUN"; exit 1; }
+	$(PYTHON) scripts/eco_figures.py \
+	    --frozen-report $(SIGNOFF_OUT)/report.json --eco-report $(ECO_SIGNOFF_OUT)/report.json \
+	    --frozen-clock $(CLOCK_LOGS) --eco-clock build/clock_tree_eco --eco-check build/eco_check.log \
+	    --frozen-run "$(FROZEN_RUN)" --eco-run "$(ECO_RUN)" --output doc/eco_figures.rst
