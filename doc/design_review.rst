@@ -10,13 +10,15 @@ The plan was worked through with concrete cases before design work, and
 each fault below was shown by its failing case and fixed in the
 specification. The last column names the run that covers the fix and its result in the
 runs of commit 4d105b2 and later. The tests in tests/cases run as testbench runs of the
-same name. Run R29 (the whole sign-off of the post-route database of
-09ea8d7 on the base flow of c7f88e0, the frozen RTL's layout with the
-packed macro columns) covers R1 to R9 and S1 to S6 again: its bench passed
-all 16 items, including every case and the workload run (3,490 cycles
-between tiles), with coverage and mutants passing and the gate-level bench
-passing 24 of 24 on both netlists. R25 (base database of 31fafcd) and R16
-(base flow of 2e7680f) had given the same results.
+same name. Run R31 (the whole sign-off of the frozen final database that
+``make signoff`` built from an empty build folder with a03bd68's flow, the
+frozen RTL's layout with the packed macro columns) covers R1 to R9 and S1
+to S6 again: its bench passed all 16 items, including every case and the
+workload run (3,490 cycles between tiles), with coverage and mutants
+passing and the gate-level bench passing 24 of 24 on both netlists. R29
+(post-route database of 09ea8d7 on the base flow of c7f88e0), R25 (base
+database of 31fafcd) and R16 (base flow of 2e7680f) had given the same
+results.
 
 .. list-table::
    :header-rows: 1
