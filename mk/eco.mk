@@ -148,3 +148,12 @@ eco-figures:
 	    --frozen-report $(SIGNOFF_OUT)/report.json --eco-report $(ECO_SIGNOFF_OUT)/report.json \
 	    --frozen-clock $(CLOCK_LOGS) --eco-clock build/clock_tree_eco --eco-check build/eco_check.log \
 	    --frozen-run "$(FROZEN_RUN)" --eco-run "$(ECO_RUN)" --output doc/eco_figures.rst
+
+# ---- Picture --------------------------------------------------------------------
+
+# The ECO database's cells with the added, resized and moved ones in red,
+# written to build/ (run records copy it to runs/pictures/).
+.PHONY: eco-picture
+eco-picture:
+	$${PYTHON_EXE:-python3} eco/eco_picture.py $(FROZEN_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	    $(FLOW_WORK)/haiphong_aoi_eco.png $(KIT_LEFS) $(SRAM_LEFS)
