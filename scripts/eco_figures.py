@@ -196,10 +196,11 @@ def build(args):
             skew, skew_limit, _ = found["skew"]
             cells += [f"{insertion:.3f} / {insertion_limit:g}", f"{skew:.3f} / {skew_limit:g}"]
         rows.append(cells)
-    out += ["Clock clk, insertion delay and skew at the flops, port registers and SRAM clock pins (ns, limit)",
-            "-" * 95, ""]
+    heading = "Clock clk, insertion delay and skew (ns, limit)"
+    out += [heading, "-" * len(heading), ""]
     out += [table(["Corner", "Frozen insertion", "Frozen skew", "ECO insertion", "ECO skew"], rows), ""]
-    out += ["From make clock-report on each database with its sign-off's extraction", "(functional SDC).", ""]
+    out += ["From make clock-report on each database with its sign-off's extraction",
+            "(functional SDC), over the flops, the port registers and the SRAM clock pins.", ""]
 
     rows = []
     for label, name, fmt in (
@@ -239,9 +240,13 @@ def build(args):
     ]
     out += [table(["Figure", "Value"], rows), ""]
 
-    out += ["Open checks", "-----------", ""]
+    out += ["Failed and open checks", "----------------------", ""]
     for label, report, path in reports:
-        opened = [name for name, entry in report["checks"].items() if entry.get("status") not in ("pass",)]
+        statuses = {name: entry.get("status") for name, entry in report["checks"].items()}
+        unknown = sorted({status for status in statuses.values()} - {"pass", "fail", "open", "n/a", "skip"})
+        if unknown:
+            raise FigureError(f"{path}: check status {', '.join(map(str, unknown))} not known")
+        opened = [f"{name} ({status})" for name, status in statuses.items() if status in ("fail", "open")]
         out += [f"- {label}: {', '.join(opened) if opened else 'none'}"]
     out += [""]
     return "\n".join(out)
