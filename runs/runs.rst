@@ -21,7 +21,12 @@ solver's RTL on a branch that is not on main (runs/r28_chains.rst).
 R31 is ``make signoff`` from an empty build folder (runs/r31_clean.rst).
 R32's rows are the late release's ECO on R29's frozen database: sign-off's
 setup of the single-round ECO, and the flow's final report after the
-second round of the two-round ECO (runs/r32_eco.rst).
+second round of the two-round ECO (runs/r32_eco.rst). R33's rows are the
+ECO on R31's frozen database: each round's setup on sign-off's extraction
+of its result under the release's rules, and the ECO sign-off
+(runs/r33_eco.rst); R35 is a fourth round on R33's third, not the ECO
+database. R34 is a clock tree trial on R31's placed database on a branch
+that is not on main (runs/r34_far_sinks.rst).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -100,4 +105,10 @@ R31    a03bd68   4      final rpt.  -0.454    -34.4      -0.285 slow          --
 R31    a03bd68   4      post-route  -0.126    -6.2       +0.045 func          --        0      --
 R32    95916f6   4      rel. ECO    -0.781    -51.5      --                   --        0      --
 R32    0d67a8c   4      rel. ECO    -1.075    -10.6      +0.042 fast          --        0      --
+R33    83ef204   4      rel. ECO 1  -0.418    -73.7      +0.048 func          --        0      --
+R33    83ef204   4      rel. ECO 2  -0.324    -37.0      +0.049 func          --        0      --
+R33    83ef204   4      rel. ECO 3  -0.192    -14.7      +0.049 func          --        0      --
+R33    2cf3a79   4      sign-off    -0.192    -14.7      +0.050 fast          --        0      --
+R34    04bd241*  4      clock tree  -0.276    -29.6      +0.052 slow          --        --     --
+R35    83ef204   4      rel. ECO 4  -0.181    -16.3      --                   --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
