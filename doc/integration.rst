@@ -16,18 +16,20 @@ their behavior are given in *Haiphong-AOI Ports and Registers*, called the
 interface specification below, and the floorplan, grid and clocking are
 derived in *Haiphong-AOI Specification*.
 
-The block is not signed off. The figures below come from run R29, the
-current layout, and the views from its frozen final database (flow variant
-``postroute``). R29's whole sign-off ended SIGNOFF FAIL with 25 checks
-passed (run record *R28 to R30*, section 4). Two open items concern the
-top. Sign-off's setup at the slow corner misses by 0.123 ns in the
-functional mode, and the block's own clock report gives the slow corner an
-insertion delay of 3.360 ns and a skew of 0.830 ns against 3.0 and 0.6 ns
-(section 3.2). Sign-off's other open items, four slews at SRAM address
-pins and one register clock pin slew, lie inside the block. The release is
-the late kit release's ECO database (flow variant ``eco``), which is not
-signed off, and figures that only its run can give are marked **refresh at
-release**.
+The block is not signed off. The release is the late kit release's ECO
+database (flow variant ``eco``) of run R33, made by the ECO in three rounds
+on the frozen final database of run R31 (flow variant ``postroute``, made
+by ``make signoff`` from an empty build folder), and the views and figures
+below are R33's unless a section names another run. R33's whole sign-off
+ended SIGNOFF FAIL with 27 checks passed (run record *R33 Late-release ECO
+on R31's frozen database, and its sign-off*, section 4), and the page *ECO
+database against the frozen database* sets its figures beside R31's. Two
+open items concern the top. Setup at the slow corner misses by 0.192 ns in
+the functional mode inside the block, and the block's own clock report gives
+the slow corner an insertion delay of 3.527 ns and a skew of 0.903 ns
+against 3.0 and 0.6 ns (section 3.2). The other open item, five register
+clock pins that slew up to 167.3 ps against 150 ps at the typical corner,
+lies inside the block.
 
 
 1. Hand-off views
@@ -80,92 +82,87 @@ models list ``VDD`` and ``VSS`` as input pins of no capacitance and without
 arcs, not as supply pins.
 
 The arcs count from the block's clock pins and include the block's own
-clock tree. In R29's models, ``clk`` to ``m_axis_tdata[26]`` is 3.110 ns at
-the slow corner, 1.983 ns at the typical and 1.334 ns at the fast corner
-(rising output, 1 fF). The top therefore times the models with propagated
+clock tree. In R33's models, ``clk`` to ``m_axis_tdata[26]`` is 3.233 ns at
+the slow corner, 2.062 ns at the typical and 1.384 ns at the fast corner
+(rising output, 1 fF), against 3.110, 1.983 and 1.334 ns in the frozen
+database's models of R29. The top therefore times the models with propagated
 clocks. With an ideal clock the timer takes the block's clock tree path out
 of every clock-to-output arc, as it does for any clock sink. This was seen
 on the slow model of the R15 trial (3.742 ns propagated, 0.039 ns ideal on
-the same arc) and was not repeated on R29's models.
+the same arc) and was not repeated on R29's or R33's models.
 
-1.1 Views of R29
+1.1 Views of R33
 ----------------
 
-``make handoff HANDOFF_VARIANT=postroute
-HANDOFF_SPEF_DIR=build/signoff/haiphong_aoi/parasitics NUM_CORES=1`` wrote
-the views from R29's frozen final database and the extraction of R29's
-whole sign-off. It ran at commit 95916f6 with uncommitted changes to the ECO
-scripts, which no view reads, took 7 min 50 s on one thread, and
-``make handoff-check`` passed on all 14 views. Each of the five timing
-sessions found 1,233 drivers without parasitics and none of them with a
-load, so no loaded net of the layout lacks parasitics in any SPEF. The
-files are given below.
+``make handoff NUM_CORES=4`` in R33's checkout wrote the views from the
+ECO database and the extraction of R33's whole sign-off under the late
+release's rules, the defaults of the target. It ran at commit 2cf3a79, with
+runs/signoff.csv changed by that sign-off's ``--record``, which no view
+reads, took 5 min 58 s, and ``make handoff-check`` passed on all 14 views.
+The files are given below.
 
 ==================================  ==========================
 File                                Bytes
 ==================================  ==========================
-``haiphong_aoi.gds``                209,314,168
-``haiphong_aoi.v``                  24,436,479
-``haiphong_aoi.pg.v``               45,303,161
+``haiphong_aoi.gds``                209,563,824
+``haiphong_aoi.v``                  24,441,891
+``haiphong_aoi.pg.v``               45,304,087
 ``haiphong_aoi.lef``                44,605
-``haiphong_aoi.func.sdc``           132,269
-``haiphong_aoi.shift.sdc``          127,769
-``haiphong_aoi_CORNER.lib``         192,410 to 192,414
-``haiphong_aoi_CORNER.spef``        194,702,083 to 194,702,086
+``haiphong_aoi.func.sdc``           126,989
+``haiphong_aoi.shift.sdc``          122,489
+``haiphong_aoi_CORNER.lib``         192,411 to 192,414
+``haiphong_aoi_CORNER.spef``        194,981,305 to 194,981,308
 ``haiphong_aoi.scan_chains.txt``    1,173,819
-``haiphong_aoi.source.txt``         217
+``haiphong_aoi.source.txt``         219
 ==================================  ==========================
 
 ``make handoff-check-test`` on these views failed its damaged copy on
 exactly the two views that it had damaged (the abstract and the slow-corner
-model), as it did on the views of the R15 trial.
+model). The frozen database's views were last written from R29, at 95916f6
+with ``HANDOFF_VARIANT=postroute`` and R29's sign-off extraction with the
+kit's rules: 14 views in 7 min 50 s on one thread, the check passing, and
+the same self-test failing its damaged copy alike.
 
 1.2 State at the late release
 -----------------------------
 
-The ECO database's views will replace those of R29. The hand-off target
-takes ``HANDOFF_VARIANT=eco`` and the ECO configuration's extraction by
-default, so ``make handoff`` without settings writes them once the ECO and
-its sign-off (``make signoff-eco``) have run. The ECO starts from R29's
-frozen final database (specification, section 8.2), and the ECO database
-is not yet signed off. Its figures are not given here.
-
-The release's ECO keeps the outline, pins and macros in place and changes
-at most 8% of the standard cells, and its sign-off extracts with wire
-capacitance raised by 12% on Metal1 to Metal5 and 6% on TopMetal1 and
-TopMetal2. The release's wire load alone leaves setup at -1.333 ns at the
-slow corner on R29's database with estimated wires (``make
-eco-readiness``), and the ECO must repair that. The following table gives
-what the release changes in each view.
+The ECO keeps the outline, pins, pin order, ports and logic of the frozen
+database, which R33's sign-off checked (its ``frozen`` check, 5 of 5
+items), and moves no macro. It changed 788 of the frozen database's
+179,227 standard cells (0.440%: 68 added, 712 resized, 398 moved, none
+removed) and left no banned cell (``make eco-check``). Its sign-off
+extracts with wire capacitance raised by 12% on Metal1 to Metal5 and 6% on
+TopMetal1 and TopMetal2. The following table gives what the release
+changed in each view.
 
 ================  ==============================================  ===================
-View              At the late release                             Written so far
+View              At the late release                             Written
 ================  ==============================================  ===================
-GDS, netlists     changed cells and rerouted nets                 R29
-Abstract          same outline and pins, so equal to R29's        R29
-SDC               same constraints, with reference pins that      R29
-                  follow the clock arrivals
-Liberty models    arcs of the repaired paths and of the raised    R29
-                  capacitance
-SPEF              the late release's extraction                   R29, kit's rules
-Scan chains       same chains, since the ECO does not restitch    R29
+GDS, netlists     changed cells and rerouted nets                 R33
+Abstract          same outline and pins, identical to R29's       R33
+SDC               same constraints; the reference pins of the     R33
+                  port budgets follow the clock arrivals
+Liberty models    arcs of the repaired paths and of the raised    R33
+                  capacitance, up to 0.15 ns later (section 3.3)
+SPEF              the late release's extraction                   R33, release rules
+Scan chains       same chains, since the ECO does not restitch    R33
 ================  ==============================================  ===================
 
 
 2. Outline and pins
 ===================
 
-R29's abstract gives an outline of 2,961.6 x 2,290.68 um, the outline fixed
-at RTL freeze, with its origin at the lower left. The core is 17.76 um inside
-the west and east edges and 18.9 um inside the south and north edges. The
-ECO database must keep outline and pins, and its sign-off's ``frozen``
-check compares them with R29's, so the coordinates below stand at the
-release unless that check fails.
+R33's abstract, byte for byte the same as R29's (``diff`` of the two
+files), gives an outline of 2,961.6 x 2,290.68 um, the outline fixed at RTL
+freeze, with its origin at the lower left. The core is 17.76 um inside the
+west and east edges and 18.9 um inside the south and north edges. R33's
+sign-off found outline, pins and pin order kept against R31's frozen
+database (its ``frozen`` check).
 
 Every signal pin lies on the outline, and the top reaches it from outside
 on the pin's layer. Pins on the north and south edges are 0.2 x 0.72 um on
 Metal2, and those on the west and east edges 0.72 x 0.2 um on Metal3, except
-``clk``. The 259 signal pins of R29's abstract are given below, with the
+``clk``. The 259 signal pins of the abstract are given below, with the
 positions of their centres along the edge (x on the north and south edges,
 y on the west and east edges) and the smallest pitch between neighbours.
 
@@ -232,7 +229,7 @@ relation between their phases.
 -------------------
 
 The block's own check (``make clock-report``) measured the following
-arrivals on R29's frozen final database, from the clock port to every
+arrivals on R33's ECO database and on R31's frozen database, from the clock port to every
 register clock pin, with sign-off's extraction, the SDC's port driver
 (``sg13g2_buf_2``) and its 5% late derate. The 15 SRAM clock pins are
 listed apart from the flops.
@@ -240,60 +237,62 @@ listed apart from the flops.
 =========  ===============  ======================  ======================  ======================
 Clock      Corner           Flops min / mean / max  SRAM clock pins         Port registers mean
 =========  ===============  ======================  ======================  ======================
-``clk``    slow             2.530 / 2.830 / 3.360   2.554 / 2.705 / 2.841   2.854
-``clk``    typical          1.630 / 1.817 / 2.174   1.637 / 1.732 / 1.825   1.834
-``clk``    fast             1.102 / 1.230 / 1.495   1.102 / 1.171 / 1.237   1.244
-``hclk``   slow             0.923 / 0.996 / 1.054   none                    1.006
-``hclk``   typical          0.573 / 0.621 / 0.658   none                    0.628
-``hclk``   fast             0.371 / 0.405 / 0.428   none                    0.409
-``clk``    each, ``eco``    **refresh at release**  **refresh at release**  **refresh at release**
-``hclk``   each, ``eco``    **refresh at release**  **refresh at release**  **refresh at release**
+``clk``    slow             2.624 / 2.957 / 3.527   2.670 / 2.835 / 2.992   2.986
+``clk``    typical          1.690 / 1.896 / 2.279   1.712 / 1.814 / 1.921   1.917
+``clk``    fast             1.150 / 1.281 / 1.563   1.150 / 1.223 / 1.300   1.298
+``hclk``   slow             0.964 / 1.038 / 1.103   none                    1.050
+``hclk``   typical          0.597 / 0.645 / 0.686   none                    0.653
+``hclk``   fast             0.384 / 0.418 / 0.443   none                    0.423
+``clk``    slow, R31        2.532 / 2.830 / 3.357   2.554 / 2.704 / 2.839   2.853
 =========  ===============  ======================  ======================  ======================
 
-All times are in ns. The slow corner's insertion delay of 3.360 ns and skew
-of 0.830 ns are over the block's limits of 3.0 and 0.6 ns (an open item).
-The typical corner (2.174 and 0.544 ns) and the fast corner (1.495 and
-0.393 ns) are within them, and so is ``hclk`` at every corner. For
+All times are in ns. The slow corner's insertion delay of 3.527 ns and skew
+of 0.903 ns are over the block's limits of 3.0 and 0.6 ns (an open item;
+R31's frozen database 3.357 and 0.825 ns). The typical corner (2.279 and
+0.589 ns) and the fast corner (1.563 and 0.413 ns) are within them, and so
+is ``hclk`` at every corner. For
 balancing, the top treats the block's clock pin as a sink whose latency is
 the flop mean, so that its own registers meet the block's at the mean. The
 port budgets of section 3.4 count from the port registers' mean, which lies
 within 0.03 ns of the flop mean at every corner.
 
-R29's models give the block's clock tree paths without the port driver and
-without derate, in the following table, for a rising clock (the falling
-edge lies within 0.04 ns). Their clock pin capacitance includes the wire
-inside the block.
+R33's models give the block's clock tree paths without the port driver and
+without derate, in the following table, for a rising clock, with R29's
+frozen models' figures beside them. Their clock pin capacitance includes
+the wire inside the block.
 
 =========  ===============  ================  ================  ==============
 Clock      Corner           Min path (ns)     Max path (ns)     Pin cap (fF)
 =========  ===============  ================  ================  ==============
-``clk``    slow             2.299             3.087             20.1
-``clk``    typical          1.481             1.997             20.8
-``clk``    fast             1.002             1.376             21.7
-``hclk``   slow             0.595             0.716             75.3
-``hclk``   typical          0.382             0.459             70.1
-``hclk``   fast             0.260             0.311             65.1
+``clk``    slow             2.386 (2.299)     3.244 (3.087)     20.6 (20.1)
+``clk``    typical          1.538 (1.481)     2.096 (1.997)     21.2 (20.8)
+``clk``    fast             1.047 (1.002)     1.440 (1.376)     22.0 (21.7)
+``hclk``   slow             0.613 (0.595)     0.742 (0.716)     82.4 (75.3)
+``hclk``   typical          0.393 (0.382)     0.475 (0.459)     76.4 (70.1)
+``hclk``   fast             0.267 (0.260)     0.321 (0.311)     70.6 (65.1)
 =========  ===============  ================  ================  ==============
 
 3.3 Port arcs
 -------------
 
-The port arcs of R29's models are given below for each interface, as the
+The port arcs of R33's models are given below for each interface, as the
 range over its outputs of the later of rise and fall at the tables' first
 load (1 fF), and as the largest setup and hold constraint over its inputs,
 all in ns. They count from the block's clock pin and include its clock
-tree, which is why the ``clk`` inputs need up to 2.028 ns of hold at the
-slow corner. The scan ports have arcs of their own, which are not listed.
+tree, which is why the ``clk`` inputs need up to 2.134 ns of hold at the
+slow corner. At the slow corner R29's frozen models gave the clock-to-output
+and hold arcs up to 0.15 ns less, and the ``s_axis_*`` and
+``m_axis_tready`` setup up to 0.04 ns more. The scan ports have arcs of their own, which are not listed.
 
 ======================  ================  ================  ================  ================
 Interface               Arc               Slow              Typical           Fast
 ======================  ================  ================  ================  ================
-``m_axis_*`` outputs    clock to output   3.052 to 3.377    1.952 to 2.136    1.315 to 1.422
-``s_axis_tready``       clock to output   3.096             1.975             1.337
-``s_axis_*`` inputs     setup / hold      0.408 / 2.028     0.182 / 1.306     0.043 / 0.896
-``m_axis_tready``       setup / hold      -0.193 / 1.689    -0.206 / 1.102    -0.200 / 0.770
-``ahb_*`` outputs       clock to output   1.192 to 1.958    0.750 to 1.173    0.509 to 0.734
-``ahb_*`` inputs        setup / hold      1.080 / 0.421     0.641 / 0.258     0.378 / 0.174
+``m_axis_*`` outputs    clock to output   3.168 to 3.523    2.025 to 2.227    1.362 to 1.480
+``s_axis_tready``       clock to output   3.215             2.051             1.385
+``s_axis_*`` inputs     setup / hold      0.367 / 2.134     0.148 / 1.375     0.019 / 0.941
+``m_axis_tready``       setup / hold      -0.217 / 1.774    -0.229 / 1.157    -0.216 / 0.807
+``ahb_*`` outputs       clock to output   1.206 to 2.064    0.759 to 1.232    0.514 to 0.765
+``ahb_*`` inputs        setup / hold      1.117 / 0.446     0.661 / 0.272     0.390 / 0.182
 ======================  ================  ================  ================  ================
 
 3.4 Port budgets
@@ -315,12 +314,12 @@ Scan chain 31, functional          west     ``hclk``    4.167 ns (25%)
 Every port, shift mode             any      tester      10 ns (25%)
 =================================  =======  ==========  =================
 
-R29's written SDC takes the mean from
-``u_grow_engine.g_lane[0].u_grow_lane.u_moment_unit.sum_y[17]$_DFFE_PN0P_/CLK``
-for ``clk`` and ``u_ahb_bridge.rsp_rdata[21]$_DFFE_PN0P_/CLK`` for
-``hclk``, in both modes. R29's sign-off found every port register within
-0.316 ns of that mean for ``clk`` and within 0.061 ns for ``hclk`` at the
-slow corner, against a limit of 0.5 ns. A top that times the block flat
+R33's written SDC takes the mean from
+``u_refine_engine.u_refine_scanner.hold_slot[4]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_ahb_bridge.rsp_rdata[20]$_DFFE_PN0P_/CLK`` for ``hclk``, in both
+modes. R33's sign-off found every port register within 0.344 ns of the
+mean for ``clk`` and within 0.063 ns for ``hclk`` at the slow corner,
+against a limit of 0.5 ns (R29: 0.316 and 0.061 ns). A top that times the block flat
 reads that SDC and the block's SPEF.
 
 
@@ -367,11 +366,12 @@ In shift mode the SRAM wrappers hold every macro enable inactive, so
 shifting never writes a macro. ``scan_en`` is also the test enable of every
 clock gate. Every flop is a scan flop, and the 32 chains are stitched by
 location, none across the two domains, so the block holds no lockup latch.
-The chains of R29 are given below, and ``haiphong_aoi.scan_chains.txt``
+The chains of R33 are given below, and ``haiphong_aoi.scan_chains.txt``
 lists each chain's flops from ``scan_in`` to ``scan_out``. They were
-stitched at the global placement that R29 took over from R26, and the scan
-flush (``make scan-flush``) passed on R29's final netlist with this list,
-32 chains and 17,482 flops.
+stitched by location at the global placement of R31's base flow, which
+repeated R29's, and the ECO does not restitch them. The scan flush (``make
+scan-flush``) passed with this list, 32 chains and 17,482 flops, on R33's
+ECO netlist and on R31's frozen netlist.
 
 =============  ==========  ==================================================
 Chains         Clock       Flops
@@ -383,7 +383,7 @@ Chains         Clock       Flops
 
 A top that joins chain 31 to a ``clk`` chain needs a lockup latch between
 them, because in shift both ports carry one clock and the two trees differ
-by about 1.8 ns at the slow corner (flop means of 2.830 and 0.996 ns,
+by about 1.9 ns at the slow corner (flop means of 2.957 and 1.038 ns,
 section 3.2).
 
 
@@ -395,7 +395,7 @@ section 3.2).
 
 The block has one supply, ``VDD`` at 1.2 V with ``VSS``, and no power
 domain. Its supply pins are the horizontal TopMetal2 bars of its grid,
-which run across the whole width from x = 1.26 to 2,960.34 um in R29's
+which run across the whole width from x = 1.26 to 2,960.34 um in the
 abstract. Each net has 32 bars, given below, and the bars of the two nets
 alternate every 37.8 um.
 
@@ -411,8 +411,8 @@ Net      Straps, 2.2 um wide at 75.6 um pitch        Ring bars, 5 um wide
 
 TopMetal2 is the kit's top metal, so the chip's grid joins these bars at the
 block's west and east edges and cannot cross the block. The block's grid is
-given below. R29's sign-off grid check found every supply pin on its net and
-both nets fed.
+given below. R33's sign-off grid check, as R31's and R29's, found every
+supply pin on its net and both nets fed.
 
 ==============  ===================================================================
 Layer           Use
@@ -429,11 +429,12 @@ TopMetal2       horizontal straps and ring bars, the block's supply pins
 
 Sign-off holds the block to 3% of each rail as a level of its own
 (specification, section 5.4). In the chip the drops of the chip's grid and
-the block's add, so the chip's 3% is shared between them. R29's sign-off
-measured the block's own drop with the workload's power (100.4 mW at the
+the block's add, so the chip's 3% is shared between them. R33's sign-off
+measured the block's own drop with the workload's power (102.3 mW at the
 typical corner) and every TopMetal2 bar held at the supply over its whole
-length: 0.090% on ``VDD`` (1.08 mV) and 0.092% on ``VSS`` (1.10 mV), each
-worst at a leaf buffer of the clock tree.
+length: 0.091% on ``VDD`` (1.10 mV) and 0.093% on ``VSS`` (1.11 mV), the
+``VSS`` worst at a leaf buffer of the clock tree (R29: 0.090% and 0.092%
+with 100.4 mW).
 
 That figure leaves out the drop along the bars themselves, which depends on
 where the chip feeds them. A 2.2 um bar across the block has 19.5 ohm
@@ -448,16 +449,15 @@ chip's grid and package.
 =================  ======================  ================  =============  ============
 Rail               Own drop                Along the bars    Block share    Chip share
 =================  ======================  ================  =============  ============
-``VDD``            0.090% (R29)            0.57% (estimate)  0.7%           2.3%
-``VSS``            0.092% (R29)            0.57% (estimate)  0.7%           2.3%
-Either, ``eco``    **refresh at release**  0.57% (estimate)  0.7%           2.3%
+``VDD``            0.091% (R33)            0.57% (estimate)  0.7%           2.3%
+``VSS``            0.093% (R33)            0.57% (estimate)  0.7%           2.3%
 =================  ======================  ================  =============  ============
 
 
 7. Keep-outs
 ============
 
-R29's abstract blocks Metal1 to TopMetal2 over the whole outline, so the top
+R33's abstract blocks Metal1 to TopMetal2 over the whole outline, so the top
 places no cell and routes no wire over the block, TopMetal2 included. The
 top joins the signal pins from outside the outline on their own layers and
 the supply bars at the west and east edges (section 6.1). The block asks
@@ -471,22 +471,23 @@ outline.
 
 The following were not run for the hand-off.
 
-- No view has been written from the ECO database, which is not signed off,
-  and no figure of sections 1.2, 3.2 and 6.2 marked **refresh at release**
-  exists yet.
-- R29's views were checked only by ``make handoff-check``, for presence,
+- The views come from an ECO database that is not signed off (setup
+  -0.192 ns and five clock pin slews open, section 3.2 and the
+  introduction).
+- R33's views were checked only by ``make handoff-check``, for presence,
   size and kind, and that check's self-test failed its damaged copy. No
   chip-level flow has read the abstract, the models or the SDC, and whether
   a router reaches the TopMetal2 supply bars inside the blocked outline was
   not tried. The views of the R15 trial were read back once by hand (the
   abstract and the three models into OpenROAD, the slow model into OpenSTA
   under a top of one instance, and both SDC files into OpenSTA against the
-  netlist, without a warning). That was not repeated on R29's views.
+  netlist, without a warning). That was not repeated on R29's or R33's
+  views.
 - The models were not compared with flat timing of the block's ports, and
   no model was written for the shift mode. Shift timing at the top needs
   the netlist, SPEF and ``haiphong_aoi.shift.sdc``. Whether the top's tools
   accept ``VDD`` and ``VSS`` as signal pins of the models was not tried.
-- The GDS was not checked against ``haiphong_aoi.pg.v``. R29's sign-off
+- The GDS was not checked against ``haiphong_aoi.pg.v``. R33's sign-off
   passed LVS (13 of 13 items) and the main DRC decks, with the kit's extra
   DRC rules left out and density not checked, and no DRC was run across the
   block's edge.
