@@ -1514,7 +1514,13 @@ round are the following.
 
 A repair judges the nets that it makes or changes on the estimate, and the
 next round's extraction corrects it: R29's first ECO round read -0.137 ns
-of setup on its estimate and -0.781 ns at sign-off (run R32).
+of setup on its estimate and -0.781 ns at sign-off (run R32). Without
+buffering and without ``repair_design``, R33's rounds on R31's frozen
+database read -0.658 ns at the start and -0.418, -0.324 and -0.192 ns on
+the extraction of each round's result, each round's estimate 0.18 to
+0.25 ns better, and a fourth round changed 6 cells. The placement estimate
+reads long nets detoured round the SRAM columns up to 45% light, so the
+ECO database misses setup by about 0.19 ns (run R33).
 
 The outline, the pins, the ports and the macros stay. The session times
 shift with the functional constraints and the test pins held high, which
