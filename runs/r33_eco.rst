@@ -111,9 +111,9 @@ probe that resized the drivers of ``net68271`` and ``net62588`` with
 ``replace_cell`` kept their extracted 545.6 and 384.7 fF, and a probe of
 ``repair_timing`` itself, without the incremental global route that the ECO
 starts first, stopped with a segmentation fault before its first move. The
-next step is to estimate changed nets from their global routes, which
-follow the detours, or to keep the extraction on a net whose pins stay, and
-to judge it at the first round.
+next steps were to estimate changed nets from their global routes, which
+follow the detours (tried in R36, section 6, and worse), or to keep the
+extraction on a net whose pins stay, judged at the first round.
 
 4. Sign-off of the ECO database
 ===============================
@@ -185,14 +185,43 @@ cells that the ECO's routes added are left out of the picture.
 .. image:: pictures/r33_eco.png
    :width: 600
 
-6. Not done
+6. Trial: changed nets estimated from global routes (R36)
+=========================================================
+
+A first round of the ECO ran on branch ``eco-grt-estimate`` (f3127a3, not
+on main), in R33's build folder as flow variant ``eco_grt_1``, on 8 threads
+beside CI. After the limit repairs it routes every net globally, estimates
+the parasitics from those routes, reads sign-off's extraction over them
+again, and then repairs setup and hold as the release's ECO does, so that a
+net that the repair changes takes an estimate that follows its global
+route. A first version that routed globally before the limit repairs
+stopped at the first limit buffer (``[ERROR EST-0104] inconsistent
+parasitics state``).
+
+The repair read -0.658 ns at the start, as R33's, and -0.048 ns on its
+estimate at the end, against R33's -0.241 ns, with 559 changed cells
+(0.31%) and 1,955 nets routed again, against 660 and 2,365. Reading the
+extraction back over the routes' estimate also put it on nets that the
+limit buffers had split (24 STA-1651 warnings on 4 nets), which the
+release's ECO, reading it before those buffers, does not do. Sign-off's extraction of the result under the release's rules
+(``--only parasitics``) read -0.444 ns (451 endpoints, 47.5 ns in all,
+worst ``g_lane[1].a_pixel[0]`` into ``clock_gate_region_1459/GATE``),
+against R33's first round at -0.418 ns (503 endpoints, 73.7 ns), with hold
+met (+0.052 ns fast). The routes' estimate read 0.40 ns better than the
+extraction, against 0.18 ns for the placement estimate: it lowered the
+total but not the worst miss, so it is no cure as it stands, and the
+trial stays on its branch.
+
+7. Not done
 ===========
 
 - The ECO database is not signed off: setup misses by 0.192 ns and five
   register clock pins by up to 17.3 ps at the typical corner.
 - The repair's estimate of the nets that it changes reads the long ones
   light, and three or four rounds level out near -0.18 ns. Estimating
-  changed nets from their global routes was not tried.
+  changed nets from their global routes (R36) read 0.40 ns light instead of
+  0.18 ns after one round. Keeping the extraction on nets whose pins stay
+  was not tried.
 - The ECO repairs no clock net. The clock pin slew and the slow corner's
   insertion delay and skew come from the frozen tree.
 - The run was ``make eco`` and ``make signoff-eco`` in R31's checkout, not

@@ -26,7 +26,9 @@ ECO on R31's frozen database: each round's setup on sign-off's extraction
 of its result under the release's rules, and the ECO sign-off
 (runs/r33_eco.rst); R35 is a fourth round on R33's third, not the ECO
 database. R34 is a clock tree trial on R31's placed database on a branch
-that is not on main (runs/r34_far_sinks.rst).
+that is not on main (runs/r34_far_sinks.rst), and R36 an ECO round with
+changed nets estimated from global routes, on a branch that is not on main
+(runs/r33_eco.rst, section 6).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -111,4 +113,5 @@ R33    83ef204   4      rel. ECO 3  -0.192    -14.7      +0.049 func          --
 R33    2cf3a79   4      sign-off    -0.192    -14.7      +0.050 fast          --        0      --
 R34    04bd241*  4      clock tree  -0.276    -29.6      +0.052 slow          --        --     --
 R35    83ef204   4      rel. ECO 4  -0.181    -16.3      --                   --        0      --
+R36    f3127a3*  4      rel. ECO 1  -0.444    -47.5      +0.052 fast          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
