@@ -212,6 +212,37 @@ extraction, against 0.18 ns for the placement estimate: it lowered the
 total but not the worst miss, so it is no cure as it stands, and the
 trial stays on its branch.
 
+
+The branch's change to ``eco/eco.tcl`` against the released one (``git diff
+main f3127a3 -- eco/eco.tcl``), kept here since the branch is not on main::
+
+   diff --git a/eco/eco.tcl b/eco/eco.tcl
+   index fe512b1..be48e32 100644
+   --- a/eco/eco.tcl
+   +++ b/eco/eco.tcl
+   @@ -261,6 +261,21 @@ eco_figures limits
+    # buffers and left 17 runs of four or more rebuffer* cells in series
+    # (325 cells), read -0.134 ns on the estimate and -0.811 ns once extracted.
+    # The repair sizes, swaps pins, clones and splits loads.
+   +# Trial (branch eco-grt-estimate): the changed nets of the setup and hold
+   +# repairs are estimated from global routes, which follow the detours round
+   +# the SRAM columns that the placement estimate misses (R33: long nets read
+   +# up to 45% light). The limit repairs' nets are routed globally first, every
+   +# other net gets a global route, and the extraction is read over the
+   +# routes' estimate again.
+   +global_route -end_incremental
+   +global_route -congestion_iterations 30
+   +estimate_parasitics -global_routing
+   +read_spef -corner slow $spef_slow
+   +read_spef -corner fast $spef_fast
+   +read_spef -corner typ  $spef_typ
+   +eco_figures grt_estimate
+   +global_route -start_incremental
+   +
+    source [file join [file dirname [file normalize [info script]]] .. flow buffer_chains.tcl]
+    proc eco_chains {label} {
+        set runs [buffer_chain_runs $::block rebuffer 4]
+
 7. Not done
 ===========
 
