@@ -1491,8 +1491,9 @@ round are the following.
    are not used from then on.
 5. Pins over a slew or load limit on the extraction get a stronger drive
    or a buffer, by the post-route repair's own procedures (section 5.8).
-   Setup is then repaired by sizing, pin swaps, clones and load splits,
-   without buffering, and hold by buffers, in the functional mode and in
+   Setup is then repaired by sizing, pin swaps and clones, without
+   buffering (``-skip_buffering``, which also leaves out the resizer's
+   load split, run R37), and hold by buffers, in the functional mode and in
    shift, with the test pins held as each sign-off mode holds them. There
    is no general slew, load and fanout repair (``repair_design``): the
    release changes no fanout, sign-off passes fanout on the frozen

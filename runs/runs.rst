@@ -28,7 +28,13 @@ of its result under the release's rules, and the ECO sign-off
 database. R34 is a clock tree trial on R31's placed database on a branch
 that is not on main (runs/r34_far_sinks.rst), and R36 an ECO round with
 changed nets estimated from global routes, on a branch that is not on main
-(runs/r33_eco.rst, section 6).
+(runs/r33_eco.rst, section 6). R37 to R41 are trials of the post-route
+stage and the ECO on branches that are not on main (``post-route-split``
+and ``clock-split-clone``, runs/r37_load_splits.rst): R37, R39 and R41
+start from R31's base database and R38 and R40 from its frozen one, R37
+and R38 were stopped in their first round, a post-route row gives the
+stage's own extraction of each round, and R40's sign-off stopped after
+its timing checks.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -114,4 +120,16 @@ R33    2cf3a79   4      sign-off    -0.192    -14.7      +0.050 fast          --
 R34    04bd241*  4      clock tree  -0.276    -29.6      +0.052 slow          --        --     --
 R35    83ef204   4      rel. ECO 4  -0.181    -16.3      --                   --        0      --
 R36    f3127a3*  4      rel. ECO 1  -0.444    -47.5      +0.052 fast          --        0      --
+R37    e2c4fe0*  4      post-rt. 0  -0.651    -51.8      -0.083 func          --        --     --
+R38    e2c4fe0*  4      rel. ECO 1  --        --         --                   --        --     --
+R39    15354f5*  4      post-rt. 0  -0.356    -31.5      -0.073 func          --        --     --
+R39    15354f5*  4      post-route  -0.358    -17.5      +0.045 func          --        0      --
+R39    15354f5*  4      sign-off    -0.366    -17.2      +0.045 fast          --        0      --
+R40    15354f5*  4      rel. ECO 1  -0.503    -49.3      -0.009 func          --        0      --
+R40    15354f5*  4      rel. ECO 2  -0.328    -6.6       +0.020 func          --        0      --
+R40    15354f5*  4      sign-off    -0.426    -18.4      --                   --        --     --
+R41    fc2b1f8*  4      post-rt. 0  -0.648    -50.7      -0.025 func          --        --     --
+R41    fc2b1f8*  4      post-rt. 1  -0.325    -8.5       +0.045 func          --        --     --
+R41    fc2b1f8*  4      post-rt. 2  -0.045    -0.2       +0.049 func          --        --     --
+R41    fc2b1f8*  4      post-route  -0.004    -0.0       +0.049 func          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
