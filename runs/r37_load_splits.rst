@@ -194,8 +194,12 @@ clock pin slews. The third round, which changed 83 cells, read -0.177 ns on
 its estimate and -0.426 ns once extracted, worse than its start
 (-0.328 ns), and the ECO database misses setup by 0.23 ns more than R33's.
 The sign-off process was then stopped by the kernel's out-of-memory killer
-(17 GB resident, beside R41), so LVS, DRC, IR drop, power and the
-gate-level bench did not run on R40; its verdict line was not written.
+(17 GB resident, beside R41), about 18 minutes in, after 19 checks had ended
+(design, bench, size, structure, antenna, grid, coverage, equiv,
+placement, crossings, parasitics, electrical, slack, corners, frozen,
+exceptions, clocks, constrained, sdc): LVS, DRC, IR drop, power, the
+gate-level bench, mutants and rtl did not finish on R40, and its verdict
+line was not written.
 ``make eco-check`` passed (1,347 changed, 0.752%, 0 banned, no macro
 moved), and of the own checks reset simulation, utilization (60.3%), SRAM
 access and scan flush passed; the clock report failed at the slow corner
@@ -276,8 +280,8 @@ database yet (section 9).
   sign-off.
 - R41's frozen database has no sign-off yet, and no ECO has run on it.
   Its flow (fc2b1f8) goes to main only after a whole sign-off of it.
-- R40's sign-off stopped before LVS, DRC, IR drop, power and the
-  gate-level bench (section 5).
+- R40's sign-off was stopped before LVS, DRC, IR drop, power, the
+  gate-level bench, mutants and rtl had finished (section 5).
 - On main, the comments of ``flow/post_route.tcl`` and ``eco/eco.tcl``
   still say that the setup repair splits loads, which section 2 shows it
   does not. They are corrected on the branches; main's flow files stay as
