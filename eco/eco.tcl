@@ -184,7 +184,8 @@ puts "ECO banned instances: $swapped replaced by [$replacement getName]"
 set post_route_file [open [file join [file dirname [file normalize [info script]]] .. flow post_route.tcl]]
 set post_route_text [read $post_route_file]
 close $post_route_file
-foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins} {
+foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins
+              clock_pin_violators buffer_clock_pins} {
     set start [string first "\nproc $name " $post_route_text]
     if {$start < 0} {
         puts "FAIL: flow/post_route.tcl has no procedure $name"
@@ -198,10 +199,12 @@ foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resi
             exit 1
         }
     }
-    eval [string map [list postroute_limit_ eco${eco_round}_limit_ "POST-ROUTE " "ECO "] \
+    eval [string map [list postroute_limit_ eco${eco_round}_limit_ postroute_clock_pin_ eco${eco_round}_clock_pin_ \
+                          "POST-ROUTE " "ECO "] \
               [string range $post_route_text $start $end]]
 }
 set limit_buffers 0
+set clock_pin_buffers 0
 proc reload_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner slow $::spef_slow
@@ -226,12 +229,13 @@ if {$eco_round > 1} {
     }
     unset_case_analysis $test_pins
     set limits [dict size [limit_violators]]
+    set clock_pins [dict size [clock_pin_violators]]
     set banned_left 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $banned} { incr banned_left }
     }
-    puts "ECO round $eco_round: $limits pins over a slew or load limit, $banned_left banned instances on the extraction"
-    if {$met && $limits == 0 && $banned_left == 0} {
+    puts "ECO round $eco_round: $limits pins over a slew or load limit, $clock_pins register clock pins near the clock slew limit, $banned_left banned instances on the extraction"
+    if {$met && $limits == 0 && $clock_pins == 0 && $banned_left == 0} {
         set marker [open $::env(ECO_RESULTS)/eco_met w]
         puts $marker "round $eco_round: met on the extraction of the round before"
         close $marker
@@ -242,6 +246,9 @@ if {$eco_round > 1} {
 
 resize_limit_drivers limits
 buffer_limit_pins limits
+# Register clock pins near the clock slew limit: R33 left five over 150 ps
+# at the typical corner, up to 167.3 ps at u_tile0_odd.read_pending.
+buffer_clock_pins limits
 eco_figures limits
 
 # ---- Repair -----------------------------------------------------------------
@@ -257,10 +264,13 @@ eco_figures limits
 #
 # No buffer removal: merging two routed nets stops the incremental global
 # router on a pin away from its segments' ends (GRT-0703). No buffering
-# either, as in the post-route stage: R32's first round inserted 584
-# buffers and left 17 runs of four or more rebuffer* cells in series
-# (325 cells), read -0.134 ns on the estimate and -0.811 ns once extracted.
-# The repair sizes, swaps pins, clones and splits loads.
+# along paths either, as in the post-route stage: R32's first round
+# inserted 584 buffers and left 17 runs of four or more rebuffer* cells in
+# series (325 cells), read -0.134 ns on the estimate and -0.811 ns once
+# extracted. The repair sizes, swaps pins, clones and splits loads, named
+# in its move sequence; R33 ran with -skip_buffering, which also left out
+# the load split, and its worst path kept a sg13g2_nand3_1 (no stronger
+# drive in the kit) driving 62 fF into five loads at 0.75 ns.
 source [file join [file dirname [file normalize [info script]]] .. flow buffer_chains.tcl]
 proc eco_chains {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
@@ -271,7 +281,8 @@ proc eco_chains {label} {
 eco_chains start
 foreach mode {func shift} {
     eco_mode $mode
-    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
+    repair_timing -setup -sequence "sizeup,swap,clone,split" -max_iterations 2000 -repair_tns 100 \
+        -skip_last_gasp -skip_buffer_removal
 }
 unset_case_analysis $test_pins
 eco_figures repair_setup

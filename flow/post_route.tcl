@@ -228,18 +228,38 @@ set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG1
 # to 340 fF after three rounds, where the first round had left no pin over
 # a limit on its own estimate).
 
-proc limit_violators {} {
+# A pin counts as over its limit from 0.97 of it. The stage's own extraction
+# and sign-off's read the same layout differently: R31's stage left no pin
+# over a limit on its last extraction, and sign-off read
+# u_tile1_odd.rdata[15] at 301.3 fF against 300 fF. The report lists pins
+# in order of slack, so it is read again at twice the length while its last
+# pin is still within the margin.
+proc limit_violators {{ratio_floor 0.97}} {
     set found {}
     foreach kind {max_capacitance max_slew} {
-        sta::redirect_string_begin
-        report_check_types -$kind -violators -no_line_splits
-        foreach line [split [sta::redirect_string_end] \n] {
-            if {[regexp {^(\S+/\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name limit value]} {
+        set count 1000
+        while {1} {
+            sta::redirect_string_begin
+            report_check_types -$kind -max_count $count -digits 4 -no_line_splits
+            set listed 0
+            set last_ratio 0.0
+            foreach line [split [sta::redirect_string_end] \n] {
+                if {![regexp {^(\S+/\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\((VIOLATED|MET)\)} $line -> name limit value]} continue
+                incr listed
+                if {$limit <= 0.0} continue
                 set ratio [expr {$value / $limit}]
+                set last_ratio $ratio
+                if {$ratio < $ratio_floor} continue
                 if {![dict exists $found $name] || [dict get $found $name] < $ratio} {
                     dict set found $name $ratio
                 }
             }
+            if {$listed < $count || $last_ratio < $ratio_floor} break
+            if {$count >= 64000} {
+                puts "FAIL: more than $count pins within [expr {100 * $ratio_floor}]% of their $kind limit"
+                exit 1
+            }
+            set count [expr {$count * 2}]
         }
     }
     return $found
@@ -325,25 +345,105 @@ proc buffer_limit_pins {label} {
     puts "POST-ROUTE $label limits: [expr {$::limit_buffers - $before}] buffers, [dict size [limit_violators]] pins left over a limit"
 }
 
+# ---- Register clock pins -------------------------------------------------------
+
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner. The tree builder hangs a few registers far from their driver: R31
+# left u_tile0_odd.read_pending 868 um from its level-6 buffer, at 153.6 ps
+# at sign-off, and the release's wire capacitance took five pins over in
+# R33's ECO. The tree's stages fix no such pin on a routed database, so
+# register clock pins from 0.9 of the limit on the extraction are found
+# here. The pins of one clock net get one buffer of the tree's size for
+# them alone, halfway between the net's driver and their centre, so that
+# each half of the long wire carries half its length.
+proc clock_pin_violators {{limit 0.150} {ratio_floor 0.9}} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] < $limit * $ratio_floor} continue
+        sta::redirect_string_begin
+        report_slews -scenes typ -digits 4 $pin
+        set line [sta::redirect_string_end]
+        if {![regexp {\^\s+[-0-9.e]+:([-0-9.e]+)\s+v\s+[-0-9.e]+:([-0-9.e]+)} $line -> rise fall]} {
+            puts "FAIL: no typical slew for [get_full_name $pin] in \"[string trim $line]\""
+            exit 1
+        }
+        set slew [expr {max($rise, $fall)}]
+        if {$slew >= $limit * $ratio_floor} {
+            dict set found [get_full_name $pin] $slew
+        }
+    }
+    return $found
+}
+
+set clock_pin_buffers 0
+proc buffer_clock_pins {label} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set found [clock_pin_violators]
+    set groups {}
+    dict for {name slew} $found {
+        set iterm [db_pin [get_pins $name]]
+        dict lappend groups [[$iterm getNet] getName] [list $name $iterm $slew]
+    }
+    dict for {net_name sinks} $groups {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            puts "POST-ROUTE $label clock pins: $net_name has no driving cell, [llength $sinks] pins left"
+            continue
+        }
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set pins {}
+        set sx 0.0
+        set sy 0.0
+        foreach sink $sinks {
+            lassign $sink name iterm slew
+            lassign [$iterm getAvgXY] - x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend pins [get_pins $name]
+            puts [format "POST-ROUTE %s clock pin %s at %.1f ps on %s, %.0f um from its driver" $label $name \
+                      [expr {1000.0 * $slew}] $net_name \
+                      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+        }
+        set cx [expr {$sx / [llength $sinks]}]
+        set cy [expr {$sy / [llength $sinks]}]
+        set name "postroute_clock_pin_${label}_[incr ::clock_pin_buffers]"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [expr {($driver_x + $cx) / 2.0 / $dbu}] [expr {($driver_y + $cy) / 2.0 / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+    puts "POST-ROUTE $label clock pins: [dict size $found] register clock pins from 0.9 of 150 ps at the typical corner, [dict size $groups] buffers"
+}
+
 # ---- Setup repair --------------------------------------------------------------
 
 # No buffer removal by the repair: merging two routed nets stops the
 # incremental global router on a pin away from its segments' ends
-# (GRT-0703, R15). No buffering either: on R26 the repair strung 38 of its
-# rebuffer* cells in series on a side path of the plane solver, estimated
-# at -0.204 ns and extracted at -1.030 ns after the route. The repair sizes,
-# swaps pins, clones and splits loads. Slew and load are still buffered, by
-# repair_design and the limit repairs of the first round. Runs of rebuffer
-# cells that the placement or the tree's repair left are counted here but
-# stay: removing them on the routed database stopped the incremental global
-# router with GRT-0703 as well (R28). Those stages remove their own
-# (flow/buffer_chains.tcl).
+# (GRT-0703, R15). No buffering along paths either: on R26 the repair strung
+# 38 of its rebuffer* cells in series on a side path of the plane solver,
+# estimated at -0.204 ns and extracted at -1.030 ns after the route. The
+# repair sizes, swaps pins, clones and splits loads, named in its move
+# sequence. Up to R31 it ran with -skip_buffering, which also takes the
+# load split out (its log: "SizeUpMove SwapPinsMove CloneMove"). R31's worst
+# path then kept a single-size sg13g2_a221oi_1 driving 55 fF into three
+# loads at 0.99 ns, and R33's a sg13g2_nand3_1 driving 62 fF into five at
+# 0.75 ns: cells with no stronger drive, whose off-path loads only a split
+# takes away. Slew and load are still buffered, by repair_design and the
+# limit repairs. Runs of rebuffer cells that the placement or the tree's
+# repair left are counted here but stay: removing them on the routed
+# database stopped the incremental global router with GRT-0703 as well
+# (R28). Those stages remove their own (flow/buffer_chains.tcl).
 source [file join [file dirname [info script]] buffer_chains.tcl]
 proc setup_repair {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
     puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
     pr_mode func
-    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
+    repair_timing -setup -sequence "sizeup,swap,clone,split" -max_iterations 2000 -repair_tns 100 \
+        -skip_last_gasp -skip_buffer_removal
     unset_case_analysis $::test_pins
     pr_figures $label
 }
@@ -409,6 +509,9 @@ foreach net [$block getNets] {
     }
 }
 puts "POST-ROUTE clock nets: $clock_splits buffers added under nets over fanout $fanout_limit"
+
+# Register clock pins near the slew limit (section "Register clock pins").
+buffer_clock_pins repair
 
 # ---- Scan inputs -------------------------------------------------------------
 
@@ -716,8 +819,9 @@ while {1} {
     set routed_setup  [worst_setup]
     set routed_hold   [worst_hold]
     set routed_limits [dict size [limit_violators]]
-    puts "POST-ROUTE extracted round $round: $routed_limits pins over a slew or load limit"
-    if {$routed_hold >= 0.02 && $routed_setup >= 0.0 && $routed_limits == 0} {
+    set routed_clock_pins [dict size [clock_pin_violators]]
+    puts "POST-ROUTE extracted round $round: $routed_limits pins over a slew or load limit, $routed_clock_pins register clock pins near the clock slew limit"
+    if {$routed_hold >= 0.02 && $routed_setup >= 0.0 && $routed_limits == 0 && $routed_clock_pins == 0} {
         puts "POST-ROUTE setup, hold and limits met on the routed result after $round extracted rounds"
         break
     }
@@ -726,7 +830,7 @@ while {1} {
                   $round $routed_setup $routed_hold]
         break
     }
-    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_limits == 0
+    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_limits == 0 && $routed_clock_pins == 0
         && $routed_setup - $previous_setup < 0.02} {
         puts [format "POST-ROUTE stopped, not converging: setup %.3f ns after %.3f ns a round earlier" \
                   $routed_setup $previous_setup]
@@ -738,6 +842,7 @@ while {1} {
     global_route -start_incremental
     resize_limit_drivers round_$round
     buffer_limit_pins round_$round
+    buffer_clock_pins round_$round
     if {$routed_setup < 0.0} {
         setup_repair repair_setup_routed_$round
     }
