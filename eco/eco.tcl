@@ -185,7 +185,7 @@ set post_route_file [open [file join [file dirname [file normalize [info script]
 set post_route_text [read $post_route_file]
 close $post_route_file
 foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins
-              clock_pin_violators buffer_clock_pins} {
+              clock_pin_violators buffer_clock_pins split_path_loads} {
     set start [string first "\nproc $name " $post_route_text]
     if {$start < 0} {
         puts "FAIL: flow/post_route.tcl has no procedure $name"
@@ -200,6 +200,7 @@ foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resi
         }
     }
     eval [string map [list postroute_limit_ eco${eco_round}_limit_ postroute_clock_pin_ eco${eco_round}_clock_pin_ \
+                          postroute_split_ eco${eco_round}_split_ \
                           "POST-ROUTE " "ECO "] \
               [string range $post_route_text $start $end]]
 }
@@ -270,7 +271,9 @@ eco_figures limits
 # extracted. The repair sizes, swaps pins, clones and splits loads, named
 # in its move sequence; R33 ran with -skip_buffering, which also left out
 # the load split, and its worst path kept a sg13g2_nand3_1 (no stronger
-# drive in the kit) driving 62 fF into five loads at 0.75 ns.
+# drive in the kit) driving 62 fF into five loads at 0.75 ns. The repair's
+# own split leaves nets of eight loads or fewer alone, so split_path_loads
+# splits those.
 source [file join [file dirname [file normalize [info script]]] .. flow buffer_chains.tcl]
 proc eco_chains {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
@@ -279,11 +282,21 @@ proc eco_chains {label} {
     puts "ECO chains $label: [llength $runs] runs of 4 or more rebuffer cells in series, $cells cells"
 }
 eco_chains start
+# The repair works to the post-route stage's setup margin of 0.1 ns, since
+# each round's estimate of its changed nets read 0.09 to 0.25 ns better than
+# their extraction in R33.
 foreach mode {func shift} {
     eco_mode $mode
-    repair_timing -setup -sequence "sizeup,swap,clone,split" -max_iterations 2000 -repair_tns 100 \
-        -skip_last_gasp -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
+        -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 }
+# Off-path loads of the drivers on paths within the margin go behind a
+# buffer (flow/post_route.tcl, split_path_loads), and the repair sizes
+# again. Shift mode times the same paths (R33: -0.658 ns in both modes).
+eco_mode func
+split_path_loads setup
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
+    -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis $test_pins
 eco_figures repair_setup
 eco_chains repair_setup

@@ -428,22 +428,90 @@ proc buffer_clock_pins {label} {
 # estimated at -0.204 ns and extracted at -1.030 ns after the route. The
 # repair sizes, swaps pins, clones and splits loads, named in its move
 # sequence. Up to R31 it ran with -skip_buffering, which also takes the
-# load split out (its log: "SizeUpMove SwapPinsMove CloneMove"). R31's worst
-# path then kept a single-size sg13g2_a221oi_1 driving 55 fF into three
-# loads at 0.99 ns, and R33's a sg13g2_nand3_1 driving 62 fF into five at
-# 0.75 ns: cells with no stronger drive, whose off-path loads only a split
-# takes away. Slew and load are still buffered, by repair_design and the
-# limit repairs. Runs of rebuffer cells that the placement or the tree's
+# load split out (its log: "SizeUpMove SwapPinsMove CloneMove"); with the
+# split named it still split no net (R37's first round, 0 buffers), since it
+# leaves nets of eight loads or fewer alone. split_path_loads below splits
+# those. Slew and load are still buffered, by repair_design and the limit
+# repairs. Runs of rebuffer cells that the placement or the tree's
 # repair left are counted here but stay: removing them on the routed
 # database stopped the incremental global router with GRT-0703 as well
 # (R28). Those stages remove their own (flow/buffer_chains.tcl).
+# The load split of repair_timing leaves nets of eight loads or fewer alone
+# (its split_load_min_fanout), and those hold the worst paths here: R31's
+# kept a single-size sg13g2_a221oi_1 driving three loads and 55 fF at
+# 0.99 ns, R33's a sg13g2_nand3_1 driving five and 62 fF at 0.75 ns. On each
+# path within the setup margin, every signal driver whose other loads have
+# at least 0.3 ns more slack than the path gives those loads a buffer at the
+# driver, so that the driver carries the path's own load and the buffer's
+# input alone. The setup repair then sizes both again. A probe on R31's
+# frozen database with sign-off's extraction took setup from -0.126 ns to
+# 0.000 ns on the estimate so, with 170 buffers for 454 loads.
+#
+# The repair works to a setup margin of 0.1 ns: each round's estimate of its
+# changed nets read 0.02 to 0.17 ns better than their extraction after R31's
+# first round, and 0.09 to 0.25 ns in R33's ECO rounds.
+proc split_path_loads {label {max_paths 500} {margin 0.3} {slack_max 0.1}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # The splits are planned on the timing before any of them: a path read
+    # after an insertion stops OpenSTA (Properties::getProperty, a probe on
+    # R31's frozen database).
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths \
+                          -endpoint_path_count 1 -slack_max $slack_max] {
+        set pins {}
+        foreach point [get_property $path_end points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+        lappend paths [list [get_property $path_end slack] $pins]
+    }
+    # Any other timing query may free the path ends (a pin's slack read
+    # between them stopped OpenSTA as well), so they are read first.
+    set plan {}
+    foreach path $paths {
+        lassign $path path_slack pins
+        for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+            set pin [get_pins [lindex $pins $index]]
+            if {[get_property $pin direction] ne "output" || ![signal_pin $pin output]} continue
+            set name [lindex $pins $index]
+            if {[dict exists $plan $name]} continue
+            set next [lindex $pins [expr {$index + 1}]]
+            set off {}
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                if {[get_full_name $load] eq $next} continue
+                if {[get_property $load slack_max] > $path_slack + $margin} {
+                    lappend off [get_full_name $load]
+                }
+            }
+            dict set plan $name $off
+        }
+    }
+    set splits 0
+    set moved 0
+    dict for {name off} $plan {
+        if {[llength $off] == 0} continue
+        lassign [[db_pin [get_pins $name]] getAvgXY] - x y
+        set buffer "postroute_split_${label}_[incr splits]"
+        set loads {}
+        foreach load $off { lappend loads [get_pins $load] }
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr moved [llength $off]
+    }
+    puts "POST-ROUTE $label splits: $splits of [dict size $plan] drivers on failing paths gave $moved loads with $margin ns more slack a buffer"
+}
+
 source [file join [file dirname [info script]] buffer_chains.tcl]
 proc setup_repair {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
     puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
     pr_mode func
-    repair_timing -setup -sequence "sizeup,swap,clone,split" -max_iterations 2000 -repair_tns 100 \
-        -skip_last_gasp -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
+        -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    split_path_loads $label
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
+        -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     unset_case_analysis $::test_pins
     pr_figures $label
 }
