@@ -529,11 +529,19 @@ resize_limit_drivers repair
 # ---- Clock nets over the fanout limit ----------------------------------------
 
 # The tree builder left some gated roots driving up to 16 sinks against the
-# kit's limit of 8 (R11). Each such net gets one buffer of the driver's own
-# master for every group of at most 8 sinks, grouped in x order, so that all
-# its sinks keep the same number of levels.
+# kit's limit of 8 (R11). Their sinks are grouped in x order, at most 8 a
+# group, and each group past the first gets a copy of the driver, connected
+# pin for pin to the driver's own input nets and placed at the group's
+# centre, so that every sink keeps its number of levels. Up to R31 each
+# group got a buffer behind the driver instead, one level more: R31's
+# sign-off extraction put the nine registers of u_seed_queue_control
+# behind postroute_clock_split_075850 at 3.357 ns at the slow corner, 0.18
+# ns after any other register, which set the insertion delay and 0.18 ns
+# of the 0.825 ns skew. Where the copies would take the driver's clock
+# input net over the limit itself, the groups get buffers as before.
 set fanout_limit 8
 set clock_splits 0
+set clock_clones 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -547,7 +555,8 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
     if {[llength [$net getBTerms]] > 0} continue
-    set master [[$driver getInst] getMaster]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
     set sorted {}
     foreach iterm $loads {
         set box [[$iterm getInst] getBBox]
@@ -556,9 +565,25 @@ foreach net [$block getNets] {
     set sorted [lsort -integer -index 0 $sorted]
     set groups [expr {int(ceil(double([llength $sorted]) / $fanout_limit))}]
     set size   [expr {int(ceil(double([llength $sorted]) / $groups))}]
+    # The driver's clock input net, which each copy loads once more.
+    set clock_input ""
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_input [$iterm getNet]
+        }
+    }
+    set clone 0
+    if {$clock_input ne ""} {
+        set input_loads 0
+        foreach iterm [$clock_input getITerms] {
+            if {[$iterm isInputSignal]} { incr input_loads }
+        }
+        set clone [expr {$input_loads + $groups - 1 <= $fanout_limit}]
+    }
     for {set g 0} {$g < $groups} {incr g} {
         set chunk [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
         if {[llength $chunk] == 0} continue
+        if {$clone && $g == 0} continue
         set pins {}
         set sx 0
         set sy 0
@@ -570,13 +595,38 @@ foreach net [$block getNets] {
         }
         set cx [expr {double($sx) / [llength $chunk] / $dbu}]
         set cy [expr {double($sy) / [llength $chunk] / $dbu}]
-        set name "postroute_clock_split_${clock_splits}"
-        insert_buffer -buffer_cell [$master getName] -load_pins $pins \
-            -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
-        incr clock_splits
+        if {$clone} {
+            set name "postroute_clock_clone_${clock_clones}"
+            set copy [odb::dbInst_create $block $master $name]
+            foreach iterm [$driver_inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+            foreach item $chunk {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
+            $copy setPlacementStatus PLACED
+            incr clock_clones
+        } else {
+            set name "postroute_clock_split_${clock_splits}"
+            insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+                -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+            incr clock_splits
+        }
     }
 }
-puts "POST-ROUTE clock nets: $clock_splits buffers added under nets over fanout $fanout_limit"
+# The copies were made in the database alone: the parasitics are loaded
+# again so that the estimate knows their nets.
+if {$clock_clones > 0} {
+    reload_parasitics
+}
+puts "POST-ROUTE clock nets: $clock_clones copies of drivers and $clock_splits buffers added under nets over fanout $fanout_limit"
 
 # Register clock pins near the slew limit (section "Register clock pins").
 buffer_clock_pins repair
