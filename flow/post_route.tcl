@@ -765,13 +765,48 @@ proc legalize_changed {label} {
             lappend firm $inst
         }
     }
-    puts "POST-ROUTE $label: [llength $firm] changed FIRM cells legalized with the new ones"
+    # Standard cells within 10 um of a changed FIRM cell may move as well, so
+    # that it finds room at its place, as in the ECO (eco/eco.tcl). With
+    # every neighbour locked, R39's first round moved u_visit_even's resized
+    # b_rdata[0] 186 um from its SRAM pins, and its clock gate's four pins
+    # slewed 201 ps at the typical corner on the next extraction. A moved
+    # neighbour counts as changed.
+    set firm_radius [expr {10 * [$block getDbUnitsPerMicron]}]
+    set freed 0
+    foreach inst $firm {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $firm_radius}]
+        set y0 [expr {[$box yMin] - $firm_radius}]
+        set x1 [expr {[$box xMax] + $firm_radius}]
+        set y1 [expr {[$box yMax] + $firm_radius}]
+        foreach other $kept {
+            if {[$other getPlacementStatus] ne "LOCKED"} continue
+            set near [$other getBBox]
+            if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+            set master [$other getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+                || [string match ENDCAP* [$master getType]]} continue
+            $other setPlacementStatus PLACED
+            incr freed
+        }
+    }
+    puts "POST-ROUTE $label: [llength $firm] changed FIRM cells legalized with the new ones, $freed cells beside them free to move"
+    set origins {}
+    foreach inst $firm {
+        lappend origins [$inst getOrigin]
+    }
     detailed_placement
     foreach inst $kept state $status {
         $inst setPlacementStatus $state
     }
-    foreach inst $firm {
+    foreach inst $firm origin $origins {
         $inst setPlacementStatus FIRM
+        lassign $origin x y
+        lassign [$inst getOrigin] nx ny
+        set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > 20.0} {
+            puts [format "POST-ROUTE %s: FIRM cell %s moved %.1f um from its place" $label [$inst getName] $distance]
+        }
     }
     check_placement -verbose
 
