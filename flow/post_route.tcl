@@ -958,9 +958,10 @@ proc worst_setup {} {
 # failing, since each repair judges its new nets on the estimate (R16: -0.689
 # ns estimated, -1.446 ns extracted after the first route). A round repairs,
 # routes the changed nets and extracts again. The rounds stop when both are
-# met, after POST_ROUTE_ROUNDS rounds (3 unless set), or when a round gained
-# less than 0.02 ns of setup while hold was met, since the next one would
-# cost another route for less.
+# met, or after POST_ROUTE_ROUNDS rounds (3 unless set). A round that gains
+# little does not stop them: R31's rounds gained 0.376, 0.037 and 0.148 ns,
+# and R39, which stopped after a round that gained less than 0.02 ns, ended
+# at -0.358 ns against R31's -0.126 ns.
 set max_rounds [expr {[info exists ::env(POST_ROUTE_ROUNDS)] ? $::env(POST_ROUTE_ROUNDS) : 3}]
 set round 0
 set previous_setup ""
@@ -983,11 +984,8 @@ while {1} {
                   $round $routed_setup $routed_hold]
         break
     }
-    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_limits == 0 && $routed_clock_pins == 0
-        && $routed_setup - $previous_setup < 0.02} {
-        puts [format "POST-ROUTE stopped, not converging: setup %.3f ns after %.3f ns a round earlier" \
-                  $routed_setup $previous_setup]
-        break
+    if {$previous_setup ne ""} {
+        puts [format "POST-ROUTE round %d gained %.3f ns of setup" $round [expr {$routed_setup - $previous_setup}]]
     }
     set previous_setup $routed_setup
     incr round
