@@ -228,18 +228,38 @@ set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG1
 # to 340 fF after three rounds, where the first round had left no pin over
 # a limit on its own estimate).
 
-proc limit_violators {} {
+# A pin counts as over its limit from 0.97 of it. The stage's own extraction
+# and sign-off's read the same layout differently: R31's stage left no pin
+# over a limit on its last extraction, and sign-off read
+# u_tile1_odd.rdata[15] at 301.3 fF against 300 fF. The report lists pins
+# in order of slack, so it is read again at twice the length while its last
+# pin is still within the margin.
+proc limit_violators {{ratio_floor 0.97}} {
     set found {}
     foreach kind {max_capacitance max_slew} {
-        sta::redirect_string_begin
-        report_check_types -$kind -violators -no_line_splits
-        foreach line [split [sta::redirect_string_end] \n] {
-            if {[regexp {^(\S+/\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name limit value]} {
+        set count 1000
+        while {1} {
+            sta::redirect_string_begin
+            report_check_types -$kind -max_count $count -digits 4 -no_line_splits
+            set listed 0
+            set last_ratio 0.0
+            foreach line [split [sta::redirect_string_end] \n] {
+                if {![regexp {^(\S+/\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\((VIOLATED|MET)\)} $line -> name limit value]} continue
+                incr listed
+                if {$limit <= 0.0} continue
                 set ratio [expr {$value / $limit}]
+                set last_ratio $ratio
+                if {$ratio < $ratio_floor} continue
                 if {![dict exists $found $name] || [dict get $found $name] < $ratio} {
                     dict set found $name $ratio
                 }
             }
+            if {$listed < $count || $last_ratio < $ratio_floor} break
+            if {$count >= 64000} {
+                puts "FAIL: more than $count pins within [expr {100 * $ratio_floor}]% of their $kind limit"
+                exit 1
+            }
+            set count [expr {$count * 2}]
         }
     }
     return $found
@@ -325,25 +345,173 @@ proc buffer_limit_pins {label} {
     puts "POST-ROUTE $label limits: [expr {$::limit_buffers - $before}] buffers, [dict size [limit_violators]] pins left over a limit"
 }
 
+# ---- Register clock pins -------------------------------------------------------
+
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner. The tree builder hangs a few registers far from their driver: R31
+# left u_tile0_odd.read_pending 868 um from its level-6 buffer, at 153.6 ps
+# at sign-off, and the release's wire capacitance took five pins over in
+# R33's ECO. The tree's stages fix no such pin on a routed database, so
+# register clock pins from 0.9 of the limit on the extraction are found
+# here. The pins of one clock net get one buffer of the tree's size for
+# them alone, halfway between the net's driver and their centre, so that
+# each half of the long wire carries half its length.
+proc clock_pin_violators {{limit 0.150} {ratio_floor 0.9}} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] < $limit * $ratio_floor} continue
+        sta::redirect_string_begin
+        report_slews -scenes typ -digits 4 $pin
+        set line [sta::redirect_string_end]
+        if {![regexp {\^\s+[-0-9.e]+:([-0-9.e]+)\s+v\s+[-0-9.e]+:([-0-9.e]+)} $line -> rise fall]} {
+            puts "FAIL: no typical slew for [get_full_name $pin] in \"[string trim $line]\""
+            exit 1
+        }
+        set slew [expr {max($rise, $fall)}]
+        if {$slew >= $limit * $ratio_floor} {
+            dict set found [get_full_name $pin] $slew
+        }
+    }
+    return $found
+}
+
+set clock_pin_buffers 0
+proc buffer_clock_pins {label} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set found [clock_pin_violators]
+    set groups {}
+    dict for {name slew} $found {
+        set iterm [db_pin [get_pins $name]]
+        dict lappend groups [[$iterm getNet] getName] [list $name $iterm $slew]
+    }
+    dict for {net_name sinks} $groups {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            puts "POST-ROUTE $label clock pins: $net_name has no driving cell, [llength $sinks] pins left"
+            continue
+        }
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set pins {}
+        set sx 0.0
+        set sy 0.0
+        foreach sink $sinks {
+            lassign $sink name iterm slew
+            lassign [$iterm getAvgXY] - x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend pins [get_pins $name]
+            puts [format "POST-ROUTE %s clock pin %s at %.1f ps on %s, %.0f um from its driver" $label $name \
+                      [expr {1000.0 * $slew}] $net_name \
+                      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+        }
+        set cx [expr {$sx / [llength $sinks]}]
+        set cy [expr {$sy / [llength $sinks]}]
+        set name "postroute_clock_pin_${label}_[incr ::clock_pin_buffers]"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [expr {($driver_x + $cx) / 2.0 / $dbu}] [expr {($driver_y + $cy) / 2.0 / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+    puts "POST-ROUTE $label clock pins: [dict size $found] register clock pins from 0.9 of 150 ps at the typical corner, [dict size $groups] buffers"
+}
+
 # ---- Setup repair --------------------------------------------------------------
 
 # No buffer removal by the repair: merging two routed nets stops the
 # incremental global router on a pin away from its segments' ends
-# (GRT-0703, R15). No buffering either: on R26 the repair strung 38 of its
-# rebuffer* cells in series on a side path of the plane solver, estimated
-# at -0.204 ns and extracted at -1.030 ns after the route. The repair sizes,
-# swaps pins, clones and splits loads. Slew and load are still buffered, by
-# repair_design and the limit repairs of the first round. Runs of rebuffer
-# cells that the placement or the tree's repair left are counted here but
-# stay: removing them on the routed database stopped the incremental global
-# router with GRT-0703 as well (R28). Those stages remove their own
-# (flow/buffer_chains.tcl).
+# (GRT-0703, R15). No buffering along paths either: on R26 the repair strung
+# 38 of its rebuffer* cells in series on a side path of the plane solver,
+# estimated at -0.204 ns and extracted at -1.030 ns after the route. The
+# repair sizes, swaps pins, clones and splits loads, named in its move
+# sequence. Up to R31 it ran with -skip_buffering, which also takes the
+# load split out (its log: "SizeUpMove SwapPinsMove CloneMove"); with the
+# split named it still split no net (R37's first round, 0 buffers), since it
+# leaves nets of eight loads or fewer alone. split_path_loads below splits
+# those. Slew and load are still buffered, by repair_design and the limit
+# repairs. Runs of rebuffer cells that the placement or the tree's
+# repair left are counted here but stay: removing them on the routed
+# database stopped the incremental global router with GRT-0703 as well
+# (R28). Those stages remove their own (flow/buffer_chains.tcl).
+# The load split of repair_timing leaves nets of eight loads or fewer alone
+# (its split_load_min_fanout), and those hold the worst paths here: R31's
+# kept a single-size sg13g2_a221oi_1 driving three loads and 55 fF at
+# 0.99 ns, R33's a sg13g2_nand3_1 driving five and 62 fF at 0.75 ns. On each
+# path within the setup margin, every signal driver whose other loads have
+# at least 0.3 ns more slack than the path gives those loads a buffer at the
+# driver, so that the driver carries the path's own load and the buffer's
+# input alone. The setup repair then sizes both again. A probe on R31's
+# frozen database with sign-off's extraction took setup from -0.126 ns to
+# 0.000 ns on the estimate so, with 170 buffers for 454 loads.
+#
+# The repair works to a setup margin of 0.1 ns: each round's estimate of its
+# changed nets read 0.02 to 0.17 ns better than their extraction after R31's
+# first round, and 0.09 to 0.25 ns in R33's ECO rounds.
+proc split_path_loads {label {max_paths 500} {margin 0.3} {slack_max 0.1}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # The splits are planned on the timing before any of them: a path read
+    # after an insertion stops OpenSTA (Properties::getProperty, a probe on
+    # R31's frozen database).
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths \
+                          -endpoint_path_count 1 -slack_max $slack_max] {
+        set pins {}
+        foreach point [get_property $path_end points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+        lappend paths [list [get_property $path_end slack] $pins]
+    }
+    # Any other timing query may free the path ends (a pin's slack read
+    # between them stopped OpenSTA as well), so they are read first.
+    set plan {}
+    foreach path $paths {
+        lassign $path path_slack pins
+        for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+            set pin [get_pins [lindex $pins $index]]
+            if {[get_property $pin direction] ne "output" || ![signal_pin $pin output]} continue
+            set name [lindex $pins $index]
+            if {[dict exists $plan $name]} continue
+            set next [lindex $pins [expr {$index + 1}]]
+            set off {}
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                if {[get_full_name $load] eq $next} continue
+                if {[get_property $load slack_max] > $path_slack + $margin} {
+                    lappend off [get_full_name $load]
+                }
+            }
+            dict set plan $name $off
+        }
+    }
+    set splits 0
+    set moved 0
+    dict for {name off} $plan {
+        if {[llength $off] == 0} continue
+        lassign [[db_pin [get_pins $name]] getAvgXY] - x y
+        set buffer "postroute_split_${label}_[incr splits]"
+        set loads {}
+        foreach load $off { lappend loads [get_pins $load] }
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr moved [llength $off]
+    }
+    puts "POST-ROUTE $label splits: $splits of [dict size $plan] drivers on failing paths gave $moved loads with $margin ns more slack a buffer"
+}
+
 source [file join [file dirname [info script]] buffer_chains.tcl]
 proc setup_repair {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
     puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
     pr_mode func
-    repair_timing -setup -max_iterations 2000 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_buffering
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
+        -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    split_path_loads $label
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
+        -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     unset_case_analysis $::test_pins
     pr_figures $label
 }
@@ -361,11 +529,19 @@ resize_limit_drivers repair
 # ---- Clock nets over the fanout limit ----------------------------------------
 
 # The tree builder left some gated roots driving up to 16 sinks against the
-# kit's limit of 8 (R11). Each such net gets one buffer of the driver's own
-# master for every group of at most 8 sinks, grouped in x order, so that all
-# its sinks keep the same number of levels.
+# kit's limit of 8 (R11). Their sinks are grouped in x order, at most 8 a
+# group, and each group past the first gets a copy of the driver, connected
+# pin for pin to the driver's own input nets and placed at the group's
+# centre, so that every sink keeps its number of levels. Up to R31 each
+# group got a buffer behind the driver instead, one level more: R31's
+# sign-off extraction put the nine registers of u_seed_queue_control
+# behind postroute_clock_split_075850 at 3.357 ns at the slow corner, 0.18
+# ns after any other register, which set the insertion delay and 0.18 ns
+# of the 0.825 ns skew. Where the copies would take the driver's clock
+# input net over the limit itself, the groups get buffers as before.
 set fanout_limit 8
 set clock_splits 0
+set clock_clones 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -379,7 +555,8 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
     if {[llength [$net getBTerms]] > 0} continue
-    set master [[$driver getInst] getMaster]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
     set sorted {}
     foreach iterm $loads {
         set box [[$iterm getInst] getBBox]
@@ -388,9 +565,25 @@ foreach net [$block getNets] {
     set sorted [lsort -integer -index 0 $sorted]
     set groups [expr {int(ceil(double([llength $sorted]) / $fanout_limit))}]
     set size   [expr {int(ceil(double([llength $sorted]) / $groups))}]
+    # The driver's clock input net, which each copy loads once more.
+    set clock_input ""
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_input [$iterm getNet]
+        }
+    }
+    set clone 0
+    if {$clock_input ne ""} {
+        set input_loads 0
+        foreach iterm [$clock_input getITerms] {
+            if {[$iterm isInputSignal]} { incr input_loads }
+        }
+        set clone [expr {$input_loads + $groups - 1 <= $fanout_limit}]
+    }
     for {set g 0} {$g < $groups} {incr g} {
         set chunk [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
         if {[llength $chunk] == 0} continue
+        if {$clone && $g == 0} continue
         set pins {}
         set sx 0
         set sy 0
@@ -402,13 +595,41 @@ foreach net [$block getNets] {
         }
         set cx [expr {double($sx) / [llength $chunk] / $dbu}]
         set cy [expr {double($sy) / [llength $chunk] / $dbu}]
-        set name "postroute_clock_split_${clock_splits}"
-        insert_buffer -buffer_cell [$master getName] -load_pins $pins \
-            -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
-        incr clock_splits
+        if {$clone} {
+            set name "postroute_clock_clone_${clock_clones}"
+            set copy [odb::dbInst_create $block $master $name]
+            foreach iterm [$driver_inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+            foreach item $chunk {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
+            $copy setPlacementStatus PLACED
+            incr clock_clones
+        } else {
+            set name "postroute_clock_split_${clock_splits}"
+            insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+                -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+            incr clock_splits
+        }
     }
 }
-puts "POST-ROUTE clock nets: $clock_splits buffers added under nets over fanout $fanout_limit"
+# The copies were made in the database alone: the parasitics are loaded
+# again so that the estimate knows their nets.
+if {$clock_clones > 0} {
+    reload_parasitics
+}
+puts "POST-ROUTE clock nets: $clock_clones copies of drivers and $clock_splits buffers added under nets over fanout $fanout_limit"
+
+# Register clock pins near the slew limit (section "Register clock pins").
+buffer_clock_pins repair
 
 # ---- Scan inputs -------------------------------------------------------------
 
@@ -544,13 +765,48 @@ proc legalize_changed {label} {
             lappend firm $inst
         }
     }
-    puts "POST-ROUTE $label: [llength $firm] changed FIRM cells legalized with the new ones"
+    # Standard cells within 10 um of a changed FIRM cell may move as well, so
+    # that it finds room at its place, as in the ECO (eco/eco.tcl). With
+    # every neighbour locked, R39's first round moved u_visit_even's resized
+    # b_rdata[0] 186 um from its SRAM pins, and its clock gate's four pins
+    # slewed 201 ps at the typical corner on the next extraction. A moved
+    # neighbour counts as changed.
+    set firm_radius [expr {10 * [$block getDbUnitsPerMicron]}]
+    set freed 0
+    foreach inst $firm {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $firm_radius}]
+        set y0 [expr {[$box yMin] - $firm_radius}]
+        set x1 [expr {[$box xMax] + $firm_radius}]
+        set y1 [expr {[$box yMax] + $firm_radius}]
+        foreach other $kept {
+            if {[$other getPlacementStatus] ne "LOCKED"} continue
+            set near [$other getBBox]
+            if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+            set master [$other getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+                || [string match ENDCAP* [$master getType]]} continue
+            $other setPlacementStatus PLACED
+            incr freed
+        }
+    }
+    puts "POST-ROUTE $label: [llength $firm] changed FIRM cells legalized with the new ones, $freed cells beside them free to move"
+    set origins {}
+    foreach inst $firm {
+        lappend origins [$inst getOrigin]
+    }
     detailed_placement
     foreach inst $kept state $status {
         $inst setPlacementStatus $state
     }
-    foreach inst $firm {
+    foreach inst $firm origin $origins {
         $inst setPlacementStatus FIRM
+        lassign $origin x y
+        lassign [$inst getOrigin] nx ny
+        set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > 20.0} {
+            puts [format "POST-ROUTE %s: FIRM cell %s moved %.1f um from its place" $label [$inst getName] $distance]
+        }
     }
     check_placement -verbose
 
@@ -702,9 +958,10 @@ proc worst_setup {} {
 # failing, since each repair judges its new nets on the estimate (R16: -0.689
 # ns estimated, -1.446 ns extracted after the first route). A round repairs,
 # routes the changed nets and extracts again. The rounds stop when both are
-# met, after POST_ROUTE_ROUNDS rounds (3 unless set), or when a round gained
-# less than 0.02 ns of setup while hold was met, since the next one would
-# cost another route for less.
+# met, or after POST_ROUTE_ROUNDS rounds (3 unless set). A round that gains
+# little does not stop them: R31's rounds gained 0.376, 0.037 and 0.148 ns,
+# and R39, which stopped after a round that gained less than 0.02 ns, ended
+# at -0.358 ns against R31's -0.126 ns.
 set max_rounds [expr {[info exists ::env(POST_ROUTE_ROUNDS)] ? $::env(POST_ROUTE_ROUNDS) : 3}]
 set round 0
 set previous_setup ""
@@ -716,8 +973,9 @@ while {1} {
     set routed_setup  [worst_setup]
     set routed_hold   [worst_hold]
     set routed_limits [dict size [limit_violators]]
-    puts "POST-ROUTE extracted round $round: $routed_limits pins over a slew or load limit"
-    if {$routed_hold >= 0.02 && $routed_setup >= 0.0 && $routed_limits == 0} {
+    set routed_clock_pins [dict size [clock_pin_violators]]
+    puts "POST-ROUTE extracted round $round: $routed_limits pins over a slew or load limit, $routed_clock_pins register clock pins near the clock slew limit"
+    if {$routed_hold >= 0.02 && $routed_setup >= 0.0 && $routed_limits == 0 && $routed_clock_pins == 0} {
         puts "POST-ROUTE setup, hold and limits met on the routed result after $round extracted rounds"
         break
     }
@@ -726,11 +984,8 @@ while {1} {
                   $round $routed_setup $routed_hold]
         break
     }
-    if {$previous_setup ne "" && $routed_hold >= 0.02 && $routed_limits == 0
-        && $routed_setup - $previous_setup < 0.02} {
-        puts [format "POST-ROUTE stopped, not converging: setup %.3f ns after %.3f ns a round earlier" \
-                  $routed_setup $previous_setup]
-        break
+    if {$previous_setup ne ""} {
+        puts [format "POST-ROUTE round %d gained %.3f ns of setup" $round [expr {$routed_setup - $previous_setup}]]
     }
     set previous_setup $routed_setup
     incr round
@@ -738,6 +993,7 @@ while {1} {
     global_route -start_incremental
     resize_limit_drivers round_$round
     buffer_limit_pins round_$round
+    buffer_clock_pins round_$round
     if {$routed_setup < 0.0} {
         setup_repair repair_setup_routed_$round
     }
