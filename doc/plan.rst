@@ -982,14 +982,16 @@ Clock tree             ``flow/clock_repair.tcl``              setup on the worst
                                                               then hold with a margin of 0.05 ns;
                                                               wires estimated from placement
 Global route           none                                   left out (``SKIP_INCREMENTAL_REPAIR``)
-Routed database        ``flow/post_route.tcl``,               clock nets over fanout 8, scan port
-                       ``make post-route``                    buffers, slew, load and fanout,
-                                                              setup without buffer removal and without
-                                                              buffering, then hold with a margin of
-                                                              0.05 ns and 0.1 ns more at SRAM clock
-                                                              pins; sign-off's extracted parasitics,
-                                                              placement estimates for the nets that
-                                                              the repair changes
+Routed database        ``flow/post_route.tcl``,               clock nets over fanout 8, register clock
+                       ``make post-route``                    pins near the clock slew limit, scan port
+                                                              buffers, slew, load and fanout, setup to
+                                                              a margin of 0.1 ns without buffer removal
+                                                              and without buffering along paths, with
+                                                              off-path loads split behind a buffer,
+                                                              then hold with a margin of 0.05 ns and
+                                                              0.1 ns more at SRAM clock pins; sign-off's
+                                                              extracted parasitics, placement estimates
+                                                              for the nets that the repair changes
 =====================  =====================================  ==========================================
 
 The resizer's setup repair strings runs of its ``rebuffer*`` cells in
@@ -1018,7 +1020,13 @@ resized cells, removes the wires of every net whose pins or cells changed,
 and routes those nets again by incremental global route and detailed
 route. Each round is extracted as sign-off extracts it, and a round that
 leaves setup or hold failing, or a pin over a slew or load limit, is
-followed by another, up to three. Every round repairs the slew and load
+followed by another, up to three (``POST_ROUTE_ROUNDS``). A round that
+gains little does not end them: R39, which stopped after a round that
+gained less than 0.02 ns, ended at -0.358 ns, while R41's three rounds
+gained 0.323, 0.280 and 0.041 ns and left three endpoints at sign-off, by
+at most 0.0015 ns. A fourth round on R41's checkpoint (R44) changed 3
+cells and 32 nets and read -0.064 ns on its extraction, so the limit stays
+at three. Every round repairs the slew and load
 limits on the previous round's extraction first: R28's sign-off, after
 three rounds that repaired them in the first round alone, read 10 slews
 up to 2.69 ns and two loads over 300 fF on nets that later rounds had
@@ -1065,6 +1073,52 @@ corner (0.476 ns) is the one that R15 missed at five bitmap SRAM inputs.
 On R12's final database the stage (R15) took sign-off's setup slack from
 -2.244 to -1.210 ns and its endpoints from 969 to 304, and hold from
 -0.153 to -0.013 ns, with 1,554 cells changed (0.87%).
+
+The setup repair on the routed database sizes, swaps pins and clones
+(``repair_timing -sequence sizeup,swap,clone,split``). Up to R31 it ran
+with ``-skip_buffering``, which also leaves out the resizer's load split,
+and the resizer splits only nets of more than eight loads, so no net was
+split. The worst paths of R31 and R33 then kept single-size gates driving
+several loads: an ``sg13g2_a221oi_1`` with three loads and 55 fF at
+0.99 ns, an ``sg13g2_nand3_1`` with five and 62 fF at 0.75 ns. After the
+resizer's repair, the stage therefore reads every path within the setup
+margin, and each signal driver on it whose other loads have at least
+0.3 ns more slack than the path gives those loads an ``sg13g2_buf_2`` at
+the driver; the resizer then sizes again. The margin is 0.1 ns, since each
+round's estimate of its changed nets read 0.02 to 0.17 ns better than its
+extraction after R31's first round. A probe on R31's frozen database took
+setup from -0.126 to 0.000 ns on the estimate with 170 such buffers.
+
+A pin counts as over its slew or load limit from 0.97 of it, since the
+stage's own extraction and sign-off's differ slightly: R31's stage left no
+pin over a limit on its last extraction, and sign-off read
+``u_tile1_odd.rdata[15]`` at 301.3 fF against 300 fF.
+
+Sign-off holds every register clock pin to a slew of 150 ps at the typical
+corner, and the tree builder hangs a few registers far from their driver
+(R31: ``u_tile0_odd.read_pending``, 868 um from a level-6 buffer, at
+153.6 ps). Each round therefore finds the register clock pins from 0.9 of
+that limit at the typical corner, on the extraction or the estimate of new
+nets, and gives the pins of each clock net one ``sg13g2_buf_8`` for
+themselves, halfway between the net's driver and their centre.
+
+The tree builder leaves some gated roots driving up to 16 sinks against
+the kit's fanout limit of 8 (R11). The stage groups the sinks of each such
+net in x order, at most 8 a group, and every group after the first gets a
+copy of the driver, connected pin for pin to the driver's input nets and
+placed at the group's centre, so that no sink gains a level. Up to R39
+each group got a buffer behind the driver, one level more: on R31's
+sign-off extraction the nine registers behind one such buffer arrived at
+3.357 ns at the slow corner, 0.18 ns after any other register. Where the
+copies would take the driver's own clock input net over the limit, the
+groups get buffers as before.
+
+A resized capture register, held FIRM at its SRAM pins (section 4.1), is
+legalized with the new cells, and the standard cells within 10 um of it
+may move too, so that it finds room where it stands. With every neighbour
+locked, R39's first round moved the resized ``b_rdata[0]`` of
+``u_visit_even`` 186 um from its SRAM pins, and its clock gate's pins
+slewed 201 ps at the typical corner on the next extraction.
 
 The hold repair's message RSZ-0032 gives the resizer's count at the end of
 the repair, which restarts at zero whenever the repair backs out a buffer
@@ -1489,12 +1543,14 @@ round are the following.
    its input's files.
 4. Every banned instance becomes an ``sg13g2_buf_2``, and the banned cells
    are not used from then on.
-5. Pins over a slew or load limit on the extraction get a stronger drive
-   or a buffer, by the post-route repair's own procedures (section 5.8).
-   Setup is then repaired by sizing, pin swaps and clones, without
-   buffering (``-skip_buffering``, which also leaves out the resizer's
-   load split, run R37), and hold by buffers, in the functional mode and in
-   shift, with the test pins held as each sign-off mode holds them. There
+5. Pins over a slew or load limit on the extraction, and register clock
+   pins near the clock slew limit, get a stronger drive or a buffer, by the
+   post-route repair's own procedures (section 5.8). Setup is then
+   repaired by sizing, pin swaps and clones to a margin of 0.1 ns, with
+   off-path loads split behind a buffer as in the post-route repair, and
+   without buffering along paths, and hold by buffers, in the functional
+   mode and in shift, with the test pins held as each sign-off mode holds
+   them. There
    is no general slew, load and fanout repair (``repair_design``): the
    release changes no fanout, sign-off passes fanout on the frozen
    database, and on R29's frozen database that repair's 13 fanout and slew

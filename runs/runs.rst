@@ -34,7 +34,12 @@ and ``clock-split-clone``, runs/r37_load_splits.rst): R37, R39 and R41
 start from R31's base database and R38 and R40 from its frozen one, R37
 and R38 were stopped in their first round, a post-route row gives the
 stage's own extraction of each round, and R40's sign-off stopped after
-its timing checks.
+its timing checks. Main merges ``clock-split-clone`` after R41's sign-off
+(runs/r41_signoff.rst): R41's sign-off row judges its frozen database, R44
+is a fourth post-route round on R41's checkpoint (branch
+``post-route-rounds``, stopped after that round), and R42 and R43 are the
+ECO on R41's frozen database with fc2b1f8's ECO script and with R33's setup
+repair (branch ``eco-no-split``).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -132,4 +137,10 @@ R41    fc2b1f8*  4      post-rt. 0  -0.648    -50.7      -0.025 func          --
 R41    fc2b1f8*  4      post-rt. 1  -0.325    -8.5       +0.045 func          --        --     --
 R41    fc2b1f8*  4      post-rt. 2  -0.045    -0.2       +0.049 func          --        --     --
 R41    fc2b1f8*  4      post-route  -0.004    -0.0       +0.049 func          --        --     --
+R41    fc2b1f8*  4      sign-off    -0.0015   -0.004     +0.049 fast          --        0      --
+R44    98a2729*  4      post-rt. 4  -0.064    -0.1       +0.047 func          --        --     --
+R42    fc2b1f8*  4      rel. ECO 1  -0.437    -53.9      +0.010 func          --        0      --
+R42    fc2b1f8*  4      rel. ECO 2  -0.272    -5.3       +0.049 func          --        0      --
+R43    967d092*  4      rel. ECO 1  -0.453    -72.2      +0.002 func          --        0      --
+R43    967d092*  4      rel. ECO 2  -0.234    -29.5      +0.031 func          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
