@@ -26,7 +26,7 @@ R41 to R44 Sign-off of R41, a fourth post-route round, ECO trials on R41
 
 R41's post-route stage (fc2b1f8) ended its three rounds at -0.004 ns on its
 own extraction, the best setup of any frozen database, and was in its
-antenna session when the previous working session ended. This record gives
+antenna session when its make was stopped. This record gives
 its sign-off, a fourth round on the same checkpoint (R44), and the late
 release's ECO on R41's frozen database with two setup repairs (R42, R43).
 
@@ -133,8 +133,8 @@ Round                  Estimate      Extracted     Hold      Nets   Changed
 
 Round 4 resized or added 3 cells and routed 32 nets again, and its
 extraction read -0.064 ns (TNS -0.1 ns), 0.06 ns worse than its start.
-The run was stopped in its antenna session, since its result could only
-be worse than R41's. A probe on round 4's routed database with the
+The run was stopped as its next session resumed after round 4, before
+any antenna repair, since it went on from a worse extraction than R41's. A probe on round 4's routed database with the
 stage's slow extraction (``report_checks``, functional mode) gives the
 worst path::
 
@@ -242,7 +242,8 @@ database on R41 has a sign-off yet.
 
 - R41 is not a ``make signoff`` from a clean checkout: it is R31's base
   database with the post-route stage of fc2b1f8, whose rounds ran on 5
-  threads in one session and whose antenna session ran on 8 in the next.
+  threads in one make of the stage and whose antenna session ran on 8 in
+  a second make, resumed from the stage's checkpoint.
   A make of main from a clean checkout builds the same stage on 4 threads
   by default; that it gives the same database was not checked.
 - R44 was stopped after its fourth round, before its antenna session; it
