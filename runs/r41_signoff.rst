@@ -19,7 +19,8 @@ R41 to R44 Sign-off of R41, a fourth post-route round, ECO trials on R41
           (``NUM_CORES``); sign-off ``-j 6``
 :Stage reached: R41 the frozen database, its whole sign-off with
                 ``--record`` and the own checks; R44 its fourth round, then stopped; R42
-                and R43 their second round's extraction (section 4)
+                and R43 the ECO database, the parasitics, slack, electrical and clock
+                checks of its sign-off and ``make eco-check``
 
 1. Purpose
 ==========
@@ -200,7 +201,8 @@ start    -0.538 ns (TNS -182.8)  -0.538 ns               -0.658 ns
          (TNS -53.9), 869 cells  (TNS -72.2), 488 cells
 2        -0.239 / -0.272 ns      -0.070 / -0.234 ns      -0.324 ns
          (TNS -5.3), 137 cells   (TNS -29.5), 87 cells
-3        running                 running                 -0.192 ns
+3        +0.100 / -0.238 ns      -0.218 / -0.229 ns      -0.192 ns
+         (TNS -4.0), 40 cells    (TNS -18.8), 19 cells
 =======  ======================  ======================  =========================
 
 Round 1 of both found 24 pins over a limit on the extraction under the
@@ -212,8 +214,42 @@ Hold stayed met on every extraction (+0.010 ns and +0.049 ns for R42,
 +0.002 and +0.031 ns for R43, functional mode, the worst corner that the
 session loads).
 
-Both ECOs were in their third round when this record was written; no ECO
-database on R41 has a sign-off yet.
+Round 3's "Extracted" is the partial sign-off below. Each ECO database was
+then judged by part of the ECO sign-off (``signoff run
+signoff/haiphong_aoi_eco.toml --only parasitics,slack,electrical,clocks
+-j 4``, its own ``--out``, 13 to 14 minutes, the two side by side) and by
+``make eco-check``::
+
+   R42  PASS  electrical   19 of 19 items passed
+        OPEN  slack        fail setup/func/slow_1p08V_125C: -0.23816 ns (at least 0), u_refine_engine.u_plane_solver.s3_remainder_c[24]$_DFFE_PP_/Q
+                           to u_refine_engine.u_plane_solver.s4_remainder_c[24]$_DFF_P_/D; 58 of 41351 endpoints miss, by 4.017 ns in all
+        FAIL  clocks       fail pending/*: nothing fails under the pending row haiphong_aoi_eco:clocks: remove the row
+   R43  PASS  electrical   19 of 19 items passed
+        OPEN  slack        fail setup/func/slow_1p08V_125C: -0.22907 ns (at least 0), u_grow_engine.g_lane[2].u_grow_lane.candidate_pixel[0]$_DFFE_PN0P_/Q
+                           to clock_gate_region_255/GATE; 259 of 41351 endpoints miss, by 18.84 ns in all
+        FAIL  clocks       fail pending/*: nothing fails under the pending row haiphong_aoi_eco:clocks: remove the row
+
+Hold is met in both (+0.050 ns). The clock checks fail only on R33's
+pending row in the branches' checkouts, which main no longer has: every
+clock item passes, so both ECOs close R33's five clock pin slews, as R40
+did.
+
+=============================  ==================  ==================  ==================
+``make eco-check``             R42                 R43                 R33 on R31
+=============================  ==================  ==================  ==================
+Added (buffers)                231 (204)           88 (71)             --
+Resized / moved                825 / 474           512 / 294           --
+Changed                        1,064, 0.593%       607, 0.338%         788, 0.440%
+Banned instances, macros       0, 0                0, 0                0, 0
+=============================  ==================  ==================  ==================
+
+R42's third round repaired to +0.100 ns on its estimate and read
+-0.238 ns at sign-off; R43's third round gained 0.005 ns. R42 leaves 58
+endpoints and 4.0 ns of negative slack, R43 259 and 18.8 ns, and R33 262
+and 14.7 ns; the worst endpoint of each is 0.04 to 0.05 ns worse than
+R33's. Neither ECO database had the rest of a whole sign-off (LVS, DRC,
+IR drop, power, the gate-level bench, mutants, rtl, the frozen layout's
+checks) or the own checks.
 
 5. What the runs show
 =====================
@@ -235,7 +271,12 @@ database on R41 has a sign-off yet.
   0.857 ns) need a new tree; the post-route stage moves them by 0.03 ns.
 - On R41's frozen database both ECO repairs start 0.12 ns better than on
   R31's (-0.538 against -0.658 ns) and read better after two rounds than
-  R33 after two (-0.272 and -0.234 against -0.324 ns).
+  R33 after two (-0.272 and -0.234 against -0.324 ns), but their third
+  rounds end at -0.238 and -0.229 ns, against R33's -0.192 ns. The load
+  split and margin leave far fewer failing endpoints (58 against 259 and
+  262) for a larger change (0.593% against 0.338%). Both pass every
+  electrical and clock item under the release. The last round's estimate
+  still reads 0.01 to 0.34 ns better than its extraction.
 
 6. Not done
 ===========
@@ -252,5 +293,7 @@ database on R41 has a sign-off yet.
   checks beside them too.
 - The repeater probe wrote no database; its figures are on estimated new
   nets.
-- No ECO on R41 has finished or been signed off in this record (section
-  4). The ECO database of release 1.0 stays R33's.
+- The ECO databases of R42 and R43 had only the parasitics, slack,
+  electrical and clock checks of sign-off, and ``make eco-check``; no
+  whole ECO sign-off and no own check ran on them. The ECO database of
+  release 1.0 stays R33's.

@@ -39,7 +39,8 @@ its timing checks. Main merges ``clock-split-clone`` after R41's sign-off
 is a fourth post-route round on R41's checkpoint (branch
 ``post-route-rounds``, stopped after that round), and R42 and R43 are the
 ECO on R41's frozen database with fc2b1f8's ECO script and with R33's setup
-repair (branch ``eco-no-split``).
+repair (branch ``eco-no-split``); their sign-off rows are the parasitics,
+slack, electrical and clock checks alone.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -141,6 +142,8 @@ R41    fc2b1f8*  4      sign-off    -0.0015   -0.004     +0.049 fast          --
 R44    98a2729*  4      post-rt. 4  -0.064    -0.1       +0.047 func          --        --     --
 R42    fc2b1f8*  4      rel. ECO 1  -0.437    -53.9      +0.010 func          --        0      --
 R42    fc2b1f8*  4      rel. ECO 2  -0.272    -5.3       +0.049 func          --        0      --
+R42    fc2b1f8*  4      sign-off    -0.238    -4.0       +0.050 fast          --        --     --
 R43    967d092*  4      rel. ECO 1  -0.453    -72.2      +0.002 func          --        0      --
 R43    967d092*  4      rel. ECO 2  -0.234    -29.5      +0.031 func          --        0      --
+R43    967d092*  4      sign-off    -0.229    -18.8      +0.050 fast          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
