@@ -502,6 +502,58 @@ proc split_path_loads {label {max_paths 500} {margin 0.3} {slack_max 0.1}} {
     puts "POST-ROUTE $label splits: $splits of [dict size $plan] drivers on failing paths gave $moved loads with $margin ns more slack a buffer"
 }
 
+# A gate without a stronger drive of its own (sg13g2_nand3_1,
+# sg13g2_nand4_1, or sg13g2_nor4_2 at the top of its family) that drives a
+# long wire into one or two loads is left as it is by both: the repair
+# can't size it, and the load split has no other load to take off. R41's
+# sign-off ended at -0.0015 ns on such a path (sg13g2_nor4_2 into 91 fF at
+# a slew of 1.24 ns). Every signal driver on a path within the setup
+# margin that drives at most two loads at a slew of 0.6 ns or more gets an
+# sg13g2_buf_4 at its pin for those loads, so that the gate drives the
+# buffer's input alone and the buffer the wire. A probe on R41's frozen
+# database with sign-off's extraction found 9 such drivers on 59 paths
+# (slews of 0.60 to 1.53 ns); the buffers took setup from -0.002 to
+# +0.040 ns on the estimate, and the setup repair after them to +0.101 ns.
+proc buffer_weak_drivers {label {max_paths 500} {slack_max 0.1} {slew_min 0.6} {max_loads 2}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # Path points are read first, as in split_path_loads.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths \
+                          -endpoint_path_count 1 -slack_max $slack_max] {
+        set pins {}
+        foreach point [get_property $path_end points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+        lappend paths $pins
+    }
+    set plan {}
+    foreach pins $paths {
+        foreach name $pins {
+            if {[dict exists $plan $name]} continue
+            set pin [get_pins $name]
+            if {[get_property $pin direction] ne "output" || ![signal_pin $pin output]} continue
+            set slew [get_property $pin slew_max]
+            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            if {[llength $loads] == 0 || [llength $loads] > $max_loads || $slew < $slew_min} continue
+            dict set plan $name [list $slew $loads]
+        }
+    }
+    set buffers 0
+    dict for {name info} $plan {
+        lassign $info slew loads
+        set pin [get_pins $name]
+        puts [format "POST-ROUTE %s weak driver %s (%s) at %.3f ns into %d loads" $label $name \
+                  [get_property [get_cells -of_objects $pin] ref_name] $slew [llength $loads]]
+        lassign [[db_pin $pin] getAvgXY] - x y
+        set buffer "postroute_drive_${label}_[incr buffers]"
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+    }
+    puts "POST-ROUTE $label weak drivers: $buffers buffers on [llength $paths] paths within $slack_max ns"
+}
+
 source [file join [file dirname [info script]] buffer_chains.tcl]
 proc setup_repair {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
@@ -510,6 +562,7 @@ proc setup_repair {label} {
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
         -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     split_path_loads $label
+    buffer_weak_drivers $label
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
         -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     unset_case_analysis $::test_pins
