@@ -185,7 +185,7 @@ set post_route_file [open [file join [file dirname [file normalize [info script]
 set post_route_text [read $post_route_file]
 close $post_route_file
 foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins
-              clock_pin_violators buffer_clock_pins split_path_loads} {
+              clock_pin_violators buffer_clock_pins split_path_loads buffer_weak_drivers} {
     set start [string first "\nproc $name " $post_route_text]
     if {$start < 0} {
         puts "FAIL: flow/post_route.tcl has no procedure $name"
@@ -200,7 +200,7 @@ foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resi
         }
     }
     eval [string map [list postroute_limit_ eco${eco_round}_limit_ postroute_clock_pin_ eco${eco_round}_clock_pin_ \
-                          postroute_split_ eco${eco_round}_split_ \
+                          postroute_split_ eco${eco_round}_split_ postroute_drive_ eco${eco_round}_drive_ \
                           "POST-ROUTE " "ECO "] \
               [string range $post_route_text $start $end]]
 }
@@ -291,10 +291,13 @@ foreach mode {func shift} {
         -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 }
 # Off-path loads of the drivers on paths within the margin go behind a
-# buffer (flow/post_route.tcl, split_path_loads), and the repair sizes
-# again. Shift mode times the same paths (R33: -0.658 ns in both modes).
+# buffer (flow/post_route.tcl, split_path_loads), weak drivers of long
+# wires into one or two loads get a buffer at their pin
+# (buffer_weak_drivers there), and the repair sizes again. Shift mode
+# times the same paths (R33: -0.658 ns in both modes).
 eco_mode func
 split_path_loads setup
+buffer_weak_drivers setup
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
     -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis $test_pins
