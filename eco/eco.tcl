@@ -282,6 +282,12 @@ proc eco_chains {label} {
     puts "ECO chains $label: [llength $runs] runs of 4 or more rebuffer cells in series, $cells cells"
 }
 eco_chains start
+# Weak drivers of long wires on paths within the margin get a buffer at
+# their pin first, on the extracted nets (flow/post_route.tcl,
+# buffer_weak_drivers): after the repair the estimate met the margin on all
+# but 13 paths in R46's first try, and one driver was buffered.
+eco_mode func
+buffer_weak_drivers setup
 # The repair works to the post-route stage's setup margin of 0.1 ns, since
 # each round's estimate of its changed nets read 0.09 to 0.25 ns better than
 # their extraction in R33.
@@ -291,13 +297,10 @@ foreach mode {func shift} {
         -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 }
 # Off-path loads of the drivers on paths within the margin go behind a
-# buffer (flow/post_route.tcl, split_path_loads), weak drivers of long
-# wires into one or two loads get a buffer at their pin
-# (buffer_weak_drivers there), and the repair sizes again. Shift mode
-# times the same paths (R33: -0.658 ns in both modes).
+# buffer (flow/post_route.tcl, split_path_loads), and the repair sizes
+# again. Shift mode times the same paths (R33: -0.658 ns in both modes).
 eco_mode func
 split_path_loads setup
-buffer_weak_drivers setup
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
     -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis $test_pins

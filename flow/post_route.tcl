@@ -514,6 +514,9 @@ proc split_path_loads {label {max_paths 500} {margin 0.3} {slack_max 0.1}} {
 # database with sign-off's extraction found 9 such drivers on 59 paths
 # (slews of 0.60 to 1.53 ns); the buffers took setup from -0.002 to
 # +0.040 ns on the estimate, and the setup repair after them to +0.101 ns.
+# They go in ahead of the repair, on the extracted nets: after it, the
+# estimate met the margin on all but 2 paths in R45's first try, and no
+# driver was buffered.
 proc buffer_weak_drivers {label {max_paths 500} {slack_max 0.1} {slew_min 0.6} {max_loads 2}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -559,10 +562,10 @@ proc setup_repair {label} {
     set runs [buffer_chain_runs $::block rebuffer 4]
     puts "CHAINS $label: [llength $runs] runs of 4 or more rebuffer cells, left in place"
     pr_mode func
+    buffer_weak_drivers $label
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
         -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     split_path_loads $label
-    buffer_weak_drivers $label
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \
         -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     unset_case_analysis $::test_pins
