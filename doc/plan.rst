@@ -1089,6 +1089,22 @@ round's estimate of its changed nets read 0.02 to 0.17 ns better than its
 extraction after R31's first round. A probe on R31's frozen database took
 setup from -0.126 to 0.000 ns on the estimate with 170 such buffers.
 
+A gate without a stronger drive of its own (``sg13g2_nand3_1``,
+``sg13g2_nand4_1``, or ``sg13g2_nor4_2`` at the top of its family) that
+drives a long wire into one or two loads is mended by neither: the resizer
+can't size it, and the load split finds no other load to take off. R41's
+sign-off ended on such a path, an ``sg13g2_nor4_2`` driving one load of
+91 fF at a slew of 1.24 ns. Ahead of the resizer's repair, on the extracted
+nets, every signal driver on a path within the setup margin that drives at
+most two loads at a slew of 0.6 ns or more therefore gets an
+``sg13g2_buf_4`` at its pin for those loads, and the resizer sizes both
+afterwards. After the repair the estimate leaves almost no path within the
+margin, so the step comes first. A probe on R41's frozen database found 9
+such drivers on 59 paths (slews of 0.60 to 1.53 ns); their buffers took
+setup from -0.002 to +0.040 ns on the estimate, and the repair after them
+to +0.101 ns. The late release's ECO runs the same step ahead of its setup
+repair.
+
 A pin counts as over its slew or load limit from 0.97 of it, since the
 stage's own extraction and sign-off's differ slightly: R31's stage left no
 pin over a limit on its last extraction, and sign-off read
@@ -1545,9 +1561,11 @@ round are the following.
    are not used from then on.
 5. Pins over a slew or load limit on the extraction, and register clock
    pins near the clock slew limit, get a stronger drive or a buffer, by the
-   post-route repair's own procedures (section 5.8). Setup is then
-   repaired by sizing, pin swaps and clones to a margin of 0.1 ns, with
-   off-path loads split behind a buffer as in the post-route repair, and
+   post-route repair's own procedures (section 5.8). Weak drivers of long
+   wires on paths within the setup margin get a buffer at their pin, and
+   setup is then repaired by sizing, pin swaps and clones to a margin of
+   0.1 ns, with off-path loads split behind a buffer as in the post-route
+   repair, and
    without buffering along paths, and hold by buffers, in the functional
    mode and in shift, with the test pins held as each sign-off mode holds
    them. There
