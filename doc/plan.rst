@@ -901,6 +901,24 @@ Routing and extraction                                  0.15
 Total                                                   3.00         2.72
 =======================  ===========  ================  ===========  ===========
 
+On sign-off's extraction of R41's frozen database, with the functional
+constraints' 5% late derate, a gated flop at 2.98 ns (about the 90th
+percentile) took 0.88 ns from the port to the trunk's end (the port and
+four ``sg13g2_buf_16``), 1.95 ns over eight ``sg13g2_buf_8`` stages to its
+leaf, where the budget gives 1.70 ns, and 0.15 ns in its clock gate. The
+branch stages took 0.17 to 0.33 ns each, since 0.1 to 0.28 pF of routed
+wire hang on each upper-level buffer, and 2,560 of 17,348 flops arrived
+after 3.0 ns (99.9th percentile 3.16 ns). The tree builder's largest
+buffer is the ``sg13g2_buf_8``. A trial of the post-route stage (R47, on a
+branch) gave every tree buffer whose stage took 0.16 ns or more an
+``sg13g2_buf_16`` after routing, 883 buffers: on the stage's extraction
+the slow corner then read 3.012 ns of insertion delay and 0.714 ns of
+skew, with the flops' 1st and 99.9th percentiles 0.57 ns apart and the
+SRAM clock pins, aimed early for hold, first. So the branches need the
+stronger buffer from the tree's build on, where the tree builder balances
+with it, and the skew needs the branches balanced to each other; sizes
+after routing alone leave both limits open.
+
 The ungated registers are brought to the gated ones by three delay buffers
 at the root of their tree, about 0.3 ns, or one gate's delay. Skew then
 comes from the branches' spread (0.22 ns between the first and the 99th
@@ -1026,7 +1044,8 @@ gained less than 0.02 ns, ended at -0.358 ns, while R41's three rounds
 gained 0.323, 0.280 and 0.041 ns and left three endpoints at sign-off, by
 at most 0.0015 ns. A fourth round on R41's checkpoint (R44) changed 3
 cells and 32 nets and read -0.064 ns on its extraction, so the limit stays
-at three. Every round repairs the slew and load
+at three. With the buffers at weak drivers described below (R45), the
+rounds read -0.463, -0.052, -0.023 and +0.010 ns, and sign-off +0.0099 ns. Every round repairs the slew and load
 limits on the previous round's extraction first: R28's sign-off, after
 three rounds that repaired them in the first round alone, read 10 slews
 up to 2.69 ns and two loads over 300 fF on nets that later rounds had
@@ -1102,8 +1121,10 @@ afterwards. After the repair the estimate leaves almost no path within the
 margin, so the step comes first. A probe on R41's frozen database found 9
 such drivers on 59 paths (slews of 0.60 to 1.53 ns); their buffers took
 setup from -0.002 to +0.040 ns on the estimate, and the repair after them
-to +0.101 ns. The late release's ECO runs the same step ahead of its setup
-repair.
+to +0.101 ns. The late release's ECO does not run the step: ahead of the
+ECO's setup repair on R41's frozen database (R46), it read better than the
+ECO without it (R42) after the first two rounds and 0.065 ns worse at
+sign-off after the third.
 
 A pin counts as over its slew or load limit from 0.97 of it, since the
 stage's own extraction and sign-off's differ slightly: R31's stage left no
@@ -1561,11 +1582,9 @@ round are the following.
    are not used from then on.
 5. Pins over a slew or load limit on the extraction, and register clock
    pins near the clock slew limit, get a stronger drive or a buffer, by the
-   post-route repair's own procedures (section 5.8). Weak drivers of long
-   wires on paths within the setup margin get a buffer at their pin, and
-   setup is then repaired by sizing, pin swaps and clones to a margin of
-   0.1 ns, with off-path loads split behind a buffer as in the post-route
-   repair, and
+   post-route repair's own procedures (section 5.8). Setup is then
+   repaired by sizing, pin swaps and clones to a margin of 0.1 ns, with
+   off-path loads split behind a buffer as in the post-route repair, and
    without buffering along paths, and hold by buffers, in the functional
    mode and in shift, with the test pins held as each sign-off mode holds
    them. There

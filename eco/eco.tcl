@@ -185,7 +185,7 @@ set post_route_file [open [file join [file dirname [file normalize [info script]
 set post_route_text [read $post_route_file]
 close $post_route_file
 foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins
-              clock_pin_violators buffer_clock_pins split_path_loads buffer_weak_drivers} {
+              clock_pin_violators buffer_clock_pins split_path_loads} {
     set start [string first "\nproc $name " $post_route_text]
     if {$start < 0} {
         puts "FAIL: flow/post_route.tcl has no procedure $name"
@@ -200,7 +200,7 @@ foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resi
         }
     }
     eval [string map [list postroute_limit_ eco${eco_round}_limit_ postroute_clock_pin_ eco${eco_round}_clock_pin_ \
-                          postroute_split_ eco${eco_round}_split_ postroute_drive_ eco${eco_round}_drive_ \
+                          postroute_split_ eco${eco_round}_split_ \
                           "POST-ROUTE " "ECO "] \
               [string range $post_route_text $start $end]]
 }
@@ -282,12 +282,6 @@ proc eco_chains {label} {
     puts "ECO chains $label: [llength $runs] runs of 4 or more rebuffer cells in series, $cells cells"
 }
 eco_chains start
-# Weak drivers of long wires on paths within the margin get a buffer at
-# their pin first, on the extracted nets (flow/post_route.tcl,
-# buffer_weak_drivers): after the repair the estimate met the margin on all
-# but 13 paths in R46's first try, and one driver was buffered.
-eco_mode func
-buffer_weak_drivers setup
 # The repair works to the post-route stage's setup margin of 0.1 ns, since
 # each round's estimate of its changed nets read 0.09 to 0.25 ns better than
 # their extraction in R33.

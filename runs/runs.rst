@@ -40,7 +40,13 @@ is a fourth post-route round on R41's checkpoint (branch
 ``post-route-rounds``, stopped after that round), and R42 and R43 are the
 ECO on R41's frozen database with fc2b1f8's ECO script and with R33's setup
 repair (branch ``eco-no-split``); their sign-off rows are the parasitics,
-slack, electrical and clock checks alone.
+slack, electrical and clock checks alone. R45 to R47 are in
+runs/r45_weak_drivers.rst: R45 is main's post-route stage with buffers at
+weak drivers (branch ``weak-drivers``, which main merges) from R31's base
+database, R46 the ECO with the same buffers on R41's frozen database, and
+R47 R45's stage with the tree's long stages on ``sg13g2_buf_16`` (branch
+``clock-sizes``, stopped after its second round). R46's sign-off row is
+the parasitics, slack, electrical and clock checks alone.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -146,4 +152,15 @@ R42    fc2b1f8*  4      sign-off    -0.238    -4.0       +0.050 fast          --
 R43    967d092*  4      rel. ECO 1  -0.453    -72.2      +0.002 func          --        0      --
 R43    967d092*  4      rel. ECO 2  -0.234    -29.5      +0.031 func          --        0      --
 R43    967d092*  4      sign-off    -0.229    -18.8      +0.050 fast          --        --     --
+R45    bb26af5*  4      post-rt. 0  -0.463    -25.8      -0.020 func          --        --     --
+R45    bb26af5*  4      post-rt. 1  -0.052    -0.4       +0.045 func          --        --     --
+R45    bb26af5*  4      post-rt. 2  -0.023    -0.1       +0.045 func          --        --     --
+R45    bb26af5*  4      post-route  +0.010    0.0        +0.045 func          --        0      --
+R45    bb26af5*  4      sign-off    +0.0099   0.0        +0.045 fast          --        0      --
+R46    bb26af5*  4      rel. ECO 1  -0.323    -18.6      -0.005 func          --        0      --
+R46    bb26af5*  4      rel. ECO 2  -0.225    -7.8       +0.050 func          --        0      --
+R46    bb26af5*  4      sign-off    -0.303    -7.1       +0.050 fast          --        --     --
+R47    c2c24e3*  4      post-rt. 0  -0.476    -31.8      -0.143 func          --        --     --
+R47    c2c24e3*  4      post-rt. 1  -0.128    -2.3       -0.005 func          --        --     --
+R47    c2c24e3*  4      post-rt. 2  -0.048    -0.1       +0.030 func          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
