@@ -296,12 +296,20 @@ Components past the committed count are not read.
 5.4 Tile start
 --------------
 
-A tile starts in the first ``clk`` cycle in which all of the following hold:
+A tile starts in the ``clk`` cycle after the first one in which all of the
+following hold:
 
+* no tile is running (STATUS[4] is 0),
 * CTRL[0] is 1,
 * the bitmap initialization is done (STATUS[5]),
 * a tile buffer is full,
 * the expected page is pending.
+
+STATUS[4] falls two cycles after a tile's last verdict has been accepted
+(section 5.2), so with the other conditions met the next tile starts three
+cycles after that acceptance. The start also waits for the clear of the idle
+bitmap half (specification, section 4.3), but that clear always ends before
+the running tile's last verdict, so it never delays a start.
 
 The expected page is 0 after ``rst_n`` and alternates with every tile. The
 tile takes that page, which turns from pending to active, and the component
@@ -467,11 +475,11 @@ has no effect and sets ERRORS[3]. A read of a busy page is served.
 7.8 Commit while a tile waits
 -----------------------------
 
-A waiting tile starts in the first cycle in which the conditions of
-section 5.4 hold. A commit of the expected page lets it start, and a commit
-of the other page leaves it waiting, because a tile never takes any page but
-the expected one. A commit of a busy page gets ERROR. Clearing CTRL[0] keeps
-a waiting tile from starting.
+A waiting tile starts in the cycle after the first one in which the
+conditions of section 5.4 hold. A commit of the expected page lets it start,
+and a commit of the other page leaves it waiting, because a tile never takes
+any page but the expected one. A commit of a busy page gets ERROR. Clearing
+CTRL[0] keeps a waiting tile from starting.
 
 7.9 Register writes during a tile
 ---------------------------------

@@ -32,10 +32,11 @@ The height stream delivers tiles of 1024 beats. The input writer fills one of
 the two tile buffers while the other is processed, so the buffers are the
 only pipeline at tile level.
 
-A tile starts when the enable bit (CTRL[0]) is set, the visited bitmap has been
-initialized, a tile buffer is full and the expected page is pending. The
-expected page is 0 after ``rst_n`` and alternates from tile to tile. The tile
-takes the page and its component count, and then runs three phases in order:
+A tile starts when no tile is running, the enable bit (CTRL[0]) is set, the
+visited bitmap has been initialized, a tile buffer is full and the expected
+page is pending. The expected page is 0 after ``rst_n`` and alternates from
+tile to tile. The tile takes the page and its component count, and then runs
+three phases:
 
 1. Grow. Every region of the page is grown from its seed by the lanes, and
    each accepted pixel is added to the region's moment sums.
@@ -46,8 +47,12 @@ takes the page and its component count, and then runs three phases in order:
    planes and writes one verdict word, in component order, with
    ``m_axis_tlast`` on the last.
 
-The tile buffer is released when the refine scans are done, and the page is
-released when the tile's last verdict has been accepted.
+Grow ends before refine starts. The pad test judges the components in
+order, each as soon as the pass-3 planes of its three regions are written,
+so the verdict phase overlaps the end of refine. The tile buffer is
+released when the pass-3 scans are done, before the tile's last verdict is
+sent, and the page is released when the tile's last verdict has been
+accepted.
 
 1.2 Units
 ---------
