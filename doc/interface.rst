@@ -103,10 +103,13 @@ tile.
 2.3 Flow control
 ----------------
 
-``s_axis_tready`` is 1 while the filling tile buffer can take a beat. It
-falls after beat 1023 when the other buffer still holds a tile that has not
-been released, and it rises again when that tile's refine scans are done.
-While the ``clk`` domain is in reset it is 0.
+The first tile after ``rst_n`` fills buffer 0, and the buffers alternate.
+``s_axis_tready`` is 1 while the filling tile buffer can take a beat. When
+beat 1023 is accepted while the other buffer still holds a tile,
+``s_axis_tready`` is 0 from the next cycle. That buffer is released when its
+tile's pass-3 scans are done, before the tile's last verdict is sent. The
+release clears the buffer's STATUS bit (6 or 7) and sets ``s_axis_tready``
+in the same cycle. While the ``clk`` domain is in reset it is 0.
 
 
 3. Verdict stream
@@ -221,24 +224,25 @@ CTRL[0] enables tile starts. A tile starts only while it is 1, and clearing
 it lets a running tile finish.
 
 A write to COMMIT marks a page pending with its component count (1 to 16).
-A page is busy from its commit until the last verdict of its tile has been
-accepted, and it is pending until its tile starts and active after that.
+A page is busy from its commit until its active bit clears after the last
+verdict of its tile has been accepted (see the table below), and it is
+pending until its tile starts and active after that.
 
 STATUS reports the pages, the tile and the buffers. It reads 0 after
 ``rst_n``, and bit 5 rises when the bitmap clear completes.
 
-===  ========================================
+===  ==========================================================================
 Bit  Meaning
-===  ========================================
+===  ==========================================================================
 0    page 0 pending
 1    page 1 pending
 2    page 0 active
 3    page 1 active
-4    tile busy
+4    tile busy, from the tile's start until its last verdict has been accepted
 5    bitmap initialization done
 6    tile buffer 0 full
 7    tile buffer 1 full
-===  ========================================
+===  ==========================================================================
 
 ERRORS holds one flag for each error event. Writing 1 to a bit clears it,
 and an event in the same cycle as the clear leaves the bit set.
@@ -252,13 +256,42 @@ Bit  Event
 3    AHB write rejected (busy page or bad commit)
 ===  ==================================================================
 
-TILES counts completed tiles and wraps at 2^24. TILE_CYCLES counts ``clk``
-cycles from the start of the last tile to the acceptance of its last verdict,
-and GROW_CYCLES the cycles of its grow phase. PIXELS counts the pixels
-accepted in the last tile over all regions, and SPILLS its seed-queue pushes.
-The five update together when a tile's last verdict is accepted and hold
-until the next tile completes. A read returns either the old or the new
-values of a register, never a mix.
+TILES counts completed tiles and wraps at 2^24. TILE_CYCLES counts the
+``clk`` cycles of the last tile from the cycle in which it starts to the
+cycle in which its last verdict is accepted, both included, and GROW_CYCLES
+the cycles of its grow phase. In a sustained run a tile starts
+TILE_CYCLES + 2 cycles after the tile before it, with that tile's
+TILE_CYCLES (section 5.4). PIXELS counts the pixels accepted in the last
+tile over all regions, and SPILLS its seed-queue pushes. The five update
+together after a tile's last verdict is accepted and hold until the next
+tile completes. A read returns either the old or the new values of a
+register, never a mix.
+
+The registers show each event from a fixed ``clk`` cycle on, given in the
+following table with the cycle of the event as 0. The cycle of an AHB write
+is the one in which the ``clk`` half of the bridge presents it to the
+registers. They show the write from the cycle in which its response leaves
+for the ``hclk`` side, so a read that follows the response always sees its
+effect.
+
+==========================================  =========================================  =====
+Event                                       Shown by                                   Cycle
+==========================================  =========================================  =====
+COMMIT write accepted                       STATUS[0] or [1] set                       1
+Tile start (section 5.4)                    STATUS[4] set                              0
+Tile start                                  STATUS[0] or [1] cleared, [2] or [3] set   1
+Beat 1023 accepted                          STATUS[6] or [7] set                       1
+Last verdict accepted                       STATUS[4] cleared, the five counters       2
+Last verdict accepted                       STATUS[2] or [3] cleared                   3
+Beat with a framing error (section 2.2)     ERRORS[0] or [1] set                       2
+Spill dropped by the full seed queue        ERRORS[2] set                              2
+AHB write rejected                          ERRORS[3] set                              1
+``rst_n`` rises                             STATUS[5] set                              258
+==========================================  =========================================  =====
+
+The figure for STATUS[5] counts ``clk`` edges after ``rst_n`` rises, and
+it is 259 when the first flop of the reset synchronizer resolves late
+(specification, section 4.3).
 
 5.3 Descriptors
 ---------------

@@ -632,9 +632,18 @@ Word  Bits       Field
 
 After every release of ``rst_n`` both halves of the bitmap are cleared (256
 words a bank) before the first grow, and STATUS[5] shows completion. The
-clear overlaps the first tile's 1,024-beat input, so it costs no throughput.
+clear writes one word a bank in each of the first 256 cycles out of reset,
+so STATUS[5] rises at the 258th ``clk`` edge after ``rst_n`` rises, or the
+259th when the first flop of the reset synchronizer resolves late. The clear
+overlaps the first tile's 1,024-beat input, so it costs no throughput.
+
 During the refine phase the idle half is cleared for the next tile on the
-port that the refine reads leave free.
+port that the refine reads leave free. That clear takes 128 cycles from the
+second cycle of the refine phase. A tile start waits for it, but it never
+delays one, because the refine and verdict phase of every tile is longer:
+each region's three planes come from three solves in turn, each about 55
+cycles from the solver's input to its plane, and the shortest phase in the
+testbench (a tile of one component without a body) takes 313 cycles.
 
 
 5. Floorplan and clocking
