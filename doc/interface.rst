@@ -405,18 +405,26 @@ synchronizer, so the other side learns of a reset and of its end one to
 three of its own periods later. The outcomes of an access near a reset are
 the following:
 
-* A transfer whose address phase ends at the first ``hclk`` edge after
-  ``rst_n`` rises gets ERROR. One whose address phase ends at the sixth
-  edge or later is served normally. In between, either outcome is correct,
-  depending on the clock phases.
+* A transfer whose address phase ends at the k-th ``hclk`` edge after
+  ``rst_n`` rises gets ERROR when (k - 1) x T_hclk < 2 x T_clk, and it is
+  served normally when (k - 2) x T_hclk >= 4 x T_clk, where T_clk and
+  T_hclk are the two clock periods. In between, either outcome is correct,
+  depending on the clock phases. The first edge therefore gets ERROR at any
+  clock periods. At 115 MHz and 60 MHz a transfer gets ERROR at the first
+  two edges and is served from the fifth on. The bounds follow from the
+  bridge's in-reset level of the ``clk`` domain, which clears at the third
+  or fourth ``clk`` edge after the release, and from its two-flop
+  synchronizer in ``hclk``, whose sample at edge k - 1 decides the transfer.
 * A transfer waiting in its data phase when ``rst_n`` is asserted gets
   ERROR, unless the ``clk`` half had already done it and its acknowledge
   was on its way back. Such a transfer ends OKAY at most four ``hclk`` edges
   after ``rst_n`` is asserted (two synchronizer stages, the edge detect and
-  the response register), with read data taken before the reset. A
-  descriptor write in it stays done, and a register write is undone by the
-  reset. A transfer that ends more than four edges after the assertion
-  always gets ERROR.
+  the response register), with read data taken before the reset. The count
+  holds at any clock periods, because the assertion clears the ``clk`` half
+  at once, and it starts one edge later when the assertion falls within the
+  sampling window of the first ``hclk`` edge. A descriptor write in it stays
+  done, and a register write is undone by the reset. A transfer that ends
+  after those four edges always gets ERROR.
 * A transfer may start at any ``hclk`` edge after ``hresetn`` rises, the
   first one included. The ``hclk`` domain leaves reset at the second or third
   edge, and the bridge holds a transfer that came before that for two more
