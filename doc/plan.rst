@@ -248,6 +248,35 @@ LANES  Grow cycles       Tile cycles
 5      1,160 to 1,450    2,670 to 2,960
 =====  ================  ================
 
+The testbench's workload run (``+test=workload``, its 29 workload, budget
+and line-pad tiles) was repeated on trial builds of commit 7a09cec with
+``LANES`` set to 2, 3 and 5. The grow cycles of each tile and, over the run,
+the tile banks' busy share and the lane-cycles in which a lane waited for a
+tile read are given in the following table.
+
+=====  ==============  ==============  =======  ==========  ==========
+LANES  Grow cycles     Against four    4/LANES  Tile banks  Tile read
+                       lanes                    busy        waits
+=====  ==============  ==============  =======  ==========  ==========
+3      1,991 to 2,606  1.21 to 1.30    1.33     45%         12,478
+4      1,613 to 2,109  1               1        57%         23,029
+5      1,397 to 1,817  0.85 to 0.91    0.80     65%         34,282
+=====  ==============  ==============  =======  ==========  ==========
+
+The grow cycles do not scale exactly as 1/LANES, because region dispatch,
+descriptor reads, the loop fill at each region start, the flushes and the
+tail do not depend on the lane count. A fixed part F and a part W/LANES,
+fitted to the sums at three and four lanes, give F = 424 cycles a tile,
+close to the 426 cycles that the budget above sets aside for these, and the
+two-lane build comes within 2.3% of the fit. The part that the lanes share
+therefore scales inversely with the lane count up to four lanes, which is
+how the block meets the requirement that the grow share scale as 1/LANES.
+At five lanes the grow cycles lie 3.8% above the fit (0.88 of four lanes'
+over the run, against 0.85 by the fit and 0.80 by 1/LANES), while the lanes
+wait half as long again for the tile banks as at four. The tile-bank ports
+take part of the fifth lane's gain, so at five lanes the requirement is not
+met.
+
 2.2 Refine and verdict phases
 -----------------------------
 
