@@ -482,9 +482,9 @@ def large_tiles(rng):
 
 
 def overflow_tiles(rng):
-    # Pad B covers 64x56 pixels in band. Its growth may fill the seed queue,
-    # and the testbench then checks the incomplete mark instead of the record.
-    # A tile of four ordinary components follows.
+    # Pad B covers 64x56 pixels in band, a legal window that must grow whole
+    # within the 512-entry seed queue. A tile of four ordinary components
+    # follows.
     tile = board_tile(rng)
     parts = [block_component(tile, rng, 0xB0, Window(20, 1, 27, 5), Window(2, 1, 5, 5), Window(0, 8, 63, 63))]
     after = board_tile(rng)
@@ -492,6 +492,35 @@ def overflow_tiles(rng):
                                    Window(16 * index + 1, 32, 16 * index + 14, 47),
                                    Window(16 * index + 1, 48, 16 * index + 14, 63)) for index in range(4)]
     return [(tile, parts), (after, after_parts)]
+
+
+def large_body_tile(rng, width, height):
+    """One body of width x height pixels from (0, 0), seeded in its middle."""
+    tile = board_tile(rng)
+    body = Window(0, 0, width - 1, height - 1)
+    pad_row = max(62, height)
+    pad_a = Window(0, pad_row, 2, 63)
+    pad_b = Window(60, pad_row, 62, 63)
+    for y in range(height):
+        for x in range(width):
+            tile.heights[y][x] = BODY_HEIGHT + rng.randint(-NOISE, NOISE)
+            tile.confidences[y][x] = rng.randint(1, 15)
+    for pad in (pad_a, pad_b):
+        for y in range(pad.y0, pad.y1 + 1):
+            for x in range(pad.x0, pad.x1 + 1):
+                tile.heights[y][x] = PAD_HEIGHT + rng.randint(-NOISE, NOISE)
+                tile.confidences[y][x] = rng.randint(1, 15)
+    descriptor = Descriptor(0x98, (width // 2, height // 2), NOMINAL, body, pad_a, pad_b, (1, pad_row), (61, pad_row),
+                            BODY_BAND, PAD_BAND, LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT)
+    return tile, [descriptor]
+
+
+def largebody_tiles(rng):
+    # Bodies of 56x56 to 64x63 pixels, up to the tile less its pad rows, and
+    # two 52x52 bodies on different pixel data. Every region must grow whole.
+    # The 64x63 body leaves only row 63 for its pads.
+    sizes = [(56, 56), (60, 60), (64, 62), (64, 63), (52, 52), (52, 52)]
+    return [large_body_tile(rng, width, height) for width, height in sizes]
 
 
 def budget_tiles(rng):
@@ -558,6 +587,64 @@ def linepad_tiles(rng):
     return tiles
 
 
+def line_pad_tile(rng, pad_length):
+    """Sixteen columns, each a line pad, a body two pixels wide and a line pad."""
+    tile = board_tile(rng)
+    descriptors = []
+    body_rows = (128 - 2 * pad_length) // 2
+    for component in range(16):
+        x0 = 4 * component
+        pad_a = Window(x0, 0, x0, pad_length - 1)
+        body = Window(x0 + 1, 0, x0 + 2, body_rows - 1)
+        pad_b = Window(x0 + 3, 0, x0 + 3, pad_length - 1)
+        for window, height in ((pad_a, PAD_HEIGHT), (body, BODY_HEIGHT), (pad_b, PAD_HEIGHT)):
+            for y in range(window.y0, window.y1 + 1):
+                for x in range(window.x0, window.x1 + 1):
+                    tile.heights[y][x] = height + rng.randint(-NOISE, NOISE)
+                    tile.confidences[y][x] = rng.randint(12, 15)
+        descriptors.append(Descriptor(0xD0 + component, (x0 + 1, body_rows // 2), NOMINAL, body, pad_a, pad_b,
+                                      (x0, 0), (x0 + 3, pad_length - 1), BODY_BAND, PAD_BAND,
+                                      LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT))
+    return tile, descriptors
+
+
+def serpentine_tile(rng):
+    """One body on a one-pixel-wide path that fills its window row by row."""
+    tile = board_tile(rng)
+    path = []
+    for row in range(0, 64, 2):
+        columns = list(range(63)) if row % 4 == 0 else list(range(62, -1, -1))
+        path += [(x, row) for x in columns]
+        if row + 1 < 63:
+            path.append((62 if row % 4 == 0 else 0, row + 1))
+    # The path's last row stops four pixels short, so the tile holds 2,047
+    # region pixels, within half the tile.
+    path = path[:-4]
+    for x, y in path:
+        tile.heights[y][x] = BODY_HEIGHT + rng.randint(-NOISE, NOISE)
+        tile.confidences[y][x] = rng.randint(12, 15)
+    pad_a = Window(63, 0, 63, 1)
+    pad_b = Window(63, 62, 63, 63)
+    for pad in (pad_a, pad_b):
+        for y in range(pad.y0, pad.y1 + 1):
+            tile.heights[y][63] = PAD_HEIGHT + rng.randint(-NOISE, NOISE)
+            tile.confidences[y][63] = rng.randint(12, 15)
+    descriptor = Descriptor(0xE0, (0, 0), NOMINAL, Window(0, 0, 62, 63), pad_a, pad_b, (63, 0), (63, 63),
+                            BODY_BAND, PAD_BAND, LIFT_LIMIT, E2E_LIMIT, TILT_LIMIT)
+    return tile, [descriptor]
+
+
+def thin_tiles(rng):
+    # Worst-case tiles of one-pixel-wide regions: 16 components with line
+    # pads of 32, 48 and 56 pixels and 2,048 region pixels, and a serpentine
+    # body. The first two shapes come again at the end, so that a run of this
+    # case alone measures the interval of every shape.
+    tiles = [line_pad_tile(rng, length) for length in (32, 48, 56)]
+    tiles.append(serpentine_tile(rng))
+    tiles += [line_pad_tile(rng, length) for length in (32, 48)]
+    return tiles
+
+
 CASES = {
     "workload":   (101, workload_tiles),
     "basic":      (102, basic_tiles),
@@ -571,6 +658,8 @@ CASES = {
     "budget":     (110, budget_tiles),
     "overflow":   (111, overflow_tiles),
     "linepad":    (508, linepad_tiles),
+    "largebody":  (112, largebody_tiles),
+    "thin":       (113, thin_tiles),
 }
 
 
