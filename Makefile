@@ -83,7 +83,7 @@ SIGNOFF   = signoff run signoff/haiphong_aoi.toml
 CI_SIGNOFF_CORES ?= 10
 CI_FLOW_CORES    ?= 4
 CI_STEPS = ci-function ci-flow ci-early ci-floorplan-test ci-floorplan \
-           ci-model ci-bridge ci-bridge-limit ci-internal
+           ci-model ci-bridge ci-bridge-limit ci-internal ci-reset-macro
 
 .PHONY: $(CI_STEPS)
 
@@ -118,6 +118,9 @@ ci-bridge-limit:
 
 ci-internal:
 	time $(MAKE) --no-print-directory bench-internal NUM_CORES=2
+
+ci-reset-macro:
+	time $(MAKE) --no-print-directory -k check-reset-macro-test check-reset-macro
 
 # ---- Cell count by unit -----------------------------------------------------
 
