@@ -10,7 +10,7 @@ module haiphong_aoi_tb;
   // Constants
   // ==========================================================================
 
-  localparam int MAX_TILES  = 32;
+  localparam int MAX_TILES  = 40;
   localparam int BEATS      = 1024;
   localparam int RESULTS    = 4096;
 
@@ -196,11 +196,6 @@ module haiphong_aoi_tb;
   string       tile_case   [0:MAX_TILES-1];
   int          tile_number [0:MAX_TILES-1];
 
-  // a case whose seed queue may drop pixels, and the tiles that did
-  bit          drop_allowed = 1'b0;
-  int          drops_seen   = 0;
-  bit          tile_drop [0:255];
-
   function automatic bit file_exists(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -271,7 +266,6 @@ module haiphong_aoi_tb;
         finish_run();
       end
     case_name  = append ? {case_name, "+", name} : name;
-    drops_seen = 0;
     $display("case %s: %0d tiles, RESID_T1 %0d, RESID_T2 %0d", name, count, case_t1, case_t2);
   endtask
 
@@ -306,6 +300,7 @@ module haiphong_aoi_tb;
   int          ahb_status   [0:RESULTS-1];
   logic [31:0] ahb_result   [0:RESULTS-1];
   longint      ahb_accepted [0:RESULTS-1];
+  realtime     ahb_accepted_at [0:RESULTS-1];
   longint      ahb_finished [0:RESULTS-1];
   logic [11:0] issued_addr  [0:RESULTS-1];
   int          ahb_next_id  = 0;
@@ -329,11 +324,12 @@ module haiphong_aoi_tb;
 
   initial
     for (int i = 0; i < RESULTS; i++) begin
-      ahb_status[i]   = ST_OKAY;
-      ahb_result[i]   = '0;
-      ahb_accepted[i] = 0;
-      ahb_finished[i] = 0;
-      issued_addr[i]  = '0;
+      ahb_status[i]      = ST_OKAY;
+      ahb_result[i]      = '0;
+      ahb_accepted[i]    = 0;
+      ahb_accepted_at[i] = 0.0;
+      ahb_finished[i]    = 0;
+      issued_addr[i]     = '0;
     end
 
   assign ahb_ready = !dph_valid ? 1'b1 : (dph.phantom ? (phantom_wait == 0) : ahb_readyout);
@@ -422,7 +418,8 @@ module haiphong_aoi_tb;
       // address phase
       if (aph_valid && ahb_ready) begin
         slot = aph.id % RESULTS;
-        ahb_accepted[slot] = hcycle;
+        ahb_accepted[slot]    = hcycle;
+        ahb_accepted_at[slot] = $realtime;
         next_aph_valid = 1'b0;
         if (aph.trans[1]) begin
           next_dph       = aph;
@@ -780,7 +777,6 @@ module haiphong_aoi_tb;
       done_flag[i]  = 1'b0;
       tile_cycles_seen[i] = 0;
       grow_cycles_seen[i] = 0;
-      tile_drop[i]  = 1'b0;
     end
 
   always @(posedge clk) begin
@@ -794,13 +790,7 @@ module haiphong_aoi_tb;
       end else begin
         item     = expect_queue.pop_front();
         expected = case_expect[item.tile * 16 + item.comp];
-        // After a dropped pixel only the id and the incomplete bit are predicted
-        if (drop_allowed && m_axis_tdata[14] && m_axis_tdata[7:0] === expected[7:0]) begin
-          tile_drop[item.serial % 256] = 1'b1;
-          drops_seen++;
-          $display("tile %0d (%s) component %0d incomplete, verdict 0x%08h", item.serial, tile_label(item.tile),
-                   item.comp, m_axis_tdata);
-        end else if (m_axis_tdata !== expected) begin
+        if (m_axis_tdata !== expected) begin
           fail($sformatf("tile %0d (%s) component %0d verdict 0x%08h, expected 0x%08h", item.serial,
                          tile_label(item.tile), item.comp, m_axis_tdata, expected));
         end
@@ -1114,9 +1104,8 @@ module haiphong_aoi_tb;
     reg_read(A_TILES, tiles);
     reg_read(A_TILE_CYCLES, tile_cycles);
     reg_read(A_GROW_CYCLES, grow_cycles);
-    if (tile_drop[serial % 256] ? pixels >= case_pixels[tile] : pixels !== case_pixels[tile])
-      fail($sformatf("tile %0d (%s) PIXELS %0d, expected %0d%s", serial, tile_label(tile), pixels, case_pixels[tile],
-                     tile_drop[serial % 256] ? " less the dropped pixels" : ""));
+    if (pixels !== case_pixels[tile])
+      fail($sformatf("tile %0d (%s) PIXELS %0d, expected %0d", serial, tile_label(tile), pixels, case_pixels[tile]));
     if (tiles !== 32'(serial - serial_base + 1))
       fail($sformatf("TILES %0d after tile %0d, expected %0d", tiles, serial, serial - serial_base + 1));
     bound = done_cycle[serial % 256] - last_beat_cycle[serial % 256];
@@ -1166,7 +1155,6 @@ module haiphong_aoi_tb;
     for (int t = 0; t < case_count; t++)
       for (int c = 0; c < tile_components(t); c++)
         overflow |= case_expect[t * 16 + c][14];
-    overflow |= drops_seen > 0;
     reg_read(A_ERRORS, errors);
     if (errors[3:0] !== {1'b0, overflow, 2'b00})
       fail($sformatf("ERRORS 0x%01h after case %s, expected 0x%01h", errors[3:0], case_name, {1'b0, overflow, 2'b00}));
@@ -1265,9 +1253,11 @@ module haiphong_aoi_tb;
   // ---- workload ----
   // Tiles are sustained from the third on, and the interval between the
   // last verdicts of consecutive tiles is held to the tile budget. The
-  // workload run streams the budget and linepad cases after its own tiles. Every budget
-  // tile holds 16 components of a 10x10 body and two 2x7 pads, and every
-  // linepad tile 16 of a 10x10 body between two 1x14 line pads.
+  // workload run streams the budget, linepad and thin cases after its own
+  // tiles. Every budget tile holds 16 components of a 10x10 body and two
+  // 2x7 pads, every linepad tile 16 of a 10x10 body between two 1x14 line
+  // pads, and the thin tiles hold line pads of 32 to 56 pixels or one
+  // serpentine body.
   localparam int TILE_BUDGET = 3600;
 
   task automatic measure_intervals(input int tiles [$], input int first, inout longint worst);
@@ -1358,6 +1348,7 @@ module haiphong_aoi_tb;
     if (name == "workload") begin
       load_case("budget", 1'b1);
       load_case("linepad", 1'b1);
+      load_case("thin", 1'b1);
     end
     configure();
     all_tiles(tiles);
@@ -1408,6 +1399,7 @@ module haiphong_aoi_tb;
     if (name == "spill") begin
       run_more_case("large");
       run_more_case("overflow");
+      run_more_case("largebody");
     end
     check_idle_status();
   endtask
@@ -1418,9 +1410,7 @@ module haiphong_aoi_tb;
     load_case(name);
     configure();
     all_tiles(tiles);
-    drop_allowed = name == "overflow";
     run_tiles(tiles);
-    drop_allowed = 1'b0;
     if (name == "large") begin
       reg_read(A_SPILLS, spills);
       if (spills == 0)
@@ -2260,6 +2250,78 @@ module haiphong_aoi_tb;
         $display("reset kind %0d operation %0d: %0d OKAY, %0d ERROR, %0d lost", kind, operation,
                  tally[kind][operation][ST_OKAY], tally[kind][operation][ST_ERROR], tally[kind][operation][ST_ABORT]);
     $display("%0d transfers waiting at rst_n ended OKAY within %0d hclk edges", reset_okay_count, RESET_OKAY_EDGES);
+    test_reset_write();
+  endtask
+
+  // ---- rst_n after a descriptor write has reached the core ----
+  // rst_n falls from three to seven hclk periods after the address phase
+  // of a write to the free page, in steps of a quarter clk period, so it
+  // meets the macro write and the acknowledge on its way back. The write
+  // must end ERROR and leave the old word, or end OKAY within four hclk
+  // edges of the assertion with the new word.
+  localparam int          RESET_WRITE_POINTS = 31;
+  localparam logic [11:0] RESET_WRITE_ADDR   = 12'h75C;
+
+  task automatic test_reset_write();
+    int          id;
+    int          outcome;
+    int          edges;
+    int          errors;
+    int          okays;
+    logic [31:0] old_word;
+    logic [31:0] value;
+    logic [31:0] read_word;
+    realtime     offset;
+    bit          waiting;
+    errors = 0;
+    okays  = 0;
+    for (int k = 0; k < RESET_WRITE_POINTS; k++) begin
+      wait_init_done();
+      old_word = rand32();
+      value    = ~old_word;
+      reg_write(RESET_WRITE_ADDR, old_word);
+      reg_expect(RESET_WRITE_ADDR, old_word, 32'hFFFF_FFFF, "before the write under rst_n");
+
+      // write, then rst_n at the point
+      id = ahb_issue(1'b1, RESET_WRITE_ADDR, value);
+      while (!(dph_valid && dph.id == 16'(id)))
+        @(posedge hclk);
+      offset = 3.0 * hclk_period + k * clk_period / 4.0;
+      #(ahb_accepted_at[id % RESULTS] + offset - $realtime);
+      waiting = ahb_status[id % RESULTS] == ST_PENDING;
+      assert_core_reset();
+      #(RESET_WIDTH);
+      ahb_wait(id);
+      rst_n = 1'b1;
+      outcome = ahb_status[id % RESULTS];
+      edges   = int'(ahb_finished[id % RESULTS] + 1 - core_reset_hcycle);
+
+      // word after the release
+      hclk_edges(8);
+      wait_init_done();
+      reg_read(RESET_WRITE_ADDR, read_word);
+      shadow[(RESET_WRITE_ADDR - A_DESC) / 4]       = read_word;
+      shadow_known[(RESET_WRITE_ADDR - A_DESC) / 4] = 1'b1;
+      $display("reset_write point %0d: rst_n %0.1f ns after the address phase, %s%s, word 0x%08h (old 0x%08h, new 0x%08h)",
+               k, offset, status_name(outcome), waiting ? $sformatf(" at hclk edge %0d", edges) : " before rst_n",
+               read_word, old_word, value);
+      if (outcome == ST_ERROR) begin
+        errors++;
+        if (read_word !== old_word)
+          fail($sformatf("reset_write point %0d: write ended ERROR but the word reads 0x%08h, old 0x%08h", k,
+                         read_word, old_word));
+      end else if (outcome == ST_OKAY) begin
+        okays++;
+        if (read_word !== value)
+          fail($sformatf("reset_write point %0d: write ended OKAY but the word reads 0x%08h, new 0x%08h", k,
+                         read_word, value));
+        if (waiting && edges > RESET_OKAY_EDGES)
+          fail($sformatf("reset_write point %0d: OKAY %0d hclk edges after rst_n", k, edges));
+      end else begin
+        fail($sformatf("reset_write point %0d: write got %s", k, status_name(outcome)));
+      end
+    end
+    $display("reset_write: %0d points, %0d OKAY, %0d ERROR", RESET_WRITE_POINTS, okays, errors);
   endtask
 
   // The access at the first hclk edge after rst_n rises gets ERROR and has
@@ -2390,10 +2452,10 @@ module haiphong_aoi_tb;
     $finish;
   end
 
-  // watchdog
+  // Watchdog, set over the longest run (reset_sweep, about 2.1 ms)
   initial begin
     realtime limit;
-    limit = 2.0e6;
+    limit = 3.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit));
@@ -2428,17 +2490,20 @@ module haiphong_aoi_tb;
     case (test_name)
       "workload",
       "budget",
-      "linepad":      test_workload(test_name);
+      "linepad",
+      "thin":         test_workload(test_name);
       "backpressure": test_backpressure();
       "pages":        test_pages();
       "reset_core":   test_reset_core();
       "reset_host":   test_reset_host();
       "reset_sweep":  test_reset_sweep();
+      "reset_write":  test_reset_write();
       "reset_both":   test_reset_both();
       "contention",
       "stale",
       "empty",
       "spill",
+      "largebody",
       "edges",
       "basic":        test_case(test_name, 10);
       default:        fail({"unknown test ", test_name});
