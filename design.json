@@ -20,6 +20,7 @@
     "rtl/grow_lane.sv",
     "rtl/moment_unit.sv",
     "rtl/region_dispatch.sv",
+    "rtl/region_rescan.sv",
     "rtl/grow_engine.sv",
     "rtl/record_store.sv",
     "rtl/plane_solver_multiplier.sv",

@@ -44,7 +44,6 @@ module csr_block (
   input  logic [1:0]  buffer_full,
   input  logic        error_tuser,
   input  logic        error_tlast,
-  input  logic        error_overflow,
 
   // Counters
   input  logic [23:0] tiles,
@@ -79,7 +78,7 @@ module csr_block (
   logic        desc_read_pending;
   logic [1:0]  page_active;
   logic [1:0]  page_busy;
-  logic [3:0]  errors;
+  logic [2:0]  errors;
   logic        commit_page;
   logic [4:0]  commit_count;
   logic        commit_count_bad;
@@ -174,7 +173,7 @@ module csr_block (
       REG_STATUS:      read_value = status_value;
       REG_RESID_T1:    read_value = {20'd0, resid_t1};
       REG_RESID_T2:    read_value = {20'd0, resid_t2};
-      REG_ERRORS:      read_value = {28'd0, errors};
+      REG_ERRORS:      read_value = {28'd0, errors[2], 1'b0, errors[1:0]};
       REG_TILES:       read_value = {8'd0, tiles};
       REG_TILE_CYCLES: read_value = {8'd0, tile_cycles};
       REG_GROW_CYCLES: read_value = {8'd0, grow_cycles};
@@ -256,15 +255,16 @@ module csr_block (
     end
   end
 
-  // Errors, write one to clear; a new event wins over the clear
+  // Errors, write one to clear; a new event wins over the clear. Bit 2 is
+  // reserved and reads 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       errors <= '0;
     end else begin
       if (register_write & (op_register == REG_ERRORS)) begin
-        errors <= (errors & ~op_wdata[3:0]) | {reject, error_overflow, error_tlast, error_tuser};
+        errors <= (errors & ~{op_wdata[3], op_wdata[1:0]}) | {reject, error_tlast, error_tuser};
       end else begin
-        errors <= errors | {reject, error_overflow, error_tlast, error_tuser};
+        errors <= errors | {reject, error_tlast, error_tuser};
       end
     end
   end

@@ -42,12 +42,10 @@ module grow_engine #(
   output logic [5:0]   fl_slot,
   output logic [244:0] fl_sums,
   output logic [12:0]  fl_count,
-  output logic         fl_incomplete,
   input  logic         fl_ready,
 
   output logic [12:0]  stat_pixels,
-  output logic [15:0]  stat_spills,
-  output logic         overflow
+  output logic [15:0]  stat_spills
 );
 
   localparam int LANE_BITS = (LANES > 4) ? 3 : 2;
@@ -166,8 +164,24 @@ module grow_engine #(
   logic                         spill_found;
   logic [LANE_BITS-1:0]         spill_lane;
 
+  // Rescan after a queue overflow
+  logic                         dispatch_dt_req;
+  logic [6:0]                   dispatch_dt_addr;
+  logic                         rescan_pending;
+  logic                         rescan_hold;
+  logic                         rescan_dt_req;
+  logic [6:0]                   rescan_dt_addr;
+  logic                         rescan_bitmap_en;
+  logic [4:0]                   rescan_bitmap_row2;
+  logic [1:0]                   rescan_bitmap_col;
+  logic                         rescan_push;
+  logic [18:0]                  rescan_push_data;
+  logic                         queue_half_full;
+  logic                         bitmap_rf_en;
+  logic [4:0]                   bitmap_rf_row2;
+  logic [1:0]                   bitmap_rf_col;
+
   // Flush and statistics
-  logic [63:0]                  incomplete;
   logic                         flush_selected;
   logic [LANE_BITS-1:0]         flush_lane;
   logic                         flush_found;
@@ -189,7 +203,7 @@ module grow_engine #(
 
   assign all_quiet = dispatch_finished & ~queue_busy & (pop_flight == 3'd0) & ~head_valid
                    & (&lane_idle) & (refill_pending == '0);
-  assign drain     = grow_active & all_quiet;
+  assign drain     = grow_active & all_quiet & ~rescan_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,8 +237,8 @@ module grow_engine #(
     .rst_n                  (rst_n),
     .start                  (start),
     .comp_count             (comp_count),
-    .dt_req                 (dt_req),
-    .dt_addr                (dt_addr),
+    .dt_req                 (dispatch_dt_req),
+    .dt_addr                (dispatch_dt_addr),
     .dt_gnt                 (dt_gnt),
     .dt_rvalid              (dt_rvalid),
     .dt_rdata               (dt_rdata),
@@ -610,9 +624,9 @@ module grow_engine #(
     .read_valid    (bitmap_read_valid),
     .read_addr     (bitmap_read_addr),
     .read_data     (bitmap_read_data),
-    .rf_en         (rf_bm_en),
-    .rf_row2       (rf_bm_row2),
-    .rf_col        (rf_bm_col),
+    .rf_en         (bitmap_rf_en),
+    .rf_row2       (bitmap_rf_row2),
+    .rf_col        (bitmap_rf_col),
     .rf_even       (rf_bm_even),
     .rf_odd        (rf_bm_odd)
   );
@@ -635,17 +649,20 @@ module grow_engine #(
     end
   end
 
-  assign queue_push      = spill_found;
-  assign queue_push_data = {1'b0, lane_slot[spill_lane], lane_spill_pixel[spill_lane]};
+  assign queue_push      = spill_found | rescan_push;
+  assign queue_push_data = spill_found ? {1'b0, lane_slot[spill_lane], lane_spill_pixel[spill_lane]}
+                                       : rescan_push_data;
 
   seed_queue u_seed_queue_control (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .restart      (start),
+    .hold         (rescan_hold),
     .push_valid   (queue_push),
     .push_data    (queue_push_data),
     .push_dropped (queue_dropped),
+    .half_full    (queue_half_full),
     .not_empty    (queue_not_empty),
     .busy         (queue_busy),
     .pop          (queue_pop),
@@ -686,7 +703,6 @@ module grow_engine #(
   assign fl_slot       = lane_flush_slot[flush_lane];
   assign fl_sums       = lane_flush_sums[flush_lane];
   assign fl_count      = lane_flush_count[flush_lane];
-  assign fl_incomplete = incomplete[fl_slot];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -695,7 +711,7 @@ module grow_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Statistics and overflow
+  // Statistics
   // ---------------------------------------------------------------------------
 
   always_comb begin
@@ -705,25 +721,68 @@ module grow_engine #(
     end
   end
 
+  // Lane spills that the queue takes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      incomplete  <= 64'd0;
       stat_pixels <= 13'd0;
       stat_spills <= 16'd0;
-      overflow    <= 1'b0;
     end else if (start) begin
-      incomplete  <= 64'd0;
       stat_pixels <= 13'd0;
       stat_spills <= 16'd0;
-      overflow    <= 1'b0;
     end else begin
-      overflow    <= queue_dropped;
       stat_pixels <= stat_pixels + {7'd0, accepted_total};
-      if (queue_push && !queue_dropped) begin
+      if (spill_found && !queue_dropped) begin
         stat_spills <= stat_spills + 16'd1;
       end
-      if (queue_dropped) begin
-        incomplete[lane_slot[spill_lane]] <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rescan after a queue overflow
+  // ---------------------------------------------------------------------------
+
+  // A spill into a full queue is lost, but its pixel is already claimed. Once
+  // the grow phase is otherwise quiet, the rescan pushes the claimed pixels
+  // of that region's window that still have a free neighbour inside it, and
+  // the lanes grow them through the queue.
+  region_rescan u_region_rescan (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .drop_valid  (queue_dropped),
+    .drop_slot   (lane_slot[spill_lane]),
+    .quiet       (grow_active & all_quiet),
+    .pending     (rescan_pending),
+    .hold        (rescan_hold),
+    .dt_req      (rescan_dt_req),
+    .dt_addr     (rescan_dt_addr),
+    .dt_gnt      (dt_gnt),
+    .dt_rvalid   (dt_rvalid),
+    .dt_window   (dt_rdata[23:0]),
+    .bitmap_en   (rescan_bitmap_en),
+    .bitmap_row2 (rescan_bitmap_row2),
+    .bitmap_col  (rescan_bitmap_col),
+    .bitmap_even (rf_bm_even),
+    .bitmap_odd  (rf_bm_odd),
+    .queue_high  (queue_half_full),
+    .push_valid  (rescan_push),
+    .push_data   (rescan_push_data)
+  );
+
+  // The rescan reads only while the lanes are idle and the dispatch is done,
+  // so it borrows the refine port of the bitmap and the dispatch's table port.
+  assign dt_req         = dispatch_dt_req | rescan_dt_req;
+  assign dt_addr        = rescan_dt_req ? rescan_dt_addr : dispatch_dt_addr;
+  assign bitmap_rf_en   = rf_bm_en | rescan_bitmap_en;
+  assign bitmap_rf_row2 = rescan_bitmap_en ? rescan_bitmap_row2 : rf_bm_row2;
+  assign bitmap_rf_col  = rescan_bitmap_en ? rescan_bitmap_col : rf_bm_col;
+
+  // The rescan asks only while every lane is idle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (rescan_bitmap_en || rescan_dt_req || rescan_push) begin
+        assert ((&lane_idle) && !spill_found && !dispatch_dt_req && !rf_bm_en && bitmap_read_valid == 2'b00
+                && write_a_valid == 2'b00 && write_b_valid == 2'b00)
+          else $error("grow_engine: rescan request beside lane, dispatch or refine traffic");
       end
     end
   end

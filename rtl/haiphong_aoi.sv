@@ -80,7 +80,6 @@ module haiphong_aoi #(
   logic [1:0]   buffer_full;
   logic         error_tuser;
   logic         error_tlast;
-  logic         overflow;
 
   logic         tile_start;
   logic         active_page;
@@ -145,7 +144,6 @@ module haiphong_aoi #(
   logic [5:0]   fl_slot;
   logic [244:0] fl_sums;
   logic [12:0]  fl_count;
-  logic         fl_incomplete;
   logic         fl_ready;
 
   logic         v_valid;
@@ -251,7 +249,6 @@ module haiphong_aoi #(
     .buffer_full        (buffer_full),
     .error_tuser        (error_tuser),
     .error_tlast        (error_tlast),
-    .error_overflow     (overflow),
     .tiles              (tiles),
     .tile_cycles        (tile_cycles),
     .grow_cycles        (grow_cycles),
@@ -390,11 +387,9 @@ module haiphong_aoi #(
     .fl_slot         (fl_slot),
     .fl_sums         (fl_sums),
     .fl_count        (fl_count),
-    .fl_incomplete   (fl_incomplete),
     .fl_ready        (fl_ready),
     .stat_pixels     (stat_pixels),
-    .stat_spills     (stat_spills),
-    .overflow        (overflow)
+    .stat_spills     (stat_spills)
   );
 
   refine_engine u_refine_engine (
@@ -429,7 +424,7 @@ module haiphong_aoi #(
     .fl_slot         (fl_slot),
     .fl_sums         (fl_sums),
     .fl_count        (fl_count),
-    .fl_incomplete   (fl_incomplete),
+    .fl_incomplete   (1'b0),
     .fl_ready        (fl_ready),
     .v_valid         (v_valid),
     .v_data          (v_data),

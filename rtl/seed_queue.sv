@@ -7,10 +7,12 @@ module seed_queue (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        restart,
+  input  logic        hold,
 
   input  logic        push_valid,
   input  logic [18:0] push_data,
   output logic        push_dropped,
+  output logic        half_full,
 
   output logic        not_empty,
   output logic        busy,
@@ -37,9 +39,12 @@ module seed_queue (
   // verilator lint_on UNUSEDSIGNAL
 
   assign full         = count[9];
+  assign half_full    = count[9] | count[8];
   assign push_dropped = push_valid & full;
-  assign not_empty    = count != 10'd0;
-  assign busy         = not_empty | read_enable | read_sampled | read_captured;
+
+  // Held entries stay out of the lanes' reach but keep the queue busy
+  assign not_empty    = (count != 10'd0) & ~hold;
+  assign busy         = (count != 10'd0) | read_enable | read_sampled | read_captured;
 
   // ---------------------------------------------------------------------------
   // Pointers
