@@ -132,8 +132,7 @@ Bits      Name         Meaning
 11        missing      no body pixel (body N = 0), bits 8 to 10 and 31:16 are 0
 12        body_flag    EMPTY, SINGULAR or NO_INLIER on the body plane
 13        pad_flag     a pad not usable, or SINGULAR or NO_INLIER on a pad plane
-14        incomplete   a pixel of one of the three regions was dropped
-15                     0
+14, 15                 0
 31:16     lift         lift, 4 fraction bits, saturated to 16 bits signed
 ========  ===========  ========================================================
 
@@ -210,7 +209,7 @@ Address        Name         Access  Reset        Contents
 0x020          TILE_CYCLES  RO      0            [23:0] cycles of the last tile
 0x024          GROW_CYCLES  RO      0            [23:0] grow cycles of the last tile
 0x028          PIXELS       RO      0            [12:0] pixels of the last tile
-0x02C          SPILLS       RO      0            [15:0] seed-queue pushes, last tile
+0x02C          SPILLS       RO      0            [15:0] lane spills queued, last tile
 0x400-0x7FC    DESC         RW      not reset    descriptor words (section 5.3)
 =============  ===========  ======  ===========  ==========================================
 
@@ -248,14 +247,17 @@ Bit  Event
 ===  ==================================================================
 0    ``s_axis_tuser`` in the middle of a tile
 1    ``s_axis_tlast`` on a beat other than 1023
-2    a spill into a full seed queue dropped a pixel
+2    reserved, reads 0
 3    AHB write rejected (busy page or bad commit)
 ===  ==================================================================
 
 TILES counts completed tiles and wraps at 2^24. TILE_CYCLES counts ``clk``
 cycles from the start of the last tile to the acceptance of its last verdict,
 and GROW_CYCLES the cycles of its grow phase. PIXELS counts the pixels
-accepted in the last tile over all regions, and SPILLS its seed-queue pushes.
+accepted in the last tile over all regions, and SPILLS the lane spills that
+the seed queue took in it. A spill into a full queue and the entries of a
+rescan (specification, section 1.4) are not counted, and SPILLS wraps at
+2^16.
 The five update together when a tile's last verdict is accepted and hold
 until the next tile completes. A read returns either the old or the new
 values of a register, never a mix.
@@ -438,11 +440,13 @@ lanes in one cycle enter in any order, and refills take the head whatever
 region it belongs to. The order of entries is free, because membership does
 not depend on it and the sums are exact.
 
-A spill into a full queue drops the pixel, sets ERRORS[2] and marks the
-region incomplete, so the verdict's bit 14 is set. Whether a refill in the
-same cycle makes room for the spill is left to the implementation. The
-records of a tile with a dropped pixel are not predicted, but the flags
-always agree with the drop.
+A spill into a full queue is not stored, and the region is rescanned before
+the grow phase ends (specification, section 1.4). Every region of a legal
+tile therefore grows completely, and its record is exact whatever the depth
+that the queue reaches. A drop and its rescan change only the time at which
+the grow phase ends, and with it GROW_CYCLES, TILE_CYCLES and SPILLS.
+Whether a refill in the same cycle makes room for the spill is left to the
+implementation, and ERRORS[2] and verdict bit 14 are 0 in every case.
 
 7.5 Two flushes to one record slot
 ----------------------------------

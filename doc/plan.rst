@@ -70,6 +70,7 @@ Module                     Job
 ``claim_arbiter``          cross-lane check, claim broadcast, bitmap writes
 ``visited_bitmap``         two banks by row parity, two halves
 ``seed_queue``             shared FIFO of spilled pixels
+``region_rescan``          window rescan of a region after a queue drop
 ``moment_unit`` (x LANES)  nine weighted sums of the current region
 ``record_store``           64 region slots with a written flag each
 ``refine_scanner``         window scans and sums of passes 2 and 3
@@ -147,11 +148,78 @@ frontier and no claim in that cycle, so most spilled pixels return to the
 lane that spilled them and no flush is needed. Only when no such lane exists
 does an idle lane take the head, whatever region it belongs to, and that
 lane fetches the region's descriptor words and flushes its moment unit first
-when the region changes. A spill into a full queue drops the pixel, sets
-ERRORS[2] and marks the region's record incomplete, and the component's
-verdict carries that mark. No queue depth below 512 entries is guaranteed
-for a legal tile, so the mark is kept. The grow phase ends when every lane
-is idle, the queue is empty and every flush has been written.
+when the region changes.
+
+The queue's depth grows with the area that a region has grown rather than
+with its growth front, so a large open region can fill the 512 entries. A
+spill into a full queue is not stored. Its pixel is already claimed and
+counted, and only the tests of its neighbors are lost, so ``region_rescan``
+marks the region's slot and recovers them before the grow phase ends. A
+tile without such a drop runs exactly as it would without the rescan.
+
+When the grow phase would otherwise end (dispatch finished, every lane idle,
+the queue and the refills empty), the rescan takes the lowest marked slot,
+clears its mark and reads the region's window from the descriptor table. It
+then holds the queue from the lanes and reads the visited bitmap over the
+window through the refine scanner's port, one 16-pixel word of a row pair
+every 3 cycles, keeping the rows above and below. It pushes into the queue,
+with the slot, every visited pixel of the window that has an unvisited
+4-neighbor inside the window, and it pushes only while the queue holds fewer
+than 256 entries. When the queue reaches 256 entries or the window ends, the
+queue is released, the lanes take the pixels as refills of that slot and
+grow them, and the scan resumes where it stopped once the lanes are idle and
+the queue is empty again. A spill dropped during this pass marks the slot
+again, so another pass follows. The grow phase ends when no slot is marked,
+no pass runs, every lane is idle, the queue is empty and every flush has
+been written.
+
+A pass without a drop leaves the region exact. Let p be a visited pixel of
+the window and q an in-band 4-neighbor of p inside it. If p was visited when
+the scan read it and q was not, p was pushed and a lane then tested q. If p
+was claimed later in the pass, the lane that claimed it tested q, since no
+spill was lost. Visited bits are never cleared within a tile, so q is
+visited when the pass ends. The visited pixels of the window are then closed
+under in-band 4-neighbors, and a pixel is only ever claimed as an in-band
+window neighbor of a claimed pixel, so they are exactly the region of
+section 1.3.
+
+The passes end. A pass reads each word of its window once, and the lanes
+stop when no free in-band neighbor is left. A pass with a drop has filled
+the queue with 512 distinct claimed pixels, of which at most 256 came from
+the scan, so the pass claimed at least 256 new pixels. The grow phase claims
+at least 512 pixels before its first drop, so a tile has at most
+(4,096 - 512) / 256 = 14 passes with a drop, and each marked slot ends with
+one pass without a drop. A pass over a 64-pixel-wide window of 64 rows
+takes 33 x 4 x 3 = 396 cycles of bitmap reads, one cycle for each pushed
+pixel, and the time that the lanes need to pop the pushed pixels and grow
+the new ones.
+
+The following figures were measured in testbench runs of generated tiles,
+which are not among the committed cases. Each tile holds one component whose
+body is in band over its whole window at (0, 0), with two pads of 3 x 2
+pixels in rows 62 and 63 (3 x 1 pixels in row 63 beside the 64 x 63 body)
+and every other pixel out of both bands. Pass cycles are the cycles in which
+a rescan pass runs, and grow cycles are the GROW_CYCLES register.
+
+===================  ======  =============  ==========  ======  ===========  ==============
+Body window          Seed    Deepest queue  Drops       Passes  Pass cycles  Grow cycles
+===================  ======  =============  ==========  ======  ===========  ==============
+48 x 48              middle  411            0           0       0            2,638
+52 x 52              middle  494            0           0       0            3,043
+56 x 56              middle  478 to 512     0 to 216    0 or 1  352 to 390   3,545 to 3,825
+60 x 60              middle  512            162         1       396          4,219
+64 x 62              middle  512            201         1       412          4,651
+64 x 63              middle  512            256 to 364  1       422 to 462   4,564 to 4,649
+56 x 56 to 64 x 63   corner  184 to 444     0           0       0            3,211 to 4,389
+64 x 62, 5% holes    middle  512            216         1       1,986        6,177
+===================  ======  =============  ==========  ======  ===========  ==============
+
+No tile of the throughput class of section 2 (at most 2,048 region pixels)
+was seen to drop a spill. Single bodies of 2,032 to 2,108 pixels (64 x 32,
+32 x 64, 45 x 46 and 46 x 45 pixels, a disc and a diamond), seeded in the
+middle or a corner, reached queue depths of 1 to 338 entries. No depth below
+512 entries is proven for that class, and a drop there would cost a rescan
+but never a pixel.
 
 1.5 Records and refine passes
 -----------------------------
@@ -554,7 +622,7 @@ macro inside it is ``u_macro``.
    * - ``u_seed_queue``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - seed queue
-     - one spilled pixel with its slot
+     - one spilled or rescanned pixel with its slot
    * - ``u_record_lo``, ``u_record_hi``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - region records
@@ -607,7 +675,7 @@ plane as follows.
 Word  Bits       Field
 ====  =========  ==============================================
 0     12:0       N, pixel count
-0     16         incomplete (a pixel was dropped by the queue)
+0     16         0
 1     15:0       a
 1     16         EMPTY
 1     17         SINGULAR
