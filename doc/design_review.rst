@@ -107,8 +107,8 @@ gives the outcome and the run that shows it.
    * - S2
      - A 45x45 body in band (2,025 pixels) was taken to leave about half its pixels in the seed queue, over its 512 entries, so that pixels are dropped in a way the model cannot predict.
      - serious
-     - None needed for bodies within the specified tile. The queue head goes back to a lane of its own region, so the frontier stays short. No depth below 512 is proven, so the drop path and its incomplete flag stay for larger regions.
-     - run test=spill (large case, 45x45 body) passes with the exact record and no incomplete flag; the deepest queue seen in about 1,250 generated tiles of large bodies was 389 entries
+     - A spill that the full queue drops marks its region slot. Before the grow phase ends, each marked slot's window is rescanned and every visited pixel with an unvisited neighbor inside the window goes back to the queue, pass after pass until a pass sees no drop (specification, section 1.4). Bodies of up to 64x63 pixels grow whole.
+     - run test=spill (large case, 45x45 body; overflow case, a 64x56 pad; largebody case, bodies of 52x52 to 64x63 pixels seeded in their middle) passes with exact records and ERRORS[2] clear
    * - S3
      - Two lanes flush one region slot at once, and both take the plain write, or both read the old words before either writes, so one lane's sums are lost.
      - serious

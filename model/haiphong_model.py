@@ -301,9 +301,9 @@ def record_lo_words(sums):
     return [(packed >> (32 * k)) & 0xFFFFFFFF for k in range(8)]
 
 
-def record_hi_words(count, incomplete, plane):
+def record_hi_words(count, plane):
     words = [0] * 8
-    words[0] = (count & 0x1FFF) | (int(incomplete) << 16)
+    words[0] = count & 0x1FFF
     words[1] = (plane.a & 0xFFFF) | (plane.flags << 16)
     words[2] = to_twos(plane.b, 32)
     words[3] = to_twos(plane.c, 32)
@@ -421,7 +421,6 @@ class RegionResult:
     region: Region
     pixels: list
     count: int
-    incomplete: bool
     pass_sums: list = field(default_factory=list)     # sums of passes 1, 2, 3
     pass_planes: list = field(default_factory=list)   # planes of passes 1, 2, 3
 
@@ -433,12 +432,12 @@ class RegionResult:
         return record_lo_words(self.pass_sums[0])
 
     def record_hi(self):
-        return record_hi_words(self.count, self.incomplete, self.plane)
+        return record_hi_words(self.count, self.plane)
 
 
 def refine_region(tile, region, resid_t1, resid_t2):
     pixels = grow_region(tile, region)
-    result = RegionResult(region, pixels, len(pixels), False)
+    result = RegionResult(region, pixels, len(pixels))
 
     weights = [tile.confidences[y][x] for x, y in pixels]
     sums = moment_sums(tile, pixels, region.seed, weights)
@@ -491,7 +490,6 @@ def verdict_word(descriptor, body, pad_a, pad_b):
     body_flagged = body.plane.flags != 0
     pad_flagged = (not usable_a or not usable_b
                    or any(pad.plane.flags & (FLAG_SINGULAR | FLAG_NO_INLIER) for pad in (pad_a, pad_b)))
-    incomplete = body.incomplete or pad_a.incomplete or pad_b.incomplete
 
     word = descriptor.component_id & 0xFF
     word |= int(lift_fail) << 8
@@ -500,7 +498,6 @@ def verdict_word(descriptor, body, pad_a, pad_b):
     word |= int(missing) << 11
     word |= int(body_flagged) << 12
     word |= int(pad_flagged) << 13
-    word |= int(incomplete) << 14
     word |= to_twos(saturate_signed(lift, 16), 16) << 16
     return word
 

@@ -424,7 +424,6 @@ module haiphong_aoi #(
     .fl_slot         (fl_slot),
     .fl_sums         (fl_sums),
     .fl_count        (fl_count),
-    .fl_incomplete   (1'b0),
     .fl_ready        (fl_ready),
     .v_valid         (v_valid),
     .v_data          (v_data),

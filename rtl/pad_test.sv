@@ -76,7 +76,6 @@ module pad_test (
   logic         pad_b_counted;
   logic [15:0]  pad_b_height;
   logic [2:0]   pad_b_flags;
-  logic         incomplete;
 
   // Judgement
   logic         pad_a_usable;
@@ -261,7 +260,6 @@ module pad_test (
       case (hi_index[1])
         3'd0: begin
           body_count <= hi_data[12:0];
-          incomplete <= hi_data[16];
         end
         3'd1: begin
           body_a     <= hi_data[15:0];
@@ -275,7 +273,6 @@ module pad_test (
         end
         3'd4: begin
           pad_a_counted <= hi_data[12:0] != 13'd0;
-          incomplete    <= incomplete | hi_data[16];
         end
         3'd5: begin
           pad_a_height <= hi_data[15:0];
@@ -283,7 +280,6 @@ module pad_test (
         end
         3'd6: begin
           pad_b_counted <= hi_data[12:0] != 13'd0;
-          incomplete    <= incomplete | hi_data[16];
         end
         default: begin
           pad_b_height <= hi_data[15:0];
@@ -396,8 +392,7 @@ module pad_test (
       v_data[11]    <= missing;
       v_data[12]    <= body_flagged;
       v_data[13]    <= pad_flagged;
-      v_data[14]    <= incomplete;
-      v_data[15]    <= 1'b0;
+      v_data[15:14] <= 2'b00;
       v_data[31:16] <= missing ? 16'd0 : lift_field;
     end
   end

@@ -12,7 +12,6 @@ module record_store (
   input  logic [5:0]   fl_slot,
   input  logic [244:0] fl_sums,
   input  logic [12:0]  fl_count,
-  input  logic         fl_incomplete,
   output logic         fl_ready,
   output logic         flush_busy,
 
@@ -156,7 +155,6 @@ module record_store (
       end
       if (busy & (step == 4'd2)) begin
         sum_hi[12:0] <= (first ? 13'd0 : hi_b_rdata[12:0]) + fl_count;
-        sum_hi[16]   <= (first ? 1'b0 : hi_b_rdata[16]) | fl_incomplete;
       end
     end
   end

@@ -38,7 +38,6 @@ module refine_engine (
   input  logic [5:0]   fl_slot,
   input  logic [244:0] fl_sums,
   input  logic [12:0]  fl_count,
-  input  logic         fl_incomplete,
   output logic         fl_ready,
 
   output logic         v_valid,
@@ -157,7 +156,6 @@ module refine_engine (
     .fl_slot       (fl_slot),
     .fl_sums       (fl_sums),
     .fl_count      (fl_count),
-    .fl_incomplete (fl_incomplete),
     .fl_ready      (fl_ready),
     .flush_busy    (flush_busy),
     .lo_read       (lo_read),
