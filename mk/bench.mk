@@ -7,7 +7,7 @@
 # or is dropped when a run there already holds its test (reset_write in
 # reset_sweep, largebody in spill, thin in workload). A run is its plusargs
 # without the plus signs, joined by commas.
-BENCH_MISSES ?= test=reset_write test=largebody test=thin
+BENCH_MISSES ?= test=path
 
 BENCH_WORK   = $(abspath build/bench)
 BENCH_RTL    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

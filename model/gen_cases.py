@@ -636,13 +636,15 @@ def serpentine_tile(rng):
 
 def thin_tiles(rng):
     # Worst-case tiles of one-pixel-wide regions: 16 components with line
-    # pads of 32, 48 and 56 pixels and 2,048 region pixels, and a serpentine
-    # body. The first two shapes come again at the end, so that a run of this
-    # case alone measures the interval of every shape.
-    tiles = [line_pad_tile(rng, length) for length in (32, 48, 56)]
-    tiles.append(serpentine_tile(rng))
-    tiles += [line_pad_tile(rng, length) for length in (32, 48)]
-    return tiles
+    # pads of 32, 48 and 56 pixels and 2,048 region pixels. The first two
+    # shapes come again at the end, so that a run of this case alone
+    # measures the interval of every shape.
+    return [line_pad_tile(rng, length) for length in (32, 48, 56, 32, 48)]
+
+
+def path_tiles(rng):
+    # A serpentine body of 2,043 pixels, five times on other pixel data
+    return [serpentine_tile(rng) for _ in range(5)]
 
 
 CASES = {
@@ -660,6 +662,7 @@ CASES = {
     "linepad":    (508, linepad_tiles),
     "largebody":  (112, largebody_tiles),
     "thin":       (113, thin_tiles),
+    "path":       (114, path_tiles),
 }
 
 

@@ -1256,8 +1256,8 @@ module haiphong_aoi_tb;
   // workload run streams the budget, linepad and thin cases after its own
   // tiles. Every budget tile holds 16 components of a 10x10 body and two
   // 2x7 pads, every linepad tile 16 of a 10x10 body between two 1x14 line
-  // pads, and the thin tiles hold line pads of 32 to 56 pixels or one
-  // serpentine body.
+  // pads, and every thin tile 16 components with line pads of 32 to 56
+  // pixels. The path case, a serpentine body of 2,043 pixels, runs alone.
   localparam int TILE_BUDGET = 3600;
 
   task automatic measure_intervals(input int tiles [$], input int first, inout longint worst);
@@ -2491,7 +2491,8 @@ module haiphong_aoi_tb;
       "workload",
       "budget",
       "linepad",
-      "thin":         test_workload(test_name);
+      "thin",
+      "path":         test_workload(test_name);
       "backpressure": test_backpressure();
       "pages":        test_pages();
       "reset_core":   test_reset_core();
