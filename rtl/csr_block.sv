@@ -5,6 +5,7 @@
 module csr_block (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
 
   // Bridge
   input  logic        bus_valid,
@@ -249,9 +250,10 @@ module csr_block (
     end
   end
 
-  // One bridge request at a time
+  // One bridge request at a time. rst_n reaches this block two edges after
+  // rst_async_n, so the check waits for both.
   always @(posedge clk) begin
-    if (rst_n & bus_valid) begin
+    if (rst_n & rst_async_n & bus_valid) begin
       assert (!(op_valid | desc_wait));
     end
   end

@@ -5,6 +5,7 @@
 module descriptor_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        test_mode,
   input  logic        active_page,
 
@@ -124,9 +125,10 @@ module descriptor_table (
   assign refine_rdata  = memory_rdata;
   assign host_rdata    = memory_rdata;
 
-  // Host never waits more than the limit
+  // Host never waits more than the limit. rst_n reaches this block two
+  // edges after rst_async_n, so the check waits for both.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & rst_async_n) begin
       assert (host_wait <= 4'(HOST_WAIT_LIMIT));
     end
   end

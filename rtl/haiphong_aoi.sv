@@ -47,6 +47,7 @@ module haiphong_aoi #(
   // --------------------------------------------------------------------------
 
   logic         core_rst_n;
+  logic         core_sync_rst_n;
   logic         host_rst_n;
 
   logic         cmd_valid;
@@ -167,6 +168,19 @@ module haiphong_aoi #(
     .rst_n_out (core_rst_n)
   );
 
+  // The registers, the descriptor table and the tile sequencer take rst_n
+  // two clk edges late on assertion, so that their part of the descriptor
+  // macro's inputs changes only after a clk edge. The release is the same
+  // edge as core_rst_n's.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_sync_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_sync_rst_n)
+  );
+
   reset_sync u_host_reset (
     .clk       (hclk),
     .rst_n_in  (hresetn),
@@ -221,7 +235,8 @@ module haiphong_aoi #(
 
   csr_block u_csr (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_sync_rst_n),
+    .rst_async_n        (core_rst_n),
     .bus_valid          (bus_valid),
     .bus_write          (bus_write),
     .bus_addr           (bus_addr),
@@ -261,7 +276,8 @@ module haiphong_aoi #(
 
   descriptor_table u_descriptor_table (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_sync_rst_n),
+    .rst_async_n   (core_rst_n),
     .test_mode     (test_mode),
     .active_page   (active_page),
     .grow_req      (grow_dt_req),
@@ -311,7 +327,7 @@ module haiphong_aoi #(
 
   tile_sequencer u_tile_sequencer (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_sync_rst_n),
     .enable         (ctrl_enable),
     .init_done      (init_done),
     .buffer_full    (buffer_full),

@@ -1,8 +1,10 @@
 // ----------------------------------------------------------------------------
-// reset_sync.sv    Asynchronous assert, synchronous release reset
+// reset_sync.sv    Reset synchronizer, asynchronous or synchronous assert
 // ----------------------------------------------------------------------------
 
-module reset_sync (
+module reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -12,13 +14,28 @@ module reset_sync (
   logic meta;
   logic stable;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      meta   <= 1'b0;
-      stable <= 1'b0;
-    end else begin
-      meta   <= 1'b1;
-      stable <= meta;
+  // With SYNC_ASSERT the input is sampled by two flops on assertion, so every
+  // flop that this reset clears changes only after a clock edge. The input
+  // must then be a reset that this domain already releases synchronously,
+  // and the release follows it at once.
+  if (SYNC_ASSERT) begin : g_sync_assert
+    logic held;
+
+    always_ff @(posedge clk) begin
+      meta <= rst_n_in;
+      held <= meta;
+    end
+
+    assign stable = held | rst_n_in;
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        meta   <= 1'b0;
+        stable <= 1'b0;
+      end else begin
+        meta   <= 1'b1;
+        stable <= meta;
+      end
     end
   end
 
