@@ -341,20 +341,21 @@ section 6.2, derives this length. The effect of each reset is given below.
      - contents kept, both bitmap halves cleared after release
      - unchanged
    * - Bridge
-     - toggles of both halves held at reset, request fields kept, no
-       transfer replayed or invented
+     - request toggle held at reset, acknowledge toggle, request and
+       response fields kept, no transfer replayed or invented
      - toggles of both halves held at reset, request fields kept, no
        transfer replayed or invented
 
 Each reset input must fall with one clean edge. The bridge's outcomes above
 and in section 6.1 then rest on one assumption about the block's own reset
-network: a reset clears its domain's in-reset level and handshake toggle
-together, and the two reach the other domain's synchronizers less than one
-period of that domain's clock apart. In the layout they are 0.26 ns apart
-for ``rst_n`` and 0.29 ns for ``hresetn``, against 16.666 ns and 8.695 ns
-(specification, section 6.2). A reset input that glitches, or a reset
-network that parts the two by a period, can let a waiting write end OKAY
-without being done, or make the ``clk`` half do the last write again.
+network: ``hresetn`` clears the ``hclk`` domain's in-reset level and its
+request toggle together, and the two reach the ``clk`` domain's
+synchronizers less than one ``clk`` period apart. In the layout they are
+0.29 ns apart, against 8.695 ns (specification, section 6.2). ``rst_n``
+leaves the acknowledge toggle as it is, so it needs no such bound. A reset
+input that glitches, or a reset network that parts the level from its
+toggle by a period, can let a waiting write end OKAY without being done,
+or make the ``clk`` half do the last write again.
 
 6.1 Accesses near a reset
 -------------------------
@@ -368,14 +369,15 @@ the following:
   ``rst_n`` rises gets ERROR. One whose address phase ends at the sixth
   edge or later is served normally. In between, either outcome is correct,
   depending on the clock phases.
-* A transfer waiting in its data phase when ``rst_n`` is asserted gets
-  ERROR, unless the ``clk`` half had already done it and its acknowledge
-  was on its way back. Such a transfer ends OKAY at most four ``hclk`` edges
-  after ``rst_n`` is asserted (two synchronizer stages, the edge detect and
-  the response register), with read data taken before the reset. A
-  descriptor write in it stays done, and a register write is undone by the
-  reset. A transfer that ends more than four edges after the assertion
-  always gets ERROR.
+* A transfer waiting in its data phase when ``rst_n`` is asserted ends OKAY
+  if the ``clk`` half had completed it before the assertion, and gets ERROR
+  if not. The OKAY ends at most four ``hclk`` edges after ``rst_n`` is
+  asserted (the ``clk`` cycle that registers the completion, two
+  synchronizer stages and the OKAY cycle), or five when the first flop of a
+  synchronizer settles late, with read data taken before the reset. A
+  descriptor write in it is done, also when the table's port takes it
+  after the assertion, and a register write is undone by the reset. A
+  transfer that ends later always gets ERROR.
 * A transfer may start at any ``hclk`` edge after ``hresetn`` rises, the
   first one included. The ``hclk`` domain leaves reset at the second or third
   edge, and the bridge holds a transfer that came before that for two more

@@ -31,19 +31,24 @@ module ahb_bridge (
   logic        core_active_hclk;
   logic [2:0]  core_history;
   logic        core_steady;
+  logic        core_settled;
   logic        acknowledge_sync;
-  logic        acknowledge_seen;
+  logic        acknowledged;
   logic        request_toggle;
   logic        request_write;
   logic [9:0]  request_addr;
   logic [31:0] request_wdata;
+  logic        expected_toggle;
   logic        queued;
   logic        waiting;
+  logic        refused;
+  logic        returned_error;
   logic        core_active;
   logic        host_active_clk;
   logic        request_sync;
   logic        request_seen;
   logic        request_taken;
+  logic        take;
   logic        busy;
   logic        acknowledge_toggle;
   logic        response_error;
@@ -85,6 +90,13 @@ module ahb_bridge (
 
   assign core_steady = core_active_hclk & (&core_history);
 
+  // A core reset leaves the acknowledge as it is, and the clk half can still
+  // send one up to a clk period after the core's level falls. Such an
+  // acknowledge leaves u_acknowledge_sync by the level's second low sample,
+  // or one edge later if its first flop settles late, so a waiting transfer
+  // is refused only at the third.
+  assign core_settled = !core_active_hclk & !core_history[0] & !core_history[1];
+
   sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_acknowledge_sync (
@@ -94,17 +106,7 @@ module ahb_bridge (
     .q     (acknowledge_sync)
   );
 
-  // The toggle passes one flop more than the in-reset level. A toggle that a
-  // core reset clears then arrives no earlier than the level, even when the
-  // level's synchronizer resolves a cycle late, and the reset branch below
-  // wins the tie.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      acknowledge_seen <= 1'b0;
-    end else begin
-      acknowledge_seen <= acknowledge_sync;
-    end
-  end
+  assign acknowledged = waiting & (acknowledge_sync == expected_toggle);
 
   // Request fields carry no reset and change only when a transfer arrives,
   // so a host reset cannot alter them while the clk half samples them.
@@ -116,45 +118,57 @@ module ahb_bridge (
     end
   end
 
-  // Request and response
+  // Request and refusal. In a core reset the request toggle is cleared at
+  // once, which the reset's minimum length relies on, so the value that the
+  // waiting transfer's acknowledge must match is kept in expected_toggle.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      request_toggle <= 1'b0;
-      queued         <= 1'b0;
-      waiting        <= 1'b0;
-      rsp_valid      <= 1'b0;
-      rsp_error      <= 1'b0;
-      rsp_rdata      <= '0;
+      request_toggle  <= 1'b0;
+      expected_toggle <= 1'b0;
+      queued          <= 1'b0;
+      waiting         <= 1'b0;
+      refused         <= 1'b0;
     end else if (core_known & !core_active_hclk) begin
       request_toggle <= 1'b0;
       queued         <= 1'b0;
-      waiting        <= 1'b0;
-      rsp_valid      <= waiting | cmd_valid;
-      rsp_error      <= 1'b1;
-      rsp_rdata      <= '0;
+      refused        <= cmd_valid | queued | (core_settled & waiting & !acknowledged);
+      if (acknowledged | core_settled) begin
+        waiting <= 1'b0;
+      end
     end else begin
-      rsp_valid <= 1'b0;
+      refused <= 1'b0;
       if ((cmd_valid | queued) & !core_known) begin
-        queued  <= 1'b1;
-        waiting <= 1'b1;
+        queued <= 1'b1;
       end else if (queued & !core_steady) begin
-        queued    <= 1'b0;
-        waiting   <= 1'b0;
-        rsp_valid <= 1'b1;
-        rsp_error <= 1'b1;
-        rsp_rdata <= '0;
+        queued  <= 1'b0;
+        refused <= 1'b1;
       end else if (cmd_valid | queued) begin
-        request_toggle <= ~request_toggle;
-        queued         <= 1'b0;
-        waiting        <= 1'b1;
-      end else if (waiting & (acknowledge_seen == request_toggle)) begin
-        waiting   <= 1'b0;
-        rsp_valid <= 1'b1;
-        rsp_error <= response_error;
-        rsp_rdata <= response_rdata;
+        request_toggle  <= ~request_toggle;
+        expected_toggle <= ~request_toggle;
+        queued          <= 1'b0;
+        waiting         <= 1'b1;
+      end else if (acknowledged) begin
+        waiting <= 1'b0;
       end
     end
   end
+
+  // Response fields are sampled while the acknowledge is on its way. The
+  // last sample is taken at the edge at which the acknowledge leaves
+  // u_acknowledge_sync, at least one hclk period after the fields changed,
+  // so the response can be given in the cycle in which it arrives.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      returned_error <= 1'b0;
+      rsp_rdata      <= '0;
+    end else if (waiting & !acknowledged) begin
+      returned_error <= response_error;
+      rsp_rdata      <= response_rdata;
+    end
+  end
+
+  assign rsp_valid = acknowledged | refused;
+  assign rsp_error = refused | returned_error;
 
   // --------------------------------------------------------------------------
   // clk half
@@ -186,7 +200,7 @@ module ahb_bridge (
     .q     (request_sync)
   );
 
-  // Third stage, as on the acknowledge side, against a host reset
+  // Third stage, against a host reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
@@ -195,36 +209,52 @@ module ahb_bridge (
     end
   end
 
+  assign take = !busy & (request_seen != request_taken);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_taken      <= 1'b0;
-      busy               <= 1'b0;
-      acknowledge_toggle <= 1'b0;
-      bus_valid          <= 1'b0;
-      bus_write          <= 1'b0;
-      bus_addr           <= '0;
-      bus_wdata          <= '0;
+      request_taken <= 1'b0;
+      bus_valid     <= 1'b0;
+      bus_write     <= 1'b0;
+      bus_addr      <= '0;
+      bus_wdata     <= '0;
     end else if (!host_active_clk) begin
-      request_taken      <= 1'b0;
-      busy               <= 1'b0;
-      acknowledge_toggle <= 1'b0;
-      bus_valid          <= 1'b0;
-      bus_write          <= 1'b0;
-      bus_addr           <= '0;
-      bus_wdata          <= '0;
+      request_taken <= 1'b0;
+      bus_valid     <= 1'b0;
+      bus_write     <= 1'b0;
+      bus_addr      <= '0;
+      bus_wdata     <= '0;
     end else begin
       bus_valid <= 1'b0;
-      if (!busy & (request_seen != request_taken)) begin
+      if (take) begin
         request_taken <= request_seen;
-        busy          <= 1'b1;
         bus_valid     <= 1'b1;
         bus_write     <= request_write;
         bus_addr      <= request_addr;
         bus_wdata     <= request_wdata;
-      end else if (busy & bus_done) begin
-        busy               <= 1'b0;
-        acknowledge_toggle <= ~acknowledge_toggle;
       end
+    end
+  end
+
+  // Busy and the acknowledge carry no core reset, so that a completion
+  // that bus_done reports is acknowledged even if rst_n falls before the
+  // next edge. After a core reset the acknowledge returns to request_taken,
+  // the value that the hclk half has cleared its request toggle to. That
+  // change reaches the hclk half after it has refused or answered its
+  // waiting transfer.
+  always_ff @(posedge clk) begin
+    if (!host_active_clk) begin
+      busy               <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else if (busy & bus_done) begin
+      busy               <= 1'b0;
+      acknowledge_toggle <= ~acknowledge_toggle;
+    end else if (!core_active) begin
+      busy <= 1'b0;
+    end else if (take) begin
+      busy <= 1'b1;
+    end else if (!busy) begin
+      acknowledge_toggle <= request_taken;
     end
   end
 

@@ -47,6 +47,8 @@ module ahb_slave (
   logic        phase_write;
   logic [9:0]  phase_addr;
   logic        phase_legal;
+  logic        answered;
+  logic        phase_open;
 
   // Address phase decode
   assign transfer_start   = ahb_sel & ahb_trans[1] & ahb_ready & ahb_readyout;
@@ -68,7 +70,11 @@ module ahb_slave (
     end
   end
 
-  assign ahb_readyout  = ready_state & ~early_pending;
+  // An OKAY ends in the cycle in which the bridge returns it, so that a
+  // transfer that the core completed just before rst_n fell still ends by
+  // the fourth hclk edge after the assertion.
+  assign answered     = (state == WAIT) & rsp_valid & ~rsp_error;
+  assign ahb_readyout = (ready_state | answered) & ~early_pending;
 
   assign phase_start = transfer_start | early_pending;
   assign phase_write = early_pending ? early_write : ahb_write;
@@ -77,7 +83,10 @@ module ahb_slave (
 
   assign cmd_valid = (state == DATA);
 
-  // Transfer state
+  // Transfer state. An address phase is taken when idle, and also at the
+  // edge that ends an OKAY, because ahb_readyout is 1 in that cycle.
+  assign phase_open = (state == IDLE) | answered;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state       <= IDLE;
@@ -85,37 +94,32 @@ module ahb_slave (
       ahb_resp    <= 1'b0;
       cmd_write   <= 1'b0;
       cmd_addr    <= '0;
+    end else if (phase_open) begin
+      if (phase_start) begin
+        cmd_write   <= phase_write;
+        cmd_addr    <= phase_addr;
+        ready_state <= 1'b0;
+        if (phase_legal) begin
+          state    <= DATA;
+          ahb_resp <= 1'b0;
+        end else begin
+          state    <= ERROR;
+          ahb_resp <= 1'b1;
+        end
+      end else begin
+        state       <= IDLE;
+        ready_state <= 1'b1;
+        ahb_resp    <= 1'b0;
+      end
     end else begin
       case (state)
-        IDLE: begin
-          if (phase_start) begin
-            cmd_write   <= phase_write;
-            cmd_addr    <= phase_addr;
-            ready_state <= 1'b0;
-            if (phase_legal) begin
-              state    <= DATA;
-              ahb_resp <= 1'b0;
-            end else begin
-              state    <= ERROR;
-              ahb_resp <= 1'b1;
-            end
-          end else begin
-            ready_state <= 1'b1;
-            ahb_resp    <= 1'b0;
-          end
-        end
         DATA: begin
           state <= WAIT;
         end
         WAIT: begin
           if (rsp_valid) begin
-            if (rsp_error) begin
-              state    <= ERROR;
-              ahb_resp <= 1'b1;
-            end else begin
-              state       <= IDLE;
-              ready_state <= 1'b1;
-            end
+            state    <= ERROR;
+            ahb_resp <= 1'b1;
           end
         end
         default: begin
@@ -126,13 +130,7 @@ module ahb_slave (
     end
   end
 
-  // Read data
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      ahb_rdata <= '0;
-    end else if ((state == WAIT) & rsp_valid & ~rsp_error & ~cmd_write) begin
-      ahb_rdata <= rsp_rdata;
-    end
-  end
+  // The bridge holds the read data from the cycle of its OKAY on
+  assign ahb_rdata = rsp_rdata;
 
 endmodule

@@ -70,7 +70,9 @@ module csr_block (
   localparam logic [3:0] REG_PIXELS      = 4'd10;
   localparam logic [3:0] REG_SPILLS      = 4'd11;
 
+  logic        core_alive;
   logic        op_valid;
+  logic        op_ready;
   logic        op_write;
   logic [9:0]  op_addr;
   logic [31:0] op_wdata;
@@ -78,6 +80,9 @@ module csr_block (
   logic [3:0]  op_register;
   logic        desc_wait;
   logic        desc_read_pending;
+  logic        write_pending;
+  logic        write_completed;
+  logic        write_posted;
   logic [1:0]  page_active;
   logic [1:0]  page_busy;
   logic [3:0]  errors;
@@ -90,7 +95,8 @@ module csr_block (
   logic [31:0] read_value;
   logic [31:0] status_value;
 
-  // Captured operation
+  // Captured operation. It waits while a descriptor write that has already
+  // completed toward the bridge is still waiting for the table's port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
@@ -98,7 +104,7 @@ module csr_block (
       op_addr  <= '0;
       op_wdata <= '0;
     end else begin
-      op_valid <= bus_valid;
+      op_valid <= bus_valid | (op_valid & write_pending);
       if (bus_valid) begin
         op_write <= bus_write;
         op_addr  <= bus_addr;
@@ -107,6 +113,8 @@ module csr_block (
     end
   end
 
+  assign write_pending = host_req & host_write;
+  assign op_ready      = op_valid & ~write_pending;
   assign op_descriptor = op_addr[8];
   assign op_register   = op_addr[3:0];
   assign page_busy     = page_pending | page_active;
@@ -118,7 +126,7 @@ module csr_block (
   // Rejected writes: a busy descriptor page, or a bad commit
   always_comb begin
     reject = 1'b0;
-    if (op_valid & op_write) begin
+    if (op_ready & op_write) begin
       if (op_descriptor) begin
         reject = page_busy[op_addr[7]];
       end else if (op_register == REG_COMMIT) begin
@@ -127,33 +135,45 @@ module csr_block (
     end
   end
 
-  assign register_write = op_valid & op_write & ~op_descriptor & ~reject;
+  assign register_write = op_ready & op_write & ~op_descriptor & ~reject;
   assign commit_accept  = register_write & (op_register == REG_COMMIT);
 
-  // Descriptor access
+  // Descriptor reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_wait         <= 1'b0;
       desc_read_pending <= 1'b0;
-      host_req          <= 1'b0;
-      host_write        <= 1'b0;
-      host_addr         <= '0;
-      host_wdata        <= '0;
     end else begin
-      if (op_valid & op_descriptor & ~reject) begin
-        desc_wait  <= 1'b1;
-        host_req   <= 1'b1;
-        host_write <= op_write;
-        host_addr  <= op_addr[7:0];
-        host_wdata <= op_wdata;
-      end else if (host_req & host_gnt) begin
-        host_req          <= 1'b0;
-        desc_read_pending <= ~host_write;
-        desc_wait         <= ~host_write;
+      if (op_ready & op_descriptor & ~op_write) begin
+        desc_wait <= 1'b1;
+      end else if (desc_wait & host_req & host_gnt) begin
+        desc_read_pending <= 1'b1;
       end else if (desc_read_pending & host_rvalid) begin
         desc_read_pending <= 1'b0;
         desc_wait         <= 1'b0;
       end
+    end
+  end
+
+  // Descriptor port. A write is answered as done when it is captured, and
+  // the port takes it later. The request is cleared by rst_n only at the
+  // clk edge after the rest of the block, when the pipeline's requests are
+  // already cleared, so a write that bus_done has reported is made in that
+  // cycle at the latest, also when rst_n falls first.
+  assign write_completed = bus_done & write_posted;
+
+  always_ff @(posedge clk) begin
+    if (host_req & host_gnt) begin
+      host_req <= 1'b0;
+    end else if (!rst_n) begin
+      host_req <= 1'b0;
+    end else if (write_completed | (op_ready & op_descriptor & ~op_write)) begin
+      host_req <= 1'b1;
+    end
+    if (op_ready & op_descriptor & ~reject) begin
+      host_write <= op_write;
+      host_addr  <= op_addr[7:0];
+      host_wdata <= op_wdata;
     end
   end
 
@@ -185,24 +205,35 @@ module csr_block (
     endcase
   end
 
+  // Completion stops as soon as rst_async_n falls. bus_done is the only
+  // flop that samples core_alive, and both the bridge's acknowledge and the
+  // descriptor write follow bus_done, so the two always agree.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
   // Response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_done  <= 1'b0;
-      bus_error <= 1'b0;
-      bus_rdata <= '0;
+      bus_done     <= 1'b0;
+      bus_error    <= 1'b0;
+      bus_rdata    <= '0;
+      write_posted <= 1'b0;
     end else begin
-      bus_done  <= 1'b0;
-      bus_error <= 1'b0;
-      if (op_valid & (reject | ~op_descriptor)) begin
-        bus_done  <= 1'b1;
-        bus_error <= reject;
-        bus_rdata <= op_write ? 32'd0 : read_value;
-      end else if (desc_wait & host_req & host_gnt & host_write) begin
-        bus_done  <= 1'b1;
-        bus_rdata <= '0;
+      bus_done     <= 1'b0;
+      bus_error    <= 1'b0;
+      write_posted <= 1'b0;
+      if (op_ready & (reject | ~op_descriptor | op_write)) begin
+        bus_done     <= core_alive;
+        bus_error    <= reject;
+        bus_rdata    <= op_write ? 32'd0 : read_value;
+        write_posted <= op_descriptor & ~reject;
       end else if (desc_read_pending & host_rvalid) begin
-        bus_done  <= 1'b1;
+        bus_done  <= core_alive;
         bus_rdata <= host_rdata;
       end
     end
