@@ -281,7 +281,7 @@ module grow_lane #(
   logic [2:0]                  grant_total;
   logic [3:0][6:0]             stage_dx;
   logic [3:0][6:0]             stage_dy;
-  logic [2:0]                  moment_used;
+  logic [3:0]                  moment_used;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -1113,7 +1113,7 @@ module grow_lane #(
 
   // The staged pixels are counted a cycle ahead (stage_total), so the room
   // check that sets present does not add a population count to the loop.
-  assign moment_room     = ({1'b0, moment_used} + {1'b0, stage_total} + {1'b0, d0_total}) <= 4'd4;
+  assign moment_room     = ({1'b0, moment_used} + {2'd0, stage_total} + {2'd0, d0_total}) <= 5'd8;
   assign present         = d0_valid & (group_count != 4'(GROUPS)) & moment_room;
   assign candidate_valid = d0_valid ? d0_candidate : 4'd0;
   assign candidate_pixel = d0_test_pixel;

@@ -16,7 +16,7 @@ module moment_unit #(
   input  logic [3:0][6:0]          in_dx,
   input  logic [3:0][6:0]          in_dy,
   input  logic [3:0][15:0]         in_pixel,
-  output logic [2:0]               fifo_count,
+  output logic [3:0]               fifo_count,
   input  logic [CONTEXTS-1:0]      context_busy,
 
   input  logic                     drain,
@@ -28,18 +28,20 @@ module moment_unit #(
   output logic                     empty
 );
 
+  localparam int FIFO_ENTRIES = 8;
+
   logic                           gated_clock;
   logic                           clock_enable;
 
-  logic [3:0][CONTEXT_BITS-1:0]   fifo_context;
-  logic [3:0][5:0]                fifo_slot;
-  logic [3:0][6:0]                fifo_dx;
-  logic [3:0][6:0]                fifo_dy;
-  logic [3:0][15:0]               fifo_pixel;
-  logic [1:0]                     fifo_read;
-  logic [1:0]                     fifo_write;
-  logic [2:0]                     fifo_used;
-  logic [3:0][1:0]                input_offset;
+  logic [FIFO_ENTRIES-1:0][CONTEXT_BITS-1:0] fifo_context;
+  logic [FIFO_ENTRIES-1:0][5:0]              fifo_slot;
+  logic [FIFO_ENTRIES-1:0][6:0]              fifo_dx;
+  logic [FIFO_ENTRIES-1:0][6:0]              fifo_dy;
+  logic [FIFO_ENTRIES-1:0][15:0]             fifo_pixel;
+  logic [2:0]                     fifo_read;
+  logic [2:0]                     fifo_write;
+  logic [3:0]                     fifo_used;
+  logic [3:0][2:0]                input_offset;
   logic [2:0]                     input_total;
   logic                           fifo_pop;
 
@@ -116,7 +118,7 @@ module moment_unit #(
   // Clock gate
   // ---------------------------------------------------------------------------
 
-  assign clock_enable = (in_valid != 4'd0) | (fifo_used != 3'd0) | stage1_valid | stage2_valid
+  assign clock_enable = (in_valid != 4'd0) | (fifo_used != 4'd0) | stage1_valid | stage2_valid
                       | stage3_valid | flush_pending | done_found;
 
   clock_gate u_clock_gate (
@@ -131,16 +133,17 @@ module moment_unit #(
   // ---------------------------------------------------------------------------
 
   // Up to four pixels arrive in one cycle, packed at the write pointer. The
-  // lane offers them only when the FIFO has room for all of them.
+  // lane offers them only when the FIFO has room for all of them. Eight
+  // entries cover the stall of a flush that waits for the record port.
   always_comb begin
     input_total = 3'd0;
     for (int slot = 0; slot < 4; slot++) begin
-      input_offset[slot] = input_total[1:0];
+      input_offset[slot] = input_total;
       input_total        = input_total + {2'd0, in_valid[slot]};
     end
   end
 
-  assign fifo_pop = advance & (fifo_used != 3'd0);
+  assign fifo_pop = advance & (fifo_used != 4'd0);
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,9 +152,9 @@ module moment_unit #(
       fifo_dx      <= '0;
       fifo_dy      <= '0;
       fifo_pixel   <= '0;
-      fifo_read    <= 2'd0;
-      fifo_write   <= 2'd0;
-      fifo_used    <= 3'd0;
+      fifo_read    <= 3'd0;
+      fifo_write   <= 3'd0;
+      fifo_used    <= 4'd0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (in_valid[slot]) begin
@@ -162,11 +165,11 @@ module moment_unit #(
           fifo_pixel[fifo_write + input_offset[slot]]   <= in_pixel[slot];
         end
       end
-      fifo_write <= fifo_write + input_total[1:0];
+      fifo_write <= fifo_write + input_total;
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 2'd1;
+        fifo_read <= fifo_read + 3'd1;
       end
-      fifo_used <= fifo_used + input_total - {2'd0, fifo_pop};
+      fifo_used <= fifo_used + {1'b0, input_total} - {3'd0, fifo_pop};
     end
   end
 
@@ -212,7 +215,7 @@ module moment_unit #(
       stage3_wxz     <= 24'sd0;
       stage3_wyz     <= 24'sd0;
     end else if (advance) begin
-      stage1_valid   <= fifo_used != 3'd0;
+      stage1_valid   <= fifo_used != 4'd0;
       stage1_context <= fifo_context[fifo_read];
       stage1_slot    <= fifo_slot[fifo_read];
       stage1_dx      <= fifo_dx[fifo_read];
@@ -257,8 +260,8 @@ module moment_unit #(
   // when the next region's first pixel reaches stage 3 or at the drain.
   always_comb begin
     context_queued = '0;
-    for (int entry = 0; entry < 4; entry++) begin
-      if (3'(2'(entry - int'(fifo_read))) < fifo_used) begin
+    for (int entry = 0; entry < FIFO_ENTRIES; entry++) begin
+      if (4'(3'(entry - int'(fifo_read))) < fifo_used) begin
         context_queued[fifo_context[entry]] = 1'b1;
       end
     end
@@ -349,7 +352,7 @@ module moment_unit #(
   assign flush_sums  = {sum_yz[flush_context], sum_xz[flush_context], sum_xy[flush_context], sum_yy[flush_context],
                         sum_xx[flush_context], sum_z[flush_context], sum_y[flush_context], sum_x[flush_context],
                         sum_w[flush_context]};
-  assign empty       = (fifo_used == 3'd0) & ~stage1_valid & ~stage2_valid & ~stage3_valid
+  assign empty       = (fifo_used == 4'd0) & ~stage1_valid & ~stage2_valid & ~stage3_valid
                      & (sums_valid == '0) & ~flush_pending;
 
 endmodule
