@@ -72,8 +72,9 @@ module grow_lane #(
   output logic                     moment_empty
 );
 
-  localparam int TILE_ENTRIES   = 8;
+  localparam int TILE_ENTRIES   = 6;
   localparam int TILE_BITS      = 3;
+  localparam int TILE_SIDE      = TILE_ENTRIES / 2;
   localparam int BITMAP_ENTRIES = 8;
   localparam int BITMAP_BITS    = 3;
   localparam int GROUPS         = 8;
@@ -273,10 +274,9 @@ module grow_lane #(
   logic [3:0]                  stage_valid;
   logic [3:0][11:0]            stage_pixel;
   logic [3:0][15:0]            stage_data;
-  logic [5:0]                  stage_slot;
   logic [CONTEXT_BITS-1:0]     stage_context;
-  logic [5:0]                  stage_seed_x;
-  logic [5:0]                  stage_seed_y;
+  logic [CONTEXTS-1:0]         lane_busy;
+  logic [CONTEXTS-1:0]         moment_queued;
   logic [2:0]                  stage_total;
   logic [2:0]                  grant_total;
   logic [3:0][6:0]             stage_dx;
@@ -382,10 +382,13 @@ module grow_lane #(
   assign wide_busy     = (context_busy & ~context_thin) != '0;
 
   // A context is busy while any frontier group, stage or staged pixel of
-  // the lane belongs to it. Only a context that is not busy takes a region.
+  // the lane, or any queued input of its moment unit, belongs to it. Only a
+  // context that is not busy takes a region.
+  assign context_busy = lane_busy | moment_queued;
+
   always_comb begin
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-      context_busy[context_index] =
+      lane_busy[context_index] =
           (start_held && start_held_context == CONTEXT_BITS'(context_index))
         | (p_valid && p_context == CONTEXT_BITS'(context_index))
         | (a_valid && a_context == CONTEXT_BITS'(context_index))
@@ -395,7 +398,7 @@ module grow_lane #(
         | (stage_valid != 4'd0 && stage_context == CONTEXT_BITS'(context_index));
       for (int group = 0; group < GROUPS; group++) begin
         if (group_mask[group] != 5'd0 && group_context[group] == CONTEXT_BITS'(context_index)) begin
-          context_busy[context_index] = 1'b1;
+          lane_busy[context_index] = 1'b1;
         end
       end
     end
@@ -791,8 +794,13 @@ module grow_lane #(
       tile_victim[bank]         = '0;
       bitmap_victim_found[bank] = 1'b0;
       bitmap_victim[bank]       = '0;
-      for (int step = TILE_ENTRIES / 2 - 1; step >= 0; step--) begin
-        tile_entry = {bank[0], tile_pointer[bank] + (TILE_BITS - 1)'(step)};
+      for (int step = TILE_SIDE - 1; step >= 0; step--) begin
+        int side_entry;
+        side_entry = int'(tile_pointer[bank]) + step;
+        if (side_entry >= TILE_SIDE) begin
+          side_entry = side_entry - TILE_SIDE;
+        end
+        tile_entry = TILE_BITS'(bank * TILE_SIDE + side_entry);
         if (tile_free[tile_entry] && ((tile_spare & tile_half[bank]) == '0 || tile_spare[tile_entry])) begin
           tile_victim_found[bank] = 1'b1;
           tile_victim[bank]       = tile_entry;
@@ -904,7 +912,8 @@ module grow_lane #(
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (tile_request_load[bank]) begin
-          tile_pointer[bank]       <= tile_victim[bank][TILE_BITS-2:0] + 1'b1;
+          tile_pointer[bank]       <= (int'(tile_victim[bank]) - bank * TILE_SIDE == TILE_SIDE - 1)
+                                    ? '0 : (TILE_BITS - 1)'(int'(tile_victim[bank]) - bank * TILE_SIDE + 1);
           tile_request_valid[bank] <= 1'b1;
           tile_request_addr[bank]  <= tile_miss_addr[bank];
           tile_request_entry[bank] <= tile_victim[bank];
@@ -1199,26 +1208,20 @@ module grow_lane #(
       stage_total   <= 3'd0;
       stage_pixel   <= '0;
       stage_data    <= '0;
-      stage_slot    <= 6'd0;
       stage_context <= '0;
-      stage_seed_x  <= 6'd0;
-      stage_seed_y  <= 6'd0;
     end else begin
       stage_valid   <= present ? grant : 4'd0;
       stage_total   <= grant_total;
       stage_pixel   <= d0_test_pixel;
       stage_data    <= d0_test_data;
-      stage_slot    <= region_slot[d0_context];
       stage_context <= d0_context;
-      stage_seed_x  <= seed_x[d0_context];
-      stage_seed_y  <= seed_y[d0_context];
     end
   end
 
   always_comb begin
     for (int test = 0; test < 4; test++) begin
-      stage_dx[test] = {1'b0, stage_pixel[test][5:0]} - {1'b0, stage_seed_x};
-      stage_dy[test] = {1'b0, stage_pixel[test][11:6]} - {1'b0, stage_seed_y};
+      stage_dx[test] = {1'b0, stage_pixel[test][5:0]} - {1'b0, seed_x[stage_context]};
+      stage_dy[test] = {1'b0, stage_pixel[test][11:6]} - {1'b0, seed_y[stage_context]};
     end
   end
 
@@ -1228,24 +1231,25 @@ module grow_lane #(
     .CONTEXTS     (CONTEXTS),
     .CONTEXT_BITS (CONTEXT_BITS)
   ) u_moment_unit (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .in_valid     (stage_valid),
-    .in_context   (stage_context),
-    .in_slot      (stage_slot),
-    .in_dx        (stage_dx),
-    .in_dy        (stage_dy),
-    .in_pixel     (stage_data),
-    .fifo_count   (moment_used),
-    .context_busy (context_busy),
-    .drain        (drain),
-    .flush_valid  (flush_valid),
-    .flush_slot   (flush_slot),
-    .flush_sums   (flush_sums),
-    .flush_count  (flush_count),
-    .flush_ack    (flush_ack),
-    .empty        (moment_empty)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (stage_valid),
+    .in_context     (stage_context),
+    .in_dx          (stage_dx),
+    .in_dy          (stage_dy),
+    .in_pixel       (stage_data),
+    .fifo_count     (moment_used),
+    .context_slots  (region_slot),
+    .context_busy   (lane_busy),
+    .context_queued (moment_queued),
+    .drain          (drain),
+    .flush_valid    (flush_valid),
+    .flush_slot     (flush_slot),
+    .flush_sums     (flush_sums),
+    .flush_count    (flush_count),
+    .flush_ack      (flush_ack),
+    .empty          (moment_empty)
   );
 
   assign idle = ~start_held & ~p_valid & ~a_valid & ~b_valid & ~d0_valid & ~d1_valid & (group_count == 4'd0)

@@ -12,12 +12,13 @@ module moment_unit #(
 
   input  logic [3:0]               in_valid,
   input  logic [CONTEXT_BITS-1:0]  in_context,
-  input  logic [5:0]               in_slot,
   input  logic [3:0][6:0]          in_dx,
   input  logic [3:0][6:0]          in_dy,
   input  logic [3:0][15:0]         in_pixel,
   output logic [3:0]               fifo_count,
+  input  logic [CONTEXTS-1:0][5:0] context_slots,
   input  logic [CONTEXTS-1:0]      context_busy,
+  output logic [CONTEXTS-1:0]      context_queued,
 
   input  logic                     drain,
   output logic                     flush_valid,
@@ -34,7 +35,6 @@ module moment_unit #(
   logic                           clock_enable;
 
   logic [FIFO_ENTRIES-1:0][CONTEXT_BITS-1:0] fifo_context;
-  logic [FIFO_ENTRIES-1:0][5:0]              fifo_slot;
   logic [FIFO_ENTRIES-1:0][6:0]              fifo_dx;
   logic [FIFO_ENTRIES-1:0][6:0]              fifo_dy;
   logic [FIFO_ENTRIES-1:0][15:0]             fifo_pixel;
@@ -49,7 +49,6 @@ module moment_unit #(
   logic                           region_change;
   logic                           flush_pending;
   logic [CONTEXT_BITS-1:0]        flush_context;
-  logic [CONTEXTS-1:0]            context_queued;
   logic [CONTEXTS-1:0]            context_done;
   logic                           done_found;
   logic [CONTEXT_BITS-1:0]        done_context;
@@ -57,7 +56,6 @@ module moment_unit #(
 
   logic                           stage1_valid;
   logic [CONTEXT_BITS-1:0]        stage1_context;
-  logic [5:0]                     stage1_slot;
   logic signed [6:0]              stage1_dx;
   logic signed [6:0]              stage1_dy;
   logic [3:0]                     stage1_weight;
@@ -65,7 +63,6 @@ module moment_unit #(
 
   logic                           stage2_valid;
   logic [CONTEXT_BITS-1:0]        stage2_context;
-  logic [5:0]                     stage2_slot;
   logic signed [6:0]              stage2_dx;
   logic signed [6:0]              stage2_dy;
   logic [3:0]                     stage2_weight;
@@ -148,7 +145,6 @@ module moment_unit #(
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       fifo_context <= '0;
-      fifo_slot    <= '0;
       fifo_dx      <= '0;
       fifo_dy      <= '0;
       fifo_pixel   <= '0;
@@ -159,7 +155,6 @@ module moment_unit #(
       for (int slot = 0; slot < 4; slot++) begin
         if (in_valid[slot]) begin
           fifo_context[fifo_write + input_offset[slot]] <= in_context;
-          fifo_slot[fifo_write + input_offset[slot]]    <= in_slot;
           fifo_dx[fifo_write + input_offset[slot]]      <= in_dx[slot];
           fifo_dy[fifo_write + input_offset[slot]]      <= in_dy[slot];
           fifo_pixel[fifo_write + input_offset[slot]]   <= in_pixel[slot];
@@ -179,6 +174,9 @@ module moment_unit #(
   // Products
   // ---------------------------------------------------------------------------
 
+  // A context takes no new region while any of its pixels is queued here, so
+  // a queued pixel belongs to the region that its context holds.
+  assign stage3_slot   = context_slots[stage3_context];
   assign region_change = stage3_valid & sums_valid[stage3_context] & (stage3_slot != sums_slot[stage3_context]);
   assign flush_start   = ~flush_pending & ~region_change & ~stage3_valid & done_found;
   assign advance       = ~flush_pending & ~region_change & ~flush_start;
@@ -187,14 +185,12 @@ module moment_unit #(
     if (!rst_n) begin
       stage1_valid   <= 1'b0;
       stage1_context <= '0;
-      stage1_slot    <= 6'd0;
       stage1_dx      <= 7'sd0;
       stage1_dy      <= 7'sd0;
       stage1_weight  <= 4'd0;
       stage1_height  <= 12'd0;
       stage2_valid   <= 1'b0;
       stage2_context <= '0;
-      stage2_slot    <= 6'd0;
       stage2_dx      <= 7'sd0;
       stage2_dy      <= 7'sd0;
       stage2_weight  <= 4'd0;
@@ -204,7 +200,6 @@ module moment_unit #(
       stage2_wz      <= 16'd0;
       stage3_valid   <= 1'b0;
       stage3_context <= '0;
-      stage3_slot    <= 6'd0;
       stage3_weight  <= 4'd0;
       stage3_wx      <= 11'sd0;
       stage3_wy      <= 11'sd0;
@@ -217,7 +212,6 @@ module moment_unit #(
     end else if (advance) begin
       stage1_valid   <= fifo_used != 4'd0;
       stage1_context <= fifo_context[fifo_read];
-      stage1_slot    <= fifo_slot[fifo_read];
       stage1_dx      <= fifo_dx[fifo_read];
       stage1_dy      <= fifo_dy[fifo_read];
       stage1_weight  <= fifo_pixel[fifo_read][15:12];
@@ -225,7 +219,6 @@ module moment_unit #(
 
       stage2_valid   <= stage1_valid;
       stage2_context <= stage1_context;
-      stage2_slot    <= stage1_slot;
       stage2_dx      <= stage1_dx;
       stage2_dy      <= stage1_dy;
       stage2_weight  <= stage1_weight;
@@ -236,7 +229,6 @@ module moment_unit #(
 
       stage3_valid   <= stage2_valid;
       stage3_context <= stage2_context;
-      stage3_slot    <= stage2_slot;
       stage3_weight  <= stage2_weight;
       stage3_wx      <= stage2_wx;
       stage3_wy      <= stage2_wy;
