@@ -126,7 +126,8 @@ each (slot, seed, window and band), every frontier entry and stage carries
 the index of its context, and the lane pops the regions' pixels in frontier
 order. A region one pixel wide gives its lane one pop per loop, so the other
 contexts fill the loop's idle cycles. A context is busy while a frontier
-entry, a stage or a staged moment input belongs to it. A new region goes to
+entry, a stage or a moment input of the lane belongs to it, the moment
+unit's FIFO and product stages included. A new region goes to
 the lane with the fewest busy contexts. A lane holds at most one region
 whose window is wider than one pixel in both directions, because two such
 regions evict each other's words from the lane's caches. A seed waits in
@@ -139,7 +140,7 @@ words of the pixel two steps on in that direction, if that pixel lies in
 the window, so the next pixel of a region one pixel wide finds its words
 cached in cycle 1. A prefetch takes a bank's read request only when cycles
 1 and 2 of the lane leave it free. Each lane caches eight bitmap words and
-eight tile words, four of each bank.
+six tile words, half of each bank.
 
 Every granted claim is broadcast to all lanes in the cycle in which it is
 granted. Each lane applies it to its cached bitmap words, to its reads in
@@ -225,7 +226,7 @@ The figure holds for the tiles of section 2.2 and the long line-pad tiles
 of section 2.1. It does not hold for a tile in which one region is a long
 path, because each pixel of a path is found only from its predecessor, one
 grow loop of 5 to 7 cycles later, at any lane count. The serpentine tile of
-section 2.1 takes 14,152 cycles.
+section 2.1 takes 14,182 cycles.
 
 The budget at ``LANES`` = 4 is divided as follows.
 
@@ -304,11 +305,11 @@ from the third tile on).
 ==========  =====  ===========  ==================  =============
 Tiles       LANES  Grow cycles  Refine and verdict  Tile interval
 ==========  =====  ===========  ==================  =============
-L = 32      4      1,353        1,731               3,086
-L = 48      4      1,340        1,987               3,329
-L = 56      4      1,381        2,115               3,498
-L = 56      5      1,389        2,115               3,506
-serpentine  4      12,743       1,407               14,152
+L = 32      4      1,466        1,731               3,199
+L = 48      4      1,423        1,987               3,412
+L = 56      4      1,380        2,115               3,497
+L = 56      5      1,379        2,115               3,496
+serpentine  4      12,773       1,407               14,182
 ==========  =====  ===========  ==================  =============
 
 The pads' window scans of 28 row pairs make the refine and verdict phase of
