@@ -71,12 +71,12 @@ Module                     Job
 ``tile_writer``            writes beats into the filling tile's banks
 ``tile_sequencer``         starts a tile and runs its three phases
 ``region_dispatch``        issues each region's seed, window and band
-``grow_lane`` (x LANES)    grow loop of up to three regions, frontier
+``grow_lane`` (x LANES)    eight-entry frontier in flops, the grow loop
 ``claim_arbiter``          cross-lane check, claim broadcast, bitmap writes
 ``visited_bitmap``         two banks by row parity, two halves
 ``seed_queue``             shared FIFO of spilled pixels
 ``region_rescan``          window rescan of a region after a queue drop
-``moment_unit`` (x LANES)  nine weighted sums of each of the lane's regions
+``moment_unit`` (x LANES)  nine weighted sums of the current region
 ``record_store``           64 region slots with a written flag each
 ``refine_scanner``         window scans and sums of passes 2 and 3
 ``plane_solver``           the solve of section 3.5, results in order
@@ -127,27 +127,6 @@ Cycle  Step
 7      cross-lane check, claim write, moment input and push
 =====  =================================================================
 
-A lane grows up to three regions at once. It holds a region context for
-each (slot, seed, window and band), every frontier entry and stage carries
-the index of its context, and the lane pops the regions' pixels in frontier
-order. A region one pixel wide gives its lane one pop per loop, so the other
-contexts fill the loop's idle cycles. A context is busy while a frontier
-entry, a stage or a moment input of the lane belongs to it, the moment
-unit's FIFO and product stages included. A new region goes to
-the lane with the fewest busy contexts. A lane holds at most one region
-whose window is wider than one pixel in both directions, because two such
-regions evict each other's words from the lane's caches. A seed waits in
-the lane's start buffer and enters cycle 1 ahead of the frontier.
-
-The frontier keeps a base pixel and a mask of its accepted neighbors, and a
-popped neighbor is not tested toward the base, which is claimed. A pixel
-with one neighbor left to test in cycle 6 prefetches the bitmap and tile
-words of the pixel two steps on in that direction, if that pixel lies in
-the window, so the next pixel of a region one pixel wide finds its words
-cached in cycle 1. A prefetch takes a bank's read request only when cycles
-1 and 2 of the lane leave it free. Each lane caches eight bitmap words and
-six tile words, half of each bank.
-
 Every granted claim is broadcast to all lanes in the cycle in which it is
 granted. Each lane applies it to its cached bitmap words, to its reads in
 flight and to the candidates held between stages 6 and 7, so no candidate
@@ -172,10 +151,9 @@ A lane whose frontier is full spills accepted pixels to the seed queue. The
 queue head goes to a lane that grows the head's region and has room in its
 frontier and no claim in that cycle, so most spilled pixels return to the
 lane that spilled them and no flush is needed. Only when no such lane exists
-does a lane with a free context and no wider region take the head, whatever
-region it belongs to. That lane grows the pixel in the context that holds
-the head's region, or else fetches the region's descriptor words into a
-free context.
+does an idle lane take the head, whatever region it belongs to, and that
+lane fetches the region's descriptor words and flushes its moment unit first
+when the region changes.
 
 The queue's depth grows with the area that a region has grown rather than
 with its growth front, so a large open region can fill the 512 entries. A
@@ -248,15 +226,6 @@ middle or a corner, reached queue depths of 1 to 338 entries. No depth below
 512 entries is proven for that class, and a drop there would cost a rescan
 but never a pixel.
 
-The moment unit keeps the sums of each context on shared products and takes
-the lane's accepted pixels through an eight-entry input FIFO. The sums of a
-context are complete when no frontier entry, stage or moment input belongs
-to it. Complete sums are flushed while another context of the lane is busy.
-Otherwise they are flushed when the first pixel of the context's next
-region reaches them, or at the end of the grow phase. The moment unit's
-stages stand still while a flush waits for the record store, and the FIFO
-takes the lane's claims meanwhile.
-
 1.5 Records and refine passes
 -----------------------------
 
@@ -290,16 +259,10 @@ four lanes in a sustained run with the verdict stream always ready. A
 worst-case tile has 16 components, 48 regions and 2,048 region pixels, which
 is half the tile. The testbench measures the figure ``tile_cycles`` as the
 largest interval between the last verdicts of consecutive tiles. Its
-workload run streams the budget and line-pad tiles of section 2.2 after its
-own, and it must also stream the long line-pad tiles of section 2.1, so that
-the figure covers all of them. The next tile streams in during the three
-phases and needs at most 1,024 cycles, so the input never sets the pace.
-
-The figure holds for the tiles of section 2.2 and the long line-pad tiles
-of section 2.1. It does not hold for a tile in which one region is a long
-path, because each pixel of a path is found only from its predecessor, one
-grow loop of 5 to 7 cycles later, at any lane count. The serpentine tile of
-section 2.1 takes 14,182 cycles.
+workload run streams the budget tiles of section 2.2 after its own, so the
+figure covers both. The next
+tile streams in during the three phases and needs at most 1,024 cycles, so
+the input never sets the pace.
 
 The budget at ``LANES`` = 4 is divided as follows.
 
@@ -381,42 +344,6 @@ over the run, against 0.85 by the fit and 0.80 by 1/LANES), while the lanes
 wait half as long again for the tile banks as at four. The tile-bank ports
 take part of the fifth lane's gain, so at five lanes the requirement is not
 met.
-
-A region one pixel wide gives its lane one pop per loop. The loop takes 5
-cycles when the prefetch of section 1.4 has brought the pixel's words and 7
-when they miss, so each lane grows up to three such regions at once.
-
-The long line-pad tiles hold 16 components in columns four pixels apart,
-component c at x0 = 4c, with pads of L pixels for L = 32, 48 and 56. Pad A
-is the window (x0, 0) to (x0, L - 1) seeded at (x0, 0), the body is the
-window (x0 + 1, 0) to (x0 + 2, 63 - L) seeded at (x0 + 1, 32 - L/2), and
-pad B is the window (x0 + 3, 0) to (x0 + 3, L - 1) seeded at
-(x0 + 3, L - 1). Every pixel of these windows lies in its band and every
-other pixel lies out of band, so a tile has 2,048 region pixels. The
-serpentine tile has one component. Its body window is (0, 0) to (62, 63),
-with rows 0, 2, ... 60 in band over columns 0 to 62 and row 62 over
-columns 4 to 62, joined by one in-band pixel on each odd row, at column 62
-on rows 1, 5, 9 ... and at column 0 on rows 3, 7, 11 ..., and it is seeded
-at (0, 0). Its pads are the windows (63, 0) to (63, 1) and (63, 62) to
-(63, 63). The path holds 2,043 pixels.
-
-These tiles give the following grow phases and tile intervals in sustained
-runs of the testbench (six tiles of each, five of the serpentine, intervals
-from the third tile on).
-
-==========  =====  ===========  ==================  =============
-Tiles       LANES  Grow cycles  Refine and verdict  Tile interval
-==========  =====  ===========  ==================  =============
-L = 32      4      1,466        1,731               3,199
-L = 48      4      1,423        1,987               3,412
-L = 56      4      1,380        2,115               3,497
-L = 56      5      1,379        2,115               3,496
-serpentine  4      12,773       1,407               14,182
-==========  =====  ===========  ==================  =============
-
-The pads' window scans of 28 row pairs make the refine and verdict phase of
-the L = 56 tiles 2,115 cycles, above its budget row in section 2, and their
-shorter grow phase covers it.
 
 2.2 Refine and verdict phases
 -----------------------------

@@ -48,9 +48,7 @@ module grow_engine #(
   output logic [15:0]  stat_spills
 );
 
-  localparam int LANE_BITS    = (LANES > 4) ? 3 : 2;
-  localparam int CONTEXTS     = 3;
-  localparam int CONTEXT_BITS = 2;
+  localparam int LANE_BITS = (LANES > 4) ? 3 : 2;
 
   // Phase
   logic                         grow_active;
@@ -80,26 +78,13 @@ module grow_engine #(
   logic [LANES-1:0]             lane_start_self;
   logic [LANES-1:0][11:0]       lane_start_pixel;
   logic [LANES-1:0]             lane_start_context;
-  logic [LANES-1:0][CONTEXT_BITS-1:0] lane_start_target;
   logic [LANES-1:0][5:0]        lane_context_slot;
   logic [LANES-1:0][11:0]       lane_context_seed;
   logic [LANES-1:0][23:0]       lane_context_window;
   logic [LANES-1:0][23:0]       lane_context_band;
   logic [LANES-1:0]             lane_idle;
-  logic [LANES-1:0]             lane_start_ready;
-  logic [LANES-1:0][CONTEXTS-1:0] lane_context_loaded;
-  logic [LANES-1:0][CONTEXTS-1:0] lane_context_busy;
-  logic [LANES-1:0][CONTEXTS-1:0][5:0] lane_context_slots;
-  logic [LANES-1:0]             lane_has_free;
-  logic [LANES-1:0]             lane_wide_busy;
-  logic [LANES-1:0]             lane_wide_free;
-  logic                         offer_thin;
-  logic [LANES-1:0][CONTEXT_BITS-1:0] lane_free_context;
-  logic [LANES-1:0][CONTEXT_BITS-1:0] lane_load;
-  logic [LANES-1:0]             lane_head_busy;
-  logic [LANES-1:0][CONTEXT_BITS-1:0] lane_head_context;
-  logic [LANES-1:0]             lane_refill_match;
-  logic [LANES-1:0][CONTEXT_BITS-1:0] lane_refill_target;
+  logic [LANES-1:0]             lane_context_loaded;
+  logic [LANES-1:0][5:0]        lane_slot;
   logic [LANES-1:0][1:0]        lane_tile_request;
   logic [LANES-1:0][1:0][8:0]   lane_tile_addr;
   logic [LANES-1:0][1:0]        lane_tile_grant;
@@ -113,7 +98,6 @@ module grow_engine #(
   logic [LANES-1:0][3:0]        lane_remove;
   logic [LANES-1:0]             lane_spill_request;
   logic [LANES-1:0][11:0]       lane_spill_pixel;
-  logic [LANES-1:0][5:0]        lane_spill_slot;
   logic [LANES-1:0]             lane_spill_grant;
   logic [LANES-1:0][2:0]        lane_accepted;
   logic [LANES-1:0]             lane_flush_valid;
@@ -276,56 +260,18 @@ module grow_engine #(
   );
 
   // ---------------------------------------------------------------------------
-  // Work for lanes with a free context
+  // Work for idle lanes
   // ---------------------------------------------------------------------------
 
-  // Each lane grows up to CONTEXTS regions at once, so a region one pixel
-  // wide leaves the lane's pipeline free for the others. A lane holds at
-  // most one wider region, because regions far apart that are not lines
-  // evict each other's words from the lane's caches.
+  // The seed-queue head goes to a busy lane of its region with room in its
+  // frontier, else to an idle lane, which then takes no new region. A queue
+  // pixel of another region waits for its descriptor words to be fetched.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_has_free[lane]      = 1'b0;
-      lane_free_context[lane]  = '0;
-      lane_load[lane]          = '0;
-      lane_head_busy[lane]     = 1'b0;
-      lane_head_context[lane]  = '0;
-      lane_refill_match[lane]  = 1'b0;
-      lane_refill_target[lane] = '0;
-      for (int context_index = CONTEXTS - 1; context_index >= 0; context_index--) begin
-        if (!lane_context_busy[lane][context_index]) begin
-          lane_has_free[lane]     = 1'b1;
-          lane_free_context[lane] = CONTEXT_BITS'(context_index);
-        end else begin
-          lane_load[lane] = lane_load[lane] + 1'b1;
-        end
-        if (lane_context_busy[lane][context_index] && lane_context_slots[lane][context_index] == head_slot) begin
-          lane_head_busy[lane]    = 1'b1;
-          lane_head_context[lane] = CONTEXT_BITS'(context_index);
-        end
-        if (lane_context_loaded[lane][context_index]
-            && lane_context_slots[lane][context_index] == refill_slot[lane]) begin
-          lane_refill_match[lane]  = 1'b1;
-          lane_refill_target[lane] = CONTEXT_BITS'(context_index);
-        end
-      end
-    end
-  end
-
-  // The seed-queue head goes to a lane that grows its region and has room in
-  // its frontier, else to a lane with a free context and no wider region. A
-  // queue pixel of a region that the lane does not hold waits for its
-  // descriptor words. New regions go to the lane with the fewest busy
-  // contexts.
-  assign offer_thin = (offer_window[5:0] == offer_window[17:12]) | (offer_window[11:6] == offer_window[23:18]);
-
-  always_comb begin
-    lane_free      = lane_start_ready & lane_has_free & ~refill_pending & {LANES{grow_active}};
-    lane_wide_free = lane_free & ~lane_wide_busy;
+    lane_free   = lane_idle & ~refill_pending & {LANES{grow_active}};
     inject_found = 1'b0;
     inject_lane  = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_head_busy[lane] && lane_inject_ready[lane]) begin
+      if (!lane_idle[lane] && lane_inject_ready[lane] && lane_slot[lane] == head_slot) begin
         inject_found = 1'b1;
         inject_lane  = LANE_BITS'(lane);
       end
@@ -333,24 +279,19 @@ module grow_engine #(
     inject_found = inject_found & head_valid;
     pop_found = 1'b0;
     pop_lane  = '0;
-    for (int level = CONTEXTS - 1; level >= 0; level--) begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lane_wide_free[lane] && lane_load[lane] == CONTEXT_BITS'(level)) begin
-          pop_found = 1'b1;
-          pop_lane  = LANE_BITS'(lane);
-        end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_free[lane]) begin
+        pop_found = 1'b1;
+        pop_lane  = LANE_BITS'(lane);
       end
     end
     pop_found = pop_found & head_valid & ~inject_found;
     offer_found = 1'b0;
     offer_lane  = '0;
-    for (int level = CONTEXTS - 1; level >= 0; level--) begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if ((offer_thin ? lane_free[lane] : lane_wide_free[lane]) && lane_load[lane] == CONTEXT_BITS'(level)
-            && !(pop_found && pop_lane == LANE_BITS'(lane))) begin
-          offer_found = 1'b1;
-          offer_lane  = LANE_BITS'(lane);
-        end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_free[lane] && !(pop_found && pop_lane == LANE_BITS'(lane))) begin
+        offer_found = 1'b1;
+        offer_lane  = LANE_BITS'(lane);
       end
     end
     offer_found = offer_found & offer_valid;
@@ -389,7 +330,6 @@ module grow_engine #(
       lane_start_self[lane]     = 1'b0;
       lane_start_pixel[lane]    = refill_pixel[lane];
       lane_start_context[lane]  = 1'b0;
-      lane_start_target[lane]   = lane_refill_target[lane];
       lane_context_slot[lane]   = offer_slot;
       lane_context_seed[lane]   = offer_seed;
       lane_context_window[lane] = offer_window;
@@ -399,15 +339,13 @@ module grow_engine #(
         lane_start_self[lane]    = 1'b1;
         lane_start_pixel[lane]   = offer_seed;
         lane_start_context[lane] = 1'b1;
-        lane_start_target[lane]  = lane_free_context[lane];
       end
-      if (refill_have[lane] && lane_refill_match[lane]) begin
+      if (refill_have[lane] && lane_context_loaded[lane] && lane_slot[lane] == refill_slot[lane]) begin
         lane_start[lane] = 1'b1;
       end
       if (context_take && context_owner == LANE_BITS'(lane)) begin
         lane_start[lane]          = 1'b1;
         lane_start_context[lane]  = 1'b1;
-        lane_start_target[lane]   = lane_free_context[lane];
         lane_context_slot[lane]   = refill_slot[lane];
         lane_context_seed[lane]   = context_seed;
         lane_context_window[lane] = context_window;
@@ -478,10 +416,7 @@ module grow_engine #(
   assign tile_fill[1] = tile_odd_rdata;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    grow_lane #(
-      .CONTEXTS     (CONTEXTS),
-      .CONTEXT_BITS (CONTEXT_BITS)
-    ) u_grow_lane (
+    grow_lane u_grow_lane (
       .clk                  (clk),
       .rst_n                (rst_n),
       .scan_en              (scan_en),
@@ -491,17 +426,13 @@ module grow_engine #(
       .start_self           (lane_start_self[lane]),
       .start_pixel          (lane_start_pixel[lane]),
       .start_context        (lane_start_context[lane]),
-      .start_target         (lane_start_target[lane]),
       .context_slot         (lane_context_slot[lane]),
       .context_seed         (lane_context_seed[lane]),
       .context_window       (lane_context_window[lane]),
       .context_band         (lane_context_band[lane]),
       .idle                 (lane_idle[lane]),
-      .start_ready          (lane_start_ready[lane]),
       .context_valid        (lane_context_loaded[lane]),
-      .context_busy         (lane_context_busy[lane]),
-      .context_slots        (lane_context_slots[lane]),
-      .wide_busy            (lane_wide_busy[lane]),
+      .current_slot         (lane_slot[lane]),
       .tile_request_valid   (lane_tile_request[lane]),
       .tile_request_addr    (lane_tile_addr[lane]),
       .tile_request_grant   (lane_tile_grant[lane]),
@@ -523,11 +454,9 @@ module grow_engine #(
       .remove               (lane_remove[lane]),
       .inject_valid         (lane_inject[lane]),
       .inject_pixel         (head_pixel),
-      .inject_target        (lane_head_context[lane]),
       .inject_ready         (lane_inject_ready[lane]),
       .spill_request        (lane_spill_request[lane]),
       .spill_pixel          (lane_spill_pixel[lane]),
-      .spill_slot           (lane_spill_slot[lane]),
       .spill_grant          (lane_spill_grant[lane]),
       .accepted             (lane_accepted[lane]),
       .drain                (drain),
@@ -721,7 +650,7 @@ module grow_engine #(
   end
 
   assign queue_push      = spill_found | rescan_push;
-  assign queue_push_data = spill_found ? {1'b0, lane_spill_slot[spill_lane], lane_spill_pixel[spill_lane]}
+  assign queue_push_data = spill_found ? {1'b0, lane_slot[spill_lane], lane_spill_pixel[spill_lane]}
                                        : rescan_push_data;
 
   seed_queue u_seed_queue_control (
@@ -820,7 +749,7 @@ module grow_engine #(
     .clk         (clk),
     .rst_n       (rst_n),
     .drop_valid  (queue_dropped),
-    .drop_slot   (lane_spill_slot[spill_lane]),
+    .drop_slot   (lane_slot[spill_lane]),
     .quiet       (grow_active & all_quiet),
     .pending     (rescan_pending),
     .hold        (rescan_hold),

@@ -2,79 +2,69 @@
 // grow_lane.sv    Region-grow lane with frontier and caches
 // ----------------------------------------------------------------------------
 
-module grow_lane #(
-  parameter int CONTEXTS     = 3,
-  parameter int CONTEXT_BITS = 2
-) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     scan_en,
-  input  logic                     active,
-  input  logic                     restart,
+module grow_lane (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 active,
+  input  logic                 restart,
 
-  input  logic                     start_valid,
-  input  logic                     start_self,
-  input  logic [11:0]              start_pixel,
-  input  logic                     start_context,
-  input  logic [CONTEXT_BITS-1:0]  start_target,
-  input  logic [5:0]               context_slot,
-  input  logic [11:0]              context_seed,
-  input  logic [23:0]              context_window,
-  input  logic [23:0]              context_band,
-  output logic                     idle,
-  output logic                     start_ready,
-  output logic [CONTEXTS-1:0]      context_valid,
-  output logic [CONTEXTS-1:0]      context_busy,
-  output logic [CONTEXTS-1:0][5:0] context_slots,
-  output logic                     wide_busy,
+  input  logic                 start_valid,
+  input  logic                 start_self,
+  input  logic [11:0]          start_pixel,
+  input  logic                 start_context,
+  input  logic [5:0]           context_slot,
+  input  logic [11:0]          context_seed,
+  input  logic [23:0]          context_window,
+  input  logic [23:0]          context_band,
+  output logic                 idle,
+  output logic                 context_valid,
+  output logic [5:0]           current_slot,
 
-  output logic [1:0]               tile_request_valid,
-  output logic [1:0][8:0]          tile_request_addr,
-  input  logic [1:0]               tile_request_grant,
-  input  logic [1:0][63:0]         tile_fill_data,
+  output logic [1:0]           tile_request_valid,
+  output logic [1:0][8:0]      tile_request_addr,
+  input  logic [1:0]           tile_request_grant,
+  input  logic [1:0][63:0]     tile_fill_data,
 
-  output logic [1:0]               bitmap_request_valid,
-  output logic [1:0][6:0]          bitmap_request_addr,
-  input  logic [1:0]               bitmap_request_grant,
-  input  logic [1:0][15:0]         bitmap_fill_data,
+  output logic [1:0]           bitmap_request_valid,
+  output logic [1:0][6:0]      bitmap_request_addr,
+  input  logic [1:0]           bitmap_request_grant,
+  input  logic [1:0][15:0]     bitmap_fill_data,
 
-  input  logic [1:0]               write_a_valid,
-  input  logic [1:0][6:0]          write_a_addr,
-  input  logic [1:0][15:0]         write_a_mask,
-  input  logic [1:0]               write_b_valid,
-  input  logic [1:0][6:0]          write_b_addr,
-  input  logic [1:0][15:0]         write_b_mask,
+  input  logic [1:0]           write_a_valid,
+  input  logic [1:0][6:0]      write_a_addr,
+  input  logic [1:0][15:0]     write_a_mask,
+  input  logic [1:0]           write_b_valid,
+  input  logic [1:0][6:0]      write_b_addr,
+  input  logic [1:0][15:0]     write_b_mask,
 
-  output logic                     present,
-  output logic [3:0]               candidate_valid,
-  output logic [3:0][11:0]         candidate_pixel,
-  input  logic [3:0]               grant,
-  input  logic [3:0]               remove,
+  output logic                 present,
+  output logic [3:0]           candidate_valid,
+  output logic [3:0][11:0]     candidate_pixel,
+  input  logic [3:0]           grant,
+  input  logic [3:0]           remove,
 
-  input  logic                     inject_valid,
-  input  logic [11:0]              inject_pixel,
-  input  logic [CONTEXT_BITS-1:0]  inject_target,
-  output logic                     inject_ready,
+  input  logic                 inject_valid,
+  input  logic [11:0]          inject_pixel,
+  output logic                 inject_ready,
 
-  output logic                     spill_request,
-  output logic [11:0]              spill_pixel,
-  output logic [5:0]               spill_slot,
-  input  logic                     spill_grant,
+  output logic                 spill_request,
+  output logic [11:0]          spill_pixel,
+  input  logic                 spill_grant,
 
-  output logic [2:0]               accepted,
+  output logic [2:0]           accepted,
 
-  input  logic                     drain,
-  output logic                     flush_valid,
-  output logic [5:0]               flush_slot,
-  output logic [244:0]             flush_sums,
-  output logic [12:0]              flush_count,
-  input  logic                     flush_ack,
-  output logic                     moment_empty
+  input  logic                 drain,
+  output logic                 flush_valid,
+  output logic [5:0]           flush_slot,
+  output logic [244:0]         flush_sums,
+  output logic [12:0]          flush_count,
+  input  logic                 flush_ack,
+  output logic                 moment_empty
 );
 
-  localparam int TILE_ENTRIES   = 6;
-  localparam int TILE_BITS      = 3;
-  localparam int TILE_SIDE      = TILE_ENTRIES / 2;
+  localparam int TILE_ENTRIES   = 4;
+  localparam int TILE_BITS      = 2;
   localparam int BITMAP_ENTRIES = 8;
   localparam int BITMAP_BITS    = 3;
   localparam int GROUPS         = 8;
@@ -85,31 +75,22 @@ module grow_lane #(
   logic                        clock_enable;
   logic                        restart_seen;
 
-  // Region contexts
-  logic [CONTEXTS-1:0]         context_loaded;
-  logic [CONTEXTS-1:0]         context_thin;
-  logic [CONTEXTS-1:0][5:0]    region_slot;
-  logic [CONTEXTS-1:0][5:0]    seed_x;
-  logic [CONTEXTS-1:0][5:0]    seed_y;
-  logic [CONTEXTS-1:0][5:0]    window_x0;
-  logic [CONTEXTS-1:0][5:0]    window_y0;
-  logic [CONTEXTS-1:0][5:0]    window_x1;
-  logic [CONTEXTS-1:0][5:0]    window_y1;
-  logic [CONTEXTS-1:0][11:0]   band_low;
-  logic [CONTEXTS-1:0][11:0]   band_high;
-
-  // Start buffer
-  logic                        start_held;
-  logic                        start_held_self;
-  logic [11:0]                 start_held_pixel;
-  logic [CONTEXT_BITS-1:0]     start_held_context;
-  logic                        start_load;
+  // Region context
+  logic                        context_loaded;
+  logic [5:0]                  region_slot;
+  logic [5:0]                  seed_x;
+  logic [5:0]                  seed_y;
+  logic [5:0]                  window_x0;
+  logic [5:0]                  window_y0;
+  logic [5:0]                  window_x1;
+  logic [5:0]                  window_y1;
+  logic [11:0]                 band_low;
+  logic [11:0]                 band_high;
 
   // Frontier of pixel groups: a base pixel and a mask of its four neighbours
   // (bits 3:0, left, right, up, down) or of the base itself (bit 4)
   logic [GROUPS-1:0][11:0]     group_base;
   logic [GROUPS-1:0][4:0]      group_mask;
-  logic [GROUPS-1:0][CONTEXT_BITS-1:0] group_context;
   logic [2:0]                  group_head;
   logic [3:0]                  group_count;
   logic [2:0]                  top_index;
@@ -158,15 +139,6 @@ module grow_lane #(
   // Stage p: look-ahead of the frontier head
   logic                        p_valid;
   logic [11:0]                 p_pixel;
-  logic                        p_self;
-  logic [CONTEXT_BITS-1:0]     p_context;
-  logic [5:0]                  p_window_x0;
-  logic [5:0]                  p_window_y0;
-  logic [5:0]                  p_window_x1;
-  logic [5:0]                  p_window_y1;
-  logic [3:0]                  p_window_test;
-  logic [3:0]                  p_back;
-  logic                        p_inside;
   logic                        p_advance;
   logic [3:0][11:0]            p_test_pixel;
   logic [3:0]                  p_test_valid;
@@ -181,9 +153,6 @@ module grow_lane #(
   logic                        a_valid;
   logic [11:0]                 a_pixel;
   logic                        a_self;
-  logic [CONTEXT_BITS-1:0]     a_context;
-  logic [3:0]                  a_window_test;
-  logic                        a_inside;
   logic [3:0]                  a_age;
   logic                        a_contended;
   logic [3:0][11:0]            a_test_pixel;
@@ -206,8 +175,6 @@ module grow_lane #(
   logic [1:0][8:0]             tile_miss_addr;
   logic [1:0]                  bitmap_miss_found;
   logic [1:0][6:0]             bitmap_miss_addr;
-  logic [1:0]                  tile_miss_stage;
-  logic [1:0]                  bitmap_miss_stage;
   logic [1:0]                  tile_request_load;
   logic [1:0]                  bitmap_request_load;
   logic [1:0][TILE_BITS-1:0]   tile_victim;
@@ -222,9 +189,6 @@ module grow_lane #(
   logic                        b_valid;
   logic [11:0]                 b_pixel;
   logic                        b_self;
-  logic [CONTEXT_BITS-1:0]     b_context;
-  logic [11:0]                 b_band_low;
-  logic [11:0]                 b_band_high;
   logic [3:0]                  b_age;
   logic                        b_contended;
   logic [3:0]                  b_test_valid;
@@ -237,11 +201,6 @@ module grow_lane #(
   logic [3:0][63:0]            b_tile_word;
   logic [3:0][15:0]            b_bitmap_word;
   logic [3:0]                  b_candidate;
-  logic                        prefetch_valid;
-  logic [11:0]                 prefetch_pixel;
-  logic                        prefetch_tile_known;
-  logic                        prefetch_bitmap_known;
-  logic                        prefetch_visited_known;
   logic                        b_leaves;
   logic                        b_enter;
 
@@ -249,7 +208,6 @@ module grow_lane #(
   logic                        d0_valid;
   logic [11:0]                 d0_pixel;
   logic                        d0_self;
-  logic [CONTEXT_BITS-1:0]     d0_context;
   logic [3:0]                  d0_age;
   logic                        d0_contended;
   logic [3:0]                  d0_candidate;
@@ -258,7 +216,6 @@ module grow_lane #(
   logic                        d1_valid;
   logic [11:0]                 d1_pixel;
   logic                        d1_self;
-  logic [CONTEXT_BITS-1:0]     d1_context;
   logic [3:0]                  d1_age;
   logic [3:0]                  d1_candidate;
   logic [3:0][11:0]            d1_test_pixel;
@@ -274,14 +231,12 @@ module grow_lane #(
   logic [3:0]                  stage_valid;
   logic [3:0][11:0]            stage_pixel;
   logic [3:0][15:0]            stage_data;
-  logic [CONTEXT_BITS-1:0]     stage_context;
-  logic [CONTEXTS-1:0]         lane_busy;
-  logic [CONTEXTS-1:0]         moment_queued;
+  logic [5:0]                  stage_slot;
   logic [2:0]                  stage_total;
   logic [2:0]                  grant_total;
   logic [3:0][6:0]             stage_dx;
   logic [3:0][6:0]             stage_dy;
-  logic [3:0]                  moment_used;
+  logic [2:0]                  moment_used;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -348,88 +303,34 @@ module grow_lane #(
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
-      context_loaded <= '0;
-      context_thin   <= '0;
-      region_slot    <= '0;
-      seed_x         <= '0;
-      seed_y         <= '0;
-      window_x0      <= '0;
-      window_y0      <= '0;
-      window_x1      <= '0;
-      window_y1      <= '0;
-      band_low       <= '0;
-      band_high      <= '0;
+      context_loaded <= 1'b0;
+      region_slot    <= 6'd0;
+      seed_x         <= 6'd0;
+      seed_y         <= 6'd0;
+      window_x0      <= 6'd0;
+      window_y0      <= 6'd0;
+      window_x1      <= 6'd0;
+      window_y1      <= 6'd0;
+      band_low       <= 12'd0;
+      band_high      <= 12'd0;
     end else if (restart) begin
-      context_loaded <= '0;
+      context_loaded <= 1'b0;
     end else if (start_valid && start_context) begin
-      context_loaded[start_target] <= 1'b1;
-      context_thin[start_target]   <= (context_window[5:0] == context_window[17:12])
-                                    | (context_window[11:6] == context_window[23:18]);
-      region_slot[start_target]    <= context_slot;
-      seed_x[start_target]         <= context_seed[5:0];
-      seed_y[start_target]         <= context_seed[11:6];
-      window_x0[start_target]      <= context_window[5:0];
-      window_y0[start_target]      <= context_window[11:6];
-      window_x1[start_target]      <= context_window[17:12];
-      window_y1[start_target]      <= context_window[23:18];
-      band_low[start_target]       <= context_band[11:0];
-      band_high[start_target]      <= context_band[23:12];
+      context_loaded <= 1'b1;
+      region_slot    <= context_slot;
+      seed_x         <= context_seed[5:0];
+      seed_y         <= context_seed[11:6];
+      window_x0      <= context_window[5:0];
+      window_y0      <= context_window[11:6];
+      window_x1      <= context_window[17:12];
+      window_y1      <= context_window[23:18];
+      band_low       <= context_band[11:0];
+      band_high      <= context_band[23:12];
     end
   end
 
   assign context_valid = context_loaded;
-  assign context_slots = region_slot;
-  assign wide_busy     = (context_busy & ~context_thin) != '0;
-
-  // A context is busy while any frontier group, stage or staged pixel of
-  // the lane, or any queued input of its moment unit, belongs to it. Only a
-  // context that is not busy takes a region.
-  assign context_busy = lane_busy | moment_queued;
-
-  always_comb begin
-    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-      lane_busy[context_index] =
-          (start_held && start_held_context == CONTEXT_BITS'(context_index))
-        | (p_valid && p_context == CONTEXT_BITS'(context_index))
-        | (a_valid && a_context == CONTEXT_BITS'(context_index))
-        | (b_valid && b_context == CONTEXT_BITS'(context_index))
-        | (d0_valid && d0_context == CONTEXT_BITS'(context_index))
-        | (d1_valid && d1_context == CONTEXT_BITS'(context_index))
-        | (stage_valid != 4'd0 && stage_context == CONTEXT_BITS'(context_index));
-      for (int group = 0; group < GROUPS; group++) begin
-        if (group_mask[group] != 5'd0 && group_context[group] == CONTEXT_BITS'(context_index)) begin
-          lane_busy[context_index] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Start buffer
-  // ---------------------------------------------------------------------------
-
-  // A seed or a refill pixel waits here and enters stage p ahead of the
-  // frontier, so a lane can take a region while it grows others.
-  assign start_ready = ~start_held;
-  assign start_load  = start_held & (~p_valid | p_advance);
-
-  always_ff @(posedge gated_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      start_held         <= 1'b0;
-      start_held_self    <= 1'b0;
-      start_held_pixel   <= 12'd0;
-      start_held_context <= '0;
-    end else if (restart) begin
-      start_held <= 1'b0;
-    end else if (start_valid) begin
-      start_held         <= 1'b1;
-      start_held_self    <= start_self;
-      start_held_pixel   <= start_pixel;
-      start_held_context <= start_target;
-    end else if (start_load) begin
-      start_held <= 1'b0;
-    end
-  end
+  assign current_slot  = region_slot;
 
   // ---------------------------------------------------------------------------
   // Frontier
@@ -475,16 +376,15 @@ module grow_lane #(
 
   assign top_pixel   = group_pixel(group_base[group_head], top_pick);
   assign spill_pixel = group_pixel(group_base[top_index], bottom_pick);
-  assign spill_slot  = region_slot[group_context[top_index]];
 
   assign p_advance     = p_valid & (~a_valid | a_advance);
-  assign pop           = (group_count != 4'd0) & ~start_held & (~p_valid | p_advance);
+  assign pop           = (group_count != 4'd0) & (~p_valid | p_advance);
   assign pop_empties   = pop & ((top_mask & ~top_pick) == 5'd0);
   assign spill_request = group_count >= 4'(SPILL_LEVEL);
   assign spill_empties = spill_grant & ((group_mask[top_index] & ~bottom_pick) == 5'd0);
   // A queue pixel of the lane's own region is taken into the frontier in a
   // cycle without a claim, so spills drain while the region still grows.
-  assign inject_ready  = ~present & (group_count < 4'(INJECT_LEVEL));
+  assign inject_ready  = context_loaded & ~present & (group_count < 4'(INJECT_LEVEL));
   assign push          = (present & (grant != 4'd0)) | (inject_valid & inject_ready);
   assign push_mask     = present ? (d0_self ? {grant[0], 4'd0} : {1'b0, grant}) : 5'b10000;
   assign push_index    = spill_empties ? top_index : group_head + group_count[2:0];
@@ -497,11 +397,10 @@ module grow_lane #(
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
-      group_base    <= '0;
-      group_mask    <= '0;
-      group_context <= '0;
-      group_head    <= 3'd0;
-      group_count   <= 4'd0;
+      group_base  <= '0;
+      group_mask  <= '0;
+      group_head  <= 3'd0;
+      group_count <= 4'd0;
     end else begin
       if (pop) begin
         group_mask[group_head] <= top_mask & ~top_pick;
@@ -510,9 +409,8 @@ module grow_lane #(
         group_mask[top_index] <= group_mask[top_index] & ~bottom_pick;
       end
       if (group_write) begin
-        group_base[push_index]    <= present ? d0_pixel : inject_pixel;
-        group_mask[push_index]    <= push_mask;
-        group_context[push_index] <= present ? d0_context : inject_target;
+        group_base[push_index] <= present ? d0_pixel : inject_pixel;
+        group_mask[push_index] <= push_mask;
       end
       if (pop_empties) begin
         group_head <= group_head + 3'd1;
@@ -537,10 +435,14 @@ module grow_lane #(
     a_test_pixel[1] = {a_pixel[11:6], a_pixel[5:0] + 6'd1};
     a_test_pixel[2] = {a_pixel[11:6] - 6'd1, a_pixel[5:0]};
     a_test_pixel[3] = {a_pixel[11:6] + 6'd1, a_pixel[5:0]};
-    a_test_valid    = a_window_test;
+    a_test_valid[0] = a_pixel[5:0] > window_x0;
+    a_test_valid[1] = a_pixel[5:0] < window_x1;
+    a_test_valid[2] = a_pixel[11:6] > window_y0;
+    a_test_valid[3] = a_pixel[11:6] < window_y1;
     if (a_self) begin
-      a_test_pixel[0]   = a_pixel;
-      a_test_valid[0]   = a_inside;
+      a_test_pixel[0] = a_pixel;
+      a_test_valid[0] = a_pixel[5:0] >= window_x0 && a_pixel[5:0] <= window_x1
+                     && a_pixel[11:6] >= window_y0 && a_pixel[11:6] <= window_y1;
       a_test_valid[3:1] = 3'b000;
     end
     if (!a_valid) begin
@@ -629,17 +531,10 @@ module grow_lane #(
     p_test_pixel[1] = {p_pixel[11:6], p_pixel[5:0] + 6'd1};
     p_test_pixel[2] = {p_pixel[11:6] - 6'd1, p_pixel[5:0]};
     p_test_pixel[3] = {p_pixel[11:6] + 6'd1, p_pixel[5:0]};
-    p_window_x0      = window_x0[p_context];
-    p_window_y0      = window_y0[p_context];
-    p_window_x1      = window_x1[p_context];
-    p_window_y1      = window_y1[p_context];
-    p_window_test[0] = (p_pixel[5:0] > p_window_x0) & ~p_back[0];
-    p_window_test[1] = (p_pixel[5:0] < p_window_x1) & ~p_back[1];
-    p_window_test[2] = (p_pixel[11:6] > p_window_y0) & ~p_back[2];
-    p_window_test[3] = (p_pixel[11:6] < p_window_y1) & ~p_back[3];
-    p_inside         = p_pixel[5:0] >= p_window_x0 && p_pixel[5:0] <= p_window_x1
-                    && p_pixel[11:6] >= p_window_y0 && p_pixel[11:6] <= p_window_y1;
-    p_test_valid     = {4{p_valid}} & p_window_test;
+    p_test_valid[0] = p_valid & (p_pixel[5:0] > window_x0);
+    p_test_valid[1] = p_valid & (p_pixel[5:0] < window_x1);
+    p_test_valid[2] = p_valid & (p_pixel[11:6] > window_y0);
+    p_test_valid[3] = p_valid & (p_pixel[11:6] < window_y1);
     tile_ahead_use   = '0;
     bitmap_ahead_use = '0;
     for (int test = 0; test < 4; test++) begin
@@ -671,103 +566,31 @@ module grow_lane #(
     end
   end
 
-  // Chain prefetch
-  // A pixel in stage b with one neighbour left to test fetches the words of
-  // the pixel two steps on in that direction, which that neighbour tests
-  // next. A region one pixel wide then finds its words cached when the
-  // neighbour reaches stage a.
-  always_comb begin
-    logic [5:0] prefetch_x0;
-    logic [5:0] prefetch_y0;
-    logic [5:0] prefetch_x1;
-    logic [5:0] prefetch_y1;
-    prefetch_x0    = window_x0[b_context];
-    prefetch_y0    = window_y0[b_context];
-    prefetch_x1    = window_x1[b_context];
-    prefetch_y1    = window_y1[b_context];
-    prefetch_valid = 1'b0;
-    prefetch_pixel = b_pixel;
-    case (b_test_valid)
-      4'b0001: begin
-        prefetch_valid       = b_pixel[5:0] - 6'd1 > prefetch_x0;
-        prefetch_pixel[5:0]  = b_pixel[5:0] - 6'd2;
-      end
-      4'b0010: begin
-        prefetch_valid       = b_pixel[5:0] + 6'd1 < prefetch_x1;
-        prefetch_pixel[5:0]  = b_pixel[5:0] + 6'd2;
-      end
-      4'b0100: begin
-        prefetch_valid       = b_pixel[11:6] - 6'd1 > prefetch_y0;
-        prefetch_pixel[11:6] = b_pixel[11:6] - 6'd2;
-      end
-      4'b1000: begin
-        prefetch_valid       = b_pixel[11:6] + 6'd1 < prefetch_y1;
-        prefetch_pixel[11:6] = b_pixel[11:6] + 6'd2;
-      end
-      default: begin
-        prefetch_valid = 1'b0;
-      end
-    endcase
-    prefetch_valid         = prefetch_valid & b_valid & ~b_self;
-    prefetch_tile_known    = 1'b0;
-    prefetch_bitmap_known  = 1'b0;
-    prefetch_visited_known = 1'b0;
-    for (int entry = 0; entry < TILE_ENTRIES; entry++) begin
-      if ((tile_valid[entry] || tile_wait[entry]) && tile_bank[entry] == prefetch_pixel[6]
-          && tile_addr[entry] == tile_word(prefetch_pixel)) begin
-        prefetch_tile_known = 1'b1;
-      end
-    end
-    for (int entry = 0; entry < BITMAP_ENTRIES; entry++) begin
-      if ((bitmap_valid[entry] || bitmap_wait[entry]) && bitmap_bank[entry] == prefetch_pixel[6]
-          && bitmap_addr[entry] == bitmap_word(prefetch_pixel)) begin
-        prefetch_bitmap_known = 1'b1;
-        if (bitmap_valid[entry] && bitmap_data[entry][prefetch_pixel[3:0]]) begin
-          prefetch_visited_known = 1'b1;
-        end
-      end
-    end
-  end
-
   // First missing word of each bank, one new request a bank and kind a cycle.
-  // Stage a comes before the look-ahead, and both before the prefetch.
+  // Stage a comes before the look-ahead.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       tile_miss_found[bank]   = 1'b0;
       tile_miss_addr[bank]    = 9'd0;
       bitmap_miss_found[bank] = 1'b0;
       bitmap_miss_addr[bank]  = 7'd0;
-      if (prefetch_valid && !prefetch_visited_known && !prefetch_tile_known && prefetch_pixel[6] == bank[0]) begin
-        tile_miss_found[bank] = 1'b1;
-        tile_miss_addr[bank]  = tile_word(prefetch_pixel);
-      end
-      if (prefetch_valid && !prefetch_bitmap_known && prefetch_pixel[6] == bank[0]) begin
-        bitmap_miss_found[bank] = 1'b1;
-        bitmap_miss_addr[bank]  = bitmap_word(prefetch_pixel);
-      end
-      tile_miss_stage[bank]   = 1'b0;
-      bitmap_miss_stage[bank] = 1'b0;
       for (int test = 3; test >= 0; test--) begin
         if (p_tile_need[test] && !p_tile_known[test] && p_test_pixel[test][6] == bank[0]) begin
           tile_miss_found[bank] = 1'b1;
-          tile_miss_stage[bank] = 1'b1;
           tile_miss_addr[bank]  = tile_word(p_test_pixel[test]);
         end
         if (p_test_valid[test] && !p_bitmap_known[test] && p_test_pixel[test][6] == bank[0]) begin
           bitmap_miss_found[bank] = 1'b1;
-          bitmap_miss_stage[bank] = 1'b1;
           bitmap_miss_addr[bank]  = bitmap_word(p_test_pixel[test]);
         end
       end
       for (int test = 3; test >= 0; test--) begin
         if (a_tile_need[test] && !a_tile_known[test] && a_test_pixel[test][6] == bank[0]) begin
           tile_miss_found[bank] = 1'b1;
-          tile_miss_stage[bank] = 1'b1;
           tile_miss_addr[bank]  = tile_word(a_test_pixel[test]);
         end
         if (a_test_valid[test] && !a_bitmap_known[test] && a_test_pixel[test][6] == bank[0]) begin
           bitmap_miss_found[bank] = 1'b1;
-          bitmap_miss_stage[bank] = 1'b1;
           bitmap_miss_addr[bank]  = bitmap_word(a_test_pixel[test]);
         end
       end
@@ -794,13 +617,8 @@ module grow_lane #(
       tile_victim[bank]         = '0;
       bitmap_victim_found[bank] = 1'b0;
       bitmap_victim[bank]       = '0;
-      for (int step = TILE_SIDE - 1; step >= 0; step--) begin
-        int side_entry;
-        side_entry = int'(tile_pointer[bank]) + step;
-        if (side_entry >= TILE_SIDE) begin
-          side_entry = side_entry - TILE_SIDE;
-        end
-        tile_entry = TILE_BITS'(bank * TILE_SIDE + side_entry);
+      for (int step = TILE_ENTRIES / 2 - 1; step >= 0; step--) begin
+        tile_entry = {bank[0], tile_pointer[bank] + (TILE_BITS - 1)'(step)};
         if (tile_free[tile_entry] && ((tile_spare & tile_half[bank]) == '0 || tile_spare[tile_entry])) begin
           tile_victim_found[bank] = 1'b1;
           tile_victim[bank]       = tile_entry;
@@ -830,35 +648,34 @@ module grow_lane #(
       if (bitmap_request_valid[bank] && !bitmap_request_grant[bank]) begin
         a_waits = 1'b1;
       end
-      if (tile_miss_stage[bank] && !tile_request_load[bank]) begin
+      if (tile_miss_found[bank] && !tile_request_load[bank]) begin
         a_waits = 1'b1;
       end
-      if (bitmap_miss_stage[bank] && !bitmap_request_load[bank]) begin
+      if (bitmap_miss_found[bank] && !bitmap_request_load[bank]) begin
         a_waits = 1'b1;
       end
     end
   end
 
-  // The window tests of stage a are made in stage p, a cycle ahead.
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid       <= 1'b0;
-      a_pixel       <= 12'd0;
-      a_self        <= 1'b0;
-      a_context     <= '0;
-      a_window_test <= 4'd0;
-      a_inside      <= 1'b0;
-      a_age         <= 4'd0;
-      a_contended   <= 1'b0;
+      a_valid     <= 1'b0;
+      a_pixel     <= 12'd0;
+      a_self      <= 1'b0;
+      a_age       <= 4'd0;
+      a_contended <= 1'b0;
+    end else if (start_valid) begin
+      a_valid     <= 1'b1;
+      a_pixel     <= start_pixel;
+      a_self      <= start_self;
+      a_age       <= 4'd1;
+      a_contended <= 1'b0;
     end else if (p_advance) begin
-      a_valid       <= 1'b1;
-      a_pixel       <= p_pixel;
-      a_self        <= p_self;
-      a_context     <= p_context;
-      a_window_test <= p_window_test;
-      a_inside      <= p_inside;
-      a_age         <= 4'd1;
-      a_contended   <= 1'b0;
+      a_valid     <= 1'b1;
+      a_pixel     <= p_pixel;
+      a_self      <= 1'b0;
+      a_age       <= 4'd1;
+      a_contended <= 1'b0;
     end else if (a_advance) begin
       a_valid <= 1'b0;
     end else if (a_valid) begin
@@ -869,27 +686,13 @@ module grow_lane #(
     end
   end
 
-  // A popped neighbour skips the test toward its group's base pixel, which
-  // is already claimed.
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
-      p_valid   <= 1'b0;
-      p_pixel   <= 12'd0;
-      p_self    <= 1'b0;
-      p_back    <= 4'd0;
-      p_context <= '0;
-    end else if (start_load) begin
-      p_valid   <= 1'b1;
-      p_pixel   <= start_held_pixel;
-      p_self    <= start_held_self;
-      p_back    <= 4'd0;
-      p_context <= start_held_context;
+      p_valid <= 1'b0;
+      p_pixel <= 12'd0;
     end else if (pop) begin
-      p_valid   <= 1'b1;
-      p_pixel   <= top_pixel;
-      p_self    <= 1'b0;
-      p_back    <= {top_pick[2], top_pick[3], top_pick[0], top_pick[1]};
-      p_context <= group_context[group_head];
+      p_valid <= 1'b1;
+      p_pixel <= top_pixel;
     end else if (p_advance) begin
       p_valid <= 1'b0;
     end
@@ -912,8 +715,7 @@ module grow_lane #(
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (tile_request_load[bank]) begin
-          tile_pointer[bank]       <= (int'(tile_victim[bank]) - bank * TILE_SIDE == TILE_SIDE - 1)
-                                    ? '0 : (TILE_BITS - 1)'(int'(tile_victim[bank]) - bank * TILE_SIDE + 1);
+          tile_pointer[bank]       <= tile_victim[bank][TILE_BITS-2:0] + 1'b1;
           tile_request_valid[bank] <= 1'b1;
           tile_request_addr[bank]  <= tile_miss_addr[bank];
           tile_request_entry[bank] <= tile_victim[bank];
@@ -1023,9 +825,6 @@ module grow_lane #(
   // Stage b: visited bits and band
   // ---------------------------------------------------------------------------
 
-  assign b_band_low  = band_low[b_context];
-  assign b_band_high = band_high[b_context];
-
   // A word that lands in this cycle is taken from the fill port. Claims
   // written in this cycle are not yet in the cached words, so they are applied
   // here and to every candidate held in stage d.
@@ -1055,7 +854,7 @@ module grow_lane #(
       b_visited[test]   = b_bitmap_word[test][b_test_pixel[test][3:0]]
                         | b_written[test][b_test_pixel[test][3:0]];
       b_candidate[test] = b_valid & b_test_valid[test] & ~b_visited[test]
-                        & (b_test_data[test][11:0] >= b_band_low) & (b_test_data[test][11:0] <= b_band_high);
+                        & (b_test_data[test][11:0] >= band_low) & (b_test_data[test][11:0] <= band_high);
     end
   end
 
@@ -1069,7 +868,6 @@ module grow_lane #(
       b_valid        <= 1'b0;
       b_pixel        <= 12'd0;
       b_self         <= 1'b0;
-      b_context      <= '0;
       b_age          <= 4'd0;
       b_contended    <= 1'b0;
       b_test_valid   <= 4'd0;
@@ -1079,7 +877,6 @@ module grow_lane #(
       b_valid        <= 1'b1;
       b_pixel        <= a_pixel;
       b_self         <= a_self;
-      b_context      <= a_context;
       b_age          <= a_age + 4'd1;
       b_contended    <= a_contended | a_waits;
       b_test_valid   <= a_test_valid & ~a_visited_known;
@@ -1122,7 +919,7 @@ module grow_lane #(
 
   // The staged pixels are counted a cycle ahead (stage_total), so the room
   // check that sets present does not add a population count to the loop.
-  assign moment_room     = ({1'b0, moment_used} + {2'd0, stage_total} + {2'd0, d0_total}) <= 5'd8;
+  assign moment_room     = ({1'b0, moment_used} + {1'b0, stage_total} + {1'b0, d0_total}) <= 4'd4;
   assign present         = d0_valid & (group_count != 4'(GROUPS)) & moment_room;
   assign candidate_valid = d0_valid ? d0_candidate : 4'd0;
   assign candidate_pixel = d0_test_pixel;
@@ -1134,7 +931,6 @@ module grow_lane #(
       d0_valid      <= 1'b0;
       d0_pixel      <= 12'd0;
       d0_self       <= 1'b0;
-      d0_context    <= '0;
       d0_age        <= 4'd0;
       d0_contended  <= 1'b0;
       d0_candidate  <= 4'd0;
@@ -1143,7 +939,6 @@ module grow_lane #(
       d1_valid      <= 1'b0;
       d1_pixel      <= 12'd0;
       d1_self       <= 1'b0;
-      d1_context    <= '0;
       d1_age        <= 4'd0;
       d1_candidate  <= 4'd0;
       d1_test_pixel <= '0;
@@ -1154,7 +949,6 @@ module grow_lane #(
           d0_valid      <= 1'b1;
           d0_pixel      <= d1_pixel;
           d0_self       <= d1_self;
-          d0_context    <= d1_context;
           d0_age        <= d1_age + 4'd1;
           d0_contended  <= 1'b1;
           d0_candidate  <= d1_candidate & ~d1_written;
@@ -1164,7 +958,6 @@ module grow_lane #(
           d0_valid      <= b_enter;
           d0_pixel      <= b_pixel;
           d0_self       <= b_self;
-          d0_context    <= b_context;
           d0_age        <= b_age + 4'd1;
           d0_contended  <= b_contended;
           d0_candidate  <= b_candidate;
@@ -1183,7 +976,6 @@ module grow_lane #(
           d1_valid      <= b_enter;
           d1_pixel      <= b_pixel;
           d1_self       <= b_self;
-          d1_context    <= b_context;
           d1_age        <= b_age + 4'd1;
           d1_candidate  <= b_candidate;
           d1_test_pixel <= b_test_pixel;
@@ -1204,55 +996,49 @@ module grow_lane #(
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid   <= 4'd0;
-      stage_total   <= 3'd0;
-      stage_pixel   <= '0;
-      stage_data    <= '0;
-      stage_context <= '0;
+      stage_valid <= 4'd0;
+      stage_total <= 3'd0;
+      stage_pixel <= '0;
+      stage_data  <= '0;
+      stage_slot  <= 6'd0;
     end else begin
-      stage_valid   <= present ? grant : 4'd0;
-      stage_total   <= grant_total;
-      stage_pixel   <= d0_test_pixel;
-      stage_data    <= d0_test_data;
-      stage_context <= d0_context;
+      stage_valid <= present ? grant : 4'd0;
+      stage_total <= grant_total;
+      stage_pixel <= d0_test_pixel;
+      stage_data  <= d0_test_data;
+      stage_slot  <= region_slot;
     end
   end
 
   always_comb begin
     for (int test = 0; test < 4; test++) begin
-      stage_dx[test] = {1'b0, stage_pixel[test][5:0]} - {1'b0, seed_x[stage_context]};
-      stage_dy[test] = {1'b0, stage_pixel[test][11:6]} - {1'b0, seed_y[stage_context]};
+      stage_dx[test] = {1'b0, stage_pixel[test][5:0]} - {1'b0, seed_x};
+      stage_dy[test] = {1'b0, stage_pixel[test][11:6]} - {1'b0, seed_y};
     end
   end
 
   assign accepted = stage_total;
 
-  moment_unit #(
-    .CONTEXTS     (CONTEXTS),
-    .CONTEXT_BITS (CONTEXT_BITS)
-  ) u_moment_unit (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (stage_valid),
-    .in_context     (stage_context),
-    .in_dx          (stage_dx),
-    .in_dy          (stage_dy),
-    .in_pixel       (stage_data),
-    .fifo_count     (moment_used),
-    .context_slots  (region_slot),
-    .context_busy   (lane_busy),
-    .context_queued (moment_queued),
-    .drain          (drain),
-    .flush_valid    (flush_valid),
-    .flush_slot     (flush_slot),
-    .flush_sums     (flush_sums),
-    .flush_count    (flush_count),
-    .flush_ack      (flush_ack),
-    .empty          (moment_empty)
+  moment_unit u_moment_unit (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (stage_valid),
+    .in_slot     (stage_slot),
+    .in_dx       (stage_dx),
+    .in_dy       (stage_dy),
+    .in_pixel    (stage_data),
+    .fifo_count  (moment_used),
+    .drain       (drain),
+    .flush_valid (flush_valid),
+    .flush_slot  (flush_slot),
+    .flush_sums  (flush_sums),
+    .flush_count (flush_count),
+    .flush_ack   (flush_ack),
+    .empty       (moment_empty)
   );
 
-  assign idle = ~start_held & ~p_valid & ~a_valid & ~b_valid & ~d0_valid & ~d1_valid & (group_count == 4'd0)
+  assign idle = ~p_valid & ~a_valid & ~b_valid & ~d0_valid & ~d1_valid & (group_count == 4'd0)
               & (stage_valid == 4'd0) & (tile_request_valid == 2'b00) & (bitmap_request_valid == 2'b00)
               & (tile_wait == '0) & (bitmap_wait == '0);
 
@@ -1277,14 +1063,8 @@ module grow_lane #(
           else $error("grow_lane: frontier write over live entry %0d", push_index);
       end
       if (start_valid) begin
-        assert (!start_held)
-          else $error("grow_lane: start while the start buffer is full");
-        assert (!start_context || !context_busy[start_target])
-          else $error("grow_lane: region loaded into busy context %0d", start_target);
-      end
-      if (inject_valid && inject_ready) begin
-        assert (context_busy[inject_target])
-          else $error("grow_lane: queue pixel injected into idle context %0d", inject_target);
+        assert (idle)
+          else $error("grow_lane: start while busy");
       end
       if (restart_seen) begin
         assert (bitmap_valid == '0 && bitmap_wait == '0 && tile_valid == '0 && tile_wait == '0)
