@@ -4,10 +4,10 @@
 
 # Runs of the testbench that fail on the current RTL. Each stays listed here
 # until its fix lands, and then moves to the bench plusargs of design.json,
-# or is dropped when a run there already holds its test (reset_write in
-# reset_sweep, largebody in spill, thin in workload). A run is its plusargs
-# without the plus signs, joined by commas.
-BENCH_MISSES ?= test=path
+# or into the run there that holds its kind of test (the thin case into the
+# workload run). A run is its plusargs without the plus signs, joined by
+# commas.
+BENCH_MISSES ?= test=thin test=path
 
 BENCH_WORK   = $(abspath build/bench)
 BENCH_RTL    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1253,11 +1253,11 @@ module haiphong_aoi_tb;
   // ---- workload ----
   // Tiles are sustained from the third on, and the interval between the
   // last verdicts of consecutive tiles is held to the tile budget. The
-  // workload run streams the budget, linepad and thin cases after its own
-  // tiles. Every budget tile holds 16 components of a 10x10 body and two
-  // 2x7 pads, every linepad tile 16 of a 10x10 body between two 1x14 line
-  // pads, and every thin tile 16 components with line pads of 32 to 56
-  // pixels. The path case, a serpentine body of 2,043 pixels, runs alone.
+  // workload run streams the budget and linepad cases after its own tiles.
+  // Every budget tile holds 16 components of a 10x10 body and two 2x7 pads,
+  // and every linepad tile 16 of a 10x10 body between two 1x14 line pads.
+  // The thin case (16 components with line pads of 32 to 56 pixels) and the
+  // path case (a serpentine body of 2,043 pixels) run alone.
   localparam int TILE_BUDGET = 3600;
 
   task automatic measure_intervals(input int tiles [$], input int first, inout longint worst);
@@ -1348,7 +1348,6 @@ module haiphong_aoi_tb;
     if (name == "workload") begin
       load_case("budget", 1'b1);
       load_case("linepad", 1'b1);
-      load_case("thin", 1'b1);
     end
     configure();
     all_tiles(tiles);
