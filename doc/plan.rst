@@ -259,10 +259,35 @@ four lanes in a sustained run with the verdict stream always ready. A
 worst-case tile has 16 components, 48 regions and 2,048 region pixels, which
 is half the tile. The testbench measures the figure ``tile_cycles`` as the
 largest interval between the last verdicts of consecutive tiles. Its
-workload run streams the budget tiles of section 2.2 after its own, so the
-figure covers both. The next
-tile streams in during the three phases and needs at most 1,024 cycles, so
-the input never sets the pace.
+workload run streams the budget and line-pad tiles of section 2.2 after its
+own, so the figure covers all three. The next tile streams in during the
+three phases and needs at most 1,024 cycles, so the input never sets the
+pace.
+
+The figure does not hold for every tile of that class. A lane grows one
+region at a time, and a region one pixel wide gives its lane one pop per
+grow loop, so the grow phase follows the longest walks that the lanes are
+given rather than the pixel count. The longest one-pixel-wide region of the
+three cases above is a line pad of 14 pixels. The testbench's thin and path
+runs, which are listed as misses, measure the tiles of the following table
+in sustained runs. Each thin tile holds 16 components in columns four
+pixels apart, each a body of two columns between two line pads of L
+pixels, with 2,048 region pixels. The path tile holds one body that is a
+serpentine path of 2,043 pixels.
+
+==========================  ============  =============
+Tiles                       Grow cycles   Tile interval
+==========================  ============  =============
+thin, L = 32                2,546, 2,570  4,279
+thin, L = 48                3,190, 3,216  5,205
+thin, L = 56                3,495         5,612
+path, 2,043 pixels          12,777        14,186
+==========================  ============  =============
+
+The path takes 6.25 cycles a pixel, because each of its pixels is found
+only from the one before it, one grow loop later. No lane count or lane
+schedule brings such a tile within 3,600 cycles, since 2,043 loops of even
+2 cycles take 4,086.
 
 The budget at ``LANES`` = 4 is divided as follows.
 
