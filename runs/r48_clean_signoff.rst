@@ -385,8 +385,11 @@ latest, reduced):
 7. Diagnosis and next steps
 ===========================
 
-- Frozen database: every sign-off check passes from a clean clone
-  (R48). Its own clock report fails at the slow corner, as R45's.
+- Frozen database: R48 is a sign-off of R45's database, not a rebuild.
+  The clone's build folder held R45's results, so the flow did not run,
+  and lock and rebuilt did not apply. Its sign-off gave SIGNOFF PASS, but
+  its own clock report fails at the slow corner, as R45's, so the
+  database is not signed off.
 - ECO: R48's ECO database misses setup under the release by 0.492 ns,
   worse than its second round's result (-0.247 ns on the ECO's timing of
   its extraction), because its third round lost 0.245 ns. Main's script
