@@ -7,15 +7,18 @@
     python3 scripts/check_reset_macro.py [--work DIR]
     python3 scripts/check_reset_macro.py --self-test [--work DIR]
 
-Yosys reads the RTL of design.json (read_slang, proc, flatten). A bit is
-tainted when rst_n reaches it through combinational logic, or through the
-asynchronous reset or load of a flop. The check fails when a tainted bit
-drives A_MEN, A_WEN, A_ADDR, A_DIN or A_BM of the descriptor macro, because
-rst_n can then move those pins between clk edges while the macro samples
-them. A flop whose reset is synchronous stops the taint.
+Yosys reads the RTL of design.json (read_slang, proc, flatten) in
+functional mode, with test_mode tied to 0. A bit is tainted when rst_n
+reaches it through combinational logic, or through the asynchronous reset or
+load of a flop. The check fails when a tainted bit drives A_MEN, A_WEN,
+A_ADDR, A_DIN or A_BM of the descriptor macro, because rst_n can then move
+those pins between clk edges while the macro samples them. A flop without
+an asynchronous reset stops the taint, so a flop that rst_n clears only at a
+clk edge is clean, and so is one cleared by a reset that two clk flops sample
+from rst_n.
 
-The self-test runs the check on three small designs and fails unless the
-two with the hazard fail and the one without it passes."""
+The self-test runs the check on five small designs and fails unless the
+three with the hazard fail and the two without it pass."""
 
 import argparse
 import collections
@@ -30,6 +33,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 MACRO = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 PINS = ("A_MEN", "A_WEN", "A_ADDR", "A_DIN", "A_BM")
 RESET = "rst_n"
+TEST_MODE = "test_mode"
 SHOWN_SOURCES = 6
 
 # ----------------------------------------------------------------------------
@@ -87,6 +91,18 @@ def read_netlist(top, sources, work):
         f"hierarchy -top {top}",
         "proc",
         "flatten",
+    ]
+    # The macro wrappers hold every enable off in test mode, and the reset
+    # synchronizers then pass rst_n straight through for scan, so the check
+    # judges functional mode alone.
+    script += [
+        f"select -assert-count 1 {top}/i:{TEST_MODE}",
+        f"delete -input {top}/{TEST_MODE}",
+        f"cd {top}",
+        f"connect -set {TEST_MODE} 1'b0",
+        "cd ..",
+        "opt_clean",
+        "opt_expr",
         "opt_clean",
         f"write_json {netlist}",
     ]
@@ -289,8 +305,8 @@ endmodule
 
 // request and address registers cleared by the domain's asynchronous reset
 module self_test_async (
-  input  logic clk, input logic rst_n, input logic request, input logic [7:0] address,
-  input  logic [31:0] data, output logic [31:0] rdata);
+  input  logic clk, input logic rst_n, input logic test_mode, input logic request,
+  input  logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
   logic       reset_n;
   logic       request_q;
   logic [7:0] address_q;
@@ -303,8 +319,8 @@ endmodule
 
 // enable gated by rst_n itself
 module self_test_gate (
-  input  logic clk, input logic rst_n, input logic request, input logic [7:0] address,
-  input  logic [31:0] data, output logic [31:0] rdata);
+  input  logic clk, input logic rst_n, input logic test_mode, input logic request,
+  input  logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
   logic       request_q;
   logic [7:0] address_q;
   always_ff @(posedge clk) {request_q, address_q} <= {request, address};
@@ -313,8 +329,8 @@ endmodule
 
 // the same registers cleared at a clk edge by the synchronized reset
 module self_test_clean (
-  input  logic clk, input logic rst_n, input logic request, input logic [7:0] address,
-  input  logic [31:0] data, output logic [31:0] rdata);
+  input  logic clk, input logic rst_n, input logic test_mode, input logic request,
+  input  logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
   logic       reset_n;
   logic       request_q;
   logic [7:0] address_q;
@@ -322,6 +338,47 @@ module self_test_clean (
   always_ff @(posedge clk)
     if (!reset_n) {request_q, address_q} <= '0;
     else          {request_q, address_q} <= {request, address};
+  self_test_macro u_macro (.clk, .enable(request_q), .address(address_q), .data, .rdata);
+endmodule
+
+// registers cleared asynchronously by a sampled reset that is released with
+// the domain's reset through an OR, so a second fall soon after a release
+// passes straight through
+module self_test_release (
+  input  logic clk, input logic rst_n, input logic test_mode, input logic request,
+  input  logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
+  logic       reset_n;
+  logic       meta;
+  logic       held;
+  logic       sampled_n;
+  logic       request_q;
+  logic [7:0] address_q;
+  self_test_port u_port (.clk, .rst_n, .request, .address, .data, .rdata(), .domain_reset_n(reset_n));
+  always_ff @(posedge clk) {meta, held} <= {reset_n, meta};
+  assign sampled_n = test_mode ? reset_n : (held | reset_n);
+  always_ff @(posedge clk or negedge sampled_n)
+    if (!sampled_n) {request_q, address_q} <= '0;
+    else            {request_q, address_q} <= {request, address};
+  self_test_macro u_macro (.clk, .enable(request_q), .address(address_q), .data, .rdata);
+endmodule
+
+// the same registers on a reset that two flops sample in both directions,
+// with the scan bypass of test mode
+module self_test_sampled (
+  input  logic clk, input logic rst_n, input logic test_mode, input logic request,
+  input  logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
+  logic       reset_n;
+  logic       meta;
+  logic       held;
+  logic       sampled_n;
+  logic       request_q;
+  logic [7:0] address_q;
+  self_test_port u_port (.clk, .rst_n, .request, .address, .data, .rdata(), .domain_reset_n(reset_n));
+  always_ff @(posedge clk) {meta, held} <= {reset_n, meta};
+  assign sampled_n = test_mode ? reset_n : held;
+  always_ff @(posedge clk or negedge sampled_n)
+    if (!sampled_n) {request_q, address_q} <= '0;
+    else            {request_q, address_q} <= {request, address};
   self_test_macro u_macro (.clk, .enable(request_q), .address(address_q), .data, .rdata);
 endmodule
 """
@@ -332,7 +389,9 @@ def self_test(work):
     source = work / "self_test.sv"
     source.write_text(SELF_TEST_SOURCE)
     wrong = []
-    for top, hazard in (("self_test_async", True), ("self_test_gate", True), ("self_test_clean", False)):
+    designs = (("self_test_async", True), ("self_test_gate", True), ("self_test_release", True),
+               ("self_test_clean", False), ("self_test_sampled", False))
+    for top, hazard in designs:
         _, failures = check(top, [source], work)
         print(f"{top}: {'fails' if failures else 'passes'}")
         for line in failures:
@@ -342,7 +401,7 @@ def self_test(work):
     if wrong:
         print(f"FAIL: self-test designs judged wrongly: {', '.join(wrong)}")
         return 1
-    print("PASS: both hazards failed and the clean design passed")
+    print("PASS: the three hazards failed and the two clean designs passed")
     return 0
 
 
