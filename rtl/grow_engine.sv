@@ -7,6 +7,7 @@ module grow_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_sync_n,
   input  logic         scan_en,
   input  logic         test_mode,
 
@@ -235,6 +236,7 @@ module grow_engine #(
   region_dispatch u_region_dispatch (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .rst_sync_n             (rst_sync_n),
     .start                  (start),
     .comp_count             (comp_count),
     .dt_req                 (dispatch_dt_req),
@@ -748,6 +750,7 @@ module grow_engine #(
   region_rescan u_region_rescan (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_sync_n  (rst_sync_n),
     .drop_valid  (queue_dropped),
     .drop_slot   (lane_slot[spill_lane]),
     .quiet       (grow_active & all_quiet),
@@ -776,9 +779,10 @@ module grow_engine #(
   assign bitmap_rf_row2 = rescan_bitmap_en ? rescan_bitmap_row2 : rf_bm_row2;
   assign bitmap_rf_col  = rescan_bitmap_en ? rescan_bitmap_col : rf_bm_col;
 
-  // The rescan asks only while every lane is idle
+  // The rescan asks only while every lane is idle. The table requests follow
+  // rst_n two clk edges late, so the check waits for both resets.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & rst_sync_n) begin
       if (rescan_bitmap_en || rescan_dt_req || rescan_push) begin
         assert ((&lane_idle) && !spill_found && !dispatch_dt_req && !rf_bm_en && bitmap_read_valid == 2'b00
                 && write_a_valid == 2'b00 && write_b_valid == 2'b00)

@@ -166,10 +166,11 @@ module haiphong_aoi #(
     .rst_n_out (core_rst_n)
   );
 
-  // The registers, the descriptor table and the tile sequencer take rst_n
-  // two clk edges late on assertion, so that their part of the descriptor
-  // macro's inputs changes only after a clk edge. The release is the same
-  // edge as core_rst_n's.
+  // The flops that drive the descriptor macro's inputs take core_rst_n
+  // sampled by two clk flops, so rst_n moves those inputs only after a clk
+  // edge. They are the registers, the descriptor table, the tile sequencer
+  // and the table requests of the grow and refine engines, and they enter
+  // and leave reset two clk edges after the rest of the domain.
   reset_sync #(
     .SYNC_ASSERT (1'b1)
   ) u_core_sync_reset (
@@ -373,6 +374,7 @@ module haiphong_aoi #(
   ) u_grow_engine (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_sync_n      (core_sync_rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .start           (grow_start),
@@ -411,6 +413,7 @@ module haiphong_aoi #(
   refine_engine u_refine_engine (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_sync_n      (core_sync_rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .tile_start      (tile_start),

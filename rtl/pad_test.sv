@@ -5,6 +5,7 @@
 module pad_test (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   input  logic        start,
   input  logic [4:0]  comp_count,
@@ -134,13 +135,71 @@ module pad_test (
   // Sequencer
   // ==========================================================================
 
+  // State, component and descriptor count drive the descriptor macro's
+  // inputs, so rst_n reaches them only through the sampled reset
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      state       <= IDLE;
+      comp        <= '0;
+      desc_issued <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            comp <= '0;
+            if (comp_count == 5'd0) begin
+              state <= IDLE;
+            end else begin
+              state <= FETCH;
+            end
+          end
+        end
+        FETCH: begin
+          if (desc_req & desc_gnt) begin
+            desc_issued <= desc_issued + 2'd1;
+          end
+          if ((desc_received == 2'd3) & (hi_received == 4'd8)) begin
+            state <= COMPUTE;
+          end
+        end
+        COMPUTE: begin
+          state <= PRODUCT;
+        end
+        PRODUCT: begin
+          if (step == 4'd13) begin
+            state <= TOTAL;
+          end
+        end
+        TOTAL: begin
+          if (step == 4'd15) begin
+            state <= JUDGE;
+          end
+        end
+        JUDGE: begin
+          state <= SEND;
+        end
+        SEND: begin
+          if (v_ready) begin
+            desc_issued <= '0;
+            comp        <= comp + 4'd1;
+            if (v_last) begin
+              state <= IDLE;
+            end else begin
+              state <= FETCH;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
       step          <= '0;
-      comp          <= '0;
       count         <= '0;
-      desc_issued   <= '0;
       desc_received <= '0;
       hi_issued     <= '0;
       hi_received   <= '0;
@@ -158,19 +217,13 @@ module pad_test (
       case (state)
         IDLE: begin
           if (start) begin
-            comp  <= '0;
             count <= comp_count;
             if (comp_count == 5'd0) begin
               done <= 1'b1;
-            end else begin
-              state <= FETCH;
             end
           end
         end
         FETCH: begin
-          if (desc_req & desc_gnt) begin
-            desc_issued <= desc_issued + 2'd1;
-          end
           if (desc_rvalid) begin
             desc_received <= desc_received + 2'd1;
           end
@@ -180,28 +233,15 @@ module pad_test (
           if (hi_pending[1]) begin
             hi_received <= hi_received + 4'd1;
           end
-          if ((desc_received == 2'd3) & (hi_received == 4'd8)) begin
-            state <= COMPUTE;
-          end
         end
         COMPUTE: begin
-          state <= PRODUCT;
-          step  <= '0;
+          step <= '0;
         end
-        PRODUCT: begin
-          step <= step + 4'd1;
-          if (step == 4'd13) begin
-            state <= TOTAL;
-          end
-        end
+        PRODUCT,
         TOTAL: begin
           step <= step + 4'd1;
-          if (step == 4'd15) begin
-            state <= JUDGE;
-          end
         end
         JUDGE: begin
-          state   <= SEND;
           v_valid <= 1'b1;
           v_last  <= ({1'b0, comp} + 5'd1) == count;
         end
@@ -209,21 +249,13 @@ module pad_test (
           if (v_ready) begin
             v_valid       <= 1'b0;
             v_last        <= 1'b0;
-            desc_issued   <= '0;
             desc_received <= '0;
             hi_issued     <= '0;
             hi_received   <= '0;
-            comp          <= comp + 4'd1;
             if (v_last) begin
-              state <= IDLE;
-              done  <= 1'b1;
-            end else begin
-              state <= FETCH;
+              done <= 1'b1;
             end
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end

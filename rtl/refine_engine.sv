@@ -5,6 +5,7 @@
 module refine_engine (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_sync_n,
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic         tile_start,
@@ -173,6 +174,7 @@ module refine_engine (
   refine_scanner u_refine_scanner (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_sync_n       (rst_sync_n),
     .start            (phase_start),
     .comp_count       (count),
     .resid_t1         (resid_t1),
@@ -249,6 +251,7 @@ module refine_engine (
   pad_test u_pad_test (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_sync_n  (rst_sync_n),
     .start       (phase_start),
     .comp_count  (count),
     .planes_done (planes_done),

@@ -5,6 +5,7 @@
 module refine_scanner (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_sync_n,
 
   input  logic         start,
   input  logic [4:0]   comp_count,
@@ -482,19 +483,56 @@ module refine_scanner (
   assign hi_req           = fetch_busy & (fetch_hi_issued != 3'd4);
   assign hi_addr          = {fetch_comp, fetch_kind, fetch_hi_issued + 3'd1};
 
+  // The request, its region and its word count drive the descriptor macro's
+  // inputs, so rst_n reaches them only through the sampled reset
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      fetch_busy        <= 1'b0;
+      fetch_pass3       <= 1'b0;
+      second_comp       <= '0;
+      second_kind       <= '0;
+      third_comp        <= '0;
+      third_kind        <= '0;
+      fetch_desc_issued <= '0;
+    end else if (start) begin
+      fetch_busy  <= 1'b0;
+      fetch_pass3 <= 1'b0;
+      second_comp <= '0;
+      second_kind <= '0;
+      third_comp  <= '0;
+      third_kind  <= '0;
+    end else begin
+      if (fetch_more & ~fetch_busy & ~fetch_full & fetch_plane_ready) begin
+        fetch_busy        <= 1'b1;
+        fetch_desc_issued <= '0;
+      end
+      if (fetch_busy) begin
+        if (fetch_desc_req & desc_gnt) begin
+          fetch_desc_issued <= fetch_desc_issued + 2'd1;
+        end
+        if ((fetch_desc_received == 2'd2) & (fetch_hi_received == 3'd4)) begin
+          fetch_busy <= 1'b0;
+        end
+      end
+      if (setup_move) begin
+        if (fetch_pass3) begin
+          third_comp <= advance_comp;
+          third_kind <= advance_kind;
+        end else begin
+          second_comp <= advance_comp;
+          second_kind <= advance_kind;
+        end
+        fetch_pass3 <= (next_second == region_total) | (next_second - next_third >= PASS_LEAD);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_busy          <= 1'b0;
       fetch_full          <= 1'b0;
       fetch_more          <= 1'b0;
-      fetch_pass3         <= 1'b0;
-      second_comp         <= '0;
-      second_kind         <= '0;
       second_index        <= '0;
-      third_comp          <= '0;
-      third_kind          <= '0;
       third_index         <= '0;
-      fetch_desc_issued   <= '0;
       fetch_desc_received <= '0;
       fetch_hi_issued     <= '0;
       fetch_hi_received   <= '0;
@@ -506,28 +544,17 @@ module refine_scanner (
       fetch_hi_word[0] <= fetch_hi_issued;
       fetch_hi_word[1] <= fetch_hi_word[0];
       if (start) begin
-        fetch_busy  <= 1'b0;
-        fetch_full  <= 1'b0;
-        fetch_more  <= comp_count != 5'd0;
-        fetch_pass3  <= 1'b0;
-        second_comp  <= '0;
-        second_kind  <= '0;
+        fetch_full   <= 1'b0;
+        fetch_more   <= comp_count != 5'd0;
         second_index <= '0;
-        third_comp   <= '0;
-        third_kind   <= '0;
         third_index  <= '0;
       end else begin
         if (fetch_more & ~fetch_busy & ~fetch_full & fetch_plane_ready) begin
-          fetch_busy          <= 1'b1;
-          fetch_desc_issued   <= '0;
           fetch_desc_received <= '0;
           fetch_hi_issued     <= '0;
           fetch_hi_received   <= '0;
         end
         if (fetch_busy) begin
-          if (fetch_desc_req & desc_gnt) begin
-            fetch_desc_issued <= fetch_desc_issued + 2'd1;
-          end
           if (fetch_desc_valid) begin
             fetch_desc_received <= fetch_desc_received + 2'd1;
           end
@@ -538,23 +565,17 @@ module refine_scanner (
             fetch_hi_received <= fetch_hi_received + 3'd1;
           end
           if ((fetch_desc_received == 2'd2) & (fetch_hi_received == 3'd4)) begin
-            fetch_busy <= 1'b0;
             fetch_full <= 1'b1;
           end
         end
         if (setup_move) begin
           fetch_full <= 1'b0;
           if (fetch_pass3) begin
-            third_comp  <= advance_comp;
-            third_kind  <= advance_kind;
             third_index <= advance_index;
           end else begin
-            second_comp  <= advance_comp;
-            second_kind  <= advance_kind;
             second_index <= advance_index;
           end
-          fetch_more  <= next_third != region_total;
-          fetch_pass3 <= (next_second == region_total) | (next_second - next_third >= PASS_LEAD);
+          fetch_more <= next_third != region_total;
         end
       end
     end
@@ -678,12 +699,55 @@ module refine_scanner (
     end
   end
 
+  // State and region of the probe drive the descriptor macro's inputs, so
+  // rst_n reaches them only through the sampled reset
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      probe_state <= PROBE_IDLE;
+      probe_comp  <= '0;
+      probe_kind  <= '0;
+    end else if (start) begin
+      probe_state <= (comp_count != 5'd0) ? PROBE_ASK : PROBE_IDLE;
+      probe_comp  <= '0;
+      probe_kind  <= '0;
+    end else begin
+      case (probe_state)
+        PROBE_ASK: begin
+          if (probe_desc_req & desc_gnt) begin
+            probe_state <= PROBE_WAIT;
+          end
+        end
+        PROBE_WAIT: begin
+          if (desc_rvalid & probe_desc_owner[1]) begin
+            probe_state <= (desc_rdata[5:2] == desc_rdata[17:14]) ? PROBE_WRITE : PROBE_READ;
+          end
+        end
+        PROBE_READ: begin
+          if (probe_grant & probe_step_last) begin
+            probe_state <= PROBE_DRAIN;
+          end
+        end
+        PROBE_DRAIN: begin
+          if (probe_tag_valid[2] & probe_tag_last[2]) begin
+            probe_state <= PROBE_WRITE;
+          end
+        end
+        PROBE_WRITE: begin
+          if (probe_write) begin
+            probe_kind  <= (probe_kind == 2'd2) ? 2'd0 : probe_kind + 2'd1;
+            probe_comp  <= (probe_kind == 2'd2) ? probe_comp + 4'd1 : probe_comp;
+            probe_state <= (probe_index + 6'd1 == region_total) ? PROBE_IDLE : PROBE_ASK;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      probe_state      <= PROBE_IDLE;
       probe_index      <= '0;
-      probe_comp       <= '0;
-      probe_kind       <= '0;
       probe_desc_owner <= '0;
       for (int i = 0; i < 3; i++) begin
         probe_tag_valid[i] <= 1'b0;
@@ -699,43 +763,9 @@ module refine_scanner (
       end
 
       if (start) begin
-        probe_state <= (comp_count != 5'd0) ? PROBE_ASK : PROBE_IDLE;
         probe_index <= '0;
-        probe_comp  <= '0;
-        probe_kind  <= '0;
-      end else begin
-        case (probe_state)
-          PROBE_ASK: begin
-            if (probe_desc_req & desc_gnt) begin
-              probe_state <= PROBE_WAIT;
-            end
-          end
-          PROBE_WAIT: begin
-            if (desc_rvalid & probe_desc_owner[1]) begin
-              probe_state <= (desc_rdata[5:2] == desc_rdata[17:14]) ? PROBE_WRITE : PROBE_READ;
-            end
-          end
-          PROBE_READ: begin
-            if (probe_grant & probe_step_last) begin
-              probe_state <= PROBE_DRAIN;
-            end
-          end
-          PROBE_DRAIN: begin
-            if (probe_tag_valid[2] & probe_tag_last[2]) begin
-              probe_state <= PROBE_WRITE;
-            end
-          end
-          PROBE_WRITE: begin
-            if (probe_write) begin
-              probe_index <= probe_index + 6'd1;
-              probe_kind  <= (probe_kind == 2'd2) ? 2'd0 : probe_kind + 2'd1;
-              probe_comp  <= (probe_kind == 2'd2) ? probe_comp + 4'd1 : probe_comp;
-              probe_state <= (probe_index + 6'd1 == region_total) ? PROBE_IDLE : PROBE_ASK;
-            end
-          end
-          default: begin
-          end
-        endcase
+      end else if (probe_write) begin
+        probe_index <= probe_index + 6'd1;
       end
     end
   end

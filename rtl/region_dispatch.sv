@@ -5,6 +5,7 @@
 module region_dispatch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        start,
   input  logic [4:0]  comp_count,
 
@@ -87,12 +88,37 @@ module region_dispatch (
   // Fetch sequencer
   // ---------------------------------------------------------------------------
 
+  // The request, its slot and its word count drive the descriptor macro's
+  // inputs, so rst_n reaches them only through the sampled reset
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      fetch_busy  <= 1'b0;
+      fetch_slot  <= 6'd0;
+      issue_count <= 2'd0;
+    end else if (start) begin
+      fetch_busy  <= 1'b0;
+      issue_count <= 2'd0;
+    end else if (start_refill) begin
+      fetch_busy  <= 1'b1;
+      fetch_slot  <= context_request_slot;
+      issue_count <= 2'd0;
+    end else if (start_offer) begin
+      fetch_busy  <= 1'b1;
+      fetch_slot  <= {next_component, next_kind};
+      issue_count <= 2'd0;
+    end else begin
+      if (dt_req && dt_gnt) begin
+        issue_count <= issue_count + 2'd1;
+      end
+      if (fetch_done) begin
+        fetch_busy <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_busy      <= 1'b0;
       fetch_refill    <= 1'b0;
-      fetch_slot      <= 6'd0;
-      issue_count     <= 2'd0;
       receive_count   <= 2'd0;
       fetch_seed      <= 12'd0;
       fetch_window    <= 24'd0;
@@ -100,24 +126,16 @@ module region_dispatch (
       next_kind       <= 2'd0;
       component_total <= 5'd0;
     end else if (start) begin
-      fetch_busy      <= 1'b0;
-      issue_count     <= 2'd0;
       receive_count   <= 2'd0;
       next_component  <= 4'd0;
       next_kind       <= 2'd0;
       component_total <= comp_count;
     end else begin
       if (start_refill) begin
-        fetch_busy    <= 1'b1;
         fetch_refill  <= 1'b1;
-        fetch_slot    <= context_request_slot;
-        issue_count   <= 2'd0;
         receive_count <= 2'd0;
       end else if (start_offer) begin
-        fetch_busy    <= 1'b1;
         fetch_refill  <= 1'b0;
-        fetch_slot    <= {next_component, next_kind};
-        issue_count   <= 2'd0;
         receive_count <= 2'd0;
         if (next_kind == 2'd2) begin
           next_kind      <= 2'd0;
@@ -129,9 +147,6 @@ module region_dispatch (
           next_kind <= next_kind + 2'd1;
         end
       end else begin
-        if (dt_req && dt_gnt) begin
-          issue_count <= issue_count + 2'd1;
-        end
         if (fetch_busy && dt_rvalid) begin
           receive_count <= receive_count + 2'd1;
           case (receive_count)
@@ -150,9 +165,6 @@ module region_dispatch (
             end
             2'd1: begin
               fetch_window <= dt_rdata[23:0];
-            end
-            default: begin
-              fetch_busy <= 1'b0;
             end
           endcase
         end

@@ -5,6 +5,7 @@
 module region_rescan (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   input  logic        drop_valid,
   input  logic [5:0]  drop_slot,
@@ -254,13 +255,25 @@ module region_rescan (
     endcase
   end
 
+  // State and slot drive the descriptor macro's inputs, so rst_n reaches
+  // them only through the sampled reset
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      state <= IDLE;
+      slot  <= 6'd0;
+    end else begin
+      state <= state_next;
+      if (state == IDLE) begin
+        slot <= marked_first;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
       marked      <= 64'd0;
       read_enable <= 1'b0;
     end else begin
-      state       <= state_next;
       marked      <= marked_next;
       read_enable <= state_next == READ;
     end
@@ -269,7 +282,6 @@ module region_rescan (
   // The scan moves on when a word has nothing left to push
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot      <= 6'd0;
       window_x0 <= 6'd0;
       window_y0 <= 6'd0;
       window_x1 <= 6'd0;
@@ -279,9 +291,6 @@ module region_rescan (
       word      <= 2'd0;
       remaining <= 32'd0;
     end else begin
-      if (state == IDLE) begin
-        slot <= marked_first;
-      end
       if (state == WINDOW && dt_rvalid) begin
         window_x0 <= dt_window[5:0];
         window_y0 <= dt_window[11:6];
@@ -335,7 +344,7 @@ module region_rescan (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & rst_sync_n) begin
       if (state == IDLE && marked_found && quiet) begin
         assert (marked_first[1:0] != 2'd3)
           else $error("region_rescan: slot %0d of kind 3 marked", marked_first);

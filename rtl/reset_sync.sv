@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// reset_sync.sv    Reset synchronizer, asynchronous or synchronous assert
+// reset_sync.sv    Reset synchronizer, asynchronous or sampled assertion
 // ----------------------------------------------------------------------------
 
 module reset_sync #(
@@ -14,19 +14,14 @@ module reset_sync #(
   logic meta;
   logic stable;
 
-  // With SYNC_ASSERT the input is sampled by two flops on assertion, so every
-  // flop that this reset clears changes only after a clock edge. The input
-  // must then be a reset that this domain already releases synchronously,
-  // and the release follows it at once.
+  // With SYNC_ASSERT both edges of the input are sampled by two flops, so the
+  // output changes only after a clock edge, also when the input falls again
+  // soon after a release. The release comes two edges after the input's.
   if (SYNC_ASSERT) begin : g_sync_assert
-    logic held;
-
     always_ff @(posedge clk) begin
-      meta <= rst_n_in;
-      held <= meta;
+      meta   <= rst_n_in;
+      stable <= meta;
     end
-
-    assign stable = held | rst_n_in;
   end else begin : g_async_assert
     always_ff @(posedge clk or negedge rst_n_in) begin
       if (!rst_n_in) begin
