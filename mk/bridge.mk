@@ -6,10 +6,12 @@
 # instance. Equal two-stage synchronizers keep the in-reset levels and the
 # toggles in step, which hides the races between a level and its toggle.
 #
-# BRIDGE_MAX_SKEW=2 also runs a level two edges behind its toggle, which two
-# synchronizers cleared by the same reset cannot produce. The bridge gives
-# OKAY for writes never done (scenario 0) and does writes twice (scenario 1)
-# in 18 of those 243 runs.
+# BRIDGE_MAX_SKEW=2 also runs a level two edges behind its toggle. Two-flop
+# synchronizers whose inputs change less than a period apart differ by one
+# edge at most, so the block cannot produce that skew while its reset network
+# meets the assumption of specification section 6.2. The bridge gives OKAY
+# for writes never done (scenario 0) and does writes twice (scenario 1) in 18
+# of those 243 runs.
 BRIDGE_WORK      = build/bridge
 BRIDGE_JOBS     ?= 2
 BRIDGE_MAX_SKEW ?= 1
@@ -72,11 +74,13 @@ define bridge_expect_race
 	fi
 endef
 
-# Three bridges that must fail: the one before the reset-race fix, and the
-# current one with the third flop of the acknowledge or of the request
-# bypassed. The first passes scenario 0 because its acknowledge already had
-# the third flop, so the second shows that scenario 0 catches a toggle ahead
-# of its level.
+# Three bridges that must fail: the one before the reset-race fix, the
+# current one whose hclk half matches the acknowledge against the request
+# toggle instead of expected_toggle, and the current one with the third flop
+# of the request bypassed. A core reset clears the request toggle at once, so
+# the second ends a waiting write OKAY on the old acknowledge without the
+# write being done. The first passes scenario 0, so the second shows that
+# scenario 0 catches an OKAY that a core reset makes up.
 bridge-race-test:
 	@if ! git cat-file -e $(BRIDGE_UNFIXED):rtl/ahb_bridge.sv 2> /dev/null; then \
 	    echo "bridge-race-test FAIL: commit $(BRIDGE_UNFIXED) is not in the git history here (no .git or a shallow clone), so the bridge before the fix cannot be extracted"; \
@@ -84,18 +88,18 @@ bridge-race-test:
 	fi
 	mkdir -p $(BRIDGE_WORK)
 	git show $(BRIDGE_UNFIXED):rtl/ahb_bridge.sv > $(BRIDGE_WORK)/bridge_$(BRIDGE_UNFIXED).sv
-	sed 's/acknowledge_seen == request_toggle/acknowledge_sync == request_toggle/' \
-	    rtl/ahb_bridge.sv > $(BRIDGE_WORK)/bridge_acknowledge_two_flops.sv
+	sed 's/(acknowledge_sync == expected_toggle)/(acknowledge_sync == request_toggle)/' \
+	    rtl/ahb_bridge.sv > $(BRIDGE_WORK)/bridge_acknowledge_request_toggle.sv
 	sed 's/(request_seen != request_taken)/(request_sync != request_taken)/; s/request_taken <= request_seen;/request_taken <= request_sync;/' \
 	    rtl/ahb_bridge.sv > $(BRIDGE_WORK)/bridge_request_two_flops.sv
-	@for edit in acknowledge_two_flops:1 request_two_flops:2; do \
+	@for edit in acknowledge_request_toggle:1 request_two_flops:2; do \
 	    if [ "$$(diff rtl/ahb_bridge.sv $(BRIDGE_WORK)/bridge_$${edit%:*}.sv | grep -c '^>')" != "$${edit#*:}" ]; then \
 	        echo "bridge-race-test FAIL: the edit for bridge_$${edit%:*} no longer applies to rtl/ahb_bridge.sv"; \
 	        exit 1; \
 	    fi; \
 	done
 	$(call bridge_expect_race,bridge_$(BRIDGE_UNFIXED),1 2)
-	$(call bridge_expect_race,bridge_acknowledge_two_flops,0)
+	$(call bridge_expect_race,bridge_acknowledge_request_toggle,0)
 	$(call bridge_expect_race,bridge_request_two_flops,1)
 	@echo "bridge-race-test PASS: the runs catch every bridge with a reset race"
 

@@ -53,9 +53,9 @@ done
 
 # Stage counts in the order level to hclk, acknowledge to hclk, level to clk,
 # request to clk. Each count runs from one short to one long of nominal.
-# A core reset clears the level and the acknowledge at the same instant, and a
-# host reset clears the level and the request, so one of a pair can resolve
-# at most one edge ahead of the other. Pairs whose counts differ by more than
+# A core reset clears the level at once and the acknowledge can still flip
+# one clk period later, and a host reset clears the level and the request
+# together, so one of a pair can resolve at most one edge ahead of the other. Pairs whose counts differ by more than
 # MAX_SKEW are left out.
 for scenario in $scenarios; do
     for level_h in $stage_counts; do
