@@ -57,7 +57,7 @@ results.
    * - R6
      - Only the toggles crossed. A write during a core reset hung ``ahb_readyout`` and ran after the release, a lone reset replayed or invented a transfer, and the first access after ``hresetn`` got OKAY with nothing done.
      - serious
-     - Each domain's in-reset level crosses to the other, both bridge halves stay in reset while either domain is, ERROR while the core is in reset, and each reset lasts at least 66.7 ns.
+     - Each domain's in-reset level crosses to the other. While the core is in reset the ``hclk`` half clears its request toggle and gives ERROR, and while the host is in reset the ``clk`` half clears its side and takes no request. A completion that the core reported before ``rst_n`` is still acknowledged. Each reset lasts at least 66.7 ns.
      - reset runs pass; a transfer the core acknowledged before ``rst_n`` may end OKAY within four ``hclk`` edges (interface section 6.1), and a transfer at the first ``hclk`` edge after ``hresetn`` is served (reset_host, reset_both)
    * - R7
      - A missing component, a body with zero confidence, or a pass whose residuals all exceed RESID_T2 gives S = 0, and the fallback plane divided by it.
@@ -117,7 +117,7 @@ gives the outcome and the run that shows it.
    * - S4
      - A lone ``rst_n`` clears the core's acknowledge while a write waits, and the acknowledge reaches ``hclk`` a cycle ahead of the reset level, so the write ends OKAY without being done. A lone ``hresetn`` clears the bridge's request fields while the core samples them.
      - serious
-     - The acknowledge already passed a third flop, which covers the first race. The request fields now have no reset and change only with a new request, and a request waits until the ``hclk`` half has sampled the core's reset level four times. A transfer at the first ``hclk`` edge after ``hresetn`` is now served.
+     - ``rst_n`` does not clear the acknowledge. The ``hclk`` half matches it against the toggle that its request sent and refuses a waiting transfer only at the third low sample of the core's level, which covers the first race. The request fields now have no reset and change only with a new request, and a request waits until the ``hclk`` half has sampled the core's reset level four times. A transfer at the first ``hclk`` edge after ``hresetn`` is now served.
      - make bridge-race (each synchronizer one stage short or long, 400 lone resets a scenario) gives no false outcome on the current bridge and fails on the one before the fix; runs test=reset_host and test=reset_both pass
    * - S5
      - Sixteen components of a 10x10 body and two 14-pixel pads were taken to force about 30 region changes and record flushes a component, 3,840 cycles of flushes alone.
@@ -132,7 +132,7 @@ gives the outcome and the run that shows it.
    * - S7
      - A lone reset clears its domain's in-reset level and toggle together, and the level's synchronizer resolves two edges after the toggle's. A write waiting at ``rst_n`` then ends OKAY without being done, and after ``hresetn`` the ``clk`` half does the last write again. The bridge race runs leave this skew out, and with it 18 of 243 runs give a false outcome.
      - serious
-     - None in the RTL. The specification states the assumption that rules the case out (section 6.2, interface section 6): the level and the toggle reach their synchronizers less than one receiving period apart, so two-flop synchronizers resolve them at most one edge apart, which the toggle's third flop absorbs. Both are cleared by one reset net, 0.26 ns apart for ``rst_n`` against 16.666 ns and 0.29 ns for ``hresetn`` against 8.695 ns in R15's layout.
+     - None in the RTL. The specification states the assumption that rules the case out for ``hresetn`` (section 6.2, interface section 6): the host's level and the request toggle reach their synchronizers less than one ``clk`` period apart, so two-flop synchronizers resolve them at most one edge apart, which the request's third flop absorbs. Both are cleared by one reset net, 0.29 ns apart against 8.695 ns in R15's layout. ``rst_n`` does not clear the acknowledge, which changes at most one ``clk`` period after the core's level falls, so that pair needs no assumption.
      - make bridge-race: 147 of 147 runs clean with stage counts one apart; make bridge-race-limit, a listed miss: 18 of 243 runs race with stage counts two apart, exactly the runs with a level two edges behind its toggle (9 false OKAY, 9 writes done twice), and it fails on a bridge with a reset race within one edge
    * - S8
      - The flow replaces the Metal2 tracks with the cells' 0.48 um by 0.42 um grid after the macros are placed, so SRAM pins (0.26 um squares) lie off the tracks. The router reported 259 of them in R03, and a pin without access would leave its net open.

@@ -326,8 +326,8 @@ reads that SDC and the block's SPEF.
 4. Resets
 =========
 
-Each reset is asserted asynchronously and released through two flops of its
-own domain, so the top needs no timing relation between a reset and either
+Each reset is asserted asynchronously and released through flops of its own
+domain, so the top needs no timing relation between a reset and either
 clock. Either reset may come alone. The resets are given below.
 
 ===========  ========  ==========================  ============================

@@ -418,13 +418,13 @@ the following:
   synchronizer in ``hclk``, whose sample at edge k - 1 decides the transfer.
 * A transfer waiting in its data phase when ``rst_n`` is asserted ends OKAY
   if the ``clk`` half had completed it before the assertion, and gets ERROR
-  if not. The OKAY ends at most four ``hclk`` edges after ``rst_n`` is
-  asserted (the ``clk`` cycle that registers the completion, two
-  synchronizer stages and the OKAY cycle), or five when the first flop of a
-  synchronizer settles late, with read data taken before the reset. A
-  descriptor write in it is done, also when the table's port takes it
-  after the assertion, and a register write is undone by the reset. A
-  transfer that ends later always gets ERROR.
+  if not. Because T_clk is shorter than T_hclk, the OKAY ends at most four
+  ``hclk`` edges after ``rst_n`` is asserted (the ``clk`` cycle that
+  registers the completion, two synchronizer stages and the OKAY cycle), or
+  five when the first flop of a synchronizer settles late, with read data
+  taken before the reset. A descriptor write in it is done, also when the
+  table's port takes it after the assertion, and a register write is undone
+  by the reset. A transfer that ends later always gets ERROR.
 * A transfer may start at any ``hclk`` edge after ``hresetn`` rises, the
   first one included. The ``hclk`` domain leaves reset at the second or third
   edge, and the bridge holds a transfer that came before that for two more
@@ -439,7 +439,8 @@ the following:
   It is never done again after the release.
 * The ``clk`` domain leaves reset at the second or third ``clk`` edge after
   ``rst_n`` rises, so ``s_axis_tready`` and ``m_axis_tvalid`` are still 0 at
-  the first two edges.
+  the first two edges. The registers and the descriptor table leave reset
+  two ``clk`` edges later, before any transfer can reach them.
 * On the height stream, the first beat accepted after ``rst_n`` is beat 0
   of a tile. ``s_axis_tready`` rises after the release without waiting for
   the bitmap clear.

@@ -1370,61 +1370,91 @@ straight through.
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
 Each is asserted asynchronously and released through the two-stage
 ``reset_sync`` of its domain, and either may come alone. A domain's in-reset
-level is the output of its reset synchronizer, and it crosses to the other
-domain through ``sync_2ff``. While either domain is in reset, both halves of
-the bridge hold their toggles at reset. The request and response fields
-carry no reset and change only when a transfer arrives or completes, so a
-reset of one domain never alters them while the other domain samples them.
-The effect of each reset at the ports is given in the interface
-specification, section 6.
+level is a flop that its reset clears, and it crosses to the other domain
+through ``sync_2ff``. The request and response fields of the bridge carry no
+reset and change only when a transfer arrives or completes, so a reset of
+one domain never alters them while the other domain samples them. The effect
+of each reset at the ports is given in the interface specification,
+section 6.
 
-A lone reset clears its domain's toggle and in-reset level at the same
-moment, and the two reach the other domain through separate synchronizers,
-either of which may resolve one period later than the other. Each toggle
-therefore passes a third flop after its synchronizer, and the receiving half
-tests the in-reset level before the toggle. The toggle then arrives no
-earlier than the level, and on a tie the reset branch wins. A core reset
-cannot complete a waiting transfer with OKAY on a cleared acknowledge, and a
-host reset cannot turn a cleared request into a new one.
+The flops whose outputs form the descriptor macro's inputs take a sampled
+reset, ``core_sync_rst_n``. ``u_core_sync_reset`` (``reset_sync`` with
+``SYNC_ASSERT``) samples the domain's reset with two ``clk`` flops, so this
+reset asserts at the second ``clk`` edge after ``rst_n`` falls, or the third
+when the first flop settles late, and releases two edges after the rest of
+the domain. It drives ``csr_block``, ``descriptor_table``,
+``tile_sequencer`` and the descriptor requests of ``region_dispatch``,
+``region_rescan``, ``refine_scanner`` and ``pad_test``. The table's
+arbitration forms the macro's enable, write enable and address from these
+flops without a register, and the macro samples them in a setup and hold
+window around each ``clk`` edge. A reset that cleared these flops between
+edges could write partly cleared data, write another word, or do a write
+that was never granted. With the sampled reset the inputs change only after
+a ``clk`` edge, so the table's contents change only by a write that
+completes. ``make check-reset-macro`` checks this structure on the RTL. In
+``shift`` mode ``test_mode`` passes ``rst_n`` straight through, as in every
+``reset_sync``.
 
-The third flop absorbs a difference of one edge and no more. The bridge
-therefore assumes that the in-reset level and the toggle that one reset
-clears reach their synchronizers less than one period of the receiving
-clock apart, less the flops' metastability window. Both flops are cleared by
-the same asynchronous assertion of the domain's reset, so the two changes
-differ only by the reset tree's skew between the flops and their
-clear-to-output delays. Let edge k of the receiving clock be the first that
-can sample the earlier change. Under the assumption the later change comes
-before the window of edge k + 1, so it is sampled cleanly there at the
-latest. A two-flop synchronizer passes a change at the edge after the one
-that samples it, or one edge later when its first flop goes metastable and
-settles to the old value, so each of the two outputs changes at edge k + 1
-or k + 2. A level two edges behind its toggle would need the changes almost
-a whole receiving period apart, or a first flop that stays metastable for
-longer than a period, which every synchronizer of the block already
-excludes. The separation in the layout is given in the following table,
-from the reset port through the reset synchronizer's clear and the reset
-tree to the first flop of each synchronizer (R15's final database with the
-flow's extracted parasitics, slow corner, clear arcs timed).
+A lone ``hresetn`` clears the ``hclk`` domain's in-reset level and its
+request toggle at the same moment, and the two reach the ``clk`` domain
+through separate synchronizers, either of which may resolve one period
+later than the other. The request toggle therefore passes a third flop after
+its synchronizer, and the ``clk`` half tests the level before the toggle. The
+toggle then arrives no earlier than the level, and on a tie the reset branch
+wins, so a host reset cannot turn a cleared request into a new one.
+
+The acknowledge toggle and the ``clk`` half's busy flag carry no core reset,
+so a completion that ``csr_block`` reports on ``bus_done`` is acknowledged at
+the next ``clk`` edge even when ``rst_n`` falls in between. The asynchronous
+reset cuts ``bus_done`` at once, so the acknowledge changes at most one
+``clk`` period after the core's level falls. The ``hclk`` half clears its request toggle as soon as it sees the
+level low and keeps the value that the waiting transfer's acknowledge must
+match in ``expected_toggle``. It refuses the transfer only at the third low
+sample of the level, when any acknowledge sent before the level fell has
+left its synchronizer. After the release the acknowledge returns to
+``request_taken``, the value to which the ``hclk`` half has cleared its
+toggle, and that change arrives after the waiting transfer has been refused
+or answered. A core reset therefore cannot end a waiting transfer OKAY
+without the transfer being done.
+
+The third flop of the request absorbs a difference of one edge and no more.
+The bridge therefore assumes that the level and the request toggle that
+``hresetn`` clears reach their synchronizers less than one ``clk`` period
+apart, less the flops' metastability window. Both flops are cleared by the
+same asynchronous assertion, so the two changes differ only by the reset
+tree's skew between the flops and their clear-to-output delays. Let edge k
+of the receiving clock be the first that can sample the earlier change.
+Under the assumption the later change comes before the window of edge
+k + 1, so it is sampled cleanly there at the latest. A two-flop synchronizer
+passes a change at the edge after the one that samples it, or one edge later
+when its first flop goes metastable and settles to the old value, so each of
+the two outputs changes at edge k + 1 or k + 2. A level two edges behind its
+toggle would need the changes almost a whole receiving period apart, or a
+first flop that stays metastable for longer than a period, which every
+synchronizer of the block already excludes. ``rst_n`` needs no such
+assumption, because the acknowledge changes at most one ``clk`` period after
+the core's level falls, which is less than one ``hclk`` period. The
+separation in the layout is given in the following table, from the reset
+port through the reset synchronizer's clear and the reset tree to the first
+flop of each synchronizer (R15's final database with the flow's extracted
+parasitics, slow corner, clear arcs timed).
 
 ===========  =============  ==============  ==========  ================
 Reset        Level arrives  Toggle arrives  Difference  Receiving period
 ===========  =============  ==============  ==========  ================
-``rst_n``    3.02 ns        3.27 ns         0.26 ns     16.666 ns (hclk)
 ``hresetn``  1.70 ns        1.41 ns         0.29 ns     8.695 ns (clk)
 ===========  =============  ==============  ==========  ================
 
-The margin is about 8.4 ns at the tighter crossing, so no metastability
-window of a kit flop comes near it. The system side need only assert each
-reset with one clean edge for the minimum length below. A reset input that
-glitches can clear one of the two flops and not the other, and lies outside
-this argument. The bridge race runs show where the limit lies. With the
-four synchronizers' stage counts at most one apart (``make bridge-race``),
-all 147 runs are clean. With up to two apart (``make bridge-race-limit``),
-18 of 243 runs race, exactly those in which a level comes two edges behind
-its toggle: in 9 of them a write waiting at a core reset ends OKAY without
-being done, and in the other 9 the ``clk`` half does the last write again
-after a host reset.
+The margin is about 8.4 ns, so no metastability window of a kit flop comes
+near it. The system side need only assert each reset with one clean edge
+for the minimum length below. A reset input that glitches can clear one of
+the two flops and not the other, and lies outside this argument. The bridge
+race runs show where the limit lies. With the four synchronizers' stage
+counts at most one apart (``make bridge-race``), all 147 runs are clean.
+With up to two apart (``make bridge-race-limit``), 18 of 243 runs race,
+exactly those in which a level comes two edges behind its toggle: in 9 of
+them a write waiting at a core reset ends OKAY without being done, and in
+the other 9 the ``clk`` half does the last write again after a host reset.
 
 After its own release the ``hclk`` half sends a request only from its third
 edge on. Its synchronizer of the ``clk`` domain's level has no reset, so the samples also
@@ -1444,10 +1474,13 @@ machine takes it at its first edge out of reset. The hold lasts only while
 specification, section 6.1), so no phase and no random power-up value
 outlives a reset.
 
-Assertion clears a domain's registers at once, so the domain's own
-pipelines need no clock edges, and the minimum length is set by the bridge.
-For a lone reset of domain A, with the other domain B, two conditions must
-hold:
+Assertion clears a domain's flops at once, apart from those on the sampled
+reset, which need ``clk`` edges and get them because both clocks run during
+a reset. The registers' descriptor request is cleared at the edge after the
+rest of ``csr_block``, when the pipeline's requests are already cleared, so a
+descriptor write that the bridge has reported done still gets the table's
+port. The minimum length is set by the bridge. For a lone reset of domain
+A, with the other domain B, two conditions must hold:
 
 * B must capture A's in-reset level at all. The level lasts at least the
   input pulse L plus one period of A, and it must span two edges of B.
