@@ -288,6 +288,13 @@ module csr_block (
     end
   end
 
+  // No request while the bridge is out of reset and this block is not yet
+  always @(posedge clk) begin
+    if (rst_async_n & !rst_n) begin
+      assert (!bus_valid);
+    end
+  end
+
   // Errors, write one to clear; a new event wins over the clear. Bit 2 is
   // reserved and reads 0.
   always_ff @(posedge clk or negedge rst_n) begin
