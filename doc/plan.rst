@@ -226,6 +226,20 @@ middle or a corner, reached queue depths of 1 to 338 entries. No depth below
 512 entries is proven for that class, and a drop there would cost a rescan
 but never a pixel.
 
+The testbench's spill run holds the grow phase of its rescanned tiles to
+2% above their GROW_CYCLES at commit cdb92ba, so that a rescan pushing
+pixels it need not push is seen in the cycles, although the records stay
+exact. The ceilings are given in the following table.
+
+=====================================  =======
+Tile of the spill run                  Ceiling
+=====================================  =======
+overflow case, first tile (64 x 56)    4,251
+largebody case, 60 x 60 body           4,253
+largebody case, 64 x 62 body           4,659
+largebody case, 64 x 63 body           4,742
+=====================================  =======
+
 1.5 Records and refine passes
 -----------------------------
 

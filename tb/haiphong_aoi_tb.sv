@@ -1405,18 +1405,39 @@ module haiphong_aoi_tb;
 
   task automatic run_more_case(input string name);
     int          tiles [$];
+    int          first;
+    int          ceiling;
     logic [31:0] spills;
     load_case(name);
     configure();
     all_tiles(tiles);
+    first = serial_next;
     run_tiles(tiles);
     if (name == "large") begin
       reg_read(A_SPILLS, spills);
       if (spills == 0)
         fail("large case finished with SPILLS 0");
     end
+    for (int i = 0; i < tiles.size(); i++)
+      if (rescan_ceiling(tile_label(tiles[i]), ceiling) && grow_cycles_seen[(first + i) % 256] > ceiling)
+        fail($sformatf("tile %0d (%s) grow phase %0d cycles with its rescan, above %0d", first + i,
+                       tile_label(tiles[i]), grow_cycles_seen[(first + i) % 256], ceiling));
     check_case_errors();
   endtask
+
+  // Grow ceilings of the tiles whose rescan runs, from the specification's
+  // section 1.4. A rescan that pushes pixels it need not push gives the
+  // same records in more cycles.
+  function automatic bit rescan_ceiling(input string label, output int ceiling);
+    case (label)
+      "overflow 0":  ceiling = 4251;
+      "largebody 1": ceiling = 4253;
+      "largebody 2": ceiling = 4659;
+      "largebody 3": ceiling = 4742;
+      default:       return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
 
   // ---- verdict back-pressure ----
   task automatic test_backpressure();
