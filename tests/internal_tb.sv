@@ -198,6 +198,32 @@ module internal_tb;
   end
 
   // ==========================================================================
+  // Rescan windows
+  // ==========================================================================
+
+  // A rescanned window has x0 <= x1, since only a region that grew can drop
+  // a spill. The rescan's mask for the right neighbor of pixel 63 rests on
+  // it: that pixel's word wraps to word 0 only when the window ends there.
+  localparam logic [3:0] RESCAN_READ = 4'd3;
+
+  int rescan_reads = 0;
+
+  always @(posedge tb.clk) begin
+    if (tb.rst_n && tb.dut.u_grow_engine.u_region_rescan.state == RESCAN_READ) begin
+      rescan_reads++;
+      if (tb.dut.u_grow_engine.u_region_rescan.window_x0 > tb.dut.u_grow_engine.u_region_rescan.window_x1
+          || tb.dut.u_grow_engine.u_region_rescan.window_y0 > tb.dut.u_grow_engine.u_region_rescan.window_y1)
+        tb.fail($sformatf("rescan of slot %0d reads a window from (%0d, %0d) to (%0d, %0d)",
+                          tb.dut.u_grow_engine.u_region_rescan.slot,
+                          tb.dut.u_grow_engine.u_region_rescan.window_x0, tb.dut.u_grow_engine.u_region_rescan.window_y0,
+                          tb.dut.u_grow_engine.u_region_rescan.window_x1, tb.dut.u_grow_engine.u_region_rescan.window_y1));
+    end
+  end
+
+  final
+    $display("rescan word reads %0d", rescan_reads);
+
+  // ==========================================================================
   // Checks that saw nothing
   // ==========================================================================
 
