@@ -265,8 +265,8 @@ tile over all regions, and SPILLS the lane spills that the seed queue took
 in it. A spill into a full queue and the entries of a rescan
 (specification, section 1.4) are not counted, and SPILLS wraps at 2^16.
 The five update together after a tile's last verdict is accepted and hold
-until the next tile completes. A read returns either the old or the new values of a
-register, never a mix.
+until the next tile completes. A read returns either the old or the new
+values of a register, never a mix.
 
 The registers show each event from a fixed ``clk`` cycle on, given in the
 following table with the cycle of the event as 0. The cycle of an AHB write
