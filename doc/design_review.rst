@@ -139,3 +139,23 @@ gives the outcome and the run that shows it.
      - moderate
      - None needed. The router reaches every macro pin by planar Metal2 access (specification, section 5.3), so the tracks stay on the cells' grid.
      - R12's detailed route: #macroNoAp = 0 in both pin-access passes, no access error, DRT-0418 for the 89 pins that no track crosses (all of ``u_visit_even``); make macro-access on R12 and R15: 1,664 + 1,265 + 83 connected pins, every one reached by a wire, 83 of them among the 89 off every track; it fails with one such wire removed
+   * - S9
+     - The seed-queue rescan, the sampled reset and the bridge's completion across ``rst_n`` were reviewed as a change of the architecture. A descriptor write waiting for the table's port when ``rst_n`` falls was taken to be made while its transfer ends ERROR, because the specification said that the reset cuts ``bus_done``.
+     - serious
+     - None needed in the RTL. A write requests the table only after ``bus_done`` has reported it, and ``bus_done`` takes ``core_alive``, which ``rst_n`` clears at once, so a write is made exactly when it was reported. Section 6.2 of the specification now says so.
+     - run test=reset_sweep: its 31 reset_write points end ERROR with the old word or OKAY with the new one
+   * - S10
+     - A lane that takes another region's queue head was read as fetching descriptor words itself, from a request that ``rst_n`` clears between edges, so a waiting write could be granted between edges.
+     - moderate
+     - None needed in the RTL. ``region_dispatch`` makes every descriptor fetch, on the sampled reset. Sections 1.4 and 6.2 of the specification now say so, and the structure check traces the cone of the macro's pins rather than a list of units.
+     - make check-reset-macro passes, and its self-test fails on the three hazard designs
+   * - S11
+     - The spill run's rescan ceilings were not 2% above the grow cycles of the rescan table, and one left 8 cycles.
+     - minor
+     - The ceilings are 2% above the cycles of the committed tiles in the spill run, not of the generated tiles of the table. Section 1.4 now gives those cycles.
+     - run test=spill passes within the ceilings; a copy whose rescan pushes pixels it need not push fails them
+   * - S12
+     - After the release of ``rst_n`` the acknowledge toggle returns to ``request_taken`` with no stated edge. If it reached the ``hclk`` half more than two edges after the core's level, a new request could match the stale acknowledge and end OKAY without being done.
+     - moderate
+     - None made. The return and the level cross through separate synchronizers, and the bridge race runs cover them one edge apart but not two, as in S7.
+     - make bridge-race: 147 of 147 runs clean; make bridge-race-limit lists the 18 runs with two edges between a level and its toggle

@@ -356,7 +356,9 @@ tile has released it.
 
 Either reset may come alone. Each is asserted asynchronously and released
 through two flops of its own domain, and each must be asserted for at least
-66.7 ns (four ``hclk`` periods) with both clocks running. The specification,
+66.7 ns (four ``hclk`` periods) with both clocks running. The registers, the
+descriptor table and the tile sequencer take ``rst_n`` at the second or
+third ``clk`` edge after it falls (specification, section 6.2). The specification,
 section 6.2, derives this length. The effect of each reset is given below.
 
 .. list-table::

@@ -151,9 +151,9 @@ A lane whose frontier is full spills accepted pixels to the seed queue. The
 queue head goes to a lane that grows the head's region and has room in its
 frontier and no claim in that cycle, so most spilled pixels return to the
 lane that spilled them and no flush is needed. Only when no such lane exists
-does an idle lane take the head, whatever region it belongs to, and that
-lane fetches the region's descriptor words and flushes its moment unit first
-when the region changes.
+does an idle lane take the head, whatever region it belongs to. When the
+region changes, that lane flushes its moment unit first and
+``region_dispatch`` fetches the region's descriptor words for it.
 
 The queue's depth grows with the area that a region has grown rather than
 with its growth front, so a large open region can fill the 512 entries. A
@@ -211,7 +211,7 @@ Body window          Seed    Deepest queue  Drops       Passes  Pass cycles  Gro
 ===================  ======  =============  ==========  ======  ===========  ==============
 48 x 48              middle  411            0           0       0            2,638
 52 x 52              middle  494            0           0       0            3,043
-56 x 56              middle  478 to 512     0 to 216    0 or 1  352 to 390   3,545 to 3,825
+56 x 56              middle  478 to 512     0 to 216    0 or 1  0, 352-390   3,545 to 3,825
 60 x 60              middle  512            162         1       396          4,219
 64 x 62              middle  512            201         1       412          4,651
 64 x 63              middle  512            256 to 364  1       422 to 462   4,564 to 4,649
@@ -227,9 +227,11 @@ middle or a corner, reached queue depths of 1 to 338 entries. No depth below
 but never a pixel.
 
 The testbench's spill run holds the grow phase of its rescanned tiles to
-2% above their GROW_CYCLES at commit cdb92ba, so that a rescan pushing
-pixels it need not push is seen in the cycles, although the records stay
-exact. The ceilings are given in the following table.
+2% above the GROW_CYCLES that they take in that run at commit 42b87d0
+(4,167, 4,169, 4,567 and 4,649 cycles), so that a rescan pushing pixels it
+need not push is seen in the cycles, although the records stay exact. These
+tiles are the committed cases, not the generated tiles of the table above.
+The ceilings are given in the following table.
 
 =====================================  =======
 Tile of the spill run                  Ceiling
@@ -1382,8 +1384,9 @@ straight through.
 ----------
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
-Each is asserted asynchronously and released through the two-stage
-``reset_sync`` of its domain, and either may come alone. A domain's in-reset
+Each is asserted asynchronously, apart from the sampled reset below, and
+released through the two-stage ``reset_sync`` of its domain, and either may
+come alone. A domain's in-reset
 level is a flop that its reset clears, and it crosses to the other domain
 through ``sync_2ff``. The request and response fields of the bridge carry no
 reset and change only when a transfer arrives or completes, so a reset of
@@ -1405,7 +1408,10 @@ window around each ``clk`` edge. A reset that cleared these flops between
 edges could write partly cleared data, write another word, or do a write
 that was never granted. With the sampled reset the inputs change only after
 a ``clk`` edge, so the table's contents change only by a write that
-completes. ``make check-reset-macro`` checks this structure on the RTL. In
+completes. ``make check-reset-macro`` traces the cone of the macro's pins
+in the flattened RTL and fails on any flop in it that ``rst_n`` clears
+between edges, so a lane's descriptor fetch, which ``region_dispatch``
+makes, is covered with the rest. In
 ``shift`` mode ``test_mode`` passes ``rst_n`` straight through, as in every
 ``reset_sync``.
 
@@ -1418,10 +1424,14 @@ toggle then arrives no earlier than the level, and on a tie the reset branch
 wins, so a host reset cannot turn a cleared request into a new one.
 
 The acknowledge toggle and the ``clk`` half's busy flag carry no core reset,
-so a completion that ``csr_block`` reports on ``bus_done`` is acknowledged at
-the next ``clk`` edge even when ``rst_n`` falls in between. The asynchronous
-reset cuts ``bus_done`` at once, so the acknowledge changes at most one
-``clk`` period after the core's level falls. The ``hclk`` half clears its request toggle as soon as it sees the
+and ``bus_done`` is on the sampled reset, so a completion that ``csr_block``
+has registered on ``bus_done`` is acknowledged at the next ``clk`` edge
+even when ``rst_n`` falls in between. ``bus_done`` takes its value from
+``core_alive``, a flop that ``rst_n`` clears at once, so no completion is
+registered after ``rst_n`` falls, and the acknowledge changes at most one
+``clk`` period after the core's level falls. A descriptor write requests
+the table only after ``bus_done`` has reported it, so every write that is
+made was reported and every write that was reported is made. The ``hclk`` half clears its request toggle as soon as it sees the
 level low and keeps the value that the waiting transfer's acknowledge must
 match in ``expected_toggle``. It refuses the transfer only at the third low
 sample of the level, when any acknowledge sent before the level fell has
