@@ -148,8 +148,8 @@ reason = "test_mode is 1 only in shift mode, where scan drives the reset pin; th
 
 [[allow]]
 what   = "constant_output"
-names  = ["m_axis_tdata[15]"]
-reason = "bit 15 of the verdict word is specified as 0 (interface specification, verdict word)"
+names  = ["m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "bits 14 and 15 of the verdict word are specified as 0 (interface specification, verdict word): a region always grows whole, so bit 14 no longer marks one that did not"
 
 [[allow]]
 what   = "unread_input"
