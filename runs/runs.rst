@@ -51,7 +51,9 @@ whose build folder was a copy of R45's, so that its frozen database is
 R45's (runs/r48_clean_signoff.rst); its ECO rows are the late release's
 ECO on that database and its whole sign-off, and R49 is a tree of ``sg13g2_buf_16`` on R45's
 placed database (branch ``cts-buf16``), taken to the base layout's final
-report.
+report. R50 is ``make signoff`` in a clean clone of fa0fb84, whose RTL is
+main's after the mends of runs/r50_rtl_mends.rst, from an empty build
+folder.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -175,4 +177,7 @@ R48    d0475f7   4      sign-off    -0.492    -5.4       +0.051 fast          --
 R49    271e35a*  4      clock tree  -0.277    -29.4      +0.062 slow          --        --     --
 R49    271e35a*  4      global rt.  -1.613    -345.4     -0.210 slow          0         --     --
 R49    271e35a*  4      final rpt.  -0.862    -46.1      -0.190 slow          --        0      --
+R50    fa0fb84   4      clock tree  -0.802    -219.9     +0.056 slow          --        --     --
+R50    fa0fb84   4      global rt.  -1.617    -713.5     -0.219 slow          0         --     --
+R50    fa0fb84   4      final rpt.  -1.001    -137.7     -0.375 slow          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
