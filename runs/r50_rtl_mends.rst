@@ -11,9 +11,9 @@ R50 RTL mends after R48 and their first layout
           one assertion in ``csr_block`` (no cell) and the R48 record.
 :LANES: 4
 :Threads: 8 (``NUM_CORES=8``), sign-off ``-j 6``
-:Stage reached: the base flow's final report and stream-out; the post-route
-                stage had begun (sign-off's extraction of the base layout)
-                and the whole sign-off of the base layout
+:Stage reached: the base flow's final report and stream-out, the whole
+                sign-off of the base layout, and the post-route stage's
+                first round
 
 1. Purpose
 ==========
@@ -184,10 +184,22 @@ bit 15 in both sign-off configurations. The other misses are those that
 the post-route stage repairs on the frozen database (runs/r45_weak_drivers.rst);
 the record check compares with R48's frozen figures.
 
+The post-route stage started from sign-off's extraction of the base layout
+at -1.590 ns (R45 from R31's: -0.463 ns). Its first round's repair read
+-0.728 ns and, after the route of the changed nets, -0.645 ns on its own
+estimate, with hold repaired to +0.051 ns::
+
+   POST-ROUTE start          setup WNS  -1.590 ns  TNS    -560.3 ns  hold WNS  -0.366 ns (func)
+   POST-ROUTE repair_setup   setup WNS  -0.728 ns  TNS     -14.1 ns  hold WNS  -0.366 ns (func)
+   POST-ROUTE repair_hold    setup WNS  -0.728 ns  TNS     -14.1 ns  hold WNS   0.051 ns (func)
+   POST-ROUTE routed         setup WNS  -0.645 ns  TNS     -19.1 ns  hold WNS  -0.084 ns (func)
+
+Its second round was running when this record was written.
+
 5. Not run or not checked
 =========================
 
-- R50's post-route stage was in its first step when this record was
+- R50's post-route stage was in its second round when this record was
   written. The frozen database, the late release's ECO, both whole
   sign-offs with ``--record`` and the own checks on a final database
   (clock report, scan flush, four-state reset simulation on the final

@@ -180,4 +180,5 @@ R49    271e35a*  4      final rpt.  -0.862    -46.1      -0.190 slow          --
 R50    fa0fb84   4      clock tree  -0.802    -219.9     +0.056 slow          --        --     --
 R50    fa0fb84   4      global rt.  -1.617    -713.5     -0.219 slow          0         --     --
 R50    fa0fb84   4      final rpt.  -1.001    -137.7     -0.375 slow          --        0      --
+R50    fa0fb84   4      post-rt. 0  -1.590    -560.3     -0.366 func          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
