@@ -81,11 +81,25 @@ module internal_tb;
   // Handshakes inside the block
   // ==========================================================================
 
-  // Grow and refine never ask the descriptor table in the same cycle, because
-  // their phases do not overlap.
+  // Refine reads a region's grown sums only after its grow has ended, so no
+  // flush reaches a slot after its pass-1 read in the same tile. A pixel
+  // claimed after that read would reach the record in a later flush.
+  bit [63:0] sums_read;
+  longint    sums_reads = 0;
+
   always @(posedge tb.clk) begin
-    if (tb.rst_n && tb.dut.u_descriptor_table.grow_req && tb.dut.u_descriptor_table.refine_req)
-      tb.fail("grow and refine descriptor requests in one cycle");
+    if (tb.rst_n) begin
+      if (tb.dut.u_tile_sequencer.tile_start)
+        sums_read = '0;
+      if (tb.dut.u_refine_engine.u_record_store.start
+          && sums_read[tb.dut.u_refine_engine.u_record_store.fl_slot])
+        tb.fail($sformatf("flush of slot %0d after refine has read its sums",
+                          tb.dut.u_refine_engine.u_record_store.fl_slot));
+      if (tb.dut.u_refine_engine.u_record_store.lo_read) begin
+        sums_read[tb.dut.u_refine_engine.u_record_store.lo_addr[8:3]] = 1'b1;
+        sums_reads++;
+      end
+    end
   end
 
   // The seed queue holds entries only in the grow phase
@@ -231,8 +245,9 @@ module internal_tb;
   // else the nets watched here are not the block's.
   always @(posedge tb.clk) begin
     if (tb.rst_n && tb.dut.u_tile_sequencer.page_release) begin
-      if (lane_edges == 0 || tile_reads == 0)
-        tb.fail($sformatf("tile finished with %0d lane clock edges and %0d tile bank reads", lane_edges, tile_reads));
+      if (lane_edges == 0 || tile_reads == 0 || sums_reads == 0)
+        tb.fail($sformatf("tile finished with %0d lane clock edges, %0d tile bank reads and %0d record sum reads",
+                          lane_edges, tile_reads, sums_reads));
       if (flush_drain_edges == 0 || flush_region_edges == 0)
         tb.fail($sformatf("tile finished with %0d drain and %0d region-change flush edges since the run began",
                           flush_drain_edges, flush_region_edges));
@@ -241,6 +256,7 @@ module internal_tb;
                           3 * tb.tile_components(tile_now)));
       lane_edges = 0;
       tile_reads = 0;
+      sums_reads = 0;
     end
   end
 
