@@ -47,9 +47,11 @@ three phases:
    planes and writes one verdict word, in component order, with
    ``m_axis_tlast`` on the last.
 
-Grow ends before refine starts. The pad test judges the components in
-order, each as soon as the pass-3 planes of its three regions are written,
-so the verdict phase overlaps the end of refine. The tile buffer is
+Refine runs beside the grow phase. It takes the regions in slot order, and
+each region as soon as its grow has ended (section 2.2), so most regions
+are refined while later ones still grow. The pad test judges the components
+in order, each as soon as the pass-3 planes of its three regions are
+written, so the verdict phase overlaps the end of refine. The tile buffer is
 released when the pass-3 scans are done, before the tile's last verdict is
 sent, and the page is released when the tile's last verdict has been
 accepted.
@@ -227,19 +229,19 @@ middle or a corner, reached queue depths of 1 to 338 entries. No depth below
 but never a pixel.
 
 The testbench's spill run holds the grow phase of its rescanned tiles to
-2% above the GROW_CYCLES that they take in that run at commit 42b87d0
-(4,167, 4,169, 4,567 and 4,649 cycles), so that a rescan pushing pixels it
-need not push is seen in the cycles, although the records stay exact. These
-tiles are the committed cases, not the generated tiles of the table above.
-The ceilings are given in the following table.
+2% above the GROW_CYCLES that they take in that run with refine beside the
+grow phase (4,164, 4,308, 4,489 and 4,722 cycles), so that a rescan pushing
+pixels it need not push is seen in the cycles, although the records stay
+exact. These tiles are the committed cases, not the generated tiles of the
+table above. The ceilings are given in the following table.
 
 =====================================  =======
 Tile of the spill run                  Ceiling
 =====================================  =======
-overflow case, first tile (64 x 56)    4,251
-largebody case, 60 x 60 body           4,253
-largebody case, 64 x 62 body           4,659
-largebody case, 64 x 63 body           4,742
+overflow case, first tile (64 x 56)    4,248
+largebody case, 60 x 60 body           4,395
+largebody case, 64 x 62 body           4,579
+largebody case, 64 x 63 body           4,817
 =====================================  =======
 
 1.5 Records and refine passes
@@ -294,16 +296,21 @@ serpentine path of 2,043 pixels.
 ==========================  ============  =============
 Tiles                       Grow cycles   Tile interval
 ==========================  ============  =============
-thin, L = 32                2,546, 2,570  4,279
-thin, L = 48                3,190, 3,216  5,205
-thin, L = 56                3,495         5,612
-path, 2,043 pixels          12,777        14,186
+thin, L = 32                2,535, 2,536  2,992
+thin, L = 48                3,161, 3,165  3,660
+thin, L = 56                3,458         3,862
+path, 2,043 pixels          12,751        14,157
 ==========================  ============  =============
 
-The path takes 6.25 cycles a pixel, because each of its pixels is found
-only from the one before it, one grow loop later. No lane count or lane
-schedule brings such a tile within 3,600 cycles, since 2,043 loops of even
-2 cycles take 4,086.
+Refine overlaps the grow phase, so a thin tile ends about 450 cycles after
+its grow phase: its last regions end their grow together, and their two
+scans of up to 28 words a pass, three solves of about 55 cycles each and
+the pass-3 scans still held back behind the pass-2 scans follow the grow
+phase. The line pads of 56 pixels give a grow phase of 3,458 cycles, which
+leaves too little of the 3,600 for that. The path takes 6.25 cycles a
+pixel, because each of its pixels is found only from the one before it, one
+grow loop later. No lane count or lane schedule brings such a tile within
+3,600 cycles, since 2,043 loops of even 2 cycles take 4,086.
 
 The budget at ``LANES`` = 4 is divided as follows.
 
@@ -389,12 +396,41 @@ met.
 2.2 Refine and verdict phases
 -----------------------------
 
-The refine phase starts when the last grow flush has been written. It makes
-144 solves (48 regions, 3 passes) and two scans per region. The solver takes
-one solve every 8 cycles, so the solves alone need 1,152 cycles. The scanner
-works on later regions while the solver works on earlier ones, and the phase
-takes the longer of the solves and the scans, plus a start of about 80
-cycles and a drain of about 110 cycles.
+Refine starts with the tile and runs beside the grow phase. It makes 144
+solves (48 regions, 3 passes) and two scans per region. The solver takes one
+solve every 8 cycles, so the solves alone need 1,152 cycles. The scanner
+works on later regions while the solver works on earlier ones, and with the
+lanes idle the refine work takes the longer of the solves and the scans,
+plus a start of about 80 cycles and a drain of about 110 cycles.
+
+Refine takes the regions in slot order, the order of dispatch, and a region
+only once its grow has ended. The grow engine counts these regions, and it
+counts the next one in a cycle in which all of the following hold:
+
+* the region has been dispatched,
+* no lane grows it and no moment unit holds its pixels or sums, so its
+  last flush has been written,
+* the seed queue, its head buffer and the refills hold no pixel,
+* no rescan is pending.
+
+Only a lane that grows a region claims its pixels, and the windows of a page
+do not overlap, so the region's visited bits and record are then final. The
+pass-1 read of a region's sums and the bitmap probe of its window wait for
+that count, and everything else of the region follows them. A lane that is
+idle while no other lane grows its region, the queue is empty and no rescan
+is pending flushes its moment unit at once, rather than when it takes its
+next region, so that the region can be counted.
+
+The lanes keep every port they share with refine. The scanner reads a tile
+bank only in a cycle in which no lane asks for it. When only one bank of a
+word is free, it reads that bank ahead and holds its data until the other
+bank is read. It reads a bitmap bank on port a in a cycle in which no
+candidate of any lane lies in that bank, since no claim is then written
+there in the next cycle, and otherwise on port b when no lane asks for the
+bank and no candidate lies in its word. A bitmap bank can also be read
+ahead of the other. A grow flush owns both record macros while it runs, and
+refine's record reads and writes wait for it. Region dispatch, refills and
+the rescan take the descriptor table before refine.
 
 The scanner reads one word of four pixels from each row bank in a cycle, so
 it covers two rows at a time. A region is not scanned over its whole window.
@@ -412,8 +448,8 @@ the lower row of one pair and the upper row of the next, and a lead read
 before the first word gives the first upper row. The lead read costs one
 cycle when the region before it read the bitmap in its last cycle.
 
-The probe starts with the refine phase and uses the bitmap port in the
-cycles that the word issue leaves free. A pass-2 fetch waits until the
+The probe takes each region once its grow has ended and uses the bitmap
+ports in the cycles that the word issue leaves free. A pass-2 fetch waits until the
 probe has written its region. A window one word wide is not read, because
 its probe would take as many reads as its scan, and its rectangle is the
 window. A window without visited pixels is scanned as one empty word.
@@ -450,30 +486,37 @@ at least 96 x 11 = 1,056 cycles. The line-pad tiles come within about
 130 cycles of this bound.
 
 Pass-3 scans follow the pass-2 scans eight regions behind, so the solver
-receives both passes interleaved to the end of the tile. The first scan
-starts once the first pass-1 plane has been written. The drain covers the
+receives both passes interleaved to the end of the tile. While the next
+pass-2 region still grows, pass 3 takes every region whose pass-2 plane is
+written. The first scan starts once the first pass-1 plane has been
+written. The drain covers the
 scan pipeline, the move to the seed origin, the last solve and the last pad
 test. The 16 pad tests overlap the last solves.
 
-The refine and verdict phase (TILE_CYCLES less GROW_CYCLES), the grow phase
-and the tile interval are listed below for the tiles of ``+test=workload``,
-which streams the budget and line-pad tiles after its own, at commit 16dfd48.
+The part of the tile after the grow phase (TILE_CYCLES less GROW_CYCLES),
+the grow phase and the tile interval are listed below for the sustained
+tiles of ``+test=workload``, which streams the budget and line-pad tiles
+after its own.
 
-=================  ===============  ==================  ==============  ==============
-Tiles              Bound            Refine and verdict  Grow            Tile interval
-=================  ===============  ==================  ==============  ==============
-workload           solves           1,299 to 1,302      1,613 to 1,658  2,952
-budget             solves and hold  1,347               1,814 to 1,876  3,225
-line-pad           hold register    1,347 to 1,379      1,813 to 2,109  3,490
-=================  ===============  ==================  ==============  ==============
+=================  ===============  ==============  ==============
+Tiles              After the grow   Grow            Tile interval
+=================  ===============  ==============  ==============
+workload           468 to 565       1,556 to 1,680  2,090 to 2,179
+budget             715 to 796       1,816 to 1,861  2,568 to 2,614
+line-pad           660 to 916       1,817 to 2,124  2,479 to 3,042
+=================  ===============  ==============  ==============
 
 The testbench holds every sustained tile of the workload run to the largest
-figure of its row.
+figure of its row. The grow phase of a tile moves by a few percent with any
+change of the lanes' schedule, such as the time of a flush or of a
+descriptor fetch, so its ceiling holds this schedule only. Over the run the
+mean grow phase is 1,774 cycles.
 
-The largest interval is that of line-pad tile 6, whose grow phase takes
-2,109 cycles, because a lane follows a pad one pixel wide at one pixel a
-loop. Its refine and verdict phase takes 1,379 cycles and leaves 110 cycles
-of the 3,600.
+The largest interval is that of a line-pad tile whose grow phase takes
+2,124 cycles, because a lane follows a pad one pixel wide at one pixel a
+loop. The part after its grow phase takes 916 cycles, because the scans of
+its last regions and the pass-3 scans held back behind the pass-2 scans
+follow the grow phase, and the tile leaves 558 cycles of the 3,600.
 
 Record traffic is 8 reads and 8 writes per region per pass, 768 accesses a
 pass, which take 384 cycles on the two ports and fit beside the scans. The
@@ -775,13 +818,13 @@ so STATUS[5] rises at the 258th ``clk`` edge after ``rst_n`` rises, or the
 259th when the first flop of the reset synchronizer resolves late. The clear
 overlaps the first tile's 1,024-beat input, so it costs no throughput.
 
-During the refine phase the idle half is cleared for the next tile on the
-port that the refine reads leave free. That clear takes 128 cycles from the
-second cycle of the refine phase. A tile start waits for it, but it never
-delays one, because the refine and verdict phase of every tile is longer:
-each region's three planes come from three solves in turn, each about 55
-cycles from the solver's input to its plane, and the shortest phase in the
-testbench (a tile of one component without a body) takes 313 cycles.
+After the grow phase the idle half is cleared for the next tile on port a,
+and refine reads the bitmap on port b meanwhile. That clear takes 128 cycles
+from the second cycle after the grow phase ends. A tile start waits for it,
+but it never delays one, because the part of every tile after its grow phase
+is longer: the last region's three planes come from three solves in turn,
+each about 55 cycles from the solver's input to its plane, and the shortest
+such part in the testbench takes 298 cycles.
 
 
 5. Floorplan and clocking

@@ -1278,28 +1278,28 @@ module haiphong_aoi_tb;
   endtask
 
   // Phase ceilings by case
-  // The largest grow phase, refine and verdict phase and tile interval of the
-  // workload, budget and line-pad tiles in the specification's section 2.2
-  // table. A tile above them has lost cycles that the schedule had, even when
+  // The largest grow phase, part of the tile after the grow phase and tile
+  // interval of the workload, budget and line-pad tiles in the
+  // specification's section 2.2 table. A tile above them has lost cycles that the schedule had, even when
   // it still fits the budget, so the bench fails until the design or the
   // table is put right. The first two tiles of a run are not sustained and
   // are left out, as in the intervals.
   function automatic bit phase_ceiling(input string name, output int grow, output int refine, output int interval);
     case (name)
       "workload": begin
-        grow     = 1658;
-        refine   = 1302;
-        interval = 2952;
+        grow     = 1680;
+        refine   = 565;
+        interval = 2179;
       end
       "budget": begin
-        grow     = 1876;
-        refine   = 1347;
-        interval = 3225;
+        grow     = 1861;
+        refine   = 796;
+        interval = 2614;
       end
       "linepad": begin
-        grow     = 2109;
-        refine   = 1379;
-        interval = 3490;
+        grow     = 2124;
+        refine   = 916;
+        interval = 3042;
       end
       default: begin
         return 1'b0;
@@ -1328,7 +1328,7 @@ module haiphong_aoi_tb;
         fail($sformatf("tile %0d (%s) grow phase %0d cycles, above %0d", serial, tile_label(tile),
                        grow_cycles_seen[serial % 256], grow_limit));
       if (refine > refine_limit)
-        fail($sformatf("tile %0d (%s) refine and verdict phase %0d cycles, above %0d", serial, tile_label(tile),
+        fail($sformatf("tile %0d (%s) %0d cycles after its grow phase, above %0d", serial, tile_label(tile),
                        refine, refine_limit));
       interval = done_cycle[serial % 256] - done_cycle[(serial - 1) % 256];
       if (interval > interval_limit)
@@ -1430,10 +1430,10 @@ module haiphong_aoi_tb;
   // same records in more cycles.
   function automatic bit rescan_ceiling(input string label, output int ceiling);
     case (label)
-      "overflow 0":  ceiling = 4251;
-      "largebody 1": ceiling = 4253;
-      "largebody 2": ceiling = 4659;
-      "largebody 3": ceiling = 4742;
+      "overflow 0":  ceiling = 4248;
+      "largebody 1": ceiling = 4395;
+      "largebody 2": ceiling = 4579;
+      "largebody 3": ceiling = 4817;
       default:       return 1'b0;
     endcase
     return 1'b1;
