@@ -449,10 +449,10 @@ before the first word gives the first upper row. The lead read costs one
 cycle when the region before it read the bitmap in its last cycle.
 
 The probe takes each region once its grow has ended and uses the bitmap
-ports in the cycles that the word issue leaves free. A pass-2 fetch waits until the
-probe has written its region. A window one word wide is not read, because
-its probe would take as many reads as its scan, and its rectangle is the
-window. A window without visited pixels is scanned as one empty word.
+ports in the cycles that the word issue leaves free. A pass-2 fetch waits
+until the probe has written its region. A window one word wide is not read,
+because its probe would take as many reads as its scan, and its rectangle is
+the window. A window without visited pixels is scanned as one empty word.
 
 The windows of the budget and line-pad cases of the testbench give the
 following rectangles and cycles a pass, rows counted within the
@@ -488,10 +488,9 @@ at least 96 x 11 = 1,056 cycles. The line-pad tiles come within about
 Pass-3 scans follow the pass-2 scans eight regions behind, so the solver
 receives both passes interleaved to the end of the tile. While the next
 pass-2 region still grows, pass 3 takes every region whose pass-2 plane is
-written. The first scan starts once the first pass-1 plane has been
-written. The drain covers the
-scan pipeline, the move to the seed origin, the last solve and the last pad
-test. The 16 pad tests overlap the last solves.
+written. The first scan starts once the first pass-1 plane has been written.
+The drain covers the scan pipeline, the move to the seed origin, the last
+solve and the last pad test. The 16 pad tests overlap the last solves.
 
 The part of the tile after the grow phase (TILE_CYCLES less GROW_CYCLES),
 the grow phase and the tile interval are listed below for the sustained
