@@ -1031,18 +1031,25 @@ module refine_scanner (
   logic         word_bitmap;
   logic         tile_ready;
   logic         bitmap_ready;
-  logic         early_read;
   logic         early_bitmap;
   logic         early_bitmap_even;
   logic         early_bitmap_odd;
   logic [2:0]   early_bitmap_tag_even;
   logic [2:0]   early_bitmap_tag_odd;
   logic [15:0]  early_bitmap_data;
-  logic         early_even;
-  logic         early_odd;
-  logic [2:0]   early_tag_even;
-  logic [2:0]   early_tag_odd;
-  logic [63:0]  early_data;
+  logic [1:0]   bank_ready;
+  logic [1:0]   live_read;
+  logic [1:0]   read_ahead;
+  logic [4:0]   fetch_row2   [2];
+  logic [3:0]   fetch_col    [2];
+  logic [1:0]   fetch_last;
+  logic [1:0]   ahead_count;
+  logic [1:0]   ahead_left;
+  logic [4:0]   ahead_row2   [2];
+  logic [3:0]   ahead_col    [2];
+  logic [1:0]   ahead_end;
+  logic [2:0]   ahead_tag    [2];
+  logic [63:0]  ahead_data   [2];
   logic         issue_allowed;
   logic [3:0]   since_last;
   logic [3:0]   since_before;
@@ -1067,20 +1074,38 @@ module refine_scanner (
 
   // The lanes keep the tile and bitmap ports while they grow. A word issues
   // in a cycle in which they leave free every tile bank, and every bitmap
-  // bank when it needs a bitmap word, that it has not read ahead. While it
-  // waits, one free bank of each is read ahead, and the data is held in the
-  // early registers.
+  // bank when it needs a bitmap word, that it has not read ahead. Each tile
+  // bank reads one word of the region ahead of the issue into a register of
+  // its own, and one bitmap bank can be read ahead of a word into the early
+  // bitmap register.
   assign word_wait         = issue_active & issue_allowed;
   assign word_bitmap       = issue_first_row | (issue_col[1:0] == 2'd0);
   assign word_bitmap_want  = word_wait & word_bitmap;
-  assign tile_ready        = (early_even | tile_port_free[0]) & (early_odd | tile_port_free[1]);
+  assign tile_ready        = bank_ready[0] & bank_ready[1];
   assign bitmap_ready      = (early_bitmap_even | bitmap_port_free[0]) & (early_bitmap_odd | bitmap_port_free[1]);
   assign issue_ready       = word_wait & tile_ready;
   assign issue_go          = issue_ready & (~word_bitmap | bitmap_ready);
   assign issue_bitmap      = issue_go & word_bitmap;
-  assign early_read        = word_wait & ~issue_go & ~early_even & ~early_odd & (tile_port_free != 2'b00);
   assign early_bitmap      = word_bitmap_want & ~issue_go & ~early_bitmap_even & ~early_bitmap_odd
                            & (bitmap_port_free != 2'b00);
+
+  // A bank reads the issue word while it has nothing read ahead, and the
+  // word after its last read otherwise, and no read passes the region's last
+  // word. At most one word stays read ahead after the issue of a cycle. The
+  // data of a read arrives three cycles later, when every word issued by the
+  // cycle of the read has left the register, so one register suffices.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_ready[bank] = ahead_count[bank] | tile_port_free[bank];
+      live_read[bank]  = issue_go & ~ahead_count[bank];
+      ahead_left[bank] = ahead_count[bank] & ~issue_go;
+      fetch_row2[bank] = ahead_count[bank] ? ahead_row2[bank] : issue_row2;
+      fetch_col[bank]  = ahead_count[bank] ? ahead_col[bank] : issue_col;
+      fetch_last[bank] = (fetch_col[bank] == entry_col_hi[issue_entry]) & (fetch_row2[bank] == entry_row_hi[issue_entry]);
+      read_ahead[bank] = issue_active & ~entry_empty[issue_entry] & tile_port_free[bank] & ~live_read[bank]
+                       & ~ahead_left[bank] & ~(ahead_count[bank] & ahead_end[bank]);
+    end
+  end
 
   // A rectangle from an odd row first reads the odd row above its first
   // pair from the odd bank. The read goes in the take cycle when that bank
@@ -1132,8 +1157,7 @@ module refine_scanner (
   logic [1:0]   tag_ymask        [3];
   logic [1:0]   tag_entry        [3];
   logic         tag_odd          [3];
-  logic         tag_early_even        [3];
-  logic         tag_early_odd         [3];
+  logic [1:0]   tag_ahead             [3];
   logic         tag_early_bitmap_even [3];
   logic         tag_early_bitmap_odd  [3];
 
@@ -1152,10 +1176,13 @@ module refine_scanner (
       tile_even_addr     <= '0;
       tile_odd_en        <= 1'b0;
       tile_odd_addr      <= '0;
-      early_even            <= 1'b0;
-      early_odd             <= 1'b0;
-      early_tag_even        <= '0;
-      early_tag_odd         <= '0;
+      for (int bank = 0; bank < 2; bank++) begin
+        ahead_tag[bank]   <= '0;
+        ahead_row2[bank]  <= '0;
+        ahead_col[bank]   <= '0;
+      end
+      ahead_count           <= '0;
+      ahead_end             <= '0;
       early_bitmap_even     <= 1'b0;
       early_bitmap_odd      <= 1'b0;
       early_bitmap_tag_even <= '0;
@@ -1211,26 +1238,33 @@ module refine_scanner (
 
       // Word requests. A pair from an odd row takes its lower row from the
       // even bank one address on.
-      tile_even_en <= (issue_go & ~early_even) | (early_read & tile_port_free[0]);
-      tile_odd_en  <= (issue_go & ~early_odd) | (early_read & ~tile_port_free[0]);
-      if (issue_go | start) begin
-        early_even <= 1'b0;
-        early_odd  <= 1'b0;
-      end else if (early_read) begin
-        early_even <= tile_port_free[0];
-        early_odd  <= ~tile_port_free[0];
+      tile_even_en <= live_read[0] | read_ahead[0];
+      tile_odd_en  <= live_read[1] | read_ahead[1];
+      for (int bank = 0; bank < 2; bank++) begin
+        ahead_tag[bank] <= {ahead_tag[bank][1:0], read_ahead[bank]};
+        ahead_count[bank] <= ~start & (ahead_left[bank] | read_ahead[bank]);
+        if (read_ahead[bank]) begin
+          ahead_end[bank] <= fetch_last[bank];
+          if (fetch_col[bank] == entry_col_hi[issue_entry]) begin
+            ahead_row2[bank] <= fetch_row2[bank] + 5'd1;
+            ahead_col[bank]  <= entry_col_lo[issue_entry];
+          end else begin
+            ahead_row2[bank] <= fetch_row2[bank];
+            ahead_col[bank]  <= fetch_col[bank] + 4'd1;
+          end
+        end
       end
-      early_tag_even <= {early_tag_even[1:0], early_read & tile_port_free[0]};
-      early_tag_odd  <= {early_tag_odd[1:0], early_read & ~tile_port_free[0]};
       rf_bm_en <= bitmap_read;
       if (lead_pending) begin
         lead_pending <= ~bitmap_port_free[1];
       end else begin
         lead_pending <= issue_take & entry_odd[take_entry] & ~lead_now;
       end
-      if (issue_go | early_read) begin
-        tile_even_addr <= {issue_row2 + 5'(entry_odd[issue_entry]), issue_col};
-        tile_odd_addr  <= {issue_row2, issue_col};
+      if (live_read[0] | read_ahead[0]) begin
+        tile_even_addr <= {fetch_row2[0] + 5'(entry_odd[issue_entry]), fetch_col[0]};
+      end
+      if (live_read[1] | read_ahead[1]) begin
+        tile_odd_addr <= {fetch_row2[1], fetch_col[1]};
       end
       if (bitmap_read != 2'b00) begin
         {rf_bm_row2, rf_bm_col} <= bitmap_word;
@@ -1266,8 +1300,7 @@ module refine_scanner (
     tag_ymask[0]        <= issue_ymask;
     tag_entry[0]        <= issue_entry;
     tag_odd[0]          <= entry_odd[issue_entry];
-    tag_early_even[0]        <= early_even;
-    tag_early_odd[0]         <= early_odd;
+    tag_ahead[0]             <= ahead_count;
     tag_early_bitmap_even[0] <= early_bitmap_even;
     tag_early_bitmap_odd[0]  <= early_bitmap_odd;
     for (int i = 1; i < 3; i++) begin
@@ -1280,8 +1313,7 @@ module refine_scanner (
       tag_ymask[i]        <= tag_ymask[i - 1];
       tag_entry[i]        <= tag_entry[i - 1];
       tag_odd[i]          <= tag_odd[i - 1];
-      tag_early_even[i]        <= tag_early_even[i - 1];
-      tag_early_odd[i]         <= tag_early_odd[i - 1];
+      tag_ahead[i]             <= tag_ahead[i - 1];
       tag_early_bitmap_even[i] <= tag_early_bitmap_even[i - 1];
       tag_early_bitmap_odd[i]  <= tag_early_bitmap_odd[i - 1];
     end
@@ -1385,8 +1417,8 @@ module refine_scanner (
   // A pair from an odd row reads its upper row from the odd bank, and its
   // upper bitmap row comes from the read before, the lead read for the first
   // pair
-  assign tile_even_word     = tag_early_even[2] ? early_data : tile_even_rdata;
-  assign tile_odd_word      = tag_early_odd[2] ? early_data : tile_odd_rdata;
+  assign tile_even_word     = tag_ahead[2][0] ? ahead_data[0] : tile_even_rdata;
+  assign tile_odd_word      = tag_ahead[2][1] ? ahead_data[1] : tile_odd_rdata;
   assign tile_upper         = tag_odd[2] ? tile_odd_word : tile_even_word;
   assign tile_lower         = tag_odd[2] ? tile_even_word : tile_odd_word;
   assign bitmap_even_word   = tag_early_bitmap_even[2] ? early_bitmap_data : rf_bm_even;
@@ -1418,12 +1450,13 @@ module refine_scanner (
     end
   end
 
-  // Data of a bank read ahead of its word
+  // Data of the words read ahead
   always_ff @(posedge clk) begin
-    if (early_tag_even[2]) begin
-      early_data <= tile_even_rdata;
-    end else if (early_tag_odd[2]) begin
-      early_data <= tile_odd_rdata;
+    if (ahead_tag[0][2]) begin
+      ahead_data[0] <= tile_even_rdata;
+    end
+    if (ahead_tag[1][2]) begin
+      ahead_data[1] <= tile_odd_rdata;
     end
     if (early_bitmap_tag_even[2]) begin
       early_bitmap_data <= rf_bm_even;
