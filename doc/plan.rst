@@ -230,7 +230,7 @@ but never a pixel.
 
 The testbench's spill run holds the grow phase of its rescanned tiles to
 2% above the GROW_CYCLES that they take in that run with refine beside the
-grow phase (4,164, 4,308, 4,489 and 4,722 cycles), so that a rescan pushing
+grow phase (4,266, 4,169, 4,613 and 4,718 cycles), so that a rescan pushing
 pixels it need not push is seen in the cycles, although the records stay
 exact. These tiles are the committed cases, not the generated tiles of the
 table above. The ceilings are given in the following table.
@@ -238,10 +238,10 @@ table above. The ceilings are given in the following table.
 =====================================  =======
 Tile of the spill run                  Ceiling
 =====================================  =======
-overflow case, first tile (64 x 56)    4,248
-largebody case, 60 x 60 body           4,395
-largebody case, 64 x 62 body           4,579
-largebody case, 64 x 63 body           4,817
+overflow case, first tile (64 x 56)    4,352
+largebody case, 60 x 60 body           4,253
+largebody case, 64 x 62 body           4,706
+largebody case, 64 x 63 body           4,813
 =====================================  =======
 
 1.5 Records and refine passes
@@ -296,18 +296,19 @@ serpentine path of 2,043 pixels.
 ==========================  ============  =============
 Tiles                       Grow cycles   Tile interval
 ==========================  ============  =============
-thin, L = 32                2,535, 2,536  2,992
-thin, L = 48                3,161, 3,165  3,660
-thin, L = 56                3,458         3,862
+thin, L = 32                2,524, 2,529  2,880
+thin, L = 48                3,171, 3,184  3,541
+thin, L = 56                3,454         3,797
 path, 2,043 pixels          12,751        14,157
 ==========================  ============  =============
 
-Refine overlaps the grow phase, so a thin tile ends about 450 cycles after
+Refine overlaps the grow phase, so a thin tile ends 340 to 355 cycles after
 its grow phase: its last regions end their grow together, and their two
 scans of up to 28 words a pass, three solves of about 55 cycles each and
 the pass-3 scans still held back behind the pass-2 scans follow the grow
-phase. The line pads of 56 pixels give a grow phase of 3,458 cycles, which
-leaves too little of the 3,600 for that. The path takes 6.25 cycles a
+phase. Line pads of up to 48 pixels therefore come within 3,600 cycles, but
+those of 56 pixels give a grow phase of 3,454 cycles, which leaves too
+little of the 3,600 for that. The path takes 6.25 cycles a
 pixel, because each of its pixels is found only from the one before it, one
 grow loop later. No lane count or lane schedule brings such a tile within
 3,600 cycles, since 2,043 loops of even 2 cycles take 4,086.
@@ -422,15 +423,18 @@ is pending flushes its moment unit at once, rather than when it takes its
 next region, so that the region can be counted.
 
 The lanes keep every port they share with refine. The scanner reads a tile
-bank only in a cycle in which no lane asks for it. When only one bank of a
-word is free, it reads that bank ahead and holds its data until the other
-bank is read. It reads a bitmap bank on port a in a cycle in which no
-candidate of any lane lies in that bank, since no claim is then written
-there in the next cycle, and otherwise on port b when no lane asks for the
-bank and no candidate lies in its word. A bitmap bank can also be read
-ahead of the other. A grow flush owns both record macros while it runs, and
-refine's record reads and writes wait for it. Region dispatch, refills and
-the rescan take the descriptor table before refine.
+bank only in a cycle in which no lane asks for it. Each tile bank reads one
+word of the region ahead of the word issue into a register of its own, so
+that a cycle in which only one bank is free is not lost. The data of a read
+arrives three cycles later, when every word issued by the cycle of the read
+has left the register, so one register a bank suffices. The scanner reads a
+bitmap bank on port a in a cycle in which no candidate of any lane lies in
+that bank, since no claim is then written there in the next cycle, and
+otherwise on port b when no lane asks for the bank and no candidate lies in
+its word. A bitmap bank can also be read ahead of the other. A grow flush
+owns both record macros while it runs, and refine's record reads and writes
+wait for it. Region dispatch, refills and the rescan take the descriptor
+table before refine.
 
 The scanner reads one word of four pixels from each row bank in a cycle, so
 it covers two rows at a time. A region is not scanned over its whole window.
@@ -500,22 +504,22 @@ after its own.
 =================  ===============  ==============  ==============
 Tiles              After the grow   Grow            Tile interval
 =================  ===============  ==============  ==============
-workload           468 to 565       1,556 to 1,680  2,090 to 2,179
-budget             715 to 796       1,816 to 1,861  2,568 to 2,614
-line-pad           660 to 916       1,817 to 2,124  2,479 to 3,042
+workload           435 to 548       1,580 to 1,716  2,042 to 2,168
+budget             652 to 699       1,823 to 1,925  2,502 to 2,580
+line-pad           581 to 853       1,804 to 2,094  2,435 to 2,940
 =================  ===============  ==============  ==============
 
 The testbench holds every sustained tile of the workload run to the largest
 figure of its row. The grow phase of a tile moves by a few percent with any
 change of the lanes' schedule, such as the time of a flush or of a
 descriptor fetch, so its ceiling holds this schedule only. Over the run the
-mean grow phase is 1,774 cycles.
+mean grow phase is 1,798 cycles.
 
-The largest interval is that of a line-pad tile whose grow phase takes
-2,124 cycles, because a lane follows a pad one pixel wide at one pixel a
-loop. The part after its grow phase takes 916 cycles, because the scans of
+The largest interval is that of line-pad tile 6, whose grow phase takes
+2,094 cycles, because a lane follows a pad one pixel wide at one pixel a
+loop. The part after its grow phase takes 844 cycles, because the scans of
 its last regions and the pass-3 scans held back behind the pass-2 scans
-follow the grow phase, and the tile leaves 558 cycles of the 3,600.
+follow the grow phase, and the tile leaves 660 cycles of the 3,600.
 
 Record traffic is 8 reads and 8 writes per region per pass, 768 accesses a
 pass, which take 384 cycles on the two ports and fit beside the scans. The

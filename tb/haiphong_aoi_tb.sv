@@ -1287,19 +1287,19 @@ module haiphong_aoi_tb;
   function automatic bit phase_ceiling(input string name, output int grow, output int refine, output int interval);
     case (name)
       "workload": begin
-        grow     = 1680;
-        refine   = 565;
-        interval = 2179;
+        grow     = 1716;
+        refine   = 548;
+        interval = 2168;
       end
       "budget": begin
-        grow     = 1861;
-        refine   = 796;
-        interval = 2614;
+        grow     = 1925;
+        refine   = 699;
+        interval = 2580;
       end
       "linepad": begin
-        grow     = 2124;
-        refine   = 916;
-        interval = 3042;
+        grow     = 2094;
+        refine   = 853;
+        interval = 2940;
       end
       default: begin
         return 1'b0;
@@ -1430,10 +1430,10 @@ module haiphong_aoi_tb;
   // same records in more cycles.
   function automatic bit rescan_ceiling(input string label, output int ceiling);
     case (label)
-      "overflow 0":  ceiling = 4248;
-      "largebody 1": ceiling = 4395;
-      "largebody 2": ceiling = 4579;
-      "largebody 3": ceiling = 4817;
+      "overflow 0":  ceiling = 4352;
+      "largebody 1": ceiling = 4253;
+      "largebody 2": ceiling = 4706;
+      "largebody 3": ceiling = 4813;
       default:       return 1'b0;
     endcase
     return 1'b1;
