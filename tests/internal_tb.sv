@@ -11,8 +11,9 @@ module internal_tb;
 
   localparam int LANES = 4;
 
-  localparam logic [1:0] SEQ_IDLE = 2'd0;
-  localparam logic [1:0] SEQ_GROW = 2'd1;
+  localparam logic [1:0] SEQ_IDLE    = 2'd0;
+  localparam logic [1:0] SEQ_GROW    = 2'd1;
+  localparam logic [3:0] RESCAN_IDLE = 4'd0;
 
   haiphong_aoi_tb tb ();
 
@@ -117,6 +118,72 @@ module internal_tb;
                           tb.dut.u_refine_engine.u_record_store.slot,
                           tb.dut.u_refine_engine.u_record_store.fl_valid,
                           tb.dut.u_refine_engine.u_record_store.fl_slot));
+  end
+
+  // ==========================================================================
+  // Grown regions
+  // ==========================================================================
+
+  // Once the grow engine has counted a region as grown, nothing of it moves
+  // again in the tile: no lane grows it, no lane flushes it, and no spill,
+  // queue head, drop or rescan names its slot. Refine reads the region from
+  // that count on, so any of these would reach its record or bitmap too late.
+  bit [63:0] grown;
+
+  always @(posedge tb.clk) begin
+    logic [5:0] slot;
+    if (tb.rst_n && tb.dut.u_grow_engine.start)
+      grown = '0;
+    else if (tb.rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = tb.dut.u_grow_engine.lane_slot[lane];
+        if (!tb.dut.u_grow_engine.lane_idle[lane] && grown[slot])
+          tb.fail($sformatf("lane %0d grows slot %0d after it was counted as grown", lane, slot));
+        slot = tb.dut.u_grow_engine.lane_flush_slot[lane];
+        if (tb.dut.u_grow_engine.lane_flush_valid[lane] && grown[slot])
+          tb.fail($sformatf("lane %0d flushes slot %0d after it was counted as grown", lane, slot));
+      end
+      slot = tb.dut.u_grow_engine.queue_push_data[17:12];
+      if (tb.dut.u_grow_engine.queue_push && grown[slot])
+        tb.fail($sformatf("queue push for slot %0d after it was counted as grown", slot));
+      slot = tb.dut.u_grow_engine.head_slot;
+      if (tb.dut.u_grow_engine.head_valid && grown[slot])
+        tb.fail($sformatf("queue head holds slot %0d after it was counted as grown", slot));
+      slot = tb.dut.u_grow_engine.u_region_rescan.drop_slot;
+      if (tb.dut.u_grow_engine.u_region_rescan.drop_valid && grown[slot])
+        tb.fail($sformatf("spill of slot %0d dropped after it was counted as grown", slot));
+      slot = tb.dut.u_grow_engine.u_region_rescan.slot;
+      if (tb.dut.u_grow_engine.u_region_rescan.state != RESCAN_IDLE && grown[slot])
+        tb.fail($sformatf("rescan of slot %0d after it was counted as grown", slot));
+      if (tb.dut.u_grow_engine.grown_next) begin
+        grown[{tb.dut.u_grow_engine.grown_component, tb.dut.u_grow_engine.grown_kind}] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ports shared by the lanes and refine
+  // ==========================================================================
+
+  // The top ORs the tile bank enables of the lanes and of refine, and a
+  // port-b read of refine displaces a lane read or a claim on that port
+  // without a trace, so each of these must never happen.
+  always @(posedge tb.clk) begin
+    if (tb.rst_n) begin
+      if (tb.dut.grow_tile_even_en && tb.dut.refine_tile_even_en)
+        tb.fail("lanes and refine read the even tile bank in one cycle");
+      if (tb.dut.grow_tile_odd_en && tb.dut.refine_tile_odd_en)
+        tb.fail("lanes and refine read the odd tile bank in one cycle");
+      for (int bank = 0; bank < 2; bank++) begin
+        if (tb.dut.u_grow_engine.u_visited_bitmap.rf_en[bank] && !tb.dut.u_grow_engine.u_visited_bitmap.rf_port_a[bank]
+            && (tb.dut.u_grow_engine.u_visited_bitmap.read_valid[bank]
+                || tb.dut.u_grow_engine.u_visited_bitmap.write_b_valid[bank]))
+          tb.fail($sformatf("bitmap bank %0d lane read or claim on port b beside a refine or rescan read", bank));
+        if (tb.dut.u_grow_engine.u_visited_bitmap.rf_en[bank] && tb.dut.u_grow_engine.u_visited_bitmap.rf_port_a[bank]
+            && tb.dut.u_grow_engine.u_visited_bitmap.write_b_valid[bank])
+          tb.fail($sformatf("bitmap bank %0d claim on port b beside a refine read on port a", bank));
+      end
+    end
   end
 
   // ==========================================================================
