@@ -1634,13 +1634,12 @@ planned 8,500 cells, and the block above the size ceiling.
 7.3 Chosen lane count
 ---------------------
 
-``LANES`` is 4. The RTL's grow phase of the worst-case tile takes 1,534
-cycles at four lanes and 1,994 at three (unit regression of the grow
-engine), and the testbench's workload run gives 3,122 cycles between tiles
-at four lanes. Three lanes would leave under 100 cycles of the 3,600-cycle
-target, and no lane count from 3 to 5 brings the block near 31,000 cells
-(section 7.2), so the lane count is kept at four and the planned size is
-corrected instead.
+``LANES`` is 4. The testbench's workload run on the RTL of commit d84c948
+gives 3,490 cycles between tiles at four lanes and 3,987 at three (a
+testbench build with ``LANES`` = 3, whose records are all exact), so three
+lanes miss the 3,600-cycle target. No lane count from 3 to 5 brings the
+block near 31,000 cells (section 7.2), so the lane count is kept at four and
+the planned size is corrected instead.
 
 7.4 Placed timing
 -----------------
