@@ -468,7 +468,11 @@ line-pad           hold register    1,347 to 1,379      1,813 to 2,109  3,490
 =================  ===============  ==================  ==============  ==============
 
 The testbench holds every sustained tile of the workload run to the largest
-figure of its row.
+figure of its row, and the tiles of a case that runs alone to the same
+figures. The budget tiles run alone (``+test=budget``, commit b1dd555)
+take 1,848 to 1,910 grow cycles and intervals of up to 3,259 cycles, above
+their row, so that run is a listed miss. The line-pad tiles run alone stay
+within their row.
 
 The largest interval is that of line-pad tile 6, whose grow phase takes
 2,109 cycles, because a lane follows a pad one pixel wide at one pixel a
