@@ -510,10 +510,12 @@ line-pad           581 to 853       1,804 to 2,094  2,435 to 2,940
 =================  ===============  ==============  ==============
 
 The testbench holds every sustained tile of the workload run to the largest
-figure of its row. The grow phase of a tile moves by a few percent with any
+figure of its row, and the tiles of a case that runs alone to the same
+figures. The grow phase of a tile moves by a few percent with any
 change of the lanes' schedule, such as the time of a flush or of a
 descriptor fetch, so its ceiling holds this schedule only. Over the run the
-mean grow phase is 1,798 cycles.
+mean grow phase is 1,798 cycles. The budget and line-pad tiles run alone
+stay within their rows.
 
 The largest interval is that of line-pad tile 6, whose grow phase takes
 2,094 cycles, because a lane follows a pad one pixel wide at one pixel a
@@ -1680,13 +1682,12 @@ planned 8,500 cells, and the block above the size ceiling.
 7.3 Chosen lane count
 ---------------------
 
-``LANES`` is 4. The RTL's grow phase of the worst-case tile takes 1,534
-cycles at four lanes and 1,994 at three (unit regression of the grow
-engine), and the testbench's workload run gives 3,122 cycles between tiles
-at four lanes. Three lanes would leave under 100 cycles of the 3,600-cycle
-target, and no lane count from 3 to 5 brings the block near 31,000 cells
-(section 7.2), so the lane count is kept at four and the planned size is
-corrected instead.
+``LANES`` is 4. The testbench's workload run on the RTL of commit d84c948
+gives 3,490 cycles between tiles at four lanes and 3,987 at three (a
+testbench build with ``LANES`` = 3, whose records are all exact), so three
+lanes miss the 3,600-cycle target. No lane count from 3 to 5 brings the
+block near 31,000 cells (section 7.2), so the lane count is kept at four and
+the planned size is corrected instead.
 
 7.4 Placed timing
 -----------------
