@@ -1253,11 +1253,12 @@ module haiphong_aoi_tb;
   // ---- workload ----
   // Tiles are sustained from the third on, and the interval between the
   // last verdicts of consecutive tiles is held to the tile budget. The
-  // workload run streams the budget and linepad cases after its own tiles.
-  // Every budget tile holds 16 components of a 10x10 body and two 2x7 pads,
-  // and every linepad tile 16 of a 10x10 body between two 1x14 line pads.
-  // The thin case (16 components with line pads of 32 to 56 pixels) and the
-  // path case (a serpentine body of 2,043 pixels) run alone.
+  // workload run streams the budget, linepad and thinlines cases after its
+  // own tiles. Every budget tile holds 16 components of a 10x10 body and two
+  // 2x7 pads, every linepad tile 16 of a 10x10 body between two 1x14 line
+  // pads, and every thinlines tile 16 columns of a body two pixels wide
+  // between line pads of 32 or 48 pixels. The thin case (line pads of 56
+  // pixels) and the path case (a serpentine body of 2,043 pixels) run alone.
   localparam int TILE_BUDGET = 3600;
 
   task automatic measure_intervals(input int tiles [$], input int first, inout longint worst);
@@ -1279,7 +1280,7 @@ module haiphong_aoi_tb;
 
   // Phase ceilings by case
   // The largest grow phase, part of the tile after the grow phase and tile
-  // interval of the workload, budget and line-pad tiles in the
+  // interval of the workload, budget, line-pad and thin-line tiles in the
   // specification's section 2.2 table. A tile above them has lost cycles that the schedule had, even when
   // it still fits the budget, so the bench fails until the design or the
   // table is put right. The first two tiles of a run are not sustained and
@@ -1300,6 +1301,11 @@ module haiphong_aoi_tb;
         grow     = 2094;
         refine   = 853;
         interval = 2940;
+      end
+      "thinlines": begin
+        grow     = 3161;
+        refine   = 356;
+        interval = 3517;
       end
       default: begin
         return 1'b0;
@@ -1348,6 +1354,7 @@ module haiphong_aoi_tb;
     if (name == "workload") begin
       load_case("budget", 1'b1);
       load_case("linepad", 1'b1);
+      load_case("thinlines", 1'b1);
     end
     configure();
     all_tiles(tiles);
@@ -2511,6 +2518,7 @@ module haiphong_aoi_tb;
       "workload",
       "budget",
       "linepad",
+      "thinlines",
       "thin",
       "path":         test_workload(test_name);
       "backpressure": test_backpressure();
