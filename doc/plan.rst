@@ -277,49 +277,63 @@ four lanes in a sustained run with the verdict stream always ready. A
 worst-case tile has 16 components, 48 regions and 2,048 region pixels, which
 is half the tile. The testbench measures the figure ``tile_cycles`` as the
 largest interval between the last verdicts of consecutive tiles. Its
-workload run streams the budget and line-pad tiles of section 2.2 after its
-own, so the figure covers all three. The next tile streams in during the
-three phases and needs at most 1,024 cycles, so the input never sets the
-pace.
+workload run streams the budget and line-pad tiles of section 2.2 and the
+thin-line tiles below after its own, so the figure covers all four kinds. The next tile streams in
+during the three phases and needs at most 1,024 cycles, so the input never
+sets the pace.
 
-The figure does not hold for every tile of that class. A lane grows one
-region at a time, and a region one pixel wide gives its lane one pop per
-grow loop, so the grow phase follows the longest walks that the lanes are
-given rather than the pixel count. The longest one-pixel-wide region of the
-three cases above is a line pad of 14 pixels. The testbench's thin and path
-runs, which are listed as misses, measure the tiles of the following table
-in sustained runs. Each thin tile holds 16 components in columns four
-pixels apart, each a body of two columns between two line pads of L
-pixels, with 2,048 region pixels. The path tile holds one body that is a
-serpentine path of 2,043 pixels.
+The figure holds for the workload, budget and line-pad tiles and for thin
+tiles with line pads of up to 48 pixels, which the workload run measures at
+3,517 cycles at most. It does not hold for thin tiles with line pads of 56
+pixels (3,811 cycles) or for a tile whose body is a serpentine path
+(14,157 cycles). A lane grows one region at a time, and a region one pixel
+wide gives its lane one pop per grow loop, so the grow phase follows the
+longest walks that the lanes are given rather than the pixel count. The
+longest one-pixel-wide region of the workload, budget and line-pad tiles is
+a line pad of 14 pixels. Each thin tile holds 16 components in columns four
+pixels apart, each a body of two columns between two line pads of L pixels,
+with 2,048 region pixels. The path tile holds one body that is a serpentine
+path of 2,043 pixels. The thin tiles with L = 32 and 48, called thin-line
+tiles below, are part of the workload run, while the thin run (L = 56) and
+the path run are listed as misses. Their sustained tiles are given in the following table.
 
-==========================  ============  =============
-Tiles                       Grow cycles   Tile interval
-==========================  ============  =============
-thin, L = 32                2,524, 2,529  2,880
-thin, L = 48                3,171, 3,184  3,541
-thin, L = 56                3,454         3,797
-path, 2,043 pixels          12,751        14,157
-==========================  ============  =============
+==========================  ==============  ==============  ========
+Tiles                       Grow cycles     Tile interval   Run
+==========================  ==============  ==============  ========
+thin, L = 32                2,520 to 2,531  2,863 to 2,889  workload
+thin, L = 48                3,161           3,517           workload
+thin, L = 56                3,464, 3,474    3,809, 3,811    thin
+path, 2,043 pixels          12,751          14,157          path
+==========================  ==============  ==============  ========
 
-Refine overlaps the grow phase, so a thin tile ends 340 to 355 cycles after
-its grow phase: its last regions end their grow together, and their two
-scans of up to 28 words a pass, three solves of about 55 cycles each and
-the pass-3 scans still held back behind the pass-2 scans follow the grow
-phase. Line pads of up to 48 pixels therefore come within 3,600 cycles, but
-those of 56 pixels give a grow phase of 3,454 cycles, which leaves too
-little of the 3,600 for that. The path takes 6.25 cycles a
-pixel, because each of its pixels is found only from the one before it, one
-grow loop later. No lane count or lane schedule brings such a tile within
-3,600 cycles, since 2,043 loops of even 2 cycles take 4,086.
+Refine overlaps the grow phase, so a thin tile ends 333 to 356 cycles after
+its grow phase (TILE_CYCLES less GROW_CYCLES): its last regions end their
+grow together, and their two scans of up to 28 words a pass, three solves
+of about 55 cycles each and the pass-3 scans still held back behind the
+pass-2 scans follow the grow phase. Line pads of up to 48 pixels therefore
+come within 3,600 cycles, but those of 56 pixels give a grow phase of up to
+3,474 cycles, which leaves too little of the 3,600 for that. The path takes
+about 6.2 cycles a pixel, because each of its pixels is found only from the
+one before it, one grow loop later. No lane count or lane schedule brings
+such a tile within 3,600 cycles, since 2,043 loops of even 2 cycles take
+4,086.
 
-The budget at ``LANES`` = 4 is divided as follows.
+Because refine runs beside the grow phase, the phases do not add. A tile
+ends when the refine and verdict work that is left at the end of its grow
+phase is done, and that part is at most the whole of that work, which the
+budget sets at 1,510 cycles. Whatever refine has done beside the grow phase
+is saved. In the workload and thin runs the part after the grow phase takes
+333 to 853 cycles (section 2.2), against up to 1,379 cycles in the workload
+run when refine followed the grow phase (commit d84c948). The path tile,
+whose one body spans nearly the whole tile, takes 1,404 cycles after its
+grow phase. The budget at ``LANES`` = 4 is divided as follows.
 
 ==================  ==================================================  ======
-Phase               Bound                                               Cycles
+Part of the tile    Bound                                               Cycles
 ==================  ==================================================  ======
 Grow                lane issue and memory ports (section 2.1)           1,450
-Refine and verdict  solves or window scans, start and drain (2.2)       1,510
+After the grow      refine and verdict work left at the end of the      1,510
+                    grow phase, at most all of it (section 2.2)
 Margin                                                                    640
 Total                                                                   3,600
 ==================  ==================================================  ======
@@ -354,7 +368,7 @@ caches cut the demand below 2 bitmap and 1 tile access a pop.
 
 The planned grow and tile cycles for each lane count follow from this bound,
 with the grow budget scaled as 1/LANES and limited by the ports at five
-lanes.
+lanes, and with the part after the grow phase at its bound of 1,510 cycles.
 The port model of the reference model replaces them (section 7.1).
 
 =====  ================  ================
@@ -498,8 +512,8 @@ solve and the last pad test. The 16 pad tests overlap the last solves.
 
 The part of the tile after the grow phase (TILE_CYCLES less GROW_CYCLES),
 the grow phase and the tile interval are listed below for the sustained
-tiles of ``+test=workload``, which streams the budget and line-pad tiles
-after its own.
+tiles of ``+test=workload``, which streams the budget, line-pad and
+thin-line tiles after its own.
 
 =================  ===============  ==============  ==============
 Tiles              After the grow   Grow            Tile interval
@@ -507,21 +521,27 @@ Tiles              After the grow   Grow            Tile interval
 workload           435 to 548       1,580 to 1,716  2,042 to 2,168
 budget             652 to 699       1,823 to 1,925  2,502 to 2,580
 line-pad           581 to 853       1,804 to 2,094  2,435 to 2,940
+thin-line          341 to 356       2,520 to 3,161  2,863 to 3,517
 =================  ===============  ==============  ==============
 
 The testbench holds every sustained tile of the workload run to the largest
 figure of its row, and the tiles of a case that runs alone to the same
 figures. The grow phase of a tile moves by a few percent with any
 change of the lanes' schedule, such as the time of a flush or of a
-descriptor fetch, so its ceiling holds this schedule only. Over the run the
-mean grow phase is 1,798 cycles. The budget and line-pad tiles run alone
-stay within their rows.
+descriptor fetch, so its ceiling holds this schedule only. Over the run's
+35 tiles the mean grow phase is 1,977 cycles, and over its workload, budget
+and line-pad tiles 1,798. The budget, line-pad and thin-line tiles run
+alone stay within their rows.
 
-The largest interval is that of line-pad tile 6, whose grow phase takes
-2,094 cycles, because a lane follows a pad one pixel wide at one pixel a
-loop. The part after its grow phase takes 844 cycles, because the scans of
-its last regions and the pass-3 scans held back behind the pass-2 scans
-follow the grow phase, and the tile leaves 660 cycles of the 3,600.
+The largest interval, and so the run's figure, is 3,517 cycles, that of the
+thin-line tiles with line pads of 48 pixels. Their grow phase takes 3,161
+cycles, because a lane follows a pad one pixel wide at one pixel a loop, and
+the part after it 354 cycles, so the tile leaves 83 cycles of the 3,600.
+Among the line-pad tiles the largest interval is that of tile 6, whose grow
+phase takes 2,094 cycles. The part after its grow phase takes 844 cycles,
+because the scans of its last regions and the pass-3 scans held back
+behind the pass-2 scans follow the grow phase, and the tile leaves 660
+cycles.
 
 Record traffic is 8 reads and 8 writes per region per pass, 768 accesses a
 pass, which take 384 cycles on the two ports and fit beside the scans. The
@@ -1599,15 +1619,18 @@ port occupancy at each lane count from a transaction model of the ports
 (``python3 model/port_model.py``, the slowest of the twelve workload tiles).
 It assumes six cached bitmap and tile words a lane, a first-in first-out
 frontier, one spill and one refill a cycle, and solves issued every 8 cycles
-with a latency of 16. The results are given in the following table.
+with a latency of 16. It starts refine when the grow phase ends, so its tile
+cycles are the sum of the two phases. The block runs refine beside the grow
+phase, and for it that sum is only a bound (section 2). The results are
+given in the following table.
 
-=====  ===========  ===============  ============  ==================  ===========
-LANES  Grow cycles  Bitmap hit rate  Bitmap ports  Refine and verdict  Tile cycles
-=====  ===========  ===============  ============  ==================  ===========
+=====  ===========  ===============  ============  ==================  ================
+LANES  Grow cycles  Bitmap hit rate  Bitmap ports  Refine and verdict  Grow and refine
+=====  ===========  ===============  ============  ==================  ================
 3      1,833        78%              43%           1,176               3,009
 4      1,461        78%              54%           1,176               2,637
 5      1,228        79%              63%           1,176               2,404
-=====  ===========  ===============  ============  ==================  ===========
+=====  ===========  ===============  ============  ==================  ================
 
 The grow phase does not scale exactly as 1/LANES (0.80 from three to four
 lanes), because a lane waits on its own loop while a small pad region starts
