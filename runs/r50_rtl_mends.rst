@@ -8,12 +8,15 @@ R50 RTL mends after R48 and their first layout
 
 :Commits: RTL of main at 42b87d0. R50 ran in a clean clone of fa0fb84
           (branch ``r50-layout``), whose files equal 42b87d0's but for
-          one assertion in ``csr_block`` (no cell) and the R48 record.
+          one assertion in ``csr_block`` (no cell) and the R48 record,
+          with 5d9e6c2's sign-off configurations picked on from the
+          post-route stage's second round (fae6193). Attempt 3 of
+          section 3 is on main from b95679e.
 :LANES: 4
 :Threads: 8 (``NUM_CORES=8``), sign-off ``-j 6``
-:Stage reached: the base flow's final report and stream-out, the whole
-                sign-off of the base layout, and the post-route stage's
-                first round
+:Stage reached: the base flow, the whole sign-off of the base layout,
+                the post-route stage (frozen database), its whole
+                sign-off and own checks, and the late release's ECO
 
 1. Purpose
 ==========
@@ -82,43 +85,86 @@ The function run of main's RTL (``signoff run signoff/haiphong_aoi.toml
 30 and 17 of 20 in control logic. Its survivors are listed in the README.
 CI (``.ci/run`` on a clean clone of 250638a, empty HOME) passed in 515 s.
 
-3. Attempt 1 at long one-pixel-wide regions
-===========================================
+3. Attempts at long one-pixel-wide regions
+==========================================
 
 A lane grows one region at a time, and a region one pixel wide gives it
 one pop per grow loop, so the grow phase follows the longest walks that
-the lanes are given. The attempt gave each lane three region contexts
-(slot, seed, window and band), tagged every frontier entry and stage with
-its context, kept the moment sums of each context on shared products
-behind an eight-entry input FIFO, let a pixel with one neighbor left
-prefetch the words two steps on, and gave a lane at most one region wider
-than one pixel. It is kept as runs/patches/lane_contexts.patch (branch
-``thin-regions`` at 1c8af2a, on 7a09cec), and its intervals against
-7a09cec's follow.
+the lanes are given. Three attempts were made, each on a branch of its
+own, and each was measured with main's testbench and cases built on its
+RTL. Their intervals and sizes are given in the following table. The
+thin run sends L = 32, 48, 56, 32 and 48, and the intervals of its last
+three tiles are sustained. Attempt 1 was measured against 7a09cec, whose
+thin, path and workload figures equal d84c948's.
 
-==========================  ==============  ==============
-Tile interval (cycles)      7a09cec         Attempt 1
-==========================  ==============  ==============
-thin, L = 32                4,279           3,184
-thin, L = 48                5,205           3,357
-thin, L = 56                5,612           3,495
-path, 2,043 pixels          14,186          14,182
-workload run figure         3,490           3,243
-==========================  ==============  ==============
+=============================  ========  ==========  ==========  ==========
+Figure                         d84c948   Attempt 1   Attempt 2   Attempt 3
+=============================  ========  ==========  ==========  ==========
+thin, L = 32 (cycles)          4,279     3,184       2,341       2,880
+thin, L = 48 (cycles)          5,205     3,357       4,058       3,541
+thin, L = 56 (cycles)          5,612     3,495       3,653       3,797
+path, 2,043 pixels (cycles)    14,186    14,182      12,782      14,157
+workload run figure (cycles)   3,490     3,243       2,504       2,940
+size at synthesis              --        +18.9% (a)  +0.85% (b)  +0.99% (b)
+=============================  ========  ==========  ==========  ==========
 
-The figures are the ``thin``, ``path`` and ``workload`` runs of main's
-testbench and cases, built on each RTL.
+(a) cells by unit (``make synth-count``) against 7a09cec. (b) chip area at
+synthesis against d84c948's 4,494,336 um2, as a share of its standard-cell
+part (about 3.278 mm2). The outline's 53% starting utilization, within one
+point, leaves about 1.3% of standard-cell area.
 
-It met the line-pad tiles but not the outline. The lanes grew from 7,432
-to 11,372 flops and the block from 156,487 to 186,106 cells by unit
-(``make synth-count``, 18.9%), the floorplan at the fixed outline read 60%
-utilization against 53%, and at 141ba24 the scan stitch failed on a chain
-of 717 flops. The setup repair after global placement started from
--1.569 ns at the lanes' tile-cache requests. The locked die area allows no
-larger outline, so the attempt is not on main. The path is not helped by
-any lane scheme, since each of its pixels is found one grow loop after the
-one before it, and 2,043 loops of even 2 cycles take 4,086. No second or
-third attempt has been made.
+Attempt 1 (runs/patches/lane_contexts.patch, branch ``thin-regions`` at
+1c8af2a, on 7a09cec) gave each lane three region contexts (slot, seed,
+window and band), tagged every frontier entry and stage with its context,
+kept the moment sums of each context on shared products behind an
+eight-entry input FIFO, let a pixel with one neighbor left prefetch the
+words two steps on, and gave a lane at most one region wider than one
+pixel. It met the line-pad tiles but not the outline. The lanes grew from
+7,432 to 11,372 flops and the block from 156,487 to 186,106 cells by unit,
+the floorplan at the fixed outline read 60% utilization against 53%, and
+at 141ba24 the scan stitch failed on a chain of 717 flops. The setup repair
+after global placement started from -1.569 ns at the lanes' tile-cache
+requests.
+
+Attempt 2 (runs/patches/tile_overlap.patch, branch ``tile-att2`` at
+b712b02) lets the next tile grow while this tile refines. The tile
+sequencer has a grow stage and a refine stage, each with its own page,
+tile buffer, bitmap half and component count, the record store keeps one
+set of written flags per half and the pixel count in word 0 or word 5, a
+flush of the growing tile waits while the refining tile's pass 1 has still
+to read its slot, and a half is cleared after its tile's last pass-3 scan.
+The floorplan of its netlist reads 53.6%. The L = 56 tile misses because
+its grow phase alone takes 3,523 cycles. The L = 48 tile that follows an
+L = 32 tile misses at the descriptor pages: tile n + 2 uses the page of
+tile n, which software can write only after tile n has released it, so
+two consecutive intervals last at least the page reload (about 1,170
+cycles in the testbench), the grow phase and the refine phase of tile
+n + 2 (2,341 and 4,058 cycles).
+
+Attempt 3 (branch ``tile-att3`` at 9e42e9c) refines each region as soon
+as its grow has ended, beside the grow phase of the same tile. The grow
+engine counts, in slot order, the regions whose grow has ended (dispatched,
+no lane or moment unit holding it, the queue, head buffer and refills
+empty and no rescan pending), the refine scanner's pass-1 reads and probes
+wait for that count, the scanner takes a tile bank only in a cycle in which
+no lane asks for it and each bank reads one word ahead, and the bitmap
+reads of refine use port a when no candidate lies in that bank. It brings
+the L = 32 and L = 48 tiles within 3,600 cycles. The L = 56 tile misses
+because its grow phase takes 3,454 cycles and its last regions then need
+about 340 cycles of scans and three serial solves. A variant with two words
+buffered a bank gave 3,823, 3,508 and 2,847 cycles for 1.76% of area.
+
+The path is not helped by any of them, since each of its pixels is found
+one grow loop after the one before it, and 2,043 loops of even 2 cycles
+take 4,086. Attempts 2 and 3 together would cost about 1.84% of area,
+over what the outline leaves, and were not built together.
+
+Attempt 3 is on main from b95679e. Its review found no error in the RTL
+and added internal-bench checks of grown regions and shared ports
+(design review rows S13 to S18). On main the thin run holds five
+L = 56 tiles (3,809 to 3,811 cycles), and the L = 32 and 48 tiles are the
+``thinlines`` tiles of the workload run, whose figure is now 3,517 cycles.
+R50's layout is of the RTL before it.
 
 4. R50
 ======
@@ -194,27 +240,139 @@ estimate, with hold repaired to +0.051 ns::
    POST-ROUTE repair_hold    setup WNS  -0.728 ns  TNS     -14.1 ns  hold WNS   0.051 ns (func)
    POST-ROUTE routed         setup WNS  -0.645 ns  TNS     -19.1 ns  hold WNS  -0.084 ns (func)
 
-Its second round was running when this record was written.
+The session that ran the stage ended while the extraction of the second
+round was running. The round's routed database had been written. In the
+next session that extraction was run with the stage's own script
+(``post_route_extract.tcl``) on that database, its two corner copies were
+made as the stage makes them, and the checkpoint file was written with the
+stage's key and round, so that ``make signoff`` resumed after it. The
+change of 5d9e6c2 to the sign-off configurations was picked onto the clone
+first (branch ``r50-layout`` at fae6193). It made the base extraction run
+again, and the stage took its checkpoint, so the new SPEF differed from the
+earlier one only in its date.
+
+The stage's rounds are given in the following table, with setup and hold
+in the functional mode on the stage's own extraction. The stage numbers
+them 0 to 3.
+
+=====  ====================  =====================  =====  ======
+Round  Repair, estimate      Routed and extracted   Cells  Nets
+=====  ====================  =====================  =====  ======
+start  --                    -1.590 ns, -560.3 ns   --     --
+1      -0.728 ns, -14.1 ns   -0.645 ns, -19.1 ns    --     --
+2      -0.729 ns, -14.8 ns   -0.795 ns, -14.3 ns    203    634
+3      -0.715 ns, -15.0 ns   -0.591 ns, -13.8 ns    108    290
+4      -0.542 ns, -5.1 ns    -0.812 ns, -21.9 ns    77     376
+=====  ====================  =====================  =====  ======
+
+The rounds did not converge. Each repair gained 0.1 to 0.3 ns on the
+estimate, and the route of the changed nets then lost as much or more, so
+the stage stopped after its last round at -0.812 ns, with hold at
++0.047 ns. Three antenna rounds and the fill followed.
+
+From the second round on, the worst endpoints are the plane solver's slope
+dividers. The twelve worst functional endpoints of the last round's
+database (OpenSTA on the checkpoint with the stage's slow SPEF and the
+flow's SDC, ``scan_en`` and ``test_mode`` held low) are all divider
+registers (``s4_bits_c[0]`` -0.81 ns, ``s4_remainder_c[23]`` -0.73 ns,
+``s4_remainder_b[23]`` -0.69 ns, ``s3_remainder_b[23]`` -0.63 ns). The
+worst runs from ``s3_remainder_c[24]`` through 45 cells into
+``s4_bits_c[0]``::
+
+   u_refine_engine.u_plane_solver.s3_remainder_c[24]$_DFFE_PP_/Q    3.173
+   u_refine_engine.u_plane_solver.s4_bits_c[0]$_DFF_P_/D           11.481
+   data required time                                              10.669
+   slack (VIOLATED)                                                -0.812
+
+In the synthesized netlist of d84c948 the same path arrives at 9.08 ns
+with ideal clocks and no wires (-0.586 ns). A copy of the divider step on
+its own has 18 levels of generic gates after the Kogge-Stone carry map and
+30 to 35 cells after ABC (5.8 ns at the slow corner). Writing the step's
+select as an AND-OR gave 5.2 ns on its own, but -0.657 ns on that path in
+the whole netlist (branch ``divider-select``, not on main), so it was not
+taken further.
+
+The frozen database's whole sign-off (``signoff run signoff/haiphong_aoi.toml
+-D variant=postroute -j 6 --record``, 50 min, beside the ECO) ended as
+follows::
+
+   SIGNOFF FAIL haiphong_aoi (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_grow_engine.u_visited_bitmap.u_visit_even.u_macro/B_ADDR[2] 0.632 ns (at most 0.5952)
+   fail setup/func/slow_1p08V_125C: -0.81186 ns (at least 0), u_refine_engine.u_plane_solver.s3_remainder_c[24]$_DFFE_PP_/Q to u_refine_engine.u_plane_solver.s4_bits_c[0]$_DFF_P_/D; 57 of 41986 endpoints miss, by 21.93 ns in all
+   fail slew/func/typ_1p20V_25C: 151.83 ps (at most 150), u_refine_engine.u_record_store.u_record_hi.b_read_pending$_DFF_P_/CLK; 1 of 17718 pins over
+
+DRC, LVS, antenna, routing, the gate-level bench (24 of 24), equivalence,
+rtl, structure, crossings, placement, grid, macros, IR drop, power, bench
+(16 of 16), coverage and mutants passed. Sign-off's setup equals the
+stage's own last extraction (-0.812 ns). The slew miss is on a net that
+the antenna rounds after the last extraction changed, and the clock pin is
+the one that the first round buffered at 303 ps. The figures that
+``--record`` wrote to the clone's runs/signoff.csv are given below. Main's
+runs/signoff.csv keeps R48's, the last frozen database that passed its
+timing checks.
+
+=====================  ===============  ===============
+Figure                 R48 (frozen)     R50 (frozen)
+=====================  ===============  ===============
+setup_slack_ns         +0.009858        -0.811861
+hold_slack_ns          +0.044824        +0.045373
+power_mw               100.489          102.851
+cell_area_um2          2.75465e+06      2.78486e+06
+synth_cells            278,427          279,897
+wire_length_um         1.05225e+07      1.07642e+07
+=====================  ===============  ===============
+
+Its own clock report (``make clock-report`` on sign-off's extraction)
+fails at the slow and typical corners::
+
+   clock clk, corner slow_1p08V_125C
+     flops               17616   min  2.402   mean  2.753   max  3.271 ns
+     macro clock pins       15   min  2.464   mean  2.656   max  2.891 ns
+     port registers        189   min  2.443   mean  2.772   max  3.094 ns
+     insertion delay     3.271 ns   limit 3.000   FAIL
+     skew                0.869 ns   limit 0.600   FAIL
+   clock clk, corner typ_1p20V_25C
+     skew                0.602 ns   limit 0.600   FAIL
+
+The other own checks on the frozen database passed or stood as listed:
+the four-state reset simulation of the final netlist (407 ``clk`` and 212
+``hclk`` cycles checked), every one of 32 scan chains flushed, every
+connected SRAM pin reached by a wire, utilization 53.3% at the floorplan
+and 60.6% final, and the bridge's reset-race runs (147 of 147 clean, and the 18 listed races of the limit run). ECO readiness
+read -1.308 ns on the kit's wire load and -1.721 ns with the late release's
+(819 endpoints) on estimated wires, the listed miss ``eco_late_release_wns``.
+
+The routed frozen database is in runs/pictures/r50_frozen.png (the flow's
+final picture of the postroute variant).
+
+The late release's ECO (``make eco``, three rounds) started beside the
+frozen sign-off, from sign-off's extraction of the frozen database under
+the release's rules::
+
+   ECO start         func setup  -1.168 ns TNS   -198.9 ns hold   0.026 ns
+   ECO repair_setup  func setup  -1.110 ns TNS    -37.7 ns hold   0.026 ns
+
+It was still running when this record was written.
 
 5. Not run or not checked
 =========================
 
-- R50's post-route stage was in its second round when this record was
-  written. The frozen database, the late release's ECO, both whole
-  sign-offs with ``--record`` and the own checks on a final database
-  (clock report, scan flush, four-state reset simulation on the final
-  netlist, utilization, SRAM access, ECO readiness) have not run on main's
-  RTL. No database of main's RTL is signed off.
-- The base layout's sign-off is no sign-off of a frozen database: the
-  post-route stage repairs on sign-off's extraction, and the figures
-  recorded in runs/signoff.csv are R48's frozen database's.
-- The thin and path tiles stay listed misses. Attempts 2 and 3 at them
-  have not been made, and attempt 1 was taken no further than the setup
-  repair after global placement.
+- No database of main's RTL exists. R50's layout is of the RTL before the
+  refine change (attempt 3), and neither of its databases passes sign-off.
+- R50's post-route stage did not converge. Its second round's checkpoint
+  was rebuilt by hand after the session that ran it ended (section 4).
+  The divider's depth after ABC was looked at on a copy of one step only.
+- The thin tile with line pads of 56 pixels and the path tile stay listed
+  misses. Attempts 2 and 3 were not built together. Attempt 2 had no
+  mutant, coverage or gate-level run, and neither attempt 2 nor attempt 3
+  was placed or timed.
+- The survivors' hand copies and arguments (README) were made on cade0c4's
+  RTL and not repeated on main's.
 - The grow share at three and five lanes was measured on 7a09cec only.
 - The rescan's bound is on its passes, not a hard bound on cycles, and no
   queue depth is proven for the tiles of the throughput class. A drop there
-  would cost time, never a pixel.
+  would cost time, never a pixel. The rescan term of the grown-count rule
+  is never exercised (review row S15).
 - Review row S12 (the acknowledge's return after ``rst_n`` is released) has
   no change.
 - Survivor 7 of the function run is equivalent only for windows with

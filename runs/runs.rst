@@ -52,8 +52,10 @@ R45's (runs/r48_clean_signoff.rst); its ECO rows are the late release's
 ECO on that database and its whole sign-off, and R49 is a tree of ``sg13g2_buf_16`` on R45's
 placed database (branch ``cts-buf16``), taken to the base layout's final
 report. R50 is ``make signoff`` in a clean clone of fa0fb84, whose RTL is
-main's after the mends of runs/r50_rtl_mends.rst, from an empty build
-folder.
+main's after the first three mends of runs/r50_rtl_mends.rst, from an empty
+build folder; its later rows (``fae6193*``) ran in the same clone with the
+sign-off configurations of 5d9e6c2 picked onto it, and its post-route rows
+are the stage's own extraction of each round.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -181,4 +183,9 @@ R50    fa0fb84   4      clock tree  -0.802    -219.9     +0.056 slow          --
 R50    fa0fb84   4      global rt.  -1.617    -713.5     -0.219 slow          0         --     --
 R50    fa0fb84   4      final rpt.  -1.001    -137.7     -0.375 slow          --        0      --
 R50    fa0fb84   4      post-rt. 0  -1.590    -560.3     -0.366 func          --        --     --
+R50    fae6193*  4      post-rt. 1  -0.645    -19.1      -0.084 func          --        --     --
+R50    fae6193*  4      post-rt. 2  -0.795    -14.3      -0.101 func          --        --     --
+R50    fae6193*  4      post-rt. 3  -0.591    -13.8      +0.047 func          --        --     --
+R50    fae6193*  4      post-route  -0.812    -21.9      +0.047 func          --        0      --
+R50    fae6193*  4      sign-off    -0.8119   -21.9      +0.045 fast          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
