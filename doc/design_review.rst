@@ -159,33 +159,3 @@ gives the outcome and the run that shows it.
      - moderate
      - None made. The return and the level cross through separate synchronizers, and the bridge race runs cover them one edge apart but not two, as in S7.
      - make bridge-race: 147 of 147 runs clean; make bridge-race-limit lists the 18 runs with two edges between a level and its toggle
-   * - S13
-     - Refine was reviewed beside the grow phase as a change of the architecture. Before it, refine began after the last grow flush and its work added to the grow phase, so tiles with line pads of 32 to 56 pixels took 4,279 to 5,612 cycles between last verdicts and the workload run's figure was 3,490.
-     - serious
-     - Refine takes the regions in slot order, each once the grow engine counts it as grown: dispatched, held by no lane or moment unit, with the seed queue quiet and no rescan pending (specification, sections 1.1, 1.4, 2.2 and 4.3). The lanes keep every port they share with refine, and an idle lane flushes early so that its region can be counted.
-     - run test=workload passes with the thin-line tiles (line pads of 32 and 48 pixels) streamed after the line-pad tiles, ``FIGURE tile_cycles`` 3,517, and holds every tile to its phase ceilings; every run compares verdicts and PIXELS with the model; make bench-internal fails on a flush that reaches a slot after refine has read its sums. Line pads of 56 pixels (3,811 cycles) and the serpentine path (14,157) miss the budget and are listed misses (test=thin, test=path)
-   * - S14
-     - The grown-count rule of ``grow_engine`` holds a region while the seed queue, its head buffer or the refills hold a pixel. A copy of the RTL without that term passes every record check in the sign-off bench and trips only the workload run's phase ceilings, by 1 to 60 cycles, so a small change of schedule could hide it.
-     - moderate
-     - None in the RTL. The internal bench fails when a lane grows or flushes a region after it was counted, or when a spill, the queue head, a drop or a rescan names its slot.
-     - make bench-internal passes all four runs; the copy without the queue term fails its workload and spill runs (commit 8b6218f)
-   * - S15
-     - The same rule holds a region while a rescan is pending, but no run reaches a cycle in which only that term holds the count back. A lane that dropped a spill keeps its sums, because its early flush also waits for the rescan, so the moment-unit term holds the region in every bench run.
-     - minor
-     - None in the RTL. The term is kept, since a lane that moves on to a later region flushes the dropped region's sums before the rescan has run.
-     - not covered: a copy of the RTL without the term passes the internal bench's spill run, whose tiles drop spills, and its workload run with the same cycles. A tile that grows three open 16x48 blocks of one component beside 15 later components of one-pixel lines also ran unchanged without the term; whether it dropped a spill was not checked
-   * - S16
-     - The top ORs the tile bank enables of the lanes and of refine, and ``visited_bitmap`` gives port b to a refine read ahead of a lane read or a claim without an assertion. A refine read in a cycle that a lane has taken would displace the lane's access without a trace.
-     - moderate
-     - None in the RTL. The refine scanner reads a tile bank only in a cycle that no lane asks for, and reads bitmap port b only when no lane asks for the bank and no candidate lies in its word (specification, section 2.2).
-     - make bench-internal fails when lanes and refine read one tile bank in one cycle, and when a refine read on port b meets a lane read or a claim; copies with refine reads that ignore the lanes fail all four internal runs
-   * - S17
-     - A lane whose new region's seed is rejected goes idle with the new slot while its moment unit still holds the sums of the region before. Its early flush is judged on the new slot, so it can flush those sums while another lane still grows their region.
-     - minor
-     - None needed. The early flush only adds a read, add and write of the same sums, and the region is counted only when no lane and no moment unit holds it.
-     - every run compares PIXELS and verdicts with the model; case empty has rejected seeds
-   * - S18
-     - In ``tile_sequencer`` the updates of ``last_seen`` and ``refine_seen`` in the GROW state cannot fire. The last region is counted only when every lane is idle, every moment unit is empty and the queue is quiet, which ends the grow phase within a few cycles, while its three solves take over 100 cycles.
-     - minor
-     - None made. The updates keep the sequencer correct if refine ends first, at the cost of two enable terms.
-     - coverage lists both lines as uncovered (and the ``last_accepted`` test of the REFINE state), at 99.64% of lines and 99.26% of branches

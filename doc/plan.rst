@@ -47,11 +47,9 @@ three phases:
    planes and writes one verdict word, in component order, with
    ``m_axis_tlast`` on the last.
 
-Refine runs beside the grow phase. It takes the regions in slot order, and
-each region as soon as its grow has ended (section 2.2), so most regions
-are refined while later ones still grow. The pad test judges the components
-in order, each as soon as the pass-3 planes of its three regions are
-written, so the verdict phase overlaps the end of refine. The tile buffer is
+Grow ends before refine starts. The pad test judges the components in
+order, each as soon as the pass-3 planes of its three regions are written,
+so the verdict phase overlaps the end of refine. The tile buffer is
 released when the pass-3 scans are done, before the tile's last verdict is
 sent, and the page is released when the tile's last verdict has been
 accepted.
@@ -229,19 +227,19 @@ middle or a corner, reached queue depths of 1 to 338 entries. No depth below
 but never a pixel.
 
 The testbench's spill run holds the grow phase of its rescanned tiles to
-2% above the GROW_CYCLES that they take in that run with refine beside the
-grow phase (4,266, 4,169, 4,613 and 4,718 cycles), so that a rescan pushing
-pixels it need not push is seen in the cycles, although the records stay
-exact. These tiles are the committed cases, not the generated tiles of the
-table above. The ceilings are given in the following table.
+2% above the GROW_CYCLES that they take in that run at commit 42b87d0
+(4,167, 4,169, 4,567 and 4,649 cycles), so that a rescan pushing pixels it
+need not push is seen in the cycles, although the records stay exact. These
+tiles are the committed cases, not the generated tiles of the table above.
+The ceilings are given in the following table.
 
 =====================================  =======
 Tile of the spill run                  Ceiling
 =====================================  =======
-overflow case, first tile (64 x 56)    4,352
+overflow case, first tile (64 x 56)    4,251
 largebody case, 60 x 60 body           4,253
-largebody case, 64 x 62 body           4,706
-largebody case, 64 x 63 body           4,813
+largebody case, 64 x 62 body           4,659
+largebody case, 64 x 63 body           4,742
 =====================================  =======
 
 1.5 Records and refine passes
@@ -277,63 +275,43 @@ four lanes in a sustained run with the verdict stream always ready. A
 worst-case tile has 16 components, 48 regions and 2,048 region pixels, which
 is half the tile. The testbench measures the figure ``tile_cycles`` as the
 largest interval between the last verdicts of consecutive tiles. Its
-workload run streams the budget and line-pad tiles of section 2.2 and the
-thin-line tiles below after its own, so the figure covers all four kinds. The next tile streams in
-during the three phases and needs at most 1,024 cycles, so the input never
-sets the pace.
+workload run streams the budget and line-pad tiles of section 2.2 after its
+own, so the figure covers all three. The next tile streams in during the
+three phases and needs at most 1,024 cycles, so the input never sets the
+pace.
 
-The figure holds for the workload, budget and line-pad tiles and for thin
-tiles with line pads of up to 48 pixels, which the workload run measures at
-3,517 cycles at most. It does not hold for thin tiles with line pads of 56
-pixels (3,811 cycles) or for a tile whose body is a serpentine path
-(14,157 cycles). A lane grows one region at a time, and a region one pixel
-wide gives its lane one pop per grow loop, so the grow phase follows the
-longest walks that the lanes are given rather than the pixel count. The
-longest one-pixel-wide region of the workload, budget and line-pad tiles is
-a line pad of 14 pixels. Each thin tile holds 16 components in columns four
-pixels apart, each a body of two columns between two line pads of L pixels,
-with 2,048 region pixels. The path tile holds one body that is a serpentine
-path of 2,043 pixels. The thin tiles with L = 32 and 48, called thin-line
-tiles below, are part of the workload run, while the thin run (L = 56) and
-the path run are listed as misses. Their sustained tiles are given in the following table.
+The figure does not hold for every tile of that class. A lane grows one
+region at a time, and a region one pixel wide gives its lane one pop per
+grow loop, so the grow phase follows the longest walks that the lanes are
+given rather than the pixel count. The longest one-pixel-wide region of the
+three cases above is a line pad of 14 pixels. The testbench's thin and path
+runs, which are listed as misses, measure the tiles of the following table
+in sustained runs. Each thin tile holds 16 components in columns four
+pixels apart, each a body of two columns between two line pads of L
+pixels, with 2,048 region pixels. The path tile holds one body that is a
+serpentine path of 2,043 pixels.
 
-==========================  ==============  ==============  ========
-Tiles                       Grow cycles     Tile interval   Run
-==========================  ==============  ==============  ========
-thin, L = 32                2,520 to 2,531  2,863 to 2,889  workload
-thin, L = 48                3,161           3,517           workload
-thin, L = 56                3,464, 3,474    3,809, 3,811    thin
-path, 2,043 pixels          12,751          14,157          path
-==========================  ==============  ==============  ========
+==========================  ============  =============
+Tiles                       Grow cycles   Tile interval
+==========================  ============  =============
+thin, L = 32                2,546, 2,570  4,279
+thin, L = 48                3,190, 3,216  5,205
+thin, L = 56                3,495         5,612
+path, 2,043 pixels          12,777        14,186
+==========================  ============  =============
 
-Refine overlaps the grow phase, so a thin tile ends 333 to 356 cycles after
-its grow phase (TILE_CYCLES less GROW_CYCLES): its last regions end their
-grow together, and their two scans of up to 28 words a pass, three solves
-of about 55 cycles each and the pass-3 scans still held back behind the
-pass-2 scans follow the grow phase. Line pads of up to 48 pixels therefore
-come within 3,600 cycles, but those of 56 pixels give a grow phase of up to
-3,474 cycles, which leaves too little of the 3,600 for that. The path takes
-about 6.2 cycles a pixel, because each of its pixels is found only from the
-one before it, one grow loop later. No lane count or lane schedule brings
-such a tile within 3,600 cycles, since 2,043 loops of even 2 cycles take
-4,086.
+The path takes 6.25 cycles a pixel, because each of its pixels is found
+only from the one before it, one grow loop later. No lane count or lane
+schedule brings such a tile within 3,600 cycles, since 2,043 loops of even
+2 cycles take 4,086.
 
-Because refine runs beside the grow phase, the phases do not add. A tile
-ends when the refine and verdict work that is left at the end of its grow
-phase is done, and that part is at most the whole of that work, which the
-budget sets at 1,510 cycles. Whatever refine has done beside the grow phase
-is saved. In the workload and thin runs the part after the grow phase takes
-333 to 853 cycles (section 2.2), against up to 1,379 cycles in the workload
-run when refine followed the grow phase (commit d84c948). The path tile,
-whose one body spans nearly the whole tile, takes 1,404 cycles after its
-grow phase. The budget at ``LANES`` = 4 is divided as follows.
+The budget at ``LANES`` = 4 is divided as follows.
 
 ==================  ==================================================  ======
-Part of the tile    Bound                                               Cycles
+Phase               Bound                                               Cycles
 ==================  ==================================================  ======
 Grow                lane issue and memory ports (section 2.1)           1,450
-After the grow      refine and verdict work left at the end of the      1,510
-                    grow phase, at most all of it (section 2.2)
+Refine and verdict  solves or window scans, start and drain (2.2)       1,510
 Margin                                                                    640
 Total                                                                   3,600
 ==================  ==================================================  ======
@@ -368,7 +346,7 @@ caches cut the demand below 2 bitmap and 1 tile access a pop.
 
 The planned grow and tile cycles for each lane count follow from this bound,
 with the grow budget scaled as 1/LANES and limited by the ports at five
-lanes, and with the part after the grow phase at its bound of 1,510 cycles.
+lanes.
 The port model of the reference model replaces them (section 7.1).
 
 =====  ================  ================
@@ -411,44 +389,12 @@ met.
 2.2 Refine and verdict phases
 -----------------------------
 
-Refine starts with the tile and runs beside the grow phase. It makes 144
-solves (48 regions, 3 passes) and two scans per region. The solver takes one
-solve every 8 cycles, so the solves alone need 1,152 cycles. The scanner
-works on later regions while the solver works on earlier ones, and with the
-lanes idle the refine work takes the longer of the solves and the scans,
-plus a start of about 80 cycles and a drain of about 110 cycles.
-
-Refine takes the regions in slot order, the order of dispatch, and a region
-only once its grow has ended. The grow engine counts these regions, and it
-counts the next one in a cycle in which all of the following hold:
-
-* the region has been dispatched,
-* no lane grows it and no moment unit holds its pixels or sums, so its
-  last flush has been written,
-* the seed queue, its head buffer and the refills hold no pixel,
-* no rescan is pending.
-
-Only a lane that grows a region claims its pixels, and the windows of a page
-do not overlap, so the region's visited bits and record are then final. The
-pass-1 read of a region's sums and the bitmap probe of its window wait for
-that count, and everything else of the region follows them. A lane that is
-idle while no other lane grows its region, the queue is empty and no rescan
-is pending flushes its moment unit at once, rather than when it takes its
-next region, so that the region can be counted.
-
-The lanes keep every port they share with refine. The scanner reads a tile
-bank only in a cycle in which no lane asks for it. Each tile bank reads one
-word of the region ahead of the word issue into a register of its own, so
-that a cycle in which only one bank is free is not lost. The data of a read
-arrives three cycles later, when every word issued by the cycle of the read
-has left the register, so one register a bank suffices. The scanner reads a
-bitmap bank on port a in a cycle in which no candidate of any lane lies in
-that bank, since no claim is then written there in the next cycle, and
-otherwise on port b when no lane asks for the bank and no candidate lies in
-its word. A bitmap bank can also be read ahead of the other. A grow flush
-owns both record macros while it runs, and refine's record reads and writes
-wait for it. Region dispatch, refills and the rescan take the descriptor
-table before refine.
+The refine phase starts when the last grow flush has been written. It makes
+144 solves (48 regions, 3 passes) and two scans per region. The solver takes
+one solve every 8 cycles, so the solves alone need 1,152 cycles. The scanner
+works on later regions while the solver works on earlier ones, and the phase
+takes the longer of the solves and the scans, plus a start of about 80
+cycles and a drain of about 110 cycles.
 
 The scanner reads one word of four pixels from each row bank in a cycle, so
 it covers two rows at a time. A region is not scanned over its whole window.
@@ -466,11 +412,11 @@ the lower row of one pair and the upper row of the next, and a lead read
 before the first word gives the first upper row. The lead read costs one
 cycle when the region before it read the bitmap in its last cycle.
 
-The probe takes each region once its grow has ended and uses the bitmap
-ports in the cycles that the word issue leaves free. A pass-2 fetch waits
-until the probe has written its region. A window one word wide is not read,
-because its probe would take as many reads as its scan, and its rectangle is
-the window. A window without visited pixels is scanned as one empty word.
+The probe starts with the refine phase and uses the bitmap port in the
+cycles that the word issue leaves free. A pass-2 fetch waits until the
+probe has written its region. A window one word wide is not read, because
+its probe would take as many reads as its scan, and its rectangle is the
+window. A window without visited pixels is scanned as one empty word.
 
 The windows of the budget and line-pad cases of the testbench give the
 following rectangles and cycles a pass, rows counted within the
@@ -504,44 +450,34 @@ at least 96 x 11 = 1,056 cycles. The line-pad tiles come within about
 130 cycles of this bound.
 
 Pass-3 scans follow the pass-2 scans eight regions behind, so the solver
-receives both passes interleaved to the end of the tile. While the next
-pass-2 region still grows, pass 3 takes every region whose pass-2 plane is
-written. The first scan starts once the first pass-1 plane has been written.
-The drain covers the scan pipeline, the move to the seed origin, the last
-solve and the last pad test. The 16 pad tests overlap the last solves.
+receives both passes interleaved to the end of the tile. The first scan
+starts once the first pass-1 plane has been written. The drain covers the
+scan pipeline, the move to the seed origin, the last solve and the last pad
+test. The 16 pad tests overlap the last solves.
 
-The part of the tile after the grow phase (TILE_CYCLES less GROW_CYCLES),
-the grow phase and the tile interval are listed below for the sustained
-tiles of ``+test=workload``, which streams the budget, line-pad and
-thin-line tiles after its own.
+The refine and verdict phase (TILE_CYCLES less GROW_CYCLES), the grow phase
+and the tile interval are listed below for the tiles of ``+test=workload``,
+which streams the budget and line-pad tiles after its own, at commit 16dfd48.
 
-=================  ===============  ==============  ==============
-Tiles              After the grow   Grow            Tile interval
-=================  ===============  ==============  ==============
-workload           435 to 548       1,580 to 1,716  2,042 to 2,168
-budget             652 to 699       1,823 to 1,925  2,502 to 2,580
-line-pad           581 to 853       1,804 to 2,094  2,435 to 2,940
-thin-line          341 to 356       2,520 to 3,161  2,863 to 3,517
-=================  ===============  ==============  ==============
+=================  ===============  ==================  ==============  ==============
+Tiles              Bound            Refine and verdict  Grow            Tile interval
+=================  ===============  ==================  ==============  ==============
+workload           solves           1,299 to 1,302      1,613 to 1,658  2,952
+budget             solves and hold  1,347               1,814 to 1,876  3,225
+line-pad           hold register    1,347 to 1,379      1,813 to 2,109  3,490
+=================  ===============  ==================  ==============  ==============
 
 The testbench holds every sustained tile of the workload run to the largest
 figure of its row, and the tiles of a case that runs alone to the same
-figures. The grow phase of a tile moves by a few percent with any
-change of the lanes' schedule, such as the time of a flush or of a
-descriptor fetch, so its ceiling holds this schedule only. Over the run's
-35 tiles the mean grow phase is 1,977 cycles, and over its workload, budget
-and line-pad tiles 1,798. The budget, line-pad and thin-line tiles run
-alone stay within their rows.
+figures. The budget tiles run alone (``+test=budget``, commit b1dd555)
+take 1,848 to 1,910 grow cycles and intervals of up to 3,259 cycles, above
+their row, so that run is a listed miss. The line-pad tiles run alone stay
+within their row.
 
-The largest interval, and so the run's figure, is 3,517 cycles, that of the
-thin-line tiles with line pads of 48 pixels. Their grow phase takes 3,161
-cycles, because a lane follows a pad one pixel wide at one pixel a loop, and
-the part after it 354 cycles, so the tile leaves 83 cycles of the 3,600.
-Among the line-pad tiles the largest interval is that of tile 6, whose grow
-phase takes 2,094 cycles. The part after its grow phase takes 844 cycles,
-because the scans of its last regions and the pass-3 scans held back
-behind the pass-2 scans follow the grow phase, and the tile leaves 660
-cycles.
+The largest interval is that of line-pad tile 6, whose grow phase takes
+2,109 cycles, because a lane follows a pad one pixel wide at one pixel a
+loop. Its refine and verdict phase takes 1,379 cycles and leaves 110 cycles
+of the 3,600.
 
 Record traffic is 8 reads and 8 writes per region per pass, 768 accesses a
 pass, which take 384 cycles on the two ports and fit beside the scans. The
@@ -843,13 +779,13 @@ so STATUS[5] rises at the 258th ``clk`` edge after ``rst_n`` rises, or the
 259th when the first flop of the reset synchronizer resolves late. The clear
 overlaps the first tile's 1,024-beat input, so it costs no throughput.
 
-After the grow phase the idle half is cleared for the next tile on port a,
-and refine reads the bitmap on port b meanwhile. That clear takes 128 cycles
-from the second cycle after the grow phase ends. A tile start waits for it,
-but it never delays one, because the part of every tile after its grow phase
-is longer: the last region's three planes come from three solves in turn,
-each about 55 cycles from the solver's input to its plane, and the shortest
-such part in the testbench takes 298 cycles.
+During the refine phase the idle half is cleared for the next tile on the
+port that the refine reads leave free. That clear takes 128 cycles from the
+second cycle of the refine phase. A tile start waits for it, but it never
+delays one, because the refine and verdict phase of every tile is longer:
+each region's three planes come from three solves in turn, each about 55
+cycles from the solver's input to its plane, and the shortest phase in the
+testbench (a tile of one component without a body) takes 313 cycles.
 
 
 5. Floorplan and clocking
@@ -1619,18 +1555,15 @@ port occupancy at each lane count from a transaction model of the ports
 (``python3 model/port_model.py``, the slowest of the twelve workload tiles).
 It assumes six cached bitmap and tile words a lane, a first-in first-out
 frontier, one spill and one refill a cycle, and solves issued every 8 cycles
-with a latency of 16. It starts refine when the grow phase ends, so its tile
-cycles are the sum of the two phases. The block runs refine beside the grow
-phase, and for it that sum is only a bound (section 2). The results are
-given in the following table.
+with a latency of 16. The results are given in the following table.
 
-=====  ===========  ===============  ============  ==================  ================
-LANES  Grow cycles  Bitmap hit rate  Bitmap ports  Refine and verdict  Grow and refine
-=====  ===========  ===============  ============  ==================  ================
+=====  ===========  ===============  ============  ==================  ===========
+LANES  Grow cycles  Bitmap hit rate  Bitmap ports  Refine and verdict  Tile cycles
+=====  ===========  ===============  ============  ==================  ===========
 3      1,833        78%              43%           1,176               3,009
 4      1,461        78%              54%           1,176               2,637
 5      1,228        79%              63%           1,176               2,404
-=====  ===========  ===============  ============  ==================  ================
+=====  ===========  ===============  ============  ==================  ===========
 
 The grow phase does not scale exactly as 1/LANES (0.80 from three to four
 lanes), because a lane waits on its own loop while a small pad region starts

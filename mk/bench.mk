@@ -7,7 +7,7 @@
 # or into the run there that holds its kind of test (the thin case into the
 # workload run). A run is its plusargs without the plus signs, joined by
 # commas.
-BENCH_MISSES ?= test=thin test=path
+BENCH_MISSES ?= test=thin test=path test=budget
 
 BENCH_WORK   = $(abspath build/bench)
 BENCH_RTL    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -636,16 +636,10 @@ def serpentine_tile(rng):
 
 def thin_tiles(rng):
     # Worst-case tiles of one-pixel-wide regions: 16 components with line
-    # pads of 56 pixels and 2,048 region pixels, five times on other pixel
-    # data
-    return [line_pad_tile(rng, 56) for _ in range(5)]
-
-
-def thin_line_tiles(rng):
-    # Line pads of 32 and 48 pixels in turn. A 48-pixel tile after a
-    # 32-pixel one gives the longest interval of the two shapes, so that
-    # order comes three times.
-    return [line_pad_tile(rng, length) for length in (32, 48, 32, 48, 32, 48)]
+    # pads of 32, 48 and 56 pixels and 2,048 region pixels. The first two
+    # shapes come again at the end, so that a run of this case alone
+    # measures the interval of every shape.
+    return [line_pad_tile(rng, length) for length in (32, 48, 56, 32, 48)]
 
 
 def path_tiles(rng):
@@ -669,7 +663,6 @@ CASES = {
     "largebody":  (112, largebody_tiles),
     "thin":       (113, thin_tiles),
     "path":       (114, path_tiles),
-    "thinlines":  (115, thin_line_tiles),
 }
 
 

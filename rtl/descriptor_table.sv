@@ -37,6 +37,7 @@ module descriptor_table (
 
   logic        host_first;
   logic [3:0]  host_wait;
+  logic        refine_last;
   logic        pipeline_req;
   logic        memory_en;
   logic        memory_we;
@@ -46,9 +47,8 @@ module descriptor_table (
   logic [1:0]  refine_read;
   logic [1:0]  host_read;
 
-  // Arbitration: pipeline first, grow before refine, and the host takes the
-  // port after eight pipeline grants in a row while it waits. Refine runs
-  // beside the grow phase, so the lanes' descriptor fetches come first.
+  // Arbitration: pipeline first, grow and refine alternate, and the host
+  // takes the port after eight pipeline grants in a row while it waits
   assign pipeline_req = grow_req | refine_req;
   assign host_first   = host_wait == 4'(HOST_WAIT_LIMIT);
 
@@ -58,7 +58,7 @@ module descriptor_table (
     host_gnt   = 1'b0;
     if (host_req & (host_first | ~pipeline_req)) begin
       host_gnt = 1'b1;
-    end else if (grow_req) begin
+    end else if (grow_req & (~refine_req | refine_last)) begin
       grow_gnt = 1'b1;
     end else if (refine_req) begin
       refine_gnt = 1'b1;
@@ -67,12 +67,18 @@ module descriptor_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_wait <= '0;
+      host_wait   <= '0;
+      refine_last <= 1'b0;
     end else begin
       if (~host_req | host_gnt) begin
         host_wait <= '0;
       end else begin
         host_wait <= host_wait + 4'd1;
+      end
+      if (grow_gnt) begin
+        refine_last <= 1'b0;
+      end else if (refine_gnt) begin
+        refine_last <= 1'b1;
       end
     end
   end

@@ -33,7 +33,7 @@ module grow_engine #(
   output logic [8:0]   tile_odd_addr,
   input  logic [63:0]  tile_odd_rdata,
 
-  input  logic [1:0]   rf_bm_en,
+  input  logic         rf_bm_en,
   input  logic [4:0]   rf_bm_row2,
   input  logic [1:0]   rf_bm_col,
   output logic [15:0]  rf_bm_even,
@@ -46,13 +46,7 @@ module grow_engine #(
   input  logic         fl_ready,
 
   output logic [12:0]  stat_pixels,
-  output logic [15:0]  stat_spills,
-
-  output logic [5:0]   grown_count,
-  input  logic [1:0]   refine_bitmap_read,
-  input  logic [6:0]   refine_bitmap_word,
-  output logic [1:0]   refine_tile_free,
-  output logic [1:0]   refine_bitmap_free
+  output logic [15:0]  stat_spills
 );
 
   localparam int LANE_BITS = (LANES > 4) ? 3 : 2;
@@ -61,9 +55,7 @@ module grow_engine #(
   logic                         grow_active;
   logic                         grow_half;
   logic                         all_quiet;
-  logic                         queue_quiet;
   logic                         drain;
-  logic [LANES-1:0]             lane_drain;
 
   // Dispatch
   logic                         offer_valid;
@@ -115,7 +107,6 @@ module grow_engine #(
   logic [LANES-1:0][12:0]       lane_flush_count;
   logic [LANES-1:0]             lane_flush_ack;
   logic [LANES-1:0]             lane_moment_empty;
-  logic [LANES-1:0]             lane_query_hit;
 
   // Memory ports
   logic [1:0][63:0]             tile_fill;
@@ -187,18 +178,9 @@ module grow_engine #(
   logic                         rescan_push;
   logic [18:0]                  rescan_push_data;
   logic                         queue_half_full;
-  logic [1:0]                   bitmap_rf_en;
-  logic [1:0]                   refine_port_a_free;
-  logic [1:0]                   refine_port_a;
+  logic                         bitmap_rf_en;
   logic [4:0]                   bitmap_rf_row2;
   logic [1:0]                   bitmap_rf_col;
-
-  // Regions whose grow has ended
-  logic [5:0]                   region_total;
-  logic [5:0]                   offers_taken;
-  logic [3:0]                   grown_component;
-  logic [1:0]                   grown_kind;
-  logic                         grown_next;
 
   // Flush and statistics
   logic                         flush_selected;
@@ -220,26 +202,9 @@ module grow_engine #(
   // Phase
   // ---------------------------------------------------------------------------
 
-  assign queue_quiet = ~queue_busy & (pop_flight == 3'd0) & ~head_valid & (refill_pending == '0);
-  assign all_quiet   = dispatch_finished & queue_quiet & (&lane_idle);
-  assign drain       = grow_active & all_quiet & ~rescan_pending;
-
-  // An idle lane flushes its sums while no other lane grows its region, the
-  // queue holds no pixel and no rescan is pending, so that the region can be
-  // refined before the grow phase ends. A pixel of the region that reaches
-  // the lane later only adds a flush.
-  always_comb begin
-    logic shared;
-    for (int lane = 0; lane < LANES; lane++) begin
-      shared = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane && !lane_idle[other] && lane_slot[other] == lane_slot[lane]) begin
-          shared = 1'b1;
-        end
-      end
-      lane_drain[lane] = drain | (grow_active & lane_idle[lane] & ~shared & queue_quiet & ~rescan_pending);
-    end
-  end
+  assign all_quiet = dispatch_finished & ~queue_busy & (pop_flight == 3'd0) & ~head_valid
+                   & (&lane_idle) & (refill_pending == '0);
+  assign drain     = grow_active & all_quiet & ~rescan_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -496,15 +461,13 @@ module grow_engine #(
       .spill_pixel          (lane_spill_pixel[lane]),
       .spill_grant          (lane_spill_grant[lane]),
       .accepted             (lane_accepted[lane]),
-      .drain                (lane_drain[lane]),
+      .drain                (drain),
       .flush_valid          (lane_flush_valid[lane]),
       .flush_slot           (lane_flush_slot[lane]),
       .flush_sums           (lane_flush_sums[lane]),
       .flush_count          (lane_flush_count[lane]),
       .flush_ack            (lane_flush_ack[lane]),
-      .moment_empty         (lane_moment_empty[lane]),
-      .query_slot           ({grown_component, grown_kind}),
-      .query_hit            (lane_query_hit[lane])
+      .moment_empty         (lane_moment_empty[lane])
     );
   end
 
@@ -512,11 +475,9 @@ module grow_engine #(
   // Cross-lane claim check
   // ---------------------------------------------------------------------------
 
-  // A bitmap read of the refine scanner on port b keeps claims off that port
-  // as a lane read does
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      read_busy[bank] = refine_bitmap_read[bank] & ~refine_port_a_free[bank];
+      read_busy[bank] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         read_busy[bank] = read_busy[bank] | lane_bitmap_request[lane][bank];
       end
@@ -597,48 +558,6 @@ module grow_engine #(
     end
   end
 
-  // The refine scanner reads a tile bank only in a cycle in which no lane
-  // asks for it. It reads a bitmap bank on port a when no candidate lies in
-  // the bank, because no claim is then written there in the next cycle, and
-  // otherwise on port b when no lane asks for that bank and no candidate
-  // lies in the word, as a lane read does. Neither waits for the clear of
-  // the other half on port a, and both wait while a rescan is pending, since
-  // the rescan borrows port b.
-  always_comb begin
-    logic collide;
-    collide = 1'b0;
-    for (int bank = 0; bank < 2; bank++) begin
-      refine_port_a_free[bank] = ~clear_busy & ~clear_start & ~rescan_pending;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (lane_candidate_valid[lane][slot]) begin
-          refine_port_a_free[lane_candidate_pixel[lane][slot][6]] = 1'b0;
-          if ({lane_candidate_pixel[lane][slot][11:7], lane_candidate_pixel[lane][slot][5:4]} == refine_bitmap_word) begin
-            collide = 1'b1;
-          end
-        end
-      end
-    end
-    for (int bank = 0; bank < 2; bank++) begin
-      refine_tile_free[bank]   = 1'b1;
-      refine_bitmap_free[bank] = ~collide & ~rescan_pending;
-      for (int lane = 0; lane < LANES; lane++) begin
-        refine_tile_free[bank]   = refine_tile_free[bank] & ~lane_tile_request[lane][bank];
-        refine_bitmap_free[bank] = refine_bitmap_free[bank] & ~lane_bitmap_request[lane][bank];
-      end
-      refine_bitmap_free[bank] = refine_bitmap_free[bank] | refine_port_a_free[bank];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refine_port_a <= 2'b00;
-    end else begin
-      refine_port_a <= refine_bitmap_read & refine_port_a_free;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_even_en      <= 1'b0;
@@ -708,7 +627,6 @@ module grow_engine #(
     .read_addr     (bitmap_read_addr),
     .read_data     (bitmap_read_data),
     .rf_en         (bitmap_rf_en),
-    .rf_port_a     (refine_port_a),
     .rf_row2       (bitmap_rf_row2),
     .rf_col        (bitmap_rf_col),
     .rf_even       (rf_bm_even),
@@ -795,56 +713,6 @@ module grow_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Grown regions
-  // ---------------------------------------------------------------------------
-
-  // Regions are dispatched and refined in slot order, so one region is judged
-  // in a cycle, the first one not yet counted. Its grow has ended once it has
-  // been dispatched, no lane or moment unit holds it, the queue holds no pixel
-  // and no rescan is pending. Only a lane that grows a region claims its
-  // pixels, so the region's bitmap bits and record are then final.
-  assign grown_next = (grown_count < offers_taken) & queue_quiet & ~rescan_pending & (lane_query_hit == '0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      region_total    <= '0;
-      offers_taken    <= '0;
-      grown_count     <= '0;
-      grown_component <= '0;
-      grown_kind      <= '0;
-    end else if (start) begin
-      region_total    <= ({1'b0, comp_count} << 1) + {1'b0, comp_count};
-      offers_taken    <= '0;
-      grown_count     <= '0;
-      grown_component <= '0;
-      grown_kind      <= '0;
-    end else begin
-      if (offer_take) begin
-        offers_taken <= offers_taken + 6'd1;
-      end
-      if (grown_next) begin
-        grown_count <= grown_count + 6'd1;
-        if (grown_kind == 2'd2) begin
-          grown_kind      <= 2'd0;
-          grown_component <= grown_component + 4'd1;
-        end else begin
-          grown_kind <= grown_kind + 2'd1;
-        end
-      end
-    end
-  end
-
-  // Every region of a tile is counted before the next tile starts
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (start) begin
-        assert (grown_count == region_total)
-          else $error("grow_engine: tile start with %0d of %0d regions counted", grown_count, region_total);
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Statistics
   // ---------------------------------------------------------------------------
 
@@ -907,7 +775,7 @@ module grow_engine #(
   // so it borrows the refine port of the bitmap and the dispatch's table port.
   assign dt_req         = dispatch_dt_req | rescan_dt_req;
   assign dt_addr        = rescan_dt_req ? rescan_dt_addr : dispatch_dt_addr;
-  assign bitmap_rf_en   = rf_bm_en | {2{rescan_bitmap_en}};
+  assign bitmap_rf_en   = rf_bm_en | rescan_bitmap_en;
   assign bitmap_rf_row2 = rescan_bitmap_en ? rescan_bitmap_row2 : rf_bm_row2;
   assign bitmap_rf_col  = rescan_bitmap_en ? rescan_bitmap_col : rf_bm_col;
 
@@ -916,7 +784,7 @@ module grow_engine #(
   always_ff @(posedge clk) begin
     if (rst_n & rst_sync_n) begin
       if (rescan_bitmap_en || rescan_dt_req || rescan_push) begin
-        assert ((&lane_idle) && !spill_found && !dispatch_dt_req && rf_bm_en == 2'b00 && bitmap_read_valid == 2'b00
+        assert ((&lane_idle) && !spill_found && !dispatch_dt_req && !rf_bm_en && bitmap_read_valid == 2'b00
                 && write_a_valid == 2'b00 && write_b_valid == 2'b00)
           else $error("grow_engine: rescan request beside lane, dispatch or refine traffic");
       end

@@ -60,10 +60,7 @@ module grow_lane (
   output logic [244:0]         flush_sums,
   output logic [12:0]          flush_count,
   input  logic                 flush_ack,
-  output logic                 moment_empty,
-
-  input  logic [5:0]           query_slot,
-  output logic                 query_hit
+  output logic                 moment_empty
 );
 
   localparam int TILE_ENTRIES   = 4;
@@ -240,7 +237,6 @@ module grow_lane (
   logic [3:0][6:0]             stage_dx;
   logic [3:0][6:0]             stage_dy;
   logic [2:0]                  moment_used;
-  logic                        moment_hit;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -1039,17 +1035,12 @@ module grow_lane (
     .flush_sums  (flush_sums),
     .flush_count (flush_count),
     .flush_ack   (flush_ack),
-    .empty       (moment_empty),
-    .query_slot  (query_slot),
-    .query_hit   (moment_hit)
+    .empty       (moment_empty)
   );
 
   assign idle = ~p_valid & ~a_valid & ~b_valid & ~d0_valid & ~d1_valid & (group_count == 4'd0)
               & (stage_valid == 4'd0) & (tile_request_valid == 2'b00) & (bitmap_request_valid == 2'b00)
               & (tile_wait == '0) & (bitmap_wait == '0);
-
-  // The queried region is still growing here, or its sums are not written
-  assign query_hit = (~idle & (region_slot == query_slot)) | moment_hit;
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -88,6 +88,7 @@ module haiphong_aoi #(
   logic [4:0]   comp_count;
   logic         half;
   logic         tile_busy;
+  logic         refine_phase;
   logic         buffer_release;
   logic         page_release;
   logic         grow_start;
@@ -134,17 +135,11 @@ module haiphong_aoi #(
   logic         refine_tile_odd_en;
   logic [8:0]   refine_tile_odd_addr;
 
-  logic [1:0]   rf_bm_en;
+  logic         rf_bm_en;
   logic [4:0]   rf_bm_row2;
   logic [1:0]   rf_bm_col;
   logic [15:0]  rf_bm_even;
   logic [15:0]  rf_bm_odd;
-
-  logic [5:0]   grown_count;
-  logic [1:0]   refine_tile_free;
-  logic [1:0]   refine_bitmap_read;
-  logic [6:0]   refine_bitmap_word;
-  logic [1:0]   refine_bitmap_free;
 
   logic         fl_valid;
   logic [5:0]   fl_slot;
@@ -343,6 +338,7 @@ module haiphong_aoi #(
     .comp_count     (comp_count),
     .half           (half),
     .tile_busy      (tile_busy),
+    .refine_phase   (refine_phase),
     .buffer_release (buffer_release),
     .page_release   (page_release),
     .grow_start     (grow_start),
@@ -363,12 +359,11 @@ module haiphong_aoi #(
     .spills         (spills)
   );
 
-  // Tile read port. The refine scanner reads only in cycles that no lane
-  // has taken.
-  assign tile_even_en   = grow_tile_even_en | refine_tile_even_en;
-  assign tile_even_addr = refine_tile_even_en ? refine_tile_even_addr : grow_tile_even_addr;
-  assign tile_odd_en    = grow_tile_odd_en | refine_tile_odd_en;
-  assign tile_odd_addr  = refine_tile_odd_en ? refine_tile_odd_addr : grow_tile_odd_addr;
+  // Tile read port by phase
+  assign tile_even_en   = refine_phase ? refine_tile_even_en : grow_tile_even_en;
+  assign tile_even_addr = refine_phase ? refine_tile_even_addr : grow_tile_even_addr;
+  assign tile_odd_en    = refine_phase ? refine_tile_odd_en : grow_tile_odd_en;
+  assign tile_odd_addr  = refine_phase ? refine_tile_odd_addr : grow_tile_odd_addr;
 
   // --------------------------------------------------------------------------
   // Grow, refine and verdicts
@@ -377,92 +372,82 @@ module haiphong_aoi #(
   grow_engine #(
     .LANES (LANES)
   ) u_grow_engine (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .rst_sync_n         (core_sync_rst_n),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
-    .start              (grow_start),
-    .comp_count         (comp_count),
-    .half               (half),
-    .done               (grow_done),
-    .init_done          (init_done),
-    .clear_start        (clear_start),
-    .clear_half         (clear_half),
-    .clear_busy         (clear_busy),
-    .dt_req             (grow_dt_req),
-    .dt_addr            (grow_dt_addr),
-    .dt_gnt             (grow_dt_gnt),
-    .dt_rvalid          (grow_dt_rvalid),
-    .dt_rdata           (grow_dt_rdata),
-    .tile_even_en       (grow_tile_even_en),
-    .tile_even_addr     (grow_tile_even_addr),
-    .tile_even_rdata    (tile_even_rdata),
-    .tile_odd_en        (grow_tile_odd_en),
-    .tile_odd_addr      (grow_tile_odd_addr),
-    .tile_odd_rdata     (tile_odd_rdata),
-    .rf_bm_en           (rf_bm_en),
-    .rf_bm_row2         (rf_bm_row2),
-    .rf_bm_col          (rf_bm_col),
-    .rf_bm_even         (rf_bm_even),
-    .rf_bm_odd          (rf_bm_odd),
-    .fl_valid           (fl_valid),
-    .fl_slot            (fl_slot),
-    .fl_sums            (fl_sums),
-    .fl_count           (fl_count),
-    .fl_ready           (fl_ready),
-    .stat_pixels        (stat_pixels),
-    .stat_spills        (stat_spills),
-    .grown_count        (grown_count),
-    .refine_bitmap_read (refine_bitmap_read),
-    .refine_bitmap_word (refine_bitmap_word),
-    .refine_tile_free   (refine_tile_free),
-    .refine_bitmap_free (refine_bitmap_free)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .rst_sync_n      (core_sync_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .start           (grow_start),
+    .comp_count      (comp_count),
+    .half            (half),
+    .done            (grow_done),
+    .init_done       (init_done),
+    .clear_start     (clear_start),
+    .clear_half      (clear_half),
+    .clear_busy      (clear_busy),
+    .dt_req          (grow_dt_req),
+    .dt_addr         (grow_dt_addr),
+    .dt_gnt          (grow_dt_gnt),
+    .dt_rvalid       (grow_dt_rvalid),
+    .dt_rdata        (grow_dt_rdata),
+    .tile_even_en    (grow_tile_even_en),
+    .tile_even_addr  (grow_tile_even_addr),
+    .tile_even_rdata (tile_even_rdata),
+    .tile_odd_en     (grow_tile_odd_en),
+    .tile_odd_addr   (grow_tile_odd_addr),
+    .tile_odd_rdata  (tile_odd_rdata),
+    .rf_bm_en        (rf_bm_en),
+    .rf_bm_row2      (rf_bm_row2),
+    .rf_bm_col       (rf_bm_col),
+    .rf_bm_even      (rf_bm_even),
+    .rf_bm_odd       (rf_bm_odd),
+    .fl_valid        (fl_valid),
+    .fl_slot         (fl_slot),
+    .fl_sums         (fl_sums),
+    .fl_count        (fl_count),
+    .fl_ready        (fl_ready),
+    .stat_pixels     (stat_pixels),
+    .stat_spills     (stat_spills)
   );
 
   refine_engine u_refine_engine (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .rst_sync_n       (core_sync_rst_n),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .tile_start       (tile_start),
-    .start            (refine_start),
-    .comp_count       (comp_count),
-    .resid_t1         (resid_t1),
-    .resid_t2         (resid_t2),
-    .grown_count      (grown_count),
-    .done             (refine_done),
-    .tile_free        (tile_free),
-    .rd_req           (refine_dt_req),
-    .rd_addr          (refine_dt_addr),
-    .rd_gnt           (refine_dt_gnt),
-    .rd_rvalid        (refine_dt_rvalid),
-    .rd_rdata         (refine_dt_rdata),
-    .tile_even_en     (refine_tile_even_en),
-    .tile_even_addr   (refine_tile_even_addr),
-    .tile_even_rdata  (tile_even_rdata),
-    .tile_odd_en      (refine_tile_odd_en),
-    .tile_odd_addr    (refine_tile_odd_addr),
-    .tile_odd_rdata   (tile_odd_rdata),
-    .tile_port_free   (refine_tile_free),
-    .bitmap_read      (refine_bitmap_read),
-    .bitmap_word      (refine_bitmap_word),
-    .bitmap_port_free (refine_bitmap_free),
-    .rf_bm_en         (rf_bm_en),
-    .rf_bm_row2       (rf_bm_row2),
-    .rf_bm_col        (rf_bm_col),
-    .rf_bm_even       (rf_bm_even),
-    .rf_bm_odd        (rf_bm_odd),
-    .fl_valid         (fl_valid),
-    .fl_slot          (fl_slot),
-    .fl_sums          (fl_sums),
-    .fl_count         (fl_count),
-    .fl_ready         (fl_ready),
-    .v_valid          (v_valid),
-    .v_data           (v_data),
-    .v_last           (v_last),
-    .v_ready          (v_ready)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .rst_sync_n      (core_sync_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .tile_start      (tile_start),
+    .start           (refine_start),
+    .comp_count      (comp_count),
+    .resid_t1        (resid_t1),
+    .resid_t2        (resid_t2),
+    .done            (refine_done),
+    .tile_free       (tile_free),
+    .rd_req          (refine_dt_req),
+    .rd_addr         (refine_dt_addr),
+    .rd_gnt          (refine_dt_gnt),
+    .rd_rvalid       (refine_dt_rvalid),
+    .rd_rdata        (refine_dt_rdata),
+    .tile_even_en    (refine_tile_even_en),
+    .tile_even_addr  (refine_tile_even_addr),
+    .tile_even_rdata (tile_even_rdata),
+    .tile_odd_en     (refine_tile_odd_en),
+    .tile_odd_addr   (refine_tile_odd_addr),
+    .tile_odd_rdata  (tile_odd_rdata),
+    .rf_bm_en        (rf_bm_en),
+    .rf_bm_row2      (rf_bm_row2),
+    .rf_bm_col       (rf_bm_col),
+    .rf_bm_even      (rf_bm_even),
+    .rf_bm_odd       (rf_bm_odd),
+    .fl_valid        (fl_valid),
+    .fl_slot         (fl_slot),
+    .fl_sums         (fl_sums),
+    .fl_count        (fl_count),
+    .fl_ready        (fl_ready),
+    .v_valid         (v_valid),
+    .v_data          (v_data),
+    .v_last          (v_last),
+    .v_ready         (v_ready)
   );
 
   verdict_out u_verdict_out (

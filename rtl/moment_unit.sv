@@ -20,10 +20,7 @@ module moment_unit (
   output logic [244:0]         flush_sums,
   output logic [12:0]          flush_count,
   input  logic                 flush_ack,
-  output logic                 empty,
-
-  input  logic [5:0]           query_slot,
-  output logic                 query_hit
+  output logic                 empty
 );
 
   logic                        gated_clock;
@@ -276,23 +273,5 @@ module moment_unit (
   assign flush_sums  = {sum_yz, sum_xz, sum_xy, sum_yy, sum_xx, sum_z, sum_y, sum_x, sum_w};
   assign empty       = (fifo_used == 3'd0) & ~stage1_valid & ~stage2_valid & ~stage3_valid
                      & ~sums_valid & ~flush_pending;
-
-  // ---------------------------------------------------------------------------
-  // Pixels or sums of the queried region
-  // ---------------------------------------------------------------------------
-
-  always_comb begin
-    logic [1:0] age;
-    query_hit = (sums_valid & (sums_slot == query_slot))
-              | (stage3_valid & (stage3_slot == query_slot))
-              | (stage2_valid & (stage2_slot == query_slot))
-              | (stage1_valid & (stage1_slot == query_slot));
-    for (int entry = 0; entry < 4; entry++) begin
-      age = 2'(entry) - fifo_read;
-      if ({1'b0, age} < fifo_used && fifo_slot[entry] == query_slot) begin
-        query_hit = 1'b1;
-      end
-    end
-  end
 
 endmodule

@@ -13,7 +13,6 @@ module refine_engine (
   input  logic [4:0]   comp_count,
   input  logic [11:0]  resid_t1,
   input  logic [11:0]  resid_t2,
-  input  logic [5:0]   grown_count,
   output logic         done,
   output logic         tile_free,
 
@@ -30,12 +29,7 @@ module refine_engine (
   output logic [8:0]   tile_odd_addr,
   input  logic [63:0]  tile_odd_rdata,
 
-  input  logic [1:0]   tile_port_free,
-  output logic [1:0]   bitmap_read,
-  output logic [6:0]   bitmap_word,
-  input  logic [1:0]   bitmap_port_free,
-
-  output logic [1:0]   rf_bm_en,
+  output logic         rf_bm_en,
   output logic [4:0]   rf_bm_row2,
   output logic [1:0]   rf_bm_col,
   input  logic [15:0]  rf_bm_even,
@@ -106,7 +100,7 @@ module refine_engine (
   logic [5:0]   planes_done;
 
   // ==========================================================================
-  // Phase start: the previous tile's last flush must be written first
+  // Phase start: the last grow flush must be written first
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,11 +139,10 @@ module refine_engine (
   assign scan_desc_rvalid = rd_rvalid & desc_owner_scan[1];
   assign pad_desc_rvalid  = rd_rvalid & ~desc_owner_scan[1];
 
-  // A grow flush owns both record macros while it runs
-  assign hi_read     = (scan_hi_req | pad_hi_req) & ~flush_busy;
+  assign hi_read     = scan_hi_req | pad_hi_req;
   assign hi_addr     = scan_hi_req ? scan_hi_addr : pad_hi_addr;
-  assign scan_hi_gnt = scan_hi_req & ~flush_busy;
-  assign pad_hi_gnt  = pad_hi_req & ~scan_hi_req & ~flush_busy;
+  assign scan_hi_gnt = scan_hi_req;
+  assign pad_hi_gnt  = pad_hi_req & ~scan_hi_req;
 
   // ==========================================================================
   // Units
@@ -186,8 +179,6 @@ module refine_engine (
     .comp_count       (count),
     .resid_t1         (resid_t1),
     .resid_t2         (resid_t2),
-    .grown_count      (grown_count),
-    .record_hold      (flush_busy),
     .planes_done      (planes_done),
     .scans_done       (tile_free),
     .lo_read          (lo_read),
@@ -212,10 +203,6 @@ module refine_engine (
     .tile_odd_en      (tile_odd_en),
     .tile_odd_addr    (tile_odd_addr),
     .tile_odd_rdata   (tile_odd_rdata),
-    .tile_port_free   (tile_port_free),
-    .bitmap_read      (bitmap_read),
-    .bitmap_word      (bitmap_word),
-    .bitmap_port_free (bitmap_port_free),
     .rf_bm_en         (rf_bm_en),
     .rf_bm_row2       (rf_bm_row2),
     .rf_bm_col        (rf_bm_col),

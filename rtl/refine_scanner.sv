@@ -11,8 +11,6 @@ module refine_scanner (
   input  logic [4:0]   comp_count,
   input  logic [11:0]  resid_t1,
   input  logic [11:0]  resid_t2,
-  input  logic [5:0]   grown_count,
-  input  logic         record_hold,
   output logic [5:0]   planes_done,
   output logic         scans_done,
 
@@ -43,12 +41,7 @@ module refine_scanner (
   output logic [8:0]   tile_odd_addr,
   input  logic [63:0]  tile_odd_rdata,
 
-  input  logic [1:0]   tile_port_free,
-  output logic [1:0]   bitmap_read,
-  output logic [6:0]   bitmap_word,
-  input  logic [1:0]   bitmap_port_free,
-
-  output logic [1:0]   rf_bm_en,
+  output logic         rf_bm_en,
   output logic [4:0]   rf_bm_row2,
   output logic [1:0]   rf_bm_col,
   input  logic [15:0]  rf_bm_even,
@@ -111,7 +104,6 @@ module refine_scanner (
   // Pass-1 feed
   logic         first_active;
   logic         first_reading;
-  logic         first_issue;
   logic         first_full;
   logic [3:0]   first_comp;
   logic [1:0]   first_kind;
@@ -144,7 +136,6 @@ module refine_scanner (
   localparam logic [2:0] PROBE_READ  = 3'd3;
   localparam logic [2:0] PROBE_DRAIN = 3'd4;
   localparam logic [2:0] PROBE_WRITE = 3'd5;
-  localparam logic [2:0] PROBE_GATE  = 3'd6;
 
   logic [2:0]   probe_state;
   logic [5:0]   probe_index;
@@ -160,8 +151,8 @@ module refine_scanner (
   assign pick_first    = ~staging_valid & first_full & room;
   assign solve_valid   = pick_scan | pick_first;
   assign solve_accept  = solve_valid & solve_ready;
-  assign writing       = result_valid & (in_flight != 5'd0) & ~record_hold;
-  assign result_ready  = (in_flight == 5'd0) | ((writer_step == 2'd2) & ~record_hold);
+  assign writing       = result_valid & (in_flight != 5'd0);
+  assign result_ready  = (in_flight == 5'd0) | (writer_step == 2'd2);
   assign result_accept = writing & (writer_step == 2'd2);
 
   // The staging copies each select one group of solver inputs
@@ -206,10 +197,8 @@ module refine_scanner (
   // Pass-1 feed from the grown sums
   // ==========================================================================
 
-  // A region's sums are read once its grow has ended, and never during a flush
-  assign first_issue = first_reading & (grown_count > first_index) & ~record_hold;
-  assign lo_read     = first_issue;
-  assign lo_addr     = {first_comp, first_kind, 1'b0, first_word};
+  assign lo_read = first_reading;
+  assign lo_addr = {first_comp, first_kind, 1'b0, first_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +214,7 @@ module refine_scanner (
       first_pending_word[0] <= '0;
       first_pending_word[1] <= '0;
     end else begin
-      first_pending         <= {first_pending[0], first_issue};
+      first_pending         <= {first_pending[0], first_reading};
       first_pending_word[0] <= first_word;
       first_pending_word[1] <= first_pending_word[0];
       if (start) begin
@@ -238,7 +227,7 @@ module refine_scanner (
         first_index   <= '0;
         first_word    <= '0;
       end else begin
-        if (first_issue) begin
+        if (first_reading) begin
           first_word <= first_word + 2'd1;
           if (first_word == 2'd3) begin
             first_reading <= 1'b0;
@@ -325,7 +314,7 @@ module refine_scanner (
   end
 
   // The probe writes record word 4 in cycles the plane leaves free
-  assign probe_write   = (probe_state == PROBE_WRITE) & ~writing & ~record_hold;
+  assign probe_write   = (probe_state == PROBE_WRITE) & ~writing;
   assign hi_write      = writing | probe_write;
   assign hi_write_addr = writing ? {result_slot, 1'b0, writer_step + 2'd1} : {probe_comp, probe_kind, 3'd4};
 
@@ -366,7 +355,6 @@ module refine_scanner (
   logic [1:0]   fetch_desc_issued;
   logic [1:0]   fetch_desc_received;
   logic         fetch_plane_ready;
-  logic         pass3_waiting;
   logic [5:0]   seed_x;
   logic [5:0]   seed_y;
   logic [5:0]   window_x0;
@@ -380,9 +368,6 @@ module refine_scanner (
 
   logic         issue_bitmap;
   logic         lead_read;
-  logic         lead_pending;
-  logic         word_bitmap_want;
-  logic         take_odd_want;
   logic         fetch_desc_req;
   logic         fetch_desc_valid;
   logic [2:0]   fetch_hi_issued;
@@ -489,10 +474,6 @@ module refine_scanner (
   assign fetch_plane_ready = fetch_pass3 ? (done_pass2 > fetch_index)
                                          : (done_pass1 > fetch_index) & (probe_index > fetch_index);
 
-  // While the next pass-2 region still grows, pass 3 catches up on the
-  // regions whose pass-2 planes are written
-  assign pass3_waiting = (third_index < second_index) & (done_pass2 > third_index);
-
   assign fetch_desc_req   = fetch_busy & (fetch_desc_issued != 2'd2);
   assign fetch_desc_valid = desc_rvalid & ~probe_desc_owner[1];
   assign desc_req         = fetch_desc_req | probe_desc_req;
@@ -542,8 +523,6 @@ module refine_scanner (
           second_kind <= advance_kind;
         end
         fetch_pass3 <= (next_second == region_total) | (next_second - next_third >= PASS_LEAD);
-      end else if (~fetch_busy & ~fetch_full & ~fetch_pass3 & ~fetch_plane_ready & pass3_waiting) begin
-        fetch_pass3 <= 1'b1;
       end
     end
   end
@@ -683,8 +662,7 @@ module refine_scanner (
   logic [3:0]   word_high;
 
   assign probe_desc_req  = (probe_state == PROBE_ASK) & ~fetch_desc_req;
-  assign probe_grant     = (probe_state == PROBE_READ) & (bitmap_port_free == 2'b11) & ~lead_pending
-                         & ~word_bitmap_want & ~take_odd_want;
+  assign probe_grant     = (probe_state == PROBE_READ) & ~issue_bitmap & ~lead_read;
   assign probe_step_last = (probe_group == probe_x1[5:4]) & (probe_row2 == probe_y1[5:1]);
 
   always_comb begin
@@ -729,16 +707,11 @@ module refine_scanner (
       probe_comp  <= '0;
       probe_kind  <= '0;
     end else if (start) begin
-      probe_state <= (comp_count != 5'd0) ? PROBE_GATE : PROBE_IDLE;
+      probe_state <= (comp_count != 5'd0) ? PROBE_ASK : PROBE_IDLE;
       probe_comp  <= '0;
       probe_kind  <= '0;
     end else begin
       case (probe_state)
-        PROBE_GATE: begin
-          if (grown_count > probe_index) begin
-            probe_state <= PROBE_ASK;
-          end
-        end
         PROBE_ASK: begin
           if (probe_desc_req & desc_gnt) begin
             probe_state <= PROBE_WAIT;
@@ -763,13 +736,7 @@ module refine_scanner (
           if (probe_write) begin
             probe_kind  <= (probe_kind == 2'd2) ? 2'd0 : probe_kind + 2'd1;
             probe_comp  <= (probe_kind == 2'd2) ? probe_comp + 4'd1 : probe_comp;
-            if (probe_index + 6'd1 == region_total) begin
-              probe_state <= PROBE_IDLE;
-            end else if (grown_count > probe_index + 6'd1) begin
-              probe_state <= PROBE_ASK;
-            end else begin
-              probe_state <= PROBE_GATE;
-            end
+            probe_state <= (probe_index + 6'd1 == region_total) ? PROBE_IDLE : PROBE_ASK;
           end
         end
         default: begin
@@ -1026,30 +993,6 @@ module refine_scanner (
   logic         issue_first_row;
   logic         issue_last;
   logic         issue_go;
-  logic         issue_ready;
-  logic         word_wait;
-  logic         word_bitmap;
-  logic         tile_ready;
-  logic         bitmap_ready;
-  logic         early_bitmap;
-  logic         early_bitmap_even;
-  logic         early_bitmap_odd;
-  logic [2:0]   early_bitmap_tag_even;
-  logic [2:0]   early_bitmap_tag_odd;
-  logic [15:0]  early_bitmap_data;
-  logic [1:0]   bank_ready;
-  logic [1:0]   live_read;
-  logic [1:0]   read_ahead;
-  logic [4:0]   fetch_row2   [2];
-  logic [3:0]   fetch_col    [2];
-  logic [1:0]   fetch_last;
-  logic [1:0]   ahead_count;
-  logic [1:0]   ahead_left;
-  logic [4:0]   ahead_row2   [2];
-  logic [3:0]   ahead_col    [2];
-  logic [1:0]   ahead_end;
-  logic [2:0]   ahead_tag    [2];
-  logic [63:0]  ahead_data   [2];
   logic         issue_allowed;
   logic [3:0]   since_last;
   logic [3:0]   since_before;
@@ -1061,6 +1004,7 @@ module refine_scanner (
   logic [6:0]   row_lower;
   logic         scan_accept;
   logic         lead_now;
+  logic         lead_pending;
   logic         lead_tag [3];
 
   assign issue_following = (issue_next == 2'd2) ? 2'd0 : issue_next + 2'd1;
@@ -1070,67 +1014,15 @@ module refine_scanner (
   assign issue_last      = entry_empty[issue_entry]
                          | ((issue_col == entry_col_hi[issue_entry]) & (issue_row2 == entry_row_hi[issue_entry]));
   assign issue_allowed   = ~lead_pending & (~issue_last | ((since_before >= REGION_SPACING) & (outstanding != 2'd3)));
+  assign issue_go        = issue_active & issue_allowed;
   assign scan_accept     = pick_scan & solve_ready;
-
-  // The lanes keep the tile and bitmap ports while they grow. A word issues
-  // in a cycle in which they leave free every tile bank, and every bitmap
-  // bank when it needs a bitmap word, that it has not read ahead. Each tile
-  // bank reads one word of the region ahead of the issue into a register of
-  // its own, and one bitmap bank can be read ahead of a word into the early
-  // bitmap register.
-  assign word_wait         = issue_active & issue_allowed;
-  assign word_bitmap       = issue_first_row | (issue_col[1:0] == 2'd0);
-  assign word_bitmap_want  = word_wait & word_bitmap;
-  assign tile_ready        = bank_ready[0] & bank_ready[1];
-  assign bitmap_ready      = (early_bitmap_even | bitmap_port_free[0]) & (early_bitmap_odd | bitmap_port_free[1]);
-  assign issue_ready       = word_wait & tile_ready;
-  assign issue_go          = issue_ready & (~word_bitmap | bitmap_ready);
-  assign issue_bitmap      = issue_go & word_bitmap;
-  assign early_bitmap      = word_bitmap_want & ~issue_go & ~early_bitmap_even & ~early_bitmap_odd
-                           & (bitmap_port_free != 2'b00);
-
-  // A bank reads the issue word while it has nothing read ahead, and the
-  // word after its last read otherwise, and no read passes the region's last
-  // word. At most one word stays read ahead after the issue of a cycle. The
-  // data of a read arrives three cycles later, when every word issued by the
-  // cycle of the read has left the register, so one register suffices.
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      bank_ready[bank] = ahead_count[bank] | tile_port_free[bank];
-      live_read[bank]  = issue_go & ~ahead_count[bank];
-      ahead_left[bank] = ahead_count[bank] & ~issue_go;
-      fetch_row2[bank] = ahead_count[bank] ? ahead_row2[bank] : issue_row2;
-      fetch_col[bank]  = ahead_count[bank] ? ahead_col[bank] : issue_col;
-      fetch_last[bank] = (fetch_col[bank] == entry_col_hi[issue_entry]) & (fetch_row2[bank] == entry_row_hi[issue_entry]);
-      read_ahead[bank] = issue_active & ~entry_empty[issue_entry] & tile_port_free[bank] & ~live_read[bank]
-                       & ~ahead_left[bank] & ~(ahead_count[bank] & ahead_end[bank]);
-    end
-  end
+  assign issue_bitmap    = issue_go & (issue_first_row | (issue_col[1:0] == 2'd0));
 
   // A rectangle from an odd row first reads the odd row above its first
-  // pair from the odd bank. The read goes in the take cycle when that bank
-  // is free there, and otherwise holds the first word back until it is.
-  assign take_odd_want = entry_ready[take_entry] & entry_odd[take_entry]
-                       & (~issue_active | (issue_ready & issue_last & ~word_bitmap));
-  assign lead_now      = take_odd_want & bitmap_port_free[1];
-  assign lead_read     = lead_now | (lead_pending & bitmap_port_free[1]);
-
-  // One bitmap word is read in a cycle: lead read, word, then probe
-  assign bitmap_read[0] = (issue_bitmap & ~early_bitmap_even) | (early_bitmap & bitmap_port_free[0]) | probe_grant;
-  assign bitmap_read[1] = (issue_bitmap & ~early_bitmap_odd) | (early_bitmap & ~bitmap_port_free[0]) | lead_read
-                        | probe_grant;
-
-  always_comb begin
-    if (lead_pending) begin
-      bitmap_word = {issue_row2, issue_col[3:2]};
-    end else if (word_bitmap_want) begin
-      bitmap_word = {issue_row2 + 5'(entry_odd[issue_entry]), issue_col[3:2]};
-    end else if (take_odd_want) begin
-      bitmap_word = {entry_row_lo[take_entry], entry_col_lo[take_entry][3:2]};
-    end else begin
-      bitmap_word = {probe_row2, probe_group};
-    end
-  end
+  // pair. The read goes in the take cycle when the bitmap port is free
+  // there, and otherwise holds the first word back one cycle.
+  assign lead_now  = issue_take & entry_odd[take_entry] & ~issue_bitmap;
+  assign lead_read = lead_now | lead_pending;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -1157,9 +1049,6 @@ module refine_scanner (
   logic [1:0]   tag_ymask        [3];
   logic [1:0]   tag_entry        [3];
   logic         tag_odd          [3];
-  logic [1:0]   tag_ahead             [3];
-  logic         tag_early_bitmap_even [3];
-  logic         tag_early_bitmap_odd  [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1176,17 +1065,6 @@ module refine_scanner (
       tile_even_addr     <= '0;
       tile_odd_en        <= 1'b0;
       tile_odd_addr      <= '0;
-      for (int bank = 0; bank < 2; bank++) begin
-        ahead_tag[bank]   <= '0;
-        ahead_row2[bank]  <= '0;
-        ahead_col[bank]   <= '0;
-      end
-      ahead_count           <= '0;
-      ahead_end             <= '0;
-      early_bitmap_even     <= 1'b0;
-      early_bitmap_odd      <= 1'b0;
-      early_bitmap_tag_even <= '0;
-      early_bitmap_tag_odd  <= '0;
       rf_bm_en           <= 1'b0;
       rf_bm_row2         <= '0;
       rf_bm_col          <= '0;
@@ -1238,46 +1116,27 @@ module refine_scanner (
 
       // Word requests. A pair from an odd row takes its lower row from the
       // even bank one address on.
-      tile_even_en <= live_read[0] | read_ahead[0];
-      tile_odd_en  <= live_read[1] | read_ahead[1];
-      for (int bank = 0; bank < 2; bank++) begin
-        ahead_tag[bank] <= {ahead_tag[bank][1:0], read_ahead[bank]};
-        ahead_count[bank] <= ~start & (ahead_left[bank] | read_ahead[bank]);
-        if (read_ahead[bank]) begin
-          ahead_end[bank] <= fetch_last[bank];
-          if (fetch_col[bank] == entry_col_hi[issue_entry]) begin
-            ahead_row2[bank] <= fetch_row2[bank] + 5'd1;
-            ahead_col[bank]  <= entry_col_lo[issue_entry];
-          end else begin
-            ahead_row2[bank] <= fetch_row2[bank];
-            ahead_col[bank]  <= fetch_col[bank] + 4'd1;
-          end
-        end
+      tile_even_en <= issue_go;
+      tile_odd_en  <= issue_go;
+      rf_bm_en     <= issue_bitmap | lead_read | probe_grant;
+      lead_pending <= issue_take & entry_odd[take_entry] & issue_bitmap;
+      if (issue_go) begin
+        tile_even_addr <= {issue_row2 + 5'(entry_odd[issue_entry]), issue_col};
+        tile_odd_addr  <= {issue_row2, issue_col};
       end
-      rf_bm_en <= bitmap_read;
-      if (lead_pending) begin
-        lead_pending <= ~bitmap_port_free[1];
-      end else begin
-        lead_pending <= issue_take & entry_odd[take_entry] & ~lead_now;
+      if (issue_bitmap) begin
+        rf_bm_row2 <= issue_row2 + 5'(entry_odd[issue_entry]);
+        rf_bm_col  <= issue_col[3:2];
+      end else if (lead_pending) begin
+        rf_bm_row2 <= issue_row2;
+        rf_bm_col  <= issue_col[3:2];
+      end else if (lead_now) begin
+        rf_bm_row2 <= entry_row_lo[take_entry];
+        rf_bm_col  <= entry_col_lo[take_entry][3:2];
+      end else if (probe_grant) begin
+        rf_bm_row2 <= probe_row2;
+        rf_bm_col  <= probe_group;
       end
-      if (live_read[0] | read_ahead[0]) begin
-        tile_even_addr <= {fetch_row2[0] + 5'(entry_odd[issue_entry]), fetch_col[0]};
-      end
-      if (live_read[1] | read_ahead[1]) begin
-        tile_odd_addr <= {fetch_row2[1], fetch_col[1]};
-      end
-      if (bitmap_read != 2'b00) begin
-        {rf_bm_row2, rf_bm_col} <= bitmap_word;
-      end
-      if (issue_go | start) begin
-        early_bitmap_even <= 1'b0;
-        early_bitmap_odd  <= 1'b0;
-      end else if (early_bitmap) begin
-        early_bitmap_even <= bitmap_port_free[0];
-        early_bitmap_odd  <= ~bitmap_port_free[0];
-      end
-      early_bitmap_tag_even <= {early_bitmap_tag_even[1:0], early_bitmap & bitmap_port_free[0]};
-      early_bitmap_tag_odd  <= {early_bitmap_tag_odd[1:0], early_bitmap & ~bitmap_port_free[0]};
 
       tag_valid[0] <= issue_go;
       tag_final[0] <= issue_go & issue_last & entry_final[issue_entry];
@@ -1300,9 +1159,6 @@ module refine_scanner (
     tag_ymask[0]        <= issue_ymask;
     tag_entry[0]        <= issue_entry;
     tag_odd[0]          <= entry_odd[issue_entry];
-    tag_ahead[0]             <= ahead_count;
-    tag_early_bitmap_even[0] <= early_bitmap_even;
-    tag_early_bitmap_odd[0]  <= early_bitmap_odd;
     for (int i = 1; i < 3; i++) begin
       tag_first_region[i] <= tag_first_region[i - 1];
       tag_first_row[i]    <= tag_first_row[i - 1];
@@ -1313,9 +1169,6 @@ module refine_scanner (
       tag_ymask[i]        <= tag_ymask[i - 1];
       tag_entry[i]        <= tag_entry[i - 1];
       tag_odd[i]          <= tag_odd[i - 1];
-      tag_ahead[i]             <= tag_ahead[i - 1];
-      tag_early_bitmap_even[i] <= tag_early_bitmap_even[i - 1];
-      tag_early_bitmap_odd[i]  <= tag_early_bitmap_odd[i - 1];
     end
   end
 
@@ -1388,10 +1241,6 @@ module refine_scanner (
   logic [15:0]  bitmap_upper_held;
   logic [15:0]  bitmap_lower_held;
   logic [15:0]  bitmap_carry;
-  logic [15:0]  bitmap_even_word;
-  logic [15:0]  bitmap_odd_word;
-  logic [63:0]  tile_even_word;
-  logic [63:0]  tile_odd_word;
   logic [63:0]  tile_upper;
   logic [63:0]  tile_lower;
   logic [33:0]  lane_offset [4];
@@ -1417,14 +1266,10 @@ module refine_scanner (
   // A pair from an odd row reads its upper row from the odd bank, and its
   // upper bitmap row comes from the read before, the lead read for the first
   // pair
-  assign tile_even_word     = tag_ahead[2][0] ? ahead_data[0] : tile_even_rdata;
-  assign tile_odd_word      = tag_ahead[2][1] ? ahead_data[1] : tile_odd_rdata;
-  assign tile_upper         = tag_odd[2] ? tile_odd_word : tile_even_word;
-  assign tile_lower         = tag_odd[2] ? tile_even_word : tile_odd_word;
-  assign bitmap_even_word   = tag_early_bitmap_even[2] ? early_bitmap_data : rf_bm_even;
-  assign bitmap_odd_word    = tag_early_bitmap_odd[2] ? early_bitmap_data : rf_bm_odd;
-  assign bitmap_fresh_upper = tag_odd[2] ? bitmap_carry : bitmap_even_word;
-  assign bitmap_fresh_lower = tag_odd[2] ? bitmap_even_word : bitmap_odd_word;
+  assign tile_upper         = tag_odd[2] ? tile_odd_rdata : tile_even_rdata;
+  assign tile_lower         = tag_odd[2] ? tile_even_rdata : tile_odd_rdata;
+  assign bitmap_fresh_upper = tag_odd[2] ? bitmap_carry : rf_bm_even;
+  assign bitmap_fresh_lower = tag_odd[2] ? rf_bm_even : rf_bm_odd;
   assign bitmap_upper       = tag_fresh[2] ? bitmap_fresh_upper : bitmap_upper_held;
   assign bitmap_lower       = tag_fresh[2] ? bitmap_fresh_lower : bitmap_lower_held;
 
@@ -1450,29 +1295,12 @@ module refine_scanner (
     end
   end
 
-  // Data of the words read ahead
-  always_ff @(posedge clk) begin
-    if (ahead_tag[0][2]) begin
-      ahead_data[0] <= tile_even_rdata;
-    end
-    if (ahead_tag[1][2]) begin
-      ahead_data[1] <= tile_odd_rdata;
-    end
-    if (early_bitmap_tag_even[2]) begin
-      early_bitmap_data <= rf_bm_even;
-    end else if (early_bitmap_tag_odd[2]) begin
-      early_bitmap_data <= rf_bm_odd;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (tag_valid[2] & tag_fresh[2]) begin
       bitmap_upper_held <= bitmap_fresh_upper;
       bitmap_lower_held <= bitmap_fresh_lower;
     end
-    if (tag_valid[2] & tag_fresh[2]) begin
-      bitmap_carry <= bitmap_odd_word;
-    end else if (lead_tag[2]) begin
+    if ((tag_valid[2] & tag_fresh[2]) | lead_tag[2]) begin
       bitmap_carry <= rf_bm_odd;
     end
   end

@@ -21,6 +21,7 @@ module tile_sequencer (
   output logic [4:0]  comp_count,
   output logic        half,
   output logic        tile_busy,
+  output logic        refine_phase,
   output logic        buffer_release,
   output logic        page_release,
 
@@ -60,7 +61,6 @@ module tile_sequencer (
   logic        start_ready;
   logic        tile_end;
   logic        last_seen;
-  logic        refine_seen;
   logic [23:0] tile_counter;
   logic [23:0] grow_counter;
   logic [23:0] grow_cycles_tile;
@@ -72,9 +72,6 @@ module tile_sequencer (
 
   // Verdicts of a tile are all accepted only after refine has handed the last one over
   assign tile_end = (state == DRAIN) & (last_accepted | last_seen);
-
-  // Refine runs from the tile start, beside the grow phase, and takes each
-  // region as soon as its grow has ended
 
   assign tile_busy = state != IDLE;
 
@@ -88,6 +85,7 @@ module tile_sequencer (
       active_buffer  <= 1'b0;
       comp_count     <= '0;
       half           <= 1'b0;
+      refine_phase   <= 1'b0;
       tile_start     <= 1'b0;
       grow_start     <= 1'b0;
       refine_start   <= 1'b0;
@@ -96,7 +94,6 @@ module tile_sequencer (
       page_release   <= 1'b0;
       buffer_release <= 1'b0;
       last_seen      <= 1'b0;
-      refine_seen    <= 1'b0;
     end else begin
       tile_start     <= 1'b0;
       grow_start     <= 1'b0;
@@ -110,34 +107,29 @@ module tile_sequencer (
             state         <= GROW;
             tile_start    <= 1'b1;
             grow_start    <= 1'b1;
-            refine_start  <= 1'b1;
+            refine_phase  <= 1'b0;
             active_page   <= next_page;
             active_buffer <= next_buffer;
             comp_count    <= next_page ? page1_count : page0_count;
             next_page     <= ~next_page;
             next_buffer   <= ~next_buffer;
             last_seen     <= 1'b0;
-            refine_seen   <= 1'b0;
           end
         end
         GROW: begin
-          if (last_accepted) begin
-            last_seen <= 1'b1;
-          end
-          if (refine_done) begin
-            refine_seen <= 1'b1;
-          end
           if (grow_done) begin
-            state       <= REFINE;
-            clear_start <= 1'b1;
-            clear_half  <= ~half;
+            state        <= REFINE;
+            refine_phase <= 1'b1;
+            refine_start <= 1'b1;
+            clear_start  <= 1'b1;
+            clear_half   <= ~half;
           end
         end
         REFINE: begin
           if (last_accepted) begin
             last_seen <= 1'b1;
           end
-          if (refine_done | refine_seen) begin
+          if (refine_done) begin
             state <= DRAIN;
           end
         end

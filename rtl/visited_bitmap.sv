@@ -24,8 +24,7 @@ module visited_bitmap (
   input  logic [1:0][6:0]       read_addr,
   output logic [1:0][15:0]      read_data,
 
-  input  logic [1:0]            rf_en,
-  input  logic [1:0]            rf_port_a,
+  input  logic                  rf_en,
   input  logic [4:0]            rf_row2,
   input  logic [1:0]            rf_col,
   output logic [15:0]           rf_even,
@@ -48,7 +47,9 @@ module visited_bitmap (
   logic [1:0][7:0]  port_b_addr;
   logic [1:0][15:0] port_b_wdata;
   logic [1:0][15:0] port_b_bmask;
+  // verilator lint_off UNUSEDSIGNAL
   logic [1:0][15:0] port_a_rdata;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0][15:0] port_b_rdata;
 
   logic [1:0]       read_flight;
@@ -56,15 +57,13 @@ module visited_bitmap (
   logic [1:0][15:0] merge_mask;
   logic [1:0][15:0] merge_a;
   logic [1:0][15:0] merge_b;
-  logic [1:0][1:0]  rf_a_flight;
 
   // ---------------------------------------------------------------------------
   // Clear sequencer
   // ---------------------------------------------------------------------------
 
   // Both halves are cleared after reset, one half on request. The clear owns
-  // port a of both banks, so it may overlap refine reads of the other half
-  // on port b.
+  // port a of both banks, so it may overlap refine reads of the other half.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing     <= 1'b1;
@@ -104,12 +103,6 @@ module visited_bitmap (
         port_a_addr[bank]  = clear_all ? clear_count : {clear_target, clear_count[6:0]};
         port_a_wdata[bank] = 16'h0000;
         port_a_bmask[bank] = 16'hffff;
-      end else if (rf_en[bank] & rf_port_a[bank]) begin
-        port_a_en[bank]    = 1'b1;
-        port_a_we[bank]    = 1'b0;
-        port_a_addr[bank]  = {half, rf_row2, rf_col};
-        port_a_wdata[bank] = 16'hffff;
-        port_a_bmask[bank] = 16'h0000;
       end else begin
         port_a_en[bank]    = write_a_valid[bank];
         port_a_we[bank]    = 1'b1;
@@ -118,7 +111,7 @@ module visited_bitmap (
         port_a_bmask[bank] = write_a_mask[bank];
       end
 
-      if (rf_en[bank] & ~rf_port_a[bank]) begin
+      if (rf_en) begin
         port_b_en[bank]    = 1'b1;
         port_b_we[bank]    = 1'b0;
         port_b_addr[bank]  = {half, rf_row2, rf_col};
@@ -203,21 +196,19 @@ module visited_bitmap (
       read_flight      <= 2'b00;
       read_flight_addr <= '0;
       merge_mask       <= '0;
-      rf_a_flight      <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        read_flight[bank]      <= read_valid[bank] & ~(rf_en[bank] & ~rf_port_a[bank]);
+        read_flight[bank]      <= read_valid[bank] & ~rf_en;
         read_flight_addr[bank] <= read_addr[bank];
         merge_mask[bank]       <= merge_a[bank] | merge_b[bank];
-        rf_a_flight[bank]      <= {rf_a_flight[bank][0], rf_en[bank] & rf_port_a[bank]};
       end
     end
   end
 
   assign read_data[0] = port_b_rdata[0] | merge_mask[0];
   assign read_data[1] = port_b_rdata[1] | merge_mask[1];
-  assign rf_even      = rf_a_flight[0][1] ? port_a_rdata[0] : port_b_rdata[0];
-  assign rf_odd       = rf_a_flight[1][1] ? port_a_rdata[1] : port_b_rdata[1];
+  assign rf_even      = port_b_rdata[0];
+  assign rf_odd       = port_b_rdata[1];
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -226,10 +217,6 @@ module visited_bitmap (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (rf_en[bank] && rf_port_a[bank]) begin
-          assert (!clearing && !write_a_valid[bank])
-            else $error("visited_bitmap: bank %0d refine read on port a beside a write", bank);
-        end
         if (port_a_en[bank] && port_b_en[bank] && (port_a_we[bank] || port_b_we[bank])) begin
           assert (port_a_addr[bank] != port_b_addr[bank])
             else $error("visited_bitmap: bank %0d ports collide on word %0h", bank, port_a_addr[bank]);

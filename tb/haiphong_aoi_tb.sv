@@ -1253,12 +1253,11 @@ module haiphong_aoi_tb;
   // ---- workload ----
   // Tiles are sustained from the third on, and the interval between the
   // last verdicts of consecutive tiles is held to the tile budget. The
-  // workload run streams the budget, linepad and thinlines cases after its
-  // own tiles. Every budget tile holds 16 components of a 10x10 body and two
-  // 2x7 pads, every linepad tile 16 of a 10x10 body between two 1x14 line
-  // pads, and every thinlines tile 16 columns of a body two pixels wide
-  // between line pads of 32 or 48 pixels. The thin case (line pads of 56
-  // pixels) and the path case (a serpentine body of 2,043 pixels) run alone.
+  // workload run streams the budget and linepad cases after its own tiles.
+  // Every budget tile holds 16 components of a 10x10 body and two 2x7 pads,
+  // and every linepad tile 16 of a 10x10 body between two 1x14 line pads.
+  // The thin case (16 components with line pads of 32 to 56 pixels) and the
+  // path case (a serpentine body of 2,043 pixels) run alone.
   localparam int TILE_BUDGET = 3600;
 
   task automatic measure_intervals(input int tiles [$], input int first, inout longint worst);
@@ -1279,33 +1278,28 @@ module haiphong_aoi_tb;
   endtask
 
   // Phase ceilings by case
-  // The largest grow phase, part of the tile after the grow phase and tile
-  // interval of the workload, budget, line-pad and thin-line tiles in the
-  // specification's section 2.2 table. A tile above them has lost cycles that the schedule had, even when
+  // The largest grow phase, refine and verdict phase and tile interval of the
+  // workload, budget and line-pad tiles in the specification's section 2.2
+  // table. A tile above them has lost cycles that the schedule had, even when
   // it still fits the budget, so the bench fails until the design or the
   // table is put right. The first two tiles of a run are not sustained and
   // are left out, as in the intervals.
   function automatic bit phase_ceiling(input string name, output int grow, output int refine, output int interval);
     case (name)
       "workload": begin
-        grow     = 1716;
-        refine   = 548;
-        interval = 2168;
+        grow     = 1658;
+        refine   = 1302;
+        interval = 2952;
       end
       "budget": begin
-        grow     = 1925;
-        refine   = 699;
-        interval = 2580;
+        grow     = 1876;
+        refine   = 1347;
+        interval = 3225;
       end
       "linepad": begin
-        grow     = 2094;
-        refine   = 853;
-        interval = 2940;
-      end
-      "thinlines": begin
-        grow     = 3161;
-        refine   = 356;
-        interval = 3517;
+        grow     = 2109;
+        refine   = 1379;
+        interval = 3490;
       end
       default: begin
         return 1'b0;
@@ -1334,7 +1328,7 @@ module haiphong_aoi_tb;
         fail($sformatf("tile %0d (%s) grow phase %0d cycles, above %0d", serial, tile_label(tile),
                        grow_cycles_seen[serial % 256], grow_limit));
       if (refine > refine_limit)
-        fail($sformatf("tile %0d (%s) %0d cycles after its grow phase, above %0d", serial, tile_label(tile),
+        fail($sformatf("tile %0d (%s) refine and verdict phase %0d cycles, above %0d", serial, tile_label(tile),
                        refine, refine_limit));
       interval = done_cycle[serial % 256] - done_cycle[(serial - 1) % 256];
       if (interval > interval_limit)
@@ -1354,7 +1348,6 @@ module haiphong_aoi_tb;
     if (name == "workload") begin
       load_case("budget", 1'b1);
       load_case("linepad", 1'b1);
-      load_case("thinlines", 1'b1);
     end
     configure();
     all_tiles(tiles);
@@ -1437,10 +1430,10 @@ module haiphong_aoi_tb;
   // same records in more cycles.
   function automatic bit rescan_ceiling(input string label, output int ceiling);
     case (label)
-      "overflow 0":  ceiling = 4352;
+      "overflow 0":  ceiling = 4251;
       "largebody 1": ceiling = 4253;
-      "largebody 2": ceiling = 4706;
-      "largebody 3": ceiling = 4813;
+      "largebody 2": ceiling = 4659;
+      "largebody 3": ceiling = 4742;
       default:       return 1'b0;
     endcase
     return 1'b1;
@@ -2518,7 +2511,6 @@ module haiphong_aoi_tb;
       "workload",
       "budget",
       "linepad",
-      "thinlines",
       "thin",
       "path":         test_workload(test_name);
       "backpressure": test_backpressure();

@@ -11,9 +11,8 @@ module internal_tb;
 
   localparam int LANES = 4;
 
-  localparam logic [1:0] SEQ_IDLE    = 2'd0;
-  localparam logic [1:0] SEQ_GROW    = 2'd1;
-  localparam logic [3:0] RESCAN_IDLE = 4'd0;
+  localparam logic [1:0] SEQ_IDLE = 2'd0;
+  localparam logic [1:0] SEQ_GROW = 2'd1;
 
   haiphong_aoi_tb tb ();
 
@@ -82,25 +81,11 @@ module internal_tb;
   // Handshakes inside the block
   // ==========================================================================
 
-  // Refine reads a region's grown sums only after its grow has ended, so no
-  // flush reaches a slot after its pass-1 read in the same tile. A pixel
-  // claimed after that read would reach the record in a later flush.
-  bit [63:0] sums_read;
-  longint    sums_reads = 0;
-
+  // Grow and refine never ask the descriptor table in the same cycle, because
+  // their phases do not overlap.
   always @(posedge tb.clk) begin
-    if (tb.rst_n) begin
-      if (tb.dut.u_tile_sequencer.tile_start)
-        sums_read = '0;
-      if (tb.dut.u_refine_engine.u_record_store.start
-          && sums_read[tb.dut.u_refine_engine.u_record_store.fl_slot])
-        tb.fail($sformatf("flush of slot %0d after refine has read its sums",
-                          tb.dut.u_refine_engine.u_record_store.fl_slot));
-      if (tb.dut.u_refine_engine.u_record_store.lo_read) begin
-        sums_read[tb.dut.u_refine_engine.u_record_store.lo_addr[8:3]] = 1'b1;
-        sums_reads++;
-      end
-    end
+    if (tb.rst_n && tb.dut.u_descriptor_table.grow_req && tb.dut.u_descriptor_table.refine_req)
+      tb.fail("grow and refine descriptor requests in one cycle");
   end
 
   // The seed queue holds entries only in the grow phase
@@ -118,72 +103,6 @@ module internal_tb;
                           tb.dut.u_refine_engine.u_record_store.slot,
                           tb.dut.u_refine_engine.u_record_store.fl_valid,
                           tb.dut.u_refine_engine.u_record_store.fl_slot));
-  end
-
-  // ==========================================================================
-  // Grown regions
-  // ==========================================================================
-
-  // Once the grow engine has counted a region as grown, nothing of it moves
-  // again in the tile: no lane grows it, no lane flushes it, and no spill,
-  // queue head, drop or rescan names its slot. Refine reads the region from
-  // that count on, so any of these would reach its record or bitmap too late.
-  bit [63:0] grown;
-
-  always @(posedge tb.clk) begin
-    logic [5:0] slot;
-    if (tb.rst_n && tb.dut.u_grow_engine.start)
-      grown = '0;
-    else if (tb.rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot = tb.dut.u_grow_engine.lane_slot[lane];
-        if (!tb.dut.u_grow_engine.lane_idle[lane] && grown[slot])
-          tb.fail($sformatf("lane %0d grows slot %0d after it was counted as grown", lane, slot));
-        slot = tb.dut.u_grow_engine.lane_flush_slot[lane];
-        if (tb.dut.u_grow_engine.lane_flush_valid[lane] && grown[slot])
-          tb.fail($sformatf("lane %0d flushes slot %0d after it was counted as grown", lane, slot));
-      end
-      slot = tb.dut.u_grow_engine.queue_push_data[17:12];
-      if (tb.dut.u_grow_engine.queue_push && grown[slot])
-        tb.fail($sformatf("queue push for slot %0d after it was counted as grown", slot));
-      slot = tb.dut.u_grow_engine.head_slot;
-      if (tb.dut.u_grow_engine.head_valid && grown[slot])
-        tb.fail($sformatf("queue head holds slot %0d after it was counted as grown", slot));
-      slot = tb.dut.u_grow_engine.u_region_rescan.drop_slot;
-      if (tb.dut.u_grow_engine.u_region_rescan.drop_valid && grown[slot])
-        tb.fail($sformatf("spill of slot %0d dropped after it was counted as grown", slot));
-      slot = tb.dut.u_grow_engine.u_region_rescan.slot;
-      if (tb.dut.u_grow_engine.u_region_rescan.state != RESCAN_IDLE && grown[slot])
-        tb.fail($sformatf("rescan of slot %0d after it was counted as grown", slot));
-      if (tb.dut.u_grow_engine.grown_next) begin
-        grown[{tb.dut.u_grow_engine.grown_component, tb.dut.u_grow_engine.grown_kind}] = 1'b1;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Ports shared by the lanes and refine
-  // ==========================================================================
-
-  // The top ORs the tile bank enables of the lanes and of refine, and a
-  // port-b read of refine displaces a lane read or a claim on that port
-  // without a trace, so each of these must never happen.
-  always @(posedge tb.clk) begin
-    if (tb.rst_n) begin
-      if (tb.dut.grow_tile_even_en && tb.dut.refine_tile_even_en)
-        tb.fail("lanes and refine read the even tile bank in one cycle");
-      if (tb.dut.grow_tile_odd_en && tb.dut.refine_tile_odd_en)
-        tb.fail("lanes and refine read the odd tile bank in one cycle");
-      for (int bank = 0; bank < 2; bank++) begin
-        if (tb.dut.u_grow_engine.u_visited_bitmap.rf_en[bank] && !tb.dut.u_grow_engine.u_visited_bitmap.rf_port_a[bank]
-            && (tb.dut.u_grow_engine.u_visited_bitmap.read_valid[bank]
-                || tb.dut.u_grow_engine.u_visited_bitmap.write_b_valid[bank]))
-          tb.fail($sformatf("bitmap bank %0d lane read or claim on port b beside a refine or rescan read", bank));
-        if (tb.dut.u_grow_engine.u_visited_bitmap.rf_en[bank] && tb.dut.u_grow_engine.u_visited_bitmap.rf_port_a[bank]
-            && tb.dut.u_grow_engine.u_visited_bitmap.write_b_valid[bank])
-          tb.fail($sformatf("bitmap bank %0d claim on port b beside a refine read on port a", bank));
-      end
-    end
   end
 
   // ==========================================================================
@@ -312,9 +231,8 @@ module internal_tb;
   // else the nets watched here are not the block's.
   always @(posedge tb.clk) begin
     if (tb.rst_n && tb.dut.u_tile_sequencer.page_release) begin
-      if (lane_edges == 0 || tile_reads == 0 || sums_reads == 0)
-        tb.fail($sformatf("tile finished with %0d lane clock edges, %0d tile bank reads and %0d record sum reads",
-                          lane_edges, tile_reads, sums_reads));
+      if (lane_edges == 0 || tile_reads == 0)
+        tb.fail($sformatf("tile finished with %0d lane clock edges and %0d tile bank reads", lane_edges, tile_reads));
       if (flush_drain_edges == 0 || flush_region_edges == 0)
         tb.fail($sformatf("tile finished with %0d drain and %0d region-change flush edges since the run began",
                           flush_drain_edges, flush_region_edges));
@@ -323,7 +241,6 @@ module internal_tb;
                           3 * tb.tile_components(tile_now)));
       lane_edges = 0;
       tile_reads = 0;
-      sums_reads = 0;
     end
   end
 
