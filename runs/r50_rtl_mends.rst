@@ -11,7 +11,7 @@ R50 RTL mends after R48 and their first layout
           one assertion in ``csr_block`` (no cell) and the R48 record,
           with 5d9e6c2's sign-off configurations picked on from the
           post-route stage's second round (fae6193). Attempt 3 of
-          section 3 is on main from b95679e.
+          section 3 was on main from b95679e to 3edd440.
 :LANES: 4
 :Threads: 8 (``NUM_CORES=8``), sign-off ``-j 6``
 :Stage reached: the base flow, the whole sign-off of the base layout,
@@ -141,7 +141,8 @@ two consecutive intervals last at least the page reload (about 1,170
 cycles in the testbench), the grow phase and the refine phase of tile
 n + 2 (2,341 and 4,058 cycles).
 
-Attempt 3 (branch ``tile-att3`` at 9e42e9c) refines each region as soon
+Attempt 3 (runs/patches/refine_beside_grow.patch, branch ``tile-att3`` at
+9e42e9c and ``refine-beside-grow`` at db2e4fe) refines each region as soon
 as its grow has ended, beside the grow phase of the same tile. The grow
 engine counts, in slot order, the regions whose grow has ended (dispatched,
 no lane or moment unit holding it, the queue, head buffer and refills
@@ -159,12 +160,29 @@ one grow loop after the one before it, and 2,043 loops of even 2 cycles
 take 4,086. Attempts 2 and 3 together would cost about 1.84% of area,
 over what the outline leaves, and were not built together.
 
-Attempt 3 is on main from b95679e. Its review found no error in the RTL
-and added internal-bench checks of grown regions and shared ports
-(design review rows S13 to S18). On main the thin run holds five
-L = 56 tiles (3,809 to 3,811 cycles), and the L = 32 and 48 tiles are the
-``thinlines`` tiles of the workload run, whose figure is now 3,517 cycles.
-R50's layout is of the RTL before it.
+Attempt 3 was merged into main as b95679e, after a review that found no
+error in the RTL and added internal-bench checks of grown regions and
+shared ports. On that commit the thin run held five L = 56 tiles (3,809 to
+3,811 cycles), the L = 32 and 48 tiles were the ``thinlines`` tiles of the
+workload run (figure 3,517 cycles), and CI's floorplan check read 53.7%.
+Its layout R51 (``make cts NUM_CORES=8`` in a clean clone of 12049ee) was
+stopped in the placement step, whose first setup repair after global
+placement ended as follows, against R50's at the same step::
+
+   R51  final |  25 | 322 | 228 | 0 | 115 | +0.1% | -2.794 | -254.8 | -926.5 | 720 | u_grow_engine.g_lane[1].u_grow_lane.group_count[0]$_DFF_PN0_/D
+   R50  final |   8 | 213 | 252 | 0 | 165 | +0.1% | -0.818 |  -38.3 |  -38.8 | 115 | u_refine_engine.u_plane_solver.moment_chain[0][50]$_DFFE_PP_/D
+
+The worst path of R51's global placement (OpenSTA, placement parasitics,
+``scan_en`` and ``test_mode`` held low) starts at the refine scanner's
+``issue_entry`` register and runs through the scanner's issue logic and the
+grow engine's port choice into the claim arbiter's ``write_b_mask`` at
+-3.02 ns, and the lanes' ``group_count`` and ``group_mask`` follow at
+-2.7 to -2.9 ns. The attempt decides a refine bitmap read on port b in the
+same cycle as the claims that it keeps off that port, so the scanner's
+issue logic joins the cross-lane loop. It was taken back out at 3edd440
+and is kept as runs/patches/refine_beside_grow.patch. A refine read
+announced a cycle ahead, as attempt 2 does, would take the scanner out of
+that loop; it has not been tried with attempt 3.
 
 4. R50
 ======
@@ -357,17 +375,15 @@ It was still running when this record was written.
 5. Not run or not checked
 =========================
 
-- No database of main's RTL exists. R50's layout is of the RTL before the
-  refine change (attempt 3), and neither of its databases passes sign-off.
+- Neither of R50's databases passes sign-off, so no layout of main's RTL is
+  signed off. R51 was stopped in its placement step.
 - R50's post-route stage did not converge. Its second round's checkpoint
   was rebuilt by hand after the session that ran it ended (section 4).
   The divider's depth after ABC was looked at on a copy of one step only.
 - The thin tile with line pads of 56 pixels and the path tile stay listed
   misses. Attempts 2 and 3 were not built together. Attempt 2 had no
-  mutant, coverage or gate-level run, and neither attempt 2 nor attempt 3
-  was placed or timed.
-- The survivors' hand copies and arguments (README) were made on cade0c4's
-  RTL and not repeated on main's.
+  mutant, coverage or gate-level run and was not placed. Attempt 3 was
+  placed once (R51) and not routed.
 - The grow share at three and five lanes was measured on 7a09cec only.
 - The rescan's bound is on its passes, not a hard bound on cycles, and no
   queue depth is proven for the tiles of the throughput class. A drop there

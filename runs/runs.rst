@@ -55,7 +55,10 @@ report. R50 is ``make signoff`` in a clean clone of fa0fb84, whose RTL is
 main's after the first three mends of runs/r50_rtl_mends.rst, from an empty
 build folder; its later rows (``fae6193*``) ran in the same clone with the
 sign-off configurations of 5d9e6c2 picked onto it, and its post-route rows
-are the stage's own extraction of each round.
+are the stage's own extraction of each round. R51 is ``make cts`` in a clean clone
+of 12049ee, whose RTL had refine beside the grow phase (attempt 3 of
+runs/r50_rtl_mends.rst), stopped in the placement step; its row is the
+first setup repair after global placement.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -188,4 +191,5 @@ R50    fae6193*  4      post-rt. 2  -0.795    -14.3      -0.101 func          --
 R50    fae6193*  4      post-rt. 3  -0.591    -13.8      +0.047 func          --        --     --
 R50    fae6193*  4      post-route  -0.812    -21.9      +0.047 func          --        0      --
 R50    fae6193*  4      sign-off    -0.8119   -21.9      +0.045 fast          --        0      --
+R51    12049ee   4      placement   -2.794    -254.8     --                   --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
