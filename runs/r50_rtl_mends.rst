@@ -15,8 +15,9 @@ R50 RTL mends after R48 and their first layout
 :LANES: 4
 :Threads: 8 (``NUM_CORES=8``), sign-off ``-j 6``
 :Stage reached: the base flow, the whole sign-off of the base layout,
-                the post-route stage (frozen database), its whole
-                sign-off and own checks, and the late release's ECO
+                the post-route stage (frozen database), the late
+                release's ECO in two rounds (ECO database), and both
+                databases' whole sign-offs and own checks
 
 1. Purpose
 ==========
@@ -370,7 +371,27 @@ the release's rules::
    ECO start         func setup  -1.168 ns TNS   -198.9 ns hold   0.026 ns
    ECO repair_setup  func setup  -1.110 ns TNS    -37.7 ns hold   0.026 ns
 
-It was still running when this record was written.
+Its first round added, resized or moved 1,020 cells (0.56%) and routed
+3,197 nets again, and sign-off's extraction of its result read -1.100 ns.
+The second round's repair read -1.113 ns on its estimate, changed 243 cells
+and routed 918 nets. The ``make signoff`` was stopped in the first
+extraction of the third round, so that the ECO sign-off could end within
+the session, and ``make signoff-eco ECO_ROUNDS=2 NUM_CORES=8`` took the
+second round's files as the ECO database and ran its whole sign-off and
+own checks (56 min)::
+
+   SIGNOFF OPEN haiphong_aoi_eco (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -1.1871 ns (at least 0), u_refine_engine.u_plane_solver.s3_remainder_c[24]$_DFFE_PP_/Q to u_refine_engine.u_plane_solver.s4_bits_c[0]$_DFF_P_/D; 120 of 41986 endpoints miss, by 50.1 ns in all
+
+Slack stands open under the pending row ``haiphong_aoi_eco:slack``.
+Electrical, clocks, DRC, LVS, antenna, the gate-level bench, equivalence,
+the frozen outline, pins and logic, IR drop and power (104.9 mW) passed.
+``make eco-check`` counted 1,272 changed standard cells (0.703% of the
+frozen ones, limit 8%), no banned instance and no moved macro. The own
+checks on the ECO database gave the four-state reset simulation PASS,
+utilization 60.8% final, every connected SRAM pin reached, every one of 32 scan chains flushed, and the
+clock report FAIL at 3.596 ns of insertion delay and 1.113 ns of skew at
+the slow corner and 0.760 ns of skew at the typical one.
 
 5. Not run or not checked
 =========================

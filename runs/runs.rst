@@ -58,7 +58,9 @@ sign-off configurations of 5d9e6c2 picked onto it, and its post-route rows
 are the stage's own extraction of each round. R51 is ``make cts`` in a clean clone
 of 12049ee, whose RTL had refine beside the grow phase (attempt 3 of
 runs/r50_rtl_mends.rst), stopped in the placement step; its row is the
-first setup repair after global placement.
+first setup repair after global placement. R50's ECO rows are the late
+release's ECO on its frozen database, of which two rounds ran, and the
+ECO database's whole sign-off.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -191,5 +193,7 @@ R50    fae6193*  4      post-rt. 2  -0.795    -14.3      -0.101 func          --
 R50    fae6193*  4      post-rt. 3  -0.591    -13.8      +0.047 func          --        --     --
 R50    fae6193*  4      post-route  -0.812    -21.9      +0.047 func          --        0      --
 R50    fae6193*  4      sign-off    -0.8119   -21.9      +0.045 fast          --        0      --
+R50    fae6193*  4      rel. ECO 1  -1.100    -50.1      +0.015 func          --        0      --
+R50    fae6193*  4      sign-off    -1.1871   -50.1      +0.048 fast          --        0      --
 R51    12049ee   4      placement   -2.794    -254.8     --                   --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
