@@ -223,7 +223,9 @@ Clock      Functional mode         Shift mode           Serves
 
 The two clocks are asynchronous in the functional mode. Only the bridge
 crosses between them, through its own synchronizers, so the top needs no
-relation between their phases.
+relation between their phases. The bridge requires the ``clk`` period to be
+shorter than the ``hclk`` period, and the outcomes of accesses near a reset
+hold for such clocks (interface specification, section 6.1).
 
 3.2 Insertion delay
 -------------------

@@ -403,17 +403,18 @@ or make the ``clk`` half do the last write again.
 6.1 Accesses near a reset
 -------------------------
 
-Each domain's in-reset level reaches the other domain through a two-flop
-synchronizer, so the other side learns of a reset and of its end one to
-three of its own periods later. The outcomes of an access near a reset are
-the following:
+The bridge requires the ``clk`` period to be shorter than the ``hclk``
+period, and the outcomes below hold for such clocks. Each domain's in-reset
+level reaches the other domain through a two-flop synchronizer, so the
+other side learns of a reset and of its end one to three of its own periods
+later. The outcomes of an access near a reset are the following:
 
 * A transfer whose address phase ends at the k-th ``hclk`` edge after
   ``rst_n`` rises gets ERROR when (k - 1) x T_hclk < 2 x T_clk, and it is
   served normally when (k - 2) x T_hclk >= 4 x T_clk, where T_clk and
   T_hclk are the two clock periods. In between, either outcome is correct,
   depending on the clock phases. The first edge therefore gets ERROR at any
-  clock periods. At 115 MHz and 60 MHz a transfer gets ERROR at the first
+  such periods. At 115 MHz and 60 MHz a transfer gets ERROR at the first
   two edges and is served from the fifth on. The bounds follow from the
   bridge's in-reset level of the ``clk`` domain, which clears at the third
   or fourth ``clk`` edge after the release, and from its two-flop
@@ -430,9 +431,11 @@ the following:
 * A transfer may start at any ``hclk`` edge after ``hresetn`` rises, the
   first one included. The ``hclk`` domain leaves reset at the second or third
   edge, and the bridge holds a transfer that came before that for two more
-  edges, with wait states in its data phase. The transfer is then served or
-  gets ERROR by the rules of the first item, so one whose address phase came
-  while ``rst_n`` was low gets ERROR.
+  edges, with wait states in its data phase. The transfer is then served
+  only if the last four ``hclk`` samples of the ``clk`` domain's in-reset
+  level all show it out of reset, and gets ERROR otherwise, so it can get
+  ERROR at edges where the first item serves a transfer, and one whose
+  address phase came while ``rst_n`` was low always gets ERROR.
 * While ``hresetn`` is low, ``ahb_trans`` must be IDLE and ``ahb_ready``
   must be 1.
 * When ``hresetn`` is asserted during a transfer, the transfer is lost to the
