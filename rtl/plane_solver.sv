@@ -47,27 +47,50 @@ module plane_solver (
   // dividend and quotient}. The remainder lies in [-D, D), and a quotient
   // bit is set where the new remainder is not negative, which gives exactly
   // the quotient bits of restoring division. The second remainder is taken
-  // from 4r + 2 bits -+ D and -+ 3D, chosen by the sign of the first, so only
-  // one carry chain lies in the step. All three sums are exact modulo 2^25.
+  // from 4r + 2 bits -+ D and -+ 3D, chosen by the sign of the first. Every
+  // sum is formed for both signs of r, so that no carry chain waits for
+  // r's sign, and all sums are exact modulo 2^25.
+  //
+  // The selects are written as AND-OR terms on purpose. Written as muxes,
+  // Yosys's opt_share moves them ahead of the adders that they choose
+  // between, and the far and near sums then follow the first sum's carry
+  // chain in series.
   function automatic logic [50:0] slope_step(input logic [24:0] remainder,
                                              input logic [25:0] bits,
                                              input logic [23:0] divisor,
                                              input logic [24:0] divisor3);
-    logic        subtract;
-    logic [24:0] operand;
-    logic [24:0] operand3;
-    logic [25:0] first;
-    logic [25:0] near;
-    logic [25:0] far;
+    logic        negative;
+    logic [25:0] first_subtract;
+    logic [25:0] first_add;
+    logic [25:0] near_subtract;
+    logic [25:0] near_add;
+    logic [25:0] far_subtract;
+    logic [25:0] far_add;
+    logic        first_negative;
+    logic        take_far_add;
+    logic        take_near_add;
+    logic        take_far_subtract;
+    logic        take_near_subtract;
     logic [24:0] next;
-    subtract = ~remainder[24];
-    operand  = {1'b0, divisor} ^ {25{subtract}};
-    operand3 = divisor3 ^ {25{subtract}};
-    first    = {remainder[23:0], bits[25], 1'b1} + {operand, subtract};
-    near     = {remainder[22:0], bits[25:24], 1'b1} + {operand, subtract};
-    far      = {remainder[22:0], bits[25:24], 1'b1} + {operand3, subtract};
-    next     = (first[25] == remainder[24]) ? far[25:1] : near[25:1];
-    slope_step = {next, bits[23:0], ~first[25], ~next[24]};
+    negative       = remainder[24];
+    first_subtract = {remainder[23:0], bits[25], 1'b1} + {~{1'b0, divisor}, 1'b1};
+    first_add      = {remainder[23:0], bits[25], 1'b1} + {1'b0, divisor, 1'b0};
+    near_subtract  = {remainder[22:0], bits[25:24], 1'b1} + {~{1'b0, divisor}, 1'b1};
+    near_add       = {remainder[22:0], bits[25:24], 1'b1} + {1'b0, divisor, 1'b0};
+    far_subtract   = {remainder[22:0], bits[25:24], 1'b1} + {~divisor3, 1'b1};
+    far_add        = {remainder[22:0], bits[25:24], 1'b1} + {divisor3, 1'b0};
+
+    // second step adds again where the first left r's sign unchanged
+    first_negative     = (negative & first_add[25]) | (~negative & first_subtract[25]);
+    take_far_add       = negative & first_add[25];
+    take_near_add      = negative & ~first_add[25];
+    take_far_subtract  = ~negative & ~first_subtract[25];
+    take_near_subtract = ~negative & first_subtract[25];
+    next = ({25{take_far_add}} & far_add[25:1])
+         | ({25{take_near_add}} & near_add[25:1])
+         | ({25{take_far_subtract}} & far_subtract[25:1])
+         | ({25{take_near_subtract}} & near_subtract[25:1]);
+    slope_step = {next, bits[23:0], ~first_negative, ~next[24]};
   endfunction
 
   // Two non-restoring radix-2 steps of the height divider, formed alike
@@ -418,14 +441,16 @@ module plane_solver (
   // One adder gives w - o - 1, whose complement is o - w, and an increment
   // gives w - o. The sign of w - o - 1 selects, so w = o enters as a
   // negative zero, which every later step treats as zero.
+  // Both sums come from adders of their own, and the select is an AND-OR
+  // term, so that neither waits for the other's carry chain.
   assign moment_below      = 53'(weight_product) + ~53'(offset_product);
-  assign moment_difference = moment_below + 53'sd1;
+  assign moment_difference = 53'(weight_product) - 53'(offset_product);
 
   always_ff @(posedge run_clk) begin
     if (phase >= 3'd2 && phase <= 3'd6) begin
-      moment_chain[0] <= moment_below[52]
-                       ? {1'b1, ~moment_below[50:0]}
-                       : {1'b0, moment_difference[50:0]};
+      moment_chain[0] <= {moment_below[52],
+                          ({51{moment_below[52]}} & ~moment_below[50:0])
+                        | ({51{~moment_below[52]}} & moment_difference[50:0])};
       for (int i = 1; i < 5; i++) begin
         moment_chain[i] <= moment_chain[i-1];
       end
