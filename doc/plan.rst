@@ -1358,18 +1358,23 @@ The platform's area script, which the flow used up to R25, takes no
 target: Yosys passes the clock period only into its own scripts. Its area
 recovery mapped the 28-bit accumulators of the moment units as ripple
 chains of 44 drive-1 cells, the worst paths at global route in R23 and
-R25 (-1.294 ns). With the target (R26) those paths left the worst ones,
-and the worst paths at global route are the plane solver's increment after
-the moment difference (-1.339 ns; R29 -1.603 ns, a 51-bit carry chain of
-drive-1 cells after the adder) and its divider steps (section 3.5), and
-the refine scanner's residual (-1.1 ns in R29). Global route has no
-timing repair (section 5.8), so these paths reach the post-route repair
-with synthesis's drive-1 cells, and its first round sized them: on R29's
-extraction after that round the worst path was a clock gate's enable
-(-0.687 ns). A trial that computed w - o by an adder
-of its own beside w - o - 1 (R30, on a branch) removed the increment from
-the worst paths, but its synthesis mapped the divider step about 40 cells
-deep and read -1.705 ns at global route, so it was not taken.
+R25 (-1.294 ns). With the target (R26) those paths left the worst ones.
+
+The plane solver's moment select and slope divider steps (section 3.5)
+then led the worst paths of every layout up to R50, whose frozen database
+missed by 0.812 ns at the divider and 0.458 ns at the moment select. Both
+causes lay in the RTL. The centred moment's w - o followed the adder of
+w - o - 1 through a 51-bit increment. In the divider step, Yosys's
+``opt_share`` moved the select between the far and near sums ahead of their
+adders, so that one of them followed the first sum's carry chain in series,
+and every adder waited for the remainder's sign through its operand XOR.
+w - o now has an adder of its own, and the step forms each sum for both
+signs of the remainder and chooses by AND-OR terms, which ``opt_share``
+leaves alone. One step mapped alone as in the flow takes 4.151 ns from
+clock to D at the slow corner, against 5.795 ns before. At R52's global
+placement (placement parasitics, before any repair) the divider's endpoints
+read +0.383 to +0.948 ns and the moment select +2.016 ns, against R50's
+-0.724 to -1.422 ns and -0.752 ns.
 
 
 6. Resets and modes
@@ -1609,8 +1614,8 @@ The refine scanner and the plane solver were reworked for area after R02
 (commits d459a8e to 45ae38f), keeping the solve rate and the pipeline. The
 solver's dividers take two non-restoring steps a cycle, one subtraction forms
 Nb and Nc in turn, one length and one shifter normalize D, Nb and Nc in turn,
-the Booth rows of its multipliers carry no sign extension, and one adder and
-an increment give each centred moment's sign and magnitude. The scanner
+the Booth rows of its multipliers carry no sign extension, and two adders, of
+w - o - 1 and w - o, give each centred moment's sign and magnitude. The scanner
 updates its hold fields through one adder and takes each residual magnitude
 from one subtraction. The new dividers, multipliers and weight test agree
 with the old ones in random and edge-case tests. Each unit was synthesized
