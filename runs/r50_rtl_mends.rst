@@ -98,21 +98,26 @@ thin run sends L = 32, 48, 56, 32 and 48, and the intervals of its last
 three tiles are sustained. Attempt 1 was measured against 7a09cec, whose
 thin, path and workload figures equal d84c948's.
 
-=============================  ========  ==========  ==========  ==========
-Figure                         d84c948   Attempt 1   Attempt 2   Attempt 3
-=============================  ========  ==========  ==========  ==========
-thin, L = 32 (cycles)          4,279     3,184       2,341       2,880
-thin, L = 48 (cycles)          5,205     3,357       4,058       3,541
-thin, L = 56 (cycles)          5,612     3,495       3,653       3,797
-path, 2,043 pixels (cycles)    14,186    14,182      12,782      14,157
-workload run figure (cycles)   3,490     3,243       2,504       2,940
-size at synthesis              --        +18.9% (a)  +0.85% (b)  +0.99% (b)
-=============================  ========  ==========  ==========  ==========
+=============================  ========  ==========  ==========  ==========  ==========
+Figure                         d84c948   Attempt 1   Attempt 2   Attempt 3   Attempt 4
+=============================  ========  ==========  ==========  ==========  ==========
+thin, L = 32 (cycles)          4,279     3,184       2,341       2,880       2,856 to
+                                                                             2,904 (c)
+thin, L = 48 (cycles)          5,205     3,357       4,058       3,541       3,496 to
+                                                                             3,517 (c)
+thin, L = 56 (cycles)          5,612     3,495       3,653       3,797       3,798 to
+                                                                             3,819
+path, 2,043 pixels (cycles)    14,186    14,182      12,782      14,157      14,157
+workload run figure (cycles)   3,490     3,243       2,504       2,940       3,517 (c)
+size at synthesis              --        +18.9% (a)  +0.85% (b)  +0.99% (b)  +1.16% (b)
+=============================  ========  ==========  ==========  ==========  ==========
 
 (a) cells by unit (``make synth-count``) against 7a09cec. (b) chip area at
 synthesis against d84c948's 4,494,336 um2, as a share of its standard-cell
 part (about 3.278 mm2). The outline's 53% starting utilization, within one
-point, leaves about 1.3% of standard-cell area.
+point, leaves about 1.3% of standard-cell area. (c) attempt 4 carries
+attempt 3's integration, whose workload run holds the L = 32 and 48 tiles
+(``thinlines``), so its thin run holds L = 56 tiles only.
 
 Attempt 1 (runs/patches/lane_contexts.patch, branch ``thin-regions`` at
 1c8af2a, on 7a09cec) gave each lane three region contexts (slot, seed,
@@ -181,9 +186,41 @@ grow engine's port choice into the claim arbiter's ``write_b_mask`` at
 -2.7 to -2.9 ns. The attempt decides a refine bitmap read on port b in the
 same cycle as the claims that it keeps off that port, so the scanner's
 issue logic joins the cross-lane loop. It was taken back out at 3edd440
-and is kept as runs/patches/refine_beside_grow.patch. A refine read
-announced a cycle ahead, as attempt 2 does, would take the scanner out of
-that loop; it has not been tried with attempt 3.
+and is kept as runs/patches/refine_beside_grow.patch.
+
+Attempt 4 (runs/patches/refine_ahead.patch, branch ``refine-ahead`` at
+e9df1a9, on 213e4d8) is attempt 3 with each refine read on bitmap port b
+announced a cycle ahead. The scanner registers the banks and the word that
+it will read next (9 flops), the claim arbiter keeps port-b claims off a
+bank from that register alone, and the scanner reads port b only for the
+announced word when no lane asks for the bank and no candidate lies in the
+word. An assertion checks that no port-b read goes without its
+announcement, and it fired in the workload run on a copy with the word
+match removed. On the synthesized netlist and after the placement repair
+no path runs from the scanner's issue logic into the arbiter or the
+lanes, and the first setup repair after global placement ended as
+follows::
+
+   Attempt 4  final |   3 | 245 | 164 | 0 |  79 | +0.1% | -0.715 |  -28.7 |  -10.6 |  60 | u_refine_engine.u_plane_solver.s5_quotient_c\[0\]$_DFF_P_/D
+
+Its worst endpoints are the plane solver's of 213e4d8 (``s5_quotient_c[0]``,
+``moment_chain[0]``, ``s4_remainder_c[23]``), which main has since rebuilt
+(runs/r52_divider.rst). Its intervals are attempt 3's within a few cycles,
+so the L = 56 tiles and the path still miss. The function run on it passed
+(bench 16 of 16, coverage 99.65% of lines and 99.27% of branches, mutants
+28 of 30 and 17 of 20), its floorplan read 53.8%, and ``test=budget`` stays
+a listed miss. Its mutant run left survivor 94 (``moment_unit.sv``, line
+236), which attempt 3's run proved equivalent and whose proof ran out of
+time here. In the workload run's grow phases 5.2% of the bank-cycles keep
+claims off port b for an announcement that no refine read then uses. Its branch raises four phase ceilings of the workload run
+(after the grow phase, 548 to 555, 699 to 716 and 853 to 883 cycles, and
+one line-pad interval 2,940 to 2,946) above the table of specification
+section 2.2, which was not changed. Its 1.16% and the rebuilt divider's
+0.94% together exceed the outline's 1.3%, so it is not on main. An
+announcement of two words, chosen before the port choice, took the issue
+decision off the scanner's own near-critical path (``issue_entry`` into
+``bitmap_target``, +0.009 ns after the placement repair) but needed 1.58%
+of area alone, and was not placed.
 
 4. R50
 ======

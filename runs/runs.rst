@@ -60,7 +60,11 @@ of 12049ee, whose RTL had refine beside the grow phase (attempt 3 of
 runs/r50_rtl_mends.rst), stopped in the placement step; its row is the
 first setup repair after global placement. R50's ECO rows are the late
 release's ECO on its frozen database, of which two rounds ran, and the
-ECO database's whole sign-off.
+ECO database's whole sign-off. R52 is ``make signoff`` in a clean clone of
+eb62fc9, main's RTL with the rebuilt slope divider and moment select, from
+an empty build folder (runs/r52_divider.rst); its placement row is the first
+setup repair after global placement and its post-route rows are the stage's
+own extraction of each round.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -196,4 +200,10 @@ R50    fae6193*  4      sign-off    -0.8119   -21.9      +0.045 fast          --
 R50    fae6193*  4      rel. ECO 1  -1.100    -50.1      +0.015 func          --        0      --
 R50    fae6193*  4      sign-off    -1.1871   -50.1      +0.048 fast          --        0      --
 R51    12049ee   4      placement   -2.794    -254.8     --                   --        --     --
+R52    eb62fc9   4      placement   -0.104    -16.8      --                   --        --     --
+R52    eb62fc9   4      clock tree  -0.925    -238.3     +0.054 slow          --        --     --
+R52    eb62fc9   4      global rt.  -1.465    -617.9     -0.233 slow          0         --     --
+R52    eb62fc9   4      final rpt.  -1.223    -244.1     -0.352 slow          --        0      --
+R52    eb62fc9   4      post-rt. 0  -1.828    -664.3     -0.346 func          --        --     --
+R52    eb62fc9   4      post-rt. 1  -0.574    -50.9      +0.048 func          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
