@@ -10,9 +10,9 @@ R52 Divider and moment select timing, and their layout
           clone of eb62fc9 from an empty build folder.
 :LANES: 4
 :Threads: 8 (``NUM_CORES=8``), sign-off ``-j 6``
-:Stage reached: the base flow and the post-route stage's first round; the
-                later rounds, the frozen database, the ECO and the
-                sign-offs are not in this record
+:Stage reached: the base flow, the post-route stage (frozen database) and
+                most of its whole sign-off; the late release's ECO was
+                started and not finished
 
 1. Purpose
 ==========
@@ -123,30 +123,75 @@ masks (-1.35 ns) and lane registers (-0.95 ns).
 ===================
 
 The stage started from sign-off's extraction of the base layout at
--1.828 ns (R50: -1.590 ns). Its first repair read +0.101 ns on the
-estimate, with hold at +0.050 ns, and lost that in the route of its
-changed nets::
+-1.828 ns (R50: -1.590 ns). On that extraction the divider's endpoints read
++0.019 to +0.483 ns, and the misses were the grow engine's. Its rounds are
+given in the following table, with setup and hold in the functional mode on
+the stage's own extraction. The stage numbers them 0 to 3.
 
-   POST-ROUTE start          setup WNS  -1.828 ns  TNS    -664.3 ns  hold WNS  -0.346 ns (func)
-   POST-ROUTE repair_hold    setup WNS   0.101 ns  TNS       0.0 ns  hold WNS   0.050 ns (func)
-   POST-ROUTE repair cells: 2041 new, resized or moved, 0 removed, of 181170 before
-   POST-ROUTE nets: 4522 nets routed again
-   POST-ROUTE routed         setup WNS  -0.574 ns  TNS     -50.9 ns  hold WNS   0.048 ns (func)
+=====  ====================  =====================  =====  ======
+Round  Repair, estimate      Routed and extracted   Cells  Nets
+=====  ====================  =====================  =====  ======
+start  --                    -1.828 ns, -664.3 ns   --     --
+1      +0.101 ns, 0.0 ns     -0.574 ns, -50.9 ns    2,041  4,522
+2      +0.069 ns, 0.0 ns     -0.196 ns, -2.3 ns     153    465
+3      +0.102 ns, 0.0 ns     -0.068 ns, -1.2 ns     45     164
+4      +0.101 ns, 0.0 ns     -0.065 ns, -1.1 ns     4      48
+=====  ====================  =====================  =====  ======
 
-On that extraction the worst endpoints are the grow engine's
+The rounds converged, unlike R50's, and stopped at the stage's limit of
+three extracted repair rounds at -0.065 ns, with hold at +0.050 ns and no
+pin over a slew, load or clock slew limit. The last round found the paths
+met on its estimate (+0.101 ns) and changed four cells: on these paths the
+estimate reads about 0.17 ns lighter than the extraction, so the repair
+stops short of them.
+
+After the first round the worst endpoints were the grow engine's
 (``bitmap_read_addr`` -0.57 ns, lane registers -0.51 ns on 83 endpoints,
 clock gate enables -0.46 ns on 207, the claim arbiter's write masks
--0.30 ns), and the divider's read +0.139 to +0.505 ns. The worst path
-starts at a lane's ``d0_pixel[4]``, a drive-1 flop with 100 fF on its
-output (0.64 ns of slew), and is launched 0.40 ns later than it is
-captured.
+-0.30 ns). The worst path started at a lane's ``d0_pixel[4]``, a drive-1
+flop with 100 fF on its output (0.64 ns of slew), launched 0.40 ns later
+than it was captured. After the last round the misses are the enables of
+about 25 clock gates of one lane, from ``g_lane[3]``'s ``d0_candidate``
+(-0.07 to -0.04 ns). The divider's endpoints read +0.139 to +0.505 ns and
+the moment select +1.472 ns throughout.
+
+5. Frozen database and its sign-off
+===================================
+
+Two antenna rounds ran after the stage's last round, then the fill and the flow's final report of the postroute
+variant (182,973 cells, 60.9%; +0.325 ns on the flow's estimate). The
+frozen database is in runs/pictures/r52_frozen.png (the flow's final
+picture of the postroute variant).
+
+The frozen database's whole sign-off (``signoff run
+signoff/haiphong_aoi.toml -D variant=postroute -j 6 --record``, beside the
+late release's ECO) gave the following misses::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_grow_engine.u_visited_bitmap.u_visit_even.u_macro/A_ADDR[0] 0.6115 ns (at most 0.5952), u_grow_engine.u_visited_bitmap.u_visit_even.u_macro/A_ADDR[4] 0.5986 ns (at most 0.5952)
+   fail setup/func/slow_1p08V_125C: -0.01876 ns (at least 0), u_grow_engine.g_lane[2].u_grow_lane.d0_valid$_DFFE_PN0P_/Q to clock_gate_region_2095/GATE; 10 of 41970 endpoints miss, by 0.09177 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.018028 ns (at least 0), scan_in[25] to u_grow_engine.g_lane[3].u_grow_lane.bitmap_data[0]$_DFFE_PN0N_/SCD; 3 of 41930 endpoints miss, by 0.02793 ns in all
+
+The shift mode repeats the slew and hold items. Passed before the session's runs stopped: antenna, bench (16 of 16), clocks (16 of 16), constrained, corners, coverage, crossings, design, DRC, equivalence, exceptions, the gate-level bench (24 of 24), grid, LVS, macros, parasitics, placement, power, SDC, size, structure, routing, IR drop, rtl and mutants. The record check had not ended, so the run gave no verdict and wrote no figures to runs/signoff.csv, and the own checks that follow it did not run.
+
+Setup on sign-off's extraction (-0.019 ns, ten clock gate enables of the
+lanes) is 0.046 ns better than the stage's own last extraction
+(-0.065 ns). The divider and the moment select are off the misses. The
+hold miss is at a scan input into a lane's scan chain, at the fast
+corner, by 18 ps; the stage's own hold repair used the flow's estimate and
+port constraints and read +0.050 ns. The two SRAM address pins are on the
+bitmap's port a, whose nets the antenna rounds after the last extraction
+changed, as in R50.
 
 5. Not run or not checked
 =========================
 
-- The post-route stage's later rounds, the frozen database's sign-off, the
-  late release's ECO and the ECO database's sign-off of R52 are not in this
-  record.
+- The frozen database misses setup by 0.019 ns, hold by 0.018 ns and two
+  SRAM address slews (section 5). No ECO of those misses on the routed
+  database was made.
+- The late release's ECO of R52 was started beside the frozen sign-off and
+  stopped when the session's runs ended, so R52 has no ECO database and no
+  ECO sign-off.
+- The own checks of R52's frozen database (clock report, reset simulation, scan flush, SRAM access, utilization, ECO readiness) did not run, and its sign-off's record check did not end.
 - The equivalence of the new divider step and moment select was proven on
   each function alone, with a Yosys miter; the whole plane solver was
   checked by the bench and the function run only.

@@ -206,4 +206,8 @@ R52    eb62fc9   4      global rt.  -1.465    -617.9     -0.233 slow          0 
 R52    eb62fc9   4      final rpt.  -1.223    -244.1     -0.352 slow          --        0      --
 R52    eb62fc9   4      post-rt. 0  -1.828    -664.3     -0.346 func          --        --     --
 R52    eb62fc9   4      post-rt. 1  -0.574    -50.9      +0.048 func          --        --     --
+R52    eb62fc9   4      post-rt. 2  -0.196    -2.3       +0.050 func          --        --     --
+R52    eb62fc9   4      post-rt. 3  -0.068    -1.2       +0.049 func          --        --     --
+R52    eb62fc9   4      post-route  -0.065    -1.1       +0.050 func          --        --     --
+R52    eb62fc9   4      sign-off    -0.0188   -0.1       -0.018 fast          --        0          --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
