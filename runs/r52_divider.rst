@@ -11,7 +11,7 @@ R52 Divider and moment select timing, and their layout
 :LANES: 4
 :Threads: 8 (``NUM_CORES=8``), sign-off ``-j 6``
 :Stage reached: the base flow, the post-route stage (frozen database) and
-                most of its whole sign-off; the late release's ECO was
+                its whole sign-off; the late release's ECO was
                 started and not finished
 
 1. Purpose
@@ -171,7 +171,7 @@ late release's ECO) gave the following misses::
    fail setup/func/slow_1p08V_125C: -0.01876 ns (at least 0), u_grow_engine.g_lane[2].u_grow_lane.d0_valid$_DFFE_PN0P_/Q to clock_gate_region_2095/GATE; 10 of 41970 endpoints miss, by 0.09177 ns in all
    fail hold/func/fast_1p32V_m40C: -0.018028 ns (at least 0), scan_in[25] to u_grow_engine.g_lane[3].u_grow_lane.bitmap_data[0]$_DFFE_PN0N_/SCD; 3 of 41930 endpoints miss, by 0.02793 ns in all
 
-The shift mode repeats the slew and hold items. Passed before the session's runs stopped: antenna, bench (16 of 16), clocks (16 of 16), constrained, corners, coverage, crossings, design, DRC, equivalence, exceptions, the gate-level bench (24 of 24), grid, LVS, macros, parasitics, placement, power, SDC, size, structure, routing, IR drop, rtl and mutants. The record check had not ended, so the run gave no verdict and wrote no figures to runs/signoff.csv, and the own checks that follow it did not run.
+The shift mode repeats the slew and hold items. The run ended SIGNOFF FAIL, 26 passed, failed: slack, electrical. Passed: antenna, bench (16 of 16), clocks (16 of 16), constrained, corners, coverage, crossings, design, DRC, equivalence, exceptions, the gate-level bench (24 of 24), grid, LVS, macros, parasitics, placement, power, SDC, size, structure, routing, IR drop, rtl and mutants. The record check did not apply, no figures went to main's runs/signoff.csv, and the own checks that follow the run did not run.
 
 Setup on sign-off's extraction (-0.019 ns, ten clock gate enables of the
 lanes) is 0.046 ns better than the stage's own last extraction
@@ -191,7 +191,7 @@ changed, as in R50.
 - The late release's ECO of R52 was started beside the frozen sign-off and
   stopped when the session's runs ended, so R52 has no ECO database and no
   ECO sign-off.
-- The own checks of R52's frozen database (clock report, reset simulation, scan flush, SRAM access, utilization, ECO readiness) did not run, and its sign-off's record check did not end.
+- The own checks of R52's frozen database (clock report, reset simulation, scan flush, SRAM access, utilization, ECO readiness) did not run.
 - The equivalence of the new divider step and moment select was proven on
   each function alone, with a Yosys miter; the whole plane solver was
   checked by the bench and the function run only.
