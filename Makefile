@@ -24,10 +24,11 @@ ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/haiphong_aoi/$(FLOW_VARIANT)
 
-# The variant that make signoff and the own checks judge: postroute, the
-# routed database after the post-route repair (mk/post_route.mk), or base,
-# the flow's own end.
-FINAL_VARIANT ?= postroute
+# The variant that make signoff and the own checks judge: mend, the frozen
+# final database (the post-route stage of mk/post_route.mk and the repair
+# rounds of its last misses in mk/eco.mk), postroute, the post-route stage's
+# result alone, or base, the flow's own end.
+FINAL_VARIANT ?= mend
 FINAL_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(FINAL_VARIANT)
 
 .PHONY: synth synth-count floorplan place place-global cts route finish check-floorplan \

@@ -1188,6 +1188,11 @@ Routed database        ``flow/post_route.tcl``,               clock nets over fa
                                                               0.1 ns more at SRAM clock pins; sign-off's
                                                               extracted parasitics, placement estimates
                                                               for the nets that the repair changes
+Last misses            ``eco/eco.tcl``, ``make mend``         one to two rounds of the ECO's repair
+                                                              (section 8.2) under the kit's own
+                                                              release, on sign-off's extraction of
+                                                              the post-route stage's result, with the
+                                                              port budgets chosen on that extraction
 =====================  =====================================  ==========================================
 
 The resizer's setup repair strings runs of its ``rebuffer*`` cells in
@@ -1235,7 +1240,7 @@ the session of the first stopped R25 and R26 in the resizer (RSZ-0074, a
 tree from global routes that reached one pin of two). The last session
 repairs antennas, at most three times. Filler cells and supply
 connections are then put back, and the flow's final report and stream-out
-make the ``postroute`` variant's ``6_final.*``, the frozen final database.
+make the ``postroute`` variant's ``6_final.*``.
 The placement estimate of every net is loaded first and the SPEF over it,
 so that unchanged nets keep their extracted parasitics and the nets that
 the repair creates or changes get an estimate. The estimate reads low against extraction (on R12's final
@@ -1246,9 +1251,33 @@ all, a new clock buffer ahead of SRAM clock pins read 0.2 ns faster than
 routed, and hold at the SRAM data inputs missed by 0.173 ns. The hold
 repair therefore gives the SRAM clock pins 0.1 ns more hold uncertainty.
 Setup repair removes no buffer, since the incremental global router stops
-when two routed nets are merged (GRT-0703 in R15). ``make signoff`` judges
-the ``postroute`` variant; ``FINAL_VARIANT=base`` leaves the stage out. The
-stage was called the ECO stage up to run R15, and its variant ``eco``.
+when two routed nets are merged (GRT-0703 in R15). The stage was called the
+ECO stage up to run R15, and its variant ``eco``.
+
+The stage's last rounds are judged on its own extraction, and sign-off's
+reads a few paths differently. R52's stage ended at -0.065 ns on its own
+extraction, and sign-off then read setup at -0.019 ns on ten clock gate
+enables behind an ``sg13g2_and2_2`` (no stronger drive in the kit) slewing
+0.646 ns into four loads, hold at -0.018 ns at ``scan_in[25]`` at the fast
+corner, and two SRAM address pins slewing up to 0.612 ns against 0.595 ns.
+The hold miss came from the port budget: the stage times the input ports
+against the reference register in the flow's written SDC, which the clock
+tree's stage chose, while sign-off chooses the register nearest the mean
+clock arrival on its extraction (integration notes, section 3.4), and the two differed by
+0.064 ns at the fast corner. The last misses are therefore mended by the
+rounds of ``eco/eco.tcl`` under the kit's own release (``make mend``,
+``ECO_STAGE=mend``), each on sign-off's extraction of its input: round 1
+on the ``postroute`` variant's, round 2 on round 1's result, which it
+leaves as it is where that extraction meets setup, hold and the limits
+(``MEND_ROUNDS``, 2 unless set). Each round reads
+``constraints/func.sdc`` after the parasitics, so that its port budgets
+name the register nearest the mean arrival on them, and repairs as the
+ECO's rounds do (section 8.2, steps 5 to 8; no cell is banned, and new
+nets get the kit's layer RC). Round N writes flow variant ``mend_N``, and
+the last round's files are copied to flow variant ``mend``, the frozen
+final database. ``make signoff`` judges the ``mend`` variant;
+``FINAL_VARIANT=postroute`` leaves the rounds out and
+``FINAL_VARIANT=base`` the post-route stage too.
 
 Slew and load limits are mended on the extracted nets before
 ``repair_design`` runs. ``repair_design`` finds those misses on the
@@ -1781,9 +1810,9 @@ banned list without ``sg13g2_buf_1``.
 8.2 ECO
 -------
 
-The ECO (``eco/eco.tcl``, ``make eco``) starts from the frozen final
-database, the post-route repair's ``6_final.odb`` in flow variant
-``postroute``, and never from a rebuilt one. It runs in rounds
+The ECO (``eco/eco.tcl``, ``make eco``, ``ECO_STAGE=eco``) starts from
+the frozen final database, ``6_final.odb`` in flow variant ``mend``
+(section 5.8), and never from a rebuilt one. It runs in rounds
 (``ECO_ROUNDS``, 3 unless set). Round N writes flow variant ``eco_N``,
 whose final report and stream-out make ``6_final.*``, and the last round's
 files are copied to flow variant ``eco``, the ECO database. The steps of a
@@ -1797,7 +1826,10 @@ round are the following.
    corners over placement estimates. Unchanged nets keep their extracted
    parasitics, and new or changed nets get an estimate from the release's
    layer RC with sign-off's corner factors (capacitance x 1.12 at the slow
-   corner and x 0.88 at the fast one).
+   corner and x 0.88 at the fast one). The functional SDC is read after
+   them, so that the port budgets name the register nearest the clock's
+   mean arrival on that extraction, as at sign-off, and not the one in the
+   flow's written SDC.
 3. From round 2 on, a round whose extraction meets setup, hold, slew and
    load in both modes, with no banned instance, changes nothing and takes
    its input's files.
@@ -1805,7 +1837,11 @@ round are the following.
    are not used from then on.
 5. Pins over a slew or load limit on the extraction, and register clock
    pins near the clock slew limit, get a stronger drive or a buffer, by the
-   post-route repair's own procedures (section 5.8). Setup is then
+   post-route repair's own procedures (section 5.8). A driver on a path
+   within the setup margin that slews 0.6 ns or more into at most eight
+   loads gets an ``sg13g2_buf_4`` at its pin for them, by the same
+   procedure as the post-route repair's weak drivers (which takes one or
+   two loads). Setup is then
    repaired by sizing, pin swaps and clones to a margin of 0.1 ns, with
    off-path loads split behind a buffer as in the post-route repair, and
    without buffering along paths, and hold by buffers, in the functional

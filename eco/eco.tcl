@@ -1,17 +1,35 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Late kit release ECO on the frozen final database
+# eco.tcl    Repair rounds on a routed database: the frozen database's last
+#            misses, and the late kit release's ECO
 # ----------------------------------------------------------------------------
 
-# One round of the ECO (mk/eco.mk), run through the flow's "run" target in
-# the variant of its input, so that RESULTS_DIR holds the frozen final
-# database (round 1, variant postroute) or the result of the round before
-# (variant eco_N-1). LAYER_PARASITICS_FILE points load.tcl at the release's
-# layer RC, ECO_SPEF_DIR holds sign-off's extraction of the input under the
-# release's rules, and ECO_RESULTS receives the round's 6_1_fill.odb.
+# One round of a repair stage (mk/eco.mk), run through the flow's "run"
+# target in the variant of its input, so that RESULTS_DIR holds the
+# round's input database, and ECO_RESULTS receives its 6_1_fill.odb.
+# ECO_SPEF_DIR holds sign-off's extraction of the input. ECO_STAGE names the
+# stage:
+#   mend  the last misses of the post-route stage's result, under the kit's
+#         own release: round 1 starts from variant postroute, and the last
+#         round's files are the frozen final database (variant mend).
+#   eco   the late kit release's ECO on the frozen final database:
+#         LAYER_PARASITICS_FILE points load.tcl at the release's layer RC,
+#         the extraction is under the release's rules, and ECO_BANNED lists
+#         the cells that the release bars.
+# Both repair alike; only the release's RC and banned cells differ.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_SPEF_DIR ECO_RESULTS ECO_BANNED ECO_CHANGE_LIMIT LAYER_PARASITICS_FILE} {
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : ""}]
+if {$eco_stage ni {mend eco}} {
+    puts "FAIL: ECO_STAGE is \"$eco_stage\", not mend or eco"
+    exit 1
+}
+set late_release [expr {$eco_stage eq "eco"}]
+set required {ECO_SPEF_DIR ECO_RESULTS ECO_CHANGE_LIMIT}
+if {$late_release} {
+    lappend required ECO_BANNED LAYER_PARASITICS_FILE
+}
+foreach name $required {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: $name is not set"
         exit 1
@@ -24,7 +42,11 @@ set ::env(CORNERS) {slow fast typ}
 set spef_slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 set spef_fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set spef_typ  $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
-foreach file [list $spef_slow $spef_fast $spef_typ $::env(ECO_BANNED) $::env(LAYER_PARASITICS_FILE)] {
+set inputs [list $spef_slow $spef_fast $spef_typ]
+if {$late_release} {
+    lappend inputs $::env(ECO_BANNED) $::env(LAYER_PARASITICS_FILE)
+}
+foreach file $inputs {
     if {![file isfile $file]} {
         puts "FAIL: missing $file"
         exit 1
@@ -33,15 +55,30 @@ foreach file [list $spef_slow $spef_fast $spef_typ $::env(ECO_BANNED) $::env(LAY
 
 # ---- Load -------------------------------------------------------------------
 
+# The database and libraries as the flow's load_design reads them, but
+# without its SDC: that is the flow's write_sdc, whose port budgets name the
+# reference register that the tree's stage chose. Sign-off sources
+# constraints/func.sdc on the extracted layout, which chooses the register
+# nearest the clock's mean arrival at each corner. On R52's frozen database
+# the two differed by 0.064 ns at the fast corner: the post-route stage read
+# hold at scan_in[25] as +0.046 ns and sign-off as -0.018 ns. The SDC is
+# therefore read below, once the parasitics are in.
 file mkdir $::env(ECO_RESULTS)
-load_design 6_final.odb 6_final.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # Fillers go before the estimate, which otherwise keeps stale nets
 # (EST-0104 at the first inserted buffer). Unchanged nets then take the
-# release's extracted parasitics over the estimate, and new or changed nets
-# keep the estimate from the release's layer RC.
+# extracted parasitics over the estimate, and new or changed nets keep the
+# estimate from the layer RC (the release's in the late release's ECO).
 remove_fillers
 
 estimate_parasitics -placement
@@ -49,12 +86,31 @@ read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
 read_spef -corner typ  $spef_typ
 
-set banned_file [open $::env(ECO_BANNED)]
-set banned [split [string trim [read $banned_file]] "\n"]
-close $banned_file
-if {[llength $banned] == 0} {
-    puts "FAIL: $::env(ECO_BANNED) lists no cell"
-    exit 1
+# The functional SDC as the flow reads it (test pins free and timed against
+# both clocks), with the port budgets at the registers nearest the mean
+# arrival on these parasitics. With the three corners loaded, one register
+# is chosen for all of them; sign-off chooses at each corner alone.
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [file normalize [info script]]] .. constraints func.sdc]
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+    puts "ECO port budget reference $name"
+}
+foreach clock {clk hclk} {
+    foreach corner {slow fast typ} {
+        puts [format "ECO mean arrival of %s at %s: %.4f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+
+# The kit's own release bars no cell beyond the flow's.
+set banned {}
+if {$late_release} {
+    set banned_file [open $::env(ECO_BANNED)]
+    set banned [split [string trim [read $banned_file]] "\n"]
+    close $banned_file
+    if {[llength $banned] == 0} {
+        puts "FAIL: $::env(ECO_BANNED) lists no cell"
+        exit 1
+    }
 }
 foreach name $banned {
     if {[$db findMaster $name] eq "NULL"} {
@@ -131,28 +187,31 @@ foreach net [$block getNets] {
 
 source [file join [file dirname [file normalize [info script]]] .. flow route_setup.tcl]
 
-# Wire RC of the nets that the ECO makes or changes. route_setup.tcl gives
+# Wire RC of the nets that the late release's ECO makes or changes (the
+# mend stage keeps route_setup.tcl's). route_setup.tcl gives
 # each corner the kit's layer RC with sign-off's corner factor (1.12 slow,
 # 0.88 fast, the C_UNIT of its SPEF), which would replace the release's RC
 # that the flow loaded: R29's first ECO trials estimated their new nets so.
 # The release's layer RC with the same corner factors is set here instead.
-set corner_cap_factor {slow 1.12 fast 0.88}
-set rc_file  [open $::env(LAYER_PARASITICS_FILE)]
-set rc_lines [split [read $rc_file] "\n"]
-close $rc_file
-set scaled_lines 0
-foreach line $rc_lines {
-    if {![regexp {^set_(layer|wire)_rc .*-capacitance\s+(\S+)} $line -> kind capacitance]} continue
-    dict for {corner factor} $corner_cap_factor {
-        eval "[regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]"] -corner $corner"
+if {$late_release} {
+    set corner_cap_factor {slow 1.12 fast 0.88}
+    set rc_file  [open $::env(LAYER_PARASITICS_FILE)]
+    set rc_lines [split [read $rc_file] "\n"]
+    close $rc_file
+    set scaled_lines 0
+    foreach line $rc_lines {
+        if {![regexp {^set_(layer|wire)_rc .*-capacitance\s+(\S+)} $line -> kind capacitance]} continue
+        dict for {corner factor} $corner_cap_factor {
+            eval "[regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]"] -corner $corner"
+        }
+        incr scaled_lines
     }
-    incr scaled_lines
+    if {$scaled_lines < 6} {
+        puts "FAIL: eco.tcl scaled $scaled_lines lines of $::env(LAYER_PARASITICS_FILE)"
+        exit 1
+    }
+    puts "ECO corner RC: $scaled_lines layer and wire lines of the release scaled by $corner_cap_factor"
 }
-if {$scaled_lines < 6} {
-    puts "FAIL: eco.tcl scaled $scaled_lines lines of $::env(LAYER_PARASITICS_FILE)"
-    exit 1
-}
-puts "ECO corner RC: $scaled_lines layer and wire lines of the release scaled by $corner_cap_factor"
 
 global_route -start_incremental
 
@@ -188,7 +247,7 @@ set post_route_file [open [file join [file dirname [file normalize [info script]
 set post_route_text [read $post_route_file]
 close $post_route_file
 foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resize_limit_drivers buffer_limit_pins
-              clock_pin_violators buffer_clock_pins split_path_loads} {
+              clock_pin_violators buffer_clock_pins split_path_loads buffer_weak_drivers} {
     set start [string first "\nproc $name " $post_route_text]
     if {$start < 0} {
         puts "FAIL: flow/post_route.tcl has no procedure $name"
@@ -202,8 +261,10 @@ foreach name {limit_violators db_pin signal_pin stronger_drive limit_buffer resi
             exit 1
         }
     }
-    eval [string map [list postroute_limit_ eco${eco_round}_limit_ postroute_clock_pin_ eco${eco_round}_clock_pin_ \
-                          postroute_split_ eco${eco_round}_split_ \
+    eval [string map [list postroute_limit_ ${eco_stage}${eco_round}_limit_ \
+                          postroute_clock_pin_ ${eco_stage}${eco_round}_clock_pin_ \
+                          postroute_split_ ${eco_stage}${eco_round}_split_ \
+                          postroute_drive_ ${eco_stage}${eco_round}_drive_ \
                           "POST-ROUTE " "ECO "] \
               [string range $post_route_text $start $end]]
 }
@@ -295,6 +356,14 @@ eco_chains start
 # The repair works to the post-route stage's setup margin of 0.1 ns, since
 # each round's estimate of its changed nets read 0.09 to 0.25 ns better than
 # their extraction in R33.
+# A driver on a path within the margin that slews 0.6 ns or more into at
+# most eight loads gets a buffer at its pin for them (flow/post_route.tcl,
+# buffer_weak_drivers), so that it drives the buffer's input alone. The
+# post-route stage takes drivers of one or two loads; R52's frozen sign-off
+# missed by 0.019 ns behind clock_gate_and_85, an sg13g2_and2_2 (no stronger
+# drive in the kit) slewing 0.646 ns into four loads and 202 fF.
+eco_mode func
+buffer_weak_drivers weak 500 0.1 0.6 8
 foreach mode {func shift} {
     eco_mode $mode
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -max_iterations 2000 \

@@ -1,22 +1,21 @@
 # ----------------------------------------------------------------------------
-# eco.mk    Late kit release ECO on the frozen final database
+# eco.mk    Repair rounds on the routed database: the frozen database's
+#           last misses, and the late kit release's ECO
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-parasitics eco-check eco-check-test signoff-eco eco-own-checks eco-figures
+.PHONY: eco eco-rules eco-rules-check eco-rules-test eco-check eco-check-test signoff-eco eco-own-checks eco-figures
 
 ECO_LIMIT_PCT     = 8
 ECO_RULES_DIR     = build/late_release
 ECO_RULES         = $(ECO_RULES_DIR)/IHP_rcx_patterns.rules
 ECO_LATE_RELEASE  = $(PYTHON) eco/late_release.py
 
-FROZEN_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/postroute
+FROZEN_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/mend
 ECO_RESULTS       = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/eco
-ECO_PARASITICS    = build/signoff/eco_frozen_parasitics
-ECO_SPEF          = $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 ECO_SIGNOFF_OUT  ?= build/signoff/haiphong_aoi_eco
 
-# Like the post-route stage, the ECO repeats exactly only at one thread
-# count, and has its own.
+# Like the post-route stage, the repair rounds repeat exactly only at one
+# thread count, and have their own.
 ECO_CORES ?= 8
 ECO_ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
@@ -39,65 +38,91 @@ eco-rules-check: $(ECO_RULES)
 eco-rules-test:
 	$(ECO_LATE_RELEASE) self-test build/late_release_test
 
-# ---- ECO --------------------------------------------------------------------
+# ---- Repair rounds ------------------------------------------------------------
 
-# The frozen final database is made by make post-route. Sign-off extracts it
-# under the release's rules first, and the ECO repairs on those parasitics.
-eco-parasitics: $(ECO_SPEF)
+# Two stages repair a routed database in rounds, by eco/eco.tcl:
+#   mend  the post-route stage's result (variant postroute), under the kit's
+#         own release and sign-off's extraction (signoff/haiphong_aoi.toml).
+#         Its last round's files are the frozen final database (variant
+#         mend). R52's post-route stage converged to -0.065 ns on its own
+#         extraction; sign-off then read -0.019 ns setup, -0.018 ns hold and
+#         two SRAM address slews over their limit, on paths that the stage's
+#         own extraction read as met or nearly so.
+#   eco   the late kit release's ECO on the frozen final database, under the
+#         release's rules (signoff/haiphong_aoi_eco.toml).
+# Round 1 of a stage repairs on sign-off's extraction of the stage's input,
+# round N on that of round N-1's result (variant STAGE_N-1). Each round
+# repairs, routes the nets it changed and writes the variant STAGE_N through
+# the flow's final report and stream-out. A round that finds setup, hold,
+# slew, load and clock pin slew met on its extraction changes nothing and
+# takes its input's files. An extraction newer than its input database is
+# kept. A repair judges the nets it makes on the estimate, which the next
+# extraction corrects (R29's first ECO: -0.137 ns estimated, see its run
+# record).
+MEND_ROUNDS ?= 2
+ECO_ROUNDS  ?= 3
+MEND_LIMIT_PCT = 8
+MEND_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/mend
 
-$(ECO_SPEF): $(FROZEN_RESULTS)/6_final.odb $(ECO_RULES)
-	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=postroute -j 3 --out $(ECO_PARASITICS)
-	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	test -s $(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef
+stage_toml_mend   = signoff/haiphong_aoi.toml
+stage_toml_eco    = signoff/haiphong_aoi_eco.toml
+stage_first_mend  = postroute
+stage_first_eco   = mend
+stage_env_mend    = ECO_CHANGE_LIMIT=$(MEND_LIMIT_PCT)
+stage_env_eco     = ECO_BANNED=$(abspath $(ECO_RULES_DIR)/banned_cells.txt) ECO_CHANGE_LIMIT=$(ECO_LIMIT_PCT) \
+                    LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl)
+stage_final_env_eco = LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl)
+stage_rules_eco   = $(ECO_RULES)
 
-# The ECO runs in rounds, each on sign-off's extraction of the round before
-# under the release's rules: round 1 on the frozen database's, round N on
-# that of round N-1's result (variant eco_N-1). Each round repairs, routes
-# the nets it changed and writes the variant eco_N through the flow's final
-# report and stream-out. A round that finds setup, hold, slew, load and
-# fanout met on its extraction changes nothing and takes its input's files.
-# An extraction newer than its input database is kept.
-# The last round's files are the ECO database (variant eco). A repair judges
-# the nets it makes on the estimate, which the next extraction corrects
-# (R29's first ECO: -0.137 ns estimated, see its run record).
-ECO_ROUNDS ?= 3
-eco_results = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(1)
-eco_input   = $(if $(filter 1,$(1)),postroute,eco_$(shell expr $(1) - 1))
+stage_results = $(FLOW_WORK)/results/ihp-sg13g2/haiphong_aoi/$(1)
+# stage, round: the variant that the round starts from
+stage_input   = $(if $(filter 1,$(2)),$(stage_first_$(1)),$(1)_$(shell expr $(2) - 1))
+# stage, variant: the folder of sign-off's extraction of that variant
+stage_spef    = build/signoff/$(1)_input_$(2)_parasitics
 ECO_FINAL_FILES = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.def 6_final.gds
 
-# round: number
-define eco_round
-$(call eco_results,eco_$(1))/6_final.gds: $(if $(filter 1,$(1)),$(ECO_SPEF),$(call eco_results,$(call eco_input,$(1)))/6_final.gds) \
-        eco/eco.tcl flow/route_setup.tcl flow/post_route.tcl flow/buffer_chains.tcl $(ECO_RULES)
-	rm -rf $(call eco_results,eco_$(1))
-	$(if $(filter 1,$(1)),,test build/signoff/$(call eco_input,$(1))_parasitics/parasitics/slow_1p08V_125C.spef \
-	    -nt $(call eco_results,$(call eco_input,$(1)))/6_final.odb || \
-	signoff run signoff/haiphong_aoi_eco.toml --only parasitics -D variant=$(call eco_input,$(1)) -j 3 \
-	    --out build/signoff/$(call eco_input,$(1))_parasitics
+# stage, round
+define repair_round
+$(call stage_results,$(1)_$(2))/6_final.gds: $(call stage_results,$(call stage_input,$(1),$(2)))/6_final.gds \
+        eco/eco.tcl flow/route_setup.tcl flow/post_route.tcl flow/buffer_chains.tcl $(stage_toml_$(1)) $(stage_rules_$(1))
+	rm -rf $(call stage_results,$(1)_$(2))
+	test $(call stage_spef,$(1),$(call stage_input,$(1),$(2)))/parasitics/slow_1p08V_125C.spef \
+	    -nt $(call stage_results,$(call stage_input,$(1),$(2)))/6_final.odb || \
+	signoff run $(stage_toml_$(1)) --only parasitics -D variant=$(call stage_input,$(1),$(2)) -j 3 \
+	    --out $(call stage_spef,$(1),$(call stage_input,$(1),$(2)))
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
-	    test -s build/signoff/$(call eco_input,$(1))_parasitics/parasitics/$$$$corner.spef || exit 1; done)
-	export ECO_SPEF_DIR=$(abspath $(if $(filter 1,$(1)),$(ECO_PARASITICS),build/signoff/$(call eco_input,$(1))_parasitics)/parasitics) \
-	       ECO_RESULTS=$(call eco_results,eco_$(1)) ECO_ROUND=$(1) \
-	       ECO_BANNED=$(abspath $(ECO_RULES_DIR)/banned_cells.txt) ECO_CHANGE_LIMIT=$(ECO_LIMIT_PCT) \
-	       LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
-	    $(ECO_ORFS) FLOW_VARIANT=$(call eco_input,$(1)) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=eco_$(1)
-	if [ -f $(call eco_results,eco_$(1))/eco_met ]; then \
+	    test -s $(call stage_spef,$(1),$(call stage_input,$(1),$(2)))/parasitics/$$$$corner.spef || exit 1; done
+	export ECO_STAGE=$(1) ECO_SPEF_DIR=$(abspath $(call stage_spef,$(1),$(call stage_input,$(1),$(2))))/parasitics \
+	       ECO_RESULTS=$(call stage_results,$(1)_$(2)) ECO_ROUND=$(2) $(stage_env_$(1)); \
+	    $(ECO_ORFS) FLOW_VARIANT=$(call stage_input,$(1),$(2)) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=$(1)_$(2)
+	if [ -f $(call stage_results,$(1)_$(2))/eco_met ]; then \
 	    for file in $(ECO_FINAL_FILES); do \
-	        cp $(call eco_results,$(call eco_input,$(1)))/$$$$file $(call eco_results,eco_$(1))/ || exit 1; done; \
+	        cp $(call stage_results,$(call stage_input,$(1),$(2)))/$$$$file $(call stage_results,$(1)_$(2))/ || exit 1; done; \
 	else \
-	    export LAYER_PARASITICS_FILE=$(abspath $(ECO_RULES_DIR)/layer_rc.tcl); \
-	    $(ECO_ORFS) FLOW_VARIANT=eco_$(1) do-6_report do-gds; \
+	    $(if $(stage_final_env_$(1)),export $(stage_final_env_$(1));) \
+	    $(ECO_ORFS) FLOW_VARIANT=$(1)_$(2) do-6_report do-gds; \
 	fi
 endef
-$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round))))
+$(foreach round,$(shell seq 1 $(MEND_ROUNDS)),$(eval $(call repair_round,mend,$(round))))
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call repair_round,eco,$(round))))
 
-# The ECO database: the last round's files, the GDS copied last.
-$(ECO_RESULTS)/6_final.gds: $(call eco_results,eco_$(ECO_ROUNDS))/6_final.gds
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
+# A stage's database: its last round's files, the GDS copied last.
+# stage, rounds
+define stage_database
+$(call stage_results,$(1))/6_final.gds: $(call stage_results,$(1)_$(2))/6_final.gds
+	rm -rf $(call stage_results,$(1))
+	mkdir -p $(call stage_results,$(1))
 	for file in $(ECO_FINAL_FILES); do \
-	    cp $(call eco_results,eco_$(ECO_ROUNDS))/$$file $(ECO_RESULTS)/ || exit 1; done
+	    cp $(call stage_results,$(1)_$(2))/$$$$file $(call stage_results,$(1))/ || exit 1; done
+endef
+$(eval $(call stage_database,mend,$(MEND_ROUNDS)))
+$(eval $(call stage_database,eco,$(ECO_ROUNDS)))
+
+# The post-route stage is brought up to date first (its own make, as in
+# mk/post_route.mk), then the rounds by the files' dates.
+.PHONY: mend
+mend: post-route
+	$(MAKE) --no-print-directory $(MEND_RESULTS)/6_final.gds
 
 eco: $(ECO_RESULTS)/6_final.gds
 

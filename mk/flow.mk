@@ -25,6 +25,9 @@ finish gds:
 # the frozen final database and gets its own sign-off and checks.
 SIGNOFF_OUT ?= build/signoff/haiphong_aoi
 
+# The target that makes FINAL_VARIANT's database.
+FINAL_TARGET = $(if $(filter mend,$(FINAL_VARIANT)),mend,$(if $(filter postroute,$(FINAL_VARIANT)),post-route,finish))
+
 # The whole run writes its figures to runs/signoff.csv (--record), which is
 # committed after a run that moved them and which the record check of later
 # runs holds them to.
@@ -43,14 +46,14 @@ SIGNOFF_JOBS ?= 6
 # Under this -j 2, R48's first ECO round wrote its database, then its
 # stream-out read 6_final.def before the final report had written it, and
 # make redid the round.
-signoff: $(if $(filter postroute,$(FINAL_VARIANT)),post-route,finish)
+signoff: $(FINAL_TARGET)
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 -k --output-sync=target signoff-frozen eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 .PHONY: signoff-frozen
-signoff-frozen: $(if $(filter postroute,$(FINAL_VARIANT)),post-route,finish)
+signoff-frozen: $(FINAL_TARGET)
 	status=0; \
 	signoff run signoff/haiphong_aoi.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \

@@ -6,9 +6,10 @@ include = "signoff/haiphong_aoi.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The ECO database by default. -D variant=postroute points the layout at the
-# frozen final database, which make eco uses to extract it under the late
-# release (--only parasitics) before the ECO repairs on it.
+# The ECO database by default. -D variant=mend points the layout at the
+# frozen final database, and -D variant=eco_N at the ECO's round N, which
+# make eco uses to extract them under the late release (--only parasitics)
+# before a round repairs on them.
 [vars]
 variant = "eco"
 
@@ -44,7 +45,7 @@ rcx  = "build/late_release/IHP_rcx_patterns.rules"
 # logic is the frozen netlist's. Macros are held by make eco-check.
 
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/haiphong_aoi/postroute/6_final.odb"
+start  = "build/flow/results/ihp-sg13g2/haiphong_aoi/mend/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "ports", "logic"]
 reason = "late kit release: banned cells replaced, then slew, load, setup and hold repaired under the raised wire capacitance"
 
