@@ -64,7 +64,13 @@ ECO database's whole sign-off. R52 is ``make signoff`` in a clean clone of
 eb62fc9, main's RTL with the rebuilt slope divider and moment select, from
 an empty build folder (runs/r52_divider.rst); its placement row is the first
 setup repair after global placement and its post-route rows are the stage's
-own extraction of each round.
+own extraction of each round. R53 is R52's databases carried on by the flow
+of c16baa6 in a clone of main with R52's build folder (runs/r53_mend.rst):
+its ``mend`` rows are sign-off's extraction of each repair round's input
+(round 1: R52's post-route result; round 2: round 1's result), its ECO rows
+sign-off's extraction under the release's rules of each ECO round's input
+(round 1: the frozen database), and its sign-off rows the whole sign-offs
+with ``--record`` of the frozen and the ECO database.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -209,5 +215,11 @@ R52    eb62fc9   4      post-rt. 1  -0.574    -50.9      +0.048 func          --
 R52    eb62fc9   4      post-rt. 2  -0.196    -2.3       +0.050 func          --        --     --
 R52    eb62fc9   4      post-rt. 3  -0.068    -1.2       +0.049 func          --        --     --
 R52    eb62fc9   4      post-route  -0.065    -1.1       +0.050 func          --        --     --
-R52    eb62fc9   4      sign-off    -0.0188   -0.1       -0.018 fast          --        0          --
+R52    eb62fc9   4      sign-off    -0.0188   -0.1       -0.018 fast          --        0      --
+R53    c16baa6   4      mend 1      -0.019    -0.1       -0.018 func          --        --     --
+R53    c16baa6   4      mend 2      +0.011    0.0        +0.049 func          --        --     --
+R53    c16baa6   4      sign-off    +0.0107   0.0        +0.050 fast          --        0      --
+R53    c16baa6   4      rel. ECO 1  -0.443    -138.4     +0.032 func          --        --     --
+R53    c16baa6   4      rel. ECO 2  -0.339    -20.6      +0.052 func          --        --     --
+R53    c16baa6   4      sign-off    -0.0775   -1.1       +0.052 fast          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
