@@ -84,7 +84,7 @@ SIGNOFF   = signoff run signoff/haiphong_aoi.toml
 CI_SIGNOFF_CORES ?= 10
 CI_FLOW_CORES    ?= 4
 CI_STEPS = ci-function ci-flow ci-early ci-floorplan-test ci-floorplan \
-           ci-model ci-bridge ci-bridge-limit ci-internal ci-reset-macro
+           ci-model ci-bridge ci-bridge-limit ci-internal ci-reset-macro ci-antenna
 
 .PHONY: $(CI_STEPS)
 
@@ -119,6 +119,9 @@ ci-bridge-limit:
 
 ci-internal:
 	time $(MAKE) --no-print-directory bench-internal NUM_CORES=2
+
+ci-antenna:
+	time $(MAKE) --no-print-directory antenna-strict-test
 
 ci-reset-macro:
 	time $(MAKE) --no-print-directory -k check-reset-macro-test check-reset-macro

@@ -186,6 +186,7 @@ foreach net [$block getNets] {
 }
 
 source [file join [file dirname [file normalize [info script]]] .. flow route_setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow macro_diodes.tcl]
 
 # Wire RC of the nets that the late release's ECO makes or changes (the
 # mend stage keeps route_setup.tcl's). route_setup.tcl gives
@@ -306,8 +307,11 @@ if {$eco_round > 1} {
         if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} { set hold_met 0 }
     }
     unset_case_analysis $test_pins
-    set input_clean [expr {$hold_met && $limits == 0 && $clock_pins == 0 && $banned_left == 0}]
-    if {$met && $limits == 0 && $clock_pins == 0 && $banned_left == 0} {
+    # An SRAM pin without a diode beside it (flow/macro_diodes.tcl) is a
+    # miss as well.
+    set diodes_missing [lindex [place_macro_diodes input 1] 2]
+    set input_clean [expr {$hold_met && $limits == 0 && $clock_pins == 0 && $banned_left == 0 && $diodes_missing == 0}]
+    if {$met && $limits == 0 && $clock_pins == 0 && $banned_left == 0 && $diodes_missing == 0} {
         set marker [open $::env(ECO_RESULTS)/eco_met w]
         puts $marker "round $eco_round: met on the extraction of the round before"
         close $marker
@@ -408,6 +412,13 @@ foreach mode {func shift} {
 unset_case_analysis $test_pins
 unset_clock_uncertainty -hold $macro_clocks
 eco_figures repair_hold
+
+# ---- Antenna diodes at the SRAMs ------------------------------------------------
+
+# A buffer that the repair put behind an SRAM output, or between a diode and
+# its SRAM input, needs a diode of its own (flow/macro_diodes.tcl). The new
+# diodes are legalized and routed with the changed cells.
+place_macro_diodes repair
 
 # ---- Legalization of the changed cells ----------------------------------------
 
@@ -547,6 +558,10 @@ if {[repair_antennas]} {
     detailed_route {*}$droute_args
 }
 check_antennas -report_file $::env(ECO_RESULTS)/eco_antennas.log
+if {[report_macro_diodes final] > 0} {
+    puts "FAIL: the repair round left SRAM pins without a diode beside them"
+    exit 1
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -122,7 +122,10 @@ export TNS_END_PERCENT        = 10
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_setup.tcl
+# The hook sets the tracks and layers (route_setup.tcl) and puts an antenna
+# diode beside each SRAM input and each gate that an SRAM drives
+# (macro_diodes.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 
 # Repair on global-route parasitics is left out while the setup misses are

@@ -207,6 +207,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 set buffers_before [buffer_counts $block]
 
 source [file join [file dirname [info script]] route_setup.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # SRAM clock pins, which the hold repairs guard.
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *_CLK"]
@@ -920,7 +921,11 @@ proc route_changed {changed} {
 set droute_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
                      -output_drc $::env(POST_ROUTE_RESULTS)/post_route_drc.rpt]
 
+# A buffer that the repair put behind an SRAM output, or between a diode and
+# its SRAM input, needs a diode of its own (macro_diodes.tcl). The new
+# diodes are legalized and routed with the changed cells.
 if {!$resume} {
+    place_macro_diodes repair
     set changed [legalize_changed repair]
     write_db $::env(POST_ROUTE_RESULTS)/post_route_placed.odb
     route_changed $changed
@@ -1061,6 +1066,7 @@ while {1} {
     unset_case_analysis $test_pins
     unset_clock_uncertainty -hold $macro_clocks
     pr_figures repair_hold_routed_$round
+    place_macro_diodes round_$round
     set changed [legalize_changed round_$round]
     route_changed $changed
     extract_routed rerouted_$round
@@ -1082,6 +1088,10 @@ puts "POST-ROUTE antenna rounds: $antenna_rounds"
 # The diodes and the rerouted nets carry estimates here, not an extraction.
 puts "POST-ROUTE after antennas: [dict size [limit_violators]] pins over a slew or load limit on the last extraction and estimates"
 check_antennas -report_file $::env(POST_ROUTE_RESULTS)/post_route_antennas.log
+if {[report_macro_diodes final] > 0} {
+    puts "FAIL: the post-route stage left SRAM pins without a diode beside them"
+    exit 1
+}
 
 # ---- 9. Fill and supplies -------------------------------------------------------
 
