@@ -959,6 +959,37 @@ the bitmap macros, the seed queue and ``u_record_hi``, and some ``B_DOUT``
 bits), whose nets hold the pin alone and need no wire. The tracks therefore
 stay on the cells' grid, and the macros are not moved onto it.
 
+The SRAMs' views give OpenROAD neither the wire inside a macro nor the
+gates that its pins reach, so ``check_antennas``, and signoff's antenna
+item with it, cannot judge a net into or out of an SRAM. The kit's
+cumulative antenna ratio is taken layer by layer over the metal that joins
+a gate at that layer, and a driver or a diode protects only the part of a
+net that the same layer joins; an SRAM input's own wire already takes up to
+41% of the limit of 200. Before global route the flow therefore puts an
+``sg13g2_antennanp`` beside every signal input of each SRAM and beside
+every gate input that an SRAM output drives (``flow/pre_route.tcl`` and
+``flow/macro_diodes.tcl``): 2,586 SRAM inputs and 426 gates in R54, 3,012
+diodes. Each diode names the pin that it serves, and the post-route stage
+and the repair rounds add one for any pin that a repair left without its
+own, such as a buffer put behind an SRAM output. The diodes are legalized
+with every other cell locked. Where a pin row is crowded they end further
+off: in R54, 84 of the SRAM inputs' diodes lie more than 50 um from their
+pins, up to 144 um (the west end of ``u_visit_even``, where the channel's
+blockage leaves three rows below the macro's halo), and 3 of the gates'
+more than 25 um.
+
+``make antenna-strict`` judges the final GDS, with the metal and gates
+inside the macros, by the kit's antenna deck in a stricter form made at run
+time: on each layer a net part's metal counts unless that layer joins it to
+a diode or a driver, and the deck's flag that clears a whole net with any
+diode is held at 0 (``scripts/antenna_strict.py``). The check lists every
+gate over a limit and fails on a ratio over 1.1 times it (220 against 200
+for the cumulative metal), which this reading of the deck may report on a
+net that meets the rule; it also fails on a report that it cannot read.
+``make antenna-strict-test`` builds a gate under a Metal1 plate of 266
+times its area and one of 150 times, and requires the first to fail and
+the second to be left out.
+
 5.4 Power grid
 --------------
 
@@ -1237,7 +1268,9 @@ round runs in an OpenROAD session of its own, resumed from a checkpoint
 (the routed database, its SPEF files and a state file keyed by the content
 of the base database, its parasitics and the scripts): a second round in
 the session of the first stopped R25 and R26 in the resizer (RSZ-0074, a
-tree from global routes that reached one pin of two). The last session
+tree from global routes that reached one pin of two). Before each round's
+legalization, an SRAM pin that the repair left without its own diode gets
+one (section 5.3). The last session
 repairs antennas, at most three times. Filler cells and supply
 connections are then put back, and the flow's final report and stream-out
 make the ``postroute`` variant's ``6_final.*``.
@@ -1831,8 +1864,8 @@ round are the following.
    mean arrival on that extraction, as at sign-off, and not the one in the
    flow's written SDC.
 3. From round 2 on, a round whose extraction meets setup, hold, slew and
-   load in both modes, with no banned instance, changes nothing and takes
-   its input's files.
+   load in both modes, with no banned instance and no SRAM pin without its
+   diode, changes nothing and takes its input's files.
 4. Every banned instance becomes an ``sg13g2_buf_2``, and the banned cells
    are not used from then on.
 5. Pins over a slew or load limit on the extraction, and register clock
@@ -1854,8 +1887,9 @@ round are the following.
    four or more ``rebuffer*`` cells in series are counted before and after
    the setup repair (section 5.8). Hold is repaired with a margin of 0.05 ns and 0.1 ns
    more at the SRAM clock pins, as in the post-route repair (section 5.8).
-6. Every unchanged cell is locked during legalization, so that only new and
-   resized cells move. A resized capture register, held FIRM at its SRAM
+6. An SRAM pin that the repair left without its own diode gets one
+   (section 5.3). Every unchanged cell is locked during legalization, so
+   that only new and resized cells and the new diodes move. A resized capture register, held FIRM at its SRAM
    (section 4.1), is legalized with the new cells and held FIRM again.
 7. The change share of section 8.3 is counted against the round's input,
    and above its limit the ECO stops before routing. ``make eco-check``

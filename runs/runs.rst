@@ -70,7 +70,10 @@ its ``mend`` rows are sign-off's extraction of each repair round's input
 (round 1: R52's post-route result; round 2: round 1's result), its ECO rows
 sign-off's extraction under the release's rules of each ECO round's input
 (round 1: the frozen database), and its sign-off rows the whole sign-offs
-with ``--record`` of the frozen and the ECO database.
+with ``--record`` of the frozen and the ECO database. R54 is the flow of 31229c2,
+which puts an antenna diode beside every SRAM input and every gate that an
+SRAM drives, from an empty build folder (runs/r54_diodes.rst), up to the
+post-route stage; its post-route rows are the stage's own extraction.
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -222,4 +225,12 @@ R53    c16baa6   4      sign-off    +0.0107   0.0        +0.050 fast          --
 R53    c16baa6   4      rel. ECO 1  -0.443    -138.4     +0.032 func          --        --     --
 R53    c16baa6   4      rel. ECO 2  -0.339    -20.6      +0.052 func          --        --     --
 R53    c16baa6   4      sign-off    -0.0775   -1.1       +0.052 fast          --        0      --
+R54    31229c2   4      clock tree  -0.925    -238.3     +0.054 slow          --        --     --
+R54    31229c2   4      global rt.  -1.516    -643.8     -0.235 slow          0         --     --
+R54    31229c2   4      final rpt.  -1.148    -200.4     -0.379 slow          --        0      --
+R54    31229c2   4      post-rt. 0  -1.745    -664.2     -0.371 func          --        --     --
+R54    31229c2   4      post-rt. 1  -0.359    -25.4      +0.036 func          --        --     --
+R54    31229c2   4      post-rt. 2  -0.105    -5.3       +0.050 func          --        --     --
+R54    31229c2   4      post-rt. 3  -0.097    -0.9       +0.050 func          --        --     --
+R54    31229c2   4      post-route  +0.001    0.0        +0.050 func          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============

@@ -1,0 +1,134 @@
+.. ----------------------------------------------------------------------------
+.. r54_diodes.rst    Antenna diodes at the SRAMs, layout R54
+.. ----------------------------------------------------------------------------
+
+==================================================================
+R54 Antenna diodes at the SRAM pins
+==================================================================
+
+:Commits: flow of 31229c2 (``flow/pre_route.tcl``,
+          ``flow/macro_diodes.tcl``, ``make antenna-strict``), main's RTL
+          unchanged since R52
+:LANES: 4
+:Threads: 8 (``NUM_CORES=8``); ``make antenna-strict`` 6 threads
+:Command: ``make cts NUM_CORES=8`` and ``make post-route NUM_CORES=8``
+          from an empty build folder, then ``make antenna-strict
+          FINAL_VARIANT=base`` and ``FINAL_VARIANT=postroute``, and
+          ``make mend NUM_CORES=8``
+:Stage reached: the base layout and the post-route stage, each judged by
+                ``make antenna-strict``; the repair rounds of ``make
+                mend`` were running when this record was written, and
+                neither the frozen nor the ECO database was built or
+                signed off
+
+1. Purpose
+==========
+
+R53's frozen and ECO databases pass signoff's antenna item, which runs
+OpenROAD's ``check_antennas``. Their GDS break the kit's cumulative antenna
+ratio on two nets into an SRAM, read by the kit's antenna deck in a
+stricter form that counts a driver or a diode only from the metal that
+joins it:
+
+- ``u_visit_odd`` ``B_ADDR[6]`` (net ``net57542``): 266 on Metal4 against
+  200;
+- ``u_visit_odd`` ``B_ADDR[0]`` (net ``net57617``): 233 on Metal4 against
+  200.
+
+OpenROAD sees neither the wire inside an SRAM nor the gates behind its
+pins, so its repair gave these nets no diode, and a new route moves such
+faults to other nets. R54 puts a diode beside every SRAM input and every
+gate that an SRAM output drives, before global route, and adds
+``make antenna-strict`` as the check that stands in for signoff's item
+there (specification, section 5.3; pending row ``antenna_inside_macros``).
+R53's databases were not at hand on this machine and were not checked
+again.
+
+2. Diodes
+=========
+
+The hook before global route (``flow/pre_route.tcl``) found 2,586 signal
+inputs on the ten SRAMs and 426 gate inputs driven by SRAM outputs, and
+added 3,012 ``sg13g2_antennanp``, legalized with every other cell locked
+(max displacement 145.9 um). Each diode names its pin, and the post-route
+stage added one wherever a repair had left a pin without its own: 145 in
+its first round and 6 in its second, 151 in all (their pins' first diodes
+stay on the nets that the new buffers split off), so the post-route result
+holds 3,163 of these diodes and every pin has its own.
+
+Where a pin row is crowded, the diodes end further from their pins. On the
+post-route result 90 of the SRAM inputs' diodes lie more than 50 um from
+their pins, the furthest 144.0 um (``u_visit_even`` ``A_BM[0]``, at the
+macro's west end, where the channel's placement blockage leaves three rows
+below its halo and the clock tree's and capture registers' cells fill
+them), and 3 of the gates' diodes more than 25 um, the furthest 37.9 um
+(``u_seed_queue`` ``b_rdata[16]``).
+
+3. Base flow
+============
+
+The base flow reproduced R52 up to the clock tree exactly (setup
+-0.925 ns, -238.3 ns; hold +0.054 ns slow), since only the route stage
+changed. It took 1 h 53 min from synthesis to the stream-out on 8 threads,
+66 minutes of it in the route stage.
+
+=====================  ======================  ======================
+Stage                  R54                     R52
+=====================  ======================  ======================
+clock tree, setup      -0.925 ns, -238.3 ns    -0.925 ns, -238.3 ns
+global route, setup    -1.516 ns, -643.8 ns    -1.465 ns, -617.9 ns
+global route overflow  0                       0
+final report, setup    -1.148 ns, -200.4 ns    -1.223 ns, -244.1 ns
+final report, hold     -0.379 ns slow          -0.352 ns slow
+route DRC              0                       0
+=====================  ======================  ======================
+
+Detailed routing ended without a violation, the flow's one round of
+antenna repair inserted 693 diodes, and a second route ended without a
+violation; ``check_antennas`` then read 22 nets over its rule. Global route used 58.2% of Metal2 and 54.0% of Metal3.
+
+``make antenna-strict FINAL_VARIANT=base`` on the base GDS (36 minutes)
+read no gate over a limit inside an SRAM's outline. It failed on 24
+standard-cell inputs outside them, up to 960.6 on Metal3 at (1467.9,
+231.6) um, and listed 5 more between 200 and 220. The base layout is the
+post-route stage's input, before that stage's three antenna rounds.
+
+4. Post-route stage
+===================
+
+The stage took 3 h 0 min with sign-off's extraction of the base layout.
+Its figures on its own extraction, functional mode:
+
+=============  ==============  ==============  ==============
+Round          Setup           TNS             Hold
+=============  ==============  ==============  ==============
+start          -1.745 ns       -664.2 ns       -0.371 ns
+0 (routed)     -0.359 ns       -25.4 ns        +0.036 ns
+1              -0.105 ns       -5.3 ns         +0.050 ns
+2              -0.097 ns       -0.9 ns         +0.050 ns
+3              +0.001 ns       0.0 ns          +0.050 ns
+=============  ==============  ==============  ==============
+
+Setup, hold and the limits were met after three rounds, on no pin over a
+slew or load limit. Its antenna rounds found 81 nets over ``check_antennas``'
+rule, then 2, then 1; ``u_grow_engine.g_lane[3].u_grow_lane.bitmap_data[36]``
+at ``_267924_/B1`` stayed over it after the third, for the repair rounds
+of ``make mend`` to take up.
+
+``make antenna-strict FINAL_VARIANT=postroute`` started on the stage's
+result and had not ended, after 39 minutes on 6 threads, when this record
+was written; the post-route result has no figure of the stricter check.
+
+The layout of the post-route result is in runs/pictures/r54_postroute.png
+(standard cells in blue, SRAMs in pink, pins in green); at this scale the
+diodes are not told apart from the other cells.
+
+5. Open
+=======
+
+- The frozen database of main's flow (``make mend``) and the late
+  release's ECO were not built in this run, and neither was signed off.
+  R53's figures in the README stand for layouts without the diodes.
+- ``check_antennas`` left one net over its rule on the post-route result
+  (section 4).
+- Diodes up to 144.0 um from their SRAM pins (section 2).
