@@ -115,9 +115,21 @@ rule, then 2, then 1; ``u_grow_engine.g_lane[3].u_grow_lane.bitmap_data[36]``
 at ``_267924_/B1`` stayed over it after the third, for the repair rounds
 of ``make mend`` to take up.
 
-``make antenna-strict FINAL_VARIANT=postroute`` started on the stage's
-result and had not ended, after 39 minutes on 6 threads, when this record
-was written; the post-route result has no figure of the stricter check.
+``make antenna-strict FINAL_VARIANT=postroute`` on the stage's result (46
+minutes on 6 threads) read no gate over a limit inside an SRAM's outline.
+It failed on one standard-cell input, ``postroute_output_scan_out_25_/A``
+(the ``scan_out[25]`` port buffer at the west edge, on
+``g_lane[3].u_grow_lane.bitmap_data[36]``), at 436.1 on Metal2, the net
+that ``check_antennas`` also leaves over its rule (its Metal2 partial ratio
+435.4 at that pin), and listed 4 inputs between 200.2 and 200.7 on Metal4.
+
+The first repair round of ``make mend`` on this result (0 diodes missing at
+the SRAMs, 122 cells changed, 0.07%) inserted one diode on that net, and
+``check_antennas`` still read it over the rule at the same pin. A diode
+does not raise the platform LEF's cumulative ratio of 200 in
+``check_antennas``, so its repair cannot mend a Metal2 fragment of that
+size; the route of the net has to change. The second round was running
+when this record was written.
 
 The layout of the post-route result is in runs/pictures/r54_postroute.png
 (standard cells in blue, SRAMs in pink, pins in green); at this scale the
@@ -129,6 +141,8 @@ diodes are not told apart from the other cells.
 - The frozen database of main's flow (``make mend``) and the late
   release's ECO were not built in this run, and neither was signed off.
   R53's figures in the README stand for layouts without the diodes.
-- ``check_antennas`` left one net over its rule on the post-route result
-  (section 4).
+- One standard-cell net over the antenna rule on the post-route result and
+  after the first mend round, by ``check_antennas`` and by ``make
+  antenna-strict`` alike (section 4): ``g_lane[3].u_grow_lane.bitmap_data[36]``
+  into the ``scan_out[25]`` port buffer, 436.1 on Metal2.
 - Diodes up to 144.0 um from their SRAM pins (section 2).
