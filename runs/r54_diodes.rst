@@ -13,13 +13,14 @@ R54 Antenna diodes at the SRAM pins
 :Threads: 8 (``NUM_CORES=8``); ``make antenna-strict`` 6 threads
 :Command: ``make cts NUM_CORES=8`` and ``make post-route NUM_CORES=8``
           from an empty build folder, then ``make antenna-strict
-          FINAL_VARIANT=base`` and ``FINAL_VARIANT=postroute``, and
-          ``make mend NUM_CORES=8``
-:Stage reached: the base layout and the post-route stage, each judged by
-                ``make antenna-strict``; the repair rounds of ``make
-                mend`` were running when this record was written, and
-                neither the frozen nor the ECO database was built or
-                signed off
+          FINAL_VARIANT=base``, ``postroute`` and ``mend_1``, ``make mend
+          NUM_CORES=8``, and ``signoff run signoff/haiphong_aoi.toml
+          --only antenna -D variant=mend``
+:Stage reached: the base layout, the post-route stage and ``make mend``'s
+                two rounds (the frozen database), judged by ``make
+                antenna-strict`` (base, post-route, first round) and by
+                signoff's antenna item alone (frozen database, FAIL); no
+                whole sign-off, and no ECO
 
 1. Purpose
 ==========
@@ -128,8 +129,28 @@ the SRAMs, 122 cells changed, 0.07%) inserted one diode on that net, and
 ``check_antennas`` still read it over the rule at the same pin. A diode
 does not raise the platform LEF's cumulative ratio of 200 in
 ``check_antennas``, so its repair cannot mend a Metal2 fragment of that
-size; the route of the net has to change. The second round was running
-when this record was written.
+size; the route of the net has to change. On sign-off's extraction of the post-route result the first round started
+at setup +0.003 ns and hold -0.000 ns, and the second round, on that of the
+first round's result, at -0.013 ns and +0.050 ns; it changed 9 cells and
+again inserted one diode on that net, which ``check_antennas`` still read
+over the rule. ``make mend`` then wrote the frozen database (variant
+``mend``, the second round's files).
+
+``make antenna-strict FINAL_VARIANT=mend_1`` (48 minutes on 4 threads) read
+the first round's GDS as the post-route result: no gate over a limit inside
+an SRAM outline, the one input at 436.1 on Metal2, and 4 between 200 and
+220. ``signoff run signoff/haiphong_aoi.toml --only antenna -D
+variant=mend`` failed on the frozen database, in 133 s: ``1 nets break an
+antenna rule: u_grow_engine.g_lane[3].u_grow_lane.bitmap_data[36] on Metal2
+at postroute_output_scan_out_25_/A (ratio 435.41, at most 200.00)``. The
+frozen database has no whole sign-off; it would fail it on this net.
+
+The post-route stage puts each ``scan_out`` port buffer at its port and
+leaves the net from the chain's last flop to the buffer's input, here a
+long Metal2 run to the west edge, where ``check_antennas`` counts its gate
+alone. A buffer beside the driver instead would put the long wire on the
+port side, which reaches no gate. That change was not made or tried in
+this run.
 
 The layout of the post-route result is in runs/pictures/r54_postroute.png
 (standard cells in blue, SRAMs in pink, pins in green); at this scale the
@@ -138,11 +159,12 @@ diodes are not told apart from the other cells.
 5. Open
 =======
 
-- The frozen database of main's flow (``make mend``) and the late
-  release's ECO were not built in this run, and neither was signed off.
+- The frozen database of main's flow fails signoff's antenna item on
+  ``bitmap_data[36]`` and has no whole sign-off; the late release's ECO
+  was not run.
   R53's figures in the README stand for layouts without the diodes.
 - One standard-cell net over the antenna rule on the post-route result and
-  after the first mend round, by ``check_antennas`` and by ``make
+  after both mend rounds, by ``check_antennas`` and by ``make
   antenna-strict`` alike (section 4): ``g_lane[3].u_grow_lane.bitmap_data[36]``
   into the ``scan_out[25]`` port buffer, 436.1 on Metal2.
 - Diodes up to 144.0 um from their SRAM pins (section 2).

@@ -233,4 +233,6 @@ R54    31229c2   4      post-rt. 1  -0.359    -25.4      +0.036 func          --
 R54    31229c2   4      post-rt. 2  -0.105    -5.3       +0.050 func          --        --     --
 R54    31229c2   4      post-rt. 3  -0.097    -0.9       +0.050 func          --        --     --
 R54    31229c2   4      post-route  +0.001    0.0        +0.050 func          --        --     --
+R54    31229c2   4      mend 1      +0.003    0.0        -0.000 func          --        --     --
+R54    31229c2   4      mend 2      -0.013    -0.0       +0.050 func          --        --     --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
