@@ -1051,6 +1051,14 @@ Tree below the trunk   clusters of at most 8 sinks within 60 um, gates and
                        ``sg13g2_buf_2`` to ``sg13g2_buf_8``
 SRAM clock pins        an ``sg13g2_buf_4`` of their own beside each macro,
                        aimed 0.25 ns ahead of the flops' mean clock
+Balance after global   each clock gate, leaf buffer (with the gates it
+route                  drives) or register hung on a branch net whose sinks
+                       lie over 0.08 ns from the median of all ``clk`` sinks
+                       (0.25 ns ahead of it for the SRAM clock buffers), on
+                       the global routes' parasitics, moves to a tree net at
+                       most 300 um away whose box crosses no SRAM; sinks
+                       below the register tree's delay chain count 0.085 ns
+                       earlier; three rounds, each routed incrementally
 =====================  ==========================================================
 
 The kit's fanout limit of 8 sets the cluster and clone sizes. A clone's load
@@ -1128,12 +1136,26 @@ stronger tree meets the insertion budget of this section, and skew then
 needs the SRAM clock pins held to their aim, with the arrival read with
 the extraction's wire delay.
 
-The ungated registers are brought to the gated ones by three delay buffers
-at the root of their tree, about 0.3 ns, or one gate's delay. Skew then
-comes from the branches' spread (0.22 ns between the first and the 99th
-percentile of registers in R18) and from the SRAM clock pins, which are
-clocked early for hold. The 3.0 ns limit is met on this outline with 0.3 ns
-to spare at global route.
+The SRAMs block Metal1 to Metal4 and Metal5 runs east to west only, so a
+tree net whose loads lie north and south of an SRAM is routed around it,
+which the placement estimate that the tree builder balances on does not
+see. On R54's base layout the tree net with the latest loads,
+``clknet_8_255__leaf_clock_trunk_3``, spans 875 um and was routed with
+1,912 um, and its far leaf buffer arrived 0.243 ns after the net's driver
+on sign-off's extraction against 0.039 ns on the estimate. Registers below
+such nets set the latest arrivals, 3.20 ns there against a median of
+2.78 ns. The global routes give the detours (0.165 ns on that net), so the
+tree is balanced again on them after global route (``flow/clock_balance.tcl``,
+last row of the table above). The extraction still reads the tree later
+than the global routes: on R54's base layout the registers below the
+gates by 0.251 ns on average and those of the register tree, whose root is
+a chain of delay buffers on short wires, by 0.166 ns, so the balance
+counts the register tree's sinks 0.085 ns earlier.
+
+The tree builder brings the ungated registers to the gated ones by a chain
+of delay buffers at the root of their tree (four ``sg13g2_buf_8``, 0.42 ns,
+on R54). Skew then comes from the branches' spread and from the SRAM clock
+pins, which are clocked early for hold.
 
 5.6 Hold at the macro inputs
 ----------------------------

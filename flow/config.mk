@@ -124,9 +124,10 @@ export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 # The hook sets the tracks and layers (route_setup.tcl) and puts an antenna
 # diode beside each SRAM input and each gate that an SRAM drives
-# (macro_diodes.tcl).
+# (macro_diodes.tcl). The hook after it balances the clock tree on the
+# global routes (clock_balance.tcl) and reports the stage.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # Repair on global-route parasitics is left out while the setup misses are
 # ones that repair cannot mend, because at this size it costs most of an
@@ -169,5 +170,5 @@ $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/capture_place.tcl $(FLOW_SCRI
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_SCRIPTS)/place_report.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_SCRIPTS)/place_opt.tcl $(FLOW_SCRIPTS)/buffer_chains.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/clock_repair.tcl $(FLOW_SCRIPTS)/buffer_chains.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/route_report.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/post_global_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/route_report.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(FLOW_SCRIPTS)/route.mk

@@ -742,8 +742,20 @@ foreach port [get_ports scan_out*] {
     if {[$net getName] eq $name} {
         $net rename ${bufname}_in_net
     }
+    # The buffer stands beside the net's driver, the chain's last flop, so
+    # that the long wire to the port lies behind the buffer and ends on no
+    # gate. Placed at the port, it put that wire ahead of its own input:
+    # on R54 the scan_out[25] buffer's input read an antenna ratio of 435
+    # on Metal2 against 200, which no repair round cleared.
     set box [$bterm getBBox]
-    $inst setLocation [$box xCenter] [$box yCenter]
+    set location [list [$box xCenter] [$box yCenter]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_box [[$iterm getInst] getBBox]
+            set location [list [$driver_box xCenter] [$driver_box yCenter]]
+        }
+    }
+    $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     incr out_buffers
 }

@@ -9,7 +9,7 @@
 # nor the gates inside the SRAMs. scripts/antenna_strict.py runs the kit's
 # antenna deck in a stricter form on the final GDS, which counts a driver or
 # a diode only from the metal that joins it, and fails on a ratio over 1.1
-# times its limit (pending row haiphong_aoi:antenna). The deck is made at
+# times its limit (pending row antenna_inside_macros). The deck is made at
 # run time in a folder outside the repository. It takes over half an hour.
 OWN_CHECKS += antenna-strict
 
