@@ -73,7 +73,9 @@ sign-off's extraction under the release's rules of each ECO round's input
 with ``--record`` of the frozen and the ECO database. R54 is the flow of 31229c2,
 which puts an antenna diode beside every SRAM input and every gate that an
 SRAM drives, from an empty build folder (runs/r54_diodes.rst), up to the
-post-route stage; its post-route rows are the stage's own extraction.
+post-route stage; its post-route rows are the stage's own extraction. R55 is main's flow, which balances the
+clock tree again after global route, in R54's build folder, so that its
+placement and tree are R54's (runs/r55_clock_balance.rst).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -235,4 +237,6 @@ R54    31229c2   4      post-rt. 3  -0.097    -0.9       +0.050 func          --
 R54    31229c2   4      post-route  +0.001    0.0        +0.050 func          --        --     --
 R54    31229c2   4      mend 1      +0.003    0.0        -0.000 func          --        --     --
 R54    31229c2   4      mend 2      -0.013    -0.0       +0.050 func          --        --     --
+R55    3ff3f03   4      global rt.  -1.538    -647.8     -0.232 slow          0         --     --
+R55    3ff3f03   4      final rpt.  -1.193    -240.1     -0.400 slow          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
