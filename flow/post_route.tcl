@@ -752,7 +752,8 @@ foreach port [get_ports scan_out*] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver_box [[$iterm getInst] getBBox]
-            set location [list [$driver_box xCenter] [$driver_box yCenter]]
+            set location [list [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+                               [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
         }
     }
     $inst setLocation {*}$location
