@@ -1048,9 +1048,11 @@ Gate clone             at most 8 sinks and 28 fF, counting 0.30 fF for each um
                        of the sinks' half-perimeter
 Tree below the trunk   clusters of at most 8 sinks within 60 um, gates and
                        registers alike, buffers at most 400 um apart,
-                       ``sg13g2_buf_2`` to ``sg13g2_buf_8``
+                       ``sg13g2_buf_16`` at the root and on the branches,
+                       ``sg13g2_buf_8`` at the leaf clusters
 SRAM clock pins        an ``sg13g2_buf_4`` of their own beside each macro,
-                       aimed 0.25 ns ahead of the flops' mean clock
+                       on a tree net within 400 um, aimed 0.25 ns ahead of
+                       the flops' mean clock
 Balance after global   each clock gate, leaf buffer (with the gates it
 route                  drives) or register hung on a branch net whose sinks
                        lie over 0.08 ns from the median of all ``clk`` sinks
@@ -1134,7 +1136,11 @@ mean, whose buffer the SRAM rule above hung on a branch net 986 um away;
 the flops and port registers alone span 2.287 to 2.735 ns. So the
 stronger tree meets the insertion budget of this section, and skew then
 needs the SRAM clock pins held to their aim, with the arrival read with
-the extraction's wire delay.
+the extraction's wire delay. The tree is now built so, with the SRAM
+buffers on nets within 400 um and the balance after global route below:
+on R56's base layout sign-off's extraction reads 2.833 ns of insertion
+delay and 0.580 ns of skew at the slow corner, 1.908 and 0.426 ns at the
+typical one.
 
 The SRAMs block Metal1 to Metal4 and Metal5 runs east to west only, so a
 tree net whose loads lie north and south of an SRAM is routed around it,

@@ -416,8 +416,13 @@ set candidates [tree_candidates $tree_nets]
 # 0.98 ns at the slow corner), and hold repair adds the rest. Hung on the
 # tree net itself, the pins ended a leaf wire of up to 620 um (R12:
 # u_tile0_even on delaynet_701_clk with 220 fF and a slew of 0.32 ns at
-# sign-off, where its data inputs missed hold by 0.153 ns).
+# sign-off, where its data inputs missed hold by 0.153 ns). Only nets whose
+# driver lies within sram_reach of the pins count, since the wire delay
+# grows faster than its length: with sg13g2_buf_16 in the tree, a net 1,213 um
+# away matched the aim on the estimate, and the global routes then read
+# u_tile1_even's clock 0.54 ns ahead of the median.
 set macro_lead     0.25
+set sram_reach     400.0
 set wire_delay     0.0003
 set distance_cost  0.0002
 set buffer_delay   0.12
@@ -459,6 +464,7 @@ foreach inst [$block getInsts] {
         lassign [lindex $candidates $index] net loads arrival driver_x driver_y
         if {$loads + 1 > $fanout_limit} continue
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+        if {$distance > $sram_reach} continue
         set cost [expr {abs($arrival + $wire_delay * $distance - $target) + $distance_cost * $distance}]
         if {$cost < $best_cost} {
             set best $index

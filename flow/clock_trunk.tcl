@@ -4,9 +4,9 @@
 
 # The clock enters at the southwest corner. A chain of placed buffers takes
 # it to the core's centre, where the tree builder starts from the last one.
-# Each trunk net has one load, so the tree builder leaves it alone. The
-# trunk cell must stay out of CTS_BUF_LIST, because the builder skips a net
-# that already holds one of its own buffers. The buffers are named
+# Each trunk net has one load, so the tree builder leaves it alone, and it
+# builds its trees from the last trunk net although its own buffer list
+# holds the trunk's cell too. The buffers are named
 # clock_trunk_buf_N and their output nets clock_trunk_N, since a written
 # netlist may not give an instance and a net one name.
 

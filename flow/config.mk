@@ -102,8 +102,11 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
 # leaves the gates' output nets alone. It puts the gates on a tree of their
 # own, clustered as the registers are, and delays the register tree to
 # match. Its arguments are all given here, because CTS_ARGS replaces the
-# flow's own, and the kit's fanout limit of 8 binds the leaves. The trunk's
-# sg13g2_buf_16 stays out of the buffer list.
+# flow's own, and the kit's fanout limit of 8 binds the leaves. The root
+# and the branches take sg13g2_buf_16 and the leaf clusters sg13g2_buf_8:
+# with sg13g2_buf_8 at most, the extraction of R55's base layout read
+# 3.138 ns of insertion delay at the slow corner, and with these 2.833 ns
+# (R56).
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_repair.tcl
 export CONSTRAINTS_SDC        = $(PROJECT_ROOT)/constraints/func.sdc
@@ -112,7 +115,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                                 -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
                                 -distance_between_buffers 400 -apply_ndr none \
-                                -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                                -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
+                                -sink_clustering_buffer sg13g2_buf_8
 
 # Setup repair after the tree works on the worst tenth of the failing
 # endpoints, which bounds its run time at this size.
