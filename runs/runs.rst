@@ -75,7 +75,10 @@ which puts an antenna diode beside every SRAM input and every gate that an
 SRAM drives, from an empty build folder (runs/r54_diodes.rst), up to the
 post-route stage; its post-route rows are the stage's own extraction. R55 is main's flow, which balances the
 clock tree again after global route, in R54's build folder, so that its
-placement and tree are R54's (runs/r55_clock_balance.rst).
+placement and tree are R54's (runs/r55_clock_balance.rst). R56 is the
+flow of 4cdd1f1, with ``sg13g2_buf_16`` in the clock tree, from R54's
+placement to its base layout, as a flow variant in the same folder
+(runs/r56_strong_tree.rst).
 
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
 Run    Commit    LANES  Stage       WNS (ns)  TNS (ns)   Hold                 Overflow  DRC    Area (um2)
@@ -239,4 +242,7 @@ R54    31229c2   4      mend 1      +0.003    0.0        -0.000 func          --
 R54    31229c2   4      mend 2      -0.013    -0.0       +0.050 func          --        --     --
 R55    3ff3f03   4      global rt.  -1.538    -647.8     -0.232 slow          0         --     --
 R55    3ff3f03   4      final rpt.  -1.193    -240.1     -0.400 slow          --        0      --
+R56    4cdd1f1   4      clock tree  -0.854    -234.0     +0.064 slow          --        --     --
+R56    4cdd1f1   4      global rt.  -1.513    -558.6     -0.216 slow          0         --     --
+R56    4cdd1f1   4      final rpt.  -1.299    -273.8     -0.423 slow          --        0      --
 =====  ========  =====  ==========  ========  =========  ===================  ========  =====  ===============
