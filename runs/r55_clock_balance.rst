@@ -17,9 +17,10 @@ R55 Clock balance on the global routes
           redid global route, route, the final report, sign-off's
           extraction and the post-route stage; ``make clock-report``'s
           script on the base layout with that extraction
-:Stage reached: the base layout and its extraction; the post-route stage
-                was running when this record was written. No frozen or
-                ECO database, no whole sign-off
+:Stage reached: the base layout and its extraction, and the post-route
+                stage (run again with the fix of 3a9ece5 as ``make
+                build/flow/.../postroute/6_final.gds``, 2 h 50 min). No
+                frozen or ECO database, no whole sign-off
 
 1. Purpose
 ==========
@@ -141,11 +142,44 @@ earlier tree net within 300 um; 1,963 sinks arrive after 3.0 ns. The
 median of 2.79 ns leaves the insertion limit 0.21 ns above it, so the
 limit needs a faster tree, not a better balance alone.
 
-5. Not done
+5. Post-route stage
+===================
+
+The first try stopped at the ``scan_out`` port buffers (an instance's box
+has no ``xCenter``); 3a9ece5 mends it, and the stage ran again from the
+same extraction. Its figures on its own extraction, functional mode:
+
+=============  ==============  ==============  ==============
+Round          Setup           TNS             Hold
+=============  ==============  ==============  ==============
+start          -1.772 ns       -714.6 ns       -0.397 ns
+0 (routed)     -0.629 ns       -178.4 ns       -0.236 ns
+1              -0.344 ns       -35.1 ns        +0.007 ns
+2              -0.034 ns       -0.2 ns         +0.028 ns
+3              -0.125 ns       -0.5 ns         +0.028 ns
+=============  ==============  ==============  ==============
+
+It stopped after three rounds with setup open (-0.125 ns) and no pin over
+a slew or load limit; its two antenna rounds left ``check_antennas`` at 0
+nets, so the ``scan_out[25]`` buffer's net of R54 no longer reads over the
+rule there.
+
+The clock report's script on the result with the stage's own extraction
+of its last round (before the antenna rounds and fill; not sign-off's)
+read 3.484 ns of insertion delay and 0.954 ns of skew at the slow corner
+(flops 2.530 to 3.484 ns, 99th percentile 3.108 ns, 2,014 sinks after
+3.0 ns). The latest sinks lie on two chains: registers of the claim
+arbiter at the west edge behind ``clkbuf_leaf_45_clock_trunk_3_regs``,
+which the balance after global route had hung below another leaf buffer
+(``clkbuf_leaf_46_clock_trunk_3_regs``), at 3.45 ns, and
+``u_tile0_odd.read_pending`` behind the stage's own clock-pin buffer and
+driver copy, at 3.484 ns. The stage therefore undoes the balance of the
+base layout, and a balance on the extraction after it is needed.
+
+6. Not done
 ===========
 
-The post-route stage, ``make mend``, the frozen database's whole sign-off,
-the late release's ECO and its sign-off were not run to their end for this
-record, and ``make antenna-strict`` has not read R55's layouts. The
-``scan_out`` port buffers' new place (beside the chain's last flop) is
-not yet judged by ``check_antennas`` or the stricter deck.
+``make mend``, the frozen database's whole sign-off, the late release's
+ECO and its sign-off were not run, and ``make antenna-strict`` has not
+read R55's layouts. The clock report was not run on sign-off's extraction
+of the post-route result.

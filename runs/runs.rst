@@ -242,6 +242,10 @@ R54    31229c2   4      mend 1      +0.003    0.0        -0.000 func          --
 R54    31229c2   4      mend 2      -0.013    -0.0       +0.050 func          --        --     --
 R55    3ff3f03   4      global rt.  -1.538    -647.8     -0.232 slow          0         --     --
 R55    3ff3f03   4      final rpt.  -1.193    -240.1     -0.400 slow          --        0      --
+R55    3a9ece5   4      post-rt. 0  -0.629    -178.4     -0.236 func          --        --     --
+R55    3a9ece5   4      post-rt. 1  -0.344    -35.1      +0.007 func          --        --     --
+R55    3a9ece5   4      post-rt. 2  -0.034    -0.2       +0.028 func          --        --     --
+R55    3a9ece5   4      post-rt. 3  -0.125    -0.5       +0.028 func          --        --     --
 R56    4cdd1f1   4      clock tree  -0.854    -234.0     +0.064 slow          --        --     --
 R56    4cdd1f1   4      global rt.  -1.513    -558.6     -0.216 slow          0         --     --
 R56    4cdd1f1   4      final rpt.  -1.299    -273.8     -0.423 slow          --        0      --
